@@ -1,0 +1,470 @@
+Interface
+=========
+
+Merganser-PCC clusters lidar points in eight identical slices, one for each
+sensor. Points enter the top on a 256-bit AXI4-Stream, are steered to a slice
+by their sensor tag, and leave as one label per point on a 128-bit
+AXI4-Stream. Configuration and status travel on a register ring that has its
+own clock and passes through every slice. This page gives what can be seen at
+the ports of ``pcc_top`` and ``pcc_slice`` and in the registers, fully enough
+to verify the design from.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - ingress beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - ingress beat accepted
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ``clk``
+     - four points, point ``i`` in bits ``64i+47:64i``
+   * - ``s_axis_tkeep``
+     - in
+     - 32
+     - ``clk``
+     - bit ``8i`` marks point ``i`` as present
+   * - ``s_axis_tdest``
+     - in
+     - 3
+     - ``clk``
+     - sensor, which is the slice number
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a tile
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - egress beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - egress beat accepted
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - eight labels, label ``j`` in bits ``16j+15:16j``
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - ``clk``
+     - bits ``2j+1:2j`` set for each label present
+   * - ``m_axis_tdest``
+     - out
+     - 3
+     - ``clk``
+     - sensor of the tile
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a tile
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring slot holds a frame
+   * - ``ring_in_frame``
+     - in
+     - 46
+     - ``ring_clk``
+     - ring frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring slot holds a frame
+   * - ``ring_out_frame``
+     - out
+     - 46
+     - ``ring_clk``
+     - ring frame
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode: clock gates open, reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 43
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 43
+     -
+     - scan chain outputs
+
+A point is three 16-bit signed coordinates, ``{z, y, x}`` with ``x`` in the
+low bits. Bits ``64i+63:64i+48`` of ``s_axis_tdata`` and the ``s_axis_tkeep``
+bits other than ``8i`` are ignored.
+
+Scan chains 0 to 39 belong to the slices, five to each: slice ``s`` has chains
+``5s`` to ``5s+4``, of which ``5s+4`` is clocked by ``ring_clk``. Chains 40 and
+41 are the top's ``clk`` chains and chain 42 its ``ring_clk`` chain.
+
+Slice ports
+-----------
+
+``pcc_slice`` is hardened once and placed eight times. Its ports are
+registered inside the slice, and the top registers them again on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and raw core reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - ring clock and raw ring reset
+   * - ``in_valid``
+     - in
+     - 1
+     - a point beat arrives
+   * - ``in_ready``
+     - out
+     - 1
+     - the slice can take beats
+   * - ``in_point``
+     - in
+     - 192
+     - four points, point ``i`` in bits ``48i+47:48i``
+   * - ``in_keep``
+     - in
+     - 4
+     - point ``i`` present
+   * - ``in_last``
+     - in
+     - 1
+     - last beat of the tile
+   * - ``out_valid``
+     - out
+     - 1
+     - a label beat leaves
+   * - ``out_ready``
+     - in
+     - 1
+     - the top can take label beats
+   * - ``out_label``
+     - out
+     - 128
+     - eight labels
+   * - ``out_keep``
+     - out
+     - 8
+     - label ``j`` present
+   * - ``out_last``
+     - out
+     - 1
+     - last beat of the tile
+   * - ``ring_in_valid``, ``ring_in_frame``
+     - in
+     - 1, 46
+     - ring from the previous node
+   * - ``ring_out_valid``, ``ring_out_frame``
+     - out
+     - 1, 46
+     - ring to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
+
+The links between top and slice carry a ready signal that is two cycles late.
+A beat is transferred in every cycle in which ``in_valid`` (or ``out_valid``)
+is high. The sender may raise valid only in a cycle in which its registered
+copy of the receiver's ready is high, and the receiver must take every beat
+that arrives up to three cycles after it drops ready. The slice holds a skid
+buffer of four beats on its input, and the top holds one of four beats for
+each slice's label link.
+
+Tiles and the ingress contract
+------------------------------
+
+A tile is the sequence of beats for one sensor up to and including the beat
+with ``s_axis_tlast``. It carries at most 512 points. The points are numbered
+0 upwards in the order in which they arrive, lowest beat position first, and
+absent points take no number. Points after the 512th of a tile are dropped and
+counted in the slice's ``STATUS`` register.
+
+For full throughput each tile must be sent contiguously on one
+``s_axis_tdest``, and successive tiles should rotate over the sensors. Beats of
+different sensors may be interleaved, and no point is lost, but a beat for a
+slice that cannot take it blocks the ingress until that slice drains. A slice
+takes points only while it is ingesting, so a second tile for the same sensor
+waits until the slice has finished sorting and pairing the first.
+
+Clustering
+----------
+
+Each point is placed in a cell by ``cell = (coordinate >>> SHIFT) mod 256`` on
+each axis, an arithmetic shift of the signed coordinate. Two points are a
+candidate pair when their cells differ by at most one on every axis, taken
+modulo 256, so that cell 255 neighbours cell 0. A candidate pair is close when
+``dx*dx + dy*dy + dz*dz <= THRESHOLD``, computed on the full 16-bit signed
+coordinates. Clusters are the connected components of the close pairs. No
+other pair joins points, even one closer than the threshold.
+
+The label of a point is ``{size[6:0], root[8:0]}``. ``root`` is the number of
+the lowest-numbered point of its cluster, and ``size`` is the number of points
+in the cluster, saturated to 127. A point alone is its own cluster of size 1.
+
+Labels leave in point order, eight to a beat, label ``j`` of beat ``k``
+belonging to point ``8k+j``. The last beat of a tile has ``m_axis_tlast`` set
+and keeps only the labels of points that exist. A tile with no points gives
+one beat with no label kept. ``m_axis_tdest`` gives the sensor. Beats of
+different tiles never interleave on the egress; the collector serves the
+slices round robin, a whole tile at a time.
+
+Register ring
+-------------
+
+The ring runs from ``ring_in_*`` through the top's own node, the slices 0, 1,
+2 and 3, then 7, 6, 5 and 4, and back through the top to ``ring_out_*``. Every
+node delays the ring by one ``ring_clk`` cycle. Each cycle carries one slot,
+which is empty when valid is low.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 45:44
+     - ``kind``
+     - 0 read request, 1 write request, 2 response, 3 error response
+   * - 43:40
+     - ``node``
+     - 0 to 7 a slice, 8 the top
+   * - 39:32
+     - ``addr``
+     - register word address
+   * - 31:0
+     - ``data``
+     - write data, or read data in a response
+
+The host sends a request in a slot and at least one empty slot behind it, and
+waits for the response before it sends the next request. Every request gets
+exactly one response or error response at ``ring_out``, with the request's
+``node`` and ``addr``. A response rides in the first empty slot that passes
+the node after the access ends. Between the top's entry and exit the ring
+addresses slices by position, so a request seen on the ring between two nodes
+may carry another ``node`` value than the host wrote; the exit restores it.
+
+A request ends in an error response when its node does not exist, when the
+address is not mapped, when it writes a read-only register, when the node
+already has an access open, or when a reset of either domain of the node
+occurs while the access is open. A request that no node takes becomes an error
+response at the exit. A write that ends in an error response has changed no
+register.
+
+A slice that sleeps wakes for an access to a core-domain register, serves it,
+and may sleep again once it is idle.
+
+Slice registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ring
+     - ``{16'h5043, 8'd1, 8'(LANES)}``
+   * - 0x01
+     - ``SHIFT``
+     - RW
+     - ring
+     - ``[3:0]`` shadow cell shift, reset 4
+   * - 0x02
+     - ``THRESHOLD_LO``
+     - RW
+     - ring
+     - ``[31:0]`` shadow squared distance, reset 256
+   * - 0x03
+     - ``THRESHOLD_HI``
+     - RW
+     - ring
+     - ``[1:0]`` shadow squared distance bits 33:32, reset 0
+   * - 0x04
+     - ``COMMIT``
+     - RW
+     - ring
+     - write: request a commit; read: ``[0]`` commit pending
+   * - 0x05
+     - ``ERROR``
+     - RO
+     - ring
+     - ``[0]`` an access ended by a core reset, ``[1]`` an access refused
+       while another was open; cleared by the read that returns it
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - core
+     - ``[3:0]`` sequencer phase, ``[4]`` a tile is held, ``[5]`` points
+       were dropped from a tile (sticky), ``[15:8]`` points dropped in the
+       last tile, saturated
+   * - 0x09
+     - ``TILES``
+     - RO
+     - core
+     - ``[31:0]`` tiles whose labels have all left
+   * - 0x0A
+     - ``TILE_CYCLES``
+     - RO
+     - core
+     - ``[31:0]`` cycles from the first point of the last tile to its last
+       label beat
+   * - 0x0B
+     - ``ACTIVE_SHIFT``
+     - RO
+     - core
+     - ``[3:0]`` shift in use
+   * - 0x0C
+     - ``ACTIVE_THRESHOLD_LO``
+     - RO
+     - core
+     - threshold in use, bits 31:0
+   * - 0x0D
+     - ``ACTIVE_THRESHOLD_HI``
+     - RO
+     - core
+     - threshold in use, bits 33:32
+
+Top registers (node 8) are in the ring domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``{16'h5043, 8'd1, 8'd8}``
+   * - 0x01
+     - ``SCRATCH``
+     - RW
+     - ``[31:0]``, reset 0
+
+Configuration writes go to a shadow set. A write to ``COMMIT`` copies the
+shadow set into the active set at the start of the next tile, that is when the
+slice takes the first beat of a tile, so every tile uses one consistent set.
+While a commit is pending, writes to the shadow registers end in an error
+response and change nothing. After a core reset the active set holds the reset
+values of the shadow registers. A ring reset returns the shadow set to its
+reset values and leaves the active set alone.
+
+Resets
+------
+
+Both resets are asynchronous at the ports and are synchronized inside each
+level before they reach any logic. ``rst_n`` must stay low for at least 80 ns
+and ``ring_rst_n`` for at least 80 ns, which is eight ``ring_clk`` periods and
+96 ``clk`` periods, and both clocks must run during that time. This covers the
+two-stage synchronizers in each domain, the synchronization of each reset into
+the other domain, and the clearing of every pipeline behind them.
+
+A core reset empties every tile, FIFO and label in flight at the top and in
+the slices, and leaves the ring's shadow registers alone. A ring reset clears
+the ring's frames in flight, the shadow registers and ``ERROR``, and leaves
+the core's work alone. Each reset returns its side of every crossing to idle,
+and an access that is open at either reset ends with an error response, if the
+ring side still holds it.
+
+While the core is in reset, and until each slice has initialized its union
+memories (256 cycles after the reset ends), ``s_axis_tready`` and the slices'
+``in_ready`` are low. While the ring is in reset, ring nodes drive empty
+slots.
+
+Requests that meet
+------------------
+
+The outcome where two requests meet on one resource is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - histogram entry
+     - two increments of one bucket in successive cycles
+     - both count; the second reads the first's result by forwarding
+   * - parent word
+     - two links on one root
+     - the second is replayed after the first has written back
+   * - hash bucket
+     - two runs with one bucket
+     - both are inserted, in run order; a full bucket spills to the next
+   * - slice registers
+     - a second request while one is open
+     - the second ends in an error response
+   * - shadow register
+     - a write while a commit is pending
+     - error response, no change

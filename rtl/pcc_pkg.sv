@@ -1,0 +1,50 @@
+package pcc_pkg;
+
+  // tile and point sizes
+  localparam int POINTS = 512;
+  localparam int INDEX_W = 9;
+  localparam int COUNT_W = 10;
+  localparam int COORD_W = 16;
+  localparam int POINT_W = 3 * COORD_W;
+  localparam int KEY_W = 24;
+  localparam int THRESHOLD_W = 34;
+  localparam int SHIFT_W = 4;
+
+  // ring frame
+  localparam int FRAME_W = 46;
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+
+  // memory words
+  // key buffers: {1'b0, key[23:0], index[8:0]}, position p in bank p[0], word p[8:1]
+  // run table: {1'b0, key[23:0], start[8:0]}, run r in bank r[0], word r[8:1]
+  // coordinates: {7'b0, hint[8:0], z, y, x}, point i in bank i[0], word i[8:1]
+  // parent: {13'b0, size[9:0], parent[8:0]}, point i in bank i[0], word i[8:1]
+  localparam int KEY_WORD_W = 34;
+  localparam int RUN_WORD_W = 34;
+  localparam int COORD_WORD_W = 64;
+  localparam int PARENT_WORD_W = 32;
+  localparam int HIST_WORD_W = 64;
+  localparam int HIST_ADDR_W = 7;
+
+  // cell coordinate of one axis: arithmetic shift, then modulo 256
+  function automatic logic [7:0] cell_of(input logic signed [COORD_W-1:0] value, input logic [SHIFT_W-1:0] shift);
+    logic signed [COORD_W-1:0] shifted;
+    shifted = value >>> shift;
+    return shifted[7:0];
+  endfunction
+
+  // morton interleave: key[3b] = x[b], key[3b+1] = y[b], key[3b+2] = z[b]
+  function automatic logic [KEY_W-1:0] morton(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
+    logic [KEY_W-1:0] key;
+    for (int b = 0; b < 8; b++) begin
+      key[3*b] = x[b];
+      key[3*b+1] = y[b];
+      key[3*b+2] = z[b];
+    end
+    return key;
+  endfunction
+
+endpackage
