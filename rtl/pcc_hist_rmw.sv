@@ -153,8 +153,8 @@ module pcc_hist_rmw (
     if (rst_n) begin
       assert (!(wr_valid && d_increment))
         else $error("%m: direct write meets an increment in the write stage");
-      assert (!(forget && (d_valid || w_valid)))
-        else $error("%m: forget while the pipeline is busy");
+      assert (!(forget && (d_valid || (w_valid && !w_addr[6]))))
+        else $error("%m: forget while a low word is in flight");
     end
   end
 
