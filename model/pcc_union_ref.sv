@@ -99,7 +99,6 @@ module pcc_union_ref (
   logic [1:0] bank_busy;
   logic       drop;
   logic [1:0] read_grant;
-  logic [1:0] halve_grant;
 
   always_comb begin
     parent_ce = '0;
@@ -108,7 +107,6 @@ module pcc_union_ref (
     parent_wdata = '0;
     bank_busy = '0;
     read_grant = '0;
-    halve_grant = '0;
 
     if (child_write) begin
       parent_ce[head.child[0]] = 1'b1;
@@ -136,7 +134,6 @@ module pcc_union_ref (
     end
     for (int s = 0; s < 2; s++) begin
       if (find_addr.valid && find_addr.side[s].write && !bank_busy[find_addr.side[s].low[0]]) begin
-        halve_grant[s] = 1'b1;
         parent_ce[find_addr.side[s].low[0]] = 1'b1;
         parent_we[find_addr.side[s].low[0]] = 1'b1;
         parent_addr[find_addr.side[s].low[0]] = find_addr.side[s].low[8:1];
@@ -151,7 +148,7 @@ module pcc_union_ref (
   assign wb_parent = parent_write ? head.parent : 9'd0;
 
   // one cycle of the pipeline
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     context_t idle_context;
     context_t next_find_data;
     context_t next_issue;
