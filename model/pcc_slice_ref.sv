@@ -1,0 +1,1440 @@
+package pcc_slice_ref;
+
+  localparam int POINTS = 512;
+  localparam int MAX_LANES = 16;
+  localparam int FORWARD = 13;
+  localparam int ADJACENT = 26;
+  localparam int BUCKETS = 256;
+  localparam int FIELDS = 4;
+  localparam int MAX_BATCHES = POINTS + 1;
+  localparam int MAX_ENTRIES = 8192;
+  localparam int HORIZON = 262144;
+  localparam int FIND_SIDES = 2;
+  localparam int MAX_CONTEXTS = 8;
+  localparam int MAX_FLIGHT = 8;
+  localparam int MAX_HALVES = 16;
+  localparam int MAX_HINTS = 64;
+  localparam int COVERS = 16;
+
+  // fixed phase lengths at 512 points
+  localparam int PREFIX_CYCLES = 64;
+
+  // walker states of one side of a find
+  localparam int WALK_READ = 0;
+  localparam int WALK_WAIT = 1;
+  localparam int WALK_DONE = 2;
+
+  typedef struct {
+    int node;
+    int low;
+    bit halve;
+    int state;
+    int ready;
+    int parent;
+    int size;
+    int read_at;
+  } walker_t;
+
+  typedef struct {
+    bit      valid;
+    int      seq;
+    int      point;
+    walker_t side [FIND_SIDES];
+  } context_t;
+
+  typedef struct {
+    bit valid;
+    int point;
+    int root [2];
+    int size [2];
+    int child;
+    int parent;
+    int write_from;
+    bit child_written;
+    bit parent_written;
+    int issued;
+    int held_count;
+    int held [COVERS];
+  } flight_t;
+
+  typedef struct {
+    int point;
+    int a;
+    int b;
+  } request_t;
+
+  typedef struct {
+    bit valid;
+    int batch;
+    int position;
+    int candidate;
+    int hint;
+  } stage_t;
+
+  function automatic logic [23:0] morton(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
+    logic [23:0] key;
+    for (int b = 0; b < 8; b++) begin
+      key[3*b] = x[b];
+      key[3*b+1] = y[b];
+      key[3*b+2] = z[b];
+    end
+    return key;
+  endfunction
+
+  function automatic logic [7:0] unmorton(input logic [23:0] key, input int select);
+    logic [7:0] axis;
+    for (int b = 0; b < 8; b++) begin
+      axis[b] = key[3*b+select];
+    end
+    return axis;
+  endfunction
+
+  // hash index of runs
+  function automatic int bucket_of(input logic [23:0] key);
+    logic [7:0] folded;
+    folded = key[7:0] ^ key[15:8] ^ key[23:16];
+    return int'(folded);
+  endfunction
+
+  function automatic int tag_of(input logic [23:0] key);
+    logic [5:0] tag;
+    tag = key[13:8] ^ key[21:16];
+    return int'(tag);
+  endfunction
+
+  class slice_model;
+
+    // configuration
+    int lanes;
+    int contexts;
+    int flight_entries;
+    bit filter;
+    bit forward;
+    bit ideal_union;
+    bit per_run_batches;
+    bit later_runs;
+    bit one_request;
+    int lane_stages;
+    int hint_depth;
+    int phase_latency;
+
+    // tile
+    int count;
+    int shift;
+    longint threshold;
+    logic signed [15:0] px [POINTS];
+    logic signed [15:0] py [POINTS];
+    logic signed [15:0] pz [POINTS];
+
+    // labels out
+    logic [15:0] label [POINTS];
+
+    // phase lengths
+    int cycles_ingest;
+    int cycles_prefix;
+    int cycles_scatter;
+    int cycles_run_scan;
+    int cycles_pairs;
+    int cycles_drain;
+    int cycles_latency;
+    int cycles_interval;
+    int cycles_labels;
+
+    // pair phase figures
+    int tests;
+    int candidate_pairs;
+    real lane_efficiency;
+    int stall_requests;
+    int stall_backpressure;
+    int stall_lookup;
+    int stall_load;
+    int requests;
+    int filtered;
+    int redundant;
+    int links;
+    int replays;
+    int forwards;
+    int halves_dropped;
+    int hints_written;
+    int hints_dropped;
+    int parent_accesses;
+    int parent_peak;
+    int parent_denied;
+    int lookup_probes;
+    int lookup_spills;
+    int lookup_confirms;
+    int lookup_false_tags;
+    int lookup_rf_peak;
+    int lookup_run_peak;
+    int lookup_cycles;
+    int lookup_rf_reads;
+    int lookup_run_reads;
+    int lookup_queue_peak;
+    int candidate_peak;
+    int batches;
+    int streamed;
+    int home_runs;
+    int insert_stalls;
+    int bucket_peak;
+
+    // quantized points and sort
+    logic [23:0] key [POINTS];
+    int sorted [POINTS];
+    int sorted_scratch [POINTS];
+
+    // runs
+    int runs;
+    logic [23:0] run_key [POINTS + 1];
+    int run_start [POINTS + 1];
+    int run_of [POINTS];
+
+    // hash index: {valid, run, tag} fields
+    bit field_valid [BUCKETS][FIELDS];
+    int field_run [BUCKETS][FIELDS];
+    int field_tag [BUCKETS][FIELDS];
+
+    // lookup results
+    int neighbor_count [POINTS];
+    int neighbor_run [POINTS][ADJACENT];
+    int lookup_ready [POINTS];
+    bit rf_busy [HORIZON][2];
+    int probe_issued [HORIZON];
+    bit run_busy [HORIZON];
+
+    // batches and their candidate runs
+    int batch_first [MAX_BATCHES];
+    int batch_size [MAX_BATCHES];
+    int batch_home_last [MAX_BATCHES];
+    int batch_entry_first [MAX_BATCHES + 1];
+    int batch_ready [MAX_BATCHES];
+    int entry_run [MAX_ENTRIES];
+    int entry_from [MAX_ENTRIES];
+    int entry_to [MAX_ENTRIES];
+    logic [MAX_LANES-1:0] entry_mask [MAX_ENTRIES];
+
+    // union-find memory
+    int parent [POINTS];
+    int size [POINTS];
+    int last_write [POINTS];
+    int hint [POINTS];
+
+    // union unit
+    context_t context_slot [MAX_CONTEXTS];
+    flight_t flight [MAX_FLIGHT];
+    int halve_node [MAX_HALVES];
+    int halve_value [MAX_HALVES];
+    int halves;
+    int new_halve_node [MAX_HALVES];
+    int new_halve_value [MAX_HALVES];
+    int new_halves;
+    int age;
+    int issue_slot;
+    int issue_ready;
+
+    // lanes, double buffered by batch parity
+    int lane_point [2][MAX_LANES];
+    int lane_root [2][MAX_LANES];
+    int lane_class [2][MAX_LANES];
+    int lane_keys_read [2];
+    int lane_coords_read [2];
+    int lane_buffer_batch [2];
+    int lane_setup_done [2];
+
+    // hint writes
+    int hint_point [MAX_HINTS];
+    int hint_value [MAX_HINTS];
+    int hint_count;
+
+    function new();
+      lanes = 8;
+      contexts = 3;
+      flight_entries = 6;
+      filter = 1'b1;
+      forward = 1'b1;
+      ideal_union = 1'b0;
+      per_run_batches = 1'b0;
+      later_runs = 1'b0;
+      one_request = 1'b0;
+      lane_stages = 4;
+      hint_depth = 8;
+      phase_latency = 2;
+      count = 0;
+      shift = 4;
+      threshold = 256;
+    endfunction
+
+    function automatic void set_point(input int index, input logic signed [15:0] x, input logic signed [15:0] y,
+                                      input logic signed [15:0] z);
+      px[index] = x;
+      py[index] = y;
+      pz[index] = z;
+    endfunction
+
+    function automatic logic [7:0] quantize(input logic signed [15:0] value);
+      logic signed [15:0] shifted;
+      shifted = value >>> shift;
+      return shifted[7:0];
+    endfunction
+
+    function automatic longint distance(input int a, input int b);
+      longint dx;
+      longint dy;
+      longint dz;
+      dx = longint'(px[a]) - longint'(px[b]);
+      dy = longint'(py[a]) - longint'(py[b]);
+      dz = longint'(pz[a]) - longint'(pz[b]);
+      return dx * dx + dy * dy + dz * dz;
+    endfunction
+
+    // quantize and three lsd passes
+    function automatic void sort_keys();
+      int counts [256];
+      int offsets [256];
+      int digit;
+      for (int i = 0; i < count; i++) begin
+        key[i] = morton(quantize(px[i]), quantize(py[i]), quantize(pz[i]));
+        sorted[i] = i;
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int b = 0; b < 256; b++) begin
+          counts[b] = 0;
+        end
+        for (int p = 0; p < count; p++) begin
+          digit = int'(key[sorted[p]][8*pass +: 8]);
+          counts[digit]++;
+        end
+        offsets[0] = 0;
+        for (int b = 1; b < 256; b++) begin
+          offsets[b] = offsets[b-1] + counts[b-1];
+        end
+        for (int p = 0; p < count; p++) begin
+          digit = int'(key[sorted[p]][8*pass +: 8]);
+          sorted_scratch[offsets[digit]] = sorted[p];
+          offsets[digit]++;
+        end
+        for (int p = 0; p < count; p++) begin
+          sorted[p] = sorted_scratch[p];
+        end
+      end
+      cycles_ingest = (count + 1) / 2;
+      cycles_prefix = 3 * PREFIX_CYCLES;
+      cycles_scatter = 3 * count;
+    endfunction
+
+    // probe chain of one key: the buckets read until a free field is seen
+    function automatic int insert_run(input int run, output int reads_even, output int reads_odd);
+      int bucket;
+      int tag;
+      int fill;
+      bucket = bucket_of(run_key[run]);
+      tag = tag_of(run_key[run]);
+      reads_even = 0;
+      reads_odd = 0;
+      for (int step = 0; step < BUCKETS; step++) begin
+        if (bucket[0]) begin
+          reads_odd++;
+        end else begin
+          reads_even++;
+        end
+        fill = 0;
+        for (int f = 0; f < FIELDS; f++) begin
+          if (field_valid[bucket][f]) begin
+            fill++;
+          end
+        end
+        if (fill < FIELDS) begin
+          field_valid[bucket][fill] = 1'b1;
+          field_run[bucket][fill] = run;
+          field_tag[bucket][fill] = tag;
+          if (fill + 1 > bucket_peak) begin
+            bucket_peak = fill + 1;
+          end
+          return bucket;
+        end
+        bucket = (bucket + 1) % BUCKETS;
+      end
+      return -1;
+    endfunction
+
+    // two sorted keys a cycle, one insert per register file a cycle
+    function automatic void scan_runs();
+      int reads_even;
+      int reads_odd;
+      int slot_even;
+      int slot_odd;
+      int slot_cycles;
+      int unused;
+      runs = 0;
+      insert_stalls = 0;
+      bucket_peak = 0;
+      cycles_run_scan = 0;
+      for (int b = 0; b < BUCKETS; b++) begin
+        for (int f = 0; f < FIELDS; f++) begin
+          field_valid[b][f] = 1'b0;
+        end
+      end
+      for (int slot = 0; slot < (count + 1) / 2; slot++) begin
+        slot_even = 0;
+        slot_odd = 0;
+        for (int p = 2 * slot; p < 2 * slot + 2 && p < count; p++) begin
+          if (p == 0 || key[sorted[p]] != key[sorted[p-1]]) begin
+            run_key[runs] = key[sorted[p]];
+            run_start[runs] = p;
+            unused = insert_run(runs, reads_even, reads_odd);
+            slot_even += reads_even;
+            slot_odd += reads_odd;
+            runs++;
+          end
+          run_of[p] = runs - 1;
+        end
+        slot_cycles = slot_even > slot_odd ? slot_even : slot_odd;
+        if (slot_cycles < 1) begin
+          slot_cycles = 1;
+        end
+        insert_stalls += slot_cycles - 1;
+        cycles_run_scan += slot_cycles;
+      end
+
+      // sentinel gives the end of the last run
+      run_start[runs] = count;
+      run_key[runs] = '1;
+    endfunction
+
+    function automatic logic [23:0] neighbor_key(input logic [23:0] home, input int offset);
+      int dx;
+      int dy;
+      int dz;
+      logic [7:0] cx;
+      logic [7:0] cy;
+      logic [7:0] cz;
+      int n;
+      n = 0;
+      dx = 0;
+      dy = 0;
+      dz = 0;
+      for (int oz = -1; oz <= 1; oz++) begin
+        for (int oy = -1; oy <= 1; oy++) begin
+          for (int ox = -1; ox <= 1; ox++) begin
+            if (oz > 0 || (oz == 0 && oy > 0) || (oz == 0 && oy == 0 && ox > 0)) begin
+              if (n == offset) begin
+                dx = ox;
+                dy = oy;
+                dz = oz;
+              end
+              if (n + FORWARD == offset) begin
+                dx = -ox;
+                dy = -oy;
+                dz = -oz;
+              end
+              n++;
+            end
+          end
+        end
+      end
+      cx = unmorton(home, 0) + 8'(dx);
+      cy = unmorton(home, 1) + 8'(dy);
+      cz = unmorton(home, 2) + 8'(dz);
+      return morton(cx, cy, cz);
+    endfunction
+
+    // lookup: up to one bucket read per register file and one confirm
+    // (run r and r+1 from both run-table banks) a cycle, in order
+    function automatic void lookup_runs();
+      int issue_at;
+      int confirm_at;
+      int finish;
+      int done;
+      int bucket;
+      int tag;
+      int found;
+      int fill;
+      int c;
+      int d;
+      logic [23:0] wanted;
+      for (int t = 0; t < HORIZON; t++) begin
+        rf_busy[t][0] = 1'b0;
+        rf_busy[t][1] = 1'b0;
+        probe_issued[t] = 0;
+        run_busy[t] = 1'b0;
+      end
+      lookup_probes = 0;
+      lookup_spills = 0;
+      lookup_confirms = 0;
+      lookup_false_tags = 0;
+      lookup_rf_reads = 0;
+      lookup_run_reads = 0;
+      issue_at = 0;
+      confirm_at = 0;
+      for (int h = 0; h < runs; h++) begin
+        done = issue_at;
+        neighbor_count[h] = 0;
+        for (int k = 0; k < (later_runs ? ADJACENT : FORWARD); k++) begin
+          wanted = neighbor_key(run_key[h], k);
+          bucket = bucket_of(wanted);
+          tag = tag_of(wanted);
+          found = -1;
+          for (int step = 0; step < BUCKETS && found < 0; step++) begin
+            c = issue_at;
+            while (rf_busy[c][bucket & 1] || probe_issued[c] >= 2) begin
+              c++;
+            end
+            rf_busy[c][bucket & 1] = 1'b1;
+            probe_issued[c]++;
+            issue_at = c;
+            lookup_probes++;
+            lookup_rf_reads++;
+            if (step > 0) begin
+              lookup_spills++;
+            end
+            finish = c + 1;
+            fill = 0;
+            for (int f = 0; f < FIELDS && found < 0; f++) begin
+              if (field_valid[bucket][f]) begin
+                fill++;
+                if (field_tag[bucket][f] == tag) begin
+                  d = finish > confirm_at ? finish : confirm_at;
+                  while (run_busy[d]) begin
+                    d++;
+                  end
+                  run_busy[d] = 1'b1;
+                  confirm_at = d + 1;
+                  lookup_confirms++;
+                  lookup_run_reads += 2;
+                  finish = d + 1;
+                  if (run_key[field_run[bucket][f]] == wanted) begin
+                    found = field_run[bucket][f];
+                  end else begin
+                    lookup_false_tags++;
+                  end
+                end
+              end
+            end
+            if (finish > done) begin
+              done = finish;
+            end
+            if (found < 0 && fill < FIELDS) begin
+              break;
+            end
+            if (found < 0) begin
+              bucket = (bucket + 1) % BUCKETS;
+              if (finish > issue_at) begin
+                issue_at = finish;
+              end
+            end
+          end
+          if (found >= 0 && (!later_runs || found > h)) begin
+            neighbor_run[h][neighbor_count[h]] = found;
+            neighbor_count[h]++;
+          end
+        end
+        lookup_ready[h] = done + 1;
+      end
+      lookup_cycles = runs > 0 ? lookup_ready[runs-1] : 0;
+      lookup_rf_peak = 0;
+      lookup_run_peak = 0;
+      for (int t = 0; t < lookup_cycles + 2 && t < HORIZON; t++) begin
+        if (int'(rf_busy[t][0]) + int'(rf_busy[t][1]) > lookup_rf_peak) begin
+          lookup_rf_peak = int'(rf_busy[t][0]) + int'(rf_busy[t][1]);
+        end
+        if (run_busy[t] && lookup_run_peak < 2) begin
+          lookup_run_peak = 2;
+        end
+      end
+    endfunction
+
+    // batches of consecutive sorted points and the runs each one streams
+    function automatic void plan_batches();
+      int entries;
+      int first;
+      int last;
+      int home_first;
+      int home_last;
+      int lane;
+      int run;
+      int found;
+      int list_entries;
+      int members;
+      entries = 0;
+      batches = 0;
+      home_runs = 0;
+      candidate_pairs = 0;
+      candidate_peak = 0;
+      first = 0;
+      while (first < count) begin
+        last = first + lanes - 1;
+        if (last >= count) begin
+          last = count - 1;
+        end
+        if (per_run_batches && run_of[last] != run_of[first]) begin
+          last = run_start[run_of[first] + 1] - 1;
+        end
+        home_first = run_of[first];
+        home_last = run_of[last];
+        home_runs += home_last - home_first + 1;
+        batch_first[batches] = first;
+        batch_size[batches] = last - first + 1;
+        batch_home_last[batches] = home_last;
+        batch_entry_first[batches] = entries;
+        list_entries = 0;
+
+        // forward neighbor runs of every home run, each run once
+        for (int h = home_first; h <= home_last; h++) begin
+          list_entries += neighbor_count[h];
+          for (int n = 0; n < neighbor_count[h]; n++) begin
+            run = neighbor_run[h][n];
+            found = -1;
+            for (int e = batch_entry_first[batches]; e < entries; e++) begin
+              if (entry_run[e] == run) begin
+                found = e;
+              end
+            end
+            if (found < 0) begin
+              found = entries;
+              entry_run[found] = run;
+              entry_from[found] = run_start[run];
+              entry_to[found] = run_start[run + 1];
+              entry_mask[found] = '0;
+              entries++;
+            end
+            entry_from[found] = run_start[run];
+            for (int p = first; p <= last; p++) begin
+              if (run_of[p] == h) begin
+                entry_mask[found][p - first] = 1'b1;
+              end
+            end
+          end
+        end
+
+        // home runs stream their later points
+        for (int h = home_first; h <= home_last; h++) begin
+          found = -1;
+          for (int e = batch_entry_first[batches]; e < entries; e++) begin
+            if (entry_run[e] == h) begin
+              found = e;
+            end
+          end
+          lane = first > run_start[h] ? first : run_start[h];
+          if (found < 0) begin
+            found = entries;
+            entry_run[found] = h;
+            entry_from[found] = lane + 1;
+            entry_to[found] = run_start[h + 1];
+            entry_mask[found] = '0;
+            entries++;
+          end
+        end
+
+        // stream in run order
+        for (int e = batch_entry_first[batches] + 1; e < entries; e++) begin
+          for (int j = e; j > batch_entry_first[batches] && entry_run[j-1] > entry_run[j]; j--) begin
+            run = entry_run[j];
+            entry_run[j] = entry_run[j-1];
+            entry_run[j-1] = run;
+            run = entry_from[j];
+            entry_from[j] = entry_from[j-1];
+            entry_from[j-1] = run;
+            run = entry_to[j];
+            entry_to[j] = entry_to[j-1];
+            entry_to[j-1] = run;
+            members = int'(entry_mask[j]);
+            entry_mask[j] = entry_mask[j-1];
+            entry_mask[j-1] = MAX_LANES'(members);
+          end
+        end
+        if (entries - batch_entry_first[batches] > candidate_peak) begin
+          candidate_peak = entries - batch_entry_first[batches];
+        end
+
+        // the batch may start once its lists are found and merged
+        batch_ready[batches] = lookup_ready[home_last] + (list_entries + 1) / 2;
+        batches++;
+        first = last + 1;
+      end
+      batch_entry_first[batches] = entries;
+
+      for (int h = 0; h < runs; h++) begin
+        members = run_start[h + 1] - run_start[h];
+        found = members * (members - 1) / 2;
+        candidate_pairs += found;
+        for (int n = 0; n < neighbor_count[h]; n++) begin
+          run = neighbor_run[h][n];
+          found = members * (run_start[run + 1] - run_start[run]);
+          candidate_pairs += found;
+        end
+      end
+    endfunction
+
+    // union unit
+    function automatic void union_reset();
+      for (int i = 0; i < count; i++) begin
+        parent[i] = i;
+        size[i] = 1;
+        last_write[i] = -1;
+        hint[i] = i;
+      end
+      for (int s = 0; s < MAX_CONTEXTS; s++) begin
+        context_slot[s].valid = 1'b0;
+      end
+      for (int f = 0; f < MAX_FLIGHT; f++) begin
+        flight[f].valid = 1'b0;
+      end
+      halves = 0;
+      new_halves = 0;
+      age = 0;
+      hint_count = 0;
+    endfunction
+
+    function automatic bit union_ready();
+      if (ideal_union) begin
+        return 1'b1;
+      end
+      for (int s = 0; s < contexts; s++) begin
+        if (!context_slot[s].valid) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic bit union_idle();
+      if (ideal_union) begin
+        return 1'b1;
+      end
+      for (int s = 0; s < contexts; s++) begin
+        if (context_slot[s].valid) begin
+          return 1'b0;
+        end
+      end
+      for (int f = 0; f < flight_entries; f++) begin
+        if (flight[f].valid) begin
+          return 1'b0;
+        end
+      end
+      return halves == 0 && new_halves == 0;
+    endfunction
+
+    function automatic void union_accept(input request_t request, input int t);
+      int ra;
+      int rb;
+      if (ideal_union) begin
+        ra = find_root(request.a);
+        rb = find_root(request.b);
+        if (ra == rb) begin
+          redundant++;
+        end else begin
+          links++;
+          if (ra < rb) begin
+            parent[rb] = ra;
+            size[ra] += size[rb];
+            retire(rb, ra);
+            hint[request.point] = ra;
+          end else begin
+            parent[ra] = rb;
+            size[rb] += size[ra];
+            retire(ra, rb);
+            hint[request.point] = rb;
+          end
+        end
+        return;
+      end
+      for (int s = 0; s < contexts; s++) begin
+        if (!context_slot[s].valid) begin
+          context_slot[s].valid = 1'b1;
+          context_slot[s].seq = age;
+          context_slot[s].point = request.point;
+          context_slot[s].side[0] = '{node: request.a, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
+                                       parent: 0, size: 0, read_at: 0};
+          context_slot[s].side[1] = '{node: request.b, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
+                                       parent: 0, size: 0, read_at: 0};
+          age++;
+          return;
+        end
+      end
+      $fatal(1, "union request without a free context");
+    endfunction
+
+    function automatic void push_hint(input int point, input int value);
+      if (hint_count < hint_depth) begin
+        hint_point[hint_count] = point;
+        hint_value[hint_count] = value;
+        hint_count++;
+      end else begin
+        hints_dropped++;
+      end
+    endfunction
+
+    function automatic void retire(input int child, input int root);
+      for (int b = 0; b < 2; b++) begin
+        for (int l = 0; l < lanes; l++) begin
+          if (lane_root[b][l] == child) begin
+            lane_root[b][l] = root;
+          end
+        end
+      end
+    endfunction
+
+    function automatic bit in_flight(input int node);
+      for (int f = 0; f < flight_entries; f++) begin
+        if (flight[f].valid && (flight[f].root[0] == node || flight[f].root[1] == node)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // newest in-flight link whose merged set holds this root
+    function automatic int covering(input int node);
+      int newest;
+      newest = -1;
+      for (int f = 0; f < flight_entries; f++) begin
+        if (flight[f].valid) begin
+          for (int c = 0; c < flight[f].held_count; c++) begin
+            if (flight[f].held[c] == node && (newest < 0 || flight[f].issued > flight[newest].issued)) begin
+              newest = f;
+            end
+          end
+        end
+      end
+      return newest;
+    endfunction
+
+    function automatic bit add_held(input int entry, input int node);
+      for (int c = 0; c < flight[entry].held_count; c++) begin
+        if (flight[entry].held[c] == node) begin
+          return 1'b1;
+        end
+      end
+      if (flight[entry].held_count >= COVERS) begin
+        return 1'b0;
+      end
+      flight[entry].held[flight[entry].held_count] = node;
+      flight[entry].held_count++;
+      return 1'b1;
+    endfunction
+
+    // one cycle: writeback, issue, find reads, then halving writes
+    function automatic void union_step(input int t);
+      bit bank_used [2];
+      int oldest;
+      int order [MAX_CONTEXTS];
+      int used;
+      int free_entry;
+      int node;
+      int bank;
+      bit conflict;
+      int child_side;
+      int source [2];
+      int root [2];
+      int root_size [2];
+      if (ideal_union) begin
+        return;
+      end
+      bank_used[0] = 1'b0;
+      bank_used[1] = 1'b0;
+
+      // writeback of the oldest linked entry
+      oldest = -1;
+      for (int f = 0; f < flight_entries; f++) begin
+        if (flight[f].valid && flight[f].write_from <= t) begin
+          if (oldest < 0 || flight[f].write_from < flight[oldest].write_from) begin
+            oldest = f;
+          end
+        end
+      end
+      if (oldest >= 0) begin
+        if (!flight[oldest].child_written) begin
+          node = flight[oldest].child;
+          if (!bank_used[node & 1]) begin
+            bank_used[node & 1] = 1'b1;
+            parent[node] = flight[oldest].parent;
+            last_write[node] = t;
+            flight[oldest].child_written = 1'b1;
+          end
+        end
+        if (!flight[oldest].parent_written) begin
+          node = flight[oldest].parent;
+          if (!bank_used[node & 1]) begin
+            bank_used[node & 1] = 1'b1;
+            size[node] = flight[oldest].size[0] + flight[oldest].size[1];
+            last_write[node] = t;
+            flight[oldest].parent_written = 1'b1;
+          end else begin
+            parent_denied++;
+          end
+        end
+        if (flight[oldest].child_written && flight[oldest].parent_written) begin
+          flight[oldest].valid = 1'b0;
+          links++;
+          retire(flight[oldest].child, flight[oldest].parent);
+          push_hint(flight[oldest].point, flight[oldest].parent);
+        end
+      end
+
+      // contexts by age
+      used = 0;
+      for (int s = 0; s < contexts; s++) begin
+        if (context_slot[s].valid) begin
+          order[used] = s;
+          used++;
+        end
+      end
+      for (int i = 1; i < used; i++) begin
+        for (int j = i; j > 0 && context_slot[order[j-1]].seq > context_slot[order[j]].seq; j--) begin
+          node = order[j];
+          order[j] = order[j-1];
+          order[j-1] = node;
+        end
+      end
+
+      // issue: the oldest context whose two roots are registered
+      if (used > 0) begin
+        automatic int s = order[0];
+        if (context_slot[s].side[0].state == WALK_DONE && context_slot[s].side[1].state == WALK_DONE) begin
+          conflict = 1'b0;
+          for (int k = 0; k < 2; k++) begin
+            node = context_slot[s].side[k].node;
+            source[k] = forward ? covering(node) : -1;
+            root[k] = node;
+            root_size[k] = context_slot[s].side[k].size;
+            if (source[k] >= 0) begin
+              root[k] = flight[source[k]].parent;
+              root_size[k] = flight[source[k]].size[0] + flight[source[k]].size[1];
+            end else if (in_flight(node) || last_write[node] >= context_slot[s].side[k].read_at) begin
+              conflict = 1'b1;
+            end
+          end
+          free_entry = -1;
+          for (int f = flight_entries - 1; f >= 0; f--) begin
+            if (!flight[f].valid) begin
+              free_entry = f;
+            end
+          end
+          if (!conflict && root[0] == root[1]) begin
+            redundant++;
+            push_hint(context_slot[s].point, root[0]);
+            context_slot[s].valid = 1'b0;
+          end else if (conflict || free_entry < 0) begin
+            replays++;
+            for (int k = 0; k < 2; k++) begin
+              context_slot[s].side[k].state = WALK_READ;
+              context_slot[s].side[k].halve = 1'b0;
+              context_slot[s].side[k].ready = t + 1;
+            end
+          end else begin
+            child_side = root[0] > root[1] ? 0 : 1;
+            flight[free_entry].valid = 1'b1;
+            flight[free_entry].point = context_slot[s].point;
+            flight[free_entry].root[0] = root[0];
+            flight[free_entry].root[1] = root[1];
+            flight[free_entry].size[0] = root_size[0];
+            flight[free_entry].size[1] = root_size[1];
+            flight[free_entry].child = root[child_side];
+            flight[free_entry].parent = root[1 - child_side];
+            flight[free_entry].write_from = t + 2;
+            flight[free_entry].child_written = 1'b0;
+            flight[free_entry].parent_written = 1'b0;
+            flight[free_entry].issued = t;
+            flight[free_entry].held_count = 0;
+            for (int k = 0; k < 2; k++) begin
+              void'(add_held(free_entry, root[k]));
+              void'(add_held(free_entry, context_slot[s].side[k].node));
+              if (source[k] >= 0) begin
+                forwards++;
+                for (int c = 0; c < flight[source[k]].held_count; c++) begin
+                  if (!add_held(free_entry, flight[source[k]].held[c])) begin
+                    $fatal(1, "in-flight merge covers more than %0d roots", COVERS);
+                  end
+                end
+              end
+            end
+            context_slot[s].valid = 1'b0;
+          end
+        end
+      end
+
+      // find: step each side whose data is registered, then read
+      for (int i = 0; i < used; i++) begin
+        automatic int s = order[i];
+        if (!context_slot[s].valid) begin
+          continue;
+        end
+        for (int k = 0; k < FIND_SIDES; k++) begin
+          if (context_slot[s].side[k].state == WALK_WAIT && context_slot[s].side[k].ready <= t) begin
+            node = context_slot[s].side[k].node;
+            if (context_slot[s].side[k].parent == node) begin
+              context_slot[s].side[k].state = WALK_DONE;
+            end else if (!context_slot[s].side[k].halve) begin
+              context_slot[s].side[k].low = node;
+              context_slot[s].side[k].node = context_slot[s].side[k].parent;
+              context_slot[s].side[k].halve = 1'b1;
+              context_slot[s].side[k].state = WALK_READ;
+              context_slot[s].side[k].ready = t + 1;
+            end else begin
+              if (new_halves < MAX_HALVES) begin
+                new_halve_node[new_halves] = context_slot[s].side[k].low;
+                new_halve_value[new_halves] = context_slot[s].side[k].parent;
+                new_halves++;
+              end
+              context_slot[s].side[k].node = context_slot[s].side[k].parent;
+              context_slot[s].side[k].halve = 1'b0;
+              context_slot[s].side[k].state = WALK_READ;
+              context_slot[s].side[k].ready = t + 1;
+            end
+          end
+        end
+        if (context_slot[s].side[0].state != WALK_DONE && context_slot[s].side[0].node == context_slot[s].side[1].node) begin
+          redundant++;
+          push_hint(context_slot[s].point, context_slot[s].side[0].node);
+          context_slot[s].valid = 1'b0;
+          continue;
+        end
+        for (int k = 0; k < FIND_SIDES; k++) begin
+          if (context_slot[s].side[k].state == WALK_READ && context_slot[s].side[k].ready <= t) begin
+            node = context_slot[s].side[k].node;
+            bank = node & 1;
+            if (!bank_used[bank]) begin
+              bank_used[bank] = 1'b1;
+              context_slot[s].side[k].parent = parent[node];
+              context_slot[s].side[k].size = size[node];
+              context_slot[s].side[k].read_at = t;
+              context_slot[s].side[k].state = WALK_WAIT;
+              context_slot[s].side[k].ready = t + 1;
+            end else begin
+              parent_denied++;
+            end
+          end
+        end
+      end
+
+      // halving writes found last cycle take what the reads left, or are dropped
+      for (int i = 0; i < halves; i++) begin
+        node = halve_node[i];
+        if (!bank_used[node & 1]) begin
+          bank_used[node & 1] = 1'b1;
+          parent[node] = halve_value[i];
+          last_write[node] = t;
+        end else begin
+          halves_dropped++;
+        end
+      end
+      for (int i = 0; i < new_halves; i++) begin
+        halve_node[i] = new_halve_node[i];
+        halve_value[i] = new_halve_value[i];
+      end
+      halves = new_halves;
+      new_halves = 0;
+
+      used = int'(bank_used[0]) + int'(bank_used[1]);
+      parent_accesses += used;
+      if (used > parent_peak) begin
+        parent_peak = used;
+      end
+    endfunction
+
+    function automatic int find_root(input int node);
+      int x;
+      x = node;
+      while (parent[x] != x) begin
+        x = parent[x];
+      end
+      return x;
+    endfunction
+
+    // lanes of a batch, read from the key buffer and the coordinate words
+    function automatic void lane_load(input int b, input int buffer, input bit key_busy [2], inout bit coord_busy [2]);
+      int position;
+      int point;
+      if (lane_coords_read[buffer] < lane_keys_read[buffer]) begin
+        point = lane_point[buffer][lane_coords_read[buffer]];
+        if (!coord_busy[point & 1]) begin
+          coord_busy[point & 1] = 1'b1;
+          lane_root[buffer][lane_coords_read[buffer]] = filter ? hint[point] : point;
+          lane_class[buffer][lane_coords_read[buffer]] = lane_coords_read[buffer];
+          lane_coords_read[buffer]++;
+        end
+      end
+      if (lane_keys_read[buffer] < batch_size[b]) begin
+        position = batch_first[b] + lane_keys_read[buffer];
+        if (!key_busy[position & 1]) begin
+          lane_point[buffer][lane_keys_read[buffer]] = sorted[position];
+          lane_keys_read[buffer]++;
+        end
+      end
+      if (lane_coords_read[buffer] == batch_size[b] && lane_setup_done[buffer] < 0) begin
+        for (int i = 0; i < batch_size[b]; i++) begin
+          for (int j = 0; j < i; j++) begin
+            if (lane_root[buffer][i] == lane_root[buffer][j]) begin
+              lane_class[buffer][i] = lane_class[buffer][j];
+            end
+          end
+        end
+        lane_setup_done[buffer] = 1;
+      end
+    endfunction
+
+    // close lanes of one streamed point, grouped and filtered into requests
+    function automatic int request_list(input stage_t point, output request_t list [MAX_LANES]);
+      int buffer;
+      int b;
+      int q;
+      int position;
+      int home;
+      int own_lane;
+      int lane_position;
+      logic [MAX_LANES-1:0] enabled;
+      logic [MAX_LANES-1:0] close;
+      logic [MAX_LANES-1:0] joined;
+      bit done [MAX_LANES];
+      int merged;
+      int n;
+      b = point.batch;
+      buffer = b & 1;
+      position = point.position;
+      q = sorted[position];
+      enabled = '0;
+      close = '0;
+      for (int l = 0; l < batch_size[b]; l++) begin
+        lane_position = batch_first[b] + l;
+        if (run_of[lane_position] == run_of[position]) begin
+          enabled[l] = position > lane_position;
+        end else begin
+          enabled[l] = entry_mask[point.candidate][l];
+        end
+        if (enabled[l]) begin
+          tests++;
+          if (distance(q, lane_point[buffer][l]) <= threshold) begin
+            close[l] = 1'b1;
+          end
+        end
+      end
+      own_lane = position - batch_first[b];
+      if (own_lane >= batch_size[b]) begin
+        own_lane = -1;
+      end
+
+      // lanes already joined with q: its own class, or a lane root equal to its hint
+      joined = '0;
+      for (int l = 0; l < batch_size[b]; l++) begin
+        if (own_lane >= 0 && lane_class[buffer][l] == lane_class[buffer][own_lane]) begin
+          joined[l] = 1'b1;
+        end
+        if (filter && lane_root[buffer][l] == point.hint) begin
+          joined[l] = 1'b1;
+        end
+      end
+      for (int l = 0; l < batch_size[b]; l++) begin
+        if (joined[l]) begin
+          for (int m = 0; m < batch_size[b]; m++) begin
+            if (lane_class[buffer][m] == lane_class[buffer][l]) begin
+              joined[m] = 1'b1;
+            end
+          end
+        end
+      end
+
+      n = 0;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        done[l] = 1'b0;
+      end
+      for (int l = 0; l < batch_size[b]; l++) begin
+        if (close[l] && !done[l]) begin
+          for (int m = l; m < batch_size[b]; m++) begin
+            if (lane_class[buffer][m] == lane_class[buffer][l]) begin
+              done[m] = 1'b1;
+            end
+          end
+          if (joined[l]) begin
+            filtered++;
+          end else if (!one_request || n == 0) begin
+            list[n].point = q;
+            list[n].a = filter ? point.hint : q;
+            list[n].b = filter ? lane_root[buffer][l] : lane_point[buffer][l];
+            n++;
+          end
+        end
+      end
+
+      // every close lane is now joined through q
+      if (close != '0) begin
+        merged = -1;
+        for (int l = 0; l < batch_size[b]; l++) begin
+          if (close[l] || l == own_lane) begin
+            if (merged < 0) begin
+              merged = lane_class[buffer][l];
+            end
+          end
+        end
+        for (int l = 0; l < batch_size[b]; l++) begin
+          if (close[l] || l == own_lane) begin
+            home = lane_class[buffer][l];
+            for (int m = 0; m < batch_size[b]; m++) begin
+              if (lane_class[buffer][m] == home) begin
+                lane_class[buffer][m] = merged;
+              end
+            end
+          end
+        end
+      end
+      return n;
+    endfunction
+
+    // lookup and pair tests, then the union drain
+    function automatic void pair_phase();
+      stage_t pipe [16];
+      stage_t empty;
+      request_t pending [MAX_LANES];
+      int pending_count;
+      int pending_next;
+      int depth;
+      int issue_batch;
+      int issue_entry;
+      int issue_position;
+      int load_batch;
+      int t;
+      int last_request;
+      bit key_busy [2];
+      bit coord_busy [2];
+      bit next_key_busy [2];
+      bit next_coord_busy [2];
+      bit advance;
+      bit streamed_all;
+      int buffer;
+      int consumed_home;
+      int waiting;
+      int point;
+
+      depth = 2 + lane_stages;
+      empty = '{valid: 1'b0, batch: 0, position: 0, candidate: 0, hint: 0};
+      for (int s = 0; s < depth; s++) begin
+        pipe[s] = empty;
+      end
+      tests = 0;
+      streamed = 0;
+      stall_requests = 0;
+      stall_backpressure = 0;
+      stall_lookup = 0;
+      stall_load = 0;
+      filtered = 0;
+      redundant = 0;
+      links = 0;
+      replays = 0;
+      forwards = 0;
+      halves_dropped = 0;
+      requests = 0;
+      hints_written = 0;
+      hints_dropped = 0;
+      parent_accesses = 0;
+      parent_peak = 0;
+      parent_denied = 0;
+      lookup_queue_peak = 0;
+      union_reset();
+      pending_count = 0;
+      pending_next = 0;
+      issue_batch = 0;
+      issue_entry = batch_entry_first[0];
+      issue_position = batches > 0 ? entry_from[issue_entry] : 0;
+      load_batch = 0;
+      lane_buffer_batch[0] = -1;
+      lane_buffer_batch[1] = -1;
+      next_key_busy = '{1'b0, 1'b0};
+      next_coord_busy = '{1'b0, 1'b0};
+      last_request = 0;
+      streamed_all = batches == 0;
+      consumed_home = 0;
+      t = 0;
+
+      while (t < HORIZON) begin
+        key_busy = next_key_busy;
+        coord_busy = next_coord_busy;
+        next_key_busy = '{1'b0, 1'b0};
+        next_coord_busy = '{1'b0, 1'b0};
+
+        union_step(t);
+
+        // request stage: one union request a cycle
+        if (pending_next < pending_count) begin
+          if (union_ready()) begin
+            union_accept(pending[pending_next], t);
+            requests++;
+            if (pending_next > 0) begin
+              stall_requests++;
+            end
+            pending_next++;
+            last_request = t;
+          end else begin
+            stall_backpressure++;
+          end
+        end
+        advance = pending_next >= pending_count;
+
+        // lane buffers: a batch loads once the batch two before it has left the pipe
+        if (load_batch < batches) begin
+          automatic bit buffer_free = 1'b1;
+          buffer = load_batch & 1;
+          if (lane_buffer_batch[buffer] >= 0) begin
+            if (issue_batch <= lane_buffer_batch[buffer]) begin
+              buffer_free = 1'b0;
+            end
+            for (int s = 0; s < depth; s++) begin
+              if (pipe[s].valid && pipe[s].batch == lane_buffer_batch[buffer]) begin
+                buffer_free = 1'b0;
+              end
+            end
+          end
+          if (buffer_free) begin
+            lane_buffer_batch[buffer] = load_batch;
+            lane_keys_read[buffer] = 0;
+            lane_coords_read[buffer] = 0;
+            lane_setup_done[buffer] = -1;
+            load_batch++;
+          end
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (lane_buffer_batch[b] >= 0 && lane_setup_done[b] < 0) begin
+            lane_load(lane_buffer_batch[b], b, key_busy, coord_busy);
+          end
+        end
+
+        // hint writes in idle cycles of their coordinate bank
+        for (int i = 0; i < hint_count; i++) begin
+          point = hint_point[i];
+          if (!coord_busy[point & 1]) begin
+            coord_busy[point & 1] = 1'b1;
+            hint[point] = hint_value[i];
+            hints_written++;
+            for (int j = i; j < hint_count - 1; j++) begin
+              hint_point[j] = hint_point[j+1];
+              hint_value[j] = hint_value[j+1];
+            end
+            hint_count--;
+            break;
+          end
+        end
+
+        // pipeline advance and issue of the next streamed point
+        if (advance) begin
+          if (pipe[depth-1].valid) begin
+            pending_count = request_list(pipe[depth-1], pending);
+            pending_next = 0;
+            if (pending_count == 0) begin
+              last_request = t;
+            end
+          end else begin
+            pending_count = 0;
+            pending_next = 0;
+          end
+          for (int s = depth - 1; s > 0; s--) begin
+            pipe[s] = pipe[s-1];
+          end
+          pipe[0] = empty;
+          if (pipe[1].valid) begin
+            point = sorted[pipe[1].position];
+            next_coord_busy[point & 1] = 1'b1;
+            pipe[1].hint = hint[point];
+          end
+
+          // skip empty ranges, then issue if the batch is ready
+          while (!streamed_all && issue_position >= entry_to[issue_entry]) begin
+            issue_entry++;
+            if (issue_entry >= batch_entry_first[issue_batch + 1]) begin
+              issue_batch++;
+              if (issue_batch >= batches) begin
+                streamed_all = 1'b1;
+              end
+            end
+            if (!streamed_all) begin
+              issue_position = entry_from[issue_entry];
+            end
+          end
+          if (!streamed_all) begin
+            buffer = issue_batch & 1;
+            if (t < batch_ready[issue_batch]) begin
+              stall_lookup++;
+            end else if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
+              stall_load++;
+            end else begin
+              pipe[0] = '{valid: 1'b1, batch: issue_batch, position: issue_position, candidate: issue_entry, hint: 0};
+              next_key_busy[issue_position & 1] = 1'b1;
+              issue_position++;
+              streamed++;
+            end
+          end
+        end
+
+        // queue of found runs not yet streamed
+        while (!streamed_all && consumed_home < batch_home_last[issue_batch] && consumed_home < runs) begin
+          consumed_home++;
+        end
+        waiting = 0;
+        for (int h = consumed_home; h < runs && lookup_ready[h] <= t; h++) begin
+          waiting += neighbor_count[h];
+        end
+        if (waiting > lookup_queue_peak) begin
+          lookup_queue_peak = waiting;
+        end
+
+        t++;
+        if (streamed_all && pending_next >= pending_count) begin
+          automatic bit pipe_empty = 1'b1;
+          for (int s = 0; s < depth; s++) begin
+            if (pipe[s].valid) begin
+              pipe_empty = 1'b0;
+            end
+          end
+          if (pipe_empty) begin
+            break;
+          end
+        end
+      end
+      if (t >= HORIZON) begin
+        $fatal(1, "pair phase still running after %0d cycles", HORIZON);
+      end
+      cycles_pairs = last_request + 1;
+
+      // union drain
+      while (!union_idle() && t < HORIZON) begin
+        union_step(t);
+        t++;
+      end
+      if (t >= HORIZON) begin
+        $fatal(1, "union unit still busy after %0d cycles", HORIZON);
+      end
+      cycles_drain = t - cycles_pairs;
+      lane_efficiency = cycles_pairs > 0 ? real'(tests) / (real'(lanes) * real'(cycles_pairs)) : 0.0;
+    endfunction
+
+    // labels and the label unit's parent reads, overlapped with the next tile
+    function automatic void emit_labels();
+      int root;
+      int reads [2];
+      int x;
+      reads[0] = 0;
+      reads[1] = 0;
+      for (int i = 0; i < count; i++) begin
+        x = i;
+        reads[x & 1]++;
+        while (parent[x] != x) begin
+          x = parent[x];
+          reads[x & 1]++;
+        end
+        root = x;
+        label[i] = {(size[root] > 127 ? 7'd127 : 7'(size[root])), 9'(root)};
+      end
+      cycles_labels = (reads[0] > reads[1] ? reads[0] : reads[1]) + POINTS / 2;
+    endfunction
+
+    function automatic void run_tile();
+      sort_keys();
+      scan_runs();
+      lookup_runs();
+      plan_batches();
+      pair_phase();
+      emit_labels();
+      cycles_latency = 8 * phase_latency;
+      cycles_interval = cycles_ingest + cycles_prefix + cycles_scatter + cycles_run_scan + cycles_pairs
+                        + cycles_drain + cycles_latency;
+    endfunction
+
+  endclass
+
+endpackage
