@@ -22,4 +22,227 @@ module pcc_label (
   input  logic [1:0][31:0]     parent_rdata
 );
 
+  // tile state
+  logic       reading;
+  logic [9:0] count;
+  logic [5:0] beat;
+  logic [5:0] last_beat;
+  logic [7:0] needed;
+
+  logic [15:0] assembly [8];
+  logic [7:0]  filled;
+  logic        assembled;
+
+  logic       initializing;
+  logic [7:0] init_word;
+
+  // two walkers, one for the even and one for the odd points of a beat
+  logic [1:0] want;
+  logic [1:0] pending;
+  logic [8:0] address [2];
+  logic [2:0] slot [2];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      needed[j] = {1'b0, beat, 3'(j)} < count;
+    end
+  end
+
+  // follow parents until a word points to itself
+  logic [1:0] found;
+  logic [15:0] found_label [2];
+  logic [2:0] next_slot [2];
+  logic [1:0] request;
+  logic [8:0] request_address [2];
+  logic [1:0] grant;
+
+  always_comb begin
+    // the word's upper bits are always zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    for (int w = 0; w < 2; w++) begin
+      word = parent_rdata[address[w][0]];
+      found[w] = pending[w] && word[8:0] == address[w];
+      found_label[w] = {word[18:16] != 3'd0 ? 7'd127 : word[15:9], address[w]};
+      next_slot[w] = slot[w] + 3'd2;
+      if (pending[w] && !found[w]) begin
+        request[w] = 1'b1;
+        request_address[w] = word[8:0];
+      end else if (found[w]) begin
+        request[w] = !slot[w][2] || !slot[w][1] ? {1'b0, beat, next_slot[w]} < count : 1'b0;
+        request_address[w] = {beat, next_slot[w]};
+      end else begin
+        request[w] = want[w];
+        request_address[w] = address[w];
+      end
+    end
+    grant[0] = request[0];
+    grant[1] = request[1] && !(request[0] && request_address[0][0] == request_address[1][0]);
+  end
+
+  // banks
+  always_comb begin
+    parent_ce = '0;
+    parent_we = '0;
+    parent_addr = '0;
+    parent_wdata = '0;
+    if (initializing) begin
+      parent_ce = 2'b11;
+      parent_we = 2'b11;
+      parent_addr[0] = init_word;
+      parent_addr[1] = init_word;
+      parent_wdata[0] = {13'd0, 10'd1, init_word, 1'b0};
+      parent_wdata[1] = {13'd0, 10'd1, init_word, 1'b1};
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (grant[w]) begin
+          parent_ce[request_address[w][0]] = 1'b1;
+          parent_addr[request_address[w][0]] = request_address[w][8:1];
+        end
+      end
+    end
+  end
+
+  // beat assembly
+  logic [7:0] next_filled;
+  logic       complete;
+  logic       transfer;
+  logic       final_beat;
+
+  always_comb begin
+    next_filled = filled;
+    for (int w = 0; w < 2; w++) begin
+      if (found[w]) begin
+        next_filled[slot[w]] = 1'b1;
+      end
+    end
+    complete = reading && (next_filled & needed) == needed;
+    final_beat = beat == last_beat;
+    transfer = (complete || assembled) && (!label_valid || label_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (found[w]) begin
+        assembly[slot[w]] <= found_label[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      for (int j = 0; j < 8; j++) begin
+        label_data[16*j +: 16] <= assembly[j];
+        if (found[0] && slot[0] == 3'(j)) begin
+          label_data[16*j +: 16] <= found_label[0];
+        end
+        if (found[1] && slot[1] == 3'(j)) begin
+          label_data[16*j +: 16] <= found_label[1];
+        end
+      end
+      label_keep <= needed;
+      label_last <= final_beat;
+    end
+  end
+
+  // walkers and beat order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      assembled <= 1'b0;
+      want <= '0;
+      pending <= '0;
+      filled <= '0;
+      label_valid <= 1'b0;
+    end else begin
+      if (start && !busy) begin
+        reading <= 1'b1;
+        count <= point_count;
+        beat <= '0;
+        last_beat <= point_count == 10'd0 ? 6'd0 : 6'((point_count - 10'd1) >> 3);
+        filled <= '0;
+        for (int w = 0; w < 2; w++) begin
+          want[w] <= 10'(w) < point_count;
+          address[w] <= 9'(w);
+          slot[w] <= 3'(w);
+        end
+        pending <= '0;
+      end else if (reading) begin
+        for (int w = 0; w < 2; w++) begin
+          address[w] <= request_address[w];
+          pending[w] <= grant[w];
+          want[w] <= request[w] && !grant[w];
+          if (found[w]) begin
+            slot[w] <= next_slot[w];
+          end
+        end
+        filled <= next_filled;
+
+        // the last beat may wait for the output while the banks are reinitialized
+        if (complete && final_beat) begin
+          reading <= 1'b0;
+          assembled <= !transfer;
+        end else if (transfer) begin
+          beat <= beat + 6'd1;
+          filled <= '0;
+          for (int w = 0; w < 2; w++) begin
+            want[w] <= {1'b0, beat + 6'd1, 3'(w)} < count;
+            address[w] <= {beat + 6'd1, 3'(w)};
+            slot[w] <= 3'(w);
+          end
+        end
+      end else if (transfer) begin
+        assembled <= 1'b0;
+      end
+
+      if (transfer) begin
+        label_valid <= 1'b1;
+      end else if (label_ready) begin
+        label_valid <= 1'b0;
+      end
+    end
+  end
+
+  // reinitialize the forest after the last read, or on request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      initializing <= 1'b0;
+      init_word <= '0;
+      read_done <= 1'b0;
+      init_done <= 1'b0;
+    end else begin
+      read_done <= reading && complete && final_beat;
+      init_done <= initializing && init_word == 8'd255;
+      if ((reading && complete && final_beat) || (init_start && !busy)) begin
+        initializing <= 1'b1;
+        init_word <= '0;
+      end else if (initializing) begin
+        initializing <= init_word != 8'd255;
+        init_word <= init_word + 8'd1;
+      end
+    end
+  end
+
+  // busy from start until the last beat is taken and the banks are fresh
+  logic next_busy;
+
+  assign next_busy = reading || assembled || transfer || (label_valid && !label_ready)
+                     || (initializing && init_word != 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= start || init_start || next_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((start || init_start) && busy))
+        else $error("%m: start while busy");
+    end
+  end
+
 endmodule
