@@ -1,4 +1,4 @@
-module tb_hist_rmw;
+module pcc_hist_rmw_tb;
 
   logic        clk;
   logic        rst_n;
@@ -220,12 +220,12 @@ module tb_hist_rmw;
       errors = errors + 1;
       $display("no forwarding was exercised");
     end
-    $display("tb_hist_rmw: %0d cycles compared, %0d forwarded", checks, forwards);
+    $display("pcc_hist_rmw_tb: %0d cycles compared, %0d forwarded", checks, forwards);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");
-      $error("tb_hist_rmw: %0d mismatches", errors);
+      $error("pcc_hist_rmw_tb: %0d mismatches", errors);
     end
     $finish;
   end

@@ -1,4 +1,4 @@
-module tb_ingest_sort;
+module pcc_ingest_sort_tb;
   import pcc_pkg::*;
 
   logic        clk;
@@ -316,12 +316,12 @@ module tb_ingest_sort;
       run_tile($urandom_range(512), $urandom_range(40, 100), $urandom_range(1, 20000), 4'($urandom_range(15)));
     end
 
-    $display("tb_ingest_sort: %0d tiles", tiles);
+    $display("pcc_ingest_sort_tb: %0d tiles", tiles);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");
-      $error("tb_ingest_sort: %0d errors", errors);
+      $error("pcc_ingest_sort_tb: %0d errors", errors);
     end
     $finish;
   end
