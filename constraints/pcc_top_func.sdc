@@ -1,0 +1,62 @@
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# clk
+create_clock -name clk -period 833 [get_ports clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+source $constraints_dir/pcc_common.sdc
+
+# mode
+# Functional mode holds the scan enable and the test mode low. The flow leaves both
+# free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
+if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# ingress from the adjacent front end, s_axis_tready included
+set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tdest[*] s_axis_tlast}]
+set_input_delay {*}$core_clock -max 330 $ingress_inputs
+set_input_delay {*}$core_clock -min 0 $ingress_inputs
+set_output_delay {*}$core_clock -max 330 [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+
+# egress to the tracker across the die, m_axis_tready included
+set egress_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast}]
+set_output_delay {*}$core_clock -max 415 $egress_outputs
+set_output_delay {*}$core_clock -min 0 $egress_outputs
+set_input_delay {*}$core_clock -max 415 [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
+
+# register ring
+set ring_clock [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_frame[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_frame[*]}]
+set_input_delay {*}$ring_clock -max 4500 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 4500 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# scan ports
+# The chains are only read in shift mode, where the outputs are timed. In functional
+# mode the last flop of each chain drives scan_out as well as its own logic.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# crossings between clk and ring_clk
+# Four-phase handshakes with two-flop synchronizers and held data. The bound keeps
+# held data ahead of its request at the far side, whatever the clock trees.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# raw resets
+# rst_n and ring_rst_n are asynchronous. The top synchronizes them for its own logic
+# and hands them raw to every slice. The bound keeps their spread within one cycle.
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

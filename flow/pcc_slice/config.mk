@@ -1,0 +1,47 @@
+export DESIGN_NAME = pcc_slice
+export DESIGN_NICKNAME = pcc_slice
+export PLATFORM = asap7
+export FLOW_DIR = $(FLOW_REPO)/flow
+
+# netlist and constraints (synthesis writes 1_2_yosys.v itself)
+export VERILOG_FILES = $(FLOW_REPO)/rtl/pcc_slice.sv
+export SDC_FILE = $(FLOW_SDC)
+
+# cells and corners
+# LVT comes first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export MACROS = fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNER = WC
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# 140 by 120 um to start: the outline follows from 62% utilization once the slice
+# has been synthesized at full size.
+export DIE_AREA = 0 0 140.022 119.88
+export CORE_AREA = 0.54 0.54 139.482 119.34
+export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_slice/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pcc_slice/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export DONT_BUFFER_PORTS = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_REPORT_METRICS = 1
