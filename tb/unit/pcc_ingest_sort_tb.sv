@@ -215,6 +215,33 @@ module pcc_ingest_sort_tb;
       $display("tile %0d: %0d drops counted, %0d expected", tiles, dropped_count, expected_drops);
     end
 
+    // digit 0 counts, even points in hist0 and odd points in hist1
+    repeat (3) @(posedge clk);
+    #1;
+    for (int w = 0; w < 64; w++) begin
+      for (int f = 0; f < 4; f++) begin
+        int expected [2];
+        logic [15:0] seen [2];
+        expected[0] = 0;
+        expected[1] = 0;
+        for (int i = 0; i < numbered; i++) begin
+          if (key_of[i][7:0] == 8'(4 * w + f)) begin
+            expected[i % 2]++;
+          end
+        end
+        seen[0] = u_sort.g_rmw[0].u_rmw.written[w] ? u_mem_hist0.u_macro.mem[w][16*f +: 16] : 16'd0;
+        seen[1] = u_sort.g_rmw[1].u_rmw.written[w] ? u_mem_hist1.u_macro.mem[w][16*f +: 16] : 16'd0;
+        for (int r = 0; r < 2; r++) begin
+          if (seen[r] !== 16'(expected[r])) begin
+            errors++;
+            if (errors < 10) begin
+              $display("tile %0d hist%0d bucket %0d: count %0d, expected %0d", tiles, r, 4 * w + f, seen[r], expected[r]);
+            end
+          end
+        end
+      end
+    end
+
     // sort
     sort_start = 1'b1;
     sort_cycles = 0;
