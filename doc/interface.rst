@@ -303,8 +303,10 @@ which is empty when valid is low.
 The host sends a request in a slot and at least one empty slot behind it, and
 waits for the response before it sends the next request. Every request gets
 exactly one response or error response at ``ring_out``, with the request's
-``node`` and ``addr``. A response rides in the first empty slot that passes
-the node after the access ends. Between the top's entry and exit the ring
+``node`` and ``addr``. A node that takes a request empties its slot. The
+response rides in the first empty slot that leaves the node after the access
+ends, which is the request's own slot when the access ends at once, as it does
+for a register of the ring domain. Between the top's entry and exit the ring
 addresses slices by position, so a request seen on the ring between two nodes
 may carry another ``node`` value than the host wrote; the exit restores it.
 
