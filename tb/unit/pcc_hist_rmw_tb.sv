@@ -206,6 +206,23 @@ module pcc_hist_rmw_tb;
       step();
     end
 
+    // forget while a high word is being written, as the sort does
+    repeat (3) step();
+    wr_valid = 1'b1;
+    wr_addr = 7'd100;
+    wr_data = {$urandom, $urandom};
+    step();
+    forget = 1'b1;
+    wr_valid = 1'b1;
+    wr_addr = 7'd101;
+    wr_data = {$urandom, $urandom};
+    random_cycle(64, -1, 0, 0);
+    step();
+    repeat (500) begin
+      random_cycle(64, -1, 10, 0);
+      step();
+    end
+
     // read back every word
     repeat (3) step();
     for (int a = 0; a < 128; a++) begin
