@@ -28,16 +28,640 @@ module pcc_lookup
   input  logic [1:0][63:0] hist_rdata
 );
 
-  assign cand_valid = 1'b0;
-  assign cand_batch_end = 1'b0;
-  assign cand_key = '0;
-  assign cand_start = '0;
-  assign cand_end = '0;
-  assign run_ce = '0;
+  localparam int PREVIOUS = LANES - 1;
+  localparam int CONFIRM_DEPTH = 8;
+  localparam int OUT_DEPTH = 8;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HOME_WAIT,
+    HOME_LOAD,
+    GENERATE,
+    DRAIN,
+    FINISHED
+  } state_t;
+
+  // one bucket probe in flight
+  typedef struct packed {
+    logic       valid;
+    logic [23:0] key;
+    logic [6:0] word;
+    logic [5:0] tag;
+    logic [3:0] ignore;
+    logic [6:0] probes;
+  } probe_t;
+
+  // confirm queue entry, a candidate run or the end of a batch
+  typedef struct packed {
+    logic        batch_end;
+    logic [8:0]  run;
+    logic [23:0] key;
+  } confirm_t;
+
+  typedef struct packed {
+    logic        batch_end;
+    logic [23:0] key;
+    logic [8:0]  start;
+    logic [9:0]  stop;
+  } candidate_t;
+
+  logic [9:0] point_total;
+  logic [9:0] run_total;
+  state_t     state;
+
+  // home queue
+  logic [3:0][32:0] home_queue;
+  logic [1:0]       home_head;
+  logic [1:0]       home_tail;
+  logic [2:0]       home_count;
+  logic [9:0]       read_index;
+  logic [1:0]       read_inflight;
+  logic             read_issue;
+  logic             read_return;
+  logic             read_bank;
+  logic             read_bank_q;
+  logic [9:0]       home_index;
+  logic             home_pop;
+  logic             home_ready;
+  logic [9:0]       home_stop_next;
+  logic [23:0]      home_head_key;
+  logic [8:0]       home_next_start;
+
+  // home under lookup
+  logic [9:0]  batch_base;
+  logic [23:0] home_key;
+  logic [8:0]  home_run;
+  logic [9:0]  home_stop;
+  logic [7:0]  home_bucket;
+  logic [5:0]  home_tag;
+  logic [7:0]  load_bucket;
+  logic [5:0]  load_tag;
+  logic [2:0]  slot;
+  logic [PREVIOUS-1:0]          previous_valid;
+  logic [PREVIOUS-1:0][23:0]    previous_key;
+  logic [PREVIOUS-1:0][2:0][2:0] previous_delta;
+
+  // probe pipeline
+  probe_t [1:0] generated;
+  logic         generated_self;
+  logic         generated_token;
+  probe_t [1:0] g_probe;
+  logic         g_self;
+  logic [8:0]   g_self_run;
+  logic [23:0]  g_self_key;
+  logic         g_token;
+  probe_t [1:0] r_probe;
+  logic         r_self;
+  logic [8:0]   r_self_run;
+  logic [23:0]  r_self_key;
+  logic         r_token;
+  probe_t [1:0] retry;
+  logic [1:0]   retry_valid;
+  logic         retry_issue;
+  logic         retry_wait;
+  logic         generate_step;
+  logic         pipeline_empty;
+
+  logic [2:0]            push_valid;
+  confirm_t [2:0]        push_entry;
+  probe_t [1:0]          retry_next;
+  logic [1:0]            retry_set;
+
+  confirm_t [CONFIRM_DEPTH-1:0] confirm_queue;
+  logic [2:0]  confirm_head;
+  logic [2:0]  confirm_tail;
+  logic [3:0]  confirm_count;
+  confirm_t    confirm_entry;
+  logic        confirm_issue;
+  logic [7:0]  confirm_next_word;
+  logic        confirm_single;
+
+  logic        k_valid;
+  logic        k_token;
+  logic        k_single;
+  logic        k_bank;
+  logic [23:0] k_key;
+
+  candidate_t [OUT_DEPTH-1:0] out_queue;
+  logic [2:0]  out_head;
+  logic [2:0]  out_tail;
+  logic [3:0]  out_count;
+  logic        out_push;
+  candidate_t  out_entry;
+
+  // neighbor offsets: those that flip the bucket parity, then those that keep it
+  function automatic logic [2:0][1:0] flip_offset(input logic [2:0] index);
+    case (index)
+      3'd0: return {2'sd1, 2'sd0, 2'sd0};
+      3'd1: return {2'sd1, -2'sd1, -2'sd1};
+      3'd2: return {2'sd1, -2'sd1, 2'sd1};
+      3'd3: return {2'sd1, 2'sd1, -2'sd1};
+      3'd4: return {2'sd1, 2'sd1, 2'sd1};
+      3'd5: return {2'sd0, 2'sd1, 2'sd0};
+      default: return {2'sd0, 2'sd0, 2'sd1};
+    endcase
+  endfunction
+
+  function automatic logic [2:0][1:0] same_offset(input logic [2:0] index);
+    case (index)
+      3'd0: return {2'sd1, 2'sd0, -2'sd1};
+      3'd1: return {2'sd1, 2'sd0, 2'sd1};
+      3'd2: return {2'sd1, -2'sd1, 2'sd0};
+      3'd3: return {2'sd1, 2'sd1, 2'sd0};
+      3'd4: return {2'sd0, 2'sd1, -2'sd1};
+      default: return {2'sd0, 2'sd1, 2'sd1};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] widen(input logic [1:0] offset);
+    return {{6{offset[1]}}, offset};
+  endfunction
+
+  // offsets are {dz, dy, dx}, each -1, 0 or +1 in two bits
+  function automatic logic [7:0] offset_bucket(input logic [2:0][1:0] offset);
+    return widen(offset[0]) + 8'd195 * widen(offset[1]) + 8'd17 * widen(offset[2]);
+  endfunction
+
+  function automatic logic [5:0] offset_tag(input logic [1:0] dy, input logic [1:0] dz);
+    return {{4{dy[1]}}, dy} + 6'd5 * {{4{dz[1]}}, dz};
+  endfunction
+
+  function automatic logic [23:0] offset_key(input logic [23:0] key, input logic [2:0][1:0] offset);
+    logic [7:0] x;
+    logic [7:0] y;
+    logic [7:0] z;
+    for (int b = 0; b < 8; b++) begin
+      x[b] = key[3*b];
+      y[b] = key[3*b+1];
+      z[b] = key[3*b+2];
+    end
+    return morton(x + widen(offset[0]), y + widen(offset[1]), z + widen(offset[2]));
+  endfunction
+
+  // axis distance from an earlier home: 0 far, else 4 + (-2 .. 2)
+  function automatic logic [2:0] axis_delta(input logic [7:0] home, input logic [7:0] other);
+    logic [7:0] difference;
+    difference = home - other;
+    case (difference)
+      8'd254: return 3'd2;
+      8'd255: return 3'd3;
+      8'd0: return 3'd4;
+      8'd1: return 3'd5;
+      8'd2: return 3'd6;
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  // the cell home + offset lies in the earlier home's own or forward cells
+  function automatic logic covered(input logic [2:0][2:0] delta, input logic [2:0][1:0] offset);
+    logic [2:0][2:0] sum;
+    logic            near;
+    logic [2:0]      minus;
+    logic [2:1]      plus;
+    near = 1'b1;
+    for (int a = 0; a < 3; a++) begin
+      sum[a] = delta[a] + {offset[a][1], offset[a]};
+      near = near && delta[a] != 3'd0 && sum[a] >= 3'd3 && sum[a] <= 3'd5;
+      minus[a] = sum[a] == 3'd3;
+    end
+    plus[1] = sum[1] == 3'd5;
+    plus[2] = sum[2] == 3'd5;
+    return near && (plus[2] || (!minus[2] && !plus[2] && (plus[1] || (!minus[1] && !plus[1] && !minus[0]))));
+  endfunction
+
+  function automatic logic [2:0][2:0] key_delta(input logic [23:0] home, input logic [23:0] other);
+    logic [2:0][7:0] h;
+    logic [2:0][7:0] o;
+    logic [2:0][2:0] delta;
+    for (int b = 0; b < 8; b++) begin
+      for (int a = 0; a < 3; a++) begin
+        h[a][b] = home[3*b+a];
+        o[a][b] = other[3*b+a];
+      end
+    end
+    for (int a = 0; a < 3; a++) begin
+      delta[a] = axis_delta(h[a], o[a]);
+    end
+    return delta;
+  endfunction
+
   assign run_we = '0;
-  assign run_addr = '0;
   assign run_wdata = '0;
-  assign hist_ren = '0;
-  assign hist_raddr = '0;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      point_total <= point_count;
+      run_total <= run_count;
+    end
+  end
+
+  // run reader, one entry a cycle in run order, ahead of the homes
+  assign read_bank = read_index[0];
+  assign read_issue = state != IDLE && state != FINISHED && read_index < run_total
+                   && {1'b0, home_count} + {1'b0, read_inflight} < 4'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      read_inflight <= '0;
+      read_return <= 1'b0;
+      home_head <= '0;
+      home_tail <= '0;
+      home_count <= '0;
+    end else if (start) begin
+      read_index <= '0;
+      read_inflight <= '0;
+      read_return <= 1'b0;
+      home_head <= '0;
+      home_tail <= '0;
+      home_count <= '0;
+    end else begin
+      read_return <= read_issue;
+      if (read_issue) begin
+        read_index <= read_index + 10'd1;
+      end
+      read_inflight <= read_inflight + {1'b0, read_issue} - {1'b0, read_return};
+      if (read_return) begin
+        home_tail <= home_tail + 2'd1;
+      end
+      if (home_pop) begin
+        home_head <= home_head + 2'd1;
+      end
+      home_count <= home_count + {2'd0, read_return} - {2'd0, home_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_q <= read_bank;
+    if (read_return) begin
+      home_queue[home_tail] <= run_rdata[read_bank_q][32:0];
+    end
+  end
+
+  assign home_head_key = home_queue[home_head][32:9];
+  assign home_next_start = home_queue[home_head + 2'd1][8:0];
+  assign home_ready = home_count >= 3'd2 || (home_count == 3'd1 && home_index + 10'd1 == run_total);
+  assign home_stop_next = (home_index + 10'd1 == run_total) ? point_total : {1'b0, home_next_start};
+
+  pcc_run_hash u_hash (
+    .key    (home_head_key),
+    .bucket (load_bucket),
+    .tag    (load_tag)
+  );
+
+  // batch and home sequencing
+  assign pipeline_empty = !g_probe[0].valid && !g_probe[1].valid && !g_self && !g_token
+                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && retry_valid == '0;
+  assign generate_step = state == GENERATE && retry_valid == '0 && confirm_count <= 4'd2;
+  assign home_pop = generate_step && slot == 3'd6 && home_stop <= batch_base + 10'(LANES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (start) begin
+      state <= HOME_WAIT;
+    end else begin
+      case (state)
+        HOME_WAIT: begin
+          if (batch_base >= point_total) begin
+            state <= FINISHED;
+          end else if (home_ready) begin
+            state <= HOME_LOAD;
+          end
+        end
+        HOME_LOAD: state <= GENERATE;
+        GENERATE: begin
+          if (generate_step && slot == 3'd6) begin
+            if (home_stop >= batch_base + 10'(LANES) || home_stop == point_total) begin
+              state <= DRAIN;
+            end else begin
+              state <= HOME_WAIT;
+            end
+          end
+        end
+        DRAIN: begin
+          if (pipeline_empty && confirm_count <= 4'd2) begin
+            state <= HOME_WAIT;
+          end
+        end
+        default: state <= state;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      home_index <= '0;
+      batch_base <= '0;
+      previous_valid <= '0;
+      slot <= '0;
+    end else if (start) begin
+      home_index <= '0;
+      batch_base <= '0;
+      previous_valid <= '0;
+      slot <= '0;
+    end else begin
+      if (home_pop) begin
+        home_index <= home_index + 10'd1;
+      end
+      if (state == HOME_LOAD) begin
+        slot <= '0;
+      end else if (generate_step) begin
+        slot <= slot + 3'd1;
+      end
+      if (generate_step && slot == 3'd6) begin
+        previous_valid <= PREVIOUS'({previous_valid, 1'b1});
+      end
+      if (state == DRAIN && pipeline_empty && confirm_count <= 4'd2) begin
+        batch_base <= batch_base + 10'(LANES);
+        previous_valid <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HOME_WAIT) begin
+      home_key <= home_head_key;
+      home_run <= home_index[8:0];
+      home_stop <= home_stop_next;
+      home_bucket <= load_bucket;
+      home_tag <= load_tag;
+      for (int j = 0; j < PREVIOUS; j++) begin
+        previous_delta[j] <= key_delta(home_head_key, previous_key[j]);
+      end
+    end
+    if (generate_step && slot == 3'd6) begin
+      previous_key <= (PREVIOUS*24)'({previous_key, home_key});
+    end
+  end
+
+  // probe generation, two neighbor cells a cycle in opposite register files
+  always_comb begin
+    logic [2:0][1:0] flip;
+    logic [2:0][1:0] same;
+    logic            flip_covered;
+    logic            same_covered;
+    logic            self_covered;
+    logic [7:0]      flip_bucket;
+    logic [7:0]      same_bucket;
+    flip = flip_offset(slot);
+    same = same_offset(slot);
+    flip_covered = 1'b0;
+    same_covered = 1'b0;
+    self_covered = 1'b0;
+    for (int j = 0; j < PREVIOUS; j++) begin
+      flip_covered = flip_covered || (previous_valid[j] && covered(previous_delta[j], flip));
+      same_covered = same_covered || (previous_valid[j] && covered(previous_delta[j], same));
+      self_covered = self_covered || (previous_valid[j] && covered(previous_delta[j], '0));
+    end
+    flip_bucket = home_bucket + offset_bucket(flip);
+    same_bucket = home_bucket + offset_bucket(same);
+    generated = '0;
+    generated[flip_bucket[0]].valid = !flip_covered;
+    generated[flip_bucket[0]].key = offset_key(home_key, flip);
+    generated[flip_bucket[0]].word = flip_bucket[7:1];
+    generated[flip_bucket[0]].tag = home_tag + offset_tag(flip[1], flip[2]);
+    generated[same_bucket[0]].valid = slot != 3'd6 && !same_covered;
+    generated[same_bucket[0]].key = offset_key(home_key, same);
+    generated[same_bucket[0]].word = same_bucket[7:1];
+    generated[same_bucket[0]].tag = home_tag + offset_tag(same[1], same[2]);
+    generated_self = slot == 3'd6 && !self_covered;
+    generated_token = state == DRAIN && pipeline_empty && confirm_count <= 4'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g_probe <= '0;
+      g_self <= 1'b0;
+      g_token <= 1'b0;
+    end else if (start) begin
+      g_probe <= '0;
+      g_self <= 1'b0;
+      g_token <= 1'b0;
+    end else if (retry_wait) begin
+      g_probe <= g_probe;
+    end else if (generate_step) begin
+      g_probe <= generated;
+      g_self <= generated_self;
+      g_token <= 1'b0;
+    end else begin
+      g_probe <= '0;
+      g_self <= 1'b0;
+      g_token <= generated_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (generate_step) begin
+      g_self_run <= home_run;
+      g_self_key <= home_key;
+    end
+  end
+
+  // bucket reads, a retry takes the cycle and holds the generated probes
+  assign retry_wait = retry_valid != '0;
+  assign retry_issue = retry_wait && confirm_count <= 4'd4;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      hist_ren[f] = retry_wait ? retry_issue && retry_valid[f] : g_probe[f].valid;
+      hist_raddr[f] = !hist_ren[f] ? '0 : retry_wait ? retry[f].word : g_probe[f].word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_probe <= '0;
+      r_self <= 1'b0;
+      r_token <= 1'b0;
+    end else if (start) begin
+      r_probe <= '0;
+      r_self <= 1'b0;
+      r_token <= 1'b0;
+    end else if (retry_wait) begin
+      for (int f = 0; f < 2; f++) begin
+        r_probe[f] <= retry[f];
+        r_probe[f].valid <= retry_issue && retry_valid[f];
+      end
+      r_self <= 1'b0;
+      r_token <= 1'b0;
+    end else begin
+      r_probe <= g_probe;
+      r_self <= g_self;
+      r_token <= g_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!retry_wait) begin
+      r_self_run <= g_self_run;
+      r_self_key <= g_self_key;
+    end
+  end
+
+  // tag match; a second match or a full bucket reads the bucket again
+  always_comb begin
+    push_valid = '0;
+    push_entry = '0;
+    retry_set = '0;
+    retry_next = '0;
+    for (int f = 0; f < 2; f++) begin
+      logic [3:0] match;
+      logic [3:0] first;
+      logic       full;
+      full = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        match[s] = hist_rdata[f][16*s+15] && hist_rdata[f][16*s +: 6] == r_probe[f].tag && !r_probe[f].ignore[s];
+        full = full && hist_rdata[f][16*s+15];
+      end
+      first = match & (~match + 4'd1);
+      push_entry[f].batch_end = 1'b0;
+      push_entry[f].key = r_probe[f].key;
+      push_entry[f].run = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (first[s]) begin
+          push_entry[f].run = hist_rdata[f][16*s+6 +: 9];
+        end
+      end
+      push_valid[f] = r_probe[f].valid && match != '0;
+      retry_next[f] = r_probe[f];
+      if (match != first) begin
+        retry_set[f] = r_probe[f].valid;
+        retry_next[f].ignore = r_probe[f].ignore | first;
+      end else if (full && r_probe[f].probes != 7'd127) begin
+        retry_set[f] = r_probe[f].valid;
+        retry_next[f].word = r_probe[f].word + 7'd1;
+        retry_next[f].ignore = '0;
+        retry_next[f].probes = r_probe[f].probes + 7'd1;
+      end
+    end
+    push_valid[2] = r_self || r_token;
+    push_entry[2].batch_end = r_token;
+    push_entry[2].run = r_self_run;
+    push_entry[2].key = r_self_key;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= '0;
+    end else if (start) begin
+      retry_valid <= '0;
+    end else if (retry_wait && !retry_issue) begin
+      retry_valid <= retry_valid;
+    end else begin
+      retry_valid <= retry_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!retry_wait || retry_issue) begin
+      retry <= retry_next;
+    end
+  end
+
+  // confirm queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirm_head <= '0;
+      confirm_tail <= '0;
+      confirm_count <= '0;
+    end else if (start) begin
+      confirm_head <= '0;
+      confirm_tail <= '0;
+      confirm_count <= '0;
+    end else begin
+      logic [1:0] pushes;
+      pushes = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
+      confirm_tail <= confirm_tail + {1'b0, pushes};
+      confirm_head <= confirm_head + {2'd0, confirm_issue};
+      confirm_count <= confirm_count + {2'd0, pushes} - {3'd0, confirm_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] position;
+    position = confirm_tail;
+    for (int e = 0; e < 3; e++) begin
+      if (push_valid[e]) begin
+        confirm_queue[position] <= push_entry[e];
+        position = position + 3'd1;
+      end
+    end
+  end
+
+  // run table confirm, reading run r and r + 1 for the key and the range
+  assign confirm_entry = confirm_queue[confirm_head];
+  assign confirm_next_word = 8'(({1'b0, confirm_entry.run} + 10'd1) >> 1);
+  assign confirm_single = {1'b0, confirm_entry.run} + 10'd1 == run_total;
+  assign confirm_issue = confirm_count != 0 && out_count <= 4'(OUT_DEPTH - 2)
+                      && (confirm_entry.batch_end || !read_issue || (confirm_single && read_bank != confirm_entry.run[0]));
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic own;
+      logic other;
+      own = confirm_issue && !confirm_entry.batch_end && confirm_entry.run[0] == b[0];
+      other = confirm_issue && !confirm_entry.batch_end && !confirm_single && confirm_entry.run[0] != b[0];
+      run_ce[b] = (read_issue && read_bank == b[0]) || own || other;
+      run_addr[b] = (read_issue && read_bank == b[0]) ? read_index[8:1]
+                  : own ? confirm_entry.run[8:1] : other ? confirm_next_word : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_valid <= 1'b0;
+    end else if (start) begin
+      k_valid <= 1'b0;
+    end else begin
+      k_valid <= confirm_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_token <= confirm_entry.batch_end;
+    k_single <= confirm_single;
+    k_bank <= confirm_entry.run[0];
+    k_key <= confirm_entry.key;
+  end
+
+  assign out_entry.batch_end = k_token;
+  assign out_entry.key = k_key;
+  assign out_entry.start = k_token ? '0 : run_rdata[k_bank][8:0];
+  assign out_entry.stop = k_token ? '0 : k_single ? point_total : {1'b0, run_rdata[!k_bank][8:0]};
+  assign out_push = k_valid && (k_token || run_rdata[k_bank][32:9] == k_key);
+
+  // candidate queue toward the pair stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_head <= '0;
+      out_tail <= '0;
+      out_count <= '0;
+    end else if (start) begin
+      out_head <= '0;
+      out_tail <= '0;
+      out_count <= '0;
+    end else begin
+      if (out_push) begin
+        out_tail <= out_tail + 3'd1;
+      end
+      if (cand_valid && cand_ready) begin
+        out_head <= out_head + 3'd1;
+      end
+      out_count <= out_count + {3'd0, out_push} - {3'd0, cand_valid && cand_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_push) begin
+      out_queue[out_tail] <= out_entry;
+    end
+  end
+
+  assign cand_valid = out_count != 0;
+  assign cand_batch_end = out_queue[out_head].batch_end;
+  assign cand_key = out_queue[out_head].key;
+  assign cand_start = out_queue[out_head].start;
+  assign cand_end = out_queue[out_head].stop;
 
 endmodule

@@ -19,7 +19,9 @@ module pcc_run_scan
   output logic [1:0]       run_we,
   output logic [1:0][7:0]  run_addr,
   output logic [1:0][33:0] run_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][33:0] run_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [1:0]       hist_ren,
   output logic [1:0][6:0]  hist_raddr,
@@ -30,21 +32,276 @@ module pcc_run_scan
   output logic [1:0][63:0] hist_wmask
 );
 
-  assign done = 1'b0;
-  assign run_count = '0;
-  assign key_b_ce = '0;
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic [8:0] run;
+    logic [6:0] word;
+    logic [5:0] tag;
+  } insert_t;
+
+  logic        scanning;
+  logic [9:0]  point_total;
+  logic [8:0]  word;
+  logic        issue;
+  logic [1:0]  issue_lane;
+
+  logic [1:0]       d_valid;
+  logic [7:0]       d_word;
+  logic [1:0]       e_valid;
+  logic [7:0]       e_word;
+  logic [1:0][23:0] e_key;
+  logic [23:0]      last_key;
+  logic             have_last;
+  logic [9:0]       run_next;
+
+  logic       new0;
+  logic       new1;
+  logic [8:0] run0;
+  logic [8:0] run1;
+  logic [1:0][7:0] bucket;
+  logic [1:0][5:0] tag;
+
+  logic [1:0][DEPTH-1:0][21:0] queue;
+  logic [1:0][2:0]             queue_head;
+  logic [1:0][2:0]             queue_tail;
+  logic [1:0][3:0]             queue_count;
+  logic [1:0]                  pop;
+
+  logic [1:0]   retry_valid;
+  insert_t [1:0] retry;
+  logic [1:0]   i_valid;
+  insert_t [1:0] i_entry;
+  logic [1:0]   w_valid;
+  logic [1:0][6:0]  w_word;
+  logic [1:0][63:0] w_data;
+
+  logic busy;
+  logic finished;
+
   assign key_b_we = '0;
-  assign key_b_addr = '0;
   assign key_b_wdata = '0;
-  assign run_ce = '0;
-  assign run_we = '0;
-  assign run_addr = '0;
-  assign run_wdata = '0;
-  assign hist_ren = '0;
-  assign hist_raddr = '0;
-  assign hist_wen = '0;
-  assign hist_waddr = '0;
-  assign hist_wdata = '0;
-  assign hist_wmask = '0;
+
+  // key read, two sorted positions a cycle
+  assign issue = scanning && ({word, 1'b0} < point_total) && queue_count[0] <= 4'd2 && queue_count[1] <= 4'd2;
+  assign issue_lane[0] = issue;
+  assign issue_lane[1] = issue && ({word, 1'b1} < point_total);
+  assign key_b_ce = issue_lane;
+  assign key_b_addr[0] = word[7:0];
+  assign key_b_addr[1] = word[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scanning <= 1'b0;
+      word <= '0;
+      point_total <= '0;
+    end else if (start) begin
+      scanning <= 1'b1;
+      word <= '0;
+      point_total <= point_count;
+    end else if (issue) begin
+      word <= word + 9'd1;
+    end else if (scanning && !busy) begin
+      scanning <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= '0;
+      e_valid <= '0;
+    end else begin
+      d_valid <= issue_lane;
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_word <= word[7:0];
+    e_word <= d_word;
+    e_key[0] <= key_b_rdata[0][32:9];
+    e_key[1] <= key_b_rdata[1][32:9];
+  end
+
+  // run starts
+  assign new0 = e_valid[0] && (!have_last || e_key[0] != last_key);
+  assign new1 = e_valid[1] && e_key[1] != e_key[0];
+  assign run0 = run_next[8:0];
+  assign run1 = run_next[8:0] + {8'd0, new0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      have_last <= 1'b0;
+      run_next <= '0;
+    end else if (start) begin
+      have_last <= 1'b0;
+      run_next <= '0;
+    end else if (e_valid[0]) begin
+      have_last <= 1'b1;
+      run_next <= run_next + {9'd0, new0} + {9'd0, new1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_valid[0]) begin
+      last_key <= e_valid[1] ? e_key[1] : e_key[0];
+    end
+  end
+
+  // run table writes, consecutive runs fall in opposite banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_ce <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        run_ce[b] <= (new0 && run0[0] == b[0]) || (new1 && run1[0] == b[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (new0 && run0[0] == b[0]) begin
+        run_addr[b] <= run0[8:1];
+        run_wdata[b] <= {1'b0, e_key[0], e_word[7:0], 1'b0};
+      end else if (new1 && run1[0] == b[0]) begin
+        run_addr[b] <= run1[8:1];
+        run_wdata[b] <= {1'b0, e_key[1], e_word[7:0], 1'b1};
+      end else begin
+        run_addr[b] <= '0;
+        run_wdata[b] <= '0;
+      end
+    end
+  end
+
+  assign run_we = run_ce;
+
+  pcc_run_hash u_hash0 (
+    .key    (e_key[0]),
+    .bucket (bucket[0]),
+    .tag    (tag[0])
+  );
+
+  pcc_run_hash u_hash1 (
+    .key    (e_key[1]),
+    .bucket (bucket[1]),
+    .tag    (tag[1])
+  );
+
+  // insert queues, one for each register file, filled in run order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+      queue_head <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        logic take0;
+        logic take1;
+        take0 = new0 && bucket[0][0] == f[0];
+        take1 = new1 && bucket[1][0] == f[0];
+        queue_tail[f] <= queue_tail[f] + {2'd0, take0} + {2'd0, take1};
+        queue_head[f] <= queue_head[f] + {2'd0, pop[f]};
+        queue_count[f] <= queue_count[f] + {3'd0, take0} + {3'd0, take1} - {3'd0, pop[f]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      logic take0;
+      take0 = new0 && bucket[0][0] == f[0];
+      if (take0) begin
+        queue[f][queue_tail[f]] <= {run0, bucket[0][7:1], tag[0]};
+      end
+      if (new1 && bucket[1][0] == f[0]) begin
+        queue[f][queue_tail[f] + {2'd0, take0}] <= {run1, bucket[1][7:1], tag[1]};
+      end
+    end
+  end
+
+  // bucket read, a spilled insert goes first
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      pop[f] = !retry_valid[f] && queue_count[f] != 0;
+      hist_ren[f] = retry_valid[f] || pop[f];
+      hist_raddr[f] = retry_valid[f] ? retry[f].word : pop[f] ? queue[f][queue_head[f]][12:6] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i_valid <= '0;
+    end else begin
+      i_valid <= hist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      i_entry[f] <= retry_valid[f] ? retry[f] : insert_t'(queue[f][queue_head[f]]);
+    end
+  end
+
+  // field insert, forwarding the word written in the cycle of the read
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      logic [63:0] base;
+      logic        found;
+      base = (w_valid[f] && w_word[f] == i_entry[f].word) ? w_data[f] : hist_rdata[f];
+      found = 1'b0;
+      hist_wen[f] = 1'b0;
+      hist_waddr[f] = i_entry[f].word;
+      hist_wdata[f] = base;
+      hist_wmask[f] = '0;
+      for (int s = 0; s < 4; s++) begin
+        if (!found && !base[16*s+15]) begin
+          found = 1'b1;
+          hist_wdata[f][16*s +: 16] = {1'b1, i_entry[f].run, i_entry[f].tag};
+          hist_wmask[f][16*s +: 16] = 16'hffff;
+        end
+      end
+      hist_wen[f] = i_valid[f] && found;
+      if (!hist_wen[f]) begin
+        hist_waddr[f] = '0;
+        hist_wdata[f] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid <= '0;
+      retry_valid <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        w_valid[f] <= hist_wen[f];
+        retry_valid[f] <= i_valid[f] && !hist_wen[f];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      w_word[f] <= hist_waddr[f];
+      w_data[f] <= hist_wdata[f];
+      retry[f] <= '{run: i_entry[f].run, word: i_entry[f].word + 7'd1, tag: i_entry[f].tag};
+    end
+  end
+
+  // completion
+  assign busy = issue || d_valid[0] || e_valid[0] || queue_count[0] != 0 || queue_count[1] != 0
+             || i_valid != 0 || retry_valid != 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+    end else begin
+      finished <= scanning && !busy && !start;
+    end
+  end
+
+  assign done = finished;
+  assign run_count = run_next;
 
 endmodule

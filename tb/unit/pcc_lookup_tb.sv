@@ -1,0 +1,447 @@
+module pcc_lookup_tb;
+
+  import pcc_pkg::*;
+
+  parameter int LANES = 8;
+  parameter int TILES = 60;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic       scan_start = 1'b0;
+  logic       lookup_start = 1'b0;
+  logic [9:0] point_count = '0;
+  logic       scan_done;
+  logic [9:0] run_count;
+  logic       cand_valid;
+  logic       cand_ready = 1'b0;
+  logic       cand_batch_end;
+  logic [23:0] cand_key;
+  logic [8:0]  cand_start;
+  logic [9:0]  cand_end;
+
+  logic [1:0]       key_b_ce;
+  logic [1:0]       key_b_we;
+  logic [1:0][7:0]  key_b_addr;
+  logic [1:0][33:0] key_b_wdata;
+  logic [1:0][33:0] key_b_rdata;
+
+  logic [1:0]       scan_run_ce;
+  logic [1:0]       scan_run_we;
+  logic [1:0][7:0]  scan_run_addr;
+  logic [1:0][33:0] scan_run_wdata;
+  logic [1:0]       lookup_run_ce;
+  logic [1:0]       lookup_run_we;
+  logic [1:0][7:0]  lookup_run_addr;
+  logic [1:0][33:0] lookup_run_wdata;
+  logic [1:0][33:0] run_rdata;
+
+  logic [1:0]       scan_hist_ren;
+  logic [1:0][6:0]  scan_hist_raddr;
+  logic [1:0]       lookup_hist_ren;
+  logic [1:0][6:0]  lookup_hist_raddr;
+  logic [1:0][63:0] hist_rdata;
+  logic [1:0]       hist_wen;
+  logic [1:0][6:0]  hist_waddr;
+  logic [1:0][63:0] hist_wdata;
+  logic [1:0][63:0] hist_wmask;
+
+  pcc_run_scan u_scan (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (scan_start),
+    .point_count (point_count),
+    .done        (scan_done),
+    .run_count   (run_count),
+    .key_b_ce    (key_b_ce),
+    .key_b_we    (key_b_we),
+    .key_b_addr  (key_b_addr),
+    .key_b_wdata (key_b_wdata),
+    .key_b_rdata (key_b_rdata),
+    .run_ce      (scan_run_ce),
+    .run_we      (scan_run_we),
+    .run_addr    (scan_run_addr),
+    .run_wdata   (scan_run_wdata),
+    .run_rdata   (run_rdata),
+    .hist_ren    (scan_hist_ren),
+    .hist_raddr  (scan_hist_raddr),
+    .hist_rdata  (hist_rdata),
+    .hist_wen    (hist_wen),
+    .hist_waddr  (hist_waddr),
+    .hist_wdata  (hist_wdata),
+    .hist_wmask  (hist_wmask)
+  );
+
+  pcc_lookup #(.LANES(LANES)) u_lookup (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (lookup_start),
+    .point_count    (point_count),
+    .run_count      (run_count),
+    .cand_valid     (cand_valid),
+    .cand_ready     (cand_ready),
+    .cand_batch_end (cand_batch_end),
+    .cand_key       (cand_key),
+    .cand_start     (cand_start),
+    .cand_end       (cand_end),
+    .run_ce         (lookup_run_ce),
+    .run_we         (lookup_run_we),
+    .run_addr       (lookup_run_addr),
+    .run_wdata      (lookup_run_wdata),
+    .run_rdata      (run_rdata),
+    .hist_ren       (lookup_hist_ren),
+    .hist_raddr     (lookup_hist_raddr),
+    .hist_rdata     (hist_rdata)
+  );
+
+  // memories shared the way the slice shares them
+  pcc_sram_256x34 u_key_b0 (.clk(clk), .ce(key_b_ce[0]), .we(key_b_we[0]), .addr(key_b_addr[0]), .wdata(key_b_wdata[0]), .rdata(key_b_rdata[0]));
+  pcc_sram_256x34 u_key_b1 (.clk(clk), .ce(key_b_ce[1]), .we(key_b_we[1]), .addr(key_b_addr[1]), .wdata(key_b_wdata[1]), .rdata(key_b_rdata[1]));
+  pcc_sram_256x34 u_run0 (.clk(clk), .ce(scan_run_ce[0] | lookup_run_ce[0]), .we(scan_run_we[0] | lookup_run_we[0]),
+                          .addr(scan_run_addr[0] | lookup_run_addr[0]), .wdata(scan_run_wdata[0] | lookup_run_wdata[0]), .rdata(run_rdata[0]));
+  pcc_sram_256x34 u_run1 (.clk(clk), .ce(scan_run_ce[1] | lookup_run_ce[1]), .we(scan_run_we[1] | lookup_run_we[1]),
+                          .addr(scan_run_addr[1] | lookup_run_addr[1]), .wdata(scan_run_wdata[1] | lookup_run_wdata[1]), .rdata(run_rdata[1]));
+  pcc_rf_128x64 u_hist0 (.clk(clk), .ren(scan_hist_ren[0] | lookup_hist_ren[0]), .raddr(scan_hist_raddr[0] | lookup_hist_raddr[0]),
+                         .rdata(hist_rdata[0]), .wen(hist_wen[0]), .waddr(hist_waddr[0]), .wdata(hist_wdata[0]), .wmask(hist_wmask[0]));
+  pcc_rf_128x64 u_hist1 (.clk(clk), .ren(scan_hist_ren[1] | lookup_hist_ren[1]), .raddr(scan_hist_raddr[1] | lookup_hist_raddr[1]),
+                         .rdata(hist_rdata[1]), .wen(hist_wen[1]), .waddr(hist_waddr[1]), .wdata(hist_wdata[1]), .wmask(hist_wmask[1]));
+
+  // tile under test
+  int          errors = 0;
+  int          points;
+  int          key_of [512];
+  int          run_key [512];
+  int          run_first [512];
+  int          run_stop [512];
+  int          runs;
+  int          run_of_key [int];
+  int          expected [$];
+  int          received [$];
+  int          batches_seen;
+  int          scan_cycles;
+  int          lookup_cycles;
+  int          counting;
+  int          run_reads;
+  int          max_run_reads;
+
+  int forward [13][3] = '{
+    '{-1, -1, 1}, '{0, -1, 1}, '{1, -1, 1},
+    '{-1, 0, 1}, '{0, 0, 1}, '{1, 0, 1},
+    '{-1, 1, 1}, '{0, 1, 1}, '{1, 1, 1},
+    '{-1, 1, 0}, '{0, 1, 0}, '{1, 1, 0},
+    '{1, 0, 0}
+  };
+
+  function automatic int cell_key(int x, int y, int z);
+    return int'(morton(8'(x), 8'(y), 8'(z)));
+  endfunction
+
+  function automatic int axis(int key, int a);
+    int value = 0;
+    for (int b = 0; b < 8; b++) begin
+      value |= ((key >> (3 * b + a)) & 1) << b;
+    end
+    return value;
+  endfunction
+
+  // the cell of key x lies in the own or forward cells of key h
+  function automatic bit own_or_forward(int x, int h);
+    int d [3];
+    for (int a = 0; a < 3; a++) begin
+      d[a] = ((axis(x, a) - axis(h, a) + 1) & 255) - 1;
+      if (d[a] > 1) begin
+        return 1'b0;
+      end
+    end
+    if (d[0] == 0 && d[1] == 0 && d[2] == 0) begin
+      return 1'b1;
+    end
+    for (int o = 0; o < 13; o++) begin
+      if (d[0] == forward[o][0] && d[1] == forward[o][1] && d[2] == forward[o][2]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int neighbor(int key, int o);
+    return cell_key((axis(key, 0) + forward[o][0]) & 255, (axis(key, 1) + forward[o][1]) & 255, (axis(key, 2) + forward[o][2]) & 255);
+  endfunction
+
+  // candidates of one batch as {run, key} words, ascending
+  task automatic expect_batch(int base);
+    int homes [$];
+    int found [$];
+    expected.delete();
+    for (int r = 0; r < runs; r++) begin
+      if (run_first[r] < base + LANES && run_stop[r] > base) begin
+        homes.push_back(r);
+      end
+    end
+    foreach (homes[i]) begin
+      int h = run_key[homes[i]];
+      for (int o = -1; o < 13; o++) begin
+        int x = (o < 0) ? h : neighbor(h, o);
+        bit dup = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          dup |= own_or_forward(x, run_key[homes[j]]);
+        end
+        if (!dup && run_of_key.exists(x)) begin
+          found.push_back(run_of_key[x]);
+        end
+      end
+    end
+    found.sort();
+    foreach (found[i]) begin
+      expected.push_back(found[i]);
+    end
+  endtask
+
+  task automatic make_tile(int kind);
+    int cells [$];
+    int size;
+    int ox;
+    int oy;
+    int oz;
+    int keys [$];
+    points = (kind == 0) ? 0 : (kind == 1) ? 1 : (kind == 2) ? 512 : 1 + $urandom_range(0, 511);
+    size = 1 + $urandom_range(0, 9);
+    ox = $urandom_range(0, 255);
+    oy = $urandom_range(0, 255);
+    oz = $urandom_range(0, 255);
+    for (int p = 0; p < points; p++) begin
+      if (kind == 3) begin
+        keys.push_back(cell_key($urandom_range(0, 255), $urandom_range(0, 255), $urandom_range(0, 255)));
+      end else if (kind == 4) begin
+        keys.push_back(cell_key(ox, oy, oz));
+      end else begin
+        keys.push_back(cell_key((ox + $urandom_range(0, size)) & 255, (oy + $urandom_range(0, size)) & 255, (oz + $urandom_range(0, size / 2)) & 255));
+      end
+    end
+    keys.sort();
+    runs = 0;
+    run_of_key.delete();
+    for (int p = 0; p < points; p++) begin
+      key_of[p] = keys[p];
+      if (p == 0 || keys[p] != keys[p-1]) begin
+        run_key[runs] = keys[p];
+        run_first[runs] = p;
+        run_of_key[keys[p]] = runs;
+        runs++;
+      end
+      run_stop[runs-1] = p + 1;
+    end
+  endtask
+
+  task automatic load_memories();
+    int order [512];
+    for (int i = 0; i < 512; i++) begin
+      order[i] = i;
+    end
+    order.shuffle();
+    for (int w = 0; w < 256; w++) begin
+      u_key_b0.u_macro.mem[w] = 'x;
+      u_key_b1.u_macro.mem[w] = 'x;
+      u_run0.u_macro.mem[w] = 'x;
+      u_run1.u_macro.mem[w] = 'x;
+    end
+    for (int w = 0; w < 128; w++) begin
+      u_hist0.u_macro.mem[w] = '0;
+      u_hist1.u_macro.mem[w] = '0;
+    end
+    for (int p = 0; p < points; p++) begin
+      if (p % 2 == 0) begin
+        u_key_b0.u_macro.mem[p / 2] = {1'b0, 24'(key_of[p]), 9'(order[p])};
+      end else begin
+        u_key_b1.u_macro.mem[p / 2] = {1'b0, 24'(key_of[p]), 9'(order[p])};
+      end
+    end
+  endtask
+
+  // every run must sit in its home bucket or behind full ones
+  task automatic check_index();
+    int seen [512];
+    for (int r = 0; r < 512; r++) begin
+      seen[r] = 0;
+    end
+    for (int f = 0; f < 2; f++) begin
+      for (int w = 0; w < 128; w++) begin
+        logic [63:0] word = (f == 0) ? u_hist0.u_macro.mem[w] : u_hist1.u_macro.mem[w];
+        for (int s = 0; s < 4; s++) begin
+          logic [15:0] field = word[16*s +: 16];
+          if (field[15]) begin
+            int r = int'(field[14:6]);
+            int home;
+            int x = axis(run_key[r], 0);
+            int y = axis(run_key[r], 1);
+            int z = axis(run_key[r], 2);
+            int position;
+            home = (x + 195 * y + 17 * z) & 255;
+            if (r >= runs || int'(field[5:0]) != ((y + 5 * z) & 63) || (home & 1) != f) begin
+              $error("index: bad field %h in rf %0d word %0d", field, f, w);
+              errors++;
+            end else begin
+              seen[r]++;
+              position = home >> 1;
+              while (position != w) begin
+                logic [63:0] earlier_word = (f == 0) ? u_hist0.u_macro.mem[position] : u_hist1.u_macro.mem[position];
+                if (!(earlier_word[15] && earlier_word[31] && earlier_word[47] && earlier_word[63])) begin
+                  $error("index: run %0d in word %0d passes word %0d that is not full", r, w, position);
+                  errors++;
+                  break;
+                end
+                position = (position + 1) & 127;
+              end
+            end
+          end
+        end
+      end
+    end
+    for (int r = 0; r < runs; r++) begin
+      if (seen[r] != 1) begin
+        $error("index: run %0d found %0d times", r, seen[r]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_run_table();
+    if (int'(run_count) != runs) begin
+      $error("run count %0d, expected %0d", run_count, runs);
+      errors++;
+    end
+    for (int r = 0; r < runs; r++) begin
+      logic [33:0] word = (r % 2 == 0) ? u_run0.u_macro.mem[r / 2] : u_run1.u_macro.mem[r / 2];
+      if (word !== {1'b0, 24'(run_key[r]), 9'(run_first[r])}) begin
+        $error("run %0d holds %h", r, word);
+        errors++;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (counting == 1) begin
+      scan_cycles++;
+    end
+    if (counting == 2) begin
+      lookup_cycles++;
+    end
+    run_reads = int'(lookup_run_ce[0] && !lookup_run_we[0]) + int'(lookup_run_ce[1] && !lookup_run_we[1]);
+    if (run_reads > max_run_reads) begin
+      max_run_reads = run_reads;
+    end
+    assert (!((scan_run_ce != 0 || scan_hist_ren != 0 || hist_wen != 0) && (lookup_run_ce != 0 || lookup_hist_ren != 0)))
+      else $error("run scan and lookup both drive the shared memories");
+  end
+
+  task automatic run_tile(int kind, bit stall);
+    int batches;
+    int timeout;
+    make_tile(kind);
+    load_memories();
+    point_count <= 10'(points);
+    @(posedge clk);
+    scan_start <= 1'b1;
+    counting = 1;
+    scan_cycles = 0;
+    @(posedge clk);
+    scan_start <= 1'b0;
+    timeout = 0;
+    while (!scan_done && timeout < 2000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    counting = 0;
+    if (!scan_done) begin
+      $error("run scan did not finish");
+      errors++;
+      return;
+    end
+    @(posedge clk);
+    check_run_table();
+    check_index();
+
+    batches = (points + LANES - 1) / LANES;
+    lookup_start <= 1'b1;
+    counting = 2;
+    lookup_cycles = 0;
+    @(posedge clk);
+    lookup_start <= 1'b0;
+    for (int k = 0; k < batches; k++) begin
+      expect_batch(k * LANES);
+      received.delete();
+      timeout = 0;
+      // ready is driven and the transfer sampled at the falling edge
+      forever begin
+        @(negedge clk);
+        cand_ready = stall ? ($urandom_range(0, 3) != 0) : 1'b1;
+        timeout++;
+        if (timeout > 4000) begin
+          $error("batch %0d: no batch end", k);
+          errors++;
+          return;
+        end
+        if (cand_valid && cand_ready) begin
+          if (cand_batch_end) begin
+            break;
+          end
+          if (!run_of_key.exists(int'(cand_key))) begin
+            $error("batch %0d: candidate key %h is no run", k, cand_key);
+            errors++;
+          end else begin
+            int r = run_of_key[int'(cand_key)];
+            received.push_back(r);
+            if (int'(cand_start) != run_first[r] || int'(cand_end) != run_stop[r]) begin
+              $error("batch %0d: run %0d range %0d..%0d, expected %0d..%0d", k, r, cand_start, cand_end, run_first[r], run_stop[r]);
+              errors++;
+            end
+          end
+        end
+      end
+      received.sort();
+      if (received != expected) begin
+        $error("batch %0d at %0d: candidates %p, expected %p", k, k * LANES, received, expected);
+        errors++;
+      end
+    end
+    @(negedge clk);
+    cand_ready = 1'b1;
+    repeat (20) begin
+      @(negedge clk);
+      if (cand_valid) begin
+        $error("candidate after the last batch");
+        errors++;
+        break;
+      end
+    end
+    counting = 0;
+    $display("tile kind %0d: %0d points, %0d runs, run scan %0d cycles, lookup %0d cycles", kind, points, runs, scan_cycles, lookup_cycles);
+  endtask
+
+  initial begin
+    counting = 0;
+    max_run_reads = 0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    for (int kind = 0; kind < 5; kind++) begin
+      run_tile(kind, 1'b0);
+    end
+    for (int t = 0; t < TILES; t++) begin
+      run_tile(($urandom_range(0, 9) == 0) ? 3 : ($urandom_range(0, 19) == 0) ? 4 : 5, t % 2 == 1);
+    end
+    if (max_run_reads > 2) begin
+      $error("lookup read the run table %0d times in one cycle", max_run_reads);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("0 passed, 1 failed");
+    end
+    $finish;
+  end
+
+endmodule
