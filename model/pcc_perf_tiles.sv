@@ -243,6 +243,10 @@ module pcc_perf_tiles;
       $display("  batches %0d home runs a batch %0.2f streamed %0d structural %0.3f entries %0d", model.batches,
                real'(model.home_runs) / real'(model.batches), model.streamed,
                real'(model.tests) / real'(model.lanes * model.streamed), model.batch_entry_first[model.batches]);
+      $display("  replays with the table full %0d", model.replays_full);
+      $display("  links %0d forwards %0d reads skipped %0d writes skipped %0d halving dropped %0d hints %0d dropped %0d",
+               model.links, model.forwards, model.reads_skipped, model.writes_skipped, model.halves_dropped,
+               model.hints_written, model.hints_dropped);
     end
   endfunction
 
@@ -336,6 +340,26 @@ module pcc_perf_tiles;
     end
   endfunction
 
+  // random shapes, lanes and thresholds
+  function automatic void soak(input int tiles);
+    int shape;
+    int lanes;
+    for (int n = 0; n < tiles; n++) begin
+      shape = below(5);
+      lanes = 2 + below(9);
+      case (shape)
+        0: make_random(64 + below(449), 100 + below(2000), 2 + below(5), longint'(below(900)));
+        1: make_patches();
+        2: make_runs(1 + below(12), 4 + below(12), 1 + below(6));
+        3: make_wrap();
+        default: make_cube();
+      endcase
+      threshold = longint'(below(1200));
+      run_model(lanes);
+      check("soak");
+    end
+  endfunction
+
   function automatic void main_figures(input int lanes);
     make_wall();
     figure("wall", lanes);
@@ -363,11 +387,17 @@ module pcc_perf_tiles;
     if (!$value$plusargs("mode=%s", mode)) begin
       mode = "figures";
     end
-    if ($test$plusargs("contexts2")) begin
-      model.contexts = 2;
+    if ($value$plusargs("contexts=%d", lanes)) begin
+      model.contexts = lanes;
     end
     if ($test$plusargs("noforward")) begin
       model.forward = 1'b0;
+    end
+    if ($value$plusargs("buffers=%d", lanes)) begin
+      model.lane_buffers = lanes;
+    end
+    if ($test$plusargs("nosnoop")) begin
+      model.snoop = 1'b0;
     end
     if ($test$plusargs("idealunion")) begin
       model.ideal_union = 1'b1;
@@ -387,6 +417,7 @@ module pcc_perf_tiles;
     if (mode == "labels") begin
       heading();
       label_checks();
+      soak(300);
     end else begin
       heading();
       foreach (model.px[i]) begin

@@ -14,7 +14,8 @@ package pcc_slice_ref;
   localparam int MAX_FLIGHT = 8;
   localparam int MAX_HALVES = 16;
   localparam int MAX_HINTS = 64;
-  localparam int COVERS = 16;
+  localparam int COVERS = 4;
+  localparam int MAX_BUFFERS = 3;
 
   // fixed phase lengths at 512 points
   localparam int PREFIX_CYCLES = 64;
@@ -33,6 +34,7 @@ package pcc_slice_ref;
     int parent;
     int size;
     int read_at;
+    bit skipped;
   } walker_t;
 
   typedef struct {
@@ -55,6 +57,7 @@ package pcc_slice_ref;
     int issued;
     int held_count;
     int held [COVERS];
+    int absorbed_by;
   } flight_t;
 
   typedef struct {
@@ -89,17 +92,26 @@ package pcc_slice_ref;
     return axis;
   endfunction
 
-  // hash index of runs
+  // hash index of runs: linear in the cells, so a neighbor's bucket is the home's plus a constant
   function automatic int bucket_of(input logic [23:0] key);
-    logic [7:0] folded;
-    folded = key[7:0] ^ key[15:8] ^ key[23:16];
-    return int'(folded);
+    logic [7:0] bucket;
+    bucket = unmorton(key, 0) + 8'd195 * unmorton(key, 1) + 8'd17 * unmorton(key, 2);
+    return int'(bucket);
   endfunction
 
   function automatic int tag_of(input logic [23:0] key);
+    logic [7:0] y;
+    logic [7:0] z;
     logic [5:0] tag;
-    tag = key[13:8] ^ key[21:16];
+    y = unmorton(key, 1);
+    z = unmorton(key, 2);
+    tag = y[5:0] + 6'd5 * z[5:0];
     return int'(tag);
+  endfunction
+
+  // a full bucket spills to the next word of the same register file
+  function automatic int spill_of(input int bucket);
+    return (bucket + 2) % BUCKETS;
   endfunction
 
   class slice_model;
@@ -110,11 +122,13 @@ package pcc_slice_ref;
     int flight_entries;
     bit filter;
     bit forward;
+    bit snoop;
     bit ideal_union;
     bit per_run_batches;
     bit later_runs;
     bit one_request;
     int lane_stages;
+    int lane_buffers;
     int hint_depth;
     int phase_latency;
 
@@ -154,6 +168,9 @@ package pcc_slice_ref;
     int links;
     int replays;
     int forwards;
+    int replays_full;
+    int reads_skipped;
+    int writes_skipped;
     int halves_dropped;
     int hints_written;
     int hints_dropped;
@@ -232,13 +249,13 @@ package pcc_slice_ref;
     int issue_ready;
 
     // lanes, double buffered by batch parity
-    int lane_point [2][MAX_LANES];
-    int lane_root [2][MAX_LANES];
-    int lane_class [2][MAX_LANES];
-    int lane_keys_read [2];
-    int lane_coords_read [2];
-    int lane_buffer_batch [2];
-    int lane_setup_done [2];
+    int lane_point [MAX_BUFFERS][MAX_LANES];
+    int lane_root [MAX_BUFFERS][MAX_LANES];
+    int lane_class [MAX_BUFFERS][MAX_LANES];
+    int lane_keys_read [MAX_BUFFERS];
+    int lane_coords_read [MAX_BUFFERS];
+    int lane_buffer_batch [MAX_BUFFERS];
+    int lane_setup_done [MAX_BUFFERS];
 
     // hint writes
     int hint_point [MAX_HINTS];
@@ -251,11 +268,13 @@ package pcc_slice_ref;
       flight_entries = 6;
       filter = 1'b1;
       forward = 1'b1;
+      snoop = 1'b1;
       ideal_union = 1'b0;
       per_run_batches = 1'b0;
       later_runs = 1'b0;
       one_request = 1'b0;
       lane_stages = 4;
+      lane_buffers = 3;
       hint_depth = 8;
       phase_latency = 2;
       count = 0;
@@ -351,7 +370,7 @@ package pcc_slice_ref;
           end
           return bucket;
         end
-        bucket = (bucket + 1) % BUCKETS;
+        bucket = spill_of(bucket);
       end
       return -1;
     endfunction
@@ -516,7 +535,7 @@ package pcc_slice_ref;
               break;
             end
             if (found < 0) begin
-              bucket = (bucket + 1) % BUCKETS;
+              bucket = spill_of(bucket);
               if (finish > issue_at) begin
                 issue_at = finish;
               end
@@ -528,6 +547,9 @@ package pcc_slice_ref;
           end
         end
         lookup_ready[h] = done + 1;
+        if (h > 0 && lookup_ready[h-1] > lookup_ready[h]) begin
+          lookup_ready[h] = lookup_ready[h-1];
+        end
       end
       lookup_cycles = runs > 0 ? lookup_ready[runs-1] : 0;
       lookup_rf_peak = 0;
@@ -743,9 +765,9 @@ package pcc_slice_ref;
           context_slot[s].seq = age;
           context_slot[s].point = request.point;
           context_slot[s].side[0] = '{node: request.a, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
-                                       parent: 0, size: 0, read_at: 0};
+                                       parent: 0, size: 0, read_at: 0, skipped: 1'b0};
           context_slot[s].side[1] = '{node: request.b, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
-                                       parent: 0, size: 0, read_at: 0};
+                                       parent: 0, size: 0, read_at: 0, skipped: 1'b0};
           age++;
           return;
         end
@@ -764,7 +786,7 @@ package pcc_slice_ref;
     endfunction
 
     function automatic void retire(input int child, input int root);
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < MAX_BUFFERS; b++) begin
         for (int l = 0; l < lanes; l++) begin
           if (lane_root[b][l] == child) begin
             lane_root[b][l] = root;
@@ -782,15 +804,20 @@ package pcc_slice_ref;
       return 1'b0;
     endfunction
 
-    // newest in-flight link whose merged set holds this root
+    // newest in-flight link whose merged set holds this root: a match on an
+    // entry's roots or request nodes, then its absorbed-by pointer
     function automatic int covering(input int node);
       int newest;
+      int owner;
       newest = -1;
       for (int f = 0; f < flight_entries; f++) begin
         if (flight[f].valid) begin
           for (int c = 0; c < flight[f].held_count; c++) begin
-            if (flight[f].held[c] == node && (newest < 0 || flight[f].issued > flight[newest].issued)) begin
-              newest = f;
+            if (flight[f].held[c] == node) begin
+              owner = flight[f].absorbed_by >= 0 ? flight[f].absorbed_by : f;
+              if (newest < 0 || flight[owner].issued > flight[newest].issued) begin
+                newest = owner;
+              end
             end
           end
         end
@@ -864,6 +891,23 @@ package pcc_slice_ref;
         end
         if (flight[oldest].child_written && flight[oldest].parent_written) begin
           flight[oldest].valid = 1'b0;
+          if (snoop) begin
+            for (int c = 0; c < contexts; c++) begin
+              for (int k = 0; k < FIND_SIDES; k++) begin
+                if (context_slot[c].valid && context_slot[c].side[k].state == WALK_DONE) begin
+                  for (int h = 0; h < flight[oldest].held_count; h++) begin
+                    if (context_slot[c].side[k].node == flight[oldest].held[h]) begin
+                      context_slot[c].side[k].node = flight[oldest].parent;
+                      context_slot[c].side[k].size = flight[oldest].size[0] + flight[oldest].size[1];
+                      context_slot[c].side[k].read_at = t + 1;
+                      context_slot[c].side[k].skipped = 1'b0;
+                      break;
+                    end
+                  end
+                end
+              end
+            end
+          end
           links++;
           retire(flight[oldest].child, flight[oldest].parent);
           push_hint(flight[oldest].point, flight[oldest].parent);
@@ -899,7 +943,8 @@ package pcc_slice_ref;
             if (source[k] >= 0) begin
               root[k] = flight[source[k]].parent;
               root_size[k] = flight[source[k]].size[0] + flight[source[k]].size[1];
-            end else if (in_flight(node) || last_write[node] >= context_slot[s].side[k].read_at) begin
+            end else if (in_flight(node) || last_write[node] >= context_slot[s].side[k].read_at
+                         || context_slot[s].side[k].skipped) begin
               conflict = 1'b1;
             end
           end
@@ -915,6 +960,9 @@ package pcc_slice_ref;
             context_slot[s].valid = 1'b0;
           end else if (conflict || free_entry < 0) begin
             replays++;
+            if (free_entry < 0) begin
+              replays_full++;
+            end
             for (int k = 0; k < 2; k++) begin
               context_slot[s].side[k].state = WALK_READ;
               context_slot[s].side[k].halve = 1'b0;
@@ -935,14 +983,19 @@ package pcc_slice_ref;
             flight[free_entry].parent_written = 1'b0;
             flight[free_entry].issued = t;
             flight[free_entry].held_count = 0;
+            flight[free_entry].absorbed_by = -1;
             for (int k = 0; k < 2; k++) begin
               void'(add_held(free_entry, root[k]));
               void'(add_held(free_entry, context_slot[s].side[k].node));
               if (source[k] >= 0) begin
                 forwards++;
-                for (int c = 0; c < flight[source[k]].held_count; c++) begin
-                  if (!add_held(free_entry, flight[source[k]].held[c])) begin
-                    $fatal(1, "in-flight merge covers more than %0d roots", COVERS);
+                if (!flight[source[k]].parent_written) begin
+                  flight[source[k]].parent_written = 1'b1;
+                  writes_skipped++;
+                end
+                for (int f = 0; f < flight_entries; f++) begin
+                  if (flight[f].valid && f != free_entry && (f == source[k] || flight[f].absorbed_by == source[k])) begin
+                    flight[f].absorbed_by = free_entry;
                   end
                 end
               end
@@ -992,10 +1045,16 @@ package pcc_slice_ref;
           if (context_slot[s].side[k].state == WALK_READ && context_slot[s].side[k].ready <= t) begin
             node = context_slot[s].side[k].node;
             bank = node & 1;
-            if (!bank_used[bank]) begin
+            if (forward && !context_slot[s].side[k].halve && covering(node) >= 0) begin
+              context_slot[s].side[k].read_at = t;
+              context_slot[s].side[k].state = WALK_DONE;
+              context_slot[s].side[k].skipped = 1'b1;
+              reads_skipped++;
+            end else if (!bank_used[bank]) begin
               bank_used[bank] = 1'b1;
               context_slot[s].side[k].parent = parent[node];
               context_slot[s].side[k].size = size[node];
+              context_slot[s].side[k].skipped = 1'b0;
               context_slot[s].side[k].read_at = t;
               context_slot[s].side[k].state = WALK_WAIT;
               context_slot[s].side[k].ready = t + 1;
@@ -1088,7 +1147,7 @@ package pcc_slice_ref;
       int merged;
       int n;
       b = point.batch;
-      buffer = b & 1;
+      buffer = b % lane_buffers;
       position = point.position;
       q = sorted[position];
       enabled = '0;
@@ -1219,6 +1278,9 @@ package pcc_slice_ref;
       links = 0;
       replays = 0;
       forwards = 0;
+      replays_full = 0;
+      reads_skipped = 0;
+      writes_skipped = 0;
       halves_dropped = 0;
       requests = 0;
       hints_written = 0;
@@ -1234,8 +1296,9 @@ package pcc_slice_ref;
       issue_entry = batch_entry_first[0];
       issue_position = batches > 0 ? entry_from[issue_entry] : 0;
       load_batch = 0;
-      lane_buffer_batch[0] = -1;
-      lane_buffer_batch[1] = -1;
+      for (int b = 0; b < MAX_BUFFERS; b++) begin
+        lane_buffer_batch[b] = -1;
+      end
       next_key_busy = '{1'b0, 1'b0};
       next_coord_busy = '{1'b0, 1'b0};
       last_request = 0;
@@ -1267,10 +1330,10 @@ package pcc_slice_ref;
         end
         advance = pending_next >= pending_count;
 
-        // lane buffers: a batch loads once the batch two before it has left the pipe
+        // lane buffers: a batch loads once the batch that last held its buffer has left the pipe
         if (load_batch < batches) begin
           automatic bit buffer_free = 1'b1;
-          buffer = load_batch & 1;
+          buffer = load_batch % lane_buffers;
           if (lane_buffer_batch[buffer] >= 0) begin
             if (issue_batch <= lane_buffer_batch[buffer]) begin
               buffer_free = 1'b0;
@@ -1289,9 +1352,9 @@ package pcc_slice_ref;
             load_batch++;
           end
         end
-        for (int b = 0; b < 2; b++) begin
-          if (lane_buffer_batch[b] >= 0 && lane_setup_done[b] < 0) begin
-            lane_load(lane_buffer_batch[b], b, key_busy, coord_busy);
+        for (int b = issue_batch; b < load_batch; b++) begin
+          if (lane_setup_done[b % lane_buffers] < 0) begin
+            lane_load(b, b % lane_buffers, key_busy, coord_busy);
           end
         end
 
@@ -1347,7 +1410,7 @@ package pcc_slice_ref;
             end
           end
           if (!streamed_all) begin
-            buffer = issue_batch & 1;
+            buffer = issue_batch % lane_buffers;
             if (t < batch_ready[issue_batch]) begin
               stall_lookup++;
             end else if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
