@@ -42,6 +42,7 @@ module pcc_ingest
   logic [4*POINT_W-1:0] b_point;
   logic [3:0]           b_keep;
   logic                 b_last;
+  logic                 b_small;
 
   logic [1:0]           first;
   logic [1:0]           second;
@@ -103,8 +104,9 @@ module pcc_ingest
     end
   end
 
+  // a beat of up to two points goes in one cycle, and after two are taken at most two are left
   assign remaining = b_keep & ~taken;
-  assign finishing = b_valid && (remaining == 4'd0);
+  assign finishing = b_valid && b_small;
   assign beat_ready = accept && !closing && (!b_valid || finishing);
   assign pop = beat_valid && beat_ready;
   assign tile_start = pop && !open;
@@ -124,8 +126,11 @@ module pcc_ingest
       b_point <= beat_point;
       b_keep <= beat_keep;
       b_last <= beat_last;
+      b_small <= beat_keep != 4'b0111 && beat_keep != 4'b1011 && beat_keep != 4'b1101
+                 && beat_keep != 4'b1110 && beat_keep != 4'b1111;
     end else begin
       b_keep <= remaining;
+      b_small <= 1'b1;
     end
   end
 

@@ -106,6 +106,7 @@ module pcc_sort
 
   logic                 issue_read;
   logic                 issue_key;
+  logic                 tile_started;
 
   // phase control
   always_comb begin
@@ -402,9 +403,18 @@ module pcc_sort
   end
 
   // counts of the next digit start from forgotten words
+  // The tile's first count comes four cycles after its start, so the forget can wait a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_started <= 1'b0;
+    end else begin
+      tile_started <= tile_start;
+    end
+  end
+
   always_comb begin
-    forget[0] = tile_start || (state == SCATTER && pass == 2'd2 && step == '0);
-    forget[1] = tile_start || (state == SCATTER && pass == 2'd1 && step == '0);
+    forget[0] = tile_started || (state == SCATTER && pass == 2'd2 && step == '0);
+    forget[1] = tile_started || (state == SCATTER && pass == 2'd1 && step == '0);
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_rmw
