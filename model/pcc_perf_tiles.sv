@@ -27,6 +27,18 @@ module pcc_perf_tiles;
     return int'(draw() % unsigned'(limit));
   endfunction
 
+  // draws happen in x, y, z order, because argument order is not defined
+  function automatic void add_random(input int base_x, input int span_x, input int base_y, input int span_y,
+                                     input int base_z, input int span_z);
+    int x;
+    int y;
+    int z;
+    x = base_x + below(span_x);
+    y = base_y + below(span_y);
+    z = base_z + below(span_z);
+    add_point(x, y, z);
+  endfunction
+
   function automatic void add_point(input int x, input int y, input int z);
     tile_x[count] = 16'(x);
     tile_y[count] = 16'(y);
@@ -55,7 +67,7 @@ module pcc_perf_tiles;
   // points at random inside cells of 16 units
   function automatic void fill_cell(input int cx, input int cy, input int cz, input int points);
     for (int p = 0; p < points; p++) begin
-      add_point(16 * cx + below(16), 16 * cy + below(16), 16 * cz + below(16));
+      add_random(16 * cx, 16, 16 * cy, 16, 16 * cz, 16);
     end
   endfunction
 
@@ -243,7 +255,8 @@ module pcc_perf_tiles;
       $display("  batches %0d home runs a batch %0.2f streamed %0d structural %0.3f entries %0d", model.batches,
                real'(model.home_runs) / real'(model.batches), model.streamed,
                real'(model.tests) / real'(model.lanes * model.streamed), model.batch_entry_first[model.batches]);
-      $display("  replays with the table full %0d", model.replays_full);
+      $display("  replays with the table full %0d dual-issue bound %0d cycles, structural %0.3f", model.replays_full,
+               model.dual_bound, real'(model.tests) / real'(model.lanes * model.dual_bound));
       $display("  links %0d forwards %0d reads skipped %0d writes skipped %0d halving dropped %0d hints %0d dropped %0d",
                model.links, model.forwards, model.reads_skipped, model.writes_skipped, model.halves_dropped,
                model.hints_written, model.hints_dropped);
@@ -271,7 +284,7 @@ module pcc_perf_tiles;
     shift = new_shift;
     threshold = new_threshold;
     for (int p = 0; p < points; p++) begin
-      add_point(below(span) - span / 2, below(span) - span / 2, below(span / 4 + 1) - span / 8);
+      add_random(-span / 2, span, -span / 2, span, -span / 8, span / 4 + 1);
     end
   endfunction
 
@@ -297,7 +310,7 @@ module pcc_perf_tiles;
     shift = 4;
     threshold = 400;
     for (int p = 0; p < 300; p++) begin
-      add_point(4096 - 24 + below(48), -24 + below(48), 2040 + below(40));
+      add_random(4096 - 24, 48, -24, 48, 2040, 40);
     end
     shuffle();
   endfunction
@@ -307,7 +320,7 @@ module pcc_perf_tiles;
     shift = 6;
     threshold = 300;
     for (int p = 0; p < points; p++) begin
-      add_point(below(64), below(64), below(64));
+      add_random(0, 64, 0, 64, 0, 64);
     end
   endfunction
 
@@ -344,13 +357,25 @@ module pcc_perf_tiles;
   function automatic void soak(input int tiles);
     int shape;
     int lanes;
+    int points;
+    int span;
+    int new_shift;
     for (int n = 0; n < tiles; n++) begin
       shape = below(5);
       lanes = 2 + below(9);
       case (shape)
-        0: make_random(64 + below(449), 100 + below(2000), 2 + below(5), longint'(below(900)));
+        0: begin
+          points = 64 + below(449);
+          span = 100 + below(2000);
+          new_shift = 2 + below(5);
+          make_random(points, span, new_shift, 0);
+        end
         1: make_patches();
-        2: make_runs(1 + below(12), 4 + below(12), 1 + below(6));
+        2: begin
+          points = 1 + below(12);
+          span = 4 + below(12);
+          make_runs(points, span, 1 + below(6));
+        end
         3: make_wrap();
         default: make_cube();
       endcase
@@ -404,6 +429,12 @@ module pcc_perf_tiles;
     end
     if ($test$plusargs("nofilter")) begin
       model.filter = 1'b0;
+    end
+    if ($test$plusargs("trace")) begin
+      model.trace = 1'b1;
+    end
+    if ($test$plusargs("overlap")) begin
+      model.overlap_scan = 1'b1;
     end
     if ($test$plusargs("later")) begin
       model.later_runs = 1'b1;

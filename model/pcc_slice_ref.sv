@@ -126,6 +126,8 @@ package pcc_slice_ref;
     bit ideal_union;
     bit per_run_batches;
     bit later_runs;
+    bit overlap_scan;
+    bit trace;
     bit one_request;
     int lane_stages;
     int lane_buffers;
@@ -190,6 +192,7 @@ package pcc_slice_ref;
     int candidate_peak;
     int batches;
     int streamed;
+    int dual_bound;
     int home_runs;
     int insert_stalls;
     int bucket_peak;
@@ -272,6 +275,8 @@ package pcc_slice_ref;
       ideal_union = 1'b0;
       per_run_batches = 1'b0;
       later_runs = 1'b0;
+      overlap_scan = 1'b0;
+      trace = 1'b0;
       one_request = 1'b0;
       lane_stages = 4;
       lane_buffers = 3;
@@ -484,11 +489,42 @@ package pcc_slice_ref;
       lookup_run_reads = 0;
       issue_at = 0;
       confirm_at = 0;
+
+      // with the scan overlapped, inserts take the register files first, one key a cycle
+      if (overlap_scan) begin
+        for (int h = 0; h < runs; h++) begin
+          bucket = bucket_of(run_key[h]);
+          c = run_start[h] + 1;
+          for (int step = 0; step < BUCKETS; step++) begin
+            while (rf_busy[c][bucket & 1]) begin
+              c++;
+            end
+            rf_busy[c][bucket & 1] = 1'b1;
+            fill = 0;
+            for (int f = 0; f < FIELDS; f++) begin
+              if (field_valid[bucket][f] && field_run[bucket][f] < h) begin
+                fill++;
+              end
+            end
+            if (fill < FIELDS) begin
+              break;
+            end
+            bucket = spill_of(bucket);
+          end
+        end
+      end
+
       for (int h = 0; h < runs; h++) begin
+        if (overlap_scan && issue_at < run_start[h + 1] + 2) begin
+          issue_at = run_start[h + 1] + 2;
+        end
         done = issue_at;
         neighbor_count[h] = 0;
-        for (int k = 0; k < (later_runs ? ADJACENT : FORWARD); k++) begin
+        for (int k = 0; k < (later_runs || overlap_scan ? ADJACENT : FORWARD); k++) begin
           wanted = neighbor_key(run_key[h], k);
+          if (overlap_scan && wanted > run_key[h]) begin
+            continue;
+          end
           bucket = bucket_of(wanted);
           tag = tag_of(wanted);
           found = -1;
@@ -541,7 +577,7 @@ package pcc_slice_ref;
               end
             end
           end
-          if (found >= 0 && (!later_runs || found > h)) begin
+          if (found >= 0 && (!later_runs || found > h) && (!overlap_scan || found < h)) begin
             neighbor_run[h][neighbor_count[h]] = found;
             neighbor_count[h]++;
           end
@@ -579,6 +615,7 @@ package pcc_slice_ref;
       entries = 0;
       batches = 0;
       home_runs = 0;
+      dual_bound = 0;
       candidate_pairs = 0;
       candidate_peak = 0;
       first = 0;
@@ -662,6 +699,36 @@ package pcc_slice_ref;
             entry_mask[j] = entry_mask[j-1];
             entry_mask[j-1] = MAX_LANES'(members);
           end
+        end
+        // two entries with disjoint lanes could share a cycle: bound for a dual-issue stream
+        begin
+          int full_length;
+          int partial_length;
+          int partial_peak;
+          logic [MAX_LANES-1:0] lanes_used;
+          full_length = 0;
+          partial_length = 0;
+          partial_peak = 0;
+          for (int e = batch_entry_first[batches]; e < entries; e++) begin
+            if (entry_to[e] <= entry_from[e]) begin
+              continue;
+            end
+            lanes_used = entry_mask[e];
+            for (int p = first; p <= last; p++) begin
+              if (run_of[p] == entry_run[e] && p < entry_to[e] - 1) begin
+                lanes_used[p - first] = 1'b1;
+              end
+            end
+            if (lanes_used == MAX_LANES'((1 << (last - first + 1)) - 1)) begin
+              full_length += entry_to[e] - entry_from[e];
+            end else begin
+              partial_length += entry_to[e] - entry_from[e];
+              if (entry_to[e] - entry_from[e] > partial_peak) begin
+                partial_peak = entry_to[e] - entry_from[e];
+              end
+            end
+          end
+          dual_bound += full_length + ((partial_length + 1) / 2 > partial_peak ? (partial_length + 1) / 2 : partial_peak);
         end
         if (entries - batch_entry_first[batches] > candidate_peak) begin
           candidate_peak = entries - batch_entry_first[batches];
@@ -1114,7 +1181,7 @@ package pcc_slice_ref;
       end
       if (lane_keys_read[buffer] < batch_size[b]) begin
         position = batch_first[b] + lane_keys_read[buffer];
-        if (!key_busy[position & 1]) begin
+        if (overlap_scan || !key_busy[position & 1]) begin
           lane_point[buffer][lane_keys_read[buffer]] = sorted[position];
           lane_keys_read[buffer]++;
         end
@@ -1165,6 +1232,10 @@ package pcc_slice_ref;
             close[l] = 1'b1;
           end
         end
+      end
+      if (trace) begin
+        $display("lanes q %0d enabled %b close %b candidate %0d run %0d", q, enabled, close, point.candidate,
+                 entry_run[point.candidate]);
       end
       own_lane = position - batch_first[b];
       if (own_lane >= batch_size[b]) begin
@@ -1317,6 +1388,10 @@ package pcc_slice_ref;
         // request stage: one union request a cycle
         if (pending_next < pending_count) begin
           if (union_ready()) begin
+            if (trace) begin
+              $display("request %0d point %0d a %0d b %0d", t, pending[pending_next].point, pending[pending_next].a,
+                       pending[pending_next].b);
+            end
             union_accept(pending[pending_next], t);
             requests++;
             if (pending_next > 0) begin
@@ -1378,6 +1453,11 @@ package pcc_slice_ref;
         if (advance) begin
           if (pipe[depth-1].valid) begin
             pending_count = request_list(pipe[depth-1], pending);
+            if (trace) begin
+              $display("point %0d pos %0d batch %0d hint %0d requests %0d roots %p classes %p", t,
+                       pipe[depth-1].position, pipe[depth-1].batch, pipe[depth-1].hint, pending_count,
+                       lane_root[pipe[depth-1].batch % lane_buffers], lane_class[pipe[depth-1].batch % lane_buffers]);
+            end
             pending_next = 0;
             if (pending_count == 0) begin
               last_request = t;
@@ -1494,8 +1574,8 @@ package pcc_slice_ref;
       pair_phase();
       emit_labels();
       cycles_latency = 8 * phase_latency;
-      cycles_interval = cycles_ingest + cycles_prefix + cycles_scatter + cycles_run_scan + cycles_pairs
-                        + cycles_drain + cycles_latency;
+      cycles_interval = cycles_ingest + cycles_prefix + cycles_scatter + (overlap_scan ? 0 : cycles_run_scan)
+                        + cycles_pairs + cycles_drain + cycles_latency;
     endfunction
 
   endclass
