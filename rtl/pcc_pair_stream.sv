@@ -8,7 +8,9 @@ module pcc_pair_stream
 
   input  logic             start,
   input  logic [9:0]       point_count,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]       run_count,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [33:0]      cfg_threshold,
   output logic             done,
 
@@ -41,18 +43,764 @@ module pcc_pair_stream
   input  logic [1:0][63:0] coord_rdata
 );
 
-  assign done = 1'b0;
-  assign cand_ready = 1'b0;
-  assign req_valid = 1'b0;
-  assign req_a = '0;
-  assign req_b = '0;
-  assign key_b_ce = '0;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int DEPTH = 12;
+  localparam int DEPTH_W = $clog2(DEPTH + 1);
+  localparam int LATENCY = 4;
+
+  typedef logic [LANES-1:0] mask_t;
+
+  // group queue entry: a streamed point with its close lanes, or the end of a batch
+  typedef struct packed {
+    logic              slot;
+    logic              last;
+    logic              own;
+    logic [LANE_W-1:0] own_lane;
+    logic [8:0]        hint;
+    mask_t             close;
+    mask_t             equal;
+  } group_t;
+
+  logic [9:0]  point_total;
+  logic [33:0] threshold;
+  logic [9:0]  batch_total;
+  logic        running;
+
+  // lane slots, one batch in each
+  logic [1:0][LANES-1:0][23:0]        lane_key;
+  logic [1:0][LANES-1:0][8:0]         lane_index;
+  logic [1:0][LANES-1:0][POINT_W-1:0] lane_point;
+  logic [1:0][LANES-1:0][8:0]         lane_root;
+  logic [1:0]                         slot_busy;
+  logic [1:0]                         slot_loaded;
+  logic [1:0][9:0]                    slot_batch;
+  logic [1:0][9:0]                    slot_base;
+  logic [1:0][LANES-1:0]              slot_present;
+  logic [1:0]                         slot_release;
+
+  // loader
+  logic [9:0]  load_batch;
+  logic [9:0]  load_base;
+  logic        loading;
+  logic        load_slot;
+  mask_t       load_valid;
+  mask_t       key_requested;
+  mask_t       key_returned;
+  mask_t       coord_requested;
+  mask_t       coord_returned;
+  logic [1:0]  key_load_issue;
+  logic [1:0][LANE_W-1:0] key_load_lane;
+  logic [1:0]  key_load_back;
+  logic [1:0][LANE_W-1:0] key_load_back_lane;
+  logic [1:0]  coord_load_issue;
+  logic [1:0][LANE_W-1:0] coord_load_lane;
+  logic [1:0]  coord_load_back;
+  logic [1:0][LANE_W-1:0] coord_load_back_lane;
+  logic        load_start;
+  logic        load_finish;
+
+  // candidate, prepared candidate and the run being streamed
+  logic        c_valid;
+  logic        c_batch_end;
+  logic [23:0] c_key;
+  logic [8:0]  c_start;
+  logic [9:0]  c_end;
+  logic [9:0]  c_batch;
+  logic        c_slot;
+  logic        c_ready_slot;
+  logic        c_move;
+
+  logic        p_valid;
+  logic        p_batch_end;
+  logic        p_slot;
+  logic [9:0]  p_base;
+  logic [9:0]  p_from;
+  logic [9:0]  p_to;
+  mask_t       p_forward;
+  mask_t       p_same;
+  logic        p_take;
+
+  logic        s_active;
+  logic        s_slot;
+  logic [9:0]  s_base;
+  logic [9:0]  s_position;
+  logic [9:0]  s_to;
+  mask_t       s_forward;
+  mask_t       s_same;
+  logic        s_last_point;
+  logic        credit;
+  logic        issue_point;
+  logic        issue_marker;
+  logic        issue_last;
+  mask_t       issue_enable;
+  logic        issue_own;
+  logic [9:0]  issue_offset;
+
+  // point pipeline
+  logic        i1_valid;
+  logic        i1_marker;
+  logic        i1_bank;
+  logic        i1_slot;
+  logic        i1_last;
+  logic        i1_own;
+  logic [LANE_W-1:0] i1_own_lane;
+  mask_t       i1_enable;
+  logic [8:0]  i1_index;
+  logic        i2_valid;
+  logic        i2_marker;
+  logic        i2_bank;
+  logic        i2_slot;
+  logic        i2_last;
+  logic        i2_own;
+  logic [LANE_W-1:0] i2_own_lane;
+  mask_t       i2_enable;
+  logic        i3_valid;
+  logic        i3_slot;
+  logic        i3_last;
+  logic        i3_own;
+  logic [LANE_W-1:0] i3_own_lane;
+  mask_t       i3_enable;
+  logic [8:0]  i3_hint;
+  logic [POINT_W-1:0] i3_point;
+  logic [LATENCY-1:0] t_valid;
+  logic [LATENCY-1:0] t_slot;
+  logic [LATENCY-1:0] t_last;
+  logic [LATENCY-1:0] t_own;
+  logic [LATENCY-1:0][LANE_W-1:0] t_own_lane;
+  logic [LATENCY-1:0][8:0] t_hint;
+  mask_t       close;
+  logic [DEPTH_W-1:0] inflight;
+
+  // group queue and grouping
+  group_t [DEPTH-1:0] group_queue;
+  logic [$clog2(DEPTH)-1:0] group_head;
+  logic [$clog2(DEPTH)-1:0] group_tail;
+  logic [DEPTH_W-1:0] group_count;
+  logic        group_push;
+  group_t      group_entry;
+  group_t      head;
+  logic        group_slot;
+  logic        group_started;
+  logic [LANES-1:0][LANES-1:0] joined;
+  logic [LANES-1:0][LANES-1:0] joined_view;
+  logic        pending_mode;
+  mask_t       pending;
+  mask_t       representative;
+  mask_t       request_set;
+  mask_t       request_first;
+  mask_t       merge;
+  logic        advance;
+  logic        group_pop;
+  logic        request_now;
+  logic [8:0]  request_root;
+  logic [9:0]  batches_grouped;
+
+  // root hints written back after a batch
+  logic [1:0][LANES-1:0] hint_pending;
+  logic [1:0]  hint_issue;
+  logic [1:0]  hint_issue_slot;
+  logic [1:0][LANE_W-1:0] hint_issue_lane;
+
+  logic [1:0]  stream_key_bank;
+  logic [1:0]  stream_coord_bank;
+  logic        done_sent;
+
+  function automatic logic [LANE_W-1:0] lowest(input mask_t bits);
+    for (int l = 0; l < LANES; l++) begin
+      if (bits[l]) begin
+        return LANE_W'(l);
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic logic [2:0][7:0] cell_axes(input logic [23:0] key);
+    logic [2:0][7:0] axis;
+    for (int b = 0; b < 8; b++) begin
+      for (int a = 0; a < 3; a++) begin
+        axis[a][b] = key[3*b+a];
+      end
+    end
+    return axis;
+  endfunction
+
+  // the cell of key x is one of the 13 forward neighbors of key h
+  function automatic logic forward_of(input logic [23:0] x, input logic [23:0] h);
+    logic [2:0][7:0] cx;
+    logic [2:0][7:0] ch;
+    logic [2:0][7:0] difference;
+    logic [2:0]      zero;
+    logic [2:0]      plus;
+    logic [1:0]      minus;
+    cx = cell_axes(x);
+    ch = cell_axes(h);
+    for (int a = 0; a < 3; a++) begin
+      difference[a] = cx[a] - ch[a];
+      zero[a] = difference[a] == 8'd0;
+      plus[a] = difference[a] == 8'd1;
+    end
+    minus[0] = difference[0] == 8'd255;
+    minus[1] = difference[1] == 8'd255;
+    return (zero[0] || plus[0] || minus[0]) && (zero[1] || plus[1] || minus[1])
+        && (plus[2] || (zero[2] && (plus[1] || (zero[1] && plus[0]))));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      point_total <= point_count;
+      threshold <= cfg_threshold;
+      batch_total <= 10'((point_count + 10'(LANES - 1)) / 10'(LANES));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end else if (done) begin
+      running <= 1'b0;
+    end
+  end
+
   assign key_b_we = '0;
-  assign key_b_addr = '0;
   assign key_b_wdata = '0;
-  assign coord_ce = '0;
-  assign coord_we = '0;
-  assign coord_addr = '0;
-  assign coord_wdata = '0;
+
+  // stream reads take their banks first
+  assign stream_key_bank[0] = issue_point && !s_position[0];
+  assign stream_key_bank[1] = issue_point && s_position[0];
+  assign stream_coord_bank[0] = i1_valid && !i1_marker && !i1_index[0];
+  assign stream_coord_bank[1] = i1_valid && !i1_marker && i1_index[0];
+
+  // loader: next batch into its slot once the batch two back has left it
+  assign load_slot = load_batch[0];
+  assign load_start = running && !loading && load_batch < batch_total && !slot_busy[load_slot];
+  assign load_finish = loading && (coord_returned & load_valid) == load_valid;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      mask_t wanted;
+      for (int l = 0; l < LANES; l++) begin
+        wanted[l] = load_valid[l] && !key_requested[l] && (load_base[0] ^ l[0]) == b[0];
+      end
+      key_load_issue[b] = loading && wanted != '0 && !stream_key_bank[b];
+      key_load_lane[b] = lowest(wanted);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      mask_t wanted;
+      for (int l = 0; l < LANES; l++) begin
+        wanted[l] = key_returned[l] && !coord_requested[l] && lane_index[load_slot][l][0] == b[0];
+      end
+      coord_load_issue[b] = loading && wanted != '0 && !stream_coord_bank[b];
+      coord_load_lane[b] = lowest(wanted);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      load_batch <= '0;
+      load_base <= '0;
+      key_load_back <= '0;
+      coord_load_back <= '0;
+    end else if (start) begin
+      loading <= 1'b0;
+      load_batch <= '0;
+      load_base <= '0;
+      key_load_back <= '0;
+      coord_load_back <= '0;
+    end else begin
+      key_load_back <= key_load_issue;
+      coord_load_back <= coord_load_issue;
+      if (load_start) begin
+        loading <= 1'b1;
+      end else if (load_finish) begin
+        loading <= 1'b0;
+        load_batch <= load_batch + 10'd1;
+        load_base <= load_base + 10'(LANES);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_load_back_lane <= key_load_lane;
+    coord_load_back_lane <= coord_load_lane;
+    if (load_start) begin
+      for (int l = 0; l < LANES; l++) begin
+        load_valid[l] <= load_base + 10'(l) < point_total;
+      end
+      key_requested <= '0;
+      key_returned <= '0;
+      coord_requested <= '0;
+      coord_returned <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (key_load_issue[b]) begin
+          key_requested[key_load_lane[b]] <= 1'b1;
+        end
+        if (key_load_back[b]) begin
+          key_returned[key_load_back_lane[b]] <= 1'b1;
+        end
+        if (coord_load_issue[b]) begin
+          coord_requested[coord_load_lane[b]] <= 1'b1;
+        end
+        if (coord_load_back[b]) begin
+          coord_returned[coord_load_back_lane[b]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // slot contents; roots follow the union writeback
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic loaded_root;
+        loaded_root = 1'b0;
+        for (int b = 0; b < 2; b++) begin
+          if (key_load_back[b] && load_slot == s[0] && key_load_back_lane[b] == LANE_W'(l)) begin
+            lane_key[s][l] <= key_b_rdata[b][32:9];
+            lane_index[s][l] <= key_b_rdata[b][8:0];
+          end
+          if (coord_load_back[b] && load_slot == s[0] && coord_load_back_lane[b] == LANE_W'(l)) begin
+            lane_point[s][l] <= coord_rdata[b][POINT_W-1:0];
+            lane_root[s][l] <= coord_rdata[b][56:48];
+            loaded_root = 1'b1;
+          end
+        end
+        if (!loaded_root && wb_valid && lane_root[s][l] == wb_child) begin
+          lane_root[s][l] <= wb_parent;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_loaded <= '0;
+    end else if (start) begin
+      slot_busy <= '0;
+      slot_loaded <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (load_start && load_slot == s[0]) begin
+          slot_busy[s] <= 1'b1;
+          slot_loaded[s] <= 1'b0;
+        end else if (load_finish && load_slot == s[0]) begin
+          slot_loaded[s] <= 1'b1;
+        end else if (slot_release[s]) begin
+          slot_busy[s] <= 1'b0;
+          slot_loaded[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      slot_batch[load_slot] <= load_batch;
+      slot_base[load_slot] <= load_base;
+      for (int l = 0; l < LANES; l++) begin
+        slot_present[load_slot][l] <= load_base + 10'(l) < point_total;
+      end
+    end
+  end
+
+  // candidates: hold one, prepare its lane masks against its batch
+  assign c_slot = c_batch[0];
+  assign c_ready_slot = slot_loaded[c_slot] && slot_batch[c_slot] == c_batch;
+  assign c_move = c_valid && (c_batch_end || c_ready_slot) && (!p_valid || p_take);
+  assign cand_ready = running && (!c_valid || c_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_batch <= '0;
+    end else if (start) begin
+      c_valid <= 1'b0;
+      c_batch <= '0;
+    end else begin
+      if (cand_valid && cand_ready) begin
+        c_valid <= 1'b1;
+      end else if (c_move) begin
+        c_valid <= 1'b0;
+      end
+      if (c_move && c_batch_end) begin
+        c_batch <= c_batch + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_valid && cand_ready) begin
+      c_batch_end <= cand_batch_end;
+      c_key <= cand_key;
+      c_start <= cand_start;
+      c_end <= cand_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+    end else if (start) begin
+      p_valid <= 1'b0;
+    end else if (c_move) begin
+      p_valid <= 1'b1;
+    end else if (p_take) begin
+      p_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_move) begin
+      logic [9:0] first_lane;
+      mask_t      forward;
+      mask_t      same;
+      for (int l = 0; l < LANES; l++) begin
+        forward[l] = slot_present[c_slot][l] && forward_of(c_key, lane_key[c_slot][l]);
+        same[l] = slot_present[c_slot][l] && c_key == lane_key[c_slot][l];
+      end
+      first_lane = ({1'b0, c_start} > slot_base[c_slot]) ? {1'b0, c_start} : slot_base[c_slot];
+      p_batch_end <= c_batch_end;
+      p_slot <= c_slot;
+      p_base <= slot_base[c_slot];
+      p_forward <= c_batch_end ? '0 : forward;
+      p_same <= c_batch_end ? '0 : same;
+      p_from <= (forward != '0) ? {1'b0, c_start} : first_lane + 10'd1;
+      p_to <= c_end;
+    end
+  end
+
+  // streaming, one point a cycle with no gap between runs
+  assign credit = {1'b0, inflight} + {1'b0, group_count} < (DEPTH_W + 1)'(DEPTH);
+  assign issue_point = s_active && credit;
+  assign s_last_point = s_position + 10'd1 >= s_to;
+  assign issue_marker = !s_active && credit && p_valid && p_batch_end;
+  assign issue_last = issue_point && s_last_point && p_valid && p_batch_end;
+  assign p_take = (p_valid && p_batch_end) ? (issue_marker || issue_last)
+                : (p_valid && (!s_active || issue_point && s_last_point));
+  assign issue_offset = s_position - s_base;
+  assign issue_own = issue_offset < 10'(LANES);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      issue_enable[l] = s_forward[l] || (s_same[l] && 10'(l) < issue_offset);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_active <= 1'b0;
+    end else if (start) begin
+      s_active <= 1'b0;
+    end else if (p_take && !p_batch_end) begin
+      s_active <= p_from < p_to;
+    end else if (issue_point && s_last_point) begin
+      s_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_take && !p_batch_end) begin
+      s_slot <= p_slot;
+      s_base <= p_base;
+      s_position <= p_from;
+      s_to <= p_to;
+      s_forward <= p_forward;
+      s_same <= p_same;
+    end else if (issue_point) begin
+      s_position <= s_position + 10'd1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      key_b_ce[b] = stream_key_bank[b] || key_load_issue[b];
+      if (stream_key_bank[b]) begin
+        key_b_addr[b] = s_position[8:1];
+      end else if (key_load_issue[b]) begin
+        key_b_addr[b] = 8'((load_base + 10'(key_load_lane[b])) >> 1);
+      end else begin
+        key_b_addr[b] = '0;
+      end
+    end
+  end
+
+  // point pipeline: key buffer, coordinates, lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_valid <= 1'b0;
+      i2_valid <= 1'b0;
+      i3_valid <= 1'b0;
+      t_valid <= '0;
+      inflight <= '0;
+    end else if (start) begin
+      i1_valid <= 1'b0;
+      i2_valid <= 1'b0;
+      i3_valid <= 1'b0;
+      t_valid <= '0;
+      inflight <= '0;
+    end else begin
+      i1_valid <= issue_point || issue_marker;
+      i2_valid <= i1_valid;
+      i3_valid <= i2_valid;
+      t_valid <= {t_valid[LATENCY-2:0], i3_valid};
+      inflight <= inflight + DEPTH_W'(issue_point || issue_marker) - DEPTH_W'(t_valid[LATENCY-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    i1_marker <= issue_marker;
+    i1_bank <= s_position[0];
+    i1_slot <= issue_marker ? p_slot : s_slot;
+    i1_last <= issue_marker || issue_last;
+    i1_own <= issue_point && issue_own;
+    i1_own_lane <= LANE_W'(issue_offset);
+    i1_enable <= issue_point ? issue_enable : '0;
+
+    i2_marker <= i1_marker;
+    i2_bank <= i1_index[0];
+    i2_slot <= i1_slot;
+    i2_last <= i1_last;
+    i2_own <= i1_own;
+    i2_own_lane <= i1_own_lane;
+    i2_enable <= i1_enable;
+
+    i3_slot <= i2_slot;
+    i3_last <= i2_last;
+    i3_own <= i2_own;
+    i3_own_lane <= i2_own_lane;
+    i3_enable <= i2_marker ? '0 : i2_enable;
+    i3_hint <= i2_marker ? '0 : coord_rdata[i2_bank][56:48];
+    i3_point <= i2_marker ? '0 : coord_rdata[i2_bank][POINT_W-1:0];
+
+    t_slot <= {t_slot[LATENCY-2:0], i3_slot};
+    t_last <= {t_last[LATENCY-2:0], i3_last};
+    t_own <= {t_own[LATENCY-2:0], i3_own};
+    t_own_lane <= {t_own_lane[LATENCY-2:0], i3_own_lane};
+    t_hint <= {t_hint[LATENCY-2:0], i3_hint};
+  end
+
+  assign i1_index = i1_marker ? '0 : key_b_rdata[i1_bank][8:0];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    pcc_lane u_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (i3_valid && i3_enable[l]),
+      .home      (lane_point[i3_slot][l]),
+      .point     (i3_point),
+      .threshold (threshold),
+      .close     (close[l])
+    );
+  end
+
+  // close lanes with what is known joined, into the group queue
+  always_comb begin
+    group_entry.slot = t_slot[LATENCY-1];
+    group_entry.last = t_last[LATENCY-1];
+    group_entry.own = t_own[LATENCY-1];
+    group_entry.own_lane = t_own_lane[LATENCY-1];
+    group_entry.hint = t_hint[LATENCY-1];
+    group_entry.close = close;
+    for (int l = 0; l < LANES; l++) begin
+      group_entry.equal[l] = slot_present[t_slot[LATENCY-1]][l]
+                          && (lane_root[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]
+                          || lane_index[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]);
+    end
+  end
+
+  assign group_push = t_valid[LATENCY-1] && (close != '0 || t_last[LATENCY-1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_head <= '0;
+      group_tail <= '0;
+      group_count <= '0;
+    end else if (start) begin
+      group_head <= '0;
+      group_tail <= '0;
+      group_count <= '0;
+    end else begin
+      if (group_push) begin
+        group_tail <= (group_tail == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_tail + 1'b1;
+      end
+      if (group_pop) begin
+        group_head <= (group_head == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_head + 1'b1;
+      end
+      group_count <= group_count + DEPTH_W'(group_push) - DEPTH_W'(group_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_push) begin
+      group_queue[group_tail] <= group_entry;
+    end
+  end
+
+  // grouping: one request for each class of close lanes not yet joined
+  assign head = group_queue[group_head];
+  assign advance = !req_valid || req_ready;
+
+  always_comb begin
+    mask_t member;
+    mask_t known;
+    mask_t need;
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        joined_view[l][m] = (group_started && head.slot == group_slot) ? joined[l][m] : (l == m);
+      end
+    end
+    for (int m = 0; m < LANES; m++) begin
+      member[m] = head.equal[m] || (head.own && head.own_lane == LANE_W'(m));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      known[l] = (joined_view[l] & member) != '0;
+    end
+    need = head.close & ~known;
+    for (int l = 0; l < LANES; l++) begin
+      logic covered_before;
+      covered_before = 1'b0;
+      for (int m = 0; m < l; m++) begin
+        covered_before = covered_before || (need[m] && joined_view[m][l]);
+      end
+      representative[l] = need[l] && !covered_before;
+    end
+    merge = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (head.close[l] || member[l]) begin
+        merge = merge | joined_view[l];
+      end
+    end
+    request_set = pending_mode ? pending : representative;
+    request_first = request_set & (~request_set + 1'b1);
+    request_root = lane_root[head.slot][lowest(request_set)];
+  end
+
+  assign request_now = group_count != 0 && advance && request_set != '0;
+  assign group_pop = group_count != 0 && advance && (request_set & ~request_first) == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      pending_mode <= 1'b0;
+      group_started <= 1'b0;
+      batches_grouped <= '0;
+    end else if (start) begin
+      req_valid <= 1'b0;
+      pending_mode <= 1'b0;
+      group_started <= 1'b0;
+      batches_grouped <= '0;
+    end else begin
+      if (advance) begin
+        req_valid <= group_count != 0 && request_set != '0 && request_root != head.hint;
+      end
+      if (group_count != 0 && advance) begin
+        pending_mode <= !group_pop;
+        group_started <= 1'b1;
+      end
+      if (group_pop && head.last) begin
+        batches_grouped <= batches_grouped + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_now) begin
+      req_a <= head.hint;
+      req_b <= request_root;
+    end
+    if (group_count != 0 && advance) begin
+      pending <= request_set & ~request_first;
+      group_slot <= head.slot;
+      if (!pending_mode) begin
+        for (int l = 0; l < LANES; l++) begin
+          joined[l] <= merge[l] ? merge : joined_view[l];
+        end
+      end
+    end
+  end
+
+  // hint writeback of a finished batch in idle coordinate cycles
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_release[s] = slot_busy[s] && slot_loaded[s] && hint_pending[s] == '0 && batches_grouped > slot_batch[s];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic found;
+      found = 1'b0;
+      hint_issue[b] = 1'b0;
+      hint_issue_slot[b] = 1'b0;
+      hint_issue_lane[b] = '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!found && hint_pending[s][l] && lane_index[s][l][0] == b[0]) begin
+            found = 1'b1;
+            hint_issue_slot[b] = s[0];
+            hint_issue_lane[b] = LANE_W'(l);
+          end
+        end
+      end
+      hint_issue[b] = found && !stream_coord_bank[b] && !coord_load_issue[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_pending <= '0;
+    end else if (start) begin
+      hint_pending <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (hint_issue[b]) begin
+          hint_pending[hint_issue_slot[b]][hint_issue_lane[b]] <= 1'b0;
+        end
+      end
+      if (group_pop && head.last) begin
+        hint_pending[head.slot] <= slot_present[head.slot];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      coord_ce[b] = stream_coord_bank[b] || coord_load_issue[b] || hint_issue[b];
+      coord_we[b] = !stream_coord_bank[b] && !coord_load_issue[b] && hint_issue[b];
+      coord_wdata[b] = '0;
+      if (stream_coord_bank[b]) begin
+        coord_addr[b] = i1_index[8:1];
+      end else if (coord_load_issue[b]) begin
+        coord_addr[b] = lane_index[load_slot][coord_load_lane[b]][8:1];
+      end else if (hint_issue[b]) begin
+        coord_addr[b] = lane_index[hint_issue_slot[b]][hint_issue_lane[b]][8:1];
+        coord_wdata[b] = {7'd0, lane_root[hint_issue_slot[b]][hint_issue_lane[b]],
+                          lane_point[hint_issue_slot[b]][hint_issue_lane[b]]};
+      end else begin
+        coord_addr[b] = '0;
+      end
+    end
+  end
+
+  // finish once every batch is grouped, every request taken and every hint written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_sent <= 1'b0;
+    end else if (start) begin
+      done_sent <= 1'b0;
+    end else if (done) begin
+      done_sent <= 1'b1;
+    end
+  end
+
+  assign done = running && !start && !done_sent && batches_grouped == batch_total && !req_valid
+             && hint_pending == '0;
 
 endmodule

@@ -87,8 +87,8 @@ module pcc_run_scan
   assign issue_lane[0] = issue;
   assign issue_lane[1] = issue && ({word, 1'b1} < point_total);
   assign key_b_ce = issue_lane;
-  assign key_b_addr[0] = word[7:0];
-  assign key_b_addr[1] = word[7:0];
+  assign key_b_addr[0] = issue_lane[0] ? word[7:0] : '0;
+  assign key_b_addr[1] = issue_lane[1] ? word[7:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

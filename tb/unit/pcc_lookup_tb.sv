@@ -321,7 +321,12 @@ module pcc_lookup_tb;
     end
   endtask
 
+  int scan_seen;
+
   always @(posedge clk) begin
+    if (scan_done) begin
+      scan_seen = 1;
+    end
     if (counting == 1) begin
       scan_cycles++;
     end
@@ -349,12 +354,13 @@ module pcc_lookup_tb;
     @(posedge clk);
     scan_start <= 1'b0;
     timeout = 0;
-    while (!scan_done && timeout < 2000) begin
+    scan_seen = 0;
+    while (!scan_seen && timeout < 2000) begin
       @(posedge clk);
       timeout++;
     end
     counting = 0;
-    if (!scan_done) begin
+    if (!scan_seen) begin
       $error("run scan did not finish");
       errors++;
       return;
