@@ -203,7 +203,9 @@ module pcc_egress (
     assign m_axis_tkeep[2 * j +: 2] = {2{stage_out_data[4][128 + j]}};
   end
 
-  // tile-granular round robin; a tile ends when its last beat enters the output register
+  // tile-granular round robin; a tile ends when its last beat enters the output register.
+  // the waiting flags reach the arbiter no later than that beat, and the hold keeps a
+  // margin of two cycles, so a slice whose skid has just emptied is not granted again.
   logic       tile_end;
   logic [1:0] hold;
   logic [2:0] next_owner;

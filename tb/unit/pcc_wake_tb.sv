@@ -16,6 +16,7 @@ module pcc_wake_tb;
 
   int errors = 0;
   int checks = 0;
+  int sent = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -186,7 +187,6 @@ module pcc_wake_tb;
   endtask
 
   // sender: tiles of random length, beats whenever the copy of ready allows
-  int sent = 0;
   int beats_left = 0;
   logic sending = 1'b0;
 
