@@ -1,0 +1,1614 @@
+`timescale 1ns/1ps
+
+module pcc_top_tb;
+  import pcc_tb_pkg::*;
+
+  localparam int SLICES = 8;
+
+  real period_ns = 0.833;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  bit finished = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0]  s_axis_tkeep = '0;
+  logic [2:0]   s_axis_tdest = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic [2:0]   m_axis_tdest;
+  logic         m_axis_tlast;
+  logic         ring_in_valid = 1'b0;
+  logic [45:0]  ring_in_frame = '0;
+  logic         ring_out_valid;
+  logic [45:0]  ring_out_frame;
+  logic [42:0]  scan_out;
+
+  pcc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tdest(s_axis_tdest),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tlast(m_axis_tlast),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(43'b0),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // reporting
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    $display("ERROR test=%s seed=%0d time=%0.3f ns cycle=%0d: %s", test_name, seed, $realtime, cycle, message);
+    if (errors >= 20) begin
+      finished = 1'b1;
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // reset tracking
+  bit     checks_on = 1'b0;
+  longint core_reset_cycles = 0;
+  longint core_release_cycles = 1000000;
+  longint ring_reset_cycles = 0;
+  longint ring_release_cycles = 1000000;
+
+  // ingress: one beat record is {tile id, last, keep, four points}
+  typedef struct packed {
+    logic [31:0]  tile_id;
+    logic         last;
+    logic [3:0]   keep;
+    logic [191:0] points;
+  } beat_t;
+
+  pcc_tile tile_by_id[int];
+  int      next_tile_id = 0;
+  beat_t   beat_queue[$];
+  beat_t   driven_beat;
+  bit      driving = 1'b0;
+  bit      sender_hold = 1'b0;
+  int      bubble_percent = 0;
+  longint  accepted_beats = 0;
+
+  // egress
+  pcc_tile expect_by_sensor[SLICES][$];
+  pcc_tile done_tiles[$];
+  pcc_tile out_tile = null;
+  int      out_beat = 0;
+  int      out_ready_percent = 100;
+  bit      out_hold = 1'b0;
+  longint  tiles_done = 0;
+  longint  tiles_done_by_sensor[SLICES];
+  bit      previous_stalled = 1'b0;
+  logic [150:0] previous_beat = '0;
+
+  // configuration for each sensor's next tile
+  logic [3:0]  tile_shift[SLICES];
+  logic [33:0] tile_threshold[SLICES];
+  logic [3:0]  shadow_shift[SLICES];
+  logic [33:0] shadow_threshold[SLICES];
+  logic [31:0] scratch = '0;
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      tile_shift[s] = RESET_SHIFT;
+      tile_threshold[s] = RESET_THRESHOLD;
+      shadow_shift[s] = RESET_SHIFT;
+      shadow_threshold[s] = RESET_THRESHOLD;
+      tiles_done_by_sensor[s] = 0;
+    end
+  end
+
+  function automatic logic [255:0] beat_data(beat_t beat);
+    logic [255:0] data;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 4; i++) begin
+      data[64 * i +: 48] = beat.points[48 * i +: 48];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [31:0] beat_keep(beat_t beat);
+    logic [31:0] keep;
+    keep = $urandom;
+    for (int i = 0; i < 4; i++) begin
+      keep[8 * i] = beat.keep[i];
+    end
+    return keep;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      driving = 1'b0;
+      s_axis_tvalid <= 1'b0;
+    end else if (!driving) begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      s_axis_tkeep <= $urandom;
+      s_axis_tdest <= 3'($urandom);
+      s_axis_tlast <= 1'($urandom);
+      if (!sender_hold && beat_queue.size() > 0 && !chance(bubble_percent)) begin
+        driven_beat = beat_queue.pop_front();
+        driving = 1'b1;
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= beat_data(driven_beat);
+        s_axis_tkeep <= beat_keep(driven_beat);
+        s_axis_tdest <= 3'(tile_by_id[driven_beat.tile_id].sensor);
+        s_axis_tlast <= driven_beat.last;
+      end
+    end
+    m_axis_tready <= out_hold ? 1'b0 : chance(out_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    pcc_tile tile;
+    int      count;
+    int      index;
+    logic [15:0] keep;
+    if (!rst_n) begin
+      core_reset_cycles++;
+      core_release_cycles = 0;
+    end else begin
+      core_reset_cycles = 0;
+      core_release_cycles++;
+    end
+    if (core_reset_cycles == 8) begin
+      checks_on = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        expect_by_sensor[s].delete();
+      end
+      out_tile = null;
+      out_beat = 0;
+    end
+
+    // ingress handshake
+    if (rst_n && driving && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      tile = tile_by_id[driven_beat.tile_id];
+      if (tile.first_beat_cycle < 0) begin
+        tile.first_beat_cycle = cycle;
+      end
+      if (driven_beat.last) begin
+        tile.last_beat_cycle = cycle;
+      end
+      accepted_beats++;
+      driving = 1'b0;
+    end
+
+    if (checks_on) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
+        fail($sformatf("unknown s_axis_tready %b or m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      end
+      if ((core_reset_cycles >= 8 || core_release_cycles <= INIT_CYCLES) && s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready high during core reset or union initialization");
+      end
+      if (core_reset_cycles >= 8 && m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid high during core reset");
+      end
+    end
+
+    // egress: a stalled beat holds still
+    if (checks_on && core_reset_cycles == 0 && previous_stalled &&
+        (m_axis_tvalid !== 1'b1 || {m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast} !== previous_beat)) begin
+      fail("egress beat changed or withdrawn before m_axis_tready");
+    end
+    previous_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    previous_beat = {m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast};
+
+    if (checks_on && core_reset_cycles == 0 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if ($isunknown({m_axis_tkeep, m_axis_tdest, m_axis_tlast})) begin
+        fail("egress beat with unknown keep, dest or last");
+      end
+      if (out_tile == null) begin
+        if (expect_by_sensor[m_axis_tdest].size() == 0) begin
+          fail($sformatf("label beat for sensor %0d with no tile outstanding", m_axis_tdest));
+        end else begin
+          out_tile = expect_by_sensor[m_axis_tdest][0];
+          out_beat = 0;
+        end
+      end
+      if (out_tile != null) begin
+        tile = out_tile;
+        count = tile.kept();
+        for (int j = 0; j < 8; j++) begin
+          keep[2 * j +: 2] = 8 * out_beat + j < count ? 2'b11 : 2'b00;
+        end
+        if (m_axis_tdest !== 3'(tile.sensor)) begin
+          fail($sformatf("%s beat %0d: tdest %0d inside a tile of sensor %0d", tile.name, out_beat, m_axis_tdest, tile.sensor));
+        end
+        if (m_axis_tkeep !== keep) begin
+          fail($sformatf("%s beat %0d: tkeep %b, expected %b", tile.name, out_beat, m_axis_tkeep, keep));
+        end
+        if (m_axis_tlast !== (out_beat == tile.label_beats() - 1)) begin
+          fail($sformatf("%s beat %0d of %0d: tlast %b", tile.name, out_beat, tile.label_beats(), m_axis_tlast));
+        end
+        for (int j = 0; j < 8; j++) begin
+          index = 8 * out_beat + j;
+          if (index < count && m_axis_tdata[16 * j +: 16] !== tile.labels[index]) begin
+            fail($sformatf("%s point %0d: label size %0d root %0d, expected size %0d root %0d", tile.name, index,
+                           m_axis_tdata[16 * j + 9 +: 7], m_axis_tdata[16 * j +: 9], tile.labels[index][15:9], tile.labels[index][8:0]));
+          end
+        end
+        out_beat++;
+        if (m_axis_tlast === 1'b1 || out_beat == tile.label_beats()) begin
+          tile.done_cycle = cycle;
+          done_tiles.push_back(tile);
+          void'(expect_by_sensor[tile.sensor].pop_front());
+          tiles_done_by_sensor[tile.sensor]++;
+          tiles_done++;
+          out_tile = null;
+          out_beat = 0;
+        end
+      end
+    end
+    cycle++;
+  end
+
+  // ring host
+  int      ring_slot_id[$];
+  bit      host_busy = 1'b0;
+  int      next_request = 0;
+  int      open_ids[$];
+  frame_t  request_frame[int];
+  frame_t  response_frame[int];
+  bit      response_seen[int];
+  bit      request_sent[int];
+  bit      request_cancelled[int];
+  longint  request_ring_cycle[int];
+
+  always @(negedge ring_clk) begin
+    int id;
+    ring_in_valid <= 1'b0;
+    ring_in_frame <= 46'({$urandom, $urandom});
+    if (ring_rst_n && ring_slot_id.size() > 0) begin
+      id = ring_slot_id.pop_front();
+      if (id >= 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_frame <= request_frame[id];
+        request_sent[id] = 1'b1;
+        request_ring_cycle[id] = ring_cycle;
+      end
+    end
+  end
+
+  longint ring_latency = -1;
+
+  always @(posedge ring_clk) begin
+    frame_t out_frame;
+    int     match;
+    longint latency;
+    if (!ring_rst_n) begin
+      ring_reset_cycles++;
+      ring_release_cycles = 0;
+    end else begin
+      ring_reset_cycles = 0;
+      ring_release_cycles++;
+    end
+    if (ring_reset_cycles == 1) begin
+      foreach (open_ids[i]) begin
+        if (request_sent[open_ids[i]]) begin
+          request_cancelled[open_ids[i]] = 1'b1;
+        end
+      end
+    end
+    if (ring_reset_cycles == 4) begin
+      open_ids = open_ids.find with (!request_cancelled[item]);
+    end
+    out_frame = ring_out_frame;
+    if (checks_on && ring_reset_cycles >= 4 && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid high during ring reset");
+    end else if (checks_on && ring_reset_cycles == 0 && ring_release_cycles > 1) begin
+      if ($isunknown(ring_out_valid)) begin
+        fail("ring_out_valid unknown");
+      end else if (ring_out_valid === 1'b1) begin
+        match = -1;
+        foreach (open_ids[i]) begin
+          if (match < 0 && request_sent[open_ids[i]] && out_frame.kind inside {KIND_RESPONSE, KIND_ERROR} &&
+              out_frame.node == request_frame[open_ids[i]].node && out_frame.addr == request_frame[open_ids[i]].addr) begin
+            match = i;
+          end
+        end
+        if (match < 0 || $isunknown(out_frame)) begin
+          fail($sformatf("unexpected ring frame %s", frame_text(out_frame)));
+        end else begin
+          latency = ring_cycle - request_ring_cycle[open_ids[match]];
+          if (latency < 9) begin
+            fail($sformatf("response %s came back %0d ring cycles after its request, fewer than the nine nodes", frame_text(out_frame),
+                           latency));
+          end
+          if (request_frame[open_ids[match]].addr <= REG_ERROR && request_frame[open_ids[match]].node <= TOP_NODE) begin
+            if (ring_latency < 0) begin
+              ring_latency = latency;
+              note($sformatf("ring-domain registers answer after %0d ring cycles", latency));
+            end else if (latency != ring_latency) begin
+              fail($sformatf("response %s to a ring-domain register took %0d ring cycles, others %0d", frame_text(out_frame), latency,
+                             ring_latency));
+            end
+          end
+          response_frame[open_ids[match]] = out_frame;
+          response_seen[open_ids[match]] = 1'b1;
+          open_ids.delete(match);
+        end
+      end
+    end
+    ring_cycle++;
+  end
+
+  task automatic acquire_host();
+    forever begin
+      wait (!host_busy);
+      if (!host_busy) begin
+        host_busy = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  function automatic int open_request(logic [1:0] kind, int node, logic [7:0] addr, logic [31:0] data);
+    int id;
+    id = next_request++;
+    request_frame[id] = make_frame(kind, node, addr, data);
+    response_seen[id] = 1'b0;
+    request_sent[id] = 1'b0;
+    request_cancelled[id] = 1'b0;
+    open_ids.push_back(id);
+    ring_slot_id.push_back(id);
+    ring_slot_id.push_back(-1);
+    return id;
+  endfunction
+
+  task automatic ring_access(input logic [1:0] kind, input int node, input logic [7:0] addr, input logic [31:0] data,
+                             output frame_t answer, output bit answered);
+    int id;
+    longint start;
+    acquire_host();
+    id = open_request(kind, node, addr, data);
+    start = ring_cycle;
+    answered = 1'b0;
+    answer = '0;
+    while (ring_cycle - start < 1000) begin
+      @(posedge ring_clk);
+      #0.1;
+      if (response_seen[id]) begin
+        answer = response_frame[id];
+        answered = 1'b1;
+        break;
+      end
+      if (request_cancelled[id] && ring_reset_cycles >= 4) begin
+        break;
+      end
+    end
+    if (!answered && !request_cancelled[id]) begin
+      fail($sformatf("no response to %s", frame_text(request_frame[id])));
+      open_ids = open_ids.find with (item != id);
+      ring_slot_id.delete();
+    end
+    host_busy = 1'b0;
+  endtask
+
+  task automatic read_register(input int node, input logic [7:0] addr, output logic [31:0] value, output bit ok);
+    frame_t answer;
+    bit answered;
+    ring_access(KIND_READ, node, addr, 32'h0, answer, answered);
+    value = answer.data;
+    ok = answered && answer.kind == KIND_RESPONSE;
+  endtask
+
+  task automatic expect_read(input int node, input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] value;
+    bit ok;
+    read_register(node, addr, value, ok);
+    if (!ok) begin
+      fail($sformatf("read of %s (node %0d, 0x%02h) got no normal response", what, node, addr));
+    end else if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (node %0d, 0x%02h) reads 0x%08h, expected 0x%08h under mask 0x%08h", what, node, addr, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_write(input int node, input logic [7:0] addr, input logic [31:0] data, input bit refused, input string what);
+    frame_t answer;
+    bit answered;
+    ring_access(KIND_WRITE, node, addr, data, answer, answered);
+    if (!answered) begin
+      fail($sformatf("write of %s (node %0d) got no response", what, node));
+    end else if (answer.kind != (refused ? KIND_ERROR : KIND_RESPONSE)) begin
+      fail($sformatf("write of %s (node %0d, 0x%02h) answered with kind %0d, expected %0d", what, node, addr, answer.kind,
+                     refused ? KIND_ERROR : KIND_RESPONSE));
+    end
+  endtask
+
+  // traffic helpers
+  function automatic pcc_tile new_tile(string name, int sensor);
+    pcc_tile tile;
+    tile = new(name, sensor, tile_shift[sensor], tile_threshold[sensor]);
+    return tile;
+  endfunction
+
+  function automatic int register_tile(pcc_tile tile, bit sparse);
+    int id;
+    id = next_tile_id++;
+    tile.pack(sparse);
+    tile_by_id[id] = tile;
+    expect_by_sensor[tile.sensor].push_back(tile);
+    return id;
+  endfunction
+
+  function automatic void push_beat(int id, int index);
+    beat_t beat;
+    pcc_tile tile;
+    tile = tile_by_id[id];
+    beat.tile_id = 32'(id);
+    beat.last = index == tile.beats.size() - 1;
+    beat.keep = tile.beats[index][195:192];
+    beat.points = tile.beats[index][191:0];
+    beat_queue.push_back(beat);
+  endfunction
+
+  function automatic void send_tile(pcc_tile tile, bit sparse = 1'b0);
+    int id;
+    id = register_tile(tile, sparse);
+    for (int b = 0; b < tile.beats.size(); b++) begin
+      push_beat(id, b);
+    end
+  endfunction
+
+  // beats of several tiles taken in turn
+  function automatic void send_interleaved(pcc_tile tiles[$], bit sparse = 1'b0);
+    int ids[$];
+    int next[$];
+    bit more;
+    foreach (tiles[t]) begin
+      ids.push_back(register_tile(tiles[t], sparse));
+      next.push_back(0);
+    end
+    more = 1'b1;
+    while (more) begin
+      more = 1'b0;
+      foreach (ids[t]) begin
+        if (next[t] < tiles[t].beats.size()) begin
+          push_beat(ids[t], next[t]);
+          next[t]++;
+          more = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int outstanding();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      count += expect_by_sensor[s].size();
+    end
+    return count;
+  endfunction
+
+  task automatic wait_drained(input longint limit = 80000);
+    longint start;
+    start = cycle;
+    while (beat_queue.size() > 0 || driving || outstanding() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("tiles not drained after %0d cycles: %0d beats queued, %0d tiles outstanding", limit, beat_queue.size(),
+                       outstanding()));
+        beat_queue.delete();
+        for (int s = 0; s < SLICES; s++) begin
+          expect_by_sensor[s].delete();
+        end
+        out_tile = null;
+        out_beat = 0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic configure(int sensor, logic [3:0] shift, logic [33:0] threshold);
+    while (expect_by_sensor[sensor].size() > 0) begin
+      @(posedge clk);
+    end
+    expect_write(sensor, REG_SHIFT, 32'(shift), 1'b0, "SHIFT");
+    expect_write(sensor, REG_THRESHOLD_LO, threshold[31:0], 1'b0, "THRESHOLD_LO");
+    expect_write(sensor, REG_THRESHOLD_HI, 32'(threshold[33:32]), 1'b0, "THRESHOLD_HI");
+    expect_write(sensor, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    shadow_shift[sensor] = shift;
+    shadow_threshold[sensor] = threshold;
+    tile_shift[sensor] = shift;
+    tile_threshold[sensor] = threshold;
+  endtask
+
+  task automatic check_active(int sensor, logic [3:0] shift, logic [33:0] threshold);
+    expect_read(sensor, REG_ACTIVE_SHIFT, 32'(shift), 32'hF, "ACTIVE_SHIFT");
+    expect_read(sensor, REG_ACTIVE_THRESHOLD_LO, threshold[31:0], 32'hFFFF_FFFF, "ACTIVE_THRESHOLD_LO");
+    expect_read(sensor, REG_ACTIVE_THRESHOLD_HI, 32'(threshold[33:32]), 32'h3, "ACTIVE_THRESHOLD_HI");
+  endtask
+
+  task automatic check_shadow(int sensor, logic [3:0] shift, logic [33:0] threshold);
+    expect_read(sensor, REG_SHIFT, 32'(shift), 32'hF, "SHIFT");
+    expect_read(sensor, REG_THRESHOLD_LO, threshold[31:0], 32'hFFFF_FFFF, "THRESHOLD_LO");
+    expect_read(sensor, REG_THRESHOLD_HI, 32'(threshold[33:32]), 32'h3, "THRESHOLD_HI");
+  endtask
+
+  task automatic core_reset(real length_ns = 80.0);
+    sender_hold = 1'b1;
+    beat_queue.delete();
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      expect_by_sensor[s].delete();
+      tiles_done_by_sensor[s] = 0;
+      tile_shift[s] = RESET_SHIFT;
+      tile_threshold[s] = RESET_THRESHOLD;
+    end
+    out_tile = null;
+    out_beat = 0;
+    sender_hold = 1'b0;
+  endtask
+
+  task automatic ring_reset(real length_ns = 80.0);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+    scratch = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      shadow_shift[s] = RESET_SHIFT;
+      shadow_threshold[s] = RESET_THRESHOLD;
+    end
+  endtask
+
+  task automatic learn_commit(int sensor);
+    logic [31:0] value;
+    bit ok;
+    read_register(sensor, REG_COMMIT, value, ok);
+    if (ok && value[0]) begin
+      tile_shift[sensor] = shadow_shift[sensor];
+      tile_threshold[sensor] = shadow_threshold[sensor];
+    end
+  endtask
+
+  function automatic void check_limit(string what, longint measured, longint limit);
+    note($sformatf("%s: %0d cycles (limit %0d)", what, measured, limit));
+    if (measured > limit) begin
+      fail($sformatf("%s took %0d cycles, limit %0d", what, measured, limit));
+    end
+  endfunction
+
+  function automatic pcc_tile random_tile(string name, int sensor, int points);
+    pcc_tile tile;
+    int size;
+    int kind;
+    int x;
+    int y;
+    int z;
+    int width;
+    int depth;
+    int height;
+    tile = new_tile(name, sensor);
+    size = tile.cell_size();
+    x = pick(-2000, 2000);
+    y = pick(-2000, 2000);
+    z = pick(-500, 500);
+    kind = pick(0, 5);
+    width = pick(2, 8);
+    depth = pick(2, 8);
+    height = (points + 4 * width * depth - 1) / (4 * width * depth);
+    case (kind)
+      0: tile.add_box(points, x, y, z, size * width, size * depth, size * (height < 1 ? 1 : height));
+      1: begin
+        for (int b = 0; b < 4; b++) begin
+          tile.add_blob(points / 4, x + pick(-8, 8) * size, y + pick(-8, 8) * size, z, 2 * size);
+        end
+        tile.add_blob(points % 4, x, y, z, size);
+      end
+      2: tile.add_chain(points, x, y, z, 10);
+      3: tile.add_ring(points, x, y, z, pick(0, 1));
+      4: tile.add_patch(points, x, y, z, size * width, size * (depth > points / (4 * width) ? depth : points / (4 * width) + 1), pick(0, 2));
+      default: begin
+        for (int c = 0; c < points; c += 48) begin
+          tile.add_cells(1, 1, 1, points - c < 48 ? points - c : 48, (x & ~(size - 1)) + 3 * c * size, y & ~(size - 1), z & ~(size - 1));
+        end
+      end
+    endcase
+    if (chance(50)) begin
+      tile.shuffle_points();
+    end
+    tile.find_clusters();
+    return tile;
+  endfunction
+
+  function automatic void add_r2_triple(pcc_tile tile, int order, bit mirror, int x, int y);
+    int px[3];
+    int py[3];
+    int orders[6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    px = '{6, 15, 16};
+    py = '{15, 6, 16};
+    for (int i = 0; i < 3; i++) begin
+      if (mirror) begin
+        px[i] = 31 - px[i];
+        py[i] = 31 - py[i];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      tile.add_point(x + px[orders[order][i]], y + py[orders[order][i]], 0);
+    end
+  endfunction
+
+  function automatic pcc_tile split_tile(string name, int sensor);
+    pcc_tile tile;
+    tile = new_tile(name, sensor);
+    if (!add_split_points(tile)) begin
+      fail("no integer vectors for the split threshold tile");
+    end
+    tile.find_clusters();
+    return tile;
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    pcc_tile tiles[SLICES][$];
+    longint interval;
+    longint worst;
+    longint busy_start;
+    longint busy_end;
+    for (int s = SLICES / 2; s < SLICES; s++) begin
+      configure(s, RESET_SHIFT, 34'd100);
+    end
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        tiles[s].push_back(workload_tile($sformatf("workload_s%0d_t%0d", s, t), s, tile_shift[s], tile_threshold[s]));
+      end
+    end
+    note(tiles[0][0].summary());
+    note(tiles[SLICES - 1][0].summary());
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send_tile(tiles[s][t]);
+      end
+    end
+    while (tiles[SLICES - 1][0].first_beat_cycle < 0 && !finished) begin
+      @(posedge clk);
+    end
+    busy_start = longint'($realtime);
+    $display("FIGURE busy_start_ns %0d", busy_start);
+    while (!(3 inside {tiles_done_by_sensor}) && !finished) begin
+      @(posedge clk);
+    end
+    busy_end = longint'($realtime);
+    $display("FIGURE busy_end_ns %0d", busy_end);
+    wait_drained(40000);
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 1; t < 3; t++) begin
+        interval = tiles[s][t].done_cycle - tiles[s][t - 1].done_cycle;
+        note($sformatf("slice %0d: tile %0d ended %0d cycles after tile %0d (%0d candidate pairs)", s, t, interval, t - 1,
+                       tiles[s][t].candidates));
+        if (interval > worst) begin
+          worst = interval;
+        end
+      end
+    end
+    $display("FIGURE tile_cycles %0d", worst);
+    if (worst > 5000) begin
+      fail($sformatf("steady-state tile interval %0d cycles, over 5000", worst));
+    end
+    wait_cycles(600);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    #3000;
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_read(s, REG_TILES, 32'd3, 32'hFFFF_FFFF, $sformatf("TILES of slice %0d", s));
+    end
+  endtask
+
+  task automatic test_sleep();
+    pcc_tile tile;
+    logic [31:0] value;
+    bit ok;
+    longint measured;
+
+    // one tile, then silence; status of every sleeping slice
+    tile = random_tile("lone", 2, 40);
+    send_tile(tile);
+    wait_drained();
+    wait_cycles(800);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_read(s, REG_STATUS, 32'h0, 32'h0000_FF30, $sformatf("STATUS of sleeping slice %0d", s));
+      expect_read(s, REG_TILES, s == 2 ? 32'd1 : 32'd0, 32'hFFFF_FFFF, $sformatf("TILES of sleeping slice %0d", s));
+    end
+    measured = tile.done_cycle - tile.first_beat_cycle;
+    read_register(2, REG_TILE_CYCLES, value, ok);
+    if (!ok || value > measured || value + 64 < measured) begin
+      fail($sformatf("TILE_CYCLES %0d, measured %0d at the ports", value, measured));
+    end
+
+    // next tile in each cycle around the sleep point
+    for (int k = 0; k < 40; k++) begin
+      tile = random_tile($sformatf("sleep_beat%0d", k), k % SLICES, pick(1, 24));
+      send_tile(tile);
+      wait_drained();
+      wait_cycles(k);
+      tile = random_tile($sformatf("after_sleep_beat%0d", k), k % SLICES, pick(1, 24));
+      send_tile(tile);
+    end
+    wait_drained();
+
+    // ring request in each cycle around the sleep point
+    for (int j = 0; j < 30; j++) begin
+      tile = random_tile($sformatf("sleep_ring%0d", j), 5, pick(1, 24));
+      send_tile(tile);
+      wait_drained();
+      wait_cycles(j);
+      read_register(5, REG_STATUS, value, ok);
+      if (!ok || value[4] !== 1'b0) begin
+        fail($sformatf("STATUS read near the sleep point: answered %b, 0x%08h", ok, value));
+      end
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_chains();
+    pcc_tile tile;
+    for (int s = 0; s < SLICES; s++) begin
+      configure(s, 4'd4, 34'd121);
+    end
+    for (int mirror = 0; mirror < 2; mirror++) begin
+      for (int order = 0; order < 6; order++) begin
+        tile = new_tile($sformatf("r2_mirror%0d_order%0d", mirror, order), (6 * mirror + order) % SLICES);
+        add_r2_triple(tile, order, mirror, 0, 0);
+        tile.find_clusters();
+        if (tile.labels[0][15:9] != 3) begin
+          fail("R2 triple does not form one cluster in the reference");
+        end
+        send_tile(tile);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tile = new_tile($sformatf("r2_embedded%0d", s), s);
+      tile.add_box(100, -400, -400, -50, 200, 200, 100);
+      for (int k = 0; k < 8; k++) begin
+        add_r2_triple(tile, pick(0, 5), k % 2, 32 * pick(-8, 8), 32 * pick(-8, 8));
+      end
+      tile.add_box(60, 300, 300, 0, 100, 100, 30);
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tile = new_tile($sformatf("chain_s%0d", s), s);
+      tile.add_chain(pick(100, 300), pick(-1000, 1000), pick(-1000, 1000), 0, s * 2);
+      if (s % 2 == 1) begin
+        tile.shuffle_points();
+      end
+      tile.find_clusters();
+      send_tile(tile);
+      tile = new_tile($sformatf("ring_s%0d", s), s);
+      tile.add_ring(pick(20, 160), pick(-2000, 2000), pick(-2000, 2000), pick(-100, 100), s % 2);
+      tile.add_ring(pick(20, 100), pick(-2000, 2000), pick(-2000, 2000), pick(-100, 100), 1 - s % 2);
+      if (s >= 4) begin
+        tile.shuffle_points();
+      end
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    wait_drained();
+    configure(1, 4'd2, 34'd400);
+    configure(6, 4'd6, 34'd2000);
+    for (int t = 0; t < 2; t++) begin
+      tile = new_tile($sformatf("far_close%0d", t), 1);
+      tile.add_chain(200, 0, 0, 0, 0);
+      tile.add_box(100, 100, 100, 0, 40, 40, 40);
+      tile.find_clusters();
+      send_tile(tile, 1'b1);
+      tile = new_tile($sformatf("wide_chain%0d", t), 6);
+      tile.add_chain(300, pick(-4000, 4000), pick(-4000, 4000), 0, 5);
+      tile.add_ring(64, 0, 0, 0, 0);
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_ingest();
+    pcc_tile tile;
+    pcc_tile tiles[$];
+    int size;
+    int x;
+    int y;
+    int z;
+
+    // R11: full-rate ingest to the far columns alone
+    for (int k = 0; k < 2; k++) begin
+      tile = workload_tile($sformatf("alone_s%0d", k == 0 ? 3 : 7), k == 0 ? 3 : 7, RESET_SHIFT, RESET_THRESHOLD);
+      send_tile(tile);
+      wait_drained();
+      check_limit($sformatf("ingest of 128 beats to slice %0d alone", tile.sensor), tile.last_beat_cycle - tile.first_beat_cycle + 1,
+                  256 + 32);
+    end
+
+    // R3: even and odd points with digit-0 keys in one bucket, one word, and different words
+    for (int mode = 0; mode < 4; mode++) begin
+      tile = new_tile($sformatf("digit_pairs%0d", mode), mode);
+      size = tile.cell_size();
+      for (int p = 0; p < MAX_POINTS / 2; p++) begin
+        x = pick(0, 15) * 2;
+        y = pick(0, 15) * 2;
+        z = pick(0, 7) * 2;
+        tile.add_point(x * size + pick(0, size - 1), y * size + pick(0, size - 1), z * size + pick(0, size - 1));
+        case (mode)
+          0: tile.add_point(x * size + pick(0, size - 1), y * size + pick(0, size - 1), z * size + pick(0, size - 1));
+          1: tile.add_point((x + 1) * size + pick(0, size - 1), y * size + pick(0, size - 1), z * size + pick(0, size - 1));
+          2: tile.add_point(x * size + pick(0, size - 1), y * size + pick(0, size - 1), (z ^ 2) * size + pick(0, size - 1));
+          default: tile.add_point((x + 64) * size + pick(0, size - 1), (y + 32) * size, z * size);
+        endcase
+      end
+      tile.find_clusters();
+      tiles.push_back(tile);
+      send_tile(tile);
+    end
+    tile = new_tile("one_digit", 4);
+    size = tile.cell_size();
+    for (int p = 0; p < MAX_POINTS; p++) begin
+      tile.add_point(8 * pick(0, 31) * size, 8 * pick(0, 31) * size, 4 * pick(0, 63) * size);
+    end
+    tile.find_clusters();
+    tiles.push_back(tile);
+    send_tile(tile);
+    wait_drained();
+    foreach (tiles[t]) begin
+      check_limit($sformatf("ingest of %s", tiles[t].name), tiles[t].last_beat_cycle - tiles[t].first_beat_cycle + 1, 256 + 32);
+    end
+
+    // every slice in turn, bubbles, holes and empty beats
+    bubble_percent = 25;
+    for (int s = 0; s < SLICES; s++) begin
+      tile = random_tile($sformatf("bubbles_s%0d", s), s, pick(20, 300));
+      send_tile(tile, 1'b1);
+    end
+    tile = new_tile("empty", 5);
+    tile.find_clusters();
+    send_tile(tile);
+    tile = new_tile("single", 6);
+    tile.add_point(-32768, 32767, 0);
+    tile.find_clusters();
+    send_tile(tile);
+    wait_drained();
+    bubble_percent = 0;
+  endtask
+
+  task automatic test_shapes();
+    pcc_tile tile;
+    pcc_tile tiles[$];
+    int size;
+    int runs[4] = '{4, 6, 8, 12};
+    int blocks[4][3] = '{'{8, 4, 4}, '{6, 4, 4}, '{4, 4, 4}, '{4, 4, 3}};
+    for (int shape = 0; shape < 7; shape++) begin
+      tile = new_tile("shape", shape);
+      size = tile.cell_size();
+      case (shape)
+        0: begin
+          tile.name = "wall_8x8x8";
+          tile.add_cells(8, 8, 1, 8, 0, 0, 0);
+        end
+        1: begin
+          tile.name = "cube_5x5x5";
+          tile.add_cells(5, 5, 5, 4, -2 * size, -2 * size, -2 * size);
+        end
+        2: begin
+          tile.name = "planar_patches";
+          tile.add_patch(128, 0, 0, 0, 6 * size, 5 * size, 2);
+          tile.add_patch(128, 200 * size, 0, 0, 6 * size, 5 * size, 0);
+          tile.add_patch(128, 0, 200 * size, 0, 5 * size, 6 * size, 1);
+          tile.add_patch(128, -300 * size, 0, 0, 7 * size, 4 * size, 2);
+        end
+        default: begin
+          tile.name = $sformatf("uniform_runs_of_%0d", runs[shape - 3]);
+          tile.add_cells(blocks[shape - 3][0], blocks[shape - 3][1], blocks[shape - 3][2], runs[shape - 3], 1000 * size, 0, 0);
+        end
+      endcase
+      tile.shuffle_points();
+      tile.find_clusters();
+      note(tile.summary());
+      tiles.push_back(tile);
+      send_tile(tile);
+    end
+    wait_drained();
+    foreach (tiles[t]) begin
+      note($sformatf("%s on slice %0d: %0d cycles from first beat to last label", tiles[t].name, tiles[t].sensor,
+                     tiles[t].done_cycle - tiles[t].first_beat_cycle));
+    end
+  endtask
+
+  task automatic test_registers();
+    pcc_tile tile;
+    pcc_tile check;
+    logic [31:0] value;
+    bit ok;
+    frame_t answer;
+    bit answered;
+    int ids[2];
+    longint start;
+    logic [7:0] unmapped[6] = '{8'h06, 8'h07, 8'h0E, 8'h10, 8'h80, 8'hFF};
+    logic [33:0] thresholds[4] = '{34'd256, 34'h0_0000_2710, 34'h1_0000_0100, 34'h1_0000_2710};
+    string labels_seen[$];
+
+    // top node
+    expect_read(TOP_NODE, REG_ID, TOP_ID, 32'hFFFF_FFFF, "top ID");
+    expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH");
+    for (int k = 0; k < 4; k++) begin
+      scratch = $urandom;
+      expect_write(TOP_NODE, REG_SCRATCH, scratch, 1'b0, "SCRATCH");
+      expect_read(TOP_NODE, REG_SCRATCH, scratch, 32'hFFFF_FFFF, "SCRATCH");
+    end
+    expect_write(TOP_NODE, REG_ID, 32'h0, 1'b1, "top ID");
+    expect_read(TOP_NODE, REG_ID, TOP_ID, 32'hFFFF_FFFF, "top ID after a refused write");
+    for (int a = 2; a < 8; a++) begin
+      ring_access(KIND_READ, TOP_NODE, 8'(a * 17), 32'h0, answer, answered);
+      if (!answered || answer.kind != KIND_ERROR) begin
+        fail($sformatf("read of unmapped top address 0x%02h not refused", a * 17));
+      end
+    end
+    expect_write(TOP_NODE, 8'h02, 32'h1234, 1'b1, "unmapped top address");
+    expect_read(TOP_NODE, REG_SCRATCH, scratch, 32'hFFFF_FFFF, "SCRATCH after refused writes");
+
+    // nodes that do not exist
+    for (int node = 9; node < 16; node++) begin
+      ring_access(pick(0, 1) ? KIND_WRITE : KIND_READ, node, 8'($urandom), $urandom, answer, answered);
+      if (!answered || answer.kind != KIND_ERROR) begin
+        fail($sformatf("request to missing node %0d not refused", node));
+      end
+    end
+
+    // every slice
+    for (int s = 0; s < SLICES; s++) begin
+      read_register(s, REG_ID, value, ok);
+      if (!ok || value[31:8] !== 24'h504301 || value[7:0] < 2 || value[7:0] > 10) begin
+        fail($sformatf("slice %0d ID 0x%08h", s, value));
+      end
+      check_shadow(s, RESET_SHIFT, RESET_THRESHOLD);
+      check_active(s, RESET_SHIFT, RESET_THRESHOLD);
+      expect_read(s, REG_COMMIT, 32'h0, 32'h1, "COMMIT");
+      expect_read(s, REG_ERROR, 32'h0, 32'h3, "ERROR");
+      expect_read(s, REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES");
+      value = $urandom;
+      expect_write(s, REG_THRESHOLD_LO, value, 1'b0, "THRESHOLD_LO");
+      expect_write(s, REG_SHIFT, 32'(s + 3), 1'b0, "SHIFT");
+      shadow_threshold[s] = {2'b00, value};
+      shadow_shift[s] = 4'(s + 3);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      check_shadow(s, shadow_shift[s], shadow_threshold[s]);
+      expect_write(s, REG_STATUS, 32'h0, 1'b1, "STATUS");
+      expect_write(s, REG_ACTIVE_SHIFT, 32'h1, 1'b1, "ACTIVE_SHIFT");
+      foreach (unmapped[k]) begin
+        ring_access(KIND_READ, s, unmapped[k], 32'h0, answer, answered);
+        if (!answered || answer.kind != KIND_ERROR) begin
+          fail($sformatf("read of unmapped 0x%02h on slice %0d not refused", unmapped[k], s));
+        end
+      end
+      expect_write(s, REG_SHIFT, 32'd4, 1'b0, "SHIFT");
+      expect_write(s, REG_THRESHOLD_LO, 32'd256, 1'b0, "THRESHOLD_LO");
+      shadow_shift[s] = RESET_SHIFT;
+      shadow_threshold[s] = RESET_THRESHOLD;
+    end
+
+    // commit rule on one slice
+    expect_write(3, REG_SHIFT, 32'd5, 1'b0, "SHIFT");
+    expect_write(3, REG_THRESHOLD_LO, 32'd900, 1'b0, "THRESHOLD_LO");
+    expect_write(3, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    expect_read(3, REG_COMMIT, 32'h1, 32'h1, "COMMIT pending");
+    expect_write(3, REG_SHIFT, 32'd7, 1'b1, "SHIFT while a commit is pending");
+    expect_write(3, REG_THRESHOLD_HI, 32'd3, 1'b1, "THRESHOLD_HI while a commit is pending");
+    check_shadow(3, 4'd5, 34'd900);
+    check_active(3, RESET_SHIFT, RESET_THRESHOLD);
+    tile_shift[3] = 4'd5;
+    tile_threshold[3] = 34'd900;
+    tile = random_tile("after_commit", 3, 200);
+    send_tile(tile);
+    tile = random_tile("neighbour_unchanged", 4, 200);
+    send_tile(tile);
+    wait_drained();
+    expect_read(3, REG_COMMIT, 32'h0, 32'h1, "COMMIT after the tile started");
+    check_active(3, 4'd5, 34'd900);
+    check_active(4, RESET_SHIFT, RESET_THRESHOLD);
+
+    // R10: threshold halves written across a tile boundary
+    configure(5, 4'd15, 34'd256);
+    tile = split_tile("split_before", 5);
+    send_tile(tile);
+    wait_drained();
+    expect_write(5, REG_THRESHOLD_LO, 32'h0000_2710, 1'b0, "THRESHOLD_LO, first half");
+    tile = split_tile("split_between", 5);
+    send_tile(tile);
+    wait_drained();
+    check_active(5, 4'd15, 34'd256);
+    expect_write(5, REG_THRESHOLD_HI, 32'h1, 1'b0, "THRESHOLD_HI, second half");
+    expect_write(5, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    tile_threshold[5] = 34'h1_0000_2710;
+    tile = split_tile("split_after", 5);
+    send_tile(tile);
+    wait_drained();
+    check_active(5, 4'd15, 34'h1_0000_2710);
+    check_shadow(5, 4'd15, 34'h1_0000_2710);
+    foreach (thresholds[k]) begin
+      check = new("split_check", 5, 4'd15, thresholds[k]);
+      check.points = tile.points;
+      check.find_clusters();
+      labels_seen.push_back("");
+      foreach (check.labels[i]) begin
+        labels_seen[k] = {labels_seen[k], $sformatf("%04h", check.labels[i])};
+      end
+      note($sformatf("split tile under threshold 0x%09h: %s", thresholds[k], labels_seen[k]));
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        if (labels_seen[a] == labels_seen[b]) begin
+          fail("split threshold tile does not tell the mixed halves apart");
+        end
+      end
+    end
+
+    // dropped points, TILES and TILE_CYCLES
+    tile = new_tile("overflow_600", 7);
+    tile.add_box(600, 0, 0, 0, 400, 400, 50);
+    tile.find_clusters();
+    send_tile(tile, 1'b1);
+    wait_drained();
+    expect_read(7, REG_STATUS, 32'h0000_5820, 32'h0000_FF30, "STATUS after 88 dropped points");
+    tile = new_tile("overflow_900", 7);
+    tile.add_box(900, 0, 0, 0, 400, 400, 50);
+    tile.find_clusters();
+    send_tile(tile);
+    wait_drained();
+    expect_read(7, REG_STATUS, 32'h0000_FF20, 32'h0000_FF30, "STATUS after 388 dropped points");
+    tile = random_tile("after_overflow", 7, 100);
+    send_tile(tile);
+    wait_drained();
+    expect_read(7, REG_STATUS, 32'h0000_0020, 32'h0000_FF30, "STATUS after a full tile");
+    expect_read(7, REG_TILES, 32'd3, 32'hFFFF_FFFF, "TILES");
+    expect_read(6, REG_STATUS, 32'h0000_0000, 32'h0000_FF30, "STATUS of an untouched slice");
+    read_register(7, REG_TILE_CYCLES, value, ok);
+    if (!ok || value > tile.done_cycle - tile.first_beat_cycle || value + 64 < tile.done_cycle - tile.first_beat_cycle) begin
+      fail($sformatf("TILE_CYCLES %0d, measured %0d at the ports", value, tile.done_cycle - tile.first_beat_cycle));
+    end
+
+    // a second request to a node with an access open
+    wait_cycles(800);
+    acquire_host();
+    ids[0] = open_request(KIND_READ, 2, REG_STATUS, 32'h0);
+    ids[1] = open_request(KIND_READ, 2, REG_TILES, 32'h0);
+    start = ring_cycle;
+    while (ring_cycle - start < 1000 && !(response_seen[ids[0]] && response_seen[ids[1]])) begin
+      @(posedge ring_clk);
+      #0.1;
+    end
+    host_busy = 1'b0;
+    if (!response_seen[ids[0]] || !response_seen[ids[1]] || response_frame[ids[0]].kind != KIND_RESPONSE) begin
+      fail("two overlapping requests to one slice were not both answered, the first with data");
+    end else begin
+      read_register(2, REG_ERROR, value, ok);
+      if (!ok || value[1] !== (response_frame[ids[1]].kind == KIND_ERROR)) begin
+        fail($sformatf("ERROR reads 0x%08h after an overlapping request answered with kind %0d", value, response_frame[ids[1]].kind));
+      end
+      note($sformatf("overlapping request answered with kind %0d", response_frame[ids[1]].kind));
+    end
+    expect_read(2, REG_ERROR, 32'h0, 32'h3, "ERROR after the read that returned it");
+  endtask
+
+  // ring order after the top's entry node
+  function automatic int ring_position(int node);
+    int order[SLICES] = '{0, 1, 2, 3, 7, 6, 5, 4};
+    foreach (order[p]) begin
+      if (order[p] == node) begin
+        return p + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a core-domain read met by resets at offset_ns from the edge at which the ring entry samples it
+  task automatic read_across_reset(input int node, input bit core, input bit ring, input real offset_ns, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, output bit refused);
+    frame_t answer;
+    bit answered;
+    logic [31:0] value;
+    bit ok;
+    int early;
+    real delay;
+    refused = 1'b0;
+    early = offset_ns < -10.0 ? int'($ceil((-offset_ns - 10.0) / 10.0)) : 0;
+    delay = 10.0 * (early + 1) + offset_ns;
+    acquire_host();
+    host_busy = 1'b0;
+    @(posedge ring_clk);
+    fork
+      begin
+        wait_ring(early);
+        ring_access(KIND_READ, node, REG_ACTIVE_THRESHOLD_LO, 32'h0, answer, answered);
+      end
+      begin
+        #(delay);
+        fork
+          if (core) core_reset();
+          if (ring) ring_reset();
+        join
+      end
+    join
+    if (answered) begin
+      refused = answer.kind == KIND_ERROR;
+      if (answer.kind == KIND_RESPONSE && answer.data !== old_value && answer.data !== new_value) begin
+        fail($sformatf("read across a reset at %.3f ns returned 0x%08h, neither 0x%08h nor 0x%08h", offset_ns, answer.data, old_value,
+                       new_value));
+      end
+    end else if (!ring) begin
+      fail($sformatf("read across a core reset at %.3f ns got no response", offset_ns));
+    end
+    if (core && !ring) begin
+      read_register(node, REG_ERROR, value, ok);
+      if (!ok || value[0] !== refused) begin
+        fail($sformatf("ERROR reads 0x%08h after a read across a core reset at %.3f ns answered with %s", value, offset_ns,
+                       refused ? "an error" : "data"));
+      end
+    end
+  endtask
+
+  task automatic test_ring_reset();
+    pcc_tile tile;
+    bit refused;
+    int refusals;
+    logic [33:0] active = 34'h2_A5A5_5A5A;
+
+    configure(0, 4'd6, active);
+    configure(7, 4'd6, active);
+    tile = random_tile("configured0", 0, 100);
+    send_tile(tile);
+    tile = random_tile("configured7", 7, 100);
+    send_tile(tile);
+    wait_drained();
+    check_active(0, 4'd6, active);
+
+    // after an odd and an even number of accesses, idle
+    for (int accesses = 3; accesses <= 4; accesses++) begin
+      for (int k = 0; k < accesses; k++) begin
+        expect_write(k % 2 == 0 ? 0 : TOP_NODE, k % 2 == 0 ? REG_THRESHOLD_LO : REG_SCRATCH, 32'h1000 + k, 1'b0, "write");
+      end
+      wait_ring(pick(0, 3));
+      ring_reset();
+      expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH in the first slot after a ring reset");
+      check_shadow(0, RESET_SHIFT, RESET_THRESHOLD);
+      expect_read(0, REG_ERROR, 32'h0, 32'h3, "ERROR after a ring reset");
+      check_active(0, 4'd6, active);
+      learn_commit(0);
+      tile = random_tile($sformatf("after_ring_reset_%0d_accesses", accesses), 0, 150);
+      send_tile(tile);
+      wait_drained();
+      check_active(0, 4'd6, active);
+    end
+
+    // in each core cycle of an open core-domain read, at the far end of the ring
+    refusals = 0;
+    for (int j = -4; j < 60; j += 2) begin
+      read_across_reset(7, 1'b0, 1'b1, 10.0 * ring_position(7) + j * period_ns, active[31:0], active[31:0], refused);
+      refusals += refused;
+      expect_read(7, REG_ERROR, 32'h0, 32'h3, "ERROR after a ring reset");
+    end
+    check_active(7, 4'd6, active);
+    note($sformatf("%0d reads across a ring reset answered with an error", refusals));
+
+    // traffic runs on through ring resets
+    for (int s = 0; s < SLICES; s++) begin
+      tile = random_tile($sformatf("under_ring_reset_s%0d", s), s, pick(100, 400));
+      send_tile(tile);
+    end
+    wait_cycles(pick(50, 400));
+    ring_reset();
+    wait_cycles(pick(200, 900));
+    ring_reset(200.0);
+    wait_drained();
+    check_active(7, 4'd6, active);
+  endtask
+
+  task automatic test_core_reset();
+    pcc_tile tile;
+    bit refused;
+    int refusals;
+    logic [31:0] value;
+    bit ok;
+    logic [33:0] active = 34'h1_5A5A_A5A5;
+
+    // after an odd and an even number of accesses, idle
+    for (int accesses = 3; accesses <= 4; accesses++) begin
+      configure(1, 4'd5, active);
+      tile = random_tile("configured", 1, 80);
+      send_tile(tile);
+      wait_drained();
+      for (int k = 0; k < accesses; k++) begin
+        expect_write(1, REG_THRESHOLD_LO, 32'h2000 + k, 1'b0, "THRESHOLD_LO");
+      end
+      expect_write(TOP_NODE, REG_SCRATCH, 32'h600D_F00D, 1'b0, "SCRATCH");
+      wait_ring(pick(0, 3));
+      core_reset();
+      expect_read(1, REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after a core reset");
+      check_active(1, RESET_SHIFT, RESET_THRESHOLD);
+      check_shadow(1, 4'd5, {active[33:32], 32'h2000 + accesses - 1});
+      expect_read(TOP_NODE, REG_SCRATCH, 32'h600D_F00D, 32'hFFFF_FFFF, "SCRATCH after a core reset");
+      expect_read(1, REG_ERROR, 32'h0, 32'h3, "ERROR after an idle core reset");
+      tile = random_tile($sformatf("after_core_reset_%0d_accesses", accesses), 1, 150);
+      send_tile(tile);
+      wait_drained();
+    end
+
+    // in each core cycle of an open core-domain read
+    refusals = 0;
+    for (int j = -60; j < 60; j += (j < -8 ? 8 : 3)) begin
+      configure(4, 4'd5, active);
+      tile = random_tile("before_read", 4, 16);
+      send_tile(tile);
+      wait_drained();
+      read_across_reset(4, 1'b1, 1'b0, 10.0 * ring_position(4) + j * period_ns, active[31:0], 32'd256, refused);
+      refusals += refused;
+      expect_read(4, REG_ACTIVE_THRESHOLD_LO, 32'd256, 32'hFFFF_FFFF, "ACTIVE_THRESHOLD_LO after a core reset");
+      expect_read(4, REG_ERROR, 32'h0, 32'h3, "ERROR read twice");
+    end
+    note($sformatf("%0d reads across a core reset answered with an error", refusals));
+
+    // in mid-traffic: ingest, pairing, label output and back-pressure
+    for (int position = 0; position < 5; position++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        tile = random_tile($sformatf("cut%0d_s%0d", position, s), s, pick(100, 512));
+        send_tile(tile);
+      end
+      if (position == 3) begin
+        out_hold = 1'b1;
+      end
+      case (position)
+        0: wait_cycles(pick(20, 600));
+        1: wait_cycles(pick(1500, 3000));
+        2: begin
+          wait (m_axis_tvalid === 1'b1);
+          wait_cycles(pick(1, 30));
+        end
+        3: wait_cycles(pick(3000, 5000));
+        default: wait_cycles(pick(1, 5000));
+      endcase
+      core_reset();
+      out_hold = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        tile = random_tile($sformatf("cut%0d_after_s%0d", position, s), s, pick(1, 200));
+        send_tile(tile);
+      end
+      wait_drained();
+      expect_read(pick(0, 7), REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES after a reset in mid-traffic");
+    end
+
+    // an access in the first ring cycle after the reset ends
+    tile = random_tile("before_last_reset", 6, 300);
+    send_tile(tile);
+    wait_cycles(400);
+    core_reset();
+    read_register(6, REG_STATUS, value, ok);
+    if (ok && value[5:4] !== 2'b00) begin
+      fail($sformatf("STATUS 0x%08h right after a core reset", value));
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_backpressure();
+    pcc_tile tile;
+    logic [31:0] value;
+    bit ok;
+
+    // two tiles queued on every slice, egress held for 3,000 cycles
+    out_hold = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      tile = s == 0 ? workload_tile("held_s0_a", 0, RESET_SHIFT, RESET_THRESHOLD) : random_tile($sformatf("held_s%0d_a", s), s, pick(9, 512));
+      send_tile(tile);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tile = random_tile($sformatf("held_s%0d_b", s), s, s % 2 == 0 ? pick(9, 40) : pick(300, 512));
+      send_tile(tile);
+    end
+    wait_cycles(3000);
+    expect_read(0, REG_STATUS, 32'h0000_0010, 32'h0000_0010, "STATUS tile held under back-pressure");
+    out_hold = 1'b0;
+    wait_drained();
+
+    // stuttering egress
+    out_ready_percent = 30;
+    for (int s = 0; s < SLICES; s++) begin
+      tile = random_tile($sformatf("stutter_s%0d", s), s, pick(1, 512));
+      send_tile(tile, s % 2 == 1);
+    end
+    wait_drained();
+    out_ready_percent = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      read_register(s, REG_TILES, value, ok);
+      if (!ok || value != tiles_done_by_sensor[s]) begin
+        fail($sformatf("slice %0d TILES reads %0d, %0d tiles done", s, value, tiles_done_by_sensor[s]));
+      end
+    end
+  endtask
+
+  task automatic test_interleave();
+    pcc_tile tiles[$];
+    pcc_tile tile;
+    for (int round = 0; round < 3; round++) begin
+      tiles.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        if (round < 2 || s % 3 != 0) begin
+          tiles.push_back(random_tile($sformatf("interleaved%0d_s%0d", round, s), s, pick(1, 256)));
+        end
+      end
+      send_interleaved(tiles, round == 1);
+    end
+    bubble_percent = 20;
+    out_ready_percent = 70;
+    tiles.delete();
+    for (int k = 0; k < 6; k++) begin
+      tiles.push_back(random_tile($sformatf("interleaved_pairs%0d", k), k % 3, pick(100, 300)));
+    end
+    send_interleaved(tiles);
+    wait_drained();
+    bubble_percent = 0;
+    out_ready_percent = 100;
+  endtask
+
+  task automatic test_random();
+    pcc_tile tile;
+    int size;
+    int count;
+    int sensor;
+    logic [3:0] shift;
+    logic [33:0] threshold;
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (round > 0 && chance(50)) begin
+          shift = 4'(pick(2, 7));
+          threshold = 34'((1 << (2 * shift)) * pick(1, 4) / 2);
+          configure(s, shift, threshold);
+        end
+      end
+      out_ready_percent = chance(50) ? 100 : pick(40, 95);
+      bubble_percent = chance(50) ? 0 : pick(5, 40);
+      for (int t = 0; t < 10; t++) begin
+        sensor = pick(0, SLICES - 1);
+        count = chance(20) ? pick(0, 12) : (chance(15) ? pick(510, 700) : pick(13, 512));
+        tile = random_tile($sformatf("random%0d_%0d", round, t), sensor, count);
+        size = tile.cell_size();
+        if (chance(30)) begin
+          tile.add_box(pick(2, 20), -size, -size, 0, 2 * size, 2 * size, size);
+          tile.add_pair_at(pick(-1000, 1000), pick(-1000, 1000), 0, longint'(tile.threshold), pick(0, 2));
+          tile.add_pair_at(pick(-1000, 1000), pick(-1000, 1000), 0, longint'(tile.threshold) + 1, pick(0, 2));
+          tile.find_clusters();
+        end
+        send_tile(tile, chance(30));
+      end
+      wait_drained();
+    end
+    for (int k = 0; k < 3; k++) begin
+      configure(k, 4'd15, k == 0 ? 34'h3_FFFF_FFFF : 34'(64'd12884508675 - k + 1));
+      tile = new_tile($sformatf("extremes%0d", k), k);
+      tile.add_point(-32768, -32768, -32768);
+      tile.add_point(32767, 32767, 32767);
+      tile.add_point(32767, -32768, 0);
+      tile.add_box(20, -32768, -32768, -32768, 65535, 65535, 65535);
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    configure(3, 4'd6, 34'h0_0001_0000);
+    tile = new_tile("one_cluster", 3);
+    tile.add_box(512, 0, 0, 0, 320, 320, 320);
+    tile.find_clusters();
+    send_tile(tile);
+    configure(4, RESET_SHIFT, RESET_THRESHOLD);
+    tile = new_tile("cluster_128", 4);
+    tile.add_chain(128, 0, 0, 0, 0);
+    tile.find_clusters();
+    send_tile(tile);
+    tile = new_tile("cluster_127", 4);
+    tile.add_chain(127, 0, 0, 0, 0);
+    tile.find_clusters();
+    send_tile(tile);
+    wait_drained();
+    out_ready_percent = 100;
+    bubble_percent = 0;
+  endtask
+
+  task automatic test_resets();
+    pcc_tile tile;
+    int sensor;
+    bit refused;
+    logic [31:0] value;
+    bit ok;
+
+    // both resets together, at the minimum length, in mid-traffic
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        tile = random_tile($sformatf("together%0d_s%0d", k, s), s, pick(1, 512));
+        send_tile(tile, s == 2);
+      end
+      expect_write(TOP_NODE, REG_SCRATCH, 32'hC0FF_EE00 + k, 1'b0, "SCRATCH");
+      out_ready_percent = pick(30, 100);
+      wait_cycles(pick(1, 5000));
+      fork
+        core_reset();
+        ring_reset();
+      join
+      out_ready_percent = 100;
+      expect_read(pick(0, 7), REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after both resets");
+      expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after both resets");
+      check_active(k, RESET_SHIFT, RESET_THRESHOLD);
+      for (int s = 0; s < SLICES; s++) begin
+        tile = random_tile($sformatf("together%0d_after_s%0d", k, s), s, pick(1, 200));
+        send_tile(tile);
+      end
+      wait_drained();
+    end
+
+    // one reset overlapping the other
+    for (int k = 0; k < 3; k++) begin
+      tile = random_tile($sformatf("overlap%0d", k), k, 300);
+      send_tile(tile);
+      wait_cycles(pick(100, 3000));
+      fork
+        core_reset(80.0 + pick(0, 40));
+        begin
+          #(pick(0, 60));
+          ring_reset(80.0 + pick(0, 40));
+        end
+      join
+      tile = random_tile($sformatf("overlap%0d_after", k), k, pick(1, 300));
+      send_tile(tile);
+      wait_drained();
+      expect_read(k, REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES after overlapping resets");
+    end
+
+    // both resets in each core cycle of an open core-domain read
+    for (int j = -8; j < 56; j += 4) begin
+      sensor = pick(0, 7);
+      read_across_reset(sensor, 1'b1, 1'b1, 10.0 * ring_position(sensor) + j * period_ns, 32'd256, 32'd256, refused);
+      expect_read(pick(0, 7), REG_ERROR, 32'h0, 32'h3, "ERROR after both resets");
+    end
+
+    // a request in the first ring cycle after the ring reset ends
+    for (int k = 0; k < 3; k++) begin
+      @(posedge ring_clk);
+      ring_rst_n = 1'b0;
+      fork
+        begin
+          read_register(k == 0 ? TOP_NODE : k, REG_ID, value, ok);
+          if (ok && value[31:8] !== 24'h504301) begin
+            fail($sformatf("ID read in the first slot after a ring reset returned 0x%08h", value));
+          end
+        end
+        begin
+          #(RESET_NS);
+          @(posedge ring_clk);
+          #1.0;
+          ring_rst_n = 1'b1;
+        end
+      join
+    end
+    tile = random_tile("resets_last", 3, 200);
+    send_tile(tile);
+    wait_drained();
+  endtask
+
+  // run
+  initial begin
+    longint limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    limit_ns = 3_000_000;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test still running after %0d ns", limit_ns));
+        finish_bench();
+      end
+    join_none
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring(2);
+
+    case (test_name)
+      "workload": test_workload();
+      "sleep": test_sleep();
+      "chains": test_chains();
+      "ingest": test_ingest();
+      "shapes": test_shapes();
+      "registers": test_registers();
+      "ring_reset": test_ring_reset();
+      "core_reset": test_core_reset();
+      "backpressure": test_backpressure();
+      "interleave": test_interleave();
+      "random": test_random();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    wait_ring(4);
+    if (open_ids.size() != 0) begin
+      fail($sformatf("%0d ring requests still open at the end", open_ids.size()));
+    end
+    note($sformatf("%0d tiles checked, %0d beats accepted", tiles_done, accepted_beats));
+    finish_bench();
+  end
+
+endmodule
