@@ -430,6 +430,9 @@ module pcc_perf_tiles;
     if ($test$plusargs("nofilter")) begin
       model.filter = 1'b0;
     end
+    if ($test$plusargs("lookahead")) begin
+      model.bounded_lookup = 1'b0;
+    end
     if ($test$plusargs("trace")) begin
       model.trace = 1'b1;
     end

@@ -127,6 +127,7 @@ package pcc_slice_ref;
     bit per_run_batches;
     bit later_runs;
     bit overlap_scan;
+    bit bounded_lookup;
     bit trace;
     bit one_request;
     int lane_stages;
@@ -227,6 +228,8 @@ package pcc_slice_ref;
     int batch_home_last [MAX_BATCHES];
     int batch_entry_first [MAX_BATCHES + 1];
     int batch_ready [MAX_BATCHES];
+    int batch_start [MAX_BATCHES];
+    int batch_homes [MAX_BATCHES];
     int entry_run [MAX_ENTRIES];
     int entry_from [MAX_ENTRIES];
     int entry_to [MAX_ENTRIES];
@@ -276,6 +279,7 @@ package pcc_slice_ref;
       per_run_batches = 1'b0;
       later_runs = 1'b0;
       overlap_scan = 1'b0;
+      bounded_lookup = 1'b1;
       trace = 1'b0;
       one_request = 1'b0;
       lane_stages = 4;
@@ -736,6 +740,8 @@ package pcc_slice_ref;
 
         // the batch may start once its lists are found and merged
         batch_ready[batches] = lookup_ready[home_last] + (list_entries + 1) / 2;
+        batch_homes[batches] = home_last - home_first + 1;
+        batch_start[batches] = -1;
         batches++;
         first = last + 1;
       end
@@ -1308,6 +1314,16 @@ package pcc_slice_ref;
       return n;
     endfunction
 
+    // the lookup works one batch ahead: seven probe slots a home run, then the confirm pipeline
+    function automatic int lookup_window(input int b);
+      int opened;
+      opened = 0;
+      if (b > 0) begin
+        opened = batch_start[b-1] < 0 ? HORIZON : batch_start[b-1];
+      end
+      return opened + 7 * batch_homes[b] + 6;
+    endfunction
+
     // lookup and pair tests, then the union drain
     function automatic void pair_phase();
       stage_t pipe [16];
@@ -1478,6 +1494,12 @@ package pcc_slice_ref;
 
           // skip empty ranges, then issue if the batch is ready
           while (!streamed_all && issue_position >= entry_to[issue_entry]) begin
+            if (issue_entry + 1 >= batch_entry_first[issue_batch + 1] && batch_start[issue_batch] < 0) begin
+              if (bounded_lookup && t < lookup_window(issue_batch)) begin
+                break;
+              end
+              batch_start[issue_batch] = t;
+            end
             issue_entry++;
             if (issue_entry >= batch_entry_first[issue_batch + 1]) begin
               issue_batch++;
@@ -1491,12 +1513,16 @@ package pcc_slice_ref;
           end
           if (!streamed_all) begin
             buffer = issue_batch % lane_buffers;
-            if (t < batch_ready[issue_batch]) begin
+            if (t < batch_ready[issue_batch] || (bounded_lookup && t < lookup_window(issue_batch))
+                || issue_position >= entry_to[issue_entry]) begin
               stall_lookup++;
             end else if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
               stall_load++;
             end else begin
               pipe[0] = '{valid: 1'b1, batch: issue_batch, position: issue_position, candidate: issue_entry, hint: 0};
+              if (batch_start[issue_batch] < 0) begin
+                batch_start[issue_batch] = t;
+              end
               next_key_busy[issue_position & 1] = 1'b1;
               issue_position++;
               streamed++;
