@@ -18,14 +18,16 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/$(LEVEL)/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(LEVEL)/$(FLOW_VARIANT)
 FLOW_SDC := $(FLOW_REPO)/constraints/$(LEVEL)_func.sdc
 
-RTL_FILES ?= $(FLOW_REPO)/rtl/pcc_pkg.sv $(sort $(filter-out %/pcc_pkg.sv,$(wildcard $(FLOW_REPO)/rtl/*.sv)))
+# RTL in the order of the level's design file
+DESIGN_JSON := $(FLOW_REPO)/designs/$(LEVEL).json
+RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
 # cells
 # Platform bars plus DFFHQx4 (no scan twin) and the falling-edge flops. These go on the
 # command line of the stock flow, whose platform file would overwrite them.
 DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* *DC_ASAP7*
 PNR_DONT_USE := $(DONT_USE_COMMON) ICG*
-SYNTH_DONT_USE_CELLS := $(DONT_USE_COMMON) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_DONT_USE_CELLS := $(DONT_USE_COMMON) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* $(SYNTH_DONT_USE_EXTRA)
 
 # slow corner libraries for synthesis, macros last
 NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -87,7 +89,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_SDC) $(FLOW_REPO)/constraints/p
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard $(FLOW_REPO)/flow/$(LEVEL)/*.tcl $(FLOW_REPO)/flow/common/*.tcl) $(FLOW_CONFIG)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard $(FLOW_REPO)/flow/$(LEVEL)/*.tcl) $(FLOW_REPO)/flow/common/tapcell.tcl $(FLOW_REPO)/flow/common/scan_swap.tcl $(FLOW_CONFIG)
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
@@ -107,15 +109,47 @@ clean:
 
 # layout pictures: the router's database goes to DEF, which the open tools draw
 STAGE ?= 3_place
-IMAGE_RESOLUTION ?= 0.25
+IMAGE_RESOLUTION ?= $(if $(filter pcc_top,$(LEVEL)),1.2,0.28)
 IMAGE_DIR := $(FLOW_BUILD)/images
-.PHONY: def image
-def: $(FLOW_RESULTS)/$(STAGE).def
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
-	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_def.tcl > $(FLOW_LOGS)/write_def_$*.log 2>&1
+.PHONY: def image timing check-floorplan views
+def: | $(FLOW_RESULTS)/$(STAGE).odb
+	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_def.tcl > $(FLOW_LOGS)/write_def_$(STAGE).log 2>&1
 
-image: $(FLOW_RESULTS)/$(STAGE).def
+image: def
 	mkdir -p $(IMAGE_DIR)
-	STAGE_DEF=$< IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	IMAGE_LEFS='$(CELL_LEFS) $(LEVEL_LEFS)' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(FLOW_REPO)/flow/common/image.tcl > $(IMAGE_DIR)/$(LEVEL)_$(STAGE).log 2>&1
+
+# timing of a saved stage in functional mode (case analysis on)
+STAGE_CLOCKS ?= ideal
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+timing: | $(FLOW_RESULTS)/$(STAGE).odb
+	env -u FLOW_TEST_PORTS_FREE STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_CLOCKS=$(STAGE_CLOCKS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(subst _slow,_fast,$(LEVEL_LIBS))' \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/report_timing.tcl > $(FLOW_REPORTS)/$(STAGE)_timing.rpt 2>&1
+	grep -E "^(tns|wns|worst slack)" $(FLOW_REPORTS)/$(STAGE)_timing.rpt
+
+# floorplan and scan targets of the placed level
+check-floorplan: | $(FLOW_RESULTS)/$(STAGE).odb
+	CHECK_ODB=$(FLOW_RESULTS)/$(STAGE).odb CHECK_LEVEL=$(LEVEL) CHECK_MAX_LAYER=$(if $(filter pcc_top,$(LEVEL)),M7,M6) \
+	CHECK_SUPPLY_LAYER=$(if $(filter pcc_top,$(LEVEL)),M9,M6) \
+	$(PNR_EXE) -exit $(FLOW_REPO)/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|NOTE|FLOORPLAN)"
+
+# views of the slice for the top, from a saved stage (placed for now)
+VIEW_STAGE ?= 3_place
+VIEW_CLOCKS ?= ideal
+VIEW_DIR := $(FLOW_BUILD)/views
+TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+views: | $(FLOW_RESULTS)/$(VIEW_STAGE).odb
+	mkdir -p $(VIEW_DIR)
+	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_slow VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_slow.lib \
+	VIEW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' VIEW_LEF=$(VIEW_DIR)/$(LEVEL).lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_slow.log 2>&1
+	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_fast VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_fast.lib \
+	VIEW_LIBS='$(FAST_CELL_LIBS) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_fast.log 2>&1
+	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_typ VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_typ.lib \
+	VIEW_LIBS='$(TYP_CELL_LIBS) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_typ.log 2>&1

@@ -20,10 +20,11 @@ export CORNER = WC
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# 140 by 120 um to start: the outline follows from 62% utilization once the slice
-# has been synthesized at full size.
-export DIE_AREA = 0 0 140.022 119.88
-export CORE_AREA = 0.54 0.54 139.482 119.34
+# The placed slice holds 13,850 um2 of cells, taps and macros, so 62% utilization
+# takes a core of 22,300 um2. The width gives each of the five macro channels 14 um
+# or more, and the height follows.
+export DIE_AREA = 0 0 173.34 130.95
+export CORE_AREA = 0.54 0.54 172.8 130.41
 export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_slice/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -32,6 +33,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pcc_slice/pdn.tcl
 
 # placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.68
 export DONT_BUFFER_PORTS = 0
 

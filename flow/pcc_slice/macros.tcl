@@ -70,7 +70,8 @@ set column_top $y
 
 # channel widths
 # Five channels share the width left between the columns: one beside each column for the
-# key banks' pins and one inside each south pair, widened by the pair's pin count.
+# key banks' pins and one inside each south pair. The coordinate pair has 139 pins a
+# bank against 75 to 79 for the others, so its channel is half as wide again.
 set band_width 0.0
 foreach pair $south_pairs {
   foreach inst $pair {
@@ -81,7 +82,7 @@ set free [expr {$core_x1 - $core_x0 - 2 * $column_width - $band_width}]
 set weights [list 1.0]
 foreach pair $south_pairs {
   set pins [llength [[[lindex $pair 0] getMaster] getMTerms]]
-  lappend weights [expr {$pins / 80.0}]
+  lappend weights [expr {$pins > 100 ? 1.5 : 1.0}]
 }
 lappend weights 1.0
 set weight_sum [tcl::mathop::+ {*}$weights]
@@ -113,9 +114,4 @@ foreach box $channel_boxes {
   if {$width < 14.0} {
     create_blockage -region [list $x0 $y0 $x1 $y1]
   }
-}
-set top_gap [expr {$core_y1 - $column_top}]
-if {$top_gap > 0 && $top_gap < 14.0} {
-  create_blockage -region [list $core_x0 $column_top [expr {$core_x0 + $column_width}] $core_y1]
-  create_blockage -region [list [expr {$core_x1 - $column_width}] $column_top $core_x1 $core_y1]
 }

@@ -1,0 +1,49 @@
+export DESIGN_NAME = pcc_top
+export DESIGN_NICKNAME = pcc_top
+export PLATFORM = asap7
+export FLOW_DIR = $(FLOW_REPO)/flow
+export SLICE_VIEWS = $(FLOW_REPO)/build/flow/pcc_slice/views
+
+# netlist and constraints (synthesis writes 1_2_yosys.v itself)
+export VERILOG_FILES = $(FLOW_REPO)/rtl/pcc_top.sv
+export SDC_FILE = $(FLOW_SDC)
+
+# cells, the hardened slice and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/pcc_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/pcc_slice_typ.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_fast.lib
+export CORNER = WC
+export GDS_ALLOW_EMPTY = pcc_slice
+
+# floorplan
+# Two rows of four slices with 12 um channels and a 40 um spine between the rows.
+# The outline follows from the slice's own: 4 x 173.34 + 5 x 12 by 2 x 130.95 + 40 + 2 x 12.
+export DIE_AREA = 0 0 753.36 325.89
+export CORE_AREA = 0 0 753.36 325.89
+export SLICE_CHANNEL = 12
+export SPINE_HEIGHT = 40
+export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_top/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pcc_top/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/pcc_top/layers.tcl
+
+# placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing: signals on M1 to M7, power on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_REPORT_METRICS = 1

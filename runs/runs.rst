@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the layout flow at full size. Times are in ps at the slow corner
+(setup) and the fast corner (hold), in functional mode. Placement rows use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - pcc_slice
+     - partial RTL, 140 x 120
+     - clock tree
+     - -74.0
+     - -74.0
+     - 9.6
+     - n/a
+     - n/a
+     - 9,450 (57%)
+     - slice_first_synthesis
+   * - pcc_slice
+     - full RTL, 140 x 120
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,850 (83.9%)
+     - slice_outline
+   * - pcc_slice
+     - 173 x 131, stock placement
+     - placement
+     - -152.7
+     - -424.3
+     - -6.8
+     - n/a
+     - n/a
+     - 13,928 (62.3%)
+     - slice_placement
+   * - pcc_slice
+     - 173 x 131, setup repair at placement
+     - placement
+     - -26.9
+     - -71.7
+     - -7.2
+     - n/a
+     - n/a
+     - 13,914 (62.2%)
+     - slice_placement
+
+The slice's placed floorplan (pins at the top, the key and histogram columns at the
+sides, the run, coordinate and parent pairs along the south edge):
+
+.. image:: pcc_slice_placed.png

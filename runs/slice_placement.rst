@@ -1,0 +1,48 @@
+Slice placement timing
+======================
+
+Placement is judged at the slow corner with ideal clocks, scan flops, clock gates, 5%
+derates and 25 ps setup uncertainty, in functional mode. The target is a worst slack of
+-42 ps or better (5% of the period).
+
+The first placement of the sized outline ran the stock flow, which sizes for slew and
+load after global placement but leaves setup repair to the clock tree step::
+
+    u_pair_stream.g_lane[1].u_lane.close$_DFF_P_/D  777.88  930.54  -152.66 (VIOLATED)
+
+The path runs from a lane's ``square`` register through a row of full adders (FAx1,
+up to 128 ps each with slews of 200 ps on their unbuffered outputs) and the 34-bit
+compare with the threshold into ``close``. Setup repair with ideal clocks was added
+right after global placement, before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - hold, fast (ps)
+     - utilization
+     - SLVT
+   * - stock placement
+     - -152.7
+     - -424.3
+     - -6.8
+     - 62.3%
+     - n/a
+   * - setup repair after global placement
+     - -26.9
+     - -71.7
+     - -7.2
+     - 62.2%
+     - 11.9%
+
+The four worst endpoints are still in the lanes (``close`` of lanes 6, 2 and 3, and
+``req_valid`` of the pair stream, -26.9 to -13.1 ps). The lane adds three 33-bit
+squares and compares the sum with the threshold in one stage after the squares are
+registered, which is the longest logic in the slice. A register on the sum, or a
+carry-save sum with the compare in the next stage, would leave margin for the clock
+tree. Hold is repaired after the clock tree and is not judged here.
+
+Not checked at this stage: routing, the shift mode, scan chains (not stitched yet) and
+the port budgets against a built tree.

@@ -1,0 +1,290 @@
+# Holds a placed level to its floorplan and scan targets. Reads CHECK_ODB and the flow's
+# settings from the environment, prints one line a rule, and exits 1 if any fails.
+set level $::env(CHECK_LEVEL)
+set max_layer $::env(CHECK_MAX_LAYER)
+set supply_layer $::env(CHECK_SUPPLY_LAYER)
+set utilization_target 62.0
+set utilization_band 6.0
+set narrow_channel 14.0
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc verdict {rule ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $rule: $text"
+  } else {
+    puts "FAIL $rule: $text"
+    incr failures
+  }
+}
+
+proc is_macro {inst} {
+  expr {[[$inst getMaster] isBlock]}
+}
+
+proc is_physical {inst} {
+  set type [[$inst getMaster] getType]
+  expr {[string match "CORE_*" $type] && $type ne "CORE"} 
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros [lmap inst [$block getInsts] { if {[is_macro $inst]} { set inst } else continue }]
+
+# utilization: cells, taps and macros over the core
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match "*FILLER*" [$master getName]] || [string match "*DECAP*" [$master getName]]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+  [format "%.1f%% of a %.1f x %.1f um core (target %.0f%% +- %.0f)" $utilization [um [$core dx]] [um [$core dy]] $utilization_target $utilization_band]
+
+# threshold flavors: SLVT on at most 32% of the cells
+set flavors {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+set flavored [tcl::mathop::+ {*}[dict values $flavors]]
+set slvt_share [expr {100.0 * [dict get $flavors SL] / max(1, $flavored)}]
+verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% SLVT, %.1f%% LVT, %.1f%% RVT of %d cells" \
+  $slvt_share [expr {100.0 * [dict get $flavors L] / max(1, $flavored)}] [expr {100.0 * [dict get $flavors R] / max(1, $flavored)}] $flavored]
+
+# macros inside the core, on the site and row grid
+set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  verdict macro_place [expr {$inside && $on_grid && $fixed}] \
+    "[$inst getName] [format {(%.3f %.3f)} [um [$box xMin]] [um [$box yMin]]] inside $inside on grid $on_grid fixed $fixed"
+}
+
+# macro orientation: the pin edge faces a channel of at least 5 um, never the core edge
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set pins_west [expr {$orient in {R0 MX}}]
+  set free [expr {$pins_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+    if {$pins_west && [$obox xMax] <= [$box xMin]} {
+      set free [expr {min($free, [$box xMin] - [$obox xMax])}]
+    } elseif {!$pins_west && [$obox xMin] >= [$box xMax]} {
+      set free [expr {min($free, [$obox xMin] - [$box xMax])}]
+    }
+  }
+  verdict macro_orientation [expr {[um $free] >= 5.0}] \
+    [format "%s %s, pins face %.2f um of channel" [$inst getName] $orient [um $free]]
+}
+
+# keep-outs: no cell in a channel under 14 um between two macros
+set channels {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax]} continue
+    set gap [expr {[$obox xMin] - [$box xMax]}]
+    if {$gap <= 0 || [um $gap] >= $narrow_channel} continue
+    set y0 [expr {max([$box yMin], [$obox yMin])}]
+    set y1 [expr {min([$box yMax], [$obox yMax])}]
+    if {$y1 <= $y0} continue
+    lappend channels [list [$box xMax] $y0 [$obox xMin] $y1]
+  }
+}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr intruders
+    }
+  }
+  verdict keep_out [expr {$intruders == 0}] \
+    [format "channel %.2f um wide at (%.2f %.2f): %d cells" [um [expr {$x1 - $x0}]] [um $x0] [um $y0] $intruders]
+}
+
+# every row holds a tap
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match "TAPCELL*" [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set bare_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach span [dict get $taps [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    incr bare_rows
+  }
+}
+verdict row_taps [expr {$bare_rows == 0}] "$bare_rows of [llength [$block getRows]] rows without a tap"
+
+# pin sides and layers
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMax] == [$die yMax]} { return [list north $layer] }
+      if {[$box yMin] == [$die yMin]} { return [list south $layer] }
+      if {[$box xMin] == [$die xMin]} { return [list west $layer] }
+      if {[$box xMax] == [$die xMax]} { return [list east $layer] }
+      return [list inside $layer]
+    }
+  }
+  return [list none none]
+}
+if {$level eq "pcc_slice"} {
+  set sides {* north}
+  set pin_layers {M5}
+} else {
+  set sides {s_axis_* west m_axis_* east * south}
+  set pin_layers {M4 M5 M6 M7}
+}
+set wrong {}
+set signal_terms 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_terms
+  lassign [pin_side $bterm] side layer
+  foreach {pattern want} $sides {
+    if {[string match $pattern [$bterm getName]]} break
+  }
+  if {$side ne $want || $layer ni $pin_layers} {
+    lappend wrong "[$bterm getName] $side $layer"
+  }
+}
+verdict pin_sides [expr {[llength $wrong] == 0}] \
+  "[expr {$signal_terms - [llength $wrong]}] of $signal_terms pins on their edge and layer [lrange $wrong 0 4]"
+
+# routing layers: no signal pin or wire above the level's top layer, supply pins on theirs
+set top_level [[$tech findLayer $max_layer] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      incr high
+      break
+    }
+  }
+}
+verdict routing_layers [expr {$high == 0 && [$block getMaxRoutingLayer] <= 0 || $high == 0}] "$high signal nets above $max_layer"
+set supply_pins 0
+set supply_wrong 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      incr supply_pins
+      if {[[$box getTechLayer] getName] ne $supply_layer} {
+        incr supply_wrong
+      }
+    }
+  }
+}
+verdict supply_pins [expr {$supply_pins > 0 && $supply_wrong == 0}] "$supply_pins supply pin shapes, $supply_wrong off $supply_layer"
+
+# scan: every flop but the synchronizer stages is a scan flop on scan_en; clock gates too
+# the port behind a net, through buffers and pairs of inverters that repair puts in
+proc source_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted ? "" : [$bterm getName]}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set synchronizer_pattern {(^|[./])(u_sync[^./]*|u_[^./]*_sync[^./]*)[./]}
+set plain 0
+set scan 0
+set enable_wrong 0
+set open_inputs 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx} $name]} {
+    if {![regexp $synchronizer_pattern [$inst getName]]} {
+      incr plain
+    }
+  } elseif {[regexp {^SDFH} $name]} {
+    incr scan
+    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      incr enable_wrong
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_inputs
+    }
+  } elseif {[regexp {^ICGx} $name]} {
+    # a gate's test enable may also be logic of both test ports, never a tie
+    set net [[$inst findITerm SE] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$net eq "NULL" || ($driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]])} {
+      incr enable_wrong
+    }
+  }
+}
+verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops outside synchronizers"
+verdict scan_enable [expr {$enable_wrong == 0}] "$enable_wrong scan flops or clock gates without their test enable"
+set stitched [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+if {$stitched} {
+  verdict chains [expr {$open_inputs == 0}] "$open_inputs scan inputs open"
+} else {
+  puts "NOTE chains: not stitched yet, $open_inputs scan inputs open"
+}
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
