@@ -17,7 +17,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # DFFHQx4 has no scan twin, and scan flops come in after the floorplan.
 set_dont_use $::env(SYNTH_DONT_USE)
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
-set_design_rules -same_polarity
+# Macros stay even while nothing reads them yet.
+set_design_rules -same_polarity -keep_macros
 
 # registers stay as written, so that every flop of the RTL keeps its name
 set_register_policy keep
