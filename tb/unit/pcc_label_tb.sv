@@ -161,13 +161,31 @@ module pcc_label_tb;
     end
   endtask
 
+  // labels come from the roots in the banks, which must hold the plain sets
   task automatic expect_from_plain();
     int size [512];
+    int owner [512];
+    int root;
+    int steps;
     for (int i = 0; i < 512; i++) begin
       size[find_plain(i)]++;
+      owner[i] = -1;
     end
     for (int i = 0; i < 512; i++) begin
-      expected_root[i] = find_plain(i);
+      root = i;
+      steps = 0;
+      while (int'(word_of(root) & 32'h1ff) != root && steps < 512) begin
+        root = int'(word_of(root) & 32'h1ff);
+        steps++;
+      end
+      if (owner[root] < 0) begin
+        owner[root] = find_plain(i);
+      end
+      if (owner[root] != find_plain(i) || int'((word_of(root) >> 9) & 32'h3ff) != size[find_plain(i)]) begin
+        errors++;
+        $display("ERROR: point %0d has root %0d, not of its plain set", i, root);
+      end
+      expected_root[i] = root;
       expected_size[i] = size[find_plain(i)];
     end
   endtask

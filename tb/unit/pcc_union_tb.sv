@@ -140,18 +140,27 @@ module pcc_union_tb;
     int rb;
     ra = plain_find(a);
     rb = plain_find(b);
-    if (ra < rb) begin
-      plain[rb] = ra;
-    end else if (rb < ra) begin
+    if (ra != rb) begin
       plain[ra] = rb;
     end
   endtask
 
-  // every link joins two current roots, the higher index under the lower,
-  // and writes the sum of their sizes
+  // link rule: the lower index becomes the root
+  function automatic bit rule_child(int child, int parent, int child_size, int parent_size);
+    return child > parent;
+  endfunction
+
+  // every link joins two current roots by the rule, and writes the sum of their sizes
   int shadow [512];
   int shadow_size [512];
   int links = 0;
+
+  function automatic int shadow_find(int x);
+    while (shadow[x] != x) begin
+      x = shadow[x];
+    end
+    return x;
+  endfunction
 
   always @(negedge clk) begin
     int child;
@@ -160,9 +169,10 @@ module pcc_union_tb;
       links++;
       child = int'(ref_wb_child);
       parent = int'(ref_wb_parent);
-      if (shadow[child] != child || shadow[parent] != parent || parent >= child) begin
+      if (shadow[child] != child || shadow[parent] != parent || child == parent
+          || !rule_child(child, parent, shadow_size[child], shadow_size[parent])) begin
         errors++;
-        $display("ERROR cycle %0d: link %0d under %0d is not of two roots, higher under lower", cycles, child, parent);
+        $display("ERROR cycle %0d: link %0d under %0d is not of two roots by the rule", cycles, child, parent);
       end else begin
         shadow[child] = parent;
         shadow_size[parent] += shadow_size[child];
@@ -247,15 +257,20 @@ module pcc_union_tb;
     repeat (2) @(negedge clk);
   endtask
 
-  // the forest must equal the reference's and hold the plain partition
+  // the forest must equal the reference's, follow the links written back,
+  // and hold the plain partition
   task automatic check_forest(string name);
     int root;
     int steps;
     int size [512];
+    int partner [512];
+    int owner [512];
     int bad;
     bad = 0;
     for (int i = 0; i < 512; i++) begin
       size[plain_find(i)]++;
+      partner[i] = -1;
+      owner[i] = -1;
     end
     for (int i = 0; i < 512; i++) begin
       if (dut_word(i) !== ref_word(i)) begin
@@ -270,12 +285,25 @@ module pcc_union_tb;
         root = int'(ref_word(root) & 32'h1ff);
         steps++;
       end
-      if (root != plain_find(i) || int'((ref_word(root) >> 9) & 32'h3ff) != size[plain_find(i)]) begin
+      if (partner[plain_find(i)] < 0) begin
+        partner[plain_find(i)] = root;
+      end
+      if (root != shadow_find(i) || root != partner[plain_find(i)]
+          || int'((ref_word(root) >> 9) & 32'h3ff) != size[plain_find(i)]) begin
         bad++;
         if (bad <= 5) begin
-          $display("ERROR %s: point %0d has root %0d size %0d, expected root %0d size %0d", name, i,
-                   root, (ref_word(root) >> 9) & 32'h3ff, plain_find(i), size[plain_find(i)]);
+          $display("ERROR %s: point %0d has root %0d size %0d, links give root %0d, its set has %0d points", name,
+                   i, root, (ref_word(root) >> 9) & 32'h3ff, shadow_find(i), size[plain_find(i)]);
         end
+      end
+    end
+    for (int i = 0; i < 512; i++) begin
+      if (partner[i] >= 0) begin
+        if (owner[partner[i]] >= 0) begin
+          bad++;
+          $display("ERROR %s: two sets share root %0d", name, partner[i]);
+        end
+        owner[partner[i]] = i;
       end
     end
     errors += bad;
