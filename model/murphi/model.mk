@@ -31,5 +31,5 @@ model-tools:
 model: model-tools
 	$(call run_model,union_messages,union_messages,)
 	$(call run_model,union_pipeline,union_pipeline,)
-	$(call run_model,union_pipeline_lanes,union_pipeline,-e 's/^  POINTS: .*/  POINTS: 4;/' -e 's/^  REQUESTS: .*/  REQUESTS: 4;/' -e 's/^  MOVES: .*/  MOVES: 2;/')
+	$(call run_model,union_pipeline_lanes,union_pipeline,-e 's/^  POINTS: .*/  POINTS: 4;/' -e 's/^  FREE_PAIRS: .*/  FREE_PAIRS: false;/' -e 's/^  MOVES: .*/  MOVES: 2;/')
 	$(call run_model,union_pipeline_late,union_pipeline,-e 's/^  LINK_BY_SIZE: .*/  LINK_BY_SIZE: true;/')

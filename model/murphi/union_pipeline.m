@@ -3,13 +3,14 @@ const
   LANES: 2;
   ENTRIES: 2;
   CONTEXTS: 2;
-  REQUESTS: 5;
+  REQUESTS: 4;
   LATENCY: 6;
 
   -- cycles with requests open and none completing
   QUIET: 24;
 
-  -- lane loads and hint writes in one run
+  -- requests on any two points, without lanes (false: from the lanes, with MOVES loads and hint writes)
+  FREE_PAIRS: true;
   MOVES: 0;
 
   -- check every held root against every write (false: only the last WINDOW cycles before issue)
@@ -647,44 +648,58 @@ begin
   clock(false, 0, 0, 0, false, 0, 0, false, 0);
 end;
 
+procedure offer(a: point_t; b: point_t; node_a: point_t; node_b: point_t; filtered: boolean);
+var
+  id: id_t;
+begin
+  id := offered;
+  offered := offered + 1;
+  join_component(a, b);
+  if filtered then
+    completed[id] := true;
+    clock(false, 0, 0, 0, false, 0, 0, false, 0);
+  else
+    open_requests := open_requests + 1;
+
+    -- a later request on one of the probe's roots is contention
+    if probe_active then
+      if tree_root(node_a) = probe_root[0] | tree_root(node_a) = probe_root[1] |
+         tree_root(node_b) = probe_root[0] | tree_root(node_b) = probe_root[1] then
+        probe_active := false;
+        undefine probe_id;
+        undefine probe_same_bank;
+        undefine probe_age;
+        undefine probe_root;
+      end;
+    elsif unit_empty() & memory[node_a].parent = node_a & memory[node_b].parent = node_b then
+      probe_active := true;
+      probe_id := id;
+      probe_same_bank := bank(node_a) = bank(node_b);
+      probe_age := 0;
+      probe_root[0] := node_a;
+      probe_root[1] := node_b;
+    end;
+    clock(true, id, node_a, node_b, false, 0, 0, false, 0);
+  end;
+end;
+
+-- the pair stream asks for the streamed point's hint and the lane's root
 ruleset l: lane_t; q: point_t do
   rule "pair from lane"
-    offered < REQUESTS & req_ready & q != lane[l].home
+    !FREE_PAIRS & offered < REQUESTS & req_ready & q != lane[l].home
   ==>
-  var
-    id: id_t;
-    a: point_t;
   begin
-    id := offered;
-    a := lane[l].home;
-    offered := offered + 1;
-    join_component(a, q);
-    if lane[l].root = hint[q] then
-      completed[id] := true;
-      clock(false, 0, 0, 0, false, 0, 0, false, 0);
-    else
-      open_requests := open_requests + 1;
+    offer(lane[l].home, q, hint[q], lane[l].root,
+          lane[l].root = hint[q] | lane[l].home = hint[q]);
+  end;
+end;
 
-      -- a later request on one of the probe's roots is contention
-      if probe_active then
-        if tree_root(a) = probe_root[0] | tree_root(a) = probe_root[1] |
-           tree_root(q) = probe_root[0] | tree_root(q) = probe_root[1] then
-          probe_active := false;
-          undefine probe_id;
-          undefine probe_same_bank;
-          undefine probe_age;
-          undefine probe_root;
-        end;
-      elsif unit_empty() & memory[a].parent = a & memory[q].parent = q then
-        probe_active := true;
-        probe_id := id;
-        probe_same_bank := bank(a) = bank(q);
-        probe_age := 0;
-        probe_root[0] := a;
-        probe_root[1] := q;
-      end;
-      clock(true, id, a, q, false, 0, 0, false, 0);
-    end;
+ruleset a: point_t; b: point_t do
+  rule "any pair"
+    FREE_PAIRS & offered < REQUESTS & req_ready & a != b
+  ==>
+  begin
+    offer(a, b, a, b, false);
   end;
 end;
 
