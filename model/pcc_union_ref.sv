@@ -23,7 +23,7 @@ module pcc_union_ref (
   localparam int CONTEXTS = 2;
   localparam int ENTRIES = 6;
 
-  // one side of a request: the node to read next, or its root once done
+  // one side of a request, the node to read next or its root once done
   typedef struct {
     logic [8:0] node;
     logic       done;
@@ -95,7 +95,7 @@ module pcc_union_ref (
     return result;
   endfunction
 
-  // bank schedule: writeback first, then find reads, then halving writes
+  // writeback first, then find reads, then halving writes
   logic [1:0] bank_busy;
   logic       drop;
   logic [1:0] read_grant;
@@ -195,7 +195,7 @@ module pcc_union_ref (
         end
       end
 
-      // find_data: step each side that was read
+      // step each side that was read
       next_issue = idle_context;
       if (find_data.valid) begin
         data = find_data;
@@ -262,7 +262,7 @@ module pcc_union_ref (
       end
       find_data <= next_find_data;
 
-      // link: the lower index becomes the root
+      // link rule, the lower index becomes the root
       if (link_pending) begin
         child_is_a = flight[$].root[0] > flight[$].root[1];
         flight[$].child = child_is_a ? flight[$].root[0] : flight[$].root[1];

@@ -22,7 +22,7 @@ module pcc_label (
   input  logic [1:0][31:0]     parent_rdata
 );
 
-  // A point whose walk took more than two reads gets its word rewritten as
+  // a point whose walk took more than two reads gets its word rewritten as
   // {direct, root size, root}, so that later walks through it stop there. The
   // direct bit is a spare bit of the parent word, and the reinitialization
   // after the tile clears it.

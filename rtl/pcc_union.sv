@@ -108,7 +108,7 @@ module pcc_union (
     return result;
   endfunction
 
-  // bank schedule: writeback, find reads, halving writes
+  // writeback first, then find reads, then halving writes
   logic [1:0] write_busy;
   logic       drop;
   logic [1:0] read_want;
@@ -169,7 +169,7 @@ module pcc_union (
     end
   end
 
-  // find_data: step each side that was read
+  // step each side that was read
   context_t stepped;
   logic     both_done;
 
@@ -201,8 +201,8 @@ module pcc_union (
     both_done = stepped.side[0].done && stepped.side[1].done;
   end
 
-  // issue loop: the table was compared one cycle early, so only the link
-  // issued last cycle is compared here
+  // The table was compared with these roots one cycle early, so the issue
+  // loop compares only the link issued last cycle.
   logic new_match;
   logic full;
   logic conflict;
@@ -238,7 +238,7 @@ module pcc_union (
     end
   end
 
-  // contexts that return to find_addr, in order: held, find_data, issue, new
+  // returns to find_addr, held first, then find_data, issue and new requests
   context_t arrival;
   context_t data_return;
   context_t issue_return;
@@ -319,7 +319,7 @@ module pcc_union (
     issue_match <= next_issue_match;
   end
 
-  // link: the lower index becomes the root
+  // link rule, the lower index becomes the root
   logic       child_is_a;
   logic [8:0] link_child;
   logic [8:0] link_parent;
@@ -338,8 +338,8 @@ module pcc_union (
     link_slot <= tail;
   end
 
-  // in-flight table: roots are written into the free tail slot every cycle,
-  // so only the valid bit waits for the issue decision
+  // Roots go into the free tail slot every cycle, so that only the valid bit
+  // waits for the issue decision.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (tail[i] && !flight_valid[i]) begin
