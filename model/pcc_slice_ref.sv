@@ -1558,7 +1558,7 @@ package pcc_slice_ref;
       if (t >= HORIZON) begin
         $fatal(1, "pair phase still running after %0d cycles", HORIZON);
       end
-      cycles_pairs = last_request + 1;
+      cycles_pairs = t > last_request + 1 ? t : last_request + 1;
 
       // union drain
       while (!union_idle() && t < HORIZON) begin
