@@ -108,7 +108,15 @@ module pcc_pair_stream
   logic [9:0]  c_batch;
   logic        c_slot;
   logic        c_ready_slot;
-  logic        c_move;
+  logic        c_run_move;
+  logic        c_marker;
+  logic        c_consume;
+  logic        attach_p;
+  logic        attach_through;
+  logic        attach_s;
+  mask_t       c_forward;
+  mask_t       c_same;
+  logic [9:0]  c_from;
 
   logic        p_valid;
   logic        p_batch_end;
@@ -119,6 +127,8 @@ module pcc_pair_stream
   mask_t       p_forward;
   mask_t       p_same;
   logic        p_take;
+  logic        p_free;
+  logic        p_last;
 
   logic        s_active;
   logic        s_slot;
@@ -127,6 +137,7 @@ module pcc_pair_stream
   logic [9:0]  s_to;
   mask_t       s_forward;
   mask_t       s_same;
+  logic        s_last;
   logic        s_last_point;
   logic        credit;
   logic        issue_point;
@@ -281,7 +292,7 @@ module pcc_pair_stream
     for (int b = 0; b < 2; b++) begin
       mask_t wanted;
       for (int l = 0; l < LANES; l++) begin
-        wanted[l] = load_valid[l] && !key_requested[l] && (load_base[0] ^ l[0]) == b[0];
+        wanted[l] = load_valid[l] && !key_requested[l] && !hint_pending[load_slot][l] && (load_base[0] ^ l[0]) == b[0];
       end
       key_load_issue[b] = loading && wanted != '0 && !stream_key_bank[b];
       key_load_lane[b] = lowest(wanted);
@@ -294,7 +305,7 @@ module pcc_pair_stream
       for (int l = 0; l < LANES; l++) begin
         wanted[l] = key_returned[l] && !coord_requested[l] && lane_index[load_slot][l][0] == b[0];
       end
-      coord_load_issue[b] = loading && wanted != '0 && !stream_coord_bank[b];
+      coord_load_issue[b] = loading && wanted != '0 && !stream_coord_bank[b] && !hint_issue[b];
       coord_load_lane[b] = lowest(wanted);
     end
   end
@@ -413,8 +424,26 @@ module pcc_pair_stream
   // candidates: hold one, prepare its lane masks against its batch
   assign c_slot = c_batch[0];
   assign c_ready_slot = slot_loaded[c_slot] && slot_batch[c_slot] == c_batch;
-  assign c_move = c_valid && (c_batch_end || c_ready_slot) && (!p_valid || p_take);
-  assign cand_ready = running && (!c_valid || c_move);
+
+  always_comb begin
+    logic [9:0] first_lane;
+    for (int l = 0; l < LANES; l++) begin
+      c_forward[l] = slot_present[c_slot][l] && forward_of(c_key, lane_key[c_slot][l]);
+      c_same[l] = slot_present[c_slot][l] && c_key == lane_key[c_slot][l];
+    end
+    first_lane = ({1'b0, c_start} > slot_base[c_slot]) ? {1'b0, c_start} : slot_base[c_slot];
+    c_from = (c_forward != '0) ? {1'b0, c_start} : first_lane + 10'd1;
+  end
+
+  // a batch end rides on the last run of its batch where it can, to avoid a gap
+  assign p_free = !p_valid || p_take;
+  assign c_run_move = c_valid && !c_batch_end && c_ready_slot && p_free;
+  assign attach_p = c_valid && c_batch_end && p_valid && !p_batch_end && !p_last && !p_take;
+  assign attach_through = c_valid && c_batch_end && p_valid && !p_batch_end && !p_last && p_take;
+  assign attach_s = c_valid && c_batch_end && !p_valid && s_active && !s_last && !(issue_point && s_last_point);
+  assign c_marker = c_valid && c_batch_end && !attach_p && !attach_through && !attach_s && p_free;
+  assign c_consume = c_run_move || attach_p || attach_through || attach_s || c_marker;
+  assign cand_ready = running && (!c_valid || c_consume);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -426,10 +455,10 @@ module pcc_pair_stream
     end else begin
       if (cand_valid && cand_ready) begin
         c_valid <= 1'b1;
-      end else if (c_move) begin
+      end else if (c_consume) begin
         c_valid <= 1'b0;
       end
-      if (c_move && c_batch_end) begin
+      if (c_consume && c_batch_end) begin
         c_batch <= c_batch + 10'd1;
       end
     end
@@ -444,34 +473,35 @@ module pcc_pair_stream
     end
   end
 
+  // empty ranges are dropped here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
+      p_last <= 1'b0;
     end else if (start) begin
       p_valid <= 1'b0;
-    end else if (c_move) begin
+      p_last <= 1'b0;
+    end else if (c_run_move) begin
+      p_valid <= c_from < c_end;
+      p_last <= 1'b0;
+    end else if (c_marker) begin
       p_valid <= 1'b1;
+      p_last <= 1'b0;
     end else if (p_take) begin
       p_valid <= 1'b0;
+    end else if (attach_p) begin
+      p_last <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_move) begin
-      logic [9:0] first_lane;
-      mask_t      forward;
-      mask_t      same;
-      for (int l = 0; l < LANES; l++) begin
-        forward[l] = slot_present[c_slot][l] && forward_of(c_key, lane_key[c_slot][l]);
-        same[l] = slot_present[c_slot][l] && c_key == lane_key[c_slot][l];
-      end
-      first_lane = ({1'b0, c_start} > slot_base[c_slot]) ? {1'b0, c_start} : slot_base[c_slot];
-      p_batch_end <= c_batch_end;
+    if (c_run_move || c_marker) begin
+      p_batch_end <= c_marker;
       p_slot <= c_slot;
       p_base <= slot_base[c_slot];
-      p_forward <= c_batch_end ? '0 : forward;
-      p_same <= c_batch_end ? '0 : same;
-      p_from <= (forward != '0) ? {1'b0, c_start} : first_lane + 10'd1;
+      p_forward <= c_marker ? '0 : c_forward;
+      p_same <= c_marker ? '0 : c_same;
+      p_from <= c_from;
       p_to <= c_end;
     end
   end
@@ -481,8 +511,8 @@ module pcc_pair_stream
   assign issue_point = s_active && credit;
   assign s_last_point = s_position + 10'd1 >= s_to;
   assign issue_marker = !s_active && credit && p_valid && p_batch_end;
-  assign issue_last = issue_point && s_last_point && p_valid && p_batch_end;
-  assign p_take = (p_valid && p_batch_end) ? (issue_marker || issue_last)
+  assign issue_last = issue_point && s_last_point && (s_last || (p_valid && p_batch_end));
+  assign p_take = (p_valid && p_batch_end) ? (issue_marker || (issue_point && s_last_point && !s_last))
                 : (p_valid && (!s_active || issue_point && s_last_point));
   assign issue_offset = s_position - s_base;
   assign issue_own = issue_offset < 10'(LANES);
@@ -496,12 +526,18 @@ module pcc_pair_stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_active <= 1'b0;
+      s_last <= 1'b0;
     end else if (start) begin
       s_active <= 1'b0;
+      s_last <= 1'b0;
     end else if (p_take && !p_batch_end) begin
-      s_active <= p_from < p_to;
+      s_active <= 1'b1;
+      s_last <= p_last || attach_through;
     end else if (issue_point && s_last_point) begin
       s_active <= 1'b0;
+      s_last <= 1'b0;
+    end else if (attach_s) begin
+      s_last <= 1'b1;
     end
   end
 
@@ -726,10 +762,10 @@ module pcc_pair_stream
     end
   end
 
-  // hint writeback of a finished batch in idle coordinate cycles
+  // hint writeback of a finished batch, each lane before it is reloaded
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_release[s] = slot_busy[s] && slot_loaded[s] && hint_pending[s] == '0 && batches_grouped > slot_batch[s];
+      slot_release[s] = slot_busy[s] && slot_loaded[s] && batches_grouped > slot_batch[s];
     end
   end
 
@@ -749,7 +785,7 @@ module pcc_pair_stream
           end
         end
       end
-      hint_issue[b] = found && !stream_coord_bank[b] && !coord_load_issue[b];
+      hint_issue[b] = found && !stream_coord_bank[b];
     end
   end
 
@@ -763,6 +799,7 @@ module pcc_pair_stream
         if (hint_issue[b]) begin
           hint_pending[hint_issue_slot[b]][hint_issue_lane[b]] <= 1'b0;
         end
+
       end
       if (group_pop && head.last) begin
         hint_pending[head.slot] <= slot_present[head.slot];
