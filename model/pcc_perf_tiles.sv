@@ -430,6 +430,18 @@ module pcc_perf_tiles;
     if ($test$plusargs("nofilter")) begin
       model.filter = 1'b0;
     end
+    if ($test$plusargs("lanehints")) begin
+      model.hint_lanes = 1'b1;
+      model.hint_requesters = 1'b0;
+    end
+    if ($test$plusargs("requesthints")) begin
+      model.hint_lanes = 1'b1;
+      model.hint_requesters = 1'b0;
+      model.hint_at_request = 1'b1;
+    end
+    if ($test$plusargs("bothhints")) begin
+      model.hint_lanes = 1'b1;
+    end
     if ($test$plusargs("lookahead")) begin
       model.bounded_lookup = 1'b0;
     end

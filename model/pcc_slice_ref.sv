@@ -127,6 +127,9 @@ package pcc_slice_ref;
     bit per_run_batches;
     bit later_runs;
     bit overlap_scan;
+    bit hint_requesters;
+    bit hint_lanes;
+    bit hint_at_request;
     bit bounded_lookup;
     bit trace;
     bit one_request;
@@ -279,6 +282,9 @@ package pcc_slice_ref;
       per_run_batches = 1'b0;
       later_runs = 1'b0;
       overlap_scan = 1'b0;
+      hint_requesters = 1'b1;
+      hint_lanes = 1'b0;
+      hint_at_request = 1'b0;
       bounded_lookup = 1'b1;
       trace = 1'b0;
       one_request = 1'b0;
@@ -983,7 +989,9 @@ package pcc_slice_ref;
           end
           links++;
           retire(flight[oldest].child, flight[oldest].parent);
-          push_hint(flight[oldest].point, flight[oldest].parent);
+          if (hint_requesters) begin
+            push_hint(flight[oldest].point, flight[oldest].parent);
+          end
         end
       end
 
@@ -1029,7 +1037,9 @@ package pcc_slice_ref;
           end
           if (!conflict && root[0] == root[1]) begin
             redundant++;
-            push_hint(context_slot[s].point, root[0]);
+            if (hint_requesters) begin
+              push_hint(context_slot[s].point, root[0]);
+            end
             context_slot[s].valid = 1'b0;
           end else if (conflict || free_entry < 0) begin
             replays++;
@@ -1110,7 +1120,9 @@ package pcc_slice_ref;
         end
         if (context_slot[s].side[0].state != WALK_DONE && context_slot[s].side[0].node == context_slot[s].side[1].node) begin
           redundant++;
-          push_hint(context_slot[s].point, context_slot[s].side[0].node);
+          if (hint_requesters) begin
+            push_hint(context_slot[s].point, context_slot[s].side[0].node);
+          end
           context_slot[s].valid = 1'b0;
           continue;
         end
@@ -1409,6 +1421,9 @@ package pcc_slice_ref;
                        pending[pending_next].b);
             end
             union_accept(pending[pending_next], t);
+            if (hint_at_request && pending_next == 0) begin
+              push_hint(pending[pending_next].point, pending[pending_next].b);
+            end
             requests++;
             if (pending_next > 0) begin
               stall_requests++;
@@ -1436,6 +1451,13 @@ package pcc_slice_ref;
             end
           end
           if (buffer_free) begin
+            if (hint_lanes && lane_buffer_batch[buffer] >= 0) begin
+              for (int l = 0; l < batch_size[lane_buffer_batch[buffer]]; l++) begin
+                if (lane_root[buffer][l] != hint[lane_point[buffer][l]]) begin
+                  push_hint(lane_point[buffer][l], lane_root[buffer][l]);
+                end
+              end
+            end
             lane_buffer_batch[buffer] = load_batch;
             lane_keys_read[buffer] = 0;
             lane_coords_read[buffer] = 0;
