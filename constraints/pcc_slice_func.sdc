@@ -13,11 +13,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # mode
-# Functional mode holds the scan enable and the test mode low. The flow leaves both
-# free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
+# Functional mode holds the scan enable and the test mode low. The flow leaves the scan
+# enable free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 source /opt/signoff/sdc.tcl

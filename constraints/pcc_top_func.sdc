@@ -9,11 +9,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 source $constraints_dir/pcc_common.sdc
 
 # mode
-# Functional mode holds the scan enable and the test mode low. The flow leaves both
-# free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
+# Functional mode holds the scan enable and the test mode low. The flow leaves the scan
+# enable free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 source /opt/signoff/sdc.tcl
