@@ -1,0 +1,313 @@
+Union protocol
+==============
+
+The union unit (``pcc_union``) keeps the clusters of one tile as a union-find
+forest in the two parent banks. Each point ``i`` has one word in bank
+``i[0]`` that holds ``{size[9:0], parent[8:0]}``. A point whose parent is
+itself is a root, and its size field counts the points of its tree. The unit
+takes one request a cycle at most, each naming two points, and joins their
+trees. This page fixes the order of events in the unit where requests meet on
+one root, and records what the protocol models found.
+
+Requests
+--------
+
+A request is a pair of point numbers on ``req_a`` and ``req_b``, taken in a
+cycle in which ``req_valid`` and ``req_ready`` are both high. Any point of a
+tree may stand for its tree. The pair stream sends the root hint of the
+streamed point and the root held by the lane, both of which are former roots
+of their points, because a former root stays in its set.
+
+Requests may complete in any order. A later request can link before an
+earlier one whose two points share a bank, so the order of writebacks on the
+writeback bus is free, and only the final forest is specified. A request whose
+two points turn out to be in one tree completes without a write.
+
+Pipeline
+--------
+
+A request occupies a find context until it issues. There are two contexts,
+and ``req_ready`` is high when fewer than two are in use in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work in its cycle
+   * - find_addr
+     - reads the parent word of each side that has no root yet, and performs
+       a pending halving write; a context whose two nodes are equal completes
+       here
+   * - find_data
+     - steps each side that was read: a word that points to itself gives the
+       root and its size, otherwise the side moves to the parent, and every
+       second step sets up a halving write of the node two levels down
+   * - issue
+     - compares both roots against both roots of every in-flight entry and
+       either issues into the table or replays
+   * - link
+     - the cycle after issue, selects the child and forms the size sum
+   * - writeback
+     - writes the child word ``{size, parent}``, then the parent word
+       ``{sum, parent}`` in the same cycle if it is in the other bank,
+       otherwise in the next cycle
+
+A context that still walks, or that is replayed, returns to find_addr. Contexts
+enter find_addr in this order: the one held from the cycle before, the one
+leaving find_data with a side unfinished, the replayed one, and last the new
+request. The second of them waits one cycle in a holding register.
+
+The bank schedule gives each bank to the writeback first, then to the find
+reads (side 0 before side 1), then to halving writes. A halving write that
+finds its bank busy is dropped, which is safe because it only shortens a path
+below a node that is no longer a root.
+
+The in-flight table is a queue in issue order. Only its head writes back, one
+link at a time, and the entry leaves the table in the cycle of its parent
+word write. The writeback bus (``wb_valid``, ``wb_child``, ``wb_parent``) is
+asserted in that same cycle.
+
+Write check
+-----------
+
+In every cycle, every context that holds a root (in find_addr, the holding
+register, find_data on its way to issue, and a replay on its way back)
+compares that root with the child and the parent of the parent-bank writes of
+that cycle. On a match the side forgets its root and reads the node again. If
+the node was the child, the read walks on to the new parent. If it was the
+parent, the read returns the new size. A root read in a cycle is therefore
+either current at issue, or still in the in-flight table, where the issue
+compare finds it.
+
+Lane roots and hints
+--------------------
+
+Each lane holds a root of its home point. It is loaded from the hint field of
+the coordinate word and follows the writeback bus in every cycle except its
+load cycle: when the lane root equals ``wb_child`` it becomes ``wb_parent``.
+After a batch, each lane root is written back as the hint of its home point in
+idle cycles of the coordinate bank. A request is dropped when the lane root or
+the home point equals the streamed point's hint. Every lane root and hint is a
+node that was once an ancestor of its point, so a missed update or an old hint
+only costs a redundant request and never drops a needed one.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycle of the last write, counted from the request's handshake cycle 0
+   * - two roots in different banks, no contention
+     - 5
+   * - two roots in one bank, no contention
+     - 8
+
+The same-bank case needs two passes through find_addr for its two reads and
+two writes for its link. An entry at the head of the table leaves it two
+cycles after its issue cycle, or three when its two words share a bank. A run
+of same-bank links therefore writes back one link in two cycles and can fill
+the table, in which case issue replays. The models reach a full table at two
+entries, and the union unit bench reports the largest occupancy at six.
+
+Link rule
+---------
+
+The base revision makes the lower index the root. The late change makes the
+larger cluster the root, with the lower index on ties, using the sizes that
+the find stage read. The write check keeps those sizes current, so the size
+compare needs no stage of its own before the link.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi/`` were checked before the union RTL was
+written. ``make model`` runs them with rumur (the Debian package of that name,
+which the make fragment installs when it runs as root) and fails when a model
+reports an error or runs past 300 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and size
+     - states
+     - time (s)
+   * - union_messages
+     - messages between find, issue, link and one parent bank: 4 points, 2
+       contexts, 2 in-flight entries, 3 requests on any pairs, channels two
+       messages deep
+     - 819,356
+     - 17
+   * - union_pipeline
+     - the pipeline above, cycle by cycle: 5 points in 2 banks, 2 contexts, 2
+       in-flight entries, 4 requests on any two points at any cycle
+     - 3,484,496
+     - 82
+   * - union_pipeline_lanes
+     - the same with requests from 2 lanes as the pair stream forms them, with
+       the lane filter, and 2 lane loads or hint writes: 4 points, 4 requests
+     - 3,963,121
+     - 84
+   * - union_pipeline_late
+     - union_pipeline with the late link rule
+     - 3,397,727
+     - 71
+
+Both models check the following. Ownership: no two in-flight entries share a
+root, and each link writes only words of current roots. Data: each link uses
+the current sizes of its roots, and whenever no request is open the forest
+has exactly the connected components of the requested pairs, with the size of
+each component at its root (and, in the base revision, the lowest point as
+root). Order: each request completes exactly once. Progress: in the message
+model, a state with no request open is reachable from every state; in the
+pipeline model, some request completes at least every 24 cycles while any is
+open. The pipeline model also checks that at most two contexts exist, that
+every lane root and hint lies in its point's tree, and the latencies in the
+table above. The message model treats every message that arrives in a state
+that does not expect it as an error.
+
+Findings
+--------
+
+The plan's issue loop holds, but its check of recent writebacks does not, in
+two ways.
+
+The check must compare the parent of each write as well as the child. A root
+that becomes the parent of another link stays a root, so a check of the child
+alone lets a request issue with the old size of that root, and the size sum
+comes out short. Sequence U1 below shows it in the pipeline, and M4 in the
+message model.
+
+The check must cover every cycle in which a root is held, not the last few
+cycles. A root is held across a walk of any depth (the base rule builds paths
+as long as the cluster), across the three-cycle replay loop, and in the
+holding register. With a window of the last two cycles, U2 fails after one
+replay. With a window of four, U3 fails while the other side walks two levels.
+A window of six passed at five points only because no deeper walk exists
+there.
+
+The message model adds three conditions that any implementation of the check
+must keep, each of which failed when removed:
+
+- A write that lands while a read is on its way must hit that read (M1). In
+  the pipeline this is the check of the data in find_data against the write
+  of the same cycle.
+- An entry must not leave the table before the contexts have seen its write
+  (M2). In the pipeline both happen in one cycle, and issue compares against
+  the table as it stood at the start of that cycle.
+- A replayed context that keeps its roots must be checked on its way back
+  (M3). The pipeline checks the replay in the cycle of the replay.
+
+The plan's latency of 6 cycles holds only for roots in different banks (see
+Timing). The six-entry table is still enough in the sense that a full table
+only causes replays, which the models cover at two entries.
+
+Decisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - question the plan left open
+     - decision
+   * - how many requests are in find at once
+     - two contexts, with a holding register
+   * - order into find_addr
+     - held, continuing walk, replay, new request
+   * - bank priority
+     - writeback, find reads, halving writes; a halving write without a bank
+       is dropped
+   * - order of the two writes of a link
+     - child word first, parent word with it or in the next cycle
+   * - cycle of the writeback bus and of retirement
+     - the parent word write
+   * - writeback order
+     - issue order, one link at a time
+   * - a full table
+     - replay, like a conflict
+   * - a request whose nodes meet
+     - completes in find_addr without a write
+   * - stale root found by the check
+     - the side reads its node again; no replay
+   * - source of hints
+     - lane roots after a batch, in idle coordinate cycles
+   * - lane root in its load cycle
+     - takes the loaded hint and misses that cycle's writeback
+
+What the models leave out
+-------------------------
+
+The message model leaves out path halving, the bank split, the lanes and the
+hints, and timing. It has one parent bank that serves one message at a time.
+
+The pipeline model is scaled to 5 points (4 in the lane run), 2 in-flight
+entries instead of 6, and 4 requests. Deeper walks than four levels, more
+than two links in flight, and sequences longer than four requests are not
+explored. The lanes run has 2 lanes with fixed batches and at most two lane
+loads or hint writes, and leaves out the joined-matrix grouping of lanes, the
+pair stream's own stalls, and the coordinate bank traffic other than hint
+writes, which it reduces to a free choice in each cycle. Neither model covers
+reset, parent-bank initialization, the label unit's reads, or the retimed
+table compare of the RTL, which the union unit bench checks against the
+reference model cycle by cycle.
+
+Bench sequences
+---------------
+
+Each sequence below is given at the request port of ``pcc_union`` as pairs
+with the cycle of their handshake, on a fresh forest. The expected result is
+for the base rule. The message sequences (M) have no fixed timing and must be
+run with every gap from 0 to 10 cycles between their requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - requests (pair at cycle)
+     - expected forest
+     - fault it exposes
+   * - U1
+     - (1, 0) at 0, (0, 3) at 3
+     - 1 and 3 under 0, size 3
+     - check of the child only; gives size 2
+   * - U2
+     - (0, 2) at 0, (0, 1) at 5
+     - 1 and 2 under 0, size 3
+     - two-cycle window; gives size 2 after a replay
+   * - U3
+     - (0, 2) at 0, (1, 4) at 4, (1, 2) at 7
+     - 1, 2 and 4 in tree 0, size 4
+     - four-cycle window; gives size 3 after a walk
+   * - M1
+     - (1, 2), (0, 1)
+     - 1 and 2 in tree 0, size 3
+     - write not checked against a read on its way
+   * - M2
+     - (0, 2), (1, 3), (0, 2)
+     - 2 under 0 and 3 under 1, sizes 2
+     - entry retired before the contexts see its write; links a point that
+       is no longer a root
+   * - M3
+     - (1, 3), (0, 1)
+     - 1 and 3 in tree 0, size 3
+     - replay not checked on its way back
+   * - M4
+     - (1, 2), (0, 1)
+     - as M1
+     - check of the child only
+
+The union unit bench must run all seven. At the time of writing it runs
+random, colliding, chain, star, ring, duplicate and reset streams against the
+reference model, and none of these sequences as such, so they are open. The
+slice bench cannot place a request at a chosen cycle from the slice ports.
+It covers the same shapes (a point close to two points that are not close to
+each other, and chains) in its ``chains`` and ``shapes`` runs, which check
+labels, sizes included, against a flood fill.
+
+To reproduce a counterexample, set the named constant in a copy of the model
+and run it: ``CHECK_PARENT`` false gives U1 and M4, ``CHECK_EVERY_CYCLE``
+false with ``WINDOW`` 2 gives U2 and with ``WINDOW`` 4 (and ``LATENCY`` 20)
+gives U3, and in the message model ``WATCH_OPEN_READS``,
+``RETIRE_THROUGH_FIND`` and ``REPLAY_REREADS`` false give M1, M2 and M3.
