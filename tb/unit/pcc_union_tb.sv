@@ -243,6 +243,18 @@ module pcc_union_tb;
     stream_b.delete();
   endtask
 
+  // two requests apart by a number of idle cycles, the second offered until taken
+  task automatic pair_apart(int a0, int b0, int gap, int a1, int b1);
+    reset_all(4);
+    stream_a.push_back(a0);
+    stream_b.push_back(b0);
+    run_stream(0);
+    repeat (gap) @(negedge clk);
+    stream_a.push_back(a1);
+    stream_b.push_back(b1);
+    run_stream(0);
+  endtask
+
   task automatic drain();
     int waited;
     waited = 0;
@@ -397,6 +409,20 @@ module pcc_union_tb;
     check_forest("random 512");
     $display("FIGURE union_backpressure_cycles %0d of %0d offered", stalled, offered);
     $display("FIGURE union_bank_accesses idle %0d one %0d two %0d", accesses[0], accesses[1], accesses[2]);
+
+    // the model checker's cases: a root read just before the size write of a
+    // link on it, and a root held across the writeback window, at every spacing
+    for (int gap = 0; gap < 10; gap++) begin
+      pair_apart(1, 0, gap, 0, 3);
+      drain();
+      check_forest($sformatf("stale size %0d", gap));
+      pair_apart(0, 2, gap, 0, 1);
+      drain();
+      check_forest($sformatf("held root %0d", gap));
+      pair_apart(2, 3, gap, 3, 5);
+      drain();
+      check_forest($sformatf("child root %0d", gap));
+    end
 
     // heavy collisions on few roots
     reset_all(4);
