@@ -1,0 +1,29 @@
+#!/bin/bash
+# placed slack at the slow corner, held to zero unless signoff/pending lists the level's miss
+set -eu
+level=$1
+stage=${2:-3_place}
+reports=build/flow/$level/reports/asap7/$level/base
+make --no-print-directory -f flow/flow.mk timing LEVEL="$level" STAGE="$stage"
+report=$reports/${stage}_timing.rpt
+setup=$(awk '/^worst slack max/ {print $4}' "$report")
+hold=$(awk '/^worst slack min/ {print $4}' "$report")
+if [ -z "$setup" ] || [ -z "$hold" ]; then
+  echo "no worst slack in $report"
+  exit 1
+fi
+echo "$level $stage worst setup slack $setup, worst hold slack $hold"
+status=0
+for kind in setup hold; do
+  value=${!kind}
+  if awk -v v="$value" 'BEGIN {exit !(v < 0)}'; then
+    key="${level}_placed_${kind}_slack"
+    if grep -q "^$key " signoff/pending; then
+      echo "negative $kind slack listed in signoff/pending as $key"
+    else
+      echo "negative $kind slack $value not listed in signoff/pending (key $key)"
+      status=1
+    fi
+  fi
+done
+exit $status
