@@ -231,9 +231,16 @@ The links between top and slice carry a ready signal that is two cycles late.
 A beat is transferred in every cycle in which ``in_valid`` (or ``out_valid``)
 is high. The sender may raise valid only in a cycle in which its registered
 copy of the receiver's ready is high, and the receiver must take every beat
-that arrives up to three cycles after it drops ready. The slice holds a skid
-buffer of four beats on its input, and the top holds one of four beats for
-each slice's label link.
+that arrives up to three cycles after it drops ready. The slice holds a buffer
+of eight beats on its input and lowers ``in_ready`` while more than two are
+held. The top holds a buffer of four beats for each slice's label link.
+
+A slice that has no work closes its root clock gate. It keeps ``in_ready``
+high while it sleeps, because the link has no other way to announce a waiting
+beat, and its clock restarts in the cycle in which a beat arrives, so the
+first register behind the gate takes it. Sleep is therefore not visible at the
+ports. It is observed by the assertions in the slice and by the power of the
+idle window.
 
 Tiles and the ingress contract
 ------------------------------
@@ -318,7 +325,9 @@ response at the exit. A write that ends in an error response has changed no
 register.
 
 A slice that sleeps wakes for an access to a core-domain register, serves it,
-and may sleep again once it is idle.
+and may sleep again once it is idle. The sequencer phase in ``STATUS`` is 0
+idle, 1 ingest, 2 sort, 3 run scan, 4 waiting for the previous tile's labels,
+5 pairs, 6 union drain, 7 label hand-off and 8 union memory initialization.
 
 Slice registers
 ---------------
@@ -439,7 +448,8 @@ the core's work alone. Each reset returns its side of every crossing to idle,
 and an access that is open at either reset ends with an error response, if the
 ring side still holds it.
 
-While the core is in reset, and until each slice has initialized its union
+Ready outputs fall within two ``clk`` cycles of ``rst_n`` falling. While the
+core is in reset, and until each slice has initialized its union
 memories (256 cycles after the reset ends), ``s_axis_tready`` and the slices'
 ``in_ready`` are low. While the ring is in reset, ring nodes drive empty
 slots.
