@@ -115,24 +115,40 @@ module pcc_egress (
   end
 
   // merge chain: only the owner injects, so a column never meets another slice's beat
-  logic [4:0]               stage_in_valid;
-  logic [4:0]               stage_in_ready;
-  logic [4:0][CHAIN_W-1:0]  stage_in_data;
-  logic [4:0]               stage_out_valid;
-  logic [4:0]               stage_out_ready;
-  logic [4:0][CHAIN_W-1:0]  stage_out_data;
+  logic [3:0]               stage_in_valid;
+  logic [3:0]               stage_in_ready;
+  logic [3:0][CHAIN_W-1:0]  stage_in_data;
+  logic [3:0]               stage_out_valid;
+  logic [3:0]               stage_out_ready;
+  logic [3:0][CHAIN_W-1:0]  stage_out_data;
   logic [3:0]               injecting;
   logic [3:0]               tile_sent;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic               local_owner;
-    logic [2:0]         source;
+    logic               north;
+    logic               local_valid;
+    logic [BEAT_W-1:0]  local_beat;
+    logic               local_pop;
     logic               upstream_valid;
     logic [CHAIN_W-1:0] upstream_data;
 
-    assign local_owner = grant_valid[c] && grant_slice[c][1:0] == 2'(c);
-    assign source = grant_slice[c];
+    // a column chooses only between its own two slices, c and c + 4
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        local_owner <= 1'b0;
+      end else begin
+        local_owner <= grant_valid[c] && grant_slice[c][1:0] == 2'(c);
+      end
+      north <= grant_slice[c][2];
+    end
+
+    assign local_valid = north ? head_valid[c + 4] : head_valid[c];
+    assign local_beat = north ? head_beat[c + 4] : head_beat[c];
     assign injecting[c] = local_owner && !tile_sent[c];
+    assign local_pop = injecting[c] && local_valid && stage_in_ready[c];
+    assign pop[c] = local_pop && !north;
+    assign pop[c + 4] = local_pop && north;
 
     if (c == 0) begin : g_first
       assign upstream_valid = 1'b0;
@@ -143,13 +159,14 @@ module pcc_egress (
       assign stage_out_ready[c - 1] = stage_in_ready[c] && !injecting[c];
     end
 
-    assign stage_in_valid[c] = injecting[c] ? head_valid[source] : upstream_valid;
-    assign stage_in_data[c] = injecting[c] ? {source, head_beat[source]} : upstream_data;
+    assign stage_in_valid[c] = injecting[c] ? local_valid : upstream_valid;
+    // the chain is empty behind an owner, so the data select need not wait for tile_sent
+    assign stage_in_data[c] = local_owner ? {north, 2'(c), local_beat} : upstream_data;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !local_owner) begin
         tile_sent[c] <= 1'b0;
-      end else if (injecting[c] && head_valid[source] && stage_in_ready[c] && head_beat[source][BEAT_W-1]) begin
+      end else if (local_pop && local_beat[BEAT_W-1]) begin
         tile_sent[c] <= 1'b1;
       end
     end
@@ -169,38 +186,49 @@ module pcc_egress (
       injecting[c] |-> !upstream_valid);
   end
 
-  always_comb begin
-    pop = 8'd0;
-    for (int c = 0; c < 4; c++) begin
-      if (injecting[c] && head_valid[grant_slice[c]] && stage_in_ready[c]) begin
-        pop[grant_slice[c]] = 1'b1;
-      end
+  // output register at the east edge; m_axis_tvalid has a flop of its own, so the
+  // port sees no load of the control logic
+  logic               output_valid;
+  logic               spare_valid;
+  logic [CHAIN_W-1:0] spare_data;
+  logic [CHAIN_W-1:0] output_data;
+  logic               output_accept;
+  logic               output_advance;
+  logic               output_valid_next;
+
+  assign stage_out_ready[3] = !spare_valid;
+  assign output_accept = stage_out_valid[3] && !spare_valid;
+  assign output_advance = !output_valid || m_axis_tready;
+  assign output_valid_next = output_advance ? spare_valid || output_accept : output_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      m_axis_tvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      output_valid <= output_valid_next;
+      m_axis_tvalid <= output_valid_next;
+      spare_valid <= !output_advance && (spare_valid || output_accept);
     end
   end
 
-  // output register at the east edge
-  assign stage_in_valid[4] = stage_out_valid[3];
-  assign stage_in_data[4] = stage_out_data[3];
-  assign stage_out_ready[3] = stage_in_ready[4];
-  assign stage_out_ready[4] = m_axis_tready;
+  always_ff @(posedge clk) begin
+    if (output_advance && spare_valid) begin
+      output_data <= spare_data;
+    end else if (output_advance && output_accept) begin
+      output_data <= stage_out_data[3];
+    end
+    if (!output_advance && output_accept) begin
+      spare_data <= stage_out_data[3];
+    end
+  end
 
-  pcc_register_slice #(.WIDTH(CHAIN_W), .CLEAR_DATA(1'b1)) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (stage_in_valid[4]),
-    .in_ready  (stage_in_ready[4]),
-    .in_data   (stage_in_data[4]),
-    .out_valid (stage_out_valid[4]),
-    .out_ready (stage_out_ready[4]),
-    .out_data  (stage_out_data[4])
-  );
-
-  assign m_axis_tvalid = stage_out_valid[4];
-  assign m_axis_tdest = stage_out_data[4][139:137];
-  assign m_axis_tlast = stage_out_data[4][136];
-  assign m_axis_tdata = stage_out_data[4][127:0];
+  assign m_axis_tdest = output_data[139:137];
+  assign m_axis_tlast = output_data[136];
+  assign m_axis_tdata = output_data[127:0];
   for (genvar j = 0; j < 8; j++) begin : g_keep
-    assign m_axis_tkeep[2 * j +: 2] = {2{stage_out_data[4][128 + j]}};
+    assign m_axis_tkeep[2 * j +: 2] = {2{output_data[128 + j]}};
   end
 
   // tile-granular round robin; a tile ends when its last beat enters the output register.
@@ -211,7 +239,7 @@ module pcc_egress (
   logic [2:0] next_owner;
   logic       next_found;
 
-  assign tile_end = stage_in_valid[4] && stage_in_ready[4] && stage_in_data[4][136];
+  assign tile_end = output_accept && stage_out_data[3][136];
 
   always_comb begin
     next_owner = owner;

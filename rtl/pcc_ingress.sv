@@ -19,10 +19,11 @@ module pcc_ingress (
 
   localparam logic [3:0] CREDITS = 4'd8;
 
-  // compact beat: {dest, last, keep[3:0], points}
-  logic [199:0] packed_beat;
+  // compact beat: {dest one-hot, dest, last, keep[3:0], points}
+  logic [207:0] packed_beat;
 
   always_comb begin
+    packed_beat[207:200] = 8'd1 << s_axis_tdest;
     packed_beat[199:197] = s_axis_tdest;
     packed_beat[196] = s_axis_tlast;
     for (int i = 0; i < 4; i++) begin
@@ -31,31 +32,17 @@ module pcc_ingress (
     end
   end
 
-  // hold the ingress until every slice has raised in_ready once since reset
-  logic [7:0] ready_seen;
-  logic       started;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_seen <= 8'd0;
-      started <= 1'b0;
-    end else begin
-      ready_seen <= ready_seen | slice_ready;
-      started <= &ready_seen;
-    end
-  end
-
-  // west edge register; s_axis_tready comes from flops alone
+  // west edge register
   logic         input_ready;
   logic         head_valid;
   logic         head_ready;
-  logic [199:0] head_beat;
+  logic [207:0] head_beat;
   logic [2:0]   head_dest;
 
-  pcc_register_slice #(.WIDTH(200)) u_input (
+  pcc_register_slice #(.WIDTH(208)) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (s_axis_tvalid && started),
+    .in_valid  (s_axis_tvalid && s_axis_tready),
     .in_ready  (input_ready),
     .in_data   (packed_beat),
     .out_valid (head_valid),
@@ -63,8 +50,27 @@ module pcc_ingress (
     .out_data  (head_beat)
   );
 
-  assign s_axis_tready = input_ready && started;
   assign head_dest = head_beat[199:197];
+
+  // s_axis_tready is a flop of its own, which follows the spare register of the input
+  // stage and stays low until every slice has raised in_ready once since reset
+  logic [7:0] ready_seen;
+  logic       spare_next;
+
+  assign spare_next = head_valid && !head_ready && (!input_ready || (s_axis_tvalid && s_axis_tready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 8'd0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      ready_seen <= ready_seen | slice_ready;
+      s_axis_tready <= &ready_seen && !spare_next;
+    end
+  end
+
+  ready_follows_input: assert property (@(posedge clk) disable iff (!rst_n)
+    s_axis_tready |-> input_ready);
 
   // credits, one per free FIFO entry
   logic [7:0][3:0] credit_count;
@@ -72,14 +78,14 @@ module pcc_ingress (
   logic [3:0][7:0] return_stage;
   logic            send;
 
-  assign send = head_valid && credit_ok[head_dest];
+  assign send = head_valid && (head_beat[207:200] & credit_ok) != 8'd0;
   assign head_ready = send;
 
   logic [7:0][3:0] credit_next;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      credit_next[s] = credit_count[s] + {3'd0, return_stage[0][s]} - {3'd0, send && head_dest == 3'(s)};
+      credit_next[s] = credit_count[s] + {3'd0, return_stage[0][s]} - {3'd0, send && head_beat[200 + s]};
     end
   end
 
@@ -117,7 +123,8 @@ module pcc_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
+    // loaded with every head, so that only bus_valid waits for the credit check
+    if (head_valid) begin
       bus_dest[0] <= head_dest;
       bus_beat[0] <= head_beat[196:0];
     end

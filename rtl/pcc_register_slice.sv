@@ -1,6 +1,5 @@
 module pcc_register_slice #(
-  parameter int WIDTH = 8,
-  parameter bit CLEAR_DATA = 1'b0
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,9 +36,7 @@ module pcc_register_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (CLEAR_DATA && !rst_n) begin
-      out_data <= '0;
-    end else if (advance && spare_valid) begin
+    if (advance && spare_valid) begin
       out_data <= spare_data;
     end else if (advance && accept) begin
       out_data <= in_data;
