@@ -1,0 +1,43 @@
+Slice clock tree and the root clock gate
+========================================
+
+The sized slice was taken through the clock tree with the stock builder. The
+constraints are read again once the tree exists, so that port budgets count from the
+mean arrival at the registers, and timing is then repaired at both corners::
+
+    [INFO CTS-0901]  Latency 341.7 - 372.6 ps, skew 30.9 ps, largest slew at a register 35.5 ps
+    [INFO RSZ-0032] Inserted 1268 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold, fast (ps)
+   * - placement, ideal clocks
+     - -26.9
+     - -71.7
+     - -7.2
+   * - clock tree, repaired
+     - -92.7
+     - -92.7
+     - 10.2
+
+Every endpoint meets after repair but one, the enable of the root clock gate::
+
+    in_valid (input port clocked by clk)       input external delay 458.1, at 827.0
+    input217/Y (BUFx3) 847.2, remap5747/Y (OR2x6) 873.6
+    u_root_gate.u_icg/ENA (ICGx1)             arrival 888.0, required 800.7, slack -87.2
+
+``in_valid`` reaches the gate's enable through one OR gate, in the same cycle in which
+the top launches it. The port's budget counts from the mean register arrival (369 ps),
+while the gate sits at the root of the tree (63 ps), so the path loses the whole
+insertion delay on top of the top's 55% of the period. No placement can close it. The
+slice must register ``in_valid`` on the ungated clock before it opens the gate, as the
+wake rule allows (a beat can arrive up to three cycles after ready falls).
+
+The insertion delay of 342 to 373 ps is over the budget of 300 ps from the slice clock
+pin to its registers. The tree was built with the platform's wire values for clock nets
+and its default buffers. Still to try: clock wires on M5 for the estimate, a larger
+tree buffer, and hanging the macros' clock pins on the register tree.
