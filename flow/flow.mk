@@ -85,6 +85,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_SDC) $(FLOW_REPO)/constraints/p
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH_RUN) > $(FLOW_LOGS)/1_2_yosys.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_2_yosys.log; exit 1)
 	echo 'source $(FLOW_SDC)' > $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/results/1_synth.v
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) do-1_synth
@@ -112,13 +113,16 @@ STAGE ?= 3_place
 IMAGE_RESOLUTION ?= $(if $(filter pcc_top,$(LEVEL)),1.2,0.28)
 IMAGE_DIR := $(FLOW_BUILD)/images
 .PHONY: def image timing check-floorplan views
+# The netlist and DEFs are also copied to build/flow/LEVEL/results/, where the sign-off
+# configurations read them.
+HANDOFF := $(FLOW_BUILD)/results
 def: | $(FLOW_RESULTS)/$(STAGE).odb
-	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def \
+	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_DEF=$(HANDOFF)/$(STAGE).def \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_def.tcl > $(FLOW_LOGS)/write_def_$(STAGE).log 2>&1
 
 image: def
 	mkdir -p $(IMAGE_DIR)
-	STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	STAGE_DEF=$(HANDOFF)/$(STAGE).def IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	IMAGE_LEFS='$(CELL_LEFS) $(LEVEL_LEFS)' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(FLOW_REPO)/flow/common/image.tcl > $(IMAGE_DIR)/$(LEVEL)_$(STAGE).log 2>&1
 

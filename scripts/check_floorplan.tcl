@@ -51,10 +51,27 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
-  [format "%.1f%% of a %.1f x %.1f um core (target %.0f%% +- %.0f)" $utilization [um [$core dx]] [um [$core dy]] $utilization_target $utilization_band]
+if {$level eq "pcc_slice"} {
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+    [format "%.1f%% of a %.1f x %.1f um core (target %.0f%% +- %.0f)" $utilization [um [$core dx]] [um [$core dy]] $utilization_target $utilization_band]
+} else {
+  # the top's own cells over the core that the slices and their channels leave free
+  set slice_area 0.0
+  foreach inst $macros {
+    set slice_area [expr {$slice_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+  set blocked 0.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set free [expr {$core_area - $slice_area - $blocked}]
+  set utilization [expr {100.0 * ($cell_area - $slice_area) / $free}]
+  verdict utilization [expr {$utilization <= 70.0}] \
+    [format "%.1f%% of the %.0f um2 that the slices leave free in a %.1f x %.1f um core (at most 70%%)" $utilization $free [um [$core dx]] [um [$core dy]]]
+}
 
 # threshold flavors: SLVT on at most 32% of the cells
 set flavors {L 0 R 0 SL 0}
@@ -81,8 +98,19 @@ foreach inst $macros {
     "[$inst getName] [format {(%.3f %.3f)} [um [$box xMin]] [um [$box yMin]]] inside $inside on grid $on_grid fixed $fixed"
 }
 
-# macro orientation: the pin edge faces a channel of at least 5 um, never the core edge
+# macro orientation: a memory's pin edge faces a channel of at least 5 um, never the core
+# edge; a slice turns its pin edge to the spine, north in the south row and south (MX) in
+# the north row
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "pcc_slice"} continue
+  set box [$inst getBBox]
+  set south_row [expr {[$box yMax] <= $die_middle}]
+  set want [expr {$south_row ? "R0" : "MX"}]
+  verdict macro_orientation [expr {[$inst getOrient] eq $want}] "[$inst getName] [$inst getOrient], wanted $want"
+}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "pcc_slice"} continue
   set box [$inst getBBox]
   set orient [$inst getOrient]
   set pins_west [expr {$orient in {R0 MX}}]
