@@ -1,4 +1,4 @@
-module pcc_top_tb;
+module pcc_top_datapath_tb;
 
   localparam int CLK_HALF = 417;
   localparam int RING_HALF = 5000;
@@ -372,7 +372,7 @@ module pcc_top_tb;
     queue_tile(3, 512, 0);
     drain(20000);
     checks++;
-    $display("pcc_top_tb: %0d beats to slice 3 accepted in %0d cycles", accepted, last_accept - first_accept + 1);
+    $display("pcc_top_datapath_tb: %0d beats to slice 3 accepted in %0d cycles", accepted, last_accept - first_accept + 1);
     if (last_accept - first_accept + 1 > 256 + 16) begin
       fail("ingest of one tile to slice 3 is slower than two points a cycle");
     end
@@ -450,12 +450,12 @@ module pcc_top_tb;
     random_traffic(2, 512);
     drain(200000);
 
-    $display("pcc_top_tb: %0d tiles out, %0d checks, %0d errors", tiles_out, checks, errors);
+    $display("pcc_top_datapath_tb: %0d tiles out, %0d checks, %0d errors", tiles_out, checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("pcc_top_tb failed");
+      $error("pcc_top_datapath_tb failed");
     end
     $finish;
   end
@@ -463,7 +463,7 @@ module pcc_top_tb;
   initial begin
     #(2_000_000_000);
     $display("BENCH FAIL");
-    $error("pcc_top_tb: watchdog");
+    $error("pcc_top_datapath_tb: watchdog");
     $finish;
   end
 

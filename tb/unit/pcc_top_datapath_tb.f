@@ -9,4 +9,4 @@ rtl/pcc_top_ring.sv
 rtl/pcc_ring_node.sv
 tb/unit/pcc_slice_stub.sv
 rtl/pcc_top.sv
-tb/unit/pcc_top_tb.sv
+tb/unit/pcc_top_datapath_tb.sv
