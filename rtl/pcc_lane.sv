@@ -13,11 +13,43 @@ module pcc_lane
 
   logic [2:0]        valid;
   logic [2:0][15:0]  distance;
-  logic [2:0][15:0]  high_square;
-  logic [2:0][15:0]  mixed_product;
-  logic [2:0][15:0]  low_square;
-  logic [2:0][32:0]  square;
-  logic [34:0]       total;
+  logic [2:0][33:0]  square_sum;
+  logic [2:0][33:0]  square_carry;
+  logic [33:0]       total;
+
+  // three rows to two; every row is taken modulo 2^34, which the total never reaches
+  function automatic logic [1:0][33:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // carry-save tree over 16 rows, taking rows from the front and adding results at the back
+  function automatic logic [1:0][33:0] reduce16(input logic [15:0][33:0] rows);
+    logic [43:0][33:0] queue;
+    for (int r = 0; r < 16; r++) begin
+      queue[r] = rows[r];
+    end
+    for (int k = 0; k < 14; k++) begin
+      logic [1:0][33:0] pair;
+      pair = compress(queue[3*k], queue[3*k+1], queue[3*k+2]);
+      queue[16+2*k] = pair[0];
+      queue[17+2*k] = pair[1];
+    end
+    return {queue[43], queue[42]};
+  endfunction
+
+  function automatic logic [1:0][33:0] reduce6(input logic [5:0][33:0] rows);
+    logic [13:0][33:0] queue;
+    for (int r = 0; r < 6; r++) begin
+      queue[r] = rows[r];
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0][33:0] pair;
+      pair = compress(queue[3*k], queue[3*k+1], queue[3*k+2]);
+      queue[6+2*k] = pair[0];
+      queue[7+2*k] = pair[1];
+    end
+    return {queue[13], queue[12]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,28 +70,38 @@ module pcc_lane
     end
   end
 
-  // byte products, d*d = hh<<16 + 2*hl<<8 + ll
+  // square in carry-save form: row i is d[i] * (2^2i + 2^(2i+2) * (d >> (i+1)))
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      high_square[a] <= distance[a][15:8] * distance[a][15:8];
-      mixed_product[a] <= distance[a][15:8] * distance[a][7:0];
-      low_square[a] <= distance[a][7:0] * distance[a][7:0];
+      logic [15:0][33:0] rows;
+      logic [1:0][33:0]  pair;
+      for (int i = 0; i < 16; i++) begin
+        logic [33:0] upper;
+        upper = 34'(distance[a] >> (i + 1));
+        rows[i] = distance[a][i] ? ((upper << (2 * i + 2)) | (34'd1 << (2 * i))) : '0;
+      end
+      pair = reduce16(rows);
+      square_sum[a] <= pair[0];
+      square_carry[a] <= pair[1];
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [5:0][33:0] rows;
+    logic [1:0][33:0] pair;
     for (int a = 0; a < 3; a++) begin
-      square[a] <= {1'b0, high_square[a], low_square[a]} + {8'b0, mixed_product[a], 9'b0};
+      rows[2*a] = square_sum[a];
+      rows[2*a+1] = square_carry[a];
     end
+    pair = reduce6(rows);
+    total <= pair[0] + pair[1];
   end
-
-  assign total = {2'b0, square[0]} + {2'b0, square[1]} + {2'b0, square[2]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close <= 1'b0;
     end else begin
-      close <= valid[2] && total <= {1'b0, threshold};
+      close <= valid[2] && total <= threshold;
     end
   end
 

@@ -235,23 +235,21 @@ module pcc_pair_stream
     return axis;
   endfunction
 
-  // the cell of key x is one of the 13 forward neighbors of key h
-  function automatic logic forward_of(input logic [23:0] x, input logic [23:0] h);
-    logic [2:0][7:0] cx;
+  // the cell of key x is one of the 13 forward neighbors of key h; x - 1 and
+  // x + 1 come precomputed, so that only equality compares depend on h
+  function automatic logic forward_of(input logic [2:0][7:0] x, input logic [2:0][7:0] below,
+                                      input logic [1:0][7:0] above, input logic [23:0] h);
     logic [2:0][7:0] ch;
-    logic [2:0][7:0] difference;
     logic [2:0]      zero;
     logic [2:0]      plus;
     logic [1:0]      minus;
-    cx = cell_axes(x);
     ch = cell_axes(h);
     for (int a = 0; a < 3; a++) begin
-      difference[a] = cx[a] - ch[a];
-      zero[a] = difference[a] == 8'd0;
-      plus[a] = difference[a] == 8'd1;
+      zero[a] = ch[a] == x[a];
+      plus[a] = ch[a] == below[a];
     end
-    minus[0] = difference[0] == 8'd255;
-    minus[1] = difference[1] == 8'd255;
+    minus[0] = ch[0] == above[0];
+    minus[1] = ch[1] == above[1];
     return (zero[0] || plus[0] || minus[0]) && (zero[1] || plus[1] || minus[1])
         && (plus[2] || (zero[2] && (plus[1] || (zero[1] && plus[0]))));
   endfunction
@@ -426,9 +424,18 @@ module pcc_pair_stream
   assign c_ready_slot = slot_loaded[c_slot] && slot_batch[c_slot] == c_batch;
 
   always_comb begin
-    logic [9:0] first_lane;
+    logic [9:0]      first_lane;
+    logic [2:0][7:0] axes;
+    logic [2:0][7:0] below;
+    logic [1:0][7:0] above;
+    axes = cell_axes(c_key);
+    for (int a = 0; a < 3; a++) begin
+      below[a] = axes[a] - 8'd1;
+    end
+    above[0] = axes[0] + 8'd1;
+    above[1] = axes[1] + 8'd1;
     for (int l = 0; l < LANES; l++) begin
-      c_forward[l] = slot_present[c_slot][l] && forward_of(c_key, lane_key[c_slot][l]);
+      c_forward[l] = slot_present[c_slot][l] && forward_of(axes, below, above, lane_key[c_slot][l]);
       c_same[l] = slot_present[c_slot][l] && c_key == lane_key[c_slot][l];
     end
     first_lane = ({1'b0, c_start} > slot_base[c_slot]) ? {1'b0, c_start} : slot_base[c_slot];
