@@ -72,8 +72,8 @@ Write check
 
 In every cycle, every context that holds a root (in find_addr, the holding
 register, find_data on its way to issue, and a replay on its way back)
-compares that root with the child and the parent of the parent-bank writes of
-that cycle. On a match the side forgets its root and reads the node again. If
+compares that root with the parent-bank words written in that cycle: the
+child word in its cycle and the parent word in its cycle. On a match the side forgets its root and reads the node again. If
 the node was the child, the read walks on to the new parent. If it was the
 parent, the read returns the new size. A root read in a cycle is therefore
 either current at issue, or still in the in-flight table, where the issue
@@ -139,21 +139,21 @@ reports an error or runs past 300 seconds.
        contexts, 2 in-flight entries, 3 requests on any pairs, channels two
        messages deep
      - 819,356
-     - 17
+     - 20
    * - union_pipeline
      - the pipeline above, cycle by cycle: 5 points in 2 banks, 2 contexts, 2
        in-flight entries, 4 requests on any two points at any cycle
-     - 3,484,496
-     - 82
+     - 3,416,555
+     - 90
    * - union_pipeline_lanes
      - the same with requests from 2 lanes as the pair stream forms them, with
        the lane filter, and 2 lane loads or hint writes: 4 points, 4 requests
-     - 3,963,121
-     - 84
+     - 3,909,420
+     - 102
    * - union_pipeline_late
      - union_pipeline with the late link rule
-     - 3,397,727
-     - 71
+     - 3,336,753
+     - 86
 
 Both models check the following. Ownership: no two in-flight entries share a
 root, and each link writes only words of current roots. Data: each link uses
@@ -182,11 +182,12 @@ message model.
 
 The check must cover every cycle in which a root is held, not the last few
 cycles. A root is held across a walk of any depth (the base rule builds paths
-as long as the cluster), across the three-cycle replay loop, and in the
-holding register. With a window of the last two cycles, U2 fails after one
-replay. With a window of four, U3 fails while the other side walks two levels.
-A window of six passed at five points only because no deeper walk exists
-there.
+as long as the cluster), across the three-cycle replay loop, and while the
+other side of its request waits for its bank. With a window of the last two
+cycles, U2 links a point that is no longer a root after one replay. With a
+window of four, U3 links under a former root while the other side waits for
+its bank. With a window of six, U4 fails after a walk of two levels. No fixed
+window is enough at 512 points.
 
 The message model adds three conditions that any implementation of the check
 must keep, each of which failed when removed:
@@ -273,13 +274,17 @@ run with every gap from 0 to 10 cycles between their requests.
      - 1 and 3 under 0, size 3
      - check of the child only; gives size 2
    * - U2
-     - (0, 2) at 0, (0, 1) at 5
-     - 1 and 2 under 0, size 3
-     - two-cycle window; gives size 2 after a replay
+     - (0, 2) at 0, (1, 2) at 4
+     - one tree {0, 1, 2}, root 0, size 3
+     - two-cycle window; links 2 under 1 after 2 has joined 0
    * - U3
-     - (0, 2) at 0, (1, 4) at 4, (1, 2) at 7
-     - 1, 2 and 4 in tree 0, size 4
-     - four-cycle window; gives size 3 after a walk
+     - (0, 2) at 0, (2, 4) at 5
+     - one tree {0, 2, 4}, root 0, size 3
+     - four-cycle window; links 4 under 2 after 2 has joined 0
+   * - U4
+     - (2, 3) at 0, (1, 4) at 6, (0, 2) at 7, (2, 4) at 12
+     - one tree {0, 1, 2, 3, 4}, root 0, size 5
+     - six-cycle window; links the former root 2 again after a walk
    * - M1
      - (1, 2), (0, 1)
      - 1 and 2 in tree 0, size 3
@@ -298,7 +303,7 @@ run with every gap from 0 to 10 cycles between their requests.
      - as M1
      - check of the child only
 
-The union unit bench must run all seven. At the time of writing it runs
+The union unit bench must run all eight. At the time of writing it runs
 random, colliding, chain, star, ring, duplicate and reset streams against the
 reference model, and none of these sequences as such, so they are open. The
 slice bench cannot place a request at a chosen cycle from the slice ports.
@@ -307,7 +312,8 @@ each other, and chains) in its ``chains`` and ``shapes`` runs, which check
 labels, sizes included, against a flood fill.
 
 To reproduce a counterexample, set the named constant in a copy of the model
-and run it: ``CHECK_PARENT`` false gives U1 and M4, ``CHECK_EVERY_CYCLE``
-false with ``WINDOW`` 2 gives U2 and with ``WINDOW`` 4 (and ``LATENCY`` 20)
-gives U3, and in the message model ``WATCH_OPEN_READS``,
+and run it. ``CHECK_PARENT`` false gives U1 and M4. ``CHECK_EVERY_CYCLE``
+false gives U2 with ``WINDOW`` 2, and U3 and U4 with ``WINDOW`` 4 and 6 (with
+``LATENCY`` 20 and ``QUIET`` 40, so that the slower finds of a windowed check
+are not reported first). In the message model, ``WATCH_OPEN_READS``,
 ``RETIRE_THROUGH_FIND`` and ``REPLAY_REREADS`` false give M1, M2 and M3.

@@ -84,6 +84,12 @@ type
     parent: point_t;
   end;
 
+  write_t: record
+    child_write: boolean;
+    parent_write: boolean;
+    head: entry_t;
+  end;
+
 var
   memory: array [point_t] of word_t;
   hint: array [point_t] of point_t;
@@ -99,7 +105,7 @@ var
   second_write: boolean;
   req_ready: boolean;
 
-  recent: array [window_t] of written_t;
+  recent: array [window_t] of write_t;
 
   component: array [point_t] of point_t;
   offered: offered_t;
@@ -208,6 +214,12 @@ begin
     return e.size[0] < e.size[1];
   end;
   return e.root[0] > e.root[1];
+end;
+
+-- each word is compared in the cycle it is written
+function hit(node: point_t; child_write: boolean; parent_write: boolean; head: entry_t): boolean;
+begin
+  return (child_write & head.child = node) | (CHECK_PARENT & parent_write & head.parent = node);
 end;
 
 procedure clock(request_valid: boolean; request_id: id_t; request_a: point_t; request_b: point_t;
@@ -413,8 +425,8 @@ begin
     for i: 0..3 do
       if i < candidate_count then
         for s: side_index_t do
-          if candidates[i].side[s].done & written.valid then
-            if written.child = candidates[i].side[s].node | (CHECK_PARENT & written.parent = candidates[i].side[s].node) then
+          if candidates[i].side[s].done then
+            if hit(candidates[i].side[s].node, child_write, parent_write, head) then
               candidates[i].side[s].done := false;
             end;
           end;
@@ -423,8 +435,8 @@ begin
     end;
     if next_find_data.valid then
       for s: side_index_t do
-        if next_find_data.side[s].done & written.valid then
-          if written.child = next_find_data.side[s].node | (CHECK_PARENT & written.parent = next_find_data.side[s].node) then
+        if next_find_data.side[s].done then
+          if hit(next_find_data.side[s].node, child_write, parent_write, head) then
             next_find_data.side[s].done := false;
           end;
         end;
@@ -435,16 +447,11 @@ begin
   -- roots on their way to issue, against this write and in the windowed variant the ones before it
   if next_issue.valid then
     for s: side_index_t do
-      stale := false;
-      if written.valid then
-        stale := written.child = next_issue.side[s].node | (CHECK_PARENT & written.parent = next_issue.side[s].node);
-      end;
+      stale := hit(next_issue.side[s].node, child_write, parent_write, head);
       if !CHECK_EVERY_CYCLE then
         for w: window_t do
-          if recent[w].valid then
-            if recent[w].child = next_issue.side[s].node | (CHECK_PARENT & recent[w].parent = next_issue.side[s].node) then
-              stale := true;
-            end;
+          if hit(next_issue.side[s].node, recent[w].child_write, recent[w].parent_write, recent[w].head) then
+            stale := true;
           end;
         end;
       end;
@@ -564,7 +571,13 @@ begin
         recent[WINDOW - 1 - w] := recent[WINDOW - 2 - w];
       end;
     end;
-    recent[0] := written;
+    recent[0].child_write := child_write;
+    recent[0].parent_write := parent_write;
+    if child_write | parent_write then
+      recent[0].head := head;
+    else
+      undefine recent[0].head;
+    end;
   end;
 
   -- lane roots follow the writeback bus
@@ -622,7 +635,8 @@ begin
   req_ready := true;
   for w: window_t do
     undefine recent[w];
-    recent[w].valid := false;
+    recent[w].child_write := false;
+    recent[w].parent_write := false;
   end;
   if CHECK_EVERY_CYCLE then
     undefine recent;
