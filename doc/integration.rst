@@ -1,0 +1,221 @@
+Integration notes
+=================
+
+Merganser-PCC is delivered as ``pcc_top``, a hard block of two levels. The
+slice, ``pcc_slice``, is hardened once and placed eight times inside the top,
+in two rows of four with the north row mirrored in y so that both rows face
+the spine between them. The top holds the distributor, the eight input FIFOs,
+the collector, the ring's entry and exit, and the reset synchronizers of its
+own logic. The chip sees only the ports of ``pcc_top``, which the interface
+specification lists. These notes cover what the chip integrator must know
+beyond those ports. Items marked open are not yet built or not yet measured
+in this repository.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - signal layers
+     - supply layers
+     - contents
+   * - ``pcc_slice``
+     - 173.34 x 130.95
+     - M2 to M6
+     - M1, M2 rails, M5 and M6 straps, pins on M6
+     - 12 macros, one root clock gate, its own reset synchronizers
+   * - ``pcc_top``
+     - 753.408 x 328.59
+     - M2 to M7 (M7 over the slices)
+     - M1, M2 rails and M5 straps in the spine, M8 and M9 straps over the
+       die, pins on M9
+     - 8 slices, spine logic, no macros
+
+Slice channels are 12 um wide and hold no cells. The spine is about 40 um
+high. Ingress pins are on the west edge and egress pins on the east edge, both
+at the spine's height on M4. Ring, scan, clocks and resets are on the south
+edge on M5.
+
+Slice views
+-----------
+
+The flow writes the slice's views for the top from a saved database:
+an abstract LEF and Liberty timing models at the slow, fast and typical
+corners. They are taken today from the placed database with ideal clocks, so
+the top's timing against the slices rests on estimated parasitics and ideal
+slice clocks. Views from the routed slice with propagated clocks are open, as
+are the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF and SDC).
+Figures that rest on the macros' typical-only models are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - reaches
+   * - ``clk``
+     - 1.2 GHz (833 ps)
+     - 100 MHz
+     - every slice's clock pin at the middle of its north edge, and the top's
+       spine logic
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - the ring nodes of the top and the slices
+
+In shift mode each clock comes from its own port. Insertion delay is budgeted
+at 300 ps from the top port to a slice clock pin and 300 ps from the slice pin
+to its registers, with the top's own registers matched to the slices, and is
+at most 650 ps in all. Skew is at most 120 ps across the hierarchy, of which
+40 ps inside a slice and 20 ps between slice clock pins. Each slice gates its
+own ``clk`` at its root with an ICG cell whose test enable is ``scan_en`` or
+``test_mode``. The gate is controlled on the ungated clock by the slice's wake
+logic and is open during reset. Clock tree insertion and skew across the
+hierarchy have not yet been measured on a routed top, which is open.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. The top
+synchronizes them for its own logic and passes them raw to every slice, which
+synchronizes them again. The raw reset nets are bounded to one ``clk`` period
+(833 ps) from the port with ``set_max_delay``, so that every synchronizer sees
+a reset edge within one cycle of the others. In ``test_mode`` the
+synchronizers are bypassed and the raw resets act as timed inputs.
+
+Each reset must stay low for at least 80 ns with both clocks running. After
+``rst_n`` rises, ``s_axis_tready`` stays low until every slice has
+initialized its union memories, 256 cycles after its reset ends. The effect of
+each reset on traffic and on the ring is given in the interface
+specification.
+
+Slice links
+-----------
+
+Every slice port is registered inside the slice, and the top registers it
+again on its side. The ready signals of the point and label links therefore
+reach the sender two cycles late. A sender raises valid only while its
+registered copy of ready is high, and a receiver takes every beat that arrives
+up to three cycles after it drops ready. The slice holds a four-beat skid
+buffer on its input and the top holds a four-beat buffer for each label link.
+The distributor uses the slices' ready only to hold ``s_axis_tready`` low
+after reset until every slice has raised it once. For flow control it keeps
+eight credits for the eight-beat input FIFO beside each slice, which covers the
+round trip to the far column.
+
+Register ring
+-------------
+
+The ring enters at ``ring_in_*``, passes the top's node, slices 0, 1, 2 and 3
+in the south row from west to east, slices 7, 6, 5 and 4 in the north row from
+east to west, and leaves through the top at ``ring_out_*``. Each node adds one
+``ring_clk`` cycle. Crossings between ``ring_clk`` and ``clk`` inside each
+node are four-phase handshakes with two-flop synchronizers and held data,
+bounded by ``set_max_delay`` of 833 ps in both directions, with hold false
+paths.
+
+Scan
+----
+
+Scan is full: every flop except the synchronizer stages is a scan flop. The
+top has 43 chains, each from a ``scan_in`` bit to the ``scan_out`` bit of the
+same number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - clock
+   * - ``5s`` to ``5s+3``
+     - slice ``s``
+     - ``clk``
+   * - ``5s+4``
+     - slice ``s``
+     - ``ring_clk``
+   * - 40, 41
+     - top
+     - ``clk``
+   * - 42
+     - top
+     - ``ring_clk``
+
+No chain mixes clocks or ends on a synchronizer's first stage. The RTL ties
+``scan_out`` low. The flow turns plain flops into scan flops after the
+floorplan and leaves the scan inputs open, and the chains are to be stitched
+by location after placement. Stitching, the chain lengths and the scan shift
+simulation through every chain are open.
+
+Power
+-----
+
+The slice's supply pins are its M6 straps, 0.288 um wide at a 5.4 um pitch.
+The top's grid straps M8 and M9 at a 20 um pitch over the whole die and
+connects to the slices' M6 straps with vias through M7, which carries no
+supply straps. The top's own rows in the spine get M1 and M2 rails and M5
+straps. The bump pitch on M9 is to be set by the IR analysis of the top.
+
+Static IR drop is limited to 2% per rail and shared between the levels,
+because their drops add: 0.6% inside a slice and 1.4% at the top. Each macro
+is counted at 1.5 mW at full access, which is an estimate. No IR analysis has
+run yet at either level, which is open.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - core period
+     - 833 ps at SS, 0.63 V, 100 C with 5% OCV and 25 ps setup uncertainty;
+       hold at FF with 8 ps
+   * - ``s_axis_*`` (``s_axis_tready`` too)
+     - 330 ps outside the top
+   * - ``m_axis_*`` (``m_axis_tready`` too)
+     - 415 ps outside the top
+   * - ``ring_in_*``, ``ring_out_*`` of the top
+     - 4.5 ns outside the top
+   * - slice core ports
+     - 55% of 833 ps on the top's side, 45% inside the slice
+   * - slice ring ports
+     - 55% of 10 ns on the top's side
+   * - every port in shift mode
+     - 4 ns outside the top; 55% of 10 ns on the top's side of a slice port
+
+Integrator's duties
+-------------------
+
+- Hold ``test_mode`` and ``scan_en`` low in functional operation. The
+  functional constraints set both to zero by case analysis.
+- Drive ``clk`` and ``ring_clk`` as separate, asynchronous clocks and keep
+  both running through every reset.
+- Hold each reset low for at least 80 ns and route the raw resets to the
+  block's ports without synchronizing them.
+- Meet the ingress contract of the interface specification (a tile contiguous
+  on one ``s_axis_tdest``, tiles rotating over the sensors) where full
+  throughput is needed.
+- Constrain the block with ``constraints/pcc_top_func.sdc`` and
+  ``constraints/pcc_top_shift.sdc``, which include the port budgets above.
+  Their timing exceptions are the bounds on the raw resets and on the crossings
+  between the clocks, and a false path to ``scan_out`` in functional mode,
+  because the chains are only read in shift mode.
+- Route no chip signals over the block, which uses M1 to M7 for signals and
+  M8 and M9 for its grid, and connect supply only to the M9 pins.
+
+Open items
+----------
+
+- Slice views from the routed database with propagated clocks, and the top's
+  hand-off views.
+- Scan chain stitching and the shift simulation through all 43 chains.
+- Clock insertion and skew across the hierarchy, measured on a routed top.
+- Static IR drop at both levels.
