@@ -1,12 +1,13 @@
 Design review
 =============
 
-The architecture was reviewed once before design work, from the requirements
-and the plan alone, by reading concrete cases through it. Each finding below
-(R1 to R11) has the case that failed, its severity, the fix that is now in the
-design and the runs that cover it. The rows P1 to P6 are faults of the plan's
-union protocol that the protocol models found later (see the union protocol,
-Findings). No requirement was eased.
+The architecture was reviewed once before design work, by reviewers who had
+only the requirements and the architecture, by reading concrete cases through
+it. Each finding below (R1 to R11) has the case that failed, its severity, the
+fix that is now in the design and the runs that cover it. The rows P1 to P6
+are faults of the union protocol as the architecture gave it, which the
+protocol models found later (see the union protocol, Findings). No
+requirement was eased.
 
 Runs are named by bench and test: ``slice NAME`` and ``top NAME`` are the
 ``+test=NAME`` runs of ``pcc_slice_tb`` and ``pcc_top_tb``, and unit benches

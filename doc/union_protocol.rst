@@ -171,8 +171,8 @@ that does not expect it as an error.
 Findings
 --------
 
-The plan's issue loop holds, but its check of recent writebacks does not, in
-two ways.
+The issue loop of the architecture (Union unit and the issue loop) holds, but
+its check of recent writebacks does not, in two ways.
 
 The check must compare the parent of each write as well as the child. A root
 that becomes the parent of another link stays a root, so a check of the child
@@ -201,7 +201,7 @@ must keep, each of which failed when removed:
 - A replayed context that keeps its roots must be checked on its way back
   (M3). The pipeline checks the replay in the cycle of the replay.
 
-The plan's latency of 6 cycles holds only for roots in different banks (see
+The architecture's latency of 6 cycles holds only for roots in different banks (see
 Timing). The six-entry table is still enough in the sense that a full table
 only causes replays, which the models cover at two entries.
 
@@ -211,7 +211,7 @@ Decisions
 .. list-table::
    :header-rows: 1
 
-   * - question the plan left open
+   * - question the architecture left open
      - decision
    * - how many requests are in find at once
      - two contexts, with a holding register
