@@ -148,8 +148,8 @@ open.
      - Each held root is compared with the child word and the parent word in
        the cycle each is written, and read again on a match.
      - Murphi runs union_pipeline and union_messages; ``pcc_union_tb``
-       against the reference model. Sequences U1 and M4 are not yet in the
-       bench, which is open.
+       (U1 at every spacing from 0 to 9 idle cycles, against the reference
+       model). Sequence M4 is not yet in the bench, which is open.
    * - P2
      - A check over a fixed window of recent cycles misses a write to a root
        that was read earlier and held through a replay, a bank wait or a
