@@ -303,14 +303,14 @@ run with every gap from 0 to 10 cycles between their requests.
      - as M1
      - check of the child only
 
-The union unit bench must run all eight. It runs U1 as its ``stale size``
-case at every spacing from 0 to 9 idle cycles, next to two other directed
-pairs, besides its random, colliding, chain, star, ring, duplicate and reset
-streams against the reference model. U2 to U4 and M1 to M4 are not yet in the
-bench, so they are open. The slice bench cannot place a request at a chosen
-cycle from the slice ports. It covers the same shapes (a point close to two points that are not close to
-each other, and chains) in its ``chains`` and ``shapes`` runs, which check
-labels, sizes included, against a flood fill.
+The union unit bench must run all eight. It runs U1 as its ``stale size`` case
+at every spacing from 0 to 9 idle cycles, next to two other directed pairs,
+besides its random, colliding, chain, star, ring, duplicate and reset streams
+against the reference model. U2 to U4 and M1 to M4 are not yet in the bench,
+so they are open. The slice bench cannot place a request at a chosen cycle
+from the slice ports. It covers the same shapes (a point close to two points
+that are not close to each other, and chains) in its ``chains`` and ``shapes``
+runs, which check labels, sizes included, against a flood fill.
 
 To reproduce a counterexample, set the named constant in a copy of the model
 and run it. ``CHECK_PARENT`` false gives U1 and M4. ``CHECK_EVERY_CYCLE``
