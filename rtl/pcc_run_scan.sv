@@ -72,9 +72,18 @@ module pcc_run_scan
   insert_t [1:0] retry;
   logic [1:0]   i_valid;
   insert_t [1:0] i_entry;
-  logic [1:0]   w_valid;
+  logic [1:0][6:0]  read_word;
+  logic [1:0]       match_data;
+  logic [1:0]       match_write;
+  logic [1:0][63:0] base;
+  logic [1:0][63:0] insert_data;
+  logic [1:0][63:0] insert_mask;
+  logic [1:0]       insert_write;
+  logic [1:0]       w_valid;
   logic [1:0][6:0]  w_word;
   logic [1:0][63:0] w_data;
+  logic [1:0][63:0] w_mask;
+  logic [1:0][63:0] h_data;
 
   logic busy;
   logic finished;
@@ -225,7 +234,8 @@ module pcc_run_scan
     for (int f = 0; f < 2; f++) begin
       pop[f] = !retry_valid[f] && queue_count[f] != 0;
       hist_ren[f] = retry_valid[f] || pop[f];
-      hist_raddr[f] = retry_valid[f] ? retry[f].word : pop[f] ? queue[f][queue_head[f]][12:6] : '0;
+      read_word[f] = retry_valid[f] ? retry[f].word : queue[f][queue_head[f]][12:6];
+      hist_raddr[f] = hist_ren[f] ? read_word[f] : '0;
     end
   end
 
@@ -237,35 +247,38 @@ module pcc_run_scan
     end
   end
 
+  // the words of the insert in the data stage and of the write stage reach
+  // the register file too late for this read, so the match is noted here
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       i_entry[f] <= retry_valid[f] ? retry[f] : insert_t'(queue[f][queue_head[f]]);
+      match_data[f] <= i_valid[f] && i_entry[f].word == read_word[f];
+      match_write[f] <= w_valid[f] && w_word[f] == read_word[f];
     end
   end
 
-  // field insert, forwarding the word written in the cycle of the read
+  // field insert into the first empty field, registered toward the write port
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      logic [63:0] base;
-      logic        found;
-      base = (w_valid[f] && w_word[f] == i_entry[f].word) ? w_data[f] : hist_rdata[f];
+      logic found;
+      if (match_data[f] && w_valid[f]) begin
+        base[f] = w_data[f];
+      end else if (match_write[f]) begin
+        base[f] = h_data[f];
+      end else begin
+        base[f] = hist_rdata[f];
+      end
       found = 1'b0;
-      hist_wen[f] = 1'b0;
-      hist_waddr[f] = i_entry[f].word;
-      hist_wdata[f] = base;
-      hist_wmask[f] = '0;
+      insert_data[f] = base[f];
+      insert_mask[f] = '0;
       for (int s = 0; s < 4; s++) begin
-        if (!found && !base[16*s+15]) begin
+        if (!found && !base[f][16*s+15]) begin
           found = 1'b1;
-          hist_wdata[f][16*s +: 16] = {1'b1, i_entry[f].run, i_entry[f].tag};
-          hist_wmask[f][16*s +: 16] = 16'hffff;
+          insert_data[f][16*s +: 16] = {1'b1, i_entry[f].run, i_entry[f].tag};
+          insert_mask[f][16*s +: 16] = 16'hffff;
         end
       end
-      hist_wen[f] = i_valid[f] && found;
-      if (!hist_wen[f]) begin
-        hist_waddr[f] = '0;
-        hist_wdata[f] = '0;
-      end
+      insert_write[f] = i_valid[f] && found;
     end
   end
 
@@ -274,24 +287,31 @@ module pcc_run_scan
       w_valid <= '0;
       retry_valid <= '0;
     end else begin
+      w_valid <= insert_write;
       for (int f = 0; f < 2; f++) begin
-        w_valid[f] <= hist_wen[f];
-        retry_valid[f] <= i_valid[f] && !hist_wen[f];
+        retry_valid[f] <= i_valid[f] && !insert_write[f];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
-      w_word[f] <= hist_waddr[f];
-      w_data[f] <= hist_wdata[f];
+      w_word[f] <= insert_write[f] ? i_entry[f].word : '0;
+      w_data[f] <= insert_write[f] ? insert_data[f] : '0;
+      w_mask[f] <= insert_write[f] ? insert_mask[f] : '0;
+      h_data[f] <= w_data[f];
       retry[f] <= '{run: i_entry[f].run, word: i_entry[f].word + 7'd1, tag: i_entry[f].tag};
     end
   end
 
+  assign hist_wen = w_valid;
+  assign hist_waddr = w_word;
+  assign hist_wdata = w_data;
+  assign hist_wmask = w_mask;
+
   // completion
   assign busy = issue || d_valid[0] || e_valid[0] || queue_count[0] != 0 || queue_count[1] != 0
-             || i_valid != 0 || retry_valid != 0;
+             || i_valid != 0 || retry_valid != 0 || w_valid != 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -206,13 +206,18 @@ module pcc_lookup_tb;
     int oy;
     int oz;
     int keys [$];
-    points = (kind == 0) ? 0 : (kind == 1) ? 1 : (kind == 2) ? 512 : 1 + $urandom_range(0, 511);
+    points = (kind == 0) ? 0 : (kind == 1) ? 1 : (kind == 2) ? 512 : (kind == 6) ? 1 + $urandom_range(0, 60) : 1 + $urandom_range(0, 511);
     size = 1 + $urandom_range(0, 9);
     ox = $urandom_range(0, 255);
     oy = $urandom_range(0, 255);
     oz = $urandom_range(0, 255);
     for (int p = 0; p < points; p++) begin
-      if (kind == 3) begin
+      if (kind == 6) begin
+        // every cell in one bucket, so inserts meet on one word and spill
+        int y = $urandom_range(0, 255);
+        int z = $urandom_range(0, 255);
+        keys.push_back(cell_key((ox - 195 * y - 17 * z) & 255, y, z));
+      end else if (kind == 3) begin
         keys.push_back(cell_key($urandom_range(0, 255), $urandom_range(0, 255), $urandom_range(0, 255)));
       end else if (kind == 4) begin
         keys.push_back(cell_key(ox, oy, oz));
@@ -434,6 +439,9 @@ module pcc_lookup_tb;
     repeat (2) @(posedge clk);
     for (int kind = 0; kind < 5; kind++) begin
       run_tile(kind, 1'b0);
+    end
+    for (int t = 0; t < 6; t++) begin
+      run_tile(6, t % 2 == 1);
     end
     for (int t = 0; t < TILES; t++) begin
       run_tile(($urandom_range(0, 9) == 0) ? 3 : ($urandom_range(0, 19) == 0) ? 4 : 5, t % 2 == 1);
