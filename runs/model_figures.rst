@@ -240,7 +240,7 @@ The other figures, with the proposed changes, at LANES 8:
      - 256
      - 252 to 257 cycles
    * - label reads and parent reinitialization
-     - 1,984 (next tile's ingest and sort)
+     - 2,240 (next tile's ingest, sort and run scan)
      - 954 to 1,749 cycles
    * - extra-request stalls
      -
@@ -250,7 +250,9 @@ The other figures, with the proposed changes, at LANES 8:
      - 13 to 124 cycles
 
 The wall needs 1,749 label cycles because its one cluster of 512 points leaves
-deep trees. That fits the window, but with 235 cycles to spare.
+deep trees. That fits the window with 491 cycles to spare. The label unit as
+built rewrites points reached in three or more reads, which the model does
+not, so the model's figure is an upper bound.
 
 Sizing
 ------

@@ -1,0 +1,603 @@
+Merganser-PCC specification
+===========================
+
+Merganser-PCC clusters ground-removed lidar points for eight sensors on ASAP7
+at 1.2 GHz. Each sensor has its own slice (``pcc_slice``). A slice takes tiles
+of up to 512 points, places every point in a cell of a programmable size, tests
+the candidate pairs in neighboring cells against a programmable squared
+distance, joins the close pairs with union-find and returns one label per
+point. The top (``pcc_top``) holds the distributor, one input FIFO for each
+slice, the label collector, the register ring's entry and exit, and the clock
+and reset distribution. What is seen at the ports and in the registers,
+including the clustering rule and the label format, is specified in the
+interface specification. The integration notes cover the block's views,
+clocks, resets and power hand-off.
+
+Function and throughput
+-----------------------
+
+The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
+with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
+which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
+parameter of ``pcc_slice`` (default 8, accepted 2 to 10).
+
+The top's paths have ample margin at that rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - load at 5,000 cycles a tile in every slice
+     - capacity
+   * - ingress, 4 points a beat
+     - 8 tiles of 128 beats in 5,000 cycles (20%)
+     - one beat a cycle; a slice ingests 2 points a cycle, so one tile takes
+       256 cycles and eight take 2,048
+   * - egress, 8 labels a beat
+     - 8 tiles of 64 beats in 5,000 cycles (10%)
+     - one beat a cycle
+   * - input FIFO credits
+     - round trip to the far column about 14 cycles
+     - 8 beats a slice
+
+Full ingress throughput needs the ingress contract of the interface
+specification (a tile contiguous on one ``s_axis_tdest``, tiles rotating over
+the sensors).
+
+Slice
+-----
+
+A slice works on one tile at a time. Its sequencer (``pcc_seq``) runs the
+phases below, and their codes appear in ``STATUS``. Label emission of tile N
+overlaps ingest, sort and run scan of tile N+1. After its run scan, tile N+1
+waits (phase 4) until the label unit has read tile N's last point and rewritten
+the parent words, because the pair phase writes the parent banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - code
+     - units
+     - work
+   * - ingest
+     - 1
+     - ``pcc_ingest``
+     - Takes up to 2 points a cycle, quantizes each axis to an 8-bit cell
+       (arithmetic shift, modulo 256), forms the 24-bit Morton key, writes
+       the coordinate word and {key, index} to key buffer A, and counts digit
+       0 of even points in hist0 and of odd points in hist1.
+   * - sort
+     - 2
+     - ``pcc_sort``, ``pcc_hist_rmw``
+     - Three LSD passes on 8-bit digits (A to B, B to A, A to B). Each pass is
+       a prefix sum of 64 words and a stable scatter of one key a cycle with a
+       read-modify-write of the bucket offset, while the other register file
+       counts the next digit. The first prefix sum adds both files' counts.
+   * - run scan
+     - 3
+     - ``pcc_run_scan``
+     - Reads two sorted keys a cycle from key buffer B, writes one run-table
+       entry {key, start} for each distinct key and inserts the run into the
+       hash index.
+   * - wait
+     - 4
+     - ``pcc_seq``
+     - Holds until the label unit has read the previous tile's labels and
+       rewritten the parent words.
+   * - pairs
+     - 5
+     - ``pcc_lookup``, ``pcc_pair_stream``, ``pcc_lane``, ``pcc_union``
+     - Finds the forward neighbor runs of each batch, streams them past the
+       lanes and sends union requests.
+   * - drain
+     - 6
+     - ``pcc_union``
+     - Completes the links in flight.
+   * - hand-off
+     - 7
+     - ``pcc_label``
+     - Starts the label unit on the finished forest once it is free, then
+       returns to idle.
+   * - init
+     - 8
+     - ``pcc_label``
+     - After reset only: writes every parent word to itself with size 1.
+
+The label unit follows each point to its root in point order with two walkers
+and packs eight labels a beat. It then rewrites every parent word for the next
+tile. The ring node and the wake control are described under clocks and
+gating.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - derivation
+     - cycles
+   * - ingest
+     - 512 points at 2 a cycle
+     - 256
+   * - prefix sums
+     - 3 passes x 256 buckets at 4 a word
+     - 192
+   * - scatters
+     - 3 passes x 512 keys at 1 a cycle
+     - 1,536
+   * - run scan
+     - 512 keys at 2 a cycle
+     - 256
+   * - lookup and pair tests
+     - 16,000 / (8 lanes x 0.75)
+     - 2,667
+   * - union drain
+     - in-flight links at the end
+     - 30
+   * - labels and parent reinitialization
+     - overlapped with the next tile's ingest, sort and run scan (2,240
+       cycles)
+     - 0
+   * - tile interval
+     -
+     - 4,937
+
+The margin is 63 cycles, so the pair phase must be bound by the lanes alone.
+The pipeline latency between phases, about 2 cycles each, is not in the budget
+and takes 16 of the 63.
+
+The reference model measures the budget on the design review's tiles. Its
+figures are kept in the run record "Reference model figures". With the union
+unit and pair stream changes of the next sections, the wall of 8 x 8 cells and
+the tiles of runs of 8 and 12 points meet the budget (4,485 to 4,816 cycles,
+efficiency 0.78 to 0.86). The cube of 5 x 5 x 5 cells, the planar patches and
+runs of 4 and 6 points do not (efficiency 0.53 to 0.68, intervals 5,038 to
+6,498 cycles). A batch that spans two or three short runs streams the union of
+their neighbor runs, and each run of that union is useful to only some of the
+lanes. This limit of the batch scheme is open. A second stream that feeds
+disjoint lanes in the same cycle would lift the structural efficiency to 0.93 to
+0.98 on those tiles if the coordinate banks had no conflicts. It would need two
+coordinate and two key reads a cycle.
+
+A tile whose points lie alone in their cells has 512 home runs, and the lookup
+spends 7 cycles on each, so such a tile takes about 6,400 cycles. Its pair
+count is small, and the throughput target does not cover it.
+
+Memories
+--------
+
+Each slice holds twelve kit macros behind the wrappers ``pcc_sram_256x34``,
+``pcc_sram_256x64``, ``pcc_sram_256x32`` and ``pcc_rf_128x64``. The word
+formats are fixed in ``rtl/pcc_pkg.sv``. Each macro takes one access a cycle,
+and the register file takes one read and one write with a bit mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - size (um)
+     - word
+     - placement of entries
+   * - ``u_mem_key_a0``, ``u_mem_key_a1``, ``u_mem_key_b0``, ``u_mem_key_b1``
+     - fakeram7_256x34
+     - 8.93 x 42.0
+     - {0, key[23:0], index[8:0]}
+     - position p in bank p[0], word p[8:1]
+   * - ``u_mem_run0``, ``u_mem_run1``
+     - fakeram7_256x34
+     - 8.93 x 42.0
+     - {0, key[23:0], start[8:0]}
+     - run r in bank r[0], word r[8:1]
+   * - ``u_mem_coord0``, ``u_mem_coord1``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - {0, hint[8:0], z, y, x}
+     - point i in bank i[0], word i[8:1]
+   * - ``u_mem_parent0``, ``u_mem_parent1``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - {0, size[9:0], parent[8:0]}
+     - point i in bank i[0], word i[8:1]
+   * - ``u_mem_hist0``, ``u_mem_hist1``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - four 16-bit fields
+     - bucket counts and offsets in the sort, then the hash index
+
+The units that use each memory pair are listed below. A unit drives its memory
+outputs to zero when it does not own the memory, and ``pcc_slice`` combines
+them with OR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - ingest
+     - sort
+     - run scan
+     - pairs and drain
+     - labels
+   * - key A
+     - write
+     - read, write
+     -
+     -
+     -
+   * - key B
+     -
+     - write, read
+     - read
+     - read (stream, lane loads)
+     -
+   * - run table
+     -
+     -
+     - write
+     - read (lookup)
+     -
+   * - coordinates
+     - write (hint = index)
+     -
+     -
+     - read, hint write
+     -
+   * - parent
+     -
+     -
+     -
+     - union unit
+     - label unit (during the next tile's ingest and sort)
+   * - hist
+     - count
+     - count, offsets
+     - hash insert
+     - hash read (lookup)
+     -
+
+The register file returns X for a read of the address written in the same
+cycle, so the histogram pipeline and the hash insert forward the word written
+in the previous cycle instead of reading it.
+
+Hash index of runs
+------------------
+
+The run scan builds a hash index of the runs in both register files, which
+are free after the third scatter. A bucket is one 64-bit word of four fields
+{valid, run[8:0], tag[5:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - bucket of a cell (x, y, z)
+     - (x + 195y + 17z) mod 256
+   * - register file and word
+     - bucket[0] and bucket[7:1]
+   * - tag
+     - (y + 5z) mod 64
+   * - insert
+     - in run order, into the first free field; a full word spills to the
+       next word of the same file
+   * - lookup
+     - reads the bucket, compares the tags, and confirms a match by reading
+       runs r and r + 1 from both run-table banks, which gives the key, the
+       start and the end
+
+Both functions are linear modulo 256, so the bucket of a neighbor is the home
+bucket plus a constant of the offset. An offset with an odd sum of its axis
+steps flips the register file, which lets the lookup issue two probes a cycle
+in opposite files: 7 probe slots for the 13 forward neighbors of each home run.
+The forward neighbors are the offsets with dz = +1, or dz = 0 and dy = +1, or
+dz = dy = 0 and dx = +1, so each unordered pair of cells is found once. Within
+a batch, a neighbor already covered by an earlier home run of the same batch is
+not probed again. The lookup works at most one batch ahead of the pair stream.
+Its queues hold 8 confirms and 8 candidates.
+
+In the model the lookup reads the register files on up to 2.00 of its cycles
+and the run table on up to 1.99 (of at most 2 each), and the run scan takes 252
+to 257 cycles on the review's tiles.
+
+Pair stream and lanes
+---------------------
+
+A batch is the next ``LANES`` positions of the sorted keys, across run
+boundaries. The pair stream loads their indices and coordinates into a lane
+slot while the previous batch streams. It then streams each candidate run of
+the batch once, one point a cycle. Lane l is enabled for a streamed point that
+lies in a forward neighbor cell of its own cell, or in its own run at a higher
+position. Every candidate pair is therefore tested exactly once.
+
+Each lane (``pcc_lane``) computes the squared distance of two 16-bit signed
+points (34 bits) in four stages and compares it with ``THRESHOLD``. For each
+streamed point the close lanes are grouped by a lane-by-lane joined matrix of
+the batch, and one union request is sent for each group not yet joined. The
+requests carry the streamed point's hint and the group's lane root. A group is
+known joined when a lane root or a lane index equals the streamed point's
+hint, because a former root stays in its set. A queue of 12 groups keeps
+extra requests from stalling the stream.
+
+Each lane holds its home point's root, loaded from the hint field and updated
+from the union writeback. After a batch, the pair stream writes each lane root
+back as the hint of its home point in idle cycles of the coordinate banks.
+
+The reference model shows that lane hints alone leave the streamed points'
+hints at their own index, because most streamed points have not yet been
+lanes. The filter then passes about 2.5 times the necessary requests, most of
+them redundant. The planned change writes the streamed point's hint with the
+lane root of its first request when that request is sent. This is safe because
+the union unit never drops a request. On the wall it cuts the requests from
+1,406 to 598. It is not yet in the RTL.
+
+Union unit and the issue loop
+-----------------------------
+
+The union unit (``pcc_union``) keeps the forest of the tile in the two parent
+banks, with path halving in its finds and the lower index as the root of a
+link. It accepts at most one request a cycle. Its stages are find (address and
+data), issue, link and writeback. The issue stage compares both roots of the
+request against both roots of every entry of a six-entry in-flight table in one
+cycle and either issues or replays. A link of two roots in different banks
+writes back its last word 5 cycles after the request is taken. The union
+protocol document gives the pipeline, the write check, the bank schedule and
+the Murphi models that were checked before the RTL.
+
+In the reference model, replays dominate the pair phase. Most links join one
+growing cluster, so consecutive requests name the same root, and each replays
+until the previous link has written back. The back-pressure reaches 1,277 to
+2,725 cycles a tile. The planned change keeps the issue loop at one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect in the model at LANES 8
+   * - a root that matches an in-flight entry takes that entry's result (its
+       parent and size sum, ready at the entry's link stage) through an
+       absorbed-by pointer of each entry, instead of replaying
+     - replays from 422 to 3 on the wall
+   * - a find whose node matches the table skips its read, and a superseded
+       size write is dropped
+     - parent-bank accesses from 0.91 to 1.14 a cycle down to 0.41 to 0.72
+   * - a retiring link updates the waiting contexts whose root it holds, from
+       the writeback
+     - no replay on a root written between its read and its issue
+   * - three find contexts instead of two
+     - back-pressure from 1,277 to 74 cycles on the wall
+
+The change touches the union RTL, its reference model and the pipeline Murphi
+model, and it is open. With the late change's link rule, the size compare must
+take the forwarded size sum.
+
+Clocks, resets, scan and gating
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - clocks
+     - ``clk`` 833 ps and ``ring_clk`` 10 ns, asynchronous; both 100 MHz from
+       their own ports in shift mode
+   * - crossings
+     - four-phase level handshakes, two-flop synchronizers, held data without
+       reset, each path bounded to 833 ps
+   * - resets
+     - one synchronizer for each domain in each level; the top passes the raw
+       resets to the slices, bounded to 833 ps from the port; flops use the
+       synchronized reset synchronously
+   * - reset length
+     - at least 80 ns with both clocks running (the interface specification
+       gives the effect of each reset)
+   * - scan
+     - full scan; four ``clk`` chains and one ``ring_clk`` chain in each
+       slice, two and one at the top, 43 chains to top ports; no chain mixes
+       clocks or ends on a synchronizer's first stage
+   * - clock gates
+     - ICG cells whose test enable is ``scan_en`` or ``test_mode``; register
+       banks with enables are gated in synthesis
+
+Each slice gates its own ``clk`` at its root. The wake control (``pcc_wake``)
+runs on the ungated clock. It closes the gate after three quiet cycles in a row
+in which the sequencer holds no tile, the union unit is idle, the label unit is
+done, the skid buffer and input register are empty and no ring access is
+pending. ``in_ready`` stays high while the slice sleeps. A beat on ``in_valid``
+opens the gate in its own cycle, so the first register behind the gate takes
+it, and a ring request opens it too. The gate is open during reset.
+
+Floorplan
+---------
+
+The slice is hardened once and placed eight times. Slices route M1 to M6, the
+top routes signals on M1 to M7, and M8 and M9 carry the top's power grid.
+
+The slice outline follows from the 62% utilization. The first placement of the
+slice held 13,850 um2 of cells, taps and macros (of which 4,919 um2 are the
+twelve macros). The core therefore needs 13,850 / 0.62 = 22,300 um2. Its width
+was chosen so that every macro channel is at least 14 um wide and holds tapped
+rows, and the height follows. The run record "Slice outline from 62%
+utilization" gives the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - die (um)
+     - 173.34 x 130.95
+     - 753.41 x 328.59
+   * - derivation
+     - core 172.3 x 129.9 = 22,300 um2 at 62%
+     - width 4 slices and 5 channels of 12 um; height 2 slices, 2 channels
+       and a 40 um spine, about 2.3 to 1
+   * - contents
+     - key buffers A and B in the west and east edge columns with the
+       histogram files at their north ends; run, coordinate and parent pairs
+       face to face along the south edge; lookup, lanes and union unit north
+       of their pairs; ingest, sort and label packing in the north band
+     - slices in two rows of four, the north row mirrored in y so that both
+       pin edges face the spine; distributor at the west end of the spine,
+       input FIFOs beside each slice's pins, collector at the east end
+   * - pins
+     - north edge on M5: ring in and test at the west end, points west of
+       the middle, clock and reset at the middle, labels east of it, ring out
+       and scan out at the east end
+     - ingress on the west edge and egress on the east edge at the spine's
+       height on M4; ring, scan, clocks and resets on the south edge on M5
+   * - channels
+     - macro channels of 15.5 to 23.6 um, with tapped rows
+     - 12 um between slices, wires only, because rows narrower than 14 um
+       get no taps
+   * - clock
+     - pin at the middle of the north edge
+     - trunk up the middle channel to the spine, branches to the eight slice
+       pins
+
+The power grid and its share of the IR drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - static IR drop
+   * - slice
+     - M1 and M2 rails at 0.54 um, M5 straps 0.12 um and M6 straps 0.288 um
+       at 5.4 um; supply pins are the M6 straps
+     - 0.6% of the supply
+   * - top
+     - M8 and M9 straps 1.6 um at 20 um over the die, down to the slices'
+       M6 pins through M7; M1 and M2 rails and M5 straps in the spine; bumps
+       on M9 at a pitch set by the IR analysis
+     - 1.4% of the supply
+
+The 2% limit for each rail is shared because the drops add. The top takes the
+larger share because its grid carries all eight slices' current across the
+753 um die, while a slice grid carries only its own current over 131 um. Each
+macro is counted at 1.5 mW at full access, which is an estimate.
+
+Timing budgets
+--------------
+
+All budgets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is checked at FF
+as well. The macros have a typical view only, so their delays are derated
+by 10% each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - core period
+     - 833 ps
+     - 1.2 GHz
+   * - uncertainty
+     - setup 25 ps, hold 8 ps
+     -
+   * - logic depth
+     - about 20 to 25 gate levels between flops, about 12 after a macro
+       output
+     - a macro's clock to output is about 240 ps
+   * - slice ports
+     - 375 ps inside the slice, 458 ps on the top's side
+     - every slice port is registered on both sides, and the top's side
+       takes 55% of the period
+   * - ingress ``s_axis_*``
+     - 330 ps outside the top
+     - front end adjacent
+   * - egress ``m_axis_*``
+     - 415 ps outside the top
+     - tracker across the die
+   * - ring ports
+     - 4.5 ns outside the top; 55% of 10 ns on the top's side of a slice
+     -
+   * - clock skew
+     - 40 ps inside a slice, 20 ps between slice clock pins
+     - two slices and the pins between them give 40 + 20 + 40 = 100 ps of
+       the 120 ps limit across the hierarchy, and 20 ps remain for the top's
+       registers
+   * - insertion delay
+     - 300 ps top port to slice pin, 300 ps slice pin to registers, top
+       registers matched to the slices
+     - 600 ps of the 650 ps limit, with 50 ps for the root clock gate and
+       the spread of the branches
+
+The critical loops are the union issue loop and the histogram
+read-modify-write. Both are placed beside their macros, and both may use
+SLVT cells.
+
+SLVT share and idle power
+-------------------------
+
+Synthesis and repair may use LVT, RVT and SLVT cells. SLVT cells must be at
+most 32% of the cells at each level. They are meant for the paths that
+synthesis cannot close with LVT.
+
+In idle, all slices are asleep and the ring clock runs. Standard-cell power in
+idle must then be at most 15% of full load. Idle power is the top's clock
+tree up to the eight root gates, each slice's wake logic and synchronizers on
+the ungated clock, the ring domain at 100 MHz, and leakage. The input FIFOs at
+the top hold about 12,600 flops and are clock gated when empty. The sustained
+workload of the top testbench, followed by its idle window, gives the activity
+for both figures.
+
+Late change
+-----------
+
+The link rule changes from "lower point index becomes root" to "larger cluster
+becomes root, lower index on ties", so that labels stay stable for the tracker.
+The base revision ships without it, and both revisions are delivered.
+
+The change is a planned ECO on the routed slice. A size compare of the two
+roots (10 bits, with the forwarded sum where a root comes from an in-flight
+link) feeds the child select. The union protocol document shows that the find
+stage's sizes are kept current by the write check, so the compare needs no
+stage of its own before the link, and the issue loop is unchanged. The result
+enters the in-flight entry that the issue loop reads. The change adds about 100
+gates and at most 6 flops to each slice.
+
+The ECO leaves the macros, the top's database and the clock tree unchanged,
+and it adds or moves at most 1% of the slice's instances. Its new flops join
+existing clock leaves and scan chains. It is one script on the routed slice
+database. The RTL change is a patch in ``eco/`` that make applies to a copy,
+and equivalence is proved against the patched RTL. The ECO revision has its own
+sign-off configurations (``signoff/pcc_slice_eco.toml``,
+``signoff/pcc_top_eco.toml``) with the same limits and a ``[frozen]`` table.
+It is not built yet.
+
+Verification
+------------
+
+The reference model ``model/pcc_slice_ref.sv`` models one slice behaviorally
+with cycle counts: sort, run scan and hash index, lookup, batches, grouping and
+filtering, the union unit with its bank traffic, hints and labels. It checks
+its labels against a plain connected-components computation over all close
+candidate pairs, and its tests against the candidate pair count.
+``model/run_figures.sh`` runs it at 6, 8 and 10 lanes, for the design as built
+and with the changes above. The cycle-accurate references of the union unit and
+the histogram pipeline are ``model/pcc_union_ref.sv`` and
+``model/pcc_hist_rmw_ref.sv``. The top testbench reports ``FIGURE tile_cycles``
+on a sustained workload under the ingress contract, and the sign-off limits
+are in ``signoff/``.
+
+Open items
+----------
+
+- The union unit changes (in-flight forwarding, writeback update of waiting
+  contexts, three find contexts) in the RTL, the union reference model and the
+  pipeline Murphi model.
+- The hint of a streamed point written when its first request is sent.
+- Lane efficiency on tiles of runs of 6 points or fewer and on volumetric
+  tiles (0.53 to 0.68 in the model). The budget of 5,000 cycles is missed there.
+- The lookup time of tiles with mostly lone points (about 6,400 cycles).
+- Static IR drop, clock insertion and skew across the hierarchy, the SLVT
+  share and the idle power ratio, which have not been measured.
+- The late change's ECO script, patch and sign-off configurations.
