@@ -257,7 +257,7 @@ package pcc_slice_ref;
     int issue_slot;
     int issue_ready;
 
-    // lanes, double buffered by batch parity
+    // lane slots, one batch each
     int lane_point [MAX_BUFFERS][MAX_LANES];
     int lane_root [MAX_BUFFERS][MAX_LANES];
     int lane_class [MAX_BUFFERS][MAX_LANES];
