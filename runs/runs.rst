@@ -57,8 +57,43 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - n/a
      - 13,914 (62.2%)
      - slice_placement
+   * - pcc_slice
+     - 173 x 131, setup repair at placement
+     - clock tree
+     - -92.7
+     - -92.7
+     - 10.2
+     - n/a
+     - n/a
+     - n/a
+     - slice_clock_tree
+   * - pcc_slice
+     - lane sum registered, 52,760 cells
+     - placement
+     - -11.4
+     - -19.4
+     - -9.9
+     - n/a
+     - n/a
+     - 14,319 (64.0%)
+     - slice_placement
+   * - pcc_top
+     - 753 x 329, slice views from its clock tree
+     - placement
+     - 86.7
+     - 0
+     - 4.1
+     - n/a
+     - n/a
+     - 11,745 of top cells (24.2% of the free core)
+     - top_floorplan
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
 
 .. image:: pcc_slice_placed.png
+
+The top's placed floorplan (slices 0 to 3 in the south row, 4 to 7 mirrored in the
+north row, the spine between them):
+
+.. image:: pcc_top_placed.png

@@ -36,6 +36,12 @@ right after global placement, before legalization.
      - -7.2
      - 62.2%
      - 11.9%
+   * - same flow, lane sum registered (52,760 cells)
+     - -11.4
+     - -19.4
+     - -9.9
+     - 64.0%
+     - 7.8%
 
 The four worst endpoints are still in the lanes (``close`` of lanes 6, 2 and 3, and
 ``req_valid`` of the pair stream, -26.9 to -13.1 ps). The lane adds three 33-bit
@@ -43,6 +49,11 @@ squares and compares the sum with the threshold in one stage after the squares a
 registered, which is the longest logic in the slice. A register on the sum, or a
 carry-save sum with the compare in the next stage, would leave margin for the clock
 tree. Hold is repaired after the clock tree and is not judged here.
+
+The RTL then registered the lane's sum (``total``) ahead of the compare, and the test
+mode was held low in the flow's functional constraints as well. The last run, on that
+RTL, has five endpoints below zero, all on the lanes' ``total`` register (-11.4 ps at
+worst), and meets the target of -42 ps.
 
 Not checked at this stage: routing, the shift mode, scan chains (not stitched yet) and
 the port budgets against a built tree.
