@@ -240,13 +240,13 @@ module pcc_ring_node #(
   always_comb begin
     out_valid_next = 1'b0;
     out_frame_next = ring_in_frame;
-    if (ring_in_valid && !in_mine) begin
+    // a request refused while an access is open counts its hop too, so no later node
+    // takes it and the exit turns it into an error response
+    if ((ring_in_valid && !in_mine) || refused_busy) begin
       out_valid_next = 1'b1;
       if (in_request) begin
         out_frame_next[43:40] = in_hops - 4'd1;
       end
-    end else if (refused_busy) begin
-      out_valid_next = 1'b1;
     end else if (answer) begin
       out_valid_next = 1'b1;
       out_frame_next = {answer_error ? KIND_ERROR : KIND_RESPONSE, 4'd0, in_addr, answer_error ? 32'd0 : answer_data};

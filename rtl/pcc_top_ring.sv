@@ -19,6 +19,17 @@ module pcc_top_ring (
 
   localparam logic [31:0] ID_VALUE = {16'h5043, 8'd1, 8'd8};
 
+  // Two stages without reset line the slots up with the reset synchronizer, so the
+  // first slot after ring_rst_n rises reaches the entry in its first cycle out of reset
+  // and a slot sent during the reset reaches it while it is still held.
+  logic [1:0]       align_valid;
+  logic [1:0][45:0] align_frame;
+
+  always_ff @(posedge ring_clk) begin
+    align_valid <= {align_valid[0], host_in_valid};
+    align_frame <= {align_frame[0], host_in_frame};
+  end
+
   logic [1:0]  in_kind;
   logic [3:0]  in_node;
   logic [7:0]  in_addr;
@@ -26,11 +37,11 @@ module pcc_top_ring (
   logic        in_request;
   logic        in_write;
 
-  assign in_kind = host_in_frame[45:44];
-  assign in_node = host_in_frame[43:40];
-  assign in_addr = host_in_frame[39:32];
-  assign in_data = host_in_frame[31:0];
-  assign in_request = host_in_valid && (in_kind == KIND_READ || in_kind == KIND_WRITE);
+  assign in_kind = align_frame[1][45:44];
+  assign in_node = align_frame[1][43:40];
+  assign in_addr = align_frame[1][39:32];
+  assign in_data = align_frame[1][31:0];
+  assign in_request = align_valid[1] && (in_kind == KIND_READ || in_kind == KIND_WRITE);
   assign in_write = in_kind == KIND_WRITE;
 
   // ring position: slices 0 to 3, then 7 down to 4

@@ -336,7 +336,7 @@ module pcc_ring_node_tb;
     send(WRITE, 4'd0, 8'h01, 32'd3);
     receive(got, frame, 4);
     checks++;
-    if (!got || frame !== {WRITE, 4'd0, 8'h01, 32'd3}) begin
+    if (!got || frame !== {WRITE, 4'd15, 8'h01, 32'd3}) begin
       fail($sformatf("refused request came out as %012h", frame));
     end
     receive(got, frame, 40);

@@ -410,15 +410,26 @@ module pcc_top_datapath_tb;
     random_traffic(2, 300);
     repeat (500) @(negedge clk);
     ring_rst_n = 1'b0;
+    #(RESET_LENGTH / 2);
+
+    // a slot sent in the reset is dropped, the first slot after it is taken
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_frame <= {READ, 4'd8, 8'h00, 32'd0};
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    #(RESET_LENGTH / 2);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge ring_clk);
+    checks++;
+    if (responses.size() != 0) begin
+      fail("a slot sent in a ring reset was answered");
+    end
+    responses.delete();
+    ring_rst_n = 1'b0;
     #(RESET_LENGTH);
     ring_rst_n = 1'b1;
-    responses.delete();
-
-    // the first slot that the top takes after its synchronizer releases
-    @(negedge ring_clk);
-    while (!u_dut.ring_sync_rst_n) begin
-      @(negedge ring_clk);
-    end
     expect_ring(READ, 4'd0, 8'h01, 32'd0, RESPONSE, 32'd4);
     expect_ring(READ, 4'd0, 8'h0B, 32'd0, RESPONSE, 32'd3);
     expect_ring(READ, 4'd8, 8'h01, 32'd0, RESPONSE, 32'd0);
