@@ -16,6 +16,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 # Functional mode holds the scan enable and the test mode low. The flow leaves the scan
 # enable free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
 set_case_analysis 0 [get_ports test_mode]
+# The scan inputs are don't-care in functional mode, where scan_en keeps them off every
+# flop, so they are held still rather than given a budget.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -12,6 +12,9 @@ source $constraints_dir/pcc_common.sdc
 # Functional mode holds the scan enable and the test mode low. The flow leaves the scan
 # enable free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
 set_case_analysis 0 [get_ports test_mode]
+# The scan inputs are don't-care in functional mode, where scan_en keeps them off every
+# flop, so they are held still rather than given a budget.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -47,13 +50,9 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # mode the last flop of each chain drives scan_out as well as its own logic.
 set_false_path -to [get_ports {scan_out[*]}]
 
-# crossings between clk and ring_clk
-# Four-phase handshakes with two-flop synchronizers and held data. The bound keeps
-# held data ahead of its request at the far side, whatever the clock trees.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# crossings
+# None at this level: the top's own logic has no path between clk and ring_clk, and
+# every crossing lies inside a slice, where it is bounded.
 
 # raw resets
 # rst_n and ring_rst_n are asynchronous. The top synchronizes them for its own logic

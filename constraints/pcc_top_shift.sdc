@@ -54,9 +54,6 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# crossings between clk and ring_clk
-# No chain mixes the clocks. The functional crossings stay bounded as in functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# crossings
+# None at this level: the top's own logic has no path between clk and ring_clk, and
+# every crossing lies inside a slice, where it is bounded.
