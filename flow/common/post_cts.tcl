@@ -2,6 +2,7 @@
 # read again before timing repair.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(FLOW_REPO)/flow/common/clock_wires.tcl
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
