@@ -77,6 +77,26 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - n/a
      - 14,319 (64.0%)
      - slice_placement
+   * - pcc_slice
+     - lane partial sums, 54,108 cells
+     - placement
+     - 6.0
+     - 0
+     - -11.1
+     - n/a
+     - n/a
+     - 14,240 (63.5%)
+     - slice_placement
+   * - pcc_slice
+     - M5 clock wires, LVT tree buffers, 40 ps skew bound
+     - clock tree
+     - -48.7
+     - -48.7
+     - 9.1
+     - n/a
+     - n/a
+     - n/a
+     - slice_clock_tree
    * - pcc_top
      - 753 x 329, slice views from its clock tree
      - placement

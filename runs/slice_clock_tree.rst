@@ -39,5 +39,37 @@ wake rule allows (a beat can arrive up to three cycles after ready falls).
 
 The insertion delay of 342 to 373 ps is over the budget of 300 ps from the slice clock
 pin to its registers. The tree was built with the platform's wire values for clock nets
-and its default buffers. Still to try: clock wires on M5 for the estimate, a larger
-tree buffer, and hanging the macros' clock pins on the register tree.
+(51 mohm/um) and the builder's own choice of buffers and skew.
+
+The second run estimated clock nets with M5's values (19 mohm/um), built the tree from
+BUFx12f, BUFx8 and BUFx4 in LVT, and bounded the skew at 40 ps, the slice's share of the
+120 ps budget. It ran on newer RTL (54,108 cells)::
+
+    [INFO CTS-0901]  Latency 289.3 - 306.0 ps, skew 16.7 ps, largest slew at a register 47.1 ps
+    [INFO RSZ-0032] Inserted 1594 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion (ps)
+     - skew (ps)
+     - WNS after repair (ps)
+     - hold, fast (ps)
+     - hold buffers
+   * - stock
+     - 342 to 373
+     - 30.9
+     - -92.7
+     - 10.2
+     - 1,268
+   * - M5 wires, LVT buffers, 40 ps bound
+     - 289 to 306
+     - 16.7
+     - -48.7
+     - 9.1
+     - 1,594
+
+The only failing endpoint is still the root gate's enable from ``in_valid``. The latest
+registers sit 6 ps beyond the 300 ps budget. The macros' clock pins are on the same tree
+and were not yet hung separately.

@@ -42,6 +42,12 @@ right after global placement, before legalization.
      - -9.9
      - 64.0%
      - 7.8%
+   * - same flow, lane split into partial sums (54,108 cells)
+     - 6.0
+     - 0
+     - -11.1
+     - 63.5%
+     - 10.6%
 
 The four worst endpoints are still in the lanes (``close`` of lanes 6, 2 and 3, and
 ``req_valid`` of the pair stream, -26.9 to -13.1 ps). The lane adds three 33-bit
@@ -53,7 +59,9 @@ tree. Hold is repaired after the clock tree and is not judged here.
 The RTL then registered the lane's sum (``total``) ahead of the compare, and the test
 mode was held low in the flow's functional constraints as well. The last run, on that
 RTL, has five endpoints below zero, all on the lanes' ``total`` register (-11.4 ps at
-worst), and meets the target of -42 ps.
+worst), and meets the target of -42 ps. With the lane's sum split into partial sums the
+placed slice meets the clock, with ``req_valid`` of the pair stream at 6.0 ps and the
+lanes' ``partial_sum`` registers next (8.1 ps).
 
 Not checked at this stage: routing, the shift mode, scan chains (not stitched yet) and
 the port budgets against a built tree.
