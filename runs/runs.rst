@@ -85,7 +85,7 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - -11.1
      - n/a
      - n/a
-     - 14,240 (63.5%)
+     - 14,197 (63.5%)
      - slice_placement
    * - pcc_slice
      - M5 clock wires, LVT tree buffers, 40 ps skew bound
@@ -105,7 +105,17 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 4.1
      - n/a
      - n/a
-     - 11,745 of top cells (24.2% of the free core)
+     - 11,700 of top cells (24.2% of the free core)
+     - top_floorplan
+   * - pcc_top
+     - newer RTL, views of the second slice tree
+     - placement
+     - 37.0
+     - 0
+     - 1.9
+     - n/a
+     - n/a
+     - 11,800 of top cells (24.3% of the free core)
      - top_floorplan
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the

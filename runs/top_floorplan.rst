@@ -31,7 +31,9 @@ The outline follows from the slice's, which grew from the planned 140 x 120 um t
 
 Synthesis of the top, with the slice as a hardened block, gave 43,599 cells of its own
 (22,770 registers), against the estimate of 28,000 and the configured ceiling of
-56,000. The input FIFOs hold most of the registers.
+56,000. The input FIFOs hold most of the registers. The second run below used newer RTL
+(44,037 cells of its own, 22,864 registers) and the slice views of its second clock
+tree.
 
 .. list-table:: Placement, slow corner, ideal clocks
    :header-rows: 1
@@ -46,9 +48,17 @@ Synthesis of the top, with the slice as a hardened block, gave 43,599 cells of i
      - 4.1
      - 24.2% of 48,478 um2
      - 2.4%
+   * - 37.0
+     - 0
+     - 1.9
+     - 24.3% of 48,478 um2
+     - 2.5%
 
-The worst path ends at ``u_egress.owner[2]`` (86.7 ps to spare), followed by the input
-FIFO of slice 6. The floorplan check passes: pins on their edges (ingress west and
+In the first run the worst path ends at ``u_egress.owner[2]`` (86.7 ps to spare),
+followed by the input FIFO of slice 6. In the second the worst is the raw reset from
+``rst_n`` to the pin of slice 0 (37.0 ps to spare under the 833 ps bound, whose far end
+the slice's view sets), and the worst register path again ends at ``u_egress.owner[2]``
+(94.3 ps). The floorplan check passes: pins on their edges (ingress west and
 egress east at the spine's height on M4, ring, scan and clocks south on M5), slices
 facing the spine, no cell in the channels, a tap in every row and supply pins on M9.
 
