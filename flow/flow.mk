@@ -1,5 +1,6 @@
 # Layout flow of one level: make -f flow/flow.mk TARGET LEVEL=pcc_slice|pcc_top
-# Targets: synth floorplan place cts route final views, and clean.
+# Stages: synth floorplan place cts route final. Reports on a saved stage (STAGE=3_place):
+# timing, check-floorplan, def, image. Slice views for the top: views.
 
 LEVEL ?= pcc_slice
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -50,6 +51,8 @@ LEVEL_LIBS := $(SLICE_VIEWS)/pcc_slice_slow.lib
 LEVEL_LEFS := $(SLICE_VIEWS)/pcc_slice.lef
 LEVEL_BLACKBOXES := pcc_slice
 LEVEL_PARAMETERS :=
+$(LEVEL_LIBS) $(LEVEL_LEFS):
+	$(MAKE) -f $(FLOW_REPO)/flow/flow.mk views LEVEL=pcc_slice
 else
 LEVEL_LIBS := $(MACRO_LIBS)
 LEVEL_LEFS := $(MACRO_LEFS)
@@ -139,11 +142,13 @@ timing: | $(FLOW_RESULTS)/$(STAGE).odb
 check-floorplan: | $(FLOW_RESULTS)/$(STAGE).odb
 	CHECK_ODB=$(FLOW_RESULTS)/$(STAGE).odb CHECK_LEVEL=$(LEVEL) CHECK_MAX_LAYER=$(if $(filter pcc_top,$(LEVEL)),M7,M6) \
 	CHECK_SUPPLY_LAYER=$(if $(filter pcc_top,$(LEVEL)),M9,M6) \
-	$(PNR_EXE) -exit $(FLOW_REPO)/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|NOTE|FLOORPLAN)"
+	$(PNR_EXE) -exit $(FLOW_REPO)/scripts/check_floorplan.tcl > $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt 2>&1 || true
+	grep -E "^(PASS|FAIL|NOTE|FLOORPLAN)" $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt
+	grep -q "^FLOORPLAN CHECK PASS" $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt
 
-# views of the slice for the top, from a saved stage (placed for now)
-VIEW_STAGE ?= 3_place
-VIEW_CLOCKS ?= ideal
+# views of the slice for the top, from its clock tree stage for now
+VIEW_STAGE ?= 4_cts
+VIEW_CLOCKS ?= propagated
 VIEW_DIR := $(FLOW_BUILD)/views
 TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 views: | $(FLOW_RESULTS)/$(VIEW_STAGE).odb

@@ -115,18 +115,22 @@ foreach inst $macros {
   set orient [$inst getOrient]
   set pins_west [expr {$orient in {R0 MX}}]
   set free [expr {$pins_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+  set facing "the core edge"
   foreach other $macros {
     if {$other eq $inst} continue
     set obox [$other getBBox]
     if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
-    if {$pins_west && [$obox xMax] <= [$box xMin]} {
-      set free [expr {min($free, [$box xMin] - [$obox xMax])}]
-    } elseif {!$pins_west && [$obox xMin] >= [$box xMax]} {
-      set free [expr {min($free, [$obox xMin] - [$box xMax])}]
+    if {$pins_west && [$obox xMax] <= [$box xMin] && [$box xMin] - [$obox xMax] < $free} {
+      set free [expr {[$box xMin] - [$obox xMax]}]
+      set facing [$other getName]
+    } elseif {!$pins_west && [$obox xMin] >= [$box xMax] && [$obox xMin] - [$box xMax] < $free} {
+      set free [expr {[$obox xMin] - [$box xMax]}]
+      set facing [$other getName]
     }
   }
-  verdict macro_orientation [expr {[um $free] >= 5.0}] \
-    [format "%s %s, pins face %.2f um of channel" [$inst getName] $orient [um $free]]
+  set least [expr {$facing eq "the core edge" ? $narrow_channel : 5.0}]
+  verdict macro_orientation [expr {[um $free] >= $least}] \
+    [format "%s %s, pins face %.2f um before %s (at least %.0f)" [$inst getName] $orient [um $free] $facing $least]
 }
 
 # keep-outs: no cell in a channel under 14 um between two macros
