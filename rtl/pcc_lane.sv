@@ -13,42 +13,50 @@ module pcc_lane
 
   logic [2:0]        valid;
   logic [2:0][15:0]  distance;
-  logic [2:0][33:0]  square_sum;
-  logic [2:0][33:0]  square_carry;
-  logic [33:0]       total;
+  logic [3:0][33:0]  partial;
+  logic              inside_limit;
 
-  // three rows to two; every row is taken modulo 2^34, which the total never reaches
-  function automatic logic [1:0][33:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+  // three rows to two; every row stays below the sum of squares, so no carry is lost
+  function automatic logic [1:0][35:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // carry-save tree over 16 rows, taking rows from the front and adding results at the back
-  function automatic logic [1:0][33:0] reduce16(input logic [15:0][33:0] rows);
-    logic [43:0][33:0] queue;
-    for (int r = 0; r < 16; r++) begin
-      queue[r] = rows[r];
+  // carry-save tree, taking rows from the front and adding results at the back
+  function automatic logic [3:0][33:0] reduce(input logic [47:0][33:0] rows);
+    logic [135:0][35:0] queue;
+    for (int r = 0; r < 48; r++) begin
+      queue[r] = {2'b0, rows[r]};
     end
-    for (int k = 0; k < 14; k++) begin
-      logic [1:0][33:0] pair;
+    for (int k = 0; k < 44; k++) begin
+      logic [1:0][35:0] pair;
       pair = compress(queue[3*k], queue[3*k+1], queue[3*k+2]);
-      queue[16+2*k] = pair[0];
-      queue[17+2*k] = pair[1];
+      queue[48+2*k] = pair[0];
+      queue[49+2*k] = pair[1];
     end
-    return {queue[43], queue[42]};
+    return {queue[135][33:0], queue[134][33:0], queue[133][33:0], queue[132][33:0]};
   endfunction
 
-  function automatic logic [1:0][33:0] reduce6(input logic [5:0][33:0] rows);
-    logic [13:0][33:0] queue;
-    for (int r = 0; r < 6; r++) begin
-      queue[r] = rows[r];
+  // a + b + carry_in by a parallel prefix, returned as {carry out, sum}, since a
+  // ripple carry chain does not fit in a cycle
+  function automatic logic [35:0] prefix_sum(input logic [34:0] a, input logic [34:0] b, input logic carry_in);
+    logic [34:0] generate_bit;
+    logic [34:0] propagate_bit;
+    logic [34:0] half;
+    generate_bit = a & b;
+    propagate_bit = a ^ b;
+    half = propagate_bit;
+    generate_bit[0] = generate_bit[0] | (propagate_bit[0] & carry_in);
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 34; i >= 0; i--) begin
+        if (((i >> k) & 1) == 1) begin
+          logic [5:0] j;
+          j = 6'(((i >> k) << k) - 1);
+          generate_bit[i] = generate_bit[i] | (propagate_bit[i] & generate_bit[j]);
+          propagate_bit[i] = propagate_bit[i] & propagate_bit[j];
+        end
+      end
     end
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0][33:0] pair;
-      pair = compress(queue[3*k], queue[3*k+1], queue[3*k+2]);
-      queue[6+2*k] = pair[0];
-      queue[7+2*k] = pair[1];
-    end
-    return {queue[13], queue[12]};
+    return {generate_bit[34], half ^ {generate_bit[33:0], carry_in}};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -62,46 +70,47 @@ module pcc_lane
   // absolute difference per axis
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      logic signed [16:0] forward;
-      logic        [15:0] backward;
-      forward = $signed({point[16*a+15], point[16*a +: 16]}) - $signed({home[16*a+15], home[16*a +: 16]});
-      backward = home[16*a +: 16] - point[16*a +: 16];
+      logic [16:0] forward;
+      logic [15:0] backward;
+      forward = 17'(prefix_sum(35'($signed(point[16*a +: 16])), ~35'($signed(home[16*a +: 16])), 1'b1));
+      backward = 16'(prefix_sum(35'(home[16*a +: 16]), ~35'(point[16*a +: 16]), 1'b1));
       distance[a] <= forward[16] ? backward : forward[15:0];
     end
   end
 
-  // square in carry-save form: row i is d[i] * (2^2i + 2^(2i+2) * (d >> (i+1)))
+  // sum of squares as four rows: row i of an axis is d[i] * (2^2i + 2^(2i+2) * (d >> (i+1)))
   always_ff @(posedge clk) begin
+    logic [47:0][33:0] rows;
     for (int a = 0; a < 3; a++) begin
-      logic [15:0][33:0] rows;
-      logic [1:0][33:0]  pair;
       for (int i = 0; i < 16; i++) begin
         logic [33:0] upper;
         upper = 34'(distance[a] >> (i + 1));
-        rows[i] = distance[a][i] ? ((upper << (2 * i + 2)) | (34'd1 << (2 * i))) : '0;
+        rows[16*a+i] = distance[a][i] ? ((upper << (2 * i + 2)) | (34'd1 << (2 * i))) : '0;
       end
-      pair = reduce16(rows);
-      square_sum[a] <= pair[0];
-      square_carry[a] <= pair[1];
     end
+    partial <= reduce(rows);
   end
 
+  // threshold minus the four rows, in 36 bits, is not negative
   always_ff @(posedge clk) begin
-    logic [5:0][33:0] rows;
-    logic [1:0][33:0] pair;
-    for (int a = 0; a < 3; a++) begin
-      rows[2*a] = square_sum[a];
-      rows[2*a+1] = square_carry[a];
-    end
-    pair = reduce6(rows);
-    total <= pair[0] + pair[1];
+    logic [1:0][35:0] first;
+    logic [1:0][35:0] second;
+    logic [1:0][35:0] third;
+    logic [1:0][35:0] last;
+    logic             carry;
+    first = compress({2'b0, threshold}, ~{2'b0, partial[0]}, ~{2'b0, partial[1]});
+    second = compress(~{2'b0, partial[2]}, ~{2'b0, partial[3]}, 36'd4);
+    third = compress(first[0], first[1], second[0]);
+    last = compress(third[0], third[1], second[1]);
+    carry = 1'(prefix_sum(last[0][34:0], last[1][34:0], 1'b0) >> 35);
+    inside_limit <= !(last[0][35] ^ last[1][35] ^ carry);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close <= 1'b0;
     end else begin
-      close <= valid[2] && total <= threshold;
+      close <= valid[2] && inside_limit;
     end
   end
 

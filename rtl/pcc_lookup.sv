@@ -29,7 +29,7 @@ module pcc_lookup
 );
 
   localparam int PREVIOUS = LANES - 1;
-  localparam int CONFIRM_DEPTH = 8;
+  localparam int CONFIRM_DEPTH = 12;
   localparam int OUT_DEPTH = 8;
 
   typedef enum logic [2:0] {
@@ -127,9 +127,12 @@ module pcc_lookup
   probe_t [1:0]          retry_next;
   logic [1:0]            retry_set;
 
+  logic [2:0]            q_push_valid;
+  confirm_t [2:0]        q_push_entry;
+
   confirm_t [CONFIRM_DEPTH-1:0] confirm_queue;
-  logic [2:0]  confirm_head;
-  logic [2:0]  confirm_tail;
+  logic [3:0]  confirm_head;
+  logic [3:0]  confirm_tail;
   logic [3:0]  confirm_count;
   confirm_t    confirm_entry;
   logic        confirm_issue;
@@ -311,8 +314,9 @@ module pcc_lookup
 
   // batch and home sequencing
   assign pipeline_empty = !g_probe[0].valid && !g_probe[1].valid && !g_self && !g_token
-                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && retry_valid == '0;
-  assign generate_step = state == GENERATE && retry_valid == '0 && confirm_count <= 4'd2;
+                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && retry_valid == '0
+                       && q_push_valid == '0;
+  assign generate_step = state == GENERATE && retry_valid == '0 && confirm_count <= 4'd4;
   assign home_pop = generate_step && slot == 3'd6 && home_stop <= batch_base + 10'(LANES);
 
   always_ff @(posedge clk) begin
@@ -340,7 +344,7 @@ module pcc_lookup
           end
         end
         DRAIN: begin
-          if (pipeline_empty && confirm_count <= 4'd2) begin
+          if (pipeline_empty && confirm_count <= 4'd4) begin
             state <= HOME_WAIT;
           end
         end
@@ -372,7 +376,7 @@ module pcc_lookup
       if (generate_step && slot == 3'd6) begin
         previous_valid <= PREVIOUS'({previous_valid, 1'b1});
       end
-      if (state == DRAIN && pipeline_empty && confirm_count <= 4'd2) begin
+      if (state == DRAIN && pipeline_empty && confirm_count <= 4'd4) begin
         batch_base <= batch_base + 10'(LANES);
         previous_valid <= '0;
       end
@@ -386,8 +390,10 @@ module pcc_lookup
       home_stop <= home_stop_next;
       home_bucket <= load_bucket;
       home_tag <= load_tag;
+    end
+    if (state == HOME_LOAD) begin
       for (int j = 0; j < PREVIOUS; j++) begin
-        previous_delta[j] <= key_delta(home_head_key, previous_key[j]);
+        previous_delta[j] <= key_delta(home_key, previous_key[j]);
       end
     end
     if (generate_step && slot == 3'd6) begin
@@ -426,7 +432,7 @@ module pcc_lookup
     generated[same_bucket[0]].word = same_bucket[7:1];
     generated[same_bucket[0]].tag = home_tag + offset_tag(same[1], same[2]);
     generated_self = slot == 3'd6 && !self_covered;
-    generated_token = state == DRAIN && pipeline_empty && confirm_count <= 4'd2;
+    generated_token = state == DRAIN && pipeline_empty && confirm_count <= 4'd4;
   end
 
   always_ff @(posedge clk) begin
@@ -460,7 +466,7 @@ module pcc_lookup
 
   // bucket reads, a retry takes the cycle and holds the generated probes
   assign retry_wait = retry_valid != '0;
-  assign retry_issue = retry_wait && confirm_count <= 4'd4;
+  assign retry_issue = retry_wait && confirm_count <= 4'd6;
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
@@ -559,7 +565,28 @@ module pcc_lookup
     end
   end
 
+  // matches are registered before the confirm queue, off the register file's output path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_push_valid <= '0;
+    end else if (start) begin
+      q_push_valid <= '0;
+    end else begin
+      q_push_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_push_entry <= push_entry;
+  end
+
   // confirm queue
+  function automatic logic [3:0] queue_step(input logic [3:0] index, input logic [1:0] count);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {3'd0, count};
+    return (sum >= 5'(CONFIRM_DEPTH)) ? 4'(sum - 5'(CONFIRM_DEPTH)) : sum[3:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       confirm_head <= '0;
@@ -571,20 +598,20 @@ module pcc_lookup
       confirm_count <= '0;
     end else begin
       logic [1:0] pushes;
-      pushes = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
-      confirm_tail <= confirm_tail + {1'b0, pushes};
-      confirm_head <= confirm_head + {2'd0, confirm_issue};
+      pushes = {1'b0, q_push_valid[0]} + {1'b0, q_push_valid[1]} + {1'b0, q_push_valid[2]};
+      confirm_tail <= queue_step(confirm_tail, pushes);
+      confirm_head <= queue_step(confirm_head, {1'b0, confirm_issue});
       confirm_count <= confirm_count + {2'd0, pushes} - {3'd0, confirm_issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] position;
-    position = confirm_tail;
+    logic [1:0] offset;
+    offset = '0;
     for (int e = 0; e < 3; e++) begin
-      if (push_valid[e]) begin
-        confirm_queue[position] <= push_entry[e];
-        position = position + 3'd1;
+      if (q_push_valid[e]) begin
+        confirm_queue[queue_step(confirm_tail, offset)] <= q_push_entry[e];
+        offset = offset + 2'd1;
       end
     end
   end

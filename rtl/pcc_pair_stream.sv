@@ -54,16 +54,13 @@ module pcc_pair_stream
   typedef struct packed {
     logic              slot;
     logic              last;
-    logic              own;
-    logic [LANE_W-1:0] own_lane;
     logic [8:0]        hint;
     mask_t             close;
-    mask_t             equal;
+    mask_t             member;
   } group_t;
 
   logic [9:0]  point_total;
   logic [33:0] threshold;
-  logic [9:0]  batch_total;
   logic        running;
 
   // lane slots, one batch in each
@@ -167,6 +164,7 @@ module pcc_pair_stream
   mask_t       i2_enable;
   logic        i3_valid;
   logic        i3_slot;
+  logic [LANES-1:0] i3_home_slot;
   logic        i3_last;
   logic        i3_own;
   logic [LANE_W-1:0] i3_own_lane;
@@ -190,10 +188,7 @@ module pcc_pair_stream
   logic        group_push;
   group_t      group_entry;
   group_t      head;
-  logic        group_slot;
-  logic        group_started;
   logic [LANES-1:0][LANES-1:0] joined;
-  logic [LANES-1:0][LANES-1:0] joined_view;
   logic        pending_mode;
   mask_t       pending;
   mask_t       representative;
@@ -205,12 +200,17 @@ module pcc_pair_stream
   logic        request_now;
   logic [8:0]  request_root;
   logic [9:0]  batches_grouped;
+  logic [9:0]  grouped_base;
 
   // root hints written back after a batch
   logic [1:0][LANES-1:0] hint_pending;
   logic [1:0]  hint_issue;
-  logic [1:0]  hint_issue_slot;
-  logic [1:0][LANE_W-1:0] hint_issue_lane;
+  logic [1:0]  hint_take;
+  logic [1:0]  hint_take_slot;
+  logic [1:0][LANE_W-1:0] hint_take_lane;
+  logic [1:0]  hint_staged;
+  logic [1:0][7:0]  hint_address;
+  logic [1:0][63:0] hint_word;
 
   logic [1:0]  stream_key_bank;
   logic [1:0]  stream_coord_bank;
@@ -258,7 +258,6 @@ module pcc_pair_stream
     if (start) begin
       point_total <= point_count;
       threshold <= cfg_threshold;
-      batch_total <= 10'((point_count + 10'(LANES - 1)) / 10'(LANES));
     end
   end
 
@@ -283,7 +282,7 @@ module pcc_pair_stream
 
   // loader: next batch into its slot once the batch two back has left it
   assign load_slot = load_batch[0];
-  assign load_start = running && !loading && load_batch < batch_total && !slot_busy[load_slot];
+  assign load_start = running && !loading && load_base < point_total && !slot_busy[load_slot];
   assign load_finish = loading && (coord_returned & load_valid) == load_valid;
 
   always_comb begin
@@ -615,6 +614,8 @@ module pcc_pair_stream
     i2_enable <= i1_enable;
 
     i3_slot <= i2_slot;
+    // each lane gets its own copy of the slot select, which would otherwise drive every home bit
+    i3_home_slot <= {LANES{i2_slot}};
     i3_last <= i2_last;
     i3_own <= i2_own;
     i3_own_lane <= i2_own_lane;
@@ -636,7 +637,7 @@ module pcc_pair_stream
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (i3_valid && i3_enable[l]),
-      .home      (lane_point[i3_slot][l]),
+      .home      (lane_point[i3_home_slot[l]][l]),
       .point     (i3_point),
       .threshold (threshold),
       .close     (close[l])
@@ -647,14 +648,13 @@ module pcc_pair_stream
   always_comb begin
     group_entry.slot = t_slot[LATENCY-1];
     group_entry.last = t_last[LATENCY-1];
-    group_entry.own = t_own[LATENCY-1];
-    group_entry.own_lane = t_own_lane[LATENCY-1];
     group_entry.hint = t_hint[LATENCY-1];
     group_entry.close = close;
     for (int l = 0; l < LANES; l++) begin
-      group_entry.equal[l] = slot_present[t_slot[LATENCY-1]][l]
-                          && (lane_root[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]
-                          || lane_index[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]);
+      group_entry.member[l] = (t_own[LATENCY-1] && t_own_lane[LATENCY-1] == LANE_W'(l))
+                           || (slot_present[t_slot[LATENCY-1]][l]
+                           && (lane_root[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]
+                           || lane_index[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]));
     end
   end
 
@@ -687,37 +687,33 @@ module pcc_pair_stream
   end
 
   // grouping: one request for each class of close lanes not yet joined
-  assign head = group_queue[group_head];
+  // the head entry is kept in its own register, off the queue's read mux
+  always_ff @(posedge clk) begin
+    group_t following;
+    group_t current;
+    following = (group_count == DEPTH_W'(1)) ? group_entry
+              : group_queue[(group_head == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_head + 1'b1];
+    current = (group_count == '0) ? group_entry : head;
+    head <= group_pop ? following : current;
+  end
+
   assign advance = !req_valid || req_ready;
 
+  // the lowest close lane of each class that no lane of it already joins
   always_comb begin
-    mask_t member;
     mask_t known;
-    mask_t need;
+    mask_t alone;
     for (int l = 0; l < LANES; l++) begin
-      for (int m = 0; m < LANES; m++) begin
-        joined_view[l][m] = (group_started && head.slot == group_slot) ? joined[l][m] : (l == m);
-      end
+      mask_t lower;
+      lower = mask_t'((1 << l) - 1);
+      known[l] = (joined[l] & head.member) != '0;
+      alone[l] = (joined[l] & head.close & lower) == '0;
     end
-    for (int m = 0; m < LANES; m++) begin
-      member[m] = head.equal[m] || (head.own && head.own_lane == LANE_W'(m));
-    end
-    for (int l = 0; l < LANES; l++) begin
-      known[l] = (joined_view[l] & member) != '0;
-    end
-    need = head.close & ~known;
-    for (int l = 0; l < LANES; l++) begin
-      logic covered_before;
-      covered_before = 1'b0;
-      for (int m = 0; m < l; m++) begin
-        covered_before = covered_before || (need[m] && joined_view[m][l]);
-      end
-      representative[l] = need[l] && !covered_before;
-    end
+    representative = head.close & ~known & alone;
     merge = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (head.close[l] || member[l]) begin
-        merge = merge | joined_view[l];
+      if (head.close[l] || head.member[l]) begin
+        merge = merge | joined[l];
       end
     end
     request_set = pending_mode ? pending : representative;
@@ -732,23 +728,23 @@ module pcc_pair_stream
     if (!rst_n) begin
       req_valid <= 1'b0;
       pending_mode <= 1'b0;
-      group_started <= 1'b0;
       batches_grouped <= '0;
+      grouped_base <= '0;
     end else if (start) begin
       req_valid <= 1'b0;
       pending_mode <= 1'b0;
-      group_started <= 1'b0;
       batches_grouped <= '0;
+      grouped_base <= '0;
     end else begin
       if (advance) begin
         req_valid <= group_count != 0 && request_set != '0 && request_root != head.hint;
       end
       if (group_count != 0 && advance) begin
         pending_mode <= !group_pop;
-        group_started <= 1'b1;
       end
       if (group_pop && head.last) begin
         batches_grouped <= batches_grouped + 10'd1;
+        grouped_base <= grouped_base + 10'(LANES);
       end
     end
   end
@@ -760,10 +756,19 @@ module pcc_pair_stream
     end
     if (group_count != 0 && advance) begin
       pending <= request_set & ~request_first;
-      group_slot <= head.slot;
-      if (!pending_mode) begin
-        for (int l = 0; l < LANES; l++) begin
-          joined[l] <= merge[l] ? merge : joined_view[l];
+    end
+  end
+
+  // lanes joined within the batch, cleared as its last entry leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || (group_pop && head.last)) begin
+      for (int l = 0; l < LANES; l++) begin
+        joined[l] <= mask_t'(1 << l);
+      end
+    end else if (group_count != 0 && advance && !pending_mode) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (merge[l]) begin
+          joined[l] <= merge;
         end
       end
     end
@@ -776,37 +781,40 @@ module pcc_pair_stream
     end
   end
 
+  // a hint word is staged in a register for each bank and written in the next idle cycle
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic found;
       found = 1'b0;
-      hint_issue[b] = 1'b0;
-      hint_issue_slot[b] = 1'b0;
-      hint_issue_lane[b] = '0;
+      hint_take_slot[b] = 1'b0;
+      hint_take_lane[b] = '0;
       for (int s = 0; s < 2; s++) begin
         for (int l = 0; l < LANES; l++) begin
           if (!found && hint_pending[s][l] && lane_index[s][l][0] == b[0]) begin
             found = 1'b1;
-            hint_issue_slot[b] = s[0];
-            hint_issue_lane[b] = LANE_W'(l);
+            hint_take_slot[b] = s[0];
+            hint_take_lane[b] = LANE_W'(l);
           end
         end
       end
-      hint_issue[b] = found && !stream_coord_bank[b];
+      hint_issue[b] = hint_staged[b] && !stream_coord_bank[b];
+      hint_take[b] = found && !hint_staged[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hint_pending <= '0;
+      hint_staged <= '0;
     end else if (start) begin
       hint_pending <= '0;
+      hint_staged <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (hint_issue[b]) begin
-          hint_pending[hint_issue_slot[b]][hint_issue_lane[b]] <= 1'b0;
+        if (hint_take[b]) begin
+          hint_pending[hint_take_slot[b]][hint_take_lane[b]] <= 1'b0;
         end
-
+        hint_staged[b] <= hint_take[b] || (hint_staged[b] && !hint_issue[b]);
       end
       if (group_pop && head.last) begin
         hint_pending[head.slot] <= slot_present[head.slot];
@@ -814,19 +822,27 @@ module pcc_pair_stream
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (hint_take[b]) begin
+        hint_address[b] <= lane_index[hint_take_slot[b]][hint_take_lane[b]][8:1];
+        hint_word[b] <= {7'd0, lane_root[hint_take_slot[b]][hint_take_lane[b]],
+                         lane_point[hint_take_slot[b]][hint_take_lane[b]]};
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       coord_ce[b] = stream_coord_bank[b] || coord_load_issue[b] || hint_issue[b];
-      coord_we[b] = !stream_coord_bank[b] && !coord_load_issue[b] && hint_issue[b];
-      coord_wdata[b] = '0;
+      coord_we[b] = hint_issue[b];
+      coord_wdata[b] = hint_issue[b] ? hint_word[b] : '0;
       if (stream_coord_bank[b]) begin
         coord_addr[b] = i1_index[8:1];
+      end else if (hint_issue[b]) begin
+        coord_addr[b] = hint_address[b];
       end else if (coord_load_issue[b]) begin
         coord_addr[b] = lane_index[load_slot][coord_load_lane[b]][8:1];
-      end else if (hint_issue[b]) begin
-        coord_addr[b] = lane_index[hint_issue_slot[b]][hint_issue_lane[b]][8:1];
-        coord_wdata[b] = {7'd0, lane_root[hint_issue_slot[b]][hint_issue_lane[b]],
-                          lane_point[hint_issue_slot[b]][hint_issue_lane[b]]};
       end else begin
         coord_addr[b] = '0;
       end
@@ -844,7 +860,7 @@ module pcc_pair_stream
     end
   end
 
-  assign done = running && !start && !done_sent && batches_grouped == batch_total && !req_valid
-             && hint_pending == '0;
+  assign done = running && !start && !done_sent && grouped_base >= point_total && !req_valid
+             && hint_pending == '0 && hint_staged == '0;
 
 endmodule
