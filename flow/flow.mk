@@ -116,10 +116,11 @@ STAGE ?= 3_place
 IMAGE_RESOLUTION ?= $(if $(filter pcc_top,$(LEVEL)),1.2,0.28)
 IMAGE_DIR := $(FLOW_BUILD)/images
 .PHONY: def image timing check-floorplan views
+# These targets read a saved stage as it stands and never rebuild it.
 # The netlist and DEFs are also copied to build/flow/LEVEL/results/, where the sign-off
 # configurations read them.
 HANDOFF := $(FLOW_BUILD)/results
-def: | $(FLOW_RESULTS)/$(STAGE).odb
+def:
 	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_DEF=$(HANDOFF)/$(STAGE).def \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_def.tcl > $(FLOW_LOGS)/write_def_$(STAGE).log 2>&1
 
@@ -132,14 +133,14 @@ image: def
 # timing of a saved stage in functional mode (case analysis on)
 STAGE_CLOCKS ?= ideal
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
-timing: | $(FLOW_RESULTS)/$(STAGE).odb
+timing:
 	env -u FLOW_TEST_PORTS_FREE STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_CLOCKS=$(STAGE_CLOCKS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(subst _slow,_fast,$(LEVEL_LIBS))' \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/report_timing.tcl > $(FLOW_REPORTS)/$(STAGE)_timing.rpt 2>&1
 	grep -E "^(tns|wns|worst slack)" $(FLOW_REPORTS)/$(STAGE)_timing.rpt
 
 # floorplan and scan targets of the placed level
-check-floorplan: | $(FLOW_RESULTS)/$(STAGE).odb
+check-floorplan:
 	CHECK_ODB=$(FLOW_RESULTS)/$(STAGE).odb CHECK_LEVEL=$(LEVEL) CHECK_MAX_LAYER=$(if $(filter pcc_top,$(LEVEL)),M7,M6) \
 	CHECK_SUPPLY_LAYER=$(if $(filter pcc_top,$(LEVEL)),M9,M6) \
 	$(PNR_EXE) -exit $(FLOW_REPO)/scripts/check_floorplan.tcl > $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt 2>&1 || true
@@ -151,7 +152,7 @@ VIEW_STAGE ?= 4_cts
 VIEW_CLOCKS ?= propagated
 VIEW_DIR := $(FLOW_BUILD)/views
 TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-views: | $(FLOW_RESULTS)/$(VIEW_STAGE).odb
+views:
 	mkdir -p $(VIEW_DIR)
 	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_slow VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_slow.lib \
 	VIEW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' VIEW_LEF=$(VIEW_DIR)/$(LEVEL).lef PLATFORM_DIR=$(PLATFORM_DIR) \

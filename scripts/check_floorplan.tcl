@@ -85,17 +85,37 @@ set slvt_share [expr {100.0 * [dict get $flavors SL] / max(1, $flavored)}]
 verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f%% SLVT, %.1f%% LVT, %.1f%% RVT of %d cells" \
   $slvt_share [expr {100.0 * [dict get $flavors L] / max(1, $flavored)}] [expr {100.0 * [dict get $flavors R] / max(1, $flavored)}] $flavored]
 
-# macros inside the core, on the site and row grid
+# macros inside the core, on the site grid, with their pins on tracks
 set site [lindex [[lindex [$block getRows] 0] getSite] 0]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
+proc on_track {iterm} {
+  set box [$iterm getBBox]
+  foreach {mpin} [[$iterm getMTerm] getMPins] {
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} { return 0 }
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set along [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    set at [expr {[$layer getDirection] eq "HORIZONTAL" ? $middle_y : $middle_x}]
+    return [expr {$at in $along}]
+  }
+  return 0
+}
 foreach inst $macros {
   set box [$inst getBBox]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
+  set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0}]
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {![on_track $iterm]} {
+      incr off_track
+    }
+  }
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  verdict macro_place [expr {$inside && $on_grid && $fixed}] \
-    "[$inst getName] [format {(%.3f %.3f)} [um [$box xMin]] [um [$box yMin]]] inside $inside on grid $on_grid fixed $fixed"
+  verdict macro_place [expr {$inside && $on_grid && $off_track == 0 && $fixed}] \
+    "[$inst getName] [format {(%.3f %.3f)} [um [$box xMin]] [um [$box yMin]]] inside $inside on grid $on_grid pins off track $off_track fixed $fixed"
 }
 
 # macro orientation: a memory's pin edge faces a channel of at least 5 um, never the core

@@ -31,14 +31,15 @@ proc snap {value grid origin {direction ceil}} {
   expr {$origin + $steps * $grid}
 }
 
-# Macros sit on the site and row grid of the core, so that rails and straps line up.
+# Macros sit on the site grid across and on the M4 pitch upward, which place_macro then
+# fits to the tracks, so that every pin on the left edge can be reached.
 proc put_macro {inst x y orientation {direction ceil}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set x [snap $x 0.054 [expr {[$core xMin] / double($dbu)}] $direction]
-  set y [snap $y 0.27 [expr {[$core yMin] / double($dbu)}]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set y [snap $y 0.048 0.0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
