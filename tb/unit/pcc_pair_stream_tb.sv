@@ -432,6 +432,26 @@ module pcc_pair_stream_tb;
     end
   endtask
 
+  // tilted planar patches of lidar returns
+  task automatic patches(int count, int size);
+    shift = 4;
+    threshold = 34'd200;
+    points = 0;
+    for (int patch = 0; patch < count; patch++) begin
+      int slope_x = $urandom_range(0, 8) - 4;
+      int slope_y = $urandom_range(0, 8) - 4;
+      int base_x = 1600 + 200 * patch;
+      for (int n = 0; n < 512 / count; n++) begin
+        int u = $urandom_range(0, size);
+        int v = $urandom_range(0, size);
+        px[points] = base_x + u;
+        py[points] = 1600 + v;
+        pz[points] = 1600 + (slope_x * u + slope_y * v) / 8;
+        points++;
+      end
+    end
+  endtask
+
   // random points around the origin, so cells wrap from 255 to 0
   task automatic scatter(int count, int spread, int limit);
     points = count;
@@ -507,6 +527,8 @@ module pcc_pair_stream_tb;
       run_tile("runs of 12", 0, 1'b1);
       block(16, 16, 1, 2, 256, 100);
       run_tile("plane runs of 2", 0, 1'b1);
+      patches(4, 70);
+      run_tile("planar patches", 0, 1'b1);
     end
 
     if (errors == 0) begin
