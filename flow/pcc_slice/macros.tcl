@@ -31,6 +31,34 @@ proc snap {value grid origin {direction ceil}} {
   expr {$origin + $steps * $grid}
 }
 
+# A vertical track that crosses a pin invites a via right at the pin, which on the register
+# files' dense edge (a pin every 0.144 um between supply bars) breaks the M4 spacing. The
+# pin edge is therefore kept off the M3 and M5 tracks.
+proc track_through {layer_name x0 x1} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set xs [$grid getGridX]
+  set origin [lindex $xs 0]
+  set pitch [expr {[lindex $xs 1] - $origin}]
+  set next [expr {$origin + int(ceil(($x0 - $origin) / double($pitch))) * $pitch}]
+  expr {$next <= $x1}
+}
+
+proc pin_edge_clear {inst x orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set x [expr {round($x * $dbu)}]
+  set pin 24
+  if {$orientation eq "MY"} {
+    set x0 [expr {$x + $width - $pin}]
+  } else {
+    set x0 $x
+  }
+  set x1 [expr {$x0 + $pin}]
+  expr {![track_through M3 $x0 $x1] && ![track_through M5 $x0 $x1]}
+}
+
 # Macros sit on the site grid across and on the M4 pitch upward, which place_macro then
 # fits to the tracks, so that every pin on the left edge can be reached.
 proc put_macro {inst x y orientation {direction ceil}} {
@@ -38,6 +66,10 @@ proc put_macro {inst x y orientation {direction ceil}} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set x [snap $x 0.054 [expr {[$core xMin] / double($dbu)}] $direction]
+  set step [expr {$direction eq "ceil" ? 0.054 : -0.054}]
+  for {set tries 0} {$tries < 40 && ![pin_edge_clear $inst $x $orientation]} {incr tries} {
+    set x [expr {$x + $step}]
+  }
   set y [snap $y 0.048 0.0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM

@@ -33,7 +33,9 @@ set spine_y0 [expr {$south_y + $slice_height}]
 set spine_y1 [snap [expr {$spine_y0 + $spine}] 0.27 $core_y0]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$core_x0 + $channel + $column * ($slice_width + $channel)}]
-  set x [snap $x 0.054 $core_x0]
+  # 0.432 um is the least step on both the site grid and the M5 pitch, which keeps the
+  # slice's pins on the top's tracks
+  set x [snap $x 0.432 0.0]
   set south [dict get $slices $column]
   set north [dict get $slices [expr {$column + 4}]]
   place_macro -macro_name [$south getName] -location [list $x $south_y] -orientation R0 -exact
