@@ -230,8 +230,9 @@ registered inside the slice, and the top registers them again on its side.
 The links between top and slice carry a ready signal that is two cycles late.
 A beat is transferred in every cycle in which ``in_valid`` (or ``out_valid``)
 is high. The sender may raise valid only in a cycle in which its registered
-copy of the receiver's ready is high, and the receiver must take every beat
-that arrives up to three cycles after it drops ready. The slice holds a buffer
+copy of the receiver's ready is high, so a beat arrives at most two cycles
+after the receiver's ready was last high at its port, and the receiver must
+take every such beat. The slice holds a buffer
 of eight beats on its input and lowers ``in_ready`` while more than two are
 held. The top holds a buffer of four beats for each slice's label link.
 
@@ -284,8 +285,11 @@ Register ring
 -------------
 
 The ring runs from ``ring_in_*`` through the top's own node, the slices 0, 1,
-2 and 3, then 7, 6, 5 and 4, and back through the top to ``ring_out_*``. Every
-node delays the ring by one ``ring_clk`` cycle. Each cycle carries one slot,
+2 and 3, then 7, 6, 5 and 4, and back through the top to ``ring_out_*``. The
+top's entry delays the ring by three ``ring_clk`` cycles, every slice by one
+and the top's exit by one, so a frame returns 12 cycles after it is sent. A
+slot sent while ``ring_rst_n`` is low is dropped, and a slot sent in the first
+cycle after it rises is served. Each cycle carries one slot,
 which is empty when valid is low.
 
 .. list-table:: Ring frame
@@ -322,7 +326,14 @@ address is not mapped, when it writes a read-only register, when the node
 already has an access open, or when a reset of either domain of the node
 occurs while the access is open. A request that no node takes becomes an error
 response at the exit. A write that ends in an error response has changed no
-register.
+register. Write responses and error responses carry data 0. Response frames
+sent in at ``ring_in`` are dropped by the entry. An error response to a
+request refused because its node had another access open carries the node of
+the host's last request.
+
+A read of a core register within about four ``ring_clk`` cycles after
+``rst_n`` rises can end in an error response, because the ring side still
+sees the core in reset, and sets ``ERROR[0]``.
 
 A slice that sleeps wakes for an access to a core-domain register, serves it,
 and may sleep again once it is idle. The sequencer phase in ``STATUS`` is 0
@@ -427,7 +438,10 @@ Configuration writes go to a shadow set. A write to ``COMMIT`` copies the
 shadow set into the active set at the start of the next tile, that is when the
 slice takes the first beat of a tile, so every tile uses one consistent set.
 While a commit is pending, writes to the shadow registers end in an error
-response and change nothing. After a core reset the active set holds the reset
+response and change nothing. A commit applies at the first tile start that comes
+at least two core cycles after the request reaches the core. A pending commit
+survives a core reset and is applied at the first tile after it. A ring reset
+cancels a pending commit unless the core has already taken it. After a core reset the active set holds the reset
 values of the shadow registers. A ring reset returns the shadow set to its
 reset values and leaves the active set alone.
 
