@@ -487,7 +487,8 @@ The outcome where two requests meet on one resource is fixed as follows.
      - the second is replayed after the first has written back
    * - hash bucket
      - two runs with one bucket
-     - both are inserted, in run order; a full bucket spills to the next
+     - both are inserted, in the order in which the run scan reaches them; a
+       full bucket spills to the next word of the same register file
    * - slice registers
      - a second request while one is open
      - the second ends in an error response
