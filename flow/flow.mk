@@ -107,6 +107,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/results/6_final.gds
+	$(MAKE) -f $(FLOW_REPO)/flow/flow.mk def LEVEL=$(LEVEL) STAGE=6_final
 
 clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
@@ -132,9 +134,10 @@ image: def
 
 # timing of a saved stage in functional mode (case analysis on)
 STAGE_CLOCKS ?= ideal
+STAGE_WIRES ?= placement
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 timing:
-	env -u FLOW_TEST_PORTS_FREE STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_CLOCKS=$(STAGE_CLOCKS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	env -u FLOW_TEST_PORTS_FREE STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_CLOCKS=$(STAGE_CLOCKS) STAGE_WIRES=$(STAGE_WIRES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(subst _slow,_fast,$(LEVEL_LIBS))' \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/report_timing.tcl > $(FLOW_REPORTS)/$(STAGE)_timing.rpt 2>&1
 	grep -E "^(tns|wns|worst slack)" $(FLOW_REPORTS)/$(STAGE)_timing.rpt

@@ -97,6 +97,56 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - n/a
      - n/a
      - slice_clock_tree
+   * - pcc_slice
+     - macro pins on M4 tracks, 53,904 cells
+     - placement
+     - 24.8
+     - 0
+     - -9.9
+     - n/a
+     - n/a
+     - 14,243 (63.7%)
+     - slice_placement
+   * - pcc_slice
+     - same, clock tree
+     - clock tree
+     - -43.9
+     - -43.9
+     - 8.7
+     - n/a
+     - n/a
+     - n/a
+     - slice_clock_tree
+   * - pcc_slice
+     - pin edges off vertical tracks, column banks apart
+     - placement
+     - 20.7
+     - 0
+     - -9.9
+     - n/a
+     - n/a
+     - 14,255 (63.7%)
+     - slice_placement
+   * - pcc_slice
+     - same, clock tree
+     - clock tree
+     - -36.2
+     - -36.2
+     - 10.3
+     - n/a
+     - n/a
+     - n/a
+     - slice_clock_tree
+   * - pcc_slice
+     - same, routed, extracted
+     - detailed route
+     - -18.5
+     - -18.5
+     - 12.5
+     - 2
+     - 0
+     - n/a
+     - slice_route
    * - pcc_top
      - 753 x 329, slice views from its clock tree
      - placement
@@ -116,6 +166,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - n/a
      - n/a
      - 11,800 of top cells (24.3% of the free core)
+     - top_floorplan
+   * - pcc_top
+     - slices on the top's M5 tracks
+     - placement
+     - 48.5
+     - 0
+     - 1.8
+     - n/a
+     - n/a
+     - 11,700 of top cells (24.2% of the free core)
      - top_floorplan
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the

@@ -70,6 +70,13 @@ BUFx12f, BUFx8 and BUFx4 in LVT, and bounded the skew at 40 ps, the slice's shar
      - 9.1
      - 1,594
 
+A third run, after the macros were moved onto the M4 tracks, gave 297 to 314 ps of
+insertion, 16.7 ps of skew, 1,660 hold buffers, hold 8.7 ps at the fast corner and a
+worst slack of -43.9 ps, again at the root gate alone.
+
+The run on the final floorplan gave 292 to 309 ps of insertion, 17.1 ps of skew, hold
+10.3 ps and a worst slack of -36.2 ps, at the root gate alone.
+
 The only failing endpoint is still the root gate's enable from ``in_valid``. The latest
 registers sit 6 ps beyond the 300 ps budget. The macros' clock pins are on the same tree
 and were not yet hung separately.

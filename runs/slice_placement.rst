@@ -48,6 +48,18 @@ right after global placement, before legalization.
      - -11.1
      - 63.5%
      - 10.6%
+   * - macro pins on tracks, newer RTL (53,904 cells)
+     - 24.8
+     - 0
+     - -9.9
+     - 63.7%
+     - 8.0%
+   * - pin edges off vertical tracks, column banks apart
+     - 20.7
+     - 0
+     - -9.9
+     - 63.7%
+     - 7.8%
 
 The four worst endpoints are still in the lanes (``close`` of lanes 6, 2 and 3, and
 ``req_valid`` of the pair stream, -26.9 to -13.1 ps). The lane adds three 33-bit
@@ -61,7 +73,9 @@ mode was held low in the flow's functional constraints as well. The last run, on
 RTL, has five endpoints below zero, all on the lanes' ``total`` register (-11.4 ps at
 worst), and meets the target of -42 ps. With the lane's sum split into partial sums the
 placed slice meets the clock, with ``req_valid`` of the pair stream at 6.0 ps and the
-lanes' ``partial_sum`` registers next (8.1 ps).
+lanes' ``partial_sum`` registers next (8.1 ps). The last run, with the macros moved onto
+the M4 tracks and on newer RTL, meets with 24.8 ps to spare (``req_valid``, then
+``p_valid`` and the lanes' ``inside_limit``).
 
 Not checked at this stage: routing, the shift mode, scan chains (not stitched yet) and
 the port budgets against a built tree.

@@ -53,12 +53,19 @@ tree.
      - 1.9
      - 24.3% of 48,478 um2
      - 2.5%
+   * - 48.5
+     - 0
+     - 1.8
+     - 24.2% of 48,478 um2
+     - 2.5%
 
 In the first run the worst path ends at ``u_egress.owner[2]`` (86.7 ps to spare),
 followed by the input FIFO of slice 6. In the second the worst is the raw reset from
 ``rst_n`` to the pin of slice 0 (37.0 ps to spare under the 833 ps bound, whose far end
 the slice's view sets), and the worst register path again ends at ``u_egress.owner[2]``
-(94.3 ps). The floorplan check passes: pins on their edges (ingress west and
+(94.3 ps). The third run placed the slices on the top's M5 tracks (the floorplan check
+had found all 448 pins of every slice off them) and used the views of the slice's final
+floorplan; its worst slack is 48.5 ps. The floorplan check passes: pins on their edges (ingress west and
 egress east at the spine's height on M4, ring, scan and clocks south on M5), slices
 facing the spine, no cell in the channels, a tap in every row and supply pins on M9.
 

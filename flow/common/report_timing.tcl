@@ -12,7 +12,11 @@ if {$::env(STAGE_CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(STAGE_WIRES) eq "extracted"} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 report_tns -max
 report_wns -max

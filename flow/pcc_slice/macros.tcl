@@ -89,15 +89,18 @@ set south_pairs [list \
 # Every macro has its pins on its left edge. A bank that is mirrored (MY) faces east.
 # Side A stands in the west column facing east, side B in the east column facing west,
 # each with its key banks from the south edge up and its histogram file at the north end.
+# Banks of a column stand 0.48 um apart: where two abutted, the router broke the M4
+# spacing at the shared corner beside their pins.
 set column_width [lindex [macro_size [lindex $key_a 0]] 0]
+set stack_gap 0.48
 set y $core_y0
 foreach inst [concat $key_a [lindex $hist 0]] {
-  set y [lindex [put_macro $inst $core_x0 $y MY] 1]
+  set y [expr {[lindex [put_macro $inst $core_x0 $y MY] 1] + $stack_gap}]
 }
 set y $core_y0
 foreach inst [concat $key_b [lindex $hist 1]] {
   set width [lindex [macro_size $inst] 0]
-  set y [lindex [put_macro $inst [expr {$core_x1 - $width}] $y R0 floor] 1]
+  set y [expr {[lindex [put_macro $inst [expr {$core_x1 - $width}] $y R0 floor] 1] + $stack_gap}]
 }
 set column_top $y
 
