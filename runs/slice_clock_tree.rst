@@ -3,10 +3,9 @@ Slice clock tree and the root clock gate
 
 The sized slice was taken through the clock tree with the stock builder. The
 constraints are read again once the tree exists, so that port budgets count from the
-mean arrival at the registers, and timing is then repaired at both corners::
-
-    [INFO CTS-0901]  Latency 341.7 - 372.6 ps, skew 30.9 ps, largest slew at a register 35.5 ps
-    [INFO RSZ-0032] Inserted 1268 hold buffers.
+mean arrival at the registers, and timing is then repaired at both corners. The tree
+reached the registers 341.7 to 372.6 ps after the clock pin, with 30.9 ps of skew and at
+most 35.5 ps of slew, and hold repair inserted 1,268 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +42,8 @@ pin to its registers. The tree was built with the platform's wire values for clo
 
 The second run estimated clock nets with M5's values (19 mohm/um), built the tree from
 BUFx12f, BUFx8 and BUFx4 in LVT, and bounded the skew at 40 ps, the slice's share of the
-120 ps budget. It ran on newer RTL (54,108 cells)::
-
-    [INFO CTS-0901]  Latency 289.3 - 306.0 ps, skew 16.7 ps, largest slew at a register 47.1 ps
-    [INFO RSZ-0032] Inserted 1594 hold buffers.
+120 ps budget. It ran on newer RTL (54,108 cells) and gave 289.3 to 306.0 ps of
+insertion, 16.7 ps of skew, at most 47.1 ps of slew and 1,594 hold buffers.
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,9 @@ Slice routing and macro pin access
 Routing is not a goal of this round, but the slice was taken through global and
 detailed routing (M2 to M6) to see whether the floorplan can be wired.
 
-The first attempt stopped before global routing::
-
-    [ERROR DRT-0073] No access point for u_mem_parent0.u_macro/rd_out[0] (fakeram7_256x32).
-      1282 pins have none ... 1282 pins of blocks lie on no track of their layer
+The first attempt stopped before global routing, because the router found no access
+point on 1,282 macro pins (the first was ``u_mem_parent0.u_macro/rd_out[0]``), all of
+them between tracks of their layer.
 
 The macros had been snapped to the row grid (0.27 um), which leaves their left-edge M4
 pins between the M4 tracks (0.048 um pitch). They now stand on the M4 pitch upward, and
