@@ -118,17 +118,20 @@ STAGE ?= 3_place
 IMAGE_RESOLUTION ?= $(if $(filter pcc_top,$(LEVEL)),1.2,0.28)
 IMAGE_DIR := $(FLOW_BUILD)/images
 .PHONY: def image timing check-floorplan views
-# These targets read a saved stage as it stands and never rebuild it.
+# These targets read a saved stage as it stands, and build it only where it is missing.
 # The netlist and DEFs are also copied to build/flow/LEVEL/results/, where the sign-off
 # configurations read them.
 HANDOFF := $(FLOW_BUILD)/results
-def:
-	STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_DEF=$(HANDOFF)/$(STAGE).def \
+STAGE_ODB := $(FLOW_RESULTS)/$(STAGE).odb
+MISSING_STAGE := $(if $(wildcard $(STAGE_ODB)),,$(STAGE_ODB))
+def: $(MISSING_STAGE)
+	STAGE_ODB=$(STAGE_ODB) STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_def.tcl > $(FLOW_LOGS)/write_def_$(STAGE).log 2>&1
+	cp $(FLOW_RESULTS)/$(STAGE).def $(HANDOFF)/$(STAGE).def
 
 image: def
 	mkdir -p $(IMAGE_DIR)
-	STAGE_DEF=$(HANDOFF)/$(STAGE).def IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	STAGE_DEF=$(FLOW_RESULTS)/$(STAGE).def IMAGE_PNG=$(IMAGE_DIR)/$(LEVEL)_$(STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	IMAGE_LEFS='$(CELL_LEFS) $(LEVEL_LEFS)' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit $(FLOW_REPO)/flow/common/image.tcl > $(IMAGE_DIR)/$(LEVEL)_$(STAGE).log 2>&1
 
@@ -136,14 +139,14 @@ image: def
 STAGE_CLOCKS ?= ideal
 STAGE_WIRES ?= placement
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
-timing:
+timing: $(MISSING_STAGE)
 	env -u FLOW_TEST_PORTS_FREE STAGE_ODB=$(FLOW_RESULTS)/$(STAGE).odb STAGE_CLOCKS=$(STAGE_CLOCKS) STAGE_WIRES=$(STAGE_WIRES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' FAST_LIBS='$(FAST_CELL_LIBS) $(subst _slow,_fast,$(LEVEL_LIBS))' \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/report_timing.tcl > $(FLOW_REPORTS)/$(STAGE)_timing.rpt 2>&1
 	grep -E "^(tns|wns|worst slack)" $(FLOW_REPORTS)/$(STAGE)_timing.rpt
 
 # floorplan and scan targets of the placed level
-check-floorplan:
+check-floorplan: $(MISSING_STAGE)
 	CHECK_ODB=$(FLOW_RESULTS)/$(STAGE).odb CHECK_LEVEL=$(LEVEL) CHECK_MAX_LAYER=$(if $(filter pcc_top,$(LEVEL)),M7,M6) \
 	CHECK_SUPPLY_LAYER=$(if $(filter pcc_top,$(LEVEL)),M9,M6) \
 	$(PNR_EXE) -exit $(FLOW_REPO)/scripts/check_floorplan.tcl > $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt 2>&1 || true
@@ -155,7 +158,8 @@ VIEW_STAGE ?= 4_cts
 VIEW_CLOCKS ?= propagated
 VIEW_DIR := $(FLOW_BUILD)/views
 TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-views:
+VIEW_ODB := $(FLOW_RESULTS)/$(VIEW_STAGE).odb
+views: $(if $(wildcard $(VIEW_ODB)),,$(VIEW_ODB))
 	mkdir -p $(VIEW_DIR)
 	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_slow VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_slow.lib \
 	VIEW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' VIEW_LEF=$(VIEW_DIR)/$(LEVEL).lef PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -166,3 +170,6 @@ views:
 	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_typ VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_typ.lib \
 	VIEW_LIBS='$(TYP_CELL_LIBS) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_typ.log 2>&1
+
+# equivalence of a saved stage with the RTL
+include $(FLOW_REPO)/tools/equivalence.mk
