@@ -48,3 +48,6 @@ report_cell_usage > $report_dir/synth_cells.txt
 report_estimate > $report_dir/synth_estimate.txt
 report_checks -path_count 20 > $report_dir/synth_paths.txt
 write_netlist $result_dir/1_2_yosys.v
+
+# stages and register hints that guide the equivalence check
+write_hints $result_dir/1_2_hints
