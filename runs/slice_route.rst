@@ -61,11 +61,8 @@ Room for hold buffers
 The channels beside the memories' pins are 14.4 to 23.6 um wide and hold tapped rows,
 so the hold buffers that the memory inputs need are placed beside the pins. Holding the
 channels to half density at placement, to keep that room free of other logic, was
-tried once. The detailed placer refused it, because the channels' fixed end caps and
-taps then stood under a blockage::
-
-    312 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_2_5_2_Left_299
-    detailed placement checks failed during check placement.
+tried once. The detailed placer refused it, because 312 fixed end caps and taps of the
+channels then stood under a blockage, and the placement check failed.
 
 The channels were left open. The clock tree run on that floorplan placed 1,660 hold
 buffers and the slice then routed clean, so no room was missing.
