@@ -40,13 +40,14 @@ flow() {
 }
 
 step lock signoff lock
+# mutants join once every bench run passes: a mutant is only caught against a passing bench
 for level in pcc_slice pcc_top; do
-  step "$level-function" signoff_only "$level" lock,design,bench,mutants function
+  step "$level-function" signoff_only "$level" lock,design,bench function
 done
 
-step pcc_slice-place flow place LEVEL=pcc_slice
+step pcc_slice-route flow route LEVEL=pcc_slice
 step pcc_slice-early bash scripts/early.sh pcc_slice
-step pcc_slice-slack bash scripts/slack.sh pcc_slice
+step pcc_slice-slack bash scripts/slack.sh pcc_slice 5_route
 step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice
 step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice
 

@@ -1,10 +1,14 @@
 #!/bin/bash
-# placed slack at the slow corner, held to zero unless signoff/pending lists the level's miss
+# slack of the last stage, setup at the slow corner and hold at the fast one, held to zero unless signoff/pending lists the miss
 set -eu
 level=$1
 stage=${2:-3_place}
 reports=build/flow/$level/reports/asap7/$level/base
-make --no-print-directory -f flow/flow.mk timing LEVEL="$level" STAGE="$stage"
+case $stage in
+  3_place) settings="STAGE_CLOCKS=ideal STAGE_WIRES=placement" ;;
+  *) settings="STAGE_CLOCKS=propagated STAGE_WIRES=extracted" ;;
+esac
+make --no-print-directory -f flow/flow.mk timing LEVEL="$level" STAGE="$stage" $settings
 report=$reports/${stage}_timing.rpt
 setup=$(awk '/^worst slack max/ {print $4}' "$report")
 hold=$(awk '/^worst slack min/ {print $4}' "$report")
@@ -17,7 +21,7 @@ status=0
 for kind in setup hold; do
   value=${!kind}
   if awk -v v="$value" 'BEGIN {exit !(v < 0)}'; then
-    key="${level}_placed_${kind}_slack"
+    key="${level}_${stage}_${kind}_slack"
     if grep -q "^$key " signoff/pending; then
       echo "negative $kind slack listed in signoff/pending as $key"
     else
