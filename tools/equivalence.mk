@@ -1,33 +1,48 @@
-# Equivalence of a saved stage's netlist with the RTL: make -f flow/flow.mk eqcheck
-# LEVEL=pcc_slice [STAGE=3_place]. flow/flow.mk includes this file at its end.
-# The checker refuses inputs behind a symbolic link (build/ is one) and inputs in its
-# working folder, so it runs in the real folder with the inputs one level below.
+# Equivalence of a saved stage's netlist with the RTL, in two proofs:
+#   eqcheck-layout   the stage's netlist against the synthesized one, register by register
+#   eqcheck-rtl      the synthesized netlist against the RTL, guided by synthesis' hints
+# make -f flow/flow.mk eqcheck LEVEL=pcc_slice [STAGE=3_place] runs both. flow/flow.mk
+# includes this file at its end. The checker refuses inputs behind a symbolic link
+# (build/ is one) and inputs in its working folder, so it runs in the real folder with
+# the inputs one level below.
 
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/equivalence
 EQUIV_LIBS = $(SLOW_CELL_LIBS) $(LEVEL_LIBS)
+EQUIV_WALL ?= 1800
 empty :=
 comma := ,
 space := $(empty) $(empty)
 EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
-.PHONY: eqcheck
-eqcheck: $(MISSING_STAGE)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+.PHONY: eqcheck eqcheck-layout eqcheck-rtl equivalence-inputs
+eqcheck: eqcheck-layout eqcheck-rtl
+
+equivalence-inputs: $(MISSING_STAGE)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/syn
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(EQUIV_DIR)/syn/syn.v
+	cp -r $(FLOW_RESULTS)/1_2_hints $(EQUIV_DIR)/hints
+	STAGE_ODB=$(STAGE_ODB) STAGE_VERILOG=$(EQUIV_DIR)/net/net.v \
+	  $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_verilog.tcl > $(EQUIV_DIR)/net.log 2>&1
+
+# layout: the stage keeps every register under its name, so the proof pairs them
+eqcheck-layout: equivalence-inputs
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) syn/syn.v net/net.v --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --paired --const scan_en=0 --const test_mode=0 --clock clk --clock ring_clk \
+	  --threads $(FLOW_THREADS) --wall 900 --report layout.json > layout.log 2>&1; \
+	  status=$$?; tail -4 layout.log; exit $$status
+
+# synthesis: the reference is written from the RTL, and the job follows the reference's help
+eqcheck-rtl: equivalence-inputs
 	$(SYNTH_EXE) ref --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach box,$(LEVEL_BLACKBOXES),--blackbox $(box)) $(foreach p,$(LEVEL_PARAMETERS),-G $(p)) \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	STAGE_ODB=$(STAGE_ODB) STAGE_VERILOG=$(EQUIV_DIR)/net/net.v \
-	  $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_verilog.tcl > $(EQUIV_DIR)/net.log 2>&1
-	cp -r $(FLOW_RESULTS)/1_2_hints $(EQUIV_DIR)/hints
 	( echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/net.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['syn/syn.v', 'ref/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(LEVEL)'"; \
 	  echo "verilog_design2_top: '$(LEVEL)'"; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
-	  echo "mode: reset"; \
-	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 8"; \
+	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
@@ -35,7 +50,7 @@ eqcheck: $(MISSING_STAGE)
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['hints']"; \
 	  echo "threads: $(FLOW_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'" ) > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: 'rtl.json'"; \
+	  echo "log_file: 'rtl.log'" ) > $(EQUIV_DIR)/rtl.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) rtl.yaml > rtl_run.log 2>&1; status=$$?; tail -5 rtl_run.log; exit $$status
