@@ -30,7 +30,7 @@ buffers, so most registers found no partner. The proof is now split in two:
      - verdict
    * - placed netlist against the synthesized one, register by register
      - 5 s
-     - equal (13,104 registers and memory pins)
+     - equal (13,104 state elements)
    * - synthesized netlist against the RTL, with the hints
      - 70 s
      - equal
