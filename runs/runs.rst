@@ -178,6 +178,10 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 11,700 of top cells (24.2% of the free core)
      - top_floorplan
 
+Records without a row of their own: early_signoff (the early sign-off runs of both
+levels), floorplan_check (the floorplan check on bad inputs) and slice_equivalence (the
+placed slice proved equal to the RTL).
+
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
 
