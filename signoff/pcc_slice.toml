@@ -6,6 +6,31 @@ synth = "build/flow/pcc_slice/results/1_synth.v"
 def = "build/flow/pcc_slice/results/6_final.def"
 gds = "build/flow/pcc_slice/results/6_final.gds"
 
+# slice port budgets: the top's side of each boundary path takes 55% of the period
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4582]
+output_ns = [0.0, 0.4582]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pcc_slice_func.sdc"]

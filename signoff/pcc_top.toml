@@ -28,6 +28,12 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# the hardened slice, by the views written from its layout
+[[macro]]
+name = "pcc_slice"
+lef = "build/flow/pcc_slice/views/pcc_slice.lef"
+lib = { slow = "build/flow/pcc_slice/views/pcc_slice_slow.lib", typical = "build/flow/pcc_slice/views/pcc_slice_typ.lib", fast = "build/flow/pcc_slice/views/pcc_slice_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
