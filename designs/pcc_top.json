@@ -79,7 +79,8 @@
   "fakeram7_256x34",
   "fakeram_256x64",
   "fakeram7_256x32",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "pcc_slice"
  ],
  "platform": "asap7",
  "flow": {
