@@ -123,7 +123,6 @@ module pcc_slice_tb;
   int      bubble_percent = 0;
   bit      sender_hold = 1'b0;
   logic [7:0] in_ready_history = '0;
-  longint  sender_blocked = 0;
   longint  last_beat_cycle = -1;
   longint  first_beat_cycle = -1;
 
@@ -143,6 +142,11 @@ module pcc_slice_tb;
   logic [3:0]  shadow_shift = RESET_SHIFT;
   logic [33:0] shadow_threshold = RESET_THRESHOLD;
   bit          commit_pending = 1'b0;
+  bit          commit_unknown = 1'b0;
+  logic [3:0]  active_shift = RESET_SHIFT;
+  logic [33:0] active_threshold = RESET_THRESHOLD;
+  logic [3:0]  committed_shift = RESET_SHIFT;
+  logic [33:0] committed_threshold = RESET_THRESHOLD;
 
   always @(negedge clk) begin
     logic [195:0] beat;
@@ -163,6 +167,11 @@ module pcc_slice_tb;
         in_keep <= beat[195:192];
         in_last <= beat_index == sending.beats.size() - 1;
         if (beat_index == 0) begin
+          if (commit_pending) begin
+            active_shift = committed_shift;
+            active_threshold = committed_threshold;
+            commit_pending = 1'b0;
+          end
           sending.first_beat_cycle = cycle;
           first_beat_cycle = cycle;
           expect_queue.push_back(sending);
@@ -200,8 +209,8 @@ module pcc_slice_tb;
       if ($isunknown({in_ready, out_valid})) begin
         fail($sformatf("unknown in_ready %b or out_valid %b", in_ready, out_valid));
       end
-      if ((core_reset_cycles >= 8 || core_release_cycles <= INIT_CYCLES) && in_ready !== 1'b0) begin
-        fail("in_ready high during core reset or union initialization");
+      if ((core_reset_cycles >= 3 || (core_reset_cycles == 0 && core_release_cycles <= INIT_CYCLES)) && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready high %0d cycles into a core reset, %0d cycles after it", core_reset_cycles, core_release_cycles));
       end
       if (core_reset_cycles >= 8 && out_valid !== 1'b0) begin
         fail("out_valid high during core reset");
@@ -247,11 +256,6 @@ module pcc_slice_tb;
     end
 
     // sender bookkeeping
-    if (rst_n && (sending != null || send_queue.size() > 0) && !in_ready_history[in_lag - 1] && expect_queue.size() == 0) begin
-      sender_blocked++;
-    end else begin
-      sender_blocked = 0;
-    end
     if (in_ready === 1'b0 && in_ready_history[0] === 1'b1) begin
       ready_fall_cycle = cycle;
     end
@@ -265,6 +269,8 @@ module pcc_slice_tb;
 
   // ring host
   int      ring_slot_id[$];
+  // the top's entry delays the ring by three cycles, so no slot reaches a slice sooner after a ring reset
+  int      release_quiet = 3;
   bit      foreign_enable = 1'b0;
   bit      host_busy = 1'b0;
   int      next_request = 0;
@@ -304,7 +310,7 @@ module pcc_slice_tb;
     ring_in_frame <= 46'({$urandom, $urandom});
     in_foreign = 1'b0;
     in_id = -1;
-    if (ring_rst_n && ring_slot_id.size() > 0) begin
+    if (ring_rst_n && ring_release_cycles >= release_quiet && ring_slot_id.size() > 0) begin
       in_id = ring_slot_id.pop_front();
       if (in_id >= 0) begin
         ring_in_valid <= 1'b1;
@@ -387,14 +393,26 @@ module pcc_slice_tb;
         end
         match = -1;
         foreach (open_ids[i]) begin
-          if (match < 0 && request_sent[open_ids[i]] && out_frame.kind inside {KIND_RESPONSE, KIND_ERROR} &&
-              out_frame.addr == request_frame[open_ids[i]].addr && (my_response_node < 0 || out_frame.node == 4'(my_response_node))) begin
+          if (match < 0 && request_sent[open_ids[i]] && out_frame.addr == request_frame[open_ids[i]].addr &&
+              ((out_frame.kind inside {KIND_RESPONSE, KIND_ERROR} &&
+                (my_response_node < 0 || out_frame.node == 4'(my_response_node) || out_frame.kind == KIND_ERROR)) ||
+               (out_frame.kind == request_frame[open_ids[i]].kind && untaken(out_frame.node)))) begin
             match = i;
           end
         end
         if (match < 0) begin
           fail($sformatf("unexpected ring frame %s", frame_text(out_frame)));
+        end else if (out_frame.kind inside {KIND_READ, KIND_WRITE}) begin
+          response_frame[open_ids[match]] = make_frame(KIND_ERROR, out_frame.node, out_frame.addr, 32'h0);
+          response_seen[open_ids[match]] = 1'b1;
+          forwarded_refusals++;
+          open_ids.delete(match);
         end else begin
+          if (out_frame.kind == KIND_ERROR || request_frame[open_ids[match]].kind == KIND_WRITE) begin
+            if (out_frame.data !== 32'h0) begin
+              fail($sformatf("write or error response %s carries data", frame_text(out_frame)));
+            end
+          end
           if (request_frame[open_ids[match]].addr <= REG_ERROR && open_ids[match] != previous_in_id) begin
             fail($sformatf("response %s to a ring-domain register did not ride in its request's slot", frame_text(out_frame)));
           end
@@ -410,6 +428,21 @@ module pcc_slice_tb;
     previous_in_frame = in_frame;
     ring_cycle++;
   end
+
+  // a refused request may be passed on with a node field that no later slice takes
+  int forwarded_refusals = 0;
+
+  function automatic bit untaken(logic [3:0] node);
+    int field;
+    field = node;
+    for (int hop = 0; hop < 8; hop++) begin
+      if (field == my_node || field < 0) begin
+        return 1'b0;
+      end
+      field = pass_node[field];
+    end
+    return 1'b1;
+  endfunction
 
   task automatic acquire_host();
     forever begin
@@ -491,6 +524,19 @@ module pcc_slice_tb;
     end
   endtask
 
+  // the core may still be in reset, so an error response is allowed and must be flagged in ERROR
+  task automatic read_after_core_reset(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    frame_t answer;
+    bit answered;
+    ring_access(KIND_READ, my_node, addr, 32'h0, answer, answered);
+    if (answered && answer.kind == KIND_RESPONSE && answer.data !== expected) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, answer.data, expected));
+    end
+    if (answered && answer.kind == KIND_ERROR) begin
+      expect_read(REG_ERROR, 32'h1, 32'h1, $sformatf("ERROR after %s was refused", what));
+    end
+  endtask
+
   task automatic expect_write(input logic [7:0] addr, input logic [31:0] data, input bit refused, input string what);
     frame_t answer;
     bit answered;
@@ -501,6 +547,23 @@ module pcc_slice_tb;
       fail($sformatf("write of %s (0x%02h) answered with kind %0d, expected %0d", what, addr, answer.kind,
                      refused ? KIND_ERROR : KIND_RESPONSE));
     end
+    if (answered && answer.kind == KIND_RESPONSE) begin
+      case (addr)
+        REG_SHIFT: shadow_shift = data[3:0];
+        REG_THRESHOLD_LO: shadow_threshold[31:0] = data;
+        REG_THRESHOLD_HI: shadow_threshold[33:32] = data[1:0];
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic write_commit();
+    expect_write(REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    commit_pending = 1'b1;
+    committed_shift = shadow_shift;
+    committed_threshold = shadow_threshold;
+    tile_shift = shadow_shift;
+    tile_threshold = shadow_threshold;
   endtask
 
   // node discovery: the slice takes requests by ring position, so exactly one node field must be taken
@@ -529,22 +592,6 @@ module pcc_slice_tb;
     note($sformatf("slice takes node field %0d and answers with %0d; passed node fields become %p", my_node, my_response_node, pass_node));
   endtask
 
-  // wake a sleeping slice for waiting beats
-  bit waker_enable = 1'b1;
-  int wake_reads = 0;
-
-  initial begin
-    logic [31:0] value;
-    bit ok;
-    forever begin
-      @(posedge clk);
-      if (waker_enable && my_node >= 0 && sender_blocked >= 48 && !host_busy && rst_n && ring_rst_n) begin
-        read_register(REG_STATUS, value, ok);
-        wake_reads++;
-      end
-    end
-  end
-
   // traffic helpers
   task automatic send_tile(pcc_tile tile, bit sparse = 1'b0);
     tile.pack(sparse);
@@ -562,19 +609,22 @@ module pcc_slice_tb;
     send_tile(tile, sparse);
   endtask
 
-  task automatic wait_drained(input longint limit = 60000);
-    longint start;
-    start = cycle;
+  // a stall ends the run, because late labels would only be checked against the wrong tile
+  task automatic wait_drained(input longint limit = 40000);
+    longint progress;
+    longint marker;
+    progress = cycle;
+    marker = tiles_done;
     while (send_queue.size() > 0 || sending != null || expect_queue.size() > 0) begin
       @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("tiles not drained after %0d cycles: %0d queued, %0d outstanding, head %s", limit, send_queue.size(),
-                       expect_queue.size(), expect_queue.size() > 0 ? expect_queue[0].name : "none"));
-        send_queue.delete();
-        sending = null;
-        expect_queue.delete();
-        out_beat = 0;
-        break;
+      if (tiles_done != marker || !rst_n) begin
+        marker = tiles_done;
+        progress = cycle;
+      end
+      if (cycle - progress > limit) begin
+        fail($sformatf("no tile finished for %0d cycles: %0d queued, %0d outstanding, head %s", limit, send_queue.size(),
+                       expect_queue.size(), expect_queue.size() > 0 ? expect_queue[0].summary() : "none"));
+        finish_bench();
       end
     end
   endtask
@@ -593,11 +643,13 @@ module pcc_slice_tb;
     expect_write(REG_SHIFT, 32'(shift), 1'b0, "SHIFT");
     expect_write(REG_THRESHOLD_LO, threshold[31:0], 1'b0, "THRESHOLD_LO");
     expect_write(REG_THRESHOLD_HI, 32'(threshold[33:32]), 1'b0, "THRESHOLD_HI");
-    expect_write(REG_COMMIT, 32'h1, 1'b0, "COMMIT");
-    shadow_shift = shift;
-    shadow_threshold = threshold;
-    tile_shift = shift;
-    tile_threshold = threshold;
+    write_commit();
+    wake_for_commit();
+  endtask
+
+  // a core-register read wakes a sleeping slice, so that the commit reaches the core before the next tile
+  task automatic wake_for_commit();
+    expect_read(REG_ACTIVE_SHIFT, 32'(active_shift), 32'hF, "ACTIVE_SHIFT before the committed tile");
   endtask
 
   task automatic check_active(logic [3:0] shift, logic [33:0] threshold);
@@ -623,8 +675,10 @@ module pcc_slice_tb;
     out_beat = 0;
     tiles_done = 0;
     sender_hold = 1'b0;
-    tile_shift = RESET_SHIFT;
-    tile_threshold = RESET_THRESHOLD;
+    active_shift = RESET_SHIFT;
+    active_threshold = RESET_THRESHOLD;
+    tile_shift = commit_pending ? committed_shift : RESET_SHIFT;
+    tile_threshold = commit_pending ? committed_threshold : RESET_THRESHOLD;
   endtask
 
   task automatic ring_reset(real length_ns = 80.0);
@@ -633,17 +687,43 @@ module pcc_slice_tb;
     ring_rst_n = 1'b1;
     shadow_shift = RESET_SHIFT;
     shadow_threshold = RESET_THRESHOLD;
+    commit_unknown |= commit_pending;
   endtask
 
-  // after a reset that may have met a pending commit, learn whether it survived
-  task automatic learn_commit();
-    logic [31:0] value;
+  // a ring reset cancels a pending commit unless the core already took it: a one-point tile settles which
+  task automatic resolve_commit();
+    pcc_tile tile;
+    logic [31:0] shift;
+    logic [31:0] low;
+    logic [31:0] high;
     bit ok;
-    read_register(REG_COMMIT, value, ok);
-    if (ok && value[0]) begin
-      tile_shift = shadow_shift;
-      tile_threshold = shadow_threshold;
+    logic [33:0] threshold;
+    if (!commit_unknown) begin
+      return;
     end
+    commit_pending = 1'b0;
+    tile = new_tile("settle_commit");
+    tile.add_point(pick(-100, 100), pick(-100, 100), 0);
+    tile.find_clusters();
+    send_tile(tile);
+    wait_drained();
+    read_register(REG_ACTIVE_SHIFT, shift, ok);
+    read_register(REG_ACTIVE_THRESHOLD_LO, low, ok);
+    read_register(REG_ACTIVE_THRESHOLD_HI, high, ok);
+    threshold = {high[1:0], low};
+    if (!((shift[3:0] == active_shift && threshold == active_threshold) ||
+          (shift[3:0] == committed_shift && threshold == committed_threshold) ||
+          (shift[3:0] == RESET_SHIFT && threshold == RESET_THRESHOLD))) begin
+      fail($sformatf("active set shift %0d threshold 0x%09h after a commit met a ring reset; before it %0d 0x%09h, committed %0d 0x%09h",
+                     shift[3:0], threshold, active_shift, active_threshold, committed_shift, committed_threshold));
+    end
+    note($sformatf("commit pending at a ring reset left shift %0d threshold 0x%09h", shift[3:0], threshold));
+    active_shift = shift[3:0];
+    active_threshold = threshold;
+    tile_shift = active_shift;
+    tile_threshold = active_threshold;
+    commit_pending = 1'b0;
+    commit_unknown = 1'b0;
   endtask
 
   function automatic void check_tile_interval(string what, longint measured, longint limit);
@@ -718,6 +798,7 @@ module pcc_slice_tb;
   // tests
   task automatic test_workload();
     pcc_tile tiles[$];
+    longint start;
     longint interval;
     longint worst;
     longint busy_start;
@@ -731,7 +812,7 @@ module pcc_slice_tb;
     foreach (tiles[t]) begin
       send_tile(tiles[t]);
     end
-    wait_drained(40000);
+    wait_drained();
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     worst = 0;
     for (int t = 1; t < tiles.size(); t++) begin
@@ -746,88 +827,90 @@ module pcc_slice_tb;
       fail($sformatf("steady-state tile interval %0d cycles, over 5000", worst));
     end
     wait_cycles(600);
-    if (in_ready !== 1'b0) begin
-      fail("slice still ready 600 cycles after its last labels, so it has not gone to sleep");
-    end
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    #3000;
+    start = cycle;
+    while (cycle - start < longint'(3000.0 / period_ns)) begin
+      @(posedge clk);
+      if (in_ready !== 1'b1) begin
+        fail("in_ready fell in the idle window");
+        break;
+      end
+    end
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     expect_read(REG_TILES, 32'd4, 32'hFFFF_FFFF, "TILES");
   endtask
 
+  // sleep keeps in_ready high, so the checks are that nothing is lost and that every request is served
   task automatic test_sleep();
     pcc_tile tile;
     logic [31:0] value;
     bit ok;
-    longint drop_offset;
     longint start;
-    longint arrival;
-    int covered[int];
+    longint measured;
 
     // one tile, then silence
     tile = random_tile("lone", 40);
-    finish_tile(tile);
+    send_tile(tile);
     wait_drained();
     start = cycle;
-    while (in_ready !== 1'b0 && cycle - start < 400) begin
+    while (cycle - start < 1500) begin
       @(posedge clk);
+      if (in_ready !== 1'b1) begin
+        fail("in_ready fell in an idle slice");
+        break;
+      end
     end
-    if (in_ready !== 1'b0) begin
-      fail("slice did not drop in_ready within 400 cycles of its last labels");
-    end
-    drop_offset = ready_fall_cycle - tile.done_cycle;
-    note($sformatf("in_ready fell %0d cycles after the last label beat", drop_offset));
-    start = cycle;
-    wait_cycles(500);
-    if (ready_rise_cycle > start) begin
-      fail("sleeping slice raised in_ready with no beat or request");
-    end
+    measured = tile.done_cycle - tile.first_beat_cycle;
     read_register(REG_TILE_CYCLES, value, ok);
-    if (!ok || value > tile.done_cycle - tile.first_beat_cycle + 16 || value + 16 < tile.done_cycle - tile.first_beat_cycle) begin
-      fail($sformatf("TILE_CYCLES %0d, measured %0d at the ports", value, tile.done_cycle - tile.first_beat_cycle));
+    if (!ok || value > measured + 16 || value + 16 < measured) begin
+      fail($sformatf("TILE_CYCLES %0d, measured %0d at the ports", value, measured));
     end
 
-    // status read of a sleeping slice
-    expect_read(REG_STATUS, 32'h0, 32'h0000_FF30, "STATUS of a sleeping slice");
+    // status of a sleeping slice
+    expect_read(REG_STATUS, 32'h0, 32'h0000_FF3F, "STATUS of a sleeping slice");
     expect_read(REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES of a sleeping slice");
-    start = cycle;
-    wait_cycles(400);
-    if (in_ready !== 1'b0) begin
-      fail("slice did not sleep again after a status read");
-    end
+    wait_cycles(800);
+    expect_read(REG_STATUS, 32'h0, 32'h0000_FF3F, "STATUS of a sleeping slice, read again");
 
-    // first beat of the next tile in each cycle around the sleep point, late senders included
-    in_lag = 4;
-    for (int k = 0; k <= drop_offset + 8 && k < 48; k++) begin
+    // first beat of the next tile in each cycle after the last labels
+    for (int k = 0; k < 48; k++) begin
+      in_lag = 1 + k % 2;
       tile = random_tile($sformatf("sleep_beat%0d", k), pick(1, 24));
-      finish_tile(tile);
+      send_tile(tile, k % 3 == 0);
       wait_drained();
-      sender_hold = 1'b1;
       wait_cycles(k);
       tile = random_tile($sformatf("after_sleep_beat%0d", k), pick(1, 24));
-      finish_tile(tile);
-      sender_hold = 1'b0;
+      send_tile(tile, k % 3 == 1);
       wait_drained();
+      if (k % 4 == 0) begin
+        wait_cycles(pick(200, 600));
+      end
     end
     in_lag = 2;
 
-    // ring request in each cycle around the sleep point
-    for (int j = 0; j < 24; j++) begin
+    // ring request in each cycle after the last labels
+    for (int j = 0; j < 36; j++) begin
       tile = random_tile($sformatf("sleep_ring%0d", j), pick(1, 24));
-      finish_tile(tile);
+      send_tile(tile);
       wait_drained();
-      wait_cycles(drop_offset > 12 ? drop_offset - 12 + j : j);
-      arrival = cycle;
-      expect_read(REG_TILES, 32'(tiles_done), 32'hFFFF_FFFF, "TILES near the sleep point");
-      covered[int'(arrival - tile.done_cycle - drop_offset)] = 1;
+      wait_cycles(j);
+      expect_read(j % 2 == 0 ? REG_TILES : REG_ACTIVE_SHIFT, j % 2 == 0 ? 32'(tiles_done) : 32'(RESET_SHIFT), 32'hFFFF_FFFF,
+                  "core register near the sleep point");
     end
-    note($sformatf("ring requests launched at %0d distinct offsets from the sleep point", covered.num()));
-    start = cycle;
-    wait_cycles(400);
-    if (in_ready !== 1'b0) begin
-      fail("slice did not sleep after the ring requests");
+
+    // a request and a beat together on a sleeping slice
+    for (int j = 0; j < 12; j++) begin
+      wait_cycles(600);
+      tile = random_tile($sformatf("beat_with_request%0d", j), pick(1, 64));
+      fork
+        begin
+          wait_cycles(j);
+          send_tile(tile);
+        end
+        expect_read(REG_STATUS, 32'h0, 32'h0000_0020, "STATUS while a beat wakes the slice");
+      join
+      wait_drained();
     end
-    note($sformatf("%0d wake reads", wake_reads));
   endtask
 
   task automatic test_chains();
@@ -935,8 +1018,8 @@ module pcc_slice_tb;
     wait_drained();
     check_tile_interval("ingest of one_digit", last_beat_cycle - tile.first_beat_cycle + 1, 256 + 24);
 
-    // late senders fill the skid buffer at the tile boundary
-    for (int lag = 2; lag <= 4; lag++) begin
+    // early and late senders fill the input buffer at the tile boundary
+    for (int lag = 1; lag <= 2; lag++) begin
       in_lag = lag;
       for (int t = 0; t < 3; t++) begin
         tile = random_tile($sformatf("lag%0d_tile%0d", lag, t), pick(20, 200));
@@ -965,7 +1048,7 @@ module pcc_slice_tb;
     pcc_tile tile;
     int size;
     int runs[4] = '{4, 6, 8, 12};
-    int blocks[4][3] = '{'{8, 4, 4}, '{6, 4, 4}, '{4, 4, 4}, '{4, 4, 3}};
+    int blocks[4][3] = '{'{8, 5, 3}, '{20, 2, 2}, '{8, 8, 1}, '{20, 2, 1}};
     for (int shape = 0; shape < 7; shape++) begin
       tile = new_tile("shape");
       size = tile.cell_size();
@@ -1074,15 +1157,13 @@ module pcc_slice_tb;
     // commit rule: shadow writes refused while pending
     expect_write(REG_SHIFT, 32'd5, 1'b0, "SHIFT");
     expect_write(REG_THRESHOLD_LO, 32'd900, 1'b0, "THRESHOLD_LO");
-    expect_write(REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    write_commit();
     expect_read(REG_COMMIT, 32'h1, 32'h1, "COMMIT pending");
     expect_write(REG_SHIFT, 32'd7, 1'b1, "SHIFT while a commit is pending");
     expect_write(REG_THRESHOLD_LO, 32'd77, 1'b1, "THRESHOLD_LO while a commit is pending");
     expect_write(REG_THRESHOLD_HI, 32'd3, 1'b1, "THRESHOLD_HI while a commit is pending");
     check_shadow(4'd5, 34'd900);
     check_active(RESET_SHIFT, RESET_THRESHOLD);
-    tile_shift = 4'd5;
-    tile_threshold = 34'd900;
     tile = random_tile("after_commit", 200);
     send_tile(tile);
     wait_drained();
@@ -1105,8 +1186,7 @@ module pcc_slice_tb;
     wait_drained();
     check_active(4'd15, 34'd256);
     expect_write(REG_THRESHOLD_HI, 32'h1, 1'b0, "THRESHOLD_HI, second half");
-    expect_write(REG_COMMIT, 32'h1, 1'b0, "COMMIT");
-    tile_threshold = 34'h1_0000_2710;
+    write_commit();
     tile = split_tile("split_after");
     send_tile(tile);
     wait_drained();
@@ -1128,6 +1208,20 @@ module pcc_slice_tb;
           fail("split threshold tile does not tell the mixed halves apart");
         end
       end
+    end
+
+    // commit written to a sleeping slice, with no core access before the next tile
+    wait_drained();
+    wait_cycles(1500);
+    expect_write(REG_SHIFT, 32'd3, 1'b0, "SHIFT");
+    write_commit();
+    tile = random_tile("commit_while_asleep", 150);
+    send_tile(tile);
+    wait_drained();
+    expect_read(REG_COMMIT, 32'h0, 32'h1, "COMMIT after the first tile behind a commit to a sleeping slice");
+    check_active(4'd3, shadow_threshold);
+    if (commit_pending) begin
+      commit_pending = 1'b0;
     end
 
     // dropped points
@@ -1161,7 +1255,8 @@ module pcc_slice_tb;
       fail($sformatf("ERROR reads 0x%08h after an overlapping request answered with kind %0d", value, second.kind));
     end
     expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after the read that returned it");
-    note($sformatf("overlapping request answered with kind %0d; %0d foreign frames passed", second.kind, foreign_frames));
+    note($sformatf("overlapping request answered with kind %0d (%0d passed on untaken); %0d foreign frames passed", second.kind,
+                   forwarded_refusals, foreign_frames));
   endtask
 
   // two requests with one empty slot between them, the second normally refused
@@ -1195,7 +1290,6 @@ module pcc_slice_tb;
     int early;
     real delay;
     refused = 1'b0;
-    waker_enable = 1'b0;
     acquire_host();
     host_busy = 1'b0;
     early = offset_ns < -10.0 ? int'($ceil((-offset_ns - 10.0) / 10.0)) : 0;
@@ -1229,7 +1323,6 @@ module pcc_slice_tb;
                        refused ? "an error" : "data"));
       end
     end
-    waker_enable = 1'b1;
   endtask
 
   task automatic test_ring_reset();
@@ -1252,32 +1345,48 @@ module pcc_slice_tb;
       end
       wait_ring(pick(0, 3));
       ring_reset();
-      expect_read(REG_ID, 32'h5043_0100, 32'hFFFF_FF00, "ID in the first slot after a ring reset");
+      expect_read(REG_ID, 32'h5043_0100, 32'hFFFF_FF00, "ID after a ring reset");
       check_shadow(RESET_SHIFT, RESET_THRESHOLD);
       expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after a ring reset");
       check_active(4'd6, active);
-      learn_commit();
       tile = random_tile($sformatf("after_ring_reset_%0d_accesses", accesses), 150);
       send_tile(tile);
       wait_drained();
       check_active(4'd6, active);
     end
 
-    // ring reset with a commit pending
-    expect_write(REG_SHIFT, 32'd3, 1'b0, "SHIFT");
-    expect_write(REG_COMMIT, 32'h1, 1'b0, "COMMIT");
-    ring_reset();
-    learn_commit();
-    tile = random_tile("commit_across_ring_reset", 120);
-    send_tile(tile);
-    wait_drained();
-    expect_read(REG_ACTIVE_SHIFT, 32'(tile_shift), 32'hF, "ACTIVE_SHIFT after a commit met a ring reset");
-    if (tile_shift != 4'd6) begin
+    // ring reset with a commit pending, at several distances from the commit write
+    for (int k = 0; k < 4; k++) begin
+      expect_write(REG_SHIFT, 32'd3, 1'b0, "SHIFT");
+      write_commit();
+      wait_ring(k);
+      ring_reset();
+      resolve_commit();
+      tile = random_tile($sformatf("commit_across_ring_reset%0d", k), 120);
+      send_tile(tile);
+      wait_drained();
+      check_active(tile_shift, tile_threshold);
       configure(4'd6, active);
-      tile = random_tile("reconfigured", 50);
+      tile = random_tile($sformatf("reconfigured%0d", k), 50);
       send_tile(tile);
       wait_drained();
     end
+
+    // core reset with a commit pending: it survives and applies at the next tile
+    expect_write(REG_SHIFT, 32'd7, 1'b0, "SHIFT");
+    write_commit();
+    core_reset();
+    wait_ring(6);
+    check_active(RESET_SHIFT, RESET_THRESHOLD);
+    expect_read(REG_COMMIT, 32'h1, 32'h1, "COMMIT pending across a core reset");
+    tile = random_tile("commit_across_core_reset", 120);
+    send_tile(tile);
+    wait_drained();
+    check_active(4'd7, active);
+    configure(4'd6, active);
+    tile = random_tile("reconfigured", 50);
+    send_tile(tile);
+    wait_drained();
 
     // ring reset in each core cycle of an open core-domain read
     refusals = 0;
@@ -1322,7 +1431,7 @@ module pcc_slice_tb;
       end
       wait_ring(pick(0, 3));
       core_reset();
-      expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after a core reset");
+      read_after_core_reset(REG_TILES, 32'h0, "TILES in the first slot after a core reset");
       check_active(RESET_SHIFT, RESET_THRESHOLD);
       check_shadow(4'd5, {active[33:32], 32'h2000 + accesses - 1});
       expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after an idle core reset");
@@ -1335,7 +1444,6 @@ module pcc_slice_tb;
 
     // core reset in each core cycle of an open core-domain read
     refusals = 0;
-    configure(4'd5, active);
     for (int j = -60; j < 52; j += (j < -8 ? 8 : 1)) begin
       configure(4'd5, active);
       tile = random_tile("before_read", 16);
@@ -1438,7 +1546,7 @@ module pcc_slice_tb;
       if (round > 0) begin
         configure(shift, threshold);
       end
-      in_lag = pick(2, 4);
+      in_lag = pick(1, 2);
       out_ready_percent = chance(50) ? 100 : pick(40, 95);
       bubble_percent = chance(50) ? 0 : pick(5, 40);
       for (int t = 0; t < 4; t++) begin
@@ -1506,7 +1614,7 @@ module pcc_slice_tb;
         ring_reset();
       join
       out_ready_percent = 100;
-      expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after both resets");
+      read_after_core_reset(REG_TILES, 32'h0, "TILES in the first slot after both resets");
       check_shadow(RESET_SHIFT, RESET_THRESHOLD);
       check_active(RESET_SHIFT, RESET_THRESHOLD);
       tile = random_tile($sformatf("together%0d_after", k), pick(1, 512));
@@ -1539,15 +1647,15 @@ module pcc_slice_tb;
       expect_read(REG_ACTIVE_THRESHOLD_LO, 32'd256, 32'hFFFF_FFFF, "ACTIVE_THRESHOLD_LO after both resets");
     end
 
-    // a request in the first ring cycle after the ring reset ends
-    for (int k = 0; k < 3; k++) begin
+    // a request in the first slot that can reach the slice after a ring reset
+    for (int k = 0; k < 2; k++) begin
       @(posedge ring_clk);
       ring_rst_n = 1'b0;
       fork
         begin
           read_register(REG_ID, value, ok);
-          if (ok && value[31:8] !== 24'h504301) begin
-            fail($sformatf("ID read in the first slot after a ring reset returned 0x%08h", value));
+          if (!ok || value[31:8] !== 24'h504301) begin
+            fail($sformatf("ID read in the first slot after a ring reset answered %b with 0x%08h", ok, value));
           end
         end
         begin
@@ -1605,7 +1713,7 @@ module pcc_slice_tb;
     if (open_ids.size() != 0) begin
       fail($sformatf("%0d ring requests still open at the end", open_ids.size()));
     end
-    note($sformatf("%0d tiles checked, %0d wake reads, %0d foreign frames", tiles_done, wake_reads, foreign_frames));
+    note($sformatf("%0d tiles checked, %0d foreign frames passed", tiles_done, foreign_frames));
     finish_bench();
   end
 

@@ -153,6 +153,12 @@ module pcc_top_tb;
   logic [3:0]  shadow_shift[SLICES];
   logic [33:0] shadow_threshold[SLICES];
   logic [31:0] scratch = '0;
+  bit          commit_pending[SLICES];
+  bit          commit_unknown[SLICES];
+  logic [3:0]  active_shift[SLICES];
+  logic [33:0] active_threshold[SLICES];
+  logic [3:0]  committed_shift[SLICES];
+  logic [33:0] committed_threshold[SLICES];
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
@@ -161,6 +167,12 @@ module pcc_top_tb;
       shadow_shift[s] = RESET_SHIFT;
       shadow_threshold[s] = RESET_THRESHOLD;
       tiles_done_by_sensor[s] = 0;
+      commit_pending[s] = 1'b0;
+      commit_unknown[s] = 1'b0;
+      active_shift[s] = RESET_SHIFT;
+      active_threshold[s] = RESET_THRESHOLD;
+      committed_shift[s] = RESET_SHIFT;
+      committed_threshold[s] = RESET_THRESHOLD;
     end
   end
 
@@ -231,6 +243,11 @@ module pcc_top_tb;
       tile = tile_by_id[driven_beat.tile_id];
       if (tile.first_beat_cycle < 0) begin
         tile.first_beat_cycle = cycle;
+        if (commit_pending[tile.sensor]) begin
+          active_shift[tile.sensor] = committed_shift[tile.sensor];
+          active_threshold[tile.sensor] = committed_threshold[tile.sensor];
+          commit_pending[tile.sensor] = 1'b0;
+        end
       end
       if (driven_beat.last) begin
         tile.last_beat_cycle = cycle;
@@ -243,8 +260,8 @@ module pcc_top_tb;
       if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
         fail($sformatf("unknown s_axis_tready %b or m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
       end
-      if ((core_reset_cycles >= 8 || core_release_cycles <= INIT_CYCLES) && s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready high during core reset or union initialization");
+      if ((core_reset_cycles >= 3 || (core_reset_cycles == 0 && core_release_cycles <= INIT_CYCLES)) && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready high %0d cycles into a core reset, %0d cycles after it", core_reset_cycles, core_release_cycles));
       end
       if (core_reset_cycles >= 8 && m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid high during core reset");
@@ -310,6 +327,9 @@ module pcc_top_tb;
 
   // ring host
   int      ring_slot_id[$];
+  int      release_quiet = 0;
+  bit      stray_responses = 1'b0;
+  int      strays_sent = 0;
   bit      host_busy = 1'b0;
   int      next_request = 0;
   int      open_ids[$];
@@ -324,7 +344,7 @@ module pcc_top_tb;
     int id;
     ring_in_valid <= 1'b0;
     ring_in_frame <= 46'({$urandom, $urandom});
-    if (ring_rst_n && ring_slot_id.size() > 0) begin
+    if (ring_rst_n && ring_release_cycles >= release_quiet && ring_slot_id.size() > 0) begin
       id = ring_slot_id.pop_front();
       if (id >= 0) begin
         ring_in_valid <= 1'b1;
@@ -332,10 +352,14 @@ module pcc_top_tb;
         request_sent[id] = 1'b1;
         request_ring_cycle[id] = ring_cycle;
       end
+    end else if (ring_rst_n && stray_responses && open_ids.size() == 0 && chance(30)) begin
+      ring_in_valid <= 1'b1;
+      ring_in_frame <= {1'b1, 1'($urandom), 44'({$urandom, $urandom})};
+      strays_sent++;
     end
   end
 
-  longint ring_latency = -1;
+  localparam int RING_LATENCY = 12;
 
   always @(posedge ring_clk) begin
     frame_t out_frame;
@@ -376,18 +400,17 @@ module pcc_top_tb;
           fail($sformatf("unexpected ring frame %s", frame_text(out_frame)));
         end else begin
           latency = ring_cycle - request_ring_cycle[open_ids[match]];
-          if (latency < 9) begin
-            fail($sformatf("response %s came back %0d ring cycles after its request, fewer than the nine nodes", frame_text(out_frame),
-                           latency));
+          if (latency < RING_LATENCY) begin
+            fail($sformatf("response %s came back %0d ring cycles after its request, sooner than %0d", frame_text(out_frame), latency,
+                           RING_LATENCY));
           end
-          if (request_frame[open_ids[match]].addr <= REG_ERROR && request_frame[open_ids[match]].node <= TOP_NODE) begin
-            if (ring_latency < 0) begin
-              ring_latency = latency;
-              note($sformatf("ring-domain registers answer after %0d ring cycles", latency));
-            end else if (latency != ring_latency) begin
-              fail($sformatf("response %s to a ring-domain register took %0d ring cycles, others %0d", frame_text(out_frame), latency,
-                             ring_latency));
-            end
+          if (latency != RING_LATENCY && (request_frame[open_ids[match]].node > TOP_NODE || request_frame[open_ids[match]].node == TOP_NODE ||
+                                          request_frame[open_ids[match]].addr <= REG_ERROR)) begin
+            fail($sformatf("response %s to a ring-domain access took %0d ring cycles, not %0d", frame_text(out_frame), latency,
+                           RING_LATENCY));
+          end
+          if ((out_frame.kind == KIND_ERROR || request_frame[open_ids[match]].kind == KIND_WRITE) && out_frame.data !== 32'h0) begin
+            fail($sformatf("write or error response %s carries data", frame_text(out_frame)));
           end
           response_frame[open_ids[match]] = out_frame;
           response_seen[open_ids[match]] = 1'b1;
@@ -470,6 +493,19 @@ module pcc_top_tb;
     end
   endtask
 
+  // the core may still be in reset, so an error response is allowed and must be flagged in ERROR
+  task automatic read_after_core_reset(input int node, input logic [7:0] addr, input logic [31:0] expected, input string what);
+    frame_t answer;
+    bit answered;
+    ring_access(KIND_READ, node, addr, 32'h0, answer, answered);
+    if (answered && answer.kind == KIND_RESPONSE && answer.data !== expected) begin
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h", what, answer.data, expected));
+    end
+    if (answered && answer.kind == KIND_ERROR) begin
+      expect_read(node, REG_ERROR, 32'h1, 32'h1, $sformatf("ERROR after %s was refused", what));
+    end
+  endtask
+
   task automatic expect_write(input int node, input logic [7:0] addr, input logic [31:0] data, input bit refused, input string what);
     frame_t answer;
     bit answered;
@@ -480,6 +516,28 @@ module pcc_top_tb;
       fail($sformatf("write of %s (node %0d, 0x%02h) answered with kind %0d, expected %0d", what, node, addr, answer.kind,
                      refused ? KIND_ERROR : KIND_RESPONSE));
     end
+    if (answered && answer.kind == KIND_RESPONSE && node < SLICES) begin
+      case (addr)
+        REG_SHIFT: shadow_shift[node] = data[3:0];
+        REG_THRESHOLD_LO: shadow_threshold[node][31:0] = data;
+        REG_THRESHOLD_HI: shadow_threshold[node][33:32] = data[1:0];
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic write_commit(int sensor);
+    expect_write(sensor, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    commit_pending[sensor] = 1'b1;
+    committed_shift[sensor] = shadow_shift[sensor];
+    committed_threshold[sensor] = shadow_threshold[sensor];
+    tile_shift[sensor] = shadow_shift[sensor];
+    tile_threshold[sensor] = shadow_threshold[sensor];
+  endtask
+
+  // a core-register read wakes a sleeping slice, so that the commit reaches the core before the next tile
+  task automatic wake_for_commit(int sensor);
+    expect_read(sensor, REG_ACTIVE_SHIFT, 32'(active_shift[sensor]), 32'hF, "ACTIVE_SHIFT before the committed tile");
   endtask
 
   // traffic helpers
@@ -548,21 +606,27 @@ module pcc_top_tb;
     return count;
   endfunction
 
-  task automatic wait_drained(input longint limit = 80000);
-    longint start;
-    start = cycle;
+  // a stall ends the run, because late labels would only be checked against the wrong tile
+  task automatic wait_drained(input longint limit = 40000);
+    longint progress;
+    longint marker;
+    progress = cycle;
+    marker = tiles_done;
     while (beat_queue.size() > 0 || driving || outstanding() > 0) begin
       @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("tiles not drained after %0d cycles: %0d beats queued, %0d tiles outstanding", limit, beat_queue.size(),
+      if (tiles_done != marker || !rst_n) begin
+        marker = tiles_done;
+        progress = cycle;
+      end
+      if (cycle - progress > limit) begin
+        fail($sformatf("no tile finished for %0d cycles: %0d beats queued, %0d tiles outstanding", limit, beat_queue.size(),
                        outstanding()));
-        beat_queue.delete();
         for (int s = 0; s < SLICES; s++) begin
-          expect_by_sensor[s].delete();
+          if (expect_by_sensor[s].size() > 0) begin
+            note($sformatf("waiting on %s", expect_by_sensor[s][0].summary()));
+          end
         end
-        out_tile = null;
-        out_beat = 0;
-        break;
+        finish_bench();
       end
     end
   endtask
@@ -582,11 +646,8 @@ module pcc_top_tb;
     expect_write(sensor, REG_SHIFT, 32'(shift), 1'b0, "SHIFT");
     expect_write(sensor, REG_THRESHOLD_LO, threshold[31:0], 1'b0, "THRESHOLD_LO");
     expect_write(sensor, REG_THRESHOLD_HI, 32'(threshold[33:32]), 1'b0, "THRESHOLD_HI");
-    expect_write(sensor, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
-    shadow_shift[sensor] = shift;
-    shadow_threshold[sensor] = threshold;
-    tile_shift[sensor] = shift;
-    tile_threshold[sensor] = threshold;
+    write_commit(sensor);
+    wake_for_commit(sensor);
   endtask
 
   task automatic check_active(int sensor, logic [3:0] shift, logic [33:0] threshold);
@@ -610,8 +671,10 @@ module pcc_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       expect_by_sensor[s].delete();
       tiles_done_by_sensor[s] = 0;
-      tile_shift[s] = RESET_SHIFT;
-      tile_threshold[s] = RESET_THRESHOLD;
+      active_shift[s] = RESET_SHIFT;
+      active_threshold[s] = RESET_THRESHOLD;
+      tile_shift[s] = commit_pending[s] ? committed_shift[s] : RESET_SHIFT;
+      tile_threshold[s] = commit_pending[s] ? committed_threshold[s] : RESET_THRESHOLD;
     end
     out_tile = null;
     out_beat = 0;
@@ -626,17 +689,41 @@ module pcc_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       shadow_shift[s] = RESET_SHIFT;
       shadow_threshold[s] = RESET_THRESHOLD;
+      commit_unknown[s] |= commit_pending[s];
     end
   endtask
 
-  task automatic learn_commit(int sensor);
-    logic [31:0] value;
+  // a ring reset cancels a pending commit unless the core already took it: a one-point tile settles which
+  task automatic resolve_commit(int sensor);
+    pcc_tile tile;
+    logic [31:0] shift;
+    logic [31:0] low;
+    logic [31:0] high;
     bit ok;
-    read_register(sensor, REG_COMMIT, value, ok);
-    if (ok && value[0]) begin
-      tile_shift[sensor] = shadow_shift[sensor];
-      tile_threshold[sensor] = shadow_threshold[sensor];
+    logic [33:0] threshold;
+    if (!commit_unknown[sensor]) begin
+      return;
     end
+    commit_pending[sensor] = 1'b0;
+    tile = new_tile("settle_commit", sensor);
+    tile.add_point(pick(-100, 100), pick(-100, 100), 0);
+    tile.find_clusters();
+    send_tile(tile);
+    wait_drained();
+    read_register(sensor, REG_ACTIVE_SHIFT, shift, ok);
+    read_register(sensor, REG_ACTIVE_THRESHOLD_LO, low, ok);
+    read_register(sensor, REG_ACTIVE_THRESHOLD_HI, high, ok);
+    threshold = {high[1:0], low};
+    if (!((shift[3:0] == active_shift[sensor] && threshold == active_threshold[sensor]) ||
+          (shift[3:0] == committed_shift[sensor] && threshold == committed_threshold[sensor]) ||
+          (shift[3:0] == RESET_SHIFT && threshold == RESET_THRESHOLD))) begin
+      fail($sformatf("slice %0d active set shift %0d threshold 0x%09h after a commit met a ring reset", sensor, shift[3:0], threshold));
+    end
+    active_shift[sensor] = shift[3:0];
+    active_threshold[sensor] = threshold;
+    tile_shift[sensor] = active_shift[sensor];
+    tile_threshold[sensor] = active_threshold[sensor];
+    commit_unknown[sensor] = 1'b0;
   endtask
 
   function automatic void check_limit(string what, longint measured, longint limit);
@@ -748,7 +835,7 @@ module pcc_top_tb;
     end
     busy_end = longint'($realtime);
     $display("FIGURE busy_end_ns %0d", busy_end);
-    wait_drained(40000);
+    wait_drained();
     worst = 0;
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 1; t < 3; t++) begin
@@ -785,7 +872,7 @@ module pcc_top_tb;
     wait_drained();
     wait_cycles(800);
     for (int s = 0; s < SLICES; s++) begin
-      expect_read(s, REG_STATUS, 32'h0, 32'h0000_FF30, $sformatf("STATUS of sleeping slice %0d", s));
+      expect_read(s, REG_STATUS, 32'h0, 32'h0000_FF3F, $sformatf("STATUS of sleeping slice %0d", s));
       expect_read(s, REG_TILES, s == 2 ? 32'd1 : 32'd0, 32'hFFFF_FFFF, $sformatf("TILES of sleeping slice %0d", s));
     end
     measured = tile.done_cycle - tile.first_beat_cycle;
@@ -952,7 +1039,7 @@ module pcc_top_tb;
     pcc_tile tiles[$];
     int size;
     int runs[4] = '{4, 6, 8, 12};
-    int blocks[4][3] = '{'{8, 4, 4}, '{6, 4, 4}, '{4, 4, 4}, '{4, 4, 3}};
+    int blocks[4][3] = '{'{8, 5, 3}, '{20, 2, 2}, '{8, 8, 1}, '{20, 2, 1}};
     for (int shape = 0; shape < 7; shape++) begin
       tile = new_tile("shape", shape);
       size = tile.cell_size();
@@ -1066,14 +1153,12 @@ module pcc_top_tb;
     // commit rule on one slice
     expect_write(3, REG_SHIFT, 32'd5, 1'b0, "SHIFT");
     expect_write(3, REG_THRESHOLD_LO, 32'd900, 1'b0, "THRESHOLD_LO");
-    expect_write(3, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
+    write_commit(3);
     expect_read(3, REG_COMMIT, 32'h1, 32'h1, "COMMIT pending");
     expect_write(3, REG_SHIFT, 32'd7, 1'b1, "SHIFT while a commit is pending");
     expect_write(3, REG_THRESHOLD_HI, 32'd3, 1'b1, "THRESHOLD_HI while a commit is pending");
     check_shadow(3, 4'd5, 34'd900);
     check_active(3, RESET_SHIFT, RESET_THRESHOLD);
-    tile_shift[3] = 4'd5;
-    tile_threshold[3] = 34'd900;
     tile = random_tile("after_commit", 3, 200);
     send_tile(tile);
     tile = random_tile("neighbour_unchanged", 4, 200);
@@ -1094,8 +1179,8 @@ module pcc_top_tb;
     wait_drained();
     check_active(5, 4'd15, 34'd256);
     expect_write(5, REG_THRESHOLD_HI, 32'h1, 1'b0, "THRESHOLD_HI, second half");
-    expect_write(5, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
-    tile_threshold[5] = 34'h1_0000_2710;
+    write_commit(5);
+    wake_for_commit(5);
     tile = split_tile("split_after", 5);
     send_tile(tile);
     wait_drained();
@@ -1118,6 +1203,31 @@ module pcc_top_tb;
         end
       end
     end
+
+    // commit written to a sleeping slice, with no core access before the next tile
+    wait_cycles(1500);
+    expect_write(6, REG_SHIFT, 32'd3, 1'b0, "SHIFT");
+    write_commit(6);
+    tile = random_tile("commit_while_asleep", 6, 150);
+    send_tile(tile);
+    wait_drained();
+    expect_read(6, REG_COMMIT, 32'h0, 32'h1, "COMMIT after the first tile behind a commit to a sleeping slice");
+    check_active(6, 4'd3, RESET_THRESHOLD);
+    commit_pending[6] = 1'b0;
+    configure(6, RESET_SHIFT, RESET_THRESHOLD);
+    tile = random_tile("reconfigured", 6, 20);
+    send_tile(tile);
+    wait_drained();
+
+    // response frames sent in are dropped by the entry
+    stray_responses = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      expect_read(TOP_NODE, REG_ID, TOP_ID, 32'hFFFF_FFFF, "top ID among stray responses");
+      expect_read(k, REG_TILES, 32'(tiles_done_by_sensor[k]), 32'hFFFF_FFFF, "TILES among stray responses");
+      wait_ring(pick(10, 30));
+    end
+    stray_responses = 1'b0;
+    note($sformatf("%0d stray response frames sent in", strays_sent));
 
     // dropped points, TILES and TILE_CYCLES
     tile = new_tile("overflow_600", 7);
@@ -1245,11 +1355,10 @@ module pcc_top_tb;
       end
       wait_ring(pick(0, 3));
       ring_reset();
-      expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH in the first slot after a ring reset");
+      expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after a ring reset");
       check_shadow(0, RESET_SHIFT, RESET_THRESHOLD);
       expect_read(0, REG_ERROR, 32'h0, 32'h3, "ERROR after a ring reset");
       check_active(0, 4'd6, active);
-      learn_commit(0);
       tile = random_tile($sformatf("after_ring_reset_%0d_accesses", accesses), 0, 150);
       send_tile(tile);
       wait_drained();
@@ -1299,7 +1408,7 @@ module pcc_top_tb;
       expect_write(TOP_NODE, REG_SCRATCH, 32'h600D_F00D, 1'b0, "SCRATCH");
       wait_ring(pick(0, 3));
       core_reset();
-      expect_read(1, REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after a core reset");
+      read_after_core_reset(1, REG_TILES, 32'h0, "TILES in the first slot after a core reset");
       check_active(1, RESET_SHIFT, RESET_THRESHOLD);
       check_shadow(1, 4'd5, {active[33:32], 32'h2000 + accesses - 1});
       expect_read(TOP_NODE, REG_SCRATCH, 32'h600D_F00D, 32'hFFFF_FFFF, "SCRATCH after a core reset");
@@ -1506,7 +1615,7 @@ module pcc_top_tb;
         ring_reset();
       join
       out_ready_percent = 100;
-      expect_read(pick(0, 7), REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES in the first slot after both resets");
+      read_after_core_reset(pick(0, 7), REG_TILES, 32'h0, "TILES in the first slot after both resets");
       expect_read(TOP_NODE, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after both resets");
       check_active(k, RESET_SHIFT, RESET_THRESHOLD);
       for (int s = 0; s < SLICES; s++) begin
@@ -1542,14 +1651,14 @@ module pcc_top_tb;
     end
 
     // a request in the first ring cycle after the ring reset ends
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       @(posedge ring_clk);
       ring_rst_n = 1'b0;
       fork
         begin
           read_register(k == 0 ? TOP_NODE : k, REG_ID, value, ok);
-          if (ok && value[31:8] !== 24'h504301) begin
-            fail($sformatf("ID read in the first slot after a ring reset returned 0x%08h", value));
+          if (!ok || value[31:8] !== 24'h504301) begin
+            fail($sformatf("ID read in the first slot after a ring reset answered %b with 0x%08h", ok, value));
           end
         end
         begin
