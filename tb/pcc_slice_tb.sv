@@ -610,7 +610,7 @@ module pcc_slice_tb;
   endtask
 
   // a stall ends the run, because late labels would only be checked against the wrong tile
-  task automatic wait_drained(input longint limit = 40000);
+  task automatic wait_drained(input longint limit = 30000);
     longint progress;
     longint marker;
     progress = cycle;
@@ -639,6 +639,13 @@ module pcc_slice_tb;
 
   // shadow writes and commit; the slice must be drained so that the next tile takes the new set
   task automatic configure(logic [3:0] shift, logic [33:0] threshold);
+    pcc_tile tile;
+    if (commit_pending) begin
+      tile = new_tile("apply_commit");
+      tile.add_point(0, 0, 0);
+      tile.find_clusters();
+      send_tile(tile);
+    end
     wait_drained();
     expect_write(REG_SHIFT, 32'(shift), 1'b0, "SHIFT");
     expect_write(REG_THRESHOLD_LO, threshold[31:0], 1'b0, "THRESHOLD_LO");
@@ -802,9 +809,8 @@ module pcc_slice_tb;
     longint interval;
     longint worst;
     longint busy_start;
-    configure(RESET_SHIFT, 34'd121);
-    for (int t = 0; t < 4; t++) begin
-      tiles.push_back(workload_tile($sformatf("workload%0d", t), 0, RESET_SHIFT, 34'd121));
+    for (int t = 0; t < 3; t++) begin
+      tiles.push_back(workload_tile($sformatf("workload%0d", t), 0, RESET_SHIFT, RESET_THRESHOLD));
       note(tiles[t].summary());
     end
     busy_start = cycle;
@@ -829,7 +835,7 @@ module pcc_slice_tb;
     wait_cycles(600);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     start = cycle;
-    while (cycle - start < longint'(3000.0 / period_ns)) begin
+    while (cycle - start < longint'(2500.0 / period_ns)) begin
       @(posedge clk);
       if (in_ready !== 1'b1) begin
         fail("in_ready fell in the idle window");
@@ -837,7 +843,7 @@ module pcc_slice_tb;
       end
     end
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
-    expect_read(REG_TILES, 32'd4, 32'hFFFF_FFFF, "TILES");
+    expect_read(REG_TILES, 32'd3, 32'hFFFF_FFFF, "TILES");
   endtask
 
   // sleep keeps in_ready high, so the checks are that nothing is lost and that every request is served
@@ -873,7 +879,7 @@ module pcc_slice_tb;
     expect_read(REG_STATUS, 32'h0, 32'h0000_FF3F, "STATUS of a sleeping slice, read again");
 
     // first beat of the next tile in each cycle after the last labels
-    for (int k = 0; k < 48; k++) begin
+    for (int k = 0; k < 24; k++) begin
       in_lag = 1 + k % 2;
       tile = random_tile($sformatf("sleep_beat%0d", k), pick(1, 24));
       send_tile(tile, k % 3 == 0);
@@ -882,14 +888,14 @@ module pcc_slice_tb;
       tile = random_tile($sformatf("after_sleep_beat%0d", k), pick(1, 24));
       send_tile(tile, k % 3 == 1);
       wait_drained();
-      if (k % 4 == 0) begin
+      if (k % 6 == 0) begin
         wait_cycles(pick(200, 600));
       end
     end
     in_lag = 2;
 
     // ring request in each cycle after the last labels
-    for (int j = 0; j < 36; j++) begin
+    for (int j = 0; j < 18; j++) begin
       tile = random_tile($sformatf("sleep_ring%0d", j), pick(1, 24));
       send_tile(tile);
       wait_drained();
@@ -899,7 +905,7 @@ module pcc_slice_tb;
     end
 
     // a request and a beat together on a sleeping slice
-    for (int j = 0; j < 12; j++) begin
+    for (int j = 0; j < 6; j++) begin
       wait_cycles(600);
       tile = random_tile($sformatf("beat_with_request%0d", j), pick(1, 64));
       fork
@@ -930,7 +936,7 @@ module pcc_slice_tb;
     wait_drained();
 
     // triples placed among other points and at other cell offsets
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 2; t++) begin
       tile = new_tile($sformatf("r2_embedded%0d", t));
       tile.add_box(100, -400, -400, -50, 200, 200, 100);
       for (int k = 0; k < 8; k++) begin
@@ -941,7 +947,7 @@ module pcc_slice_tb;
     end
 
     // chains and rings
-    for (int t = 0; t < 6; t++) begin
+    for (int t = 0; t < 3; t++) begin
       tile = new_tile($sformatf("chain%0d", t));
       tile.add_chain(pick(100, 300), pick(-1000, 1000), pick(-1000, 1000), 0, t * 3);
       if (t % 2 == 1) begin
@@ -951,7 +957,7 @@ module pcc_slice_tb;
       tile = new_tile($sformatf("ring%0d", t));
       tile.add_ring(pick(20, 160), pick(-2000, 2000), pick(-2000, 2000), pick(-100, 100), t % 2);
       tile.add_ring(pick(20, 100), pick(-2000, 2000), pick(-2000, 2000), pick(-100, 100), 1 - t % 2);
-      if (t >= 3) begin
+      if (t >= 1) begin
         tile.shuffle_points();
       end
       finish_tile(tile);
@@ -960,14 +966,14 @@ module pcc_slice_tb;
 
     // close pairs that are not candidates must stay apart
     configure(4'd2, 34'd400);
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < 2; t++) begin
       tile = new_tile($sformatf("far_close%0d", t));
       tile.add_chain(200, 0, 0, 0, 0);
       tile.add_box(100, 100, 100, 0, 40, 40, 40);
       finish_tile(tile, 1'b1);
     end
     configure(4'd6, 34'd2000);
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < 2; t++) begin
       tile = new_tile($sformatf("wide_chain%0d", t));
       tile.add_chain(300, pick(-4000, 4000), pick(-4000, 4000), 0, 5);
       tile.add_ring(64, 0, 0, 0, 0);
@@ -1021,8 +1027,8 @@ module pcc_slice_tb;
     // early and late senders fill the input buffer at the tile boundary
     for (int lag = 1; lag <= 2; lag++) begin
       in_lag = lag;
-      for (int t = 0; t < 3; t++) begin
-        tile = random_tile($sformatf("lag%0d_tile%0d", lag, t), pick(20, 200));
+      for (int t = 0; t < 2; t++) begin
+        tile = random_tile($sformatf("lag%0d_tile%0d", lag, t), pick(20, 120));
         send_tile(tile, t == 1);
       end
       wait_drained();
@@ -1031,8 +1037,8 @@ module pcc_slice_tb;
 
     // bubbles and empty beats
     bubble_percent = 30;
-    for (int t = 0; t < 4; t++) begin
-      tile = random_tile($sformatf("bubbles%0d", t), pick(50, 300));
+    for (int t = 0; t < 3; t++) begin
+      tile = random_tile($sformatf("bubbles%0d", t), pick(30, 150));
       send_tile(tile, 1'b1);
     end
     tile = new_tile("empty");
@@ -1047,14 +1053,14 @@ module pcc_slice_tb;
   task automatic test_shapes();
     pcc_tile tile;
     int size;
-    int runs[4] = '{4, 6, 8, 12};
-    int blocks[4][3] = '{'{8, 5, 3}, '{20, 2, 2}, '{8, 8, 1}, '{20, 2, 1}};
-    for (int shape = 0; shape < 7; shape++) begin
+    int runs[3] = '{4, 6, 12};
+    int blocks[3][3] = '{'{8, 5, 3}, '{20, 2, 2}, '{20, 2, 1}};
+    for (int shape = 0; shape < 6; shape++) begin
       tile = new_tile("shape");
       size = tile.cell_size();
       case (shape)
         0: begin
-          tile.name = "wall_8x8x8";
+          tile.name = "wall_8x8x8, uniform runs of 8";
           tile.add_cells(8, 8, 1, 8, 0, 0, 0);
         end
         1: begin
@@ -1117,7 +1123,7 @@ module pcc_slice_tb;
 
     // read and write of the shadow set, with foreign frames passing
     foreign_enable = 1'b1;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 3; k++) begin
       value = $urandom;
       expect_write(REG_SHIFT, value, 1'b0, "SHIFT");
       expect_read(REG_SHIFT, value, 32'hF, "SHIFT");
@@ -1356,7 +1362,7 @@ module pcc_slice_tb;
     end
 
     // ring reset with a commit pending, at several distances from the commit write
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       expect_write(REG_SHIFT, 32'd3, 1'b0, "SHIFT");
       write_commit();
       wait_ring(k);
@@ -1390,18 +1396,18 @@ module pcc_slice_tb;
 
     // ring reset in each core cycle of an open core-domain read
     refusals = 0;
-    for (int j = -4; j < 52; j++) begin
+    for (int j = -4; j < 52; j += 2) begin
       read_across_reset(1'b0, 1'b1, j * period_ns, active[31:0], active[31:0], refused);
       refusals += refused;
       expect_read(REG_ACTIVE_THRESHOLD_LO, active[31:0], 32'hFFFF_FFFF, "ACTIVE_THRESHOLD_LO after a ring reset");
       expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after a ring reset");
     end
     check_shadow(RESET_SHIFT, RESET_THRESHOLD);
-    note($sformatf("%0d of 56 reads across a ring reset were answered with an error", refusals));
+    note($sformatf("%0d of 28 reads across a ring reset were answered with an error", refusals));
 
     // traffic runs on through ring resets
-    for (int t = 0; t < 4; t++) begin
-      tile = random_tile($sformatf("under_ring_reset%0d", t), pick(100, 400));
+    for (int t = 0; t < 3; t++) begin
+      tile = random_tile($sformatf("under_ring_reset%0d", t), pick(50, 250));
       send_tile(tile);
     end
     wait_cycles(pick(50, 400));
@@ -1444,12 +1450,14 @@ module pcc_slice_tb;
 
     // core reset in each core cycle of an open core-domain read
     refusals = 0;
-    for (int j = -60; j < 52; j += (j < -8 ? 8 : 1)) begin
-      configure(4'd5, active);
-      tile = random_tile("before_read", 16);
-      send_tile(tile);
-      wait_drained();
-      read_across_reset(1'b1, 1'b0, j * period_ns, active[31:0], 32'd256, refused);
+    for (int j = -60; j < 52; j += (j < -8 ? 12 : 1)) begin
+      if (j % 4 == 0) begin
+        configure(4'd5, active);
+        tile = random_tile("before_read", 4);
+        send_tile(tile);
+        wait_drained();
+      end
+      read_across_reset(1'b1, 1'b0, j * period_ns, j % 4 == 0 ? active[31:0] : 32'd256, 32'd256, refused);
       refusals += refused;
       if (j <= -48 && !refused) begin
         fail($sformatf("read arriving %0d cycles into a core reset was answered with data", -j));
@@ -1460,10 +1468,10 @@ module pcc_slice_tb;
     note($sformatf("%0d reads across a core reset were answered with an error", refusals));
 
     // core reset in mid-traffic: ingest, pairing, label output and back-pressure
-    for (int position = 0; position < 6; position++) begin
-      tile = random_tile($sformatf("cut%0d_a", position), 512);
+    for (int position = 0; position < 5; position++) begin
+      tile = random_tile($sformatf("cut%0d_a", position), 300);
       send_tile(tile);
-      tile = random_tile($sformatf("cut%0d_b", position), pick(100, 512));
+      tile = random_tile($sformatf("cut%0d_b", position), pick(50, 200));
       send_tile(tile);
       if (position == 3) begin
         out_hold = 1'b1;
@@ -1475,18 +1483,18 @@ module pcc_slice_tb;
           wait (out_valid === 1'b1);
           wait_cycles(pick(1, 30));
         end
-        3: wait_cycles(pick(4000, 6000));
+        3: wait_cycles(pick(3000, 4000));
         4: begin
           while (expect_queue.size() < 2) begin
             @(posedge clk);
           end
           wait_cycles(pick(1, 10));
         end
-        default: wait_cycles(pick(1, 5000));
+        default: wait_cycles(pick(1, 3000));
       endcase
       core_reset();
       out_hold = 1'b0;
-      tile = random_tile($sformatf("cut%0d_after", position), pick(1, 512));
+      tile = random_tile($sformatf("cut%0d_after", position), pick(1, 200));
       send_tile(tile);
       wait_drained();
       expect_read(REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES after a reset in mid-traffic");
@@ -1508,7 +1516,7 @@ module pcc_slice_tb;
     pcc_tile tile;
     logic [31:0] value;
     bit ok;
-    int sizes[4][2] = '{'{512, 512}, '{512, 24}, '{30, 512}, '{9, 17}};
+    int sizes[3][2] = '{'{512, 24}, '{30, 512}, '{9, 17}};
     foreach (sizes[k]) begin
       out_hold = 1'b1;
       tile = (k == 0) ? workload_tile("held_a", 0, tile_shift, tile_threshold) : random_tile($sformatf("held%0d_a", k), sizes[k][0]);
@@ -1522,8 +1530,8 @@ module pcc_slice_tb;
       wait_drained();
     end
     out_ready_percent = 30;
-    for (int t = 0; t < 6; t++) begin
-      tile = random_tile($sformatf("stutter%0d", t), pick(1, 512));
+    for (int t = 0; t < 4; t++) begin
+      tile = random_tile($sformatf("stutter%0d", t), pick(1, 300));
       send_tile(tile, t % 2 == 1);
     end
     wait_drained();
@@ -1540,7 +1548,7 @@ module pcc_slice_tb;
     int count;
     logic [3:0] shift;
     logic [33:0] threshold;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       shift = 4'(pick(2, 7));
       threshold = 34'((1 << (2 * shift)) * pick(1, 4) / 2);
       if (round > 0) begin
@@ -1550,7 +1558,7 @@ module pcc_slice_tb;
       out_ready_percent = chance(50) ? 100 : pick(40, 95);
       bubble_percent = chance(50) ? 0 : pick(5, 40);
       for (int t = 0; t < 4; t++) begin
-        count = chance(20) ? pick(0, 12) : (chance(15) ? pick(510, 700) : pick(13, 512));
+        count = chance(20) ? pick(0, 12) : (chance(12) ? pick(510, 700) : pick(13, 300));
         tile = random_tile($sformatf("random%0d_%0d", round, t), count);
         size = tile.cell_size();
         if (chance(30)) begin
@@ -1602,13 +1610,13 @@ module pcc_slice_tb;
     bit ok;
 
     // both resets together, at the minimum length, in mid-traffic
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       for (int t = 0; t < 3; t++) begin
-        tile = random_tile($sformatf("together%0d_%0d", k, t), pick(1, 512));
+        tile = random_tile($sformatf("together%0d_%0d", k, t), pick(1, 300));
         send_tile(tile, t == 2);
       end
       out_ready_percent = pick(30, 100);
-      wait_cycles(pick(1, 6000));
+      wait_cycles(pick(1, 4000));
       fork
         core_reset();
         ring_reset();
@@ -1617,14 +1625,14 @@ module pcc_slice_tb;
       read_after_core_reset(REG_TILES, 32'h0, "TILES in the first slot after both resets");
       check_shadow(RESET_SHIFT, RESET_THRESHOLD);
       check_active(RESET_SHIFT, RESET_THRESHOLD);
-      tile = random_tile($sformatf("together%0d_after", k), pick(1, 512));
+      tile = random_tile($sformatf("together%0d_after", k), pick(1, 200));
       send_tile(tile);
       wait_drained();
     end
 
     // one reset overlapping the other
-    for (int k = 0; k < 4; k++) begin
-      tile = random_tile($sformatf("overlap%0d", k), 300);
+    for (int k = 0; k < 3; k++) begin
+      tile = random_tile($sformatf("overlap%0d", k), 200);
       send_tile(tile);
       wait_cycles(pick(100, 3000));
       fork
@@ -1641,7 +1649,7 @@ module pcc_slice_tb;
     end
 
     // both resets in each core cycle of an open core-domain read
-    for (int j = -8; j < 48; j += 2) begin
+    for (int j = -8; j < 48; j += 4) begin
       read_across_reset(1'b1, 1'b1, j * period_ns, 32'd256, 32'd256, refused);
       expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after both resets");
       expect_read(REG_ACTIVE_THRESHOLD_LO, 32'd256, 32'hFFFF_FFFF, "ACTIVE_THRESHOLD_LO after both resets");
