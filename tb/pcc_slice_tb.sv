@@ -293,6 +293,7 @@ module pcc_slice_tb;
   int      previous_in_id = -1;
   frame_t  previous_in_frame = '0;
   int      foreign_frames = 0;
+  int      forwarded_refusals = 0;
 
   initial begin
     foreach (pass_node[v]) begin
@@ -430,8 +431,6 @@ module pcc_slice_tb;
   end
 
   // a refused request may be passed on with a node field that no later slice takes
-  int forwarded_refusals = 0;
-
   function automatic bit untaken(logic [3:0] node);
     int field;
     field = node;
