@@ -70,7 +70,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=sleep",
+   "+test=chains",
+   "+test=ingest",
+   "+test=registers",
+   "+test=ring_reset",
+   "+test=core_reset",
+   "+test=backpressure",
+   "+test=interleave",
+   "+test=random",
+   "+test=resets"
   ]
  },
  "spec": "doc/plan.rst",
