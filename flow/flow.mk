@@ -60,6 +60,9 @@ LEVEL_BLACKBOXES :=
 LEVEL_PARAMETERS := LANES=$(LANES)
 endif
 
+# settings and targets of one level alone
+-include $(FLOW_REPO)/flow/$(LEVEL)/level.mk
+
 # stock flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \

@@ -1,0 +1,1 @@
+# clock-domain crossings and resets
