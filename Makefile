@@ -37,6 +37,7 @@ check-floorplan:
 	for level in $(LEVELS); do bash scripts/check_floorplan.sh $$level || exit 1; done
 
 include model/murphi/model.mk
+-include scripts/reports.mk
 
 signoff:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done

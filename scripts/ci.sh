@@ -42,7 +42,7 @@ flow() {
 step lock signoff lock
 # mutants join once every bench run passes: a mutant is only caught against a passing bench
 for level in pcc_slice pcc_top; do
-  step "$level-function" signoff_only "$level" lock,design,bench function
+  step "$level-function" signoff_only "$level" lock,design,bench,goals function
 done
 
 step pcc_slice-route flow route LEVEL=pcc_slice
