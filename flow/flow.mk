@@ -71,6 +71,7 @@ export FLOW_REPO
 export FLOW_SDC
 export FLOW_TEST_PORTS_FREE = 1
 export LANES
+export SCAN_REPORT = $(FLOW_BUILD)/results/scan_chains.json
 
 .PHONY: synth floorplan place cts route final views clean
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -99,10 +100,10 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard $(FLOW_REPO)/flow/$(LEVEL)/*.tcl) $(FLOW_REPO)/flow/common/tapcell.tcl $(FLOW_REPO)/flow/common/scan_swap.tcl $(FLOW_CONFIG)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_REPO)/flow/common/scan_stitch.tcl $(FLOW_REPO)/flow/common/repair_place.tcl
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPO)/flow/common/clock_wires.tcl $(FLOW_REPO)/flow/common/post_cts.tcl
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb

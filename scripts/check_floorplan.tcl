@@ -253,8 +253,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode > 3} continue
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr high
       break
@@ -331,12 +334,95 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops outside synchronizers"
 verdict scan_enable [expr {$enable_wrong == 0}] "$enable_wrong scan flops or clock gates without their test enable"
-set stitched [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
-if {$stitched} {
-  verdict chains [expr {$open_inputs == 0}] "$open_inputs scan inputs open"
-} else {
-  puts "NOTE chains: not stitched yet, $open_inputs scan inputs open"
+verdict chains_closed [expr {$open_inputs == 0}] "$open_inputs scan inputs open"
+
+# chains: from each scan_in through buffers and scan flops to its own scan_out
+# the scan inputs and output ports that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set inverted 0
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net inverted
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {[regexp {^INV} $master] ? !$inverted : $inverted}]]
+        }
+      }
+    }
+  }
+  return $found
 }
+set chain_flops 0
+set chains_wrong {}
+set lengths {}
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { $term getName }]] {
+  if {![regexp {^scan_in\[(\d+)\]$} $bterm -> chain]} continue
+  set net [[$block findBTerm $bterm] getNet]
+  set length 0
+  set inversions 0
+  set end ""
+  set clocks {}
+  while {$net ne "NULL" && $length <= 100000} {
+    set loads [scan_loads $net]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $flops] == 1 && [llength $ports] == 0} {
+      lassign [lindex $flops 0] kind inst inverted
+      incr length
+      incr inversions [expr {$inverted + 1}]
+      dict set clocks [[[$inst findITerm CLK] getNet] getName] 1
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      if {[llength $flops] == 0 && [llength $ports] == 1} {
+        lassign [lindex $ports 0] kind end inverted
+        incr inversions $inverted
+      }
+      break
+    }
+  }
+  incr chain_flops $length
+  lappend lengths "$chain:$length"
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend chains_wrong "chain $chain ends at '$end' after $length flops"
+  }
+  puts "NOTE chain $chain: $length flops, $inversions inversions, ends at $end"
+}
+verdict chains [expr {[llength $chains_wrong] == 0 && $chain_flops == $scan}] \
+  "$chain_flops of $scan scan flops on chains ([join $lengths {, }]) [join $chains_wrong {; }]"
+
+# scan enable tree of buffers and inverters: no driver on it carries more than 64 loads
+set widest 0
+set tree_buffers 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set loads [expr {[llength [$net getITerms]] - ([$net getFirstOutput] ne "NULL")}]
+  set widest [expr {max($widest, $loads)}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+verdict scan_enable_tree [expr {$widest <= 64}] "$tree_buffers buffers under scan_en, at most $widest loads on one net"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

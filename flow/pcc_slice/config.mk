@@ -33,6 +33,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pcc_slice/pdn.tcl
 
 # placement
+# Chain n runs from scan_in[n] to scan_out[n] on the clock named after it.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk 4 ring_clk
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.68
 export DONT_BUFFER_PORTS = 0
