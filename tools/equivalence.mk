@@ -9,6 +9,7 @@
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/equivalence
 EQUIV_LIBS = $(SLOW_CELL_LIBS) $(LEVEL_LIBS)
 EQUIV_WALL ?= 1800
+EQUIV_DROP_PORTS ?= scan_out
 empty :=
 comma := ,
 space := $(empty) $(empty)
@@ -24,12 +25,32 @@ equivalence-inputs: $(MISSING_STAGE)
 	STAGE_ODB=$(STAGE_ODB) STAGE_VERILOG=$(EQUIV_DIR)/net/net.v \
 	  $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_verilog.tcl > $(EQUIV_DIR)/net.log 2>&1
 
-# layout: the stage keeps every register under its name, so the proof pairs them
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(EQUIV_DIR)/net/syn.v
+# The stitched chains drive the scan outputs, which the synthesized netlist ties low. Both
+# netlists of the layout proof keep them as inner wires, so that they are left unseen.
+	for port in $(EQUIV_DROP_PORTS); do \
+	  PORT=$$port perl -0pi -e 'my $$p = $$ENV{PORT}; s/(module\s+\S+\s*\([^;]*?),\s*\Q$$p\E(?=\s*[,)])/$$1/; s/^(\s*)output(\s+\[[^\]]*\])?\s+\Q$$p\E;/$$1wire$$2 $$p;/m' \
+	    $(EQUIV_DIR)/net/syn.v $(EQUIV_DIR)/net/net.v || exit 1; \
+	done
+
+# layout: the stage keeps every register under its name, so the proof pairs them. The
+# chains add readers to the flops that launch crossings (their scan inputs, unused while
+# scan_en is low), which the control rule takes for new hazards, so it is off here as in
+# the proof against the RTL.
 eqcheck-layout: equivalence-inputs
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) syn/syn.v net/net.v --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  --paired --const scan_en=0 --const test_mode=0 --clock clk --clock ring_clk \
-	  --threads $(FLOW_THREADS) --wall 900 --report layout.json > layout.log 2>&1; \
-	  status=$$?; tail -4 layout.log; exit $$status
+	( echo "input_paths: ['net/syn.v', 'net/net.v']"; \
+	  echo "verilog_design1_top: '$(LEVEL)'"; \
+	  echo "verilog_design2_top: '$(LEVEL)'"; \
+	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'layout.json'"; \
+	  echo "log_file: 'layout.log'" ) > $(EQUIV_DIR)/layout.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) layout.yaml > layout_run.log 2>&1; status=$$?; tail -4 layout_run.log; exit $$status
 
 # synthesis: the reference is written from the RTL, and the job follows the reference's help
 eqcheck-rtl: equivalence-inputs
