@@ -1,6 +1,7 @@
 # All pins on the north edge on M5: ring and test at the west end, points west of the
-# middle, the core clock and reset at the middle, labels east of it, ring out and scan
-# out at the east end.
+# middle, the core clock, reset and in_valid at the middle, labels east of it, ring out
+# and scan out at the east end. in_valid stands beside the clock because it reaches the
+# root clock gate in its own cycle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -40,8 +41,8 @@ proc put_pins {names x y pitch} {
 }
 
 set west [group $block {ring_clk ring_rst_n ring_in_valid ring_in_frame* scan_en test_mode scan_in*}]
-set points [group $block {in_valid in_ready in_last in_keep* in_point*}]
-set middle_pins [group $block {rst_n clk}]
+set points [group $block {in_ready in_last in_keep* in_point*}]
+set middle_pins [group $block {in_valid rst_n clk}]
 set labels [group $block {out_valid out_ready out_last out_keep* out_label*}]
 set east [group $block {ring_out_valid ring_out_frame* scan_out*}]
 
