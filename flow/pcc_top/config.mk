@@ -39,12 +39,14 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree
-# Large LVT buffers and a skew bound: the builder otherwise spends skew on timing.
-export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+# The trunks and their H-trees to the slice pins are built by script and kept. The tree
+# builder grows the register taps below them, and the registers are then matched to the
+# slices' own insertion.
+export PRE_CTS_TCL = $(FLOW_DIR)/pcc_top/clock_trunk.tcl
+export CTS_ARGS = -max_skew 20 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/pcc_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing: signals on M1 to M7, power on M8 and M9
