@@ -39,7 +39,10 @@ check-floorplan:
 include model/murphi/model.mk
 -include scripts/reports.mk
 
+# every level is rebuilt from its RTL where it is out of date, the slice with its hand-off
 signoff:
+	$(FLOW) handoff LEVEL=pcc_slice
+	$(FLOW) final LEVEL=pcc_top
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
 
 clean:

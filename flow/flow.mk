@@ -1,6 +1,7 @@
 # Layout flow of one level: make -f flow/flow.mk TARGET LEVEL=pcc_slice|pcc_top
 # Stages: synth floorplan place cts route final. Reports on a saved stage (STAGE=3_place):
-# timing, check-floorplan, def, image. Slice views for the top: views.
+# timing, check-floorplan, def, image. Slice views for the top: views; every hand-off
+# file of a finished level: handoff.
 
 LEVEL ?= pcc_slice
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -111,7 +112,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/results/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f $(FLOW_REPO)/flow/flow.mk def LEVEL=$(LEVEL) STAGE=6_final
 
 clean:
@@ -157,23 +160,36 @@ check-floorplan: $(MISSING_STAGE)
 	grep -E "^(PASS|FAIL|NOTE|FLOORPLAN)" $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt
 	grep -q "^FLOORPLAN CHECK PASS" $(FLOW_REPORTS)/$(STAGE)_floorplan.rpt
 
-# views of the slice for the top, from its clock tree stage for now
-VIEW_STAGE ?= 4_cts
+# views of the slice for the top, from the finished layout with extracted wires
+VIEW_STAGE ?= 6_final
 VIEW_CLOCKS ?= propagated
+VIEW_WIRES ?= $(if $(filter 5_route 6_final,$(VIEW_STAGE)),extracted,placement)
 VIEW_DIR := $(FLOW_BUILD)/views
 TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VIEW_ODB := $(FLOW_RESULTS)/$(VIEW_STAGE).odb
+view_session = env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(VIEW_ODB) VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_WIRES=$(VIEW_WIRES) \
+  VIEW_NAME=$(LEVEL)_$(1) VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_$(1).lib VIEW_SPEF=$(VIEW_DIR)/$(LEVEL)_$(1).spef \
+  VIEW_LIBS='$(2) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_$(1).log 2>&1
 views: $(if $(wildcard $(VIEW_ODB)),,$(VIEW_ODB))
 	mkdir -p $(VIEW_DIR)
-	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_slow VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_slow.lib \
-	VIEW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS)' VIEW_LEF=$(VIEW_DIR)/$(LEVEL).lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_slow.log 2>&1
-	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_fast VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_fast.lib \
-	VIEW_LIBS='$(FAST_CELL_LIBS) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_fast.log 2>&1
-	env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(FLOW_RESULTS)/$(VIEW_STAGE).odb VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_NAME=$(LEVEL)_typ VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_typ.lib \
-	VIEW_LIBS='$(TYP_CELL_LIBS) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_typ.log 2>&1
+	$(call view_session,slow,$(SLOW_CELL_LIBS),VIEW_LEF=$(VIEW_DIR)/$(LEVEL).lef VIEW_VERILOG=$(VIEW_DIR)/$(LEVEL).v)
+	$(call view_session,fast,$(FAST_CELL_LIBS))
+	$(call view_session,typ,$(TYP_CELL_LIBS))
+
+# hand-off of the finished level: GDS, LEF, Liberty and SPEF of each corner, netlist, SDC
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk views LEVEL=$(LEVEL) VIEW_STAGE=6_final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).v $(HANDOFF_DIR)/
+	for corner in slow fast typ; do \
+	  cp $(VIEW_DIR)/$(LEVEL)_$$corner.lib $(VIEW_DIR)/$(LEVEL)_$$corner.spef $(HANDOFF_DIR)/ || exit 1; \
+	done
+	cp $(FLOW_REPO)/constraints/$(LEVEL)_*.sdc $(FLOW_REPO)/constraints/pcc_common.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # equivalence of a saved stage with the RTL
 include $(FLOW_REPO)/tools/equivalence.mk

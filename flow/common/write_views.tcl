@@ -10,8 +10,20 @@ if {$::env(VIEW_CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_WIRES) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+
+# hand-off files of the corner
+if {[info exists ::env(VIEW_SPEF)]} {
+  write_spef $::env(VIEW_SPEF)
+}
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+if {[info exists ::env(VIEW_VERILOG)]} {
+  write_verilog $::env(VIEW_VERILOG)
 }
