@@ -9,6 +9,7 @@ module pcc_lookup
   input  logic             start,
   input  logic [9:0]       point_count,
   input  logic [9:0]       run_count,
+  input  logic [1:0][6:0]  spill,
 
   output logic             cand_valid,
   input  logic             cand_ready,
@@ -31,6 +32,7 @@ module pcc_lookup
   localparam int PREVIOUS = LANES - 1;
   localparam int CONFIRM_DEPTH = 12;
   localparam int OUT_DEPTH = 8;
+  localparam int PROBE_DEPTH = 4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -41,7 +43,7 @@ module pcc_lookup
     FINISHED
   } state_t;
 
-  // one bucket probe in flight
+  // one bucket probe; probes counts the words read past the home word
   typedef struct packed {
     logic       valid;
     logic [23:0] key;
@@ -50,6 +52,12 @@ module pcc_lookup
     logic [3:0] ignore;
     logic [6:0] probes;
   } probe_t;
+
+  typedef struct packed {
+    logic [23:0] key;
+    logic [6:0]  word;
+    logic [5:0]  tag;
+  } queued_t;
 
   // confirm queue entry, a candidate run or the end of a batch
   typedef struct packed {
@@ -67,6 +75,7 @@ module pcc_lookup
 
   logic [9:0] point_total;
   logic [9:0] run_total;
+  logic [1:0][6:0] spill_limit;
   state_t     state;
 
   // home queue
@@ -92,35 +101,45 @@ module pcc_lookup
   logic [23:0] home_key;
   logic [8:0]  home_run;
   logic [9:0]  home_stop;
-  logic [7:0]  home_bucket;
-  logic [5:0]  home_tag;
-  logic [7:0]  load_bucket;
-  logic [5:0]  load_tag;
   logic [2:0]  slot;
   logic [PREVIOUS-1:0]          previous_valid;
   logic [PREVIOUS-1:0][23:0]    previous_key;
   logic [PREVIOUS-1:0][2:0][2:0] previous_delta;
 
   // probe pipeline
-  probe_t [1:0] generated;
-  logic         generated_self;
-  logic         generated_token;
-  probe_t [1:0] g_probe;
-  logic         g_self;
-  logic [8:0]   g_self_run;
-  logic [23:0]  g_self_key;
-  logic         g_token;
-  probe_t [1:0] r_probe;
-  logic         r_self;
-  logic [8:0]   r_self_run;
-  logic [23:0]  r_self_key;
-  logic         r_token;
-  probe_t [1:0] retry;
-  logic [1:0]   retry_valid;
-  logic         retry_issue;
-  logic         retry_wait;
-  logic         generate_step;
-  logic         pipeline_empty;
+  logic [1:0]       generated_valid;
+  logic [1:0][23:0] generated_key;
+  logic [1:0][7:0]  generated_bucket;
+  logic [1:0][5:0]  generated_tag;
+  logic             generated_self;
+  logic             generated_token;
+  logic             g_self;
+  logic [8:0]       g_self_run;
+  logic [23:0]      g_self_key;
+  logic             g_token;
+  probe_t [1:0]     r_probe;
+  logic             r_self;
+  logic [8:0]       r_self_run;
+  logic [23:0]      r_self_key;
+  logic             r_token;
+  logic             generate_step;
+  logic             pipeline_empty;
+  logic [4:0]       pending;
+  logic             credit;
+
+  // probe queues and retries, one of each for every register file
+  queued_t [1:0][PROBE_DEPTH-1:0] probe_queue;
+  logic [1:0][1:0]  probe_head;
+  logic [1:0][1:0]  probe_tail;
+  logic [1:0][2:0]  probe_count;
+  logic [1:0][1:0]  probe_push;
+  probe_t [1:0][1:0] retry_queue;
+  logic [1:0]       retry_head;
+  logic [1:0]       retry_tail;
+  logic [1:0][1:0]  retry_count;
+  logic [1:0]       issue_retry;
+  logic [1:0]       issue_pop;
+  probe_t [1:0]     issued;
 
   logic [2:0]            push_valid;
   confirm_t [2:0]        push_entry;
@@ -152,8 +171,8 @@ module pcc_lookup
   logic        out_push;
   candidate_t  out_entry;
 
-  // neighbor offsets: those that flip the bucket parity, then those that keep it
-  function automatic logic [2:0][1:0] flip_offset(input logic [2:0] index);
+  // the 13 forward offsets, two for each slot and one for the last
+  function automatic logic [2:0][1:0] first_offset(input logic [2:0] index);
     case (index)
       3'd0: return {2'sd1, 2'sd0, 2'sd0};
       3'd1: return {2'sd1, -2'sd1, -2'sd1};
@@ -165,7 +184,7 @@ module pcc_lookup
     endcase
   endfunction
 
-  function automatic logic [2:0][1:0] same_offset(input logic [2:0] index);
+  function automatic logic [2:0][1:0] second_offset(input logic [2:0] index);
     case (index)
       3'd0: return {2'sd1, 2'sd0, -2'sd1};
       3'd1: return {2'sd1, 2'sd0, 2'sd1};
@@ -181,14 +200,6 @@ module pcc_lookup
   endfunction
 
   // offsets are {dz, dy, dx}, each -1, 0 or +1 in two bits
-  function automatic logic [7:0] offset_bucket(input logic [2:0][1:0] offset);
-    return widen(offset[0]) + 8'd195 * widen(offset[1]) + 8'd17 * widen(offset[2]);
-  endfunction
-
-  function automatic logic [5:0] offset_tag(input logic [1:0] dy, input logic [1:0] dz);
-    return {{4{dy[1]}}, dy} + 6'd5 * {{4{dz[1]}}, dz};
-  endfunction
-
   function automatic logic [23:0] offset_key(input logic [23:0] key, input logic [2:0][1:0] offset);
     logic [7:0] x;
     logic [7:0] y;
@@ -255,6 +266,7 @@ module pcc_lookup
     if (start) begin
       point_total <= point_count;
       run_total <= run_count;
+      spill_limit <= spill;
     end
   end
 
@@ -306,17 +318,11 @@ module pcc_lookup
   assign home_ready = home_count >= 3'd2 || (home_count == 3'd1 && home_index + 10'd1 == run_total);
   assign home_stop_next = (home_index + 10'd1 == run_total) ? point_total : {1'b0, home_next_start};
 
-  pcc_run_hash u_hash (
-    .key    (home_head_key),
-    .bucket (load_bucket),
-    .tag    (load_tag)
-  );
-
   // batch and home sequencing
-  assign pipeline_empty = !g_probe[0].valid && !g_probe[1].valid && !g_self && !g_token
-                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && retry_valid == '0
-                       && q_push_valid == '0;
-  assign generate_step = state == GENERATE && retry_valid == '0 && confirm_count <= 4'd4;
+  assign pipeline_empty = probe_count == '0 && retry_count == '0 && !g_self && !g_token
+                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && q_push_valid == '0;
+  assign generate_step = state == GENERATE && credit
+                      && probe_count[0] <= 3'(PROBE_DEPTH - 2) && probe_count[1] <= 3'(PROBE_DEPTH - 2);
   assign home_pop = generate_step && slot == 3'd6 && home_stop <= batch_base + 10'(LANES);
 
   always_ff @(posedge clk) begin
@@ -388,8 +394,6 @@ module pcc_lookup
       home_key <= home_head_key;
       home_run <= home_index[8:0];
       home_stop <= home_stop_next;
-      home_bucket <= load_bucket;
-      home_tag <= load_tag;
     end
     if (state == HOME_LOAD) begin
       for (int j = 0; j < PREVIOUS; j++) begin
@@ -401,59 +405,89 @@ module pcc_lookup
     end
   end
 
-  // probe generation, two neighbor cells a cycle in opposite register files
+  // probe generation, two neighbor cells a cycle
   always_comb begin
-    logic [2:0][1:0] flip;
-    logic [2:0][1:0] same;
-    logic            flip_covered;
-    logic            same_covered;
+    logic [2:0][1:0] first;
+    logic [2:0][1:0] second;
+    logic            first_covered;
+    logic            second_covered;
     logic            self_covered;
-    logic [7:0]      flip_bucket;
-    logic [7:0]      same_bucket;
-    flip = flip_offset(slot);
-    same = same_offset(slot);
-    flip_covered = 1'b0;
-    same_covered = 1'b0;
+    first = first_offset(slot);
+    second = second_offset(slot);
+    first_covered = 1'b0;
+    second_covered = 1'b0;
     self_covered = 1'b0;
     for (int j = 0; j < PREVIOUS; j++) begin
-      flip_covered = flip_covered || (previous_valid[j] && covered(previous_delta[j], flip));
-      same_covered = same_covered || (previous_valid[j] && covered(previous_delta[j], same));
+      first_covered = first_covered || (previous_valid[j] && covered(previous_delta[j], first));
+      second_covered = second_covered || (previous_valid[j] && covered(previous_delta[j], second));
       self_covered = self_covered || (previous_valid[j] && covered(previous_delta[j], '0));
     end
-    flip_bucket = home_bucket + offset_bucket(flip);
-    same_bucket = home_bucket + offset_bucket(same);
-    generated = '0;
-    generated[flip_bucket[0]].valid = !flip_covered;
-    generated[flip_bucket[0]].key = offset_key(home_key, flip);
-    generated[flip_bucket[0]].word = flip_bucket[7:1];
-    generated[flip_bucket[0]].tag = home_tag + offset_tag(flip[1], flip[2]);
-    generated[same_bucket[0]].valid = slot != 3'd6 && !same_covered;
-    generated[same_bucket[0]].key = offset_key(home_key, same);
-    generated[same_bucket[0]].word = same_bucket[7:1];
-    generated[same_bucket[0]].tag = home_tag + offset_tag(same[1], same[2]);
+    generated_valid[0] = !first_covered;
+    generated_valid[1] = slot != 3'd6 && !second_covered;
+    generated_key[0] = offset_key(home_key, first);
+    generated_key[1] = offset_key(home_key, second);
     generated_self = slot == 3'd6 && !self_covered;
     generated_token = state == DRAIN && pipeline_empty && confirm_count <= 4'd4;
   end
 
+  pcc_run_hash u_hash0 (
+    .key    (generated_key[0]),
+    .bucket (generated_bucket[0]),
+    .tag    (generated_tag[0])
+  );
+
+  pcc_run_hash u_hash1 (
+    .key    (generated_key[1]),
+    .bucket (generated_bucket[1]),
+    .tag    (generated_tag[1])
+  );
+
+  // the hash picks the register file, so both probes of a slot may queue for one file
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      for (int p = 0; p < 2; p++) begin
+        probe_push[f][p] = generate_step && generated_valid[p] && generated_bucket[p][0] == f[0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      g_probe <= '0;
-      g_self <= 1'b0;
-      g_token <= 1'b0;
-    end else if (start) begin
-      g_probe <= '0;
-      g_self <= 1'b0;
-      g_token <= 1'b0;
-    end else if (retry_wait) begin
-      g_probe <= g_probe;
-    end else if (generate_step) begin
-      g_probe <= generated;
-      g_self <= generated_self;
-      g_token <= 1'b0;
+    if (!rst_n || start) begin
+      probe_head <= '0;
+      probe_tail <= '0;
+      probe_count <= '0;
     end else begin
-      g_probe <= '0;
+      for (int f = 0; f < 2; f++) begin
+        probe_tail[f] <= probe_tail[f] + {1'b0, probe_push[f][0]} + {1'b0, probe_push[f][1]};
+        probe_head[f] <= probe_head[f] + {1'b0, issue_pop[f]};
+        probe_count[f] <= probe_count[f] + {2'd0, probe_push[f][0]} + {2'd0, probe_push[f][1]} - {2'd0, issue_pop[f]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      if (probe_push[f][0]) begin
+        probe_queue[f][probe_tail[f]] <= '{key: generated_key[0], word: generated_bucket[0][7:1], tag: generated_tag[0]};
+      end
+      if (probe_push[f][1]) begin
+        probe_queue[f][probe_tail[f] + {1'b0, probe_push[f][0]}] <= '{key: generated_key[1], word: generated_bucket[1][7:1], tag: generated_tag[1]};
+      end
+    end
+  end
+
+  // self run and batch end, beside the probes
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
       g_self <= 1'b0;
-      g_token <= generated_token;
+      g_token <= 1'b0;
+      r_self <= 1'b0;
+      r_token <= 1'b0;
+    end else begin
+      g_self <= generate_step && generated_self;
+      g_token <= !generate_step && generated_token;
+      r_self <= g_self;
+      r_token <= g_token;
     end
   end
 
@@ -462,46 +496,55 @@ module pcc_lookup
       g_self_run <= home_run;
       g_self_key <= home_key;
     end
+    r_self_run <= g_self_run;
+    r_self_key <= g_self_key;
   end
 
-  // bucket reads, a retry takes the cycle and holds the generated probes
-  assign retry_wait = retry_valid != '0;
-  assign retry_issue = retry_wait && confirm_count <= 4'd6;
+  // Every read may push one confirm two cycles later, so a read or a slot is
+  // issued only while the confirm queue has room for all pushes in flight.
+  always_comb begin
+    pending = {1'b0, confirm_count};
+    for (int e = 0; e < 3; e++) begin
+      pending = pending + {4'd0, q_push_valid[e]};
+    end
+    pending = pending + {4'd0, r_probe[0].valid} + {4'd0, r_probe[1].valid} + {4'd0, r_self || r_token} + {4'd0, g_self || g_token};
+  end
 
+  assign credit = pending <= 5'(CONFIRM_DEPTH - 3);
+
+  // bucket reads; a retry goes first, and a file takes new probes only with no retry waiting
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      hist_ren[f] = retry_wait ? retry_issue && retry_valid[f] : g_probe[f].valid;
-      hist_raddr[f] = !hist_ren[f] ? '0 : retry_wait ? retry[f].word : g_probe[f].word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      r_probe <= '0;
-      r_self <= 1'b0;
-      r_token <= 1'b0;
-    end else if (start) begin
-      r_probe <= '0;
-      r_self <= 1'b0;
-      r_token <= 1'b0;
-    end else if (retry_wait) begin
-      for (int f = 0; f < 2; f++) begin
-        r_probe[f] <= retry[f];
-        r_probe[f].valid <= retry_issue && retry_valid[f];
+      issue_retry[f] = credit && retry_count[f] != 0;
+      issue_pop[f] = credit && retry_count[f] == 0 && probe_count[f] != 0;
+      issued[f] = retry_queue[f][retry_head[f]];
+      if (!issue_retry[f]) begin
+        issued[f] = '{valid: 1'b0, key: probe_queue[f][probe_head[f]].key, word: probe_queue[f][probe_head[f]].word,
+                      tag: probe_queue[f][probe_head[f]].tag, ignore: 4'd0, probes: 7'd0};
       end
-      r_self <= 1'b0;
-      r_token <= 1'b0;
-    end else begin
-      r_probe <= g_probe;
-      r_self <= g_self;
-      r_token <= g_token;
+      issued[f].valid = issue_retry[f] || issue_pop[f];
+      hist_ren[f] = issued[f].valid;
+      hist_raddr[f] = issued[f].valid ? issued[f].word : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!retry_wait) begin
-      r_self_run <= g_self_run;
-      r_self_key <= g_self_key;
+    if (!rst_n || start) begin
+      r_probe[0].valid <= 1'b0;
+      r_probe[1].valid <= 1'b0;
+    end else begin
+      r_probe[0].valid <= issued[0].valid;
+      r_probe[1].valid <= issued[1].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      r_probe[f].key <= issued[f].key;
+      r_probe[f].word <= issued[f].word;
+      r_probe[f].tag <= issued[f].tag;
+      r_probe[f].ignore <= issued[f].ignore;
+      r_probe[f].probes <= issued[f].probes;
     end
   end
 
@@ -534,7 +577,7 @@ module pcc_lookup
       if (match != first) begin
         retry_set[f] = r_probe[f].valid;
         retry_next[f].ignore = r_probe[f].ignore | first;
-      end else if (full && r_probe[f].probes != 7'd127) begin
+      end else if (full && r_probe[f].probes != spill_limit[f]) begin
         retry_set[f] = r_probe[f].valid;
         retry_next[f].word = r_probe[f].word + 7'd1;
         retry_next[f].ignore = '0;
@@ -547,21 +590,26 @@ module pcc_lookup
     push_entry[2].key = r_self_key;
   end
 
+  // at most one read of a file is in flight while a retry waits, so two entries suffice
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retry_valid <= '0;
-    end else if (start) begin
-      retry_valid <= '0;
-    end else if (retry_wait && !retry_issue) begin
-      retry_valid <= retry_valid;
+    if (!rst_n || start) begin
+      retry_head <= '0;
+      retry_tail <= '0;
+      retry_count <= '0;
     end else begin
-      retry_valid <= retry_set;
+      for (int f = 0; f < 2; f++) begin
+        retry_tail[f] <= retry_tail[f] ^ retry_set[f];
+        retry_head[f] <= retry_head[f] ^ issue_retry[f];
+        retry_count[f] <= retry_count[f] + {1'b0, retry_set[f]} - {1'b0, issue_retry[f]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!retry_wait || retry_issue) begin
-      retry <= retry_next;
+    for (int f = 0; f < 2; f++) begin
+      if (retry_set[f]) begin
+        retry_queue[f][retry_tail[f]] <= retry_next[f];
+      end
     end
   end
 

@@ -29,6 +29,12 @@ package pcc_pkg;
   localparam int HIST_WORD_W = 64;
   localparam int HIST_ADDR_W = 7;
 
+  // run hash: bit i is the parity of the key bits in mask i, bits 7:0 the bucket, 13:8 the tag
+  localparam logic [13:0][23:0] RUN_HASH_MASK = {
+    24'h1e605c, 24'h65a0b4, 24'h412d78, 24'h079cc8, 24'h00dcea, 24'hc45ca1,
+    24'hb22782, 24'h9209ba, 24'h9721a1, 24'he13905, 24'h95c8b0, 24'h0f7144, 24'ha65644, 24'h277442
+  };
+
   // cell coordinate of one axis: arithmetic shift, then modulo 256
   function automatic logic [7:0] cell_of(input logic signed [COORD_W-1:0] value, input logic [SHIFT_W-1:0] shift);
     logic signed [COORD_W-1:0] shifted;

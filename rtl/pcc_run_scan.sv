@@ -8,6 +8,7 @@ module pcc_run_scan
   input  logic [9:0]       point_count,
   output logic             done,
   output logic [9:0]       run_count,
+  output logic [1:0][6:0]  spill,
 
   output logic [1:0]       key_b_ce,
   output logic [1:0]       key_b_we,
@@ -38,6 +39,7 @@ module pcc_run_scan
     logic [8:0] run;
     logic [6:0] word;
     logic [5:0] tag;
+    logic [6:0] distance;
   } insert_t;
 
   logic        scanning;
@@ -67,6 +69,8 @@ module pcc_run_scan
   logic [1:0][2:0]             queue_tail;
   logic [1:0][3:0]             queue_count;
   logic [1:0]                  pop;
+  logic [1:0][1:0]             take;
+  logic [1:0][3:0]             queue_next;
 
   logic [1:0]   retry_valid;
   insert_t [1:0] retry;
@@ -92,7 +96,8 @@ module pcc_run_scan
   assign key_b_wdata = '0;
 
   // key read, two sorted positions a cycle
-  assign issue = scanning && ({word, 1'b0} < point_total) && queue_count[0] <= 4'd2 && queue_count[1] <= 4'd2;
+  // The keys read now and in the cycle before may add four runs to one queue.
+  assign issue = scanning && ({word, 1'b0} < point_total) && queue_next[0] <= 4'd4 && queue_next[1] <= 4'd4;
   assign issue_lane[0] = issue;
   assign issue_lane[1] = issue && ({word, 1'b1} < point_total);
   assign key_b_ce = issue_lane;
@@ -198,6 +203,14 @@ module pcc_run_scan
   );
 
   // insert queues, one for each register file, filled in run order
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      take[f][0] = new0 && bucket[0][0] == f[0];
+      take[f][1] = new1 && bucket[1][0] == f[0];
+      queue_next[f] = queue_count[f] + {3'd0, take[f][0]} + {3'd0, take[f][1]} - {3'd0, pop[f]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_tail <= '0;
@@ -205,26 +218,20 @@ module pcc_run_scan
       queue_count <= '0;
     end else begin
       for (int f = 0; f < 2; f++) begin
-        logic take0;
-        logic take1;
-        take0 = new0 && bucket[0][0] == f[0];
-        take1 = new1 && bucket[1][0] == f[0];
-        queue_tail[f] <= queue_tail[f] + {2'd0, take0} + {2'd0, take1};
+        queue_tail[f] <= queue_tail[f] + {2'd0, take[f][0]} + {2'd0, take[f][1]};
         queue_head[f] <= queue_head[f] + {2'd0, pop[f]};
-        queue_count[f] <= queue_count[f] + {3'd0, take0} + {3'd0, take1} - {3'd0, pop[f]};
+        queue_count[f] <= queue_next[f];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
-      logic take0;
-      take0 = new0 && bucket[0][0] == f[0];
-      if (take0) begin
+      if (take[f][0]) begin
         queue[f][queue_tail[f]] <= {run0, bucket[0][7:1], tag[0]};
       end
-      if (new1 && bucket[1][0] == f[0]) begin
-        queue[f][queue_tail[f] + {2'd0, take0}] <= {run1, bucket[1][7:1], tag[1]};
+      if (take[f][1]) begin
+        queue[f][queue_tail[f] + {2'd0, take[f][0]}] <= {run1, bucket[1][7:1], tag[1]};
       end
     end
   end
@@ -251,7 +258,7 @@ module pcc_run_scan
   // the register file too late for this read, so the match is noted here
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
-      i_entry[f] <= retry_valid[f] ? retry[f] : insert_t'(queue[f][queue_head[f]]);
+      i_entry[f] <= retry_valid[f] ? retry[f] : insert_t'({queue[f][queue_head[f]], 7'd0});
       match_data[f] <= i_valid[f] && i_entry[f].word == read_word[f];
       match_write[f] <= w_valid[f] && w_word[f] == read_word[f];
     end
@@ -300,7 +307,20 @@ module pcc_run_scan
       w_data[f] <= insert_write[f] ? insert_data[f] : '0;
       w_mask[f] <= insert_write[f] ? insert_mask[f] : '0;
       h_data[f] <= w_data[f];
-      retry[f] <= '{run: i_entry[f].run, word: i_entry[f].word + 7'd1, tag: i_entry[f].tag};
+      retry[f] <= '{run: i_entry[f].run, word: i_entry[f].word + 7'd1, tag: i_entry[f].tag, distance: i_entry[f].distance + 7'd1};
+    end
+  end
+
+  // longest spill of each file, which bounds the lookup's probes
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      spill <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        if (insert_write[f] && i_entry[f].distance > spill[f]) begin
+          spill[f] <= i_entry[f].distance;
+        end
+      end
     end
   end
 

@@ -528,6 +528,8 @@ module pcc_slice #(
   );
 
   // run scan
+  logic [1:0][6:0] scan_spill;
+
   pcc_run_scan u_run_scan (
     .clk         (gclk),
     .rst_n       (core_rst_n),
@@ -535,6 +537,7 @@ module pcc_slice #(
     .point_count (point_count),
     .done        (scan_done),
     .run_count   (scan_run_count),
+    .spill       (scan_spill),
     .key_b_ce    (scan_key_b_ce),
     .key_b_we    (scan_key_b_we),
     .key_b_addr  (scan_key_b_addr),
@@ -577,6 +580,7 @@ module pcc_slice #(
     .start          (pair_start),
     .point_count    (point_count),
     .run_count      (run_count),
+    .spill          (scan_spill),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_batch_end (cand_batch_end),

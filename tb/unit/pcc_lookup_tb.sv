@@ -15,6 +15,7 @@ module pcc_lookup_tb;
   logic [9:0] point_count = '0;
   logic       scan_done;
   logic [9:0] run_count;
+  logic [1:0][6:0] spill;
   logic       cand_valid;
   logic       cand_ready = 1'b0;
   logic       cand_batch_end;
@@ -55,6 +56,7 @@ module pcc_lookup_tb;
     .point_count (point_count),
     .done        (scan_done),
     .run_count   (run_count),
+    .spill       (spill),
     .key_b_ce    (key_b_ce),
     .key_b_we    (key_b_we),
     .key_b_addr  (key_b_addr),
@@ -80,6 +82,7 @@ module pcc_lookup_tb;
     .start          (lookup_start),
     .point_count    (point_count),
     .run_count      (run_count),
+    .spill          (spill),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_batch_end (cand_batch_end),
@@ -166,6 +169,15 @@ module pcc_lookup_tb;
     return 1'b0;
   endfunction
 
+  // bucket and tag of a key, bit by bit from the hash masks
+  function automatic int hash_of(int key);
+    int value = 0;
+    for (int i = 0; i < 14; i++) begin
+      value |= int'(^(24'(key) & RUN_HASH_MASK[i])) << i;
+    end
+    return value;
+  endfunction
+
   function automatic int neighbor(int key, int o);
     return cell_key((axis(key, 0) + forward[o][0]) & 255, (axis(key, 1) + forward[o][1]) & 255, (axis(key, 2) + forward[o][2]) & 255);
   endfunction
@@ -206,7 +218,8 @@ module pcc_lookup_tb;
     int oy;
     int oz;
     int keys [$];
-    points = (kind == 0) ? 0 : (kind == 1) ? 1 : (kind == 2) ? 512 : (kind == 6) ? 1 + $urandom_range(0, 60) : 1 + $urandom_range(0, 511);
+    points = (kind == 0) ? 0 : (kind == 1 || kind == 7 || kind == 8) ? ((kind == 1) ? 1 : 512) : (kind == 2) ? 512
+           : (kind == 6) ? 1 + $urandom_range(0, 60) : 1 + $urandom_range(0, 511);
     size = 1 + $urandom_range(0, 9);
     ox = $urandom_range(0, 255);
     oy = $urandom_range(0, 255);
@@ -214,9 +227,27 @@ module pcc_lookup_tb;
     for (int p = 0; p < points; p++) begin
       if (kind == 6) begin
         // every cell in one bucket, so inserts meet on one word and spill
-        int y = $urandom_range(0, 255);
-        int z = $urandom_range(0, 255);
-        keys.push_back(cell_key((ox - 195 * y - 17 * z) & 255, y, z));
+        int key;
+        do begin
+          key = cell_key($urandom_range(0, 255), $urandom_range(0, 255), $urandom_range(0, 255));
+        end while ((hash_of(key) & 255) != ox);
+        keys.push_back(key);
+      end else if (kind == 7) begin
+        // cells on lattices of power-of-two steps, as in the slice bench's ingest tiles
+        int step = 1 << (size % 4);
+        keys.push_back(cell_key((ox + step * 2 * $urandom_range(0, 15)) & 255, (oy + step * 2 * $urandom_range(0, 15)) & 255,
+                                (oz + step * $urandom_range(0, 31)) & 255));
+      end else if (kind == 8) begin
+        // pairs of cells a power of two apart on one axis
+        int axis_step = 1 << $urandom_range(1, 7);
+        int x = $urandom_range(0, 255) & ~axis_step;
+        int y = $urandom_range(0, 127) * 2;
+        int z = $urandom_range(0, 63) * 2;
+        keys.push_back(cell_key(x, y, z));
+        if (p + 1 < points) begin
+          p++;
+          keys.push_back(cell_key(x | axis_step, y, z));
+        end
       end else if (kind == 3) begin
         keys.push_back(cell_key($urandom_range(0, 255), $urandom_range(0, 255), $urandom_range(0, 255)));
       end else if (kind == 4) begin
@@ -265,9 +296,10 @@ module pcc_lookup_tb;
     end
   endtask
 
-  // every run must sit in its home bucket or behind full ones
+  // every run must sit in its home bucket or behind full ones, within the reported spill
   task automatic check_index();
     int seen [512];
+    int longest [2] = '{0, 0};
     for (int r = 0; r < 512; r++) begin
       seen[r] = 0;
     end
@@ -283,13 +315,16 @@ module pcc_lookup_tb;
             int y = axis(run_key[r], 1);
             int z = axis(run_key[r], 2);
             int position;
-            home = (x + 195 * y + 17 * z) & 255;
-            if (r >= runs || int'(field[5:0]) != ((y + 5 * z) & 63) || (home & 1) != f) begin
+            home = hash_of(run_key[r]) & 255;
+            if (r >= runs || int'(field[5:0]) != (hash_of(run_key[r]) >> 8) || (home & 1) != f) begin
               $error("index: bad field %h in rf %0d word %0d", field, f, w);
               errors++;
             end else begin
               seen[r]++;
               position = home >> 1;
+              if (((w - position) & 127) > longest[f]) begin
+                longest[f] = (w - position) & 127;
+              end
               while (position != w) begin
                 logic [63:0] earlier_word = (f == 0) ? u_hist0.u_macro.mem[position] : u_hist1.u_macro.mem[position];
                 if (!(earlier_word[15] && earlier_word[31] && earlier_word[47] && earlier_word[63])) begin
@@ -302,6 +337,12 @@ module pcc_lookup_tb;
             end
           end
         end
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      if (int'(spill[f]) != longest[f]) begin
+        $error("index: spill of rf %0d reported %0d, longest %0d", f, spill[f], longest[f]);
+        errors++;
       end
     end
     for (int r = 0; r < runs; r++) begin
@@ -442,6 +483,9 @@ module pcc_lookup_tb;
     end
     for (int t = 0; t < 6; t++) begin
       run_tile(6, t % 2 == 1);
+    end
+    for (int t = 0; t < 8; t++) begin
+      run_tile(7 + t % 2, t % 4 == 3);
     end
     for (int t = 0; t < TILES; t++) begin
       run_tile(($urandom_range(0, 9) == 0) ? 3 : ($urandom_range(0, 19) == 0) ? 4 : 5, t % 2 == 1);
