@@ -33,11 +33,12 @@ module pcc_sort
   output logic [1:0][HIST_WORD_W-1:0]   hist_wmask
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     PREFIX,
     SCATTER,
-    CLEAR
+    CLEAR,
+    COPY
   } state_t;
 
   state_t               state;
@@ -45,6 +46,13 @@ module pcc_sort
   logic [COUNT_W:0]     step;
   logic [COUNT_W-1:0]   points;
   logic                 last_step;
+  logic [INDEX_W-1:0]   copy_words;
+  logic                 single;
+  logic                 single_now;
+  logic [7:0]           previous_digit;
+  logic                 digit_seen;
+  logic [COUNT_W:0]     clear_step;
+  logic [COUNT_W:0]     copy_step;
 
   // register file requests
   logic [1:0]           forget;
@@ -106,6 +114,13 @@ module pcc_sort
 
   logic                 issue_read;
   logic                 issue_key;
+  logic                 issue_copy;
+  logic                 c1_valid;
+  logic [INDEX_W-2:0]   c1_word;
+  logic                 c2_valid;
+  logic [1:0]           c2_bank;
+  logic [INDEX_W-2:0]   c2_word;
+  logic [1:0][KEY_WORD_W-1:0] c2_data;
   logic                 tile_started;
 
   // phase control
@@ -115,6 +130,7 @@ module pcc_sort
       PREFIX: last_step = step == (COUNT_W+1)'(64);
       SCATTER: last_step = step == ((COUNT_W+1)'(points) + ((pass == 2'd3) ? (COUNT_W+1)'(2) : (COUNT_W+1)'(1)));
       CLEAR: last_step = step == (COUNT_W+1)'(32);
+      COPY: last_step = step == (((COUNT_W+1)'(copy_words) > 61) ? (COUNT_W+1)'(copy_words) + 5 : (COUNT_W+1)'(66));
       default: last_step = 1'b0;
     endcase
   end
@@ -143,13 +159,16 @@ module pcc_sort
           if (last_step) begin
             if (pass == 2'd3) begin
               state <= CLEAR;
+            end else if (pass == 2'd2 && single_now) begin
+              state <= COPY;
+              pass <= 2'd3;
             end else begin
               state <= PREFIX;
               pass <= pass + 2'd1;
             end
           end
         end
-        CLEAR: begin
+        CLEAR, COPY: begin
           if (last_step) begin
             state <= IDLE;
           end
@@ -162,6 +181,22 @@ module pcc_sort
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       points <= point_count;
+      copy_words <= INDEX_W'((point_count + 1'b1) >> 1);
+    end
+  end
+
+  // A third digit of one value leaves the order as it is, so the third pass
+  // copies two keys a cycle instead and skips its prefix sum.
+  assign single_now = single && !(k2_valid && k2_pass == 2'd2 && digit_seen && count_digit != previous_digit);
+
+  always_ff @(posedge clk) begin
+    if (state == PREFIX && pass == 2'd2) begin
+      single <= 1'b1;
+      digit_seen <= 1'b0;
+    end else if (k2_valid && k2_pass == 2'd2) begin
+      single <= single_now;
+      digit_seen <= 1'b1;
+      previous_digit <= count_digit;
     end
   end
 
@@ -170,7 +205,7 @@ module pcc_sort
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= (state == IDLE && start && point_count == '0) || (state == CLEAR && last_step);
+      done <= (state == IDLE && start && point_count == '0) || ((state == CLEAR || state == COPY) && last_step);
     end
   end
 
@@ -236,6 +271,11 @@ module pcc_sort
     end
   end
 
+  // The copy clears words 0 to 63 once the last count of the second pass is
+  // written, and reads key buffer A once its last key is written.
+  assign clear_step = step - (COUNT_W+1)'(2);
+  assign copy_step = step - (COUNT_W+1)'(3);
+
   // offset and clearing writes
   // The third pass keeps buckets 0 to 127 in hist0 and 128 to 255 in hist1,
   // words 0 to 31 each, so that clearing after the last scatter takes 32 cycles.
@@ -272,11 +312,37 @@ module pcc_sort
       wr_valid = 2'b11;
       wr_addr[0] = {2'b00, step[4:0]};
       wr_addr[1] = {2'b00, step[4:0]};
+    end else if (state == COPY && step >= (COUNT_W+1)'(2) && step < (COUNT_W+1)'(66)) begin
+      wr_valid = 2'b11;
+      wr_addr[0] = {1'b0, clear_step[5:0]};
+      wr_addr[1] = {1'b0, clear_step[5:0]};
     end
   end
 
   // scatter reads one key a cycle
   assign issue_key = (state == SCATTER) && (step < (COUNT_W+1)'(points));
+
+  // copy reads a word of both banks a cycle; the write is registered
+  // because the two key buffers sit at opposite edges of the slice
+  assign issue_copy = (state == COPY) && step >= (COUNT_W+1)'(3) && (copy_step < (COUNT_W+1)'(copy_words));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+    end else begin
+      c1_valid <= issue_copy;
+      c2_valid <= c1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c1_word <= copy_step[INDEX_W-2:0];
+    c2_word <= c1_word;
+    c2_data <= key_a_rdata;
+    c2_bank[0] <= 1'b1;
+    c2_bank[1] <= {c1_word, 1'b1} < points;
+  end
 
   always_comb begin
     key_a_ce = 2'b00;
@@ -287,6 +353,20 @@ module pcc_sort
     key_b_we = 2'b00;
     key_b_addr = '0;
     key_b_wdata = '0;
+    if (issue_copy) begin
+      key_a_ce[0] = 1'b1;
+      key_a_ce[1] = {copy_step[INDEX_W-2:0], 1'b1} < points;
+      key_a_addr[0] = copy_step[INDEX_W-2:0];
+      key_a_addr[1] = key_a_ce[1] ? copy_step[INDEX_W-2:0] : '0;
+    end
+    if (c2_valid) begin
+      for (int b = 0; b < 2; b++) begin
+        key_b_ce[b] = c2_bank[b];
+        key_b_we[b] = c2_bank[b];
+        key_b_addr[b] = c2_bank[b] ? c2_word : '0;
+        key_b_wdata[b] = c2_bank[b] ? c2_data[b] : '0;
+      end
+    end
     if (issue_key) begin
       if (pass == 2'd2) begin
         key_b_ce[step[0]] = 1'b1;

@@ -51,6 +51,8 @@ module pcc_ingest_sort_tb;
 
   int          errors;
   int          tiles;
+  logic        expect_copy;
+  logic        copied;
 
   pcc_ingest u_ingest (
     .clk           (clk),
@@ -147,7 +149,7 @@ module pcc_ingest_sort_tb;
     end
   endtask
 
-  task automatic run_tile(input int points, input int keep_pct, input int span, input logic [3:0] shift);
+  task automatic run_tile(input int points, input int keep_pct, input int span, input logic [3:0] shift, input int origin = 0);
     int sent;
     int numbered;
     int ingest_cycles;
@@ -171,7 +173,7 @@ module pcc_ingest_sort_tb;
         if (sent < points && $urandom_range(99) < keep_pct) begin
           keep[i] = 1'b1;
           for (int a = 0; a < 3; a++) begin
-            axis[a] = 16'($signed($urandom_range(2 * span)) - span);
+            axis[a] = 16'(origin + $signed($urandom_range(2 * span)) - span);
           end
           point = {axis[2], axis[1], axis[0]};
           beat_point[48*i +: 48] = point;
@@ -242,7 +244,14 @@ module pcc_ingest_sort_tb;
       end
     end
 
-    // sort
+    // sort, which copies in the third pass exactly when the third digit has one value
+    expect_copy = numbered > 0;
+    for (int i = 1; i < numbered; i++) begin
+      if (key_of[i][23:16] != key_of[0][23:16]) begin
+        expect_copy = 1'b0;
+      end
+    end
+    copied = 1'b0;
     sort_start = 1'b1;
     sort_cycles = 0;
     @(posedge clk);
@@ -251,6 +260,11 @@ module pcc_ingest_sort_tb;
     while (!sort_done) begin
       @(posedge clk);
       sort_cycles++;
+      copied |= u_sort.issue_copy;
+    end
+    if (copied != expect_copy) begin
+      errors++;
+      $display("tile %0d: third pass copied %0d, expected %0d", tiles, copied, expect_copy);
     end
     #1;
 
@@ -338,6 +352,17 @@ module pcc_ingest_sort_tb;
     run_tile(512, 100, 20, 4'd1);
     dirty_hist();
     run_tile(512, 100, 3, 4'd0);
+    // one value of the third digit, so the third pass is a copy
+    dirty_hist();
+    run_tile(512, 100, 100, 4'd4, 1400);
+    dirty_hist();
+    run_tile(129, 100, 100, 4'd4, 1400);
+    run_tile(2, 100, 100, 4'd4, 1400);
+    dirty_hist();
+    run_tile(301, 80, 10, 4'd0, 1300);
+    // two values of the third digit
+    dirty_hist();
+    run_tile(512, 100, 100, 4'd4, 1024);
     for (int t = 0; t < 6; t++) begin
       dirty_hist();
       run_tile($urandom_range(512), $urandom_range(40, 100), $urandom_range(1, 20000), 4'($urandom_range(15)));
