@@ -529,22 +529,10 @@ module pcc_lookup
   end
 
   always_ff @(posedge clk) begin
+    r_probe <= issued;
     if (!rst_n || start) begin
       r_probe[0].valid <= 1'b0;
       r_probe[1].valid <= 1'b0;
-    end else begin
-      r_probe[0].valid <= issued[0].valid;
-      r_probe[1].valid <= issued[1].valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < 2; f++) begin
-      r_probe[f].key <= issued[f].key;
-      r_probe[f].word <= issued[f].word;
-      r_probe[f].tag <= issued[f].tag;
-      r_probe[f].ignore <= issued[f].ignore;
-      r_probe[f].probes <= issued[f].probes;
     end
   end
 

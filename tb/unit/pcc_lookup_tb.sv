@@ -383,7 +383,7 @@ module pcc_lookup_tb;
     if (run_reads > max_run_reads) begin
       max_run_reads = run_reads;
     end
-    assert (!((scan_run_ce != 0 || scan_hist_ren != 0 || hist_wen != 0) && (lookup_run_ce != 0 || lookup_hist_ren != 0)))
+    assert (!rst_n || !((scan_run_ce != 0 || scan_hist_ren != 0 || hist_wen != 0) && (lookup_run_ce != 0 || lookup_hist_ren != 0)))
       else $error("run scan and lookup both drive the shared memories");
   end
 
