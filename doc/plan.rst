@@ -74,6 +74,8 @@ the parent words, because the pair phase writes the parent banks.
        a prefix sum of 64 words and a stable scatter of one key a cycle with a
        read-modify-write of the bucket offset, while the other register file
        counts the next digit. The first prefix sum adds both files' counts.
+       When every key has the same third digit, the third pass copies A to B
+       two keys a cycle without a prefix sum.
    * - run scan
      - 3
      - ``pcc_run_scan``
@@ -150,6 +152,53 @@ The margin is 63 cycles, so the pair phase must be bound by the lanes alone.
 The pipeline latency between phases, about 2 cycles each, is not in the budget
 and takes 16 of the 63.
 
+As built, the fixed phases of a 512-point tile take the cycles below, as the
+unit testbenches of the ingest and sort and of the lookup measure them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - derivation
+     - cycles
+   * - ingest
+     - 512 points at 2 a cycle, and the last beat
+     - 256 to 261
+   * - sort, third digit of several values
+     - 3 prefix sums of 64 words, 3 scatters of 512 keys, the clear of 32
+       words, and the pipeline between them
+     - 1,772
+   * - sort, third digit of one value
+     - 2 prefix sums and scatters, then a copy of 256 words of both banks
+       while words 0 to 63 of the register files are cleared
+     - 1,421
+   * - run scan
+     - 512 keys at 2 a cycle, and the reads of the hash inserts
+     - 256 to 320
+
+A third digit holds bits 5 to 7 of the cell coordinates, so it has one value
+whenever a tile lies within 32 cells in y and z and within 64 cells in x
+without crossing such a boundary. The sort then copies the third pass instead
+of scattering it. Two keys a cycle in every scatter would need four
+read-modify-writes a cycle in the first two passes (an offset and the next
+digit's count for each key), which the two register files cannot serve, so
+the scatters stay at one key a cycle.
+
+The slice testbench's workload run measured the interval below, on the
+reset configuration with three tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``FIGURE tile_cycles``
+   * - linear hash
+     - 8,534
+   * - hash of all key bits, probe queues for each file
+     - 8,496
+   * - and the copy of a third digit of one value
+     - 8,145
+
 The reference model measures the budget on the design review's tiles. Its
 figures are kept in the run record "Reference model figures". With the union
 unit and pair stream changes of the next sections, the wall of 8 x 8 cells and
@@ -164,8 +213,9 @@ disjoint lanes in the same cycle would lift the structural efficiency to 0.93 to
 coordinate and two key reads a cycle.
 
 A tile whose points lie alone in their cells has 512 home runs, and the lookup
-spends 7 cycles on each, so such a tile takes about 6,400 cycles. Its pair
-count is small, and the throughput target does not cover it.
+spends 9 cycles on each with 7 probe slots, so such a tile takes about 6,400
+cycles of lookup. Its pair count is small, and the throughput target does not
+cover it.
 
 Memories
 --------
@@ -275,33 +325,81 @@ are free after the third scatter. A bucket is one 64-bit word of four fields
 
    * - item
      - rule
-   * - bucket of a cell (x, y, z)
-     - (x + 195y + 17z) mod 256
-   * - register file and word
-     - bucket[0] and bucket[7:1]
+   * - hash of a cell key
+     - 14 bits, bit i the parity of the key bits selected by mask i of
+       ``RUN_HASH_MASK`` in ``rtl/pcc_pkg.sv``; each mask selects 10 of the
+       24 key bits, and the 14 masks are linearly independent
+   * - bucket, register file and word
+     - hash[7:0], bucket[0] and bucket[7:1]
    * - tag
-     - (y + 5z) mod 64
+     - hash[13:8]
    * - insert
      - in run order, into the first free field; a full word spills to the
-       next word of the same file
+       next word of the same file, and the run scan keeps the longest spill
+       of each file (``spill``, in words)
    * - lookup
-     - reads the bucket, compares the tags, and confirms a match by reading
-       runs r and r + 1 from both run-table banks, which gives the key, the
-       start and the end
+     - reads the bucket and compares the tags, and reads the next word only
+       while the word is full and the probe has not yet passed the file's
+       longest spill; a match is confirmed by reading runs r and r + 1 from
+       both run-table banks, which gives the key, the start and the end
 
-Both functions are linear modulo 256, so the bucket of a neighbor is the home
-bucket plus a constant of the offset. An offset with an odd sum of its axis
-steps flips the register file, which lets the lookup issue two probes a cycle
-in opposite files: 7 probe slots for the 13 forward neighbors of each home run.
-The forward neighbors are the offsets with dz = +1, or dz = 0 and dy = +1, or
-dz = dy = 0 and dx = +1, so each unordered pair of cells is found once. Within
-a batch, a neighbor already covered by an earlier home run of the same batch is
-not probed again. The lookup works at most one batch ahead of the pair stream.
-Its queues hold 8 confirms and 8 candidates.
+Every hash bit mixes bits of all three axes from the low to the high digit.
+An earlier linear hash, (x + 195y + 17z) mod 256, put the register file at
+the parity of x + y + z, so the cells of a lattice with even steps on every
+axis all fell into one file, and steps of 4 or 8 used a quarter or an eighth
+of its words. The slice bench's ingest tiles spilled up to 127 words with it,
+and one tile took about 210,000 cycles.
 
-In the model the lookup reads the register files on up to 2.00 of its cycles
-and the run table on up to 1.99 (of at most 2 each), and the run scan takes 252
-to 257 cycles on the review's tiles.
+The lookup works through the 13 forward neighbors of each home run in 7
+slots, two offsets a slot. The forward neighbors are the offsets with dz = +1,
+or dz = 0 and dy = +1, or dz = dy = 0 and dx = +1, so each unordered pair of
+cells is found once. Each neighbor key is formed and hashed in its slot and
+queued for the register file that its bucket names (4 entries for each file).
+Each file reads one word a cycle, and a probe that reads a word again or
+moves on to the next word goes ahead of the queue. Within a batch, a neighbor
+already covered by an earlier home run of the same batch is not probed again.
+The lookup works at most one batch ahead of the pair stream. Its queues hold
+12 confirms and 8 candidates, and a read is issued only while the confirm
+queue has room for every match in flight.
+
+Timing of the index
+~~~~~~~~~~~~~~~~~~~
+
+The run scan reads two keys a cycle, so it takes 256 cycles for 512 points.
+Each new run costs one read of its register file for every word it passes, and
+each file reads one word a cycle. A tile of 512 lone points therefore takes
+290 to 320 cycles of run scan instead of 256, because the runs do not split
+evenly between the files.
+
+Each home run takes 9 lookup cycles (load, wait and 7 slots) while the files
+keep up. A probe of file f reads at most S_f + 1 words, where S_f is the
+file's longest spill, and reads a word once more for each further tag match in
+it. The worst case of a tile of R runs is therefore 13 R (S + 1) reads of one
+file, when every probe falls into the same file. With a hash that spreads the
+tile, S is small and the files share the reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - longest spill S
+     - lookup cycles for about 500 lone runs
+   * - 972 generated tiles (lattices of steps 1 to 32 on each axis, boxes,
+       diagonal walls, lines, pairs a power of two apart, the slice bench's
+       ingest tiles)
+     - at most 7 words, 2.2 on average
+     -
+   * - unit bench, lattices of power-of-two steps and pairs a power of two
+       apart (490 to 512 runs)
+     -
+     - 5,557 to 6,960
+
+A tile of lone points thus finishes within about 6,400 to 7,000 lookup
+cycles, near the figure for lone points in the cycle budget. No fixed hash
+bounds S for every tile. A tile whose cells are chosen to share one bucket
+spills one word for every four runs (the unit bench does this with up to 61
+runs, which take about 430 cycles of run scan and 840 of lookup), and 512 such
+runs would read up to 128 words for each probe.
 
 Pair stream and lanes
 ---------------------
@@ -597,7 +695,8 @@ Open items
 - The hint of a streamed point written when its first request is sent.
 - Lane efficiency on tiles of runs of 6 points or fewer and on volumetric
   tiles (0.53 to 0.68 in the model). The budget of 5,000 cycles is missed there.
-- The lookup time of tiles with mostly lone points (about 6,400 cycles).
+- The lookup time of tiles with mostly lone points (about 6,400 to 7,000
+  cycles), and the spill of tiles whose cells are chosen to share a bucket.
 - Static IR drop, clock insertion and skew across the hierarchy, the SLVT
   share and the idle power ratio, which have not been measured.
 - The late change's ECO script, patch and sign-off configurations.
