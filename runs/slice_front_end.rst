@@ -50,11 +50,15 @@ design,bench -j 2``), ``run/test=workload`` and ``run/test=ingest``:
      - ``hash_v2``
      - 8,145
      - passes
+   * - 49a66b5 (read stage in one process)
+     - ``hash_v3``
+     - 8,145
+     - passes
 
 Lines of the last run::
 
-  PASS  design       14 of 14 items passed, 11 s
-  FAIL  bench        15 of 17 items passed, 149 s
+  PASS  design       14 of 14 items passed, 12 s
+  FAIL  bench        15 of 17 items passed, 138 s
           fail pending/run/test=workload: nothing fails under the pending row ...
           fail pending/run/test=ingest: nothing fails under the pending row ...
   figures: ... bench_tile_cycles=8145 ...
