@@ -16,6 +16,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_fast.lib
 export CORNER = WC
+# The slice's own GDS is merged once it is streamed; until then its cell stays empty.
+export ADDITIONAL_GDS = $(wildcard $(FLOW_REPO)/build/flow/pcc_slice/results/6_final.gds)
 export GDS_ALLOW_EMPTY = pcc_slice
 
 # floorplan
@@ -35,6 +37,10 @@ export PDN_TCL = $(FLOW_DIR)/pcc_top/pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/pcc_top/layers.tcl
 
 # placement
+# The slices' chains pass through the top from scan_in to scan_out in the RTL. The top's
+# own flops form chains 40 and 41 on clk and 42 on ring_clk, stitched by location.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 40 clk 41 clk 42 ring_clk
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.60
 
