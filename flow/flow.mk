@@ -104,7 +104,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard $(FLOW_R
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_REPO)/flow/common/scan_stitch.tcl $(FLOW_REPO)/flow/common/repair_place.tcl
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPO)/flow/common/clock_wires.tcl $(FLOW_REPO)/flow/common/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPO)/flow/common/clock_wires.tcl $(FLOW_REPO)/flow/common/macro_clocks.tcl $(FLOW_REPO)/flow/common/post_cts.tcl
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb

@@ -42,7 +42,7 @@ export DONT_BUFFER_PORTS = 0
 
 # clock tree
 # Large LVT buffers and a skew bound: the builder otherwise spends skew on timing.
-export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pcc_slice/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
