@@ -17,10 +17,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 # enable free (FLOW_TEST_PORTS_FREE) so that hold repair also sees the shift paths.
 set_case_analysis 0 [get_ports test_mode]
 # The scan inputs are don't-care in functional mode, where scan_en keeps them off every
-# flop, so they are held still rather than given a budget.
-set_case_analysis 0 [get_ports {scan_in[*]}]
+# flop, so they are held still rather than given a budget. The flow times them instead,
+# because the port buffers and the hold repair of the first link of each chain skip an
+# input under case analysis.
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 source /opt/signoff/sdc.tcl
@@ -51,6 +53,12 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # The chains are only read in shift mode, where the outputs are timed. In functional
 # mode the last flop of each chain drives scan_out as well as its own logic.
 set_false_path -to [get_ports {scan_out[*]}]
+if {[info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+  set_input_delay {*}$core_clock -max $core_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_input_delay {*}$ring_clock -max $ring_budget [get_ports {scan_in[4]}]
+  set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
+}
 
 # crossings between clk and ring_clk
 # Four-phase handshakes with two-flop synchronizers and held data. The bound keeps

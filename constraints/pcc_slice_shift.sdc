@@ -39,8 +39,15 @@ set_output_delay {*}$ring_clock -max $shift_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # crossings between clk and ring_clk
-# No chain mixes the clocks. The functional crossings stay bounded as in functional mode.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# No chain mixes the clocks. The functional crossings stay bounded as in functional mode,
+# from their registers: each raw reset also reaches the other clock's reset synchronizer,
+# and that path from a timed port is held to the shift period instead.
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# reset synchronizers
+# Test mode hands the raw resets past their synchronizers, so the release of the
+# synchronizers' own asynchronous resets decides nothing in shift mode.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_core_reset.stage*/RESETN u_ring_reset.stage*/RESETN}]
