@@ -1,0 +1,100 @@
+import argparse
+import os
+
+from report_files import fail, number, read_table, read_tool_json
+
+SCRIPT = "flat_timing"
+PS = 1e-12
+
+
+def paths(folder, name):
+    report = read_tool_json(SCRIPT, os.path.join(folder, name))
+    checks = report.get("checks")
+    if not isinstance(checks, list):
+        fail(SCRIPT, f"{folder}/{name}: no list of checks")
+    found = []
+    for check in checks:
+        try:
+            found.append({
+                "group": check["path_group"],
+                "start": check["startpoint"],
+                "end": check["endpoint"],
+                "slack": number(SCRIPT, str(check["slack"]), f"{folder}/{name}") / PS,
+            })
+        except KeyError as missing:
+            fail(SCRIPT, f"{folder}/{name}: a path without {missing}")
+    return sorted(found, key=lambda path: path["slack"])
+
+
+def session(folder):
+    rows = read_table(SCRIPT, os.path.join(folder, "figures.tsv"),
+                      {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2})
+    result = {"folder": folder, "blocks": []}
+    for row in rows:
+        if row[0] == "session":
+            result["mode"], result["corner"] = row[1], row[2]
+            result["unit"] = number(SCRIPT, row[3], f"{folder}/figures.tsv")
+        elif row[0] == "block":
+            result["blocks"].append(row[1])
+        else:
+            result[row[0]] = number(SCRIPT, row[1], f"{folder}/figures.tsv") * result["unit"] / PS
+    for key in ("mode", "tns_setup", "tns_hold"):
+        if key not in result:
+            fail(SCRIPT, f"{folder}/figures.tsv has no {key}")
+    if not result["blocks"]:
+        fail(SCRIPT, f"{folder}/figures.tsv names no slice copy")
+    for check in ("setup", "hold"):
+        for kind in ("worst", "boundary"):
+            found = paths(folder, f"{kind}_{check}.json")
+            if not found:
+                fail(SCRIPT, f"{folder}/{kind}_{check}.json holds no path")
+            result[f"{kind}_{check}"] = found
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("sessions", nargs="+")
+    arguments = parser.parse_args()
+
+    sessions = [session(folder) for folder in arguments.sessions]
+    blocks = {len(item["blocks"]) for item in sessions}
+    if len(blocks) != 1:
+        fail(SCRIPT, f"the sessions hold different numbers of slice copies: {sorted(blocks)}")
+
+    lines = [f"Flat timing with {blocks.pop()} slice copies, slack in ps", ""]
+    lines.append(f"{'mode':6} {'corner':6} {'setup':>9} {'hold':>9} {'setup tns':>12} {'hold tns':>12} "
+                 f"{'boundary setup':>15} {'boundary hold':>14}")
+    figures = []
+    for item in sessions:
+        setup = item["worst_setup"][0]["slack"]
+        hold = item["worst_hold"][0]["slack"]
+        boundary_setup = item["boundary_setup"][0]["slack"]
+        boundary_hold = item["boundary_hold"][0]["slack"]
+        lines.append(f"{item['mode']:6} {item['corner']:6} {setup:9.1f} {hold:9.1f} {item['tns_setup']:12.1f} "
+                     f"{item['tns_hold']:12.1f} {boundary_setup:15.1f} {boundary_hold:14.1f}")
+        name = f"{item['mode']}_{item['corner']}"
+        figures += [(f"flat_setup_slack_{name}_ps", setup), (f"flat_hold_slack_{name}_ps", hold),
+                    (f"flat_boundary_setup_slack_{name}_ps", boundary_setup),
+                    (f"flat_boundary_hold_slack_{name}_ps", boundary_hold)]
+
+    for item in sessions:
+        for check in ("setup", "hold"):
+            lines += ["", f"Worst {check} paths across a slice boundary, {item['mode']} at {item['corner']}"]
+            found = item[f"boundary_{check}"]
+            for group in sorted({path["group"] for path in found}):
+                for path in [path for path in found if path["group"] == group][:arguments.paths]:
+                    lines.append(f"{path['slack']:9.1f}  {group:14} {path['start']} -> {path['end']}")
+
+    lines.append("")
+    lines += [f"FIGURE {name} {value:.1f}" for name, value in figures]
+    text = "\n".join(lines) + "\n"
+    with open(arguments.out, "w") as summary:
+        summary.write(text)
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    main()
