@@ -147,6 +147,26 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - n/a
      - slice_route
+   * - pcc_slice
+     - scan chains stitched, root gate ICGx1 SLVT, in_valid beside clk
+     - detailed route
+     - 20.4
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - n/a
+     - slice_scan_and_root_gate
+   * - pcc_slice
+     - memories on the register tree, root gate ICGx4 SLVT
+     - detailed route
+     - 5.5
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - n/a
+     - slice_scan_and_root_gate
    * - pcc_top
      - 753 x 329, slice views from its clock tree
      - placement
