@@ -107,7 +107,10 @@ The failing paths fall into four kinds:
 - In shift mode, ``ring_rst_n`` to ``u_slice7/u_ring_node.u_ring_reset_sync.stage1``
   (-4238.0 ps). The raw reset is a timed input there (4 ns outside the top), and
   through the bypass it reaches the synchronizer of the other clock, where the
-  crossing bound of 833 ps applies.
+  added crossing bound of 833 ps applies. The slice's own shift session times
+  the same path against the 10 ns period and meets it by about 4 ns, so this
+  figure depends on how the flat crossing bounds treat the raw resets in shift
+  mode, where the synchronizer stages are not scanned.
 - Hold in shift mode at the top's ring reset synchronizer (``ring_rst_n`` to
   ``u_ring_reset.stage1``, removal -63.4 ps) and from ``scan_in[10]`` and
   ``scan_in[11]`` into slice 2 (-44.0 and -38.9 ps).

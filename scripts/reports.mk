@@ -64,7 +64,8 @@ reports: report-flat-timing report-clock-skew report-utilization report-slvt rep
 SLICE_VIEW_LIB ?= build/flow/pcc_slice/views/pcc_slice_slow.lib
 define level_parasitics
 	test -f $(2) || { echo "report-levels: FAIL: missing layout $(2)"; exit 1; }
-	PARASITICS_LIBS='$(REPORT_LIBS_slow) $(3)' PARASITICS_ODB=$(2) \
+	@echo "netlist and parasitics $(1): $(2)"
+	@PARASITICS_LIBS='$(REPORT_LIBS_slow) $(3)' PARASITICS_ODB=$(2) \
 	PARASITICS_VERILOG=$(LEVELS_OUT)/$(1).v PARASITICS_SPEF=$(LEVELS_OUT)/$(1).spef \
 	PLATFORM_DIR=$(REPORT_PLATFORM) $(PNR_EXE) -threads 1 -exit scripts/level_parasitics.tcl > $(LEVELS_OUT)/$(1).log 2>&1 \
 	  || { tail -5 $(LEVELS_OUT)/$(1).log; echo "report-levels: FAIL: $(1), see $(LEVELS_OUT)/$(1).log"; exit 1; }
@@ -118,7 +119,8 @@ USAGE_OUT := $(REPORT_OUT)/usage
 define cell_usage
 	mkdir -p $(USAGE_OUT)
 	test -f $(2) || { echo "cell usage: FAIL: missing layout $(2)"; exit 1; }
-	USAGE_LAYOUT=$(2) USAGE_LEFS='$(REPORT_LEFS)' USAGE_OUT=$(USAGE_OUT)/$(1).tsv \
+	@echo "cell usage $(1): $(2)"
+	@USAGE_LAYOUT=$(2) USAGE_LEFS='$(REPORT_LEFS)' USAGE_OUT=$(USAGE_OUT)/$(1).tsv \
 	$(PNR_EXE) -threads 1 -exit scripts/cell_usage.tcl > $(USAGE_OUT)/$(1).log 2>&1 \
 	  || { tail -5 $(USAGE_OUT)/$(1).log; echo "cell usage: FAIL: $(1), see $(USAGE_OUT)/$(1).log"; exit 1; }
 	printf 'layout\t%s\n' $(2) >> $(USAGE_OUT)/$(1).tsv
@@ -146,7 +148,7 @@ power_spef_pcc_top = $(TOP_SPEF_typical)
 power_blocks_pcc_top = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
 report-idle-power:
-	for level in $(IDLE_LEVELS); do \
+	@for level in $(IDLE_LEVELS); do \
 	  case $$level in \
 	    pcc_slice) netlists='$(power_netlists_pcc_slice)'; spef=$(power_spef_pcc_slice); block_spef=; blocks= ;; \
 	    pcc_top) netlists='$(power_netlists_pcc_top)'; spef=$(power_spef_pcc_top); \
