@@ -19,7 +19,8 @@ module pcc_reset_sync (
     end
   end
 
-  // test mode hands the raw reset straight to the logic
-  assign sync_rst_n = test_mode ? rst_n : stage2;
+  // test mode hands the raw reset to the logic. An OR and not a mux, because stage2 is
+  // low whenever rst_n is, and a mux's consensus term would pass the raw reset in function.
+  assign sync_rst_n = stage2 | (test_mode & rst_n);
 
 endmodule
