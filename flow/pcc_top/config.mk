@@ -16,9 +16,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pcc_slice_fast.lib
 export CORNER = WC
-# The slice's own GDS is merged once it is streamed; until then its cell stays empty.
+# The slice's own GDS is merged once it is streamed, and until then its cell stays empty.
+# The memories inside it have no layout of their own in the platform.
 export ADDITIONAL_GDS = $(wildcard $(FLOW_REPO)/build/flow/pcc_slice/results/6_final.gds)
-export GDS_ALLOW_EMPTY = pcc_slice
+export GDS_ALLOW_EMPTY = pcc_slice|fake.*
 
 # floorplan
 # Two rows of four slices with 12 um channels and a 40 um spine between the rows. The

@@ -14,13 +14,19 @@ proc clock_offset {clock} {
   return [expr {$slices - $registers}]
 }
 
-# one buffer between a trunk net and the given loads on it
+# One strong buffer between a trunk net and the given loads on it. It stands beside a
+# single load, or at the driver where it feeds both halves of the H-tree, so that the
+# long wires stay on strong drivers, whose delay the placement estimate gets right.
 proc delay_ahead {name net_name loads} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   unset_dont_touch [get_nets $net_name]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  if {[llength $loads] == 1} {
+    lassign [[lindex $loads 0] getLocation] x y
+  } else {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
