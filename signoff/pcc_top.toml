@@ -32,6 +32,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "pcc_slice"
 lef = "build/flow/pcc_slice/views/pcc_slice.lef"
+gds = "build/flow/pcc_slice/results/6_final.gds"
 lib = { slow = "build/flow/pcc_slice/views/pcc_slice_slow.lib", typical = "build/flow/pcc_slice/views/pcc_slice_typ.lib", fast = "build/flow/pcc_slice/views/pcc_slice_fast.lib" }
 
 [[inserted]]
