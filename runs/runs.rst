@@ -197,6 +197,56 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - n/a
      - 11,700 of top cells (24.2% of the free core)
      - top_floorplan
+   * - pcc_top
+     - clock trunks by script, M6 to M8 vias along the slices
+     - global route (stopped)
+     - 54.1
+     - 0
+     - 10.4
+     - 401
+     - n/a
+     - n/a
+     - top_route
+   * - pcc_top
+     - M7 straps over the slices
+     - detailed route
+     - 58.5
+     - 0
+     - 10.5
+     - 106
+     - 186
+     - n/a
+     - top_route
+   * - pcc_top
+     - M8 pairs clear of the slice edges, routed, extracted
+     - detailed route
+     - 28.7
+     - 0
+     - 8.2
+     - 11
+     - 0
+     - n/a
+     - top_route
+   * - pcc_top
+     - views of the finished slice, GDS merged, extracted
+     - final
+     - 9.4
+     - 0
+     - 9.5
+     - not kept
+     - 0
+     - 13,400 of top cells (27.7% of the free core)
+     - top_clock_tree
+   * - pcc_top
+     - scan enable tree by location, extracted
+     - final
+     - 57.8
+     - 0
+     - 8.9
+     - 75
+     - 0
+     - 13,100 of top cells (27.1% of the free core)
+     - top_scan
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs) and slice_equivalence (the

@@ -72,7 +72,7 @@ and stay empty cells, as in the slice's own GDS. Two more runs routed clean:
      - setup (ps)
      - hold (ps)
    * - views of the finished slice
-     - 11
+     - not kept
      - 0
      - 9.4
      - 9.5
