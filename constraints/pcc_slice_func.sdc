@@ -50,9 +50,13 @@ set_output_delay {*}$ring_clock -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan ports
-# The chains are only read in shift mode, where the outputs are timed. In functional
-# mode the last flop of each chain drives scan_out as well as its own logic.
-set_false_path -to [get_ports {scan_out[*]}]
+# The last flop of each chain drives scan_out as well as its own logic, so the scan
+# outputs keep the budgets of their clock's interface in functional mode too.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_clock -max $core_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_output_delay {*}$ring_clock -max $ring_budget [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 if {[info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   set_input_delay {*}$core_clock -max $core_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
   set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
