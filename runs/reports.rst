@@ -4,7 +4,7 @@ Figures across the levels
 These figures come from the report targets of ``scripts/reports.mk`` (described in
 ``scripts/README.rst``), run on the layouts below. Neither level had a whole
 sign-off run yet, so the netlists and parasitics were written from the layout
-databases by ``report-levels`` (``REPORT_FROM=levels``).
+databases by ``report-levels`` (``REPORT_FROM=levels``), with extracted wires.
 
 .. list-table:: Layouts measured
    :header-rows: 1
@@ -14,11 +14,11 @@ databases by ``report-levels`` (``REPORT_FROM=levels``).
      - state
    * - ``pcc_slice``
      - ``6_final.odb`` of the finished slice (commit 9725c76), scan stitched
-     - finished, extracted wires
+     - finished, with the reset bypass as a multiplexer (before commit 3d92789)
    * - ``pcc_top``
-     - ``5_route.odb`` of the routed top, built after the top's clock tree (commit
-       e520700), copied aside because the top was being rebuilt
-     - routed, not finished, extracted wires
+     - ``6_final.odb`` of the finished top (commit 1bfe32f), with the balanced
+       H-tree of commit 7db3e94
+     - finished
 
 Crossings
 ---------
@@ -30,27 +30,38 @@ crossings passes 11 of 12 items. The failing item is ``reset/rst_n``::
     fail reset/rst_n: ring_rst_n to u_ring_node.access[0]: stage 1 of 2 (u_ring_node.access[0])
     must feed one flip-flop of its own clock and nothing else ... and 1482 more
 
-The test-mode bypass of ``pcc_reset_sync`` is synthesized as an OA222 that keeps
-the consensus term (raw reset or ``stage2``). With ``test_mode`` at 0 the raw
-reset still reaches the output through that term, so the check sees ``rst_n``
-and ``ring_rst_n`` reach 1,484 registers of the logic directly. The bypass of
-the core reset is ``_075003_`` (and its inverted copy ``_074998_``), that of the
-ring reset ``_060089_``. With the third input of each of these gates tied high
-in a scratch copy of the earlier routed DEF, which leaves a plain multiplexer, every item
-passes. The same term gives the flat timing's worst functional setup path below.
+Synthesis turned the test-mode bypass of ``pcc_reset_sync`` into an OA222 that
+keeps the consensus term (raw reset or ``stage2``). With ``test_mode`` at 0 the
+raw reset still reaches the output through that term, so the check sees
+``rst_n`` and ``ring_rst_n`` reach 1,484 registers of the logic directly. The
+bypass of the core reset is ``_075003_`` (and its inverted copy ``_074998_``),
+that of the ring reset ``_060089_``. With the third input of each of these gates
+tied high in a scratch copy of an earlier routed DEF, which leaves a plain
+multiplexer, every item passes. Commit 3d92789 writes the bypass as an OR of
+``stage2`` and the gated raw reset. The slice has not been rebuilt with it yet.
+
+The finished top's netlist cannot be read by the checks as it stands, because
+781 nets carry the name of an instance (the scan enable tree's
+``scan_enable_N_N``, the clock trunk's ``clk_column0_buffer`` and the like), and
+Yosys refuses such a netlist. With those nets renamed in a scratch copy of the
+DEF, crossings and rtl pass.
 
 .. list-table::
    :header-rows: 1
 
    * - level and netlist
      - crossings
-   * - slice, routed DEF of the earlier route
+   * - slice, earlier routed DEF
      - 11 of 12, ``reset/rst_n``
    * - slice, the same DEF with the consensus terms tied off
      - 12 of 12
-   * - slice, finished layout
+   * - slice, finished
      - 11 of 12, ``reset/rst_n``
-   * - top, placed layout
+   * - top, placed
+     - 5 of 5
+   * - top, finished, as written
+     - not run, netlist refused
+   * - top, finished, clashing nets renamed
      - 5 of 5
 
 Flat timing
@@ -58,13 +69,13 @@ Flat timing
 
 The top was timed with its eight slice copies in one session for each mode and
 corner. The top's SDC has no bound on the crossings inside the slices, so
-without one they are timed as synchronous paths: the first run found -428.0 ps
-of setup at ``u_slice7/u_core_reset.stage2`` to
-``u_ring_node.u_core_reset_sync.stage1`` and -122.5 ps of hold at
-``status_req`` to ``u_request_sync.stage1``. The runs below add the slice
-SDC's four crossing lines in a scratch file (``FLAT_EXTRA_SDC``).
+without one they are timed as synchronous paths. A first run on the routed top
+found -428.0 ps of setup at ``u_slice7/u_core_reset.stage2`` to
+``u_ring_node.u_core_reset_sync.stage1`` and -122.5 ps of hold at ``status_req``
+to ``u_request_sync.stage1``. The runs below add the slice SDC's four crossing
+lines from a scratch file (``FLAT_EXTRA_SDC``).
 
-.. list-table:: Worst slack (ps)
+.. list-table:: Worst slack on the finished levels (ps)
    :header-rows: 1
 
    * - mode
@@ -75,45 +86,48 @@ SDC's four crossing lines in a scratch file (``FLAT_EXTRA_SDC``).
      - hold through a slice pin
    * - func
      - slow
-     - -113.0
+     - -138.3
      - 25.7
-     - -113.0
-     - 77.7
+     - -138.3
+     - 87.4
    * - func
      - fast
-     - 206.5
-     - 5.0
-     - 305.8
-     - 24.8
+     - 177.0
+     - -0.2
+     - 294.3
+     - 17.8
    * - shift
      - slow
-     - -4238.0
-     - -63.4
-     - -4238.0
-     - -44.0
+     - -4255.0
+     - -57.0
+     - -4255.0
+     - -20.7
    * - shift
      - fast
-     - -3775.0
-     - -35.5
-     - -3775.0
-     - -35.5
+     - -3783.0
+     - -34.7
+     - -3783.0
+     - -13.0
 
-The failing paths fall into four kinds:
+The failing paths are of five kinds:
 
-- ``rst_n`` to ``u_slice7/u_label.address[0][7]`` (-113.0 ps, bound of 833 ps on the
-  raw reset): the consensus term of the reset bypass above.
-- ``u_slice5/out_valid`` to ``u_egress.g_link[5].link_beat[109]`` (-86.8 ps, ``clk``):
-  a slice output into the top's label buffer, over the top's side of the budget.
+- ``rst_n`` to ``u_slice4/u_label.address[0][7]`` (-138.3 ps against the bound of
+  833 ps on the raw reset): the consensus term of the reset bypass above.
+- ``u_slice1/out_valid`` to ``u_egress.g_link[1].link_beat[0]`` (-100.5 ps, ``clk``).
+  The slice's register is clocked at 486.5 ps and the top's at 376.8 ps, and the
+  path also carries six hold buffers at the top.
+- ``u_egress.output_data[58]`` to ``m_axis_tdata[58]``, hold -0.2 ps at the fast
+  corner.
 - In shift mode, ``ring_rst_n`` to ``u_slice7/u_ring_node.u_ring_reset_sync.stage1``
-  (-4238.0 ps). The raw reset is a timed input there (4 ns outside the top), and
+  (-4255.0 ps). The raw reset is a timed input there (4 ns outside the top), and
   through the bypass it reaches the synchronizer of the other clock, where the
   added crossing bound of 833 ps applies. The slice's own shift session times
   the same path against the 10 ns period and meets it by about 4 ns, so this
   figure depends on how the flat crossing bounds treat the raw resets in shift
   mode, where the synchronizer stages are not scanned.
-- Hold in shift mode at the top's ring reset synchronizer (``ring_rst_n`` to
-  ``u_ring_reset.stage1``, removal -63.4 ps) and from ``scan_in[10]`` and
-  ``scan_in[11]`` into slice 2 (-44.0 and -38.9 ps).
+- Hold in shift mode: removal at the top's ``u_ring_reset.stage2`` from
+  ``ring_rst_n`` (-57.0 ps), ``scan_in[10]`` into slice 2 (-20.7 ps) and
+  ``scan_in[42]`` into ``u_top_ring.entry_valid`` (-0.1 ps, fast).
 
 Clock skew and insertion
 ------------------------
@@ -123,36 +137,44 @@ Clock skew and insertion
 
    * - figure
      - limit
-     - slow
-     - fast
+     - routed top, slow
+     - finished top, slow
+     - finished top, fast
    * - spread at the eight slice clock pins
      - 20
      - 40.9
-     - 39.5
+     - 6.6
+     - 6.2
    * - largest insertion at a register
      - 650
      - 592.0
-     - 368.8
+     - 513.1
+     - 318.9
    * - largest spread inside a slice
      - 40
      - 26.2
+     - 26.1
      - 20.5
    * - spread over every register
      - 120
      - 73.7
-     - 61.1
+     - 83.1
+     - 59.9
 
-Slices 2, 3, 6 and 7 are clocked 40 ps after slices 0, 1, 4 and 5 (pins at
-344.4 to 346.8 ps against 305.9 to 307.0 ps at the slow corner), so the
-branches of the top's H-tree to the two halves are not matched. The top's own
-22,638 registers lie at 518.3 to 538.6 ps.
+On the routed top (its ``5_route.odb`` before commit 7db3e94), slices 2, 3, 6
+and 7 were clocked 40 ps after slices 0, 1, 4 and 5. The finished top matches
+the slice pins within 6.6 ps (261.2 to 267.9 ps at the slow corner). Its own
+22,638 registers lie at 430.0 to 450.2 ps and the slices' at 480.3 to 513.1 ps,
+so the top's registers are clocked about 50 ps ahead of the slices' rather than
+matched to them.
 
 Utilization and SLVT share
 --------------------------
 
 The finished slice has 9,746.7 um2 of logic, 4,918.9 um2 of macros and 54.8 um2
 of taps in a core of 22,371.4 um2 (172.26 x 129.87 um). Its utilization is
-65.8% of the core, over the target of 62%, and 64.9% of the die.
+65.8% of the core, over the target of 62%, and 64.9% of the die. The DEF gives
+the same figures as the database.
 
 .. list-table:: SLVT share of the logic cells
    :header-rows: 1
@@ -167,18 +189,23 @@ of taps in a core of 22,371.4 um2 (172.26 x 129.87 um). Its utilization is
      - 8.5%
      - 5.2%
      - 32%
-   * - ``pcc_top``, routed
+   * - ``pcc_top``, routed (``5_route.odb`` before commit 7db3e94)
      - 67,894
      - 3.1%
      - 1.5%
+     - 32%
+   * - ``pcc_top``, finished
+     - 64,956
+     - 2.2%
+     - 0.9%
      - 32%
 
 Idle power
 ----------
 
 The slice's workload run passed on the finished netlist with the kit's cell
-models, and every pin took its activity from the dump. Power is at the typical
-corner with the extracted parasitics.
+models (``BENCH PASS``, ``tile_cycles`` 8,138), and every pin took its activity
+from the dump. Power is at the typical corner with the extracted parasitics.
 
 .. list-table:: Slice power in the workload's windows (mW)
    :header-rows: 1
@@ -203,5 +230,4 @@ corner with the extracted parasitics.
      - 0.688
 
 Idle standard-cell power is 3.1% of busy power, within the limit of 15%. The
-macros' idle power is their leakage. The top's ratio, which adds the top's clock
-tree up to the root gates and the ring domain, was not measured.
+macros' idle power is their leakage.
