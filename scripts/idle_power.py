@@ -20,6 +20,10 @@ def bench(arguments):
     for path in arguments.netlists + files:
         need_file(SCRIPT, path)
 
+    # the netlists replace the RTL, but the bench may import the RTL's packages
+    packages = [path for path in design.get("files", [])
+                if re.search(r"^\s*package\s+\w+", open(need_file(SCRIPT, path)).read(), re.M)]
+
     # One level of each scope is dumped, the nets of the flat netlists and not the
     # insides of the cell models, which would make the dump ten times larger.
     scopes = ["bench.dut"] + [f"bench.dut.{name}" for name in arguments.blocks]
@@ -35,7 +39,7 @@ def bench(arguments):
     with open(wrapper, "w") as handle:
         handle.write("\n".join(lines))
     with open(os.path.join(arguments.out, "files.f"), "w") as handle:
-        handle.write("\n".join(["+nospecify", arguments.cells] + arguments.netlists + files + [wrapper]) + "\n")
+        handle.write("\n".join(["+nospecify", arguments.cells] + packages + arguments.netlists + files + [wrapper]) + "\n")
     print(f"bench {top} around {', '.join(arguments.netlists)}: {arguments.out}/files.f")
 
 
