@@ -84,9 +84,9 @@ FLAT_OUT := $(REPORT_OUT)/flat
 FLAT_THREADS ?= 2
 FLAT_PATHS ?= 10
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
-# The top's SDC leaves out the crossings inside the slices, which a flat session sees:
-# name here the constraints that bound them, read after the top's own.
-FLAT_EXTRA_SDC ?=
+# The top's SDC leaves out the crossings inside the slices, which a flat session sees.
+# The constraints that bound them are read after the top's own.
+FLAT_EXTRA_SDC ?= $(wildcard constraints/pcc_top_flat.sdc)
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
