@@ -124,7 +124,10 @@ The failing paths are of five kinds:
   added crossing bound of 833 ps applies. The slice's own shift session times
   the same path against the 10 ns period and meets it by about 4 ns, so this
   figure depends on how the flat crossing bounds treat the raw resets in shift
-  mode, where the synchronizer stages are not scanned.
+  mode, where the synchronizer stages are not scanned. With a false path from
+  ``rst_n`` and ``ring_rst_n`` to the first stages of ``u_core_reset_sync`` and
+  ``u_ring_reset_sync`` added to the scratch file, the worst shift setup at the
+  slow corner is +297.4 ps.
 - Hold in shift mode: removal at the top's ``u_ring_reset.stage2`` from
   ``ring_rst_n`` (-57.0 ps), ``scan_in[10]`` into slice 2 (-20.7 ps) and
   ``scan_in[42]`` into ``u_top_ring.entry_valid`` (-0.1 ps, fast).
