@@ -980,6 +980,23 @@ module pcc_slice_tb;
       finish_tile(tile);
     end
     wait_drained();
+
+    // pairs at the threshold and a spilling hash bucket, with the next tile queued during the sort
+    configure(RESET_SHIFT, RESET_THRESHOLD);
+    out_ready_percent = 50;
+    for (int t = 0; t < 2; t++) begin
+      tile = new_tile($sformatf("boundary%0d", t));
+      tile.add_boundary_pairs(128, -3000, -3000, -2000);
+      tile.add_bucket_spill(pick(0, 255), 6 + t, 0);
+      tile.shuffle_points();
+      finish_tile(tile);
+      tile = new_tile($sformatf("short_runs%0d", t));
+      tile.add_cells(4, 4, 1, 2, pick(-50, 50) * tile.cell_size(), pick(-50, 50) * tile.cell_size(), 0);
+      tile.shuffle_points();
+      finish_tile(tile);
+    end
+    wait_drained();
+    out_ready_percent = 100;
   endtask
 
   task automatic test_ingest();
@@ -1242,8 +1259,15 @@ module pcc_slice_tb;
     finish_tile(tile);
     wait_drained();
     expect_read(REG_STATUS, 32'h0000_FF20, 32'h0000_FF30, "STATUS after 388 dropped points");
+
+    // the dropped count of the last tile holds while the next one is taken in
     tile = random_tile("after_overflow", 512);
     send_tile(tile);
+    while (tile.first_beat_cycle < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    expect_read(REG_STATUS, 32'h0000_FF20, 32'h0000_FF20, "STATUS while the tile after 388 dropped points is taken in");
     wait_drained();
     expect_read(REG_STATUS, 32'h0000_0020, 32'h0000_FF30, "STATUS after a full tile");
 

@@ -154,6 +154,17 @@ package pcc_tb_pkg;
     return dx * dx + dy * dy + dz * dz;
   endfunction
 
+  // bucket of a cell in the slice's run index, from the hash masks of the RTL package
+  function automatic int run_bucket(int x, int y, int z);
+    logic [23:0] key;
+    logic [7:0]  bucket;
+    key = pcc_pkg::morton(8'(x), 8'(y), 8'(z));
+    for (int i = 0; i < 8; i++) begin
+      bucket[i] = ^(key & pcc_pkg::RUN_HASH_MASK[i]);
+    end
+    return int'(bucket);
+  endfunction
+
   class pcc_tile;
     string       name;
     int          sensor;
@@ -317,6 +328,53 @@ package pcc_tb_pkg;
       void'(find_vector(distance_sq, axis, vx, vy, vz));
       add_point(x, y, z);
       add_point(x + vx, y + vy, z + vz);
+    endfunction
+
+    // count cells in one bucket of the slice's run index, so that the bucket's word fills
+    // and spills; each has a point one unit across its low x face from a point in the cell
+    // behind it, so a run missing from the index loses a join
+    function void add_bucket_spill(int bucket, int count, int z);
+      int size;
+      int found;
+      int v;
+      int w;
+      size = cell_size();
+      found = 0;
+      for (int y = 1; y < 256 && found < count; y += 3) begin
+        for (int x = 1; x < 256 && found < count; x++) begin
+          if (run_bucket(x, y, z) == bucket) begin
+            v = y * size + pick(0, size - 1);
+            w = z * size + pick(0, size - 1);
+            add_point(x * size, v, w);
+            add_point(x * size - 1, v, w);
+            found++;
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // isolated pairs whose squared distance lies within four of the threshold
+    function void add_boundary_pairs(int count, int x0, int y0, int z0);
+      int reach;
+      int dx;
+      int dy;
+      int dz;
+      longint length;
+      reach = int'(isqrt(longint'(threshold) + 4));
+      for (int i = 0; i < count; i++) begin
+        for (int tries = 0; tries < 400; tries++) begin
+          dx = pick(-reach, reach);
+          dy = pick(-reach, reach);
+          dz = pick(-reach, reach);
+          length = longint'(dx) * dx + longint'(dy) * dy + longint'(dz) * dz;
+          if (length >= longint'(threshold) - 4 && length <= longint'(threshold) + 4) begin
+            break;
+          end
+        end
+        add_point(x0 + 4 * reach * (i % 16), y0 + 4 * reach * (i / 16), z0);
+        add_point(x0 + 4 * reach * (i % 16) + dx, y0 + 4 * reach * (i / 16) + dy, z0 + dz);
+      end
     endfunction
 
     function void shuffle_points();

@@ -996,6 +996,26 @@ module pcc_top_tb;
     send_tile(tile);
     wait_drained();
     bubble_percent = 0;
+
+    // every slice holds its second tile while it sorts the first, under a stuttering egress
+    out_ready_percent = 50;
+    for (int s = 0; s < SLICES; s++) begin
+      tile = new_tile($sformatf("boundary_s%0d", s), s);
+      tile.add_boundary_pairs(64, -3000, -3000, -2000);
+      tile.add_bucket_spill(pick(0, 255), 6, 0);
+      tile.shuffle_points();
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tile = new_tile($sformatf("short_runs_s%0d", s), s);
+      tile.add_cells(4, 4, 1, 2, pick(-50, 50) * tile.cell_size(), pick(-50, 50) * tile.cell_size(), 0);
+      tile.shuffle_points();
+      tile.find_clusters();
+      send_tile(tile);
+    end
+    wait_drained();
+    out_ready_percent = 100;
   endtask
 
   task automatic test_registers();
@@ -1429,6 +1449,16 @@ module pcc_top_tb;
     for (int s = 1; s < SLICES; s += 2) begin
       tile = random_tile($sformatf("stutter_s%0d", s), s, pick(1, 120));
       send_tile(tile, s % 4 == 1);
+    end
+    wait_drained();
+
+    // lone points behind an egress that takes one beat in ten, so that every stage holds a spare beat
+    out_ready_percent = 10;
+    for (int s = 0; s < SLICES; s++) begin
+      tile = new_tile($sformatf("lone_points_s%0d", s), s);
+      tile.add_box(64, pick(-2000, 2000), pick(-2000, 2000), 0, 4000, 4000, 1000);
+      tile.find_clusters();
+      send_tile(tile);
     end
     wait_drained();
     out_ready_percent = 100;
