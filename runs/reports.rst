@@ -38,7 +38,9 @@ bypass of the core reset is ``_075003_`` (and its inverted copy ``_074998_``),
 that of the ring reset ``_060089_``. With the third input of each of these gates
 tied high in a scratch copy of an earlier routed DEF, which leaves a plain
 multiplexer, every item passes. Commit 3d92789 writes the bypass as an OR of
-``stage2`` and the gated raw reset. The slice has not been rebuilt with it yet.
+``stage2`` and the gated raw reset, and the slice finished with it passes every
+item, with the sign-off configuration as committed. The figures below are from
+the slice finished before that change, which the finished top was built on.
 
 The finished top's netlist cannot be read by the checks as it stands, because
 781 nets carry the name of an instance (the scan enable tree's
@@ -57,6 +59,8 @@ DEF, crossings and rtl pass.
      - 12 of 12
    * - slice, finished
      - 11 of 12, ``reset/rst_n``
+   * - slice, finished again with the bypass of commit 3d92789
+     - 12 of 12, with structure and rtl
    * - top, placed
      - 5 of 5
    * - top, finished, as written
