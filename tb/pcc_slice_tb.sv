@@ -991,7 +991,7 @@ module pcc_slice_tb;
       tile.shuffle_points();
       finish_tile(tile);
       tile = new_tile($sformatf("short_runs%0d", t));
-      tile.add_cells(4, 4, 1, 2, pick(-50, 50) * tile.cell_size(), pick(-50, 50) * tile.cell_size(), 0);
+      tile.add_box(64, pick(-800, 800), pick(-800, 800), pick(-800, 800), 4 * tile.cell_size(), 4 * tile.cell_size(), 2 * tile.cell_size());
       tile.shuffle_points();
       finish_tile(tile);
     end

@@ -1009,7 +1009,7 @@ module pcc_top_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       tile = new_tile($sformatf("short_runs_s%0d", s), s);
-      tile.add_cells(4, 4, 1, 2, pick(-50, 50) * tile.cell_size(), pick(-50, 50) * tile.cell_size(), 0);
+      tile.add_box(48, pick(-800, 800), pick(-800, 800), pick(-800, 800), 4 * tile.cell_size(), 4 * tile.cell_size(), 2 * tile.cell_size());
       tile.shuffle_points();
       tile.find_clusters();
       send_tile(tile);
