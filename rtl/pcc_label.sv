@@ -8,6 +8,7 @@ module pcc_label (
   output logic                 read_done,
   output logic                 init_done,
   output logic                 busy,
+  output logic                 table_busy,
 
   output logic                 label_valid,
   input  logic                 label_ready,
@@ -19,7 +20,13 @@ module pcc_label (
   output logic [1:0]           parent_we,
   output logic [1:0][7:0]      parent_addr,
   output logic [1:0][31:0]     parent_wdata,
-  input  logic [1:0][31:0]     parent_rdata
+  input  logic [1:0][31:0]     parent_rdata,
+
+  output logic [1:0]           table_ce,
+  output logic [1:0]           table_we,
+  output logic [1:0][7:0]      table_addr,
+  output logic [1:0][33:0]     table_wdata,
+  input  logic [1:0][33:0]     table_rdata
 );
 
   // a point whose walk took more than two reads gets its word rewritten as
@@ -30,46 +37,35 @@ module pcc_label (
 
   // tile state
   logic       walking;
-  logic       finishing;
   logic [9:0] count;
-  logic [5:0] beat;
   logic [5:0] last_beat;
-  logic [7:0] needed;
-
-  logic [15:0] assembly [8];
-  logic [7:0]  filled;
-  logic        assembled;
 
   logic       initializing;
   logic [7:0] init_word;
 
-  // two walkers, one for the even and one for the odd points of a beat
+  // two walkers, one for the even and one for the odd points, each in point order
   logic [1:0] want;
   logic [1:0] pending;
   logic [8:0] address [2];
-  logic [2:0] slot [2];
+  logic [8:0] point [2];
   logic [1:0] far;
   logic [1:0] store;
   logic [8:0] store_address [2];
   logic [18:0] store_word [2];
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      needed[j] = {1'b0, beat, 3'(j)} < count;
-    end
-  end
+  logic       turn;
 
   // follow parents until a word points to itself or straight to its root
   logic [1:0]  found;
   logic [1:0]  keep_word;
   logic [15:0] found_label [2];
   logic [18:0] found_word [2];
-  logic [8:0]  point [2];
-  logic [2:0]  next_slot [2];
+  logic [9:0]  next_point [2];
+  logic [1:0]  more;
   logic [1:0]  request;
   logic [8:0]  request_address [2];
   logic [1:0]  access;
   logic        access_bank [2];
+  logic        clash;
   logic [1:0]  grant;
   logic [1:0]  read_grant;
 
@@ -80,18 +76,18 @@ module pcc_label (
     /* verilator lint_on UNUSEDSIGNAL */
     for (int w = 0; w < 2; w++) begin
       word = parent_rdata[address[w][0]];
-      point[w] = {beat, slot[w]};
       found[w] = pending[w] && (word[8:0] == address[w] || word[DIRECT]);
       found_word[w] = word[18:0];
       found_label[w] = {word[18:16] != 3'd0 ? 7'd127 : word[15:9], word[8:0]};
       keep_word[w] = found[w] && far[w];
-      next_slot[w] = slot[w] + 3'd2;
+      next_point[w] = {1'b0, point[w]} + 10'd2;
+      more[w] = next_point[w] < count;
       if (pending[w] && !found[w]) begin
         request[w] = 1'b1;
         request_address[w] = word[8:0];
       end else if (found[w]) begin
-        request[w] = !slot[w][2] || !slot[w][1] ? {1'b0, beat, next_slot[w]} < count : 1'b0;
-        request_address[w] = {beat, next_slot[w]};
+        request[w] = more[w];
+        request_address[w] = next_point[w][8:0];
       end else begin
         request[w] = want[w];
         request_address[w] = address[w];
@@ -101,12 +97,15 @@ module pcc_label (
       access[w] = store[w] || request[w];
       access_bank[w] = store[w] ? store_address[w][0] : request_address[w][0];
     end
-    grant[0] = access[0];
-    grant[1] = access[1] && !(access[0] && access_bank[0] == access_bank[1]);
+
+    // the walkers take turns on a bank that both want
+    clash = access[0] && access[1] && access_bank[0] == access_bank[1];
+    grant[0] = access[0] && !(clash && turn);
+    grant[1] = access[1] && !(clash && !turn);
     read_grant = grant & ~store;
   end
 
-  // banks
+  // parent banks
   always_comb begin
     parent_ce = '0;
     parent_we = '0;
@@ -134,54 +133,6 @@ module pcc_label (
     end
   end
 
-  // beat assembly
-  logic [7:0] next_filled;
-  logic       complete;
-  logic       final_beat;
-  logic       last_complete;
-  logic       transfer;
-  logic [1:0] next_store;
-  logic       reads_over;
-
-  always_comb begin
-    next_filled = filled;
-    for (int w = 0; w < 2; w++) begin
-      if (found[w]) begin
-        next_filled[slot[w]] = 1'b1;
-      end
-    end
-    complete = walking && (next_filled & needed) == needed;
-    final_beat = beat == last_beat;
-    last_complete = complete && final_beat;
-    transfer = (complete || assembled) && (!label_valid || label_ready);
-    next_store = (store & ~grant) | keep_word;
-    reads_over = (last_complete || finishing) && next_store == '0;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 2; w++) begin
-      if (found[w]) begin
-        assembly[slot[w]] <= found_label[w];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      for (int j = 0; j < 8; j++) begin
-        label_data[16*j +: 16] <= assembly[j];
-        if (found[0] && slot[0] == 3'(j)) begin
-          label_data[16*j +: 16] <= found_label[0];
-        end
-        if (found[1] && slot[1] == 3'(j)) begin
-          label_data[16*j +: 16] <= found_label[1];
-        end
-      end
-      label_keep <= needed;
-      label_last <= final_beat;
-    end
-  end
-
   // stores behind the walks
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
@@ -192,70 +143,193 @@ module pcc_label (
     end
   end
 
-  // walkers and beat order
+  // walkers
+  logic reads_over;
+
+  assign reads_over = walking && want == 2'b00 && pending == 2'b00 && store == 2'b00;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
-      finishing <= 1'b0;
-      assembled <= 1'b0;
       want <= '0;
       pending <= '0;
       store <= '0;
-      filled <= '0;
-      label_valid <= 1'b0;
+      turn <= 1'b0;
     end else begin
-      store <= next_store;
-      finishing <= (last_complete || finishing) && !reads_over;
+      store <= (store & ~grant) | keep_word;
+      if (clash) begin
+        turn <= !turn;
+      end
 
       if (start && !busy) begin
         walking <= 1'b1;
         count <= point_count;
-        beat <= '0;
         last_beat <= point_count == 10'd0 ? 6'd0 : 6'((point_count - 10'd1) >> 3);
-        filled <= '0;
         for (int w = 0; w < 2; w++) begin
           want[w] <= 10'(w) < point_count;
           address[w] <= 9'(w);
-          slot[w] <= 3'(w);
+          point[w] <= 9'(w);
         end
         pending <= '0;
         far <= '0;
       end else if (walking) begin
+        walking <= !reads_over;
         for (int w = 0; w < 2; w++) begin
           address[w] <= request_address[w];
           pending[w] <= read_grant[w];
           want[w] <= request[w] && !read_grant[w];
           if (found[w]) begin
-            slot[w] <= next_slot[w];
+            point[w] <= next_point[w][8:0];
             far[w] <= 1'b0;
           end else if (pending[w] && address[w] != point[w]) begin
             far[w] <= 1'b1;
           end
         end
-        filled <= next_filled;
+      end
+    end
+  end
 
-        // the last beat may wait for the output while the banks are reinitialized
-        if (last_complete) begin
-          walking <= 1'b0;
-          assembled <= !transfer;
-        end else if (transfer) begin
-          beat <= beat + 6'd1;
-          filled <= '0;
-          for (int w = 0; w < 2; w++) begin
-            want[w] <= {1'b0, beat + 6'd1, 3'(w)} < count;
-            address[w] <= {beat + 6'd1, 3'(w)};
-            slot[w] <= 3'(w);
-          end
+  // label table in the run table banks, which are free until the next tile's run scan.
+  // Point i is in bank i[0], word i[8:2], half i[1], so each walker writes a bank of its own.
+  logic [1:0]  table_write;
+  logic [6:0]  table_write_word [2];
+  logic [31:0] table_write_data [2];
+  logic [15:0] first_label [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= '0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        table_write[w] <= found[w] && (point[w][1] || !more[w]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (found[w]) begin
+        first_label[w] <= found_label[w];
+        table_write_word[w] <= point[w][8:2];
+        table_write_data[w] <= point[w][1] ? {found_label[w], first_label[w]} : {16'd0, found_label[w]};
+      end
+    end
+  end
+
+  // read back a beat in two cycles, words 2k and 2k + 1 of both banks, once every walk
+  // is over, so that the tile leaves the slice at the rate of its link
+  logic        draining;
+  logic [5:0]  drain_beat;
+  logic        drain_half;
+  logic        issue;
+  logic        accept;
+  logic [1:0]  beats_out;
+  logic        read_valid;
+  logic        read_half;
+  logic [63:0] half_labels;
+  logic [63:0] first_half;
+  logic [5:0]  complete_beat;
+  logic        beat_done;
+  logic [127:0] beat_labels;
+  logic [7:0]  beat_keep;
+  logic        beat_last;
+  logic        output_free;
+  logic        spare_valid;
+  logic [127:0] spare_data;
+  logic [7:0]  spare_keep;
+  logic        spare_last;
+
+  // at most two beats between the first read and the output, which the output
+  // register and the spare can hold
+  assign accept = label_valid && label_ready;
+  assign issue = draining && (drain_half || beats_out != 2'd2 || accept);
+
+  always_comb begin
+    table_ce = '0;
+    table_we = '0;
+    table_addr = '0;
+    table_wdata = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (table_write[b]) begin
+        table_ce[b] = 1'b1;
+        table_we[b] = 1'b1;
+        table_addr[b] = {1'b0, table_write_word[b]};
+        table_wdata[b] = {2'b00, table_write_data[b]};
+      end else if (issue) begin
+        table_ce[b] = 1'b1;
+        table_addr[b] = {1'b0, drain_beat, drain_half};
+      end
+    end
+  end
+
+  assign half_labels = {table_rdata[1][31:16], table_rdata[0][31:16], table_rdata[1][15:0], table_rdata[0][15:0]};
+  assign beat_done = read_valid && read_half;
+  assign beat_labels = {half_labels, first_half};
+  assign beat_last = complete_beat == last_beat;
+  assign output_free = !label_valid || label_ready;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      beat_keep[j] = {1'b0, complete_beat, 3'(j)} < count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      beats_out <= 2'd0;
+      read_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      label_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      read_half <= drain_half;
+      beats_out <= beats_out + 2'(issue && !drain_half) - 2'(accept);
+
+      if (start && !busy) begin
+        drain_beat <= 6'd0;
+        drain_half <= 1'b0;
+        complete_beat <= 6'd0;
+      end
+      if (reads_over) begin
+        draining <= 1'b1;
+      end else if (issue) begin
+        drain_half <= !drain_half;
+        if (drain_half) begin
+          drain_beat <= drain_beat + 6'd1;
+          draining <= drain_beat != last_beat;
         end
-      end else if (transfer) begin
-        assembled <= 1'b0;
+      end
+      if (beat_done) begin
+        complete_beat <= complete_beat + 6'd1;
       end
 
-      if (transfer) begin
-        label_valid <= 1'b1;
-      end else if (label_ready) begin
-        label_valid <= 1'b0;
+      if (output_free) begin
+        label_valid <= spare_valid || beat_done;
+        spare_valid <= spare_valid && beat_done;
+      end else if (beat_done) begin
+        spare_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !read_half) begin
+      first_half <= half_labels;
+    end
+    if (output_free && spare_valid) begin
+      label_data <= spare_data;
+      label_keep <= spare_keep;
+      label_last <= spare_last;
+    end else if (output_free && beat_done) begin
+      label_data <= beat_labels;
+      label_keep <= beat_keep;
+      label_last <= beat_last;
+    end
+    if (beat_done && !(output_free && !spare_valid)) begin
+      spare_data <= beat_labels;
+      spare_keep <= beat_keep;
+      spare_last <= beat_last;
     end
   end
 
@@ -279,10 +353,13 @@ module pcc_label (
     end
   end
 
+  // the run scan of the next tile waits until the last beat has been read back
+  assign table_busy = walking || draining;
+
   // busy from start until the last beat is taken and the banks are fresh
   logic next_busy;
 
-  assign next_busy = walking || finishing || assembled || transfer || (label_valid && !label_ready)
+  assign next_busy = walking || draining || read_valid || spare_valid || (label_valid && !label_ready)
                      || (initializing && init_word != 8'd255);
 
   always_ff @(posedge clk) begin
@@ -299,6 +376,8 @@ module pcc_label (
         else $error("%m: start while busy");
       assert ((store & keep_word) == 2'b00)
         else $error("%m: a store would replace one still waiting");
+      assert (!(beat_done && spare_valid && !output_free))
+        else $error("%m: a beat read back with the output and the spare full");
     end
   end
 

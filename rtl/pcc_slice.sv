@@ -216,6 +216,10 @@ module pcc_slice #(
   logic [1:0]                    lookup_run_we;
   logic [1:0][7:0]               lookup_run_addr;
   logic [1:0][RUN_WORD_W-1:0]    lookup_run_wdata;
+  logic [1:0]                    label_run_ce;
+  logic [1:0]                    label_run_we;
+  logic [1:0][7:0]               label_run_addr;
+  logic [1:0][RUN_WORD_W-1:0]    label_run_wdata;
   logic [1:0]                    lookup_hist_ren;
   logic [1:0][HIST_ADDR_W-1:0]   lookup_hist_raddr;
 
@@ -281,10 +285,10 @@ module pcc_slice #(
   assign key_b_addr = sort_key_b_addr | scan_key_b_addr | stream_key_b_addr;
   assign key_b_wdata = sort_key_b_wdata | scan_key_b_wdata | stream_key_b_wdata;
 
-  assign run_ce = scan_run_ce | lookup_run_ce;
-  assign run_we = scan_run_we | lookup_run_we;
-  assign run_addr = scan_run_addr | lookup_run_addr;
-  assign run_wdata = scan_run_wdata | lookup_run_wdata;
+  assign run_ce = scan_run_ce | lookup_run_ce | label_run_ce;
+  assign run_we = scan_run_we | lookup_run_we | label_run_we;
+  assign run_addr = scan_run_addr | lookup_run_addr | label_run_addr;
+  assign run_wdata = scan_run_wdata | lookup_run_wdata | label_run_wdata;
 
   assign coord_ce = ingest_coord_ce | stream_coord_ce;
   assign coord_we = ingest_coord_we | stream_coord_we;
@@ -436,6 +440,7 @@ module pcc_slice #(
   logic                label_read_done;
   logic                label_init_done;
   logic                label_busy;
+  logic                label_table_busy;
   logic                label_last_sent;
   logic [COUNT_W-1:0]  point_count;
   logic [COUNT_W-1:0]  run_count;
@@ -527,11 +532,24 @@ module pcc_slice #(
     .hist_wmask   (sort_hist_wmask)
   );
 
-  // run scan
+  // run scan, held while the label unit keeps the previous tile's labels in the run table
+  logic scan_held;
+  logic scan_go;
+
+  assign scan_go = (scan_start || scan_held) && !label_table_busy;
+
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      scan_held <= 1'b0;
+    end else begin
+      scan_held <= (scan_start || scan_held) && label_table_busy;
+    end
+  end
+
   pcc_run_scan u_run_scan (
     .clk         (gclk),
     .rst_n       (core_rst_n),
-    .start       (scan_start),
+    .start       (scan_go),
     .point_count (point_count),
     .done        (scan_done),
     .run_count   (scan_run_count),
@@ -662,6 +680,7 @@ module pcc_slice #(
     .read_done    (label_read_done),
     .init_done    (label_init_done),
     .busy         (label_busy),
+    .table_busy   (label_table_busy),
     .label_valid  (label_valid),
     .label_ready  (label_ready),
     .label_data   (label_data),
@@ -671,7 +690,12 @@ module pcc_slice #(
     .parent_we    (label_parent_we),
     .parent_addr  (label_parent_addr),
     .parent_wdata (label_parent_wdata),
-    .parent_rdata (parent_rdata)
+    .parent_rdata (parent_rdata),
+    .table_ce     (label_run_ce),
+    .table_we     (label_run_we),
+    .table_addr   (label_run_addr),
+    .table_wdata  (label_run_wdata),
+    .table_rdata  (run_rdata)
   );
 
   // read_done only matters inside the label unit
@@ -717,7 +741,7 @@ module pcc_slice #(
           else $error("%m: key buffer A bank %0d has two owners", bank);
         assert (owners({5'd0, sort_key_b_ce[bank], scan_key_b_ce[bank], stream_key_b_ce[bank]}) <= 1)
           else $error("%m: key buffer B bank %0d has two owners", bank);
-        assert (owners({6'd0, scan_run_ce[bank], lookup_run_ce[bank]}) <= 1)
+        assert (owners({5'd0, scan_run_ce[bank], lookup_run_ce[bank], label_run_ce[bank]}) <= 1)
           else $error("%m: run table bank %0d has two owners", bank);
         assert (owners({6'd0, ingest_coord_ce[bank], stream_coord_ce[bank]}) <= 1)
           else $error("%m: coordinate bank %0d has two owners", bank);

@@ -36,6 +36,12 @@ module pcc_label_tb;
   logic [1:0][7:0]  label_addr;
   logic [1:0][31:0] label_wdata;
   logic [1:0][31:0] rdata;
+  logic             table_busy;
+  logic [1:0]       table_ce;
+  logic [1:0]       table_we;
+  logic [1:0][7:0]  table_addr;
+  logic [1:0][33:0] table_wdata;
+  logic [1:0][33:0] table_rdata;
 
   pcc_union u_union (
     .clk          (clk),
@@ -64,6 +70,7 @@ module pcc_label_tb;
     .read_done    (read_done),
     .init_done    (init_done),
     .busy         (busy),
+    .table_busy   (table_busy),
     .label_valid  (label_valid),
     .label_ready  (label_ready),
     .label_data   (label_data),
@@ -73,8 +80,19 @@ module pcc_label_tb;
     .parent_we    (label_we),
     .parent_addr  (label_addr),
     .parent_wdata (label_wdata),
-    .parent_rdata (rdata)
+    .parent_rdata (rdata),
+    .table_ce     (table_ce),
+    .table_we     (table_we),
+    .table_addr   (table_addr),
+    .table_wdata  (table_wdata),
+    .table_rdata  (table_rdata)
   );
+
+  // run table banks, which hold the labels between the walks and the output
+  pcc_sram_256x34 u_table0 (.clk(clk), .ce(table_ce[0]), .we(table_we[0]), .addr(table_addr[0]),
+                            .wdata(table_wdata[0]), .rdata(table_rdata[0]));
+  pcc_sram_256x34 u_table1 (.clk(clk), .ce(table_ce[1]), .we(table_we[1]), .addr(table_addr[1]),
+                            .wdata(table_wdata[1]), .rdata(table_rdata[1]));
 
   // banks shared as in the slice
   pcc_sram_256x32 u_bank0 (.clk(clk), .ce(union_ce[0] | label_ce[0]), .we(union_we[0] | label_we[0]),
@@ -100,12 +118,20 @@ module pcc_label_tb;
       errors++;
       $display("ERROR cycle %0d: label unit drives an idle bank", cycles);
     end
+    if (rst_n && table_ce == 2'b00 && (table_we != 2'b00 || table_addr != '0 || table_wdata != '0)) begin
+      errors++;
+      $display("ERROR cycle %0d: label unit drives an idle run table bank", cycles);
+    end
+    if (rst_n && table_ce != 2'b00 && !table_busy) begin
+      errors++;
+      $display("ERROR cycle %0d: run table used without table_busy", cycles);
+    end
     if (!rst_n && reset_taken && {label_valid, busy, read_done, init_done, label_ce} !== 6'b0) begin
       errors++;
       $display("ERROR cycle %0d: label controls in reset %b %b %b %b %b", cycles, label_valid, busy,
                read_done, init_done, label_ce);
     end
-    if (rst_n && $isunknown({label_valid, busy, read_done, init_done, label_ce, label_we})) begin
+    if (rst_n && $isunknown({label_valid, busy, table_busy, read_done, init_done, label_ce, label_we, table_ce, table_we})) begin
       errors++;
       $display("ERROR cycle %0d: label control unknown", cycles);
     end
@@ -267,8 +293,10 @@ module pcc_label_tb;
     end
   endtask
 
-  // one tile of labels; stall is the chance in percent of ready low
+  // one tile of labels; stall is the chance in percent of ready low, and 100 holds
+  // ready low until the walks are over
   int last_read_cycles;
+  int last_output_cycles;
 
   task automatic read_tile(string name, int count, int stall);
     int beat;
@@ -288,10 +316,10 @@ module pcc_label_tb;
     @(negedge clk);
     start = 1'b0;
     while (!finished && cycles - started < 20000) begin
-      label_ready = $urandom_range(99) >= stall;
-      if (read_pulses == 1 && read_pulse_cycle == cycles && beat < beats - 2) begin
+      label_ready = stall == 100 ? read_pulses != 0 : $urandom_range(99) >= stall;
+      if (label_valid && read_pulses == 0) begin
         errors++;
-        $display("ERROR %s: read_done with %0d beats still to read", name, beats - beat);
+        $display("ERROR %s: a beat before the walks are over", name);
       end
       if (label_valid && label_ready) begin
         for (int j = 0; j < 8; j++) begin
@@ -316,6 +344,7 @@ module pcc_label_tb;
           $display("ERROR %s: beat %0d last %b", name, beat, label_last);
         end
         beat++;
+        last_output_cycles = cycles - read_pulse_cycle;
       end
       @(negedge clk);
       finished = !busy && beat == beats;
@@ -332,7 +361,12 @@ module pcc_label_tb;
     end
     check_fresh(name);
     last_read_cycles = read_pulse_cycle - started;
-    $display("%s: %0d points in %0d beats, reads done after %0d cycles", name, count, beats, last_read_cycles);
+    $display("%s: %0d points in %0d beats, reads done after %0d cycles, last beat %0d cycles later", name, count, beats,
+             last_read_cycles, last_output_cycles);
+    if ((stall == 0 || stall == 100) && last_output_cycles > 2 * beats + 4) begin
+      errors++;
+      $display("ERROR %s: %0d beats took %0d cycles after the walks", name, beats, last_output_cycles);
+    end
   endtask
 
   task automatic init_only();
@@ -394,6 +428,12 @@ module pcc_label_tb;
     // back-pressure on the last beats while the banks are reinitialized
     build(300, 512, 512);
     read_tile("slow egress", 512, 95);
+
+    // no output at all until the walks are over, then a beat every two cycles
+    build(600, 512, 512);
+    read_tile("held egress", 512, 100);
+    build(40, 512, 45);
+    read_tile("held egress 45", 45, 100);
 
     // reset in mid-tile, then start in the first cycle after it
     build(300, 100, 512);
