@@ -54,8 +54,17 @@ module pcc_label (
   logic [18:0] store_word [2];
   logic       turn;
 
+  // nodes whose root is known in this tile, with the root's {size, root}
+  localparam int KNOWN = 8;
+
+  logic [KNOWN-1:0] known_valid;
+  logic [8:0]       known_node [KNOWN];
+  logic [18:0]      known_word [KNOWN];
+  logic [2:0]       known_next;
+
   // follow parents until a word points to itself or straight to its root
   logic [1:0]  found;
+  logic [1:0]  known_hit;
   logic [1:0]  keep_word;
   logic [15:0] found_label [2];
   logic [18:0] found_word [2];
@@ -76,9 +85,21 @@ module pcc_label (
     /* verilator lint_on UNUSEDSIGNAL */
     for (int w = 0; w < 2; w++) begin
       word = parent_rdata[address[w][0]];
-      found[w] = pending[w] && (word[8:0] == address[w] || word[DIRECT]);
+
+      // a parent whose root is known ends the walk without reading it
+      known_hit[w] = 1'b0;
       found_word[w] = word[18:0];
-      found_label[w] = {word[18:16] != 3'd0 ? 7'd127 : word[15:9], word[8:0]};
+      for (int e = KNOWN - 1; e >= 0; e--) begin
+        if (known_valid[e] && word[8:0] == known_node[e]) begin
+          known_hit[w] = 1'b1;
+          found_word[w] = known_word[e];
+        end
+      end
+      if (word[8:0] == address[w] || word[DIRECT]) begin
+        found_word[w] = word[18:0];
+      end
+      found[w] = pending[w] && (word[8:0] == address[w] || word[DIRECT] || known_hit[w]);
+      found_label[w] = {found_word[w][18:16] != 3'd0 ? 7'd127 : found_word[w][15:9], found_word[w][8:0]};
       keep_word[w] = found[w] && far[w];
       next_point[w] = {1'b0, point[w]} + 10'd2;
       more[w] = next_point[w] < count;
@@ -133,6 +154,27 @@ module pcc_label (
     end
   end
 
+  // remember a root, and a node read on the way whose parent turned out to be known
+  logic [1:0] remember;
+  logic [2:0] remember_entry [2];
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      remember[w] = found[w] && (address[w] != point[w] || found_word[w][8:0] == point[w]);
+    end
+    remember_entry[0] = known_next;
+    remember_entry[1] = remember[0] ? known_next + 3'd1 : known_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (remember[w]) begin
+        known_node[remember_entry[w]] <= address[w];
+        known_word[remember_entry[w]] <= found_word[w];
+      end
+    end
+  end
+
   // stores behind the walks
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
@@ -154,6 +196,8 @@ module pcc_label (
       want <= '0;
       pending <= '0;
       store <= '0;
+      known_valid <= '0;
+      known_next <= 3'd0;
       turn <= 1'b0;
     end else begin
       store <= (store & ~grant) | keep_word;
@@ -172,7 +216,14 @@ module pcc_label (
         end
         pending <= '0;
         far <= '0;
+        known_valid <= '0;
       end else if (walking) begin
+        for (int w = 0; w < 2; w++) begin
+          if (remember[w]) begin
+            known_valid[remember_entry[w]] <= 1'b1;
+          end
+        end
+        known_next <= known_next + 3'(remember[0]) + 3'(remember[1]);
         walking <= !reads_over;
         for (int w = 0; w < 2; w++) begin
           address[w] <= request_address[w];
