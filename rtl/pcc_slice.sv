@@ -535,6 +535,7 @@ module pcc_slice #(
   // run scan, held while the label unit keeps the previous tile's labels in the run table
   logic scan_held;
   logic scan_go;
+  logic [1:0][6:0] scan_spill;
 
   assign scan_go = (scan_start || scan_held) && !label_table_busy;
 
@@ -553,6 +554,7 @@ module pcc_slice #(
     .point_count (point_count),
     .done        (scan_done),
     .run_count   (scan_run_count),
+    .spill       (scan_spill),
     .key_b_ce    (scan_key_b_ce),
     .key_b_we    (scan_key_b_we),
     .key_b_addr  (scan_key_b_addr),
@@ -595,6 +597,7 @@ module pcc_slice #(
     .start          (pair_start),
     .point_count    (point_count),
     .run_count      (run_count),
+    .spill          (scan_spill),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_batch_end (cand_batch_end),

@@ -33,13 +33,16 @@ export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pcc_slice/pdn.tcl
 
 # placement
+# Chain n runs from scan_in[n] to scan_out[n] on the clock named after it.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk 4 ring_clk
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.68
 export DONT_BUFFER_PORTS = 0
 
 # clock tree
 # Large LVT buffers and a skew bound: the builder otherwise spends skew on timing.
-export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pcc_slice/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
