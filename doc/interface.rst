@@ -337,8 +337,10 @@ sees the core in reset, and sets ``ERROR[0]``.
 
 A slice that sleeps wakes for an access to a core-domain register, serves it,
 and may sleep again once it is idle. The sequencer phase in ``STATUS`` is 0
-idle, 1 ingest, 2 sort, 3 run scan, 4 waiting for the previous tile's labels,
-5 pairs, 6 union drain, 7 label hand-off and 8 union memory initialization.
+idle, 1 ingest, 2 sort, 3 run scan, 4 waiting for the parent words of the
+previous tile, 5 pairs, 6 union drain, 7 label hand-off and 8 union memory
+initialization. A tile whose run scan waits until the previous tile's labels
+have left the slice shows phase 3.
 
 Slice registers
 ---------------
