@@ -35,7 +35,8 @@ The top's paths have ample margin at that rate:
        256 cycles and eight take 2,048
    * - egress, 8 labels a beat
      - 8 tiles of 64 beats in 5,000 cycles (10%)
-     - one beat a cycle
+     - one beat a cycle; a slice sends a tile at a beat every two cycles, so
+       a tile holds the collector for about 130 cycles and eight for 1,050
    * - input FIFO credits
      - round trip to the far column about 14 cycles
      - 8 beats a slice
@@ -48,10 +49,11 @@ Slice
 -----
 
 A slice works on one tile at a time. Its sequencer (``pcc_seq``) runs the
-phases below, and their codes appear in ``STATUS``. Label emission of tile N
-overlaps ingest, sort and run scan of tile N+1. After its run scan, tile N+1
-waits (phase 4) until the label unit has read tile N's last point and rewritten
-the parent words, because the pair phase writes the parent banks.
+phases below, and their codes appear in ``STATUS``. The labels of tile N are
+found during the ingest and sort of tile N+1 and are held in the run table
+until they have left the slice. The run scan of tile N+1 waits for the run
+table (phase 3), and its pair phase waits (phase 4) until the label unit has
+rewritten the parent words, because the pair phase writes the parent banks.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +81,14 @@ the parent words, because the pair phase writes the parent banks.
    * - run scan
      - 3
      - ``pcc_run_scan``
-     - Reads two sorted keys a cycle from key buffer B, writes one run-table
+     - Waits while the run table still holds the previous tile's labels. Then
+       reads two sorted keys a cycle from key buffer B, writes one run-table
        entry {key, start} for each distinct key and inserts the run into the
        hash index.
    * - wait
      - 4
      - ``pcc_seq``
-     - Holds until the label unit has read the previous tile's labels and
+     - Holds until the label unit has found the previous tile's labels and
        rewritten the parent words.
    * - pairs
      - 5
@@ -106,10 +109,33 @@ the parent words, because the pair phase writes the parent banks.
      - ``pcc_label``
      - After reset only: writes every parent word to itself with size 1.
 
-The label unit follows each point to its root in point order with two walkers
-and packs eight labels a beat. It then rewrites every parent word for the next
-tile. The ring node and the wake control are described under clocks and
-gating.
+The label unit (``pcc_label``) follows each point to its root with two
+walkers, one for the even and one for the odd points, each in point order and
+each at its own pace. A walk ends at a word that points to itself, at a word
+with the direct bit, or at a parent whose root is already known. The unit keeps
+eight known nodes, which are the roots found in the tile and the nodes whose
+parent turned out to be known. A point whose walk took more than two reads has
+its word rewritten to point straight to its root. The labels are written into
+the run table, which is free during the next tile's ingest and sort:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - label table entry
+     - point i in run bank i[0], word i[8:2], bits 15:0 for i[1] = 0 and
+       31:16 for i[1] = 1, so that each walker writes one bank
+   * - read back
+     - beat k from words 2k and 2k + 1 of both banks, one beat every two
+       cycles, once every walk is over
+   * - parent words
+     - rewritten to themselves with size 1 once every walk is over, 256
+       cycles, while the beats are read back
+
+A tile therefore holds the collector for 128 cycles, however long its walks
+take. On the slice testbench's workload tiles a walk takes 280 to 350 cycles.
+The ring node and the wake control are described under clocks and gating.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -140,9 +166,9 @@ At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs:
    * - union drain
      - in-flight links at the end
      - 30
-   * - labels and parent reinitialization
-     - overlapped with the next tile's ingest, sort and run scan (2,240
-       cycles)
+   * - labels, read back and parent reinitialization
+     - walks, then 128 cycles of read back beside 256 of reinitialization,
+       overlapped with the next tile's ingest and sort (1,984 cycles)
      - 0
    * - tile interval
      -
@@ -289,7 +315,7 @@ them with OR.
      -
      - write
      - read (lookup)
-     -
+     - label table (during the next tile's ingest and sort)
    * - coordinates
      - write (hint = index)
      -
@@ -471,6 +497,66 @@ until the previous link has written back. The back-pressure reaches 1,277 to
 The change touches the union RTL, its reference model and the pipeline Murphi
 model, and it is open. With the late change's link rule, the size compare must
 take the forwarded size sum.
+
+Top
+---
+
+The distributor (``pcc_ingress``) takes one beat a cycle from ``s_axis``,
+keeps the 48 bits of each point and the keep bit, and sends the beat east on a
+broadcast bus with one register stage a column. Each slice has an input FIFO
+of eight beats (``pcc_input_fifo``) beside its pins. The distributor holds a
+credit for each free FIFO entry and sends a beat only when its slice has one,
+so a beat for a full FIFO holds every beat behind it. A FIFO sends to its
+slice while its registered copy of ``in_ready`` is high and returns a credit
+for each beat sent.
+
+The collector (``pcc_egress``) takes each slice's label link into a buffer of
+four beats and grants the egress to one slice at a time for a whole tile, in
+round robin. The owner's beats run east on a merge chain with one register
+stage a column to the output register. The last beat of a tile ends the grant,
+and the next owner is chosen two cycles later.
+
+A slice sends a tile only once all its labels are known, at a beat every two
+cycles, so a tile holds the collector for about 130 cycles. Before the label
+table, a slice sent its labels while it walked the forest and held the
+collector for the whole walk, 990 to 1,310 cycles a tile. Eight such tiles
+took longer than a slice's interval. A slice then waited for its grant with its
+label unit stopped, and its next pair phase waited in phase 4 for up to 6,700
+cycles.
+
+The remaining cost of the top over a lone slice comes from the ingress
+contract. The next tile of a slice that finished early waits until the tiles
+ahead of it on ``s_axis`` have been ingested, 256 cycles each, and such waits
+add up along the rotation (up to 590 cycles in a traced copy of the workload
+run). Removing them would need a buffer of a whole tile for each slice, 8 x 128
+beats of 197 bits.
+
+The top testbench's workload run measured the interval below, the largest of
+the eight slices, with the slice testbench's figure on the same design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - commit
+     - top ``tile_cycles``
+     - slice ``tile_cycles``
+   * - labels sent while walking
+     - d7a9694
+     - 9,152
+     - 8,534
+   * - label table in the run table, eight known nodes
+     - c617e52
+     - 8,757
+     - not run
+   * - labels sent while walking, with the sort and hash changes
+     - 5909ba4
+     - 9,169
+     - 8,145
+   * - label table, with the sort and hash changes
+     - 7b69529
+     - 8,687
+     - 7,860
 
 Clocks, resets, scan and gating
 -------------------------------
@@ -697,6 +783,8 @@ Open items
   tiles (0.53 to 0.68 in the model). The budget of 5,000 cycles is missed there.
 - The lookup time of tiles with mostly lone points (about 6,400 to 7,000
   cycles), and the spill of tiles whose cells are chosen to share a bucket.
+- The wait at the ingress of a slice that finishes out of rotation order (up
+  to 590 cycles in a traced copy of the top workload run).
 - Static IR drop, clock insertion and skew across the hierarchy, the SLVT
   share and the idle power ratio, which have not been measured.
 - The late change's ECO script, patch and sign-off configurations.
