@@ -115,10 +115,13 @@ beat. The figure also moves with the difference between the walks of a slice's
 two tiles, which is now under 100 cycles.
 
 Not checked: the timing of the label unit in the placed slice. Synthesis of the
-unit alone at the slow corner, with the macros' 240 ps clock to output at its
-inputs, met 833 ps with its worst path from the parent banks' read data into
-the known nodes. The unit grew from 1,588 to 3,755 cells (395 to 831
-registers).
+unit alone at the slow corner, with 240 ps of the macros' clock to output at
+its inputs and 60 ps of their setup at its outputs, met 833 ps. The walk's
+loop from the parent banks' read data back to their address now passes 17
+cells with 64 ps of slack at synthesis' estimate, where it passed 12 cells with
+79 ps before, because a read must be compared with the eight known nodes
+before the next address is chosen. The unit grew from 1,588 to 3,755 cells
+(395 to 831 registers).
 
 Failed: the sign-off bench check of commit 72929ee, the label table without
 the known nodes, failed all eleven top runs with a wrong label for point 1 of
