@@ -35,6 +35,11 @@ module pcc_label (
   // after the tile clears it.
   localparam int DIRECT = 19;
 
+  // {size, root} to a label, size saturated to 127
+  function automatic logic [15:0] label_of(input logic [18:0] word);
+    return {word[18:16] != 3'd0 ? 7'd127 : word[15:9], word[8:0]};
+  endfunction
+
   // tile state
   logic       walking;
   logic [9:0] count;
@@ -44,10 +49,15 @@ module pcc_label (
   logic [7:0] init_word;
 
   // two walkers, one for the even and one for the odd points, each in point order
-  logic [1:0] want;
+  logic [9:0] issue_point [2];
   logic [1:0] pending;
+  logic [1:0] own;
   logic [8:0] address [2];
-  logic [8:0] point [2];
+  logic [1:0] chaining;
+  logic [1:0] chain_want;
+  logic [8:0] chain_address [2];
+  logic [8:0] walk_point [2];
+  logic [1:0] rewind;
   logic [1:0] far;
   logic [1:0] store;
   logic [8:0] store_address [2];
@@ -62,21 +72,17 @@ module pcc_label (
   logic [18:0]      known_word [KNOWN];
   logic [2:0]       known_next;
 
-  // follow parents until a word points to itself or straight to its root
+  // follow parents until a word points to itself, straight to its root, or to a known node
   logic [1:0]  found;
+  logic [1:0]  miss;
   logic [1:0]  known_hit;
+  logic [1:0]  word_is_root;
   logic [1:0]  keep_word;
-  logic [15:0] found_label [2];
   logic [18:0] found_word [2];
+  logic [18:0] next_hop [2];
+  logic [8:0]  point [2];
   logic [9:0]  next_point [2];
   logic [1:0]  more;
-  logic [1:0]  request;
-  logic [8:0]  request_address [2];
-  logic [1:0]  access;
-  logic        access_bank [2];
-  logic        clash;
-  logic [1:0]  grant;
-  logic [1:0]  read_grant;
 
   always_comb begin
     // the word's upper bits are zero but for the direct bit
@@ -85,38 +91,58 @@ module pcc_label (
     /* verilator lint_on UNUSEDSIGNAL */
     for (int w = 0; w < 2; w++) begin
       word = parent_rdata[address[w][0]];
+      next_hop[w] = word[18:0];
 
-      // a parent whose root is known ends the walk without reading it
+      // a node is known at most once, or twice with the same word
       known_hit[w] = 1'b0;
-      found_word[w] = word[18:0];
-      for (int e = KNOWN - 1; e >= 0; e--) begin
+      found_word[w] = '0;
+      for (int e = 0; e < KNOWN; e++) begin
         if (known_valid[e] && word[8:0] == known_node[e]) begin
           known_hit[w] = 1'b1;
-          found_word[w] = known_word[e];
+          found_word[w] = found_word[w] | known_word[e];
         end
       end
       if (word[8:0] == address[w] || word[DIRECT]) begin
         found_word[w] = word[18:0];
       end
-      found[w] = pending[w] && (word[8:0] == address[w] || word[DIRECT] || known_hit[w]);
-      found_label[w] = {found_word[w][18:16] != 3'd0 ? 7'd127 : found_word[w][15:9], found_word[w][8:0]};
+      word_is_root[w] = word[8:0] == address[w];
+      found[w] = pending[w] && (word_is_root[w] || word[DIRECT] || known_hit[w]);
+      miss[w] = pending[w] && !found[w];
       keep_word[w] = found[w] && far[w];
+      point[w] = own[w] ? address[w] : walk_point[w];
       next_point[w] = {1'b0, point[w]} + 10'd2;
       more[w] = next_point[w] < count;
-      if (pending[w] && !found[w]) begin
-        request[w] = 1'b1;
-        request_address[w] = word[8:0];
-      end else if (found[w]) begin
-        request[w] = more[w];
-        request_address[w] = next_point[w][8:0];
+    end
+  end
+
+  // Reads are issued from registers alone: a walker streams the own words of its
+  // points, and a parent found in a word is read two cycles later. This keeps the
+  // parent banks' read data off their address. An own word read behind a point
+  // that needs its parent is discarded and read again.
+  logic [1:0]  read_want;
+  logic [1:0]  read_parent;
+  logic [8:0]  read_address [2];
+  logic [1:0]  access;
+  logic        access_bank [2];
+  logic        clash;
+  logic [1:0]  grant;
+  logic [1:0]  read_grant;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      // between the reads of a parent, the next own word is read ahead in case the walk ends
+      read_parent[w] = chaining[w] && chain_want[w];
+      if (read_parent[w]) begin
+        read_want[w] = 1'b1;
+        read_address[w] = chain_address[w];
       end else begin
-        request[w] = want[w];
-        request_address[w] = address[w];
+        read_want[w] = walking && issue_point[w] < count && (!chaining[w] || pending[w]);
+        read_address[w] = issue_point[w][8:0];
       end
 
       // one access a walker, a waiting store first
-      access[w] = store[w] || request[w];
-      access_bank[w] = store[w] ? store_address[w][0] : request_address[w][0];
+      access[w] = store[w] || read_want[w];
+      access_bank[w] = store[w] ? store_address[w][0] : read_address[w][0];
     end
 
     // the walkers take turns on a bank that both want
@@ -148,29 +174,31 @@ module pcc_label (
           parent_wdata[access_bank[w]] = {12'd0, 1'b1, store_word[w]};
         end else if (grant[w]) begin
           parent_ce[access_bank[w]] = 1'b1;
-          parent_addr[access_bank[w]] = request_address[w][8:1];
+          parent_addr[access_bank[w]] = read_address[w][8:1];
         end
       end
     end
   end
 
-  // remember a root, and a node read on the way whose parent turned out to be known
-  logic [1:0] remember;
-  logic [2:0] remember_entry [2];
+  // remember a root, and a node read on the way whose parent turned out to be known,
+  // a cycle later so that the read data meets only a register
+  logic [1:0]  remember;
+  logic [8:0]  remember_node [2];
+  logic [18:0] remember_word [2];
+  logic [2:0]  remember_entry [2];
 
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      remember[w] = found[w] && (address[w] != point[w] || found_word[w][8:0] == point[w]);
-    end
     remember_entry[0] = known_next;
     remember_entry[1] = remember[0] ? known_next + 3'd1 : known_next;
   end
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
+      remember_node[w] <= address[w];
+      remember_word[w] <= found_word[w];
       if (remember[w]) begin
-        known_node[remember_entry[w]] <= address[w];
-        known_word[remember_entry[w]] <= found_word[w];
+        known_node[remember_entry[w]] <= remember_node[w];
+        known_word[remember_entry[w]] <= remember_word[w];
       end
     end
   end
@@ -188,16 +216,26 @@ module pcc_label (
   // walkers
   logic reads_over;
 
-  assign reads_over = walking && want == 2'b00 && pending == 2'b00 && store == 2'b00;
+  always_comb begin
+    reads_over = walking && pending == 2'b00 && chaining == 2'b00 && store == 2'b00;
+    for (int w = 0; w < 2; w++) begin
+      if (issue_point[w] < count) begin
+        reads_over = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
-      want <= '0;
       pending <= '0;
+      chaining <= '0;
+      chain_want <= '0;
+      rewind <= '0;
       store <= '0;
       known_valid <= '0;
       known_next <= 3'd0;
+      remember <= '0;
       turn <= 1'b0;
     end else begin
       store <= (store & ~grant) | keep_word;
@@ -210,13 +248,15 @@ module pcc_label (
         count <= point_count;
         last_beat <= point_count == 10'd0 ? 6'd0 : 6'((point_count - 10'd1) >> 3);
         for (int w = 0; w < 2; w++) begin
-          want[w] <= 10'(w) < point_count;
-          address[w] <= 9'(w);
-          point[w] <= 9'(w);
+          issue_point[w] <= 10'(w);
         end
         pending <= '0;
+        chaining <= '0;
+        chain_want <= '0;
+        rewind <= '0;
         far <= '0;
         known_valid <= '0;
+        remember <= '0;
       end else if (walking) begin
         for (int w = 0; w < 2; w++) begin
           if (remember[w]) begin
@@ -224,16 +264,43 @@ module pcc_label (
           end
         end
         known_next <= known_next + 3'(remember[0]) + 3'(remember[1]);
-        walking <= !reads_over;
         for (int w = 0; w < 2; w++) begin
-          address[w] <= request_address[w];
-          pending[w] <= read_grant[w];
-          want[w] <= request[w] && !read_grant[w];
-          if (found[w]) begin
-            point[w] <= next_point[w][8:0];
+          remember[w] <= found[w] && (!own[w] || word_is_root[w]);
+        end
+        walking <= !reads_over;
+
+        for (int w = 0; w < 2; w++) begin
+          // issue
+          // after a miss the walker reads the parent, so the own words it read ahead
+          // are counted back a cycle later
+          rewind[w] <= miss[w];
+          if (rewind[w]) begin
+            issue_point[w] <= {1'b0, walk_point[w]} + 10'd2;
+          end
+
+          pending[w] <= read_grant[w] && !miss[w];
+          if (read_grant[w]) begin
+            own[w] <= !read_parent[w];
+            address[w] <= read_address[w];
+            if (read_parent[w]) begin
+              chain_want[w] <= 1'b0;
+            end else begin
+              issue_point[w] <= issue_point[w] + 10'd2;
+            end
+          end
+
+          // read data; an own word read in the same cycle as a miss is dropped
+          if (miss[w]) begin
+            chaining[w] <= 1'b1;
+            chain_want[w] <= 1'b1;
+            chain_address[w] <= next_hop[w][8:0];
+            far[w] <= !own[w];
+            if (own[w]) begin
+              walk_point[w] <= address[w];
+            end
+          end else if (found[w]) begin
+            chaining[w] <= 1'b0;
             far[w] <= 1'b0;
-          end else if (pending[w] && address[w] != point[w]) begin
-            far[w] <= 1'b1;
           end
         end
       end
@@ -244,8 +311,9 @@ module pcc_label (
   // Point i is in bank i[0], word i[8:2], half i[1], so each walker writes a bank of its own.
   logic [1:0]  table_write;
   logic [6:0]  table_write_word [2];
-  logic [31:0] table_write_data [2];
-  logic [15:0] first_label [2];
+  logic [18:0] table_write_high [2];
+  logic [18:0] table_write_low [2];
+  logic [18:0] first_word [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,9 +328,10 @@ module pcc_label (
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
       if (found[w]) begin
-        first_label[w] <= found_label[w];
+        first_word[w] <= found_word[w];
         table_write_word[w] <= point[w][8:2];
-        table_write_data[w] <= point[w][1] ? {found_label[w], first_label[w]} : {16'd0, found_label[w]};
+        table_write_high[w] <= point[w][1] ? found_word[w] : 19'd0;
+        table_write_low[w] <= point[w][1] ? first_word[w] : found_word[w];
       end
     end
   end
@@ -305,7 +374,7 @@ module pcc_label (
         table_ce[b] = 1'b1;
         table_we[b] = 1'b1;
         table_addr[b] = {1'b0, table_write_word[b]};
-        table_wdata[b] = {2'b00, table_write_data[b]};
+        table_wdata[b] = {2'b00, label_of(table_write_high[b]), label_of(table_write_low[b])};
       end else if (issue) begin
         table_ce[b] = 1'b1;
         table_addr[b] = {1'b0, drain_beat, drain_half};
