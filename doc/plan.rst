@@ -114,9 +114,13 @@ walkers, one for the even and one for the odd points, each in point order and
 each at its own pace. A walk ends at a word that points to itself, at a word
 with the direct bit, or at a parent whose root is already known. The unit keeps
 eight known nodes, which are the roots found in the tile and the nodes whose
-parent turned out to be known. A point whose walk took more than two reads has
-its word rewritten to point straight to its root. The labels are written into
-the run table, which is free during the next tile's ingest and sort:
+parent turned out to be known. A walker reads the own words of its points one a
+cycle. When a word ends no walk, its parent is read two cycles later, and the
+own word read behind it is dropped and read again, so that no read address
+depends on read data of the same cycle. A point whose walk took more than two
+reads has its word rewritten to point straight to its root. The labels are
+written into the run table, which is free during the next tile's ingest and
+sort:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +138,7 @@ the run table, which is free during the next tile's ingest and sort:
        cycles, while the beats are read back
 
 A tile therefore holds the collector for 128 cycles, however long its walks
-take. On the slice testbench's workload tiles a walk takes 280 to 350 cycles.
+take. On the slice testbench's workload tiles a walk takes 300 to 390 cycles.
 The ring node and the wake control are described under clocks and gating.
 
 Cycle budget
@@ -557,6 +561,10 @@ the eight slices, with the slice testbench's figure on the same design.
      - 7b69529
      - 8,687
      - 7,860
+   * - the same, label reads issued from registers
+     - 8fce552
+     - 8,668
+     - 7,922
 
 Clocks, resets, scan and gating
 -------------------------------

@@ -37,29 +37,19 @@ Fix
 
 The label unit now writes the labels into the run table, which is free during
 the next tile's ingest and sort, and reads them back at a beat every two cycles
-only once every walk is over. The parent words are rewritten beside the read
-back, so the pair phase no longer waits for the collector. The run scan waits
-while the table holds labels (the slice holds its start). The two walkers now
-follow the even and the odd points each at its own pace, take turns on a bank
-that both want, and keep eight nodes whose root is known, so that most walks
-end at the point's own word. The label unit testbench measures the walks of
-its first forest (512 points from 600 random unions, four-state simulator):
+only once every walk is over (72929ee). The parent words are rewritten beside
+the read back, so the pair phase no longer waits for the collector. The run
+scan waits while the table holds labels (the slice holds its start). The two
+walkers follow the even and the odd points each at its own pace and take turns
+on a bank that both want. They keep eight nodes whose root is known, so that
+most walks end at the point's own word (c617e52), and they issue every read
+from registers (8fce552, see Timing). The label unit testbench measures the
+walks of its first forest (512 points from 600 random unions, four-state
+simulator) at 1,180 cycles on d7a9694, 576 on c617e52 and 774 on 8fce552,
+and the last beat 128 cycles after the walks.
 
-.. list-table::
-   :header-rows: 1
-
-   * - commit
-     - ``FIGURE label_read_cycles``
-     - beats after the walks
-   * - d7a9694
-     - 1,180
-     - sent during the walks
-   * - c617e52
-     - 576
-     - 128 cycles
-
-In the traced workload the walks take 280 to 360 cycles, and the last label
-beat follows 131 to 256 cycles later, depending on the queue at the collector.
+In the trace of 8fce552 the walks take 290 to 450 cycles, and the last label
+beat follows 131 to 255 cycles later, depending on the queue at the collector.
 No slice waited in phase 4 for more than one cycle, and no run scan waited for
 the table. The run scan's wait is exercised by the slice testbench's
 ``backpressure`` and ``random`` runs (two waits each). With the wait removed
@@ -95,33 +85,76 @@ Sign-off bench checks of both levels, Verilator, all runs passed unless noted:
      - label table, merged with the sort and hash changes
      - 8,687
      - 7,860
+   * - 8fce552
+     - the same, reads issued from registers
+     - 8,668
+     - 7,922
 
 The ``random`` and ``backpressure`` runs of both levels also passed with seeds 2
-and 3 on the binaries of the 7b69529 checks, and the slice's with seed 4, whose
-``workload`` runs printed 8,096, 7,905 and 7,985 for seeds 2 to 4.
+and 3 on the binaries of the 8fce552 checks, and the slice's with seed 4, whose
+``workload`` runs printed 8,145, 7,916 and 7,972 for seeds 2 to 4.
 
-Lines of the top's workload run on 7b69529::
+Lines of the top's workload run on 8fce552::
 
-    [18882] slice 1: second tile ended 8538 cycles after the first (16129 candidate pairs)
-    [18882] slice 2: second tile ended 8590 cycles after the first (15814 candidate pairs)
-    [18882] slice 7: second tile ended 8687 cycles after the first (15990 candidate pairs)
-    FIGURE tile_cycles 8687
+    [18926] slice 1: second tile ended 8590 cycles after the first (16129 candidate pairs)
+    [18926] slice 2: second tile ended 8614 cycles after the first (15814 candidate pairs)
+    [18926] slice 7: second tile ended 8668 cycles after the first (15990 candidate pairs)
+    FIGURE tile_cycles 8668
 
 What remains of the top's cost is the ingress contract. In the trace of
-7b69529, slices 5, 6 and 7 waited 363, 588 and 589 cycles after their
+8fce552, slices 5, 6 and 7 waited 363, 588 and 589 cycles after their
 hand-off for their next tile, which queued behind the tiles of slices 4, 5 and
 6 on ``s_axis``. The collector queue added up to 125 cycles to a tile's last
 beat. The figure also moves with the difference between the walks of a slice's
 two tiles, which is now under 100 cycles.
 
-Not checked: the timing of the label unit in the placed slice. Synthesis of the
-unit alone at the slow corner, with 240 ps of the macros' clock to output at
-its inputs and 60 ps of their setup at its outputs, met 833 ps. The walk's
-loop from the parent banks' read data back to their address now passes 17
-cells with 64 ps of slack at synthesis' estimate, where it passed 12 cells with
-79 ps before, because a read must be compared with the eight known nodes
-before the next address is chosen. The unit grew from 1,588 to 3,755 cells
-(395 to 831 registers).
+Both unit testbenches of the touched units pass in both simulators
+(``pcc_label_tb``, ``pcc_top_datapath_tb``).
+
+Timing
+------
+
+The label unit alone was synthesized at the slow corner, with 240 ps of the
+macros' clock to output at its inputs and 60 ps of their setup at its outputs.
+On c617e52 the walk's loop from the parent banks' read data back to their
+address passed 17 cells, against 12 before, because a read was compared with
+the eight known nodes before the next address was chosen. Commit 8fce552 issues
+every read from registers: a walker reads its own words one a cycle, reads a
+parent two cycles after the word that names it, and drops the own word read
+in between. The loop is gone, at the cost of slower walks on deep forests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - cells (registers)
+     - estimate
+     - read data to parent address
+     - read data to a register, path report
+     - ``label_read_cycles``
+   * - d7a9694
+     - 1,594 (395)
+     - met, 6 ps
+     - 12 cells, +79 ps
+     - -33 ps
+     - 1,180
+   * - c617e52
+     - 3,756 (831)
+     - met, 1 ps
+     - 17 cells, +64 ps
+     - -75 ps
+     - 576
+   * - 8fce552
+     - 3,862 (955)
+     - met, 6 ps
+     - none (address from registers, +162 ps)
+     - -88 ps
+     - 774
+
+The estimate is synthesis' own, on its model of the layout. The path report
+lists the netlist before sizing and is pessimistic on every commit, so only its
+differences count. Not checked: the timing of the label unit in the placed
+slice.
 
 Failed: the sign-off bench check of commit 72929ee, the label table without
 the known nodes, failed all eleven top runs with a wrong label for point 1 of
