@@ -90,9 +90,11 @@ Sign-off bench checks of both levels, Verilator, all runs passed unless noted:
      - 8,668
      - 7,922
 
-The ``random`` and ``backpressure`` runs of both levels also passed with seeds 2
-and 3 on the binaries of the 8fce552 checks, and the slice's with seed 4, whose
-``workload`` runs printed 8,145, 7,916 and 7,972 for seeds 2 to 4.
+Merged with the later testbenches (6c1bf53), both checks passed again with the
+same figures. The ``random`` and ``backpressure`` runs of both levels also
+passed with seeds 2 and 3 on the binaries of the 8fce552 checks, and the
+slice's with seed 4, whose ``workload`` runs printed 8,145, 7,916 and 7,972
+for seeds 2 to 4.
 
 Lines of the top's workload run on 8fce552::
 
