@@ -13,7 +13,7 @@ proc trunk_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $output
   return $output
 }
@@ -123,7 +123,8 @@ if {[$block findInst clk_root_buffer] ne "NULL"} {
 # resistance. A plain M5 trunk took 370 ps to the slice pins by the placement estimate,
 # against 300 ps in the budget.
 create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
-foreach name $trunk_cells {
+set trunk_nets [lmap name $trunk_cells {string cat $name _out}]
+foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 assign_ndr -ndr clock_trunk -net clk
@@ -131,4 +132,4 @@ assign_ndr -ndr clock_trunk -net ring_clk
 
 # The trunk is final; the tree builder and repair must leave it.
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]

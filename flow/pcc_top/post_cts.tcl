@@ -30,7 +30,7 @@ proc delay_ahead {name net_name loads} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $output
   set load_names [lmap load $loads {$load getName}]
   unset_dont_touch [get_cells $load_names]
@@ -40,16 +40,16 @@ proc delay_ahead {name net_name loads} {
     $input connect $output
   }
   set_dont_touch [get_cells $load_names]
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_trunk -net ${name}_out
   set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets [list $name $net_name]]
+  set_dont_touch [get_nets [list ${name}_out $net_name]]
 }
 
 # loads of a trunk net on the register side or on the slice side
 proc spine_loads {clock side} {
   set block [ord::get_db_block]
   set loads {}
-  foreach iterm [[$block findNet ${clock}_spine_buffer] getITerms] {
+  foreach iterm [[$block findNet ${clock}_spine_buffer_out] getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set register_side [string match ${clock}_register_* [$inst getName]]
@@ -66,9 +66,9 @@ foreach clock {clk ring_clk} {
   set count 0
   while {abs($offset) > $step / 2 && $count < 40} {
     if {$offset > 0} {
-      delay_ahead ${clock}_register_delay$count ${clock}_spine_buffer [spine_loads $clock registers]
+      delay_ahead ${clock}_register_delay$count ${clock}_spine_buffer_out [spine_loads $clock registers]
     } else {
-      delay_ahead ${clock}_slice_delay$count ${clock}_spine_buffer [spine_loads $clock slices]
+      delay_ahead ${clock}_slice_delay$count ${clock}_spine_buffer_out [spine_loads $clock slices]
     }
     set before $offset
     set offset [clock_offset $clock]

@@ -27,7 +27,7 @@ proc enable_buffer {name master x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
   return $inst
 }
@@ -74,4 +74,4 @@ lappend tree scan_enable_root
 puts "scan enable tree: $sinks loads under [llength $tree] buffers in [expr {$level + 1}] levels"
 
 set_dont_touch [get_cells $tree]
-set_dont_touch [get_nets $tree]
+set_dont_touch [get_nets [lmap name $tree {string cat $name _out}]]
