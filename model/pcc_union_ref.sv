@@ -20,7 +20,7 @@ module pcc_union_ref (
   input  logic [1:0][31:0]     parent_rdata
 );
 
-  localparam int CONTEXTS = 2;
+  localparam int CONTEXTS = 3;
   localparam int ENTRIES = 6;
 
   // one side of a request, the node to read next or its root once done
@@ -40,56 +40,78 @@ module pcc_union_ref (
     side_t side [2];
   } context_t;
 
+  // roots are the request's roots until the link, then child and parent
   typedef struct {
-    logic [8:0] root [2];
-    logic [9:0] size [2];
+    logic       valid;
+    logic       recent;
     logic       linked;
-    logic [8:0] child;
-    logic [8:0] parent;
+    logic       empty;
+    logic       drop;
+    logic [8:0] root [2];
     logic [9:0] child_size;
     logic [9:0] sum;
+    logic       absorbed;
+    int         absorbed_by;
   } entry_t;
 
   context_t find_addr;
   context_t find_data;
   context_t issue;
   context_t held [$];
-  entry_t   flight [$];
-  logic     link_pending;
+  entry_t   flight [ENTRIES];
+  int       head;
+  int       tail;
   logic     second_write;
 
+  // early compare for issue, and the links of the last two cycles
+  logic [ENTRIES-1:0] issue_match [2];
+  logic       link_valid;
+  int         link_slot;
+  logic [8:0] link_root [2];
+  logic [9:0] link_size [2];
+  logic [ENTRIES-1:0] link_match [2];
+  logic       fresh_valid;
+  int         fresh_slot;
+  logic [8:0] fresh_root [2];
+
   // writeback schedule
-  logic       child_write;
-  logic       parent_write;
-  entry_t     head;
+  logic   child_write;
+  logic   parent_write;
+  logic   retire;
+  entry_t top;
 
   always_comb begin
+    top = flight[head];
     child_write = 1'b0;
     parent_write = 1'b0;
-    head = '{default: '0};
-    if (flight.size() > 0) begin
-      head = flight[0];
-    end
-    if (flight.size() > 0 && head.linked) begin
-      if (second_write) begin
-        parent_write = 1'b1;
+    retire = 1'b0;
+    if (top.valid && top.linked) begin
+      if (top.empty) begin
+        retire = 1'b1;
       end else begin
-        child_write = 1'b1;
-        parent_write = head.child[0] != head.parent[0];
+        child_write = !second_write;
+        parent_write = !top.drop && (second_write || top.root[0][0] != top.root[1][0]);
+        retire = parent_write || top.drop;
       end
     end
   end
 
-  function automatic logic written(input logic [8:0] node);
-    return (child_write && head.child == node) || (parent_write && head.parent == node);
-  endfunction
+  assign wb_valid = retire && !top.empty;
+  assign wb_child = wb_valid ? top.root[0] : 9'd0;
+  assign wb_parent = wb_valid ? top.root[1] : 9'd0;
 
-  function automatic context_t checked(input context_t c);
+  // a root written this cycle takes the link's result
+  function automatic context_t checked(input context_t c, output logic moved);
     context_t result;
     result = c;
+    moved = 1'b0;
     for (int s = 0; s < 2; s++) begin
-      if (result.side[s].done && written(result.side[s].node)) begin
-        result.side[s].done = 1'b0;
+      if (result.side[s].done && child_write && result.side[s].node == top.root[0]) begin
+        result.side[s].node = top.root[1];
+        result.side[s].size = top.sum;
+        moved = 1'b1;
+      end else if (result.side[s].done && parent_write && result.side[s].node == top.root[1]) begin
+        result.side[s].size = top.sum;
       end
     end
     return result;
@@ -109,18 +131,18 @@ module pcc_union_ref (
     read_grant = '0;
 
     if (child_write) begin
-      parent_ce[head.child[0]] = 1'b1;
-      parent_we[head.child[0]] = 1'b1;
-      parent_addr[head.child[0]] = head.child[8:1];
-      parent_wdata[head.child[0]] = {13'd0, head.child_size, head.parent};
-      bank_busy[head.child[0]] = 1'b1;
+      parent_ce[top.root[0][0]] = 1'b1;
+      parent_we[top.root[0][0]] = 1'b1;
+      parent_addr[top.root[0][0]] = top.root[0][8:1];
+      parent_wdata[top.root[0][0]] = {13'd0, top.child_size, top.root[1]};
+      bank_busy[top.root[0][0]] = 1'b1;
     end
     if (parent_write) begin
-      parent_ce[head.parent[0]] = 1'b1;
-      parent_we[head.parent[0]] = 1'b1;
-      parent_addr[head.parent[0]] = head.parent[8:1];
-      parent_wdata[head.parent[0]] = {13'd0, head.sum, head.parent};
-      bank_busy[head.parent[0]] = 1'b1;
+      parent_ce[top.root[1][0]] = 1'b1;
+      parent_we[top.root[1][0]] = 1'b1;
+      parent_addr[top.root[1][0]] = top.root[1][8:1];
+      parent_wdata[top.root[1][0]] = {13'd0, top.sum, top.root[1]};
+      bank_busy[top.root[1][0]] = 1'b1;
     end
 
     drop = find_addr.valid && find_addr.side[0].node == find_addr.side[1].node;
@@ -143,10 +165,6 @@ module pcc_union_ref (
     end
   end
 
-  assign wb_valid = parent_write;
-  assign wb_child = parent_write ? head.child : 9'd0;
-  assign wb_parent = parent_write ? head.parent : 9'd0;
-
   // one cycle of the pipeline
   always @(posedge clk) begin
     context_t idle_context;
@@ -154,12 +172,20 @@ module pcc_union_ref (
     context_t next_issue;
     context_t data;
     context_t candidates [$];
-    logic     conflict;
+    entry_t   next_flight [ENTRIES];
+    logic     moved;
+    logic     ignored;
+    logic     full;
+    logic     issue_go;
+    logic [ENTRIES-1:0] match [2];
+    logic [ENTRIES-1:0] next_issue_match [2];
     logic [8:0] word_parent;
     logic [9:0] word_size;
+    int       owner [2];
+    logic [8:0] root [2];
+    logic [9:0] size [2];
     logic     child_is_a;
-    logic     retire;
-    logic     first_write;
+    logic     busy;
     int       count;
 
     idle_context = '{valid: 1'b0, side: '{default: '{default: '0}}};
@@ -169,26 +195,30 @@ module pcc_union_ref (
       find_data <= idle_context;
       issue <= idle_context;
       held.delete();
-      flight.delete();
-      link_pending <= 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        flight[i].valid <= 1'b0;
+        flight[i].recent <= 1'b0;
+      end
+      head <= 0;
+      tail <= 0;
       second_write <= 1'b0;
+      link_valid <= 1'b0;
+      fresh_valid <= 1'b0;
       req_ready <= 1'b0;
       idle <= 1'b1;
     end else begin
       candidates.delete();
-      conflict = 1'b0;
-      retire = parent_write;
-      first_write = child_write;
+      next_flight = flight;
 
       // held requests first in line, oldest first
       foreach (held[i]) begin
-        candidates.push_back(checked(held[i]));
+        candidates.push_back(checked(held[i], ignored));
       end
 
       // find_addr to find_data
       next_find_data = idle_context;
       if (find_addr.valid && !drop) begin
-        next_find_data = checked(find_addr);
+        next_find_data = checked(find_addr, ignored);
         for (int s = 0; s < 2; s++) begin
           next_find_data.side[s].read = read_grant[s];
           next_find_data.side[s].write = 1'b0;
@@ -197,6 +227,15 @@ module pcc_union_ref (
 
       // step each side that was read
       next_issue = idle_context;
+      for (int s = 0; s < 2; s++) begin
+        next_issue_match[s] = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (flight[i].valid
+              && (flight[i].root[0] == find_data.side[s].node || flight[i].root[1] == find_data.side[s].node)) begin
+            next_issue_match[s][i] = 1'b1;
+          end
+        end
+      end
       if (find_data.valid) begin
         data = find_data;
         for (int s = 0; s < 2; s++) begin
@@ -219,29 +258,28 @@ module pcc_union_ref (
             data.side[s].read = 1'b0;
           end
         end
-        data = checked(data);
-        if (data.side[0].done && data.side[1].done) begin
+        data = checked(data, moved);
+        if (data.side[0].done && data.side[1].done && !moved) begin
           next_issue = data;
         end else begin
           candidates.push_back(data);
         end
       end
 
-      // issue or replay
-      if (issue.valid) begin
-        conflict = flight.size() == ENTRIES;
-        foreach (flight[i]) begin
-          for (int r = 0; r < 2; r++) begin
-            for (int s = 0; s < 2; s++) begin
-              if (flight[i].root[r] == issue.side[s].node) begin
-                conflict = 1'b1;
-              end
-            end
-          end
+      // issue, or replay when the next slot is taken
+      full = flight[tail].valid || flight[tail].recent;
+      issue_go = issue.valid && !full;
+      for (int s = 0; s < 2; s++) begin
+        match[s] = issue_match[s];
+        if (link_valid && (link_root[0] == issue.side[s].node || link_root[1] == issue.side[s].node)) begin
+          match[s][link_slot] = 1'b1;
         end
-        if (conflict) begin
-          candidates.push_back(checked(issue));
+        if (fresh_valid && (fresh_root[0] == issue.side[s].node || fresh_root[1] == issue.side[s].node)) begin
+          match[s][fresh_slot] = 1'b1;
         end
+      end
+      if (issue.valid && full) begin
+        candidates.push_back(checked(issue, ignored));
       end
 
       // new request last
@@ -261,37 +299,89 @@ module pcc_union_ref (
         held.push_back(candidates[i]);
       end
       find_data <= next_find_data;
+      issue <= next_issue;
+      issue_match <= next_issue_match;
 
-      // link rule, the lower index becomes the root
-      if (link_pending) begin
-        child_is_a = flight[$].root[0] > flight[$].root[1];
-        flight[$].child = child_is_a ? flight[$].root[0] : flight[$].root[1];
-        flight[$].parent = child_is_a ? flight[$].root[1] : flight[$].root[0];
-        flight[$].child_size = child_is_a ? flight[$].size[0] : flight[$].size[1];
-        flight[$].sum = flight[$].size[0] + flight[$].size[1];
-        flight[$].linked = 1'b1;
+      // link: a matched root takes the result of the newest link on its set
+      fresh_valid <= link_valid;
+      if (link_valid) begin
+        for (int s = 0; s < 2; s++) begin
+          owner[s] = -1;
+          for (int i = 0; i < ENTRIES; i++) begin
+            if (link_match[s][i]) begin
+              busy = owner[s] >= 0;
+              owner[s] = flight[i].absorbed ? flight[i].absorbed_by : i;
+              assert (!busy || owner[s] == (flight[i].absorbed ? flight[i].absorbed_by : i))
+                else $error("%m: a root is held by two links");
+            end
+          end
+          root[s] = owner[s] >= 0 ? flight[owner[s]].root[1] : link_root[s];
+          size[s] = owner[s] >= 0 ? flight[owner[s]].sum : link_size[s];
+        end
+        next_flight[link_slot].linked = 1'b1;
+        if (root[0] == root[1]) begin
+          next_flight[link_slot].empty = 1'b1;
+          next_flight[link_slot].root = '{root[0], root[0]};
+          next_flight[link_slot].sum = size[0];
+          next_flight[link_slot].absorbed = owner[0] >= 0 || owner[1] >= 0;
+          next_flight[link_slot].absorbed_by = owner[0] >= 0 ? owner[0] : owner[1];
+          fresh_root <= '{root[0], root[0]};
+        end else begin
+          // link rule, the lower index becomes the root
+          child_is_a = root[0] > root[1];
+          next_flight[link_slot].root[0] = child_is_a ? root[0] : root[1];
+          next_flight[link_slot].root[1] = child_is_a ? root[1] : root[0];
+          next_flight[link_slot].child_size = child_is_a ? size[0] : size[1];
+          next_flight[link_slot].sum = size[0] + size[1];
+          fresh_root <= '{next_flight[link_slot].root[0], next_flight[link_slot].root[1]};
+          for (int s = 0; s < 2; s++) begin
+            if (owner[s] >= 0) begin
+              next_flight[owner[s]].drop = 1'b1;
+              for (int i = 0; i < ENTRIES; i++) begin
+                if (i == owner[s] || (flight[i].absorbed && flight[i].absorbed_by == owner[s])) begin
+                  next_flight[i].absorbed = 1'b1;
+                  next_flight[i].absorbed_by = link_slot;
+                end
+              end
+            end
+          end
+        end
       end
+      fresh_slot <= link_slot;
 
       // writeback retires the head
+      for (int i = 0; i < ENTRIES; i++) begin
+        next_flight[i].recent = 1'b0;
+      end
       if (retire) begin
-        void'(flight.pop_front());
+        next_flight[head].valid = 1'b0;
+        next_flight[head].recent = 1'b1;
+        head <= (head + 1) % ENTRIES;
       end
-      second_write <= first_write && !retire;
+      second_write <= child_write && !retire;
 
-      // issue into the in-flight table
-      link_pending <= 1'b0;
-      if (issue.valid && !conflict) begin
-        flight.push_back('{root: '{issue.side[0].node, issue.side[1].node},
-                           size: '{issue.side[0].size, issue.side[1].size},
-                           linked: 1'b0, child: '0, parent: '0, child_size: '0, sum: '0});
-        link_pending <= 1'b1;
+      // issue into the table at its tail
+      link_valid <= issue_go;
+      link_slot <= tail;
+      link_root <= '{issue.side[0].node, issue.side[1].node};
+      link_size <= '{issue.side[0].size, issue.side[1].size};
+      link_match <= match;
+      if (issue_go) begin
+        next_flight[tail] = '{valid: 1'b1, recent: 1'b0, linked: 1'b0, empty: 1'b0, drop: 1'b0,
+                              root: '{issue.side[0].node, issue.side[1].node},
+                              child_size: '0, sum: '0, absorbed: 1'b0, absorbed_by: 0};
+        tail <= (tail + 1) % ENTRIES;
       end
-      issue <= next_issue;
+      flight <= next_flight;
 
       // ready and idle from the next state
       count = candidates.size() + (next_find_data.valid ? 1 : 0) + (next_issue.valid ? 1 : 0);
+      busy = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        busy |= next_flight[i].valid;
+      end
       req_ready <= count < CONTEXTS;
-      idle <= count == 0 && flight.size() == 0;
+      idle <= count == 0 && !busy;
     end
   end
 

@@ -20,6 +20,7 @@ module pcc_union (
   input  logic [1:0][31:0]     parent_rdata
 );
 
+  localparam int CONTEXTS = 3;
   localparam int ENTRIES = 6;
 
   typedef struct packed {
@@ -40,12 +41,17 @@ module pcc_union (
   context_t find_addr;
   context_t find_data;
   context_t issue;
-  context_t held;
+  context_t held [CONTEXTS-1];
   logic [1:0] data_read;
-  logic [ENTRIES-1:0] issue_match;
 
+  // roots are the request's roots until the link, then child and parent
   logic [ENTRIES-1:0] flight_valid;
+  logic [ENTRIES-1:0] flight_recent;
   logic [ENTRIES-1:0] flight_linked;
+  logic [ENTRIES-1:0] flight_empty;
+  logic [ENTRIES-1:0] flight_drop;
+  logic [ENTRIES-1:0] flight_absorbed;
+  logic [ENTRIES-1:0] flight_absorbed_by [ENTRIES];
   logic [8:0]         flight_root [ENTRIES][2];
   logic [9:0]         flight_child_size [ENTRIES];
   logic [9:0]         flight_sum [ENTRIES];
@@ -53,22 +59,29 @@ module pcc_union (
   logic [ENTRIES-1:0] head;
   logic               second_write;
 
-  logic       link_valid;
+  logic               link_valid;
   logic [ENTRIES-1:0] link_slot;
-  logic [8:0] link_root [2];
-  logic [9:0] link_size [2];
+  logic [8:0]         link_root [2];
+  logic [9:0]         link_size [2];
+  logic [ENTRIES-1:0] link_match [2];
+  logic [ENTRIES-1:0] issue_match [2];
+  logic               fresh_valid;
+  logic [ENTRIES-1:0] fresh_slot;
+  logic [8:0]         fresh_root [2];
 
   // head of the in-flight table
-  logic       head_valid;
-  logic       head_linked;
+  logic       head_ready;
+  logic       head_empty;
+  logic       head_drop;
   logic [8:0] head_child;
   logic [8:0] head_parent;
   logic [9:0] head_child_size;
   logic [9:0] head_sum;
 
   always_comb begin
-    head_valid = |(head & flight_valid);
-    head_linked = |(head & flight_linked);
+    head_ready = |(head & flight_valid & flight_linked);
+    head_empty = |(head & flight_empty);
+    head_drop = |(head & flight_drop);
     head_child = '0;
     head_parent = '0;
     head_child_size = '0;
@@ -84,28 +97,33 @@ module pcc_union (
   // writeback of the head link
   logic child_write;
   logic parent_write;
+  logic retire;
 
-  assign child_write = head_valid && head_linked && !second_write;
-  assign parent_write = head_valid && head_linked && (second_write || head_child[0] != head_parent[0]);
+  assign child_write = head_ready && !head_empty && !second_write;
+  assign parent_write = head_ready && !head_empty && !head_drop && (second_write || head_child[0] != head_parent[0]);
+  assign retire = head_ready && (head_empty || head_drop || parent_write);
 
-  assign wb_valid = parent_write;
-  assign wb_child = parent_write ? head_child : 9'd0;
-  assign wb_parent = parent_write ? head_parent : 9'd0;
+  assign wb_valid = retire && !head_empty;
+  assign wb_child = wb_valid ? head_child : 9'd0;
+  assign wb_parent = wb_valid ? head_parent : 9'd0;
 
-  function automatic logic written(input logic [8:0] node);
-    return (child_write && head_child == node) || (parent_write && head_parent == node);
-  endfunction
-
-  // a root whose word is written this cycle is read again
+  // a root written this cycle takes the link's result
   function automatic context_t checked(input context_t c);
     context_t result;
     result = c;
     for (int s = 0; s < 2; s++) begin
-      if (written(c.side[s].node)) begin
-        result.side[s].done = 1'b0;
+      if (c.side[s].done && child_write && c.side[s].node == head_child) begin
+        result.side[s].node = head_parent;
+        result.side[s].size = head_sum;
+      end else if (c.side[s].done && parent_write && c.side[s].node == head_parent) begin
+        result.side[s].size = head_sum;
       end
     end
     return result;
+  endfunction
+
+  function automatic logic moved(input context_t c);
+    return child_write && ((c.side[0].done && c.side[0].node == head_child) || (c.side[1].done && c.side[1].node == head_child));
   endfunction
 
   // writeback first, then find reads, then halving writes
@@ -171,6 +189,7 @@ module pcc_union (
 
   // step each side that was read
   context_t stepped;
+  logic     stepped_moved;
   logic     both_done;
 
   always_comb begin
@@ -197,96 +216,90 @@ module pcc_union (
         end
       end
     end
+    stepped_moved = moved(stepped);
     stepped = checked(stepped);
-    both_done = stepped.side[0].done && stepped.side[1].done;
+    both_done = stepped.side[0].done && stepped.side[1].done && !stepped_moved;
   end
 
   // The table was compared with these roots one cycle early, so the issue
-  // loop compares only the link issued last cycle.
-  logic new_match;
+  // loop compares only the links of the last two cycles, whose roots were not
+  // yet in the table. A root never replays on a match: it takes the result of
+  // the link it matches, one stage later.
+  logic [ENTRIES-1:0] match [2];
   logic full;
-  logic conflict;
   logic issue_go;
   logic replay;
 
   always_comb begin
-    new_match = 1'b0;
-    for (int r = 0; r < 2; r++) begin
-      for (int s = 0; s < 2; s++) begin
-        new_match |= link_root[r] == issue.side[s].node;
+    for (int s = 0; s < 2; s++) begin
+      match[s] = issue_match[s];
+      if (link_valid && (link_root[0] == issue.side[s].node || link_root[1] == issue.side[s].node)) begin
+        match[s] |= link_slot;
+      end
+      if (fresh_valid && (fresh_root[0] == issue.side[s].node || fresh_root[1] == issue.side[s].node)) begin
+        match[s] |= fresh_slot;
       end
     end
-    new_match &= link_valid;
-    full = |(tail & flight_valid);
-    conflict = new_match || |(issue_match & flight_valid) || full;
-    issue_go = issue.valid && !conflict;
-    replay = issue.valid && conflict;
+    full = |(tail & (flight_valid | flight_recent));
+    issue_go = issue.valid && !full;
+    replay = issue.valid && full;
   end
 
   // early compare of the roots on their way to issue
-  logic [ENTRIES-1:0] next_issue_match;
+  logic [ENTRIES-1:0] next_issue_match [2];
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      next_issue_match[i] = 1'b0;
-      for (int r = 0; r < 2; r++) begin
-        for (int s = 0; s < 2; s++) begin
-          next_issue_match[i] |= flight_root[i][r] == find_data.side[s].node;
-        end
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        next_issue_match[s][i] = flight_valid[i]
+                                 && (flight_root[i][0] == find_data.side[s].node || flight_root[i][1] == find_data.side[s].node);
       end
-      next_issue_match[i] &= flight_valid[i];
     end
   end
 
-  // returns to find_addr, held first, then find_data, issue and new requests
+  // returns to find_addr: held first, then find_data, issue and new requests
   context_t arrival;
-  context_t data_return;
-  context_t issue_return;
-  context_t held_return;
-  logic     data_back;
-  logic     accept;
+  context_t candidate [CONTEXTS+2];
   context_t next_find_addr;
-  context_t next_held;
+  context_t next_held [CONTEXTS-1];
   context_t next_find_data;
   context_t next_issue;
+  logic     accept;
 
   always_comb begin
+    int taken;
     accept = req_valid && req_ready;
     arrival = '0;
-    arrival.valid = 1'b1;
+    arrival.valid = accept;
     arrival.side[0].node = req_a;
     arrival.side[1].node = req_b;
 
-    data_back = find_data.valid && !both_done;
-    data_return = stepped;
-    issue_return = checked(issue);
-    held_return = checked(held);
+    for (int h = 0; h < CONTEXTS - 1; h++) begin
+      candidate[h] = checked(held[h]);
+    end
+    candidate[CONTEXTS-1] = stepped;
+    candidate[CONTEXTS-1].valid = find_data.valid && !both_done;
+    candidate[CONTEXTS] = checked(issue);
+    candidate[CONTEXTS].valid = replay;
+    candidate[CONTEXTS+1] = arrival;
 
     next_find_addr = '0;
-    next_held = '0;
-    if (held.valid) begin
-      next_find_addr = held_return;
-      if (data_back) begin
-        next_held = data_return;
-      end else if (replay) begin
-        next_held = issue_return;
-      end else if (accept) begin
-        next_held = arrival;
+    for (int h = 0; h < CONTEXTS - 1; h++) begin
+      next_held[h] = '0;
+    end
+    taken = 0;
+    for (int c = 0; c < CONTEXTS + 2; c++) begin
+      if (candidate[c].valid) begin
+        if (taken == 0) begin
+          next_find_addr = candidate[c];
+        end
+        for (int h = 0; h < CONTEXTS - 1; h++) begin
+          if (taken == h + 1) begin
+            next_held[h] = candidate[c];
+          end
+        end
+        taken++;
       end
-    end else if (data_back) begin
-      next_find_addr = data_return;
-      if (replay) begin
-        next_held = issue_return;
-      end else if (accept) begin
-        next_held = arrival;
-      end
-    end else if (replay) begin
-      next_find_addr = issue_return;
-      if (accept) begin
-        next_held = arrival;
-      end
-    end else if (accept) begin
-      next_find_addr = arrival;
     end
 
     next_find_data = checked(find_addr);
@@ -305,7 +318,9 @@ module pcc_union (
       find_addr.valid <= 1'b0;
       find_data.valid <= 1'b0;
       issue.valid <= 1'b0;
-      held.valid <= 1'b0;
+      for (int h = 0; h < CONTEXTS - 1; h++) begin
+        held[h].valid <= 1'b0;
+      end
     end else begin
       find_addr <= next_find_addr;
       find_data <= next_find_data;
@@ -319,38 +334,85 @@ module pcc_union (
     issue_match <= next_issue_match;
   end
 
+  // a matched root takes the parent and size of the newest link on its set
+  logic [ENTRIES-1:0] owner [2];
+  logic [1:0]         forward;
+  logic [8:0]         root [2];
+  logic [9:0]         size [2];
+  logic               same;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      owner[s] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (link_match[s][i]) begin
+          owner[s] |= flight_absorbed[i] ? flight_absorbed_by[i] : ENTRIES'(1) << i;
+        end
+      end
+      forward[s] = |owner[s];
+      root[s] = forward[s] ? 9'd0 : link_root[s];
+      size[s] = forward[s] ? 10'd0 : link_size[s];
+      for (int i = 0; i < ENTRIES; i++) begin
+        root[s] |= {9{owner[s][i]}} & flight_root[i][1];
+        size[s] |= {10{owner[s][i]}} & flight_sum[i];
+      end
+    end
+    same = root[0] == root[1];
+  end
+
   // link rule, the lower index becomes the root
   logic       child_is_a;
   logic [8:0] link_child;
   logic [8:0] link_parent;
   logic [9:0] link_child_size;
 
-  assign child_is_a = link_root[0] > link_root[1];
-  assign link_child = child_is_a ? link_root[0] : link_root[1];
-  assign link_parent = child_is_a ? link_root[1] : link_root[0];
-  assign link_child_size = child_is_a ? link_size[0] : link_size[1];
+  assign child_is_a = root[0] > root[1];
+  assign link_child = child_is_a ? root[0] : root[1];
+  assign link_parent = child_is_a ? root[1] : root[0];
+  assign link_child_size = child_is_a ? size[0] : size[1];
 
   always_ff @(posedge clk) begin
     link_root[0] <= issue.side[0].node;
     link_root[1] <= issue.side[1].node;
     link_size[0] <= issue.side[0].size;
     link_size[1] <= issue.side[1].size;
+    link_match <= match;
     link_slot <= tail;
+    fresh_slot <= link_slot;
+    fresh_root[0] <= same ? root[0] : link_child;
+    fresh_root[1] <= same ? root[0] : link_parent;
   end
 
   // Roots go into the free tail slot every cycle, so that only the valid bit
   // waits for the issue decision.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (tail[i] && !flight_valid[i]) begin
+      if (tail[i] && !flight_valid[i] && !flight_recent[i]) begin
         flight_root[i][0] <= issue.side[0].node;
         flight_root[i][1] <= issue.side[1].node;
       end
       if (link_valid && link_slot[i]) begin
-        flight_root[i][0] <= link_child;
-        flight_root[i][1] <= link_parent;
+        flight_root[i][0] <= same ? root[0] : link_child;
+        flight_root[i][1] <= same ? root[0] : link_parent;
         flight_child_size[i] <= link_child_size;
-        flight_sum[i] <= link_size[0] + link_size[1];
+        flight_sum[i] <= same ? size[0] : size[0] + size[1];
+      end
+    end
+  end
+
+  // Every link that takes a result becomes the owner of that set, and the
+  // older link leaves the size write of its root to it.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (link_valid && link_slot[i] && same) begin
+        flight_absorbed_by[i] <= owner[0] | owner[1];
+      end
+      if (link_valid && !same) begin
+        for (int s = 0; s < 2; s++) begin
+          if (owner[s][i] || (flight_absorbed[i] && flight_absorbed_by[i] == owner[s] && forward[s])) begin
+            flight_absorbed_by[i] <= link_slot;
+          end
+        end
       end
     end
   end
@@ -358,32 +420,54 @@ module pcc_union (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
+      flight_recent <= '0;
       flight_linked <= '0;
+      flight_empty <= '0;
+      flight_drop <= '0;
+      flight_absorbed <= '0;
       tail <= ENTRIES'(1);
       head <= ENTRIES'(1);
       second_write <= 1'b0;
       link_valid <= 1'b0;
+      fresh_valid <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (issue_go && tail[i]) begin
-          flight_valid[i] <= 1'b1;
-        end else if (parent_write && head[i]) begin
-          flight_valid[i] <= 1'b0;
-        end
         if (link_valid && link_slot[i]) begin
           flight_linked[i] <= 1'b1;
-        end else if (parent_write && head[i]) begin
+          flight_empty[i] <= same;
+          flight_absorbed[i] <= same && forward != 2'b00;
+        end
+        if (link_valid && !same) begin
+          for (int s = 0; s < 2; s++) begin
+            if (owner[s][i]) begin
+              flight_drop[i] <= 1'b1;
+            end
+            if (owner[s][i] || (flight_absorbed[i] && flight_absorbed_by[i] == owner[s] && forward[s])) begin
+              flight_absorbed[i] <= 1'b1;
+            end
+          end
+        end
+        flight_recent[i] <= retire && head[i];
+        if (retire && head[i]) begin
+          flight_valid[i] <= 1'b0;
+        end
+        if (issue_go && tail[i]) begin
+          flight_valid[i] <= 1'b1;
           flight_linked[i] <= 1'b0;
+          flight_empty[i] <= 1'b0;
+          flight_drop[i] <= 1'b0;
+          flight_absorbed[i] <= 1'b0;
         end
       end
       if (issue_go) begin
         tail <= {tail[ENTRIES-2:0], tail[ENTRIES-1]};
       end
-      if (parent_write) begin
+      if (retire) begin
         head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
       end
-      second_write <= child_write && !parent_write;
+      second_write <= child_write && !retire;
       link_valid <= issue_go;
+      fresh_valid <= link_valid;
     end
   end
 
@@ -392,9 +476,12 @@ module pcc_union (
   logic [ENTRIES-1:0] next_flight_valid;
 
   always_comb begin
-    next_count = 3'(next_find_addr.valid) + 3'(next_held.valid) + 3'(next_find_data.valid) + 3'(next_issue.valid);
+    next_count = 3'(next_find_addr.valid) + 3'(next_find_data.valid) + 3'(next_issue.valid);
+    for (int h = 0; h < CONTEXTS - 1; h++) begin
+      next_count += 3'(next_held[h].valid);
+    end
     next_flight_valid = flight_valid;
-    if (parent_write) begin
+    if (retire) begin
       next_flight_valid &= ~head;
     end
     if (issue_go) begin
@@ -407,7 +494,7 @@ module pcc_union (
       req_ready <= 1'b0;
       idle <= 1'b1;
     end else begin
-      req_ready <= next_count < 3'd2;
+      req_ready <= next_count < 3'(CONTEXTS);
       idle <= next_count == 3'd0 && next_flight_valid == '0;
     end
   end
