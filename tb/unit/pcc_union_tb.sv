@@ -125,6 +125,31 @@ module pcc_union_tb;
     end
   end
 
+  // forwarded roots and superseded size writes, counted on the reference
+  int forwards = 0;
+  int superseded = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (u_ref.issue.valid && !u_ref.flight[u_ref.tail].valid && !u_ref.flight[u_ref.tail].recent) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int i = 0; i < 6; i++) begin
+            if (u_ref.issue_match[s][i] || (u_ref.link_valid && u_ref.link_slot == i
+                && (u_ref.link_root[0] == u_ref.issue.side[s].node || u_ref.link_root[1] == u_ref.issue.side[s].node))
+                || (u_ref.fresh_valid && u_ref.fresh_slot == i
+                && (u_ref.fresh_root[0] == u_ref.issue.side[s].node || u_ref.fresh_root[1] == u_ref.issue.side[s].node))) begin
+              forwards++;
+              break;
+            end
+          end
+        end
+      end
+      if (ref_wb_valid && !u_ref.parent_write) begin
+        superseded++;
+      end
+    end
+  end
+
   // plain union-find of the requests
   int plain [512];
 
@@ -176,7 +201,8 @@ module pcc_union_tb;
       end else begin
         shadow[child] = parent;
         shadow_size[parent] += shadow_size[child];
-        if (int'(ref_wdata[parent % 2][18:9]) != shadow_size[parent] || !ref_we[parent % 2]) begin
+        if (ref_we[parent % 2] && ref_addr[parent % 2] == 8'(parent / 2)
+            && int'(ref_wdata[parent % 2][18:9]) != shadow_size[parent]) begin
           errors++;
           $display("ERROR cycle %0d: root %0d written with size %0d, expected %0d", cycles, parent,
                    ref_wdata[parent % 2][18:9], shadow_size[parent]);
@@ -253,6 +279,42 @@ module pcc_union_tb;
     stream_a.push_back(a1);
     stream_b.push_back(b1);
     run_stream(0);
+  endtask
+
+  // requests at fixed handshake cycles on a fresh forest
+  task automatic timed(int a [$], int b [$], int at [$], bit exact = 1'b1);
+    int start;
+    reset_all(4);
+    while (!ref_req_ready) @(negedge clk);
+    start = cycles;
+    foreach (a[k]) begin
+      while (cycles - start < at[k]) @(negedge clk);
+      req_valid = 1'b1;
+      req_a = 9'(a[k]);
+      req_b = 9'(b[k]);
+      while (!exact && !ref_req_ready) @(negedge clk);
+      if (!ref_req_ready || (exact && cycles - start != at[k])) begin
+        errors++;
+        $display("ERROR: request %0d of a timed sequence not taken at cycle %0d", k, at[k]);
+      end
+      plain_union(a[k], b[k]);
+      @(negedge clk);
+      req_valid = 1'b0;
+    end
+  endtask
+
+  // the expected root and size of a point after a directed sequence
+  task automatic expect_root(string name, int point, int root, int size);
+    int node;
+    node = point;
+    while (int'(ref_word(node) & 32'h1ff) != node) begin
+      node = int'(ref_word(node) & 32'h1ff);
+    end
+    if (node != root || int'((ref_word(node) >> 9) & 32'h3ff) != size) begin
+      errors++;
+      $display("ERROR %s: point %0d under %0d size %0d, expected %0d size %0d", name, point, node,
+               (ref_word(node) >> 9) & 32'h3ff, root, size);
+    end
   endtask
 
   task automatic drain();
@@ -423,6 +485,74 @@ module pcc_union_tb;
       drain();
       check_forest($sformatf("child root %0d", gap));
     end
+
+    // the model checker's sequences U1 to U4 at their cycles
+    timed('{1, 0}, '{0, 3}, '{0, 3});
+    drain();
+    check_forest("U1");
+    expect_root("U1", 1, 0, 3);
+    expect_root("U1", 3, 0, 3);
+    timed('{0, 1}, '{2, 2}, '{0, 4});
+    drain();
+    check_forest("U2");
+    expect_root("U2", 1, 0, 3);
+    expect_root("U2", 2, 0, 3);
+    timed('{0, 2}, '{2, 4}, '{0, 5});
+    drain();
+    check_forest("U3");
+    expect_root("U3", 4, 0, 3);
+    timed('{2, 1, 0, 2}, '{3, 4, 2, 4}, '{0, 6, 7, 12});
+    drain();
+    check_forest("U4");
+    for (int p = 0; p < 5; p++) begin
+      expect_root("U4", p, 0, 5);
+    end
+
+    // links on one root in successive cycles, each taking the result of the
+    // one before, then again behind a writeback at every spacing
+    forwards = 0;
+    superseded = 0;
+    timed('{1, 2, 3, 4, 5, 6}, '{0, 1, 2, 3, 4, 5}, '{0, 1, 2, 3, 4, 5}, 1'b0);
+    drain();
+    check_forest("chain each cycle");
+    for (int p = 0; p < 7; p++) begin
+      expect_root("chain each cycle", p, 0, 7);
+    end
+    timed('{0, 0, 0, 0}, '{1, 3, 5, 7}, '{0, 1, 2, 3}, 1'b0);
+    drain();
+    check_forest("star each cycle");
+    expect_root("star each cycle", 7, 0, 5);
+    if (forwards == 0 || superseded == 0) begin
+      errors++;
+      $display("ERROR: successive links gave %0d forwarded roots and %0d superseded size writes", forwards, superseded);
+    end
+    $display("successive links: %0d forwarded roots, %0d superseded size writes", forwards, superseded);
+    for (int gap = 0; gap < 10; gap++) begin
+      timed('{1, 3, 2}, '{0, 2, 1}, '{0, 1, 2 + gap});
+      drain();
+      check_forest($sformatf("retire while waiting %0d", gap));
+      expect_root($sformatf("retire while waiting %0d", gap), 3, 0, 4);
+      timed('{2, 4, 3, 5}, '{3, 5, 4, 0}, '{0, 1, 2, 2 + gap}, 1'b0);
+      drain();
+      check_forest($sformatf("absorbed owner %0d", gap));
+      expect_root($sformatf("absorbed owner %0d", gap), 3, 0, 5);
+    end
+
+    // one growing cluster, as on a wall tile
+    reset_all(4);
+    stalled = 0;
+    offered = 0;
+    forwards = 0;
+    superseded = 0;
+    for (int k = 1; k < 512; k++) begin
+      stream_a.push_back(k);
+      stream_b.push_back($urandom_range(k - 1));
+    end
+    run_stream(50);
+    drain();
+    check_forest("growing cluster");
+    $display("FIGURE union_cluster_backpressure_cycles %0d of %0d offered", stalled, offered);
+    $display("growing cluster: %0d forwarded roots, %0d superseded size writes", forwards, superseded);
 
     // heavy collisions on few roots
     reset_all(4);
