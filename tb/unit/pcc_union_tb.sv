@@ -111,10 +111,15 @@ module pcc_union_tb;
   int offered = 0;
 
   always @(negedge clk) begin
+    int occupied;
     if (rst_n) begin
       accesses[int'(ref_ce[0]) + int'(ref_ce[1])]++;
-      if (u_ref.flight.size() > max_flight) begin
-        max_flight = u_ref.flight.size();
+      occupied = 0;
+      for (int i = 0; i < 6; i++) begin
+        occupied += int'(u_ref.flight[i].valid);
+      end
+      if (occupied > max_flight) begin
+        max_flight = occupied;
       end
       if (req_valid) begin
         offered++;
