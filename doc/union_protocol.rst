@@ -26,8 +26,8 @@ two points turn out to be in one tree completes without a write.
 Pipeline
 --------
 
-A request occupies a find context until it issues. There are two contexts,
-and ``req_ready`` is high when fewer than two are in use in the next cycle.
+A request occupies a find context until it issues. There are three contexts,
+and ``req_ready`` is high when fewer than three are in use in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -43,41 +43,77 @@ and ``req_ready`` is high when fewer than two are in use in the next cycle.
        root and its size, otherwise the side moves to the parent, and every
        second step sets up a halving write of the node two levels down
    * - issue
-     - compares both roots against both roots of every in-flight entry and
-       either issues into the table or replays
+     - issues into the next table slot, or replays when that slot is taken;
+       the compare of both roots against every in-flight entry goes with the
+       request to the link stage
    * - link
-     - the cycle after issue, selects the child and forms the size sum
+     - the cycle after issue, replaces each matched root by the parent and
+       size sum of the link that now owns its set, then selects the child
+       and forms the size sum
    * - writeback
      - writes the child word ``{size, parent}``, then the parent word
        ``{sum, parent}`` in the same cycle if it is in the other bank,
-       otherwise in the next cycle
+       otherwise in the next cycle, unless a later link has taken over the
+       parent word
 
 A context that still walks, or that is replayed, returns to find_addr. Contexts
-enter find_addr in this order: the one held from the cycle before, the one
-leaving find_data with a side unfinished, the replayed one, and last the new
-request. The second of them waits one cycle in a holding register.
+enter find_addr in this order: those held from the cycle before (oldest
+first), the one leaving find_data with a side unfinished, the replayed one,
+and last the new request. The others wait in two holding registers.
 
 The bank schedule gives each bank to the writeback first, then to the find
 reads (side 0 before side 1), then to halving writes. A halving write that
 finds its bank busy is dropped, which is safe because it only shortens a path
 below a node that is no longer a root.
 
-The in-flight table is a queue in issue order. Only its head writes back, one
-link at a time, and the entry leaves the table in the cycle of its parent
-word write. The writeback bus (``wb_valid``, ``wb_child``, ``wb_parent``) is
-asserted in that same cycle.
+The in-flight table is a queue of six slots in issue order. Only its head
+writes back, one link at a time. The entry leaves the table in the cycle of
+its parent word write, or of its child word write when its parent word has
+been taken over. The writeback bus (``wb_valid``, ``wb_child``,
+``wb_parent``) is asserted in that same cycle. A slot is not issued into in
+the cycle after it is freed, because a link stage may still read it then.
 
 Write check
 -----------
 
 In every cycle, every context that holds a root (in find_addr, the holding
-register, find_data on its way to issue, and a replay on its way back)
-compares that root with the parent-bank words written in that cycle: the
-child word in its cycle and the parent word in its cycle. On a match the side forgets its root and reads the node again. If
-the node was the child, the read walks on to the new parent. If it was the
-parent, the read returns the new size. A root read in a cycle is therefore
-either current at issue, or still in the in-flight table, where the issue
-compare finds it.
+registers, find_data on its way to issue, and a replay on its way back)
+compares that root with the parent-bank words written in that cycle. A root
+that is the child of the write takes the link's parent and size sum. A root
+that is the parent of the write takes the size sum. A root read in a cycle
+is therefore either current at issue, or still in the in-flight table, where
+the issue compare finds it.
+
+A context in find_data whose root moves to a new parent in that cycle goes
+back to find_addr instead of to issue, because its table compare was made
+with the old root.
+
+Forwarding
+----------
+
+Each in-flight entry holds two roots: the roots of its request until its
+link, then its child and parent. Issue compares each root of the request
+against the roots of every valid entry. The compare is made one cycle early
+in find_data, and issue adds the compares against the entry in the link
+stage and against the entry linked in the cycle before, whose roots were not
+yet in the table.
+
+A root that matches an entry is not replayed. In the link stage it takes the
+parent and size sum of the entry that owns the matched set, which is the
+matched entry itself or the entry named by its absorbed-by pointer. Every
+owner's link is registered by then. After a link that took a result, every
+entry owned by the same entry, and the owner itself, points to the new link,
+so a pointer is never more than one step long. The new link writes the
+owner's parent word as its own child or parent word, so the owner's parent
+word write is dropped.
+
+When both roots of a request come out equal after forwarding, the entry is
+kept but marked empty. It points to the owner of its roots, leaves the head
+in one cycle without a write, and raises no writeback.
+
+A slot that retires stays readable for one cycle, so that a link stage that
+matched it in the cycle of its retirement still finds its parent and sum.
+Issue then replays only on a full table.
 
 Lane roots and hints
 --------------------
@@ -106,24 +142,28 @@ Timing
 
 The same-bank case needs two passes through find_addr for its two reads and
 two writes for its link. An entry at the head of the table leaves it two
-cycles after its issue cycle, or three when its two words share a bank. A run
-of same-bank links therefore writes back one link in two cycles and can fill
-the table, in which case issue replays. The models reach a full table at two
-entries, and the union unit bench reports the largest occupancy at six.
+cycles after its issue cycle, or three when its two words share a bank, or
+one cycle after its link when its parent word was taken over or it is
+empty. A run of same-bank links therefore writes back one link in two cycles
+and can fill the table, in which case issue replays.
 
 Link rule
 ---------
 
 The base revision makes the lower index the root. The late change makes the
-larger cluster the root, with the lower index on ties, using the sizes that
-the find stage read. The write check keeps those sizes current, so the size
-compare needs no stage of its own before the link.
+larger cluster the root, with the lower index on ties, using the sizes after
+forwarding. The write check and forwarding keep those sizes current, so the
+size compare needs no stage of its own before the link, and the change is
+the one assignment of ``child_is_a`` in the link stage.
 
 Protocol models
 ---------------
 
 Two Murphi models in ``model/murphi/`` were checked before the union RTL was
-written. ``make model`` runs them with rumur (the Debian package of that name,
+written. They model the replay scheme that came before forwarding, with two
+contexts, and have not yet been brought to forwarding, so the figures and
+findings below hold for that scheme. The forwarding scheme is so far checked
+only by the union unit bench. ``make model`` runs them with rumur (the Debian package of that name,
 which the make fragment installs when it runs as root) and fails when a model
 reports an error or runs past 300 seconds.
 
@@ -214,7 +254,7 @@ Decisions
    * - question the architecture left open
      - decision
    * - how many requests are in find at once
-     - two contexts, with a holding register
+     - three contexts, with two holding registers
    * - order into find_addr
      - held, continuing walk, replay, new request
    * - bank priority
@@ -225,13 +265,18 @@ Decisions
    * - cycle of the writeback bus and of retirement
      - the parent word write
    * - writeback order
-     - issue order, one link at a time
+     - issue order, one link at a time; a parent word taken over by a later
+       link is not written
+   * - a root that matches an in-flight entry
+     - takes the parent and sum of the entry that owns its set, in the link
+       stage
    * - a full table
-     - replay, like a conflict
+     - replay, also when the next slot was freed in the cycle before
    * - a request whose nodes meet
      - completes in find_addr without a write
    * - stale root found by the check
-     - the side reads its node again; no replay
+     - the side takes the parent and sum of the write; no read and no
+       replay
    * - source of hints
      - lane roots after a batch, in idle coordinate cycles
    * - lane root in its load cycle
@@ -303,9 +348,12 @@ run with every gap from 0 to 10 cycles between their requests.
      - as M1
      - check of the child only
 
-The union unit bench must run all eight. At the time of writing it runs
-random, colliding, chain, star, ring, duplicate and reset streams against the
-reference model, and none of these sequences as such, so they are open. The
+The union unit bench must run all eight. It runs U1 to U4 at their cycles
+and checks the forest and root sizes, and runs the M sequences as pairs at
+every gap from 0 to 9 idle cycles. It also runs random, colliding, chain,
+star, ring, duplicate and reset streams against the reference model, and, for
+forwarding, links on one root in successive cycles, a retirement while a
+context waits, owners absorbed by a later link, and one growing cluster. The
 slice bench cannot place a request at a chosen cycle from the slice ports.
 It covers the same shapes (a point close to two points that are not close to
 each other, and chains) in its ``chains`` and ``shapes`` runs, which check
