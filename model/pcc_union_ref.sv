@@ -182,6 +182,8 @@ module pcc_union_ref (
     logic [8:0] word_parent;
     logic [9:0] word_size;
     int       owner [2];
+    bit       owners [2][ENTRIES];
+    int       candidate;
     logic [8:0] root [2];
     logic [9:0] size [2];
     logic     child_is_a;
@@ -302,17 +304,29 @@ module pcc_union_ref (
       issue <= next_issue;
       issue_match <= next_issue_match;
 
+      // an empty link loses its pointer when its owner retires
+      if (retire) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (flight[i].empty && flight[i].absorbed && flight[i].absorbed_by == head) begin
+            next_flight[i].absorbed = 1'b0;
+          end
+        end
+      end
+
       // link: a matched root takes the result of the newest link on its set
       fresh_valid <= link_valid;
       if (link_valid) begin
         for (int s = 0; s < 2; s++) begin
           owner[s] = -1;
+          owners[s] = '{default: 1'b0};
           for (int i = 0; i < ENTRIES; i++) begin
             if (link_match[s][i]) begin
-              busy = owner[s] >= 0;
-              owner[s] = flight[i].absorbed ? flight[i].absorbed_by : i;
-              assert (!busy || owner[s] == (flight[i].absorbed ? flight[i].absorbed_by : i))
-                else $error("%m: a root is held by two links");
+              candidate = flight[i].absorbed ? flight[i].absorbed_by : i;
+              assert (owner[s] < 0 || (flight[candidate].root[1] == flight[owner[s]].root[1]
+                                       && flight[candidate].sum == flight[owner[s]].sum))
+                else $error("%m: a root is held by two links with different results");
+              owner[s] = candidate;
+              owners[s][candidate] = 1'b1;
             end
           end
           root[s] = owner[s] >= 0 ? flight[owner[s]].root[1] : link_root[s];
@@ -322,9 +336,16 @@ module pcc_union_ref (
         if (root[0] == root[1]) begin
           next_flight[link_slot].empty = 1'b1;
           next_flight[link_slot].root = '{root[0], root[0]};
-          next_flight[link_slot].sum = size[0];
-          next_flight[link_slot].absorbed = owner[0] >= 0 || owner[1] >= 0;
-          next_flight[link_slot].absorbed_by = owner[0] >= 0 ? owner[0] : owner[1];
+          next_flight[link_slot].sum = owner[0] >= 0 ? size[0] : size[1];
+          next_flight[link_slot].absorbed = 1'b0;
+          for (int s = 0; s < 2; s++) begin
+            for (int i = 0; i < ENTRIES; i++) begin
+              if (owners[s][i] && flight[i].valid && !(retire && i == head)) begin
+                next_flight[link_slot].absorbed = 1'b1;
+                next_flight[link_slot].absorbed_by = i;
+              end
+            end
+          end
           fresh_root <= '{root[0], root[0]};
         end else begin
           // link rule, the lower index becomes the root
@@ -335,12 +356,14 @@ module pcc_union_ref (
           next_flight[link_slot].sum = size[0] + size[1];
           fresh_root <= '{next_flight[link_slot].root[0], next_flight[link_slot].root[1]};
           for (int s = 0; s < 2; s++) begin
-            if (owner[s] >= 0) begin
-              next_flight[owner[s]].drop = 1'b1;
-              for (int i = 0; i < ENTRIES; i++) begin
-                if (i == owner[s] || (flight[i].absorbed && flight[i].absorbed_by == owner[s])) begin
-                  next_flight[i].absorbed = 1'b1;
-                  next_flight[i].absorbed_by = link_slot;
+            for (int o = 0; o < ENTRIES; o++) begin
+              if (owners[s][o]) begin
+                next_flight[o].drop = 1'b1;
+                for (int i = 0; i < ENTRIES; i++) begin
+                  if (i == o || (flight[i].absorbed && flight[i].absorbed_by == o)) begin
+                    next_flight[i].absorbed = 1'b1;
+                    next_flight[i].absorbed_by = link_slot;
+                  end
                 end
               end
             end

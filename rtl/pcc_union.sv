@@ -395,10 +395,17 @@ module pcc_union (
         flight_root[i][0] <= same ? root[0] : link_child;
         flight_root[i][1] <= same ? root[0] : link_parent;
         flight_child_size[i] <= link_child_size;
-        flight_sum[i] <= same ? size[0] : size[0] + size[1];
+        flight_sum[i] <= same ? (forward[0] ? size[0] : size[1]) : size[0] + size[1];
       end
     end
   end
+
+  // An empty link points to the older owner of its set only while that owner
+  // is in the table. Its own root and sum equal the owner's final result, so
+  // the pointer is dropped when the owner retires, before the slot is reused.
+  logic owner_live;
+
+  assign owner_live = ((owner[0] | owner[1]) & flight_valid & ~(retire ? head : '0)) != '0;
 
   // Every link that takes a result becomes the owner of that set, and the
   // older link leaves the size write of its root to it.
@@ -409,7 +416,7 @@ module pcc_union (
       end
       if (link_valid && !same) begin
         for (int s = 0; s < 2; s++) begin
-          if (owner[s][i] || (flight_absorbed[i] && flight_absorbed_by[i] == owner[s] && forward[s])) begin
+          if (owner[s][i] || (flight_absorbed[i] && (flight_absorbed_by[i] & owner[s]) != '0 && forward[s])) begin
             flight_absorbed_by[i] <= link_slot;
           end
         end
@@ -432,17 +439,20 @@ module pcc_union (
       fresh_valid <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
+        if (retire && flight_empty[i] && flight_absorbed_by[i] == head) begin
+          flight_absorbed[i] <= 1'b0;
+        end
         if (link_valid && link_slot[i]) begin
           flight_linked[i] <= 1'b1;
           flight_empty[i] <= same;
-          flight_absorbed[i] <= same && forward != 2'b00;
+          flight_absorbed[i] <= same && owner_live;
         end
         if (link_valid && !same) begin
           for (int s = 0; s < 2; s++) begin
             if (owner[s][i]) begin
               flight_drop[i] <= 1'b1;
             end
-            if (owner[s][i] || (flight_absorbed[i] && flight_absorbed_by[i] == owner[s] && forward[s])) begin
+            if (owner[s][i] || (flight_absorbed[i] && (flight_absorbed_by[i] & owner[s]) != '0 && forward[s])) begin
               flight_absorbed[i] <= 1'b1;
             end
           end

@@ -31,5 +31,6 @@ model-tools:
 model: model-tools
 	$(call run_model,union_messages,union_messages,)
 	$(call run_model,union_pipeline,union_pipeline,)
-	$(call run_model,union_pipeline_lanes,union_pipeline,-e 's/^  POINTS: .*/  POINTS: 4;/' -e 's/^  FREE_PAIRS: .*/  FREE_PAIRS: false;/' -e 's/^  MOVES: .*/  MOVES: 2;/')
+	$(call run_model,union_pipeline_deep,union_pipeline,-e 's/^  POINTS: .*/  POINTS: 5;/' -e 's/^  REQUESTS: .*/  REQUESTS: 3;/')
+	$(call run_model,union_pipeline_lanes,union_pipeline,-e 's/^  FREE_PAIRS: .*/  FREE_PAIRS: false;/' -e 's/^  MOVES: .*/  MOVES: 2;/' -e 's/^  REQUESTS: .*/  REQUESTS: 3;/')
 	$(call run_model,union_pipeline_late,union_pipeline,-e 's/^  LINK_BY_SIZE: .*/  LINK_BY_SIZE: true;/')

@@ -1,7 +1,7 @@
 const
   POINTS: 4;
   ENTRIES: 2;
-  CONTEXTS: 2;
+  CONTEXTS: 3;
   REQUESTS: 3;
   DEPTH: 2;
 
@@ -16,6 +16,9 @@ const
 
   -- compare the parent of a write as well as its child
   CHECK_PARENT: true;
+
+  -- an owner and the entries it absorbed point to the link that takes its result
+  MOVE_ABSORBED: true;
 
 type
   point_t: 0..POINTS-1;
@@ -54,6 +57,8 @@ type
     size: array [side_index_t] of size_t;
     word: word_t;
     slot: slot_t;
+    forward: array [side_index_t] of boolean;
+    from: array [side_index_t] of slot_t;
   end;
 
   channel_t: record
@@ -76,11 +81,19 @@ type
     side: array [side_index_t] of side_t;
   end;
 
+  -- roots are the request's roots until the link, then child and parent
   entry_t: record
     valid: boolean;
     id: id_t;
     root: array [side_index_t] of point_t;
-    size: array [side_index_t] of size_t;
+  end;
+
+  -- a link's result stays readable until its slot is linked again
+  result_t: record
+    parent: point_t;
+    sum: size_t;
+    absorbed: boolean;
+    absorbed_by: slot_t;
   end;
 
   link_t: record
@@ -88,6 +101,7 @@ type
     slot: slot_t;
     child: point_t;
     parent: point_t;
+    sum: size_t;
     acks: 0..2;
   end;
 
@@ -108,6 +122,7 @@ var
   replay: job_t;
   answers_due: contexts_t;
   table: array [slot_t] of entry_t;
+  result: array [slot_t] of result_t;
   link: link_t;
 
   component: array [point_t] of point_t;
@@ -246,6 +261,7 @@ begin
   for s: slot_t do
     undefine table[s];
     table[s].valid := false;
+    undefine result[s];
   end;
   undefine link;
   link.busy := false;
@@ -364,8 +380,8 @@ begin
     for s: side_index_t do
       hit := job.side[s].node = m.point[0] | (CHECK_PARENT & job.side[s].node = m.point[1]);
       if hit & job.side[s].step = DONE then
-        job.side[s].step := SEND;
-        undefine job.side[s].size;
+        job.side[s].node := m.point[1];
+        job.side[s].size := m.size[1];
       elsif hit & job.side[s].step = WAIT & WATCH_OPEN_READS then
         job.side[s].stale := true;
       end;
@@ -375,8 +391,8 @@ begin
     for s: side_index_t do
       hit := replay.side[s].node = m.point[0] | (CHECK_PARENT & replay.side[s].node = m.point[1]);
       if hit & replay.side[s].step = DONE then
-        replay.side[s].step := SEND;
-        undefine replay.side[s].size;
+        replay.side[s].node := m.point[1];
+        replay.side[s].size := m.size[1];
       end;
     end;
   end;
@@ -421,14 +437,15 @@ end;
 
 -- issue
 
+-- A request issues only once the link before it has taken its result, as in
+-- the pipeline, where the link follows its issue by one cycle.
 rule "issue takes a message"
   find_to_issue.count > 0 &
-  (find_to_issue.queue[0].kind = RETIRE | (room(issue_to_find) & room(issue_to_link)))
+  (find_to_issue.queue[0].kind = RETIRE | (room(issue_to_find) & issue_to_link.count = 0))
 ==>
 var
   m: message_t;
   answer: message_t;
-  conflict: boolean;
   free: slot_t;
   found_free: boolean;
 begin
@@ -440,15 +457,18 @@ begin
     table[m.slot].valid := false;
   else
     assert m.kind = FOUND "issue got an unexpected message";
-    conflict := false;
     found_free := false;
     undefine free;
+    for s: side_index_t do
+      m.forward[s] := false;
+    end;
     for e: slot_t do
       if table[e].valid then
         for r: side_index_t do
           for s: side_index_t do
             if table[e].root[r] = m.point[s] then
-              conflict := true;
+              m.forward[s] := true;
+              m.from[s] := e;
             end;
           end;
         end;
@@ -458,16 +478,22 @@ begin
       end;
     end;
     answer := m;
-    if conflict | !found_free then
+    undefine answer.forward;
+    undefine answer.from;
+    if !found_free then
       answer.kind := REPLAY;
     else
       answer.kind := TAKEN;
       table[free].valid := true;
       table[free].id := m.id;
       table[free].root := m.point;
-      table[free].size := m.size;
       m.kind := LINK;
       m.slot := free;
+      for s: side_index_t do
+        if !m.forward[s] then
+          undefine m.from[s];
+        end;
+      end;
       send(issue_to_link, m);
     end;
     send(issue_to_find, answer);
@@ -491,41 +517,115 @@ end;
 -- link and writeback: lower index becomes the root
 
 rule "link takes an entry"
-  issue_to_link.count > 0 & !link.busy & link_to_bank.count = 0
+  issue_to_link.count > 0 & !link.busy & link_to_bank.count = 0 & room(link_to_find) & room(link_to_issue)
 ==>
 var
   m: message_t;
   child_write: message_t;
   parent_write: message_t;
   child_side: side_index_t;
+  owner: array [side_index_t] of slot_t;
+  found: array [side_index_t] of point_t;
+  notice: message_t;
 begin
   m := issue_to_link.queue[0];
+  found := m.point;
   pop(issue_to_link);
   assert m.kind = LINK "link got an unexpected message";
-  if m.point[0] > m.point[1] then
-    child_side := 0;
-  else
-    child_side := 1;
+
+  -- a matched root takes the parent and sum of the newest link on its set
+  for s: side_index_t do
+    if m.forward[s] then
+      if result[m.from[s]].absorbed then
+        owner[s] := result[m.from[s]].absorbed_by;
+      else
+        owner[s] := m.from[s];
+      end;
+      m.point[s] := result[owner[s]].parent;
+      m.size[s] := result[owner[s]].sum;
+    end;
+    assert memory[m.point[s]].parent = m.point[s] "link on a former root";
+    assert tree_root(found[s]) = m.point[s] "link misses the set of its request";
+    assert memory[m.point[s]].size = m.size[s] "link uses a stale size";
   end;
-  link.busy := true;
-  link.slot := m.slot;
-  link.child := m.point[child_side];
-  link.parent := m.point[1 - child_side];
-  link.acks := 2;
 
-  child_write := m;
-  child_write.kind := WRITE;
-  child_write.side := child_side;
-  child_write.word.parent := link.parent;
-  child_write.word.size := m.size[child_side];
-  send(link_to_bank, child_write);
+  -- both sides in one set: the entry leaves without a write
+  if m.point[0] = m.point[1] then
+    table[m.slot].root := m.point;
+    result[m.slot].parent := m.point[0];
+    result[m.slot].sum := m.size[0];
+    result[m.slot].absorbed := m.forward[0] | m.forward[1];
+    if m.forward[0] then
+      result[m.slot].absorbed_by := owner[0];
+    elsif m.forward[1] then
+      result[m.slot].absorbed_by := owner[1];
+    else
+      undefine result[m.slot].absorbed_by;
+    end;
+    undefine notice;
+    notice.kind := RETIRE;
+    notice.id := m.id;
+    notice.slot := m.slot;
+    if RETIRE_THROUGH_FIND then
+      notice.kind := WRITTEN;
+      notice.point := m.point;
+      notice.size[1] := m.size[0];
+      send(link_to_find, notice);
+    else
+      send(link_to_issue, notice);
+    end;
+      complete(m.id);
+  else
+    if m.point[0] > m.point[1] then
+      child_side := 0;
+    else
+      child_side := 1;
+    end;
 
-  parent_write := m;
-  parent_write.kind := WRITE;
-  parent_write.side := 1 - child_side;
-  parent_write.word.parent := link.parent;
-  parent_write.word.size := m.size[0] + m.size[1];
-  send(link_to_bank, parent_write);
+    -- every owner, and every entry it absorbed, now points to this link
+    for s: side_index_t do
+      if m.forward[s] then
+        for i: slot_t do
+          if i = owner[s] then
+            result[i].absorbed := true;
+            result[i].absorbed_by := m.slot;
+          elsif MOVE_ABSORBED & i != m.slot & !isundefined(result[i].absorbed) then
+            if result[i].absorbed then
+              if result[i].absorbed_by = owner[s] then
+                result[i].absorbed_by := m.slot;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+    table[m.slot].root[0] := m.point[child_side];
+    table[m.slot].root[1] := m.point[1 - child_side];
+    result[m.slot].parent := m.point[1 - child_side];
+    result[m.slot].sum := m.size[0] + m.size[1];
+    result[m.slot].absorbed := false;
+    undefine result[m.slot].absorbed_by;
+    link.busy := true;
+    link.slot := m.slot;
+    link.child := m.point[child_side];
+    link.parent := m.point[1 - child_side];
+    link.sum := m.size[0] + m.size[1];
+    link.acks := 2;
+
+    child_write := m;
+    child_write.kind := WRITE;
+    child_write.side := child_side;
+    child_write.word.parent := link.parent;
+    child_write.word.size := m.size[child_side];
+    send(link_to_bank, child_write);
+
+    parent_write := m;
+    parent_write.kind := WRITE;
+    parent_write.side := 1 - child_side;
+    parent_write.word.parent := link.parent;
+    parent_write.word.size := m.size[0] + m.size[1];
+    send(link_to_bank, parent_write);
+  end;
 end;
 
 rule "link takes a write acknowledge"
@@ -547,6 +647,7 @@ begin
     notice.slot := link.slot;
     notice.point[0] := link.child;
     notice.point[1] := link.parent;
+    notice.size[1] := link.sum;
     send(link_to_find, notice);
     if !RETIRE_THROUGH_FIND then
       notice.kind := RETIRE;
@@ -593,15 +694,6 @@ begin
   undefine m.word;
   send(bank_to_link, m);
 end;
-
-invariant "one link per root"
-  forall i: slot_t do
-    forall j: slot_t do
-      (i != j & table[i].valid & table[j].valid) ->
-        (table[i].root[0] != table[j].root[0] & table[i].root[0] != table[j].root[1] &
-         table[i].root[1] != table[j].root[0] & table[i].root[1] != table[j].root[1])
-    end
-  end;
 
 invariant "drained forest equals the components"
   open_requests = 0 ->

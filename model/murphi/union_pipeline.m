@@ -1,10 +1,12 @@
 const
-  POINTS: 5;
+  POINTS: 4;
   LANES: 2;
   ENTRIES: 2;
-  CONTEXTS: 2;
+  CONTEXTS: 3;
   REQUESTS: 4;
-  LATENCY: 6;
+
+  -- cycle of the last write of a link on two fresh roots in different banks, from its handshake
+  LATENCY: 5;
 
   -- cycles with requests open and none completing
   QUIET: 24;
@@ -13,12 +15,11 @@ const
   FREE_PAIRS: true;
   MOVES: 0;
 
-  -- check every held root against every write (false: only the last WINDOW cycles before issue)
-  CHECK_EVERY_CYCLE: true;
-  WINDOW: 2;
-
-  -- compare the parent of a write as well as its child
+  -- the write check also updates the size of a root that is the parent of a write
   CHECK_PARENT: true;
+
+  -- issue also compares the entry in the link stage and the one linked in the cycle before
+  COMPARE_RECENT_LINKS: true;
 
   -- late change: larger cluster becomes root, lower index on ties
   LINK_BY_SIZE: false;
@@ -30,14 +31,13 @@ type
   bank_t: 0..1;
   lane_t: 0..LANES-1;
   slot_t: 0..ENTRIES-1;
-  count_t: 0..ENTRIES;
+  held_t: 0..CONTEXTS-2;
   id_t: 0..REQUESTS-1;
   offered_t: 0..REQUESTS;
   moves_t: 0..MOVES;
-  age_t: 0..LATENCY+3;
-  window_t: 0..WINDOW-2;
+  age_t: 0..LATENCY+4;
   quiet_t: 0..QUIET;
-  candidate_count_t: 0..4;
+  candidate_t: 0..CONTEXTS+2;
 
   word_t: record
     size: size_t;
@@ -62,32 +62,27 @@ type
     side: array [side_index_t] of side_t;
   end;
 
+  -- roots are the request's roots until the link, then child and parent
   entry_t: record
+    valid: boolean;
+    recent: boolean;
+    stale: boolean;
+    linked: boolean;
+    empty: boolean;
+    drop: boolean;
+    absorbed: boolean;
+    absorbed_by: slot_t;
     id: id_t;
     root: array [side_index_t] of point_t;
-    size: array [side_index_t] of size_t;
-    linked: boolean;
-    child: point_t;
-    parent: point_t;
     child_size: size_t;
     sum: size_t;
   end;
 
+  match_t: array [side_index_t] of array [slot_t] of boolean;
+
   lane_rec_t: record
     home: point_t;
     root: point_t;
-  end;
-
-  written_t: record
-    valid: boolean;
-    child: point_t;
-    parent: point_t;
-  end;
-
-  write_t: record
-    child_write: boolean;
-    parent_write: boolean;
-    head: entry_t;
   end;
 
 var
@@ -98,14 +93,26 @@ var
   find_addr: context_t;
   find_data: context_t;
   issue: context_t;
-  held: context_t;
+  held: array [held_t] of context_t;
+  issue_match: match_t;
+
   flight: array [slot_t] of entry_t;
-  flight_count: count_t;
-  link_pending: boolean;
+  head: slot_t;
+  tail: slot_t;
   second_write: boolean;
+
+  link_valid: boolean;
+  link_slot: slot_t;
+  link_root: array [side_index_t] of point_t;
+  link_size: array [side_index_t] of size_t;
+  link_match: match_t;
+  fresh_valid: boolean;
+  fresh_slot: slot_t;
+  fresh_root: array [side_index_t] of point_t;
   req_ready: boolean;
 
-  recent: array [window_t] of write_t;
+  -- the forest as the links decide it, ahead of the writes
+  logical: array [point_t] of word_t;
 
   component: array [point_t] of point_t;
   offered: offered_t;
@@ -134,6 +141,21 @@ begin
   while memory[node].parent != node do
     assert steps < POINTS - 1 "parent pointers form a cycle";
     node := memory[node].parent;
+    steps := steps + 1;
+  end;
+  return node;
+end;
+
+function logical_root(p: point_t): point_t;
+var
+  node: point_t;
+  steps: 0..POINTS;
+begin
+  node := p;
+  steps := 0;
+  while logical[node].parent != node do
+    assert steps < POINTS - 1 "links form a cycle";
+    node := logical[node].parent;
     steps := steps + 1;
   end;
   return node;
@@ -172,6 +194,26 @@ begin
   end;
 end;
 
+procedure tidy_context(var c: context_t);
+begin
+  if c.valid then
+    for s: side_index_t do
+      tidy_side(c.side[s]);
+    end;
+  else
+    clear_context(c);
+  end;
+end;
+
+procedure clear_probe();
+begin
+  probe_active := false;
+  undefine probe_id;
+  undefine probe_same_bank;
+  undefine probe_age;
+  undefine probe_root;
+end;
+
 procedure complete(id: id_t);
 begin
   assert !completed[id] "request completed twice";
@@ -179,11 +221,7 @@ begin
   open_requests := open_requests - 1;
   quiet_cycles := 0;
   if probe_active & probe_id = id then
-    probe_active := false;
-    undefine probe_id;
-    undefine probe_same_bank;
-    undefine probe_age;
-    undefine probe_root;
+    clear_probe();
   end;
 end;
 
@@ -208,18 +246,29 @@ begin
   end;
 end;
 
-function child_is_first(e: entry_t): boolean;
+function next_slot(i: slot_t): slot_t;
 begin
-  if LINK_BY_SIZE & e.size[0] != e.size[1] then
-    return e.size[0] < e.size[1];
-  end;
-  return e.root[0] > e.root[1];
+  return (i + 1) % ENTRIES;
 end;
 
--- each word is compared in the cycle it is written
-function hit(node: point_t; child_write: boolean; parent_write: boolean; head: entry_t): boolean;
+-- a held root written this cycle takes the link's result
+function checked(c: context_t; child_write: boolean; parent_write: boolean; child: point_t; parent: point_t;
+                 sum: size_t): context_t;
+var
+  result: context_t;
 begin
-  return (child_write & head.child = node) | (CHECK_PARENT & parent_write & head.parent = node);
+  result := c;
+  if c.valid then
+    for s: side_index_t do
+      if c.side[s].done & child_write & c.side[s].node = child then
+        result.side[s].node := parent;
+        result.side[s].size := sum;
+      elsif c.side[s].done & CHECK_PARENT & parent_write & c.side[s].node = parent then
+        result.side[s].size := sum;
+      end;
+    end;
+  end;
+  return result;
 end;
 
 procedure clock(request_valid: boolean; request_id: id_t; request_a: point_t; request_b: point_t;
@@ -227,28 +276,42 @@ procedure clock(request_valid: boolean; request_id: id_t; request_a: point_t; re
                 hint_valid: boolean; hint_lane: lane_t);
 var
   busy: array [bank_t] of boolean;
+  ready: boolean;
   child_write: boolean;
   parent_write: boolean;
-  head: entry_t;
-  written: written_t;
+  retire: boolean;
+  child: point_t;
+  parent: point_t;
+  sum: size_t;
   drop: boolean;
   read_grant: array [side_index_t] of boolean;
-  candidates: array [0..3] of context_t;
-  candidate_count: candidate_count_t;
+  stepped: context_t;
+  moved: boolean;
+  both_done: boolean;
+  match: match_t;
+  next_match: match_t;
+  full: boolean;
+  issue_go: boolean;
+  owner: array [side_index_t] of slot_t;
+  forward: array [side_index_t] of boolean;
+  root: array [side_index_t] of point_t;
+  size: array [side_index_t] of size_t;
+  same: boolean;
+  child_is_a: boolean;
+  link_child: point_t;
+  link_parent: point_t;
+  candidates: array [candidate_t] of context_t;
+  count: candidate_t;
   next_find_data: context_t;
   next_issue: context_t;
-  data: context_t;
   fresh: context_t;
-  conflict: boolean;
-  retire: boolean;
-  first_write: boolean;
   word: word_t;
-  address: point_t;
-  first: boolean;
-  stale: boolean;
-  next_count: candidate_count_t;
+  next_count: candidate_t;
+  was_absorbed: boolean;
+  candidate: slot_t;
+  owner_live: boolean;
+  owners: match_t;
 begin
-  -- latency probe and progress
   if probe_active then
     probe_age := probe_age + 1;
   end;
@@ -257,54 +320,37 @@ begin
     quiet_cycles := quiet_cycles + 1;
   end;
 
-  -- writeback schedule
-  child_write := false;
-  parent_write := false;
-  undefine head;
-  if flight_count > 0 then
-    head := flight[0];
-    if head.linked then
-      if second_write then
-        parent_write := true;
-      else
-        child_write := true;
-        parent_write := bank(head.child) != bank(head.parent);
-      end;
-    end;
-  end;
-
-  written.valid := parent_write;
-  if parent_write then
-    written.child := head.child;
-    written.parent := head.parent;
-  else
-    undefine written.child;
-    undefine written.parent;
+  -- writeback of the head entry
+  ready := flight[head].valid & flight[head].linked;
+  child_write := ready & !flight[head].empty & !second_write;
+  parent_write := ready & !flight[head].empty & !flight[head].drop &
+                  (second_write | bank(flight[head].root[0]) != bank(flight[head].root[1]));
+  retire := ready & (flight[head].empty | flight[head].drop | parent_write);
+  child := 0;
+  parent := 0;
+  sum := 1;
+  if child_write | parent_write then
+    child := flight[head].root[0];
+    parent := flight[head].root[1];
+    sum := flight[head].sum;
   end;
 
   for b: bank_t do
     busy[b] := false;
   end;
-
-  -- a link may only move roots and must see their current sizes
   if child_write then
-    assert memory[head.child].parent = head.child "link child is no longer a root";
-    assert memory[head.parent].parent = head.parent "link parent is no longer a root";
-    for s: side_index_t do
-      assert memory[head.root[s]].size = head.size[s] "link uses a stale size";
-    end;
-    memory[head.child].parent := head.parent;
-    memory[head.child].size := head.child_size;
-    busy[bank(head.child)] := true;
+    assert memory[child].parent = child "link child is no longer a root";
+    memory[child].parent := parent;
+    memory[child].size := flight[head].child_size;
+    busy[bank(child)] := true;
   end;
   if parent_write then
-    assert memory[head.parent].parent = head.parent "link parent is no longer a root";
-    assert head.sum <= POINTS "size sum exceeds the tile";
-    memory[head.parent].size := head.sum;
-    busy[bank(head.parent)] := true;
+    assert memory[parent].parent = parent "link parent is no longer a root";
+    memory[parent].size := sum;
+    busy[bank(parent)] := true;
   end;
 
-  -- find reads after writeback, side 0 first
+  -- find reads after the writeback, side 0 first, then halving writes
   drop := find_addr.valid & find_addr.side[0].node = find_addr.side[1].node;
   for s: side_index_t do
     read_grant[s] := false;
@@ -313,8 +359,6 @@ begin
       busy[bank(find_addr.side[s].node)] := true;
     end;
   end;
-
-  -- halving writes take what is left
   for s: side_index_t do
     if find_addr.valid & find_addr.side[s].write & !busy[bank(find_addr.side[s].low)] then
       assert memory[find_addr.side[s].low].parent != find_addr.side[s].low "halving write on a root";
@@ -324,85 +368,237 @@ begin
     end;
   end;
 
-  candidate_count := 0;
-  for i: 0..3 do
-    clear_context(candidates[i]);
-  end;
-
-  -- held request first in line
-  if held.valid then
-    candidates[candidate_count] := held;
-    candidate_count := candidate_count + 1;
-  end;
-
-  -- find_addr to find_data
-  clear_context(next_find_data);
-  if find_addr.valid & drop then
-    complete(find_addr.id);
-  elsif find_addr.valid then
-    next_find_data := find_addr;
-    for s: side_index_t do
-      next_find_data.side[s].read := read_grant[s];
-      next_find_data.side[s].write := false;
-      if read_grant[s] then
-        next_find_data.side[s].data := memory[find_addr.side[s].node];
-      end;
-    end;
-  end;
-
   -- find_data: step each side that was read
-  clear_context(next_issue);
+  stepped := find_data;
   if find_data.valid then
-    data := find_data;
     for s: side_index_t do
-      if data.side[s].read then
-        word := data.side[s].data;
-        if word.parent = data.side[s].node then
-          data.side[s].done := true;
-          data.side[s].size := word.size;
-        elsif !data.side[s].halve then
-          data.side[s].low := data.side[s].node;
-          data.side[s].low_size := word.size;
-          data.side[s].node := word.parent;
-          data.side[s].halve := true;
+      if stepped.side[s].read then
+        word := stepped.side[s].data;
+        if word.parent = stepped.side[s].node then
+          stepped.side[s].done := true;
+          stepped.side[s].size := word.size;
+        elsif !stepped.side[s].halve then
+          stepped.side[s].low := stepped.side[s].node;
+          stepped.side[s].low_size := word.size;
+          stepped.side[s].node := word.parent;
+          stepped.side[s].halve := true;
         else
-          data.side[s].write := true;
-          data.side[s].node := word.parent;
-          data.side[s].halve := false;
+          stepped.side[s].write := true;
+          stepped.side[s].node := word.parent;
+          stepped.side[s].halve := false;
         end;
-        data.side[s].read := false;
+        stepped.side[s].read := false;
+        undefine stepped.side[s].data;
       end;
     end;
-    if data.side[0].done & data.side[1].done then
-      next_issue := data;
-    else
-      candidates[candidate_count] := data;
-      candidate_count := candidate_count + 1;
+  end;
+  moved := false;
+  both_done := false;
+  if stepped.valid then
+    for s: side_index_t do
+      if stepped.side[s].done & child_write then
+        if stepped.side[s].node = child then
+          moved := true;
+        end;
+      end;
+    end;
+    stepped := checked(stepped, child_write, parent_write, child, parent, sum);
+    both_done := stepped.side[0].done & stepped.side[1].done & !moved;
+  end;
+
+  -- early compare of the roots on their way to issue
+  for s: side_index_t do
+    for i: slot_t do
+      next_match[s][i] := false;
+      if find_data.valid & flight[i].valid then
+        next_match[s][i] := flight[i].root[0] = find_data.side[s].node | flight[i].root[1] = find_data.side[s].node;
+      end;
     end;
   end;
 
-  -- issue or replay against the table as it stood at the start of the cycle
-  conflict := false;
-  if issue.valid then
-    conflict := flight_count = ENTRIES;
+  -- issue: the early compare, the entry in the link stage and the one linked a cycle ago
+  for s: side_index_t do
     for i: slot_t do
-      if i < flight_count then
-        for r: side_index_t do
-          for s: side_index_t do
-            if flight[i].root[r] = issue.side[s].node then
-              conflict := true;
+      match[s][i] := false;
+      if issue.valid then
+        match[s][i] := issue_match[s][i];
+      end;
+      if COMPARE_RECENT_LINKS & issue.valid then
+        if link_valid & link_slot = i & (link_root[0] = issue.side[s].node | link_root[1] = issue.side[s].node) then
+          match[s][i] := true;
+        end;
+        if fresh_valid & fresh_slot = i & (fresh_root[0] = issue.side[s].node | fresh_root[1] = issue.side[s].node) then
+          match[s][i] := true;
+        end;
+      end;
+    end;
+  end;
+  full := flight[tail].valid | flight[tail].recent;
+  issue_go := issue.valid & !full;
+
+  -- link: a matched root takes the parent and sum of the newest link on its set
+  undefine owner;
+  for s: side_index_t do
+    for i: slot_t do
+      owners[s][i] := false;
+    end;
+  end;
+  undefine root;
+  undefine size;
+  same := false;
+  if link_valid then
+    for s: side_index_t do
+      forward[s] := false;
+      for i: slot_t do
+        if link_match[s][i] then
+          assert flight[i].valid | flight[i].recent | flight[i].stale "matched entry no longer readable";
+          if flight[i].absorbed then
+            candidate := flight[i].absorbed_by;
+          else
+            candidate := i;
+          end;
+          assert flight[candidate].valid | flight[candidate].recent | flight[candidate].stale
+            "owner no longer readable";
+          if forward[s] then
+            assert flight[candidate].root[1] = flight[owner[s]].root[1] &
+                   flight[candidate].sum = flight[owner[s]].sum "matched entries have two results";
+          end;
+          forward[s] := true;
+          owner[s] := candidate;
+          owners[s][candidate] := true;
+        end;
+      end;
+      if forward[s] then
+        assert flight[owner[s]].linked "owner not yet linked";
+        root[s] := flight[owner[s]].root[1];
+        size[s] := flight[owner[s]].sum;
+      else
+        root[s] := link_root[s];
+        size[s] := link_size[s];
+      end;
+      assert logical_root(link_root[s]) = root[s] "link on a former root";
+      assert logical[root[s]].size = size[s] "link uses a stale size";
+    end;
+    same := root[0] = root[1];
+    if LINK_BY_SIZE & size[0] != size[1] then
+      child_is_a := size[0] < size[1];
+    else
+      child_is_a := root[0] > root[1];
+    end;
+    if child_is_a then
+      link_child := root[0];
+      link_parent := root[1];
+    else
+      link_child := root[1];
+      link_parent := root[0];
+    end;
+
+    alias e: flight[link_slot] do
+      e.linked := true;
+      e.empty := same;
+      if same then
+        e.root[0] := root[0];
+        e.root[1] := root[0];
+        if forward[0] then
+          e.sum := size[0];
+        else
+          e.sum := size[1];
+        end;
+        undefine e.child_size;
+
+        -- an empty link points to its owner only while the owner stays in the table
+        owner_live := false;
+        for s: side_index_t do
+          for i: slot_t do
+            if owners[s][i] & flight[i].valid & !(retire & i = head) then
+              owner_live := true;
+              e.absorbed_by := i;
+            end;
+          end;
+        end;
+        if forward[0] & forward[1] then
+          assert size[0] = size[1] "one set has two sizes";
+        end;
+        e.absorbed := owner_live;
+        if !owner_live then
+          undefine e.absorbed_by;
+        end;
+      else
+        e.root[0] := link_child;
+        e.root[1] := link_parent;
+        e.sum := size[0] + size[1];
+        assert e.sum <= POINTS "size sum exceeds the tile";
+        if child_is_a then
+          e.child_size := size[0];
+        else
+          e.child_size := size[1];
+        end;
+        logical[link_child].parent := link_parent;
+        logical[link_parent].size := e.sum;
+      end;
+    end;
+
+    -- every owner, and every entry it absorbed, now points to the new link
+    if !same then
+      for i: slot_t do
+        was_absorbed := flight[i].absorbed;
+        for s: side_index_t do
+          if owners[s][i] then
+            flight[i].drop := true;
+            flight[i].absorbed := true;
+            flight[i].absorbed_by := link_slot;
+          elsif was_absorbed then
+            if owners[s][flight[i].absorbed_by] then
+              flight[i].absorbed := true;
+              flight[i].absorbed_by := link_slot;
             end;
           end;
         end;
       end;
     end;
-    if conflict then
-      candidates[candidate_count] := issue;
-      candidate_count := candidate_count + 1;
-    end;
   end;
 
-  -- new request last
+  -- A retired slot is not issued into in the next cycle, and its data last
+  -- until the end of the cycle after that.
+  for i: slot_t do
+    flight[i].stale := flight[i].recent;
+    flight[i].recent := false;
+  end;
+  if retire then
+    complete(flight[head].id);
+    for i: slot_t do
+      if flight[i].empty & flight[i].absorbed then
+        if flight[i].absorbed_by = head then
+          flight[i].absorbed := false;
+          undefine flight[i].absorbed_by;
+        end;
+      end;
+    end;
+    flight[head].valid := false;
+    flight[head].recent := true;
+    head := next_slot(head);
+  end;
+  second_write := child_write & !retire;
+
+  -- contexts into find_addr: held, find_data unfinished, replay, new request
+  count := 0;
+  for i: candidate_t do
+    clear_context(candidates[i]);
+  end;
+  for h: held_t do
+    if held[h].valid then
+      candidates[count] := checked(held[h], child_write, parent_write, child, parent, sum);
+      count := count + 1;
+    end;
+  end;
+  if stepped.valid & !both_done then
+    candidates[count] := stepped;
+    count := count + 1;
+  end;
+  if issue.valid & full then
+    candidates[count] := checked(issue, child_write, parent_write, child, parent, sum);
+    count := count + 1;
+  end;
   if request_valid then
     assert req_ready "request offered without ready";
     undefine fresh;
@@ -416,174 +612,134 @@ begin
       fresh.side[s].write := false;
       fresh.side[s].read := false;
     end;
-    candidates[candidate_count] := fresh;
-    candidate_count := candidate_count + 1;
+    candidates[count] := fresh;
+    count := count + 1;
   end;
+  assert count <= CONTEXTS "more requests than find contexts";
 
-  -- every held root is checked against this cycle's write
-  if CHECK_EVERY_CYCLE then
-    for i: 0..3 do
-      if i < candidate_count then
-        for s: side_index_t do
-          if candidates[i].side[s].done then
-            if hit(candidates[i].side[s].node, child_write, parent_write, head) then
-              candidates[i].side[s].done := false;
-            end;
-          end;
-        end;
-      end;
-    end;
-    if next_find_data.valid then
-      for s: side_index_t do
-        if next_find_data.side[s].done then
-          if hit(next_find_data.side[s].node, child_write, parent_write, head) then
-            next_find_data.side[s].done := false;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- roots on their way to issue, against this write and in the windowed variant the ones before it
-  if next_issue.valid then
+  clear_context(next_find_data);
+  if find_addr.valid & drop then
+    complete(find_addr.id);
+  elsif find_addr.valid then
+    next_find_data := checked(find_addr, child_write, parent_write, child, parent, sum);
     for s: side_index_t do
-      stale := hit(next_issue.side[s].node, child_write, parent_write, head);
-      if !CHECK_EVERY_CYCLE then
-        for w: window_t do
-          if hit(next_issue.side[s].node, recent[w].child_write, recent[w].parent_write, recent[w].head) then
-            stale := true;
-          end;
-        end;
+      next_find_data.side[s].write := false;
+      next_find_data.side[s].read := read_grant[s];
+      if read_grant[s] then
+        next_find_data.side[s].data := memory[find_addr.side[s].node];
       end;
-      if stale then
-        next_issue.side[s].done := false;
-      end;
-    end;
-    if !(next_issue.side[0].done & next_issue.side[1].done) then
-      candidates[candidate_count] := next_issue;
-      candidate_count := candidate_count + 1;
-      clear_context(next_issue);
     end;
   end;
 
-  assert candidate_count <= CONTEXTS "more requests than find contexts";
-
-  -- link: child select
-  if link_pending then
-    first := child_is_first(flight[flight_count - 1]);
-    alias e: flight[flight_count - 1] do
-      if first then
-        e.child := e.root[0];
-        e.parent := e.root[1];
-        e.child_size := e.size[0];
-      else
-        e.child := e.root[1];
-        e.parent := e.root[0];
-        e.child_size := e.size[1];
-      end;
-      e.sum := e.size[0] + e.size[1];
-      e.linked := true;
-    end;
+  clear_context(next_issue);
+  if both_done then
+    next_issue := stepped;
   end;
 
-  -- writeback retires the head
-  retire := parent_write;
-  first_write := child_write;
-  if retire then
-    complete(flight[0].id);
-    for i: slot_t do
-      if i + 1 < flight_count then
-        flight[i] := flight[i + 1];
-      end;
-    end;
-    flight_count := flight_count - 1;
-    undefine flight[flight_count];
-  end;
-  second_write := first_write & !retire;
-
-  -- issue into the in-flight table
-  link_pending := false;
-  if issue.valid & !conflict then
-    alias e: flight[flight_count] do
+  -- the issued entry goes into the tail slot
+  if issue_go then
+    alias e: flight[tail] do
       undefine e;
-      e.id := issue.id;
-      for s: side_index_t do
-        e.root[s] := issue.side[s].node;
-        e.size[s] := issue.side[s].size;
-      end;
+      e.valid := true;
+      e.recent := false;
+      e.stale := false;
       e.linked := false;
+      e.empty := false;
+      e.drop := false;
+      e.absorbed := false;
+      e.id := issue.id;
+      e.root[0] := issue.side[0].node;
+      e.root[1] := issue.side[1].node;
     end;
-    flight_count := flight_count + 1;
-    link_pending := true;
   end;
 
-  -- next contexts
-  if candidate_count > 0 then
+  -- stage registers
+  fresh_valid := link_valid;
+  if link_valid then
+    fresh_slot := link_slot;
+    fresh_root := flight[link_slot].root;
+  else
+    undefine fresh_slot;
+    undefine fresh_root;
+  end;
+  link_valid := issue_go;
+  if issue_go then
+    link_slot := tail;
+    for s: side_index_t do
+      link_root[s] := issue.side[s].node;
+      link_size[s] := issue.side[s].size;
+    end;
+    link_match := match;
+    tail := next_slot(tail);
+  else
+    undefine link_slot;
+    undefine link_root;
+    undefine link_size;
+    undefine link_match;
+  end;
+  if next_issue.valid then
+    issue_match := next_match;
+  else
+    undefine issue_match;
+  end;
+
+  if count > 0 then
     find_addr := candidates[0];
   else
     clear_context(find_addr);
   end;
-  if candidate_count > 1 then
-    held := candidates[1];
-  else
-    clear_context(held);
+  for h: held_t do
+    if count > h + 1 then
+      held[h] := candidates[h + 1];
+    else
+      clear_context(held[h]);
+    end;
   end;
   find_data := next_find_data;
   issue := next_issue;
 
-  if find_addr.valid then
-    for s: side_index_t do
-      find_addr.side[s].read := false;
-      tidy_side(find_addr.side[s]);
+  for s: side_index_t do
+    find_addr.side[s].read := false;
+    issue.side[s].read := false;
+    for h: held_t do
+      held[h].side[s].read := false;
     end;
   end;
-  if held.valid then
-    for s: side_index_t do
-      held.side[s].read := false;
-      tidy_side(held.side[s]);
-    end;
+  tidy_context(find_addr);
+  tidy_context(find_data);
+  tidy_context(issue);
+  for h: held_t do
+    tidy_context(held[h]);
   end;
-  if find_data.valid then
-    for s: side_index_t do
-      tidy_side(find_data.side[s]);
-    end;
-  end;
-  if issue.valid then
-    for s: side_index_t do
-      issue.side[s].read := false;
-      tidy_side(issue.side[s]);
+  for i: slot_t do
+    if !flight[i].valid & !flight[i].recent & !flight[i].stale then
+      undefine flight[i];
+      flight[i].valid := false;
+      flight[i].recent := false;
+      flight[i].stale := false;
+      flight[i].linked := false;
+      flight[i].empty := false;
+      flight[i].drop := false;
+      flight[i].absorbed := false;
     end;
   end;
 
-  next_count := candidate_count;
+  next_count := count;
   if next_find_data.valid then
     next_count := next_count + 1;
   end;
   if next_issue.valid then
     next_count := next_count + 1;
   end;
+  assert next_count <= CONTEXTS "more requests than find contexts";
   req_ready := next_count < CONTEXTS;
 
-  -- recent writes for the windowed check
-  if !CHECK_EVERY_CYCLE then
-    for w: window_t do
-      if w > 0 then
-        recent[WINDOW - 1 - w] := recent[WINDOW - 2 - w];
+  -- lane roots follow the writeback bus, except in their load cycle
+  if retire & (child_write | parent_write) then
+    for l: lane_t do
+      if lane[l].root = child then
+        lane[l].root := parent;
       end;
-    end;
-    recent[0].child_write := child_write;
-    recent[0].parent_write := parent_write;
-    if child_write | parent_write then
-      recent[0].head := head;
-    else
-      undefine recent[0].head;
-    end;
-  end;
-
-  -- lane roots follow the writeback bus
-  for l: lane_t do
-    if written.valid & lane[l].root = written.child then
-      lane[l].root := written.parent;
     end;
   end;
   if load_valid then
@@ -600,7 +756,7 @@ begin
 
   if probe_active then
     if probe_same_bank then
-      assert probe_age <= LATENCY + 2 "union took too long";
+      assert probe_age <= LATENCY + 3 "union took too long";
     else
       assert probe_age <= LATENCY "union took too long";
     end;
@@ -608,8 +764,17 @@ begin
 end;
 
 function unit_empty(): boolean;
+var
+  empty: boolean;
 begin
-  return !find_addr.valid & !find_data.valid & !issue.valid & !held.valid & flight_count = 0;
+  empty := !find_addr.valid & !find_data.valid & !issue.valid & !link_valid;
+  for h: held_t do
+    empty := empty & !held[h].valid;
+  end;
+  for i: slot_t do
+    empty := empty & !flight[i].valid;
+  end;
+  return empty;
 end;
 
 startstate "reset"
@@ -617,6 +782,8 @@ begin
   for p: point_t do
     memory[p].size := 1;
     memory[p].parent := p;
+    logical[p].size := 1;
+    logical[p].parent := p;
     hint[p] := p;
     component[p] := p;
   end;
@@ -627,20 +794,32 @@ begin
   clear_context(find_addr);
   clear_context(find_data);
   clear_context(issue);
-  clear_context(held);
-  undefine flight;
-  flight_count := 0;
-  link_pending := false;
+  for h: held_t do
+    clear_context(held[h]);
+  end;
+  undefine issue_match;
+  for i: slot_t do
+    undefine flight[i];
+    flight[i].valid := false;
+    flight[i].recent := false;
+    flight[i].stale := false;
+    flight[i].linked := false;
+    flight[i].empty := false;
+    flight[i].drop := false;
+    flight[i].absorbed := false;
+  end;
+  head := 0;
+  tail := 0;
   second_write := false;
+  link_valid := false;
+  undefine link_slot;
+  undefine link_root;
+  undefine link_size;
+  undefine link_match;
+  fresh_valid := false;
+  undefine fresh_slot;
+  undefine fresh_root;
   req_ready := true;
-  for w: window_t do
-    undefine recent[w];
-    recent[w].child_write := false;
-    recent[w].parent_write := false;
-  end;
-  if CHECK_EVERY_CYCLE then
-    undefine recent;
-  end;
   offered := 0;
   moves_left := MOVES;
   for i: id_t do
@@ -648,11 +827,7 @@ begin
   end;
   open_requests := 0;
   quiet_cycles := 0;
-  probe_active := false;
-  undefine probe_id;
-  undefine probe_same_bank;
-  undefine probe_age;
-  undefine probe_root;
+  clear_probe();
 end;
 
 rule "idle cycle"
@@ -679,11 +854,7 @@ begin
     if probe_active then
       if tree_root(node_a) = probe_root[0] | tree_root(node_a) = probe_root[1] |
          tree_root(node_b) = probe_root[0] | tree_root(node_b) = probe_root[1] then
-        probe_active := false;
-        undefine probe_id;
-        undefine probe_same_bank;
-        undefine probe_age;
-        undefine probe_root;
+        clear_probe();
       end;
     elsif unit_empty() & memory[node_a].parent = node_a & memory[node_b].parent = node_b then
       probe_active := true;
@@ -697,14 +868,21 @@ begin
   end;
 end;
 
--- the pair stream asks for the streamed point's hint and the lane's root
-ruleset l: lane_t; q: point_t do
+-- The pair stream asks for the streamed point's hint and the lane's root, and
+-- may write that root as the streamed point's hint when the request is sent.
+ruleset l: lane_t; q: point_t; write_hint: boolean do
   rule "pair from lane"
-    !FREE_PAIRS & offered < REQUESTS & req_ready & q != lane[l].home
+    !FREE_PAIRS & offered < REQUESTS & req_ready & q != lane[l].home &
+    (!write_hint | (lane[l].root != hint[q] & lane[l].home != hint[q]))
   ==>
+  var
+    root: point_t;
   begin
-    offer(lane[l].home, q, hint[q], lane[l].root,
-          lane[l].root = hint[q] | lane[l].home = hint[q]);
+    root := lane[l].root;
+    offer(lane[l].home, q, hint[q], root, root = hint[q] | lane[l].home = hint[q]);
+    if write_hint then
+      hint[q] := root;
+    end;
   end;
 end;
 
@@ -737,23 +915,15 @@ ruleset l: lane_t do
   end;
 end;
 
-invariant "one link per root"
-  forall i: slot_t do
-    forall j: slot_t do
-      (i < flight_count & j < flight_count & i != j) ->
-        (flight[i].root[0] != flight[j].root[0] & flight[i].root[0] != flight[j].root[1] &
-         flight[i].root[1] != flight[j].root[0] & flight[i].root[1] != flight[j].root[1])
-    end
-  end;
-
-invariant "link roots differ"
-  forall i: slot_t do
-    i < flight_count -> flight[i].root[0] != flight[i].root[1]
-  end;
-
 invariant "hints and lane roots stay in their sets"
-  (forall p: point_t do tree_root(hint[p]) = tree_root(p) end) &
-  (forall l: lane_t do tree_root(lane[l].root) = tree_root(lane[l].home) end);
+  (forall p: point_t do component[hint[p]] = component[p] end) &
+  (forall l: lane_t do component[lane[l].root] = component[lane[l].home] end);
+
+invariant "drained forest equals the links"
+  open_requests = 0 ->
+    forall p: point_t do
+      tree_root(p) = logical_root(p) & memory[tree_root(p)].size = logical[logical_root(p)].size
+    end;
 
 invariant "drained forest equals the components"
   open_requests = 0 ->
@@ -764,4 +934,4 @@ invariant "drained forest equals the components"
     end;
 
 invariant "drained unit is empty"
-  open_requests = 0 -> (unit_empty() & !link_pending & !second_write & req_ready);
+  open_requests = 0 -> (unit_empty() & !second_write & req_ready);

@@ -286,6 +286,19 @@ module pcc_union_tb;
     run_stream(0);
   endtask
 
+  // requests on a fresh forest, each offered a number of idle cycles after the one before was taken
+  task automatic spaced(int a [$], int b [$], int gap [$]);
+    reset_all(4);
+    foreach (a[k]) begin
+      if (k > 0) begin
+        repeat (gap[k-1]) @(negedge clk);
+      end
+      stream_a.push_back(a[k]);
+      stream_b.push_back(b[k]);
+      run_stream(0);
+    end
+  endtask
+
   // requests at fixed handshake cycles on a fresh forest
   task automatic timed(int a [$], int b [$], int at [$], bit exact = 1'b1);
     int start;
@@ -489,6 +502,27 @@ module pcc_union_tb;
       pair_apart(2, 3, gap, 3, 5);
       drain();
       check_forest($sformatf("child root %0d", gap));
+    end
+
+    // the message model's sequences M1 to M4 at every spacing; M4 has the requests of M1
+    for (int gap = 0; gap <= 10; gap++) begin
+      spaced('{1, 0}, '{2, 1}, '{gap});
+      drain();
+      check_forest($sformatf("M1 and M4 %0d", gap));
+      expect_root($sformatf("M1 and M4 %0d", gap), 1, 0, 3);
+      expect_root($sformatf("M1 and M4 %0d", gap), 2, 0, 3);
+      spaced('{1, 0}, '{3, 1}, '{gap});
+      drain();
+      check_forest($sformatf("M3 %0d", gap));
+      expect_root($sformatf("M3 %0d", gap), 1, 0, 3);
+      expect_root($sformatf("M3 %0d", gap), 3, 0, 3);
+      for (int second = 0; second <= 10; second++) begin
+        spaced('{0, 1, 0}, '{2, 3, 2}, '{gap, second});
+        drain();
+        check_forest($sformatf("M2 %0d %0d", gap, second));
+        expect_root($sformatf("M2 %0d %0d", gap, second), 2, 0, 2);
+        expect_root($sformatf("M2 %0d %0d", gap, second), 3, 1, 2);
+      end
     end
 
     // the model checker's sequences U1 to U4 at their cycles
