@@ -55,6 +55,7 @@ module pcc_pair_stream
     logic              slot;
     logic              last;
     logic [8:0]        hint;
+    logic [8:0]        index;
     mask_t             close;
     mask_t             member;
   } group_t;
@@ -157,6 +158,7 @@ module pcc_pair_stream
   logic        i2_valid;
   logic        i2_marker;
   logic        i2_bank;
+  logic [8:0]  i2_index;
   logic        i2_slot;
   logic        i2_last;
   logic        i2_own;
@@ -170,6 +172,7 @@ module pcc_pair_stream
   logic [LANE_W-1:0] i3_own_lane;
   mask_t       i3_enable;
   logic [8:0]  i3_hint;
+  logic [8:0]  i3_index;
   logic [POINT_W-1:0] i3_point;
   logic [LATENCY-1:0] t_valid;
   logic [LATENCY-1:0] t_slot;
@@ -177,6 +180,7 @@ module pcc_pair_stream
   logic [LATENCY-1:0] t_own;
   logic [LATENCY-1:0][LANE_W-1:0] t_own_lane;
   logic [LATENCY-1:0][8:0] t_hint;
+  logic [LATENCY-1:0][8:0] t_index;
   mask_t       close;
   logic [DEPTH_W-1:0] inflight;
 
@@ -199,6 +203,10 @@ module pcc_pair_stream
   logic        group_pop;
   logic        request_now;
   logic [8:0]  request_root;
+  logic        request_send;
+  logic        head_sent;
+  logic        req_first;
+  logic [8:0]  req_index;
   logic [9:0]  batches_grouped;
   logic [9:0]  grouped_base;
 
@@ -211,6 +219,18 @@ module pcc_pair_stream
   logic [1:0]  hint_staged;
   logic [1:0][7:0]  hint_address;
   logic [1:0][63:0] hint_word;
+
+  // hints of streamed points, read and rewritten with the root of their first request
+  localparam int FIX_DEPTH = 4;
+  logic [FIX_DEPTH-1:0][8:0] fix_index;
+  logic [FIX_DEPTH-1:0][8:0] fix_root;
+  logic [$clog2(FIX_DEPTH+1)-1:0] fix_count;
+  logic        fix_push;
+  logic [1:0]  fix_read;
+  logic [1:0]  fix_back;
+  logic [7:0]  fix_address;
+  logic [8:0]  fix_value;
+  logic [1:0]  hint_found;
 
   logic [1:0]  stream_key_bank;
   logic [1:0]  stream_coord_bank;
@@ -607,6 +627,7 @@ module pcc_pair_stream
 
     i2_marker <= i1_marker;
     i2_bank <= i1_index[0];
+    i2_index <= i1_index;
     i2_slot <= i1_slot;
     i2_last <= i1_last;
     i2_own <= i1_own;
@@ -621,6 +642,7 @@ module pcc_pair_stream
     i3_own_lane <= i2_own_lane;
     i3_enable <= i2_marker ? '0 : i2_enable;
     i3_hint <= i2_marker ? '0 : coord_rdata[i2_bank][56:48];
+    i3_index <= i2_index;
     i3_point <= i2_marker ? '0 : coord_rdata[i2_bank][POINT_W-1:0];
 
     t_slot <= {t_slot[LATENCY-2:0], i3_slot};
@@ -628,6 +650,7 @@ module pcc_pair_stream
     t_own <= {t_own[LATENCY-2:0], i3_own};
     t_own_lane <= {t_own_lane[LATENCY-2:0], i3_own_lane};
     t_hint <= {t_hint[LATENCY-2:0], i3_hint};
+    t_index <= {t_index[LATENCY-2:0], i3_index};
   end
 
   assign i1_index = i1_marker ? '0 : key_b_rdata[i1_bank][8:0];
@@ -649,6 +672,7 @@ module pcc_pair_stream
     group_entry.slot = t_slot[LATENCY-1];
     group_entry.last = t_last[LATENCY-1];
     group_entry.hint = t_hint[LATENCY-1];
+    group_entry.index = t_index[LATENCY-1];
     group_entry.close = close;
     for (int l = 0; l < LANES; l++) begin
       group_entry.member[l] = (t_own[LATENCY-1] && t_own_lane[LATENCY-1] == LANE_W'(l))
@@ -722,22 +746,33 @@ module pcc_pair_stream
   end
 
   assign request_now = group_count != 0 && advance && request_set != '0;
+  assign request_send = request_now && request_root != head.hint;
   assign group_pop = group_count != 0 && advance && (request_set & ~request_first) == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
+      req_first <= 1'b0;
+      head_sent <= 1'b0;
       pending_mode <= 1'b0;
       batches_grouped <= '0;
       grouped_base <= '0;
     end else if (start) begin
       req_valid <= 1'b0;
+      req_first <= 1'b0;
+      head_sent <= 1'b0;
       pending_mode <= 1'b0;
       batches_grouped <= '0;
       grouped_base <= '0;
     end else begin
       if (advance) begin
-        req_valid <= group_count != 0 && request_set != '0 && request_root != head.hint;
+        req_valid <= request_send;
+        req_first <= request_send && !head_sent;
+      end
+      if (group_pop) begin
+        head_sent <= 1'b0;
+      end else if (request_send) begin
+        head_sent <= 1'b1;
       end
       if (group_count != 0 && advance) begin
         pending_mode <= !group_pop;
@@ -753,6 +788,7 @@ module pcc_pair_stream
     if (request_now) begin
       req_a <= head.hint;
       req_b <= request_root;
+      req_index <= head.index;
     end
     if (group_count != 0 && advance) begin
       pending <= request_set & ~request_first;
@@ -797,8 +833,55 @@ module pcc_pair_stream
           end
         end
       end
+      hint_found[b] = found;
       hint_issue[b] = hint_staged[b] && !stream_coord_bank[b];
-      hint_take[b] = found && !hint_staged[b];
+      hint_take[b] = found && !hint_staged[b] && !fix_back[b];
+    end
+  end
+
+  // A streamed point's hint goes into a short queue when its first request is
+  // taken, and is dropped when the queue is full. Any former root of the point's
+  // set is a valid hint, so a lost or late write costs only redundant requests.
+  assign fix_push = req_valid && req_ready && req_first;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fix_read[b] = fix_count != 0 && fix_index[0][0] == b[0] && !stream_coord_bank[b] && !coord_load_issue[b]
+                    && !hint_staged[b] && !hint_found[b] && !fix_back[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_count <= '0;
+      fix_back <= '0;
+    end else if (start) begin
+      fix_count <= '0;
+      fix_back <= '0;
+    end else begin
+      fix_count <= fix_count - ($clog2(FIX_DEPTH+1))'(fix_read != '0)
+                 + ($clog2(FIX_DEPTH+1))'(fix_push && (fix_count != ($clog2(FIX_DEPTH+1))'(FIX_DEPTH) || fix_read != '0));
+      fix_back <= fix_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [$clog2(FIX_DEPTH+1)-1:0] place;
+    place = fix_count;
+    if (fix_read != '0) begin
+      for (int i = 0; i < FIX_DEPTH - 1; i++) begin
+        fix_index[i] <= fix_index[i+1];
+        fix_root[i] <= fix_root[i+1];
+      end
+      place = place - 1'b1;
+    end
+    if (fix_push && place != ($clog2(FIX_DEPTH+1))'(FIX_DEPTH)) begin
+      fix_index[place[$clog2(FIX_DEPTH)-1:0]] <= req_index;
+      fix_root[place[$clog2(FIX_DEPTH)-1:0]] <= req_b;
+    end
+    if (fix_read != '0) begin
+      fix_address <= fix_index[0][8:1];
+      fix_value <= fix_root[0];
     end
   end
 
@@ -814,7 +897,7 @@ module pcc_pair_stream
         if (hint_take[b]) begin
           hint_pending[hint_take_slot[b]][hint_take_lane[b]] <= 1'b0;
         end
-        hint_staged[b] <= hint_take[b] || (hint_staged[b] && !hint_issue[b]);
+        hint_staged[b] <= hint_take[b] || fix_back[b] || (hint_staged[b] && !hint_issue[b]);
       end
       if (group_pop && head.last) begin
         hint_pending[head.slot] <= slot_present[head.slot];
@@ -824,7 +907,10 @@ module pcc_pair_stream
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (hint_take[b]) begin
+      if (fix_back[b]) begin
+        hint_address[b] <= fix_address;
+        hint_word[b] <= {7'd0, fix_value, coord_rdata[b][POINT_W-1:0]};
+      end else if (hint_take[b]) begin
         hint_address[b] <= lane_index[hint_take_slot[b]][hint_take_lane[b]][8:1];
         hint_word[b] <= {7'd0, lane_root[hint_take_slot[b]][hint_take_lane[b]],
                          lane_point[hint_take_slot[b]][hint_take_lane[b]]};
@@ -834,7 +920,7 @@ module pcc_pair_stream
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      coord_ce[b] = stream_coord_bank[b] || coord_load_issue[b] || hint_issue[b];
+      coord_ce[b] = stream_coord_bank[b] || coord_load_issue[b] || hint_issue[b] || fix_read[b];
       coord_we[b] = hint_issue[b];
       coord_wdata[b] = hint_issue[b] ? hint_word[b] : '0;
       if (stream_coord_bank[b]) begin
@@ -843,6 +929,8 @@ module pcc_pair_stream
         coord_addr[b] = hint_address[b];
       end else if (coord_load_issue[b]) begin
         coord_addr[b] = lane_index[load_slot][coord_load_lane[b]][8:1];
+      end else if (fix_read[b]) begin
+        coord_addr[b] = fix_index[0][8:1];
       end else begin
         coord_addr[b] = '0;
       end
@@ -861,6 +949,6 @@ module pcc_pair_stream
   end
 
   assign done = running && !start && !done_sent && grouped_base >= point_total && !req_valid
-             && hint_pending == '0 && hint_staged == '0;
+             && hint_pending == '0 && hint_staged == '0 && fix_count == '0 && fix_back == '0;
 
 endmodule
