@@ -150,18 +150,41 @@ The margin is 63 cycles, so the pair phase must be bound by the lanes alone.
 The pipeline latency between phases, about 2 cycles each, is not in the budget
 and takes 16 of the 63.
 
-The reference model measures the budget on the design review's tiles. Its
-figures are kept in the run record "Reference model figures". With the union
-unit and pair stream changes of the next sections, the wall of 8 x 8 cells and
-the tiles of runs of 8 and 12 points meet the budget (4,485 to 4,816 cycles,
-efficiency 0.78 to 0.86). The cube of 5 x 5 x 5 cells, the planar patches and
-runs of 4 and 6 points do not (efficiency 0.53 to 0.68, intervals 5,038 to
-6,498 cycles). A batch that spans two or three short runs streams the union of
-their neighbor runs, and each run of that union is useful to only some of the
-lanes. This limit of the batch scheme is open. A second stream that feeds
-disjoint lanes in the same cycle would lift the structural efficiency to 0.93 to
-0.98 on those tiles if the coordinate banks had no conflicts. It would need two
-coordinate and two key reads a cycle.
+The budget is measured by the slice bench's ``workload`` run (``FIGURE
+tile_cycles``) on tiles of 512 points spread uniformly over blocks of 144 to
+150 cells, and by the reference model on the design review's tiles. Its
+figures are kept in the run record "Reference model figures".
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - slice bench interval
+     - model interval, cube to wall
+   * - first union unit with replay, lane hints
+     - 8,534
+     - 6,668 to 8,297
+   * - union unit with forwarding and three contexts
+     - 7,599
+     - 5,422 to 7,370
+   * - hints of streamed points written at the request (this revision)
+     - 6,567
+     - 4,546 to 6,513
+
+With both changes the union unit is no longer the limit. In the workload run
+the stream issues a point in 92% of the pair cycles, and the lanes reach a
+structural efficiency of 0.54 (lane tests over ``LANES`` times streamed
+points). The pair phase takes about 4,000 cycles against the 2,667 of the
+budget. In the model the wall and runs of 8 and 12 points meet the budget
+(4,546 to 4,999 cycles). The cube of 5 x 5 x 5 cells, the planar patches,
+runs of 4 and 6 points and the bench's uniform blocks do not (5,211 to 6,567
+cycles). A batch that spans two or three short runs streams the union of
+their neighbor runs, and each run of that union is useful to only some of
+the lanes. This limit of the batch scheme is open. A second stream that feeds
+disjoint lanes in the same cycle would lift the structural efficiency to 0.93
+to 0.98 on those tiles if the coordinate banks had no conflicts. It would need
+two coordinate and two key reads a cycle, two points at each lane's input and
+two group entries a cycle.
 
 A tile whose points lie alone in their cells has 512 home runs, and the lookup
 spends 7 cycles on each, so such a tile takes about 6,400 cycles. Its pair
@@ -326,13 +349,16 @@ Each lane holds its home point's root, loaded from the hint field and updated
 from the union writeback. After a batch, the pair stream writes each lane root
 back as the hint of its home point in idle cycles of the coordinate banks.
 
-The reference model shows that lane hints alone leave the streamed points'
-hints at their own index, because most streamed points have not yet been
-lanes. The filter then passes about 2.5 times the necessary requests, most of
-them redundant. The planned change writes the streamed point's hint with the
-lane root of its first request when that request is sent. This is safe because
-the union unit never drops a request. On the wall it cuts the requests from
-1,406 to 598. It is not yet in the RTL.
+Lane hints alone would leave most streamed points' hints at their own index,
+because most streamed points have not yet been lanes. The pair stream
+therefore also writes a streamed point's hint with the lane root of its first
+request, once that request is taken. The point's index and the root wait in a
+queue of four, and the coordinate word is read and written back with the new
+hint in idle cycles of its bank. A hint that finds the queue full is dropped.
+This is safe because the union unit never drops a request, so the lane root
+joins the point's set. In the reference model the requests on the wall fall
+from 1,406 to 586. In the slice bench's workload run 737 to 784 hints are
+queued for each tile and 137 to 161 of them dropped.
 
 Union unit and the issue loop
 -----------------------------
@@ -341,38 +367,24 @@ The union unit (``pcc_union``) keeps the forest of the tile in the two parent
 banks, with path halving in its finds and the lower index as the root of a
 link. It accepts at most one request a cycle. Its stages are find (address and
 data), issue, link and writeback. The issue stage compares both roots of the
-request against both roots of every entry of a six-entry in-flight table in one
-cycle and either issues or replays. A link of two roots in different banks
-writes back its last word 5 cycles after the request is taken. The union
-protocol document gives the pipeline, the write check, the bank schedule and
-the Murphi models that were checked before the RTL.
+request against both roots of every entry of a six-entry in-flight table and
+issues, replaying only when the table is full. A link of two roots in
+different banks writes back its last word 5 cycles after the request is taken.
+The union protocol document gives the pipeline, the write check, the bank
+schedule and the Murphi models of the scheme.
 
-In the reference model, replays dominate the pair phase. Most links join one
-growing cluster, so consecutive requests name the same root, and each replays
-until the previous link has written back. The back-pressure reaches 1,277 to
-2,725 cycles a tile. The planned change keeps the issue loop at one cycle:
+A root that matches an in-flight entry is not replayed. It takes that entry's
+result (its parent and size sum, ready at the entry's link stage) through an
+absorbed-by pointer of each entry. A superseded size write is dropped, and a
+root written while a context holds it takes the write's result. Three find contexts feed the issue
+loop. An empty link (both roots in one set) points to its owner only while
+the owner is in the table. With the late change's link rule, the size compare
+takes the forwarded size sum.
 
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - effect in the model at LANES 8
-   * - a root that matches an in-flight entry takes that entry's result (its
-       parent and size sum, ready at the entry's link stage) through an
-       absorbed-by pointer of each entry, instead of replaying
-     - replays from 422 to 3 on the wall
-   * - a find whose node matches the table skips its read, and a superseded
-       size write is dropped
-     - parent-bank accesses from 0.91 to 1.14 a cycle down to 0.41 to 0.72
-   * - a retiring link updates the waiting contexts whose root it holds, from
-       the writeback
-     - no replay on a root written between its read and its issue
-   * - three find contexts instead of two
-     - back-pressure from 1,277 to 74 cycles on the wall
-
-The change touches the union RTL, its reference model and the pipeline Murphi
-model, and it is open. With the late change's link rule, the size compare must
-take the forwarded size sum.
+In the reference model the union back-pressure falls from 1,713 to 2,725
+cycles a tile with replay to 35 to 295 cycles with forwarding and the hints of
+the previous section, and the pair cycles come within 1% to 11% of an ideal
+union unit's.
 
 Clocks, resets, scan and gating
 -------------------------------
@@ -581,8 +593,8 @@ with cycle counts: sort, run scan and hash index, lookup, batches, grouping and
 filtering, the union unit with its bank traffic, hints and labels. It checks
 its labels against a plain connected-components computation over all close
 candidate pairs, and its tests against the candidate pair count.
-``model/run_figures.sh`` runs it at 6, 8 and 10 lanes, for the design as built
-and with the changes above. The cycle-accurate references of the union unit and
+``model/run_figures.sh`` runs it at 6, 8 and 10 lanes, for the first union unit
+and pair stream, for each change since, and with a third lane slot. The cycle-accurate references of the union unit and
 the histogram pipeline are ``model/pcc_union_ref.sv`` and
 ``model/pcc_hist_rmw_ref.sv``. The top testbench reports ``FIGURE tile_cycles``
 on a sustained workload under the ingress contract, and the sign-off limits
@@ -591,12 +603,10 @@ are in ``signoff/``.
 Open items
 ----------
 
-- The union unit changes (in-flight forwarding, writeback update of waiting
-  contexts, three find contexts) in the RTL, the union reference model and the
-  pipeline Murphi model.
-- The hint of a streamed point written when its first request is sent.
 - Lane efficiency on tiles of runs of 6 points or fewer and on volumetric
-  tiles (0.53 to 0.68 in the model). The budget of 5,000 cycles is missed there.
+  tiles (0.53 to 0.67 in the model, 0.54 structural in the slice bench's
+  workload). The budget of 5,000 cycles is missed there (6,567 cycles in the
+  slice bench).
 - The lookup time of tiles with mostly lone points (about 6,400 cycles).
 - Static IR drop, clock insertion and skew across the hierarchy, the SLVT
   share and the idle power ratio, which have not been measured.

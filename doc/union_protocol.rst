@@ -108,12 +108,18 @@ owner's parent word as its own child or parent word, so the owner's parent
 word write is dropped.
 
 When both roots of a request come out equal after forwarding, the entry is
-kept but marked empty. It points to the owner of its roots, leaves the head
-in one cycle without a write, and raises no writeback.
+kept but marked empty. Its root is the common root and its sum the size taken
+from the forwarded side. It points to the owner of its roots while that owner
+is still in the table, and the pointer is cleared when the owner retires,
+because the owner is older and its slot may be issued into again while the
+empty entry waits at the head. Its own root and sum then equal the owner's
+final result. An empty entry leaves the head in one cycle without a write and
+raises no writeback.
 
-A slot that retires stays readable for one cycle, so that a link stage that
-matched it in the cycle of its retirement still finds its parent and sum.
-Issue then replays only on a full table.
+A retired slot is not issued into in the cycle after its retirement, and its
+data stay until the end of the cycle after that. A link stage that matched
+the slot in the cycle of its retirement therefore still finds its parent and
+sum. Issue replays only on a full table.
 
 Lane roots and hints
 --------------------
@@ -122,10 +128,20 @@ Each lane holds a root of its home point. It is loaded from the hint field of
 the coordinate word and follows the writeback bus in every cycle except its
 load cycle: when the lane root equals ``wb_child`` it becomes ``wb_parent``.
 After a batch, each lane root is written back as the hint of its home point in
-idle cycles of the coordinate bank. A request is dropped when the lane root or
-the home point equals the streamed point's hint. Every lane root and hint is a
-node that was once an ancestor of its point, so a missed update or an old hint
-only costs a redundant request and never drops a needed one.
+idle cycles of the coordinate bank.
+
+The streamed point's hint is rewritten as well. When the first request of a
+streamed point is taken, the point's index and the lane root that the request
+names go into a queue of four. The pair stream reads the point's coordinate
+word in an idle cycle of its bank and writes it back with that root as the
+hint. A write that finds the queue full is dropped. The lane root joins the
+point's set once the request completes, and the union unit never drops a
+request, so the hint is again a node of the point's set.
+
+A request is dropped when the lane root or the home point equals the streamed
+point's hint. Every lane root and hint lies in the set that the requests
+already sent give its point, so a missed update or an old hint only costs a
+redundant request and never drops a needed one.
 
 Timing
 ------
@@ -159,13 +175,11 @@ the one assignment of ``child_is_a`` in the link stage.
 Protocol models
 ---------------
 
-Two Murphi models in ``model/murphi/`` were checked before the union RTL was
-written. They model the replay scheme that came before forwarding, with two
-contexts, and have not yet been brought to forwarding, so the figures and
-findings below hold for that scheme. The forwarding scheme is so far checked
-only by the union unit bench. ``make model`` runs them with rumur (the Debian package of that name,
-which the make fragment installs when it runs as root) and fails when a model
-reports an error or runs past 300 seconds.
+Two Murphi models in ``model/murphi/`` describe the forwarding scheme with
+three contexts. ``make model`` runs them with rumur (the Debian package of
+that name, which the make fragment installs when it runs as root) on two
+threads, and fails when a model reports an error or runs past 300 seconds.
+The times below are from that command.
 
 .. list-table::
    :header-rows: 1
@@ -175,38 +189,45 @@ reports an error or runs past 300 seconds.
      - states
      - time (s)
    * - union_messages
-     - messages between find, issue, link and one parent bank: 4 points, 2
+     - messages between find, issue, link and one parent bank: 4 points, 3
        contexts, 2 in-flight entries, 3 requests on any pairs, channels two
        messages deep
-     - 819,356
-     - 20
+     - 1,516,000
+     - 36
    * - union_pipeline
-     - the pipeline above, cycle by cycle: 5 points in 2 banks, 2 contexts, 2
+     - the pipeline above, cycle by cycle: 4 points in 2 banks, 3 contexts, 2
        in-flight entries, 4 requests on any two points at any cycle
-     - 3,416,555
-     - 90
+     - 1,079,321
+     - 33
+   * - union_pipeline_deep
+     - the same with 5 points and 3 requests
+     - 367,721
+     - 9
    * - union_pipeline_lanes
-     - the same with requests from 2 lanes as the pair stream forms them, with
-       the lane filter, and 2 lane loads or hint writes: 4 points, 4 requests
-     - 3,909,420
-     - 102
+     - requests from 2 lanes as the pair stream forms them, with the lane
+       filter, the streamed point's hint written or not at each request, and
+       2 lane loads or lane hint writes: 4 points, 3 requests
+     - 5,691,910
+     - 132
    * - union_pipeline_late
      - union_pipeline with the late link rule
-     - 3,336,753
-     - 86
+     - 1,067,728
+     - 24
 
-Both models check the following. Ownership: no two in-flight entries share a
-root, and each link writes only words of current roots. Data: each link uses
-the current sizes of its roots, and whenever no request is open the forest
-has exactly the connected components of the requested pairs, with the size of
-each component at its root (and, in the base revision, the lowest point as
-root). Order: each request completes exactly once. Progress: in the message
-model, a state with no request open is reachable from every state; in the
-pipeline model, some request completes at least every 24 cycles while any is
-open. The pipeline model also checks that at most two contexts exist, that
-every lane root and hint lies in its point's tree, and the latencies in the
-table above. The message model treats every message that arrives in a state
-that does not expect it as an error.
+Both models check that each link writes only words of current roots, that it
+takes the root of each side's set and the current size of that set, and that
+whenever no request is open the forest has exactly the connected components
+of the requested pairs, with the size of each component at its root (and, in
+the base revision, the lowest point as root). Each request completes exactly
+once. In the message model, a state with no request open is reachable from
+every state. In the pipeline model, some request completes at least every 24
+cycles while any is open, a matched entry and its owner are still readable at
+the link, matched entries agree on their result, at most three contexts
+exist, every lane root and hint lies in its point's requested set, and the
+latencies in the table above hold. The pipeline model keeps the forest as the
+links decide it next to the forest in the banks and checks both. The message
+model treats every message that arrives in a state that does not expect it
+as an error.
 
 Findings
 --------
@@ -241,9 +262,61 @@ must keep, each of which failed when removed:
 - A replayed context that keeps its roots must be checked on its way back
   (M3). The pipeline checks the replay in the cycle of the replay.
 
-The architecture's latency of 6 cycles holds only for roots in different banks (see
-Timing). The six-entry table is still enough in the sense that a full table
-only causes replays, which the models cover at two entries.
+The architecture's latency of 6 cycles holds only for roots in different
+banks (see Timing). The six-entry table is still enough in the sense that a
+full table only causes replays, which the models cover at two entries.
+
+The models of the forwarding scheme found one fault in the RTL. An empty
+entry pointed to its owner for as long as it stayed in the table. The owner
+is older and may retire first, and with a full table its slot is issued into
+again while the empty entry waits at the head. A link that matched the empty
+entry then took the new entry's roots (requests (0, 1), (0, 1) and (0, 3) in
+the pipeline model with two entries). The pointer is now set only while the
+owner is in the table and cleared when the owner retires, and the empty
+entry's sum is taken from the forwarded side, so that its own result equals
+the owner's.
+
+Each of the following was removed in turn and the model failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - model
+     - failure
+   * - the write check compares the parent of a write (``CHECK_PARENT``)
+     - both
+     - link uses a stale size
+   * - issue compares the entry in the link stage and the one linked a cycle
+       before (``COMPARE_RECENT_LINKS``)
+     - pipeline
+     - link uses a stale size
+   * - a write notice hits a read on its way (``WATCH_OPEN_READS``)
+     - messages
+     - link on a former root
+   * - retire notices pass find behind the found roots
+       (``RETIRE_THROUGH_FIND``)
+     - messages
+     - link uses a stale size
+   * - a replayed request reads its roots again (``REPLAY_REREADS``)
+     - messages
+     - link on a former root
+   * - an owner's absorbed entries move to the new link (``MOVE_ABSORBED``)
+     - messages with 3 entries and 4 requests (9,236,450 states, 75 s)
+     - link misses the set of its request
+
+The message model lets issue take a request only after the link before it
+has taken its result. Without that condition a request that issues between
+an entry's issue and its link compares against the entry's request roots,
+misses the root that the entry forwards to, and links with a stale size. In
+the pipeline the link follows its issue by one cycle, and the pipeline model
+shows that the compare against the request roots of the link stage is enough
+there. An owner that retires before the early compare has already moved the
+roots of the entries that matched it.
+
+The return of a context whose root moves in find_data is kept in the RTL,
+although the pipeline model finds no failure without it at 4 points and 4
+requests or at 5 points and 3 requests.
 
 Decisions
 ---------
@@ -272,13 +345,17 @@ Decisions
        stage
    * - a full table
      - replay, also when the next slot was freed in the cycle before
+   * - an empty link
+     - leaves without a write; points to its owner while the owner is in the
+       table
    * - a request whose nodes meet
      - completes in find_addr without a write
    * - stale root found by the check
      - the side takes the parent and sum of the write; no read and no
        replay
    * - source of hints
-     - lane roots after a batch, in idle coordinate cycles
+     - lane roots after a batch, and the lane root of a streamed point's first
+       request, both in idle coordinate cycles
    * - lane root in its load cycle
      - takes the loaded hint and misses that cycle's writeback
 
@@ -286,18 +363,21 @@ What the models leave out
 -------------------------
 
 The message model leaves out path halving, the bank split, the lanes and the
-hints, and timing. It has one parent bank that serves one message at a time.
+hints, and timing. It has one parent bank that serves one message at a time,
+and it links one entry at a time, so dropped parent words arise only in the
+pipeline model.
 
-The pipeline model is scaled to 5 points (4 in the lane run), 2 in-flight
-entries instead of 6, and 4 requests. Deeper walks than four levels, more
-than two links in flight, and sequences longer than four requests are not
-explored. The lanes run has 2 lanes with fixed batches and at most two lane
-loads or hint writes, and leaves out the joined-matrix grouping of lanes, the
-pair stream's own stalls, and the coordinate bank traffic other than hint
-writes, which it reduces to a free choice in each cycle. Neither model covers
-reset, parent-bank initialization, the label unit's reads, or the retimed
-table compare of the RTL, which the union unit bench checks against the
-reference model cycle by cycle.
+The pipeline model is scaled to 4 or 5 points, 2 in-flight entries instead
+of 6, and 3 or 4 requests. Deeper walks than four levels, more than two links
+in flight, and sequences longer than four requests are not explored. The
+lanes run has 2 lanes with fixed batches, at most two lane loads or lane hint
+writes and three requests. It writes a streamed point's hint when the request
+is sent, which is earlier than the RTL's read and write, and leaves out the
+joined-matrix grouping of lanes, the pair stream's own stalls, and the
+coordinate bank traffic, which it reduces to a free choice in each cycle.
+Neither model covers reset, parent-bank initialization, the label unit's
+reads, or the retimed table compare of the RTL, which the union unit bench
+checks against the reference model cycle by cycle.
 
 Bench sequences
 ---------------
@@ -348,10 +428,11 @@ run with every gap from 0 to 10 cycles between their requests.
      - as M1
      - check of the child only
 
-The union unit bench must run all eight. It runs U1 to U4 at their cycles
-and checks the forest and root sizes, and runs U1 also as pairs at every gap
-from 0 to 9 idle cycles. The M sequences are not yet in the bench. It also
-runs random, colliding, chain, star, ring, duplicate and reset streams against
+The union unit bench runs all eight. It runs U1 to U4 at their cycles and
+checks the forest and root sizes, and runs U1 also as pairs at every gap
+from 0 to 9 idle cycles. It runs M1 (which covers M4, whose requests are the
+same) and M3 at every gap from 0 to 10, and M2 at every pair of gaps from 0
+to 10, and checks the expected roots and sizes. It also runs random, colliding, chain, star, ring, duplicate and reset streams against
 the reference model, and, for forwarding, links on one root in successive
 cycles, a retirement while a context waits, owners absorbed by a later link,
 and one growing cluster. The slice bench cannot place a request at a chosen
@@ -359,9 +440,7 @@ cycle from the slice ports. It covers the same shapes (a point close to two
 points that are not close to each other, and chains) in its ``chains`` and
 ``shapes`` runs, which check labels, sizes included, against a flood fill.
 
-To reproduce a counterexample, set the named constant in a copy of the model
-and run it. ``CHECK_PARENT`` false gives U1 and M4. ``CHECK_EVERY_CYCLE``
-false gives U2 with ``WINDOW`` 2, and U3 and U4 with ``WINDOW`` 4 and 6 (with
-``LATENCY`` 20 and ``QUIET`` 40, so that the slower finds of a windowed check
-are not reported first). In the message model, ``WATCH_OPEN_READS``,
-``RETIRE_THROUGH_FIND`` and ``REPLAY_REREADS`` false give M1, M2 and M3.
+To reproduce a failure, set the named constant of the table above to false
+in a copy of the model and run it. The sequences U1 to U4 came from the
+windowed check of the replay scheme's pipeline model, which the forwarding
+model no longer has, and they stay in the bench as fixed sequences.

@@ -10,19 +10,23 @@ verilator --binary --timing -j 2 --top-module pcc_perf_tiles -Mdir "$build/obj" 
   "$root/model/pcc_slice_ref.sv" "$root/model/pcc_perf_tiles.sv" -o perf > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
-# the union unit and pair stream as built, then with the proposed changes
-built="+contexts=2 +noforward +nosnoop +buffers=2 +lanehints"
+# the first revision, then each change as it went into the RTL, then a third lane slot
+first="+contexts=2 +noforward +nosnoop +buffers=2 +lanehints"
+forwarding="+buffers=2 +lanehints"
+built="+buffers=2 +requesthints"
+slots="+buffers=3 +requesthints"
 
 status=0
 for lanes in 6 8 10; do
-  echo "as built, LANES $lanes"
-  "$build/obj/perf" +lanes=$lanes $built "$@" | grep -v '^- ' || status=1
-  echo "proposed, LANES $lanes"
-  "$build/obj/perf" +lanes=$lanes "$@" | grep -v '^- ' || status=1
+  for step in first forwarding built slots; do
+    eval options=\$$step
+    echo "$step, LANES $lanes"
+    "$build/obj/perf" +lanes=$lanes $options "$@" | grep -v '^- ' || status=1
+  done
 done
 
 echo "label checks"
-for options in "" "$built"; do
+for options in "$first" "$forwarding" "$built"; do
   "$build/obj/perf" +mode=labels $options "$@" > "$build/labels.log" || status=1
   grep -E 'MISMATCH|passed' "$build/labels.log" || status=1
   grep -q ' 0 failed' "$build/labels.log" || status=1

@@ -7,8 +7,9 @@ Verilator and gives the same figures in the four-state simulator. Every run
 compares the labels with a plain connected-components computation over all
 close candidate pairs, and the number of lane tests with the number of candidate
 pairs. The label checks are 55 fixed cases at 2, 3, 6, 8 and 10 lanes plus 300
-random tiles. All 355 pass in both configurations below, and in both
-simulators.
+random tiles. All 355 pass in the first, forwarding and built
+configurations below in Verilator. The four-state simulator was run on the
+earlier revision of the model only.
 
 The tiles place points at random in cells of 16 units (shift 4, threshold 256)
 and deliver them in random order.
@@ -57,55 +58,51 @@ writes and label reads are simulated cycle by cycle.
 Union unit: replays on the cluster root
 ---------------------------------------
 
-As built, the union unit has two find contexts and replays a request whose root
-matches an in-flight link. On the review's tiles most links join one growing
-cluster, so consecutive requests name the same root and each waits for the
-previous writeback. With the stream's hints working (requester hints) the model
-gives at LANES 8::
+The first union unit had two find contexts and replayed a request whose root
+matched an in-flight link. On the review's tiles most links join one growing
+cluster, so consecutive requests name the same root and each waited for the
+previous writeback. With lane hints the model gave at LANES 8::
 
     tile        L  tests  pair   eff   req xreq   bp lkup load red rep
-    wall        8  15232  3444 0.553   560    2 1277   13   18  49 422
-    patches     8  13957  4311 0.405   626    7 1652  124    7 118 423
+    wall        8  15232  4408 0.432  1406   29 2230   13    1 895 359
+    patches     8  13957  5353 0.326  1762   42 2725   62    2 1254 385
 
 An ideal union unit (every request linked at once) gives 2,150 and 2,655 pair
-cycles on the same tiles, so the replays cost about 1,300 cycles a tile.
+cycles on the same tiles.
 
-The proposed fix keeps the issue loop at one cycle. A root that matches an
-in-flight link is no longer replayed. It takes that link's result instead: its
-parent and the size sum, which the link stage provides one cycle later. Each
-in-flight entry holds its two roots, its two request nodes and an absorbed-by
-pointer to the newest link that took its result. A superseded size write is
-dropped. A find whose node matches the table skips its read. When a link
-retires, a waiting context whose root is in that entry takes the new parent and
-size from the writeback instead of replaying. With three find contexts instead
-of two, back-pressure falls from 1,277 to 74 cycles on the wall and replays from
-422 to 3.
+The union unit now forwards instead. A root that matches an in-flight link
+takes that link's parent and size sum in the link stage, a root written while
+it is held takes the write's result, and three contexts feed the issue loop.
+Replays fall from 359 to 29 on the wall and the back-pressure from 2,230 to
+980 cycles. Most of what remains comes from the redundant requests of the next
+section.
 
 Pair stream: hints of the streamed points
 -----------------------------------------
 
-The pair stream as built writes root hints only for its lane points after each
-batch. Most streamed points belong to forward runs that have not yet been lanes,
-so their hints stay their own index, the filter never matches them, and every
-close group sends a request::
+With lane hints alone, most streamed points belong to forward runs that have
+not yet been lanes, so their hints stay their own index, the filter never
+matches them, and every close group sends a request. On the wall 895 of the
+1,406 requests find both sides in one set.
 
-    tile        L  tests  pair   eff   req xreq   bp lkup load red rep
-    wall        8  15232  4408 0.432  1406   29 2230   13    1 895 359
-
-Of the 1,406 requests, 895 find both sides in one set. The fix writes the hint
-of a streamed point when its first request is sent, with the lane root that the
-request names. That root belongs to the point's set once the request completes,
-and the union unit never drops a request, so the filter stays correct. The model
-gives 598 requests (87 redundant) on the wall with this rule, against 571 when the
-hint is written after the union writeback.
+The pair stream now writes the hint of a streamed point when the point's
+first request is taken, with the lane root that the request names. That root
+belongs to the point's set once the request completes, and the union unit
+never drops a request, so the filter stays correct. The RTL queues up to four
+such hints, reads each coordinate word in an idle cycle of its bank and writes
+it back with the new hint, and drops a hint when the queue is full. The model
+writes each hint in one idle cycle. It gives 586 requests (75 redundant) on
+the wall, and the back-pressure falls to 109 cycles.
 
 Lane efficiency of the batch scheme
 -----------------------------------
 
-With both fixes the union unit is within 5% of an ideal one, and the remaining
-shortfall lies in the batch scheme itself. A batch of LANES consecutive sorted points that spans two or three runs
-streams the union of their forward neighbor runs, and each run of that union is
-useful to only some of the lanes. The structural efficiency (lane tests over
+With both changes the union unit is within 2% of an ideal one (every request
+linked at once) on the cube and on runs of 4 and 6, and within 11% on the
+patches. The remaining shortfall lies in the batch scheme itself. A batch of
+LANES consecutive sorted points that spans two or three runs streams the
+union of their forward neighbor runs, and each run of that union is useful to
+only some of the lanes. The structural efficiency (lane tests over
 LANES times streamed points) is 0.543 on the cube, 0.694 on the patches, 0.709
 on runs of 4 and 0.671 on runs of 6, while it is 0.82 to 0.90 where a batch holds
 one run. Two alternatives were modelled and rejected:
@@ -127,96 +124,84 @@ figure is lower. It was not modelled further.
 Figures before and after
 ------------------------
 
-LANES 8. "As built" is two find contexts with replay, two lane slots and lane
-hints. "Proposed" is forwarding with the writeback snoop, three find contexts,
-three lane slots and hints written at the request. The ideal column replaces the
-union unit with an immediate link.
+LANES 8, from ``model/run_figures.sh`` on commit 204b313. "First" is two
+find contexts with replay, two lane slots and lane hints. "Forwarding" adds
+the union unit's forwarding, the write check that moves a root and three
+contexts. "Built" adds the hints written at the request and is the RTL of
+this revision. "Three slots" adds a third lane slot, which the RTL does not
+have. Each cell gives pair cycles, efficiency and interval.
 
 .. list-table::
    :header-rows: 1
 
    * - tile
-     - pair cycles, as built
-     - pair cycles, proposed
-     - efficiency, as built
-     - efficiency, proposed
-     - efficiency, ideal union
-     - back-pressure, as built
-     - back-pressure, proposed
-     - interval, as built
-     - interval, proposed
+     - first
+     - forwarding
+     - built
+     - three slots
    * - wall
-     - 4,408
-     - 2,223
-     - 0.432
-     - 0.857
-     - 0.886
-     - 2,230
-     - 74
-     - 6,668
-     - 4,485
+     - 4,408, 0.432, 6,668
+     - 3,162, 0.602, 5,422
+     - 2,284, 0.834, 4,546
+     - 2,226, 0.855, 4,490
    * - cube
-     - 6,039
-     - 4,242
-     - 0.372
-     - 0.530
-     - 0.537
-     - 1,774
-     - 49
-     - 8,297
-     - 6,498
+     - 6,039, 0.372, 8,297
+     - 5,111, 0.440, 7,370
+     - 4,257, 0.528, 6,513
+     - 4,246, 0.530, 6,502
    * - patches
-     - 5,353
-     - 2,781
-     - 0.326
-     - 0.627
-     - 0.657
-     - 2,725
-     - 130
-     - 7,613
-     - 5,038
+     - 5,353, 0.326, 7,613
+     - 3,997, 0.436, 6,257
+     - 2,954, 0.591, 5,211
+     - 2,890, 0.604, 5,147
    * - runs-4
-     - 4,659
-     - 2,962
-     - 0.431
-     - 0.679
-     - 0.684
-     - 1,713
-     - 22
-     - 6,920
-     - 5,224
+     - 4,659, 0.431, 6,920
+     - 3,442, 0.584, 5,705
+     - 2,983, 0.674, 5,245
+     - 2,968, 0.677, 5,230
    * - runs-6
-     - 5,021
-     - 3,164
-     - 0.399
-     - 0.633
-     - 0.643
-     - 1,905
-     - 47
-     - 7,271
-     - 5,412
+     - 5,021, 0.399, 7,271
+     - 3,836, 0.523, 6,086
+     - 3,182, 0.630, 5,435
+     - 3,175, 0.631, 5,425
    * - runs-8
-     - 4,576
-     - 2,320
-     - 0.437
-     - 0.862
-     - 0.888
-     - 2,279
-     - 68
-     - 6,835
-     - 4,579
+     - 4,576, 0.437, 6,835
+     - 3,168, 0.631, 5,426
+     - 2,430, 0.823, 4,691
+     - 2,337, 0.856, 4,596
    * - runs-12
-     - 4,960
-     - 2,590
-     - 0.407
-     - 0.780
-     - 0.813
-     - 2,426
-     - 105
-     - 7,186
-     - 4,816
+     - 4,960, 0.407, 7,186
+     - 3,693, 0.547, 5,919
+     - 2,775, 0.728, 4,999
+     - 2,589, 0.780, 4,813
 
-The other figures, with the proposed changes, at LANES 8:
+Requests and union back-pressure in cycles, LANES 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - first
+     - forwarding
+     - built
+   * - wall
+     - 1,406, 2,230
+     - 1,406, 980
+     - 586, 109
+   * - cube
+     - 1,652, 1,774
+     - 1,654, 847
+     - 637, 61
+   * - patches
+     - 1,762, 2,725
+     - 1,762, 1,352
+     - 760, 295
+   * - runs-4
+     - 1,325, 1,713
+     - 1,325, 487
+     - 528, 35
+
+The other figures, from the earlier record's configuration (three slots, hints written after the union writeback), at LANES 8:
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +239,50 @@ deep trees. That fits the window with 491 cycles to spare. The label unit as
 built rewrites points reached in three or more reads, which the model does
 not, so the model's figure is an upper bound.
 
+Slice bench
+-----------
+
+The slice bench's ``workload`` run sends three back-to-back tiles of 512
+points, uniform over blocks of 144 to 150 cells (runs of about 3.5 points,
+about 16,000 candidate pairs), and prints the interval between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - RTL
+     - ``tile_cycles``
+   * - d7a9694
+     - first union unit, lane hints
+     - 8,534
+   * - 1bf2307
+     - union unit with forwarding and three contexts
+     - 7,599
+   * - 204b313
+     - hints written at the request
+     - 6,567
+
+The other ten runs pass on 204b313, except ``ingest``, which fails as before
+on a tile whose points share hash buckets. A count of pair stream signals
+in the workload run of 204b313 (a probe bound into the simulation, not part
+of the bench) gives for each tile::
+
+    pair cycles 4005 streamed 3671 requests 867 backpressure 743 no_credit 244 wait_slot 35 wait_candidate 33 hints 745 dropped 138 written 627
+    pair cycles 4170 streamed 3766 requests 913 backpressure 793 no_credit 304 wait_slot 40 wait_candidate 41 hints 784 dropped 154 written 652
+    pair cycles 4006 streamed 3643 requests 874 backpressure 763 no_credit 261 wait_slot 25 wait_candidate 57 hints 737 dropped 161 written 610
+
+The stream issues a point in 92% of the pair cycles. It waits on the group
+queue's credit for 244 to 304 cycles, for a lane slot for 25 to 40 and for
+candidates for 33 to 57. The union unit holds off requests for 743 to 793
+cycles, which the group queue mostly absorbs. The lanes test about 16,000
+pairs in 3,643 to 3,766 streamed points, a structural efficiency of 0.54,
+the figure the model gives for the cube (0.543). The interval is therefore set
+by the batch scheme on these volumetric tiles, not by the union unit.
+
 Sizing
 ------
 
-Pair cycles, efficiency and interval with the proposed changes:
+Pair cycles, efficiency and interval with the RTL of this revision (built):
 
 .. list-table::
    :header-rows: 1
@@ -267,33 +292,33 @@ Pair cycles, efficiency and interval with the proposed changes:
      - LANES 8
      - LANES 10
    * - wall
-     - 3,442, 0.738, 5,698
-     - 2,223, 0.857, 4,485
-     - 2,536, 0.601, 4,796
+     - 3,443, 0.737, 5,699
+     - 2,284, 0.834, 4,546
+     - 2,552, 0.597, 4,811
    * - cube
-     - 4,779, 0.628, 7,035
-     - 4,242, 0.530, 6,498
-     - 3,657, 0.492, 5,913
+     - 4,811, 0.623, 7,067
+     - 4,257, 0.528, 6,513
+     - 3,649, 0.493, 5,905
    * - patches
-     - 3,486, 0.667, 5,743
-     - 2,781, 0.627, 5,038
-     - 2,500, 0.558, 4,757
+     - 3,665, 0.635, 5,922
+     - 2,954, 0.591, 5,211
+     - 2,596, 0.538, 4,859
    * - runs-4
-     - 4,216, 0.636, 6,472
-     - 2,962, 0.679, 5,224
-     - 3,172, 0.507, 5,431
+     - 4,238, 0.632, 6,494
+     - 2,983, 0.674, 5,245
+     - 3,187, 0.505, 5,446
    * - runs-6
-     - 3,010, 0.888, 5,258
-     - 3,164, 0.633, 5,412
-     - 2,843, 0.564, 5,095
+     - 3,069, 0.871, 5,322
+     - 3,182, 0.630, 5,435
+     - 2,880, 0.557, 5,132
    * - runs-8
-     - 3,621, 0.736, 5,877
-     - 2,320, 0.862, 4,579
-     - 2,718, 0.589, 4,974
+     - 3,717, 0.717, 5,973
+     - 2,430, 0.823, 4,691
+     - 2,840, 0.563, 5,096
    * - runs-12
-     - 3,074, 0.876, 5,302
-     - 2,590, 0.780, 4,816
-     - 2,394, 0.675, 4,618
+     - 3,123, 0.863, 5,347
+     - 2,775, 0.728, 4,999
+     - 2,519, 0.642, 4,744
 
 Efficiency peaks where the runs fill the lanes exactly, and ten lanes help only
 the cube and the patches. LANES stays at 8.
@@ -301,16 +326,21 @@ the cube and the patches. LANES stays at 8.
 What the figures decided
 ------------------------
 
-- The union unit needs in-flight forwarding, the writeback snoop and three find
-  contexts. As built it cannot reach the interval on any tile.
-- The pair stream writes the hint of a streamed point when it sends that point's
-  first request.
+- The union unit forwards, moves held roots on a write and has three
+  contexts. Its pair cycles are within 1% to 11% of an ideal union unit's.
+- The pair stream writes the hint of a streamed point when it sends that
+  point's first request.
 - LANES stays at 8.
-- The third lane slot removes 3 to 76 load-stall cycles (under 3%). It is
-  optional.
-- With both changes the wall, runs of 8 and runs of 12 meet 0.75 and 5,000
-  cycles. Runs of 4 and 6, the patches and the cube do not (0.53 to 0.68,
-  5,038 to 6,498 cycles). The limit is the batch scheme, and it stays open.
+- The third lane slot removes 1 to 96 load-stall cycles in the model and 25
+  to 40 in the RTL's workload run. It is left out.
+- The wall and runs of 8 and 12 meet 5,000 cycles in the model. Runs of 4 and
+  6, the patches and the cube do not (5,211 to 6,513 cycles), nor does the
+  slice bench's workload (6,567). The limit is the batch scheme on runs
+  shorter than the lanes, and it stays open. A stream that issues two points
+  a cycle whose candidate runs serve disjoint lanes would lift the structural
+  efficiency to 0.93 (cube) and 0.98 (runs of 4) without bank conflicts. It
+  needs two coordinate and two key reads a cycle, two points into each lane's
+  input mux and two group entries a cycle, and was not built.
 
 Not checked
 -----------
