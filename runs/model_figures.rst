@@ -279,6 +279,15 @@ pairs in 3,643 to 3,766 streamed points, a structural efficiency of 0.54,
 the figure the model gives for the cube (0.543). The interval is therefore set
 by the batch scheme on these volumetric tiles, not by the union unit.
 
+A hint queue of eight entries instead of four was tried in the same run. It
+halves the dropped hints (56 to 76 a tile) but leaves the requests at 852 to
+924 and the interval at 6,573 cycles, so the queue stays at four.
+
+In the pair stream's unit bench, whose union stand-in links at once, the
+requests fall from 1,202 to 1,008 on the wall and from 1,166 to 796 on the
+cube with the hints written at the request, and the pair cycles stay within
+10 cycles.
+
 Sizing
 ------
 
@@ -350,8 +359,11 @@ queues close groups, so the model is pessimistic there by at most 10 cycles. The
 lookup is modelled as 7 cycles a home run, one batch ahead, and streaming waits
 for the whole batch's lookup. The RTL starts on the first candidate, so the
 model's lookup stalls are an upper bound. The fixed phases are counts, not
-simulation. The model has not been compared cycle by cycle with the RTL, whose
-pair phase had not run on these tiles. Tiles whose points lie alone in their
+simulation. The model has not been compared cycle by cycle with the RTL, and
+the RTL has not run the model's tiles. On the slice bench's uniform blocks the
+RTL's structural efficiency (0.54) is the model's figure for the cube. The
+model writes a streamed point's hint in one bank cycle, while the RTL reads
+and writes the word and drops hints when its queue is full. Tiles whose points lie alone in their
 cells take about 6,400 cycles, because each of 512 home runs costs 7 lookup
 cycles. The requirement does not cover such tiles, but the sustained workload
 must avoid them or it will miss its figure.
