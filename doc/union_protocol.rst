@@ -224,7 +224,7 @@ every state. In the pipeline model, some request completes at least every 24
 cycles while any is open, a matched entry and its owner are still readable at
 the link, matched entries agree on their result, at most three contexts
 exist, every lane root and hint lies in its point's requested set, and the
-latencies in the table above hold. The pipeline model keeps the forest as the
+latencies of the Timing section hold. The pipeline model keeps the forest as the
 links decide it next to the forest in the banks and checks both. The message
 model treats every message that arrives in a state that does not expect it
 as an error.
@@ -232,8 +232,10 @@ as an error.
 Findings
 --------
 
-The issue loop of the architecture (Union unit and the issue loop) holds, but
-its check of recent writebacks does not, in two ways.
+The models of the replay scheme, which came first, found that the issue loop
+of the architecture (Union unit and the issue loop) holds but its check of
+recent writebacks does not, in two ways. Both requirements carry over to
+forwarding.
 
 The check must compare the parent of each write as well as the child. A root
 that becomes the parent of another link stays a root, so a check of the child
