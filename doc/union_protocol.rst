@@ -26,8 +26,8 @@ two points turn out to be in one tree completes without a write.
 Pipeline
 --------
 
-A request occupies a find context until it issues. There are two contexts,
-and ``req_ready`` is high when fewer than two are in use in the next cycle.
+A request occupies a find context until it issues. There are three contexts,
+and ``req_ready`` is high when fewer than three are in use in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -43,41 +43,83 @@ and ``req_ready`` is high when fewer than two are in use in the next cycle.
        root and its size, otherwise the side moves to the parent, and every
        second step sets up a halving write of the node two levels down
    * - issue
-     - compares both roots against both roots of every in-flight entry and
-       either issues into the table or replays
+     - issues into the next table slot, or replays when that slot is taken;
+       the compare of both roots against every in-flight entry goes with the
+       request to the link stage
    * - link
-     - the cycle after issue, selects the child and forms the size sum
+     - the cycle after issue, replaces each matched root by the parent and
+       size sum of the link that now owns its set, then selects the child
+       and forms the size sum
    * - writeback
      - writes the child word ``{size, parent}``, then the parent word
        ``{sum, parent}`` in the same cycle if it is in the other bank,
-       otherwise in the next cycle
+       otherwise in the next cycle, unless a later link has taken over the
+       parent word
 
 A context that still walks, or that is replayed, returns to find_addr. Contexts
-enter find_addr in this order: the one held from the cycle before, the one
-leaving find_data with a side unfinished, the replayed one, and last the new
-request. The second of them waits one cycle in a holding register.
+enter find_addr in this order: those held from the cycle before (oldest
+first), the one leaving find_data with a side unfinished, the replayed one,
+and last the new request. The others wait in two holding registers.
 
 The bank schedule gives each bank to the writeback first, then to the find
 reads (side 0 before side 1), then to halving writes. A halving write that
 finds its bank busy is dropped, which is safe because it only shortens a path
 below a node that is no longer a root.
 
-The in-flight table is a queue in issue order. Only its head writes back, one
-link at a time, and the entry leaves the table in the cycle of its parent
-word write. The writeback bus (``wb_valid``, ``wb_child``, ``wb_parent``) is
-asserted in that same cycle.
+The in-flight table is a queue of six slots in issue order. Only its head
+writes back, one link at a time. The entry leaves the table in the cycle of
+its parent word write, or of its child word write when its parent word has
+been taken over. The writeback bus (``wb_valid``, ``wb_child``,
+``wb_parent``) is asserted in that same cycle. A slot is not issued into in
+the cycle after it is freed, because a link stage may still read it then.
 
 Write check
 -----------
 
 In every cycle, every context that holds a root (in find_addr, the holding
-register, find_data on its way to issue, and a replay on its way back)
-compares that root with the parent-bank words written in that cycle: the
-child word in its cycle and the parent word in its cycle. On a match the side forgets its root and reads the node again. If
-the node was the child, the read walks on to the new parent. If it was the
-parent, the read returns the new size. A root read in a cycle is therefore
-either current at issue, or still in the in-flight table, where the issue
-compare finds it.
+registers, find_data on its way to issue, and a replay on its way back)
+compares that root with the parent-bank words written in that cycle. A root
+that is the child of the write takes the link's parent and size sum. A root
+that is the parent of the write takes the size sum. A root read in a cycle
+is therefore either current at issue, or still in the in-flight table, where
+the issue compare finds it.
+
+A context in find_data whose root moves to a new parent in that cycle goes
+back to find_addr instead of to issue, because its table compare was made
+with the old root.
+
+Forwarding
+----------
+
+Each in-flight entry holds two roots: the roots of its request until its
+link, then its child and parent. Issue compares each root of the request
+against the roots of every valid entry. The compare is made one cycle early
+in find_data, and issue adds the compares against the entry in the link
+stage and against the entry linked in the cycle before, whose roots were not
+yet in the table.
+
+A root that matches an entry is not replayed. In the link stage it takes the
+parent and size sum of the entry that owns the matched set, which is the
+matched entry itself or the entry named by its absorbed-by pointer. Every
+owner's link is registered by then. After a link that took a result, every
+entry owned by the same entry, and the owner itself, points to the new link,
+so a pointer is never more than one step long. The new link writes the
+owner's parent word as its own child or parent word, so the owner's parent
+word write is dropped.
+
+When both roots of a request come out equal after forwarding, the entry is
+kept but marked empty. Its root is the common root and its sum the size taken
+from the forwarded side. It points to the owner of its roots while that owner
+is still in the table, and the pointer is cleared when the owner retires,
+because the owner is older and its slot may be issued into again while the
+empty entry waits at the head. Its own root and sum then equal the owner's
+final result. An empty entry leaves the head in one cycle without a write and
+raises no writeback.
+
+A retired slot is not issued into in the cycle after its retirement, and its
+data stay until the end of the cycle after that. A link stage that matched
+the slot in the cycle of its retirement therefore still finds its parent and
+sum. Issue replays only on a full table.
 
 Lane roots and hints
 --------------------
@@ -86,10 +128,20 @@ Each lane holds a root of its home point. It is loaded from the hint field of
 the coordinate word and follows the writeback bus in every cycle except its
 load cycle: when the lane root equals ``wb_child`` it becomes ``wb_parent``.
 After a batch, each lane root is written back as the hint of its home point in
-idle cycles of the coordinate bank. A request is dropped when the lane root or
-the home point equals the streamed point's hint. Every lane root and hint is a
-node that was once an ancestor of its point, so a missed update or an old hint
-only costs a redundant request and never drops a needed one.
+idle cycles of the coordinate bank.
+
+The streamed point's hint is rewritten as well. When the first request of a
+streamed point is taken, the point's index and the lane root that the request
+names go into a queue of four. The pair stream reads the point's coordinate
+word in an idle cycle of its bank and writes it back with that root as the
+hint. A write that finds the queue full is dropped. The lane root joins the
+point's set once the request completes, and the union unit never drops a
+request, so the hint is again a node of the point's set.
+
+A request is dropped when the lane root or the home point equals the streamed
+point's hint. Every lane root and hint lies in the set that the requests
+already sent give its point, so a missed update or an old hint only costs a
+redundant request and never drops a needed one.
 
 Timing
 ------
@@ -106,26 +158,28 @@ Timing
 
 The same-bank case needs two passes through find_addr for its two reads and
 two writes for its link. An entry at the head of the table leaves it two
-cycles after its issue cycle, or three when its two words share a bank. A run
-of same-bank links therefore writes back one link in two cycles and can fill
-the table, in which case issue replays. The models reach a full table at two
-entries, and the union unit bench reports the largest occupancy at six.
+cycles after its issue cycle, or three when its two words share a bank, or
+one cycle after its link when its parent word was taken over or it is
+empty. A run of same-bank links therefore writes back one link in two cycles
+and can fill the table, in which case issue replays.
 
 Link rule
 ---------
 
 The base revision makes the lower index the root. The late change makes the
-larger cluster the root, with the lower index on ties, using the sizes that
-the find stage read. The write check keeps those sizes current, so the size
-compare needs no stage of its own before the link.
+larger cluster the root, with the lower index on ties, using the sizes after
+forwarding. The write check and forwarding keep those sizes current, so the
+size compare needs no stage of its own before the link, and the change is
+the one assignment of ``child_is_a`` in the link stage.
 
 Protocol models
 ---------------
 
-Two Murphi models in ``model/murphi/`` were checked before the union RTL was
-written. ``make model`` runs them with rumur (the Debian package of that name,
-which the make fragment installs when it runs as root) and fails when a model
-reports an error or runs past 300 seconds.
+Two Murphi models in ``model/murphi/`` describe the forwarding scheme with
+three contexts. ``make model`` runs them with rumur (the Debian package of
+that name, which the make fragment installs when it runs as root) on two
+threads, and fails when a model reports an error or runs past 300 seconds.
+The times below are from that command.
 
 .. list-table::
    :header-rows: 1
@@ -135,44 +189,53 @@ reports an error or runs past 300 seconds.
      - states
      - time (s)
    * - union_messages
-     - messages between find, issue, link and one parent bank: 4 points, 2
+     - messages between find, issue, link and one parent bank: 4 points, 3
        contexts, 2 in-flight entries, 3 requests on any pairs, channels two
        messages deep
-     - 819,356
-     - 20
+     - 1,516,000
+     - 36
    * - union_pipeline
-     - the pipeline above, cycle by cycle: 5 points in 2 banks, 2 contexts, 2
+     - the pipeline above, cycle by cycle: 4 points in 2 banks, 3 contexts, 2
        in-flight entries, 4 requests on any two points at any cycle
-     - 3,416,555
-     - 90
+     - 1,079,321
+     - 33
+   * - union_pipeline_deep
+     - the same with 5 points and 3 requests
+     - 367,721
+     - 9
    * - union_pipeline_lanes
-     - the same with requests from 2 lanes as the pair stream forms them, with
-       the lane filter, and 2 lane loads or hint writes: 4 points, 4 requests
-     - 3,909,420
-     - 102
+     - requests from 2 lanes as the pair stream forms them, with the lane
+       filter, the streamed point's hint written or not at each request, and
+       2 lane loads or lane hint writes: 4 points, 3 requests
+     - 5,691,910
+     - 132
    * - union_pipeline_late
      - union_pipeline with the late link rule
-     - 3,336,753
-     - 86
+     - 1,067,728
+     - 24
 
-Both models check the following. Ownership: no two in-flight entries share a
-root, and each link writes only words of current roots. Data: each link uses
-the current sizes of its roots, and whenever no request is open the forest
-has exactly the connected components of the requested pairs, with the size of
-each component at its root (and, in the base revision, the lowest point as
-root). Order: each request completes exactly once. Progress: in the message
-model, a state with no request open is reachable from every state; in the
-pipeline model, some request completes at least every 24 cycles while any is
-open. The pipeline model also checks that at most two contexts exist, that
-every lane root and hint lies in its point's tree, and the latencies in the
-table above. The message model treats every message that arrives in a state
-that does not expect it as an error.
+Both models check that each link writes only words of current roots, that it
+takes the root of each side's set and the current size of that set, and that
+whenever no request is open the forest has exactly the connected components
+of the requested pairs, with the size of each component at its root (and, in
+the base revision, the lowest point as root). Each request completes exactly
+once. In the message model, a state with no request open is reachable from
+every state. In the pipeline model, some request completes at least every 24
+cycles while any is open, a matched entry and its owner are still readable at
+the link, matched entries agree on their result, at most three contexts
+exist, every lane root and hint lies in its point's requested set, and the
+latencies of the Timing section hold. The pipeline model keeps the forest as the
+links decide it next to the forest in the banks and checks both. The message
+model treats every message that arrives in a state that does not expect it
+as an error.
 
 Findings
 --------
 
-The issue loop of the architecture (Union unit and the issue loop) holds, but
-its check of recent writebacks does not, in two ways.
+The models of the replay scheme, which came first, found that the issue loop
+of the architecture (Union unit and the issue loop) holds but its check of
+recent writebacks does not, in two ways. Both requirements carry over to
+forwarding.
 
 The check must compare the parent of each write as well as the child. A root
 that becomes the parent of another link stays a root, so a check of the child
@@ -201,9 +264,61 @@ must keep, each of which failed when removed:
 - A replayed context that keeps its roots must be checked on its way back
   (M3). The pipeline checks the replay in the cycle of the replay.
 
-The architecture's latency of 6 cycles holds only for roots in different banks (see
-Timing). The six-entry table is still enough in the sense that a full table
-only causes replays, which the models cover at two entries.
+The architecture's latency of 6 cycles holds only for roots in different
+banks (see Timing). The six-entry table is still enough in the sense that a
+full table only causes replays, which the models cover at two entries.
+
+The models of the forwarding scheme found one fault in the RTL. An empty
+entry pointed to its owner for as long as it stayed in the table. The owner
+is older and may retire first, and with a full table its slot is issued into
+again while the empty entry waits at the head. A link that matched the empty
+entry then took the new entry's roots (requests (0, 1), (0, 1) and (0, 3) in
+the pipeline model with two entries). The pointer is now set only while the
+owner is in the table and cleared when the owner retires, and the empty
+entry's sum is taken from the forwarded side, so that its own result equals
+the owner's.
+
+Each of the following was removed in turn and the model failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - model
+     - failure
+   * - the write check compares the parent of a write (``CHECK_PARENT``)
+     - both
+     - link uses a stale size
+   * - issue compares the entry in the link stage and the one linked a cycle
+       before (``COMPARE_RECENT_LINKS``)
+     - pipeline
+     - link uses a stale size
+   * - a write notice hits a read on its way (``WATCH_OPEN_READS``)
+     - messages
+     - link on a former root
+   * - retire notices pass find behind the found roots
+       (``RETIRE_THROUGH_FIND``)
+     - messages
+     - link uses a stale size
+   * - a replayed request reads its roots again (``REPLAY_REREADS``)
+     - messages
+     - link on a former root
+   * - an owner's absorbed entries move to the new link (``MOVE_ABSORBED``)
+     - messages with 3 entries and 4 requests (9,236,450 states, 75 s)
+     - link misses the set of its request
+
+The message model lets issue take a request only after the link before it
+has taken its result. Without that condition a request that issues between
+an entry's issue and its link compares against the entry's request roots,
+misses the root that the entry forwards to, and links with a stale size. In
+the pipeline the link follows its issue by one cycle, and the pipeline model
+shows that the compare against the request roots of the link stage is enough
+there. An owner that retires before the early compare has already moved the
+roots of the entries that matched it.
+
+The return of a context whose root moves in find_data is kept in the RTL,
+although the pipeline model finds no failure without it at 4 points and 4
+requests or at 5 points and 3 requests.
 
 Decisions
 ---------
@@ -214,7 +329,7 @@ Decisions
    * - question the architecture left open
      - decision
    * - how many requests are in find at once
-     - two contexts, with a holding register
+     - three contexts, with two holding registers
    * - order into find_addr
      - held, continuing walk, replay, new request
    * - bank priority
@@ -225,15 +340,24 @@ Decisions
    * - cycle of the writeback bus and of retirement
      - the parent word write
    * - writeback order
-     - issue order, one link at a time
+     - issue order, one link at a time; a parent word taken over by a later
+       link is not written
+   * - a root that matches an in-flight entry
+     - takes the parent and sum of the entry that owns its set, in the link
+       stage
    * - a full table
-     - replay, like a conflict
+     - replay, also when the next slot was freed in the cycle before
+   * - an empty link
+     - leaves without a write; points to its owner while the owner is in the
+       table
    * - a request whose nodes meet
      - completes in find_addr without a write
    * - stale root found by the check
-     - the side reads its node again; no replay
+     - the side takes the parent and sum of the write; no read and no
+       replay
    * - source of hints
-     - lane roots after a batch, in idle coordinate cycles
+     - lane roots after a batch, and the lane root of a streamed point's first
+       request, both in idle coordinate cycles
    * - lane root in its load cycle
      - takes the loaded hint and misses that cycle's writeback
 
@@ -241,18 +365,21 @@ What the models leave out
 -------------------------
 
 The message model leaves out path halving, the bank split, the lanes and the
-hints, and timing. It has one parent bank that serves one message at a time.
+hints, and timing. It has one parent bank that serves one message at a time,
+and it links one entry at a time, so dropped parent words arise only in the
+pipeline model.
 
-The pipeline model is scaled to 5 points (4 in the lane run), 2 in-flight
-entries instead of 6, and 4 requests. Deeper walks than four levels, more
-than two links in flight, and sequences longer than four requests are not
-explored. The lanes run has 2 lanes with fixed batches and at most two lane
-loads or hint writes, and leaves out the joined-matrix grouping of lanes, the
-pair stream's own stalls, and the coordinate bank traffic other than hint
-writes, which it reduces to a free choice in each cycle. Neither model covers
-reset, parent-bank initialization, the label unit's reads, or the retimed
-table compare of the RTL, which the union unit bench checks against the
-reference model cycle by cycle.
+The pipeline model is scaled to 4 or 5 points, 2 in-flight entries instead
+of 6, and 3 or 4 requests. Deeper walks than four levels, more than two links
+in flight, and sequences longer than four requests are not explored. The
+lanes run has 2 lanes with fixed batches, at most two lane loads or lane hint
+writes and three requests. It writes a streamed point's hint when the request
+is sent, which is earlier than the RTL's read and write, and leaves out the
+joined-matrix grouping of lanes, the pair stream's own stalls, and the
+coordinate bank traffic, which it reduces to a free choice in each cycle.
+Neither model covers reset, parent-bank initialization, the label unit's
+reads, or the retimed table compare of the RTL, which the union unit bench
+checks against the reference model cycle by cycle.
 
 Bench sequences
 ---------------
@@ -303,18 +430,19 @@ run with every gap from 0 to 10 cycles between their requests.
      - as M1
      - check of the child only
 
-The union unit bench must run all eight. It runs U1 as its ``stale size`` case
-at every spacing from 0 to 9 idle cycles, next to two other directed pairs,
-besides its random, colliding, chain, star, ring, duplicate and reset streams
-against the reference model. U2 to U4 and M1 to M4 are not yet in the bench,
-so they are open. The slice bench cannot place a request at a chosen cycle
-from the slice ports. It covers the same shapes (a point close to two points
-that are not close to each other, and chains) in its ``chains`` and ``shapes``
-runs, which check labels, sizes included, against a flood fill.
+The union unit bench runs all eight. It runs U1 to U4 at their cycles and
+checks the forest and root sizes, and runs U1 also as pairs at every gap
+from 0 to 9 idle cycles. It runs M1 (which covers M4, whose requests are the
+same) and M3 at every gap from 0 to 10, and M2 at every pair of gaps from 0
+to 10, and checks the expected roots and sizes. It also runs random, colliding, chain, star, ring, duplicate and reset streams against
+the reference model, and, for forwarding, links on one root in successive
+cycles, a retirement while a context waits, owners absorbed by a later link,
+and one growing cluster. The slice bench cannot place a request at a chosen
+cycle from the slice ports. It covers the same shapes (a point close to two
+points that are not close to each other, and chains) in its ``chains`` and
+``shapes`` runs, which check labels, sizes included, against a flood fill.
 
-To reproduce a counterexample, set the named constant in a copy of the model
-and run it. ``CHECK_PARENT`` false gives U1 and M4. ``CHECK_EVERY_CYCLE``
-false gives U2 with ``WINDOW`` 2, and U3 and U4 with ``WINDOW`` 4 and 6 (with
-``LATENCY`` 20 and ``QUIET`` 40, so that the slower finds of a windowed check
-are not reported first). In the message model, ``WATCH_OPEN_READS``,
-``RETIRE_THROUGH_FIND`` and ``REPLAY_REREADS`` false give M1, M2 and M3.
+To reproduce a failure, set the named constant of the table above to false
+in a copy of the model and run it. The sequences U1 to U4 came from the
+windowed check of the replay scheme's pipeline model, which the forwarding
+model no longer has, and they stay in the bench as fixed sequences.
