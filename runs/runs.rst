@@ -163,10 +163,30 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 5.5
      - 0
      - 7.2
-     - 0
+     - 3
      - 0
      - n/a
      - slice_scan_and_root_gate
+   * - pcc_slice
+     - sign-off, first run
+     - final
+     - met (shift -5,116)
+     - n/a
+     - -61 (shift)
+     - n/a
+     - 0
+     - 9,747 (cells)
+     - slice_signoff
+   * - pcc_slice
+     - sign-off, second run, supply grid and scan constraints
+     - final
+     - 18.0
+     - 0
+     - 8.5
+     - n/a
+     - 0
+     - 10,219 (cells)
+     - slice_signoff
    * - pcc_top
      - 753 x 329, slice views from its clock tree
      - placement

@@ -1,0 +1,90 @@
+Slice sign-off
+==============
+
+The finished slice (``6_final``: DEF, GDS with the memories left empty, netlist of
+synthesis) was put through the whole sign-off command, with six jobs. Each run below
+decided a change to the flow, the constraints or the supply grid. The benches, the
+mutants, the coverage and the tile-interval goal follow the RTL and its benches, and
+are reported here as the runs found them.
+
+First run
+---------
+
+The first run took the layout with the stitched chains and the memories on a branch of
+their own. It failed six checks, four of them on the layout's side::
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0],
+      scan_in[1], scan_in[4]
+    fail hold/shift/SS: -0.061339 ns (at least 0), scan_in[0] to
+      u_lookup.previous_key[61]$_DFFE_PP_/SI
+    fail setup/shift/SS: -5.1159 ns (at least 0), ring_rst_n to
+      u_ring_node.u_ring_reset_sync.stage1$_DFF_P_/D
+    fail removal/shift/SS: -0.036654 ns (at least 0), rst_n to
+      u_core_reset.stage1$_DFF_PN0_/RESETN
+    fail drop/VDD: 0.69786 % (at most 0.6), 4.88 mV at u_mem_hist1.u_macro
+    fail output_delay/func: 5 outputs have no set_output_delay: scan_out[0] ...
+
+The functional constraints held the scan inputs by case analysis, and the flow's port
+buffering and hold repair both skip such an input. The flow now times them on their
+chain's clock, so each scan input has a buffer and its first link is repaired for hold.
+
+In shift mode the crossing bounds ran from the clocks, so they also took the raw
+resets, which shift mode times from their ports 5.5 ns into the period, into the other
+clock's reset synchronizer. The bounds now start at the registers, and those two paths
+are held to the shift period. The removal check on the reset synchronizers' own reset
+pins is left out in shift mode, because test mode hands the raw resets past them.
+
+The register files stood between two core M5 straps 5.4 um apart and met a single pair
+of them. The grid now has M5 straps every 1.08 um over each memory and every 2.7 um in
+the core. With the memories on the register tree, the last flop of each chain is timed
+to its ``scan_out`` in functional mode with the interface budget.
+
+The other failures came from the RTL of that moment: the reset crossing through the
+synchronizers' test-mode mux (1,482 registers), and the ingest run of the slice bench
+in the bench, coverage, mutants and gate-level checks.
+
+Second run
+----------
+
+The second run (RTL of commit 3d92789, memories on the register tree) passed 26
+checks, with the tile-interval goal open and one failure::
+
+    fail slew/func/TT: 82.023 ps (at most 60), u_sort.k2_word[5]$_DFF_P_/CLK;
+      156 of 12388 pins over
+
+Each memory's clock pin had been connected to the leaf net of its nearest register,
+which slowed that leaf's edges. Each memory now gets a buffer of its own, of the same
+cell as the leaf buffer and fed from the same net, beside its clock pins. On the next
+layout the worst clock pin slew at the typical corner is 39 ps (the flow's own
+extraction).
+
+.. list-table:: Sign-off figures of the first two runs
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup slack, ns
+     - -5.116 (shift), func met
+     - +0.018
+   * - hold slack, ns
+     - -0.061 (shift)
+     - +0.0085
+   * - static drop, VDD and VSS
+     - 0.70% and 0.77%
+     - 0.24% and 0.27%
+   * - clock pin slew at TT
+     - met
+     - 82 ps at 156 pins
+   * - power
+     - 79.5 mW
+     - 79.1 mW
+   * - synthesized cells
+     - 53,892
+     - 55,368
+   * - checks passed
+     - 17
+     - 26
+
+Unchecked: ``--seed`` draws of other DRC windows (each run covers 51 of 252), and the
+scan shift itself, which the sign-off command does not trace.
