@@ -31,6 +31,7 @@ output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# functional mode at every corner; shift at 100 MHz needs only the slow and fast ones
 [[mode]]
 name = "func"
 sdc = ["constraints/pcc_slice_func.sdc"]
@@ -38,6 +39,7 @@ sdc = ["constraints/pcc_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pcc_slice_shift.sdc"]
+corners = ["SS", "FF"]
 
 [[macro]]
 name = "fakeram7_256x34"
