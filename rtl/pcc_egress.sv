@@ -64,10 +64,10 @@ module pcc_egress (
       end
     end
 
+    // the beat is taken every cycle and used only behind link_valid, so the slice's
+    // out_valid drives no enable of the 137 bits across the boundary
     always_ff @(posedge clk) begin
-      if (out_valid[s]) begin
-        link_beat <= {out_last[s], out_keep[s], out_label[s]};
-      end
+      link_beat <= {out_last[s], out_keep[s], out_label[s]};
       for (int e = 0; e < 4; e++) begin
         if (link_valid && write_pointer == 2'(e)) begin
           skid[e] <= link_beat;
@@ -213,11 +213,23 @@ module pcc_egress (
     end
   end
 
+  // the destination, last and keep bits are reset, so that no control output is unknown
+  // before the first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_data[CHAIN_W-1:128] <= '0;
+    end else if (output_advance && spare_valid) begin
+      output_data[CHAIN_W-1:128] <= spare_data[CHAIN_W-1:128];
+    end else if (output_advance && output_accept) begin
+      output_data[CHAIN_W-1:128] <= stage_out_data[3][CHAIN_W-1:128];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_advance && spare_valid) begin
-      output_data <= spare_data;
+      output_data[127:0] <= spare_data[127:0];
     end else if (output_advance && output_accept) begin
-      output_data <= stage_out_data[3];
+      output_data[127:0] <= stage_out_data[3][127:0];
     end
     if (!output_advance && output_accept) begin
       spare_data <= stage_out_data[3];

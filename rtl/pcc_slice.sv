@@ -724,6 +724,15 @@ module pcc_slice #(
   always_ff @(posedge gclk) begin
     if (label_valid && out_ready_q) begin
       out_label <= label_data;
+    end
+  end
+
+  // keep and last are reset as well, so that no control output is unknown while out_valid is low
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      out_keep <= 8'd0;
+      out_last <= 1'b0;
+    end else if (label_valid && out_ready_q) begin
       out_keep <= label_keep;
       out_last <= label_last;
     end
