@@ -279,10 +279,10 @@ pairs in 3,643 to 3,766 streamed points, a structural efficiency of 0.54,
 the figure the model gives for the cube (0.543). The interval is therefore set
 by the batch scheme on these volumetric tiles, not by the union unit.
 
-The sign-off command's bench check on commit ac3c7e3 gives
+The sign-off command's bench check on commit ddc9675 gives
 ``bench_tile_cycles=6567`` for the slice, with every run passing except
-``ingest``. The top bench's workload run gives 10,088 cycles on the same
-commit against 9,152 on d7a9694, although its last tile ends 590 cycles
+``ingest``. The top bench's workload run gives 10,088 cycles on commit
+ac3c7e3 (the same RTL) against 9,152 on d7a9694, although its last tile ends 590 cycles
 earlier (``busy_end_ns`` 14,602 against 15,094). Its figure is the time
 between the ends of each slice's two tiles. The first tiles now end about
 1,200 cycles earlier, while the second tiles still reach the slices one after
