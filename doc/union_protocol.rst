@@ -214,6 +214,10 @@ The times below are from that command.
      - 1,067,728
      - 24
 
+The pipeline model at 5 points and 4 requests was run once outside ``make
+model`` and found no error in 9,227,646 states (255 s on two threads). It is
+left out of ``make model`` because it runs close to the limit.
+
 Both models check that each link writes only words of current roots, that it
 takes the root of each side's set and the current size of that set, and that
 whenever no request is open the forest has exactly the connected components

@@ -293,7 +293,9 @@ A hint queue of eight entries instead of four was tried in the same run. It
 halves the dropped hints (56 to 76 a tile) but leaves the requests at 852 to
 924 and the interval at 6,573 cycles, so the queue stays at four.
 
-In the pair stream's unit bench, whose union stand-in links at once, the
+The union, pair stream and lane unit benches pass in Verilator, and the union
+and pair stream benches also in the four-state simulator, on the RTL of
+20fe077. In the pair stream's unit bench, whose union stand-in links at once, the
 requests fall from 1,202 to 1,008 on the wall and from 1,166 to 796 on the
 cube with the hints written at the request, and the pair cycles stay within
 10 cycles.
