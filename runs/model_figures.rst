@@ -293,7 +293,7 @@ On main at f1012ad, which holds this RTL together with the later changes of
 the sort, hash index and label units, the sign-off bench check passes all
 eleven slice runs with ``bench_tile_cycles=6159``.
 
-A hint queue of eight entries instead of four was tried in the same run. It
+A hint queue of eight entries instead of four was tried on 204b313 with the same probe. It
 halves the dropped hints (56 to 76 a tile) but leaves the requests at 852 to
 924 and the interval at 6,573 cycles, so the queue stays at four.
 
