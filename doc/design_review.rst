@@ -149,7 +149,7 @@ open.
        the cycle each is written, and read again on a match.
      - Murphi runs union_pipeline and union_messages; ``pcc_union_tb``
        (U1 at every spacing from 0 to 9 idle cycles, against the reference
-       model). Sequence M4 is not yet in the bench, which is open.
+       model), and M4, which M1 covers with the same requests.
    * - P2
      - A check over a fixed window of recent cycles misses a write to a root
        that was read earlier and held through a replay, a bank wait or a
@@ -160,14 +160,14 @@ open.
      - The check runs in every cycle on every held root, in find, in the
        holding register, on the way to issue and on a replay.
      - Murphi run union_pipeline; ``pcc_union_tb`` (deep chains, rings).
-       Sequences U2 to U4 are not yet in the bench, which is open.
+       Sequences U2 to U4 at their cycles.
    * - P3
      - A write that lands while the read of its root is in flight is missed
        by a check of found roots only (M1).
      - serious
      - find_data checks the returned root against the write of its own cycle.
-     - Murphi run union_messages. Sequence M1 at every gap is open in the
-       bench.
+     - Murphi run union_messages; ``pcc_union_tb`` runs M1 at every gap from
+       0 to 10.
    * - P4
      - An in-flight entry that leaves the table before the find contexts
        have seen its write lets a stale root issue: requests (0, 2), (1, 3),
@@ -176,14 +176,16 @@ open.
      - The entry leaves the table in the cycle of its parent word write, the
        same cycle in which the contexts check it, and issue compares against
        the table as it stood at the start of the cycle.
-     - Murphi run union_messages. Sequence M2 is open in the bench.
+     - Murphi run union_messages; ``pcc_union_tb`` runs M2 at every pair of
+       gaps from 0 to 10.
    * - P5
      - A replayed request that keeps its roots misses a write that lands
        while it returns to find (M3).
      - serious
      - The replay is checked in the cycle of the replay, like every other
        held root.
-     - Murphi run union_messages. Sequence M3 is open in the bench.
+     - Murphi run union_messages; ``pcc_union_tb`` runs M3 at every gap from
+       0 to 10.
    * - P6
      - A union on two fresh roots in one bank writes its last word 8 cycles
        after its handshake, not within 6, because its two reads and its two
