@@ -238,3 +238,34 @@ from the dump. Power is at the typical corner with the extracted parasitics.
 
 Idle standard-cell power is 3.1% of busy power, within the limit of 15%. The
 macros' idle power is their leakage.
+
+The top's workload run passed on the finished top with the eight slices' netlists
+(``BENCH PASS``, ``tile_cycles`` 9,147), from a dump of 5.5 GB, and every pin
+took its activity from it. The run took 43 minutes to simulate and 22 to read
+twice, on two threads.
+
+.. list-table:: Top power in the workload's windows, slices included (mW)
+   :header-rows: 1
+
+   * - group
+     - busy, 1,736 to 15,400 ns
+     - idle, 21,981 to 24,481 ns
+   * - sequential
+     - 70.313
+     - 2.510
+   * - combinational
+     - 29.975
+     - 1.192
+   * - clock
+     - 76.197
+     - 13.600
+   * - macros
+     - 376.853
+     - 12.374
+   * - standard cells
+     - 176.486
+     - 17.302
+
+Idle standard-cell power at the top is 9.8% of busy power, within the limit of
+15%. Most of it is the clock network that stays on in idle (13.600 mW), which
+is the top's tree up to the eight root gates.
