@@ -354,6 +354,21 @@ package pcc_tb_pkg;
       end
     endfunction
 
+    // close pairs one unit apart across a cell face, each pair in cells of its own, so that
+    // a tile holds two runs for every pair
+    function void add_cell_pairs(int count, int x0, int y0, int z0);
+      int size;
+      int x;
+      int y;
+      size = cell_size();
+      for (int i = 0; i < count; i++) begin
+        x = (x0 + 3 * (i % 16)) * size;
+        y = (y0 + 3 * (i / 16)) * size + pick(0, size - 1);
+        add_point(x, y, z0 * size);
+        add_point(x - 1, y, z0 * size);
+      end
+    endfunction
+
     // isolated pairs whose squared distance lies within four of the threshold
     function void add_boundary_pairs(int count, int x0, int y0, int z0);
       int reach;

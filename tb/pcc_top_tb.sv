@@ -1452,11 +1452,14 @@ module pcc_top_tb;
     end
     wait_drained();
 
-    // lone points behind an egress that takes one beat in ten, so that every stage holds a spare beat
+    // lone points and over 256 runs behind an egress that takes one beat in ten, so that
+    // every stage holds a spare beat
     out_ready_percent = 10;
     for (int s = 0; s < SLICES; s++) begin
       tile = new_tile($sformatf("lone_points_s%0d", s), s);
       tile.add_box(64, pick(-2000, 2000), pick(-2000, 2000), 0, 4000, 4000, 1000);
+      tile.add_cell_pairs(130, -100, -100, 50);
+      tile.shuffle_points();
       tile.find_clusters();
       send_tile(tile);
     end
