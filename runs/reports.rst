@@ -267,5 +267,5 @@ twice, on two threads.
      - 17.302
 
 Idle standard-cell power at the top is 9.8% of busy power, within the limit of
-15%. Most of it is the clock network that stays on in idle (13.600 mW), which
-is the top's tree up to the eight root gates.
+15%. Most of it is clock network power (13.600 mW), in the parts of the clock
+trees that no gate stops.
