@@ -46,7 +46,10 @@ The finished top's netlist cannot be read by the checks as it stands, because
 781 nets carry the name of an instance (the scan enable tree's
 ``scan_enable_N_N``, the clock trunk's ``clk_column0_buffer`` and the like), and
 Yosys refuses such a netlist. With those nets renamed in a scratch copy of the
-DEF, crossings and rtl pass.
+DEF, crossings and rtl pass. Commit 50c4ccd names the nets apart, and the top
+finished after it passes crossings as it stands. On that top, structure still
+fails on 92 unread inputs (``s_axis_tdata[112]`` and more), and rtl on 1,108
+registers of ``u_egress`` whose RTL changed after that layout.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +70,8 @@ DEF, crossings and rtl pass.
      - not run, netlist refused
    * - top, finished, clashing nets renamed
      - 5 of 5
+   * - top, finished again after commit 50c4ccd, which names those nets apart
+     - 5 of 5, with the sign-off configuration as committed
 
 Flat timing
 -----------
