@@ -267,6 +267,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 13,100 of top cells (27.1% of the free core)
      - top_scan
+   * - pcc_top
+     - current RTL and views of the finished slice, extracted
+     - final
+     - 47.7
+     - 0
+     - 8.3
+     - 7
+     - 0
+     - 13,500 of top cells (27.9% of the free core)
+     - top_clock_tree
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs) and slice_equivalence (the

@@ -43,9 +43,9 @@ their single load or at the driver where they feed both halves.
 Routed figures
 --------------
 
-Extracted with the platform's rules, on the views of the finished slice, with the scan
-chains and the scan enable tree in place (``make -f flow/flow.mk clock-report
-LEVEL=pcc_top STAGE=6_final STAGE_WIRES=extracted``):
+Extracted with the platform's rules, on the current RTL and the views of the finished
+slice, with the scan chains and the scan enable tree in place (``make -f flow/flow.mk
+clock-report LEVEL=pcc_top STAGE=6_final STAGE_WIRES=extracted``):
 
 .. list-table::
    :header-rows: 1
@@ -56,32 +56,31 @@ LEVEL=pcc_top STAGE=6_final STAGE_WIRES=extracted``):
      - top registers (ps)
      - top registers, mean (ps)
    * - ``clk``, slow
-     - 252.7 to 257.3
-     - 437.9
-     - 410.3 to 445.0
-     - 425.9
+     - 255.5 to 258.6
+     - 450.0
+     - 421.8 to 458.5
+     - 442.6
    * - ``clk``, fast
-     - 160.5 to 163.8
-     - 269.7
-     - 252.1 to 271.6
-     - 259.4
+     - 162.1 to 165.2
+     - 275.4
+     - 258.1 to 280.7
+     - 268.6
    * - ``ring_clk``, slow
-     - 279.0 to 287.5
-     - 385.7
-     - 385.3 to 389.9
-     - 387.3
+     - 276.3 to 282.4
+     - 394.7
+     - 397.6 to 404.3
+     - 402.4
    * - ``ring_clk``, fast
-     - 178.6 to 185.9
-     - 241.4
-     - 241.3 to 244.4
-     - 242.7
+     - 176.1 to 180.7
+     - 245.4
+     - 244.2 to 250.7
+     - 246.7
 
-The slice pins of each clock are matched within 4.6 ps (``clk``) and 8.5 ps
-(``ring_clk``). The latest register of the design is inside a slice, about 257 + 229 ps
-= 486 ps after the ``clk`` port at the slow corner, within the 650 ps limit. The top's
-own ``clk`` registers spread over 34.7 ps and lie 12 ps early on the mean, because the
-one delay step of that run moved the estimate by 74 ps, twice the offset it was to
-remove.
+The slice pins of each clock are matched within 3.1 ps (``clk``) and 6.1 ps
+(``ring_clk``). The latest register of the design is inside a slice, 258.6 + 250.8 ps
+= 509 ps after the ``clk`` port at the slow corner (the second figure is the slice
+view's latest clock tree path), within the 650 ps limit. The top's own ``clk``
+registers spread over 36.7 ps, and their mean lies 7.4 ps before that of the slices.
 
 .. list-table:: Balance of the top's registers against the slices, slow corner, routed
    :header-rows: 1
@@ -106,6 +105,10 @@ remove.
      - -12.0
      - +1.6
      - 4.6
+   * - same, current RTL and slice views
+     - -7.4
+     - +7.7
+     - 3.1
 
 The offset is the top's mean register arrival less that inside the slices. The balance
 uses the placement estimate, so its result is only known after routing. Skew across the

@@ -60,8 +60,8 @@ The finished top
 
 The top was then rebuilt from synthesis on the views of the finished slice, finished,
 and streamed with the slice's GDS merged into its own (``make -f flow/flow.mk final
-LEVEL=pcc_top``, 179 MB). The memories inside the slice have no layout in the platform
-and stay empty cells, as in the slice's own GDS. Two more runs routed clean:
+LEVEL=pcc_top``, 191 MB). The memories inside the slice have no layout in the platform
+and stay empty cells, as in the slice's own GDS. Three more runs routed clean:
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +81,14 @@ and stay empty cells, as in the slice's own GDS. Two more runs routed clean:
      - 0
      - 57.8
      - 8.9
+   * - current RTL and slice views
+     - 7
+     - 0
+     - 47.7
+     - 8.3
 
 In the first of them the worst setup path ended at
-``u_egress.g_link[1].link_beat[0]``. The top's cells take 27.1% of the 48,478 um2
-that the slices leave free in the core, 2.1% of them SLVT. These are the flow's own
+``u_egress.g_link[1].link_beat[0]``. In the last, the top's cells take 27.9% of the
+48,478 um2 that the slices leave free in the core, 2.6% of them SLVT. These are the flow's own
 figures on views of the slice, not sign-off's, and they leave out the paths inside the
 slices.

@@ -63,7 +63,7 @@ the port. The tree is kept as built.
      - 48
      - scan_enable fails (291)
    * - tree by location
-     - 750
+     - 748
      - 3
      - 40
      - scan_enable passes
