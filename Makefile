@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants place route early eqcheck check-floorplan model signoff clean
+.PHONY: test ci lock bench mutants place route early eqcheck check-floorplan xcheck scan-shift model signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -35,6 +35,13 @@ eqcheck:
 
 check-floorplan:
 	for level in $(LEVELS); do bash scripts/check_floorplan.sh $$level || exit 1; done
+
+# gate-level checks: no control output unknown after reset, and a flush of every scan chain
+xcheck:
+	for level in $(LEVELS); do for view in rtl synth; do bash scripts/xcheck.sh $$level $$view || exit 1; done; done
+
+scan-shift:
+	for level in $(LEVELS); do bash scripts/scan_shift.sh $$level || exit 1; done
 
 include model/murphi/model.mk
 -include scripts/reports.mk
