@@ -187,6 +187,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 10,219 (cells)
      - slice_signoff
+   * - pcc_slice
+     - merged throughput RTL, 60,287 cells, memory clock buffers
+     - final
+     - 18.0
+     - 0
+     - 10.0
+     - 9
+     - 0
+     - 70.9% of the core (68.7% placed)
+     - slice_signoff
    * - pcc_top
      - 753 x 329, slice views from its clock tree
      - placement

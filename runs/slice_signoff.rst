@@ -86,5 +86,36 @@ extraction).
      - 17
      - 26
 
+Third layout
+------------
+
+The RTL with the merged throughput changes (commit 0ea4056) synthesizes to 60,287
+cells and 13,407 registers, against 55,368 and 12,388 before. The slice was rebuilt
+from synthesis with the memory clock buffers. It routed with no violation, and the
+flow's own extraction gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup, slow corner
+     - +18.0 ps
+   * - root gate enable from ``in_valid``
+     - +28.2 ps
+   * - worst hold, fast corner
+     - +10.0 ps
+   * - insertion and skew of ``clk``
+     - 271.6 to 292.8 ps, 21.2 ps
+   * - hold buffers
+     - 2,197
+   * - scan chains
+     - 3,304, 3,304, 3,303, 3,303 flops on ``clk``, 175 on ``ring_clk``
+   * - utilization, placed and finished
+     - 68.7% and 70.9%
+
+The floorplan check now fails its utilization rule (62% with 6 points either way) at
+placement, because the slice outline was sized for the smaller RTL.
+
 Unchecked: ``--seed`` draws of other DRC windows (each run covers 51 of 252), and the
 scan shift itself, which the sign-off command does not trace.
