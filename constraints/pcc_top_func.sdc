@@ -14,8 +14,10 @@ source $constraints_dir/pcc_common.sdc
 set_case_analysis 0 [get_ports test_mode]
 # The scan inputs are don't-care in functional mode, where scan_en keeps them off every
 # flop, so they are held still rather than given a budget.
-set_case_analysis 0 [get_ports {scan_in[*]}]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+  # scan inputs held still, as said above
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+  # scan enable low in functional mode
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -46,9 +48,21 @@ set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan ports
-# The chains are only read in shift mode, where the outputs are timed. In functional
-# mode the last flop of each chain drives scan_out as well as its own logic.
-set_false_path -to [get_ports {scan_out[*]}]
+# The last flop of each chain drives scan_out as well as its own logic, so the scan
+# outputs keep the budgets of their clock's other outputs in functional mode too.
+set ring_scan_outputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 43} {incr chain} {
+  if {$chain % 5 == 4 || $chain == 42} {
+    lappend ring_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_output_delay {*}$core_clock -max 415 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring_clock -max 4500 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_outputs]
 
 # crossings
 # None at this level: the top's own logic has no path between clk and ring_clk, and
@@ -58,4 +72,15 @@ set_false_path -to [get_ports {scan_out[*]}]
 # rst_n and ring_rst_n are asynchronous. The top synchronizes them for its own logic
 # and hands them raw to every slice. The bound keeps their spread within one cycle.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+  # no hold check on the raw resets, whose release the synchronizers take
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# shift mode in the flow
+# The flow also gives the top's scan inputs and the raw resets the shift mode's least
+# delay, so that hold and removal repair cover their paths in that mode.
+if {[info exists ::env(FLOW_TEST_PORTS_FREE)]} {
+  set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_in[40] scan_in[41]}]
+  set_input_delay {*}$ring_clock -min 0 [get_ports {ring_rst_n scan_in[42]}]
+}

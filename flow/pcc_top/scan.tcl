@@ -2,8 +2,9 @@ source $::env(FLOW_REPO)/flow/common/scan_stitch.tcl
 
 # scan enable tree
 # Left to repair, the enable reached some flops through 35 buffers. It is built here by
-# location instead: groups of at most 40 loads in tiles that grow fourfold a level, with
-# a root buffer at the port. The tree is kept as built.
+# location instead: groups of at most 40 loads in tiles of 20 um, then groups of at most
+# four in tiles that double a level, up to a root buffer at the port. Wider upper levels
+# left 2.3 ns of slew on wires across the die. The tree is kept as built.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port [$block findBTerm scan_en]
@@ -35,7 +36,8 @@ proc enable_buffer {name master x y} {
 set tile [expr {20 * $dbu}]
 set level 0
 set tree {}
-while {[llength $loads] > $fanout} {
+while {[llength $loads] > ($level == 0 ? $fanout : 4)} {
+  set width [expr {$level == 0 ? $fanout : 4}]
   set tiles {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
@@ -46,8 +48,8 @@ while {[llength $loads] > $fanout} {
   set count 0
   foreach members [dict values $tiles] {
     set members [lsort -integer -index 0 $members]
-    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
-      set group [lrange $members $first [expr {$first + $fanout - 1}]]
+    for {set first 0} {$first < [llength $members]} {incr first $width} {
+      set group [lrange $members $first [expr {$first + $width - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group])}]
       set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
       set inst [enable_buffer scan_enable_${level}_$count $master $x $y]
@@ -61,7 +63,7 @@ while {[llength $loads] > $fanout} {
   }
   puts "scan enable tree: level $level, $count buffers"
   set loads $next
-  set tile [expr {$tile * 4}]
+  set tile [expr {$tile * 2}]
   incr level
 }
 
