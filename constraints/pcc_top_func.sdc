@@ -48,8 +48,9 @@ set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan ports
-# The last flop of each chain drives scan_out as well as its own logic, so the scan
-# outputs keep the budgets of their clock's other outputs in functional mode too.
+# The chains are read only in shift mode, where the scan outputs are timed. Functional
+# mode gives them an output delay but no timing, because the last flop of each chain
+# also drives its own logic and the slices' chains pass through the top.
 set ring_scan_outputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 43} {incr chain} {
@@ -59,10 +60,10 @@ for {set chain 0} {$chain < 43} {incr chain} {
     lappend core_scan_outputs "scan_out\[$chain\]"
   }
 }
-set_output_delay {*}$core_clock -max 415 [get_ports $core_scan_outputs]
-set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
-set_output_delay {*}$ring_clock -max 4500 [get_ports $ring_scan_outputs]
-set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_outputs]
+set_output_delay {*}$core_clock 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring_clock 0 [get_ports $ring_scan_outputs]
+# scan outputs are read only in shift mode
+set_false_path -to [get_ports {scan_out[*]}]
 
 # crossings
 # None at this level: the top's own logic has no path between clk and ring_clk, and
