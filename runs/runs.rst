@@ -287,6 +287,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 13,500 of top cells (27.9% of the free core)
      - top_clock_tree
+   * - pcc_top
+     - enable tree of four a level, flow hold on scan inputs, older synthesis, extracted
+     - detailed route
+     - 72.4
+     - 0
+     - -0.3
+     - 54
+     - 0
+     - n/a
+     - top_signoff
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs) and slice_equivalence (the
