@@ -114,6 +114,11 @@ flow's own extraction gives:
    * - utilization, placed and finished
      - 68.7% and 70.9%
 
+A sign-off run of the timing checks alone on this layout passed slack at every mode and
+corner (35 of 35 items) and electrical (11 of 11). Its clocks check had not ended when
+the run was stopped. The flow's own extraction gives a worst clock pin slew of 29.8 ps
+at the typical corner on this layout. The whole sign-off run on it is still to be made.
+
 The floorplan check now fails its utilization rule (62% with 6 points either way) at
 placement, because the slice outline was sized for the smaller RTL.
 
