@@ -20,11 +20,11 @@ export CORNER = WC
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The placed slice holds 13,850 um2 of cells, taps and macros, so 62% utilization
-# takes a core of 22,300 um2. The width gives each of the five macro channels 14 um
-# or more, and the height follows.
-export DIE_AREA = 0 0 173.34 130.95
-export CORE_AREA = 0.54 0.54 172.8 130.41
+# The placed slice holds 15,370 um2 of cells, taps and macros, so 62% utilization
+# takes a core of 24,800 um2. The width gives each of the five macro channels 14 um
+# or more, and the height follows (538 rows of 0.27 um with the inset).
+export DIE_AREA = 0 0 173.34 145.26
+export CORE_AREA = 0.54 0.54 172.8 144.72
 export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_slice/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
