@@ -149,9 +149,31 @@ same number.
 
 No chain mixes clocks or ends on a synchronizer's first stage. The RTL ties
 ``scan_out`` low. The flow turns plain flops into scan flops after the
-floorplan and leaves the scan inputs open, and the chains are to be stitched
-by location after placement. Stitching, the chain lengths and the scan shift
-simulation through every chain are open.
+floorplan and stitches the chains by location after the first global
+placement, and the last flop of each chain then drives its ``scan_out``. The
+scan flop has only an inverted output, so every link inverts and a chain
+inverts as many times as it has flops. The flow writes the chains, in shift
+order, to ``scan_chains.json`` beside the level's netlist, and
+``make scan-shift`` flushes a random pattern through every chain of each
+level's netlist against that report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - slice, 0 to 3 (``clk``)
+     - 3,303 or 3,304 each
+   * - slice, 4 (``ring_clk``)
+     - 175
+   * - top, 40 and 41 (``clk``)
+     - 11,318 each
+   * - top, 42 (``ring_clk``)
+     - 224
+
+The chain lengths follow the layout and move with each rebuild. ``scan_en``
+reaches the scan flops and clock gates through a buffer tree built by
+location.
 
 Power
 -----
@@ -211,11 +233,17 @@ Integrator's duties
 - Route no chip signals over the block, which uses M1 to M7 for signals and
   M8 and M9 for its grid, and connect supply only to the M9 pins.
 
-Open items
-----------
+Hand-off
+--------
 
-- Slice views from the routed database with propagated clocks, and the top's
-  hand-off views.
-- Scan chain stitching and the shift simulation through all 43 chains.
-- Clock insertion and skew across the hierarchy, measured on a routed top.
-- Static IR drop at both levels.
+``make -f flow/flow.mk handoff LEVEL=pcc_slice`` gathers the slice's views in
+``build/flow/pcc_slice/handoff/``: GDS, LEF, Liberty and SPEF for each corner,
+the netlist and the SDC. The Liberty views are written from the finished layout
+with extracted wires, one corner a session, from constraints without a driving
+cell. The top's GDS holds the slices' GDS merged in, with the memories as empty
+cells, as the kit has no layout for them. ``make signoff`` rebuilds both levels
+and runs every check of the sign-off command on each.
+
+The figures of clock insertion and skew across the hierarchy, flat timing,
+utilization, SLVT share and idle power are in the record "Figures across the
+levels" (``runs/reports.rst``), and IR drop in each level's sign-off record.
