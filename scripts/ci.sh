@@ -1,13 +1,15 @@
 #!/bin/bash
-# Checks that every landing must pass. Each step prints PASS or FAIL; the last
-# line counts them.
+# Checks that every landing must pass. Three tracks run side by side: the function
+# checks and mutants of each level, and the layout of both levels with the checks on
+# it. Each step prints PASS or FAIL; the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.status
 
-passed=0
-failed=0
-failures=""
+FLOW_THREADS=${FLOW_THREADS:-6}
+SIGNOFF_CORES=${SIGNOFF_CORES:-4}
+export FLOW_THREADS
 
 step() {
   local name=$1
@@ -15,13 +17,12 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.status
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -25 "$log" | sed 's/^/    /'
+    } | tee build/ci/$name.status
   fi
 }
 
@@ -31,7 +32,7 @@ signoff_only() {
   local checks=$2
   local out=build/signoff/$level.$3
   shift 3
-  signoff run "signoff/$level.toml" --only "$checks" --out "$out" "$@" || return 1
+  signoff run "signoff/$level.toml" --only "$checks" -j "$SIGNOFF_CORES" --out "$out" "$@" || return 1
   python3 scripts/verdict.py "$out/report.json" PASS OPEN PARTIAL
 }
 
@@ -39,25 +40,39 @@ flow() {
   make --no-print-directory -f flow/flow.mk "$@"
 }
 
-step lock signoff lock
-# mutants join once every bench run passes: a mutant is only caught against a passing bench
-for level in pcc_slice pcc_top; do
+function_track() {
+  local level=$1
   step "$level-function" signoff_only "$level" lock,design,bench,goals function
-done
+  step "$level-mutants" signoff_only "$level" mutants mutants
+}
 
-step pcc_slice-route flow route LEVEL=pcc_slice
-step pcc_slice-early bash scripts/early.sh pcc_slice
-step pcc_slice-slack bash scripts/slack.sh pcc_slice 5_route
-step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice
-step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice
+layout_track() {
+  step pcc_slice-final flow final LEVEL=pcc_slice
+  step pcc_slice-early bash scripts/early.sh pcc_slice
+  step pcc_slice-slack bash scripts/slack.sh pcc_slice 6_final
+  step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice STAGE=6_final
+  step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice
+  step pcc_slice-scan bash scripts/scan_shift.sh pcc_slice
+  step pcc_slice-xcheck bash scripts/xcheck.sh pcc_slice synth
 
-step pcc_top-place flow place LEVEL=pcc_top
-step pcc_top-early bash scripts/early.sh pcc_top
-step pcc_top-slack bash scripts/slack.sh pcc_top
-step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top
+  step pcc_top-final flow final LEVEL=pcc_top
+  step pcc_top-early bash scripts/early.sh pcc_top
+  step pcc_top-slack bash scripts/slack.sh pcc_top 6_final
+  step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top STAGE=6_final
+  step pcc_top-scan bash scripts/scan_shift.sh pcc_top
+  step pcc_top-xcheck bash scripts/xcheck.sh pcc_top synth
+}
 
-if [ -n "$failures" ]; then
-  echo "failed:$failures"
+step lock signoff lock
+function_track pcc_slice &
+function_track pcc_top &
+layout_track &
+wait
+
+passed=$(grep -l "^PASS" build/ci/*.status | wc -l)
+failed=$(grep -l "^FAIL" build/ci/*.status | wc -l)
+if [ "$failed" -gt 0 ]; then
+  echo "failed: $(grep -l "^FAIL" build/ci/*.status | xargs -n1 basename | sed 's/.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
