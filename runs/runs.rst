@@ -299,8 +299,10 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - top_signoff
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
-levels), floorplan_check (the floorplan check on bad inputs) and slice_equivalence (the
-placed slice proved equal to the RTL).
+levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the
+placed slice proved equal to the RTL), model_figures (the reference model's figures),
+slice_front_end (the hash index and the sort's third-pass copy), top_collector (the
+label table and the collector) and reports (figures across the levels).
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
