@@ -40,9 +40,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/pcc_top/layers.tcl
 # placement
 # The slices' chains pass through the top from scan_in to scan_out in the RTL. The top's
 # own flops form chains 40 and 41 on clk and 42 on ring_clk, stitched by location, and
-# scan_en gets a buffer tree by location.
+# scan_en gets a buffer tree by location after the last global placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pcc_top/scan.tcl
 export SCAN_CHAINS = 40 clk 41 clk 42 ring_clk
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pcc_top/scan_enable.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.60
 

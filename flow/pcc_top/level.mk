@@ -1,6 +1,6 @@
 # stages that read the top's own scripts
 TOP_SCRIPTS := $(FLOW_REPO)/flow/pcc_top
-$(FLOW_RESULTS)/3_place.odb: $(TOP_SCRIPTS)/scan.tcl
+$(FLOW_RESULTS)/3_place.odb: $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/scan_enable.tcl
 $(FLOW_RESULTS)/4_cts.odb: $(TOP_SCRIPTS)/clock_trunk.tcl $(TOP_SCRIPTS)/clock_arrivals.tcl $(TOP_SCRIPTS)/post_cts.tcl $(FLOW_REPO)/flow/common/post_cts.tcl
 $(FLOW_RESULTS)/6_final.odb: $(wildcard $(FLOW_REPO)/build/flow/pcc_slice/results/6_final.gds)
 
