@@ -337,7 +337,9 @@ verdict scan_enable [expr {$enable_wrong == 0}] "$enable_wrong scan flops or clo
 verdict chains_closed [expr {$open_inputs == 0}] "$open_inputs scan inputs open"
 
 # chains: from each scan_in through buffers and scan flops to its own scan_out
-# the scan inputs and output ports that a net reaches through buffers and inverters
+# With n chains a slice, chain n s + k passes slice s from its scan_in[k] to its
+# scan_out[k]; the chains above them stay in the level's own flops.
+# the scan inputs, slice pins and output ports that a net reaches through buffers and inverters
 proc scan_loads {net} {
   set found {}
   set inverted 0
@@ -355,7 +357,9 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^SDF} $master] && $pin eq "SI"} {
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> slice_chain]} {
+        lappend found [list slice $inst $slice_chain $inverted]
+      } elseif {[regexp {^SDF} $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inverted]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set output [$inst findITerm Y]
@@ -367,6 +371,13 @@ proc scan_loads {net} {
   }
   return $found
 }
+set slice_count 0
+set slice_chains 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "pcc_slice"} continue
+  incr slice_count
+  set slice_chains [llength [lsearch -all -regexp [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}] {^scan_in\[}]]
+}
 set chain_flops 0
 set chains_wrong {}
 set lengths {}
@@ -376,19 +387,28 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { $term getName }
   set length 0
   set inversions 0
   set end ""
+  set passed {}
   set clocks {}
   while {$net ne "NULL" && $length <= 100000} {
     set loads [scan_loads $net]
     set flops [lsearch -all -inline -index 0 $loads flop]
     set ports [lsearch -all -inline -index 0 $loads port]
-    if {[llength $flops] == 1 && [llength $ports] == 0} {
+    set slices [lsearch -all -inline -index 0 $loads slice]
+    if {[llength $flops] == 1 && [llength $ports] == 0 && [llength $slices] == 0} {
       lassign [lindex $flops 0] kind inst inverted
       incr length
       incr inversions [expr {$inverted + 1}]
       dict set clocks [[[$inst findITerm CLK] getNet] getName] 1
       set net [[$inst findITerm QN] getNet]
+    } elseif {[llength $slices] == 1 && [llength $flops] == 0 && [llength $ports] == 0} {
+      lassign [lindex $slices 0] kind inst slice_chain inverted
+      if {[lsearch -exact -index 0 $passed [$inst getName]] >= 0} break
+      lappend passed [list [$inst getName] $slice_chain]
+      incr inversions $inverted
+      set output [$inst findITerm "scan_out\[$slice_chain\]"]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     } else {
-      if {[llength $flops] == 0 && [llength $ports] == 1} {
+      if {[llength $flops] == 0 && [llength $ports] == 1 && [llength $slices] == 0} {
         lassign [lindex $ports 0] kind end inverted
         incr inversions $inverted
       }
@@ -400,7 +420,18 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { $term getName }
   if {$end ne "scan_out\[$chain\]"} {
     lappend chains_wrong "chain $chain ends at '$end' after $length flops"
   }
-  puts "NOTE chain $chain: $length flops, $inversions inversions, ends at $end"
+  if {[llength $passed]} {
+    set want [list [list "u_slice[expr {$chain / max(1, $slice_chains)}]" [expr {$chain % max(1, $slice_chains)}]]]
+    if {$chain >= $slice_count * $slice_chains || $passed ne $want} {
+      lappend chains_wrong "chain $chain passes [join [lmap item $passed {format {%s chain %s} {*}$item}] {, }]"
+    }
+    puts "NOTE chain $chain: $length flops, through [join [lmap item $passed {format {%s chain %s} {*}$item}] {, }], $inversions inversions outside the slices, ends at $end"
+  } else {
+    if {$chain < $slice_count * $slice_chains} {
+      lappend chains_wrong "chain $chain passes no slice"
+    }
+    puts "NOTE chain $chain: $length flops, $inversions inversions, ends at $end"
+  }
 }
 verdict chains [expr {[llength $chains_wrong] == 0 && $chain_flops == $scan}] \
   "$chain_flops of $scan scan flops on chains ([join $lengths {, }]) [join $chains_wrong {; }]"
