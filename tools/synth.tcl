@@ -2,6 +2,7 @@
 set top $::env(SYNTH_TOP)
 set result_dir $::env(SYNTH_RESULT_DIR)
 set report_dir $::env(SYNTH_REPORT_DIR)
+file delete -force $result_dir/1_2_hints
 file mkdir $result_dir $report_dir
 
 # libraries, slow corner; the macros come last because the first file sets the units
@@ -39,7 +40,9 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages go into the hints folder, where write_hints lists them. Without them the
+# check against the RTL finds no register relation on the slice.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $result_dir/1_2_hints
 
 # results
 report_results
@@ -49,5 +52,5 @@ report_estimate > $report_dir/synth_estimate.txt
 report_checks -path_count 20 > $report_dir/synth_paths.txt
 write_netlist $result_dir/1_2_yosys.v
 
-# stages and register hints that guide the equivalence check
+# register hints and the stages for the equivalence check
 write_hints $result_dir/1_2_hints
