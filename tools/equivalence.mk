@@ -1,6 +1,6 @@
 # Equivalence of a saved stage's netlist with the RTL, in two proofs:
 #   eqcheck-layout   the stage's netlist against the synthesized one, register by register
-#   eqcheck-rtl      the synthesized netlist against the RTL, guided by synthesis' hints
+#   eqcheck-rtl      the synthesized netlist against the RTL, guided by synthesis' stages
 # make -f flow/flow.mk eqcheck LEVEL=pcc_slice [STAGE=3_place] runs both. flow/flow.mk
 # includes this file at its end. The checker refuses inputs behind a symbolic link
 # (build/ is one) and inputs in its working folder, so it runs in the real folder with
@@ -8,8 +8,9 @@
 
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/equivalence
 EQUIV_LIBS = $(SLOW_CELL_LIBS) $(LEVEL_LIBS)
-EQUIV_WALL ?= 1800
+EQUIV_WALL ?= 300
 EQUIV_DROP_PORTS ?= scan_out
+EQUIV_SYN_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 empty :=
 comma := ,
 space := $(empty) $(empty)
@@ -20,7 +21,7 @@ eqcheck: eqcheck-layout eqcheck-rtl
 
 equivalence-inputs: $(MISSING_STAGE)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/syn
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(EQUIV_DIR)/syn/syn.v
+	cp $(EQUIV_SYN_NETLIST) $(EQUIV_DIR)/syn/syn.v
 	cp -r $(FLOW_RESULTS)/1_2_hints $(EQUIV_DIR)/hints
 	STAGE_ODB=$(STAGE_ODB) STAGE_VERILOG=$(EQUIV_DIR)/net/net.v \
 	  $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_verilog.tcl > $(EQUIV_DIR)/net.log 2>&1
@@ -52,8 +53,13 @@ eqcheck-layout: equivalence-inputs
 	  echo "log_file: 'layout.log'" ) > $(EQUIV_DIR)/layout.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) layout.yaml > layout_run.log 2>&1; status=$$?; tail -4 layout_run.log; exit $$status
 
-# synthesis: the reference is written from the RTL, and the job follows the reference's help
+# synthesis: the reference is written from the RTL, and the job follows the reference's help.
+# The checker finds the register relation of the slice only by way of the stages that
+# synthesis writes into its hints folder (a guide line in hints.lec), so a netlist from
+# a synthesis without them is refused here rather than left undecided after the budget.
 eqcheck-rtl: equivalence-inputs
+	@grep -q '^guide ' $(EQUIV_DIR)/hints/hints.lec || \
+	  { echo "eqcheck-rtl: $(FLOW_RESULTS)/1_2_hints holds no stages; synthesize $(LEVEL) again"; exit 1; }
 	$(SYNTH_EXE) ref --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach box,$(LEVEL_BLACKBOXES),--blackbox $(box)) $(foreach p,$(LEVEL_PARAMETERS),-G $(p)) \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
