@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants place route early eqcheck check-floorplan xcheck scan-shift model signoff clean
+.PHONY: test ci lock bench mutants place route final handoff early eqcheck check-floorplan xcheck scan-shift model signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -27,14 +27,22 @@ route:
 	$(FLOW) route LEVEL=pcc_slice
 	$(FLOW) route LEVEL=pcc_top
 
+final:
+	$(FLOW) final LEVEL=pcc_slice
+	$(FLOW) final LEVEL=pcc_top
+
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the slice
+handoff:
+	$(FLOW) handoff LEVEL=pcc_slice
+
 early:
-	bash scripts/early.sh
+	for level in $(LEVELS); do bash scripts/early.sh $$level || exit 1; done
 
 eqcheck:
 	$(FLOW) eqcheck LEVEL=pcc_slice
 
 check-floorplan:
-	for level in $(LEVELS); do bash scripts/check_floorplan.sh $$level || exit 1; done
+	for level in $(LEVELS); do $(FLOW) check-floorplan LEVEL=$$level STAGE=6_final || exit 1; done
 
 # gate-level checks: no control output unknown after reset, and a flush of every scan chain
 xcheck:
@@ -47,10 +55,12 @@ include model/murphi/model.mk
 -include scripts/reports.mk
 
 # every level is rebuilt from its RTL where it is out of date, the slice with its hand-off
+# the project's report scripts read the two runs, whatever their verdicts
 signoff:
 	$(FLOW) handoff LEVEL=pcc_slice
 	$(FLOW) final LEVEL=pcc_top
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory reports || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
