@@ -59,6 +59,7 @@ layout_track() {
   step pcc_top-early bash scripts/early.sh pcc_top
   step pcc_top-slack bash scripts/slack.sh pcc_top 6_final
   step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top STAGE=6_final
+  step pcc_top-eqcheck flow eqcheck LEVEL=pcc_top
   step pcc_top-scan bash scripts/scan_shift.sh pcc_top
   step pcc_top-xcheck bash scripts/xcheck.sh pcc_top synth
 }
@@ -75,4 +76,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(grep -l "^FAIL" build/ci/*.status | xargs -n1 basename | sed 's/.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
