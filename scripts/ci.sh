@@ -51,7 +51,7 @@ layout_track() {
   step pcc_slice-early bash scripts/early.sh pcc_slice
   step pcc_slice-slack bash scripts/slack.sh pcc_slice 6_final
   step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice STAGE=6_final
-  step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice
+  step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice STAGE=6_final
   step pcc_slice-scan bash scripts/scan_shift.sh pcc_slice
   step pcc_slice-xcheck bash scripts/xcheck.sh pcc_slice synth
 
@@ -59,7 +59,7 @@ layout_track() {
   step pcc_top-early bash scripts/early.sh pcc_top
   step pcc_top-slack bash scripts/slack.sh pcc_top 6_final
   step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top STAGE=6_final
-  step pcc_top-eqcheck flow eqcheck LEVEL=pcc_top
+  step pcc_top-eqcheck flow eqcheck LEVEL=pcc_top STAGE=6_final
   step pcc_top-scan bash scripts/scan_shift.sh pcc_top
   step pcc_top-xcheck bash scripts/xcheck.sh pcc_top synth
 }
