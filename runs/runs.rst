@@ -297,6 +297,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - n/a
      - top_signoff
+   * - pcc_top
+     - final slice (753 x 357), enable tree with repeaters, rebuilt from synthesis, extracted
+     - final
+     - 63.9
+     - 0
+     - 10.8
+     - 8
+     - 0
+     - 13,500 of top cells (27.9% of the free core)
+     - top_scan
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the

@@ -43,9 +43,10 @@ their single load or at the driver where they feed both halves.
 Routed figures
 --------------
 
-Extracted with the platform's rules, on the current RTL and the views of the finished
-slice, with the scan chains and the scan enable tree in place (``make -f flow/flow.mk
-clock-report LEVEL=pcc_top STAGE=6_final STAGE_WIRES=extracted``):
+Extracted with the platform's rules, on the final slice's views and the top rebuilt
+from synthesis on them, with the scan chains and the scan enable tree in place
+(``make -f flow/flow.mk clock-report LEVEL=pcc_top STAGE=6_final
+STAGE_WIRES=extracted``):
 
 .. list-table::
    :header-rows: 1
@@ -56,31 +57,31 @@ clock-report LEVEL=pcc_top STAGE=6_final STAGE_WIRES=extracted``):
      - top registers (ps)
      - top registers, mean (ps)
    * - ``clk``, slow
-     - 255.5 to 258.6
-     - 450.0
-     - 421.8 to 458.5
-     - 442.6
+     - 264.9 to 272.4
+     - 482.4
+     - 462.5 to 501.8
+     - 479.3
    * - ``clk``, fast
-     - 162.1 to 165.2
-     - 275.4
-     - 258.1 to 280.7
-     - 268.6
+     - 169.6 to 176.7
+     - 293.2
+     - 282.4 to 308.9
+     - 293.1
    * - ``ring_clk``, slow
-     - 276.3 to 282.4
-     - 394.7
-     - 397.6 to 404.3
-     - 402.4
+     - 289.5 to 294.0
+     - 392.2
+     - 396.4 to 404.2
+     - 398.9
    * - ``ring_clk``, fast
-     - 176.1 to 180.7
-     - 245.4
-     - 244.2 to 250.7
-     - 246.7
+     - 185.4 to 188.9
+     - 245.9
+     - 247.6 to 252.6
+     - 249.4
 
-The slice pins of each clock are matched within 3.1 ps (``clk``) and 6.1 ps
-(``ring_clk``). The latest register of the design is inside a slice, 258.6 + 250.8 ps
-= 509 ps after the ``clk`` port at the slow corner (the second figure is the slice
-view's latest clock tree path), within the 650 ps limit. The top's own ``clk``
-registers spread over 36.7 ps, and their mean lies 7.4 ps before that of the slices.
+The slice pins of each clock are matched within 7.5 ps (``clk``) and 4.5 ps
+(``ring_clk``). The latest register of the design is inside a slice, 535.5 ps after
+the ``clk`` port at the slow corner with the late derate (``u_slice6/clk`` and the
+slice view's latest clock tree path), within the 650 ps limit. The top's own ``clk``
+registers spread over 39.3 ps, and their mean lies 3.1 ps before that of the slices.
 
 .. list-table:: Balance of the top's registers against the slices, slow corner, routed
    :header-rows: 1
@@ -109,6 +110,10 @@ registers spread over 36.7 ps, and their mean lies 7.4 ps before that of the sli
      - -7.4
      - +7.7
      - 3.1
+   * - final slice, top rebuilt on it
+     - -3.1
+     - +6.7
+     - 7.5
 
 The offset is the top's mean register arrival less that inside the slices. The balance
 uses the placement estimate, so its result is only known after routing. Skew across the

@@ -74,4 +74,33 @@ session and without driving cells on its ports. These are estimates: the slice i
 routed, and the figures above leave out the paths inside it. Not run yet at the top:
 the clock tree, routing, the shift mode and flat timing across the levels.
 
+Outline on the final slice
+--------------------------
+
+The final slice measures 173.34 x 145.26 um, 14.31 um taller than the slice above,
+because its RTL grew. The top's outline follows from it as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - result (um)
+   * - die width
+     - 4 x 173.34 + 5 x 12 = 753.36, rounded up to 0.432 (sites and M5 tracks)
+     - 753.408
+   * - core height
+     - 2 x 145.26 + 40 + 2 x 12 = 354.52, rounded up to whole rows of 0.27
+     - 354.78
+   * - die height
+     - core height + 2 x 1.08
+     - 356.94
+   * - slice rows
+     - south row from y 12.96, north row from y 198.18 (MX)
+     - spine 158.22 to 198.18 (39.96)
+
+The floorplan and the other scripts take every size from the slice's LEF and the
+outline, so only ``flow/pcc_top/config.mk`` changed. The top's cells take 27.9% of the
+48,275 um2 that the slices leave free.
+
 .. image:: pcc_top_placed.png

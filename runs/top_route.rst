@@ -86,9 +86,16 @@ and stay empty cells, as in the slice's own GDS. Three more runs routed clean:
      - 0
      - 47.7
      - 8.3
+   * - final slice, enable tree with repeaters
+     - 8
+     - 0
+     - 63.9
+     - 10.8
 
 In the first of them the worst setup path ended at
-``u_egress.g_link[1].link_beat[0]``. In the last, the top's cells take 27.9% of the
-48,478 um2 that the slices leave free in the core, 2.6% of them SLVT. These are the flow's own
+``u_egress.g_link[1].link_beat[0]``. In the last, on the final slice's views and its
+outline of 753.4 x 356.9 um, the top's cells take 27.9% of the 48,275 um2 that the
+slices leave free in the core, 2.0% of them SLVT, and shift mode has 10.8 ps of hold
+and 4.97 ns of setup to spare by the same extraction. These are the flow's own
 figures on views of the slice, not sign-off's, and they leave out the paths inside the
 slices.
