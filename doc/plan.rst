@@ -616,18 +616,27 @@ pending. ``in_ready`` stays high while the slice sleeps. A beat on ``in_valid``
 opens the gate in its own cycle, so the first register behind the gate takes
 it, and a ring request opens it too. The gate is open during reset.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 81e8fe3, the revision whose layouts and sign-off
+runs the run records give. After the freeze an RTL change needs a reason from
+a report, a review or a failing test, and the reason goes into its commit.
+
 Floorplan
 ---------
 
 The slice is hardened once and placed eight times. Slices route M1 to M6, the
 top routes signals on M1 to M7, and M8 and M9 carry the top's power grid.
 
-The slice outline follows from the 62% utilization. The first placement of the
-slice held 13,850 um2 of cells, taps and macros (of which 4,919 um2 are the
-twelve macros). The core therefore needs 13,850 / 0.62 = 22,300 um2. Its width
-was chosen so that every macro channel is at least 14 um wide and holds tapped
-rows, and the height follows. The run record "Slice outline from 62%
-utilization" gives the channels.
+The slice outline follows from the 62% utilization. The placement of the
+frozen RTL holds 15,370 um2 of cells, taps and macros (of which 4,919 um2 are
+the twelve macros). The core therefore needs 15,370 / 0.62 = 24,800 um2. Its
+width was chosen so that every macro channel is at least 14 um wide and holds
+tapped rows, and the height follows, in whole rows. The first outline, 173.34 x
+130.95 um, was sized for 13,850 um2 before the throughput changes and placed
+the frozen RTL at 68.7%. The run record "Slice outline from 62% utilization"
+gives the channels.
 
 .. list-table::
    :header-rows: 1
@@ -636,12 +645,15 @@ utilization" gives the channels.
      - slice
      - top
    * - die (um)
-     - 173.34 x 130.95
-     - 753.41 x 328.59
+     - 173.34 x 145.26
+     - 753.41 x 356.94
+   * - die area (um2)
+     - 25,179
+     - 268,922
    * - derivation
-     - core 172.3 x 129.9 = 22,300 um2 at 62%
+     - core 172.26 x 144.18 = 24,836 um2, 61.9% at placement
      - width 4 slices and 5 channels of 12 um; height 2 slices, 2 channels
-       and a 40 um spine, about 2.3 to 1
+       and a 40 um spine, about 2.1 to 1
    * - contents
      - key buffers A and B in the west and east edge columns with the
        histogram files at their north ends; run, coordinate and parent pairs
@@ -685,7 +697,7 @@ The power grid and its share of the IR drop:
 
 The 2% limit for each rail is shared because the drops add. The top takes the
 larger share because its grid carries all eight slices' current across the
-753 um die, while a slice grid carries only its own current over 131 um. Each
+753 um die, while a slice grid carries only its own current over 145 um. Each
 macro is counted at 1.5 mW at full access, which is an estimate.
 
 Timing budgets
@@ -799,11 +811,11 @@ Open items
 - Lane efficiency on tiles of runs of 6 points or fewer and on volumetric
   tiles (0.53 to 0.67 in the model, 0.54 structural in the slice bench's
   workload). The budget of 5,000 cycles is missed there (6,159 cycles in the
-  slice bench).
+  slice bench, 7,017 in the top bench).
 - The lookup time of tiles with mostly lone points (about 6,400 to 7,000
   cycles), and the spill of tiles whose cells are chosen to share a bucket.
 - The wait at the ingress of a slice that finishes out of rotation order (up
   to 590 cycles in a traced copy of the top workload run).
-- Static IR drop, clock insertion and skew across the hierarchy, the SLVT
-  share and the idle power ratio, which have not been measured.
+- The items that the sign-off runs of both levels leave open, listed with
+  their figures in ``signoff/pending``.
 - The late change's ECO script, patch and sign-off configurations.
