@@ -20,6 +20,93 @@ databases by ``report-levels`` (``REPORT_FROM=levels``), with extracted wires.
        H-tree of commit 7db3e94
      - finished
 
+Final layouts
+-------------
+
+The figures below were measured on the finished layouts of the frozen RTL
+(commit 81e8fe3): the slice of commit 217090e (173.34 x 145.26 um) and the top
+of commit 4ce29e4 (753.41 x 356.94 um), with netlists and parasitics written
+from the layout databases (``make report-levels REPORT_FROM=levels``, then the
+report targets with ``REPORT_FROM=levels``). The sections after this one hold
+the figures of the earlier layouts.
+
+.. list-table:: Flat timing with the eight slice copies (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - setup across a slice pin
+     - hold across a slice pin
+   * - func
+     - slow
+     - 6.4
+     - 11.1
+     - 6.4
+     - 72.1
+   * - func
+     - fast
+     - 191.5
+     - -15.3
+     - 415.1
+     - 9.4
+   * - shift
+     - slow
+     - 286.7
+     - 11.1
+     - 4,516.0
+     - 72.1
+   * - shift
+     - fast
+     - 568.7
+     - -15.3
+     - 5,214.0
+     - 9.4
+
+The worst hold miss at the fast corner (-15.3 ps, total -1,354.5 ps) is the
+top's ``m_axis_tdata[4]`` output, from the collector's output register against
+the output budget's least delay. The flow's own timing of the finished top
+reports a worst hold of +10.8 ps, so the two sessions differ on this output
+path, and the cause was not found. The worst setup across a slice pin is the
+raw reset into the slices' core reset synchronizers, 6.4 ps inside its bound.
+
+.. list-table:: Clocks, utilization and SLVT share
+   :header-rows: 1
+
+   * - figure
+     - target or limit
+     - slow
+     - fast
+   * - spread at the eight slice clock pins
+     - 20 ps
+     - 7.5 ps
+     - 7.1 ps
+   * - largest insertion from the ``clk`` port
+     - 650 ps
+     - 554.1 ps
+     - 346.1 ps
+   * - largest spread inside a slice
+     - 40 ps
+     - 22.2 ps
+     - 21.3 ps
+   * - spread over every register
+     - 120 ps
+     - 91.6 ps
+     - 63.7 ps
+   * - slice utilization, finished
+     - 62%
+     - 64.4%
+     -
+   * - SLVT share of cells, slice and top
+     - 32%
+     - 8.5% and 2.3%
+     -
+
+The idle power ratio was not measured again on these layouts, because the top's
+gate-level workload run takes about 45 minutes to simulate. The sign-off runs
+give each level's power in the workload window.
+
 Crossings
 ---------
 
