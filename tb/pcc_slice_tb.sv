@@ -997,6 +997,7 @@ module pcc_slice_tb;
     end
     wait_drained();
     out_ready_percent = 100;
+    merge_bursts();
   endtask
 
   task automatic test_ingest();
@@ -1564,6 +1565,78 @@ module pcc_slice_tb;
     if (!ok || value != tiles_done) begin
       fail($sformatf("TILES reads %0d, %0d tiles done", value, tiles_done));
     end
+  endtask
+
+  // points on a lattice with random holes; the threshold picks the neighbours that join
+  function automatic void add_lattice(pcc_tile tile, int count, int side, int spacing, int fill_percent, int x0, int y0, int z0);
+    int placed;
+    placed = 0;
+    for (int z = 0; z < side && placed < count; z++) begin
+      for (int y = 0; y < side && placed < count; y++) begin
+        for (int x = 0; x < side && placed < count; x++) begin
+          if (chance(fill_percent)) begin
+            tile.add_point(x0 + x * spacing, y0 + y * spacing, z0 + z * spacing);
+            placed++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // stars of corner points around stacked centres; each corner is close to the centres only
+  function automatic void add_star(pcc_tile tile, int centres, int corner_mask, int arm, int x, int y, int z);
+    for (int c = 0; c < centres; c++) begin
+      tile.add_point(x, y, z);
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (corner_mask[k]) begin
+        tile.add_point(x + (k[0] ? arm : -arm), y + (k[1] ? arm : -arm), z + (k[2] ? arm : -arm));
+      end
+    end
+  endfunction
+
+  // many sets joined in bursts, so that roots meet in the union's in-flight links
+  task automatic merge_bursts();
+    pcc_tile tile;
+    int spacing;
+    int side;
+    int arm;
+    int x;
+    int y;
+    for (int round = 0; round < 2; round++) begin
+      spacing = pick(5, 15);
+      configure(4'd4, 34'((round + 1) * spacing * spacing));
+      for (int t = 0; t < 6; t++) begin
+        tile = new_tile($sformatf("lattice%0d_%0d", round, t));
+        side = pick(6, 9);
+        add_lattice(tile, MAX_POINTS, side, spacing, pick(25, 95), pick(-3000, 3000), pick(-3000, 3000), pick(-300, 300));
+        if (chance(70)) begin
+          tile.shuffle_points();
+        end
+        finish_tile(tile);
+      end
+      wait_drained();
+    end
+
+    // corners at arm a on each axis are 2a apart, so a threshold in [3a^2, 4a^2) joins them only through a centre
+    for (int round = 0; round < 3; round++) begin
+      arm = pick(2, 4);
+      configure(4'd4, 34'(3 * arm * arm + pick(0, arm * arm - 1)));
+      for (int t = 0; t < 6; t++) begin
+        tile = new_tile($sformatf("stars%0d_%0d", round, t));
+        x = pick(-2000, 2000);
+        y = pick(-2000, 2000);
+        for (int s = 0; s < 48; s++) begin
+          add_star(tile, pick(1, 4), chance(50) ? 255 : pick(1, 255), arm, x + pick(0, 5) * 2 * arm, y + pick(0, 5) * 2 * arm, pick(0, 4) * 2 * arm);
+        end
+        if (chance(70)) begin
+          tile.shuffle_points();
+        end
+        finish_tile(tile);
+      end
+      wait_drained();
+    end
+    configure(RESET_SHIFT, RESET_THRESHOLD);
   endtask
 
   task automatic test_random();
