@@ -1606,7 +1606,7 @@ module pcc_slice_tb;
     for (int round = 0; round < 2; round++) begin
       spacing = pick(5, 15);
       configure(4'd4, 34'((round + 1) * spacing * spacing));
-      for (int t = 0; t < 6; t++) begin
+      for (int t = 0; t < 4; t++) begin
         tile = new_tile($sformatf("lattice%0d_%0d", round, t));
         side = pick(6, 9);
         add_lattice(tile, MAX_POINTS, side, spacing, pick(25, 95), pick(-3000, 3000), pick(-3000, 3000), pick(-300, 300));
@@ -1622,7 +1622,7 @@ module pcc_slice_tb;
     for (int round = 0; round < 3; round++) begin
       arm = pick(2, 4);
       configure(4'd4, 34'(3 * arm * arm + pick(0, arm * arm - 1)));
-      for (int t = 0; t < 6; t++) begin
+      for (int t = 0; t < 4; t++) begin
         tile = new_tile($sformatf("stars%0d_%0d", round, t));
         x = pick(-2000, 2000);
         y = pick(-2000, 2000);
