@@ -307,6 +307,16 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 13,500 of top cells (27.9% of the free core)
      - top_scan
+   * - pcc_top
+     - same, denser supply grid over the slices, extracted
+     - final
+     - 47.5
+     - 0
+     - 10.5
+     - 8
+     - 0
+     - 13,500 of top cells (27.9% of the free core)
+     - top_signoff
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the

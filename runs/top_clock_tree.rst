@@ -57,31 +57,33 @@ STAGE_WIRES=extracted``):
      - top registers (ps)
      - top registers, mean (ps)
    * - ``clk``, slow
-     - 264.9 to 272.4
-     - 482.4
-     - 462.5 to 501.8
-     - 479.3
+     - 259.3 to 267.2
+     - 478.1
+     - 488.1 to 526.4
+     - 500.3
    * - ``clk``, fast
-     - 169.6 to 176.7
-     - 293.2
-     - 282.4 to 308.9
-     - 293.1
+     - 166.2 to 171.7
+     - 290.0
+     - 295.9 to 321.5
+     - 305.6
    * - ``ring_clk``, slow
-     - 289.5 to 294.0
-     - 392.2
-     - 396.4 to 404.2
-     - 398.9
+     - 291.0 to 295.6
+     - 393.4
+     - 403.2 to 410.4
+     - 405.6
    * - ``ring_clk``, fast
-     - 185.4 to 188.9
-     - 245.9
-     - 247.6 to 252.6
-     - 249.4
+     - 187.2 to 191.3
+     - 247.7
+     - 252.3 to 256.3
+     - 253.8
 
-The slice pins of each clock are matched within 7.5 ps (``clk``) and 4.5 ps
-(``ring_clk``). The latest register of the design is inside a slice, 535.5 ps after
-the ``clk`` port at the slow corner with the late derate (``u_slice6/clk`` and the
-slice view's latest clock tree path), within the 650 ps limit. The top's own ``clk``
-registers spread over 39.3 ps, and their mean lies 3.1 ps before that of the slices.
+The slice pins of each clock are matched within 7.9 ps (``clk``) and 4.6 ps
+(``ring_clk``). The latest register of the design is inside a slice, 530.4 ps after
+the ``clk`` port at the slow corner (``u_slice1/clk`` with the slice view's latest
+clock tree path), within the 650 ps limit. The top's own ``clk`` registers spread over
+38.3 ps, and their mean lies 22.2 ps after that of the slices. The same balance had
+left it 3.1 ps before them in the build before the supply grid over the slices was
+made denser, which moved only placement and routing.
 
 .. list-table:: Balance of the top's registers against the slices, slow corner, routed
    :header-rows: 1
@@ -114,6 +116,10 @@ registers spread over 39.3 ps, and their mean lies 3.1 ps before that of the sli
      - -3.1
      - +6.7
      - 7.5
+   * - same, denser supply grid over the slices
+     - +22.2
+     - +12.2
+     - 7.9
 
 The offset is the top's mean register arrival less that inside the slices. The balance
 uses the placement estimate, so its result is only known after routing. Skew across the

@@ -91,11 +91,21 @@ and stay empty cells, as in the slice's own GDS. Three more runs routed clean:
      - 0
      - 63.9
      - 10.8
+   * - same, denser supply grid over the slices
+     - 8
+     - 0
+     - 47.5
+     - 10.5
 
 In the first of them the worst setup path ended at
-``u_egress.g_link[1].link_beat[0]``. In the last, on the final slice's views and its
+``u_egress.g_link[1].link_beat[0]``. In the last two, on the final slice's views and its
 outline of 753.4 x 356.9 um, the top's cells take 27.9% of the 48,275 um2 that the
-slices leave free in the core, 2.0% of them SLVT, and shift mode has 10.8 ps of hold
-and 4.97 ns of setup to spare by the same extraction. These are the flow's own
+slices leave free in the core (1.6% of them SLVT in the last), and shift mode has
+10.5 ps of hold and 5.04 ns of setup to spare by the same extraction.
+
+The last run has the supply grid that the drop analysis of sign-off needs (see the
+sign-off record): M7 straps of 3.2 um every 10 um over the slices and M9 straps every
+5 um. The wide M7 straps leave about 3 um in 10 for wires across the slices, which
+was enough, and the router still finished without a violation. These are the flow's own
 figures on views of the slice, not sign-off's, and they leave out the paths inside the
 slices.

@@ -110,8 +110,8 @@ The script now stops if any load is left open.
      - ``scan_enable_landing1/A``
    * - same, finished top
      - routed, the flow's extraction
-     - 193
-     - ``clockgate$_1455/SE``, a leaf; the crossing's end sees 58
+     - 196
+     - ``clockgate$_1455/SE``, a leaf; the crossing's end sees 67
 
 Checks of scan
 --------------
