@@ -124,3 +124,44 @@ placement, because the slice outline was sized for the smaller RTL.
 
 Unchecked: ``--seed`` draws of other DRC windows (each run covers 51 of 252), and the
 scan shift itself, which the sign-off command does not trace.
+
+Whole run on the frozen RTL
+---------------------------
+
+The slice of commit 217090e (RTL 81e8fe3, outline 173.34 x 145.26 um) had a whole
+run with ``--record``, whose figures are in ``runs/signoff.csv``::
+
+    PASS  slack        35 of 35 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    OPEN  goals        0 of 1 items passed
+            fail bench_tile_cycles: 6159 (at most 5000)
+    SIGNOFF FAIL pcc_slice (not signed off): 26 passed; failed: mutants; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS, functional
+     - +22.0 ps
+   * - hold slack, FF
+     - +9.5 ps
+   * - clock skew, mean arrival at SS
+     - 27.7 ps, 253 ps
+   * - static IR drop
+     - 0.34%
+   * - utilization, finished
+     - 64.4%
+   * - synthesized cells, registers
+     - 60,275, 13,407
+   * - power in the workload window
+     - 77.3 mW
+
+The mutant row was added to the pending list after this run; with it the run's
+verdict would be OPEN. The DRC check ran on 54 of the die's 270 windows.
