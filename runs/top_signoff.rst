@@ -96,3 +96,101 @@ must be rebuilt from synthesis (``make -f flow/flow.mk final LEVEL=pcc_top``) an
 signed off again.
 
 None of these fixes has been through sign-off yet.
+
+Whole run on the final slice
+----------------------------
+
+The second whole run (``signoff run signoff/pcc_top.toml -j 8 --out
+build/signoff/top_final``) read the top rebuilt from synthesis on the frozen RTL and
+the final slice (commit 217090e), with the enable tree of repeaters and the outline of
+753.4 x 356.9 um. Every fault of the first run was gone: structure, constrained,
+exceptions, electrical, slack in both modes and rtl passed. Three checks failed or
+stayed open, and the run was stopped in drc after 169 of its 548 windows (42 minutes
+on 8 jobs), so drc, levels, goals and record did not report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, placement, design, crossings, equiv, rtl, grid, bench,
+       parasitics, electrical, slack, corners, macros, coverage, power, routing, lvs,
+       exceptions, constrained, clocks, sdc
+     - pass
+   * - gatesim
+     - fails, 0 of 22
+   * - ir
+     - fails, 0 of 2
+   * - mutants
+     - open, 21 of 30 caught (listed as pending)
+   * - drc, levels, goals, record
+     - not reached
+
+Lines of the report::
+
+    PASS  electrical   13 of 13 items passed, 1024 s
+    PASS  slack        45 of 45 items passed, 1035 s
+    FAIL  gatesim      0 of 22 items passed, 1376 s
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: pcc_sort.sv:529: Assertion failed in pcc_top_tb.dut.u_u_slice0.u_sort: pcc_top_tb.dut.u_u_slice0.u_sort: scatter position missing
+    FAIL  ir           0 of 2 items passed, 1890 s
+            fail drop/VDD: 4.1314 % (at most 1.4), 28.9 mV at u_slice3 (655.614, 84.597)
+            fail drop/VSS: 4.7589 % (at most 1.4), 33.3 mV at u_slice7 (655.614, 272.187)
+    OPEN  mutants      1 of 2 items passed, 2613 s
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+
+The gate-level check runs the slices as their RTL inside the top's netlist. Every run,
+on the synthesized and on the final netlist, stops at time 0 on an assertion of the
+sort unit. The layout cannot mend this, because the assertion is judged before any
+reset has reached the slice.
+
+The drop analysis draws each slice's 77.3 mW at the middle of the slice, on its M6
+straps. With M7 straps of 0.544 um every 20 um the current of a whole slice ran up one
+strap and along the M8 straps to M9 straps 20 um apart. The grid now has M7 straps of
+3.2 um every 10 um over the slices, with one VDD and VSS pair either side of the
+slice's middle, and M9 straps of 0.8 um every 5 um (``flow/pcc_top/pdn.tcl``). The
+same analysis, run on the routed layouts by the command's own script, gave:
+
+.. list-table:: Static drop at the top (limit 1.4%)
+   :header-rows: 1
+
+   * - grid over the slices
+     - VDD (%)
+     - VSS (%)
+   * - M7 0.544 um every 20 um, M9 every 20 um (whole run)
+     - 4.13
+     - 4.76
+   * - M7 1.6 um every 10 um, M9 every 10 um (placed)
+     - 2.00
+     - n/a
+   * - M7 1.6 um every 10 um, one pair off the middle (placed)
+     - 1.67
+     - 2.28
+   * - M7 3.2 um every 10 um around the middle, M9 every 5 um (routed)
+     - 1.28
+     - 1.16
+
+Checks on the rebuilt layout
+----------------------------
+
+The top was rebuilt with that grid and checked again, without the function checks
+that do not read the layout (``signoff run ... --only size,structure,crossings,equiv,
+rtl,placement,macros,grid,routing,lvs,power,ir,parasitics,electrical,slack,corners,
+clocks,sdc,constrained,exceptions --out build/signoff/top_grid``)::
+
+    FAIL  electrical   12 of 13 items passed, 405 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tvalid
+    PASS  slack        45 of 45 items passed, 418 s
+    PASS  routing      6 of 6 items passed, 1208 s
+    PASS  lvs          7 of 7 items passed, 1358 s
+    PASS  ir           2 of 2 items passed, 1802 s
+            pass drop/VDD: 1.2806 % (at most 1.4), 8.96 mV at u_slice2 (470.286, 84.597)
+            pass drop/VSS: 1.1563 % (at most 1.4), 8.09 mV at u_slice7 (655.614, 272.187)
+    SIGNOFF FAIL pcc_top (not signed off): 19 passed; failed: electrical; not run: ...
+
+Every other check of that list passed, with 54.4 ps of setup and 10.5 ps of hold slack
+and 634.5 mW.
+
+Port buffering in global placement put 294 input buffers in this build against 295 in
+the one before, and left ``s_axis_tvalid`` driving its five gates from the port. The
+flow does not yet check that every input has its buffer. Not checked on this layout:
+drc, gatesim, levels, goals and record.
