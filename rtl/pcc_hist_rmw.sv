@@ -148,9 +148,18 @@ module pcc_hist_rmw (
     end
   end
 
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // usage rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(wr_valid && d_increment))
         else $error("%m: direct write meets an increment in the write stage");
       assert (!(forget && (d_valid || (w_valid && !w_addr[6]))))

@@ -490,8 +490,17 @@ module pcc_label (
     end
   end
 
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!((start || init_start) && busy))
         else $error("%m: start while busy");
       assert ((store & keep_word) == 2'b00)

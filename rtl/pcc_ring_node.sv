@@ -388,11 +388,20 @@ module pcc_ring_node #(
     end
   end
 
+  // checks wait for the first ring reset, because the state before it is arbitrary
+  logic ring_checks_on = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_checks_on <= 1'b1;
+    end
+  end
+
   // a closed root gate with an access open would stall the ring
-  pending_until_ack: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  pending_until_ack: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on)
     status_req |-> ring_pending);
 
-  one_access: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+  one_access: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_checks_on)
     status_req |-> access == ACCESS_REQUEST);
 
 endmodule

@@ -200,9 +200,18 @@ module pcc_seq
   assign tile_held = phase != PHASE_IDLE && phase != PHASE_INIT;
   assign status_phase = phase;
 
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(tile_start && phase != PHASE_IDLE))
         else $error("%m: tile start outside the idle phase");
       assert (!(pair_start && !parents_free))

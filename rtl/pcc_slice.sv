@@ -746,8 +746,17 @@ module pcc_slice #(
     return $countones(enables);
   endfunction
 
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       for (int bank = 0; bank < 2; bank++) begin
         assert (owners({6'd0, ingest_key_a_ce[bank], sort_key_a_ce[bank]}) <= 1)
           else $error("%m: key buffer A bank %0d has two owners", bank);
@@ -768,7 +777,7 @@ module pcc_slice #(
 
   // the root gate stays open while a tile is held
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (!tile_held || gate_enable)
         else $error("%m: root clock gate closed while a tile is held");
     end
@@ -776,7 +785,7 @@ module pcc_slice #(
 
   // no beat is lost in the skid buffer
   always_ff @(posedge gclk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (!(in_valid_q && skid_count == 4'(SKID_DEPTH) && !skid_pop))
         else $error("%m: input skid buffer overflow");
     end

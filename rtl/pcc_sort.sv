@@ -522,9 +522,18 @@ module pcc_sort
     );
   end
 
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(k4_valid && !result_valid[k4_rf]))
         else $error("%m: scatter position missing");
       assert (!(count_valid != 2'b00 && (state != IDLE)))

@@ -47,13 +47,22 @@ module pcc_wake (
   // a beat opens the gate in its own cycle, so the first register behind the gate takes it
   assign gate_enable = !rst_n || !asleep || in_valid;
 
-  gate_closes_after_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  gate_closes_after_quiet: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $fell(gate_enable) |-> $past(quiet) && $past(quiet, 2) && $past(quiet, 3));
 
-  gate_open_when_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  gate_open_when_pending: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ring_pending_sync |=> gate_enable);
 
-  gate_open_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  gate_open_when_busy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !work_idle |=> gate_enable);
 
 endmodule
