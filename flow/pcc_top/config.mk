@@ -44,7 +44,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/pcc_top/layers.tcl
 # scan_en gets a buffer tree by location after the last global placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pcc_top/scan.tcl
 export SCAN_CHAINS = 40 clk 41 clk 42 ring_clk
-export PRE_RESIZE_TCL = $(FLOW_DIR)/pcc_top/scan_enable.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pcc_top/pre_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export PLACE_DENSITY = 0.60
 
