@@ -222,6 +222,10 @@ Integrator's duties
   both running through every reset.
 - Hold each reset low for at least 80 ns and route the raw resets to the
   block's ports without synchronizing them.
+- Clock the front end and the tracker from the same distribution as the
+  block, with their registers within 120 ps of the block's mean clock
+  arrival, because the port budgets count from that arrival and not from the
+  ``clk`` port.
 - Meet the ingress contract of the interface specification (a tile contiguous
   on one ``s_axis_tdest``, tiles rotating over the sensors) where full
   throughput is needed.

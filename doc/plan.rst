@@ -747,6 +747,17 @@ by 10% each way.
      - 600 ps of the 650 ps limit, with 50 ps for the root clock gate and
        the spread of the branches
 
+The port budgets of the top count from the mean clock arrival at the top's
+registers, as the sign-off limits take them. The front end and the tracker are
+clocked from the same distribution as the engine, so their registers are
+balanced to that arrival within the 120 ps skew across the hierarchy, and the
+insertion delay appears on both sides of a port path. The integrator must keep
+the neighbours' clock arrival within the 120 ps skew of the engine's mean
+arrival. Timed from the ``clk`` port with no latency outside, the egress
+outputs would need to be valid 393 ps after the edge at the port, which no
+tree of about 500 ps can give. The flat timing script reports both readings
+(see the record "Figures across the levels").
+
 The critical loops are the union issue loop and the histogram
 read-modify-write. Both are placed beside their macros, and both may use
 SLVT cells.

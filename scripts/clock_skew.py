@@ -10,7 +10,8 @@ PS = 1e-12
 
 def session(folder, macros):
     figures = read_table(SCRIPT, os.path.join(folder, "figures.tsv"),
-                         {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2})
+                         {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2,
+                          "mean_arrival": 2})
     mode, corner, unit = None, None, None
     blocks = []
     for row in figures:

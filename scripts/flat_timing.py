@@ -28,7 +28,7 @@ def paths(folder, name):
 
 def session(folder):
     rows = read_table(SCRIPT, os.path.join(folder, "figures.tsv"),
-                      {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2})
+                      {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2, "mean_arrival": 2})
     result = {"folder": folder, "blocks": []}
     for row in rows:
         if row[0] == "session":
@@ -49,6 +49,14 @@ def session(folder):
             if not found:
                 fail(SCRIPT, f"{folder}/{kind}_{check}.json holds no path")
             result[f"{kind}_{check}"] = found
+    if result["mode"] == "func":
+        if "mean_arrival" not in result:
+            fail(SCRIPT, f"{folder}/figures.tsv has no mean_arrival")
+        for check in ("setup", "hold"):
+            found = paths(folder, f"port_clk_{check}.json")
+            if not found:
+                fail(SCRIPT, f"{folder}/port_clk_{check}.json holds no path")
+            result[f"port_clk_{check}"] = found
     return result
 
 
@@ -79,6 +87,15 @@ def main():
         figures += [(f"flat_setup_slack_{name}_ps", setup), (f"flat_hold_slack_{name}_ps", hold),
                     (f"flat_boundary_setup_slack_{name}_ps", boundary_setup),
                     (f"flat_boundary_hold_slack_{name}_ps", boundary_hold)]
+
+    lines += ["", "Egress and s_axis_tready timed from the clk port, without the mean arrival as reference"]
+    for item in [item for item in sessions if item["mode"] == "func"]:
+        name = f"{item['mode']}_{item['corner']}"
+        lines.append(f"{item['corner']:6} mean arrival {item['mean_arrival']:7.1f}")
+        for check in ("setup", "hold"):
+            path = item[f"port_clk_{check}"][0]
+            lines.append(f"{item['corner']:6} {check:5} {path['slack']:9.1f}  {path['start']} -> {path['end']}")
+            figures.append((f"flat_port_clk_{check}_slack_{name}_ps", path["slack"]))
 
     for item in sessions:
         for check in ("setup", "hold"):

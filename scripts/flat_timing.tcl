@@ -58,3 +58,22 @@ foreach block $blocks {
 }
 close $arrivals
 close $figures
+
+# Egress and s_axis_tready once more, from the clk port with no outside latency. The
+# sign-off budgets count from the mean register arrival; this shows what that reference
+# is worth at the ports.
+if {$::env(FLAT_MODE) eq "func"} {
+  set figures [open $out/figures.tsv a]
+  puts $figures "mean_arrival\t[format %.4f [mean_clock_arrival clk]]"
+  close $figures
+
+  set egress [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast}]
+  set ready [get_ports s_axis_tready]
+  set_output_delay -clock clk -max 415 $egress
+  set_output_delay -clock clk -min 0 $egress
+  set_output_delay -clock clk -max 330 $ready
+  set_output_delay -clock clk -min 0 $ready
+  foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -to [concat $egress $ready] -group_path_count 1 -format json > $out/port_clk_$check.json
+  }
+}

@@ -39,6 +39,10 @@ cp -r "$session" "$out/no_hold"
 rm "$out/no_hold/worst_hold.json"
 expect_failure flat_missing_report "missing file" python3 scripts/flat_timing.py --out "$out/flat.txt" "$out/no_hold"
 
+cp -r "$session" "$out/no_port_reference"
+rm "$out/no_port_reference/port_clk_setup.json"
+expect_failure flat_missing_port_reference "missing file" python3 scripts/flat_timing.py --out "$out/flat.txt" "$out/no_port_reference"
+
 # clock skew: one slice without registers
 cp -r "$session" "$out/no_registers"
 grep -v "^register	u_slice3/" "$session/arrivals.tsv" > "$out/no_registers/arrivals.tsv"
