@@ -71,6 +71,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
+   "+test=egress",
    "+test=sleep",
    "+test=chains",
    "+test=ingest",
@@ -79,7 +80,7 @@
    "+test=core_reset",
    "+test=backpressure",
    "+test=interleave",
-   "+test=random",
+   "+test=random +seed=3",
    "+test=resets"
   ]
  },

@@ -134,6 +134,8 @@ module pcc_top_tb;
   bit      sender_hold = 1'b0;
   int      bubble_percent = 0;
   longint  accepted_beats = 0;
+  longint  beat_wait = 0;
+  longint  longest_wait[SLICES];
 
   // egress
   pcc_tile expect_by_sensor[SLICES][$];
@@ -146,6 +148,8 @@ module pcc_top_tb;
   longint  tiles_done_by_sensor[SLICES];
   bit      previous_stalled = 1'b0;
   logic [150:0] previous_beat = '0;
+  longint  emission_start = 0;
+  longint  emission_cycles[string];
 
   // configuration for each sensor's next tile
   logic [3:0]  tile_shift[SLICES];
@@ -167,6 +171,7 @@ module pcc_top_tb;
       shadow_shift[s] = RESET_SHIFT;
       shadow_threshold[s] = RESET_THRESHOLD;
       tiles_done_by_sensor[s] = 0;
+      longest_wait[s] = 0;
       commit_pending[s] = 1'b0;
       commit_unknown[s] = 1'b0;
       active_shift[s] = RESET_SHIFT;
@@ -197,6 +202,7 @@ module pcc_top_tb;
   always @(negedge clk) begin
     if (!rst_n) begin
       driving = 1'b0;
+      beat_wait = 0;
       s_axis_tvalid <= 1'b0;
     end else if (!driving) begin
       s_axis_tvalid <= 1'b0;
@@ -252,8 +258,14 @@ module pcc_top_tb;
       if (driven_beat.last) begin
         tile.last_beat_cycle = cycle;
       end
+      if (beat_wait > longest_wait[tile.sensor]) begin
+        longest_wait[tile.sensor] = beat_wait;
+      end
+      beat_wait = 0;
       accepted_beats++;
       driving = 1'b0;
+    end else if (rst_n && driving && s_axis_tvalid === 1'b1) begin
+      beat_wait++;
     end
 
     if (checks_on) begin
@@ -286,6 +298,7 @@ module pcc_top_tb;
         end else begin
           out_tile = expect_by_sensor[m_axis_tdest][0];
           out_beat = 0;
+          emission_start = cycle;
         end
       end
       if (out_tile != null) begin
@@ -313,6 +326,7 @@ module pcc_top_tb;
         out_beat++;
         if (m_axis_tlast === 1'b1 || out_beat == tile.label_beats()) begin
           tile.done_cycle = cycle;
+          emission_cycles[tile.name] = cycle - emission_start + 1;
           done_tiles.push_back(tile);
           void'(expect_by_sensor[tile.sensor].pop_front());
           tiles_done_by_sensor[tile.sensor]++;
@@ -812,6 +826,27 @@ module pcc_top_tb;
     end
   endfunction
 
+  // signed coordinate of the low corner of a cell
+  function automatic int cell_base(int index, int size);
+    return (index >= 128 ? index - 256 : index) * size;
+  endfunction
+
+  // Cells 0 and 255 of the cell row (y, z) share a batch with filler cells between them, so
+  // the home at x = 0 comes the given number of homes before the home at x = 255. Only the
+  // own run of cell 255 joins its two points.
+  function automatic void add_wrapped_row(pcc_tile tile, int y, int z, int fillers);
+    int size;
+    size = tile.cell_size();
+    for (int i = 0; i < 6 - fillers; i++) begin
+      tile.add_point(size - 1 - i % 3, cell_base(y, size) + i / 3, cell_base(z, size));
+    end
+    for (int f = 1; f <= fillers; f++) begin
+      tile.add_point(cell_base(32 * f, size) + size / 2, cell_base(y, size), cell_base(z, size));
+    end
+    tile.add_point(-size, cell_base(y, size), cell_base(z, size) + 1);
+    tile.add_point(1 - size, cell_base(y, size), cell_base(z, size) + 1);
+  endfunction
+
   function automatic pcc_tile split_tile(string name, int sensor);
     pcc_tile tile;
     tile = new_tile(name, sensor);
@@ -869,11 +904,82 @@ module pcc_top_tb;
     end
   endtask
 
+  // a sheet of 512 points two units thick, dense enough that the reference finds one cluster
+  function automatic pcc_tile one_cluster_tile(string name, int sensor);
+    pcc_tile tile;
+    int size;
+    for (int tries = 0; tries < 8; tries++) begin
+      tile = new_tile(name, sensor);
+      size = tile.cell_size();
+      tile.add_patch(MAX_POINTS, pick(-60, 60) * size, pick(-60, 60) * size, pick(-20, 20) * size, 16 * size, 8 * size, 2);
+      tile.shuffle_points();
+      tile.find_clusters();
+      if (tile.clusters == 1) begin
+        break;
+      end
+    end
+    if (tile.clusters != 1 || tile.labels[MAX_POINTS - 1] !== {7'd127, 9'd0}) begin
+      fail($sformatf("no one-cluster tile drawn: %s", tile.summary()));
+    end
+    return tile;
+  endfunction
+
+  task automatic test_egress();
+    pcc_tile tiles[SLICES][$];
+    longint interval;
+    longint worst_interval;
+    longint emission;
+    longint worst_emission;
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        tiles[s].push_back(one_cluster_tile($sformatf("one_cluster_s%0d_t%0d", s, t), s));
+      end
+    end
+    note(tiles[0][0].summary());
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send_tile(tiles[s][t]);
+      end
+    end
+    wait_drained();
+
+    worst_interval = 0;
+    worst_emission = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      interval = tiles[s][1].done_cycle - tiles[s][0].done_cycle;
+      if (interval > worst_interval) begin
+        worst_interval = interval;
+      end
+      for (int t = 0; t < 2; t++) begin
+        emission = emission_cycles[tiles[s][t].name];
+        if (emission > worst_emission) begin
+          worst_emission = emission;
+        end
+      end
+      note($sformatf("slice %0d: last labels %0d cycles apart, emissions of %0d and %0d cycles", s, interval,
+                     emission_cycles[tiles[s][0].name], emission_cycles[tiles[s][1].name]));
+    end
+    $display("FIGURE one_cluster_interval_cycles %0d", worst_interval);
+    $display("FIGURE one_cluster_emission_cycles %0d", worst_emission);
+    if (worst_interval <= 0 || worst_emission <= 0) begin
+      fail($sformatf("no interval or emission measured (%0d, %0d cycles)", worst_interval, worst_emission));
+    end
+  endtask
+
+  // A tile for a sleeping slice is labelled within the cycle budget of a full tile (4,937),
+  // the label walks and read back (about 520) and seven tiles ahead of it in the collector
+  // (about 130 each). A beat waits at most for an entry of a full FIFO to drain (two cycles)
+  // and for its credit to return (about 14).
+  localparam int WAKE_LABEL_LIMIT = 6400;
+  localparam int WAKE_STALL_LIMIT = 16;
+
   task automatic test_sleep();
     pcc_tile tile;
+    pcc_tile wake_tiles[$];
     logic [31:0] value;
     bit ok;
     longint measured;
+    longint start;
 
     // one tile, then silence; status of every sleeping slice
     tile = random_tile("lone", 2, 40);
@@ -911,6 +1017,50 @@ module pcc_top_tb;
       if (!ok || value[4] !== 1'b0) begin
         fail($sformatf("STATUS read near the sleep point: answered %b, 0x%08h", ok, value));
       end
+    end
+
+    // tiles to sleeping slices while the others work, sent whole and then interleaved
+    wait_drained();
+    wait_cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 5; s++) begin
+        tile = random_tile($sformatf("busy%0d_s%0d", round, s), s, 200);
+        send_tile(tile);
+      end
+      wake_tiles.delete();
+      for (int s = 5; s < SLICES; s++) begin
+        wake_tiles.push_back(random_tile($sformatf("wake%0d_s%0d", round, s), s, 120));
+      end
+      while ((beat_queue.size() > 0 || driving) && !finished) begin
+        @(posedge clk);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        longest_wait[s] = 0;
+      end
+      if (round == 0) begin
+        foreach (wake_tiles[t]) begin
+          send_tile(wake_tiles[t]);
+        end
+      end else begin
+        send_interleaved(wake_tiles);
+      end
+      start = cycle;
+      while (wake_tiles[0].done_cycle < 0 && cycle - start < 2 * WAKE_LABEL_LIMIT && !finished) begin
+        @(posedge clk);
+      end
+      tile = wake_tiles[0];
+      if (tile.last_beat_cycle < 0 || tile.done_cycle < 0) begin
+        fail($sformatf("%s not taken or not labelled %0d cycles after it was queued", tile.name, cycle - start));
+        finish_bench();
+      end
+      check_limit($sformatf("%s taken", tile.name), tile.last_beat_cycle - tile.first_beat_cycle + 1,
+                  (round == 0 ? 2 : 3) * tile.beats.size() + 32);
+      check_limit($sformatf("%s labelled", tile.name), tile.done_cycle - tile.first_beat_cycle, WAKE_LABEL_LIMIT);
+      wait_drained();
+      for (int s = 5; s < SLICES; s++) begin
+        check_limit($sformatf("longest wait of a beat for slice %0d", s), longest_wait[s], WAKE_STALL_LIMIT);
+      end
+      wait_cycles(200);
     end
   endtask
 
@@ -955,6 +1105,20 @@ module pcc_top_tb;
       end
       tile.find_clusters();
       send_tile(tile);
+    end
+    wait_drained();
+
+    // rows wrapping from cell 255 to cell 0, with up to five homes between the two ends
+    for (int s = 0; s < SLICES; s++) begin
+      for (int half = 0; half < 2; half++) begin
+        tile = new_tile($sformatf("wrapped_rows%0d_s%0d", half, s), s);
+        for (int g = 0; g < (half == 0 ? 4 : 2); g++) begin
+          add_wrapped_row(tile, 128 * (g % 2) + 8 * pick(1, 12), 128 * (g / 2) + 8 * pick(1, 12), 4 * half + g);
+        end
+        tile.shuffle_points();
+        tile.find_clusters();
+        send_tile(tile);
+      end
     end
     wait_drained();
     configure(2, 4'd2, 34'd400);
@@ -1654,6 +1818,7 @@ module pcc_top_tb;
 
     case (test_name)
       "workload": test_workload();
+      "egress": test_egress();
       "sleep": test_sleep();
       "chains": test_chains();
       "ingest": test_ingest();
