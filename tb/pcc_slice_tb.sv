@@ -1042,6 +1042,8 @@ module pcc_slice_tb;
     wait_drained();
     check_tile_interval("ingest of one_digit", last_beat_cycle - tile.first_beat_cycle + 1, 256 + 24);
 
+    index_tiles();
+
     // early and late senders fill the input buffer at the tile boundary
     for (int lag = 1; lag <= 2; lag++) begin
       in_lag = lag;
@@ -1066,6 +1068,58 @@ module pcc_slice_tb;
     finish_tile(tile);
     wait_drained();
     bubble_percent = 0;
+  endtask
+
+  // Every join below runs through a run that the index holds past its own bucket word, so a
+  // run lost from the index splits a cluster. Slow tiles are allowed, only the labels are judged.
+  task automatic index_tiles();
+    pcc_tile tile;
+    int buckets[$];
+
+    // 256 pairs with eight front cells in each of 32 buckets
+    tile = new_tile("crowded_buckets");
+    for (int b = 0; b < 256; b += 16) begin
+      buckets.push_back(b);
+      buckets.push_back(b + 1);
+    end
+    tile.add_bucket_pairs(buckets, 8, 1);
+    send_index_tile(tile, 30000, 1'b1);
+
+    // one chain of about 35 words from word 124 of file 1, wrapping past the last word
+    tile = new_tile("long_chain");
+    buckets = '{249};
+    tile.add_bucket_pairs(buckets, 128, 1);
+    send_index_tile(tile, 200000, 1'b1);
+
+    // lone cells whose runs alternate between the files in key order
+    tile = new_tile("alternating_files");
+    tile.add_alternating_cells(MAX_POINTS, pick(0, 1 << 22));
+    send_index_tile(tile, 30000, 1'b0);
+  endtask
+
+  task automatic send_index_tile(pcc_tile tile, longint limit, bit joined);
+    int spilled;
+    int longest;
+    int joins;
+    int runs;
+    joins = 0;
+    tile.index_spills(spilled, longest);
+    runs = tile.spill_of.size();
+    for (int i = 0; i + 1 < tile.kept(); i += 2) begin
+      if (tile.points[i].x == tile.points[i + 1].x + 16'd1 && tile.spill_of[tile.key_of(i)] > 0) begin
+        joins++;
+      end
+    end
+    tile.shuffle_points();
+    tile.find_clusters();
+    note($sformatf("%s; %0d runs, %0d spilled, longest spill %0d words, %0d joins through a spilled run", tile.summary(), runs,
+                   spilled, longest, joins));
+    if (joined && joins == 0) begin
+      fail($sformatf("%s places no join in a spilled run", tile.name));
+    end
+    send_tile(tile);
+    wait_drained(limit);
+    note($sformatf("%s: %0d cycles from first beat to last label", tile.name, tile.done_cycle - tile.first_beat_cycle));
   endtask
 
   task automatic test_shapes();
@@ -1100,10 +1154,61 @@ module pcc_slice_tb;
       tile.shuffle_points();
       tile.find_clusters();
       note(tile.summary());
-      send_tile(tile);
-      wait_drained();
+      if (shape == 1) begin
+        cube_rate(tile);
+      end else begin
+        send_tile(tile);
+        wait_drained();
+      end
       note($sformatf("%s: %0d cycles from first beat to last label", tile.name, tile.done_cycle - tile.first_beat_cycle));
     end
+  endtask
+
+  // Lane use on the cube: the pair phase is timed by polling STATUS, and the interval by a
+  // second cube queued behind it. Both are printed only, the interval goal is judged elsewhere.
+  task automatic cube_rate(pcc_tile tile);
+    pcc_tile second;
+    logic [31:0] value;
+    bit ok;
+    int lanes;
+    int polls;
+    longint first_poll;
+    longint pair_start;
+    longint pair_end;
+    longint interval;
+
+    read_register(REG_ID, value, ok);
+    lanes = value[7:0];
+    second = new_tile("cube_5x5x5_second");
+    second.add_cells(5, 5, 5, 4, -2 * tile.cell_size(), -2 * tile.cell_size(), -2 * tile.cell_size());
+    second.shuffle_points();
+    second.find_clusters();
+    send_tile(tile);
+    send_tile(second);
+    polls = 0;
+    first_poll = cycle;
+    pair_start = -1;
+    pair_end = -1;
+    while (pair_end < 0 && cycle - first_poll < 30000) begin
+      read_register(REG_STATUS, value, ok);
+      polls++;
+      if (ok && value[3:0] inside {4'd5, 4'd6} && pair_start < 0) begin
+        pair_start = cycle;
+      end else if (ok && pair_start >= 0 && !(value[3:0] inside {4'd5, 4'd6})) begin
+        pair_end = cycle;
+      end
+    end
+    if (pair_end < 0) begin
+      fail($sformatf("%s: phases 5 and 6 not seen in STATUS", tile.name));
+    end else begin
+      note($sformatf("%s: %0d candidate pairs, phases 5 and 6 seen for %0d cycles (STATUS read every %0d cycles), %0.3f pairs per lane and cycle",
+                     tile.name, tile.candidates, pair_end - pair_start, (cycle - first_poll) / polls,
+                     real'(tile.candidates) / (lanes * (pair_end - pair_start))));
+    end
+    wait_drained();
+    interval = second.done_cycle - tile.done_cycle;
+    note($sformatf("%s: %0d candidate pairs, interval %0d cycles behind the first cube at %0d lanes, %0.3f pairs per lane and cycle",
+                   second.name, second.candidates, interval, lanes, real'(second.candidates) / (lanes * interval)));
   endtask
 
   function automatic pcc_tile split_tile(string name);
@@ -1288,6 +1393,82 @@ module pcc_slice_tb;
     expect_read(REG_ERROR, 32'h0, 32'h3, "ERROR after the read that returned it");
     note($sformatf("overlapping request answered with kind %0d (%0d passed on untaken); %0d foreign frames passed", second.kind,
                    forwarded_refusals, foreign_frames));
+
+    commit_during_tile();
+  endtask
+
+  // a commit written while a tile is clustered waits for the next tile start
+  task automatic commit_during_tile();
+    pcc_tile tile;
+    pcc_tile next;
+    pcc_tile other;
+    logic [31:0] value;
+    bit ok;
+    logic [3:0] old_shift;
+    logic [33:0] old_threshold;
+    logic [33:0] threshold = 34'd10000;
+    string expected;
+
+    old_shift = tile_shift;
+    old_threshold = tile_threshold;
+    tile = workload_tile("clustered_under_commit", 0, old_shift, old_threshold);
+    send_tile(tile);
+    while (tile.last_beat_cycle < 0) begin
+      @(posedge clk);
+    end
+    read_register(REG_STATUS, value, ok);
+    if (!ok || value[3:0] == 4'd0) begin
+      fail($sformatf("STATUS 0x%08h after the last beat of a 512-point tile", value));
+    end
+    note($sformatf("commit sequence starts in phase %0d", value[3:0]));
+
+    // shift 6 and threshold 10000 committed, then shift 7 written before the next tile
+    expect_write(REG_SHIFT, 32'd6, 1'b0, "SHIFT while a tile is clustered");
+    expect_write(REG_THRESHOLD_LO, threshold[31:0], 1'b0, "THRESHOLD_LO while a tile is clustered");
+    expect_write(REG_THRESHOLD_HI, 32'(threshold[33:32]), 1'b0, "THRESHOLD_HI while a tile is clustered");
+    write_commit();
+    expect_write(REG_SHIFT, 32'd7, 1'b1, "SHIFT after COMMIT, before the next tile starts");
+    expect_read(REG_COMMIT, 32'h1, 32'h1, "COMMIT while the tile is clustered");
+    check_shadow(4'd6, threshold);
+    check_active(old_shift, old_threshold);
+    if (tile.done_cycle >= 0) begin
+      fail("the clustered tile left before the commit sequence ended");
+    end
+
+    // a pair joined at shift 7 only, and a pair joined at threshold 10000 only
+    next = new_tile("after_commit_while_clustered");
+    next.add_point(0, 0, 0);
+    next.add_point(50, 0, 0);
+    next.add_point(60, 1000, 0);
+    next.add_point(140, 1000, 0);
+    next.add_box(60, -3000, -3000, 0, 400, 400, 100);
+    next.shuffle_points();
+    next.find_clusters();
+    expected = "";
+    foreach (next.labels[i]) begin
+      expected = {expected, $sformatf("%04h", next.labels[i])};
+    end
+    for (int k = 0; k < 2; k++) begin
+      string seen;
+      other = new("other", 0, k == 0 ? 4'd7 : old_shift, k == 0 ? threshold : old_threshold);
+      other.points = next.points;
+      other.find_clusters();
+      seen = "";
+      foreach (other.labels[i]) begin
+        seen = {seen, $sformatf("%04h", other.labels[i])};
+      end
+      if (seen == expected) begin
+        fail($sformatf("tile after the commit has the same labels at shift %0d threshold %0d", other.shift, other.threshold));
+      end
+    end
+    send_tile(next);
+    wait_drained();
+    expect_read(REG_COMMIT, 32'h0, 32'h1, "COMMIT after the next tile started");
+    check_active(4'd6, threshold);
+    check_shadow(4'd6, threshold);
+    expect_write(REG_SHIFT, 32'd7, 1'b0, "SHIFT once the commit has applied");
+    expect_read(REG_SHIFT, 32'd7, 32'hF, "SHIFT once the commit has applied");
+    configure(RESET_SHIFT, RESET_THRESHOLD);
   endtask
 
   // two requests with one empty slot between them, the second normally refused

@@ -175,6 +175,7 @@ package pcc_tb_pkg;
     logic [195:0] beats[$];
     int          candidates;
     int          close_pairs;
+    int          spill_of[int];
     int          clusters;
     int          largest;
     longint      first_beat_cycle;
@@ -352,6 +353,105 @@ package pcc_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // pairs one unit apart across a low x face on a lattice of cells three apart, so that no two
+    // pairs are candidates; the front cells go to the chosen buckets, per_bucket to each
+    function void add_bucket_pairs(int buckets[$], int per_bucket, int z0);
+      int size;
+      int placed[int];
+      int total;
+      int bucket;
+      int v;
+      size = cell_size();
+      total = 0;
+      foreach (buckets[k]) begin
+        placed[buckets[k]] = 0;
+      end
+      for (int z = z0; z < 256 && total < buckets.size() * per_bucket; z += 3) begin
+        for (int y = 1; y < 256 && total < buckets.size() * per_bucket; y += 3) begin
+          for (int x = 1; x < 256 && total < buckets.size() * per_bucket; x += 3) begin
+            bucket = run_bucket(x, y, z);
+            if (placed.exists(bucket) && placed[bucket] < per_bucket) begin
+              v = y * size + pick(0, size - 1);
+              add_point(x * size, v, z * size);
+              add_point(x * size - 1, v, z * size);
+              placed[bucket]++;
+              total++;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // one point in each of count cells, taken in key order, whose buckets alternate between the
+    // register files, so that both insert queues of the run scan take a run in every cycle
+    function void add_alternating_cells(int count, int base_key);
+      logic [23:0] key;
+      logic [7:0] axis[3];
+      int size;
+      int file;
+      size = cell_size();
+      file = 0;
+      for (int k = base_key; k < base_key + (1 << 20) && count > 0; k++) begin
+        key = 24'(k);
+        for (int b = 0; b < 8; b++) begin
+          for (int a = 0; a < 3; a++) begin
+            axis[a][b] = key[3 * b + a];
+          end
+        end
+        if ((run_bucket(axis[0], axis[1], axis[2]) & 1) == file) begin
+          add_point(axis[0] * size + pick(0, size - 1), axis[1] * size + pick(0, size - 1), axis[2] * size + pick(0, size - 1));
+          file = 1 - file;
+          count--;
+        end
+      end
+    endfunction
+
+    // the run index as the interface specification fills it: runs in key order, each into the
+    // first free field of its bucket or of the next words of the same file
+    function void index_spills(output int spilled, output int longest);
+      int keys[$];
+      int fill[2][128];
+      logic [7:0] bucket;
+      int file;
+      int word;
+      int steps;
+      spilled = 0;
+      longest = 0;
+      spill_of.delete();
+      for (int i = 0; i < kept(); i++) begin
+        keys.push_back(key_of(i));
+      end
+      keys.sort();
+      keys = keys.unique();
+      foreach (fill[f, w]) begin
+        fill[f][w] = 0;
+      end
+      foreach (keys[r]) begin
+        for (int i = 0; i < 8; i++) begin
+          bucket[i] = ^(24'(keys[r]) & pcc_pkg::RUN_HASH_MASK[i]);
+        end
+        file = bucket[0];
+        word = bucket[7:1];
+        steps = 0;
+        while (fill[file][word] == 4 && steps < 128) begin
+          word = (word + 1) % 128;
+          steps++;
+        end
+        fill[file][word]++;
+        spill_of[keys[r]] = steps;
+        if (steps > 0) begin
+          spilled++;
+        end
+        if (steps > longest) begin
+          longest = steps;
+        end
+      end
+    endfunction
+
+    function int key_of(int i);
+      return int'(pcc_pkg::morton(8'(cell_of(points[i].x, shift)), 8'(cell_of(points[i].y, shift)), 8'(cell_of(points[i].z, shift))));
     endfunction
 
     // close pairs one unit apart across a cell face, each pair in cells of its own, so that
