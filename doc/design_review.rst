@@ -195,3 +195,62 @@ open.
        full table only replays. The union protocol gives 5 and 8 cycles.
      - Murphi run union_pipeline (both latencies); ``pcc_union_tb``
        (``union_latency_cycles`` and ``union_latency_same_bank_cycles``)
+
+Second review
+-------------
+
+A second reading of the architecture gave six more cases (S1 to S6). Each was
+run on the design as it stands. Only S4 holds, and it is the open tile-interval
+goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - id
+     - case
+     - outcome
+     - run
+   * - S1
+     - Runs that find their hash bucket full are lost from the run index, so
+       joins through them are missed.
+     - Already handled. A full bucket spills to the next word, as the
+       interface specification fixes, and lookups probe to the tile's longest
+       spill. Labels equal the reference.
+     - slice ingest: 512 runs with 333 spilled (188 joins through them,
+       10,312 cycles), and one chain of 229 spilled runs over 34 words
+       (15,562 cycles)
+   * - S2
+     - Emission of a one-cluster tile takes 767 parent reads, and the
+       collector serializes eight such tiles past 5,000 cycles.
+     - Wrong for this design. The label unit keeps known roots, so a point
+       needs one read. Emission of a 512-point tile takes 123 cycles at
+       ``m_axis``.
+     - top egress: largest interval 5,440 cycles, inside the open goal
+   * - S3
+     - A shadow write between ``COMMIT`` and the next tile start changes the
+       committed set.
+     - Already handled. Shadow writes end in an error response while a commit
+       is pending, and the next tile uses the committed pair.
+     - slice registers, with a tile being clustered
+   * - S4
+     - One candidate stream for eight lanes cannot reach 0.75 tests per lane
+       per cycle.
+     - Still open, listed as the tile-interval goal. The cube of 17,326
+       pairs ran at 0.528 pairs per lane per cycle in the pairing phases
+       (4,101 cycles). Two streams on disjoint lanes are not built.
+     - slice shapes (printed notes)
+   * - S5
+     - A sleeping slice lowers ``in_ready``, so the top never sends the beat
+       that would wake it.
+     - Already handled. ``in_ready`` stays high through sleep, and a beat on
+       ``in_valid`` opens the root gate in its own cycle.
+     - top sleep: tiles to sleeping slices beside busy ones, taken in 43 and
+       88 cycles, longest beat wait 7 cycles
+   * - S6
+     - About 600 ps of insertion leaves no time for the top's output delays.
+     - Wrong against the sign-off limits, which count port budgets from the
+       mean register arrival. The specification now states that reference
+       and the integrator's duty that goes with it.
+     - flat timing: from the ``clk`` port, egress setup -246.3 ps at SS
+       (mean arrival 458.4 ps)

@@ -17,19 +17,21 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.8 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Two rows of cuts at most, because the stack's M6 pads take the height of the via and
+# M6 may be at most 0.64 um wide across its direction.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
 # Their M6 supply straps run along x like the M8 straps, so a direct M6 to M8 via would
-# lie along the whole slice and close M7 to vertical wires there. Wide M7 straps across
-# them carry the connection instead, and leave about 3 um in 10 for signals. The drop
-# analysis of sign-off draws each slice's current at its middle, so one VDD and VSS pair
-# is centered on it. With 0.544 um straps every 20 um the drop was 4.1% (VDD) and 4.8%
-# (VSS) against 1.4%.
+# lie along the whole slice and close M7 to vertical wires there. M7 straps across them
+# carry the connection instead. A single wide strap breaks the M7 width limit of
+# 0.64 um, so VDD and VSS alternate in 0.544 um straps with 0.544 um between them, which
+# leaves half of M7 over the slices for signals. With 0.544 um straps every 20 um the
+# drop was 4.1% (VDD) and 4.8% (VSS) against 1.4%.
 define_pdn_grid -name slices -macro -cells {pcc_slice} -halo {0 0 0 0} -voltage_domains CORE
 set slice_width [expr {[[[ord::get_db] findMaster pcc_slice] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set strap_offset [expr {fmod($slice_width / 2 - 0.272 - 1.6, 10.0)}]
-add_pdn_stripe -grid slices -layer M7 -width 3.2 -spacing 0.544 -pitch 10.0 -offset $strap_offset
+set strap_offset [expr {fmod($slice_width / 2 - 0.544, 2.176)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset $strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.34 0.08}
