@@ -194,3 +194,34 @@ Port buffering in global placement put 294 input buffers in this build against 2
 the one before, and left ``s_axis_tvalid`` driving its five gates from the port. The
 flow does not yet check that every input has its buffer. Not checked on this layout:
 drc, gatesim, levels, goals and record.
+
+Third whole run
+---------------
+
+``signoff run signoff/pcc_top.toml -j 8 --record`` on the layout of commit c4f458f
+(port buffer hook, grid of 3b2e3b9, slice assertions that wait for the first reset).
+It took 2 hours 24 minutes, most of it in drc on 548 of the die's 2,736 windows.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1170 s
+    PASS  slack        45 of 45 items passed, 1195 s
+    FAIL  gatesim      22 of 23 items passed, 2410 s
+            fail pending/*: nothing fails under the pending row pcc_top:gatesim:*: remove the row
+    PASS  ir           2 of 2 items passed, 2625 s
+    OPEN  mutants      1 of 2 items passed, 3860 s
+    FAIL  drc          3 of 5 items passed, 8639 s
+            fail rule/M6.W.2: 650 of 'Max. vertical width of M6 : 640nm' at (12.37, 169.28) ...
+            fail rule/M7.W.2: 249 of 'Max. horizontal width of M7 : 640nm' at (27.76, 84.21) ...
+
+Every gate-level run passed, and the pending row was removed after the run. The drop
+of 0.50% (VDD) and 0.53% (VSS) left out the slices' power, because no slice run with a
+power figure stood under build/signoff on this machine; the run before, with 8 x
+77.3 mW of slices, read 1.28% and 1.16%.
+
+The M6 markers lie on the pads of the M5 to M8 via stacks in the spine, which took the
+1.6 um height of the M8 straps, and the M7 markers on the 3.2 um straps over the slices.
+Commit 1b7cd7b limits those stacks to two rows of cuts and replaces the wide straps by
+alternating VDD and VSS straps of 0.544 um with 0.544 um gaps. On the rebuilt layout the
+widest supply shape is 0.288 um on M6 and 0.544 um on M7 (read from the database). Drc
+and IR drop were not run again on it.
