@@ -1,7 +1,7 @@
 # Equivalence of a saved stage's netlist with the RTL, in two proofs:
-#   eqcheck-layout   the stage's netlist against the synthesized one, register by register
-#   eqcheck-rtl      the synthesized netlist against the RTL, guided by synthesis' stages
-# make -f flow/flow.mk eqcheck LEVEL=pcc_slice [STAGE=3_place] runs both. flow/flow.mk
+#   equivalence-layout   the stage's netlist against the synthesized one, register by register
+#   equivalence-rtl  the synthesized netlist against the RTL, guided by synthesis' stages
+# make -f flow/flow.mk equivalence LEVEL=pcc_slice [STAGE=3_place] runs both. flow/flow.mk
 # includes this file at its end. The checker refuses inputs behind a symbolic link
 # (build/ is one) and inputs in its working folder, so it runs in the real folder with
 # the inputs one level below.
@@ -16,8 +16,8 @@ comma := ,
 space := $(empty) $(empty)
 EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
-.PHONY: eqcheck eqcheck-layout eqcheck-rtl equivalence-inputs
-eqcheck: eqcheck-layout eqcheck-rtl
+.PHONY: equivalence equivalence-layout equivalence-rtl equivalence-inputs
+equivalence: equivalence-layout equivalence-rtl
 
 equivalence-inputs: $(MISSING_STAGE)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/syn
@@ -38,7 +38,7 @@ equivalence-inputs: $(MISSING_STAGE)
 # chains add readers to the flops that launch crossings (their scan inputs, unused while
 # scan_en is low), which the control rule takes for new hazards, so it is off here as in
 # the proof against the RTL.
-eqcheck-layout: equivalence-inputs
+equivalence-layout: equivalence-inputs
 	( echo "input_paths: ['net/syn.v', 'net/net.v']"; \
 	  echo "verilog_design1_top: '$(LEVEL)'"; \
 	  echo "verilog_design2_top: '$(LEVEL)'"; \
@@ -57,9 +57,9 @@ eqcheck-layout: equivalence-inputs
 # The checker finds the register relation of the slice only by way of the stages that
 # synthesis writes into its hints folder (a guide line in hints.lec), so a netlist from
 # a synthesis without them is refused here rather than left undecided after the budget.
-eqcheck-rtl: equivalence-inputs
+equivalence-rtl: equivalence-inputs
 	@grep -q '^guide ' $(EQUIV_DIR)/hints/hints.lec || \
-	  { echo "eqcheck-rtl: $(FLOW_RESULTS)/1_2_hints holds no stages; synthesize $(LEVEL) again"; exit 1; }
+	  { echo "equivalence-rtl: $(FLOW_RESULTS)/1_2_hints holds no stages; synthesize $(LEVEL) again"; exit 1; }
 	$(SYNTH_EXE) ref --top $(LEVEL) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach box,$(LEVEL_BLACKBOXES),--blackbox $(box)) $(foreach p,$(LEVEL_PARAMETERS),-G $(p)) \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
