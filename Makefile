@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants place route final handoff early eqcheck check-floorplan xcheck scan-shift model signoff clean
+.PHONY: test ci lock bench mutants place route final handoff early equivalence check-floorplan xcheck scan-shift model signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -38,8 +38,8 @@ handoff:
 early:
 	for level in $(LEVELS); do bash scripts/early.sh $$level || exit 1; done
 
-eqcheck:
-	$(FLOW) eqcheck LEVEL=pcc_slice
+equivalence:
+	for level in $(LEVELS); do $(FLOW) equivalence LEVEL=$$level STAGE=6_final || exit 1; done
 
 check-floorplan:
 	for level in $(LEVELS); do $(FLOW) check-floorplan LEVEL=$$level STAGE=6_final || exit 1; done

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Checks that every landing must pass. Three tracks run side by side: the function
-# checks and mutants of each level, and the layout of both levels with the checks on
+# checks, coverage and mutants of each level, and the layout of both levels with the checks on
 # it. Each step prints PASS or FAIL; the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -43,6 +43,7 @@ flow() {
 function_track() {
   local level=$1
   step "$level-function" signoff_only "$level" lock,design,bench,goals function
+  step "$level-coverage" signoff_only "$level" coverage coverage
   step "$level-mutants" signoff_only "$level" mutants mutants
 }
 
@@ -51,7 +52,7 @@ layout_track() {
   step pcc_slice-early bash scripts/early.sh pcc_slice
   step pcc_slice-slack bash scripts/slack.sh pcc_slice 6_final
   step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice STAGE=6_final
-  step pcc_slice-eqcheck flow eqcheck LEVEL=pcc_slice STAGE=6_final
+  step pcc_slice-equivalence flow equivalence LEVEL=pcc_slice STAGE=6_final
   step pcc_slice-scan bash scripts/scan_shift.sh pcc_slice
   step pcc_slice-xcheck bash scripts/xcheck.sh pcc_slice synth
 
@@ -59,7 +60,7 @@ layout_track() {
   step pcc_top-early bash scripts/early.sh pcc_top
   step pcc_top-slack bash scripts/slack.sh pcc_top 6_final
   step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top STAGE=6_final
-  step pcc_top-eqcheck flow eqcheck LEVEL=pcc_top STAGE=6_final
+  step pcc_top-equivalence flow equivalence LEVEL=pcc_top STAGE=6_final
   step pcc_top-scan bash scripts/scan_shift.sh pcc_top
   step pcc_top-xcheck bash scripts/xcheck.sh pcc_top synth
 }
@@ -76,4 +77,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(grep -l "^FAIL" build/ci/*.status | xargs -n1 basename | sed 's/.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
