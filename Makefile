@@ -31,9 +31,10 @@ final:
 	$(FLOW) final LEVEL=pcc_slice
 	$(FLOW) final LEVEL=pcc_top
 
-# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the slice
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each level
 handoff:
 	$(FLOW) handoff LEVEL=pcc_slice
+	$(FLOW) handoff LEVEL=pcc_top
 
 early:
 	for level in $(LEVELS); do bash scripts/early.sh $$level || exit 1; done

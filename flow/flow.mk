@@ -49,6 +49,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 ifeq ($(LEVEL),pcc_top)
 SLICE_VIEWS := $(FLOW_REPO)/build/flow/pcc_slice/views
 LEVEL_LIBS := $(SLICE_VIEWS)/pcc_slice_slow.lib
+$(foreach corner,slow fast typ,$(eval LEVEL_LIBS_$(corner) := $(SLICE_VIEWS)/pcc_slice_$(corner).lib))
 LEVEL_LEFS := $(SLICE_VIEWS)/pcc_slice.lef
 LEVEL_BLACKBOXES := pcc_slice
 LEVEL_PARAMETERS :=
@@ -56,6 +57,7 @@ $(LEVEL_LIBS) $(LEVEL_LEFS):
 	$(MAKE) -f $(FLOW_REPO)/flow/flow.mk views LEVEL=pcc_slice
 else
 LEVEL_LIBS := $(MACRO_LIBS)
+$(foreach corner,slow fast typ,$(eval LEVEL_LIBS_$(corner) := $(MACRO_LIBS)))
 LEVEL_LEFS := $(MACRO_LEFS)
 LEVEL_BLACKBOXES :=
 LEVEL_PARAMETERS := LANES=$(LANES)
@@ -169,7 +171,7 @@ TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VIEW_ODB := $(FLOW_RESULTS)/$(VIEW_STAGE).odb
 view_session = env -u FLOW_TEST_PORTS_FREE VIEW_ODB=$(VIEW_ODB) VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_WIRES=$(VIEW_WIRES) \
   VIEW_NAME=$(LEVEL)_$(1) VIEW_LIB=$(VIEW_DIR)/$(LEVEL)_$(1).lib VIEW_SPEF=$(VIEW_DIR)/$(LEVEL)_$(1).spef \
-  VIEW_LIBS='$(2) $(LEVEL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  VIEW_LIBS='$(2) $(LEVEL_LIBS_$(1))' PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
   $(PNR_EXE) -exit $(FLOW_REPO)/flow/common/write_views.tcl > $(FLOW_LOGS)/views_$(1).log 2>&1
 views: $(if $(wildcard $(VIEW_ODB)),,$(VIEW_ODB))
 	mkdir -p $(VIEW_DIR)
