@@ -165,3 +165,27 @@ run with ``--record``, whose figures are in ``runs/signoff.csv``::
 
 The mutant row was added to the pending list after this run; with it the run's
 verdict would be OPEN. The DRC check ran on 54 of the die's 270 windows.
+
+Whole run with the review benches
+---------------------------------
+
+The same layout (RTL 81e8fe3, layout scripts of 38f8bcc, which changed nothing in the
+slice's database) had a whole run with ``--record`` on the bench of 7a7b2c1, with
+six cores::
+
+    PASS  slack        35 of 35 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+            control: 75 % (at least 70), 15 of 20 caught (3 others proved equivalent)
+    OPEN  goals        0 of 1 items passed
+            fail bench_tile_cycles: 6159 (at most 5000)
+    SIGNOFF OPEN pcc_slice (not signed off): 27 passed; open: goals
+
+Every check but the tile-interval goal passes. The figures equal those of the run
+above (setup +22.0 ps at SS, hold +9.5 ps at FF, drop 0.331% on VDD and 0.341% on
+VSS, 77.3 mW), so ``runs/signoff.csv`` did not change. Coverage was 99.6% of lines
+and 98.9% of branches. This run is the slice power that the top's drop analysis
+takes for its eight slices.
