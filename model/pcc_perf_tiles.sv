@@ -139,6 +139,16 @@ module pcc_perf_tiles;
     shuffle();
   endfunction
 
+  // the slice bench's workload: 512 points uniform over a block of cells
+  function automatic void make_block(input int size_x, input int size_y, input int size_z);
+    count = 0;
+    shift = 4;
+    threshold = 256;
+    for (int p = 0; p < POINTS; p++) begin
+      add_random(1600, 16 * size_x, 960, 16 * size_y, 320, 16 * size_z);
+    end
+  endfunction
+
   // plain connected components over every close candidate pair
   function automatic bit neighbor_axis(input logic signed [15:0] a, input logic signed [15:0] b);
     logic signed [15:0] sa;
@@ -257,6 +267,9 @@ module pcc_perf_tiles;
                real'(model.tests) / real'(model.lanes * model.streamed), model.batch_entry_first[model.batches]);
       $display("  replays with the table full %0d dual-issue bound %0d cycles, structural %0.3f", model.replays_full,
                model.dual_bound, real'(model.tests) / real'(model.lanes * model.dual_bound));
+      $display("  streamed %0d, %0d of them by the second stream, in %0d cycles, queue stalls %0d, deepest read queue %0d, hint writes %0d dropped %0d",
+               model.streamed, model.side_streamed, model.issue_cycles, model.stall_queue, model.queue_peak, model.hints_written,
+               model.hints_dropped);
       $display("  links %0d forwards %0d reads skipped %0d writes skipped %0d halving dropped %0d hints %0d dropped %0d",
                model.links, model.forwards, model.reads_skipped, model.writes_skipped, model.halves_dropped,
                model.hints_written, model.hints_dropped);
@@ -400,6 +413,16 @@ module pcc_perf_tiles;
     figure("runs-8", lanes);
     make_runs(12, 24, 2);
     figure("runs-12", lanes);
+    if ($test$plusargs("blocks")) begin
+      make_block(9, 4, 4);
+      figure("block-944", lanes);
+      make_block(6, 6, 4);
+      figure("block-664", lanes);
+      make_block(12, 4, 3);
+      figure("block-1243", lanes);
+      make_block(6, 5, 5);
+      figure("block-655", lanes);
+    end
   endfunction
 
   initial begin
@@ -456,6 +479,25 @@ module pcc_perf_tiles;
     end
     if ($test$plusargs("perrun")) begin
       model.per_run_batches = 1'b1;
+    end
+    if ($test$plusargs("dual")) begin
+      model.dual_issue = 1'b1;
+    end
+    if ($test$plusargs("sortbuilt")) begin
+      model.sort_as_built = 1'b1;
+    end
+    if ($test$plusargs("sortskip")) begin
+      model.sort_as_built = 1'b1;
+      model.sort_skip = 1'b1;
+    end
+    if ($value$plusargs("ahead=%d", lanes)) begin
+      model.lookup_ahead = lanes;
+    end
+    if ($value$plusargs("groups=%d", lanes)) begin
+      model.group_queue = lanes;
+    end
+    if ($value$plusargs("queue=%d", lanes)) begin
+      model.read_queue = lanes;
     end
     if ($test$plusargs("onerequest")) begin
       model.one_request = 1'b1;

@@ -133,6 +133,12 @@ package pcc_slice_ref;
     bit bounded_lookup;
     bit trace;
     bit one_request;
+    bit dual_issue;
+    bit sort_as_built;
+    bit sort_skip;
+    int read_queue;
+    int group_queue;
+    int lookup_ahead;
     int lane_stages;
     int lane_buffers;
     int hint_depth;
@@ -197,6 +203,11 @@ package pcc_slice_ref;
     int batches;
     int streamed;
     int dual_bound;
+    int side_streamed;
+    int issue_cycles;
+    int key_backlog_add [2];
+    int stall_queue;
+    int queue_peak;
     int home_runs;
     int insert_stalls;
     int bucket_peak;
@@ -237,6 +248,8 @@ package pcc_slice_ref;
     int entry_from [MAX_ENTRIES];
     int entry_to [MAX_ENTRIES];
     logic [MAX_LANES-1:0] entry_mask [MAX_ENTRIES];
+    logic [MAX_LANES-1:0] entry_lanes [MAX_ENTRIES];
+    bit entry_taken [MAX_ENTRIES];
 
     // union-find memory
     int parent [POINTS];
@@ -288,6 +301,12 @@ package pcc_slice_ref;
       bounded_lookup = 1'b1;
       trace = 1'b0;
       one_request = 1'b0;
+      dual_issue = 1'b0;
+      sort_as_built = 1'b0;
+      sort_skip = 1'b0;
+      read_queue = 4;
+      group_queue = 0;
+      lookup_ahead = 1;
       lane_stages = 4;
       lane_buffers = 3;
       hint_depth = 8;
@@ -353,6 +372,41 @@ package pcc_slice_ref;
       cycles_ingest = (count + 1) / 2;
       cycles_prefix = 3 * PREFIX_CYCLES;
       cycles_scatter = 3 * count;
+
+      // the RTL's sort as the unit bench measures it at 512 points
+      if (sort_as_built && count > 0) begin
+        bit one_value;
+        one_value = 1'b1;
+        for (int i = 1; i < count; i++) begin
+          if (key[i][23:16] != key[0][23:16]) begin
+            one_value = 1'b0;
+          end
+        end
+        cycles_ingest = (count + 1) / 2 + 4;
+        cycles_prefix = 0;
+        cycles_scatter = one_value ? 1421 : 1772;
+
+        // planned: the sort's digits taken from cells moved so that the first point sits at
+        // (32, 16, 16), and a third pass of one value skipped, with the keys left in buffer A
+        if (sort_skip) begin
+          logic [7:0] base [3];
+          logic [23:0] moved;
+          logic [7:0] third;
+          base[0] = quantize(px[0]) - 8'd32;
+          base[1] = quantize(py[0]) - 8'd16;
+          base[2] = quantize(pz[0]) - 8'd16;
+          one_value = 1'b1;
+          for (int i = 0; i < count; i++) begin
+            moved = morton(quantize(px[i]) - base[0], quantize(py[i]) - base[1], quantize(pz[i]) - base[2]);
+            if (i == 0) begin
+              third = moved[23:16];
+            end else if (moved[23:16] != third) begin
+              one_value = 1'b0;
+            end
+          end
+          cycles_scatter = one_value ? 1229 : 1772;
+        end
+      end
     endfunction
 
     // probe chain of one key: the buckets read until a free field is seen
@@ -720,6 +774,8 @@ package pcc_slice_ref;
           partial_length = 0;
           partial_peak = 0;
           for (int e = batch_entry_first[batches]; e < entries; e++) begin
+            entry_taken[e] = 1'b0;
+            entry_lanes[e] = '0;
             if (entry_to[e] <= entry_from[e]) begin
               continue;
             end
@@ -729,6 +785,7 @@ package pcc_slice_ref;
                 lanes_used[p - first] = 1'b1;
               end
             end
+            entry_lanes[e] = lanes_used;
             if (lanes_used == MAX_LANES'((1 << (last - first + 1)) - 1)) begin
               full_length += entry_to[e] - entry_from[e];
             end else begin
@@ -1326,21 +1383,118 @@ package pcc_slice_ref;
       return n;
     endfunction
 
-    // the lookup works one batch ahead: seven probe slots a home run, then the confirm pipeline
+    // the lookup works one batch ahead (or more): seven probe slots a home run, then the confirm pipeline
     function automatic int lookup_window(input int b);
       int opened;
       opened = 0;
-      if (b > 0) begin
-        opened = batch_start[b-1] < 0 ? HORIZON : batch_start[b-1];
+      if (b >= lookup_ahead) begin
+        opened = batch_start[b - lookup_ahead] < 0 ? HORIZON : batch_start[b - lookup_ahead];
       end
       return opened + 7 * batch_homes[b] + 6;
+    endfunction
+
+    // two streams over the runs of one batch, each on a run whose lanes the other's run leaves free
+    function automatic void dual_issue_step(input int t, input bit queue_full, inout bit streamed_all, inout int issue_batch,
+                                            inout int stream_entry [2], inout int stream_position [2],
+                                            inout stage_t main_stage, inout stage_t side_stage);
+      int buffer;
+      int other;
+      bit left;
+      bit issued;
+      logic [MAX_LANES-1:0] busy_lanes;
+
+      // a batch is over once every run of it is taken and both streams have finished theirs
+      while (!streamed_all && stream_entry[0] < 0 && stream_entry[1] < 0) begin
+        left = 1'b0;
+        for (int e = batch_entry_first[issue_batch]; e < batch_entry_first[issue_batch + 1]; e++) begin
+          if (!entry_taken[e] && entry_to[e] > entry_from[e]) begin
+            left = 1'b1;
+          end
+        end
+        if (left) begin
+          break;
+        end
+        if (batch_start[issue_batch] < 0) begin
+          if (bounded_lookup && t < lookup_window(issue_batch)) begin
+            break;
+          end
+          batch_start[issue_batch] = t;
+        end
+        issue_batch++;
+        if (issue_batch >= batches) begin
+          streamed_all = 1'b1;
+        end
+      end
+      if (streamed_all) begin
+        return;
+      end
+
+      buffer = issue_batch % lane_buffers;
+      if (t < batch_ready[issue_batch] || (bounded_lookup && t < lookup_window(issue_batch))) begin
+        stall_lookup++;
+        return;
+      end
+      if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
+        stall_load++;
+        return;
+      end
+      if (queue_full) begin
+        stall_queue++;
+        return;
+      end
+
+      issued = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        other = 1 - s;
+        if (stream_entry[s] < 0) begin
+          busy_lanes = stream_entry[other] >= 0 ? entry_lanes[stream_entry[other]] : '0;
+          for (int e = batch_entry_first[issue_batch]; e < batch_entry_first[issue_batch + 1]; e++) begin
+            if (!entry_taken[e] && entry_to[e] > entry_from[e] && (entry_lanes[e] & busy_lanes) == '0) begin
+              stream_entry[s] = e;
+              stream_position[s] = entry_from[e];
+              entry_taken[e] = 1'b1;
+              break;
+            end
+          end
+        end
+        if (stream_entry[s] >= 0) begin
+          if (s == 0) begin
+            main_stage = '{valid: 1'b1, batch: issue_batch, position: stream_position[s], candidate: stream_entry[s], hint: 0};
+          end else begin
+            side_stage = '{valid: 1'b1, batch: issue_batch, position: stream_position[s], candidate: stream_entry[s], hint: 0};
+            side_streamed++;
+          end
+          issued = 1'b1;
+          key_backlog_add[stream_position[s] & 1]++;
+          stream_position[s]++;
+          streamed++;
+          if (stream_position[s] >= entry_to[stream_entry[s]]) begin
+            stream_entry[s] = -1;
+          end
+        end
+      end
+      if (issued) begin
+        issue_cycles++;
+      end
+      if (issued && batch_start[issue_batch] < 0) begin
+        batch_start[issue_batch] = t;
+      end
     endfunction
 
     // lookup and pair tests, then the union drain
     function automatic void pair_phase();
       stage_t pipe [16];
+      stage_t side [16];
       stage_t empty;
-      request_t pending [MAX_LANES];
+      request_t pending [64];
+      bit pending_first [64];
+      request_t side_list [MAX_LANES];
+      int side_count;
+      int stream_entry [2];
+      int stream_position [2];
+      int key_backlog [2];
+      int coord_backlog [2];
+      bit queue_full;
       int pending_count;
       int pending_next;
       int depth;
@@ -1365,7 +1519,16 @@ package pcc_slice_ref;
       empty = '{valid: 1'b0, batch: 0, position: 0, candidate: 0, hint: 0};
       for (int s = 0; s < depth; s++) begin
         pipe[s] = empty;
+        side[s] = empty;
       end
+      stream_entry = '{-1, -1};
+      stream_position = '{0, 0};
+      side_streamed = 0;
+      issue_cycles = 0;
+      stall_queue = 0;
+      queue_peak = 0;
+      key_backlog = '{0, 0};
+      coord_backlog = '{0, 0};
       tests = 0;
       streamed = 0;
       stall_requests = 0;
@@ -1411,6 +1574,20 @@ package pcc_slice_ref;
         next_key_busy = '{1'b0, 1'b0};
         next_coord_busy = '{1'b0, 1'b0};
 
+        // queued stream reads take their bank before loads and hints
+        if (dual_issue) begin
+          for (int k = 0; k < 2; k++) begin
+            if (key_backlog[k] > 0) begin
+              key_busy[k] = 1'b1;
+              key_backlog[k]--;
+            end
+            if (coord_backlog[k] > 0) begin
+              coord_busy[k] = 1'b1;
+              coord_backlog[k]--;
+            end
+          end
+        end
+
         union_step(t);
 
         // request stage: one union request a cycle
@@ -1421,11 +1598,11 @@ package pcc_slice_ref;
                        pending[pending_next].b);
             end
             union_accept(pending[pending_next], t);
-            if (hint_at_request && pending_next == 0) begin
+            if (hint_at_request && pending_first[pending_next]) begin
               push_hint(pending[pending_next].point, pending[pending_next].b);
             end
             requests++;
-            if (pending_next > 0) begin
+            if (pending_next > 0 && group_queue == 0) begin
               stall_requests++;
             end
             pending_next++;
@@ -1434,7 +1611,7 @@ package pcc_slice_ref;
             stall_backpressure++;
           end
         end
-        advance = pending_next >= pending_count;
+        advance = group_queue > 0 ? pending_count - pending_next < group_queue : pending_next >= pending_count;
 
         // lane buffers: a batch loads once the batch that last held its buffer has left the pipe
         if (load_batch < batches) begin
@@ -1445,7 +1622,8 @@ package pcc_slice_ref;
               buffer_free = 1'b0;
             end
             for (int s = 0; s < depth; s++) begin
-              if (pipe[s].valid && pipe[s].batch == lane_buffer_batch[buffer]) begin
+              if ((pipe[s].valid && pipe[s].batch == lane_buffer_batch[buffer])
+                  || (side[s].valid && side[s].batch == lane_buffer_batch[buffer])) begin
                 buffer_free = 1'b0;
               end
             end
@@ -1489,65 +1667,114 @@ package pcc_slice_ref;
 
         // pipeline advance and issue of the next streamed point
         if (advance) begin
-          if (pipe[depth-1].valid) begin
-            pending_count = request_list(pipe[depth-1], pending);
+          // with a group queue the requests not yet taken stay ahead of the new ones
+          if (group_queue > 0) begin
+            for (int r = pending_next; r < pending_count; r++) begin
+              pending[r - pending_next] = pending[r];
+              pending_first[r - pending_next] = pending_first[r];
+            end
+            pending_count -= pending_next;
+          end else begin
+            pending_count = 0;
+          end
+          pending_next = 0;
+          if (pipe[depth-1].valid || side[depth-1].valid) begin
+            if (pipe[depth-1].valid) begin
+              side_count = request_list(pipe[depth-1], side_list);
+              for (int r = 0; r < side_count; r++) begin
+                pending[pending_count] = side_list[r];
+                pending_first[pending_count] = r == 0;
+                pending_count++;
+              end
+            end
+            if (side[depth-1].valid) begin
+              side_count = request_list(side[depth-1], side_list);
+              for (int r = 0; r < side_count; r++) begin
+                pending[pending_count] = side_list[r];
+                pending_first[pending_count] = r == 0;
+                pending_count++;
+              end
+            end
             if (trace) begin
               $display("point %0d pos %0d batch %0d hint %0d requests %0d roots %p classes %p", t,
                        pipe[depth-1].position, pipe[depth-1].batch, pipe[depth-1].hint, pending_count,
                        lane_root[pipe[depth-1].batch % lane_buffers], lane_class[pipe[depth-1].batch % lane_buffers]);
             end
-            pending_next = 0;
             if (pending_count == 0) begin
               last_request = t;
             end
-          end else begin
-            pending_count = 0;
-            pending_next = 0;
           end
           for (int s = depth - 1; s > 0; s--) begin
             pipe[s] = pipe[s-1];
+            side[s] = side[s-1];
           end
           pipe[0] = empty;
+          side[0] = empty;
           if (pipe[1].valid) begin
             point = sorted[pipe[1].position];
-            next_coord_busy[point & 1] = 1'b1;
+            if (dual_issue) begin
+              coord_backlog[point & 1]++;
+            end else begin
+              next_coord_busy[point & 1] = 1'b1;
+            end
             pipe[1].hint = hint[point];
           end
-
-          // skip empty ranges, then issue if the batch is ready
-          while (!streamed_all && issue_position >= entry_to[issue_entry]) begin
-            if (issue_entry + 1 >= batch_entry_first[issue_batch + 1] && batch_start[issue_batch] < 0) begin
-              if (bounded_lookup && t < lookup_window(issue_batch)) begin
-                break;
-              end
-              batch_start[issue_batch] = t;
+          if (side[1].valid) begin
+            point = sorted[side[1].position];
+            coord_backlog[point & 1]++;
+            side[1].hint = hint[point];
+          end
+          queue_full = 1'b0;
+          for (int k = 0; k < 2; k++) begin
+            if (coord_backlog[k] > queue_peak) begin
+              queue_peak = coord_backlog[k];
             end
-            issue_entry++;
-            if (issue_entry >= batch_entry_first[issue_batch + 1]) begin
-              issue_batch++;
-              if (issue_batch >= batches) begin
-                streamed_all = 1'b1;
+            if (coord_backlog[k] >= read_queue || key_backlog[k] >= read_queue) begin
+              queue_full = 1'b1;
+            end
+          end
+
+          if (dual_issue) begin
+            key_backlog_add = '{0, 0};
+            dual_issue_step(t, queue_full, streamed_all, issue_batch, stream_entry, stream_position, pipe[0], side[0]);
+            key_backlog[0] += key_backlog_add[0];
+            key_backlog[1] += key_backlog_add[1];
+          end else begin
+            // skip empty ranges, then issue if the batch is ready
+            while (!streamed_all && issue_position >= entry_to[issue_entry]) begin
+              if (issue_entry + 1 >= batch_entry_first[issue_batch + 1] && batch_start[issue_batch] < 0) begin
+                if (bounded_lookup && t < lookup_window(issue_batch)) begin
+                  break;
+                end
+                batch_start[issue_batch] = t;
+              end
+              issue_entry++;
+              if (issue_entry >= batch_entry_first[issue_batch + 1]) begin
+                issue_batch++;
+                if (issue_batch >= batches) begin
+                  streamed_all = 1'b1;
+                end
+              end
+              if (!streamed_all) begin
+                issue_position = entry_from[issue_entry];
               end
             end
             if (!streamed_all) begin
-              issue_position = entry_from[issue_entry];
-            end
-          end
-          if (!streamed_all) begin
-            buffer = issue_batch % lane_buffers;
-            if (t < batch_ready[issue_batch] || (bounded_lookup && t < lookup_window(issue_batch))
-                || issue_position >= entry_to[issue_entry]) begin
-              stall_lookup++;
-            end else if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
-              stall_load++;
-            end else begin
-              pipe[0] = '{valid: 1'b1, batch: issue_batch, position: issue_position, candidate: issue_entry, hint: 0};
-              if (batch_start[issue_batch] < 0) begin
-                batch_start[issue_batch] = t;
+              buffer = issue_batch % lane_buffers;
+              if (t < batch_ready[issue_batch] || (bounded_lookup && t < lookup_window(issue_batch))
+                  || issue_position >= entry_to[issue_entry]) begin
+                stall_lookup++;
+              end else if (lane_buffer_batch[buffer] != issue_batch || lane_setup_done[buffer] < 0) begin
+                stall_load++;
+              end else begin
+                pipe[0] = '{valid: 1'b1, batch: issue_batch, position: issue_position, candidate: issue_entry, hint: 0};
+                if (batch_start[issue_batch] < 0) begin
+                  batch_start[issue_batch] = t;
+                end
+                next_key_busy[issue_position & 1] = 1'b1;
+                issue_position++;
+                streamed++;
               end
-              next_key_busy[issue_position & 1] = 1'b1;
-              issue_position++;
-              streamed++;
             end
           end
         end
@@ -1568,7 +1795,7 @@ package pcc_slice_ref;
         if (streamed_all && pending_next >= pending_count) begin
           automatic bit pipe_empty = 1'b1;
           for (int s = 0; s < depth; s++) begin
-            if (pipe[s].valid) begin
+            if (pipe[s].valid || side[s].valid) begin
               pipe_empty = 1'b0;
             end
           end

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/model}
 mkdir -p "$build"
 
-verilator --binary --timing -j 2 --top-module pcc_perf_tiles -Mdir "$build/obj" \
+verilator --binary --timing -j 1 --top-module pcc_perf_tiles -Mdir "$build/obj" \
   "$root/model/pcc_slice_ref.sv" "$root/model/pcc_perf_tiles.sv" -o perf > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
@@ -15,6 +15,12 @@ first="+contexts=2 +noforward +nosnoop +buffers=2 +lanehints"
 forwarding="+buffers=2 +lanehints"
 built="+buffers=2 +requesthints"
 slots="+buffers=3 +requesthints"
+
+# the planned change: the sort's digits from moved cells with a third pass of one value skipped,
+# two streams on disjoint lanes with queued bank reads, three lane slots, a group queue of 12
+# requests, the lookup two batches ahead
+asbuilt="+buffers=2 +requesthints +sortbuilt"
+planned="+requesthints +sortskip +dual +buffers=3 +queue=4 +groups=12 +ahead=2"
 
 status=0
 for lanes in 6 8 10; do
@@ -25,8 +31,14 @@ for lanes in 6 8 10; do
   done
 done
 
+for step in asbuilt planned; do
+  eval options=\$$step
+  echo "$step, LANES 8, with the slice bench's blocks"
+  "$build/obj/perf" +lanes=8 +blocks $options "$@" | grep -v '^- ' || status=1
+done
+
 echo "label checks"
-for options in "$first" "$forwarding" "$built"; do
+for options in "$first" "$forwarding" "$built" "$planned"; do
   "$build/obj/perf" +mode=labels $options "$@" > "$build/labels.log" || status=1
   grep -E 'MISMATCH|passed' "$build/labels.log" || status=1
   grep -q ' 0 failed' "$build/labels.log" || status=1

@@ -1,0 +1,20 @@
+#!/bin/sh
+# usage: model/run_accounting.sh slice|top [plusargs...]
+set -e
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+level=${1:-slice}
+shift || true
+build=${BUILD_DIR:-$root/build/accounting}/$level
+mkdir -p "$build"
+
+rtl=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/pcc_$level.json'))['files']))")
+models=$(ls "$root"/tb/models/*.sv)
+
+# the sign-off bench as it stands, with the probes bound into the slice's sequencer and pair stream
+verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pcc_${level}_tb \
+  -Mdir "$build/obj" -o bench $rtl $models "$root/tb/pcc_tb_pkg.sv" "$root/tb/pcc_${level}_tb.sv" \
+  "$root/model/pcc_accounting.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+cd "$root"
+"$build/obj/bench" +test=workload "$@" +period_ns=0.833 | grep -E 'ACCOUNT|FIGURE|NOTE|BENCH|ERROR'
