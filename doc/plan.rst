@@ -19,7 +19,10 @@ Function and throughput
 The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
 with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
-parameter of ``pcc_slice`` (default 8, accepted 2 to 10).
+parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, the
+slice takes 6,159 cycles in the slice testbench's workload run and 7,017 in
+the top's, and the cycle budget gives the measured phases and a planned change
+that the reference model puts at 4,723 cycles or less.
 
 The top's paths have ample margin at that rate:
 
@@ -43,7 +46,9 @@ The top's paths have ample margin at that rate:
 
 Full ingress throughput needs the ingress contract of the interface
 specification (a tile contiguous on one ``s_axis_tdest``, tiles rotating over
-the sensors).
+the sensors). Under the rotation a slice that finishes early waits for the
+tiles ahead of it on ``s_axis``, so the top's interval follows the slowest
+slice in flight.
 
 Slice
 -----
@@ -182,8 +187,135 @@ The margin is 63 cycles, so the pair phase must be bound by the lanes alone.
 The pipeline latency between phases, about 2 cycles each, is not in the budget
 and takes 16 of the 63.
 
-As built, the fixed phases of a 512-point tile take the cycles below, as the
-unit testbenches of the ingest and sort and of the lookup measure them.
+Measured cycles
+"""""""""""""""
+
+The phases of the ``workload`` runs of both testbenches were counted at commit
+15b07d8 (seed 1) by probes bound into ``pcc_seq`` and ``pcc_pair_stream``
+(``model/pcc_accounting.sv``, run by ``model/run_accounting.sh slice`` and
+``top``). The probes sit beside the unchanged benches, which stay port-only,
+and both runs still print the benches' figures and pass. The interval is taken
+between the last labels of two tiles, so it is the next tile's own phases plus
+the wait for its first beat, plus any lengthening of its label read back
+against the tile before. The slice column is the bench's second tile, which
+gives ``FIGURE tile_cycles`` 6,159. The top column is slice 2's second tile,
+which gives the top's 7,017.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - budget
+     - slice bench
+     - top bench, slice 2
+   * - wait for the next tile's first beat
+     - 0
+     - 0
+     - 503
+   * - ingest, with the cycle of the tile start
+     - 256
+     - 261
+     - 261
+   * - sort
+     - 1,728
+     - 1,422 (third digit of one value)
+     - 1,773 (several values)
+   * - run scan and hash inserts
+     - 256
+     - 263
+     - 263
+   * - wait for the label unit
+     - 0
+     - 1
+     - 1
+   * - lookup and pair tests
+     - 2,667
+     - 4,135
+     - 4,138
+   * - union drain and hand-off
+     - 30
+     - 5
+     - 5
+   * - labels later than the previous tile's
+     - 0
+     - 72 (518 against 446 cycles)
+     - 73 (553 against 480)
+   * - interval
+     - 4,937
+     - 6,159
+     - 7,017
+
+The other tiles give the same fixed phases (ingest 260, run scan 261 to 264,
+sort 1,422 or 1,773), and the pair phase takes 3,838 to 4,593 cycles over the
+sixteen tiles of the top run and 3,989 to 4,135 over the slice run's three.
+
+Every pair cycle has one cause, counted in the order of the table below. The
+lane limit is the lane tests over 8, and the structural loss is the streamed
+points less that limit (structural efficiency 0.529 and 0.541).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair phase cycles
+     - slice bench
+     - top bench, slice 2
+   * - lane limit (lane tests / 8)
+     - 1,993 (15,940 tests)
+     - 1,978 (15,828)
+   * - structural loss of the batch scheme
+     - 1,773
+     - 1,681
+   * - union back-pressure (stream out of credit while the union unit holds a
+       request)
+     - 173
+     - 235
+   * - further requests of one point (out of credit while requests flow)
+     - 88
+     - 127
+   * - lookup stalls (no candidate run)
+     - 12
+     - 12
+   * - lane slot not loaded (coordinate and key bank conflicts, hint writes)
+     - 42
+     - 59
+   * - restart after a stall, other
+     - 20
+     - 22
+   * - last point to done, start
+     - 34
+     - 24
+   * - pair phase
+     - 4,135
+     - 4,138
+
+The bank conflicts and hint writes cost little stream time. The lane slot
+loader lost a coordinate bank to a stream read in 713 cycles and to a hint
+write in 291, and a key bank to a stream read in 301, but the stream waited for
+an unloaded slot in only 42. The hint queue wrote 1,160 words and read 648, and
+dropped 149 hints. Against the budget, the structural loss of the batch scheme
+is the one large item (1,773 cycles), followed by the sort when the third digit
+has several values (1,773 against 1,422) and, at the top, the wait for the next
+tile.
+
+At the top, a slice whose tile ends before the slices ahead of it in the
+rotation waits until their tiles have been taken, because the distributor
+sends the beats in ``s_axis`` order and a beat for a busy slice holds every
+beat behind it once that slice's input FIFO is full. In the top run the waits
+before the second tiles were 0, 0, 36, 61, 400, 474, 503 and 680 cycles. The
+858 cycles between the two benches' figures are 503 cycles of this wait, 351
+cycles of the longer sort (slice 2's second tile has a third digit of several
+values, the slice bench's tiles do not), 3 cycles of pair phase and 1 of label
+timing. The wait is set by the ingress contract's fixed rotation together with
+the spread of the slices' own times (5,790 to 6,672 cycles for the first
+tiles), not by the FIFO depth, which could only remove it with a whole tile of
+128 beats for each slice, nor by the distributor, which sends a beat whenever
+its slice has a credit.
+
+Fixed phases as built
+"""""""""""""""""""""
+
+The unit testbenches of the ingest and sort and of the lookup measure the
+fixed phases of a 512-point tile as below.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +340,13 @@ unit testbenches of the ingest and sort and of the lookup measure them.
 
 A third digit holds bits 5 to 7 of the cell coordinates, so it has one value
 whenever a tile lies within 32 cells in y and z and within 64 cells in x
-without crossing such a boundary. The sort then copies the third pass instead
-of scattering it. Two keys a cycle in every scatter would need four
-read-modify-writes a cycle in the first two passes (an offset and the next
-digit's count for each key), which the two register files cannot serve, so
-the scatters stay at one key a cycle.
+without crossing such a boundary. Two keys a cycle in every scatter would need
+four read-modify-writes a cycle in the first two passes (an offset and the next
+digit's count for each key), which the two register files cannot serve, so the
+scatters stay at one key a cycle.
 
-The slice testbench's workload run measured the interval below, on the
-reset configuration with three tiles. Each row adds its change to the row
-above it.
+The slice testbench's workload run measured the interval below, on the reset
+configuration with three tiles. Each row adds its change to the row above it.
 
 .. list-table::
    :header-rows: 1
@@ -235,41 +365,213 @@ above it.
        points written at the request
      - 6,159
 
-On the earlier front end, forwarding alone took the interval from 8,534 to
-7,599 cycles and the hints at the request to 6,567. The reference model gives
-these figures for the same steps, from the cube to the wall:
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - model interval, cube to wall
-   * - first union unit with replay, lane hints
-     - 6,668 to 8,297
-   * - union unit with forwarding and three contexts
-     - 5,422 to 7,370
-   * - hints of streamed points written at the request
-     - 4,546 to 6,513
-
-With both changes the union unit is no longer the limit. In the workload run
-the stream issues a point in 92% of the pair cycles, and the lanes reach a
-structural efficiency of 0.54 (lane tests over ``LANES`` times streamed
-points). The pair phase takes about 4,000 cycles against the 2,667 of the
-budget. In the model the wall and runs of 8 and 12 points meet the budget
-(4,546 to 4,999 cycles). The cube of 5 x 5 x 5 cells, the planar patches,
-runs of 4 and 6 points and the bench's uniform blocks do not (5,211 to 6,567
-cycles). A batch that spans two or three short runs streams the union of
-their neighbor runs, and each run of that union is useful to only some of
-the lanes. This limit of the batch scheme is open. A second stream that feeds
-disjoint lanes in the same cycle would lift the structural efficiency to 0.93
-to 0.98 on those tiles if the coordinate banks had no conflicts. It would need
-two coordinate and two key reads a cycle, two points at each lane's input and
-two group entries a cycle.
-
 A tile whose points lie alone in their cells has 512 home runs, and the lookup
 spends 9 cycles on each with 7 probe slots, so such a tile takes about 6,400
 cycles of lookup. Its pair count is small, and the throughput target does not
 cover it.
+
+Planned change
+""""""""""""""
+
+The change below is planned and not built. It attacks the two slice items of
+the measured table, the structural loss and the long sort, and the wait at the
+top.
+
+*Two streams.* The pair stream issues up to two points a cycle from two runs of
+the same batch whose lane sets are disjoint. A run's lane set is the lanes of
+the home runs it neighbors, and for a home run's own later points the lanes of
+that run. Each stream takes the first run of the batch not yet taken whose lane
+set is disjoint from the other stream's current run, and a stream with no such
+run stays idle until one frees. A batch ends once every run of it is taken and
+both streams have finished. Each lane takes its point from one of the two
+streams, selected by its enable. Every candidate pair is still tested exactly
+once, because each run of a batch is streamed once.
+
+*Queued reads.* The stream reads of the key and coordinate banks go into a
+queue of 4 entries for each bank, and a queued read has its bank before lane
+loads and hint writes. Both streams stop while any queue is full. The two
+points of a cycle fall into the same bank about half of the time, and the
+queues spread those reads over the idle cycles of the other bank.
+
+*Group queue, lane slots and lookup.* The group queue takes two entries a
+cycle and holds 12 requests, so a point's requests no longer stop the stream
+while the queue has room. A third lane slot loads the next batch while two
+stream, and the lookup works up to two batches ahead of the stream.
+
+*Sort.* The sort forms its digits from cells moved so that the tile's first
+point sits at cell (32, 16, 16), which gives every tile within 32 cells of its
+first point in x and 16 in y and z a third digit of one value. The third pass is
+then skipped rather than copied, the keys stay in key buffer A, and the run
+scan, the stream and the lane loads read buffer A for that tile. Words 0 to 63
+of the register files are cleared in 64 cycles instead of during the copy. The
+stored keys, the run table, the hash index and the neighbor compares keep the
+cells as quantized, so only the order of the runs changes, and the labels do
+not depend on that order. This gives an estimated 1,229 cycles (1,421 less the
+256 of the copy, plus 64 of the clear) for the tiles that now copy and for the
+others that the move brings within range.
+
+*Top.* The change shortens every slice's own time to at most 4,723 cycles in
+the model and removes most of the spread of the sort, which together set the
+wait at the ingress. The rotation wait is then at most the difference between
+the slowest slice ahead in the rotation and the waiting slice. The model's
+spread over its eleven shapes is 891 cycles (3,832 to 4,723), and 364 over the
+four bench blocks. A slice that waits behind a slower one still leaves at that
+slower slice's pace, so the top's interval stays at the slowest tile in flight
+plus the ingest of the tiles between them. The contract is kept. Removing the
+wait altogether would need either a whole tile of buffering for each slice or
+a contract that lets the front end send a ready sensor's tile out of rotation,
+which needs a ready output for each sensor at the top.
+
+The reference model (``model/run_figures.sh``, configurations ``asbuilt`` and
+``planned``) gives the figures below. Both use the sort cycles of the RTL, so
+the as-built column differs from the earlier model figures by the sort. All
+355 label checks pass with the planned configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - as built: pair cycles, interval
+     - planned: pair cycles, interval
+     - planned: structural issue cycles, second-stream points
+   * - wall
+     - 2,284, 4,243
+     - 2,063, 3,832
+     - 2,016, 882
+   * - cube 5 x 5 x 5
+     - 4,257, 6,561
+     - 2,947, 4,708
+     - 2,618, 2,051
+   * - planar patches
+     - 2,954, 5,259
+     - 2,416, 4,723
+     - 2,092, 1,215
+   * - runs of 4
+     - 2,983, 4,942
+     - 2,336, 4,103
+     - 2,092, 1,363
+   * - runs of 6
+     - 3,182, 5,138
+     - 2,517, 4,281
+     - 2,299, 1,447
+   * - runs of 8
+     - 2,430, 4,388
+     - 2,142, 3,906
+     - 2,090, 1,064
+   * - runs of 12
+     - 2,775, 4,720
+     - 2,413, 4,174
+     - 2,226, 1,167
+   * - bench block 9 x 4 x 4
+     - 3,878, 5,838
+     - 2,728, 4,496
+     - 2,546, 1,840
+   * - bench block 6 x 6 x 4
+     - 3,886, 6,192
+     - 2,883, 4,647
+     - 2,548, 1,797
+   * - bench block 12 x 4 x 3
+     - 3,615, 5,570
+     - 2,520, 4,283
+     - 2,291, 1,650
+   * - bench block 6 x 5 x 5
+     - 3,839, 6,150
+     - 2,701, 4,470
+     - 2,398, 1,794
+
+Every shape comes to 4,723 cycles or less, with 277 cycles of margin on the
+patches and 292 on the cube. The remaining pair cycles above the issue cycles
+are union back-pressure, queue stalls (up to 153 on the cube) and the lookup.
+The model's pair phase was within 4% of the RTL's before. On the cube it gives
+4,257 cycles, and the slice bench's cube of 17,326 pairs takes 4,101 cycles of
+phases 5 and 6. On uniform blocks the model gives 3,615 to 3,886 cycles at a
+structural efficiency of 0.538 to 0.550, and the slice bench's blocks take
+3,989 to 4,135 at 0.529 to 0.555. The structural efficiency agrees, and the
+model's pair phase runs 6% to 9% short of the RTL's there, mostly in union
+back-pressure. The model also writes a hint in one bank cycle and tests a
+point without the queue's delay. A shortfall of 6% to 9% on the planned pair
+phases (170 to 260 cycles) would use most or all of the margin on the cube,
+the patches and the 6 x 6 x 4 block, so the margin must be confirmed on the
+RTL.
+
+The cost of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cost
+   * - memories
+     - none; the twelve macros and their words stay, each bank keeps one
+       access a cycle, and no read port is added
+   * - bank traffic
+     - up to two stream reads a cycle over the two coordinate banks and the
+       two key banks; in the model 47 to 575 hints are dropped a tile against
+       0 to 32 as built, and the redundant requests rise from 17 to 252 to
+       150 to 622
+   * - registers
+     - about 2,400: a second point pipeline to the lanes (about 560), the
+       read queues with their returned words (about 560), a third lane slot
+       (720), a lookup queue for a second batch (about 350), the second
+       stream's state and the first point's cell (about 200)
+   * - cells
+     - about 6,000 to 9,000 more than the 60,275 of the slice, mostly the
+       flops above, 8 lane input multiplexers of 48 bits and the second
+       grouping entry; the slice outline at 62% would grow by about 5%
+   * - union unit
+     - unchanged: one request a cycle, the issue loop of one cycle and its
+       cycle-exact reference; requests rise from 528 to 760 a tile to 661 to
+       1,133 in the model
+   * - histogram pipeline and hash index
+     - unchanged, with its cycle-exact reference; the digit counts are taken
+       from the moved cells
+   * - parent banks and label unit
+     - unchanged; parent-bank accesses rise from 0.45 to 0.74 a cycle in the
+       pair phase and drain to 0.77 to 1.18, against a limit of 2
+   * - top
+     - unchanged RTL; the ingress contract is kept
+
+The RTL changes and their estimated size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - size
+   * - ``pcc_pair_stream``
+     - second stream and its pipeline, run selection by lane sets, read
+       queues for the key and coordinate banks, third lane slot, two group
+       entries a cycle, reads of buffer A or B
+     - about 400 of its 954 lines
+   * - ``pcc_lookup``
+     - candidate queue for two batches ahead
+     - about 40 lines
+   * - ``pcc_sort``
+     - digits of moved cells, skip of a third pass of one value with the
+       64-word clear, flag of the buffer that holds the keys
+     - about 80 lines
+   * - ``pcc_ingest``
+     - first point's cell, digit 0 of the moved cell for the counts
+     - about 30 lines
+   * - ``pcc_run_scan``, ``pcc_slice``
+     - reads and memory ownership of buffer A after a skipped pass
+     - about 40 lines
+   * - ``pcc_lane``
+     - none; the selection of its input sits in the pair stream
+     -
+
+The risks of the change are these. The margin (277 cycles in the model) is
+about the size of the model's known shortfall against the RTL on uniform
+blocks (6% to 9% of the pair phase, 170 to 260 cycles). The dropped hints and redundant requests rise
+sharply, because the two streams leave the coordinate banks few idle cycles,
+and a tile with many links could be held by the union unit. The lane input
+multiplexer and the second grouping entry lie on the lanes' and the group
+queue's paths, and the slice's timing and outline must be reworked. The sort
+change alters the order of runs, so the testbench's run-index tiles, which fill
+a model of the index in run order, must be checked against it. Tiles that reach
+more than 16 cells from their first point in y or z, or 32 in x, still sort
+in 1,772 cycles and take about 540 cycles more.
 
 Memories
 --------
