@@ -7,7 +7,7 @@ Verilator and gives the same figures in the four-state simulator. Every run
 compares the labels with a plain connected-components computation over all
 close candidate pairs, and the number of lane tests with the number of candidate
 pairs. The label checks are 55 fixed cases at 2, 3, 6, 8 and 10 lanes plus 300
-random tiles. All 355 pass in the first, forwarding and built
+random tiles. All 355 pass in the first, forwarding, built and planned
 configurations below in Verilator. The four-state simulator was run on the
 earlier revision of the model only.
 
@@ -367,6 +367,103 @@ What the figures decided
   needs two coordinate and two key reads a cycle, two points into each lane's
   input mux and two group entries a cycle, and was not built.
 
+Cycle accounting and the planned change
+---------------------------------------
+
+The probes of ``model/pcc_accounting.sv`` are bound into ``pcc_seq`` and
+``pcc_pair_stream`` by ``model/run_accounting.sh``, which builds each
+sign-off bench unchanged with them and runs ``test=workload`` (seed 1, commit
+15b07d8). Both runs pass and print the benches' figures (6,159 and 7,017). The
+slice bench's second tile, and slice 2's second tile at the top::
+
+    ACCOUNT pcc_slice_tb.dut.u_seq.u_account tile 1 ingest 260 sort 1422 run_scan 263 wait_label 1 pairs 4135 drain 4 handoff 1 total 6087
+    ACCOUNT pcc_slice_tb.dut.u_pair_stream... pairs 4135 streamed 3766 tests 15940 structural 0.529 stall_union 173 stall_requests 88 wait_lookup 12 wait_load 42
+    ACCOUNT pcc_top_tb.dut.u_slice2.u_seq.u_account tile 0 wait_next_tile 503
+    ACCOUNT pcc_top_tb.dut.u_slice2.u_seq.u_account tile 1 ingest 260 sort 1773 run_scan 263 wait_label 1 pairs 4138 drain 4 handoff 1 total 6441
+
+The pair phase is 4,135 cycles, of which 1,993 are the lane limit and 1,773
+the structural loss of the batch scheme. Union back-pressure, further requests,
+lookup and lane-slot loads take 315 cycles together. The top's figure is 858
+cycles above the slice's because slice 2 waited 503 cycles for its next tile
+behind slower slices in the rotation and its tile sorted in 1,773 cycles
+instead of 1,422. The specification's cycle budget gives the full tables.
+
+The model now has the sort's cycles as built (``+sortbuilt``: 1,421 or 1,772
+by the third digit) and the blocks of the slice bench's workload
+(``+blocks``). With these, the as-built configuration gives 4,243 to 6,561
+cycles. The planned configuration adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - change
+   * - ``+sortskip``
+     - third digit taken from cells moved so that the first point sits at
+       (32, 16, 16); a third pass of one value skipped, 1,229 cycles
+       (estimate)
+   * - ``+dual``
+     - two streams on runs of one batch with disjoint lane sets
+   * - ``+queue=4``
+     - queued key and coordinate reads, 4 for each bank
+   * - ``+groups=12``
+     - group queue of 12 requests, so that requests stop the stream only when
+       it is full
+   * - ``+buffers=3``, ``+ahead=2``
+     - a third lane slot, the lookup two batches ahead
+
+.. list-table:: Interval, LANES 8, ``model/run_figures.sh`` at this commit
+   :header-rows: 1
+
+   * - tile
+     - as built
+     - planned
+   * - wall
+     - 4,243
+     - 3,832
+   * - cube
+     - 6,561
+     - 4,708
+   * - patches
+     - 5,259
+     - 4,723
+   * - runs-4
+     - 4,942
+     - 4,103
+   * - runs-6
+     - 5,138
+     - 4,281
+   * - runs-8
+     - 4,388
+     - 3,906
+   * - runs-12
+     - 4,720
+     - 4,174
+   * - block 9 x 4 x 4
+     - 5,838
+     - 4,496
+   * - block 6 x 6 x 4
+     - 6,192
+     - 4,647
+   * - block 12 x 4 x 3
+     - 5,570
+     - 4,283
+   * - block 6 x 5 x 5
+     - 6,150
+     - 4,470
+
+All 355 label checks pass in the planned configuration. With two lane slots and no
+group queue, two streams alone give 3,232 pair cycles on the cube (5,536 with
+the sort as built, 4,993 with the shorter one), because the model stops both
+streams for every request beyond the first. The group queue, the third slot
+and the second batch of lookup take the cube to 2,947 and 4,708. A
+choice of the longest fitting run for the idle stream instead of the first
+changed the intervals by less than 65 cycles and was dropped.
+
+The existing ``+lookahead`` option, which lets the lookup run without bound,
+fails 8 of the 355 label checks (in ``chain`` and ``soak`` tiles) with or
+without the planned options, so its figures are not used. ``+ahead=2`` passes.
+
 Not checked
 -----------
 
@@ -383,3 +480,9 @@ and writes the word and drops hints when its queue is full. Tiles whose points l
 cells take about 6,400 cycles, because each of 512 home runs costs 7 lookup
 cycles. The requirement does not cover such tiles, but the sustained workload
 must avoid them or it will miss its figure.
+
+The planned configuration has not run on RTL. Its sort figure is an estimate
+from the measured 1,421 cycles, not a simulation. The model frees the
+coordinate banks for hints and loads only when no stream read is queued, and
+does not delay a point's lane test by its wait in a read queue. The rotation
+wait of the top under the planned change was not simulated.
