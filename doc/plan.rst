@@ -410,17 +410,33 @@ not depend on that order. This gives an estimated 1,229 cycles (1,421 less the
 256 of the copy, plus 64 of the clear) for the tiles that now copy and for the
 others that the move brings within range.
 
-*Top.* The change shortens every slice's own time to at most 4,723 cycles in
-the model and removes most of the spread of the sort, which together set the
-wait at the ingress. The rotation wait is then at most the difference between
-the slowest slice ahead in the rotation and the waiting slice. The model's
-spread over its eleven shapes is 891 cycles (3,832 to 4,723), and 364 over the
-four bench blocks. A slice that waits behind a slower one still leaves at that
-slower slice's pace, so the top's interval stays at the slowest tile in flight
-plus the ingest of the tiles between them. The contract is kept. Removing the
-wait altogether would need either a whole tile of buffering for each slice or
-a contract that lets the front end send a ready sensor's tile out of rotation,
-which needs a ready output for each sensor at the top.
+*Top.* In the top run every wait equals, within one cycle, the own time of
+the slowest slice ahead in the rotation less the waiting slice's own time (slice
+2 waited 503 cycles behind slice 0, whose first tile took 6,294 cycles against
+its own 5,790). The top's figure is therefore the slowest own time ahead plus
+the waiting slice's change from its first tile to its second. The planned
+change shortens the own times and removes most of their spread, which comes
+from the sort (351 cycles) and the pair phase (755). On the model's four bench
+blocks (4,283 to 4,647 cycles) the worst order gives 4,647 + 4,647 - 4,283 =
+5,011 cycles, so the slice change alone does not hold the top's figure under
+5,000 with margin.
+
+The wait is cut at its cause by letting the front end skip a sensor whose
+slice cannot take a tile. Each slice adds an output that is high while its
+sequencer holds no tile (the inverse of ``tile_held``), and the top adds an
+output ``s_axis_dest_ready[7:0]``, each bit a registered copy of one slice's
+output while that slice's input FIFO is empty. The ingress contract becomes: a tile contiguous on one ``s_axis_tdest``,
+sent to the next sensor in rotation whose bit is high. A slice then waits only
+for a tile of another slice that is being ingested when it becomes free, at
+most 261 cycles, so the top's figure is at most the slice's own interval plus
+261. With the model's figures that is 4,908 cycles on the bench blocks and
+4,984 on the patches, which leaves little margin and none for the model's
+shortfall against the RTL. This
+is a port and contract change of both levels (a slice output, 8 flops and 8
+outputs at the top, the interface specification and the top bench's workload
+order), and it needs its own review. The FIFO depth is not the cause, because
+only a whole tile of 128 beats for each slice would remove the wait, and the
+distributor already sends a beat whenever its slice has a credit.
 
 The reference model (``model/run_figures.sh``, configurations ``asbuilt`` and
 ``planned``) gives the figures below. Both use the sort cycles of the RTL, so
@@ -529,7 +545,8 @@ The cost of the change:
      - unchanged; parent-bank accesses rise from 0.45 to 0.74 a cycle in the
        pair phase and drain to 0.77 to 1.18, against a limit of 2
    * - top
-     - unchanged RTL; the ingress contract is kept
+     - a slice output for a free sequencer, ``s_axis_dest_ready[7:0]`` with 8
+       flops, and the ingress contract's skip of a sensor that is not ready
 
 The RTL changes and their estimated size:
 
@@ -560,6 +577,10 @@ The RTL changes and their estimated size:
    * - ``pcc_lane``
      - none; the selection of its input sits in the pair stream
      -
+   * - ``pcc_seq``, ``pcc_slice``, ``pcc_ingress``, ``pcc_top``
+     - the slice's free output, ``s_axis_dest_ready`` from it and each FIFO's
+       state
+     - about 30 lines
 
 The risks of the change are these. The margin (277 cycles in the model) is
 about the size of the model's known shortfall against the RTL on uniform
@@ -567,7 +588,8 @@ blocks (6% to 9% of the pair phase, 170 to 260 cycles). The dropped hints and re
 sharply, because the two streams leave the coordinate banks few idle cycles,
 and a tile with many links could be held by the union unit. The lane input
 multiplexer and the second grouping entry lie on the lanes' and the group
-queue's paths, and the slice's timing and outline must be reworked. The sort
+queue's paths, and the slice's timing and outline must be reworked. The ready output changes the top's
+ports and the front end's contract, which the integration must accept. The sort
 change alters the order of runs, so the testbench's run-index tiles, which fill
 a model of the index in run order, must be checked against it. Tiles that reach
 more than 16 cells from their first point in y or z, or 32 in x, still sort
