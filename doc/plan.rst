@@ -395,8 +395,9 @@ queues spread those reads over the idle cycles of the other bank.
 
 *Group queue, lane slots and lookup.* The group queue takes two entries a
 cycle and holds 12 requests, so a point's requests no longer stop the stream
-while the queue has room. A third lane slot loads the next batch while two
-stream, and the lookup works up to two batches ahead of the stream.
+while the queue has room. A third lane slot lets the next batch load while the
+previous one is still being grouped, and the lookup works up to two batches
+ahead of the stream.
 
 *Sort.* The sort forms its digits from cells moved so that the tile's first
 point sits at cell (32, 16, 16), which gives every tile within 32 cells of its
@@ -415,24 +416,23 @@ the slowest slice ahead in the rotation less the waiting slice's own time (slice
 2 waited 503 cycles behind slice 0, whose first tile took 6,294 cycles against
 its own 5,790). The top's figure is therefore the slowest own time ahead plus
 the waiting slice's change from its first tile to its second. The planned
-change shortens the own times and removes most of their spread, which comes
-from the sort (351 cycles) and the pair phase (755). On the model's four bench
-blocks (4,283 to 4,647 cycles) the worst order gives 4,647 + 4,647 - 4,283 =
-5,011 cycles, so the slice change alone does not hold the top's figure under
-5,000 with margin.
+change shortens the own times and removes the part of their spread that comes
+from the sort (351 cycles). The spread of the pair phase (755 cycles in the top
+run) remains. On the model's four bench blocks (4,283 to 4,647 cycles) the
+worst order gives 4,647 + 4,647 - 4,283 = 5,011 cycles, so the slice change
+alone does not hold the top's figure under 5,000.
 
 The wait is cut at its cause by letting the front end skip a sensor whose
 slice cannot take a tile. Each slice adds an output that is high while its
 sequencer holds no tile (the inverse of ``tile_held``), and the top adds an
 output ``s_axis_dest_ready[7:0]``, each bit a registered copy of one slice's
-output while that slice's input FIFO is empty. The ingress contract becomes: a tile contiguous on one ``s_axis_tdest``,
-sent to the next sensor in rotation whose bit is high. A slice then waits only
-for a tile of another slice that is being ingested when it becomes free, at
-most 261 cycles, so the top's figure is at most the slice's own interval plus
+output while that slice's input FIFO is empty. The ingress contract becomes a
+tile contiguous on one ``s_axis_tdest``, sent to the next sensor in rotation
+whose bit is high. A slice then waits only for a tile of another slice that
+is being ingested when it becomes free, at most 261 cycles, so the top's figure is at most the slice's own interval plus
 261. With the model's figures that is 4,908 cycles on the bench blocks and
 4,984 on the patches, which leaves little margin and none for the model's
-shortfall against the RTL. This
-is a port and contract change of both levels (a slice output, 8 flops and 8
+shortfall against the RTL. This is a port and contract change of both levels (a slice output, 8 flops and 8
 outputs at the top, the interface specification and the top bench's workload
 order), and it needs its own review. The FIFO depth is not the cause, because
 only a whole tile of 128 beats for each slice would remove the wait, and the
