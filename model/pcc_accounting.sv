@@ -16,7 +16,9 @@ module pcc_seq_account (
   int     idle_wait;
   int     tile;
   longint handoff_at;
+  longint handoff_ps;
   longint start_at;
+  longint start_ps;
   bit     waiting;
 
   always_ff @(posedge clk) begin
@@ -37,10 +39,12 @@ module pcc_seq_account (
 
       if (tile_start) begin
         if (waiting) begin
-          $display("ACCOUNT %m tile %0d wait_next_tile %0d at %0d", tile - 1, idle_wait, now);
+          $display("ACCOUNT %m tile %0d wait_next_tile %0d gated, %0d ps at %0d ps", tile - 1, idle_wait,
+                   longint'($realtime * 1000.0) - handoff_ps, longint'($realtime * 1000.0));
         end
         waiting <= 1'b0;
         start_at <= now;
+        start_ps <= longint'($realtime * 1000.0);
         foreach (phase_cycles[p]) phase_cycles[p] <= 0;
         label_overlap <= 0;
       end else if (status_phase inside {[4'd1 : 4'd7]}) begin
@@ -52,17 +56,18 @@ module pcc_seq_account (
 
       // phase 7 to idle ends the tile's own work
       if (status_phase == 4'd7 && !label_busy) begin
-        $display("ACCOUNT %m tile %0d ingest %0d sort %0d run_scan %0d wait_label %0d pairs %0d drain %0d handoff %0d total %0d label_busy_in_tile %0d start %0d",
+        $display("ACCOUNT %m tile %0d ingest %0d sort %0d run_scan %0d wait_label %0d pairs %0d drain %0d handoff %0d total %0d label_busy_in_tile %0d start %0d ps",
                  tile, phase_cycles[1], phase_cycles[2], phase_cycles[3], phase_cycles[4], phase_cycles[5],
-                 phase_cycles[6], phase_cycles[7] + 1, now - start_at + 1, label_overlap, start_at);
+                 phase_cycles[6], phase_cycles[7] + 1, now - start_at + 1, label_overlap, start_ps);
         handoff_at <= now;
+        handoff_ps <= longint'($realtime * 1000.0);
         tile <= tile + 1;
         waiting <= 1'b1;
         idle_wait <= 0;
       end
 
       if (label_last_sent) begin
-        $display("ACCOUNT %m labels_out %0d cycles after hand-off at %0d", now - handoff_at, now);
+        $display("ACCOUNT %m labels_out %0d cycles after hand-off at %0d ps", now - handoff_at, longint'($realtime * 1000.0));
       end
     end
   end
