@@ -254,3 +254,241 @@ goal.
        and the integrator's duty that goes with it.
      - flat timing: from the ``clk`` port, egress setup -246.3 ps at SS
        (mean arrival 458.4 ps)
+
+Third review
+------------
+
+The planned change of the cycle budget (two pair streams on disjoint lanes,
+queued bank reads, a third lane slot, the sort of moved cells with a skipped
+third pass, and a ready output for each sensor) was read against the
+requirements and the interface specification and worked through case by case.
+Nine cases fail (T1 to T9). T3 needs the RTL to settle, and the test that must
+cover it is named. The reference model was run at commit 146b1f7 in the
+planned configuration of ``model/run_figures.sh`` (``+lanes=8 +blocks
++requesthints +sortskip +dual +buffers=3 +queue=4 +groups=12 +ahead=2``), with
+the model's own seed (0x2545f491) and with seeds 1 to 8. The runs used a copy
+of the model that takes the seed from ``+seed=N`` and, for the moved order,
+whose sort passes take their digits from ``morton(cell - first cell + (32, 16,
+16))``. Neither change is in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The planned figures come from one seed and keep the as-built run
+       order, because the model's sort still orders the unmoved keys. In the
+       plan's own configuration the cube, given as 4,708 cycles, takes 4,702
+       to 4,954 over seeds 1 to 8 (pair phase 3,189 at seed 3). With the
+       moved order that the design produces, the 6 x 6 x 4 bench block takes
+       4,956 cycles at the model's seed instead of 4,647 (pair phase 3,190
+       instead of 2,883, union back-pressure 1,473 instead of 955), and the
+       cube 4,498 to 4,943 over seeds 1 to 8. The worst margins, 44 and 46
+       cycles, stand against a model shortfall of about 200 to 330 cycles on
+       such pair phases.
+     - serious
+     - Derive the figures again with the moved order and over several seeds
+       before the change is built. Once the model's shortfall is added, the
+       change as planned does not reach 5,000 cycles on the cube or the
+       bench's blocks, so it needs a further gain in the pair phase.
+     - reference model, planned configuration with the moved order at
+       several seeds; slice workload (``tile_cycles`` at most 5,000)
+   * - T2
+     - The move can take a tile that is sorted by a copy today out of the
+       one-value case. SHIFT 4, cells x 100 to 107, y 64 to 83, z 20 to 23,
+       first point at y = 64 (a scan that starts at the tile's edge). The
+       third digit has one value as built (1,421 cycles), but the moved y
+       runs from 16 to 35, so the third digit takes two values and the sort
+       takes 1,772 cycles, 543 more than the plan's 1,229. The window is
+       also one-sided. A point 16 cells above the first point in y or z, or
+       32 in x, is out of range.
+     - serious
+     - Take the move at the end of ingest instead of at the first point.
+       The ingest keeps the lowest and highest offset of each axis from the
+       first point (signed 8 bits, so wrap-around is handled), and the move
+       brings the lowest cell down by a multiple of 8 in x and y and of 4 in
+       z. Such a move leaves digit 0 (x[2:0], y[2:0], z[1:0]) and the counts
+       taken during ingest unchanged. It keeps in the one-value case every
+       tile that has one value as built, and the case above sorts in 1,229
+       cycles. It costs six 8-bit registers and their compares.
+     - ``pcc_ingest_sort_tb``: tiles on either side of the first point, a
+       tile across cells 255 and 0, and the case above, each with its sort
+       cycles
+   * - T3
+     - The disjointness of the lane sets is checked when a run is taken, but
+       a queued read delays one stream's points against the other's, by up
+       to three cycles behind a queue of four. Runs in batch order R1 (lanes
+       0 and 1), R2 (lanes 4 to 7), R4 (lanes 2 and 3) and R5 (lanes 0 and
+       1). Stream 1 takes R1 and then R4, and stream 2 takes R2 and then R5,
+       which is disjoint from R4. When R1's last point waits two cycles in
+       the even coordinate bank's queue behind R2's reads, and R5's first
+       point, taken two cycles later, finds the odd bank free, lanes 0 and 1
+       receive two points in one cycle. Whether the lag arises depends on
+       the bank arbitration and on how the two point pipelines line up,
+       which the plan does not give. The model cannot show it, because it
+       moves both streams' points together and delays neither.
+     - serious
+     - Needs the RTL. The two point pipelines must advance together, so
+       that the points taken in one cycle reach the lanes in one cycle and
+       a queued read holds both. Otherwise a run's lane set must stay
+       reserved until its last point has passed the lanes.
+     - ``pcc_pair_stream_tb``: the batch above with R1 and R2 in the even
+       bank, and random batches with indices in one coordinate bank, with
+       an assertion that no lane is enabled by both streams in one cycle;
+       slice shapes and slice chains (labels against a flood fill)
+   * - T4
+     - The stream reads key bank p[0] and advances p by one a cycle, so two
+       streams share a key bank either in every cycle or in none, not half
+       of the time. Two streams that start on even positions in one cycle
+       use each key bank once every cycle for as long as both run, and the
+       lane loads of the next slot get no key-bank cycle until a stream
+       stops.
+     - minor
+     - Start a stream one cycle later when its first position has the
+       parity of the other stream's next read. The two then alternate banks
+       for the whole overlap.
+     - reference model (key backlog and loads per batch);
+       ``pcc_pair_stream_tb`` (key-bank conflicts reported)
+   * - T5
+     - A bit of ``s_axis_dest_ready`` stays high for several cycles after
+       the front end has started a tile for its sensor, while the beat is on
+       the broadcast bus and in the slice's port registers. The FIFO is
+       empty again, and the slice's free output has not yet fallen. A tile
+       of one beat (four points or fewer, or an empty tile) sent to slice 0
+       while the other seven are busy leaves bit 0 high in the cycle of the
+       front end's next choice, so the next tile of sensor 0 is sent. It
+       fills FIFO 0 and holds ``s_axis`` until slice 0 has finished its
+       tile, a whole interval in which no other slice can be served.
+     - serious
+     - The top lowers bit s in the cycle after ``s_axis`` accepts a beat for
+       sensor s, and raises it only once the FIFO is empty and the slice has
+       reported its free output low and then high again. The interface
+       specification gives the bit's latency.
+     - top test with one-beat and empty tiles to a free slice while the
+       others are busy: the bit falls in the cycle after the beat, and no
+       tile waits behind a tile of its own sensor
+   * - T6
+     - ``tile_held`` is low in phase 8, so during the 256 cycles of parent
+       initialization after a core reset every bit of
+       ``s_axis_dest_ready`` is high while ``s_axis_tready`` is low.
+     - minor
+     - The bits are low during reset and initialization, as the interface
+       specification already requires of the ready outputs, and fall within
+       two cycles of ``rst_n`` falling.
+     - top resets (the bits checked from reset until the first tile)
+   * - T7
+     - The bound of 261 cycles for the wait under the ready output fails
+       when two slices come free during one ingest. Slices D, B and C start
+       tiles at cycles 0, 261 and 522 with own times 4,647, 4,544 and 4,283
+       (within the model's bench blocks). D is free at 4,647 and takes
+       ``s_axis`` until 4,908. B and C are free at 4,805, and B comes first
+       in the rotation. C waits until 5,169, that is 364 cycles, and with a
+       next tile of 4,647 cycles its interval is 5,011. The top run's pair
+       phases spread over 755 cycles, so three slices can wait behind one
+       ingest.
+     - serious
+     - No fix within the contract. Choosing the slice that has waited
+       longest instead of the next in rotation shortens the worst wait but
+       does not bound it by one ingest. The top's figure must be taken from
+       the top workload run, and the plan's estimate of 4,908 cycles
+       withdrawn.
+     - top workload (``tile_cycles`` at most 5,000) with the ready order,
+       and the accounting probes' wait for the next tile's first beat
+   * - T8
+     - At the slice's own 0.173 um2 a synthesized cell (10,451 um2 of cells
+       and taps for 60,275 cells), 6,000 to 9,000 more cells need 1,040 to
+       1,560 um2, so the core at 62% grows by 6.7% to 10.1%, not 5%. The
+       2,400 flops alone take about 700 um2 (0.29 um2 each), which puts the
+       lower end near 8%. The top's outline follows the slice and is not in
+       the cost table. With the slice width kept, the top grows by about 20
+       to 30 um in height.
+     - minor
+     - Correct the cost, derive the new slice and top outlines in the
+       floorplan, and run the floorplan check on the placed slice.
+     - floorplan check (utilization 62% within 6 points) on the slice and
+       the top
+   * - T9
+     - The statement that the labels do not depend on the run order holds
+       for the base link rule only. Under the late change's rule, a chain
+       with close pairs (0, 1), (1, 2) and (2, 3) ends with root 1 when the
+       links come in the order (1, 2), (2, 3), (0, 1), and with root 0 in the
+       order (0, 1), (1, 2), (2, 3). The moved sort and the two streams change
+       the order of the links, so the ECO revision's roots change with them.
+     - minor
+     - Restrict the statement to the base revision. The ECO revision's
+       benches compare the clusters and their sizes, and take as root any
+       point of the cluster, unless the reference reproduces the RTL's link
+       order.
+     - the ECO revision's slice chains and slice shapes on the patched RTL
+
+The union unit's request, issue and replay rules do not change under the
+plan. It still takes one request a cycle, and the group queue only feeds it
+faster. The protocol models (``make model``) therefore need no update, and no
+new counterexample is expected from them. T3 lies in the pair stream's
+delivery to the lanes, ahead of the union unit's request port, so the union
+models cannot reach it. Two streams on disjoint lanes send the same kind of
+requests as one, and the lane filter and the hints are kept for each point,
+so a run of ``union_pipeline_lanes`` extended to two streams is not expected
+to fail either.
+
+The plan's figures were recomputed as below. The shortfall of the model
+against the RTL was measured as 3,615 to 3,886 cycles against 3,989 to 4,135
+on uniform blocks. It is 6.0% to 9.4% of the RTL's pair phase, but a model
+figure must be scaled by 1.064 to 1.103 to reach the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - recomputed
+   * - cube (model, planned)
+     - 4,708
+     - 4,702 to 4,954 over seeds 1 to 8; 4,543 at the model's seed and 4,498
+       to 4,943 over seeds 1 to 8 in the moved order
+   * - margin of the patches
+     - 277
+     - 226 in the moved order at the model's seed
+   * - margin of the 6 x 6 x 4 block
+     - 353
+     - 44 in the moved order at the model's seed
+   * - shortfall on the planned pair phase
+     - 170 to 260
+     - 6.4% to 10.3% of the model's figure: cube 189 to 304 at the model's
+       seed (4,897 to 5,012 cycles) and 204 to 328 at seed 3 (5,158 to
+       5,282), 6 x 6 x 4 in the moved order 204 to 329 (5,160 to 5,285)
+   * - top without the ready output
+     - 4,647 + 4,647 - 4,283 = 5,011
+     - 5,011 agrees; 4,956 + 4,956 - 4,283 = 5,629 in the moved order
+   * - top with the ready output
+     - 4,908 (4,647 + 261)
+     - 5,011 or more (T7); 5,217 or more in the moved order (4,956 + 261)
+   * - sort with the third pass skipped
+     - 1,229
+     - 1,226 (the RTL's copy state of 262 cycles replaced by its clear of 67)
+   * - registers
+     - about 2,400
+     - 2,390 from the listed parts
+   * - slice cells
+     - 66,275 to 69,275
+     - within the sign-off ceiling of 72,000
+   * - slice outline
+     - about 5% larger
+     - 7% to 10% larger (T8)
+
+The following were worked through and hold. The move is a bijection of each
+axis modulo 256, so equal cells stay adjacent across the wrap from cell 255
+to 0, and the copy of the model with the moved order passes all 355 label
+checks. The keys left in buffer A are safe, because the next tile's ingest
+starts only after the hand-off (phase 7). A clear of words 0 to 63 is what
+the copy does today, and the prefix sums of the first two passes clear words
+64 to 127. Each bank still takes one access a cycle, so no port is added. The
+label unit's window shrinks from 1,984 to about 1,490 cycles against the 560
+to 650 cycles that the slice bench's tiles need (walks of 300 to 390, then
+256 cycles of read back). A front end that ignores the ready output sees
+today's behavior, and the tiles of each sensor keep their order.
