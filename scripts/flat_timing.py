@@ -28,14 +28,26 @@ def paths(folder, name):
 
 def session(folder):
     rows = read_table(SCRIPT, os.path.join(folder, "figures.tsv"),
-                      {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2, "mean_arrival": 2})
-    result = {"folder": folder, "blocks": []}
+                      {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2, "mean_arrival": 2,
+                       "reference": 6, "reference_read": 5})
+    result = {"folder": folder, "blocks": [], "references": {}}
     for row in rows:
         if row[0] == "session":
             result["mode"], result["corner"] = row[1], row[2]
             result["unit"] = number(SCRIPT, row[3], f"{folder}/figures.tsv")
         elif row[0] == "block":
             result["blocks"].append(row[1])
+        elif row[0] == "reference":
+            reference = result["references"].setdefault(row[1], {})
+            reference["pin"] = row[2]
+            reference["arrival"] = number(SCRIPT, row[3], f"{folder}/figures.tsv") * result["unit"] / PS
+            reference["registers"] = int(number(SCRIPT, row[4], f"{folder}/figures.tsv"))
+            reference["mean"] = number(SCRIPT, row[5], f"{folder}/figures.tsv") * result["unit"] / PS
+        elif row[0] == "reference_read":
+            reference = result["references"].setdefault(row[1], {})
+            reference["read_pin"] = row[2]
+            reference["read_mean"] = number(SCRIPT, row[3], f"{folder}/figures.tsv") * result["unit"] / PS
+            reference["read_registers"] = int(number(SCRIPT, row[4], f"{folder}/figures.tsv"))
         else:
             result[row[0]] = number(SCRIPT, row[1], f"{folder}/figures.tsv") * result["unit"] / PS
     for key in ("mode", "tns_setup", "tns_hold"):
@@ -43,6 +55,11 @@ def session(folder):
             fail(SCRIPT, f"{folder}/figures.tsv has no {key}")
     if not result["blocks"]:
         fail(SCRIPT, f"{folder}/figures.tsv names no slice copy")
+    if not result["references"]:
+        fail(SCRIPT, f"{folder}/figures.tsv gives no port reference")
+    for clock, reference in result["references"].items():
+        if "pin" not in reference or "read_pin" not in reference:
+            fail(SCRIPT, f"{folder}/figures.tsv gives only half of the port reference of {clock}")
     for check in ("setup", "hold"):
         for kind in ("worst", "boundary"):
             found = paths(folder, f"{kind}_{check}.json")
@@ -87,6 +104,15 @@ def main():
         figures += [(f"flat_setup_slack_{name}_ps", setup), (f"flat_hold_slack_{name}_ps", hold),
                     (f"flat_boundary_setup_slack_{name}_ps", boundary_setup),
                     (f"flat_boundary_hold_slack_{name}_ps", boundary_hold)]
+
+    lines += ["", "Port budgets count from the top's register nearest the mean arrival of the top's own registers",
+              f"{'mode':6} {'corner':6} {'clock':9} {'registers':>9} {'mean':>7} {'as read':>8} {'of':>7}  reference"]
+    for item in sessions:
+        for clock, reference in sorted(item["references"].items()):
+            lines.append(f"{item['mode']:6} {item['corner']:6} {clock:9} {reference['registers']:9d} "
+                         f"{reference['mean']:7.1f} {reference['read_mean']:8.1f} {reference['read_registers']:7d}  "
+                         f"{reference['pin']}")
+            figures.append((f"flat_port_reference_{item['mode']}_{item['corner']}_{clock}_ps", reference["mean"]))
 
     lines += ["", "Egress and s_axis_tready timed from the clk port, without the mean arrival as reference"]
     for item in [item for item in sessions if item["mode"] == "func"]:

@@ -27,8 +27,105 @@ foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 
+# port budgets from the top's own registers
+# The sign-off command times the top with the slices as macros, so the mean clock arrival
+# that the SDC takes for its port budgets counts the top's registers alone. Read flat, the
+# same SDC also counts every register inside the slices, which are clocked behind their
+# root gates, and moves the reference later. The port delays are therefore set again
+# against the top's register nearest the mean of the top's registers.
+proc top_sinks {clock blocks} {
+  set prefixes [lmap block $blocks { string cat [get_full_name $block] / }]
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} { set gate 1 }
+    }
+    if {$gate} continue
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} { set inside 1 }
+    }
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    dict set sinks $name [list $inside $time]
+  }
+  return $sinks
+}
+
+write_sdc $out/constraints_read.sdc
+set channel [open $out/constraints_read.sdc]
+set delays [split [read $channel] \n]
+close $channel
+set pattern {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+set references {}
+foreach line $delays {
+  if {[regexp $pattern $line -> kind clock pin port]} {
+    dict set references $clock $pin
+  }
+}
+
 set figures [open $out/figures.tsv w]
 puts $figures "session\t$::env(FLAT_MODE)\t$::env(FLAT_CORNER)\t[sta::time_ui_sta 1.0]"
+set replaced {}
+set top_means {}
+dict for {clock read_pin} $references {
+  set sinks [top_sinks $clock $blocks]
+  set top {}
+  set every {}
+  dict for {name item} $sinks {
+    lassign $item inside time
+    lappend every $time
+    if {!$inside} { dict set top $name $time }
+  }
+  if {[dict size $top] == 0} {
+    error "no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+  set nearest ""
+  foreach name [lsort [dict keys $top]] {
+    set gap [expr {abs([dict get $top $name] - $mean)}]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $name
+      set best $gap
+    }
+  }
+  dict set replaced $read_pin $nearest
+  dict set top_means $clock $mean
+  puts $figures "reference\t$clock\t$nearest\t[format %.4f [dict get $top $nearest]]\t[dict size $top]\t[format %.4f $mean]"
+  puts $figures "reference_read\t$clock\t$read_pin\t[format %.4f [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]\t[llength $every]"
+}
+
+set cleared {}
+foreach line $delays {
+  if {![regexp $pattern $line -> kind clock pin port] || ![dict exists $replaced $pin]} continue
+  if {![dict exists $cleared $kind,$clock,$port]} {
+    unset_${kind}_delay -clock [get_clocks $clock] [get_ports $port]
+    dict set cleared $kind,$clock,$port 1
+  }
+  eval [string map [list "\{$pin\}" "\{[dict get $replaced $pin]\}"] $line]
+}
+
+# a port delay left on the reference as read fails the session
+write_sdc $out/constraints.sdc
+set channel [open $out/constraints.sdc]
+set kept 0
+foreach line [split [read $channel] \n] {
+  if {[regexp $pattern $line -> kind clock pin port]} {
+    incr kept
+    if {$pin ni [dict values $replaced]} {
+      error "port delay still counts from $pin: $line"
+    }
+  }
+}
+close $channel
+set read_count [llength [lsearch -all -regexp $delays $pattern]]
+if {$kept != $read_count} {
+  error "$read_count port delays with a reference pin were read and $kept remain"
+}
+
 foreach block $blocks {
   puts $figures "block\t[get_full_name $block]"
 }
@@ -43,6 +140,12 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -through $boundary -group_path_count 3 \
     -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $out/boundary_$check.rpt
   puts $figures "tns_$check\t[format %.4f [total_negative_slack -$delay]]"
+}
+
+# worst port paths in full, with both clock paths
+if {$::env(FLAT_MODE) eq "func"} {
+  report_checks -path_delay min -to [all_outputs] -format full_clock_expanded -digits 1 > $out/output_hold.rpt
+  report_checks -path_delay max -from [all_inputs] -format full_clock_expanded -digits 1 > $out/input_setup.rpt
 }
 
 # clock arrival at every register and at each slice's clock pin
@@ -64,7 +167,7 @@ close $figures
 # is worth at the ports.
 if {$::env(FLAT_MODE) eq "func"} {
   set figures [open $out/figures.tsv a]
-  puts $figures "mean_arrival\t[format %.4f [mean_clock_arrival clk]]"
+  puts $figures "mean_arrival\t[format %.4f [dict get $top_means $::env(FLAT_CLOCK)]]"
   close $figures
 
   set egress [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast}]
