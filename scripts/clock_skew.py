@@ -2,7 +2,7 @@ import argparse
 import fnmatch
 import os
 
-from report_files import fail, number, read_table
+from report_files import fail, number, read_table, stop_on_misses
 
 SCRIPT = "clock_skew"
 PS = 1e-12
@@ -11,7 +11,7 @@ PS = 1e-12
 def session(folder, macros):
     figures = read_table(SCRIPT, os.path.join(folder, "figures.tsv"),
                          {"session": 4, "block": 2, "tns_setup": 2, "tns_hold": 2,
-                          "mean_arrival": 2})
+                          "mean_arrival": 2, "reference": 6, "reference_read": 5})
     mode, corner, unit = None, None, None
     blocks = []
     for row in figures:
@@ -66,6 +66,7 @@ def main():
 
     lines = []
     figures = []
+    misses = []
     for folder in arguments.sessions:
         mode, corner, owners, macro_pins, pins = session(folder, macros)
         every = [arrival for arrivals in owners.values() for arrival in arrivals]
@@ -95,6 +96,12 @@ def main():
                   f"spread over every register {skew:.1f} ps, limit {arguments.skew:g}: "
                   f"{verdict(skew, arguments.skew)}", ""]
         name = f"{mode}_{corner}"
+        for label, value, limit in (("slice clock pins", pin_spread, arguments.pin_skew),
+                                    ("insertion", insertion, arguments.insertion),
+                                    ("spread inside a slice", block_spread, arguments.block_skew),
+                                    ("spread over every register", skew, arguments.skew)):
+            if value > limit:
+                misses.append(f"{label} {value:.1f} ps over {limit:g} ps in {name}")
         figures += [(f"slice_pin_skew_{name}_ps", pin_spread), (f"clock_insertion_{name}_ps", insertion),
                     (f"slice_skew_{name}_ps", block_spread), (f"hierarchy_skew_{name}_ps", skew)]
 
@@ -103,6 +110,7 @@ def main():
     with open(arguments.out, "w") as summary:
         summary.write(text)
     print(text, end="")
+    stop_on_misses(SCRIPT, misses)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@ import json
 import os
 import re
 
-from report_files import fail, need_file, number
+from report_files import fail, need_file, number, stop_on_misses
 
 SCRIPT = "idle_power"
 WINDOWS = ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")
@@ -149,6 +149,8 @@ def ratio(arguments):
     with open(arguments.out, "w") as summary:
         summary.write(text)
     print(text, end="")
+    if share > arguments.limit:
+        stop_on_misses(SCRIPT, [f"idle standard-cell power {share:.1f}% of busy, over {arguments.limit:g}%"])
 
 
 def main():

@@ -43,11 +43,31 @@ cp -r "$session" "$out/no_port_reference"
 rm "$out/no_port_reference/port_clk_setup.json"
 expect_failure flat_missing_port_reference "missing file" python3 scripts/flat_timing.py --out "$out/flat.txt" "$out/no_port_reference"
 
+cp -r "$session" "$out/no_reference"
+grep -v "^reference" "$session/figures.tsv" > "$out/no_reference/figures.tsv"
+expect_failure flat_missing_reference "gives no port reference" python3 scripts/flat_timing.py --out "$out/flat.txt" "$out/no_reference"
+
 # clock skew: one slice without registers
 cp -r "$session" "$out/no_registers"
 grep -v "^register	u_slice3/" "$session/arrivals.tsv" > "$out/no_registers/arrivals.tsv"
 expect_failure skew_empty_slice "no register of u_slice3" python3 scripts/clock_skew.py --pin-skew 20 \
   --insertion 650 --block-skew 40 --skew 120 --out "$out/skew.txt" "$out/no_registers"
+
+# clock skew and insertion beyond their limits: one register of the top 60 ps after the
+# latest, then one at 700 ps
+top_register=$(grep -m1 -P "^register\tu_(?!slice)" "$session/arrivals.tsv" | cut -f2)
+macros="fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64"
+latest=$(awk -F'\t' '$1 == "register" && $3 !~ /^fake/ && $4 > latest { latest = $4 } END { print latest }' "$session/arrivals.tsv")
+cp -r "$session" "$out/late_register"
+awk -F'\t' -v OFS='\t' -v pin="$top_register" -v late="$latest" \
+  '$2 == pin { $4 = late + 60 } { print }' "$session/arrivals.tsv" > "$out/late_register/arrivals.tsv"
+expect_failure skew_over_limit "FAIL: spread over every register" python3 scripts/clock_skew.py --pin-skew 20 \
+  --insertion 650 --block-skew 40 --skew 120 --macros "$macros" --out "$out/skew.txt" "$out/late_register"
+cp -r "$session" "$out/deep_register"
+awk -F'\t' -v OFS='\t' -v pin="$top_register" '$2 == pin { $4 = 700 } { print }' \
+  "$session/arrivals.tsv" > "$out/deep_register/arrivals.tsv"
+expect_failure insertion_over_limit "FAIL: insertion 700.0 ps over 650" python3 scripts/clock_skew.py --pin-skew 20 \
+  --insertion 650 --block-skew 40 --skew 120 --macros "$macros" --out "$out/skew.txt" "$out/deep_register"
 
 # utilization and SLVT share: no core area, and a cell of no known flavor
 usage=$reports/usage/pcc_slice.tsv
@@ -59,6 +79,15 @@ sed '0,/^master	\([A-Za-z0-9]*\)_ASAP7_75t_R	CORE	/s//master	\1_OTHER	CORE	/' "$
 expect_failure slvt_no_flavor "no threshold flavor" python3 scripts/slvt_share.py --limit 32 \
   --out "$out/slvt.txt" "$out/no_flavor.tsv"
 
+# utilization outside its band and SLVT share over its limit: every cell counted twice,
+# and ten times the SLVT cells
+awk -F'\t' -v OFS='\t' '$1 == "master" && $3 == "CORE" { $4 = 2 * $4 } { print }' "$usage" > "$out/doubled.tsv"
+expect_failure utilization_over_target "outside the target" python3 scripts/utilization.py --target 62 --band 6 \
+  --out "$out/utilization.txt" "$out/doubled.tsv"
+awk -F'\t' -v OFS='\t' '$1 == "master" && $2 ~ /_SL$/ { $4 = 10 * $4 } { print }' "$usage" > "$out/more_slvt.tsv"
+expect_failure slvt_over_limit "SLVT share of pcc_slice" python3 scripts/slvt_share.py --limit 32 \
+  --out "$out/slvt.txt" "$out/more_slvt.tsv"
+
 # idle power: a run without its idle window, and a stray line in a power report
 power=$reports/power/pcc_slice
 need "$power/sim.log"
@@ -67,6 +96,12 @@ expect_failure power_no_window "prints no idle_end_ns" python3 scripts/idle_powe
 sed '3i unexpected text' "$power/idle.rpt" > "$out/idle.rpt"
 expect_failure power_stray_line "unparsed line" python3 scripts/idle_power.py ratio --level pcc_slice --limit 15 \
   --out "$out/power.txt" "$power/busy.rpt" "$out/idle.rpt"
+
+# idle power over its limit: a hundred times the clock power in the idle window
+awk '$1 == "Clock" { $5 = sprintf("%e", 100 * $5) } { print }' "$power/idle.rpt" > "$out/idle_clock.rpt"
+cp "$power/idle_activity.rpt" "$out/idle_clock_activity.rpt"
+expect_failure power_over_limit "of busy, over 15%" python3 scripts/idle_power.py ratio --level pcc_slice --limit 15 \
+  --out "$out/power.txt" "$power/busy.rpt" "$out/idle_clock.rpt"
 
 echo "$caught bad inputs caught, $missed missed"
 [ "$missed" -eq 0 ]

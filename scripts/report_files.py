@@ -13,6 +13,12 @@ def fail(script, message):
     sys.exit(1)
 
 
+def stop_on_misses(script, misses):
+    """Fail after the summary is written, once for every figure beyond its limit."""
+    if misses:
+        fail(script, "; ".join(misses))
+
+
 def need_file(script, path):
     if not os.path.isfile(path):
         fail(script, f"missing file {path}")

@@ -128,7 +128,7 @@ endef
 
 report-utilization:
 	$(call cell_usage,pcc_slice,$(SLICE_LAYOUT))
-	$(REPORT_PYTHON) scripts/utilization.py --target 62 --out $(REPORT_OUT)/utilization.txt $(USAGE_OUT)/pcc_slice.tsv
+	$(REPORT_PYTHON) scripts/utilization.py --target 62 --band 6 --out $(REPORT_OUT)/utilization.txt $(USAGE_OUT)/pcc_slice.tsv
 
 report-slvt:
 	$(call cell_usage,pcc_slice,$(SLICE_LAYOUT))

@@ -2,7 +2,7 @@ import argparse
 import re
 
 from cell_usage import read_usage
-from report_files import fail
+from report_files import fail, stop_on_misses
 
 SCRIPT = "slvt_share"
 
@@ -21,6 +21,7 @@ def main():
     lines = [f"{'level':10} {'flavor':6} {'cells':>7} {'of cells':>9} {'area um2':>10} {'of area':>8}"]
     figures = []
     sources = []
+    misses = []
     for path in arguments.usage:
         usage = read_usage(SCRIPT, path)
         sources.append(f"{usage['design']} from {usage['layout']}")
@@ -43,6 +44,8 @@ def main():
                          f"{areas[name]:10.1f} {100 * areas[name] / total_area:7.1f}%")
         share = 100 * counts["SLVT"] / total_count
         verdict = "met" if share <= arguments.limit else "MISSED"
+        if verdict != "met":
+            misses.append(f"SLVT share of {usage['design']} {share:.1f}% over {arguments.limit:g}%")
         lines.append(f"{usage['design']:10} SLVT share {share:.1f}% of {total_count} cells, "
                      f"limit {arguments.limit:g}%: {verdict}")
         lines.append("")
@@ -54,6 +57,7 @@ def main():
     with open(arguments.out, "w") as summary:
         summary.write(text)
     print(text, end="")
+    stop_on_misses(SCRIPT, misses)
 
 
 if __name__ == "__main__":

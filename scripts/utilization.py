@@ -1,7 +1,7 @@
 import argparse
 
 from cell_usage import read_usage
-from report_files import fail
+from report_files import fail, stop_on_misses
 
 SCRIPT = "utilization"
 
@@ -9,6 +9,7 @@ SCRIPT = "utilization"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--target", type=float, required=True, help="percent of the core area")
+    parser.add_argument("--band", type=float, default=0, help="percent either side of the target")
     parser.add_argument("--out", required=True)
     parser.add_argument("usage")
     arguments = parser.parse_args()
@@ -31,15 +32,17 @@ def main():
     if used <= 0:
         fail(SCRIPT, f"{arguments.usage}: no placed area")
     utilization = 100 * used / core_area
-    verdict = "met" if utilization <= arguments.target else "MISSED"
+    verdict = "met" if abs(utilization - arguments.target) <= arguments.band else "MISSED"
     lines += ["",
-              f"utilization {utilization:.1f}% of the core (logic, macros and taps), target {arguments.target:g}%: {verdict}",
+              f"utilization {utilization:.1f}% of the core (logic, macros and taps), target {arguments.target:g}% +- {arguments.band:g}: {verdict}",
               f"utilization {100 * used / die_area:.1f}% of the die", "",
               f"FIGURE utilization_pct {utilization:.1f}"]
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as summary:
         summary.write(text)
     print(text, end="")
+    if verdict != "met":
+        stop_on_misses(SCRIPT, [f"utilization {utilization:.1f}% outside the target of {arguments.target:g}% +- {arguments.band:g}"])
 
 
 if __name__ == "__main__":
