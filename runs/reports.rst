@@ -2,26 +2,254 @@ Figures across the levels
 =========================
 
 These figures come from the report targets of ``scripts/reports.mk`` (described in
-``scripts/README.rst``), run on the layouts below. Neither level had a whole
-sign-off run yet, so the netlists and parasitics were written from the layout
-databases by ``report-levels`` (``REPORT_FROM=levels``), with extracted wires.
+``scripts/README.rst``). The newest layouts come first, and the sections after them
+hold the figures of earlier layouts.
 
-.. list-table:: Layouts measured
+Layouts of main 15b07d8
+-----------------------
+
+Both levels were measured as built from main 15b07d8. The slice's netlist and
+parasitics are those of its whole sign-off run (``build/signoff/pcc_slice``, started at
+15:59). The top's third whole run was made on the layout before the last grid change,
+so the top's netlist and parasitics were written afresh from the finished top by
+``signoff run signoff/pcc_top.toml --only parasitics -j 1 --out
+build/signoff/reports.top_parasitics``, which passed 3 of 3 items. The sign-off
+extraction gives every corner the same SPEF on ASAP7, and the flat sessions read it
+once a corner. The report targets ran at commit 2d808c4::
+
+    make -f scripts/reports.mk report-flat-timing report-clock-skew FLAT_THREADS=1 \
+      TOP_RUN=build/signoff/reports.top_parasitics
+    make -f scripts/reports.mk report-idle-power IDLE_LEVELS=pcc_top POWER_THREADS=2 \
+      TOP_RUN=build/signoff/reports.top_parasitics
+    make -f scripts/reports.mk report-idle-power IDLE_LEVELS=pcc_slice POWER_THREADS=2
+    make -f scripts/reports.mk report-utilization report-slvt
+    bash scripts/report_faults.sh build/reports
+
+Port reference of the flat sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat script had reported hold misses at the top's egress outputs (-15.3 ps at
+``m_axis_tdata[4]`` and later -5.8 ps at ``m_axis_tvalid``, fast corner), while the top's
+sign-off passed hold. The cause is the reference of the port budgets. The top's SDC
+takes its budgets from the mean clock arrival of the registers. At sign-off the slices
+are macros, so the mean counts the top's own 22,638 registers. Read flat, the same SDC
+also counts the 105,888 registers inside the slices, which are clocked behind their
+root gates, and the reference pin it picks lies inside a slice:
+
+.. list-table:: Reference of the ``clk`` port budgets (ps, midway between early and late)
+   :header-rows: 1
+
+   * - corner
+     - sign-off, slice views
+     - flat, as the SDC reads it
+     - flat, top's registers alone
+   * - slow
+     - 450.4 (``u_egress.g_column[0].u_stage.spare_data[87]``)
+     - 502.2 (``u_slice5/skid[1252]``)
+     - 450.4 (``u_egress.g_link[2].skid[85]``)
+   * - fast
+     - 283.3 (``u_egress.g_link[0].skid[434]``)
+     - 315.8 (``u_slice5/u_seq.stamp[121]``)
+     - 283.3 (``u_fifo2.entry[577]``)
+
+The same output path, before the change, in the flat session at the fast corner::
+
+    262.7 ^ u_egress.m_axis_tvalid$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    331.5 v m_axis_tvalid (out)
+    338.7 ^ u_slice5/u_seq.stamp[121]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    338.7   data required time
+     -7.1   slack (VIOLATED)
+
+The flat script now writes the constraints as read, sets every port delay that has a
+reference pin again from the top's register nearest the mean arrival of the top's own
+registers (macros and clock gates aside, as the sign-off command counts them), and
+fails the session if a delay is left on the old pin or a delay is lost. The ring clock
+is treated alike (378.5 ps against 422.6 ps at the slow corner).
+
+Worst hold, same inputs, at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - flat, before
+     - flat, after
+     - sign-off, slice views
+   * - ``u_egress.output_data[0]`` to ``m_axis_tdata[0]``
+     - -15.6
+     - 24.5
+     - 51.6
+   * - ``u_egress.m_axis_tvalid`` to ``m_axis_tvalid``
+     - -7.1
+     - 32.9
+     - 60.0
+   * - ``s_axis_tdest[2]`` to ``u_ingress.u_input.spare_data[199]``
+     -
+     - 2.4
+     - 2.9
+
+The remaining gap on output hold is in how the two timers take a reference pin. For
+the ``m_axis_tvalid`` hold check, OpenSTA (``sta``, the top with the slices' fast views
+and the same SPEF) requires the data after the reference pin's early arrival, while the
+flat session takes its late arrival less the common clock path::
+
+    OpenSTA     262.8 ^ u_fifo6.entry[1329]$_DFFE_PP_/CLK     8.0 uncertainty     0.0 pessimism   270.8 required   60.6 slack
+    flat        303.8 ^ u_fifo2.entry[577]$_DFFE_PP_/CLK      8.0 uncertainty   -13.2 pessimism   298.7 required   32.9 slack
+
+Both reference pins arrive at 262.8 ps early and 303.8 ps late. The flat reading is the
+more pessimistic one, and it passes. No layout change is needed for these paths. The
+earlier figures also came from the netlists and parasitics of ``report-levels``, whose
+extraction sets no via resistance, where the sign-off extraction does. That
+difference was not measured on its own.
+
+Flat timing
+~~~~~~~~~~~
+
+.. list-table:: Worst slack with the eight slice copies (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - setup across a slice pin
+     - hold across a slice pin
+   * - func
+     - slow
+     - 27.8
+     - 16.9
+     - 71.5
+     - 70.4
+   * - func
+     - fast
+     - 230.5
+     - 2.4
+     - 437.2
+     - 7.9
+   * - shift
+     - slow
+     - 296.7
+     - 16.9
+     - 4,531.0
+     - 53.5
+   * - shift
+     - fast
+     - 571.9
+     - 2.4
+     - 5,268.0
+     - 7.9
+
+No path fails. The worst hold in every session is the ingress input ``s_axis_tdest[2]``
+into ``u_ingress.u_input.spare_data[199]``, which the top's sign-off reads at +2.9 ps
+(fast) and +17.6 ps (slow). The worst setup at the slow corner lies inside a slice
+(``u_slice2/u_pair_stream.head[6]`` to ``head_sent``). Before the change the same
+sessions gave func setup 27.8 and 195.6 ps and hold 6.1 and -15.6 ps (total -625.0 ps)
+at the slow and fast corners. Timed from the ``clk`` port with no outside latency, the
+egress outputs miss setup by 313.7 ps (slow) and 14.6 ps (fast).
+
+Clocks, utilization, SLVT share and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target or limit
+     - slow
+     - fast
+   * - spread at the eight slice clock pins
+     - 20 ps
+     - 5.0 ps
+     - 4.2 ps
+   * - largest insertion from the ``clk`` port
+     - 650 ps
+     - 567.9 ps
+     - 358.7 ps
+   * - largest spread inside a slice
+     - 40 ps
+     - 22.3 ps
+     - 21.4 ps
+   * - spread over every register
+     - 120 ps
+     - 93.0 ps
+     - 64.6 ps
+   * - slice utilization, finished
+     - 62% +- 6
+     - 64.4%
+     -
+   * - SLVT share of cells, slice and top
+     - 32%
+     - 8.5% of 70,440 and 3.8% of 65,548
+     -
+
+The utilization counts logic, macros and taps against the core, and is 63.5% of the
+die. It is held to the band of the floorplan check.
+
+Both workload runs passed on the final netlists with the kit's cell models
+(``BENCH PASS``), and every pin took its activity from the dump. Power is at the
+typical corner with the sign-off extraction.
+
+.. list-table:: Standard-cell power in the workload's windows (mW)
    :header-rows: 1
 
    * - level
-     - database
-     - state
-   * - ``pcc_slice``
-     - ``6_final.odb`` of the finished slice (commit 9725c76), scan stitched
-     - finished, with the reset bypass as a multiplexer (before commit 3d92789)
-   * - ``pcc_top``
-     - ``6_final.odb`` of the finished top (commit 1bfe32f), with the balanced
-       H-tree of commit 7db3e94
-     - finished
+     - busy
+     - idle
+     - idle clock
+     - ratio
+   * - ``pcc_top`` with its slices, busy 1,736 to 11,145 ns, idle 13,642 to 16,142 ns
+     - 183.035
+     - 16.151
+     - 12.366
+     - 8.8%
+   * - ``pcc_slice``, busy 428 to 16,335 ns, idle 16,836 to 19,338 ns
+     - 22.157
+     - 0.704
+     - 0.092
+     - 3.2%
 
-Final layouts
--------------
+The idle ratio at the top is within the limit of 15%. The top's run (``tile_cycles``
+7,105) took 30 minutes to simulate and 7 to read each window on two threads, and the
+slice's (``tile_cycles`` 6,176) about four minutes in all.
+
+Bad inputs
+~~~~~~~~~~
+
+``report-faults`` caught 14 of 14 bad inputs. A figure beyond its limit now makes its
+script exit 1 after the summary is written. The cases added in this run fail as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - output
+   * - ``skew_over_limit``
+     - a top register 60 ps after the latest register
+     - ``clock_skew: FAIL: spread over every register 153.0 ps over 120 ps in func_slow``
+   * - ``insertion_over_limit``
+     - a top register at 700 ps
+     - ``clock_skew: FAIL: insertion 700.0 ps over 650 ps in func_slow; ...``
+   * - ``utilization_over_target``
+     - every cell counted twice
+     - ``utilization: FAIL: utilization 108.7% outside the target of 62% +- 6``
+   * - ``slvt_over_limit``
+     - ten times the SLVT cells
+     - ``slvt_share: FAIL: SLVT share of pcc_slice 48.0% over 32%``
+   * - ``power_over_limit``
+     - a hundred times the slice's idle clock power
+     - ``idle_power: FAIL: idle standard-cell power 44.1% of busy, over 15%``
+   * - ``flat_missing_reference``
+     - the port reference rows removed
+     - ``flat_timing: FAIL: ... gives no port reference``
+
+The check inside the flat session that no port delay stays on the reference as read
+was not given a bad input.
+
+Layouts of the frozen RTL
+-------------------------
+
 
 The figures below were measured on the finished layouts of the frozen RTL
 (commit 81e8fe3): the slice of commit 217090e (173.34 x 145.26 um) and the top
@@ -106,6 +334,27 @@ raw reset into the slices' core reset synchronizers, 6.4 ps inside its bound.
 The idle power ratio was not measured again on these layouts, because the top's
 gate-level workload run takes about 45 minutes to simulate. The sign-off runs
 give each level's power in the workload window.
+
+First finished layouts
+----------------------
+
+The sections from here on were measured on the layouts below. Neither level had a whole
+sign-off run yet, so the netlists and parasitics were written from the layout
+databases by ``report-levels`` (``REPORT_FROM=levels``), with extracted wires.
+
+.. list-table:: Layouts measured
+   :header-rows: 1
+
+   * - level
+     - database
+     - state
+   * - ``pcc_slice``
+     - ``6_final.odb`` of the finished slice (commit 9725c76), scan stitched
+     - finished, with the reset bypass as a multiplexer (before commit 3d92789)
+   * - ``pcc_top``
+     - ``6_final.odb`` of the finished top (commit 1bfe32f), with the balanced
+       H-tree of commit 7db3e94
+     - finished
 
 Crossings
 ---------
