@@ -1180,6 +1180,77 @@ module pcc_top_tb;
     end
     wait_drained();
     out_ready_percent = 100;
+
+    spill_then_full_file(2);
+  endtask
+
+  // cell coordinates of a Morton key
+  function automatic void key_cell(logic [23:0] key, output int x, output int y, output int z);
+    logic [2:0][7:0] axis;
+    for (int b = 0; b < 8; b++) begin
+      for (int a = 0; a < 3; a++) begin
+        axis[a][b] = key[3 * b + a];
+      end
+    end
+    x = axis[0];
+    y = axis[1];
+    z = axis[2];
+  endfunction
+
+  // lone cells at random keys, at most per_bucket of them in each odd bucket that is still open
+  function automatic void add_file_cells(pcc_tile tile, int count, int per_bucket, int bucket);
+    bit used[int];
+    int filled[int];
+    logic [23:0] key;
+    int x;
+    int y;
+    int z;
+    int found;
+    int size;
+    size = tile.cell_size();
+    found = 0;
+    for (int tries = 0; tries < 200000 && found < count; tries++) begin
+      key = 24'($urandom);
+      key_cell(key, x, y, z);
+      if (used.exists(key) || (run_bucket(x, y, z) & 1) == 0 || (bucket >= 0 && run_bucket(x, y, z) != bucket)) begin
+        continue;
+      end
+      if (filled.exists(run_bucket(x, y, z)) && filled[run_bucket(x, y, z)] >= per_bucket) begin
+        continue;
+      end
+      used[key] = 1'b1;
+      filled[run_bucket(x, y, z)] = filled.exists(run_bucket(x, y, z)) ? filled[run_bucket(x, y, z)] + 1 : 1;
+      tile.add_point(x * size + pick(0, size - 1), y * size + pick(0, size - 1), z * size + pick(0, size - 1));
+      found++;
+    end
+  endfunction
+
+  // A tile of 64 cells in one bucket of file 1 spills 15 words. The next tile fills every
+  // word of file 1 with exactly four runs, so it spills nothing and each of its probes may
+  // read one word. Probes that kept the earlier tile's spill would read 16 words through
+  // the full file, and the tile would run past the drain limit.
+  task automatic spill_then_full_file(int sensor);
+    pcc_tile tile;
+    int spilled;
+    int longest;
+    int expected[2] = '{15, 0};
+    for (int k = 0; k < 2; k++) begin
+      tile = new_tile(k == 0 ? "one_bucket" : "full_file", sensor);
+      if (k == 0) begin
+        add_file_cells(tile, 64, 64, 2 * pick(0, 127) + 1);
+      end else begin
+        add_file_cells(tile, MAX_POINTS, 4, -1);
+      end
+      tile.index_spills(spilled, longest);
+      if (tile.points.size() != (k == 0 ? 64 : MAX_POINTS) || longest != expected[k]) begin
+        fail($sformatf("%s drawn with %0d points and a longest spill of %0d words", tile.name, tile.points.size(), longest));
+      end
+      tile.find_clusters();
+      send_tile(tile);
+      wait_drained();
+      note($sformatf("%s: %0d runs, longest spill %0d words, %0d cycles from first beat to last label", tile.name,
+                     tile.spill_of.size(), longest, tile.done_cycle - tile.first_beat_cycle));
+    end
   endtask
 
   task automatic test_registers();
