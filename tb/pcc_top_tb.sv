@@ -1127,6 +1127,19 @@ module pcc_top_tb;
     tile.add_box(50, 100, 100, 0, 40, 40, 40);
     tile.find_clusters();
     send_tile(tile, 1'b1);
+
+    // Sixteen lone cells of eight close points in a row, so that the last cell fills the batch
+    // at position 120 alone and its points join only within their own run.
+    tile = new_tile("batch_runs", 6);
+    for (int k = 0; k < 16; k++) begin
+      tile.add_box(8, 2 * k * tile.cell_size(), 0, 0, 6, 6, 6);
+    end
+    tile.shuffle_points();
+    tile.find_clusters();
+    if (tile.clusters != 16 || tile.largest != 8) begin
+      fail($sformatf("batch_runs tile is not sixteen clusters of eight: %s", tile.summary()));
+    end
+    send_tile(tile);
     wait_drained();
   endtask
 
