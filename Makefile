@@ -53,6 +53,7 @@ scan-shift:
 
 include model/murphi/model.mk
 -include scripts/reports.mk
+include eco/eco.mk
 
 # every level is rebuilt from its RTL where it is out of date, the slice with its hand-off
 # the project's report scripts read the two runs, whatever their verdicts
