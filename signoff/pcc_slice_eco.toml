@@ -1,0 +1,62 @@
+include = ["signoff/pcc_slice.limits.toml", "signoff/pcc_slice.crossings.toml"]
+design = "designs/pcc_slice_eco.json"
+
+[files]
+synth = "build/flow/pcc_slice_eco/results/1_synth.v"
+def = "build/flow/pcc_slice_eco/results/6_final.def"
+gds = "build/flow/pcc_slice_eco/results/6_final.gds"
+
+# slice port budgets: the top's side of each boundary path takes 55% of the period
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4582]
+output_ns = [0.0, 0.4582]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# functional mode at every corner; shift at 100 MHz needs only the slow and fast ones
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_slice_shift.sdc"]
+corners = ["SS", "FF"]
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# the kit's model of the register file has other pins than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
