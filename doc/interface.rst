@@ -270,9 +270,41 @@ modulo 256, so that cell 255 neighbours cell 0. A candidate pair is close when
 coordinates. Clusters are the connected components of the close pairs. No
 other pair joins points, even one closer than the threshold.
 
-The label of a point is ``{size[6:0], root[8:0]}``. ``root`` is the number of
-the lowest-numbered point of its cluster, and ``size`` is the number of points
-in the cluster, saturated to 127. A point alone is its own cluster of size 1.
+The label of a point is ``{size[6:0], root[8:0]}``. ``size`` is the number of
+points in the cluster, saturated to 127, and ``root`` is the number of one
+point of the cluster, the same for every point of it. A point alone is its own
+cluster of size 1. In the base revision the root is the lowest-numbered point
+of the cluster.
+
+The late-rule revision keeps a large cluster's root when smaller clusters join
+it, so that labels stay stable for the tracker. The slice joins clusters one
+link at a time, and each link keeps the root of the larger of its two sets, or
+the lower-numbered root when both sets have the same size. Sizes are compared
+in full, up to 512 points, so the root of the larger set is kept even where
+both labels show 127.
+
+.. list-table:: Roots after one link
+   :header-rows: 1
+
+   * - sets joined (root, size)
+     - base revision
+     - late-rule revision
+   * - (3, 2) and (7, 5)
+     - 3
+     - 7
+   * - (3, 4) and (7, 4)
+     - 3
+     - 3
+   * - (3, 140) and (7, 300)
+     - 3
+     - 7, label size 127
+
+The interface does not fix the order of the links within a tile, and in the
+late-rule revision the root depends on it. The root is then a point of the
+cluster that has at least one close point with a higher number, so the root of
+a cluster of two points is its lower-numbered point. A label of this revision
+is correct when its size is that of the cluster, its root is such a point of
+the cluster, and every point of the cluster carries the same root.
 
 Labels leave in point order, eight to a beat, label ``j`` of beat ``k``
 belonging to point ``8k+j``. The last beat of a tile has ``m_axis_tlast`` set

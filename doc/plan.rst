@@ -789,8 +789,17 @@ roots (10 bits, with the forwarded sum where a root comes from an in-flight
 link) feeds the child select. The union protocol document shows that the find
 stage's sizes are kept current by the write check, so the compare needs no
 stage of its own before the link, and the issue loop is unchanged. The result
-enters the in-flight entry that the issue loop reads. The change adds about 100
-gates and at most 6 flops to each slice.
+enters the in-flight entry that the issue loop reads.
+
+The RTL change is the one assignment of ``child_is_a`` in ``pcc_union``,
+held in ``eco/rtl.patch``, and it adds no flop. The compare sits
+in the link stage, between the link registers (``link_root``, ``link_size``,
+``link_match``) with the table's sums on one side and the table entry
+(``flight_root``, ``flight_child_size``) and ``fresh_root`` on the other. The
+issue cycle compares only registers against the request's roots, so the issue
+loop stays one cycle, while the link stage's path gains a 10-bit compare
+behind the forwarding multiplexer. Its gates are counted when the slice is
+synthesized with the patch.
 
 The ECO leaves the macros, the top's database and the clock tree unchanged,
 and it adds or moves at most 1% of the slice's instances. Its new flops join
@@ -799,7 +808,109 @@ database. The RTL change is a patch in ``eco/`` that make applies to a copy,
 and equivalence is proved against the patched RTL. The ECO revision has its own
 sign-off configurations (``signoff/pcc_slice_eco.toml``,
 ``signoff/pcc_top_eco.toml``) with the same limits and a ``[frozen]`` table.
-It is not built yet.
+The layout ECO is not built yet, and the configurations expect its results
+under ``build/flow/pcc_slice_eco/`` and ``build/flow/pcc_top_eco/`` in the
+folders of the base flow. Their ``[frozen]`` table comes with the ECO script.
+
+``make eco`` copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco/`` and
+applies ``eco/rtl.patch`` and ``eco/verification.patch`` to the copies. It
+stops when a hunk does not apply exactly, so that a change under the patch is
+seen at once. The second patch gives the new rule to the union unit's
+reference, to the slice reference model and its label check, and to the union
+unit bench, and gives the slice and top benches the label check of the
+interface specification for this revision. ``make eco-union`` runs the union
+unit bench on the patched copy (``ECO_RTL=rtl`` runs it on the base RTL).
+``make eco-bench``, ``eco-coverage`` and ``eco-mutants`` run the sign-off
+checks of both levels on the patched copy.
+
+The union unit bench compares the design with its reference in every cycle,
+checks each link on the writeback bus against the rule with the set sizes
+that the links before it give, and checks the final forest. Four of its
+earlier sequences now expect the root of the larger set (M1, M3, U4 and the
+absorbed owner). In M3 with no gap the second request links first, because
+both points of the first are in bank 1, and the root stays at 0. The directed
+sequences of the late rule follow, with requests written as pairs.
+
+.. list-table:: Directed sequences of the union unit bench
+   :header-rows: 1
+
+   * - sequence
+     - requests
+     - expected labels
+     - base RTL
+   * - larger set above
+     - (5, 6), (6, 7), then (1, 7) or (7, 1), 12 cycles apart
+     - root 5, size 4
+     - fails
+   * - equal sizes
+     - (8, 9), (3, 4), then (9, 4) or (4, 9), and (2, 12) or (12, 2)
+     - root 3, size 4; root 2, size 2
+     - passes
+   * - forwarded size
+     - (1, 2), then (40, 41), (41, 42), (42, 1) in successive cycles
+     - root 40, size 5
+     - fails
+   * - sizes past 127
+     - chains of 300 and 150, 128 and 127, and 140 and 200 points, joined
+       once settled, the larger at the higher index
+     - the larger chain's root, size field 127
+     - fails
+   * - chain in flight
+     - (1, 2), (2, 3), then (40, 41) to (44, 45) and (45, 3) in successive
+       cycles, over six table slots
+     - root 40, size 9
+     - fails
+
+In the forwarded sequence the last link takes 40's set from the table (3
+points, against 2 at root 1), and the bench requires at least one link at
+which a forwarded size places the root at the higher index. A copy of the
+patched RTL that compares the link registers' sizes instead of the forwarded
+ones fails that sequence and the three size sequences. A copy that compares
+sizes saturated to 127 fails the size sequences alone. The bench passes on the
+patched RTL with seeds 1 to 3. On the base RTL it fails with 37,523 errors,
+the first a mismatch with the reference in cycle 55 of the random run.
+
+The slice and top benches cannot see the order of the links. Under the late
+rule they check that each label carries its cluster's size, that its root is
+a point of the cluster with a close point above it, and that the cluster has
+one root. The lowest point of a cluster always meets that check, so these
+benches pass on the base RTL as well, and the rule itself is tested in the
+union unit bench.
+
+The sign-off checks below ran on the patched copy at commit 27eb7e6, each
+with ``-j 3``.
+
+.. list-table:: Front-end checks of the late-rule revision
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage, lines and branches
+     - mutants, all modules and control
+   * - ``pcc_slice``
+     - 11 of 11 runs pass, 25.5 s simulated, ``tile_cycles`` 6,028
+     - 99.6% (2,288 of 2,297), 98.9% (864 of 874)
+     - 26 of 30 with one more proved equivalent, 15 of 20 with two more
+       (both pass)
+   * - ``pcc_top``
+     - 12 of 12 runs pass, 36.3 s simulated, ``tile_cycles`` 6,711
+     - 99.6% (2,515 of 2,524), 98.9% (962 of 973)
+     - 22 of 30 (fails against 26), 20 of 20
+
+What coverage misses is what it misses in the base revision: the ring node's
+wait for a late acknowledge, two default states and one arm of the union
+unit's forwarded size sum. No mutant of either draw falls on the new compare.
+The top's draw holds the same mutants as in the base revision, whose bench
+caught 23 of them. The one more survivor is the lookup's ``generated_valid``
+stuck at 1, which the base bench catches in ``random`` on seed 3, where a lost
+probe splits a cluster of 13 points. With the late rule that cluster stays
+whole, and seeds 1 to 8 of ``random`` do not catch the mutant either.
+
+The base benches were run once on the patched RTL, and every run of both
+fails. Each of the 220 errors in the slice and 240 at the top is a label of
+the right size whose root is not the lowest point of its cluster, for example
+root 111 for a cluster of 31 points that holds point 0 (slice, ``resets``).
+The patched benches pass on the base RTL, 11 of 11 and 12 of 12 runs.
 
 Verification
 ------------
@@ -829,4 +940,5 @@ Open items
   to 590 cycles in a traced copy of the top workload run).
 - The items that the sign-off runs of both levels leave open, listed with
   their figures in ``signoff/pending``.
-- The late change's ECO script, patch and sign-off configurations.
+- The late change's ECO script and the ``[frozen]`` table of its sign-off
+  configurations.

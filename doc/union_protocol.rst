@@ -170,7 +170,13 @@ The base revision makes the lower index the root. The late change makes the
 larger cluster the root, with the lower index on ties, using the sizes after
 forwarding. The write check and forwarding keep those sizes current, so the
 size compare needs no stage of its own before the link, and the change is
-the one assignment of ``child_is_a`` in the link stage.
+the one assignment of ``child_is_a`` in the link stage. Requests, issue and
+replay are the same in both revisions.
+
+Under the late rule a set's root depends on the order of its links, so the
+final forest is fixed only up to the choice of roots. Each link must then
+keep the root of the larger of its two sets, counted from the links before it,
+which the union unit bench checks link by link on the writeback bus.
 
 Protocol models
 ---------------
