@@ -1,4 +1,3 @@
-# late link rule: patched copies of the RTL, models and benches under build/eco
 ECO_BUILD := build/eco
 ECO_RTL ?= $(ECO_BUILD)/rtl
 ECO_PATCH = patch -d $(ECO_BUILD) -p1 -F0 -N -s --no-backup-if-mismatch -r -
@@ -11,7 +10,7 @@ endif
 
 eco: eco-rtl eco-verification
 
-# a hunk that needs fuzz or offset fails, so the patch follows the frozen RTL exactly
+# no fuzz, so a hunk whose context has changed in the frozen RTL fails
 eco-rtl:
 	rm -rf $(ECO_BUILD)/rtl
 	mkdir -p $(ECO_BUILD)
@@ -31,7 +30,7 @@ ECO_SEED ?= 1
 
 eco-union: eco
 	printf '%s\n' $(ECO_UNION_FILES) > $(ECO_BUILD)/pcc_union.f
-	$(SIM_RUN) -f $(ECO_BUILD)/pcc_union.f --top pcc_union_tb --seed $(ECO_SEED) +seed=$(ECO_SEED) > $(ECO_BUILD)/pcc_union.log 2>&1; \
+	$(SIM_RUN) -f $(ECO_BUILD)/pcc_union.f --top pcc_union_tb +seed=$(ECO_SEED) > $(ECO_BUILD)/pcc_union.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|MISMATCH|FIGURE|PASS|FAIL)' $(ECO_BUILD)/pcc_union.log | head -40; \
 	  [ $$status -eq 0 ] && grep -q '^PASS pcc_union_tb' $(ECO_BUILD)/pcc_union.log
 
