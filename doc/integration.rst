@@ -23,12 +23,12 @@ Levels
      - supply layers
      - contents
    * - ``pcc_slice``
-     - 173.34 x 130.95
+     - 173.34 x 145.26
      - M2 to M6
      - M1, M2 rails, M5 and M6 straps, pins on M6
      - 12 macros, one root clock gate, its own reset synchronizers
    * - ``pcc_top``
-     - 753.408 x 328.59
+     - 753.408 x 356.94
      - M2 to M7 (M7 over the slices)
      - M1, M2 rails and M5 straps in the spine, M8 and M9 straps over the
        die, pins on M9
@@ -42,13 +42,14 @@ edge on M5.
 Slice views
 -----------
 
-The flow writes the slice's views for the top from a saved database:
+The flow writes the slice's views for the top from the finished database:
 an abstract LEF and Liberty timing models at the slow, fast and typical
-corners. They are taken today from the placed database with ideal clocks, so
-the top's timing against the slices rests on estimated parasitics and ideal
-slice clocks. Views from the routed slice with propagated clocks are open, as
-are the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF and SDC).
-Figures that rest on the macros' typical-only models are estimates.
+corners, with propagated clocks and extracted wires. Each corner is written
+in a session of its own, because with several corners loaded the fast model
+would take the slow clock-to-output and hide hold misses at the top. The
+models are written from constraints without a driving cell on the inputs, so
+that the clock port's driver is not counted into every arc. Figures that rest
+on the macros' typical-only models are estimates.
 
 Clocks
 ------
@@ -77,8 +78,9 @@ at most 650 ps in all. Skew is at most 120 ps across the hierarchy, of which
 40 ps inside a slice and 20 ps between slice clock pins. Each slice gates its
 own ``clk`` at its root with an ICG cell whose test enable is ``scan_en`` or
 ``test_mode``. The gate is controlled on the ungated clock by the slice's wake
-logic and is open during reset. Clock tree insertion and skew across the
-hierarchy have not yet been measured on a routed top, which is open.
+logic and is open during reset. Insertion and skew across the hierarchy are
+measured on the finished layouts by the report scripts, and their figures are
+in the record "Figures across the levels" (``runs/reports.rst``).
 
 Resets
 ------
@@ -179,15 +181,37 @@ Power
 -----
 
 The slice's supply pins are its M6 straps, 0.288 um wide at a 5.4 um pitch.
-The top's grid straps M8 and M9 at a 20 um pitch over the whole die and
-connects to the slices' M6 straps with vias through M7, which carries no
-supply straps. The top's own rows in the spine get M1 and M2 rails and M5
-straps. The bump pitch on M9 is to be set by the IR analysis of the top.
+Over the slices the top places VDD and VSS straps of 0.608 um on M7,
+alternating at a 2.176 um pitch, which join the slices' M6 pins through V6 and
+the top's M8 straps through V7. M8 carries pairs of 1.6 um straps at a 20 um
+pitch and, in the gaps that the slice edges leave, a single 0.8 um strap of
+each net, so that no point of a slice pin is more than 7.4 um of M7 from M8 of
+its net. M9 straps of 0.8 um every 5 um run over the whole die and are the
+supply pins. The top's own rows in the spine get M1 and M2 rails and M5
+straps, joined to M8 by via stacks of two rows of cuts, which keeps every
+supply shape within the M6 and M7 width limits.
 
 Static IR drop is limited to 2% per rail and shared between the levels,
-because their drops add: 0.6% inside a slice and 1.4% at the top. Each macro
-is counted at 1.5 mW at full access, which is an estimate. No IR analysis has
-run yet at either level, which is open.
+because their drops add: 0.6% inside a slice and 1.4% at the top. The figures
+below are the sign-off command's, with the supply fed over the M9 pins and
+each slice drawing the 77.3 mW of its own workload run. Each macro is counted
+at what its Liberty states, so both figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - ``pcc_slice``
+     - 0.33%
+     - 0.34%
+     - whole run of the slice, runs/slice_signoff.rst
+   * - ``pcc_top``, slices loaded
+     - 1.07%
+     - 1.13%
+     - ``--only ir,power`` on the grid of this section, runs/top_signoff.rst
 
 Timing budgets
 --------------
@@ -240,13 +264,17 @@ Integrator's duties
 Hand-off
 --------
 
-``make -f flow/flow.mk handoff LEVEL=pcc_slice`` gathers the slice's views in
-``build/flow/pcc_slice/handoff/``: GDS, LEF, Liberty and SPEF for each corner,
-the netlist and the SDC. The Liberty views are written from the finished layout
-with extracted wires, one corner a session, from constraints without a driving
-cell. The top's GDS holds the slices' GDS merged in, with the memories as empty
-cells, as the kit has no layout for them. ``make signoff`` rebuilds both levels
-and runs every check of the sign-off command on each.
+``make handoff`` gathers the views of each level in
+``build/flow/LEVEL/handoff/``: GDS, abstract LEF, Liberty and SPEF at the
+slow, fast and typical corners, the final netlist, and the SDC of each mode
+(``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and ``pcc_common.sdc``, and
+``pcc_top_flat.sdc`` for flat timing of the top with its slices). The Liberty
+views are written from the finished layout with extracted wires, one corner a
+session, from constraints without a driving cell, and the top's view of each
+corner reads the slice's view of the same corner. The top's GDS holds the
+slices' GDS merged in, with the memories as empty cells, as the kit has no
+layout for them. ``make signoff`` rebuilds both levels and runs every check
+of the sign-off command on each.
 
 The figures of clock insertion and skew across the hierarchy, flat timing,
 utilization, SLVT share and idle power are in the record "Figures across the
