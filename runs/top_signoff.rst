@@ -225,3 +225,55 @@ Commit 1b7cd7b limits those stacks to two rows of cuts and replaces the wide str
 alternating VDD and VSS straps of 0.544 um with 0.544 um gaps. On the rebuilt layout the
 widest supply shape is 0.288 um on M6 and 0.544 um on M7 (read from the database). Drc
 and IR drop were not run again on it.
+
+Grid of 1b7cd7b: drc and the loaded drop
+----------------------------------------
+
+The drc check alone (``--only drc -j 8``) on the layout of the grid of 1b7cd7b ran
+on the same 548 windows as the third whole run and found no marker of M6.W.2 or
+M7.W.2. Its only failing item was the pending row, which no longer had anything
+under it::
+
+    FAIL  drc          3 of 4 items passed, 8521 s
+            fail pending/*: nothing fails under the pending row pcc_top:drc:*: remove the row
+            note: 325329 markers lie in 17 rules that stock blocks break too, and are not judged
+
+With the slice's whole run of this session beside it, the top's drop took the
+eight slices at 77.3 mW each for the first time on that grid (``--only ir,power``)::
+
+    PASS  power        4 of 4 items passed
+            note: each pcc_slice counts with the 77.3 mW of its own run
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.4321 % (at most 1.4), 10 mV at u_slice3 (655.614, 84.597)
+            fail drop/VSS: 1.4374 % (at most 1.4), 10.1 mV at u_slice5 (284.958, 272.187)
+
+The drop analysis feeds each slice's current into the middle of each of its M6
+supply pins. The current files show it leaving there through the nearest V6 cuts
+(3.2 mA through one crossing) and climbing the M7 strap to the next M8 strap of its
+net, up to 10 um away. On slice 3 the 3.9 um of M7 from the pin at y = 84.6 um to
+the VDD strap at 88.5 um carried 1.25 mA and dropped 3.6 mV, more than a third of the
+total. The M8 pitch cannot shrink, because the pairs must stay 2 um clear of the
+slices' north and south edges. Those edges leave gaps of 1.2 um between the pairs,
+which take one 0.8 um strap of each net. Commit 4fdb005 adds those single straps
+and widens the M7 straps to 0.608 um (a width that is no whole number of 64 nm
+tracks, which M7.W.3 forbids), with 0.48 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - drop VDD
+     - drop VSS
+     - setup, hold
+   * - grid of 1b7cd7b
+     - 1.432%
+     - 1.437%
+     - 45 of 45 slack items (third whole run, grid before)
+   * - grid of 4fdb005
+     - 1.073%
+     - 1.126%
+     - +65.2 ps, +9.1 ps (45 of 45)
+
+On the layout of 4fdb005, ``--only slack,electrical,routing`` passed 45 of 45, 13 of
+13 and 6 of 6 items, and ``--only ir,power`` passed with 634.25 mW in all. Its drc
+and lvs are in the next section.
