@@ -1,0 +1,261 @@
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(ECO_THREADS)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_START_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fill_masters $::env(ECO_FILL_CELLS)
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Nets whose pins changed since a snapshot: new or resized cells, moved cells, and nets
+# that gained or lost a pin.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc changed_nets {cells_before pins_before} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set cells_after [cell_state]
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Only cells that are new or resized may move: every other placed cell is locked while
+# the placer legalizes.
+proc legalize {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc reroute {nets} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# The same extraction as the final report's, read at both corners.
+proc extracted_slack {label} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_REPORTS)/eco.spef
+  read_spef -corner slow $::env(ECO_REPORTS)/eco.spef
+  read_spef -corner fast $::env(ECO_REPORTS)/eco.spef
+  puts $label
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# routing settings of the base flow
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+remove_fillers
+set start_cells [cell_state]
+set start_pins [net_pins]
+puts "start: [dict size $start_cells] cells"
+global_route -start_incremental
+
+# link select and root sizes
+source $::env(ECO_NETS)
+set select [$block findNet $link_select]
+set select_loads {}
+foreach iterm [$select getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend select_loads $iterm
+  }
+}
+puts "link select $link_select drives [llength $select_loads] pins"
+set size_nets [concat $link_size_a $link_size_a_inverted $link_size_b $link_size_b_inverted]
+foreach name $size_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    error "size net $name is not in the database"
+  }
+}
+
+# New cells start between the select's driver and the drivers of the sizes; the placer
+# then finds each a legal site nearby.
+set xs {}
+set ys {}
+foreach name [concat $link_select $size_nets] {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set eco_x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+set eco_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+
+proc add_gate {master name pins} {
+  global block db eco_x eco_y
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  dict for {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setLocation $eco_x $eco_y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# bitwise less and equal
+# size a is root 0's size and size b is root 1's.
+for {set k 0} {$k < 10} {incr k} {
+  add_gate NOR2x1_ASAP7_75t_R link_less_$k [dict create A [lindex $link_size_a $k] B [lindex $link_size_b_inverted $k] Y link_less_$k]
+  add_gate XNOR2x1_ASAP7_75t_R link_equal_$k [dict create A [lindex $link_size_a $k] B [lindex $link_size_b $k] Y link_equal_$k]
+}
+
+# Pairs of groups merge into the higher pair's span. The polarity alternates by level,
+# so the levels are AOI21 with NAND2, then OAI21 with NOR2.
+proc merge_true {high low span} {
+  add_gate AOI21x1_ASAP7_75t_R link_less_n_$span [dict create A1 link_equal_$high A2 link_less_$low B link_less_$high Y link_less_n_$span]
+  add_gate NAND2x1_ASAP7_75t_R link_equal_n_$span [dict create A link_equal_$high B link_equal_$low Y link_equal_n_$span]
+}
+proc merge_inverted {high low span} {
+  add_gate OAI21x1_ASAP7_75t_R link_less_$span [dict create A1 link_equal_n_$high A2 link_less_n_$low B link_less_n_$high Y link_less_$span]
+  add_gate NOR2x1_ASAP7_75t_R link_equal_$span [dict create A link_equal_n_$high B link_equal_n_$low Y link_equal_$span]
+}
+
+# ten bits to one compare
+foreach {high low} {9 8 7 6 5 4 3 2 1 0} {
+  merge_true $high $low ${high}_$low
+}
+merge_inverted 9_8 7_6 9_6
+merge_inverted 5_4 3_2 5_2
+merge_true 9_6 5_2 9_2
+merge_inverted 9_2 1_0 9_0
+
+# The new select takes every load of the old one, and the old compare of the roots
+# decides only between equal sizes.
+set rule [add_gate AO21x1_ASAP7_75t_R link_child_is_a [dict create A1 link_equal_9_0 A2 $link_select B link_less_9_0 Y link_child_is_a]]
+set new_select [$block findNet link_child_is_a]
+foreach iterm $select_loads {
+  $iterm disconnect
+  $iterm connect $new_select
+}
+puts "link rule: [llength [$block getInsts]] instances after the new compare"
+
+legalize $start_cells
+reroute [changed_nets $start_cells $start_pins]
+extracted_slack "routed with the new rule"
+
+# timing repair at both corners
+# Setup keeps 20 ps in hand against the final extraction. Hold is repaired only where it
+# fails: the base's margin of 10 ps, or even a margin of 0, pads endpoints that the change
+# never touched (over a thousand buffers on the scan inputs at 10 ps).
+set repair_cells [cell_state]
+set repair_pins [net_pins]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -verbose
+repair_timing -hold -hold_margin -0.1 -verbose
+set repaired [changed_nets $repair_cells $repair_pins]
+puts "repair changed [llength $repaired] nets"
+if {[llength $repaired] > 0} {
+  legalize $start_cells
+  reroute [changed_nets $repair_cells $repair_pins]
+  extracted_slack "routed after repair"
+} else {
+  global_route -end_incremental
+}
+
+# counts against the base database
+set final_cells [cell_state]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+dict for {name state} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  set before [dict get $start_cells $name]
+  if {[lindex $before 0] ne [lindex $state 0]} {
+    incr resized
+  } elseif {$before ne $state} {
+    incr moved
+  }
+}
+dict for {name state} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    incr removed
+  }
+}
+set base_count [dict size $start_cells]
+set counts [open $::env(ECO_REPORTS)/eco_cells.rpt w]
+foreach {label count} [list added $added removed $removed resized $resized moved $moved] {
+  puts $counts [format "cells_%-8s %5d  %.3f%%" $label $count [expr {100.0 * $count / $base_count}]]
+}
+puts $counts [format "base_cells     %5d" $base_count]
+close $counts
+puts [exec cat $::env(ECO_REPORTS)/eco_cells.rpt]
+
+# fill and supplies
+filler_placement $fill_masters
+global_connect
+check_placement
+
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
