@@ -12,7 +12,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk LEVEL=pcc_s
   FLOW_BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON)
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
-.PHONY: eco eco-synth eco-views eco-equivalence eco-timing eco-finish
+.PHONY: eco eco-synth eco-views eco-equivalence eco-timing eco-scan eco-finish
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_FLOW) views
@@ -57,6 +57,11 @@ eco-timing:
 	mkdir -p $(ECO_REPORTS)/shift
 	$(ECO_FLOW) timing STAGE=6_final STAGE_CLOCKS=propagated STAGE_WIRES=extracted \
 	  FLOW_SDC=$(FLOW_REPO)/constraints/pcc_slice_shift.sdc FLOW_REPORTS=$(ECO_REPORTS)/shift
+
+# chains and clock leaves against the base's
+eco-scan:
+	python3 $(FLOW_REPO)/scripts/eco_scan_check.py --base $(ECO_BASE)/results/6_final.v \
+	  --eco $(ECO_BUILD)/results/6_final.v --chains $(ECO_BASE)/results/scan_chains.json
 else
 eco-finish:
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
