@@ -145,9 +145,11 @@ foreach name [concat $link_select $size_nets] {
 set eco_x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
 set eco_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
 
+# A cell takes its output net's name behind u_, since a netlist reader refuses a cell and
+# a net of one name.
 proc add_gate {master name pins} {
   global block db eco_x eco_y
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] u_$name]
   dict for {pin net_name} $pins {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -202,14 +204,15 @@ reroute [changed_nets $start_cells $start_pins]
 extracted_slack "routed with the new rule"
 
 # timing repair at both corners
-# Setup keeps 20 ps in hand against the final extraction. Hold is repaired only where it
-# fails: the base's margin of 10 ps, or even a margin of 0, pads endpoints that the change
-# never touched (over a thousand buffers on the scan inputs at 10 ps).
+# Setup keeps 20 ps in hand against the final extraction, by threshold swaps alone: a
+# larger cell would push its neighbours aside, which the frozen placement forbids.
+# Hold is repaired only where it fails. The base's margin of 10 ps, or even a margin of
+# 0, pads endpoints that the change never touched (over a thousand buffers at 10 ps).
 set repair_cells [cell_state]
 set repair_pins [net_pins]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 20 -verbose
+repair_timing -setup -setup_margin 20 -sequence vt_swap -verbose
 repair_timing -hold -hold_margin -0.1 -verbose
 set repaired [changed_nets $repair_cells $repair_pins]
 puts "repair changed [llength $repaired] nets"
@@ -235,7 +238,8 @@ dict for {name state} $final_cells {
   set before [dict get $start_cells $name]
   if {[lindex $before 0] ne [lindex $state 0]} {
     incr resized
-  } elseif {$before ne $state} {
+  }
+  if {[lrange $before 1 end] ne [lrange $state 1 end]} {
     incr moved
   }
 }
