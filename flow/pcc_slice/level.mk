@@ -28,9 +28,9 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL)
 	$(ECO_FLOW) $@
 
 # link select and root sizes of the base netlist, by simulation against the RTL's signals
-$(ECO_RESULTS)/link_nets.tcl: $(ECO_BASE_RESULTS)/6_final.v $(ECO_SCRIPTS)/eco_nets.py
+$(ECO_RESULTS)/link_nets.tcl: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCRIPTS)/eco_nets.py
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	python3 $(ECO_SCRIPTS)/eco_nets.py --netlist $< --liberty $(SLOW_CELL_LIBS) --tcl $@ > $(ECO_LOGS)/link_nets.log 2>&1 \
+	python3 $(ECO_SCRIPTS)/eco_nets.py --netlist $(ECO_BASE_RESULTS)/6_final.v --liberty $(SLOW_CELL_LIBS) --tcl $@ > $(ECO_LOGS)/link_nets.log 2>&1 \
 	  || (cat $(ECO_LOGS)/link_nets.log; exit 1)
 	cat $(ECO_LOGS)/link_nets.log
 
