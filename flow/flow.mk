@@ -100,7 +100,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_SDC) $(FLOW_REPO)/constraints/p
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard $(FLOW_REPO)/flow/$(LEVEL)/*.tcl) $(FLOW_REPO)/flow/common/tapcell.tcl $(FLOW_REPO)/flow/common/scan_swap.tcl $(FLOW_CONFIG)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(filter-out %/eco.tcl,$(wildcard $(FLOW_REPO)/flow/$(LEVEL)/*.tcl)) $(FLOW_REPO)/flow/common/tapcell.tcl $(FLOW_REPO)/flow/common/scan_swap.tcl $(FLOW_CONFIG)
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_REPO)/flow/common/scan_stitch.tcl $(FLOW_REPO)/flow/common/repair_place.tcl

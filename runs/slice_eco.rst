@@ -121,7 +121,7 @@ at 0.
      - the layout proof with the base's ``1_2_yosys.v``
      - not equivalent, exit 1, 186 points (``fresh_root``, ``flight_root``, ``flight_child_size``), suspect ``u_link_child_is_a``
    * - sign-off ``frozen``, ``equiv``, ``rtl``
-     - ``signoff run`` with the frozen table of ``signoff/pcc_slice_eco.layout.toml``
+     - ``signoff run`` with the frozen table of ``signoff/pcc_slice_eco.toml``
      - 5 of 5, 6 of 6, 6 of 6
    * - chains and clock leaves
      - ``make -f flow/flow.mk eco-scan LEVEL=pcc_slice``
