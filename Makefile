@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants place route final handoff early equivalence check-floorplan xcheck scan-shift model signoff clean
+.PHONY: test ci lock bench mutants place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -31,10 +31,22 @@ final:
 	$(FLOW) final LEVEL=pcc_slice
 	$(FLOW) final LEVEL=pcc_top
 
-# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each level
-handoff:
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of each level and revision
+ECO_LEVELS := pcc_slice_eco pcc_top_eco
+SLICE_ECO_BUILD = $(CURDIR)/build/flow/pcc_slice_eco
+TOP_ECO_BUILD = $(CURDIR)/build/flow/pcc_top_eco
+handoff: eco-layout
 	$(FLOW) handoff LEVEL=pcc_slice
 	$(FLOW) handoff LEVEL=pcc_top
+	$(FLOW) handoff LEVEL=pcc_slice FLOW_BUILD=$(SLICE_ECO_BUILD)
+	$(FLOW) handoff LEVEL=pcc_top FLOW_BUILD=$(TOP_ECO_BUILD) SLICE_VIEWS=$(SLICE_ECO_BUILD)/views
+
+# the late-rule revision from the base databases: the slice's ECO stage, then the top with its views
+eco-layout: eco-rtl
+	$(FLOW) handoff LEVEL=pcc_slice
+	$(FLOW) final LEVEL=pcc_top
+	$(FLOW) eco LEVEL=pcc_slice
+	$(FLOW) eco LEVEL=pcc_top
 
 early:
 	for level in $(LEVELS); do bash scripts/early.sh $$level || exit 1; done
@@ -56,12 +68,10 @@ include model/murphi/model.mk
 -include scripts/reports.mk
 include eco/eco.mk
 
-# every level is rebuilt from its RTL where it is out of date, the slice with its hand-off
-# the project's report scripts read the two runs, whatever their verdicts
-signoff:
-	$(FLOW) handoff LEVEL=pcc_slice
-	$(FLOW) final LEVEL=pcc_top
-	status=0; for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+# every level of both revisions is rebuilt where it is out of date, the late rule's by its ECO stage
+# the project's report scripts read the base runs, whatever their verdicts
+signoff: eco eco-layout
+	status=0; for level in $(LEVELS) $(ECO_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory reports || status=1; exit $$status
 
 clean:

@@ -14,3 +14,20 @@ clock-report:
 	REPORT_CORNER=fast REPORT_LIBS='$(FAST_CELL_LIBS) $(SLICE_VIEWS)/pcc_slice_fast.lib' REPORT_VIEW=$(SLICE_VIEWS)/pcc_slice_fast.lib \
 	$(PNR_EXE) -exit $(TOP_SCRIPTS)/clock_report.tcl > $(FLOW_REPORTS)/$(STAGE)_clocks_fast.rpt 2>&1
 	grep -hE "^(slow|fast) " $(FLOW_REPORTS)/$(STAGE)_clocks_slow.rpt $(FLOW_REPORTS)/$(STAGE)_clocks_fast.rpt
+
+# ECO revision: the base top's database as it stands, with the ECO slice's views and GDS
+TOP_ECO_BUILD := $(FLOW_REPO)/build/flow/pcc_top_eco
+SLICE_ECO := $(FLOW_REPO)/build/flow/pcc_slice_eco
+.PHONY: eco eco-gds
+ifneq ($(FLOW_BUILD),$(TOP_ECO_BUILD))
+eco: $(FLOW_RESULTS)/6_final.odb $(SLICE_ECO)/results/6_final.gds
+	rm -rf $(TOP_ECO_BUILD) && cp -a $(FLOW_BUILD) $(TOP_ECO_BUILD)
+	rm -rf $(TOP_ECO_BUILD)/views $(TOP_ECO_BUILD)/handoff
+	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk eco-gds LEVEL=pcc_top \
+	  FLOW_BUILD=$(TOP_ECO_BUILD) SLICE_VIEWS=$(SLICE_ECO)/views
+else
+eco-gds:
+	rm -f $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/results/6_final.gds
+	$(ORFS) do-gds SLICE_VIEWS=$(SLICE_VIEWS) ADDITIONAL_GDS=$(SLICE_ECO)/results/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/results/6_final.gds
+endif
