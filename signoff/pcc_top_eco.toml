@@ -71,3 +71,12 @@ names = [
   "s_axis_tkeep[28]", "s_axis_tkeep[29]", "s_axis_tkeep[30]", "s_axis_tkeep[31]"
 ]
 reason = "bits 64i+63:64i+48 of s_axis_tdata and the s_axis_tkeep bits other than 8i are ignored by the interface"
+
+# The late rule changes only the slices. The top's database is the base revision's, and
+# its slices take the ECO slice's views and GDS. The command refuses a start layout that
+# equals the final one, which the top's copied DEF does, so the base netlist stands as
+# the start. Placement and wires are the base's, because the ECO rule copies its database.
+[frozen]
+start = "build/flow/pcc_top/results/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the top's database is frozen for the late change; only the slice views and the slice GDS in the merge differ"
