@@ -317,6 +317,26 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 13,500 of top cells (27.9% of the free core)
      - top_signoff
+   * - pcc_top
+     - grid for the loaded top (0.608 um M7 straps, single M8 straps), extracted
+     - final
+     - 65.2
+     - 0
+     - 9.1
+     - 1
+     - 0
+     - 13,486 of top cells
+     - top_signoff
+   * - pcc_slice_eco
+     - late link rule by ECO on the routed slice, 39 cells, extracted
+     - final
+     - 21.9
+     - 0
+     - 9.5
+     - n/a
+     - 0
+     - 39 cells added to the base
+     - slice_eco
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the
