@@ -237,6 +237,34 @@ Timing budgets
    * - every port in shift mode
      - 4 ns outside the top; 55% of 10 ns on the top's side of a slice port
 
+Revisions
+---------
+
+Two revisions are delivered. They have the same ports, registers, timing
+budgets, outlines, supply grid and scan chains, and differ only in the union
+unit's link rule, so one replaces the other in the same place of the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - root of a cluster
+     - databases and views
+   * - base
+     - its lowest-numbered point
+     - ``build/flow/pcc_slice``, ``build/flow/pcc_top``
+   * - late rule
+     - a point of the larger cluster at each join, the lower index on ties,
+       so that labels stay stable for the tracker
+     - ``build/flow/pcc_slice_eco``, ``build/flow/pcc_top_eco``
+
+The late rule is an ECO of the routed slice: 39 cells before the link select,
+no new flop, no moved cell and an unchanged clock tree. The top keeps its
+database and takes the ECO slice's views and GDS. The base revision is the
+one to integrate until the tracker's owner accepts the label change, and the
+interface specification gives the labels that each revision returns. The
+sign-off state of each revision is in the README.
+
 Integrator's duties
 -------------------
 
