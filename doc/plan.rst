@@ -1108,7 +1108,7 @@ The link rule changes from "lower point index becomes root" to "larger cluster
 becomes root, lower index on ties", so that labels stay stable for the tracker.
 The base revision ships without it, and both revisions are delivered.
 
-The change is a planned ECO on the routed slice. A size compare of the two
+The change is an ECO on the routed slice. A size compare of the two
 roots (10 bits, with the forwarded sum where a root comes from an in-flight
 link) feeds the child select. The union protocol document shows that the find
 stage's sizes are kept current by the write check, so the compare needs no
@@ -1126,15 +1126,24 @@ behind the forwarding multiplexer. Its gates are counted when the slice is
 synthesized with the patch.
 
 The ECO leaves the macros, the top's database and the clock tree unchanged,
-and it adds or moves at most 1% of the slice's instances. Its new flops join
-existing clock leaves and scan chains. It is one script on the routed slice
-database. The RTL change is a patch in ``eco/`` that make applies to a copy,
-and equivalence is proved against the patched RTL. The ECO revision has its own
+and it may add or move at most 1% of the slice's instances, with any new flop
+on an existing clock leaf and in an existing scan chain. It is one stage on
+the routed slice database (``make -f flow/flow.mk eco LEVEL=pcc_slice``,
+``flow/pcc_slice/eco.tcl``). No net of the routed netlist carries an RTL name
+in the link stage, so ``flow/pcc_slice/eco_nets.py`` finds the old select and
+both size words by matching random evaluations of the netlist against the
+RTL's signals. The stage adds 39 cells that compare the sizes and take the old
+select only on equal sizes, places them with every other cell locked, reroutes
+the changed nets, and repairs setup by threshold swaps alone, so that no cell
+moves. It adds no flop. The ECO netlist is proved equal to the synthesized
+patched RTL register by register, and that netlist equal to the patched RTL.
+The top's ECO revision is the base top's database with the ECO slice's views
+and GDS (``make -f flow/flow.mk eco LEVEL=pcc_top``). Both have their own
 sign-off configurations (``signoff/pcc_slice_eco.toml``,
-``signoff/pcc_top_eco.toml``) with the same limits and a ``[frozen]`` table.
-The layout ECO is not built yet, and the configurations expect its results
-under ``build/flow/pcc_slice_eco/`` and ``build/flow/pcc_top_eco/`` in the
-folders of the base flow. Their ``[frozen]`` table comes with the ECO script.
+``signoff/pcc_top_eco.toml``) with the same limits and a ``[frozen]`` table,
+the slice's with goals that bound the cells added, moved and removed to 1% of
+its 72,595 placed instances. The figures of the stage are in the run record
+"Slice ECO" (``runs/slice_eco.rst``).
 
 ``make eco`` copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco/`` and
 applies ``eco/rtl.patch`` and ``eco/verification.patch`` to the copies. It
@@ -1254,15 +1263,14 @@ are in ``signoff/``.
 Open items
 ----------
 
-- Lane efficiency on tiles of runs of 6 points or fewer and on volumetric
-  tiles (0.53 to 0.67 in the model, 0.54 structural in the slice bench's
-  workload). The budget of 5,000 cycles is missed there (6,159 cycles in the
-  slice bench, 7,017 in the top bench).
+- The tile interval: 6,159 cycles in the slice testbench and 7,017 in the
+  top's against 5,000. The structural loss of the batch scheme is the largest
+  item of the measured budget, and the top adds the wait in the ingress
+  rotation (503 cycles for slice 2 in the top workload run). The planned
+  change of the cycle budget was not built, because its review found that it
+  misses 5,000 cycles once the model's shortfall and the moved run order are
+  counted (design review, "Third review").
 - The lookup time of tiles with mostly lone points (about 6,400 to 7,000
   cycles), and the spill of tiles whose cells are chosen to share a bucket.
-- The wait at the ingress of a slice that finishes out of rotation order (up
-  to 590 cycles in a traced copy of the top workload run).
-- The items that the sign-off runs of both levels leave open, listed with
+- The items that the sign-off runs of both revisions leave open, listed with
   their figures in ``signoff/pending``.
-- The late change's ECO script and the ``[frozen]`` table of its sign-off
-  configurations.
