@@ -38,8 +38,8 @@ TOP_ECO_BUILD = $(CURDIR)/build/flow/pcc_top_eco
 handoff: eco-layout
 	$(FLOW) handoff LEVEL=pcc_slice
 	$(FLOW) handoff LEVEL=pcc_top
-	$(FLOW) handoff LEVEL=pcc_slice FLOW_BUILD=$(SLICE_ECO_BUILD)
-	$(FLOW) handoff LEVEL=pcc_top FLOW_BUILD=$(TOP_ECO_BUILD) SLICE_VIEWS=$(SLICE_ECO_BUILD)/views
+	$(FLOW) handoff LEVEL=pcc_slice FLOW_BUILD=$(SLICE_ECO_BUILD) HANDOFF_DATABASE=
+	$(FLOW) handoff LEVEL=pcc_top FLOW_BUILD=$(TOP_ECO_BUILD) SLICE_VIEWS=$(SLICE_ECO_BUILD)/views HANDOFF_DATABASE=
 
 # the late-rule revision from the base databases: the slice's ECO stage, then the top with its views
 eco-layout: eco-rtl

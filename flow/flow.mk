@@ -182,7 +182,9 @@ views: $(if $(wildcard $(VIEW_ODB)),,$(VIEW_ODB))
 # hand-off of the finished level: GDS, LEF, Liberty and SPEF of each corner, netlist, SDC
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
 .PHONY: handoff
-handoff: $(FLOW_RESULTS)/6_final.odb
+# An ECO build names its own finished database, which the stages of this flow must not remake.
+HANDOFF_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+handoff: $(HANDOFF_DATABASE)
 	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk views LEVEL=$(LEVEL) VIEW_STAGE=6_final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
