@@ -17,6 +17,24 @@ pcc_slice,setup_slack_ns,0.021963
 pcc_slice,synth_cells,60275
 pcc_slice,timed_endpoints,57884
 pcc_slice,wire_length_um,434656
+pcc_slice_eco,bench_busy_end_ns,15600
+pcc_slice_eco,bench_busy_start_ns,428
+pcc_slice_eco,bench_idle_end_ns,18603
+pcc_slice_eco,bench_idle_start_ns,16100
+pcc_slice_eco,bench_tile_cycles,6028
+pcc_slice_eco,cell_area_um2,11015.6
+pcc_slice_eco,core_area_um2,24836.4
+pcc_slice_eco,die_area_um2,25179.4
+pcc_slice_eco,excepted_endpoints,454
+pcc_slice_eco,exceptions,16
+pcc_slice_eco,hold_slack_ns,0.009528
+pcc_slice_eco,max_delays_ns,0.833
+pcc_slice_eco,period_ns,0.833
+pcc_slice_eco,power_mw,77.0979
+pcc_slice_eco,setup_slack_ns,0.021914
+pcc_slice_eco,synth_cells,60343
+pcc_slice_eco,timed_endpoints,57884
+pcc_slice_eco,wire_length_um,434899
 pcc_top,bench_busy_end_ns,11034
 pcc_top,bench_busy_start_ns,1736
 pcc_top,bench_idle_end_ns,15905
