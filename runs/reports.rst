@@ -610,3 +610,19 @@ twice, on two threads.
 Idle standard-cell power at the top is 9.8% of busy power, within the limit of
 15%. Most of it is clock network power (13.600 mW), in the parts of the clock
 trees that no gate stops.
+
+Idle power of the late-rule slice
+---------------------------------
+
+``make report-idle-power IDLE_LEVELS=pcc_slice SLICE_RUN=build/signoff/pcc_slice_eco
+POWER_REVISION=eco REPORT_OUT=build/reports_eco`` ran the late-rule testbench (``make
+eco`` writes it) on the ECO netlist and parasitics of that level's whole run. The run
+ended in ``BENCH PASS``, with every pin annotated from the dump::
+
+    group               busy      idle
+    cells             22.018     0.705
+    total             69.222     2.252
+    idle standard-cell power 3.2% of busy, limit 15%: met
+
+The late-rule top was not measured, because no sign-off run has written parasitics
+for the top's current layout.

@@ -16,7 +16,7 @@ rm -rf "$out" && mkdir -p "$out"
 
 # gate-level workload run
 python3 scripts/gate_files.py cells "$POWER_CELL_MODELS" "$out/cells.v" > /dev/null || fail "no cell models"
-python3 scripts/idle_power.py bench --design "designs/$level.json" --cells "$out/cells.v" \
+python3 scripts/idle_power.py bench --design "${POWER_DESIGN:-designs/$level.json}" --cells "$out/cells.v" \
   --blocks $POWER_BLOCKS --out "$out" $POWER_NETLISTS || exit 1
 $SIM_RUN -f "$out/files.f" --top pcc_power_bench --threads "$POWER_THREADS" \
   +dump="$out/workload.vcd" $POWER_PLUSARGS > "$out/sim.log" 2>&1

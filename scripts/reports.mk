@@ -141,6 +141,8 @@ IDLE_LEVELS ?= pcc_slice pcc_top
 POWER_OUT := $(REPORT_OUT)/power
 POWER_THREADS ?= 2
 POWER_PLUSARGS ?= +test=workload +period_ns=0.833
+# POWER_REVISION = eco runs the late-rule revision's testbench (make eco writes it)
+POWER_REVISION ?=
 power_netlists_pcc_slice = $(SLICE_NETLIST)
 power_netlists_pcc_top = $(SLICE_NETLIST) $(TOP_NETLIST)
 power_spef_pcc_slice = $(SLICE_SPEF_typical)
@@ -159,6 +161,7 @@ report-idle-power:
 	  POWER_BLOCK=$$([ -n "$$blocks" ] && echo pcc_slice) POWER_LIBS='$(REPORT_LIBS_typical)' \
 	  POWER_CELL_MODELS=$(REPORT_PLATFORM)/verilog/stdcell POWER_PLUSARGS='$(POWER_PLUSARGS)' \
 	  POWER_THREADS=$(POWER_THREADS) POWER_LIMIT=15 SIM_RUN='$(SIM_RUN)' PNR_EXE=$(PNR_EXE) \
+	  POWER_DESIGN=$(if $(POWER_REVISION),designs/$${level}_$(POWER_REVISION).json) \
 	  bash scripts/idle_power.sh $$level $(POWER_OUT)/$$level || exit 1; \
 	done
 
