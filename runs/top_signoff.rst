@@ -277,3 +277,22 @@ tracks, which M7.W.3 forbids), with 0.48 um between them.
 On the layout of 4fdb005, ``--only slack,electrical,routing`` passed 45 of 45, 13 of
 13 and 6 of 6 items, and ``--only ir,power`` passed with 634.25 mW in all. Its drc
 and lvs are in the next section.
+
+Grid of 4fdb005: drc and lvs
+----------------------------
+
+``signoff run signoff/pcc_top.toml --only drc,lvs -j 10`` on the layout of 4fdb005,
+from a checkout whose pending list still held the drc row::
+
+    PASS  lvs          7 of 7 items passed, 1509 s
+    FAIL  drc          3 of 4 items passed, 6277 s
+            fail pending/*: nothing fails under the pending row pcc_top:drc:*: remove the row
+            note: the deck ran on 548 of the die's 2736 windows; --seed draws others
+            note: 349918 markers lie in 17 rules that stock blocks break too, and are not judged
+
+No rule beyond those of a stock block fails, so the supply shapes of the 0.608 um M7
+straps and the 0.8 um M8 straps are within the width rules, and the row is gone from
+the pending list. The windows are the command's draw of 548 of 2,736, and other draws
+were not run. No whole run has been made on this layout. Gatesim, equiv, rtl,
+crossings, clocks, mutants and the other checks last ran in the third whole run on
+the layout of c4f458f, which has the same RTL and scripts but for the grid.
