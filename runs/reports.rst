@@ -5,6 +5,49 @@ These figures come from the report targets of ``scripts/reports.mk`` (described 
 ``scripts/README.rst``). The newest layouts come first, and the sections after them
 hold the figures of earlier layouts.
 
+Layout of the top at 4fdb005
+----------------------------
+
+The top's grid for the loaded slices (commit 4fdb005) changed the top's layout after
+the figures below it. Its netlist and parasitics were written by ``signoff run
+signoff/pcc_top.toml --only parasitics -j 4 --out build/signoff/reports.top_parasitics2``,
+and the slice's are those of its whole run. Flat timing, clock skew and the SLVT share
+were measured again at commit 19241e9; utilization and idle power were not::
+
+    make -f scripts/reports.mk report-flat-timing report-clock-skew report-slvt FLAT_THREADS=3 \
+      TOP_RUN=build/signoff/reports.top_parasitics2 REPORT_OUT=build/reports_4fdb005
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - flat setup, functional mode
+     - +23.5 ps
+     - +215.5 ps
+   * - flat hold, functional mode
+     - +24.4 ps
+     - +8.9 ps
+   * - flat setup and hold, shift mode
+     - +296.7 ps, +24.4 ps
+     - +571.9 ps, +8.9 ps
+   * - slice clock pins
+     - 2.6 ps
+     - 2.4 ps
+   * - largest insertion from ``clk``
+     - 565.5 ps
+     - 356.1 ps
+   * - largest spread inside a slice
+     - 22.3 ps
+     - 21.4 ps
+   * - spread over every register
+     - 79.1 ps
+     - 55.7 ps
+
+The SLVT share is 8.5% of the slice's cells and 2.5% of the top's. Every figure meets
+its limit.
+
 Layouts of main 15b07d8
 -----------------------
 
