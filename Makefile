@@ -70,8 +70,10 @@ include eco/eco.mk
 
 # every level of both revisions is rebuilt where it is out of date, the late rule's by its ECO stage
 # the project's report scripts read the base runs, whatever their verdicts
+# SIGNOFF_FLAGS=--record keeps the figures of a release run in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: eco eco-layout
-	status=0; for level in $(LEVELS) $(ECO_LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	status=0; for level in $(LEVELS) $(ECO_LEVELS); do $(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory reports || status=1; exit $$status
 
 clean:
