@@ -1140,6 +1140,24 @@ module pcc_top_tb;
       fail($sformatf("batch_runs tile is not sixteen clusters of eight: %s", tile.summary()));
     end
     send_tile(tile);
+
+    // The batch at position 120 holds one cell of eight close points. Its first two probes
+    // stream runs of 100 and 60 points one cell up in z that join none of them, and its own
+    // run waits behind them. The batch at position 128 is loaded while the first of them streams, so the
+    // own run of the batch at 120 is prepared after the loader has passed 128.
+    tile = new_tile("base_crossing", 6);
+    for (int k = 0; k < 15; k++) begin
+      tile.add_box(8, 2 * k * tile.cell_size(), 0, 0, 6, 6, 6);
+    end
+    tile.add_box(8, 0, 0, 16 * tile.cell_size(), 6, 6, 6);
+    tile.add_box(100, 0, 10, 18 * tile.cell_size() - 6, 6, 6, 6);
+    tile.add_box(60, 2 * tile.cell_size() - 6, 10, 18 * tile.cell_size() - 6, 6, 6, 6);
+    tile.shuffle_points();
+    tile.find_clusters();
+    if (tile.clusters != 18 || tile.largest != 100) begin
+      fail($sformatf("base_crossing tile is not sixteen clusters of eight, one of 100 and one of 60: %s", tile.summary()));
+    end
+    send_tile(tile);
     wait_drained();
   endtask
 
