@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model signoff clean
+.PHONY: test ci lock bench mutants mutant-proofs place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -63,6 +63,12 @@ xcheck:
 
 scan-shift:
 	for level in $(LEVELS); do bash scripts/scan_shift.sh $$level || exit 1; done
+
+# equivalence of the top's mutants that no port can show, each on its own unit
+mutant-proofs:
+	rm -rf build/formal && mkdir -p build/formal
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/parent_address parent_address.sby
+	python3 tb/formal/lane_carry_bit.py build/formal/lane_carry_bit
 
 include model/murphi/model.mk
 -include scripts/reports.mk
