@@ -8,7 +8,7 @@
    int expected_pairs;
    int failures;
    int checks;
-@@ -162,6 +163,7 @@
+@@ -172,6 +173,7 @@
      for (int i = 0; i < count; i++) begin
        root[i] = i;
        members[i] = 0;
@@ -16,7 +16,7 @@
      end
      for (int i = 0; i < count; i++) begin
        for (int j = i + 1; j < count; j++) begin
-@@ -171,6 +173,7 @@
+@@ -181,6 +183,7 @@
            dy = longint'(tile_y[i]) - longint'(tile_y[j]);
            dz = longint'(tile_z[i]) - longint'(tile_z[j]);
            if (dx * dx + dy * dy + dz * dz <= threshold) begin
@@ -24,7 +24,7 @@
              a = i;
              while (root[a] != a) begin
                a = root[a];
-@@ -217,7 +220,11 @@
+@@ -227,7 +230,11 @@
      reference_labels();
      wrong = 0;
      for (int i = 0; i < count; i++) begin
@@ -39,7 +39,7 @@
          end
 --- a/model/pcc_slice_ref.sv
 +++ b/model/pcc_slice_ref.sv
-@@ -824,7 +824,7 @@
+@@ -881,7 +881,7 @@
            redundant++;
          end else begin
            links++;
@@ -48,7 +48,7 @@
              parent[rb] = ra;
              size[ra] += size[rb];
              retire(rb, ra);
-@@ -1052,7 +1052,8 @@
+@@ -1109,7 +1109,8 @@
                context_slot[s].side[k].ready = t + 1;
              end
            end else begin
@@ -196,6 +196,75 @@
            end
          end
          out_beat++;
+@@ -847,6 +853,47 @@
+     tile.add_point(1 - size, cell_base(y, size), cell_base(z, size) + 1);
+   endfunction
+ 
++  // Lone points in cells E, X1 and X2 and five points of cell H form one batch, and eight
++  // points of cell P close to those of H follow or precede it. Cells are given as {x, y, z}
++  // and moved by shift_x cells along x.
++  function automatic void add_hidden_probe(pcc_tile tile, int shift_x, int e[3], int x1[3], int x2[3], int h[3], int p[3]);
++    int size;
++    int face[3];
++    int home_low[3];
++    int probe_low[3];
++    size = tile.cell_size();
++    e[0] += shift_x;
++    x1[0] += shift_x;
++    x2[0] += shift_x;
++    h[0] += shift_x;
++    p[0] += shift_x;
++    tile.add_point(e[0] * size + size / 2, e[1] * size + size / 2, e[2] * size + size / 2);
++    tile.add_point(x1[0] * size + size / 2, x1[1] * size + size / 2, x1[2] * size + size / 2);
++    tile.add_point(x2[0] * size + size / 2, x2[1] * size + size / 2, x2[2] * size + size / 2);
++
++    // both boxes touch the face or edge between H and P, one unit apart on each axis that changes
++    for (int a = 0; a < 3; a++) begin
++      if (p[a] > h[a]) begin
++        face[a] = p[a] * size;
++        home_low[a] = face[a] - 4;
++        probe_low[a] = face[a];
++      end else if (p[a] < h[a]) begin
++        face[a] = h[a] * size;
++        home_low[a] = face[a];
++        probe_low[a] = face[a] - 4;
++      end else begin
++        home_low[a] = h[a] * size + size / 2 - 2;
++        probe_low[a] = home_low[a];
++      end
++    end
++    tile.add_point(p[0] > h[0] ? home_low[0] + 3 : home_low[0], p[1] > h[1] ? home_low[1] + 3 : home_low[1],
++                   p[2] > h[2] ? home_low[2] + 3 : home_low[2]);
++    tile.add_box(4, home_low[0], home_low[1], home_low[2], 4, 4, 4);
++    tile.add_point(p[0] < h[0] ? probe_low[0] + 3 : probe_low[0], p[1] < h[1] ? probe_low[1] + 3 : probe_low[1],
++                   p[2] < h[2] ? probe_low[2] + 3 : probe_low[2]);
++    tile.add_box(7, probe_low[0], probe_low[1], probe_low[2], 4, 4, 4);
++  endfunction
++
+   function automatic pcc_tile split_tile(string name, int sensor);
+     pcc_tile tile;
+     tile = new_tile(name, sensor);
+@@ -1158,6 +1205,20 @@
+       fail($sformatf("base_crossing tile is not sixteen clusters of eight, one of 100 and one of 60: %s", tile.summary()));
+     end
+     send_tile(tile);
++
++    // Two groups on slice 2, one for a first and one for a second offset of the home H. The
++    // home E, three homes before H in the batch, lies within two cells of H on every axis,
++    // and the probed cell P lies behind E, so E does not cover that probe. P never probes H,
++    // so only that probe joins the points of H and P.
++    configure(2, 4'd4, 34'd121);
++    tile = new_tile("behind_earlier_home", 2);
++    add_hidden_probe(tile, 0, '{2, 3, 2}, '{4, 0, 0}, '{4, 0, 2}, '{1, 4, 0}, '{1, 4, 1});
++    add_hidden_probe(tile, 64, '{2, 2, 2}, '{4, 0, 0}, '{6, 0, 1}, '{4, 2, 0}, '{3, 2, 1});
++    tile.find_clusters();
++    if (tile.clusters != 8 || tile.largest != 13) begin
++      fail($sformatf("behind_earlier_home tile is not two clusters of 13 and six lone points: %s", tile.summary()));
++    end
++    send_tile(tile);
+     wait_drained();
+   endtask
+ 
 --- a/tb/unit/pcc_union_tb.sv
 +++ b/tb/unit/pcc_union_tb.sv
 @@ -155,6 +155,34 @@
