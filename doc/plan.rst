@@ -1237,7 +1237,10 @@ The top's draw holds the same mutants as in the base revision, whose bench
 caught 23 of them. The one more survivor is the lookup's ``generated_valid``
 stuck at 1, which the base bench catches in ``random`` on seed 3, where a lost
 probe splits a cluster of 13 points. With the late rule that cluster stays
-whole, and seeds 1 to 8 of ``random`` do not catch the mutant either.
+whole, and seeds 1 to 8 of ``random`` do not catch the mutant either. The
+late-rule bench catches it since 8a61d93 with a tile of its own in
+``chains``, and the draw then stands at 24 of 30, with the six survivors of
+the base draw (Testbenches, Figures).
 
 The base benches were run once on the patched RTL, and every run of both
 fails. Each of the 220 errors in the slice and 240 at the top is a label of
