@@ -69,6 +69,10 @@ mutant-proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/parent_address parent_address.sby
 	python3 tb/formal/lane_carry_bit.py build/formal/lane_carry_bit
+# the proof's reader takes no concurrent assertions, so the ring node's two are left out of its copy
+	mkdir -p build/formal/commit_take_src
+	perl -0pe 's/\n\s*\w+: assert property \([^;]*;//g' rtl/pcc_ring_node.sv > build/formal/commit_take_src/pcc_ring_node.sv
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/commit_take commit_take.sby
 
 include model/murphi/model.mk
 -include scripts/reports.mk
