@@ -5,6 +5,55 @@ These figures come from the report targets of ``scripts/reports.mk`` (described 
 ``scripts/README.rst``). The newest layouts come first, and the sections after them
 hold the figures of earlier layouts.
 
+Release layouts of e81573c
+--------------------------
+
+The layouts of commit e81573c were built from an empty build folder, and every
+finished file of both levels and both revisions has the same checksum as in a
+second checkout built at the same time, and as the layouts of 4fdb005 in the
+figures below. The netlists and parasitics were written by ``signoff run ...
+--only parasitics`` (3 of 3 items at each level) into ``build/signoff/rep.slice_par``,
+``rep.top_par`` and ``rep.slice_eco_par``, and every report ran on them::
+
+    make reports SLICE_RUN=build/signoff/rep.slice_par TOP_RUN=build/signoff/rep.top_par \
+      REPORT_OUT=build/reports_e81
+    make report-idle-power IDLE_LEVELS=pcc_top POWER_REVISION=eco \
+      SLICE_RUN=build/signoff/rep.slice_eco_par TOP_RUN=build/signoff/rep.top_par \
+      REPORT_OUT=build/reports_eco
+
+Flat timing, the clock figures and the SLVT shares equal those of 4fdb005 below to the
+last digit. Utilization is 64.4% (band 62% +/- 6%). Idle power was measured for the
+first time on this top grid and for the first time on the late-rule top:
+
+.. list-table:: Standard-cell power in the workload's windows (mW)
+   :header-rows: 1
+
+   * - level and revision
+     - busy
+     - idle
+     - idle clock
+     - ratio
+   * - ``pcc_top``, base, busy 1,736 to 11,145 ns, idle 13,642 to 16,142 ns
+     - 183.476
+     - 16.555
+     - 12.818
+     - 9.0%
+   * - ``pcc_top``, late rule, busy 1,736 to 10,872 ns, idle 13,286 to 15,786 ns
+     - 182.590
+     - 16.562
+     - 12.818
+     - 9.1%
+   * - ``pcc_slice``, base, busy 428 to 16,335 ns, idle 16,836 to 19,338 ns
+     - 22.157
+     - 0.704
+     - 0.092
+     - 3.2%
+
+Every run ended in ``BENCH PASS`` with all pins annotated from the dump
+(``tile_cycles`` 7,105 and 6,878 in the top's gate-level runs, 6,176 in the slice's).
+With macros the idle share is 5.2% at the top in both revisions. The late-rule slice
+was measured at 3.2% on the same layout (section "Idle power of the late-rule slice").
+
 Layout of the top at 4fdb005
 ----------------------------
 
@@ -667,5 +716,4 @@ ended in ``BENCH PASS``, with every pin annotated from the dump::
     total             69.222     2.252
     idle standard-cell power 3.2% of busy, limit 15%: met
 
-The late-rule top was not measured, because no sign-off run has written parasitics
-for the top's current layout.
+The late-rule top is measured in section "Release layouts of e81573c".
