@@ -39,17 +39,19 @@ pcc_top,bench_busy_end_ns,11034
 pcc_top,bench_busy_start_ns,1736
 pcc_top,bench_idle_end_ns,15905
 pcc_top,bench_idle_start_ns,13405
+pcc_top,bench_one_cluster_emission_cycles,123
+pcc_top,bench_one_cluster_interval_cycles,5440
 pcc_top,bench_tile_cycles,7017
-pcc_top,cell_area_um2,13321
+pcc_top,cell_area_um2,13376.6
 pcc_top,core_area_um2,266528
 pcc_top,die_area_um2,268921
 pcc_top,excepted_endpoints,87
 pcc_top,exceptions,8
-pcc_top,hold_slack_ns,0.008168
+pcc_top,hold_slack_ns,0.009079
 pcc_top,max_delays_ns,0.833
 pcc_top,period_ns,0.833
-pcc_top,power_mw,16.1624
-pcc_top,setup_slack_ns,0.053113
+pcc_top,power_mw,634.246
+pcc_top,setup_slack_ns,0.06519
 pcc_top,synth_cells,43140
 pcc_top,timed_endpoints,102940
-pcc_top,wire_length_um,693103
+pcc_top,wire_length_um,695292

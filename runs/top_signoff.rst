@@ -293,6 +293,5 @@ from a checkout whose pending list still held the drc row::
 No rule beyond those of a stock block fails, so the supply shapes of the 0.608 um M7
 straps and the 0.8 um M8 straps are within the width rules, and the row is gone from
 the pending list. The windows are the command's draw of 548 of 2,736, and other draws
-were not run. No whole run has been made on this layout. Gatesim, equiv, rtl,
-crossings, clocks, mutants and the other checks last ran in the third whole run on
-the layout of c4f458f, which has the same RTL and scripts but for the grid.
+were not run. The first whole run on this layout is that of release 1.0
+(runs/release.rst), where every check but mutants, levels and goals passes.
