@@ -56,6 +56,12 @@ Verdicts
      - 27
      - goals (6,711, no pending row), mutants (23 of 30), levels
      - 70 min
+   * - ``pcc_top_eco``
+     - fe53a99
+     - OPEN
+     - 27
+     - mutants (24 of 30), levels, goals (tile interval 6,711)
+     - 47 min
 
 Every check that these runs judged beyond the open items passed, among them equiv,
 rtl, slack (both modes, SS setup and FF hold), electrical, IR drop, gatesim, coverage,
@@ -128,8 +134,21 @@ bench of ee388f5 catches 24 of 30 (Testbenches, Mutants). Other excerpts::
     FAIL  goals        bench_tile_cycles: 6711 (at most 5000)
 
 The late-rule top's whole run was repeated at fe53a99 in the release clone, with the
-pending row and the late-rule bench of that commit. It had not finished when this
-record was written.
+pending row and the late-rule bench of that commit (47 minutes)::
+
+    signoff run signoff/pcc_top_eco.toml --record -j 12 --out build/signoff/pcc_top_eco.whole
+
+    PASS  frozen       3 of 3 items passed (ports, netlist, clock tree: 0 changes)
+    PASS  ir           drop/VDD 1.0707 %, drop/VSS 1.1227 % (at most 1.4)
+    PASS  drc          3 of 3 items passed, 2814 s
+    OPEN  mutants      all: 24 of 30 caught (at least 26); control: 20 of 20
+    OPEN  levels       pcc_slice_eco's report says OPEN
+    OPEN  goals        bench_tile_cycles: 6711 (at most 5000)
+    SIGNOFF OPEN pcc_top_eco (not signed off): 27 passed; open: mutants, levels, goals
+
+Its slack, drop and power equal those of the run at e81573c. Its figures are the
+late-rule top's rows of ``runs/signoff.csv``. The rows of the run at e81573c were
+not kept, because its record was overwritten in the clone before it was copied.
 
 Reports
 -------
