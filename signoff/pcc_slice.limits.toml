@@ -45,3 +45,8 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_tile_cycles"
 max = 5000
+
+# outline of 173.34 x 145.26 um at 62% utilization, fixed at the RTL freeze of release 1.0
+[[goal]]
+figure = "die_area_um2"
+max = 25180

@@ -89,3 +89,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 5000
+
+# outline of 753.408 x 356.94 um: two rows of four slices and the spine, fixed at the RTL freeze of release 1.0
+[[goal]]
+figure = "die_area_um2"
+max = 268922
