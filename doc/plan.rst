@@ -1276,4 +1276,4 @@ Open items
 - The lookup time of tiles with mostly lone points (about 6,400 to 7,000
   cycles), and the spill of tiles whose cells are chosen to share a bucket.
 - The items that the sign-off runs of both revisions leave open, listed with
-  their figures in ``signoff/pending``.
+  their figures in ``tb/pending``.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# slack of the last stage, setup at the slow corner and hold at the fast one, held to zero unless signoff/pending lists the miss
+# slack of the last stage, setup at the slow corner and hold at the fast one, held to zero unless tb/pending lists the miss
 set -eu
 level=$1
 stage=${2:-3_place}
@@ -22,10 +22,10 @@ for kind in setup hold; do
   value=${!kind}
   if awk -v v="$value" 'BEGIN {exit !(v < 0)}'; then
     key="${level}_${stage}_${kind}_slack"
-    if grep -q "^$key " signoff/pending; then
-      echo "negative $kind slack listed in signoff/pending as $key"
+    if grep -q "^$key " tb/pending; then
+      echo "negative $kind slack listed in tb/pending as $key"
     else
-      echo "negative $kind slack $value not listed in signoff/pending (key $key)"
+      echo "negative $kind slack $value not listed in tb/pending (key $key)"
       status=1
     fi
   fi
