@@ -261,7 +261,12 @@ module pcc_perf_tiles;
     run_model(lanes);
     check(name);
     report(name);
-    if ($test$plusargs("detail")) begin
+    if ($test$plusargs("detail") && model.row_scheme) begin
+      $display("  segments %0d passes %0d windows %0d loads %0d broadcasts %0d idle %0d stalls window %0d home %0d requests %0d key %0d hints %0d dropped %0d sort %0d one value %0d",
+               model.row_segments, model.row_passes, model.row_windows_q.size(), model.row_loads, model.row_broadcasts,
+               model.row_idle_broadcasts, model.row_stall_window, model.row_stall_home, model.row_stall_requests,
+               model.row_key_stalls, model.hints_written, model.hints_dropped, model.cycles_scatter, model.row_one_value);
+    end else if ($test$plusargs("detail")) begin
       $display("  batches %0d home runs a batch %0.2f streamed %0d structural %0.3f entries %0d", model.batches,
                real'(model.home_runs) / real'(model.batches), model.streamed,
                real'(model.tests) / real'(model.lanes * model.streamed), model.batch_entry_first[model.batches]);
@@ -432,6 +437,9 @@ module pcc_perf_tiles;
     seed = 32'h2545_f491;
     failures = 0;
     checks = 0;
+    if ($value$plusargs("seed=%d", lanes)) begin
+      seed = lanes;
+    end
     if (!$value$plusargs("mode=%s", mode)) begin
       mode = "figures";
     end
@@ -498,6 +506,31 @@ module pcc_perf_tiles;
     end
     if ($value$plusargs("queue=%d", lanes)) begin
       model.read_queue = lanes;
+    end
+    if ($test$plusargs("rows")) begin
+      model.row_scheme = 1'b1;
+      model.hint_lanes = 1'b0;
+      model.hint_requesters = 1'b0;
+      model.hint_at_request = 1'b0;
+    end
+    if ($test$plusargs("slidingpasses")) begin
+      model.row_whole_passes = 1'b0;
+    end
+    if ($test$plusargs("noqueuesnoop")) begin
+      model.row_queue_snoop = 1'b0;
+    end
+    if ($test$plusargs("noresolve")) begin
+      model.row_resolve = 1'b0;
+    end
+    if ($value$plusargs("homes=%d", lanes)) begin
+      model.home_depth = lanes;
+    end
+    if ($value$plusargs("engines=%d", lanes)) begin
+      model.engine_count = lanes;
+      model.engine_lanes = 8 / lanes;
+    end
+    if ($value$plusargs("requestqueue=%d", lanes)) begin
+      model.request_depth = lanes;
     end
     if ($test$plusargs("onerequest")) begin
       model.one_request = 1'b1;

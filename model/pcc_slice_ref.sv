@@ -41,12 +41,14 @@ package pcc_slice_ref;
     bit      valid;
     int      seq;
     int      point;
+    int      request [2];
     walker_t side [FIND_SIDES];
   } context_t;
 
   typedef struct {
     bit valid;
     int point;
+    int request [2];
     int root [2];
     int size [2];
     int child;
@@ -65,6 +67,56 @@ package pcc_slice_ref;
     int a;
     int b;
   } request_t;
+
+  localparam int MAX_ENGINES = 4;
+
+  typedef struct {
+    int position;
+    int point;
+    int x;
+    bit own;
+    int probe;
+    int home;
+    int loaded;
+  } row_entry_t;
+
+  typedef struct {
+    int run;
+    int x;
+    bit own;
+    bit table_read;
+    int file;
+    int first_entry;
+    int entries;
+    int issued;
+    int ready;
+  } row_probe_t;
+
+  typedef struct {
+    int first_entry;
+    int size;
+    int home_first;
+    int home_last;
+    int engine;
+    bit started;
+    bit done;
+  } row_window_t;
+
+  typedef struct {
+    int point;
+    int position;
+    int x;
+    int uses;
+    int loaded;
+    bit retired;
+  } row_home_t;
+
+  typedef struct {
+    bit valid;
+    int window;
+    int home;
+    bit last;
+  } row_stage_t;
 
   typedef struct {
     bit valid;
@@ -279,6 +331,42 @@ package pcc_slice_ref;
     int lane_buffer_batch [MAX_BUFFERS];
     int lane_setup_done [MAX_BUFFERS];
 
+
+    // row scheme
+    bit row_scheme;
+    int engine_count;
+    bit row_resolve;
+    int engine_lanes;
+    int home_depth;
+    int request_depth;
+    int lookup_lead;
+    int coord_queue_depth;
+    logic [7:0] row_base [3];
+    bit row_one_value;
+    int row_run_of_key [logic [23:0]];
+    row_entry_t row_entries [$];
+    row_probe_t row_probes [$];
+    row_window_t row_windows_q [$];
+    row_home_t row_homes [$];
+    row_home_t row_all_homes [$];
+    int row_segment_first;
+    int row_segment_last;
+    int row_lane_root [];
+    request_t row_pending [$];
+    bit row_queue_snoop;
+    bit row_whole_passes;
+    int row_dropped;
+    int row_home_root [];
+    int row_segments;
+    int row_passes;
+    int row_loads;
+    int row_broadcasts;
+    int row_idle_broadcasts;
+    int row_stall_window;
+    int row_stall_home;
+    int row_stall_requests;
+    int row_key_stalls;
+
     // hint writes
     int hint_point [MAX_HINTS];
     int hint_value [MAX_HINTS];
@@ -311,6 +399,16 @@ package pcc_slice_ref;
       lane_buffers = 3;
       hint_depth = 8;
       phase_latency = 2;
+      row_scheme = 1'b0;
+      engine_count = 2;
+      row_resolve = 1'b1;
+      row_queue_snoop = 1'b1;
+      row_whole_passes = 1'b1;
+      engine_lanes = 4;
+      home_depth = 32;
+      request_depth = 8;
+      lookup_lead = 24;
+      coord_queue_depth = 4;
       count = 0;
       shift = 4;
       threshold = 256;
@@ -900,6 +998,7 @@ package pcc_slice_ref;
           context_slot[s].valid = 1'b1;
           context_slot[s].seq = age;
           context_slot[s].point = request.point;
+          context_slot[s].request = '{request.a, request.b};
           context_slot[s].side[0] = '{node: request.a, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
                                        parent: 0, size: 0, read_at: 0, skipped: 1'b0};
           context_slot[s].side[1] = '{node: request.b, low: 0, halve: 1'b0, state: WALK_READ, ready: t + 1,
@@ -922,6 +1021,9 @@ package pcc_slice_ref;
     endfunction
 
     function automatic void retire(input int child, input int root);
+      if (row_scheme) begin
+        row_retire(child, root);
+      end
       for (int b = 0; b < MAX_BUFFERS; b++) begin
         for (int l = 0; l < lanes; l++) begin
           if (lane_root[b][l] == child) begin
@@ -1046,6 +1148,9 @@ package pcc_slice_ref;
           end
           links++;
           retire(flight[oldest].child, flight[oldest].parent);
+          if (row_scheme && row_resolve) begin
+            row_resolved(flight[oldest].request[0], flight[oldest].request[1], flight[oldest].parent);
+          end
           if (hint_requesters) begin
             push_hint(flight[oldest].point, flight[oldest].parent);
           end
@@ -1094,6 +1199,9 @@ package pcc_slice_ref;
           end
           if (!conflict && root[0] == root[1]) begin
             redundant++;
+            if (row_scheme && row_resolve) begin
+              row_resolved(context_slot[s].request[0], context_slot[s].request[1], root[0]);
+            end
             if (hint_requesters) begin
               push_hint(context_slot[s].point, root[0]);
             end
@@ -1112,6 +1220,7 @@ package pcc_slice_ref;
             child_side = root[0] > root[1] ? 0 : 1;
             flight[free_entry].valid = 1'b1;
             flight[free_entry].point = context_slot[s].point;
+            flight[free_entry].request = context_slot[s].request;
             flight[free_entry].root[0] = root[0];
             flight[free_entry].root[1] = root[1];
             flight[free_entry].size[0] = root_size[0];
@@ -1841,7 +1950,776 @@ package pcc_slice_ref;
       cycles_labels = (reads[0] > reads[1] ? reads[0] : reads[1]) + POINTS / 2;
     endfunction
 
+    // ---- row scheme
+    // the runs in row order, each row segment's candidate list in windows of
+    // engine_lanes points, and every window broadcast one home a cycle
+
+    function automatic logic [23:0] row_key(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
+      return {z[7:5], y[7:5], x[7:5], z[4:0], y[4:0], x[4:0]};
+    endfunction
+
+    // cells moved at the end of ingest by multiples that keep digit 0, then three lsd passes
+    function automatic void sort_rows();
+      logic [7:0] quantized [3];
+      logic [7:0] first [3];
+      logic signed [7:0] offset;
+      int low [3];
+      logic [7:0] base [3];
+      logic [7:0] third;
+      bit one_value;
+      int order [$];
+      for (int a = 0; a < 3; a++) begin
+        low[a] = 0;
+      end
+      if (count > 0) begin
+        first[0] = quantize(px[0]);
+        first[1] = quantize(py[0]);
+        first[2] = quantize(pz[0]);
+      end
+      for (int i = 0; i < count; i++) begin
+        quantized[0] = quantize(px[i]);
+        quantized[1] = quantize(py[i]);
+        quantized[2] = quantize(pz[i]);
+        for (int a = 0; a < 3; a++) begin
+          offset = $signed(quantized[a] - first[a]);
+          if (int'(offset) < low[a]) begin
+            low[a] = int'(offset);
+          end
+        end
+      end
+      base[0] = (first[0] + 8'(low[0])) & 8'he0;
+      base[1] = (first[1] + 8'(low[1])) & 8'hf8;
+      base[2] = first[2] + 8'(low[2]);
+      for (int a = 0; a < 3; a++) begin
+        row_base[a] = base[a];
+      end
+      one_value = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        key[i] = row_key(quantize(px[i]) - base[0], quantize(py[i]) - base[1], quantize(pz[i]) - base[2]);
+        if (i == 0) begin
+          third = key[i][23:16];
+        end else if (key[i][23:16] != third) begin
+          one_value = 1'b0;
+        end
+        order.push_back(i);
+      end
+      order.sort() with (int'(key[item]) * 1024 + item);
+      for (int i = 0; i < count; i++) begin
+        sorted[i] = order[i];
+      end
+      cycles_ingest = (count + 1) / 2 + 4;
+      cycles_prefix = 0;
+      cycles_scatter = one_value ? 1229 : 1772;
+      row_one_value = one_value;
+    endfunction
+
+    function automatic int row_cell_run(input int x, input int y, input int z);
+      logic [23:0] cell_key;
+      cell_key = row_key(8'(x), 8'(y), 8'(z));
+      if (row_run_of_key.exists(cell_key)) begin
+        return row_run_of_key[cell_key];
+      end
+      return -1;
+    endfunction
+
+    function automatic void row_add_probe(input int run, input int x, input bit own, input bit table_read,
+                                          input bit listed, input int file);
+      row_probe_t probe;
+      probe.run = run;
+      probe.x = x;
+      probe.own = own;
+      probe.table_read = table_read;
+      probe.file = file;
+      probe.first_entry = row_entries.size();
+      probe.ready = -1;
+      probe.issued = -1;
+      if (run >= 0 && listed) begin
+        for (int p = run_start[run]; p < run_start[run + 1]; p++) begin
+          row_entry_t entry;
+          entry.position = p;
+          entry.point = sorted[p];
+          entry.x = x;
+          entry.own = own;
+          entry.probe = row_probes.size();
+          entry.home = -1;
+          entry.loaded = -1;
+          row_entries.push_back(entry);
+        end
+      end
+      probe.entries = row_entries.size() - probe.first_entry;
+      row_probes.push_back(probe);
+    endfunction
+
+    // candidate cells of one pass: for each column, the own row's next cell, then rows A to D
+    function automatic void row_plan_pass(input int y, input int z, input int home_first, input int home_last);
+      int xs [$];
+      bit home_x [int];
+      int columns [$];
+      int run;
+      int c;
+      int first_entry;
+      int first_home;
+      logic [23:0] cell_key;
+      int dy [4] = '{-1, 0, 1, 1};
+      int dz [4] = '{1, 1, 1, 0};
+      first_home = row_homes.size();
+      for (int h = home_first; h <= home_last; h++) begin
+        home_x[row_all_homes[h].x] = 1'b1;
+      end
+      foreach (home_x[x]) begin
+        xs.push_back(x);
+      end
+      for (int x = xs[0] - 1; x <= xs[xs.size() - 1] + 1; x++) begin
+        if (home_x.exists(x - 1) || home_x.exists(x) || home_x.exists(x + 1)) begin
+          columns.push_back(x);
+        end
+      end
+      for (int h = home_first; h <= home_last; h++) begin
+        row_homes.push_back(row_all_homes[h]);
+      end
+      first_entry = row_entries.size();
+      foreach (columns[i]) begin
+        c = columns[i];
+        if (home_x.exists(c + 1) || home_x.exists(c)) begin
+          run = row_cell_run(c + 1, y, z);
+          // own row: a run of this segment comes from the run table, others need a probe
+          row_add_probe(run, c + 1, 1'b1, row_segment_run(run), 1'b1,
+                        bucket_of(morton(8'(c + 1), 8'(y), 8'(z))) & 1);
+        end
+        for (int r = 0; r < 4; r++) begin
+          run = row_cell_run(c, y + dy[r], z + dz[r]);
+          row_add_probe(run, c, 1'b0, 1'b0, 1'b1, bucket_of(morton(8'(c), 8'(y + dy[r]), 8'(z + dz[r]))) & 1);
+        end
+      end
+
+      // homes are taken into the buffer with their own row's entries
+      for (int e = first_entry; e < row_entries.size(); e++) begin
+        for (int h = first_home; h < row_homes.size(); h++) begin
+          if (row_homes[h].point == row_entries[e].point) begin
+            row_entries[e].home = h;
+          end
+        end
+      end
+
+      // windows and the homes that each one broadcasts
+      for (int w = first_entry; w < row_entries.size(); w += engine_lanes) begin
+        row_window_t window;
+        int low;
+        int high;
+        window.first_entry = w;
+        window.size = row_entries.size() - w < engine_lanes ? row_entries.size() - w : engine_lanes;
+        // homes from the lowest column any point reaches, up to the last home that any point
+        // reaches: a neighbor row point reaches column x + 1, an own row point the home before it
+        low = 1 << 20;
+        for (int e = w; e < w + window.size; e++) begin
+          if (row_entries[e].x - 1 < low) begin
+            low = row_entries[e].x - 1;
+          end
+        end
+        window.home_first = -1;
+        window.home_last = -2;
+        for (int h = first_home; h < row_homes.size(); h++) begin
+          bit reached;
+          reached = 1'b0;
+          for (int e = w; e < w + window.size; e++) begin
+            if (row_entries[e].own) begin
+              if (row_homes[h].x < row_entries[e].x
+                  || (row_homes[h].x == row_entries[e].x && row_homes[h].position < row_entries[e].position)) begin
+                reached = 1'b1;
+              end
+            end else if (row_homes[h].x <= row_entries[e].x + 1) begin
+              reached = 1'b1;
+            end
+          end
+          if (row_homes[h].x >= low && reached) begin
+            if (window.home_first < 0) begin
+              window.home_first = h;
+            end
+            window.home_last = h;
+          end
+        end
+        for (int h = window.home_first; h >= 0 && h <= window.home_last; h++) begin
+          row_homes[h].uses++;
+        end
+        window.engine = -1;
+        window.started = 0;
+        window.done = 0;
+        row_windows_q.push_back(window);
+      end
+      row_passes++;
+    endfunction
+
+    function automatic bit row_segment_run(input int run);
+      return run >= row_segment_first && run <= row_segment_last;
+    endfunction
+
+    // segments of one row inside a block, split into passes whose homes fit the buffer
+    function automatic void row_plan();
+      int s;
+      int e;
+      int pass_first;
+      int window_homes;
+      logic [7:0] hx;
+      row_entries.delete();
+      row_probes.delete();
+      row_windows_q.delete();
+      row_homes.delete();
+      row_run_of_key.delete();
+      row_segments = 0;
+      row_passes = 0;
+      candidate_pairs = 0;
+      for (int r = 0; r < runs; r++) begin
+        row_run_of_key[run_key[r]] = r;
+      end
+      s = 0;
+      while (s < runs) begin
+        e = s;
+        while (e + 1 < runs && run_key[e + 1][23:5] == run_key[s][23:5]) begin
+          e++;
+        end
+        row_segment_first = s;
+        row_segment_last = e;
+        row_all_homes.delete();
+        for (int r = s; r <= e; r++) begin
+          for (int p = run_start[r]; p < run_start[r + 1]; p++) begin
+            row_home_t home;
+            home.point = sorted[p];
+            home.position = p;
+            home.x = int'(run_key[r][4:0]) + 32 * int'(run_key[r][17:15]);
+            home.uses = 0;
+            home.loaded = -1;
+            home.retired = 0;
+            row_all_homes.push_back(home);
+          end
+        end
+
+        // a pass ends before its homes would pass the buffer
+        pass_first = 0;
+        for (int h = 0; h < row_all_homes.size(); h++) begin
+          window_homes = 0;
+          for (int g = pass_first; g <= h; g++) begin
+            if (row_whole_passes || row_all_homes[h].x - row_all_homes[g].x <= 3) begin
+              window_homes++;
+            end
+          end
+          if (window_homes > home_depth) begin
+            row_plan_pass(int'(run_key[s][9:5]) + 32 * int'(run_key[s][20:18]),
+                          int'(run_key[s][14:10]) + 32 * int'(run_key[s][23:21]), pass_first, h - 1);
+            pass_first = h;
+          end
+        end
+        row_plan_pass(int'(run_key[s][9:5]) + 32 * int'(run_key[s][20:18]),
+                      int'(run_key[s][14:10]) + 32 * int'(run_key[s][23:21]), pass_first, row_all_homes.size() - 1);
+        row_segments++;
+        s = e + 1;
+      end
+
+      // pairs that the relation gives, counted from the cells
+      for (int r = 0; r < runs; r++) begin
+        int members;
+        int x;
+        int y;
+        int z;
+        int other;
+        members = run_start[r + 1] - run_start[r];
+        candidate_pairs += members * (members - 1) / 2;
+        x = int'(run_key[r][4:0]) + 32 * int'(run_key[r][17:15]);
+        y = int'(run_key[r][9:5]) + 32 * int'(run_key[r][20:18]);
+        z = int'(run_key[r][14:10]) + 32 * int'(run_key[r][23:21]);
+        for (int oz = 0; oz <= 1; oz++) begin
+          for (int oy = -1; oy <= 1; oy++) begin
+            for (int ox = -1; ox <= 1; ox++) begin
+              if (oz > 0 || oy > 0 || (oy == 0 && ox > 0)) begin
+                other = row_cell_run(x + ox, y + oy, z + oz);
+                if (other >= 0) begin
+                  candidate_pairs += members * (run_start[other + 1] - run_start[other]);
+                end
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    function automatic bit row_valid(input int window, input int lane, input int home);
+      row_entry_t entry;
+      entry = row_entries[row_windows_q[window].first_entry + lane];
+      if (entry.own) begin
+        return entry.x == row_homes[home].x + 1 || (entry.x == row_homes[home].x && entry.position > row_homes[home].position);
+      end
+      return entry.x - row_homes[home].x <= 1 && row_homes[home].x - entry.x <= 1;
+    endfunction
+
+    // requests of one broadcast at the end of the lane pipeline
+    function automatic int row_requests(input row_stage_t stage, input bit commit, output request_t list [MAX_LANES]);
+      int w;
+      int h;
+      int root;
+      int n;
+      int lane_entry;
+      int old_root [MAX_LANES];
+      logic [MAX_LANES-1:0] close;
+      bit joined;
+      bit seen;
+      w = stage.window;
+      h = stage.home;
+      root = row_home_root[h];
+      n = 0;
+      close = '0;
+      for (int l = 0; l < row_windows_q[w].size; l++) begin
+        lane_entry = row_windows_q[w].first_entry + l;
+        old_root[l] = row_lane_root[lane_entry];
+        if (row_valid(w, l, h)) begin
+          if (commit) begin
+            tests++;
+          end
+          if (distance(row_homes[h].point, row_entries[lane_entry].point) <= threshold) begin
+            close[l] = 1'b1;
+          end
+        end
+      end
+      for (int l = 0; l < row_windows_q[w].size; l++) begin
+        if (close[l]) begin
+          lane_entry = row_windows_q[w].first_entry + l;
+          joined = old_root[l] == root || old_root[l] == row_homes[h].point
+                   || row_entries[lane_entry].point == root;
+          seen = 1'b0;
+          for (int m = 0; m < l; m++) begin
+            if (close[m] && old_root[m] == old_root[l]) begin
+              seen = 1'b1;
+            end
+          end
+          if (joined || seen) begin
+            if (commit) begin
+              filtered++;
+            end
+          end else begin
+            list[n].point = row_homes[h].point;
+            list[n].a = root;
+            list[n].b = old_root[l];
+            n++;
+          end
+        end
+      end
+
+      // every close lane and its class now join the home's set
+      if (!commit) begin
+        return n;
+      end
+      for (int l = 0; l < row_windows_q[w].size; l++) begin
+        if (close[l]) begin
+          for (int m = 0; m < row_windows_q[w].size; m++) begin
+            if (row_lane_root[row_windows_q[w].first_entry + m] == old_root[l]) begin
+              row_lane_root[row_windows_q[w].first_entry + m] = root;
+            end
+          end
+        end
+      end
+      return n;
+    endfunction
+
+    function automatic void row_retire(input int child, input int root);
+      if (row_queue_snoop) begin
+        foreach (row_pending[r]) begin
+          if (row_pending[r].a == child) begin
+            row_pending[r].a = root;
+          end
+          if (row_pending[r].b == child) begin
+            row_pending[r].b = root;
+          end
+        end
+      end
+      foreach (row_lane_root[e]) begin
+        if (row_lane_root[e] == child) begin
+          row_lane_root[e] = root;
+        end
+      end
+      foreach (row_home_root[h]) begin
+        if (row_home_root[h] == child) begin
+          row_home_root[h] = root;
+        end
+      end
+    endfunction
+
+    // the union unit's result for a request: entries that hold either node take the root
+    function automatic void row_resolved(input int a, input int b, input int root);
+      if (row_queue_snoop) begin
+        foreach (row_pending[r]) begin
+          if (row_pending[r].a == a || row_pending[r].a == b) begin
+            row_pending[r].a = root;
+          end
+          if (row_pending[r].b == a || row_pending[r].b == b) begin
+            row_pending[r].b = root;
+          end
+        end
+      end
+      foreach (row_lane_root[e]) begin
+        if (row_lane_root[e] == a || row_lane_root[e] == b) begin
+          row_lane_root[e] = root;
+        end
+      end
+      foreach (row_home_root[h]) begin
+        if (row_home_root[h] == a || row_home_root[h] == b) begin
+          row_home_root[h] = root;
+        end
+      end
+    endfunction
+
+    function automatic void row_pair_phase();
+      row_stage_t pipe [MAX_ENGINES][16];
+      row_stage_t empty;
+      request_t list [MAX_LANES];
+      int depth;
+      int t;
+      int last_request;
+      int probe_next;
+      int confirm_queue [$];
+      int load_next;
+      int coord_queue [2][$];
+      bit coord_busy [2];
+      bit key_busy [2];
+      bit file_busy [2];
+      int window_next;
+      int engine_queue [MAX_ENGINES][$];
+      int engine_window [MAX_ENGINES];
+      int engine_home [MAX_ENGINES];
+      int homes_held;
+      int n;
+      int windows_done;
+      int w;
+      int e;
+      bit advance;
+      bit engines_idle;
+
+      depth = 2 + lane_stages;
+      empty.valid = 1'b0;
+      empty.window = 0;
+      empty.home = 0;
+      for (int k = 0; k < engine_count; k++) begin
+        for (int s = 0; s < depth; s++) begin
+          pipe[k][s] = empty;
+        end
+        engine_window[k] = -1;
+        engine_home[k] = 0;
+      end
+      tests = 0;
+      requests = 0;
+      filtered = 0;
+      redundant = 0;
+      links = 0;
+      replays = 0;
+      forwards = 0;
+      replays_full = 0;
+      reads_skipped = 0;
+      writes_skipped = 0;
+      halves_dropped = 0;
+      hints_written = 0;
+      hints_dropped = 0;
+      parent_accesses = 0;
+      parent_peak = 0;
+      parent_denied = 0;
+      stall_backpressure = 0;
+      stall_requests = 0;
+      stall_lookup = 0;
+      stall_load = 0;
+      row_broadcasts = 0;
+      row_idle_broadcasts = 0;
+      row_stall_window = 0;
+      row_stall_home = 0;
+      row_stall_requests = 0;
+      row_key_stalls = 0;
+      row_dropped = 0;
+      row_pending.delete();
+      union_reset();
+      row_lane_root = new[row_entries.size()];
+      row_home_root = new[row_homes.size()];
+      probe_next = 0;
+      load_next = 0;
+      window_next = 0;
+      homes_held = 0;
+      windows_done = 0;
+      last_request = 0;
+      t = 0;
+
+      while (t < HORIZON) begin
+        coord_busy = '{1'b0, 1'b0};
+        key_busy = '{1'b0, 1'b0};
+        file_busy = '{1'b0, 1'b0};
+
+        union_step(t);
+
+        // request queue into the union unit, one a cycle; a request whose two nodes the
+        // union unit's results have made equal leaves the queue without being sent
+        while (row_pending.size() > 0 && row_pending[0].a == row_pending[0].b) begin
+          void'(row_pending.pop_front());
+          row_dropped++;
+        end
+        if (row_pending.size() > 0) begin
+          if (union_ready()) begin
+            union_accept(row_pending.pop_front(), t);
+            requests++;
+            last_request = t;
+          end else begin
+            stall_backpressure++;
+          end
+        end
+
+        // engines: the pipeline's last stage hands its requests to the queue, or holds
+        for (int k = 0; k < engine_count; k++) begin
+          advance = 1'b1;
+          if (pipe[k][depth-1].valid) begin
+            n = row_requests(pipe[k][depth-1], 1'b0, list);
+            if (row_pending.size() + n > request_depth) begin
+              advance = 1'b0;
+              row_stall_requests++;
+            end else begin
+              n = row_requests(pipe[k][depth-1], 1'b1, list);
+              for (int r = 0; r < n; r++) begin
+                row_pending.push_back(list[r]);
+              end
+              if (pipe[k][depth-1].last) begin
+                row_window_done(pipe[k][depth-1].window);
+                windows_done++;
+              end
+            end
+          end
+          if (advance) begin
+            for (int s = depth - 1; s > 0; s--) begin
+              pipe[k][s] = pipe[k][s-1];
+            end
+            pipe[k][0] = empty;
+
+            // next window of this engine once its points are in
+            if (engine_window[k] < 0 && engine_queue[k].size() > 0) begin
+              w = engine_queue[k][0];
+              if (row_window_loaded(w, t)) begin
+                engine_window[k] = engine_queue[k].pop_front();
+                engine_home[k] = row_windows_q[w].home_first;
+                row_windows_q[w].started = 1;
+              end else begin
+                row_stall_window++;
+              end
+            end else if (engine_window[k] < 0) begin
+              row_stall_window++;
+            end
+            if (engine_window[k] >= 0) begin
+              w = engine_window[k];
+              if (row_windows_q[w].home_first < 0) begin
+                // a window with no home: nothing to broadcast
+                row_window_done(w);
+                windows_done++;
+                engine_window[k] = -1;
+              end else if (row_homes[engine_home[k]].loaded < 0 || row_homes[engine_home[k]].loaded > t) begin
+                row_stall_home++;
+              end else begin
+                pipe[k][0].valid = 1'b1;
+                pipe[k][0].window = w;
+                pipe[k][0].home = engine_home[k];
+                pipe[k][0].last = engine_home[k] == row_windows_q[w].home_last;
+                row_broadcasts++;
+                if (!row_any_valid(w, engine_home[k])) begin
+                  row_idle_broadcasts++;
+                end
+                if (engine_home[k] == row_windows_q[w].home_last) begin
+                  engine_window[k] = -1;
+                end else begin
+                  engine_home[k]++;
+                end
+              end
+            end
+          end
+        end
+
+        // queued coordinate reads take their bank first
+        for (int b = 0; b < 2; b++) begin
+          if (coord_queue[b].size() > 0) begin
+            int entry;
+            entry = coord_queue[b].pop_front();
+            coord_busy[b] = 1'b1;
+            row_entries[entry].loaded = t + 2;
+            row_lane_root[entry] = hint[row_entries[entry].point];
+            if (row_entries[entry].home >= 0) begin
+              row_homes[row_entries[entry].home].loaded = t + 2;
+              row_home_root[row_entries[entry].home] = hint[row_entries[entry].point];
+            end
+          end
+        end
+
+        // loader: two key reads a cycle in list order once the cell is found
+        for (int slot = 0; slot < 2 && load_next < row_entries.size(); slot++) begin
+          int probe;
+          int position;
+          int point;
+          probe = row_entries[load_next].probe;
+          position = row_entries[load_next].position;
+          point = row_entries[load_next].point;
+          w = window_next;
+          if (row_probes[probe].ready < 0 || row_probes[probe].ready > t) begin
+            break;
+          end
+          if (key_busy[position & 1] || coord_queue[point & 1].size() >= coord_queue_depth) begin
+            row_key_stalls++;
+            break;
+          end
+          if (row_entries[load_next].home >= 0 && homes_held >= home_depth) begin
+            break;
+          end
+
+          // a window goes to the engine with room for it when its first point is read
+          if (load_next == row_windows_q[w].first_entry) begin
+            e = -1;
+            for (int k = 0; k < engine_count; k++) begin
+              if (engine_queue[k].size() + (engine_window[k] >= 0 ? 1 : 0) < 2) begin
+                if (e < 0 || engine_queue[k].size() + (engine_window[k] >= 0 ? 1 : 0)
+                             < engine_queue[e].size() + (engine_window[e] >= 0 ? 1 : 0)) begin
+                  e = k;
+                end
+              end
+            end
+            if (e < 0) begin
+              break;
+            end
+            row_windows_q[w].engine = e;
+            engine_queue[e].push_back(w);
+          end
+          key_busy[position & 1] = 1'b1;
+          coord_queue[point & 1].push_back(load_next);
+          if (row_entries[load_next].home >= 0) begin
+            homes_held++;
+          end
+          row_loads++;
+          load_next++;
+          if (window_next + 1 < row_windows_q.size() && load_next == row_windows_q[window_next + 1].first_entry) begin
+            window_next++;
+          end
+        end
+
+        // hint writes in idle cycles of their coordinate bank
+        for (int i = 0; i < hint_count; i++) begin
+          int point;
+          point = hint_point[i];
+          if (!coord_busy[point & 1]) begin
+            coord_busy[point & 1] = 1'b1;
+            hint[point] = hint_value[i];
+            hints_written++;
+            for (int j = i; j < hint_count - 1; j++) begin
+              hint_point[j] = hint_point[j+1];
+              hint_value[j] = hint_value[j+1];
+            end
+            hint_count--;
+            break;
+          end
+        end
+
+        // lookup: one bucket read per register file, the own row's runs from the run table,
+        // and one confirm a cycle, at most lookup_lead cells ahead of the loader
+        if (confirm_queue.size() > 0) begin
+          int p;
+          p = confirm_queue[0];
+          if (row_probes[p].issued + 2 <= t) begin
+            void'(confirm_queue.pop_front());
+            row_probes[p].ready = t + 2;
+          end
+        end
+        for (int slot = 0; slot < 2 && probe_next < row_probes.size(); slot++) begin
+          int p;
+          p = probe_next;
+          if (load_next < row_entries.size() && p - row_entries[load_next].probe > lookup_lead) begin
+            break;
+          end
+          if (row_probes[p].table_read) begin
+            if (slot > 0) begin
+              break;
+            end
+            row_probes[p].issued = t - 2;
+            confirm_queue.push_back(p);
+          end else begin
+            if (file_busy[row_probes[p].file]) begin
+              break;
+            end
+            file_busy[row_probes[p].file] = 1'b1;
+            row_probes[p].issued = t;
+            if (row_probes[p].run >= 0) begin
+              confirm_queue.push_back(p);
+            end else begin
+              row_probes[p].ready = t + 2;
+            end
+          end
+          probe_next++;
+        end
+
+        // homes leave the buffer once every window that broadcasts them is done
+        for (int h = 0; h < row_homes.size(); h++) begin
+          if (row_homes[h].loaded >= 0 && !row_homes[h].retired && row_homes[h].uses == 0) begin
+            row_homes[h].retired = 1;
+            homes_held--;
+          end
+        end
+
+        t++;
+        if (windows_done == row_windows_q.size() && row_pending.size() == 0) begin
+          break;
+        end
+      end
+      if (t >= HORIZON) begin
+        $display("loader at entry %0d of %0d, %0d homes held, %0d of %0d windows done", load_next, row_entries.size(),
+                 homes_held, windows_done, row_windows_q.size());
+        $fatal(1, "row pair phase still running after %0d cycles", HORIZON);
+      end
+      cycles_pairs = t > last_request + 1 ? t : last_request + 1;
+      while (!union_idle() && t < HORIZON) begin
+        union_step(t);
+        t++;
+      end
+      cycles_drain = t - cycles_pairs;
+      lane_efficiency = cycles_pairs > 0 ? real'(tests) / (real'(lanes) * real'(cycles_pairs)) : 0.0;
+    endfunction
+
+    function automatic bit row_window_loaded(input int w, input int t);
+      for (int e = row_windows_q[w].first_entry; e < row_windows_q[w].first_entry + row_windows_q[w].size; e++) begin
+        if (row_entries[e].loaded < 0 || row_entries[e].loaded > t) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic bit row_any_valid(input int w, input int h);
+      for (int l = 0; l < row_windows_q[w].size; l++) begin
+        if (row_valid(w, l, h)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic void row_window_done(input int w);
+      int entry;
+      for (int h = row_windows_q[w].home_first; h >= 0 && h <= row_windows_q[w].home_last; h++) begin
+        row_homes[h].uses--;
+      end
+      for (int l = 0; l < row_windows_q[w].size; l++) begin
+        entry = row_windows_q[w].first_entry + l;
+        if (row_lane_root[entry] != hint[row_entries[entry].point]) begin
+          push_hint(row_entries[entry].point, row_lane_root[entry]);
+        end
+      end
+      row_windows_q[w].done = 1;
+    endfunction
+
     function automatic void run_tile();
+      if (row_scheme) begin
+        sort_rows();
+        scan_runs();
+        row_loads = 0;
+        row_plan();
+        row_pair_phase();
+        emit_labels();
+        cycles_latency = 8 * phase_latency;
+        cycles_interval = cycles_ingest + cycles_prefix + cycles_scatter + cycles_run_scan + cycles_pairs
+                          + cycles_drain + cycles_latency;
+        return;
+      end
       sort_keys();
       scan_runs();
       lookup_runs();

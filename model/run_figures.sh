@@ -37,8 +37,16 @@ for step in asbuilt planned; do
   "$build/obj/perf" +lanes=8 +blocks $options "$@" | grep -v '^- ' || status=1
 done
 
+# the fourth change: the runs in row order, two engines of four lanes over each row segment's
+# candidate list, and the sort's third pass skipped, over eight tile seeds
+rows="+rows"
+for seed in 1 2 3 4 5 6 7 8; do
+  echo "rows, LANES 8, seed $seed"
+  "$build/obj/perf" +lanes=8 +blocks $rows +seed=$seed "$@" | grep -v '^- ' || status=1
+done
+
 echo "label checks"
-for options in "$first" "$forwarding" "$built" "$planned"; do
+for options in "$first" "$forwarding" "$built" "$planned" "$rows"; do
   "$build/obj/perf" +mode=labels $options "$@" > "$build/labels.log" || status=1
   grep -E 'MISMATCH|passed' "$build/labels.log" || status=1
   grep -q ' 0 failed' "$build/labels.log" || status=1
