@@ -507,11 +507,20 @@ module pcc_perf_tiles;
     if ($value$plusargs("queue=%d", lanes)) begin
       model.read_queue = lanes;
     end
-    if ($test$plusargs("rows")) begin
+    if ($test$plusargs("broadcast")) begin
       model.row_scheme = 1'b1;
       model.hint_lanes = 1'b0;
       model.hint_requesters = 1'b0;
       model.hint_at_request = 1'b0;
+    end
+    if ($value$plusargs("windows=%d", lanes)) begin
+      model.engine_windows = lanes;
+    end
+    if ($value$plusargs("coordqueue=%d", lanes)) begin
+      model.coord_queue_depth = lanes;
+    end
+    if ($test$plusargs("rowsort")) begin
+      model.row_morton = 1'b0;
     end
     if ($test$plusargs("slidingpasses")) begin
       model.row_whole_passes = 1'b0;

@@ -355,6 +355,8 @@ package pcc_slice_ref;
     request_t row_pending [$];
     bit row_queue_snoop;
     bit row_whole_passes;
+    bit row_morton;
+    int engine_windows;
     int row_dropped;
     int row_home_root [];
     int row_segments;
@@ -404,8 +406,10 @@ package pcc_slice_ref;
       row_resolve = 1'b1;
       row_queue_snoop = 1'b1;
       row_whole_passes = 1'b1;
+      row_morton = 1'b1;
+      engine_windows = 3;
       engine_lanes = 4;
-      home_depth = 32;
+      home_depth = 16;
       request_depth = 8;
       lookup_lead = 24;
       coord_queue_depth = 4;
@@ -1955,7 +1959,32 @@ package pcc_slice_ref;
     // engine_lanes points, and every window broadcast one home a cycle
 
     function automatic logic [23:0] row_key(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
+      if (row_morton) begin
+        return morton(x, y, z);
+      end
       return {z[7:5], y[7:5], x[7:5], z[4:0], y[4:0], x[4:0]};
+    endfunction
+
+    function automatic int row_axis(input logic [23:0] cell_key, input int select);
+      if (row_morton) begin
+        return int'(unmorton(cell_key, select));
+      end
+      case (select)
+        0: return int'(cell_key[4:0]) + 32 * int'(cell_key[17:15]);
+        1: return int'(cell_key[9:5]) + 32 * int'(cell_key[20:18]);
+        default: return int'(cell_key[14:10]) + 32 * int'(cell_key[23:21]);
+      endcase
+    endfunction
+
+    // runs of one segment: same y and z, and in row order the same x block, in Morton
+    // order the next x
+    function automatic bit row_same_segment(input int previous, input int next);
+      if (row_morton) begin
+        return row_axis(run_key[next], 1) == row_axis(run_key[previous], 1)
+               && row_axis(run_key[next], 2) == row_axis(run_key[previous], 2)
+               && row_axis(run_key[next], 0) == row_axis(run_key[previous], 0) + 1;
+      end
+      return run_key[next][23:5] == run_key[previous][23:5];
     endfunction
 
     // cells moved at the end of ingest by multiples that keep digit 0, then three lsd passes
@@ -1987,9 +2016,16 @@ package pcc_slice_ref;
           end
         end
       end
-      base[0] = (first[0] + 8'(low[0])) & 8'he0;
-      base[1] = (first[1] + 8'(low[1])) & 8'hf8;
-      base[2] = first[2] + 8'(low[2]);
+      if (row_morton) begin
+        // digit 0 holds x[2:0], y[2:0] and z[1:0]
+        base[0] = (first[0] + 8'(low[0])) & 8'hf8;
+        base[1] = (first[1] + 8'(low[1])) & 8'hf8;
+        base[2] = (first[2] + 8'(low[2])) & 8'hfc;
+      end else begin
+        base[0] = (first[0] + 8'(low[0])) & 8'he0;
+        base[1] = (first[1] + 8'(low[1])) & 8'hf8;
+        base[2] = first[2] + 8'(low[2]);
+      end
       for (int a = 0; a < 3; a++) begin
         row_base[a] = base[a];
       end
@@ -2174,7 +2210,7 @@ package pcc_slice_ref;
       s = 0;
       while (s < runs) begin
         e = s;
-        while (e + 1 < runs && run_key[e + 1][23:5] == run_key[s][23:5]) begin
+        while (e + 1 < runs && row_same_segment(e, e + 1)) begin
           e++;
         end
         row_segment_first = s;
@@ -2185,7 +2221,7 @@ package pcc_slice_ref;
             row_home_t home;
             home.point = sorted[p];
             home.position = p;
-            home.x = int'(run_key[r][4:0]) + 32 * int'(run_key[r][17:15]);
+            home.x = row_axis(run_key[r], 0);
             home.uses = 0;
             home.loaded = -1;
             home.retired = 0;
@@ -2203,13 +2239,11 @@ package pcc_slice_ref;
             end
           end
           if (window_homes > home_depth) begin
-            row_plan_pass(int'(run_key[s][9:5]) + 32 * int'(run_key[s][20:18]),
-                          int'(run_key[s][14:10]) + 32 * int'(run_key[s][23:21]), pass_first, h - 1);
+            row_plan_pass(row_axis(run_key[s], 1), row_axis(run_key[s], 2), pass_first, h - 1);
             pass_first = h;
           end
         end
-        row_plan_pass(int'(run_key[s][9:5]) + 32 * int'(run_key[s][20:18]),
-                      int'(run_key[s][14:10]) + 32 * int'(run_key[s][23:21]), pass_first, row_all_homes.size() - 1);
+        row_plan_pass(row_axis(run_key[s], 1), row_axis(run_key[s], 2), pass_first, row_all_homes.size() - 1);
         row_segments++;
         s = e + 1;
       end
@@ -2223,9 +2257,9 @@ package pcc_slice_ref;
         int other;
         members = run_start[r + 1] - run_start[r];
         candidate_pairs += members * (members - 1) / 2;
-        x = int'(run_key[r][4:0]) + 32 * int'(run_key[r][17:15]);
-        y = int'(run_key[r][9:5]) + 32 * int'(run_key[r][20:18]);
-        z = int'(run_key[r][14:10]) + 32 * int'(run_key[r][23:21]);
+        x = row_axis(run_key[r], 0);
+        y = row_axis(run_key[r], 1);
+        z = row_axis(run_key[r], 2);
         for (int oz = 0; oz <= 1; oz++) begin
           for (int oy = -1; oy <= 1; oy++) begin
             for (int ox = -1; ox <= 1; ox++) begin
@@ -2569,7 +2603,7 @@ package pcc_slice_ref;
           if (load_next == row_windows_q[w].first_entry) begin
             e = -1;
             for (int k = 0; k < engine_count; k++) begin
-              if (engine_queue[k].size() + (engine_window[k] >= 0 ? 1 : 0) < 2) begin
+              if (engine_queue[k].size() + (engine_window[k] >= 0 ? 1 : 0) < engine_windows) begin
                 if (e < 0 || engine_queue[k].size() + (engine_window[k] >= 0 ? 1 : 0)
                              < engine_queue[e].size() + (engine_window[e] >= 0 ? 1 : 0)) begin
                   e = k;

@@ -37,16 +37,17 @@ for step in asbuilt planned; do
   "$build/obj/perf" +lanes=8 +blocks $options "$@" | grep -v '^- ' || status=1
 done
 
-# the fourth change: the runs in row order, two engines of four lanes over each row segment's
-# candidate list, and the sort's third pass skipped, over eight tile seeds
-rows="+rows"
+# the fourth change: each home cell or x-neighbor pair of cells broadcast one home a cycle
+# against windows of its candidate list in two engines of four lanes, and the sort's third
+# pass skipped, over eight tile seeds
+broadcast="+broadcast"
 for seed in 1 2 3 4 5 6 7 8; do
-  echo "rows, LANES 8, seed $seed"
-  "$build/obj/perf" +lanes=8 +blocks $rows +seed=$seed "$@" | grep -v '^- ' || status=1
+  echo "broadcast, LANES 8, seed $seed"
+  "$build/obj/perf" +lanes=8 +blocks $broadcast +seed=$seed "$@" | grep -v '^- ' || status=1
 done
 
 echo "label checks"
-for options in "$first" "$forwarding" "$built" "$planned" "$rows"; do
+for options in "$first" "$forwarding" "$built" "$planned" "$broadcast"; do
   "$build/obj/perf" +mode=labels $options "$@" > "$build/labels.log" || status=1
   grep -E 'MISMATCH|passed' "$build/labels.log" || status=1
   grep -q ' 0 failed' "$build/labels.log" || status=1
