@@ -22,7 +22,7 @@ which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, the
 slice takes 6,159 cycles in the slice testbench's workload run and 7,017 in
 the top's, and the cycle budget gives the measured phases and a planned change
-that the reference model puts at 4,723 cycles or less.
+that the reference model puts at 4,446 cycles or less.
 
 The top's paths have ample margin at that rate:
 
@@ -373,142 +373,182 @@ cover it.
 Planned change
 """"""""""""""
 
-The change below is planned and not built. It attacks the two slice items of
-the measured table, the structural loss and the long sort, and the wait at the
-top.
+The change below is planned and not built. It replaces the batch scheme of the
+pair stream, whose structural loss is the one large item of the measured table,
+with a broadcast of home points against windows of candidates, and it skips the
+sort's third pass where the third digit has one value. An earlier plan with two
+candidate streams on disjoint lanes was modelled and reviewed (design review,
+"Third review", case T1) and was not built, because with the moved run order,
+several seeds and the model's shortfall against the RTL it did not reach 5,000
+cycles.
 
-*Two streams.* The pair stream issues up to two points a cycle from two runs of
-the same batch whose lane sets are disjoint. A run's lane set is the lanes of
-the home runs it neighbors, and for a home run's own later points the lanes of
-that run. Each stream takes the first run of the batch not yet taken whose lane
-set is disjoint from the other stream's current run, and a stream with no such
-run stays idle until one frees. A batch ends once every run of it is taken and
-both streams have finished. Each lane takes its point from one of the two
-streams, selected by its enable. Every candidate pair is still tested exactly
-once, because each run of a batch is streamed once.
+*Segments.* The pair phase works through the runs in sorted order, one segment
+at a time. A segment is a single home run, or two runs that follow each other
+in the sorted order and lie in one row at columns x and x + 1 (the Morton order
+places cells 2k and 2k + 1 of a row next to each other). A row is a line of
+cells with the same y and z, and a column is a cell's x.
 
-*Queued reads.* The stream reads of the key and coordinate banks go into a
-queue of 4 entries for each bank, and a queued read has its bank before lane
-loads and hint writes. Both streams stop while any queue is full. The two
-points of a cycle fall into the same bank about half of the time, and the
-queues spread those reads over the idle cycles of the other bank.
+*Candidate list.* The segment's candidate list holds the points of every cell
+that its homes must be tested against. For each column c from the lowest home
+column less one to the highest home column plus one, the list takes first the
+own row's cell c + 1, when c or c + 1 is a home column, and then the cells
+(c, y - 1, z + 1), (c, y, z + 1), (c, y + 1, z + 1) and (c, y + 1, z). A cell
+that holds no run is left out. The twelve neighbor-row cells of columns h - 1
+to h + 1 and the own row's cell h + 1 are the thirteen forward neighbors of a
+home in column h, and the own row's cell h is the home's own run.
 
-*Group queue, lane slots and lookup.* The group queue takes two entries a
-cycle and holds 12 requests, so a point's requests no longer stop the stream
-while the queue has room. A third lane slot lets the next batch load while the
-previous one is still being grouped, and the lookup works up to two batches
-ahead of the stream.
+*Enables.* A candidate in a neighbor row at column c is tested against every
+home in columns c - 1 to c + 1. A candidate of the own row at column c is tested
+against the homes of column c - 1, and against the homes of column c at a lower
+position. Every candidate pair is therefore tested exactly once: a pair of
+neighbor cells when the lower cell's segment is worked, and a pair in one cell
+by the home at the lower position.
 
-*Sort.* The sort forms its digits from cells moved so that the tile's first
-point sits at cell (32, 16, 16), which gives every tile within 32 cells of its
-first point in x and 16 in y and z a third digit of one value. The third pass is
-then skipped rather than copied, the keys stay in key buffer A, and the run
-scan, the stream and the lane loads read buffer A for that tile. Words 0 to 63
-of the register files are cleared in 64 cycles instead of during the copy. The
-stored keys, the run table, the hash index and the neighbor compares keep the
-cells as quantized, so only the order of the runs changes, and the labels do
-not depend on that order. This gives an estimated 1,229 cycles (1,421 less the
-256 of the copy, plus 64 of the clear) for the tiles that now copy and for the
-others that the move brings within range.
+*Windows and engines.* The list is cut into windows of four candidates in list
+order. Two engines of four lanes work on the windows. Each engine holds three
+windows, one that it works on and two that load, and a window goes to the
+engine with more free windows when its first candidate is read. For its window,
+an engine broadcasts the segment's homes one a cycle to its four lanes, from the
+first home whose column is at least the window's lowest column less one to the
+last home that any candidate of the window is tested against. A home in that
+range for which no lane is enabled still takes its cycle. Both engines feed the
+lane pipeline of four stages as built, so that each lane compares its candidate
+with the broadcast home, and at ``LANES`` other than 8 the engines have
+``LANES`` / 2 lanes each, the first engine one more for an odd ``LANES``.
 
-*Top.* In the top run every wait equals, within one cycle, the own time of
-the slowest slice ahead in the rotation less the waiting slice's own time (slice
-2 waited 503 cycles behind slice 0, whose first tile took 6,294 cycles against
-its own 5,790). The top's figure is therefore the slowest own time ahead plus
-the waiting slice's change from its first tile to its second. The planned
-change shortens the own times and removes the part of their spread that comes
-from the sort (351 cycles). The spread of the pair phase (755 cycles in the top
-run) remains. On the model's four bench blocks (4,283 to 4,647 cycles) the
-worst order gives 4,647 + 4,647 - 4,283 = 5,011 cycles, so the slice change
-alone does not hold the top's figure under 5,000.
+*Home buffer and passes.* The segment's homes are held in a home buffer of 16
+points (coordinates, index, position, column and root) that both engines read
+each cycle. A segment of more than 16 points is worked in passes of at most 16
+homes in position order, and each pass reads its candidate list again. The
+buffer is filled while the own row's points of the pass are read from the
+list. A window reaches only homes whose own-row cell comes earlier in the list,
+or homes of its own cell at a lower position, so every home that a window
+broadcasts is in the buffer before the window is complete. The buffer is
+emptied once both engines have finished the pass.
 
-The wait is cut at its cause by letting the front end skip a sensor whose
-slice cannot take a tile. Each slice adds an output that is high while its
-sequencer holds no tile (the inverse of ``tile_held``), and the top adds an
-output ``s_axis_dest_ready[7:0]``, each bit a registered copy of one slice's
-output while that slice's input FIFO is empty. The ingress contract becomes a
-tile contiguous on one ``s_axis_tdest``, sent to the next sensor in rotation
-whose bit is high. A slice then waits only for a tile of another slice that
-is being ingested when it becomes free, at most 261 cycles, so the top's figure is at most the slice's own interval plus
-261. With the model's figures that is 4,908 cycles on the bench blocks and
-4,984 on the patches, which leaves little margin and none for the model's
-shortfall against the RTL. This is a port and contract change of both levels (a slice output, 8 flops and 8
-outputs at the top, the interface specification and the top bench's workload
-order), and it needs its own review. The FIFO depth is not the cause, because
-only a whole tile of 128 beats for each slice would remove the wait, and the
-distributor already sends a beat whenever its slice has a credit.
+*Loader.* The loader reads the list in order with two key-buffer reads a cycle
+(position p in bank p[0]) and queues the coordinate read of each index in a
+queue of four for its coordinate bank (index i in bank i[0]). A queued read
+takes its bank before a hint write. A candidate enters its window with its
+coordinates and its hint, which becomes its lane root. The loader waits while
+the lookup has not found the next cell, while the coordinate queue is full, and
+while the next window has no engine.
 
-The reference model (``model/run_figures.sh``, configurations ``asbuilt`` and
-``planned``) gives the figures below. Both use the sort cycles of the RTL, so
-the as-built column differs from the earlier model figures by the sort. All
-355 label checks pass with the planned configuration.
+*Lookup.* For each column the lookup probes the four neighbor-row cells and,
+where it is not a run of the segment, the own row's cell c + 1, with the bucket
+reads and confirms of the hash index as built. The segment's own runs come from
+the run table. The lookup works at most 24 probes ahead of the loader.
+
+*Requests.* At the end of the lane pipeline the close lanes of a broadcast are
+grouped by lane root. A lane is already joined when its root equals the home's
+root, its root equals the home's index, or its index equals the home's root.
+One request {home index, home root, lane root} is formed for each group that is
+not joined. Every close lane, and every lane whose root equals a close lane's,
+then takes the home's root. The requests of both engines enter one queue of
+eight, engine 0 first. An engine whose requests do not fit holds its last stage
+and its broadcast.
+
+*Union results.* The union unit keeps its request, issue and replay rules. It
+reports each link that it writes back (the old root and its new parent) and,
+for each request that it links or finds redundant, the request's two nodes and
+the root that results. A lane root, a home root or a node of a queued request
+that equals a reported node takes the reported root, and a queued request whose
+two nodes become equal leaves the queue without being sent. In the model the
+worst tile took 5,296 cycles without the union results and 4,616 without the
+snoop of the queue.
+
+*Hints.* When an engine finishes a window, each candidate whose lane root
+differs from its hint writes the root as its new hint through the hint queue of
+eight, in idle cycles of its coordinate bank. A hint that finds the queue full
+is dropped, which costs only a later redundant request. Homes write no hint.
+
+*Sort.* At the end of ingest the cells are moved down by the lowest offset of
+the tile from its first point, rounded down to a multiple of 8 in x and y and
+of 4 in z, which leaves digit 0 (x[2:0], y[2:0], z[1:0]) and the counts taken
+during ingest unchanged (design review, case T2). The key buffers and the run
+table hold the Morton keys of the moved cells, and the neighbor keys of the
+lookup are formed from them, since a move of every cell keeps the neighbors.
+The hash index takes the key of the unmoved cell (the moved cell plus the move)
+so that the index places each cell as before. When the third digit of the moved
+keys has one value, which holds for every tile within 33 cells in x and 25 in y
+and z, the third pass is skipped and the keys stay in buffer A. The run scan,
+the loader and the lookup then read buffer A. The sort takes 1,229 cycles
+instead of 1,421 (two passes and a clear of 64 words) or 1,772.
+
+The reference model (``model/run_figures.sh``, configuration ``broadcast``)
+gives the figures below over the tile seeds 1 to 8. All 355 label checks pass.
+Efficiency is the lane tests over 8 lanes and the pair phase's cycles, so it
+includes the union unit's back-pressure, the loader's waits and the start of
+each segment.
 
 .. list-table::
    :header-rows: 1
 
    * - tile
-     - as built: pair cycles, interval
-     - planned: pair cycles, interval
-     - planned: structural issue cycles, second-stream points
+     - candidate pairs
+     - pair phase cycles
+     - efficiency
+     - requests
+     - interval
    * - wall
-     - 2,284, 4,243
-     - 2,063, 3,832
-     - 2,016, 882
+     - 15,232
+     - 2,390 to 2,412
+     - 0.789 to 0.797
+     - 587 to 631
+     - 4,154 to 4,174
    * - cube 5 x 5 x 5
-     - 4,257, 6,561
-     - 2,947, 4,708
-     - 2,618, 2,051
+     - 17,993
+     - 2,462 to 2,529
+     - 0.889 to 0.914
+     - 686 to 844
+     - 4,227 to 4,296
    * - planar patches
-     - 2,954, 5,259
-     - 2,416, 4,723
-     - 2,092, 1,215
-   * - runs of 4
-     - 2,983, 4,942
-     - 2,336, 4,103
-     - 2,092, 1,363
-   * - runs of 6
-     - 3,182, 5,138
-     - 2,517, 4,281
-     - 2,299, 1,447
-   * - runs of 8
-     - 2,430, 4,388
-     - 2,142, 3,906
-     - 2,090, 1,064
-   * - runs of 12
-     - 2,775, 4,720
-     - 2,413, 4,174
-     - 2,226, 1,167
+     - 13,722 to 14,927
+     - 2,560 to 2,683
+     - 0.662 to 0.695
+     - 698 to 759
+     - 4,321 to 4,446
+   * - runs of 4, 6, 8 and 12
+     - 16,000 to 16,164
+     - 2,175 to 2,614
+     - 0.773 to 0.924
+     - 573 to 832
+     - 3,937 to 4,367
    * - bench block 9 x 4 x 4
-     - 3,878, 5,838
-     - 2,728, 4,496
-     - 2,546, 1,840
+     - 15,288 to 16,561
+     - 2,484 to 2,679
+     - 0.746 to 0.790
+     - 766 to 900
+     - 4,245 to 4,444
    * - bench block 6 x 6 x 4
-     - 3,886, 6,192
-     - 2,883, 4,647
-     - 2,548, 1,797
+     - 15,766 to 17,221
+     - 2,549 to 2,671
+     - 0.743 to 0.806
+     - 769 to 922
+     - 4,314 to 4,441
    * - bench block 12 x 4 x 3
-     - 3,615, 5,570
-     - 2,520, 4,283
-     - 2,291, 1,650
+     - 14,458 to 15,509
+     - 2,402 to 2,537
+     - 0.741 to 0.781
+     - 815 to 885
+     - 4,171 to 4,300
    * - bench block 6 x 5 x 5
-     - 3,839, 6,150
-     - 2,701, 4,470
-     - 2,398, 1,794
+     - 15,294 to 16,644
+     - 2,416 to 2,655
+     - 0.749 to 0.795
+     - 752 to 904
+     - 4,181 to 4,419
 
-Every shape comes to 4,723 cycles or less, with 277 cycles of margin on the
-patches and 292 on the cube. The remaining pair cycles above the issue cycles
-are union back-pressure, queue stalls (up to 153 on the cube) and the lookup.
-The model's pair phase was within 4% of the RTL's before. On the cube it gives
-4,257 cycles, and the slice bench's cube of 17,326 pairs takes 4,101 cycles of
-phases 5 and 6. On uniform blocks the model gives 3,615 to 3,886 cycles at a
-structural efficiency of 0.538 to 0.550, and the slice bench's blocks take
-3,989 to 4,135 at 0.529 to 0.555. The structural efficiency agrees, and the
-model's pair phase runs 6% to 9% short of the RTL's there, mostly in union
-back-pressure. The model also writes a hint in one bank cycle and tests a
-point without the queue's delay. A shortfall of 6% to 9% on the planned pair
-phases (170 to 260 cycles) would use most or all of the margin on the cube,
-the patches and the 6 x 6 x 4 block, so the margin must be confirmed on the
-RTL.
+Every tile comes to 4,446 cycles or less, 254 under the 4,700 that leave room
+for the model's error and the top. The bench blocks run at 0.74 to 0.81 tests
+per lane per cycle with the union unit's back-pressure counted, and the sort's
+skipped pass gives the rest. The choice of the parameters came from the same
+model, as the worst tile over the seeds: one engine of eight lanes gave 4,622
+cycles, four engines of two lanes 4,487, a home buffer of 12 points 4,775 and
+of 32 points 4,366, two windows for each engine 4,545, and a request queue of
+12 entries 4,433. Runs in raster order inside blocks of 32 cells, which would
+need a sort key other than the Morton key and make a segment of a whole row,
+gave 4,449 cycles, no better.
 
 The cost of the change:
 
@@ -518,82 +558,67 @@ The cost of the change:
    * - item
      - cost
    * - memories
-     - none; the twelve macros and their words stay, each bank keeps one
-       access a cycle, and no read port is added
+     - none; the twelve macros and their words stay, and each bank keeps one
+       access a cycle
    * - bank traffic
-     - up to two stream reads a cycle over the two coordinate banks and the
-       two key banks; in the model 47 to 575 hints are dropped a tile against
-       0 to 32 as built, and the redundant requests rise from 17 to 252 to
-       150 to 622
+     - 2,800 to 3,300 candidate reads a tile on the key and coordinate banks
+       of the bench blocks (each candidate is read once for each segment that
+       needs it), and 650 to 810 hint writes
    * - registers
-     - about 2,400: a second point pipeline to the lanes (about 560), the
-       read queues with their returned words (about 560), a third lane slot
-       (720), a lookup queue for a second batch (about 350), the second
-       stream's state and the first point's cell (about 200)
+     - about 3,700 added: the home buffer (16 x 85 bits), six windows of four
+       candidates (24 x 85 bits), the request queue (8 x 28 bits), the loader's
+       queues and the lookup's column state; about 1,450 removed with the two
+       lane slots of eight lanes and the group queue
    * - cells
      - about 6,000 to 9,000 more than the 60,275 of the slice, mostly the
-       flops above, 8 lane input multiplexers of 48 bits and the second
-       grouping entry; the slice outline at 62% would grow by about 5%
+       registers above, two 16-way read ports of the home buffer and the
+       compares of the union results; the slice outline at 62% grows by
+       about 7% to 10%, beyond the release 1.0 outline
    * - union unit
-     - unchanged: one request a cycle, the issue loop of one cycle and its
-       cycle-exact reference; requests rise from 528 to 760 a tile to 661 to
-       1,133 in the model
+     - rules unchanged; a result output (two nodes and a root) beside the
+       link writeback
    * - histogram pipeline and hash index
-     - unchanged, with its cycle-exact reference; the digit counts are taken
-       from the moved cells
+     - unchanged, with their cycle-exact reference; the digit counts are taken
+       as before, and the index hashes the unmoved cells
    * - parent banks and label unit
-     - unchanged; parent-bank accesses rise from 0.45 to 0.74 a cycle in the
-       pair phase and drain to 0.77 to 1.18, against a limit of 2
+     - unchanged
    * - top
-     - a slice output for a free sequencer, ``s_axis_dest_ready[7:0]`` with 8
-       flops, and the ingress contract's skip of a sensor that is not ready
+     - see "Ingress" below
 
-The RTL changes and their estimated size:
+The RTL changes:
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - change
-     - size
    * - ``pcc_pair_stream``
-     - second stream and its pipeline, run selection by lane sets, read
-       queues for the key and coordinate banks, third lane slot, two group
-       entries a cycle, reads of buffer A or B
-     - about 400 of its 954 lines
+     - rewritten: segments and passes, the loader and its queues, the home
+       buffer, two engines with three windows each, enables, grouping, the
+       request queue and its snoop, hint writes at window end
    * - ``pcc_lookup``
-     - candidate queue for two batches ahead
-     - about 40 lines
-   * - ``pcc_sort``
-     - digits of moved cells, skip of a third pass of one value with the
-       64-word clear, flag of the buffer that holds the keys
-     - about 80 lines
-   * - ``pcc_ingest``
-     - first point's cell, digit 0 of the moved cell for the counts
-     - about 30 lines
-   * - ``pcc_run_scan``, ``pcc_slice``
-     - reads and memory ownership of buffer A after a skipped pass
-     - about 40 lines
+     - column probes of a segment in list order instead of the thirteen
+       offsets of a batch
    * - ``pcc_lane``
-     - none; the selection of its input sits in the pair stream
-     -
-   * - ``pcc_seq``, ``pcc_slice``, ``pcc_ingress``, ``pcc_top``
-     - the slice's free output, ``s_axis_dest_ready`` from it and each FIFO's
-       state
-     - about 30 lines
+     - none
+   * - ``pcc_union``
+     - result output for each linked or redundant request
+   * - ``pcc_sort``, ``pcc_ingest``
+     - the move at the end of ingest, the skipped third pass, the flag of the
+       buffer that holds the keys
+   * - ``pcc_run_scan``, ``pcc_slice``
+     - reads of buffer A after a skipped pass, the hash of unmoved cells,
+       memory ownership
 
-The risks of the change are these. The margin (277 cycles in the model) is
-about the size of the model's known shortfall against the RTL on uniform
-blocks (6% to 9% of the pair phase, 170 to 260 cycles). The dropped hints and redundant requests rise
-sharply, because the two streams leave the coordinate banks few idle cycles,
-and a tile with many links could be held by the union unit. The lane input
-multiplexer and the second grouping entry lie on the lanes' and the group
-queue's paths, and the slice's timing and outline must be reworked. The ready output changes the top's
-ports and the front end's contract, which the integration must accept. The sort
-change alters the order of runs, so the testbench's run-index tiles, which fill
-a model of the index in run order, must be checked against it. Tiles that reach
-more than 16 cells from their first point in y or z, or 32 in x, still sort
-in 1,772 cycles and take about 540 cycles more.
+The risks are these. The margin of 254 cycles rests on the model, whose union
+unit and hint writes are its own and not yet the cycle-exact reference. The
+candidate reads rise from about 2,000 to about 3,300 a tile, and the engines
+then wait for their windows for 390 to 630 engine cycles a tile, so any further
+load on the coordinate banks comes off the margin. The home buffer's read port
+and the lane enables lie on the path into the lanes, and the snoop compares on
+the union's result path. A tile with a run of more than 16 points takes
+several passes and reads its candidates again, so such tiles (the wall, runs of
+12) run at about 0.78.
 
 Memories
 --------
