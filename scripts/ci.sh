@@ -42,13 +42,14 @@ flow() {
 
 function_track() {
   local level=$1
-  step "$level-function" signoff_only "$level" lock,design,bench,goals function
+  step "$level-function" signoff_only "$level" lock,design,bench function
   step "$level-coverage" signoff_only "$level" coverage coverage
   step "$level-mutants" signoff_only "$level" mutants mutants
 }
 
 layout_track() {
   step pcc_slice-final flow final LEVEL=pcc_slice
+  step pcc_slice-goals signoff_only pcc_slice bench,placement,goals goals
   step pcc_slice-early bash scripts/early.sh pcc_slice
   step pcc_slice-slack bash scripts/slack.sh pcc_slice 6_final
   step pcc_slice-floorplan flow check-floorplan LEVEL=pcc_slice STAGE=6_final
@@ -57,6 +58,7 @@ layout_track() {
   step pcc_slice-xcheck bash scripts/xcheck.sh pcc_slice synth
 
   step pcc_top-final flow final LEVEL=pcc_top
+  step pcc_top-goals signoff_only pcc_top bench,placement,goals goals
   step pcc_top-early bash scripts/early.sh pcc_top
   step pcc_top-slack bash scripts/slack.sh pcc_top 6_final
   step pcc_top-floorplan flow check-floorplan LEVEL=pcc_top STAGE=6_final
@@ -77,4 +79,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(grep -l "^FAIL" build/ci/*.status | xargs -n1 basename | sed 's/.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 21 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
