@@ -282,3 +282,75 @@ bind pcc_pair_stream pcc_stream_account #(.LANES(LANES)) u_account (
   .req_ready         (req_ready),
   .req_first         (req_first)
 );
+
+// points, shift and threshold of each tile as the slice holds them at the pair phase,
+// appended to the file that +tiles=PATH names
+module pcc_tile_record (
+  input logic         clk,
+  input logic         rst_n,
+  input logic [1:0]   coord_we,
+  input logic [1:0][7:0]  coord_addr,
+  input logic [1:0][63:0] coord_wdata,
+  input logic [3:0]   shift,
+  input logic [33:0]  threshold,
+  input logic         pair_start,
+  input logic [9:0]   point_count
+);
+
+  logic [47:0] point [512];
+  logic [3:0]  tile_shift;
+  int          tile;
+  string       path;
+  bit          enabled;
+
+  initial begin
+    enabled = $value$plusargs("tiles=%s", path);
+    tile = 0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile <= 0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (coord_we[b] && !pair_start) begin
+          point[{coord_addr[b], b[0]}] <= coord_wdata[b][47:0];
+          tile_shift <= shift;
+        end
+      end
+      if (pair_start) begin
+        tile <= tile + 1;
+        if (enabled) begin
+          int file;
+          string slice;
+          slice = $sformatf("%m");
+          for (int c = 0; c + 14 <= slice.len(); c++) begin
+            if (slice.substr(c, c + 13) == ".u_tile_record") begin
+              slice = slice.substr(0, c - 1);
+              break;
+            end
+          end
+          file = $fopen(path, "a");
+          $fdisplay(file, "tile %s %0d points %0d shift %0d threshold %0d", slice, tile, point_count, tile_shift, threshold);
+          for (int i = 0; i < int'(point_count); i++) begin
+            $fdisplay(file, "%0d %0d %0d", $signed(point[i][15:0]), $signed(point[i][31:16]), $signed(point[i][47:32]));
+          end
+          $fclose(file);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind pcc_slice pcc_tile_record u_tile_record (
+  .clk         (gclk),
+  .rst_n       (core_rst_n),
+  .coord_we    (ingest_coord_we),
+  .coord_addr  (ingest_coord_addr),
+  .coord_wdata (ingest_coord_wdata),
+  .shift       (cfg_shift),
+  .threshold   (cfg_threshold),
+  .pair_start  (pair_start),
+  .point_count (point_count)
+);
