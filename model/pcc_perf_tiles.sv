@@ -4,6 +4,37 @@ module pcc_perf_tiles;
 
   slice_model model;
 
+  logic clk = 1'b0;
+  always #5 clk = !clk;
+
+  pcc_union_port union_port (.clk(clk));
+
+  pcc_union_ref u_union (
+    .clk          (clk),
+    .rst_n        (union_port.rst_n),
+    .req_valid    (union_port.req_valid),
+    .req_ready    (union_port.req_ready),
+    .req_a        (union_port.req_a),
+    .req_b        (union_port.req_b),
+    .wb_valid     (union_port.wb_valid),
+    .wb_child     (union_port.wb_child),
+    .wb_parent    (union_port.wb_parent),
+    .idle         (union_port.idle),
+    .parent_ce    (union_port.parent_ce),
+    .parent_we    (union_port.parent_we),
+    .parent_addr  (union_port.parent_addr),
+    .parent_wdata (union_port.parent_wdata),
+    .parent_rdata (union_port.parent_rdata)
+  );
+
+  initial begin
+    union_port.rst_n = 1'b0;
+    union_port.req_valid = 1'b0;
+    union_port.req_a = '0;
+    union_port.req_b = '0;
+    union_port.parent_rdata = '0;
+  end
+
   int count;
   int shift;
   longint threshold;
@@ -211,7 +242,7 @@ module pcc_perf_tiles;
     end
   endfunction
 
-  function automatic void run_model(input int lanes);
+  task automatic run_model(input int lanes);
     model.lanes = lanes;
     model.count = count;
     model.shift = shift;
@@ -220,7 +251,7 @@ module pcc_perf_tiles;
       model.set_point(i, tile_x[i], tile_y[i], tile_z[i]);
     end
     model.run_tile();
-  endfunction
+  endtask
 
   function automatic void check(input string name);
     int wrong;
@@ -234,8 +265,8 @@ module pcc_perf_tiles;
         wrong++;
       end
     end
-    if (model.tests != expected_pairs || model.candidate_pairs != expected_pairs) begin
-      $display("MISMATCH %s tested %0d pairs, runs give %0d, expected %0d", name, model.tests, model.candidate_pairs,
+    if (model.pairs_tested != expected_pairs || model.candidate_pairs != expected_pairs) begin
+      $display("MISMATCH %s tested %0d pairs, runs give %0d, expected %0d", name, model.pairs_tested, model.candidate_pairs,
                expected_pairs);
       wrong++;
     end
@@ -257,7 +288,7 @@ module pcc_perf_tiles;
              model.candidate_peak, model.lookup_queue_peak);
   endfunction
 
-  function automatic void figure(input string name, input int lanes);
+  task automatic figure(input string name, input int lanes);
     run_model(lanes);
     check(name);
     report(name);
@@ -274,7 +305,7 @@ module pcc_perf_tiles;
                model.links, model.forwards, model.reads_skipped, model.writes_skipped, model.halves_dropped,
                model.hints_written, model.hints_dropped);
     end
-  endfunction
+  endtask
 
   function automatic void heading();
     $display("%-10s %2s %6s %5s %5s %5s %4s %4s %4s %4s %3s %3s %3s %5s %2s %4s %4s %2s %3s %5s %5s %4s %3s %3s",
@@ -337,7 +368,7 @@ module pcc_perf_tiles;
     end
   endfunction
 
-  function automatic void label_checks();
+  task automatic label_checks();
     int lanes_list [5];
     lanes_list = '{2, 6, 8, 10, 3};
     foreach (lanes_list[n]) begin
@@ -364,10 +395,10 @@ module pcc_perf_tiles;
       make_random(1, 100, 4, 100);
       figure("single", lanes_list[n]);
     end
-  endfunction
+  endtask
 
   // random shapes, lanes and thresholds
-  function automatic void soak(input int tiles);
+  task automatic soak(input int tiles);
     int shape;
     int lanes;
     int points;
@@ -396,9 +427,9 @@ module pcc_perf_tiles;
       run_model(lanes);
       check("soak");
     end
-  endfunction
+  endtask
 
-  function automatic void main_figures(input int lanes);
+  task automatic main_figures(input int lanes);
     make_wall();
     figure("wall", lanes);
     make_cube();
@@ -423,7 +454,40 @@ module pcc_perf_tiles;
       make_block(6, 5, 5);
       figure("block-655", lanes);
     end
-  endfunction
+  endtask
+
+  // the tiles that the accounting probes recorded, each with its pair cycles by cause
+  task automatic recorded_tiles(input string path, input int lanes);
+    int file;
+    int tile;
+    int points;
+    int x;
+    int y;
+    int z;
+    string slice;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot read %s", path);
+    end
+    while ($fscanf(file, "tile %s %d points %d shift %d threshold %d\n", slice, tile, points, shift, threshold) == 5) begin
+      count = 0;
+      for (int p = 0; p < points; p++) begin
+        void'($fscanf(file, "%d %d %d\n", x, y, z));
+        add_point(x, y, z);
+      end
+      run_model(lanes);
+      check($sformatf("%s tile %0d", slice, tile));
+      $display("MODEL %s tile %0d points %0d pairs %0d drain %0d total %0d tests %0d streamed %0d lane_limit %0d structural %0d union %0d requests %0d lookup %0d slot_held %0d load %0d restart %0d other %0d tail %0d union_requests %0d hint_writes %0d hints_dropped %0d",
+               slice, tile, points, model.cycles_pairs, model.cycles_drain, model.cycles_pairs + model.cycles_drain,
+               model.account_tests, model.account_streamed, (model.account_tests + lanes / 2) / lanes,
+               model.account_streamed - (model.account_tests + lanes / 2) / lanes,
+               model.account_stall[CAUSE_UNION], model.account_stall[CAUSE_REQUESTS], model.account_stall[CAUSE_LOOKUP],
+               model.account_stall[CAUSE_SLOT_HELD], model.account_stall[CAUSE_LOAD], model.account_stall[CAUSE_RESTART],
+               model.account_stall[CAUSE_OTHER], model.account_tail, model.account_requests, model.account_hint_writes,
+               model.account_hints_dropped);
+    end
+    $fclose(file);
+  endtask
 
   initial begin
     string mode;
@@ -502,7 +566,16 @@ module pcc_perf_tiles;
     if ($test$plusargs("onerequest")) begin
       model.one_request = 1'b1;
     end
-    if (mode == "labels") begin
+    if ($test$plusargs("pairsbuilt")) begin
+      model.pairs_as_built = 1'b1;
+    end
+    model.union_port = union_port;
+    if ($value$plusargs("tilefile=%s", mode)) begin
+      if (!$value$plusargs("lanes=%d", lanes)) begin
+        lanes = 8;
+      end
+      recorded_tiles(mode, lanes);
+    end else if (mode == "labels") begin
       heading();
       label_checks();
       soak(300);

@@ -1,3 +1,21 @@
+// the union unit's reference and its parent banks, stepped by the pair phase as built
+interface pcc_union_port (input logic clk);
+  logic             rst_n;
+  logic             req_valid;
+  logic             req_ready;
+  logic [8:0]       req_a;
+  logic [8:0]       req_b;
+  logic             wb_valid;
+  logic [8:0]       wb_child;
+  logic [8:0]       wb_parent;
+  logic             idle;
+  logic [1:0]       parent_ce;
+  logic [1:0]       parent_we;
+  logic [1:0][7:0]  parent_addr;
+  logic [1:0][31:0] parent_wdata;
+  logic [1:0][31:0] parent_rdata;
+endinterface
+
 package pcc_slice_ref;
 
   localparam int POINTS = 512;
@@ -73,6 +91,228 @@ package pcc_slice_ref;
     int candidate;
     int hint;
   } stage_t;
+
+  // run hash as built: bit i is the parity of the key bits in mask i
+  localparam logic [13:0][23:0] RUN_HASH_MASK = {
+    24'h1e605c, 24'h65a0b4, 24'h412d78, 24'h079cc8, 24'h00dcea, 24'hc45ca1,
+    24'hb22782, 24'h9209ba, 24'h9721a1, 24'he13905, 24'h95c8b0, 24'h0f7144, 24'ha65644, 24'h277442
+  };
+
+  // lookup states as built
+  localparam int LOOKUP_IDLE = 0;
+  localparam int LOOKUP_HOME_WAIT = 1;
+  localparam int LOOKUP_HOME_LOAD = 2;
+  localparam int LOOKUP_GENERATE = 3;
+  localparam int LOOKUP_DRAIN = 4;
+  localparam int LOOKUP_FINISHED = 5;
+
+  // causes of a pair cycle without an issue, in the order the probes test them
+  localparam int CAUSE_UNION = 0;
+  localparam int CAUSE_REQUESTS = 1;
+  localparam int CAUSE_LOOKUP = 2;
+  localparam int CAUSE_SLOT_HELD = 3;
+  localparam int CAUSE_LOAD = 4;
+  localparam int CAUSE_RESTART = 5;
+  localparam int CAUSE_OTHER = 6;
+  localparam int CAUSES = 7;
+
+  typedef logic [MAX_LANES-1:0] lane_mask_t;
+
+  typedef struct {
+    int run;
+    int word;
+    int tag;
+    int distance;
+  } insert_t;
+
+  typedef struct {
+    logic [23:0] key;
+    int          word;
+    int          tag;
+    logic [3:0]  ignore;
+    int          probes;
+  } probe_t;
+
+  typedef struct {
+    bit          batch_end;
+    int          run;
+    logic [23:0] key;
+  } confirm_t;
+
+  typedef struct {
+    bit          batch_end;
+    logic [23:0] key;
+    int          start;
+    int          stop;
+  } candidate_t;
+
+  typedef struct {
+    bit         slot;
+    bit         last;
+    int         hint;
+    int         index;
+    lane_mask_t close;
+    lane_mask_t member;
+  } group_t;
+
+  typedef struct {
+    int          state;
+    int          home_queue [4];
+    int          home_head;
+    int          home_count;
+    int          read_index;
+    int          read_inflight;
+    bit          read_return;
+    int          read_run;
+    int          home_index;
+    int          batch_base;
+    logic [23:0] home_key;
+    int          home_run;
+    int          home_stop;
+    int          slot;
+    bit          previous_valid [MAX_LANES];
+    logic [23:0] previous_key [MAX_LANES];
+    int          previous_delta [MAX_LANES][3];
+    bit          g_self;
+    int          g_self_run;
+    logic [23:0] g_self_key;
+    bit          g_token;
+    bit          r_self;
+    int          r_self_run;
+    logic [23:0] r_self_key;
+    bit          r_token;
+    probe_t      probe_queue [2][4];
+    int          probe_head [2];
+    int          probe_count [2];
+    probe_t      retry_queue [2][2];
+    int          retry_head [2];
+    int          retry_count [2];
+    bit          r_valid [2];
+    probe_t      r_probe [2];
+    bit          q_push_valid [3];
+    confirm_t    q_push_entry [3];
+    confirm_t    confirm_queue [12];
+    int          confirm_head;
+    int          confirm_count;
+    bit          k_valid;
+    bit          k_token;
+    bit          k_single;
+    int          k_run;
+    logic [23:0] k_key;
+    candidate_t  out_queue [8];
+    int          out_head;
+    int          out_count;
+  } lookup_state_t;
+
+  typedef struct {
+    bit          running;
+    logic [23:0] lane_key [2][MAX_LANES];
+    int          lane_index [2][MAX_LANES];
+    int          lane_point [2][MAX_LANES];
+    int          lane_root [2][MAX_LANES];
+    bit          slot_busy [2];
+    bit          slot_loaded [2];
+    int          slot_batch [2];
+    int          slot_base [2];
+    lane_mask_t  slot_present [2];
+    int          load_batch;
+    int          load_base;
+    bit          loading;
+    lane_mask_t  load_valid;
+    lane_mask_t  key_requested;
+    lane_mask_t  key_returned;
+    lane_mask_t  coord_requested;
+    lane_mask_t  coord_returned;
+    bit          key_load_back [2];
+    int          key_load_back_lane [2];
+    bit          coord_load_back [2];
+    int          coord_load_back_lane [2];
+    bit          c_valid;
+    bit          c_batch_end;
+    logic [23:0] c_key;
+    int          c_start;
+    int          c_end;
+    int          c_batch;
+    bit          p_valid;
+    bit          p_batch_end;
+    bit          p_slot;
+    bit          p_last;
+    int          p_base;
+    int          p_from;
+    int          p_to;
+    lane_mask_t  p_forward;
+    lane_mask_t  p_same;
+    bit          s_active;
+    bit          s_slot;
+    bit          s_last;
+    int          s_base;
+    int          s_position;
+    int          s_to;
+    lane_mask_t  s_forward;
+    lane_mask_t  s_same;
+    bit          i1_valid;
+    bit          i1_marker;
+    bit          i1_slot;
+    bit          i1_last;
+    bit          i1_own;
+    int          i1_position;
+    int          i1_own_lane;
+    lane_mask_t  i1_enable;
+    bit          i2_valid;
+    bit          i2_marker;
+    bit          i2_slot;
+    bit          i2_last;
+    bit          i2_own;
+    int          i2_index;
+    int          i2_own_lane;
+    lane_mask_t  i2_enable;
+    bit          i3_valid;
+    bit          i3_slot;
+    bit          i3_last;
+    bit          i3_own;
+    int          i3_own_lane;
+    lane_mask_t  i3_enable;
+    int          i3_hint;
+    int          i3_index;
+    int          i3_point;
+    bit          t_valid [4];
+    bit          t_slot [4];
+    bit          t_last [4];
+    bit          t_own [4];
+    int          t_own_lane [4];
+    int          t_hint [4];
+    int          t_index [4];
+    lane_mask_t  t_close [4];
+    int          inflight;
+    group_t      group_queue [12];
+    int          group_head;
+    int          group_count;
+    lane_mask_t  joined [MAX_LANES];
+    bit          pending_mode;
+    lane_mask_t  pending;
+    bit          req_valid;
+    bit          req_first;
+    bit          head_sent;
+    int          req_a;
+    int          req_b;
+    int          req_index;
+    int          batches_grouped;
+    int          grouped_base;
+    lane_mask_t  hint_pending [2];
+    bit          hint_staged [2];
+    int          hint_point [2];
+    int          hint_value [2];
+    int          fix_index [4];
+    int          fix_root [4];
+    int          fix_count;
+    bit          fix_back [2];
+    int          fix_point;
+    int          fix_value;
+    bit          done_sent;
+    int          key_read [2];
+    int          coord_read [2];
+    int          coord_read_hint [2];
+  } stream_state_t;
 
   function automatic logic [23:0] morton(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
     logic [23:0] key;
@@ -284,6 +524,36 @@ package pcc_slice_ref;
     int hint_value [MAX_HINTS];
     int hint_count;
 
+    // pair phase as built
+    bit pairs_as_built;
+    virtual pcc_union_port union_port;
+    bit rf_valid [2][128][FIELDS];
+    int rf_run [2][128][FIELDS];
+    int rf_tag [2][128][FIELDS];
+    int spill_limit [2];
+    lookup_state_t lookup_now;
+    stream_state_t stream_now;
+    int pairs_tested;
+    bit pair_seen [POINTS][POINTS];
+    int parent_read [2];
+    bit parent_read_valid [2];
+
+    // the pair stream's cycles by cause, as the probes count them
+    int account_pairs;
+    int account_tests;
+    int account_streamed;
+    int account_markers;
+    int account_stall [CAUSES];
+    int account_open [CAUSES];
+    int account_tail;
+    int account_cycles;
+    int account_requests;
+    int account_first_requests;
+    int account_backpressure;
+    int account_hint_writes;
+    int account_hint_reads;
+    int account_hints_dropped;
+
     function new();
       lanes = 8;
       contexts = 3;
@@ -304,6 +574,7 @@ package pcc_slice_ref;
       dual_issue = 1'b0;
       sort_as_built = 1'b0;
       sort_skip = 1'b0;
+      pairs_as_built = 1'b0;
       read_queue = 4;
       group_queue = 0;
       lookup_ahead = 1;
@@ -1841,17 +2112,1337 @@ package pcc_slice_ref;
       cycles_labels = (reads[0] > reads[1] ? reads[0] : reads[1]) + POINTS / 2;
     endfunction
 
-    function automatic void run_tile();
+
+    function automatic void hash_as_built(input logic [23:0] cell_key, output int bucket, output int tag);
+      logic [13:0] hash;
+      for (int i = 0; i < 14; i++) begin
+        hash[i] = ^(cell_key & RUN_HASH_MASK[i]);
+      end
+      bucket = int'(hash[7:0]);
+      tag = int'(hash[13:8]);
+    endfunction
+
+    // hash index as the run scan fills it: each file inserts in the order its entries
+    // reach the data stage, and a spilled insert reads the next word behind the entry after it
+    function automatic void index_as_built();
+      insert_t inserts [2][$];
+      insert_t retry [2];
+      insert_t entry [2];
+      insert_t next_entry [2];
+      bit retry_valid [2];
+      bit entry_valid [2];
+      bit d_valid [2];
+      bit e_valid [2];
+      int d_word;
+      logic [23:0] e_key [2];
+      logic [23:0] last_key;
+      bit have_last;
+      int run_next;
+      int word;
+      for (int f = 0; f < 2; f++) begin
+        for (int w = 0; w < 128; w++) begin
+          for (int s = 0; s < FIELDS; s++) begin
+            rf_valid[f][w][s] = 1'b0;
+          end
+        end
+        inserts[f].delete();
+        retry_valid[f] = 1'b0;
+        entry_valid[f] = 1'b0;
+        d_valid[f] = 1'b0;
+        e_valid[f] = 1'b0;
+        spill_limit[f] = 0;
+      end
+      have_last = 1'b0;
+      run_next = 0;
+      word = 0;
+      d_word = 0;
+
+      while (2 * word < count || d_valid[0] || e_valid[0] || inserts[0].size() != 0 || inserts[1].size() != 0
+             || entry_valid[0] || entry_valid[1] || retry_valid[0] || retry_valid[1]) begin
+        bit new0;
+        bit new1;
+        int run0;
+        int run1;
+        int bucket [2];
+        int tag [2];
+        bit take [2][2];
+        bit pop [2];
+        int queue_next [2];
+        bit issue;
+        bit written [2];
+
+        // run starts and their inserts
+        new0 = e_valid[0] && (!have_last || e_key[0] != last_key);
+        new1 = e_valid[1] && e_key[1] != e_key[0];
+        run0 = run_next;
+        run1 = run_next + int'(new0);
+        for (int k = 0; k < 2; k++) begin
+          hash_as_built(e_key[k], bucket[k], tag[k]);
+        end
+        for (int f = 0; f < 2; f++) begin
+          take[f][0] = new0 && (bucket[0] & 1) == f;
+          take[f][1] = new1 && (bucket[1] & 1) == f;
+          pop[f] = !retry_valid[f] && inserts[f].size() != 0;
+          queue_next[f] = inserts[f].size() + int'(take[f][0]) + int'(take[f][1]) - int'(pop[f]);
+        end
+        issue = 2 * word < count && queue_next[0] <= 4 && queue_next[1] <= 4;
+
+        // field insert into the first empty field
+        for (int f = 0; f < 2; f++) begin
+          written[f] = 1'b0;
+          if (entry_valid[f]) begin
+            for (int s = 0; s < FIELDS && !written[f]; s++) begin
+              if (!rf_valid[f][entry[f].word][s]) begin
+                rf_valid[f][entry[f].word][s] = 1'b1;
+                rf_run[f][entry[f].word][s] = entry[f].run;
+                rf_tag[f][entry[f].word][s] = entry[f].tag;
+                written[f] = 1'b1;
+                if (entry[f].distance > spill_limit[f]) begin
+                  spill_limit[f] = entry[f].distance;
+                end
+              end
+            end
+          end
+        end
+
+        for (int f = 0; f < 2; f++) begin
+          bit next_valid;
+          next_valid = retry_valid[f] || pop[f];
+          next_entry[f] = retry[f];
+          if (!retry_valid[f] && pop[f]) begin
+            next_entry[f] = inserts[f].pop_front();
+          end
+          retry_valid[f] = entry_valid[f] && !written[f];
+          retry[f] = '{run: entry[f].run, word: (entry[f].word + 1) % 128, tag: entry[f].tag,
+                       distance: entry[f].distance + 1};
+          entry_valid[f] = next_valid;
+          entry[f] = next_entry[f];
+          if (take[f][0]) begin
+            inserts[f].push_back('{run: run0, word: bucket[0] >> 1, tag: tag[0], distance: 0});
+          end
+          if (take[f][1]) begin
+            inserts[f].push_back('{run: run1, word: bucket[1] >> 1, tag: tag[1], distance: 0});
+          end
+        end
+        if (e_valid[0]) begin
+          have_last = 1'b1;
+          run_next += int'(new0) + int'(new1);
+          last_key = e_valid[1] ? e_key[1] : e_key[0];
+        end
+        for (int k = 0; k < 2; k++) begin
+          e_valid[k] = d_valid[k];
+          if (d_valid[k]) begin
+            e_key[k] = key[sorted[2 * d_word + k]];
+          end
+        end
+        d_valid[0] = issue;
+        d_valid[1] = issue && 2 * word + 1 < count;
+        d_word = word;
+        word += int'(issue);
+      end
+    endfunction
+
+    // an intra-run pair whose earlier point lies before its batch is tested again as built
+    function automatic void mark_tested(input int a, input int b);
+      int low;
+      int high;
+      low = a < b ? a : b;
+      high = a < b ? b : a;
+      if (!pair_seen[low][high]) begin
+        pair_seen[low][high] = 1'b1;
+        pairs_tested++;
+      end
+    endfunction
+
+    function automatic int lowest_lane(input lane_mask_t bits);
+      for (int l = 0; l < MAX_LANES; l++) begin
+        if (bits[l]) begin
+          return l;
+        end
+      end
+      return 0;
+    endfunction
+
+    function automatic int ones_of(input lane_mask_t bits);
+      int n;
+      n = 0;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        n += int'(bits[l]);
+      end
+      return n;
+    endfunction
+
+    // offsets {dx, dy, dz} of the two probes of each slot
+    function automatic void slot_offsets(input int slot, output int first [3], output int second [3]);
+      case (slot)
+        0: begin first = '{0, 0, 1}; second = '{-1, 0, 1}; end
+        1: begin first = '{-1, -1, 1}; second = '{1, 0, 1}; end
+        2: begin first = '{1, -1, 1}; second = '{0, -1, 1}; end
+        3: begin first = '{-1, 1, 1}; second = '{0, 1, 1}; end
+        4: begin first = '{1, 1, 1}; second = '{-1, 1, 0}; end
+        5: begin first = '{0, 1, 0}; second = '{1, 1, 0}; end
+        default: begin first = '{1, 0, 0}; second = '{1, 1, 0}; end
+      endcase
+    endfunction
+
+    function automatic logic [23:0] moved_cell(input logic [23:0] home, input int offset [3]);
+      return morton(unmorton(home, 0) + 8'(offset[0]), unmorton(home, 1) + 8'(offset[1]),
+                    unmorton(home, 2) + 8'(offset[2]));
+    endfunction
+
+    // axis distance from an earlier home: 0 when far, else 4 plus the difference
+    function automatic int axis_delta(input logic [7:0] home, input logic [7:0] other);
+      logic [7:0] difference;
+      difference = home - other;
+      case (difference)
+        8'd254: return 2;
+        8'd255: return 3;
+        8'd0: return 4;
+        8'd1: return 5;
+        8'd2: return 6;
+        default: return 0;
+      endcase
+    endfunction
+
+    // the cell home + offset is the earlier home's own cell or one of its forward cells
+    function automatic bit covered(input int delta [3], input int offset [3]);
+      int sum [3];
+      bit close_by;
+      close_by = 1'b1;
+      for (int a = 0; a < 3; a++) begin
+        sum[a] = (delta[a] + offset[a]) & 7;
+        close_by = close_by && delta[a] != 0 && sum[a] >= 3 && sum[a] <= 5;
+      end
+      return close_by && (sum[2] == 5 || (sum[2] == 4 && (sum[1] == 5 || (sum[1] == 4 && sum[0] != 3))));
+    endfunction
+
+    // cell x is one of the 13 forward neighbors of cell h
+    function automatic bit forward_cell(input logic [23:0] x, input logic [23:0] h);
+      logic [7:0] d [3];
+      for (int a = 0; a < 3; a++) begin
+        d[a] = unmorton(x, a) - unmorton(h, a);
+      end
+      return (d[0] == 8'd0 || d[0] == 8'd1 || d[0] == 8'd255) && (d[1] == 8'd0 || d[1] == 8'd1 || d[1] == 8'd255)
+             && (d[2] == 8'd1 || (d[2] == 8'd0 && (d[1] == 8'd1 || (d[1] == 8'd0 && d[0] == 8'd1))));
+    endfunction
+
+    function automatic void lookup_clear(output lookup_state_t state);
+      state.state = LOOKUP_FINISHED;
+      for (int i = 0; i < 4; i++) begin
+        state.home_queue[i] = 0;
+      end
+      state.home_head = 0;
+      state.home_count = 0;
+      state.read_index = 0;
+      state.read_inflight = 0;
+      state.read_return = 1'b0;
+      state.read_run = 0;
+      state.home_index = 0;
+      state.batch_base = 0;
+      state.home_key = '0;
+      state.home_run = 0;
+      state.home_stop = 0;
+      state.slot = 0;
+      for (int j = 0; j < MAX_LANES; j++) begin
+        state.previous_valid[j] = 1'b0;
+        state.previous_key[j] = '0;
+        state.previous_delta[j] = '{0, 0, 0};
+      end
+      state.g_self = 1'b0;
+      state.g_token = 1'b0;
+      state.r_self = 1'b0;
+      state.r_token = 1'b0;
+      state.g_self_run = 0;
+      state.r_self_run = 0;
+      state.g_self_key = '0;
+      state.r_self_key = '0;
+      for (int f = 0; f < 2; f++) begin
+        state.probe_head[f] = 0;
+        state.probe_count[f] = 0;
+        state.retry_head[f] = 0;
+        state.retry_count[f] = 0;
+        state.r_valid[f] = 1'b0;
+      end
+      for (int e = 0; e < 3; e++) begin
+        state.q_push_valid[e] = 1'b0;
+      end
+      state.confirm_head = 0;
+      state.confirm_count = 0;
+      state.k_valid = 1'b0;
+      state.k_token = 1'b0;
+      state.k_single = 1'b0;
+      state.k_run = 0;
+      state.k_key = '0;
+      state.out_head = 0;
+      state.out_count = 0;
+    endfunction
+
+    function automatic void stream_clear(output stream_state_t state);
+      state.running = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        for (int l = 0; l < MAX_LANES; l++) begin
+          state.lane_key[s][l] = '0;
+          state.lane_index[s][l] = 0;
+          state.lane_point[s][l] = 0;
+          state.lane_root[s][l] = 0;
+        end
+        state.slot_busy[s] = 1'b0;
+        state.slot_loaded[s] = 1'b0;
+        state.slot_batch[s] = 0;
+        state.slot_base[s] = 0;
+        state.slot_present[s] = '0;
+        state.key_load_back[s] = 1'b0;
+        state.coord_load_back[s] = 1'b0;
+        state.key_load_back_lane[s] = 0;
+        state.coord_load_back_lane[s] = 0;
+        state.hint_pending[s] = '0;
+        state.hint_staged[s] = 1'b0;
+        state.hint_point[s] = 0;
+        state.hint_value[s] = 0;
+        state.fix_back[s] = 1'b0;
+        state.key_read[s] = 0;
+        state.coord_read[s] = 0;
+        state.coord_read_hint[s] = 0;
+      end
+      state.load_batch = 0;
+      state.load_base = 0;
+      state.loading = 1'b0;
+      state.load_valid = '0;
+      state.key_requested = '0;
+      state.key_returned = '0;
+      state.coord_requested = '0;
+      state.coord_returned = '0;
+      state.c_valid = 1'b0;
+      state.c_batch_end = 1'b0;
+      state.c_key = '0;
+      state.c_start = 0;
+      state.c_end = 0;
+      state.c_batch = 0;
+      state.p_valid = 1'b0;
+      state.p_batch_end = 1'b0;
+      state.p_slot = 1'b0;
+      state.p_last = 1'b0;
+      state.p_base = 0;
+      state.p_from = 0;
+      state.p_to = 0;
+      state.p_forward = '0;
+      state.p_same = '0;
+      state.s_active = 1'b0;
+      state.s_slot = 1'b0;
+      state.s_last = 1'b0;
+      state.s_base = 0;
+      state.s_position = 0;
+      state.s_to = 0;
+      state.s_forward = '0;
+      state.s_same = '0;
+      state.i1_valid = 1'b0;
+      state.i1_marker = 1'b0;
+      state.i1_slot = 1'b0;
+      state.i1_last = 1'b0;
+      state.i1_own = 1'b0;
+      state.i1_position = 0;
+      state.i1_own_lane = 0;
+      state.i1_enable = '0;
+      state.i2_valid = 1'b0;
+      state.i2_marker = 1'b0;
+      state.i2_slot = 1'b0;
+      state.i2_last = 1'b0;
+      state.i2_own = 1'b0;
+      state.i2_index = 0;
+      state.i2_own_lane = 0;
+      state.i2_enable = '0;
+      state.i3_valid = 1'b0;
+      state.i3_slot = 1'b0;
+      state.i3_last = 1'b0;
+      state.i3_own = 1'b0;
+      state.i3_own_lane = 0;
+      state.i3_enable = '0;
+      state.i3_hint = 0;
+      state.i3_index = 0;
+      state.i3_point = 0;
+      for (int k = 0; k < 4; k++) begin
+        state.t_valid[k] = 1'b0;
+        state.t_slot[k] = 1'b0;
+        state.t_last[k] = 1'b0;
+        state.t_own[k] = 1'b0;
+        state.t_own_lane[k] = 0;
+        state.t_hint[k] = 0;
+        state.t_index[k] = 0;
+        state.t_close[k] = '0;
+        state.fix_index[k] = 0;
+        state.fix_root[k] = 0;
+      end
+      state.inflight = 0;
+      state.group_head = 0;
+      state.group_count = 0;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        state.joined[l] = lane_mask_t'(1) << l;
+      end
+      state.pending_mode = 1'b0;
+      state.pending = '0;
+      state.req_valid = 1'b0;
+      state.req_first = 1'b0;
+      state.head_sent = 1'b0;
+      state.req_a = 0;
+      state.req_b = 0;
+      state.req_index = 0;
+      state.batches_grouped = 0;
+      state.grouped_base = 0;
+      state.fix_count = 0;
+      state.fix_point = 0;
+      state.fix_value = 0;
+      state.done_sent = 1'b0;
+    endfunction
+
+    // one cycle of the lookup, the pair stream and its lanes; returns done
+    function automatic bit pair_cycle(input bit start, input bit req_ready, input bit wb_valid, input int wb_child,
+                                      input int wb_parent);
+      lookup_state_t lo;
+      lookup_state_t ln;
+      stream_state_t so;
+      stream_state_t sn;
+
+      // lookup, combinational
+      bit read_issue;
+      int read_bank;
+      bit home_ready;
+      int home_stop_next;
+      bit pipeline_empty;
+      int pending_pushes;
+      bit lookup_credit;
+      bit generate_step;
+      bit home_pop;
+      int first [3];
+      int second [3];
+      int none [3];
+      bit generated_valid [2];
+      logic [23:0] generated_key [2];
+      int generated_bucket [2];
+      int generated_tag [2];
+      bit generated_self;
+      bit generated_token;
+      bit probe_push [2][2];
+      bit issue_retry [2];
+      bit issue_pop [2];
+      probe_t issued [2];
+      bit issued_valid [2];
+      bit push_valid [3];
+      confirm_t push_entry [3];
+      bit retry_set [2];
+      probe_t retry_next [2];
+      confirm_t confirm_entry;
+      bit confirm_single;
+      bit confirm_issue;
+      bit out_push;
+      candidate_t out_entry;
+      bit cand_valid;
+      candidate_t cand;
+
+      // pair stream, combinational
+      int load_slot;
+      bit load_start;
+      bit load_finish;
+      bit credit;
+      bit issue_point;
+      bit issue_marker;
+      bit s_last_point;
+      bit issue_last;
+      bit p_take;
+      bit p_free;
+      int issue_offset;
+      bit issue_own;
+      lane_mask_t issue_enable;
+      int i1_index;
+      bit stream_key_bank [2];
+      bit stream_coord_bank [2];
+      bit key_load_issue [2];
+      int key_load_lane [2];
+      bit coord_load_issue [2];
+      int coord_load_lane [2];
+      bit hint_issue [2];
+      bit hint_take [2];
+      bit hint_found [2];
+      int hint_take_slot [2];
+      int hint_take_lane [2];
+      bit fix_read [2];
+      bit fix_push;
+      int c_slot;
+      bit c_ready_slot;
+      lane_mask_t c_forward;
+      lane_mask_t c_same;
+      int c_from;
+      bit c_run_move;
+      bit attach_p;
+      bit attach_through;
+      bit attach_s;
+      bit c_marker;
+      bit c_consume;
+      bit cand_ready;
+      group_t head;
+      group_t group_entry;
+      bit group_push;
+      bit advance;
+      lane_mask_t known;
+      lane_mask_t alone;
+      lane_mask_t representative;
+      lane_mask_t merge;
+      lane_mask_t request_set;
+      lane_mask_t request_first;
+      int request_root;
+      bit request_now;
+      bit request_send;
+      bit group_pop;
+      bit slot_release [2];
+      lane_mask_t close;
+      lane_mask_t all_lanes;
+      bit done;
+
+      lo = lookup_now;
+      so = stream_now;
+      ln = lo;
+      sn = so;
+      none = '{0, 0, 0};
+      all_lanes = lane_mask_t'((1 << lanes) - 1);
+
+      // run reader and homes
+      read_bank = lo.read_index & 1;
+      read_issue = lo.state != LOOKUP_IDLE && lo.state != LOOKUP_FINISHED && lo.read_index < runs
+                   && lo.home_count + lo.read_inflight < 4;
+      home_ready = lo.home_count >= 2 || (lo.home_count == 1 && lo.home_index + 1 == runs);
+      home_stop_next = lo.home_index + 1 == runs ? count : run_start[lo.home_queue[(lo.home_head + 1) % 4]];
+      pipeline_empty = lo.probe_count[0] == 0 && lo.probe_count[1] == 0 && lo.retry_count[0] == 0
+                       && lo.retry_count[1] == 0 && !lo.g_self && !lo.g_token && !lo.r_valid[0] && !lo.r_valid[1]
+                       && !lo.r_self && !lo.r_token && !lo.q_push_valid[0] && !lo.q_push_valid[1]
+                       && !lo.q_push_valid[2];
+      pending_pushes = lo.confirm_count + int'(lo.q_push_valid[0]) + int'(lo.q_push_valid[1]) + int'(lo.q_push_valid[2])
+                       + int'(lo.r_valid[0]) + int'(lo.r_valid[1]) + int'(lo.r_self || lo.r_token)
+                       + int'(lo.g_self || lo.g_token);
+      lookup_credit = pending_pushes <= 9;
+      generate_step = lo.state == LOOKUP_GENERATE && lookup_credit && lo.probe_count[0] <= 2 && lo.probe_count[1] <= 2;
+      home_pop = generate_step && lo.slot == 6 && lo.home_stop <= lo.batch_base + lanes;
+
+      // two probes a slot, less those that an earlier home of the batch already made
+      slot_offsets(lo.slot, first, second);
+      generated_valid[0] = 1'b1;
+      generated_valid[1] = lo.slot != 6;
+      generated_self = lo.slot == 6;
+      for (int j = 0; j < lanes - 1; j++) begin
+        if (lo.previous_valid[j]) begin
+          if (covered(lo.previous_delta[j], first)) generated_valid[0] = 1'b0;
+          if (covered(lo.previous_delta[j], second)) generated_valid[1] = 1'b0;
+          if (covered(lo.previous_delta[j], none)) generated_self = 1'b0;
+        end
+      end
+      generated_key[0] = moved_cell(lo.home_key, first);
+      generated_key[1] = moved_cell(lo.home_key, second);
+      for (int p = 0; p < 2; p++) begin
+        hash_as_built(generated_key[p], generated_bucket[p], generated_tag[p]);
+      end
+      generated_token = lo.state == LOOKUP_DRAIN && pipeline_empty && lo.confirm_count <= 4;
+      for (int f = 0; f < 2; f++) begin
+        for (int p = 0; p < 2; p++) begin
+          probe_push[f][p] = generate_step && generated_valid[p] && (generated_bucket[p] & 1) == f;
+        end
+      end
+
+      // bucket reads, a retry first
+      for (int f = 0; f < 2; f++) begin
+        issue_retry[f] = lookup_credit && lo.retry_count[f] != 0;
+        issue_pop[f] = lookup_credit && lo.retry_count[f] == 0 && lo.probe_count[f] != 0;
+        if (issue_retry[f]) begin
+          issued[f] = lo.retry_queue[f][lo.retry_head[f]];
+        end else begin
+          issued[f] = lo.probe_queue[f][lo.probe_head[f]];
+          issued[f].ignore = '0;
+          issued[f].probes = 0;
+        end
+        issued_valid[f] = issue_retry[f] || issue_pop[f];
+      end
+
+      // tag match; a second match or a full bucket reads again
+      for (int f = 0; f < 2; f++) begin
+        logic [3:0] match;
+        logic [3:0] lowest_match;
+        bit full;
+        full = 1'b1;
+        for (int s = 0; s < FIELDS; s++) begin
+          match[s] = rf_valid[f][lo.r_probe[f].word][s] && rf_tag[f][lo.r_probe[f].word][s] == lo.r_probe[f].tag
+                     && !lo.r_probe[f].ignore[s];
+          full = full && rf_valid[f][lo.r_probe[f].word][s];
+        end
+        lowest_match = match & (~match + 4'd1);
+        push_entry[f].batch_end = 1'b0;
+        push_entry[f].key = lo.r_probe[f].key;
+        push_entry[f].run = 0;
+        for (int s = 0; s < FIELDS; s++) begin
+          if (lowest_match[s]) begin
+            push_entry[f].run = rf_run[f][lo.r_probe[f].word][s];
+          end
+        end
+        push_valid[f] = lo.r_valid[f] && match != '0;
+        retry_next[f] = lo.r_probe[f];
+        retry_set[f] = 1'b0;
+        if (match != lowest_match) begin
+          retry_set[f] = lo.r_valid[f];
+          retry_next[f].ignore = lo.r_probe[f].ignore | lowest_match;
+        end else if (full && lo.r_probe[f].probes != spill_limit[f]) begin
+          retry_set[f] = lo.r_valid[f];
+          retry_next[f].word = (lo.r_probe[f].word + 1) % 128;
+          retry_next[f].ignore = '0;
+          retry_next[f].probes = lo.r_probe[f].probes + 1;
+        end
+      end
+      push_valid[2] = lo.r_self || lo.r_token;
+      push_entry[2] = '{batch_end: lo.r_token, run: lo.r_self_run, key: lo.r_self_key};
+
+      // run table confirm and the candidate queue
+      confirm_entry = lo.confirm_queue[lo.confirm_head];
+      confirm_single = confirm_entry.run + 1 == runs;
+      confirm_issue = lo.confirm_count != 0 && lo.out_count <= 6
+                      && (confirm_entry.batch_end || !read_issue || (confirm_single && read_bank != (confirm_entry.run & 1)));
+      out_push = lo.k_valid && (lo.k_token || run_key[lo.k_run] == lo.k_key);
+      out_entry.batch_end = lo.k_token;
+      out_entry.key = lo.k_key;
+      out_entry.start = lo.k_token ? 0 : run_start[lo.k_run];
+      out_entry.stop = lo.k_token ? 0 : lo.k_single ? count : run_start[lo.k_run + 1];
+      cand_valid = lo.out_count != 0;
+      cand = lo.out_queue[lo.out_head];
+
+      // stream credit and issue
+      credit = so.inflight + so.group_count < 12;
+      issue_point = so.s_active && credit;
+      s_last_point = so.s_position + 1 >= so.s_to;
+      issue_marker = !so.s_active && credit && so.p_valid && so.p_batch_end;
+      issue_last = issue_point && s_last_point && (so.s_last || (so.p_valid && so.p_batch_end));
+      p_take = (so.p_valid && so.p_batch_end) ? (issue_marker || (issue_point && s_last_point && !so.s_last))
+               : (so.p_valid && (!so.s_active || (issue_point && s_last_point)));
+      issue_offset = (so.s_position - so.s_base) & 1023;
+      issue_own = issue_offset < lanes;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        issue_enable[l] = so.s_forward[l] || (so.s_same[l] && l < issue_offset);
+      end
+      i1_index = so.i1_marker ? 0 : sorted[so.i1_position];
+      for (int b = 0; b < 2; b++) begin
+        stream_key_bank[b] = issue_point && (so.s_position & 1) == b;
+        stream_coord_bank[b] = so.i1_valid && !so.i1_marker && (i1_index & 1) == b;
+      end
+
+      // loader
+      load_slot = so.load_batch & 1;
+      load_start = so.running && !so.loading && so.load_base < count && !so.slot_busy[load_slot];
+      load_finish = so.loading && (so.coord_returned & so.load_valid) == so.load_valid;
+      for (int b = 0; b < 2; b++) begin
+        lane_mask_t wanted;
+        wanted = '0;
+        for (int l = 0; l < lanes; l++) begin
+          wanted[l] = so.load_valid[l] && !so.key_requested[l] && !so.hint_pending[load_slot][l]
+                      && ((so.load_base ^ l) & 1) == b;
+        end
+        key_load_issue[b] = so.loading && wanted != '0 && !stream_key_bank[b];
+        key_load_lane[b] = lowest_lane(wanted);
+        hint_issue[b] = so.hint_staged[b] && !stream_coord_bank[b];
+        wanted = '0;
+        for (int l = 0; l < lanes; l++) begin
+          wanted[l] = so.key_returned[l] && !so.coord_requested[l] && (so.lane_index[load_slot][l] & 1) == b;
+        end
+        coord_load_issue[b] = so.loading && wanted != '0 && !stream_coord_bank[b] && !hint_issue[b];
+        coord_load_lane[b] = lowest_lane(wanted);
+      end
+
+      // candidate against its batch's lanes
+      c_slot = so.c_batch & 1;
+      c_ready_slot = so.slot_loaded[c_slot] && so.slot_batch[c_slot] == so.c_batch;
+      c_forward = '0;
+      c_same = '0;
+      for (int l = 0; l < lanes; l++) begin
+        c_forward[l] = so.slot_present[c_slot][l] && forward_cell(so.c_key, so.lane_key[c_slot][l]);
+        c_same[l] = so.slot_present[c_slot][l] && so.c_key == so.lane_key[c_slot][l];
+      end
+      c_from = c_forward != '0 ? so.c_start : (so.c_start > so.slot_base[c_slot] ? so.c_start : so.slot_base[c_slot]) + 1;
+      p_free = !so.p_valid || p_take;
+      c_run_move = so.c_valid && !so.c_batch_end && c_ready_slot && p_free;
+      attach_p = so.c_valid && so.c_batch_end && so.p_valid && !so.p_batch_end && !so.p_last && !p_take;
+      attach_through = so.c_valid && so.c_batch_end && so.p_valid && !so.p_batch_end && !so.p_last && p_take;
+      attach_s = so.c_valid && so.c_batch_end && !so.p_valid && so.s_active && !so.s_last && !(issue_point && s_last_point);
+      c_marker = so.c_valid && so.c_batch_end && !attach_p && !attach_through && !attach_s && p_free;
+      c_consume = c_run_move || attach_p || attach_through || attach_s || c_marker;
+      cand_ready = so.running && (!so.c_valid || c_consume);
+
+      // lanes: the close mask of the point that entered them four cycles ago
+      close = so.t_close[3];
+      group_entry.slot = so.t_slot[3];
+      group_entry.last = so.t_last[3];
+      group_entry.hint = so.t_hint[3];
+      group_entry.index = so.t_index[3];
+      group_entry.close = close;
+      group_entry.member = '0;
+      for (int l = 0; l < lanes; l++) begin
+        group_entry.member[l] = (so.t_own[3] && so.t_own_lane[3] == l)
+                                || (so.slot_present[so.t_slot[3]][l] && (so.lane_root[so.t_slot[3]][l] == so.t_hint[3]
+                                                                         || so.lane_index[so.t_slot[3]][l] == so.t_hint[3]));
+      end
+      group_push = so.t_valid[3] && (close != '0 || so.t_last[3]);
+
+      // grouping of the head entry
+      head = so.group_queue[so.group_head];
+      advance = !so.req_valid || req_ready;
+      merge = '0;
+      for (int l = 0; l < MAX_LANES; l++) begin
+        lane_mask_t lower;
+        lower = lane_mask_t'((1 << l) - 1);
+        known[l] = (so.joined[l] & head.member) != '0;
+        alone[l] = (so.joined[l] & head.close & lower) == '0;
+        if (head.close[l] || head.member[l]) begin
+          merge = merge | so.joined[l];
+        end
+      end
+      representative = head.close & ~known & alone;
+      request_set = so.pending_mode ? so.pending : representative;
+      request_first = request_set & (~request_set + 1'b1);
+      request_root = so.lane_root[head.slot][lowest_lane(request_set)];
+      request_now = so.group_count != 0 && advance && request_set != '0;
+      request_send = request_now && request_root != head.hint;
+      group_pop = so.group_count != 0 && advance && (request_set & ~request_first) == '0;
+
+      // hint writes of lane roots and of streamed points
+      for (int s = 0; s < 2; s++) begin
+        slot_release[s] = so.slot_busy[s] && so.slot_loaded[s] && so.batches_grouped > so.slot_batch[s];
+      end
+      for (int b = 0; b < 2; b++) begin
+        hint_found[b] = 1'b0;
+        hint_take_slot[b] = 0;
+        hint_take_lane[b] = 0;
+        for (int s = 0; s < 2; s++) begin
+          for (int l = 0; l < lanes; l++) begin
+            if (!hint_found[b] && so.hint_pending[s][l] && (so.lane_index[s][l] & 1) == b) begin
+              hint_found[b] = 1'b1;
+              hint_take_slot[b] = s;
+              hint_take_lane[b] = l;
+            end
+          end
+        end
+        hint_take[b] = hint_found[b] && !so.hint_staged[b] && !so.fix_back[b];
+      end
+      fix_push = so.req_valid && req_ready && so.req_first;
+      for (int b = 0; b < 2; b++) begin
+        fix_read[b] = so.fix_count != 0 && (so.fix_index[0] & 1) == b && !stream_coord_bank[b] && !coord_load_issue[b]
+                      && !so.hint_staged[b] && !hint_found[b] && !so.fix_back[b];
+      end
+
+      done = so.running && !start && !so.done_sent && so.grouped_base >= count && !so.req_valid
+             && so.hint_pending[0] == '0 && so.hint_pending[1] == '0 && !so.hint_staged[0] && !so.hint_staged[1]
+             && so.fix_count == 0 && !so.fix_back[0] && !so.fix_back[1];
+
+      // accounting as the probes count it
+      if (start) begin
+        account_cycles = 0;
+        account_streamed = 0;
+        account_tests = 0;
+        account_markers = 0;
+        for (int k = 0; k < CAUSES; k++) begin
+          account_stall[k] = 0;
+          account_open[k] = 0;
+        end
+        account_requests = 0;
+        account_first_requests = 0;
+        account_backpressure = 0;
+        account_hint_writes = 0;
+        account_hint_reads = 0;
+        account_hints_dropped = 0;
+      end else if (so.running) begin
+        int cause;
+        if (done) begin
+          account_pairs = account_cycles + 1;
+          account_tail = 1;
+          for (int k = 0; k < CAUSES; k++) begin
+            account_tail += account_open[k];
+          end
+        end
+        account_cycles++;
+        cause = CAUSE_OTHER;
+        if ((so.s_active || (so.p_valid && so.p_batch_end)) && !credit && !issue_point && !issue_marker) begin
+          cause = (so.req_valid && !req_ready) ? CAUSE_UNION : CAUSE_REQUESTS;
+        end else if (!issue_point && !issue_marker && !so.s_active && so.p_valid) begin
+          cause = CAUSE_RESTART;
+        end else if (!issue_point && !issue_marker && !so.s_active && !so.p_valid && so.c_valid && !so.c_batch_end
+                     && !c_ready_slot) begin
+          cause = (!so.loading && so.slot_busy[load_slot]) ? CAUSE_SLOT_HELD : CAUSE_LOAD;
+        end else if (!issue_point && !issue_marker && !so.s_active && !so.p_valid && !so.c_valid) begin
+          cause = CAUSE_LOOKUP;
+        end
+        if (issue_point || issue_marker) begin
+          for (int k = 0; k < CAUSES; k++) begin
+            account_stall[k] += account_open[k];
+            account_open[k] = 0;
+          end
+          account_streamed += int'(issue_point);
+          account_markers += int'(issue_marker);
+          account_tests += issue_point ? ones_of(issue_enable & all_lanes) : 0;
+        end else begin
+          account_open[cause]++;
+        end
+        account_hint_writes += int'(hint_issue[0]) + int'(hint_issue[1]);
+        account_hint_reads += int'(fix_read[0] || fix_read[1]);
+        if (fix_push && so.fix_count == 4 && !fix_read[0] && !fix_read[1]) begin
+          account_hints_dropped++;
+        end
+        if (so.req_valid && req_ready) begin
+          account_requests++;
+          account_first_requests += int'(so.req_first);
+        end
+        if (so.req_valid && !req_ready) begin
+          account_backpressure++;
+        end
+      end
+
+      // lookup, next state
+      if (start) begin
+        lookup_clear(ln);
+        ln.state = LOOKUP_HOME_WAIT;
+      end else begin
+        ln.read_return = read_issue;
+        if (read_issue) begin
+          ln.read_run = lo.read_index;
+          ln.read_index = lo.read_index + 1;
+        end
+        ln.read_inflight = lo.read_inflight + int'(read_issue) - int'(lo.read_return);
+        if (lo.read_return) begin
+          ln.home_queue[(lo.home_head + lo.home_count) % 4] = lo.read_run;
+        end
+        ln.home_head = (lo.home_head + int'(home_pop)) % 4;
+        ln.home_count = lo.home_count + int'(lo.read_return) - int'(home_pop);
+
+        case (lo.state)
+          LOOKUP_HOME_WAIT: begin
+            if (lo.batch_base >= count) begin
+              ln.state = LOOKUP_FINISHED;
+            end else if (home_ready) begin
+              ln.state = LOOKUP_HOME_LOAD;
+            end
+          end
+          LOOKUP_HOME_LOAD: ln.state = LOOKUP_GENERATE;
+          LOOKUP_GENERATE: begin
+            if (generate_step && lo.slot == 6) begin
+              ln.state = (lo.home_stop >= lo.batch_base + lanes || lo.home_stop == count) ? LOOKUP_DRAIN : LOOKUP_HOME_WAIT;
+            end
+          end
+          LOOKUP_DRAIN: begin
+            if (pipeline_empty && lo.confirm_count <= 4) begin
+              ln.state = LOOKUP_HOME_WAIT;
+            end
+          end
+          default: ;
+        endcase
+
+        if (home_pop) begin
+          ln.home_index = lo.home_index + 1;
+        end
+        if (lo.state == LOOKUP_HOME_LOAD) begin
+          ln.slot = 0;
+        end else if (generate_step) begin
+          ln.slot = lo.slot + 1;
+        end
+        if (generate_step && lo.slot == 6) begin
+          for (int j = lanes - 2; j > 0; j--) begin
+            ln.previous_valid[j] = lo.previous_valid[j-1];
+            ln.previous_key[j] = lo.previous_key[j-1];
+          end
+          ln.previous_valid[0] = 1'b1;
+          ln.previous_key[0] = lo.home_key;
+        end
+        if (lo.state == LOOKUP_DRAIN && pipeline_empty && lo.confirm_count <= 4) begin
+          ln.batch_base = lo.batch_base + lanes;
+          for (int j = 0; j < MAX_LANES; j++) begin
+            ln.previous_valid[j] = 1'b0;
+          end
+        end
+        if (lo.state == LOOKUP_HOME_WAIT) begin
+          ln.home_key = run_key[lo.home_queue[lo.home_head]];
+          ln.home_run = lo.home_index;
+          ln.home_stop = home_stop_next;
+        end
+        if (lo.state == LOOKUP_HOME_LOAD) begin
+          for (int j = 0; j < lanes - 1; j++) begin
+            for (int a = 0; a < 3; a++) begin
+              ln.previous_delta[j][a] = axis_delta(unmorton(lo.home_key, a), unmorton(lo.previous_key[j], a));
+            end
+          end
+        end
+
+        // probe queues
+        for (int f = 0; f < 2; f++) begin
+          int tail;
+          tail = lo.probe_head[f] + lo.probe_count[f];
+          for (int p = 0; p < 2; p++) begin
+            if (probe_push[f][p]) begin
+              ln.probe_queue[f][tail % 4] = '{key: generated_key[p], word: generated_bucket[p] >> 1,
+                                               tag: generated_tag[p], ignore: '0, probes: 0};
+              tail++;
+            end
+          end
+          ln.probe_head[f] = (lo.probe_head[f] + int'(issue_pop[f])) % 4;
+          ln.probe_count[f] = lo.probe_count[f] + int'(probe_push[f][0]) + int'(probe_push[f][1]) - int'(issue_pop[f]);
+        end
+
+        ln.g_self = generate_step && generated_self;
+        ln.g_token = !generate_step && generated_token;
+        ln.r_self = lo.g_self;
+        ln.r_token = lo.g_token;
+        if (generate_step) begin
+          ln.g_self_run = lo.home_run;
+          ln.g_self_key = lo.home_key;
+        end
+        ln.r_self_run = lo.g_self_run;
+        ln.r_self_key = lo.g_self_key;
+
+        for (int f = 0; f < 2; f++) begin
+          ln.r_valid[f] = issued_valid[f];
+          ln.r_probe[f] = issued[f];
+          if (retry_set[f]) begin
+            ln.retry_queue[f][(lo.retry_head[f] + lo.retry_count[f]) % 2] = retry_next[f];
+          end
+          ln.retry_head[f] = (lo.retry_head[f] + int'(issue_retry[f])) % 2;
+          ln.retry_count[f] = lo.retry_count[f] + int'(retry_set[f]) - int'(issue_retry[f]);
+        end
+
+        for (int e = 0; e < 3; e++) begin
+          ln.q_push_valid[e] = push_valid[e];
+          ln.q_push_entry[e] = push_entry[e];
+        end
+
+        begin
+          int tail;
+          tail = lo.confirm_head + lo.confirm_count;
+          for (int e = 0; e < 3; e++) begin
+            if (lo.q_push_valid[e]) begin
+              ln.confirm_queue[tail % 12] = lo.q_push_entry[e];
+              tail++;
+            end
+          end
+          ln.confirm_head = (lo.confirm_head + int'(confirm_issue)) % 12;
+          ln.confirm_count = tail - lo.confirm_head - int'(confirm_issue);
+        end
+
+        ln.k_valid = confirm_issue;
+        ln.k_token = confirm_entry.batch_end;
+        ln.k_single = confirm_single;
+        ln.k_run = confirm_entry.run;
+        ln.k_key = confirm_entry.key;
+
+        if (out_push) begin
+          ln.out_queue[(lo.out_head + lo.out_count) % 8] = out_entry;
+        end
+        ln.out_head = (lo.out_head + int'(cand_valid && cand_ready)) % 8;
+        ln.out_count = lo.out_count + int'(out_push) - int'(cand_valid && cand_ready);
+      end
+
+      // pair stream, next state
+      if (start) begin
+        stream_clear(sn);
+        sn.running = 1'b1;
+        for (int s = 0; s < 2; s++) begin
+          sn.key_read[s] = so.key_read[s];
+          sn.coord_read[s] = so.coord_read[s];
+          sn.coord_read_hint[s] = so.coord_read_hint[s];
+        end
+      end else begin
+        if (done) begin
+          sn.running = 1'b0;
+        end
+
+        // bank reads and hint writes
+        for (int b = 0; b < 2; b++) begin
+          if (stream_key_bank[b]) begin
+            sn.key_read[b] = so.s_position;
+          end else if (key_load_issue[b]) begin
+            sn.key_read[b] = so.load_base + key_load_lane[b];
+          end
+          if (stream_coord_bank[b]) begin
+            sn.coord_read[b] = i1_index;
+            sn.coord_read_hint[b] = hint[i1_index];
+          end else if (hint_issue[b]) begin
+            hint[so.hint_point[b]] = so.hint_value[b];
+          end else if (coord_load_issue[b]) begin
+            sn.coord_read[b] = so.lane_index[load_slot][coord_load_lane[b]];
+            sn.coord_read_hint[b] = hint[sn.coord_read[b]];
+          end else if (fix_read[b]) begin
+            sn.coord_read[b] = so.fix_index[0];
+            sn.coord_read_hint[b] = hint[so.fix_index[0]];
+          end
+        end
+
+        // loader
+        for (int b = 0; b < 2; b++) begin
+          sn.key_load_back[b] = key_load_issue[b];
+          sn.key_load_back_lane[b] = key_load_lane[b];
+          sn.coord_load_back[b] = coord_load_issue[b];
+          sn.coord_load_back_lane[b] = coord_load_lane[b];
+        end
+        if (load_start) begin
+          sn.loading = 1'b1;
+        end else if (load_finish) begin
+          sn.loading = 1'b0;
+          sn.load_batch = so.load_batch + 1;
+          sn.load_base = so.load_base + lanes;
+        end
+        if (load_start) begin
+          sn.load_valid = '0;
+          for (int l = 0; l < lanes; l++) begin
+            sn.load_valid[l] = so.load_base + l < count;
+          end
+          sn.key_requested = '0;
+          sn.key_returned = '0;
+          sn.coord_requested = '0;
+          sn.coord_returned = '0;
+        end else begin
+          for (int b = 0; b < 2; b++) begin
+            if (key_load_issue[b]) sn.key_requested[key_load_lane[b]] = 1'b1;
+            if (so.key_load_back[b]) sn.key_returned[so.key_load_back_lane[b]] = 1'b1;
+            if (coord_load_issue[b]) sn.coord_requested[coord_load_lane[b]] = 1'b1;
+            if (so.coord_load_back[b]) sn.coord_returned[so.coord_load_back_lane[b]] = 1'b1;
+          end
+        end
+
+        // slot contents; roots follow the union writeback
+        for (int s = 0; s < 2; s++) begin
+          for (int l = 0; l < lanes; l++) begin
+            bit loaded_root;
+            loaded_root = 1'b0;
+            for (int b = 0; b < 2; b++) begin
+              if (so.key_load_back[b] && load_slot == s && so.key_load_back_lane[b] == l) begin
+                sn.lane_key[s][l] = key[sorted[so.key_read[b]]];
+                sn.lane_index[s][l] = sorted[so.key_read[b]];
+              end
+              if (so.coord_load_back[b] && load_slot == s && so.coord_load_back_lane[b] == l) begin
+                sn.lane_point[s][l] = so.coord_read[b];
+                sn.lane_root[s][l] = so.coord_read_hint[b];
+                loaded_root = 1'b1;
+              end
+            end
+            if (!loaded_root && wb_valid && so.lane_root[s][l] == wb_child) begin
+              sn.lane_root[s][l] = wb_parent;
+            end
+          end
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (load_start && load_slot == s) begin
+            sn.slot_busy[s] = 1'b1;
+            sn.slot_loaded[s] = 1'b0;
+          end else if (load_finish && load_slot == s) begin
+            sn.slot_loaded[s] = 1'b1;
+          end else if (slot_release[s]) begin
+            sn.slot_busy[s] = 1'b0;
+            sn.slot_loaded[s] = 1'b0;
+          end
+        end
+        if (load_start) begin
+          sn.slot_batch[load_slot] = so.load_batch;
+          sn.slot_base[load_slot] = so.load_base;
+          sn.slot_present[load_slot] = '0;
+          for (int l = 0; l < lanes; l++) begin
+            sn.slot_present[load_slot][l] = so.load_base + l < count;
+          end
+        end
+
+        // candidate, prepared run and streamed run
+        if (cand_valid && cand_ready) begin
+          sn.c_valid = 1'b1;
+          sn.c_batch_end = cand.batch_end;
+          sn.c_key = cand.key;
+          sn.c_start = cand.start;
+          sn.c_end = cand.stop;
+        end else if (c_consume) begin
+          sn.c_valid = 1'b0;
+        end
+        if (c_consume && so.c_batch_end) begin
+          sn.c_batch = so.c_batch + 1;
+        end
+        if (c_run_move) begin
+          sn.p_valid = c_from < so.c_end;
+          sn.p_last = 1'b0;
+        end else if (c_marker) begin
+          sn.p_valid = 1'b1;
+          sn.p_last = 1'b0;
+        end else if (p_take) begin
+          sn.p_valid = 1'b0;
+        end else if (attach_p) begin
+          sn.p_last = 1'b1;
+        end
+        if (c_run_move || c_marker) begin
+          sn.p_batch_end = c_marker;
+          sn.p_slot = c_slot[0];
+          sn.p_base = so.slot_base[c_slot];
+          sn.p_forward = c_marker ? '0 : c_forward;
+          sn.p_same = c_marker ? '0 : c_same;
+          sn.p_from = c_from;
+          sn.p_to = so.c_end;
+        end
+        if (p_take && !so.p_batch_end) begin
+          sn.s_active = 1'b1;
+          sn.s_last = so.p_last || attach_through;
+        end else if (issue_point && s_last_point) begin
+          sn.s_active = 1'b0;
+          sn.s_last = 1'b0;
+        end else if (attach_s) begin
+          sn.s_last = 1'b1;
+        end
+        if (p_take && !so.p_batch_end) begin
+          sn.s_slot = so.p_slot;
+          sn.s_base = so.p_base;
+          sn.s_position = so.p_from;
+          sn.s_to = so.p_to;
+          sn.s_forward = so.p_forward;
+          sn.s_same = so.p_same;
+        end else if (issue_point) begin
+          sn.s_position = so.s_position + 1;
+        end
+
+        // point pipeline and lanes
+        sn.i1_valid = issue_point || issue_marker;
+        sn.i2_valid = so.i1_valid;
+        sn.i3_valid = so.i2_valid;
+        sn.t_valid[0] = so.i3_valid;
+        for (int k = 1; k < 4; k++) begin
+          sn.t_valid[k] = so.t_valid[k-1];
+          sn.t_slot[k] = so.t_slot[k-1];
+          sn.t_last[k] = so.t_last[k-1];
+          sn.t_own[k] = so.t_own[k-1];
+          sn.t_own_lane[k] = so.t_own_lane[k-1];
+          sn.t_hint[k] = so.t_hint[k-1];
+          sn.t_index[k] = so.t_index[k-1];
+          sn.t_close[k] = so.t_close[k-1];
+        end
+        sn.inflight = so.inflight + int'(issue_point || issue_marker) - int'(so.t_valid[3]);
+        sn.i1_marker = issue_marker;
+        sn.i1_position = so.s_position;
+        sn.i1_slot = issue_marker ? so.p_slot : so.s_slot;
+        sn.i1_last = issue_marker || issue_last;
+        sn.i1_own = issue_point && issue_own;
+        sn.i1_own_lane = issue_offset;
+        sn.i1_enable = issue_point ? (issue_enable & all_lanes) : '0;
+        sn.i2_marker = so.i1_marker;
+        sn.i2_index = i1_index;
+        sn.i2_slot = so.i1_slot;
+        sn.i2_last = so.i1_last;
+        sn.i2_own = so.i1_own;
+        sn.i2_own_lane = so.i1_own_lane;
+        sn.i2_enable = so.i1_enable;
+        sn.i3_slot = so.i2_slot;
+        sn.i3_last = so.i2_last;
+        sn.i3_own = so.i2_own;
+        sn.i3_own_lane = so.i2_own_lane;
+        sn.i3_enable = so.i2_marker ? '0 : so.i2_enable;
+        sn.i3_hint = so.i2_marker ? 0 : so.coord_read_hint[so.i2_index & 1];
+        sn.i3_index = so.i2_index;
+        sn.i3_point = so.i2_marker ? 0 : so.coord_read[so.i2_index & 1];
+        sn.t_slot[0] = so.i3_slot;
+        sn.t_last[0] = so.i3_last;
+        sn.t_own[0] = so.i3_own;
+        sn.t_own_lane[0] = so.i3_own_lane;
+        sn.t_hint[0] = so.i3_hint;
+        sn.t_index[0] = so.i3_index;
+        sn.t_close[0] = '0;
+        for (int l = 0; l < lanes; l++) begin
+          if (so.i3_valid && so.i3_enable[l]) begin
+            sn.t_close[0][l] = distance(so.i3_point, so.lane_point[so.i3_slot][l]) <= threshold;
+            mark_tested(so.i3_point, so.lane_point[so.i3_slot][l]);
+          end
+        end
+
+        // group queue
+        if (group_push) begin
+          sn.group_queue[(so.group_head + so.group_count) % 12] = group_entry;
+        end
+        sn.group_head = (so.group_head + int'(group_pop)) % 12;
+        sn.group_count = so.group_count + int'(group_push) - int'(group_pop);
+
+        if (advance) begin
+          sn.req_valid = request_send;
+          sn.req_first = request_send && !so.head_sent;
+        end
+        if (group_pop) begin
+          sn.head_sent = 1'b0;
+        end else if (request_send) begin
+          sn.head_sent = 1'b1;
+        end
+        if (so.group_count != 0 && advance) begin
+          sn.pending_mode = !group_pop;
+          sn.pending = request_set & ~request_first;
+        end
+        if (group_pop && head.last) begin
+          sn.batches_grouped = so.batches_grouped + 1;
+          sn.grouped_base = so.grouped_base + lanes;
+        end
+        if (request_now) begin
+          sn.req_a = head.hint;
+          sn.req_b = request_root;
+          sn.req_index = head.index;
+        end
+        if (group_pop && head.last) begin
+          for (int l = 0; l < MAX_LANES; l++) begin
+            sn.joined[l] = lane_mask_t'(1) << l;
+          end
+        end else if (so.group_count != 0 && advance && !so.pending_mode) begin
+          for (int l = 0; l < MAX_LANES; l++) begin
+            if (merge[l]) begin
+              sn.joined[l] = merge;
+            end
+          end
+        end
+
+        // streamed points' hints and lane roots written back
+        sn.fix_count = so.fix_count - int'(fix_read[0] || fix_read[1])
+                       + int'(fix_push && (so.fix_count != 4 || fix_read[0] || fix_read[1]));
+        for (int b = 0; b < 2; b++) begin
+          sn.fix_back[b] = fix_read[b];
+        end
+        begin
+          int place;
+          place = so.fix_count;
+          if (fix_read[0] || fix_read[1]) begin
+            for (int i = 0; i < 3; i++) begin
+              sn.fix_index[i] = so.fix_index[i+1];
+              sn.fix_root[i] = so.fix_root[i+1];
+            end
+            place--;
+            sn.fix_point = so.fix_index[0];
+            sn.fix_value = so.fix_root[0];
+          end
+          if (fix_push && place != 4) begin
+            sn.fix_index[place] = so.req_index;
+            sn.fix_root[place] = so.req_b;
+          end
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (hint_take[b]) begin
+            sn.hint_pending[hint_take_slot[b]][hint_take_lane[b]] = 1'b0;
+          end
+          sn.hint_staged[b] = hint_take[b] || so.fix_back[b] || (so.hint_staged[b] && !hint_issue[b]);
+          if (so.fix_back[b]) begin
+            sn.hint_point[b] = so.fix_point;
+            sn.hint_value[b] = so.fix_value;
+          end else if (hint_take[b]) begin
+            sn.hint_point[b] = so.lane_index[hint_take_slot[b]][hint_take_lane[b]];
+            sn.hint_value[b] = so.lane_root[hint_take_slot[b]][hint_take_lane[b]];
+          end
+        end
+        if (group_pop && head.last) begin
+          sn.hint_pending[head.slot] = so.slot_present[head.slot];
+        end
+        if (done) begin
+          sn.done_sent = 1'b1;
+        end
+      end
+
+      lookup_now = ln;
+      stream_now = sn;
+      return done;
+    endfunction
+
+    // lookup and pair tests, then the union drain, on the union unit's reference
+    task automatic pair_phase_as_built();
+      int cycle;
+      int done_at;
+      bit ready;
+      bit wb_valid;
+      int wb_child;
+      int wb_parent;
+      lookup_clear(lookup_now);
+      stream_clear(stream_now);
+      for (int i = 0; i < POINTS; i++) begin
+        parent[i] = i;
+        size[i] = 1;
+        hint[i] = i;
+      end
+      parent_read_valid = '{1'b0, 1'b0};
+      pairs_tested = 0;
+      for (int a = 0; a < count; a++) begin
+        for (int b = a; b < count; b++) begin
+          pair_seen[a][b] = 1'b0;
+        end
+      end
+
+      // the unit is idle at the start of every pair phase
+      for (int c = 0; c < 4; c++) begin
+        @(negedge union_port.clk);
+        union_port.rst_n = c >= 2;
+        union_port.req_valid = 1'b0;
+        union_port.req_a = '0;
+        union_port.req_b = '0;
+        union_port.parent_rdata = '0;
+      end
+
+      cycle = 0;
+      done_at = -1;
+      cycles_drain = 0;
+      while (cycle < HORIZON) begin
+        @(negedge union_port.clk);
+        union_port.req_valid = stream_now.req_valid;
+        union_port.req_a = 9'(stream_now.req_a);
+        union_port.req_b = 9'(stream_now.req_b);
+        for (int b = 0; b < 2; b++) begin
+          union_port.parent_rdata[b] = parent_read_valid[b] ? {13'd0, 10'(size[parent_read[b]]), 9'(parent[parent_read[b]])} : '0;
+        end
+        ready = union_port.req_ready;
+        wb_valid = union_port.wb_valid;
+        wb_child = int'(union_port.wb_child);
+        wb_parent = int'(union_port.wb_parent);
+
+        if (done_at < 0) begin
+          if (pair_cycle(cycle == 0, ready, wb_valid, wb_child, wb_parent)) begin
+            done_at = cycle;
+          end
+        end else if (cycle - done_at >= 4 && union_port.idle) begin
+          cycles_drain = cycle - done_at;
+          break;
+        end
+
+        // parent banks
+        for (int b = 0; b < 2; b++) begin
+          int node;
+          node = 2 * int'(union_port.parent_addr[b]) + b;
+          parent_read_valid[b] = union_port.parent_ce[b] && !union_port.parent_we[b];
+          parent_read[b] = node;
+          if (union_port.parent_ce[b] && union_port.parent_we[b]) begin
+            parent[node] = int'(union_port.parent_wdata[b][8:0]);
+            size[node] = int'(union_port.parent_wdata[b][18:9]);
+          end
+        end
+        cycle++;
+      end
+      if (cycle >= HORIZON) begin
+        $fatal(1, "pair phase as built still running after %0d cycles", HORIZON);
+      end
+      cycles_pairs = done_at + 1;
+      tests = account_tests;
+      streamed = account_streamed;
+      requests = account_requests;
+      stall_backpressure = account_stall[CAUSE_UNION];
+      stall_requests = account_stall[CAUSE_REQUESTS];
+      stall_lookup = account_stall[CAUSE_LOOKUP];
+      stall_load = account_stall[CAUSE_SLOT_HELD] + account_stall[CAUSE_LOAD];
+      hints_written = account_hint_writes;
+      hints_dropped = account_hints_dropped;
+      lane_efficiency = cycles_pairs > 0 ? real'(tests) / (real'(lanes) * real'(cycles_pairs)) : 0.0;
+    endtask
+
+    task automatic run_tile();
       sort_keys();
       scan_runs();
       lookup_runs();
       plan_batches();
-      pair_phase();
+      if (pairs_as_built) begin
+        index_as_built();
+        pair_phase_as_built();
+      end else begin
+        pair_phase();
+        pairs_tested = tests;
+      end
       emit_labels();
       cycles_latency = 8 * phase_latency;
       cycles_interval = cycles_ingest + cycles_prefix + cycles_scatter + (overlap_scan ? 0 : cycles_run_scan)
                         + cycles_pairs + cycles_drain + cycles_latency;
-    endfunction
+    endtask
 
   endclass
 

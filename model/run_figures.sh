@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/model}
 mkdir -p "$build"
 
 verilator --binary --timing -j 1 --top-module pcc_perf_tiles -Mdir "$build/obj" \
-  "$root/model/pcc_slice_ref.sv" "$root/model/pcc_perf_tiles.sv" -o perf > "$build/build.log" 2>&1 \
+  "$root/model/pcc_slice_ref.sv" "$root/model/pcc_union_ref.sv" "$root/model/pcc_perf_tiles.sv" -o perf > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
 # the first revision, then each change as it went into the RTL, then a third lane slot
@@ -16,10 +16,12 @@ forwarding="+buffers=2 +lanehints"
 built="+buffers=2 +requesthints"
 slots="+buffers=3 +requesthints"
 
+# as built: the RTL's sort cycles, and the pair phase cycle by cycle as its units are built
+asbuilt="+buffers=2 +requesthints +sortbuilt +pairsbuilt"
+
 # the planned change: the sort's digits from moved cells with a third pass of one value skipped,
 # two streams on disjoint lanes with queued bank reads, three lane slots, a group queue of 12
 # requests, the lookup two batches ahead
-asbuilt="+buffers=2 +requesthints +sortbuilt"
 planned="+requesthints +sortskip +dual +buffers=3 +queue=4 +groups=12 +ahead=2"
 
 status=0
@@ -38,7 +40,7 @@ for step in asbuilt planned; do
 done
 
 echo "label checks"
-for options in "$first" "$forwarding" "$built" "$planned"; do
+for options in "$first" "$forwarding" "$built" "$asbuilt" "$planned"; do
   "$build/obj/perf" +mode=labels $options "$@" > "$build/labels.log" || status=1
   grep -E 'MISMATCH|passed' "$build/labels.log" || status=1
   grep -q ' 0 failed' "$build/labels.log" || status=1
