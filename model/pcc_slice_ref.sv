@@ -3437,6 +3437,21 @@ package pcc_slice_ref;
       end else begin
         pair_phase();
         pairs_tested = tests;
+
+        // the transaction model's causes, for comparison with the probes
+        account_tests = tests;
+        account_streamed = streamed;
+        for (int k = 0; k < CAUSES; k++) begin
+          account_stall[k] = 0;
+        end
+        account_stall[CAUSE_UNION] = stall_backpressure;
+        account_stall[CAUSE_REQUESTS] = stall_requests;
+        account_stall[CAUSE_LOOKUP] = stall_lookup;
+        account_stall[CAUSE_LOAD] = stall_load;
+        account_tail = cycles_pairs - streamed - stall_backpressure - stall_requests - stall_lookup - stall_load;
+        account_requests = requests;
+        account_hint_writes = hints_written;
+        account_hints_dropped = hints_dropped;
       end
       emit_labels();
       cycles_latency = 8 * phase_latency;
