@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants mutant-proofs place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model signoff clean
+.PHONY: test ci lock bench mutants mutant-proofs place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -73,6 +73,10 @@ mutant-proofs:
 	mkdir -p build/formal/commit_take_src
 	perl -0pe 's/\n\s*\w+: assert property \([^;]*;//g' rtl/pcc_ring_node.sv > build/formal/commit_take_src/pcc_ring_node.sv
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/commit_take commit_take.sby
+
+# the reference model's pair phase against the probes on both benches' workload runs, seeds 1 to 8
+model-calibration:
+	sh model/run_calibration.sh
 
 include model/murphi/model.mk
 -include scripts/reports.mk
