@@ -439,9 +439,12 @@ only a whole tile of 128 beats for each slice would remove the wait, and the
 distributor already sends a beat whenever its slice has a credit.
 
 The reference model (``model/run_figures.sh``, configurations ``asbuilt`` and
-``planned``) gives the figures below. Both use the sort cycles of the RTL, so
-the as-built column differs from the earlier model figures by the sort. All
-355 label checks pass with the planned configuration.
+``planned``) gives the figures below. Both use the sort cycles of the RTL. The
+as-built column comes from the pair phase modelled cycle by cycle as built,
+which gives the RTL's phases 5 and 6 exactly (see model calibration below).
+The planned column comes from the transaction model of the pair stream and
+the union unit, which has no cycle model of the change. All 355 label checks
+pass with both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -451,66 +454,63 @@ the as-built column differs from the earlier model figures by the sort. All
      - planned: pair cycles, interval
      - planned: structural issue cycles, second-stream points
    * - wall
-     - 2,284, 4,243
+     - 2,997, 4,954
      - 2,063, 3,832
      - 2,016, 882
    * - cube 5 x 5 x 5
-     - 4,257, 6,561
+     - 4,463, 6,771
      - 2,947, 4,708
      - 2,618, 2,051
    * - planar patches
-     - 2,954, 5,259
+     - 3,643, 5,952
      - 2,416, 4,723
      - 2,092, 1,215
    * - runs of 4
-     - 2,983, 4,942
+     - 3,294, 5,251
      - 2,336, 4,103
      - 2,092, 1,363
    * - runs of 6
-     - 3,182, 5,138
+     - 3,460, 5,415
      - 2,517, 4,281
      - 2,299, 1,447
    * - runs of 8
-     - 2,430, 4,388
+     - 3,051, 5,008
      - 2,142, 3,906
      - 2,090, 1,064
    * - runs of 12
-     - 2,775, 4,720
+     - 3,153, 5,102
      - 2,413, 4,174
      - 2,226, 1,167
    * - bench block 9 x 4 x 4
-     - 3,878, 5,838
+     - 4,022, 5,981
      - 2,728, 4,496
      - 2,546, 1,840
    * - bench block 6 x 6 x 4
-     - 3,886, 6,192
+     - 4,179, 6,487
      - 2,883, 4,647
      - 2,548, 1,797
    * - bench block 12 x 4 x 3
-     - 3,615, 5,570
+     - 3,808, 5,767
      - 2,520, 4,283
      - 2,291, 1,650
    * - bench block 6 x 5 x 5
-     - 3,839, 6,150
+     - 4,059, 6,370
      - 2,701, 4,470
      - 2,398, 1,794
 
 Every shape comes to 4,723 cycles or less, with 277 cycles of margin on the
 patches and 292 on the cube. The remaining pair cycles above the issue cycles
 are union back-pressure, queue stalls (up to 153 on the cube) and the lookup.
-The model's pair phase was within 4% of the RTL's before. On the cube it gives
-4,257 cycles, and the slice bench's cube of 17,326 pairs takes 4,101 cycles of
-phases 5 and 6. On uniform blocks the model gives 3,615 to 3,886 cycles at a
-structural efficiency of 0.538 to 0.550, and the slice bench's blocks take
-3,989 to 4,135 at 0.529 to 0.555. The structural efficiency agrees, and the
-model's pair phase runs 6% to 9% short of the RTL's there, mostly in union
-back-pressure. The model also writes a hint in one bank cycle and tests a
-point without the queue's delay. A shortfall of 6% to 9% on the planned pair
-phases (170 to 260 cycles) would use most or all of the margin on the cube,
-the patches and the 6 x 6 x 4 block, so the margin must be confirmed on the
-RTL.
+The transaction model runs from 8.5% short to 1.1% long of the RTL's phases 5
+and 6 in its own as-built configuration on the testbenches' tiles, 184 cycles
+short on average, mostly in union back-pressure, further requests and unloaded
+lane slots (see model calibration below). A shortfall of that size on the
+planned pair phases (up to about 250 cycles) would use most or all of the
+margin on the cube, the patches and the 6 x 6 x 4 block, so the margin must be
+confirmed by a cycle model of the change or on its RTL.
 
-The cost of the change:
+The cost of the change, with the model's figures from the transaction model
+in both configurations:
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +583,8 @@ The RTL changes and their estimated size:
      - about 30 lines
 
 The risks of the change are these. The margin (277 cycles in the model) is
-about the size of the model's known shortfall against the RTL on uniform
-blocks (6% to 9% of the pair phase, 170 to 260 cycles). The dropped hints and redundant requests rise
+about the size of the transaction model's shortfall against the RTL as built
+(up to 8.5% of the pair phase, about 250 cycles on a planned pair phase). The dropped hints and redundant requests rise
 sharply, because the two streams leave the coordinate banks few idle cycles,
 and a tile with many links could be held by the union unit. The lane input
 multiplexer and the second grouping entry lie on the lanes' and the group
@@ -594,6 +594,224 @@ change alters the order of runs, so the testbench's run-index tiles, which fill
 a model of the index in run order, must be checked against it. Tiles that reach
 more than 16 cells from their first point in y or z, or 32 in x, still sort
 in 1,772 cycles and take about 540 cycles more.
+
+Model calibration
+"""""""""""""""""
+
+The model's configuration ``asbuilt`` (``+buffers=2 +requesthints +sortbuilt
++pairsbuilt``) runs phases 5 and 6 cycle by cycle as they are built. The run
+scan's inserts fill the hash index in the order in which each register file
+takes them. The lookup issues its probes, retries and confirms as
+``pcc_lookup`` does, and the pair stream with its lane slots, lanes, group
+queue and hint writes follows ``pcc_pair_stream``. Union requests go to the
+union unit's cycle-exact reference, whose parent banks the model holds. The
+tests and the causes of the pair cycles are counted as the probes count them.
+
+``make model-calibration`` (``model/run_calibration.sh``) runs the
+``workload`` test of both testbenches with the probes at seeds 1 to 8. A probe
+bound into the slice writes each tile's points, shift and threshold as the
+slice holds them at the pair start (``+tiles=``). The model runs on those tiles
+(``+tilefile=``), and the script prints each tile's phases 5 and 6 from both,
+the error, and whether every cause of the breakdown is equal. It fails when a
+tile differs by more than 2%, a testbench fails or a label check fails. Given
+the transaction model's options (``model/run_calibration.sh +buffers=2
++requesthints +sortbuilt``) it fails, as the last column shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - seed
+     - tiles
+     - phases 5 and 6, RTL and as-built model
+     - largest error, as-built model
+     - error, transaction model
+   * - slice
+     - 1
+     - 3
+     - 3,993 to 4,139
+     - 0.00%
+     - -5.00% to -3.13%
+   * - slice
+     - 2
+     - 3
+     - 3,967 to 4,270
+     - 0.00%
+     - -6.30% to -4.60%
+   * - slice
+     - 3
+     - 3
+     - 4,048 to 4,348
+     - 0.00%
+     - -5.98% to -2.96%
+   * - slice
+     - 4
+     - 3
+     - 3,906 to 4,264
+     - 0.00%
+     - -6.32% to -2.70%
+   * - slice
+     - 5
+     - 3
+     - 4,062 to 4,200
+     - 0.00%
+     - -5.93% to -3.54%
+   * - slice
+     - 6
+     - 3
+     - 4,191 to 4,293
+     - 0.00%
+     - -6.92% to -3.77%
+   * - slice
+     - 7
+     - 3
+     - 4,053 to 4,093
+     - 0.00%
+     - -5.43% to -3.13%
+   * - slice
+     - 8
+     - 3
+     - 4,093 to 4,153
+     - 0.00%
+     - -6.65% to -2.64%
+   * - top
+     - 1
+     - 16
+     - 3,842 to 4,597
+     - 0.00%
+     - -7.91% to +1.07%
+   * - top
+     - 2
+     - 16
+     - 3,839 to 4,333
+     - 0.00%
+     - -6.87% to -1.30%
+   * - top
+     - 3
+     - 16
+     - 4,051 to 4,353
+     - 0.00%
+     - -6.27% to -1.99%
+   * - top
+     - 4
+     - 16
+     - 3,914 to 4,314
+     - 0.00%
+     - -6.94% to -1.65%
+   * - top
+     - 5
+     - 16
+     - 3,911 to 4,412
+     - 0.00%
+     - -8.50% to -1.13%
+   * - top
+     - 6
+     - 16
+     - 3,981 to 4,400
+     - 0.00%
+     - -8.16% to -2.40%
+   * - top
+     - 7
+     - 16
+     - 3,870 to 4,364
+     - 0.00%
+     - -6.25% to -2.23%
+   * - top
+     - 8
+     - 16
+     - 3,925 to 4,456
+     - 0.00%
+     - -6.71% to -1.22%
+
+All 152 tiles agree exactly, and so does every cause of the probes'
+breakdown: lane tests, streamed points, union back-pressure, further requests,
+lookup stalls, slot not loaded, restart, other and last point. The distinct
+pairs tested equal the candidate pairs in every tile, and the model's labels
+equal the testbench's expected labels. The model's stable sort of the keys
+already gave the RTL's order of points and runs.
+
+The items below closed the gap. Each figure is the mean over the 152 tiles,
+in cycles of phases 5 and 6 a tile, as the probes count them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item as built
+     - cause in the breakdown
+     - RTL and as-built model
+     - transaction model
+   * - union unit's cycle-exact reference (in-flight table, three find
+       contexts, forwarding, bank schedule) in place of the model's own union
+       approximation
+     - union back-pressure
+     - 185.7
+     - 104.9
+   * - issue credit of 12 for the points in the point pipeline and lanes
+       together with the queued groups, and one request a cycle from the
+       head group
+     - further requests
+     - 96.9
+     - 15.0
+   * - lane-root hints staged for a cycle and written in an idle cycle of
+       their coordinate bank, which hold back the key loads of their lanes,
+       and hints of streamed points read and rewritten through the queue of
+       four
+     - slot not loaded
+     - 47.9
+     - 1.3
+   * - hand-over of the prepared run to the streamed run, batch-end markers,
+       and the end of the phase once every hint is written
+     - restart, other, last point
+     - 48.0
+     - 6.2
+   * - lookup with the hash of all key bits, the index as the run scan fills
+       it, probe queues, retries, the confirm queue and the candidate queue
+       of 8
+     - lookup stalls
+     - 16.5
+     - 86.3
+   * - candidates streamed in the lookup's order, and a run that is both a
+       forward neighbor and a home run of the batch streamed from its start,
+       which tests its pairs with points before the batch a second time
+     - lane tests
+     - 15,860.3
+     - 15,834.4
+   * - phases 5 and 6
+     -
+     - 4,134.5
+     - 3,950.4
+
+The streamed points are equal in both models, so the structural loss of the
+batch scheme was already modelled correctly. The transaction model understated
+the union unit and the queues by about 250 cycles a tile and overstated the
+lookup by about 70.
+
+The runs take the times below on this machine, with six runs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tiles
+     - time
+   * - build of the slice testbench with the probes
+     -
+     - about 8 minutes
+   * - build of the top testbench with the probes
+     -
+     - about 7 minutes
+   * - slice testbench, ``workload`` with the probes
+     - 3
+     - 1.1 to 2.0 s
+   * - top testbench, ``workload`` with the probes
+     - 16
+     - 6.2 to 9.9 s
+   * - model on one run's tiles, as built
+     - 16
+     - 0.4 s
+   * - ``make model-calibration`` with both testbenches built
+     - 152
+     - 26 s
 
 Memories
 --------
