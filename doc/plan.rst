@@ -620,6 +620,224 @@ the union's result path. A tile with a run of more than 16 points takes
 several passes and reads its candidates again, so such tiles (the wall, runs of
 12) run at about 0.78.
 
+Model calibration
+"""""""""""""""""
+
+The model's configuration ``asbuilt`` (``+buffers=2 +requesthints +sortbuilt
++pairsbuilt``) runs phases 5 and 6 cycle by cycle as they are built. The run
+scan's inserts fill the hash index in the order in which each register file
+takes them. The lookup issues its probes, retries and confirms as
+``pcc_lookup`` does, and the pair stream with its lane slots, lanes, group
+queue and hint writes follows ``pcc_pair_stream``. Union requests go to the
+union unit's cycle-exact reference, whose parent banks the model holds. The
+tests and the causes of the pair cycles are counted as the probes count them.
+
+``make model-calibration`` (``model/run_calibration.sh``) runs the
+``workload`` test of both testbenches with the probes at seeds 1 to 8. A probe
+bound into the slice writes each tile's points, shift and threshold as the
+slice holds them at the pair start (``+tiles=``). The model runs on those tiles
+(``+tilefile=``), and the script prints each tile's phases 5 and 6 from both,
+the error, and whether every cause of the breakdown is equal. It fails when a
+tile differs by more than 2%, a testbench fails or a label check fails. Given
+the transaction model's options (``model/run_calibration.sh +buffers=2
++requesthints +sortbuilt``) it fails, as the last column shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - seed
+     - tiles
+     - phases 5 and 6, RTL and as-built model
+     - largest error, as-built model
+     - error, transaction model
+   * - slice
+     - 1
+     - 3
+     - 3,993 to 4,139
+     - 0.00%
+     - -5.00% to -3.13%
+   * - slice
+     - 2
+     - 3
+     - 3,967 to 4,270
+     - 0.00%
+     - -6.30% to -4.60%
+   * - slice
+     - 3
+     - 3
+     - 4,048 to 4,348
+     - 0.00%
+     - -5.98% to -2.96%
+   * - slice
+     - 4
+     - 3
+     - 3,906 to 4,264
+     - 0.00%
+     - -6.32% to -2.70%
+   * - slice
+     - 5
+     - 3
+     - 4,062 to 4,200
+     - 0.00%
+     - -5.93% to -3.54%
+   * - slice
+     - 6
+     - 3
+     - 4,191 to 4,293
+     - 0.00%
+     - -6.92% to -3.77%
+   * - slice
+     - 7
+     - 3
+     - 4,053 to 4,093
+     - 0.00%
+     - -5.43% to -3.13%
+   * - slice
+     - 8
+     - 3
+     - 4,093 to 4,153
+     - 0.00%
+     - -6.65% to -2.64%
+   * - top
+     - 1
+     - 16
+     - 3,842 to 4,597
+     - 0.00%
+     - -7.91% to +1.07%
+   * - top
+     - 2
+     - 16
+     - 3,839 to 4,333
+     - 0.00%
+     - -6.87% to -1.30%
+   * - top
+     - 3
+     - 16
+     - 4,051 to 4,353
+     - 0.00%
+     - -6.27% to -1.99%
+   * - top
+     - 4
+     - 16
+     - 3,914 to 4,314
+     - 0.00%
+     - -6.94% to -1.65%
+   * - top
+     - 5
+     - 16
+     - 3,911 to 4,412
+     - 0.00%
+     - -8.50% to -1.13%
+   * - top
+     - 6
+     - 16
+     - 3,981 to 4,400
+     - 0.00%
+     - -8.16% to -2.40%
+   * - top
+     - 7
+     - 16
+     - 3,870 to 4,364
+     - 0.00%
+     - -6.25% to -2.23%
+   * - top
+     - 8
+     - 16
+     - 3,925 to 4,456
+     - 0.00%
+     - -6.71% to -1.22%
+
+All 152 tiles agree exactly, and so does every cause of the probes'
+breakdown: lane tests, streamed points, union back-pressure, further requests,
+lookup stalls, slot not loaded, restart, other and last point. The distinct
+pairs tested equal the candidate pairs in every tile, and the model's labels
+equal the testbench's expected labels. The model's stable sort of the keys
+already gave the RTL's order of points and runs.
+
+The items below closed the gap. Each figure is the mean over the 152 tiles,
+in cycles of phases 5 and 6 a tile, as the probes count them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item as built
+     - cause in the breakdown
+     - RTL and as-built model
+     - transaction model
+   * - union unit's cycle-exact reference (in-flight table, three find
+       contexts, forwarding, bank schedule) in place of the model's own union
+       approximation
+     - union back-pressure
+     - 185.7
+     - 104.9
+   * - issue credit of 12 for the points in the point pipeline and lanes
+       together with the queued groups, and one request a cycle from the
+       head group
+     - further requests
+     - 96.9
+     - 15.0
+   * - lane-root hints staged for a cycle and written in an idle cycle of
+       their coordinate bank, which hold back the key loads of their lanes,
+       and hints of streamed points read and rewritten through the queue of
+       four
+     - slot not loaded
+     - 47.9
+     - 1.3
+   * - hand-over of the prepared run to the streamed run, batch-end markers,
+       and the end of the phase once every hint is written
+     - restart, other, last point
+     - 48.0
+     - 6.2
+   * - lookup with the hash of all key bits, the index as the run scan fills
+       it, probe queues, retries, the confirm queue and the candidate queue
+       of 8
+     - lookup stalls
+     - 16.5
+     - 86.3
+   * - candidates streamed in the lookup's order, and a run that is both a
+       forward neighbor and a home run of the batch streamed from its start,
+       which tests its pairs with points before the batch a second time
+     - lane tests
+     - 15,860.3
+     - 15,834.4
+   * - phases 5 and 6
+     -
+     - 4,134.5
+     - 3,950.4
+
+The streamed points are equal in both models, so the structural loss of the
+batch scheme was already modelled correctly. The transaction model understated
+the union unit and the queues by about 250 cycles a tile and overstated the
+lookup by about 70.
+
+The runs take the times below on this machine, with six runs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tiles
+     - time
+   * - build of the slice testbench with the probes
+     -
+     - about 8 minutes
+   * - build of the top testbench with the probes
+     -
+     - about 7 minutes
+   * - slice testbench, ``workload`` with the probes
+     - 3
+     - 1.1 to 2.0 s
+   * - top testbench, ``workload`` with the probes
+     - 16
+     - 6.2 to 9.9 s
+   * - model on one run's tiles, as built
+     - 16
+     - 0.4 s
+   * - ``make model-calibration`` with both testbenches built
+     - 152
+     - 26 s
+
 Memories
 --------
 
