@@ -19,6 +19,10 @@ module pcc_perf_tiles;
     .wb_valid     (union_port.wb_valid),
     .wb_child     (union_port.wb_child),
     .wb_parent    (union_port.wb_parent),
+    .result_valid (union_port.result_valid),
+    .result_a     (union_port.result_a),
+    .result_b     (union_port.result_b),
+    .result_root  (union_port.result_root),
     .idle         (union_port.idle),
     .parent_ce    (union_port.parent_ce),
     .parent_we    (union_port.parent_we),
@@ -588,6 +592,12 @@ module pcc_perf_tiles;
     end
     if ($test$plusargs("slidingpasses")) begin
       model.row_whole_passes = 1'b0;
+    end
+    if ($test$plusargs("noacceptsnoop")) begin
+      model.row_accept_snoop = 1'b0;
+    end
+    if ($test$plusargs("requestsnoop")) begin
+      model.row_request_snoop = 1'b1;
     end
     if ($test$plusargs("noqueuesnoop")) begin
       model.row_queue_snoop = 1'b0;

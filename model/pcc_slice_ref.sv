@@ -8,6 +8,10 @@ interface pcc_union_port (input logic clk);
   logic             wb_valid;
   logic [8:0]       wb_child;
   logic [8:0]       wb_parent;
+  logic             result_valid;
+  logic [8:0]       result_a;
+  logic [8:0]       result_b;
+  logic [8:0]       result_root;
   logic             idle;
   logic [1:0]       parent_ce;
   logic [1:0]       parent_we;
@@ -594,6 +598,8 @@ package pcc_slice_ref;
     int row_lane_root [];
     request_t row_pending [$];
     bit row_queue_snoop;
+    bit row_request_snoop;
+    bit row_accept_snoop;
     bit row_whole_passes;
     bit row_morton;
     int engine_windows;
@@ -676,12 +682,14 @@ package pcc_slice_ref;
       engine_count = 2;
       row_resolve = 1'b1;
       row_queue_snoop = 1'b1;
+      row_request_snoop = 1'b0;
+      row_accept_snoop = 1'b1;
       row_whole_passes = 1'b1;
       row_morton = 1'b1;
       engine_windows = 3;
       engine_lanes = 4;
       home_depth = 16;
-      request_depth = 8;
+      request_depth = 12;
       lookup_lead = 24;
       coord_queue_depth = 4;
       count = 0;
@@ -3925,6 +3933,11 @@ package pcc_slice_ref;
       if (!commit) begin
         return n;
       end
+      if (row_request_snoop) begin
+        for (int r = 0; r < n; r++) begin
+          row_resolved(list[r].b, list[r].b, root);
+        end
+      end
       for (int l = 0; l < row_windows_q[w].size; l++) begin
         if (close[l]) begin
           for (int m = 0; m < row_windows_q[w].size; m++) begin
@@ -3984,7 +3997,7 @@ package pcc_slice_ref;
       end
     endfunction
 
-    function automatic void row_pair_phase();
+    task automatic row_pair_phase();
       row_stage_t pipe [MAX_ENGINES][16];
       row_stage_t empty;
       request_t list [MAX_LANES];
@@ -4050,6 +4063,15 @@ package pcc_slice_ref;
       row_dropped = 0;
       row_pending.delete();
       union_reset();
+      parent_read_valid = '{1'b0, 1'b0};
+      for (int c = 0; c < 4; c++) begin
+        @(negedge union_port.clk);
+        union_port.rst_n = c >= 2;
+        union_port.req_valid = 1'b0;
+        union_port.req_a = '0;
+        union_port.req_b = '0;
+        union_port.parent_rdata = '0;
+      end
       row_lane_root = new[row_entries.size()];
       row_home_root = new[row_homes.size()];
       probe_next = 0;
@@ -4065,21 +4087,52 @@ package pcc_slice_ref;
         key_busy = '{1'b0, 1'b0};
         file_busy = '{1'b0, 1'b0};
 
-        union_step(t);
+        // the union unit's reference: its links and results snoop the roots held here,
+        // then the queue's head is offered
+        @(negedge union_port.clk);
+        for (int b = 0; b < 2; b++) begin
+          union_port.parent_rdata[b] = parent_read_valid[b] ? {13'd0, 10'(size[parent_read[b]]), 9'(parent[parent_read[b]])} : '0;
+        end
+        if (union_port.wb_valid) begin
+          row_retire(int'(union_port.wb_child), int'(union_port.wb_parent));
+          links++;
+        end
+        if (union_port.result_valid && row_resolve) begin
+          row_resolved(int'(union_port.result_a), int'(union_port.result_b), int'(union_port.result_root));
+        end
 
-        // request queue into the union unit, one a cycle; a request whose two nodes the
-        // union unit's results have made equal leaves the queue without being sent
+        // a request whose two nodes the results have made equal leaves the queue unsent
         while (row_pending.size() > 0 && row_pending[0].a == row_pending[0].b) begin
           void'(row_pending.pop_front());
           row_dropped++;
         end
+        union_port.req_valid = 1'b0;
         if (row_pending.size() > 0) begin
-          if (union_ready()) begin
-            union_accept(row_pending.pop_front(), t);
+          union_port.req_valid = 1'b1;
+          union_port.req_a = 9'(row_pending[0].a);
+          union_port.req_b = 9'(row_pending[0].b);
+          if (union_port.req_ready) begin
+            request_t taken;
+            taken = row_pending.pop_front();
+            if (row_accept_snoop) begin
+              row_resolved(taken.b, taken.b, taken.a);
+            end
             requests++;
             last_request = t;
           end else begin
             stall_backpressure++;
+          end
+        end
+
+        // parent banks
+        for (int b = 0; b < 2; b++) begin
+          int node;
+          node = 2 * int'(union_port.parent_addr[b]) + b;
+          parent_read_valid[b] = union_port.parent_ce[b] && !union_port.parent_we[b];
+          parent_read[b] = node;
+          if (union_port.parent_ce[b] && union_port.parent_we[b]) begin
+            parent[node] = int'(union_port.parent_wdata[b][8:0]);
+            size[node] = int'(union_port.parent_wdata[b][18:9]);
           end
         end
 
@@ -4286,13 +4339,36 @@ package pcc_slice_ref;
         $fatal(1, "row pair phase still running after %0d cycles", HORIZON);
       end
       cycles_pairs = t > last_request + 1 ? t : last_request + 1;
-      while (!union_idle() && t < HORIZON) begin
-        union_step(t);
+
+      // drain: the unit is idle a few cycles after its last request, which the
+      // last negedge may still have offered
+      while (t < HORIZON) begin
+        @(negedge union_port.clk);
+        union_port.req_valid = 1'b0;
+        for (int b = 0; b < 2; b++) begin
+          union_port.parent_rdata[b] = parent_read_valid[b] ? {13'd0, 10'(size[parent_read[b]]), 9'(parent[parent_read[b]])} : '0;
+        end
+        if (union_port.wb_valid) begin
+          links++;
+        end
+        if (t - cycles_pairs >= 4 && union_port.idle) begin
+          break;
+        end
+        for (int b = 0; b < 2; b++) begin
+          int node;
+          node = 2 * int'(union_port.parent_addr[b]) + b;
+          parent_read_valid[b] = union_port.parent_ce[b] && !union_port.parent_we[b];
+          parent_read[b] = node;
+          if (union_port.parent_ce[b] && union_port.parent_we[b]) begin
+            parent[node] = int'(union_port.parent_wdata[b][8:0]);
+            size[node] = int'(union_port.parent_wdata[b][18:9]);
+          end
+        end
         t++;
       end
       cycles_drain = t - cycles_pairs;
       lane_efficiency = cycles_pairs > 0 ? real'(tests) / (real'(lanes) * real'(cycles_pairs)) : 0.0;
-    endfunction
+    endtask
 
     function automatic bit row_window_loaded(input int w, input int t);
       for (int e = row_windows_q[w].first_entry; e < row_windows_q[w].first_entry + row_windows_q[w].size; e++) begin

@@ -11,6 +11,11 @@ module pcc_union_ref (
   output logic [8:0]           wb_child,
   output logic [8:0]           wb_parent,
 
+  output logic                 result_valid,
+  output logic [8:0]           result_a,
+  output logic [8:0]           result_b,
+  output logic [8:0]           result_root,
+
   output logic                 idle,
 
   output logic [1:0]           parent_ce,
@@ -36,8 +41,9 @@ module pcc_union_ref (
   } side_t;
 
   typedef struct {
-    logic  valid;
-    side_t side [2];
+    logic       valid;
+    logic [8:0] request [2];
+    side_t      side [2];
   } context_t;
 
   // roots are the request's roots until the link, then child and parent
@@ -52,6 +58,7 @@ module pcc_union_ref (
     logic [9:0] sum;
     logic       absorbed;
     int         absorbed_by;
+    logic [8:0] request [2];
   } entry_t;
 
   context_t find_addr;
@@ -99,6 +106,12 @@ module pcc_union_ref (
   assign wb_valid = retire && !top.empty;
   assign wb_child = wb_valid ? top.root[0] : 9'd0;
   assign wb_parent = wb_valid ? top.root[1] : 9'd0;
+
+  // each request that leaves the table, with the root of its set
+  assign result_valid = retire;
+  assign result_a = top.request[0];
+  assign result_b = top.request[1];
+  assign result_root = top.empty ? top.root[0] : top.root[1];
 
   // a root written this cycle takes the link's result
   function automatic context_t checked(input context_t c, output logic moved);
@@ -190,7 +203,7 @@ module pcc_union_ref (
     logic     busy;
     int       count;
 
-    idle_context = '{valid: 1'b0, side: '{default: '{default: '0}}};
+    idle_context = '{valid: 1'b0, request: '{default: '0}, side: '{default: '{default: '0}}};
 
     if (!rst_n) begin
       find_addr <= idle_context;
@@ -288,6 +301,7 @@ module pcc_union_ref (
       if (req_valid && req_ready) begin
         data = idle_context;
         data.valid = 1'b1;
+        data.request = '{req_a, req_b};
         data.side[0].node = req_a;
         data.side[1].node = req_b;
         candidates.push_back(data);
@@ -392,7 +406,8 @@ module pcc_union_ref (
       if (issue_go) begin
         next_flight[tail] = '{valid: 1'b1, recent: 1'b0, linked: 1'b0, empty: 1'b0, drop: 1'b0,
                               root: '{issue.side[0].node, issue.side[1].node},
-                              child_size: '0, sum: '0, absorbed: 1'b0, absorbed_by: 0};
+                              child_size: '0, sum: '0, absorbed: 1'b0, absorbed_by: 0,
+                              request: issue.request};
         tail <= (tail + 1) % ENTRIES;
       end
       flight <= next_flight;
