@@ -46,6 +46,8 @@ module pcc_top_ref;
   bit most_sent;
   bit no_reserve;
   bit verbose;
+  int trace_sensor;
+  int trace_cycles;
 
   // tiles by sensor, index sensor * MAX_TILES + k
   int    tile_points [SLICES * MAX_TILES];
@@ -323,6 +325,7 @@ module pcc_top_ref;
   int credit_errors;
   int available_low;
   int ingest_longest;
+  int parked_most;
 
   function automatic int column_of(input int s);
     return s % COLUMNS;
@@ -417,6 +420,7 @@ module pcc_top_ref;
     credit_errors = 0;
     available_low = CREDITS;
     ingest_longest = 0;
+    parked_most = 0;
   endfunction
 
   // release contract: tiles contiguous in a fixed rotation over the sensors
@@ -483,6 +487,9 @@ module pcc_top_ref;
     end
     if (fe_beat.last) begin
       last_beat_at[g] = now;
+    end
+    if (start_at[g] < 0 && fe_beat.index + 1 > parked_most) begin
+      parked_most = fe_beat.index + 1;
     end
     if (contract == RELEASE) begin
       if (fe_beat.last) begin
@@ -781,6 +788,14 @@ module pcc_top_ref;
     end
     collect();
 
+    if (trace_sensor >= 0 && now < trace_cycles) begin
+      $display("TRACE %0d accept %0d dest %0d tready %0d head %0d spare %0d credits %0d room %0d bit %0d fifo %0d ready_copy %0d skid %0d phase %0d",
+               now, accept, fe_beat.sensor, tready, head.valid && head.sensor == trace_sensor,
+               spare.valid && spare.sensor == trace_sensor, credit_count[trace_sensor], available[trace_sensor],
+               dest_ready[trace_sensor], fifo[trace_sensor].size(), ready_copy[trace_sensor], skid[trace_sensor].size(),
+               phase[trace_sensor]);
+    end
+
     if (accept) begin
       after_accept(contract);
     end
@@ -889,9 +904,9 @@ module pcc_top_ref;
         line = {line, $sformatf(" %0d", start_at[g] - handoff_at[g - 1] - 1)};
       end
     end
-    $display("SUMMARY %-11s seed %0d tiles %0d worst %0d (slice %0d tile %0d) second %0d later %0d mean %0d own %0d excess %0d longest_wait %0d second_waits%s ingest_longest %0d stalls %0d cycles %0d",
+    $display("SUMMARY %-11s seed %0d tiles %0d worst %0d (slice %0d tile %0d) second %0d later %0d mean %0d own %0d excess %0d longest_wait %0d second_waits%s ingest_longest %0d parked %0d stalls %0d cycles %0d",
              name, seed_start, tiles, worst, worst_slice, worst_tile + 1, worst_second, worst_steady,
-             intervals > 0 ? total / intervals : 0, intervals > 0 ? own_total / intervals : 0, worst_excess, worst_wait, line, ingest_longest, stall_cycles, now);
+             intervals > 0 ? total / intervals : 0, intervals > 0 ? own_total / intervals : 0, worst_excess, worst_wait, line, ingest_longest, parked_most, stall_cycles, now);
   endfunction
 
   initial begin
@@ -925,6 +940,12 @@ module pcc_top_ref;
     most_sent = $test$plusargs("mostsent");
     no_reserve = $test$plusargs("noreserve");
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("trace=%d", trace_sensor)) begin
+      trace_sensor = -1;
+    end
+    if (!$value$plusargs("tracecycles=%d", trace_cycles)) begin
+      trace_cycles = 400;
+    end
 
     // a seed of zero would stop the generator
     seed = 32'h9e37_79b9 * (seed_start + 1);
