@@ -326,6 +326,7 @@ module pcc_top_ref;
   int available_low;
   int ingest_longest;
   int parked_most;
+  int count_errors;
 
   function automatic int column_of(input int s);
     return s % COLUMNS;
@@ -421,6 +422,7 @@ module pcc_top_ref;
     available_low = CREDITS;
     ingest_longest = 0;
     parked_most = 0;
+    count_errors = 0;
   endfunction
 
   // release contract: tiles contiguous in a fixed rotation over the sensors
@@ -686,6 +688,13 @@ module pcc_top_ref;
     end
     tready = !spare_next;
 
+    // the count needs no state of its own: the FIFO credits less the beats in the input stage
+    for (int s = 0; s < SLICES; s++) begin
+      if (available[s] != credit_count[s] - int'(head.valid && head.sensor == s) - int'(spare.valid && spare.sensor == s)) begin
+        count_errors++;
+      end
+    end
+
     // input FIFOs
     for (int s = 0; s < SLICES; s++) begin
       credit_return[s] = pop[s];
@@ -826,6 +835,7 @@ module pcc_top_ref;
     int worst_wait;
     int total;
     int own_total;
+    int own_most;
     int worst_slice;
     int worst_tile;
     int intervals;
@@ -839,6 +849,8 @@ module pcc_top_ref;
                                        order_errors));
     check(overflow_errors == 0, $sformatf("%s: no FIFO or skid buffer overflows (%0d)", name, overflow_errors));
     check(credit_errors == 0, $sformatf("%s: credits stay within 0 to %0d (%0d errors)", name, CREDITS, credit_errors));
+    check(count_errors == 0, $sformatf("%s: credits less beats in flight equal the FIFO credits less the input stage's beats (%0d cycles differ)",
+                                       name, count_errors));
     if (contract == INTERLEAVED) begin
       check(licensed_stalls == 0 && stall_cycles == 0,
             $sformatf("%s: no beat presented against a high bit waits (%0d stalled cycles, %0d of them licensed)", name,
@@ -856,6 +868,7 @@ module pcc_top_ref;
     worst_tile = 0;
     total = 0;
     own_total = 0;
+    own_most = 0;
     intervals = 0;
     for (int s = 0; s < SLICES; s++) begin
       line = $sformatf("%-11s seed %0d slice %0d", name, seed_start, s);
@@ -873,6 +886,9 @@ module pcc_top_ref;
         if (tile_points[g] == POINTS && tile_points[g - 1] == POINTS) begin
           total += interval;
           own_total += tile_own[g];
+          if (tile_own[g] > own_most) begin
+            own_most = tile_own[g];
+          end
           intervals++;
           if (interval > worst) begin
             worst = interval;
@@ -904,9 +920,9 @@ module pcc_top_ref;
         line = {line, $sformatf(" %0d", start_at[g] - handoff_at[g - 1] - 1)};
       end
     end
-    $display("SUMMARY %-11s seed %0d tiles %0d worst %0d (slice %0d tile %0d) second %0d later %0d mean %0d own %0d excess %0d longest_wait %0d second_waits%s ingest_longest %0d parked %0d stalls %0d cycles %0d",
+    $display("SUMMARY %-11s seed %0d tiles %0d worst %0d (slice %0d tile %0d) second %0d later %0d mean %0d own %0d own_most %0d excess %0d longest_wait %0d second_waits%s ingest_longest %0d parked %0d stalls %0d cycles %0d",
              name, seed_start, tiles, worst, worst_slice, worst_tile + 1, worst_second, worst_steady,
-             intervals > 0 ? total / intervals : 0, intervals > 0 ? own_total / intervals : 0, worst_excess, worst_wait, line, ingest_longest, parked_most, stall_cycles, now);
+             intervals > 0 ? total / intervals : 0, intervals > 0 ? own_total / intervals : 0, own_most, worst_excess, worst_wait, line, ingest_longest, parked_most, stall_cycles, now);
   endfunction
 
   initial begin
