@@ -35,6 +35,33 @@ module pcc_top_ref;
 
   slice_model model;
 
+  logic clk = 1'b0;
+  always #5 clk = !clk;
+
+  pcc_union_port union_port (.clk(clk));
+
+  pcc_union_ref u_union (
+    .clk          (clk),
+    .rst_n        (union_port.rst_n),
+    .req_valid    (union_port.req_valid),
+    .req_ready    (union_port.req_ready),
+    .req_a        (union_port.req_a),
+    .req_b        (union_port.req_b),
+    .wb_valid     (union_port.wb_valid),
+    .wb_child     (union_port.wb_child),
+    .wb_parent    (union_port.wb_parent),
+    .result_valid (union_port.result_valid),
+    .result_a     (union_port.result_a),
+    .result_b     (union_port.result_b),
+    .result_root  (union_port.result_root),
+    .idle         (union_port.idle),
+    .parent_ce    (union_port.parent_ce),
+    .parent_we    (union_port.parent_we),
+    .parent_addr  (union_port.parent_addr),
+    .parent_wdata (union_port.parent_wdata),
+    .parent_rdata (union_port.parent_rdata)
+  );
+
   int unsigned seed;
   int unsigned seed_start;
   int tiles;
@@ -119,6 +146,12 @@ module pcc_top_ref;
     if ($value$plusargs("ahead=%d", value)) model.lookup_ahead = value;
     if ($value$plusargs("groups=%d", value)) model.group_queue = value;
     if ($value$plusargs("queue=%d", value)) model.read_queue = value;
+    if ($test$plusargs("broadcast")) begin
+      model.row_scheme = 1'b1;
+      model.hint_lanes = 1'b0;
+      model.hint_requesters = 1'b0;
+      model.hint_at_request = 1'b0;
+    end
   endfunction
 
   // candidate pairs of a tile at shift 4, by cell
@@ -171,7 +204,7 @@ module pcc_top_ref;
   endfunction
 
   // top bench workload tile
-  function automatic void make_workload_tile(input int g);
+  task automatic make_workload_tile(input int g);
     int dims [4][3] = '{'{9, 4, 4}, '{6, 6, 4}, '{12, 4, 3}, '{6, 5, 5}};
     logic signed [15:0] x [POINTS];
     logic signed [15:0] y [POINTS];
@@ -223,10 +256,10 @@ module pcc_top_ref;
     tile_points[g] = POINTS;
     tile_candidates[g] = best;
     tile_shape[g] = $sformatf("%0dx%0dx%0d", dims[best_shape][0], dims[best_shape][1], dims[best_shape][2]);
-  endfunction
+  endtask
 
   // empty or one-beat tile
-  function automatic void make_small_tile(input int g);
+  task automatic make_small_tile(input int g);
     int points;
     points = below(5);
     model.count = points;
@@ -239,9 +272,9 @@ module pcc_top_ref;
     tile_points[g] = points;
     tile_candidates[g] = model.candidate_pairs;
     tile_shape[g] = points == 0 ? "empty" : $sformatf("%0d points", points);
-  endfunction
+  endtask
 
-  function automatic void make_tiles();
+  task automatic make_tiles();
     int g;
     for (int k = 0; k < tiles; k++) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -261,7 +294,7 @@ module pcc_top_ref;
         tile_own[g] = model.cycles_interval;
       end
     end
-  endfunction
+  endtask
 
   int now;
 
@@ -927,6 +960,9 @@ module pcc_top_ref;
 
   initial begin
     model = new();
+    model.union_port = union_port;
+    union_port.rst_n = 1'b0;
+    union_port.req_valid = 1'b0;
     configure_slice();
     if (!$value$plusargs("seed=%d", seed_start)) begin
       seed_start = 1;

@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/top_model}
 mkdir -p "$build"
 
 verilator --binary --timing -j 1 --top-module pcc_top_ref -Mdir "$build/obj" \
-  "$root/model/pcc_slice_ref.sv" "$root/model/pcc_top_ref.sv" -o top > "$build/build.log" 2>&1 \
+  "$root/model/pcc_slice_ref.sv" "$root/model/pcc_union_ref.sv" "$root/model/pcc_top_ref.sv" -o top > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
 # the slice as released, unless SLICE gives another configuration of the slice model
