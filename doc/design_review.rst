@@ -492,3 +492,121 @@ label unit's window shrinks from 1,984 to about 1,490 cycles against the 560
 to 650 cycles that the slice bench's tiles need (walks of 300 to 390, then
 256 cycles of read back). A front end that ignores the ready output sees
 today's behavior, and the tiles of each sensor keep their order.
+
+Fourth review
+-------------
+
+The fourth change of the pair phase (a broadcast of home points against
+windows of candidates in two engines, a home buffer, column probes, a request
+queue that the union unit's results keep fresh, and the sort's skipped third
+pass) was read against the requirements, the plan's subsection "Planned
+change" and the interface specification, without the RTL, the model or the
+testbenches, and worked through case by case with scripts of the reviewer's
+own. Seven cases fail (R1 to R7). The plan was changed for each. The tests
+named in the last column do not exist yet, because the change has no RTL. They
+are the tests that the RTL must pass, and the reference model covers only what
+the column says of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Columns are not defined at the 8-bit wrap of the cells. With 8-bit
+       columns, two close points in cells x = 0 and x = 1 (one pair segment,
+       no move) give a window whose range starts at column 0 - 1 = 255, so
+       no home is broadcast and both points keep labels of size 1. A 9 x 4 x 4
+       block at x = 0 loses 1,277 of its 15,265 pairs. With plain integer
+       columns, a forward neighbor at moved column 255 of a home at column 0
+       is never enabled (1,307 of 15,265 pairs lost on a block across 252 to
+       4).
+     - serious
+     - Columns are held as offsets from the segment's lowest home column
+       less one, modulo 256 (plan, "Planned change", segments).
+     - reference model: cells are formed modulo 256 and columns compared as
+       offsets, and the soak's wrap tiles pass; slice shapes and chains with
+       the two tiles of the case (planned)
+   * - R2
+     - The coordinate queues return points out of list order, so a home can
+       reach the buffer after a later window on the other engine is loaded.
+       A pair segment of cells 10 and 11 with six even-index neighbors and an
+       odd-index candidate D in cell 12: D's window on engine 0 is complete
+       at cycle 9, its home H0 returns at cycle 10, and the engine broadcasts
+       H0's slot while it still holds a point of the last segment. The pair
+       (H0, D) is missed, and a false pair can be joined.
+     - serious
+     - Each home entry has a valid bit, set when its point returns, and an
+       engine holds its broadcast at an entry that is not valid.
+     - reference model (engines wait for a home's return); pair stream unit
+       bench with the bank timing of the case forced (planned)
+   * - R3
+     - The plan emptied the home buffer at the end of a pass. If the loader
+       waits for the empty buffer, every pass drains both engines and the
+       bench blocks take 607 to 692 cycles more (about 5,100 a tile). If it
+       does not wait, the next segment's homes overwrite entries that the
+       last window of the segment still broadcasts, and labels go wrong.
+     - serious
+     - The buffer is a ring whose entries are freed by the last window that
+       broadcasts them, the loader waits while the ring is full, and a pass
+       never holds more homes than the ring.
+     - reference model (the same rule, all label checks pass); pair stream
+       unit bench with segments of 15, 16 and 17 points back to back
+       (planned)
+   * - R4
+     - An engine whose requests do not fit the queue holds its last stage,
+       but if its close lanes have already taken the home's root, the stage
+       is grouped again next cycle, finds every lane joined and sends no
+       request, so two points that are close can end with two labels.
+     - minor
+     - A held stage changes no root. Roots change only in the cycle in which
+       its requests enter the queue.
+     - reference model (a held stage is grouped again from unchanged roots);
+       pair stream unit bench with the queue held full (planned)
+   * - R5
+     - Windows were fixed at four candidates while engines have ``LANES`` / 2
+       lanes. At ``LANES`` = 10 the fifth lane of each engine is idle, a
+       bound of 0.70 to 0.72 tests a lane a cycle, and at 2 or 3 lanes a
+       window of four is not defined.
+     - minor
+     - A window holds as many candidates as its engine has lanes.
+     - reference model at ``LANES`` other than 8 (not run); slice bench at 2
+       and 10 lanes (planned)
+   * - R6
+     - The coordinate macro has no bit mask, so a hint write needs the whole
+       word. The register count left out the hint queue, and the model's
+       one-cycle hint write holds only if the queue keeps the coordinates.
+     - minor
+     - Each hint queue entry holds the candidate's coordinates with its index
+       and root (8 x 66 bits), and writes the word in one bank cycle. Added
+       to the cost.
+     - reference model (one bank cycle a hint); pair stream unit bench
+       (coordinate words unchanged but for the hint, planned)
+   * - R7
+     - The margin of 254 cycles came from the transaction model, which runs
+       up to 8.5% short of the RTL on phases 5 and 6, so the worst tile could
+       reach 4,695 cycles, and the top's rotation wait (503 cycles in the
+       release run) comes on top.
+     - minor
+     - The broadcast scheme now steps the union unit's cycle-exact reference,
+       and its figures are restated from it (worst tile 4,553 cycles over
+       seeds 1 to 8). The top model runs the broadcast slice under both
+       ingress contracts (plan, "Ingress credits"). The pair stream's own
+       stepping is a model of the plan, not of RTL, so its error against the
+       RTL is not known until the RTL is built.
+     - reference model (``model/run_figures.sh``, ``model/run_top.sh``);
+       slice and top workload runs on the RTL (planned)
+
+The following were worked through and hold. With columns counted as
+offsets, the list, enable and range rules test every candidate pair exactly
+once on generated blocks. The candidate reads recount to 2,872 to 3,492 a
+tile, near the plan's 2,800 to 3,300. The sort's 1,229 cycles add up, the move
+keeps digit 0, the ingest's counts and the neighbors, and the bound of 33 and
+25 cells is conservative. A stale hint, a stale snoop or a request dropped from
+the queue cannot make a label wrong, because every lane root, home root and
+hint stays a member of its point's set. No deadlock was found between the
+loader, the engines, the request queue and the union unit.

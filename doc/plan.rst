@@ -22,7 +22,7 @@ which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, the
 slice takes 6,159 cycles in the slice testbench's workload run and 7,017 in
 the top's, and the cycle budget gives the measured phases and a planned change
-that the reference model puts at 4,446 cycles or less.
+that the reference model puts at 4,553 cycles or less.
 
 The top's paths have ample margin at that rate:
 
@@ -386,7 +386,10 @@ cycles.
 at a time. A segment is a single home run, or two runs that follow each other
 in the sorted order and lie in one row at columns x and x + 1 (the Morton order
 places cells 2k and 2k + 1 of a row next to each other). A row is a line of
-cells with the same y and z, and a column is a cell's x.
+cells with the same y and z, and a column is a cell's x. Columns are held as
+offsets from the segment's lowest home column less one, modulo 256, so that
+neighbors across the 8-bit wrap of the cells (columns 255 and 0) stay
+neighbors.
 
 *Candidate list.* The segment's candidate list holds the points of every cell
 that its homes must be tested against. For each column c from the lowest home
@@ -407,7 +410,8 @@ by the home at the lower position.
 *Windows and engines.* The list is cut into windows of four candidates in list
 order. Two engines of four lanes work on the windows. Each engine holds three
 windows, one that it works on and two that load, and a window goes to the
-engine with more free windows when its first candidate is read. For its window,
+engine with more free windows when its first candidate is read. A window
+holds as many candidates as its engine has lanes. For its window,
 an engine broadcasts the segment's homes one a cycle to its four lanes, from the
 first home whose column is at least the window's lowest column less one to the
 last home that any candidate of the window is tested against. A home in that
@@ -417,14 +421,18 @@ with the broadcast home, and at ``LANES`` other than 8 the engines have
 ``LANES`` / 2 lanes each, the first engine one more for an odd ``LANES``.
 
 *Home buffer and passes.* The segment's homes are held in a home buffer of 16
-points (coordinates, index, position, column and root) that both engines read
-each cycle. A segment of more than 16 points is worked in passes of at most 16
-homes in position order, and each pass reads its candidate list again. The
-buffer is filled while the own row's points of the pass are read from the
-list. A window reaches only homes whose own-row cell comes earlier in the list,
-or homes of its own cell at a lower position, so every home that a window
-broadcasts is in the buffer before the window is complete. The buffer is
-emptied once both engines have finished the pass.
+points (coordinates, index, position, column offset and root) that both
+engines read each cycle. A segment of more than 16 points is worked in passes
+of at most 16 homes in position order, and each pass reads its candidate list
+again. An entry is written when the own row's point of the pass returns from
+the list, and a valid bit is set then. A window reaches only homes whose
+own-row cell comes earlier in the list, or homes of its own cell at a lower
+position, but the coordinate queues return points out of list order, so an
+engine holds its broadcast at a home whose entry is not yet valid. The buffer
+is a ring: an entry is freed when the last window that broadcasts it is
+finished, and the loader waits while the ring is full, so that passes and
+segments overlap. A pass never holds more homes than the ring, so the windows
+that free its entries need no later entry.
 
 *Loader.* The loader reads the list in order with two key-buffer reads a cycle
 (position p in bank p[0]) and queues the coordinate read of each index in a
@@ -445,21 +453,25 @@ root, its root equals the home's index, or its index equals the home's root.
 One request {home index, home root, lane root} is formed for each group that is
 not joined. Every close lane, and every lane whose root equals a close lane's,
 then takes the home's root. The requests of both engines enter one queue of
-eight, engine 0 first. An engine whose requests do not fit holds its last stage
-and its broadcast.
+12, engine 0 first. An engine whose requests do not fit holds its last stage
+and its broadcast, and changes no root until its requests enter the queue.
 
 *Union results.* The union unit keeps its request, issue and replay rules. It
 reports each link that it writes back (the old root and its new parent) and,
 for each request that it links or finds redundant, the request's two nodes and
 the root that results. A lane root, a home root or a node of a queued request
 that equals a reported node takes the reported root, and a queued request whose
-two nodes become equal leaves the queue without being sent. In the model the
-worst tile took 5,296 cycles without the union results and 4,616 without the
-snoop of the queue.
+two nodes become equal leaves the queue without being sent. When the union
+unit takes a request, every held root that equals the request's lane root
+takes its home root, since the two sets are joined from then on. With the
+union unit's reference and a queue of eight, the worst tile took 5,188 cycles
+without the replacement at the take.
 
 *Hints.* When an engine finishes a window, each candidate whose lane root
 differs from its hint writes the root as its new hint through the hint queue of
-eight, in idle cycles of its coordinate bank. A hint that finds the queue full
+eight, in idle cycles of its coordinate bank. The coordinate macro has no bit
+mask, so each entry holds the candidate's coordinates with its index and root
+and writes the whole word in one bank cycle. A hint that finds the queue full
 is dropped, which costs only a later redundant request. Homes write no hint.
 
 *Sort.* At the end of ingest the cells are moved down by the lowest offset of
@@ -476,10 +488,11 @@ the loader and the lookup then read buffer A. The sort takes 1,229 cycles
 instead of 1,421 (two passes and a clear of 64 words) or 1,772.
 
 The reference model (``model/run_figures.sh``, configuration ``broadcast``)
-gives the figures below over the tile seeds 1 to 8. All 355 label checks pass.
-Efficiency is the lane tests over 8 lanes and the pair phase's cycles, so it
-includes the union unit's back-pressure, the loader's waits and the start of
-each segment.
+gives the figures below over the tile seeds 1 to 8. It steps the union unit's
+cycle-exact reference, with the result output added, and the rest of the
+change as the rules above give it. All 355 label checks pass. Efficiency is the
+lane tests over 8 lanes and the pair phase's cycles, so it includes the union
+unit's back-pressure, the loader's waits and the start of each segment.
 
 .. list-table::
    :header-rows: 1
@@ -492,63 +505,66 @@ each segment.
      - interval
    * - wall
      - 15,232
-     - 2,390 to 2,412
-     - 0.789 to 0.797
-     - 587 to 631
-     - 4,154 to 4,174
+     - 2,399 to 2,432
+     - 0.783 to 0.794
+     - 522 to 536
+     - 4,164 to 4,197
    * - cube 5 x 5 x 5
      - 17,993
-     - 2,462 to 2,529
-     - 0.889 to 0.914
-     - 686 to 844
-     - 4,227 to 4,296
+     - 2,497 to 2,622
+     - 0.858 to 0.901
+     - 623 to 736
+     - 4,266 to 4,389
    * - planar patches
      - 13,722 to 14,927
-     - 2,560 to 2,683
-     - 0.662 to 0.695
-     - 698 to 759
-     - 4,321 to 4,446
+     - 2,620 to 2,724
+     - 0.642 to 0.685
+     - 578 to 615
+     - 4,388 to 4,491
    * - runs of 4, 6, 8 and 12
      - 16,000 to 16,164
-     - 2,175 to 2,614
-     - 0.773 to 0.924
-     - 573 to 832
-     - 3,937 to 4,367
+     - 2,218 to 2,644
+     - 0.764 to 0.906
+     - 524 to 670
+     - 3,983 to 4,401
    * - bench block 9 x 4 x 4
      - 15,288 to 16,561
-     - 2,484 to 2,679
-     - 0.746 to 0.790
-     - 766 to 900
-     - 4,245 to 4,444
+     - 2,594 to 2,696
+     - 0.724 to 0.773
+     - 620 to 739
+     - 4,359 to 4,465
    * - bench block 6 x 6 x 4
      - 15,766 to 17,221
-     - 2,549 to 2,671
-     - 0.743 to 0.806
-     - 769 to 922
-     - 4,314 to 4,441
+     - 2,558 to 2,781
+     - 0.715 to 0.774
+     - 631 to 737
+     - 4,328 to 4,553
    * - bench block 12 x 4 x 3
      - 14,458 to 15,509
-     - 2,402 to 2,537
-     - 0.741 to 0.781
-     - 815 to 885
-     - 4,171 to 4,300
+     - 2,445 to 2,634
+     - 0.712 to 0.754
+     - 646 to 708
+     - 4,217 to 4,400
    * - bench block 6 x 5 x 5
      - 15,294 to 16,644
-     - 2,416 to 2,655
-     - 0.749 to 0.795
-     - 752 to 904
-     - 4,181 to 4,419
+     - 2,458 to 2,712
+     - 0.750 to 0.778
+     - 634 to 722
+     - 4,227 to 4,479
 
-Every tile comes to 4,446 cycles or less, 254 under the 4,700 that leave room
-for the model's error and the top. The bench blocks run at 0.74 to 0.81 tests
-per lane per cycle with the union unit's back-pressure counted, and the sort's
-skipped pass gives the rest. The choice of the parameters came from the same
-model, as the worst tile over the seeds: one engine of eight lanes gave 4,622
-cycles, four engines of two lanes 4,487, a home buffer of 12 points 4,775 and
-of 32 points 4,366, two windows for each engine 4,545, and a request queue of
-12 entries 4,433. Runs in raster order inside blocks of 32 cells, which would
-need a sort key other than the Morton key and make a segment of a whole row,
-gave 4,449 cycles, no better.
+Every tile comes to 4,553 cycles or less, 147 under the 4,700 set for the
+slice. The bench blocks run at 0.71 to 0.78 tests per lane per cycle with the
+union unit's back-pressure counted (600 to 1,000 cycles of it a tile), so the
+specification's 0.75 is not reached on every block, and the interval is met
+with the help of the sort's skipped pass. The choice of the parameters came
+from the same model, as the worst tile over the seeds: one engine of eight
+lanes gave 4,738 cycles and four engines of two lanes 4,535. The other
+parameters (a home buffer of 12 or 32 points, two windows for each engine, a
+request queue of 8, the row order inside blocks of 32 cells, and the runs
+without the union results or without the replacement at the take) were
+compared on the transaction model's union unit before it was replaced, where
+a home buffer of 12 points cost about 330 cycles, 32 points gained about 80,
+two windows cost about 100, and the row order gained nothing.
 
 The cost of the change:
 
@@ -565,10 +581,11 @@ The cost of the change:
        of the bench blocks (each candidate is read once for each segment that
        needs it), and 650 to 810 hint writes
    * - registers
-     - about 3,700 added: the home buffer (16 x 85 bits), six windows of four
-       candidates (24 x 85 bits), the request queue (8 x 28 bits), the loader's
-       queues and the lookup's column state; about 1,450 removed with the two
-       lane slots of eight lanes and the group queue
+     - about 4,400 added: the home buffer (16 x 85 bits), six windows of four
+       candidates (24 x 85 bits), the request queue (12 x 28 bits), the hint
+       queue (8 x 66 bits), the loader's queues and the lookup's column state;
+       about 1,450 removed with the two lane slots of eight lanes and the group
+       queue
    * - cells
      - about 6,000 to 9,000 more than the 60,275 of the slice, mostly the
        registers above, two 16-way read ports of the home buffer and the
@@ -583,7 +600,7 @@ The cost of the change:
    * - parent banks and label unit
      - unchanged
    * - top
-     - see "Ingress" below
+     - see "Ingress credits" below
 
 The RTL changes:
 
@@ -610,8 +627,9 @@ The RTL changes:
      - reads of buffer A after a skipped pass, the hash of unmoved cells,
        memory ownership
 
-The risks are these. The margin of 254 cycles rests on the model, whose union
-unit and hint writes are its own and not yet the cycle-exact reference. The
+The risks are these. The margin of 147 cycles rests on a model of the planned
+pair stream, whose error against its RTL is not known until the RTL is built,
+although its union unit is the cycle-exact reference. The
 candidate reads rise from about 2,000 to about 3,300 a tile, and the engines
 then wait for their windows for 390 to 630 engine cycles a tile, so any further
 load on the coordinate banks comes off the margin. The home buffer's read port
@@ -619,6 +637,110 @@ and the lane enables lie on the path into the lanes, and the snoop compares on
 the union's result path. A tile with a run of more than 16 points takes
 several passes and reads its candidates again, so such tiles (the wall, runs of
 12) run at about 0.78.
+
+Ingress credits
+"""""""""""""""
+
+The top tells the front end, for each sensor, whether a beat for that sensor
+will be accepted, and the front end may interleave the beats of tiles for
+different sensors and present only those. The new output
+``s_axis_dest_ready[7:0]`` holds one bit for each sensor. Each sensor's beats
+stay in order, and a tile still ends with ``s_axis_tlast`` on its own
+``s_axis_tdest``. No slice port changes. The slice's ``in_ready`` cannot show
+whether a slice is free, because it stays high while the slice's input buffer
+has room, so the bits come from the distributor's credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit s in cycle t
+     - bit s in cycle t + 1 is high when, after the transfers of cycle t
+   * - low
+     - the credits of FIFO s less the beats for s in the input register and
+       its spare are at least 1
+   * - high
+     - the same count is at least 2, since a beat that the bit allows may
+       arrive in cycle t + 1 unseen
+
+Like ``s_axis_tready``, every bit is low during a core reset and until every
+slice has raised ``in_ready`` once after it. ``s_axis_tready`` keeps its rule,
+so a front end that ignores the bits sees the release contract. A busy slice
+takes at most 14 beats of its next tile (8 in the input FIFO and 6 in its input
+buffer), and then its bit falls and the front end serves other sensors. The
+cost is 8 flops, about 150 cells and one output.
+
+The top model (``model/pcc_top_ref.sv``, run by ``model/run_top.sh``) follows
+the distributor, the bus, the credit return, the input FIFOs and each slice's
+port register, input buffer and ingest, register by register, and takes each
+tile's phases after ingest from the slice model. The label walks take a fixed
+345 cycles, and the collector grants whole tiles in round robin at a beat every
+two cycles. Six tiles for each sensor are queued at the start, and each
+interval is taken between the last label beats of two tiles at ``m_axis``.
+With the slice of the planned change (``+broadcast``) the largest interval
+over the slices and the tiles after the first is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - largest own time
+     - release contract
+     - credits, front end in rotation
+     - credits, tile with the most beats sent first
+   * - 1
+     - 4,713
+     - 5,001
+     - 4,764
+     - 4,752
+   * - 2
+     - 4,649
+     - 4,786
+     - 5,192
+     - 4,775
+   * - 3
+     - 4,704
+     - 4,828
+     - 4,778
+     - 5,008
+   * - 4
+     - 4,623
+     - 4,837
+     - 5,344
+     - 4,757
+   * - 5
+     - 4,707
+     - 4,741
+     - 5,067
+     - 4,833
+   * - 6
+     - 4,716
+     - 4,720
+     - 5,161
+     - 4,912
+   * - 7
+     - 4,650
+     - 4,797
+     - 4,765
+     - 4,680
+   * - 8
+     - 4,625
+     - 4,723
+     - 5,141
+     - 4,715
+
+The credits remove the rotation wait, but with slices whose own times lie
+within a few hundred cycles of each other the gain is small, and a front end
+that goes on in rotation whenever a bit falls shares the bus among slices
+that come free together, stretches their ingest to about 1,010 cycles and
+does worse than the release contract. With the tile that has the most beats
+sent served first, the figure is 4,680 to 5,008 cycles, over 5,000 at one
+seed of eight. The remaining excess over a slice's own time is mostly the wait
+for the collector (up to about 380 cycles in the model), which grants one
+slice's tile at a time. The top's figure of 5,000 cycles is therefore not yet
+shown in the model, and the collector is the next cause to address. The
+model's tiles are drawn like the top testbench's, and their own times reach
+4,716 cycles against 4,553 on the slice model's blocks. That difference was
+not analysed.
 
 Model calibration
 """""""""""""""""
