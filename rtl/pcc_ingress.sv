@@ -4,6 +4,7 @@ module pcc_ingress (
 
   input  logic                  s_axis_tvalid,
   output logic                  s_axis_tready,
+  output logic [7:0]            s_axis_dest_ready,
   input  logic [255:0]          s_axis_tdata,
   input  logic [31:0]           s_axis_tkeep,
   input  logic [2:0]            s_axis_tdest,
@@ -133,6 +134,41 @@ module pcc_ingress (
         bus_dest[c] <= bus_dest[c - 1];
         bus_beat[c] <= bus_beat[c - 1];
       end
+    end
+  end
+
+  // destination of the beat in the input stage's spare register
+  logic [2:0] spare_dest;
+  logic       spare_valid;
+
+  assign spare_valid = !input_ready;
+
+  always_ff @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready && head_valid && !head_ready) begin
+      spare_dest <= s_axis_tdest;
+    end
+  end
+
+  // credit bits
+  // A high bit may be answered by a beat in the next cycle that its next value cannot see,
+  // so while a bit is high it holds one credit back for that beat.
+  logic [7:0][4:0] room;
+  logic [7:0]      dest_ready_next;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      room[s] = {1'b0, credit_count[s]} + {4'd0, return_stage[0][s]}
+                - {4'd0, head_valid && head_beat[200 + s]} - {4'd0, spare_valid && spare_dest == 3'(s)}
+                - {4'd0, s_axis_tvalid && s_axis_tready && s_axis_tdest == 3'(s)};
+      dest_ready_next[s] = !room[s][4] && room[s] >= (s_axis_dest_ready[s] ? 5'd2 : 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_dest_ready <= 8'd0;
+    end else begin
+      s_axis_dest_ready <= &ready_seen ? dest_ready_next : 8'd0;
     end
   end
 

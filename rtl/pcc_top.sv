@@ -6,6 +6,7 @@ module pcc_top (
 
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
+  output logic [7:0]   s_axis_dest_ready,
   input  logic [255:0] s_axis_tdata,
   input  logic [31:0]  s_axis_tkeep,
   input  logic [2:0]   s_axis_tdest,
@@ -57,19 +58,20 @@ module pcc_top (
   logic [7:0]        ready_copy;
 
   pcc_ingress u_ingress (
-    .clk           (clk),
-    .rst_n         (core_sync_rst_n),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tdest  (s_axis_tdest),
-    .s_axis_tlast  (s_axis_tlast),
-    .slice_ready   (ready_copy),
-    .credit_return (credit_return),
-    .bus_valid     (bus_valid),
-    .bus_dest      (bus_dest),
-    .bus_beat      (bus_beat)
+    .clk               (clk),
+    .rst_n             (core_sync_rst_n),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_dest_ready (s_axis_dest_ready),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tkeep      (s_axis_tkeep),
+    .s_axis_tdest      (s_axis_tdest),
+    .s_axis_tlast      (s_axis_tlast),
+    .slice_ready       (ready_copy),
+    .credit_return     (credit_return),
+    .bus_valid         (bus_valid),
+    .bus_dest          (bus_dest),
+    .bus_beat          (bus_beat)
   );
 
   // slice links
