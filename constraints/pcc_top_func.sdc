@@ -24,12 +24,13 @@ if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# ingress from the adjacent front end, s_axis_tready included
+# ingress from the adjacent front end, s_axis_tready and s_axis_dest_ready included
 set ingress_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tdest[*] s_axis_tlast}]
 set_input_delay {*}$core_clock -max 330 $ingress_inputs
 set_input_delay {*}$core_clock -min 0 $ingress_inputs
-set_output_delay {*}$core_clock -max 330 [get_ports s_axis_tready]
-set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+set ingress_outputs [get_ports {s_axis_tready s_axis_dest_ready[*]}]
+set_output_delay {*}$core_clock -max 330 $ingress_outputs
+set_output_delay {*}$core_clock -min 0 $ingress_outputs
 
 # egress to the tracker across the die, m_axis_tready included
 set egress_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast}]

@@ -39,7 +39,7 @@ for {set chain 0} {$chain < 43} {incr chain} {
 # Every port is given 40% of the shift period outside.
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports [concat {rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tdest[*] s_axis_tlast m_axis_tready} $core_scan_in]]
-set core_outputs [get_ports [concat {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast} $core_scan_out]]
+set core_outputs [get_ports [concat {s_axis_tready s_axis_dest_ready[*] m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast} $core_scan_out]]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs

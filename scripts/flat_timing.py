@@ -114,7 +114,7 @@ def main():
                          f"{reference['pin']}")
             figures.append((f"flat_port_reference_{item['mode']}_{item['corner']}_{clock}_ps", reference["mean"]))
 
-    lines += ["", "Egress and s_axis_tready timed from the clk port, without the mean arrival as reference"]
+    lines += ["", "Egress and the ingress ready outputs timed from the clk port, without the mean arrival as reference"]
     for item in [item for item in sessions if item["mode"] == "func"]:
         name = f"{item['mode']}_{item['corner']}"
         lines.append(f"{item['corner']:6} mean arrival {item['mean_arrival']:7.1f}")

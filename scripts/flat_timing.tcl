@@ -162,16 +162,16 @@ foreach block $blocks {
 close $arrivals
 close $figures
 
-# Egress and s_axis_tready once more, from the clk port with no outside latency. The
-# sign-off budgets count from the mean register arrival; this shows what that reference
-# is worth at the ports.
+# Egress and the ingress ready outputs once more, from the clk port with no outside
+# latency. The sign-off budgets count from the mean register arrival; this shows what that
+# reference is worth at the ports.
 if {$::env(FLAT_MODE) eq "func"} {
   set figures [open $out/figures.tsv a]
   puts $figures "mean_arrival\t[format %.4f [dict get $top_means $::env(FLAT_CLOCK)]]"
   close $figures
 
   set egress [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tdest[*] m_axis_tlast}]
-  set ready [get_ports s_axis_tready]
+  set ready [get_ports {s_axis_tready s_axis_dest_ready[*]}]
   set_output_delay -clock clk -max 415 $egress
   set_output_delay -clock clk -min 0 $egress
   set_output_delay -clock clk -max 330 $ready
