@@ -39,7 +39,7 @@ proc put_row {names x y pitch} {
   }
 }
 
-set ingress [group $block {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tdest* s_axis_tkeep* s_axis_tdata*}]
+set ingress [group $block {s_axis_tvalid s_axis_tready s_axis_dest_ready* s_axis_tlast s_axis_tdest* s_axis_tkeep* s_axis_tdata*}]
 set egress [group $block {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdest* m_axis_tkeep* m_axis_tdata*}]
 set pitch 0.096
 put_column $ingress $die_x0 [expr {$spine_middle - [llength $ingress] * $pitch / 2}] $pitch
