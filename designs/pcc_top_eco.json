@@ -81,7 +81,8 @@
    "+test=backpressure",
    "+test=interleave",
    "+test=random +seed=3",
-   "+test=resets"
+   "+test=resets",
+   "+test=credits"
   ]
  },
  "spec": "doc/plan.rst",

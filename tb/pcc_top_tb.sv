@@ -20,6 +20,7 @@ module pcc_top_tb;
 
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
+  logic [7:0]   s_axis_dest_ready;
   logic [255:0] s_axis_tdata = '0;
   logic [31:0]  s_axis_tkeep = '0;
   logic [2:0]   s_axis_tdest = '0;
@@ -43,6 +44,7 @@ module pcc_top_tb;
     .ring_rst_n(ring_rst_n),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
+    .s_axis_dest_ready(s_axis_dest_ready),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tdest(s_axis_tdest),
@@ -118,8 +120,9 @@ module pcc_top_tb;
   longint ring_reset_cycles = 0;
   longint ring_release_cycles = 1000000;
 
-  // ingress: one beat record is {tile id, last, keep, four points}
+  // ingress: one beat record is {queue order, tile id, last, keep, four points}
   typedef struct packed {
+    logic [31:0]  order;
     logic [31:0]  tile_id;
     logic         last;
     logic [3:0]   keep;
@@ -128,14 +131,35 @@ module pcc_top_tb;
 
   pcc_tile tile_by_id[int];
   int      next_tile_id = 0;
-  beat_t   beat_queue[$];
+  int      next_order = 0;
+  beat_t   sensor_beats[SLICES][$];
   beat_t   driven_beat;
+  int      driven_sensor = 0;
   bit      driving = 1'b0;
   bit      sender_hold = 1'b0;
   int      bubble_percent = 0;
   longint  accepted_beats = 0;
   longint  beat_wait = 0;
   longint  longest_wait[SLICES];
+
+  // front end
+  // By default a beat for sensor s is presented only in the cycle after bit s of
+  // s_axis_dest_ready was high, and the tile with the most beats sent goes first. With
+  // release_order set the bits are ignored and beats go in the order they were queued, as
+  // under the release contract.
+  bit         release_order = 1'b0;
+  int         unlicensed_sensor = -1;
+  int         tile_beats_sent[SLICES];
+  int         served = 0;
+  logic [7:0] bits_before = '0;
+
+  // credit bits as seen at the ports
+  bit         unlicensed_open[SLICES];
+  longint     unlicensed_cycle[SLICES];
+  longint     unlicensed_beats = 0;
+  longint     licensed_beats = 0;
+  bit         ready_risen = 1'b0;
+  longint     bits_rise_cycle = -1;
 
   // egress
   pcc_tile expect_by_sensor[SLICES][$];
@@ -172,6 +196,9 @@ module pcc_top_tb;
       shadow_threshold[s] = RESET_THRESHOLD;
       tiles_done_by_sensor[s] = 0;
       longest_wait[s] = 0;
+      tile_beats_sent[s] = 0;
+      unlicensed_open[s] = 1'b0;
+      unlicensed_cycle[s] = 0;
       commit_pending[s] = 1'b0;
       commit_unknown[s] = 1'b0;
       active_shift[s] = RESET_SHIFT;
@@ -199,7 +226,42 @@ module pcc_top_tb;
     return keep;
   endfunction
 
+  function automatic int queued_beats();
+    int count;
+    count = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      count += sensor_beats[s].size();
+    end
+    return count;
+  endfunction
+
+  // sensor of the next beat, or -1
+  function automatic int next_sensor();
+    int choice;
+    int s;
+    choice = -1;
+    if (release_order) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (sensor_beats[k].size() > 0 && (choice < 0 || sensor_beats[k][0].order < sensor_beats[choice][0].order)) begin
+          choice = k;
+        end
+      end
+      return choice;
+    end
+    if (unlicensed_sensor >= 0 && sensor_beats[unlicensed_sensor].size() > 0) begin
+      return unlicensed_sensor;
+    end
+    for (int i = 0; i < SLICES; i++) begin
+      s = (served + i) % SLICES;
+      if (bits_before[s] && sensor_beats[s].size() > 0 && (choice < 0 || tile_beats_sent[s] > tile_beats_sent[choice])) begin
+        choice = s;
+      end
+    end
+    return choice;
+  endfunction
+
   always @(negedge clk) begin
+    int sensor;
     if (!rst_n) begin
       driving = 1'b0;
       beat_wait = 0;
@@ -210,8 +272,14 @@ module pcc_top_tb;
       s_axis_tkeep <= $urandom;
       s_axis_tdest <= 3'($urandom);
       s_axis_tlast <= 1'($urandom);
-      if (!sender_hold && beat_queue.size() > 0 && !chance(bubble_percent)) begin
-        driven_beat = beat_queue.pop_front();
+      sensor = sender_hold ? -1 : next_sensor();
+      if (sensor >= 0 && !chance(bubble_percent)) begin
+        if (sensor == unlicensed_sensor) begin
+          unlicensed_sensor = -1;
+        end
+        driven_beat = sensor_beats[sensor].pop_front();
+        driven_sensor = sensor;
+        served = sensor;
         driving = 1'b1;
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= beat_data(driven_beat);
@@ -261,19 +329,60 @@ module pcc_top_tb;
       if (beat_wait > longest_wait[tile.sensor]) begin
         longest_wait[tile.sensor] = beat_wait;
       end
+      if (bits_before[tile.sensor] === 1'b1) begin
+        licensed_beats++;
+      end else begin
+        unlicensed_beats++;
+        unlicensed_open[tile.sensor] = 1'b1;
+        unlicensed_cycle[tile.sensor] = cycle;
+      end
+      tile_beats_sent[tile.sensor] = driven_beat.last ? 0 : tile_beats_sent[tile.sensor] + 1;
       beat_wait = 0;
       accepted_beats++;
       driving = 1'b0;
     end else if (rst_n && driving && s_axis_tvalid === 1'b1) begin
       beat_wait++;
+      // after a beat sent against a low bit the bits promise nothing until that bit is high again
+      if (checks_on && bits_before[driven_sensor] === 1'b1 && !(1'b1 inside {unlicensed_open})) begin
+        fail($sformatf("beat for sensor %0d presented after its bit was high and not accepted", driven_sensor));
+      end
     end
 
+    // credit bits of the cycle now ending
+    if (!rst_n) begin
+      ready_risen = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        unlicensed_open[s] = 1'b0;
+        tile_beats_sent[s] = 0;
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (s_axis_dest_ready[s] === 1'b1 && cycle > unlicensed_cycle[s]) begin
+          unlicensed_open[s] = 1'b0;
+        end
+      end
+    end
+    if (checks_on && rst_n && !ready_risen && (s_axis_tready === 1'b1 || s_axis_dest_ready !== 8'd0)) begin
+      ready_risen = 1'b1;
+      bits_rise_cycle = cycle;
+      if (s_axis_tready !== 1'b1 || s_axis_dest_ready !== 8'hFF) begin
+        fail($sformatf("after a core reset s_axis_tready is %b and s_axis_dest_ready %b, expected both up together", s_axis_tready,
+                       s_axis_dest_ready));
+      end
+    end
+    bits_before = s_axis_dest_ready;
+
     if (checks_on) begin
-      if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
-        fail($sformatf("unknown s_axis_tready %b or m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      if ($isunknown({s_axis_tready, s_axis_dest_ready, m_axis_tvalid})) begin
+        fail($sformatf("unknown s_axis_tready %b, s_axis_dest_ready %b or m_axis_tvalid %b", s_axis_tready, s_axis_dest_ready,
+                       m_axis_tvalid));
       end
       if ((core_reset_cycles >= 3 || (core_reset_cycles == 0 && core_release_cycles <= INIT_CYCLES)) && s_axis_tready !== 1'b0) begin
         fail($sformatf("s_axis_tready high %0d cycles into a core reset, %0d cycles after it", core_reset_cycles, core_release_cycles));
+      end
+      if ((core_reset_cycles >= 3 || (core_reset_cycles == 0 && core_release_cycles <= INIT_CYCLES)) && s_axis_dest_ready !== 8'd0) begin
+        fail($sformatf("s_axis_dest_ready %b %0d cycles into a core reset, %0d cycles after it", s_axis_dest_ready, core_reset_cycles,
+                       core_release_cycles));
       end
       if (core_reset_cycles >= 8 && m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid high during core reset");
@@ -544,7 +653,14 @@ module pcc_top_tb;
     end
   endtask
 
+  // The first beats of a tile can wait in the input FIFO and the slice's input buffer for a
+  // whole interval before the slice starts that tile and takes a commit. A commit is
+  // therefore written only while nothing is pending for its sensor, so that it applies to
+  // the next tile queued.
   task automatic write_commit(int sensor);
+    while (expect_by_sensor[sensor].size() > 0 || sensor_beats[sensor].size() > 0) begin
+      @(posedge clk);
+    end
     expect_write(sensor, REG_COMMIT, 32'h1, 1'b0, "COMMIT");
     commit_pending[sensor] = 1'b1;
     committed_shift[sensor] = shadow_shift[sensor];
@@ -578,11 +694,12 @@ module pcc_top_tb;
     beat_t beat;
     pcc_tile tile;
     tile = tile_by_id[id];
+    beat.order = 32'(next_order++);
     beat.tile_id = 32'(id);
     beat.last = index == tile.beats.size() - 1;
     beat.keep = tile.beats[index][195:192];
     beat.points = tile.beats[index][191:0];
-    beat_queue.push_back(beat);
+    sensor_beats[tile.sensor].push_back(beat);
   endfunction
 
   function automatic void send_tile(pcc_tile tile, bit sparse = 1'b0);
@@ -638,14 +755,14 @@ module pcc_top_tb;
     longint marker;
     progress = cycle;
     marker = tiles_done;
-    while (beat_queue.size() > 0 || driving || outstanding() > 0) begin
+    while (queued_beats() > 0 || driving || outstanding() > 0) begin
       @(posedge clk);
       if (tiles_done != marker || !rst_n) begin
         marker = tiles_done;
         progress = cycle;
       end
       if (cycle - progress > limit) begin
-        fail($sformatf("no tile finished for %0d cycles: %0d beats queued, %0d tiles outstanding", limit, beat_queue.size(),
+        fail($sformatf("no tile finished for %0d cycles: %0d beats queued, %0d tiles outstanding", limit, queued_beats(),
                        outstanding()));
         for (int s = 0; s < SLICES; s++) begin
           if (expect_by_sensor[s].size() > 0) begin
@@ -697,7 +814,10 @@ module pcc_top_tb;
 
   task automatic core_reset(real length_ns = 80.0);
     sender_hold = 1'b1;
-    beat_queue.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      sensor_beats[s].delete();
+    end
+    unlicensed_sensor = -1;
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
@@ -873,8 +993,10 @@ module pcc_top_tb;
         send_tile(tiles[s][t]);
       end
     end
-    while (tiles[SLICES - 1][0].first_beat_cycle < 0 && !finished) begin
-      @(posedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      while (tiles[s][0].first_beat_cycle < 0 && !finished) begin
+        @(posedge clk);
+      end
     end
     $display("FIGURE busy_start_ns %0d", longint'($realtime));
     while (!(2 inside {tiles_done_by_sensor}) && !finished) begin
@@ -1023,6 +1145,7 @@ module pcc_top_tb;
     wait_drained();
     wait_cycles(200);
     for (int round = 0; round < 2; round++) begin
+      release_order = round == 1;
       for (int s = 0; s < 5; s++) begin
         tile = random_tile($sformatf("busy%0d_s%0d", round, s), s, 200);
         send_tile(tile);
@@ -1031,7 +1154,7 @@ module pcc_top_tb;
       for (int s = 5; s < SLICES; s++) begin
         wake_tiles.push_back(random_tile($sformatf("wake%0d_s%0d", round, s), s, 120));
       end
-      while ((beat_queue.size() > 0 || driving) && !finished) begin
+      while ((queued_beats() > 0 || driving) && !finished) begin
         @(posedge clk);
       end
       for (int s = 0; s < SLICES; s++) begin
@@ -1062,6 +1185,7 @@ module pcc_top_tb;
       end
       wait_cycles(200);
     end
+    release_order = 1'b0;
   endtask
 
   task automatic test_chains();
@@ -1676,6 +1800,7 @@ module pcc_top_tb;
       send_tile(tile);
       wait_drained();
       expect_read(position, REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES after a reset in mid-traffic");
+      expect_first_access(tile);
     end
 
     // an access in the first ring cycle after the reset ends
@@ -1688,6 +1813,147 @@ module pcc_top_tb;
       fail($sformatf("STATUS 0x%08h right after a core reset", value));
     end
     wait_drained();
+  endtask
+
+  // a tile queued during the reset has its first beat accepted in the first cycle after the bits rise
+  function automatic void expect_first_access(pcc_tile tile);
+    if (tile.first_beat_cycle != bits_rise_cycle + 1) begin
+      fail($sformatf("%s: first beat accepted in cycle %0d, the bits rose in cycle %0d", tile.name, tile.first_beat_cycle,
+                     bits_rise_cycle));
+    end
+  endfunction
+
+  // A tile of at most four points leaves a free slice about 260 cycles after the tile
+  // before it, and the collector can grant seven tiles of 512 points, about 130 cycles each,
+  // ahead of its labels.
+  localparam int SMALL_LABEL_LIMIT = 1200;
+  localparam int STALL_LEAST = 64;
+
+  task automatic test_credits();
+    pcc_tile tile;
+    pcc_tile small_tiles[$];
+    pcc_tile second[SLICES];
+    longint start;
+    longint stalled;
+    longint low_cycles;
+    longint unlicensed_start;
+    bit bit_fell;
+
+    // one-beat and empty tiles to slice 0 while the others work, their next tiles parked
+    for (int t = 0; t < 2; t++) begin
+      for (int s = 1; s < SLICES; s++) begin
+        tile = random_tile($sformatf("busy%0d_s%0d", t, s), s, pick(300, 512));
+        send_tile(tile);
+        second[s] = tile;
+      end
+    end
+    for (int s = 1; s < SLICES; s++) begin
+      while (second[s].first_beat_cycle < 0 && !finished) begin
+        @(posedge clk);
+      end
+    end
+    for (int k = 0; k < 20; k++) begin
+      tile = new_tile($sformatf("small%0d", k), 0);
+      if (k % 3 != 1) begin
+        repeat (pick(1, 4)) begin
+          tile.add_point(pick(-64, 64), pick(-64, 64), pick(-8, 8));
+        end
+      end
+      tile.find_clusters();
+      send_tile(tile);
+      small_tiles.push_back(tile);
+    end
+    start = cycle;
+    bit_fell = 1'b0;
+    while (small_tiles[$].done_cycle < 0 && cycle - start < 20 * SMALL_LABEL_LIMIT && !finished) begin
+      @(posedge clk);
+      bit_fell |= bits_before[0] === 1'b0 && sensor_beats[0].size() > 0;
+    end
+    foreach (small_tiles[k]) begin
+      if (small_tiles[k].done_cycle < 0) begin
+        fail($sformatf("%s not labelled %0d cycles after it was queued", small_tiles[k].name, cycle - start));
+        finish_bench();
+      end
+      check_limit($sformatf("%s labelled after the tile before", small_tiles[k].name),
+                  small_tiles[k].done_cycle - (k == 0 ? start : small_tiles[k - 1].done_cycle), SMALL_LABEL_LIMIT);
+    end
+    if (!bit_fell) begin
+      fail("bit 0 never fell while one-beat tiles were queued behind a busy slice 0");
+    end
+    for (int s = 1; s < SLICES; s++) begin
+      if (second[s].done_cycle >= 0 && second[s].done_cycle < small_tiles[$].done_cycle) begin
+        note($sformatf("%s done before the last small tile", second[s].name));
+      end
+    end
+    wait_drained();
+
+    // a beat against a low bit is taken and holds the ingress until its slice drains
+    tile = random_tile("unlicensed_a", 3, 512);
+    send_tile(tile);
+    tile = random_tile("unlicensed_b", 3, 400);
+    send_tile(tile);
+    start = cycle;
+    low_cycles = 0;
+    while (low_cycles < 64 && cycle - start < 4000 && !finished) begin
+      @(posedge clk);
+      low_cycles = tile.first_beat_cycle >= 0 && bits_before[3] === 1'b0 ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < 64 || sensor_beats[3].size() == 0) begin
+      fail("no beat of slice 3 waits behind a low bit");
+    end
+    for (int s = 4; s < SLICES; s++) begin
+      tile = random_tile($sformatf("behind_unlicensed_s%0d", s), s, pick(40, 120));
+      send_tile(tile);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      longest_wait[s] = 0;
+    end
+    unlicensed_start = unlicensed_beats;
+    @(negedge clk);
+    unlicensed_sensor = 3;
+    wait_drained();
+    stalled = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (longest_wait[s] > stalled) begin
+        stalled = longest_wait[s];
+      end
+    end
+    if (unlicensed_beats != unlicensed_start + 1) begin
+      fail($sformatf("%0d beats accepted against a low bit, expected one", unlicensed_beats - unlicensed_start));
+    end
+    if (stalled < STALL_LEAST) begin
+      fail($sformatf("the ingress held for %0d cycles behind the beat against a low bit, expected at least %0d", stalled,
+                     STALL_LEAST));
+    end
+    note($sformatf("a beat waited %0d cycles behind the beat against a low bit", stalled));
+
+    // a beat to a sleeping slice is taken in the cycle after the bits allow it
+    wait_cycles(800);
+    if (bits_before !== 8'hFF) begin
+      fail($sformatf("s_axis_dest_ready %b with every slice asleep", bits_before));
+    end
+    @(negedge clk);
+    tile = random_tile("asleep", 6, pick(1, 60));
+    send_tile(tile);
+    start = cycle;
+    wait_drained();
+    if (tile.first_beat_cycle != start) begin
+      fail($sformatf("first beat to a sleeping slice accepted in cycle %0d, queued in cycle %0d", tile.first_beat_cycle, start));
+    end
+
+    // a core reset with beats parked, and the first beat after the bits rise
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < 2; t++) begin
+        tile = random_tile($sformatf("parked%0d_s%0d", t, s), s, pick(100, 300));
+        send_tile(tile);
+      end
+    end
+    wait_cycles(pick(700, 1200));
+    core_reset();
+    tile = random_tile("first_after_reset", 5, pick(1, 100));
+    send_tile(tile);
+    wait_drained();
+    expect_first_access(tile);
   endtask
 
   task automatic test_backpressure();
@@ -1739,25 +2005,31 @@ module pcc_top_tb;
     end
   endtask
 
+  // in the queued order with the bits ignored, then by the bits
   task automatic test_interleave();
     pcc_tile tiles[$];
-    for (int round = 0; round < 2; round++) begin
-      tiles.delete();
-      for (int s = round; s < SLICES; s += 2) begin
-        tiles.push_back(random_tile($sformatf("interleaved%0d_s%0d", round, s), s, pick(1, 100)));
+    for (int order = 0; order < 2; order++) begin
+      release_order = order == 0;
+      for (int round = 0; round < 2; round++) begin
+        tiles.delete();
+        for (int s = round; s < SLICES; s += 2) begin
+          tiles.push_back(random_tile($sformatf("interleaved%0d%0d_s%0d", order, round, s), s, pick(1, 100)));
+        end
+        send_interleaved(tiles, round == 1);
       end
-      send_interleaved(tiles, round == 1);
+      bubble_percent = 20;
+      out_ready_percent = 70;
+      tiles.delete();
+      for (int k = 0; k < 6; k++) begin
+        tiles.push_back(random_tile($sformatf("interleaved_pairs%0d%0d", order, k), k % 3, pick(20, 120)));
+      end
+      send_interleaved(tiles);
+      wait_drained();
+      bubble_percent = 0;
+      out_ready_percent = 100;
+      note($sformatf("%0d beats accepted after their bit was high, %0d against a low bit", licensed_beats, unlicensed_beats));
     end
-    bubble_percent = 20;
-    out_ready_percent = 70;
-    tiles.delete();
-    for (int k = 0; k < 6; k++) begin
-      tiles.push_back(random_tile($sformatf("interleaved_pairs%0d", k), k % 3, pick(20, 120)));
-    end
-    send_interleaved(tiles);
-    wait_drained();
-    bubble_percent = 0;
-    out_ready_percent = 100;
+    release_order = 1'b0;
   endtask
 
   task automatic test_random();
@@ -1929,6 +2201,7 @@ module pcc_top_tb;
       "core_reset": test_core_reset();
       "backpressure": test_backpressure();
       "interleave": test_interleave();
+      "credits": test_credits();
       "random": test_random();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
