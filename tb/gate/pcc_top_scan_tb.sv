@@ -12,6 +12,7 @@ module pcc_top_scan_tb;
   logic [CHAINS-1:0] scan_out;
 
   logic         s_axis_tready;
+  logic [7:0]   s_axis_dest_ready;
   logic         m_axis_tvalid;
   logic [127:0] m_axis_tdata;
   logic [15:0]  m_axis_tkeep;
@@ -27,6 +28,7 @@ module pcc_top_scan_tb;
     .ring_rst_n(1'b1),
     .s_axis_tvalid(1'b0),
     .s_axis_tready(s_axis_tready),
+    .s_axis_dest_ready(s_axis_dest_ready),
     .s_axis_tdata(256'b0),
     .s_axis_tkeep(32'b0),
     .s_axis_tdest(3'b0),

@@ -13,6 +13,7 @@ module pcc_top_xcheck_tb;
 
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
+  logic [7:0]   s_axis_dest_ready;
   logic [255:0] s_axis_tdata = 'x;
   logic [31:0]  s_axis_tkeep = 'x;
   logic [2:0]   s_axis_tdest = 'x;
@@ -36,6 +37,7 @@ module pcc_top_xcheck_tb;
     .ring_rst_n(ring_rst_n),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
+    .s_axis_dest_ready(s_axis_dest_ready),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tdest(s_axis_tdest),
@@ -77,9 +79,10 @@ module pcc_top_xcheck_tb;
   endfunction
 
   // the first unknown cycle of each port is printed, and the count at the end
-  string  port_names[6] = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tkeep", "m_axis_tlast", "m_axis_tdest", "ring_out_valid"};
-  longint unknown_cycles[6];
-  longint first_unknown[6];
+  string  port_names[7] = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tkeep", "m_axis_tlast", "m_axis_tdest", "ring_out_valid",
+                            "s_axis_dest_ready"};
+  longint unknown_cycles[7];
+  longint first_unknown[7];
 
   function automatic void check_port(int port, bit unknown, string value);
     if (unknown) begin
@@ -101,6 +104,7 @@ module pcc_top_xcheck_tb;
       check_port(2, $isunknown(m_axis_tkeep), $sformatf("%b", m_axis_tkeep));
       check_port(3, $isunknown(m_axis_tlast), $sformatf("%b", m_axis_tlast));
       check_port(4, $isunknown(m_axis_tdest), $sformatf("%b", m_axis_tdest));
+      check_port(6, $isunknown(s_axis_dest_ready), $sformatf("%b", s_axis_dest_ready));
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         label_beats++;
         tiles_done += m_axis_tlast === 1'b1;

@@ -23,6 +23,7 @@ module pcc_top_datapath_tb;
 
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
+  logic [7:0]   s_axis_dest_ready;
   logic [255:0] s_axis_tdata = '0;
   logic [31:0]  s_axis_tkeep = '0;
   logic [2:0]   s_axis_tdest = '0;
@@ -42,30 +43,31 @@ module pcc_top_datapath_tb;
   logic [42:0]  scan_out;
 
   pcc_top u_dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tkeep   (s_axis_tkeep),
-    .s_axis_tdest   (s_axis_tdest),
-    .s_axis_tlast   (s_axis_tlast),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tkeep   (m_axis_tkeep),
-    .m_axis_tdest   (m_axis_tdest),
-    .m_axis_tlast   (m_axis_tlast),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_frame  (ring_in_frame),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_frame (ring_out_frame),
-    .scan_en        (scan_en),
-    .test_mode      (1'b0),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_dest_ready (s_axis_dest_ready),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tkeep      (s_axis_tkeep),
+    .s_axis_tdest      (s_axis_tdest),
+    .s_axis_tlast      (s_axis_tlast),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tkeep      (m_axis_tkeep),
+    .m_axis_tdest      (m_axis_tdest),
+    .m_axis_tlast      (m_axis_tlast),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_frame     (ring_in_frame),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_frame    (ring_out_frame),
+    .scan_en           (scan_en),
+    .test_mode         (1'b0),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
   );
 
   int errors = 0;
@@ -115,6 +117,47 @@ module pcc_top_datapath_tb;
       end
     end else begin
       s_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // credit bits against the bench's own count for each sensor: eight credits, less the beats
+  // accepted, plus the credits that FIFO s returns, which reach the distributor c + 1 cycles
+  // later (c = s mod 4)
+  int         room[8];
+  logic [7:0] returns[$];
+  logic [7:0] bits_expected;
+  logic       bits_enabled;
+  int         bits_checked = 0;
+  int         bits_low_seen = 0;
+
+  always @(posedge clk) begin
+    if (!u_dut.core_sync_rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        room[s] = 8;
+      end
+      returns.delete();
+      bits_expected = 8'hff;
+      bits_enabled = 1'b0;
+    end else begin
+      bits_enabled |= s_axis_tready === 1'b1;
+      bits_checked++;
+      if (s_axis_dest_ready !== (bits_enabled ? bits_expected : 8'd0)) begin
+        fail($sformatf("s_axis_dest_ready %b, expected %b", s_axis_dest_ready, bits_enabled ? bits_expected : 8'd0));
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (returns.size() > s % 4 && returns[s % 4][s]) begin
+          room[s]++;
+        end
+        if (s_axis_tvalid && s_axis_tready && s_axis_tdest == 3'(s)) begin
+          room[s]--;
+        end
+        bits_expected[s] = room[s] >= (s_axis_dest_ready[s] ? 2 : 1);
+        bits_low_seen += bits_enabled && !s_axis_dest_ready[s];
+      end
+      returns.push_front(u_dut.credit_return);
+      if (returns.size() > 4) begin
+        void'(returns.pop_back());
+      end
     end
   end
 
@@ -461,6 +504,11 @@ module pcc_top_datapath_tb;
     random_traffic(2, 512);
     drain(200000);
 
+    checks++;
+    if (bits_low_seen == 0) begin
+      fail("no credit bit was ever low");
+    end
+    $display("pcc_top_datapath_tb: %0d cycles of credit bits checked, %0d low bits", bits_checked, bits_low_seen);
     $display("pcc_top_datapath_tb: %0d tiles out, %0d checks, %0d errors", tiles_out, checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
