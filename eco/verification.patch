@@ -168,7 +168,7 @@
      // beats of four slots {keep, point 3 .. point 0}; sparse packing leaves random holes
 --- a/tb/pcc_top_tb.sv
 +++ b/tb/pcc_top_tb.sv
-@@ -228,6 +228,7 @@
+@@ -296,6 +296,7 @@
      int      count;
      int      index;
      logic [15:0] keep;
@@ -176,7 +176,7 @@
      if (!rst_n) begin
        core_reset_cycles++;
        core_release_cycles = 0;
-@@ -316,11 +317,16 @@
+@@ -425,11 +426,16 @@
          if (m_axis_tlast !== (out_beat == tile.label_beats() - 1)) begin
            fail($sformatf("%s beat %0d of %0d: tlast %b", tile.name, out_beat, tile.label_beats(), m_axis_tlast));
          end
@@ -196,7 +196,7 @@
            end
          end
          out_beat++;
-@@ -847,6 +853,47 @@
+@@ -967,6 +973,47 @@
      tile.add_point(1 - size, cell_base(y, size), cell_base(z, size) + 1);
    endfunction
  
@@ -244,7 +244,7 @@
    function automatic pcc_tile split_tile(string name, int sensor);
      pcc_tile tile;
      tile = new_tile(name, sensor);
-@@ -1158,6 +1205,20 @@
+@@ -1282,6 +1329,20 @@
        fail($sformatf("base_crossing tile is not sixteen clusters of eight, one of 100 and one of 60: %s", tile.summary()));
      end
      send_tile(tile);
