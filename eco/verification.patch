@@ -39,7 +39,7 @@
          end
 --- a/model/pcc_slice_ref.sv
 +++ b/model/pcc_slice_ref.sv
-@@ -881,7 +881,7 @@
+@@ -1262,7 +1262,7 @@
            redundant++;
          end else begin
            links++;
@@ -48,7 +48,7 @@
              parent[rb] = ra;
              size[ra] += size[rb];
              retire(rb, ra);
-@@ -1109,7 +1109,8 @@
+@@ -1500,7 +1500,8 @@
                context_slot[s].side[k].ready = t + 1;
              end
            end else begin
@@ -57,7 +57,7 @@
 +            child_side = root_size[0] < root_size[1] || (root_size[0] == root_size[1] && root[0] > root[1]) ? 0 : 1;
              flight[free_entry].valid = 1'b1;
              flight[free_entry].point = context_slot[s].point;
-             flight[free_entry].root[0] = root[0];
+             flight[free_entry].request = context_slot[s].request;
 --- a/model/pcc_union_ref.sv
 +++ b/model/pcc_union_ref.sv
 @@ -348,8 +348,8 @@
