@@ -81,8 +81,7 @@
    "+test=backpressure",
    "+test=interleave",
    "+test=random +seed=3",
-   "+test=resets",
-   "+test=credits"
+   "+test=resets"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1186,6 +1186,7 @@ module pcc_top_tb;
       wait_cycles(200);
     end
     release_order = 1'b0;
+    beat_to_sleeping_slice();
   endtask
 
   task automatic test_chains();
@@ -1337,6 +1338,7 @@ module pcc_top_tb;
     out_ready_percent = 100;
 
     spill_then_full_file(2);
+    small_tiles_behind_busy();
   endtask
 
   // cell coordinates of a Morton key
@@ -1813,6 +1815,7 @@ module pcc_top_tb;
       fail($sformatf("STATUS 0x%08h right after a core reset", value));
     end
     wait_drained();
+    reset_with_beats_waiting();
   endtask
 
   // a tile queued during the reset has its first beat accepted in the first cycle after the bits rise
@@ -1829,17 +1832,13 @@ module pcc_top_tb;
   localparam int SMALL_LABEL_LIMIT = 1200;
   localparam int STALL_LEAST = 64;
 
-  task automatic test_credits();
+  // one-beat and empty tiles to slice 0 while the others work, their next tiles waiting
+  task automatic small_tiles_behind_busy();
     pcc_tile tile;
     pcc_tile small_tiles[$];
     pcc_tile second[SLICES];
     longint start;
-    longint stalled;
-    longint low_cycles;
-    longint unlicensed_start;
     bit bit_fell;
-
-    // one-beat and empty tiles to slice 0 while the others work, their next tiles parked
     for (int t = 0; t < 2; t++) begin
       for (int s = 1; s < SLICES; s++) begin
         tile = random_tile($sformatf("busy%0d_s%0d", t, s), s, pick(300, 512));
@@ -1880,14 +1879,16 @@ module pcc_top_tb;
     if (!bit_fell) begin
       fail("bit 0 never fell while one-beat tiles were queued behind a busy slice 0");
     end
-    for (int s = 1; s < SLICES; s++) begin
-      if (second[s].done_cycle >= 0 && second[s].done_cycle < small_tiles[$].done_cycle) begin
-        note($sformatf("%s done before the last small tile", second[s].name));
-      end
-    end
     wait_drained();
+  endtask
 
-    // a beat against a low bit is taken and holds the ingress until its slice drains
+  // a beat against a low bit is taken and holds the ingress until its slice drains
+  task automatic unlicensed_beat();
+    pcc_tile tile;
+    longint start;
+    longint stalled;
+    longint low_cycles;
+    longint unlicensed_start;
     tile = random_tile("unlicensed_a", 3, 512);
     send_tile(tile);
     tile = random_tile("unlicensed_b", 3, 400);
@@ -1926,13 +1927,19 @@ module pcc_top_tb;
                      STALL_LEAST));
     end
     note($sformatf("a beat waited %0d cycles behind the beat against a low bit", stalled));
+  endtask
 
-    // a beat to a sleeping slice is taken in the cycle after the bits allow it
+  // every bit high while the slices sleep, and a beat taken in the cycle after it is queued
+  task automatic beat_to_sleeping_slice();
+    pcc_tile tile;
+    longint start;
+    wait_drained();
     wait_cycles(800);
     if (bits_before !== 8'hFF) begin
       fail($sformatf("s_axis_dest_ready %b with every slice asleep", bits_before));
     end
-    @(negedge clk);
+    @(posedge clk);
+    #0.1;
     tile = random_tile("asleep", 6, pick(1, 60));
     send_tile(tile);
     start = cycle;
@@ -1940,11 +1947,14 @@ module pcc_top_tb;
     if (tile.first_beat_cycle != start) begin
       fail($sformatf("first beat to a sleeping slice accepted in cycle %0d, queued in cycle %0d", tile.first_beat_cycle, start));
     end
+  endtask
 
-    // a core reset with beats parked, and the first beat after the bits rise
+  // a core reset with beats waiting beside busy slices, and the first beat after the bits rise
+  task automatic reset_with_beats_waiting();
+    pcc_tile tile;
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 0; t < 2; t++) begin
-        tile = random_tile($sformatf("parked%0d_s%0d", t, s), s, pick(100, 300));
+        tile = random_tile($sformatf("waiting%0d_s%0d", t, s), s, pick(100, 300));
         send_tile(tile);
       end
     end
@@ -2030,6 +2040,7 @@ module pcc_top_tb;
       note($sformatf("%0d beats accepted after their bit was high, %0d against a low bit", licensed_beats, unlicensed_beats));
     end
     release_order = 1'b0;
+    unlicensed_beat();
   endtask
 
   task automatic test_random();
@@ -2201,7 +2212,6 @@ module pcc_top_tb;
       "core_reset": test_core_reset();
       "backpressure": test_backpressure();
       "interleave": test_interleave();
-      "credits": test_credits();
       "random": test_random();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
