@@ -93,10 +93,37 @@ a reset edge within one cycle of the others. In ``test_mode`` the
 synchronizers are bypassed and the raw resets act as timed inputs.
 
 Each reset must stay low for at least 80 ns with both clocks running. After
-``rst_n`` rises, ``s_axis_tready`` stays low until every slice has
-initialized its union memories, 256 cycles after its reset ends. The effect of
-each reset on traffic and on the ring is given in the interface
-specification.
+``rst_n`` rises, ``s_axis_tready`` and every bit of ``s_axis_dest_ready`` stay
+low until every slice has initialized its union memories, 256 cycles after its
+reset ends. The effect of each reset on traffic and on the ring is given in the
+interface specification.
+
+Front end
+---------
+
+The front end sees ``s_axis_tready`` and ``s_axis_dest_ready``, one registered
+bit for each sensor. A bit that is high allows one beat for its sensor in the
+next cycle, and that beat is accepted in the cycle in which it is presented,
+so the front end can register its choice of sensor. It may interleave the
+beats of tiles for different sensors, as long as each sensor's beats stay in
+order and each tile ends with ``s_axis_tlast`` on its own ``s_axis_tdest``.
+While a slice sorts and pairs a tile, the first beats of that sensor's next
+tile (up to 14) wait beside the slice, and the bit then falls, so the front
+end serves the other sensors instead of holding the bus.
+
+The choice among the sensors whose bits are high is the front end's, and it
+matters when several slices come free within one ingest. In the top model,
+serving first the tile that has the most beats sent kept the first slice at its
+full rate, while a front end that went on in rotation whenever a bit fell
+shared the bus among the free slices, stretched their ingests and did worse
+than whole tiles in rotation. The plan gives the figures under "Ingress
+credits".
+
+A front end that ignores the bits and sends whole tiles in rotation over the
+sensors works as before at the throughput of that order. A beat sent while its
+bit is low is accepted and no point is lost, but it can hold every beat behind
+it until its slice drains, and the bits promise nothing until that sensor's
+bit has been high again.
 
 Slice links
 -----------
@@ -107,8 +134,8 @@ reach the sender two cycles late. A sender raises valid only while its
 registered copy of ready is high, and a receiver takes every beat that arrives
 up to three cycles after it drops ready. The slice holds a four-beat skid
 buffer on its input and the top holds a four-beat buffer for each label link.
-The distributor uses the slices' ready only to hold ``s_axis_tready`` low
-after reset until every slice has raised it once. For flow control it keeps
+The distributor uses the slices' ready only to hold ``s_axis_tready`` and
+``s_axis_dest_ready`` low after reset until every slice has raised it once. For flow control it keeps
 eight credits for the eight-beat input FIFO beside each slice, which covers the
 round trip to the far column.
 
@@ -224,7 +251,7 @@ Timing budgets
    * - core period
      - 833 ps at SS, 0.63 V, 100 C with 5% OCV and 25 ps setup uncertainty;
        hold at FF with 8 ps
-   * - ``s_axis_*`` (``s_axis_tready`` too)
+   * - ``s_axis_*`` (``s_axis_tready`` and ``s_axis_dest_ready`` too)
      - 330 ps outside the top
    * - ``m_axis_*`` (``m_axis_tready`` too)
      - 415 ps outside the top
@@ -278,9 +305,9 @@ Integrator's duties
   block, with their registers within 120 ps of the block's mean clock
   arrival, because the port budgets count from that arrival and not from the
   ``clk`` port.
-- Meet the ingress contract of the interface specification (a tile contiguous
-  on one ``s_axis_tdest``, tiles rotating over the sensors) where full
-  throughput is needed.
+- Where full throughput is needed, present beats as the ingress contract of
+  the interface specification allows them through ``s_axis_dest_ready``,
+  interleaving the tiles of different sensors.
 - Constrain the block with ``constraints/pcc_top_func.sdc`` and
   ``constraints/pcc_top_shift.sdc``, which include the port budgets above.
   Their timing exceptions are the bounds on the raw resets and on the crossings

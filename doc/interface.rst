@@ -50,6 +50,12 @@ Top ports
      - 1
      - ``clk``
      - ingress beat accepted
+   * - ``s_axis_dest_ready``
+     - out
+     - 8
+     - ``clk``
+     - bit ``s`` high: a beat for sensor ``s`` in the next cycle will be
+       accepted; registered, rule under the ingress contract
    * - ``s_axis_tdata``
      - in
      - 256
@@ -252,12 +258,66 @@ with ``s_axis_tlast``. It carries at most 512 points. The points are numbered
 absent points take no number. Points after the 512th of a tile are dropped and
 counted in the slice's ``STATUS`` register.
 
-For full throughput each tile must be sent contiguously on one
-``s_axis_tdest``, and successive tiles should rotate over the sensors. Beats of
-different sensors may be interleaved, and no point is lost, but a beat for a
-slice that cannot take it blocks the ingress until that slice drains. A slice
-takes points only while it is ingesting, so a second tile for the same sensor
-waits until the slice has finished sorting and pairing the first.
+An empty tile is one beat with no point kept and ``s_axis_tlast`` set.
+
+The beats of tiles for different sensors may be interleaved in any order. The
+beats of each sensor stay in order, and a tile ends with ``s_axis_tlast`` on
+its own ``s_axis_tdest``. A slice takes points only while it is ingesting, so
+the beats of a sensor's next tile wait in the top while its slice sorts and
+pairs the tile before.
+
+``s_axis_dest_ready`` holds one bit for each sensor and tells the front end
+where a beat will be accepted. For each sensor the top counts the credits of
+its input FIFO (eight when the FIFO is empty) less the beats for that sensor
+that ``s_axis`` has accepted and the distributor has not yet sent to the FIFO,
+which are at most two. Each bit is a register that follows this count after
+the transfers of each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit ``s`` in cycle t
+     - bit ``s`` in cycle t + 1 is high when the count for sensor ``s`` after
+       cycle t is
+   * - low
+     - at least 1
+   * - high
+     - at least 2
+
+A high bit holds one credit back, because the beat that it allows can arrive
+in the next cycle, before the bit can count it. A beat presented for sensor
+``s`` in a cycle that follows a cycle in which bit ``s`` was high is accepted
+in the cycle in which it is presented, as long as the beats before it since
+the last core reset were presented in the same way. With every beat presented
+so, ``s_axis_tready`` stays high and no slice holds the beats of another. The
+choice among the sensors whose bits are high is free. At the ports this gives
+the following:
+
+- From a sensor with no beat in flight, the bit allows a beat in each of eight
+  successive cycles before it falls.
+- The credit of a beat returns when the input FIFO passes the beat to its
+  slice, and counts in bit ``s`` at the earliest 2c + 6 cycles after the beat
+  was accepted (c = ``s`` mod 4). A front end that sends whenever a bit allows
+  keeps an ingesting slice at its rate of two points a cycle.
+- While slice ``s`` sorts and pairs a tile, bit ``s`` allows at most 14 beats
+  of its next tiles and then stays low until the slice starts the next tile.
+- A tile of one beat and an empty tile take one credit like any other beat,
+  and the next tile of the same sensor may follow at once.
+- A slice that sleeps keeps its bit as when it is awake, and its first beat
+  wakes it.
+
+A beat presented while its bit was low, or by a front end that ignores the
+bits, is still accepted under ``s_axis_tready`` and no point is lost. It may
+wait in the distributor until its slice has room, and it then holds every
+beat behind it. After such a beat the bits promise nothing until the bit of
+its sensor has been high in a cycle after the beat was accepted. A front end
+that ignores ``s_axis_dest_ready`` and sends whole tiles in rotation over the
+sensors therefore works, at the throughput of that order, because a second
+tile for the same sensor waits until the slice has finished sorting and
+pairing the first.
+
+In shift mode (``scan_en`` high) the bits are not meaningful, and no beat may
+be sent.
 
 Clustering
 ----------
@@ -498,9 +558,11 @@ ring side still holds it.
 
 Ready outputs fall within two ``clk`` cycles of ``rst_n`` falling. While the
 core is in reset, and until each slice has initialized its union
-memories (256 cycles after the reset ends), ``s_axis_tready`` and the slices'
-``in_ready`` are low. While the ring is in reset, ring nodes drive empty
-slots.
+memories (256 cycles after the reset ends), ``s_axis_tready``, every bit of
+``s_axis_dest_ready`` and the slices' ``in_ready`` are low. Every bit of
+``s_axis_dest_ready`` then rises in the same cycle as ``s_axis_tready``. A
+ring reset leaves the bits alone. While the ring is in reset, ring nodes drive
+empty slots.
 
 Requests that meet
 ------------------

@@ -20,9 +20,10 @@ The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
 with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, the
-slice takes 6,159 cycles in the slice testbench's workload run and 7,017 in
-the top's, and the cycle budget gives the measured phases and a planned change
-that the reference model puts at 4,553 cycles or less.
+slice takes 6,159 cycles in the slice testbench's workload run. The top's
+takes 6,660 with the ingress credits and took 7,017 under the release ingress
+contract. The cycle budget gives the measured phases and a planned change that
+the reference model puts at 4,553 cycles or less.
 
 The top's paths have ample margin at that rate:
 
@@ -45,10 +46,12 @@ The top's paths have ample margin at that rate:
      - 8 beats a slice
 
 Full ingress throughput needs the ingress contract of the interface
-specification (a tile contiguous on one ``s_axis_tdest``, tiles rotating over
-the sensors). Under the rotation a slice that finishes early waits for the
-tiles ahead of it on ``s_axis``, so the top's interval follows the slowest
-slice in flight.
+specification. The front end interleaves the tiles of different sensors and
+presents a beat only where ``s_axis_dest_ready`` allows it, so a slice that
+finishes early takes its next tile without waiting for the tiles ahead of it
+on ``s_axis``. A front end that sends whole tiles in rotation over the sensors
+still works, but then such a slice waits for those tiles and the top's
+interval follows the slowest slice in flight.
 
 Slice
 -----
@@ -667,7 +670,14 @@ slice has raised ``in_ready`` once after it. ``s_axis_tready`` keeps its rule,
 so a front end that ignores the bits sees the release contract. A busy slice
 takes at most 14 beats of its next tile (8 in the input FIFO and 6 in its input
 buffer), and then its bit falls and the front end serves other sensors. The
-cost is 8 flops, about 150 cells and one output.
+cost is 11 flops (the bits and the destination of the beat in the input
+stage's spare register), about 150 cells and one output.
+
+With the released slice, the top testbench's workload run gives 6,660 cycles
+against 7,017 under the release contract, on the same tiles. The slices'
+intervals between their two tiles fall from 5,961 to 7,017 cycles to 5,923 to
+6,660. The phases behind the remaining excess over the slice testbench's
+6,159 cycles were not counted.
 
 The top model (``model/pcc_top_ref.sv``, run by ``model/run_top.sh``) follows
 the distributor, the bus, the credit return, the input FIFOs and each slice's
@@ -1230,12 +1240,13 @@ took longer than a slice's interval. A slice then waited for its grant with its
 label unit stopped, and its next pair phase waited in phase 4 for up to 6,700
 cycles.
 
-The remaining cost of the top over a lone slice comes from the ingress
-contract. The next tile of a slice that finished early waits until the tiles
-ahead of it on ``s_axis`` have been ingested, 256 cycles each, and such waits
-add up along the rotation (up to 590 cycles in a traced copy of the workload
-run). Removing them would need a buffer of a whole tile for each slice, 8 x 128
-beats of 197 bits.
+Under the release ingress contract the remaining cost of the top over a lone
+slice came from the rotation. The next tile of a slice that finished early
+waited until the tiles ahead of it on ``s_axis`` had been ingested, 256 cycles
+each, and such waits added up along the rotation (up to 590 cycles in a traced
+copy of the workload run). Removing them by buffering would need a whole tile
+for each slice, 8 x 128 beats of 197 bits. The ingress credits remove them
+instead, by telling the front end which sensors it can serve.
 
 The top testbench's workload run measured the interval below, the largest of
 the eight slices, with the slice testbench's figure on the same design.
@@ -1267,6 +1278,14 @@ the eight slices, with the slice testbench's figure on the same design.
      - 8fce552
      - 8,668
      - 7,922
+   * - as released, whole tiles in rotation
+     - 6a497de
+     - 7,017
+     - not run
+   * - ingress credits, the tile with the most beats sent first
+     - 7b8d86b
+     - 6,660
+     - not run
 
 Clocks, resets, scan and gating
 -------------------------------
@@ -1631,10 +1650,12 @@ are in ``signoff/``.
 Open items
 ----------
 
-- The tile interval: 6,159 cycles in the slice testbench and 7,017 in the
-  top's against 5,000. The structural loss of the batch scheme is the largest
-  item of the measured budget, and the top adds the wait in the ingress
-  rotation (503 cycles for slice 2 in the top workload run). The planned
+- The tile interval: 6,159 cycles in the slice testbench and 6,660 in the
+  top's (7,017 under the release ingress contract) against 5,000. The
+  structural loss of the batch scheme is the largest item of the measured
+  budget. Under the release contract the top added the wait in the ingress
+  rotation (503 cycles for slice 2 in the top workload run), which the credits
+  remove. The planned
   change of the cycle budget was not built, because its review found that it
   misses 5,000 cycles once the model's shortfall and the moved run order are
   counted (design review, "Third review").
