@@ -16,6 +16,7 @@ module pcc_ingest
   output logic                        done,
   output logic [COUNT_W-1:0]          point_count,
   output logic [7:0]                  dropped_count,
+  output logic [2:0][7:0]             cell_move,
 
   output logic [1:0]                  count_valid,
   output logic [1:0][7:0]             count_bucket,
@@ -77,6 +78,15 @@ module pcc_ingest
   logic                 s4_last;
 
   logic [1:0][KEY_W-1:0]   key;
+
+  // lowest offset of each axis from the first point's cell
+  logic                    opening;
+  logic [2:0][7:0]         first_cell;
+  logic [2:0][7:0]         reference;
+  logic [1:0][2:0][7:0]    offset;
+  logic [2:0][7:0]         low_next;
+  logic [2:0][7:0]         low;
+  logic [2:0][7:0]         bottom;
 
   // pick the two lowest present points
   always_comb begin
@@ -257,6 +267,51 @@ module pcc_ingest
       coord_wdata[bank] = s3_present[bank] ? {7'd0, s3_index[bank], s3_point[bank]} : '0;
       count_valid[bank] = s3_present[bank];
       count_bucket[bank] = s3_present[bank] ? s3_key[bank][7:0] : 8'd0;
+    end
+  end
+
+  // Offsets are signed 8-bit, so a tile across cells 255 and 0 keeps its order.
+  assign opening = s3_present[0] && s3_index[0] == '0;
+
+  always_comb begin
+    reference = opening ? unmorton(s3_key[0]) : first_cell;
+    for (int bank = 0; bank < 2; bank++) begin
+      offset[bank] = unmorton(s3_key[bank]);
+      for (int a = 0; a < 3; a++) begin
+        offset[bank][a] = offset[bank][a] - reference[a];
+      end
+    end
+    low_next = opening ? '0 : low;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int a = 0; a < 3; a++) begin
+        if (s3_present[bank] && $signed(offset[bank][a]) < $signed(low_next[a])) begin
+          low_next[a] = offset[bank][a];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      first_cell <= reference;
+    end
+    if (s3_present != 2'b00) begin
+      low <= low_next;
+    end
+  end
+
+  // move down to the lowest cell, rounded so that digit 0 stays
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      bottom[a] = first_cell[a] + low[a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_last) begin
+      cell_move[0] <= {bottom[0][7:3], 3'd0};
+      cell_move[1] <= {bottom[1][7:3], 3'd0};
+      cell_move[2] <= {bottom[2][7:2], 2'd0};
     end
   end
 

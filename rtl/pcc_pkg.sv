@@ -53,4 +53,33 @@ package pcc_pkg;
     return key;
   endfunction
 
+  // cells of a key, x in [0], y in [1], z in [2]
+  function automatic logic [2:0][7:0] unmorton(input logic [KEY_W-1:0] key);
+    logic [2:0][7:0] cells;
+    for (int b = 0; b < 8; b++) begin
+      cells[0][b] = key[3*b];
+      cells[1][b] = key[3*b+1];
+      cells[2][b] = key[3*b+2];
+    end
+    return cells;
+  endfunction
+
+  // A tile's move is a multiple of 8 in x and y and of 4 in z, so that digit 0
+  // of every key stays as it was counted, and only the bits above it are added.
+  function automatic logic [KEY_W-1:0] moved_key(input logic [KEY_W-1:0] key, input logic [2:0][7:0] move);
+    logic [2:0][7:0] cells;
+    cells = unmorton(key);
+    return morton({cells[0][7:3] - move[0][7:3], cells[0][2:0]},
+                  {cells[1][7:3] - move[1][7:3], cells[1][2:0]},
+                  {cells[2][7:2] - move[2][7:2], cells[2][1:0]});
+  endfunction
+
+  function automatic logic [KEY_W-1:0] unmoved_key(input logic [KEY_W-1:0] key, input logic [2:0][7:0] move);
+    logic [2:0][7:0] cells;
+    cells = unmorton(key);
+    return morton({cells[0][7:3] + move[0][7:3], cells[0][2:0]},
+                  {cells[1][7:3] + move[1][7:3], cells[1][2:0]},
+                  {cells[2][7:2] + move[2][7:2], cells[2][1:0]});
+  endfunction
+
 endpackage
