@@ -6,15 +6,14 @@ module pcc_run_scan
 
   input  logic             start,
   input  logic [9:0]       point_count,
+  input  logic [2:0][7:0]  cell_move,
   output logic             done,
   output logic [9:0]       run_count,
   output logic [1:0][6:0]  spill,
 
-  output logic [1:0]       key_b_ce,
-  output logic [1:0]       key_b_we,
-  output logic [1:0][7:0]  key_b_addr,
-  output logic [1:0][33:0] key_b_wdata,
-  input  logic [1:0][33:0] key_b_rdata,
+  output logic [1:0]       key_ce,
+  output logic [1:0][7:0]  key_addr,
+  input  logic [1:0][33:0] key_rdata,
 
   output logic [1:0]       run_ce,
   output logic [1:0]       run_we,
@@ -53,6 +52,9 @@ module pcc_run_scan
   logic [1:0]       e_valid;
   logic [7:0]       e_word;
   logic [1:0][23:0] e_key;
+  logic [1:0][23:0] index_key;
+  logic [1:0][7:0]  index_bucket;
+  logic [1:0][5:0]  index_tag;
   logic [23:0]      last_key;
   logic             have_last;
   logic [9:0]       run_next;
@@ -92,17 +94,14 @@ module pcc_run_scan
   logic busy;
   logic finished;
 
-  assign key_b_we = '0;
-  assign key_b_wdata = '0;
-
   // key read, two sorted positions a cycle
   // The keys read now and in the cycle before may add four runs to one queue.
   assign issue = scanning && ({word, 1'b0} < point_total) && queue_next[0] <= 4'd4 && queue_next[1] <= 4'd4;
   assign issue_lane[0] = issue;
   assign issue_lane[1] = issue && ({word, 1'b1} < point_total);
-  assign key_b_ce = issue_lane;
-  assign key_b_addr[0] = issue_lane[0] ? word[7:0] : '0;
-  assign key_b_addr[1] = issue_lane[1] ? word[7:0] : '0;
+  assign key_ce = issue_lane;
+  assign key_addr[0] = issue_lane[0] ? word[7:0] : '0;
+  assign key_addr[1] = issue_lane[1] ? word[7:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,9 +132,27 @@ module pcc_run_scan
   always_ff @(posedge clk) begin
     d_word <= word[7:0];
     e_word <= d_word;
-    e_key[0] <= key_b_rdata[0][32:9];
-    e_key[1] <= key_b_rdata[1][32:9];
+    e_key[0] <= key_rdata[0][32:9];
+    e_key[1] <= key_rdata[1][32:9];
+    bucket <= index_bucket;
+    tag <= index_tag;
   end
+
+  // the index hashes the unmoved cell, registered beside its key
+  assign index_key[0] = unmoved_key(key_rdata[0][32:9], cell_move);
+  assign index_key[1] = unmoved_key(key_rdata[1][32:9], cell_move);
+
+  pcc_run_hash u_hash0 (
+    .key    (index_key[0]),
+    .bucket (index_bucket[0]),
+    .tag    (index_tag[0])
+  );
+
+  pcc_run_hash u_hash1 (
+    .key    (index_key[1]),
+    .bucket (index_bucket[1]),
+    .tag    (index_tag[1])
+  );
 
   // run starts
   assign new0 = e_valid[0] && (!have_last || e_key[0] != last_key);
@@ -189,18 +206,6 @@ module pcc_run_scan
   end
 
   assign run_we = run_ce;
-
-  pcc_run_hash u_hash0 (
-    .key    (e_key[0]),
-    .bucket (bucket[0]),
-    .tag    (tag[0])
-  );
-
-  pcc_run_hash u_hash1 (
-    .key    (e_key[1]),
-    .bucket (bucket[1]),
-    .tag    (tag[1])
-  );
 
   // insert queues, one for each register file, filled in run order
   always_comb begin

@@ -197,10 +197,8 @@ module pcc_slice #(
   logic [1:0][HIST_WORD_W-1:0]   sort_hist_wdata;
   logic [1:0][HIST_WORD_W-1:0]   sort_hist_wmask;
 
-  logic [1:0]                    scan_key_b_ce;
-  logic [1:0]                    scan_key_b_we;
-  logic [1:0][7:0]               scan_key_b_addr;
-  logic [1:0][KEY_WORD_W-1:0]    scan_key_b_wdata;
+  logic [1:0]                    scan_key_ce;
+  logic [1:0][7:0]               scan_key_addr;
   logic [1:0]                    scan_run_ce;
   logic [1:0]                    scan_run_we;
   logic [1:0][7:0]               scan_run_addr;
@@ -252,6 +250,10 @@ module pcc_slice #(
   logic [1:0][7:0]               key_b_addr;
   logic [1:0][KEY_WORD_W-1:0]    key_b_wdata;
   logic [1:0][KEY_WORD_W-1:0]    key_b_rdata;
+  logic                          keys_in_a;
+  logic [1:0]                    sorted_key_ce;
+  logic [1:0][7:0]               sorted_key_addr;
+  logic [1:0][KEY_WORD_W-1:0]    sorted_key_rdata;
   logic [1:0]                    run_ce;
   logic [1:0]                    run_we;
   logic [1:0][7:0]               run_addr;
@@ -275,15 +277,20 @@ module pcc_slice #(
   logic [1:0][HIST_WORD_W-1:0]   hist_wdata;
   logic [1:0][HIST_WORD_W-1:0]   hist_wmask;
 
-  assign key_a_ce = ingest_key_a_ce | sort_key_a_ce;
+  // readers of the sorted keys follow them to buffer A after a skipped third pass
+  assign sorted_key_ce = scan_key_ce | stream_key_b_ce;
+  assign sorted_key_addr = scan_key_addr | stream_key_b_addr;
+  assign sorted_key_rdata = keys_in_a ? key_a_rdata : key_b_rdata;
+
+  assign key_a_ce = ingest_key_a_ce | sort_key_a_ce | (keys_in_a ? sorted_key_ce : 2'b00);
   assign key_a_we = ingest_key_a_we | sort_key_a_we;
-  assign key_a_addr = ingest_key_a_addr | sort_key_a_addr;
+  assign key_a_addr = ingest_key_a_addr | sort_key_a_addr | (keys_in_a ? sorted_key_addr : '0);
   assign key_a_wdata = ingest_key_a_wdata | sort_key_a_wdata;
 
-  assign key_b_ce = sort_key_b_ce | scan_key_b_ce | stream_key_b_ce;
-  assign key_b_we = sort_key_b_we | scan_key_b_we | stream_key_b_we;
-  assign key_b_addr = sort_key_b_addr | scan_key_b_addr | stream_key_b_addr;
-  assign key_b_wdata = sort_key_b_wdata | scan_key_b_wdata | stream_key_b_wdata;
+  assign key_b_ce = sort_key_b_ce | (keys_in_a ? 2'b00 : sorted_key_ce);
+  assign key_b_we = sort_key_b_we | stream_key_b_we;
+  assign key_b_addr = sort_key_b_addr | (keys_in_a ? '0 : sorted_key_addr);
+  assign key_b_wdata = sort_key_b_wdata | stream_key_b_wdata;
 
   assign run_ce = scan_run_ce | lookup_run_ce | label_run_ce;
   assign run_we = scan_run_we | lookup_run_we | label_run_we;
@@ -444,6 +451,8 @@ module pcc_slice #(
   logic                label_last_sent;
   logic [COUNT_W-1:0]  point_count;
   logic [COUNT_W-1:0]  run_count;
+  logic [2:0][7:0]     cell_move;
+  logic [2:0][7:0]     hash_move;
 
   pcc_seq u_seq (
     .clk                  (gclk),
@@ -492,6 +501,7 @@ module pcc_slice #(
     .done          (ingest_done),
     .point_count   (ingest_point_count),
     .dropped_count (ingest_dropped_count),
+    .cell_move     (cell_move),
     .count_valid   (count_valid),
     .count_bucket  (count_bucket),
     .key_a_ce      (ingest_key_a_ce),
@@ -512,7 +522,9 @@ module pcc_slice #(
     .count_bucket (count_bucket),
     .start        (sort_start),
     .point_count  (point_count),
+    .cell_move    (cell_move),
     .done         (sort_done),
+    .keys_in_a    (keys_in_a),
     .key_a_ce     (sort_key_a_ce),
     .key_a_we     (sort_key_a_we),
     .key_a_addr   (sort_key_a_addr),
@@ -552,14 +564,13 @@ module pcc_slice #(
     .rst_n       (core_rst_n),
     .start       (scan_go),
     .point_count (point_count),
+    .cell_move   (hash_move),
     .done        (scan_done),
     .run_count   (scan_run_count),
     .spill       (scan_spill),
-    .key_b_ce    (scan_key_b_ce),
-    .key_b_we    (scan_key_b_we),
-    .key_b_addr  (scan_key_b_addr),
-    .key_b_wdata (scan_key_b_wdata),
-    .key_b_rdata (key_b_rdata),
+    .key_ce      (scan_key_ce),
+    .key_addr    (scan_key_addr),
+    .key_rdata   (sorted_key_rdata),
     .run_ce      (scan_run_ce),
     .run_we      (scan_run_we),
     .run_addr    (scan_run_addr),
@@ -588,6 +599,8 @@ module pcc_slice #(
   logic        wb_valid;
   logic [8:0]  wb_child;
   logic [8:0]  wb_parent;
+
+  assign hash_move = '0;
 
   pcc_lookup #(
     .LANES (LANES)
@@ -641,7 +654,7 @@ module pcc_slice #(
     .key_b_we       (stream_key_b_we),
     .key_b_addr     (stream_key_b_addr),
     .key_b_wdata    (stream_key_b_wdata),
-    .key_b_rdata    (key_b_rdata),
+    .key_b_rdata    (sorted_key_rdata),
     .coord_ce       (stream_coord_ce),
     .coord_we       (stream_coord_we),
     .coord_addr     (stream_coord_addr),
@@ -758,10 +771,14 @@ module pcc_slice #(
   always_ff @(posedge gclk) begin
     if (core_rst_n && checks_on) begin
       for (int bank = 0; bank < 2; bank++) begin
-        assert (owners({6'd0, ingest_key_a_ce[bank], sort_key_a_ce[bank]}) <= 1)
+        assert (owners({5'd0, ingest_key_a_ce[bank], sort_key_a_ce[bank], keys_in_a && sorted_key_ce[bank]}) <= 1)
           else $error("%m: key buffer A bank %0d has two owners", bank);
-        assert (owners({5'd0, sort_key_b_ce[bank], scan_key_b_ce[bank], stream_key_b_ce[bank]}) <= 1)
+        assert (owners({6'd0, sort_key_b_ce[bank], !keys_in_a && sorted_key_ce[bank]}) <= 1)
           else $error("%m: key buffer B bank %0d has two owners", bank);
+        assert (owners({6'd0, scan_key_ce[bank], stream_key_b_ce[bank]}) <= 1)
+          else $error("%m: sorted key bank %0d has two readers", bank);
+        assert (!(keys_in_a && key_a_we[bank]))
+          else $error("%m: key buffer A bank %0d written while it holds the sorted keys", bank);
         assert (owners({5'd0, scan_run_ce[bank], lookup_run_ce[bank], label_run_ce[bank]}) <= 1)
           else $error("%m: run table bank %0d has two owners", bank);
         assert (owners({6'd0, ingest_coord_ce[bank], stream_coord_ce[bank]}) <= 1)

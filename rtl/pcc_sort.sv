@@ -10,7 +10,9 @@ module pcc_sort
 
   input  logic                          start,
   input  logic [COUNT_W-1:0]            point_count,
+  input  logic [2:0][7:0]               cell_move,
   output logic                          done,
+  output logic                          keys_in_a,
 
   output logic [1:0]                    key_a_ce,
   output logic [1:0]                    key_a_we,
@@ -33,12 +35,11 @@ module pcc_sort
   output logic [1:0][HIST_WORD_W-1:0]   hist_wmask
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     PREFIX,
     SCATTER,
-    CLEAR,
-    COPY
+    CLEAR
   } state_t;
 
   state_t               state;
@@ -46,13 +47,12 @@ module pcc_sort
   logic [COUNT_W:0]     step;
   logic [COUNT_W-1:0]   points;
   logic                 last_step;
-  logic [INDEX_W-1:0]   copy_words;
+  logic                 skip;
   logic                 single;
   logic                 single_now;
   logic [7:0]           previous_digit;
   logic                 digit_seen;
   logic [COUNT_W:0]     clear_step;
-  logic [COUNT_W:0]     copy_step;
 
   // register file requests
   logic [1:0]           forget;
@@ -96,6 +96,7 @@ module pcc_sort
   logic [1:0]           k2_pass;
   logic                 k2_from_b;
   logic [KEY_WORD_W-1:0] k2_word;
+  logic [KEY_WORD_W-1:0] k2_moved;
   logic                 k3_valid;
   logic                 k3_rf;
   logic                 k3_to_b;
@@ -114,13 +115,6 @@ module pcc_sort
 
   logic                 issue_read;
   logic                 issue_key;
-  logic                 issue_copy;
-  logic                 c1_valid;
-  logic [INDEX_W-2:0]   c1_word;
-  logic                 c2_valid;
-  logic [1:0]           c2_bank;
-  logic [INDEX_W-2:0]   c2_word;
-  logic [1:0][KEY_WORD_W-1:0] c2_data;
   logic                 tile_started;
 
   // phase control
@@ -129,8 +123,7 @@ module pcc_sort
     case (state)
       PREFIX: last_step = step == (COUNT_W+1)'(64);
       SCATTER: last_step = step == ((COUNT_W+1)'(points) + ((pass == 2'd3) ? (COUNT_W+1)'(2) : (COUNT_W+1)'(1)));
-      CLEAR: last_step = step == (COUNT_W+1)'(32);
-      COPY: last_step = step == (((COUNT_W+1)'(copy_words) > 61) ? (COUNT_W+1)'(copy_words) + 5 : (COUNT_W+1)'(66));
+      CLEAR: last_step = step == (skip ? (COUNT_W+1)'(66) : (COUNT_W+1)'(32));
       default: last_step = 1'b0;
     endcase
   end
@@ -157,18 +150,15 @@ module pcc_sort
         end
         SCATTER: begin
           if (last_step) begin
-            if (pass == 2'd3) begin
+            if (pass == 2'd3 || (pass == 2'd2 && single_now)) begin
               state <= CLEAR;
-            end else if (pass == 2'd2 && single_now) begin
-              state <= COPY;
-              pass <= 2'd3;
             end else begin
               state <= PREFIX;
               pass <= pass + 2'd1;
             end
           end
         end
-        CLEAR, COPY: begin
+        CLEAR: begin
           if (last_step) begin
             state <= IDLE;
           end
@@ -181,12 +171,11 @@ module pcc_sort
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       points <= point_count;
-      copy_words <= INDEX_W'((point_count + 1'b1) >> 1);
     end
   end
 
   // A third digit of one value leaves the order as it is, so the third pass
-  // copies two keys a cycle instead and skips its prefix sum.
+  // is skipped and the sorted keys stay in key buffer A.
   assign single_now = single && !(k2_valid && k2_pass == 2'd2 && digit_seen && count_digit != previous_digit);
 
   always_ff @(posedge clk) begin
@@ -200,12 +189,27 @@ module pcc_sort
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (state == SCATTER && last_step) begin
+      skip <= pass == 2'd2;
+    end
+  end
+
   // an empty tile needs no sort and leaves the register files as they are
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= (state == IDLE && start && point_count == '0) || ((state == CLEAR || state == COPY) && last_step);
+      done <= (state == IDLE && start && point_count == '0) || (state == CLEAR && last_step);
+    end
+  end
+
+  // the flag holds until the next tile starts
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_start) begin
+      keys_in_a <= 1'b0;
+    end else if (state == CLEAR && last_step) begin
+      keys_in_a <= skip;
     end
   end
 
@@ -271,10 +275,9 @@ module pcc_sort
     end
   end
 
-  // The copy clears words 0 to 63 once the last count of the second pass is
-  // written, and reads key buffer A once its last key is written.
+  // After a skipped pass words 0 to 63 are cleared once the last count of the
+  // second pass is written.
   assign clear_step = step - (COUNT_W+1)'(2);
-  assign copy_step = step - (COUNT_W+1)'(3);
 
   // offset and clearing writes
   // The third pass keeps buckets 0 to 127 in hist0 and 128 to 255 in hist1,
@@ -308,11 +311,11 @@ module pcc_sort
           end
         end
       endcase
-    end else if (state == CLEAR && step < (COUNT_W+1)'(32)) begin
+    end else if (state == CLEAR && !skip && step < (COUNT_W+1)'(32)) begin
       wr_valid = 2'b11;
       wr_addr[0] = {2'b00, step[4:0]};
       wr_addr[1] = {2'b00, step[4:0]};
-    end else if (state == COPY && step >= (COUNT_W+1)'(2) && step < (COUNT_W+1)'(66)) begin
+    end else if (state == CLEAR && skip && step >= (COUNT_W+1)'(2) && step < (COUNT_W+1)'(66)) begin
       wr_valid = 2'b11;
       wr_addr[0] = {1'b0, clear_step[5:0]};
       wr_addr[1] = {1'b0, clear_step[5:0]};
@@ -321,28 +324,6 @@ module pcc_sort
 
   // scatter reads one key a cycle
   assign issue_key = (state == SCATTER) && (step < (COUNT_W+1)'(points));
-
-  // copy reads a word of both banks a cycle; the write is registered
-  // because the two key buffers sit at opposite edges of the slice
-  assign issue_copy = (state == COPY) && step >= (COUNT_W+1)'(3) && (copy_step < (COUNT_W+1)'(copy_words));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c1_valid <= 1'b0;
-      c2_valid <= 1'b0;
-    end else begin
-      c1_valid <= issue_copy;
-      c2_valid <= c1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    c1_word <= copy_step[INDEX_W-2:0];
-    c2_word <= c1_word;
-    c2_data <= key_a_rdata;
-    c2_bank[0] <= 1'b1;
-    c2_bank[1] <= {c1_word, 1'b1} < points;
-  end
 
   always_comb begin
     key_a_ce = 2'b00;
@@ -353,20 +334,6 @@ module pcc_sort
     key_b_we = 2'b00;
     key_b_addr = '0;
     key_b_wdata = '0;
-    if (issue_copy) begin
-      key_a_ce[0] = 1'b1;
-      key_a_ce[1] = {copy_step[INDEX_W-2:0], 1'b1} < points;
-      key_a_addr[0] = copy_step[INDEX_W-2:0];
-      key_a_addr[1] = key_a_ce[1] ? copy_step[INDEX_W-2:0] : '0;
-    end
-    if (c2_valid) begin
-      for (int b = 0; b < 2; b++) begin
-        key_b_ce[b] = c2_bank[b];
-        key_b_we[b] = c2_bank[b];
-        key_b_addr[b] = c2_bank[b] ? c2_word : '0;
-        key_b_wdata[b] = c2_bank[b] ? c2_data[b] : '0;
-      end
-    end
     if (issue_key) begin
       if (pass == 2'd2) begin
         key_b_ce[step[0]] = 1'b1;
@@ -414,7 +381,7 @@ module pcc_sort
     k2_pass <= k1_pass;
     k2_from_b <= k1_from_b;
     k2_word <= k1_from_b ? key_b_rdata[k1_bank] : key_a_rdata[k1_bank];
-    k3_word <= k2_word;
+    k3_word <= k2_moved;
     k3_rf <= scatter_rf;
     k3_to_b <= !k2_from_b;
     k4_word <= k3_word;
@@ -425,23 +392,31 @@ module pcc_sort
     k5_position <= result_field[k4_rf][INDEX_W-1:0];
   end
 
+  // the first scatter moves the cells, so its writes and the next counts see moved keys
+  always_comb begin
+    k2_moved = k2_word;
+    if (k2_pass == 2'd1) begin
+      k2_moved[INDEX_W +: KEY_W] = moved_key(k2_word[INDEX_W +: KEY_W], cell_move);
+    end
+  end
+
   // digits of the key word {0, key, index}
   always_comb begin
     case (k2_pass)
       2'd1: begin
-        scatter_digit = k2_word[INDEX_W +: 8];
-        count_digit = k2_word[INDEX_W+8 +: 8];
+        scatter_digit = k2_moved[INDEX_W +: 8];
+        count_digit = k2_moved[INDEX_W+8 +: 8];
         scatter_rf = 1'b0;
       end
       2'd2: begin
-        scatter_digit = k2_word[INDEX_W+8 +: 8];
-        count_digit = k2_word[INDEX_W+16 +: 8];
+        scatter_digit = k2_moved[INDEX_W+8 +: 8];
+        count_digit = k2_moved[INDEX_W+16 +: 8];
         scatter_rf = 1'b1;
       end
       default: begin
-        scatter_digit = k2_word[INDEX_W+16 +: 8];
+        scatter_digit = k2_moved[INDEX_W+16 +: 8];
         count_digit = 8'd0;
-        scatter_rf = k2_word[INDEX_W+23];
+        scatter_rf = k2_moved[INDEX_W+23];
       end
     endcase
   end
