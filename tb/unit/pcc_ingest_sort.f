@@ -2,6 +2,8 @@ rtl/pcc_pkg.sv
 rtl/pcc_ingest.sv
 rtl/pcc_hist_rmw.sv
 rtl/pcc_sort.sv
+rtl/pcc_run_hash.sv
+rtl/pcc_run_scan.sv
 rtl/pcc_sram_256x34.sv
 rtl/pcc_sram_256x64.sv
 rtl/pcc_rf_128x64.sv
