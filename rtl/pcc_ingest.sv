@@ -80,13 +80,18 @@ module pcc_ingest
   logic [1:0][KEY_W-1:0]   key;
 
   // lowest offset of each axis from the first point's cell
+  logic                    first_now;
   logic                    opening;
   logic [2:0][7:0]         first_cell;
-  logic [2:0][7:0]         reference;
   logic [1:0][2:0][7:0]    offset;
+  logic                    o_opening;
+  logic [1:0]              o_present;
+  logic [1:0][2:0][7:0]    o_offset;
+  logic [2:0][7:0]         low_base;
   logic [2:0][7:0]         low_next;
   logic [2:0][7:0]         low;
   logic [2:0][7:0]         bottom;
+  logic                    moved;
 
   // pick the two lowest present points
   always_comb begin
@@ -230,8 +235,10 @@ module pcc_ingest
     if (!rst_n) begin
       s3_last <= 1'b0;
       s3_present <= 2'b00;
+      opening <= 1'b0;
     end else begin
       s3_last <= s2_last;
+      opening <= first_now;
       if (s2_index[0][0]) begin
         s3_present <= {s2_present[0], s2_present[1]};
       end else begin
@@ -270,32 +277,59 @@ module pcc_ingest
     end
   end
 
-  // Offsets are signed 8-bit, so a tile across cells 255 and 0 keeps its order.
-  assign opening = s3_present[0] && s3_index[0] == '0;
+  // The first point's cell is taken a stage early, so that every offset
+  // subtracts a register, and the offsets are registered before the minimum.
+  assign first_now = s2_present[0] && s2_index[0] == '0;
+
+  always_ff @(posedge clk) begin
+    if (first_now) begin
+      first_cell <= unmorton(key[0]);
+    end
+  end
 
   always_comb begin
-    reference = opening ? unmorton(s3_key[0]) : first_cell;
     for (int bank = 0; bank < 2; bank++) begin
       offset[bank] = unmorton(s3_key[bank]);
       for (int a = 0; a < 3; a++) begin
-        offset[bank][a] = offset[bank][a] - reference[a];
-      end
-    end
-    low_next = opening ? '0 : low;
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int a = 0; a < 3; a++) begin
-        if (s3_present[bank] && $signed(offset[bank][a]) < $signed(low_next[a])) begin
-          low_next[a] = offset[bank][a];
-        end
+        offset[bank][a] = offset[bank][a] - first_cell[a];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (opening) begin
-      first_cell <= reference;
+    if (!rst_n) begin
+      o_opening <= 1'b0;
+      o_present <= 2'b00;
+    end else begin
+      o_opening <= opening;
+      o_present <= s3_present;
     end
-    if (s3_present != 2'b00) begin
+  end
+
+  always_ff @(posedge clk) begin
+    o_offset <= offset;
+  end
+
+  // Offsets are signed 8-bit, so a tile across cells 255 and 0 keeps its order.
+  always_comb begin
+    low_base = o_opening ? '0 : low;
+    for (int a = 0; a < 3; a++) begin
+      logic below0;
+      logic below1;
+      below0 = o_present[0] && $signed(o_offset[0][a]) < $signed(low_base[a]);
+      below1 = o_present[1] && $signed(o_offset[1][a]) < $signed(low_base[a]);
+      if (below0 && (!below1 || $signed(o_offset[0][a]) < $signed(o_offset[1][a]))) begin
+        low_next[a] = o_offset[0][a];
+      end else if (below1) begin
+        low_next[a] = o_offset[1][a];
+      end else begin
+        low_next[a] = low_base[a];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (o_present != 2'b00) begin
       low <= low_next;
     end
   end
@@ -307,8 +341,17 @@ module pcc_ingest
     end
   end
 
+  // the last offsets reach the minimum with done, so the move follows a cycle later
   always_ff @(posedge clk) begin
-    if (s4_last) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= s4_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (moved) begin
       cell_move[0] <= {bottom[0][7:3], 3'd0};
       cell_move[1] <= {bottom[1][7:3], 3'd0};
       cell_move[2] <= {bottom[2][7:2], 2'd0};
