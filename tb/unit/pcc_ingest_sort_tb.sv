@@ -248,11 +248,10 @@ module pcc_ingest_sort_tb;
   logic [2:0][7:0] move;
   int              expected_drops;
 
-  // box of each axis, and an optional first point
+  // box of each axis, and the tile's first points if they are given
   int          box_low [3];
   int          box_high [3];
-  logic        first_given;
-  logic [47:0] first_point;
+  logic [47:0] lead_points [$];
 
   // the hash index of the previous tile leaves both register files dirty
   task automatic dirty_hist();
@@ -325,8 +324,8 @@ module pcc_ingest_sort_tb;
             axis[a] = 16'(box_low[a] + int'($urandom_range(box_high[a] - box_low[a])));
           end
           point = {axis[2], axis[1], axis[0]};
-          if (sent == 0 && first_given) begin
-            point = first_point;
+          if (sent < lead_points.size()) begin
+            point = lead_points[sent];
           end
           beat_point[48*i +: 48] = point;
           if (numbered < 512) begin
@@ -544,7 +543,7 @@ module pcc_ingest_sort_tb;
              name, numbered, expected_drops, move[0], move[1], move[2], keys_in_a, ingest_cycles, sort_cycles, scan_cycles);
     tiles++;
     accept = 1'b0;
-    first_given = 1'b0;
+    lead_points.delete();
     repeat ($urandom_range(3)) @(posedge clk);
     #1;
   endtask
@@ -618,9 +617,8 @@ module pcc_ingest_sort_tb;
     box_high[2] = ((z_high + 1) << shift) - 1;
   endtask
 
-  task automatic first_cell(input logic [3:0] shift, input int x, input int y, input int z);
-    first_given = 1'b1;
-    first_point = {16'(z << shift), 16'(y << shift), 16'(x << shift)};
+  task automatic lead_cell(input logic [3:0] shift, input int x, input int y, input int z);
+    lead_points.push_back({16'(z << shift), 16'(y << shift), 16'(x << shift)});
   endtask
 
   task automatic span_tile(input int points, input int keep_pct, input int span, input logic [3:0] shift,
@@ -645,7 +643,6 @@ module pcc_ingest_sort_tb;
     cfg_shift = 4'd4;
     sort_start = 1'b0;
     scan_start = 1'b0;
-    first_given = 1'b0;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     #1;
@@ -679,53 +676,62 @@ module pcc_ingest_sort_tb;
     // a scan that starts at the tile's low edge in y, which a move at the first point would take out of one value
     dirty_hist();
     cell_box(4'd4, 100, 107, 64, 83, 20, 23);
-    first_cell(4'd4, 103, 64, 21);
+    lead_cell(4'd4, 103, 64, 21);
     run_tile("edge y", 512, 100, 4'd4);
 
     // first point at the high corner, then in the middle, of the same box
     dirty_hist();
     cell_box(4'd4, 100, 107, 64, 83, 20, 23);
-    first_cell(4'd4, 107, 83, 23);
+    lead_cell(4'd4, 107, 83, 23);
     run_tile("high corner", 512, 100, 4'd4);
     cell_box(4'd4, 100, 107, 64, 83, 20, 23);
-    first_cell(4'd4, 104, 70, 22);
+    lead_cell(4'd4, 104, 70, 22);
     run_tile("middle", 512, 100, 4'd4);
 
     // The move rounds down by up to 7 cells in x and y and 3 in z, so 57 cells
     // in x, 25 in y and 29 in z still skip, and one more row in y does not.
     dirty_hist();
     cell_box(4'd2, 47, 103, 15, 39, 71, 99);
-    first_cell(4'd2, 80, 39, 71);
+    lead_cell(4'd2, 80, 39, 71);
     run_tile("widest", 512, 100, 4'd2);
     cell_box(4'd2, 47, 103, 15, 40, 71, 99);
-    first_cell(4'd2, 80, 39, 71);
+    lead_cell(4'd2, 80, 39, 71);
     run_tile("one row more", 512, 100, 4'd2);
 
     // across cells 255 and 0 on every axis, first point on either side of the wrap
     dirty_hist();
     cell_box(4'd0, 250, 265, 245, 260, 252, 262);
-    first_cell(4'd0, 258, 250, 255);
+    lead_cell(4'd0, 258, 250, 255);
     run_tile("wrap", 512, 100, 4'd0);
     cell_box(4'd3, 240, 270, 230, 262, 248, 266);
-    first_cell(4'd3, 250, 260, 0);
+    lead_cell(4'd3, 250, 260, 0);
     run_tile("wrap wide", 512, 100, 4'd3);
 
     // a first point far from the rest, with offsets down to -128
     dirty_hist();
     cell_box(4'd0, 72, 200, 10, 30, 100, 110);
-    first_cell(4'd0, 200, 20, 100);
+    lead_cell(4'd0, 200, 20, 100);
     run_tile("far first", 512, 100, 4'd0);
+
+    // two new lowest cells in one cycle, the lower one second
+    dirty_hist();
+    cell_box(4'd4, 100, 107, 72, 90, 20, 23);
+    lead_cell(4'd4, 104, 90, 23);
+    lead_cell(4'd4, 104, 90, 23);
+    lead_cell(4'd4, 101, 80, 22);
+    lead_cell(4'd4, 100, 64, 20);
+    run_tile("pair below", 512, 100, 4'd4);
 
     // too tall for one value of the third digit
     dirty_hist();
     cell_box(4'd4, 100, 107, 64, 103, 20, 23);
-    first_cell(4'd4, 103, 80, 21);
+    lead_cell(4'd4, 103, 80, 21);
     run_tile("tall", 512, 100, 4'd4);
 
     // short tiles that skip, then a full tile that does not, back to back
     dirty_hist();
     cell_box(4'd1, 30, 36, 200, 210, 5, 9);
-    first_cell(4'd1, 33, 205, 7);
+    lead_cell(4'd1, 33, 205, 7);
     run_tile("short", 200, 60, 4'd1);
     cell_box(4'd1, 30, 36, 200, 210, 5, 9);
     run_tile("single", 1, 100, 4'd1);
