@@ -3,14 +3,16 @@
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+# DESIGN_TREE holds the designs, RTL and benches to measure (default: this checkout)
+tree=${DESIGN_TREE:-$root}
 level=${1:-slice}
 shift || true
 build=${BUILD_DIR:-$root/build/accounting}/$level
 mkdir -p "$build"
 
-rtl=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/pcc_$level.json'))['files']))")
-models=$(ls "$root"/tb/models/*.sv)
-sources="$rtl $models $root/tb/pcc_tb_pkg.sv $root/tb/pcc_${level}_tb.sv $root/model/pcc_accounting.sv"
+rtl=$(python3 -c "import json; print(' '.join('$tree/' + f for f in json.load(open('$tree/designs/pcc_$level.json'))['files']))")
+models=$(ls "$tree"/tb/models/*.sv)
+sources="$rtl $models $tree/tb/pcc_tb_pkg.sv $tree/tb/pcc_${level}_tb.sv $root/model/pcc_accounting.sv"
 
 # the sign-off bench as it stands, with the probes bound into the slice, its sequencer and pair stream;
 # rebuilt only when a source is newer than the last build
@@ -21,5 +23,5 @@ if [ ! -x "$build/obj/bench" ] || [ -n "$stale" ]; then
 fi
 [ "$1" = build ] && exit 0
 
-cd "$root"
+cd "$tree"
 "$build/obj/bench" +test=workload "$@" +period_ns=0.833 | grep -E 'ACCOUNT|FIGURE|NOTE|BENCH|ERROR'

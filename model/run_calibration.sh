@@ -11,6 +11,14 @@ limit=${LIMIT:-2}
 options=${*:-+buffers=2 +requesthints +sortbuilt +pairsbuilt}
 mkdir -p "$build"
 
+# the as-built cycle model follows the pair phase of release 1.0, so the probes measure that
+# release's RTL and benches, taken from the repository's history
+release=${RELEASE:-e81573c}
+rm -rf "$build/release"
+mkdir -p "$build/release"
+git -C "$root" archive "$release" designs rtl tb | tar -x -C "$build/release"
+export DESIGN_TREE="$build/release"
+
 # both benches with the probes, built once
 BUILD_DIR="$build/accounting" sh "$root/model/run_accounting.sh" slice build &
 BUILD_DIR="$build/accounting" sh "$root/model/run_accounting.sh" top build &
