@@ -11,6 +11,11 @@ module pcc_union (
   output logic [8:0]           wb_child,
   output logic [8:0]           wb_parent,
 
+  output logic                 result_valid,
+  output logic [8:0]           result_a,
+  output logic [8:0]           result_b,
+  output logic [8:0]           result_root,
+
   output logic                 idle,
 
   output logic [1:0]           parent_ce,
@@ -34,8 +39,9 @@ module pcc_union (
   } side_t;
 
   typedef struct packed {
-    logic        valid;
-    side_t [1:0] side;
+    logic            valid;
+    logic [1:0][8:0] request;
+    side_t [1:0]     side;
   } context_t;
 
   context_t find_addr;
@@ -53,6 +59,7 @@ module pcc_union (
   logic [ENTRIES-1:0] flight_absorbed;
   logic [ENTRIES-1:0] flight_absorbed_by [ENTRIES];
   logic [8:0]         flight_root [ENTRIES][2];
+  logic [8:0]         flight_request [ENTRIES][2];
   logic [9:0]         flight_child_size [ENTRIES];
   logic [9:0]         flight_sum [ENTRIES];
   logic [ENTRIES-1:0] tail;
@@ -77,6 +84,7 @@ module pcc_union (
   logic [8:0] head_parent;
   logic [9:0] head_child_size;
   logic [9:0] head_sum;
+  logic [8:0] head_request [2];
 
   always_comb begin
     head_ready = |(head & flight_valid & flight_linked);
@@ -86,11 +94,14 @@ module pcc_union (
     head_parent = '0;
     head_child_size = '0;
     head_sum = '0;
+    head_request = '{default: '0};
     for (int i = 0; i < ENTRIES; i++) begin
       head_child |= {9{head[i]}} & flight_root[i][0];
       head_parent |= {9{head[i]}} & flight_root[i][1];
       head_child_size |= {10{head[i]}} & flight_child_size[i];
       head_sum |= {10{head[i]}} & flight_sum[i];
+      head_request[0] |= {9{head[i]}} & flight_request[i][0];
+      head_request[1] |= {9{head[i]}} & flight_request[i][1];
     end
   end
 
@@ -106,6 +117,12 @@ module pcc_union (
   assign wb_valid = retire && !head_empty;
   assign wb_child = wb_valid ? head_child : 9'd0;
   assign wb_parent = wb_valid ? head_parent : 9'd0;
+
+  // the request's two nodes and the root of their set as its entry retires
+  assign result_valid = retire;
+  assign result_a = head_request[0];
+  assign result_b = head_request[1];
+  assign result_root = head_parent;
 
   // a root written this cycle takes the link's result
   function automatic context_t checked(input context_t c);
@@ -271,6 +288,7 @@ module pcc_union (
     accept = req_valid && req_ready;
     arrival = '0;
     arrival.valid = accept;
+    arrival.request = {req_b, req_a};
     arrival.side[0].node = req_a;
     arrival.side[1].node = req_b;
 
@@ -390,6 +408,8 @@ module pcc_union (
       if (tail[i] && !flight_valid[i] && !flight_recent[i]) begin
         flight_root[i][0] <= issue.side[0].node;
         flight_root[i][1] <= issue.side[1].node;
+        flight_request[i][0] <= issue.request[0];
+        flight_request[i][1] <= issue.request[1];
       end
       if (link_valid && link_slot[i]) begin
         flight_root[i][0] <= same ? root[0] : link_child;

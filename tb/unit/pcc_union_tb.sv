@@ -14,6 +14,10 @@ module pcc_union_tb;
   logic             dut_wb_valid;
   logic [8:0]       dut_wb_child;
   logic [8:0]       dut_wb_parent;
+  logic             dut_result_valid;
+  logic [8:0]       dut_result_a;
+  logic [8:0]       dut_result_b;
+  logic [8:0]       dut_result_root;
   logic             dut_idle;
   logic [1:0]       dut_ce;
   logic [1:0]       dut_we;
@@ -25,6 +29,10 @@ module pcc_union_tb;
   logic             ref_wb_valid;
   logic [8:0]       ref_wb_child;
   logic [8:0]       ref_wb_parent;
+  logic             ref_result_valid;
+  logic [8:0]       ref_result_a;
+  logic [8:0]       ref_result_b;
+  logic [8:0]       ref_result_root;
   logic             ref_idle;
   logic [1:0]       ref_ce;
   logic [1:0]       ref_we;
@@ -42,6 +50,10 @@ module pcc_union_tb;
     .wb_valid     (dut_wb_valid),
     .wb_child     (dut_wb_child),
     .wb_parent    (dut_wb_parent),
+    .result_valid (dut_result_valid),
+    .result_a     (dut_result_a),
+    .result_b     (dut_result_b),
+    .result_root  (dut_result_root),
     .idle         (dut_idle),
     .parent_ce    (dut_ce),
     .parent_we    (dut_we),
@@ -60,6 +72,10 @@ module pcc_union_tb;
     .wb_valid     (ref_wb_valid),
     .wb_child     (ref_wb_child),
     .wb_parent    (ref_wb_parent),
+    .result_valid (ref_result_valid),
+    .result_a     (ref_result_a),
+    .result_b     (ref_result_b),
+    .result_root  (ref_result_root),
     .idle         (ref_idle),
     .parent_ce    (ref_ce),
     .parent_we    (ref_we),
@@ -73,10 +89,16 @@ module pcc_union_tb;
   pcc_sram_256x32 u_ref_bank0 (.clk(clk), .ce(ref_ce[0]), .we(ref_we[0]), .addr(ref_addr[0]), .wdata(ref_wdata[0]), .rdata(ref_rdata[0]));
   pcc_sram_256x32 u_ref_bank1 (.clk(clk), .ce(ref_ce[1]), .we(ref_we[1]), .addr(ref_addr[1]), .wdata(ref_wdata[1]), .rdata(ref_rdata[1]));
 
-  // every output, every cycle
+  // every output, every cycle; the result's nodes and root only with its valid
   int   errors = 0;
   int   cycles = 0;
+  int   results = 0;
   logic reset_taken = 1'b0;
+  logic [27:0] dut_result;
+  logic [27:0] ref_result;
+
+  assign dut_result = {dut_result_valid, dut_result_valid ? {dut_result_a, dut_result_b, dut_result_root} : 27'd0};
+  assign ref_result = {ref_result_valid, ref_result_valid ? {ref_result_a, ref_result_b, ref_result_root} : 27'd0};
 
   always @(posedge clk) begin
     reset_taken <= !rst_n;
@@ -87,7 +109,8 @@ module pcc_union_tb;
     if (rst_n) begin
       if ({dut_req_ready, dut_wb_valid, dut_wb_child, dut_wb_parent, dut_idle}
           !== {ref_req_ready, ref_wb_valid, ref_wb_child, ref_wb_parent, ref_idle}
-          || {dut_ce, dut_we, dut_addr, dut_wdata} !== {ref_ce, ref_we, ref_addr, ref_wdata}) begin
+          || {dut_ce, dut_we, dut_addr, dut_wdata} !== {ref_ce, ref_we, ref_addr, ref_wdata}
+          || dut_result !== ref_result) begin
         errors++;
         if (errors <= 10) begin
           $display("MISMATCH cycle %0d: ready %b/%b wb %b %0d %0d / %b %0d %0d idle %b/%b",
@@ -95,9 +118,13 @@ module pcc_union_tb;
                    ref_wb_valid, ref_wb_child, ref_wb_parent, dut_idle, ref_idle);
           $display("  bank ce %b/%b we %b/%b addr %h/%h wdata %h/%h",
                    dut_ce, ref_ce, dut_we, ref_we, dut_addr, ref_addr, dut_wdata, ref_wdata);
+          $display("  result %b %0d %0d %0d / %b %0d %0d %0d", dut_result_valid, dut_result_a, dut_result_b,
+                   dut_result_root, ref_result_valid, ref_result_a, ref_result_b, ref_result_root);
         end
       end
-    end else if (reset_taken && (dut_req_ready !== 1'b0 || dut_idle !== 1'b1 || dut_wb_valid !== 1'b0 || dut_ce !== 2'b00)) begin
+      results += int'(ref_result_valid);
+    end else if (reset_taken && (dut_req_ready !== 1'b0 || dut_idle !== 1'b1 || dut_wb_valid !== 1'b0 || dut_ce !== 2'b00
+                                 || dut_result_valid !== 1'b0)) begin
       errors++;
       $display("ERROR cycle %0d: control outputs in reset ready %b idle %b wb %b ce %b",
                cycles, dut_req_ready, dut_idle, dut_wb_valid, dut_ce);
@@ -348,6 +375,18 @@ module pcc_union_tb;
     end
     repeat (2) @(negedge clk);
   endtask
+
+  // a result names two nodes of one requested set and a node of that set as its root
+  always @(negedge clk) begin
+    if (rst_n && dut_result_valid === 1'b1) begin
+      if (plain_find(int'(dut_result_a)) != plain_find(int'(dut_result_b))
+          || plain_find(int'(dut_result_root)) != plain_find(int'(dut_result_a))) begin
+        errors++;
+        $display("ERROR cycle %0d: result %0d %0d root %0d outside the requested set", cycles, dut_result_a,
+                 dut_result_b, dut_result_root);
+      end
+    end
+  end
 
   // the forest must equal the reference's, follow the links written back,
   // and hold the plain partition
@@ -682,6 +721,7 @@ module pcc_union_tb;
 
     $display("FIGURE union_max_in_flight %0d", max_flight);
     $display("links written back %0d", links);
+    $display("results %0d", results);
     if (errors == 0) begin
       $display("PASS pcc_union_tb");
     end else begin
