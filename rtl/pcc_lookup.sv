@@ -1,8 +1,6 @@
 module pcc_lookup
   import pcc_pkg::*;
-#(
-  parameter int LANES = 8
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -10,13 +8,18 @@ module pcc_lookup
   input  logic [9:0]       point_count,
   input  logic [9:0]       run_count,
   input  logic [1:0][6:0]  spill,
+  input  logic [2:0][7:0]  cell_move,
 
-  output logic             cand_valid,
-  input  logic             cand_ready,
-  output logic             cand_batch_end,
-  output logic [23:0]      cand_key,
-  output logic [8:0]       cand_start,
-  output logic [9:0]       cand_end,
+  output logic             list_valid,
+  input  logic             list_ready,
+  output logic             list_pass,
+  output logic             list_last,
+  output logic [9:0]       list_start,
+  output logic [9:0]       list_end,
+  output logic [9:0]       list_split,
+  output logic [1:0]       list_column,
+  output logic             list_own,
+  output logic             list_home,
 
   output logic [1:0]       run_ce,
   output logic [1:0]       run_we,
@@ -29,125 +32,292 @@ module pcc_lookup
   input  logic [1:0][63:0] hist_rdata
 );
 
-  localparam int PREVIOUS = LANES - 1;
-  localparam int CONFIRM_DEPTH = 12;
-  localparam int OUT_DEPTH = 8;
+  localparam int SLOTS = 32;
   localparam int PROBE_DEPTH = 4;
+  localparam int CONFIRM_DEPTH = 12;
+  localparam int PASS_HOMES = 16;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    HOME_WAIT,
-    HOME_LOAD,
-    GENERATE,
-    DRAIN,
-    FINISHED
-  } state_t;
+  // list slot: a pass header, a cell of the list or the end of the list
+  typedef struct packed {
+    logic       header;
+    logic       last;
+    logic       probe;
+    logic       done;
+    logic [2:0] pending;
+    logic       found;
+    logic [9:0] first;
+    logic [9:0] stop;
+    logic [9:0] split;
+    logic [1:0] column;
+    logic       own;
+    logic       home;
+  } slot_t;
 
   // one bucket probe; probes counts the words read past the home word
   typedef struct packed {
-    logic       valid;
+    logic        valid;
     logic [23:0] key;
-    logic [6:0] word;
-    logic [5:0] tag;
-    logic [3:0] ignore;
-    logic [6:0] probes;
+    logic [6:0]  word;
+    logic [5:0]  tag;
+    logic [3:0]  ignore;
+    logic [6:0]  probes;
+    logic [4:0]  slot;
   } probe_t;
 
   typedef struct packed {
     logic [23:0] key;
     logic [6:0]  word;
     logic [5:0]  tag;
+    logic [4:0]  slot;
   } queued_t;
 
-  // confirm queue entry, a candidate run or the end of a batch
   typedef struct packed {
-    logic        batch_end;
     logic [8:0]  run;
     logic [23:0] key;
+    logic [4:0]  slot;
   } confirm_t;
 
-  typedef struct packed {
-    logic        batch_end;
-    logic [23:0] key;
-    logic [8:0]  start;
-    logic [9:0]  stop;
-  } candidate_t;
-
-  logic [9:0] point_total;
-  logic [9:0] run_total;
+  logic [9:0]      point_total;
+  logic [9:0]      run_total;
   logic [1:0][6:0] spill_limit;
-  state_t     state;
+  logic [2:0][7:0] move;
+  logic            running;
 
-  // home queue
-  logic [3:0][32:0] home_queue;
-  logic [1:0]       home_head;
-  logic [1:0]       home_tail;
-  logic [2:0]       home_count;
+  assign run_we = '0;
+  assign run_wdata = '0;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      point_total <= point_count;
+      run_total <= run_count;
+      spill_limit <= spill;
+      move <= cell_move;
+    end
+  end
+
+  function automatic logic [2:0][7:0] cell_axes(input logic [23:0] key);
+    logic [2:0][7:0] axis;
+    for (int b = 0; b < 8; b++) begin
+      for (int a = 0; a < 3; a++) begin
+        axis[a][b] = key[3*b+a];
+      end
+    end
+    return axis;
+  endfunction
+
+  // run reader, one entry a cycle in run order
+  logic [3:0][32:0] run_queue;
+  logic [1:0]       run_head;
+  logic [1:0]       run_tail;
+  logic [2:0]       run_held;
   logic [9:0]       read_index;
   logic [1:0]       read_inflight;
   logic             read_issue;
   logic             read_return;
   logic             read_bank;
   logic             read_bank_q;
-  logic [9:0]       home_index;
-  logic             home_pop;
-  logic             home_ready;
-  logic [9:0]       home_stop_next;
-  logic [23:0]      home_head_key;
-  logic [8:0]       home_next_start;
+  logic [9:0]       segment_run;
+  logic             segment_take;
+  logic             segment_pair;
 
-  // home under lookup
-  logic [9:0]  batch_base;
-  logic [23:0] home_key;
-  logic [8:0]  home_run;
-  logic [9:0]  home_stop;
-  logic [2:0]  slot;
-  logic [PREVIOUS-1:0]          previous_valid;
-  logic [PREVIOUS-1:0][23:0]    previous_key;
-  logic [PREVIOUS-1:0][2:0][2:0] previous_delta;
+  assign read_bank = read_index[0];
+  assign read_issue = running && read_index < run_total && {1'b0, run_held} + {2'b0, read_inflight} < 4'd4;
 
-  // probe pipeline
-  logic [1:0]       generated_valid;
-  logic [1:0][23:0] generated_key;
-  logic [1:0][7:0]  generated_bucket;
-  logic [1:0][5:0]  generated_tag;
-  logic             generated_self;
-  logic             generated_token;
-  logic             g_self;
-  logic [8:0]       g_self_run;
-  logic [23:0]      g_self_key;
-  logic             g_token;
-  probe_t [1:0]     r_probe;
-  logic             r_self;
-  logic [8:0]       r_self_run;
-  logic [23:0]      r_self_key;
-  logic             r_token;
-  logic             generate_step;
-  logic             pipeline_empty;
-  logic [4:0]       pending;
-  logic             credit;
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      read_index <= '0;
+      read_inflight <= '0;
+      read_return <= 1'b0;
+      run_head <= '0;
+      run_tail <= '0;
+      run_held <= '0;
+    end else begin
+      logic [2:0] taken;
+      taken = segment_take ? (segment_pair ? 3'd2 : 3'd1) : 3'd0;
+      read_return <= read_issue;
+      if (read_issue) begin
+        read_index <= read_index + 10'd1;
+      end
+      read_inflight <= read_inflight + {1'b0, read_issue} - {1'b0, read_return};
+      if (read_return) begin
+        run_tail <= run_tail + 2'd1;
+      end
+      run_head <= run_head + taken[1:0];
+      run_held <= run_held + {2'd0, read_return} - taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_q <= read_bank;
+    if (read_return) begin
+      run_queue[run_tail] <= run_rdata[read_bank_q][32:0];
+    end
+  end
+
+  // segments: one run, or two runs of one row at columns x and x + 1 next to each other in run order
+  logic [2:0][7:0] head_axes;
+  logic [2:0][7:0] next_axes;
+  logic [9:0]      runs_left;
+  logic            segment_ready;
+  logic            has_next;
+  logic [9:0]      end_a;
+  logic [9:0]      end_b;
+
+  assign runs_left = run_total - segment_run;
+  assign head_axes = cell_axes(run_queue[run_head][32:9]);
+  assign next_axes = cell_axes(run_queue[run_head + 2'd1][32:9]);
+  assign has_next = runs_left >= 10'd2;
+  assign segment_ready = run_held >= 3'd3 || (runs_left != 10'd0 && {7'd0, run_held} >= runs_left);
+  assign segment_pair = has_next && next_axes[1] == head_axes[1] && next_axes[2] == head_axes[2]
+                     && head_axes[0] != 8'd255 && next_axes[0] == head_axes[0] + 8'd1;
+  assign end_a = has_next ? {1'b0, run_queue[run_head + 2'd1][8:0]} : point_total;
+  assign end_b = !segment_pair ? end_a : runs_left >= 10'd3 ? {1'b0, run_queue[run_head + 2'd2][8:0]} : point_total;
+
+  // segment and pass under generation
+  logic            segment_valid;
+  logic [2:0][7:0] segment_axes;
+  logic            pair;
+  logic [9:0]      start_a;
+  logic [9:0]      split;
+  logic [9:0]      segment_end;
+  logic [9:0]      pass_first;
+  logic [9:0]      pass_stop;
+  logic [4:0]      item;
+  logic [4:0]      items;
+  logic            finished;
+  logic            end_sent;
+
+  // slot ring
+  slot_t [SLOTS-1:0] slot;
+  logic [4:0]  slot_head;
+  logic [4:0]  slot_tail;
+  logic [5:0]  slot_count;
+  logic [1:0]  generate_count;
+  logic [1:0]  generate_valid;
+  slot_t [1:0] generate_slot;
+  logic [1:0][23:0] generate_key;
+  logic [1:0][7:0]  generate_bucket;
+  logic [1:0][5:0]  generate_tag;
+  logic [1:0]  generate_probe;
+  logic        generate_step;
+  logic        end_step;
+  logic [5:0]  consume_count;
+
+  assign pass_stop = (pass_first + 10'(PASS_HOMES) < segment_end) ? pass_first + 10'(PASS_HOMES) : segment_end;
+  assign items = pair ? 5'd20 : 5'd15;
+  assign segment_take = running && (!segment_valid || (generate_step && item + {3'd0, generate_count} >= items
+                        && pass_stop >= segment_end)) && segment_ready && !finished;
+
+  // cell k of a pass: column groups of the own row's next cell and four rows, x from x0 - 1
+  function automatic logic [4:0] cell_of(input logic [4:0] k, input logic two);
+    logic [1:0] group;
+    logic [1:0] row;
+    logic       own;
+    if (two && k >= 5'd15) begin
+      group = 2'd3;
+      row = 2'(k - 5'd15);
+      own = 1'b0;
+    end else if (!two && k >= 5'd10) begin
+      group = 2'd2;
+      row = 2'(k - 5'd10);
+      own = 1'b0;
+    end else begin
+      group = 2'(k / 5'd5);
+      own = k % 5'd5 == 5'd0;
+      row = own ? 2'd0 : 2'(k % 5'd5 - 5'd1);
+    end
+    // {own, column offset, row}
+    return {own, own ? group + 2'd1 : group, row};
+  endfunction
+
+  // neighbor rows (y - 1, z + 1), (y, z + 1), (y + 1, z + 1), (y + 1, z)
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      logic [4:0]  place;
+      logic [4:0]  k;
+      logic [7:0]  x;
+      logic [7:0]  y;
+      logic [7:0]  z;
+      logic [1:0]  column;
+      logic        own;
+      k = item + 5'(g) - 5'd1;
+      place = cell_of(k, pair);
+      own = place[4];
+      column = place[3:2];
+      x = segment_axes[0] - 8'd1 + {6'd0, column};
+      y = segment_axes[1];
+      z = segment_axes[2];
+      if (!own) begin
+        case (place[1:0])
+          2'd0: begin
+            y = y - 8'd1;
+            z = z + 8'd1;
+          end
+          2'd1: z = z + 8'd1;
+          2'd2: begin
+            y = y + 8'd1;
+            z = z + 8'd1;
+          end
+          default: y = y + 8'd1;
+        endcase
+      end
+      generate_valid[g] = segment_valid && item + 5'(g) < items;
+      generate_key[g] = morton(x, y, z);
+      generate_slot[g] = '0;
+      generate_slot[g].header = item + 5'(g) == 5'd0;
+      generate_slot[g].column = column;
+      generate_slot[g].own = own;
+      generate_slot[g].home = own && (column == 2'd1 || (pair && column == 2'd2));
+      generate_slot[g].probe = item + 5'(g) != 5'd0 && !generate_slot[g].home;
+      if (generate_slot[g].header) begin
+        generate_slot[g].first = pass_first;
+        generate_slot[g].stop = pass_stop;
+        generate_slot[g].split = split;
+      end else if (column == 2'd1) begin
+        generate_slot[g].first = start_a;
+        generate_slot[g].stop = split;
+      end else begin
+        generate_slot[g].first = split;
+        generate_slot[g].stop = segment_end;
+      end
+      generate_slot[g].found = generate_slot[g].home;
+      generate_probe[g] = generate_valid[g] && generate_slot[g].probe;
+    end
+  end
+
+  // the index holds the cells as they were before the move
+  for (genvar g = 0; g < 2; g++) begin : g_hash
+    logic [2:0][7:0] axes;
+    assign axes = cell_axes(generate_key[g]);
+    pcc_run_hash u_hash (
+      .key    (morton(axes[0] + move[0], axes[1] + move[1], axes[2] + move[2])),
+      .bucket (generate_bucket[g]),
+      .tag    (generate_tag[g])
+    );
+  end
 
   // probe queues and retries, one of each for every register file
   queued_t [1:0][PROBE_DEPTH-1:0] probe_queue;
-  logic [1:0][1:0]  probe_head;
-  logic [1:0][1:0]  probe_tail;
-  logic [1:0][2:0]  probe_count;
-  logic [1:0][1:0]  probe_push;
+  logic [1:0][1:0]   probe_head;
+  logic [1:0][1:0]   probe_tail;
+  logic [1:0][2:0]   probe_count;
+  logic [1:0][1:0]   probe_push;
   probe_t [1:0][1:0] retry_queue;
-  logic [1:0]       retry_head;
-  logic [1:0]       retry_tail;
-  logic [1:0][1:0]  retry_count;
-  logic [1:0]       issue_retry;
-  logic [1:0]       issue_pop;
-  probe_t [1:0]     issued;
-
-  logic [2:0]            push_valid;
-  confirm_t [2:0]        push_entry;
-  probe_t [1:0]          retry_next;
-  logic [1:0]            retry_set;
-
-  logic [2:0]            q_push_valid;
-  confirm_t [2:0]        q_push_entry;
+  logic [1:0]        retry_head;
+  logic [1:0]        retry_tail;
+  logic [1:0][1:0]   retry_count;
+  logic [1:0]        issue_retry;
+  logic [1:0]        issue_pop;
+  probe_t [1:0]      issued;
+  probe_t [1:0]      r_probe;
+  logic [1:0]        push_valid;
+  confirm_t [1:0]    push_entry;
+  probe_t [1:0]      retry_next;
+  logic [1:0]        retry_set;
+  logic [1:0]        q_push_valid;
+  confirm_t [1:0]    q_push_entry;
+  logic [4:0]        inflight;
+  logic              credit;
 
   confirm_t [CONFIRM_DEPTH-1:0] confirm_queue;
   logic [3:0]  confirm_head;
@@ -159,295 +329,73 @@ module pcc_lookup
   logic        confirm_single;
 
   logic        k_valid;
-  logic        k_token;
   logic        k_single;
   logic        k_bank;
   logic [23:0] k_key;
+  logic [4:0]  k_slot;
+  logic        k_found;
 
-  candidate_t [OUT_DEPTH-1:0] out_queue;
-  logic [2:0]  out_head;
-  logic [2:0]  out_tail;
-  logic [3:0]  out_count;
-  logic        out_push;
-  candidate_t  out_entry;
+  // Every read may push one confirm two cycles later, so reads are issued only
+  // while the confirm queue has room for all pushes in flight.
+  assign inflight = {1'b0, confirm_count} + 5'(q_push_valid[0]) + 5'(q_push_valid[1])
+                  + 5'(r_probe[0].valid) + 5'(r_probe[1].valid);
+  assign credit = inflight <= 5'(CONFIRM_DEPTH - 2);
 
-  // the 13 forward offsets, two for each slot and one for the last
-  function automatic logic [2:0][1:0] first_offset(input logic [2:0] index);
-    case (index)
-      3'd0: return {2'sd1, 2'sd0, 2'sd0};
-      3'd1: return {2'sd1, -2'sd1, -2'sd1};
-      3'd2: return {2'sd1, -2'sd1, 2'sd1};
-      3'd3: return {2'sd1, 2'sd1, -2'sd1};
-      3'd4: return {2'sd1, 2'sd1, 2'sd1};
-      3'd5: return {2'sd0, 2'sd1, 2'sd0};
-      default: return {2'sd0, 2'sd0, 2'sd1};
-    endcase
-  endfunction
-
-  function automatic logic [2:0][1:0] second_offset(input logic [2:0] index);
-    case (index)
-      3'd0: return {2'sd1, 2'sd0, -2'sd1};
-      3'd1: return {2'sd1, 2'sd0, 2'sd1};
-      3'd2: return {2'sd1, -2'sd1, 2'sd0};
-      3'd3: return {2'sd1, 2'sd1, 2'sd0};
-      3'd4: return {2'sd0, 2'sd1, -2'sd1};
-      default: return {2'sd0, 2'sd1, 2'sd1};
-    endcase
-  endfunction
-
-  function automatic logic [7:0] widen(input logic [1:0] offset);
-    return {{6{offset[1]}}, offset};
-  endfunction
-
-  // offsets are {dz, dy, dx}, each -1, 0 or +1 in two bits
-  function automatic logic [23:0] offset_key(input logic [23:0] key, input logic [2:0][1:0] offset);
-    logic [7:0] x;
-    logic [7:0] y;
-    logic [7:0] z;
-    for (int b = 0; b < 8; b++) begin
-      x[b] = key[3*b];
-      y[b] = key[3*b+1];
-      z[b] = key[3*b+2];
-    end
-    return morton(x + widen(offset[0]), y + widen(offset[1]), z + widen(offset[2]));
-  endfunction
-
-  // axis distance from an earlier home: 0 far, else 4 + (-2 .. 2)
-  function automatic logic [2:0] axis_delta(input logic [7:0] home, input logic [7:0] other);
-    logic [7:0] difference;
-    difference = home - other;
-    case (difference)
-      8'd254: return 3'd2;
-      8'd255: return 3'd3;
-      8'd0: return 3'd4;
-      8'd1: return 3'd5;
-      8'd2: return 3'd6;
-      default: return 3'd0;
-    endcase
-  endfunction
-
-  // the cell home + offset lies in the earlier home's own or forward cells
-  function automatic logic covered(input logic [2:0][2:0] delta, input logic [2:0][1:0] offset);
-    logic [2:0][2:0] sum;
-    logic            near;
-    logic [2:0]      minus;
-    logic [2:1]      plus;
-    near = 1'b1;
-    for (int a = 0; a < 3; a++) begin
-      sum[a] = delta[a] + {offset[a][1], offset[a]};
-      near = near && delta[a] != 3'd0 && sum[a] >= 3'd3 && sum[a] <= 3'd5;
-      minus[a] = sum[a] == 3'd3;
-    end
-    plus[1] = sum[1] == 3'd5;
-    plus[2] = sum[2] == 3'd5;
-    return near && (plus[2] || (!minus[2] && !plus[2] && (plus[1] || (!minus[1] && !plus[1] && !minus[0]))));
-  endfunction
-
-  function automatic logic [2:0][2:0] key_delta(input logic [23:0] home, input logic [23:0] other);
-    logic [2:0][7:0] h;
-    logic [2:0][7:0] o;
-    logic [2:0][2:0] delta;
-    for (int b = 0; b < 8; b++) begin
-      for (int a = 0; a < 3; a++) begin
-        h[a][b] = home[3*b+a];
-        o[a][b] = other[3*b+a];
-      end
-    end
-    for (int a = 0; a < 3; a++) begin
-      delta[a] = axis_delta(h[a], o[a]);
-    end
-    return delta;
-  endfunction
-
-  assign run_we = '0;
-  assign run_wdata = '0;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      point_total <= point_count;
-      run_total <= run_count;
-      spill_limit <= spill;
-    end
-  end
-
-  // run reader, one entry a cycle in run order, ahead of the homes
-  assign read_bank = read_index[0];
-  assign read_issue = state != IDLE && state != FINISHED && read_index < run_total
-                   && {1'b0, home_count} + {1'b0, read_inflight} < 4'd4;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_index <= '0;
-      read_inflight <= '0;
-      read_return <= 1'b0;
-      home_head <= '0;
-      home_tail <= '0;
-      home_count <= '0;
-    end else if (start) begin
-      read_index <= '0;
-      read_inflight <= '0;
-      read_return <= 1'b0;
-      home_head <= '0;
-      home_tail <= '0;
-      home_count <= '0;
-    end else begin
-      read_return <= read_issue;
-      if (read_issue) begin
-        read_index <= read_index + 10'd1;
-      end
-      read_inflight <= read_inflight + {1'b0, read_issue} - {1'b0, read_return};
-      if (read_return) begin
-        home_tail <= home_tail + 2'd1;
-      end
-      if (home_pop) begin
-        home_head <= home_head + 2'd1;
-      end
-      home_count <= home_count + {2'd0, read_return} - {2'd0, home_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_bank_q <= read_bank;
-    if (read_return) begin
-      home_queue[home_tail] <= run_rdata[read_bank_q][32:0];
-    end
-  end
-
-  assign home_head_key = home_queue[home_head][32:9];
-  assign home_next_start = home_queue[home_head + 2'd1][8:0];
-  assign home_ready = home_count >= 3'd2 || (home_count == 3'd1 && home_index + 10'd1 == run_total);
-  assign home_stop_next = (home_index + 10'd1 == run_total) ? point_total : {1'b0, home_next_start};
-
-  // batch and home sequencing
-  assign pipeline_empty = probe_count == '0 && retry_count == '0 && !g_self && !g_token
-                       && !r_probe[0].valid && !r_probe[1].valid && !r_self && !r_token && q_push_valid == '0;
-  assign generate_step = state == GENERATE && credit
+  assign generate_step = running && segment_valid && slot_count <= 6'(SLOTS - 2)
                       && probe_count[0] <= 3'(PROBE_DEPTH - 2) && probe_count[1] <= 3'(PROBE_DEPTH - 2);
-  assign home_pop = generate_step && slot == 3'd6 && home_stop <= batch_base + 10'(LANES);
+  assign generate_count = generate_step ? 2'(generate_valid[0]) + 2'(generate_valid[1]) : 2'd0;
+  assign end_step = running && finished && !end_sent && slot_count < 6'(SLOTS);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-    end else if (start) begin
-      state <= HOME_WAIT;
-    end else begin
-      case (state)
-        HOME_WAIT: begin
-          if (batch_base >= point_total) begin
-            state <= FINISHED;
-          end else if (home_ready) begin
-            state <= HOME_LOAD;
-          end
-        end
-        HOME_LOAD: state <= GENERATE;
-        GENERATE: begin
-          if (generate_step && slot == 3'd6) begin
-            if (home_stop >= batch_base + 10'(LANES) || home_stop == point_total) begin
-              state <= DRAIN;
-            end else begin
-              state <= HOME_WAIT;
-            end
-          end
-        end
-        DRAIN: begin
-          if (pipeline_empty && confirm_count <= 4'd4) begin
-            state <= HOME_WAIT;
-          end
-        end
-        default: state <= state;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      home_index <= '0;
-      batch_base <= '0;
-      previous_valid <= '0;
-      slot <= '0;
-    end else if (start) begin
-      home_index <= '0;
-      batch_base <= '0;
-      previous_valid <= '0;
-      slot <= '0;
-    end else begin
-      if (home_pop) begin
-        home_index <= home_index + 10'd1;
-      end
-      if (state == HOME_LOAD) begin
-        slot <= '0;
-      end else if (generate_step) begin
-        slot <= slot + 3'd1;
-      end
-      if (generate_step && slot == 3'd6) begin
-        previous_valid <= PREVIOUS'({previous_valid, 1'b1});
-      end
-      if (state == DRAIN && pipeline_empty && confirm_count <= 4'd4) begin
-        batch_base <= batch_base + 10'(LANES);
-        previous_valid <= '0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == HOME_WAIT) begin
-      home_key <= home_head_key;
-      home_run <= home_index[8:0];
-      home_stop <= home_stop_next;
-    end
-    if (state == HOME_LOAD) begin
-      for (int j = 0; j < PREVIOUS; j++) begin
-        previous_delta[j] <= key_delta(home_key, previous_key[j]);
-      end
-    end
-    if (generate_step && slot == 3'd6) begin
-      previous_key <= (PREVIOUS*24)'({previous_key, home_key});
-    end
-  end
-
-  // probe generation, two neighbor cells a cycle
-  always_comb begin
-    logic [2:0][1:0] first;
-    logic [2:0][1:0] second;
-    logic            first_covered;
-    logic            second_covered;
-    logic            self_covered;
-    first = first_offset(slot);
-    second = second_offset(slot);
-    first_covered = 1'b0;
-    second_covered = 1'b0;
-    self_covered = 1'b0;
-    for (int j = 0; j < PREVIOUS; j++) begin
-      first_covered = first_covered || (previous_valid[j] && covered(previous_delta[j], first));
-      second_covered = second_covered || (previous_valid[j] && covered(previous_delta[j], second));
-      self_covered = self_covered || (previous_valid[j] && covered(previous_delta[j], '0));
-    end
-    generated_valid[0] = !first_covered;
-    generated_valid[1] = slot != 3'd6 && !second_covered;
-    generated_key[0] = offset_key(home_key, first);
-    generated_key[1] = offset_key(home_key, second);
-    generated_self = slot == 3'd6 && !self_covered;
-    generated_token = state == DRAIN && pipeline_empty && confirm_count <= 4'd4;
-  end
-
-  pcc_run_hash u_hash0 (
-    .key    (generated_key[0]),
-    .bucket (generated_bucket[0]),
-    .tag    (generated_tag[0])
-  );
-
-  pcc_run_hash u_hash1 (
-    .key    (generated_key[1]),
-    .bucket (generated_bucket[1]),
-    .tag    (generated_tag[1])
-  );
-
-  // the hash picks the register file, so both probes of a slot may queue for one file
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      for (int p = 0; p < 2; p++) begin
-        probe_push[f][p] = generate_step && generated_valid[p] && generated_bucket[p][0] == f[0];
+      for (int g = 0; g < 2; g++) begin
+        probe_push[f][g] = generate_step && generate_probe[g] && generate_bucket[g][0] == f[0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      running <= start;
+      segment_valid <= 1'b0;
+      segment_run <= '0;
+      finished <= 1'b0;
+      end_sent <= 1'b0;
+      item <= '0;
+    end else begin
+      if (segment_take) begin
+        segment_valid <= 1'b1;
+        segment_run <= segment_run + (segment_pair ? 10'd2 : 10'd1);
+        item <= '0;
+      end else if (generate_step) begin
+        if (item + {3'd0, generate_count} >= items) begin
+          item <= '0;
+          if (pass_stop >= segment_end) begin
+            segment_valid <= 1'b0;
+          end
+        end else begin
+          item <= item + {3'd0, generate_count};
+        end
+      end
+      if (!segment_valid && !segment_take && segment_run == run_total && running) begin
+        finished <= 1'b1;
+      end
+      if (end_step) begin
+        end_sent <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_take) begin
+      segment_axes <= head_axes;
+      pair <= segment_pair;
+      start_a <= {1'b0, run_queue[run_head][8:0]};
+      split <= end_a;
+      segment_end <= end_b;
+      pass_first <= {1'b0, run_queue[run_head][8:0]};
+    end else if (generate_step && item + {3'd0, generate_count} >= items) begin
+      pass_first <= pass_stop;
     end
   end
 
@@ -468,49 +416,15 @@ module pcc_lookup
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       if (probe_push[f][0]) begin
-        probe_queue[f][probe_tail[f]] <= '{key: generated_key[0], word: generated_bucket[0][7:1], tag: generated_tag[0]};
+        probe_queue[f][probe_tail[f]] <= '{key: generate_key[0], word: generate_bucket[0][7:1], tag: generate_tag[0],
+                                           slot: slot_tail};
       end
       if (probe_push[f][1]) begin
-        probe_queue[f][probe_tail[f] + {1'b0, probe_push[f][0]}] <= '{key: generated_key[1], word: generated_bucket[1][7:1], tag: generated_tag[1]};
+        probe_queue[f][probe_tail[f] + {1'b0, probe_push[f][0]}] <= '{key: generate_key[1], word: generate_bucket[1][7:1],
+                                                                      tag: generate_tag[1], slot: slot_tail + 5'd1};
       end
     end
   end
-
-  // self run and batch end, beside the probes
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      g_self <= 1'b0;
-      g_token <= 1'b0;
-      r_self <= 1'b0;
-      r_token <= 1'b0;
-    end else begin
-      g_self <= generate_step && generated_self;
-      g_token <= !generate_step && generated_token;
-      r_self <= g_self;
-      r_token <= g_token;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (generate_step) begin
-      g_self_run <= home_run;
-      g_self_key <= home_key;
-    end
-    r_self_run <= g_self_run;
-    r_self_key <= g_self_key;
-  end
-
-  // Every read may push one confirm two cycles later, so a read or a slot is
-  // issued only while the confirm queue has room for all pushes in flight.
-  always_comb begin
-    pending = {1'b0, confirm_count};
-    for (int e = 0; e < 3; e++) begin
-      pending = pending + {4'd0, q_push_valid[e]};
-    end
-    pending = pending + {4'd0, r_probe[0].valid} + {4'd0, r_probe[1].valid} + {4'd0, r_self || r_token} + {4'd0, g_self || g_token};
-  end
-
-  assign credit = pending <= 5'(CONFIRM_DEPTH - 3);
 
   // bucket reads; a retry goes first, and a file takes new probes only with no retry waiting
   always_comb begin
@@ -520,7 +434,8 @@ module pcc_lookup
       issued[f] = retry_queue[f][retry_head[f]];
       if (!issue_retry[f]) begin
         issued[f] = '{valid: 1'b0, key: probe_queue[f][probe_head[f]].key, word: probe_queue[f][probe_head[f]].word,
-                      tag: probe_queue[f][probe_head[f]].tag, ignore: 4'd0, probes: 7'd0};
+                      tag: probe_queue[f][probe_head[f]].tag, ignore: 4'd0, probes: 7'd0,
+                      slot: probe_queue[f][probe_head[f]].slot};
       end
       issued[f].valid = issue_retry[f] || issue_pop[f];
       hist_ren[f] = issued[f].valid;
@@ -552,8 +467,8 @@ module pcc_lookup
         full = full && hist_rdata[f][16*s+15];
       end
       first = match & (~match + 4'd1);
-      push_entry[f].batch_end = 1'b0;
       push_entry[f].key = r_probe[f].key;
+      push_entry[f].slot = r_probe[f].slot;
       push_entry[f].run = '0;
       for (int s = 0; s < 4; s++) begin
         if (first[s]) begin
@@ -572,10 +487,6 @@ module pcc_lookup
         retry_next[f].probes = r_probe[f].probes + 7'd1;
       end
     end
-    push_valid[2] = r_self || r_token;
-    push_entry[2].batch_end = r_token;
-    push_entry[2].run = r_self_run;
-    push_entry[2].key = r_self_key;
   end
 
   // at most one read of a file is in flight while a retry waits, so two entries suffice
@@ -603,9 +514,7 @@ module pcc_lookup
 
   // matches are registered before the confirm queue, off the register file's output path
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      q_push_valid <= '0;
-    end else if (start) begin
+    if (!rst_n || start) begin
       q_push_valid <= '0;
     end else begin
       q_push_valid <= push_valid;
@@ -616,7 +525,6 @@ module pcc_lookup
     q_push_entry <= push_entry;
   end
 
-  // confirm queue
   function automatic logic [3:0] queue_step(input logic [3:0] index, input logic [1:0] count);
     logic [4:0] sum;
     sum = {1'b0, index} + {3'd0, count};
@@ -624,17 +532,13 @@ module pcc_lookup
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      confirm_head <= '0;
-      confirm_tail <= '0;
-      confirm_count <= '0;
-    end else if (start) begin
+    if (!rst_n || start) begin
       confirm_head <= '0;
       confirm_tail <= '0;
       confirm_count <= '0;
     end else begin
       logic [1:0] pushes;
-      pushes = {1'b0, q_push_valid[0]} + {1'b0, q_push_valid[1]} + {1'b0, q_push_valid[2]};
+      pushes = {1'b0, q_push_valid[0]} + {1'b0, q_push_valid[1]};
       confirm_tail <= queue_step(confirm_tail, pushes);
       confirm_head <= queue_step(confirm_head, {1'b0, confirm_issue});
       confirm_count <= confirm_count + {2'd0, pushes} - {3'd0, confirm_issue};
@@ -644,7 +548,7 @@ module pcc_lookup
   always_ff @(posedge clk) begin
     logic [1:0] offset;
     offset = '0;
-    for (int e = 0; e < 3; e++) begin
+    for (int e = 0; e < 2; e++) begin
       if (q_push_valid[e]) begin
         confirm_queue[queue_step(confirm_tail, offset)] <= q_push_entry[e];
         offset = offset + 2'd1;
@@ -656,15 +560,14 @@ module pcc_lookup
   assign confirm_entry = confirm_queue[confirm_head];
   assign confirm_next_word = 8'(({1'b0, confirm_entry.run} + 10'd1) >> 1);
   assign confirm_single = {1'b0, confirm_entry.run} + 10'd1 == run_total;
-  assign confirm_issue = confirm_count != 0 && out_count <= 4'(OUT_DEPTH - 2)
-                      && (confirm_entry.batch_end || !read_issue || (confirm_single && read_bank != confirm_entry.run[0]));
+  assign confirm_issue = confirm_count != 0 && (!read_issue || (confirm_single && read_bank != confirm_entry.run[0]));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic own;
       logic other;
-      own = confirm_issue && !confirm_entry.batch_end && confirm_entry.run[0] == b[0];
-      other = confirm_issue && !confirm_entry.batch_end && !confirm_single && confirm_entry.run[0] != b[0];
+      own = confirm_issue && confirm_entry.run[0] == b[0];
+      other = confirm_issue && !confirm_single && confirm_entry.run[0] != b[0];
       run_ce[b] = (read_issue && read_bank == b[0]) || own || other;
       run_addr[b] = (read_issue && read_bank == b[0]) ? read_index[8:1]
                   : own ? confirm_entry.run[8:1] : other ? confirm_next_word : '0;
@@ -672,9 +575,7 @@ module pcc_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      k_valid <= 1'b0;
-    end else if (start) begin
+    if (!rst_n || start) begin
       k_valid <= 1'b0;
     end else begin
       k_valid <= confirm_issue;
@@ -682,49 +583,123 @@ module pcc_lookup
   end
 
   always_ff @(posedge clk) begin
-    k_token <= confirm_entry.batch_end;
     k_single <= confirm_single;
     k_bank <= confirm_entry.run[0];
     k_key <= confirm_entry.key;
+    k_slot <= confirm_entry.slot;
   end
 
-  assign out_entry.batch_end = k_token;
-  assign out_entry.key = k_key;
-  assign out_entry.start = k_token ? '0 : run_rdata[k_bank][8:0];
-  assign out_entry.stop = k_token ? '0 : k_single ? point_total : {1'b0, run_rdata[!k_bank][8:0]};
-  assign out_push = k_valid && (k_token || run_rdata[k_bank][32:9] == k_key);
+  assign k_found = k_valid && run_rdata[k_bank][32:9] == k_key;
 
-  // candidate queue toward the pair stream
+  // slots: allocated in list order, resolved out of order, handed on in order
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_head <= '0;
-      out_tail <= '0;
-      out_count <= '0;
-    end else if (start) begin
-      out_head <= '0;
-      out_tail <= '0;
-      out_count <= '0;
+    if (!rst_n || start) begin
+      slot_head <= '0;
+      slot_tail <= '0;
+      slot_count <= '0;
     end else begin
-      if (out_push) begin
-        out_tail <= out_tail + 3'd1;
-      end
-      if (cand_valid && cand_ready) begin
-        out_head <= out_head + 3'd1;
-      end
-      out_count <= out_count + {3'd0, out_push} - {3'd0, cand_valid && cand_ready};
+      slot_tail <= slot_tail + {3'd0, generate_count} + {4'd0, end_step};
+      slot_head <= slot_head + consume_count[4:0];
+      slot_count <= slot_count + {4'd0, generate_count} + {5'd0, end_step} - consume_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_push) begin
-      out_queue[out_tail] <= out_entry;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic matched;
+      logic confirmed;
+      logic ended;
+      matched = 1'b0;
+      ended = 1'b0;
+      for (int f = 0; f < 2; f++) begin
+        if (r_probe[f].valid && r_probe[f].slot == 5'(s)) begin
+          matched = matched | push_valid[f];
+          ended = ended | !retry_set[f];
+        end
+      end
+      confirmed = k_valid && k_slot == 5'(s);
+      slot[s].pending <= slot[s].pending + 3'(matched) - 3'(confirmed);
+      if (ended) begin
+        slot[s].done <= 1'b1;
+      end
+      if (confirmed && k_found) begin
+        slot[s].found <= 1'b1;
+        slot[s].first <= {1'b0, run_rdata[k_bank][8:0]};
+        slot[s].stop <= k_single ? point_total : {1'b0, run_rdata[!k_bank][8:0]};
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      if (generate_step && generate_valid[g]) begin
+        slot[slot_tail + 5'(g)] <= generate_slot[g];
+      end
+    end
+    if (end_step) begin
+      slot[slot_tail] <= '{header: 1'b1, last: 1'b1, default: '0};
     end
   end
 
-  assign cand_valid = out_count != 0;
-  assign cand_batch_end = out_queue[out_head].batch_end;
-  assign cand_key = out_queue[out_head].key;
-  assign cand_start = out_queue[out_head].start;
-  assign cand_end = out_queue[out_head].stop;
+  // hand-on: up to three resolved empty cells are passed over in a cycle
+  logic        out_valid;
+  slot_t       out_slot;
+  logic        out_free;
+  logic [3:0]  skip;
+  logic [3:0]  show;
+
+  assign out_free = !out_valid || list_ready;
+
+  always_comb begin
+    logic stop;
+    stop = 1'b0;
+    consume_count = '0;
+    skip = '0;
+    show = '0;
+    for (int j = 0; j < 4; j++) begin
+      slot_t s;
+      logic  present;
+      logic  resolved;
+      s = slot[slot_head + 5'(j)];
+      present = slot_count > 6'(j);
+      resolved = !s.probe || (s.done && s.pending == 3'd0);
+      if (!stop && present && resolved && !s.header && !s.found) begin
+        skip[j] = 1'b1;
+      end else if (!stop) begin
+        stop = 1'b1;
+        show[j] = present && resolved && out_free;
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (skip[j] || show[j]) begin
+        consume_count = 6'(j + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      out_valid <= 1'b0;
+    end else if (show != '0) begin
+      out_valid <= 1'b1;
+    end else if (list_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (show[j]) begin
+        out_slot <= slot[slot_head + 5'(j)];
+      end
+    end
+  end
+
+  assign list_valid = out_valid;
+  assign list_pass = out_slot.header;
+  assign list_last = out_slot.last;
+  assign list_start = out_slot.first;
+  assign list_end = out_slot.stop;
+  assign list_split = out_slot.split;
+  assign list_column = out_slot.column;
+  assign list_own = out_slot.own;
+  assign list_home = out_slot.home;
 
 endmodule

@@ -8,18 +8,19 @@ module pcc_pair_stream
 
   input  logic             start,
   input  logic [9:0]       point_count,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]       run_count,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [33:0]      cfg_threshold,
   output logic             done,
 
-  input  logic             cand_valid,
-  output logic             cand_ready,
-  input  logic             cand_batch_end,
-  input  logic [23:0]      cand_key,
-  input  logic [8:0]       cand_start,
-  input  logic [9:0]       cand_end,
+  input  logic             list_valid,
+  output logic             list_ready,
+  input  logic             list_pass,
+  input  logic             list_last,
+  input  logic [9:0]       list_start,
+  input  logic [9:0]       list_end,
+  input  logic [9:0]       list_split,
+  input  logic [1:0]       list_column,
+  input  logic             list_own,
+  input  logic             list_home,
 
   output logic             req_valid,
   input  logic             req_ready,
@@ -29,12 +30,14 @@ module pcc_pair_stream
   input  logic             wb_valid,
   input  logic [8:0]       wb_child,
   input  logic [8:0]       wb_parent,
+  input  logic             result_valid,
+  input  logic [8:0]       result_a,
+  input  logic [8:0]       result_b,
+  input  logic [8:0]       result_root,
 
-  output logic [1:0]       key_b_ce,
-  output logic [1:0]       key_b_we,
-  output logic [1:0][7:0]  key_b_addr,
-  output logic [1:0][33:0] key_b_wdata,
-  input  logic [1:0][33:0] key_b_rdata,
+  output logic [1:0]       key_ce,
+  output logic [1:0][8:0]  key_position,
+  input  logic [1:0][33:0] key_rdata,
 
   output logic [1:0]       coord_ce,
   output logic [1:0]       coord_we,
@@ -43,236 +46,28 @@ module pcc_pair_stream
   input  logic [1:0][63:0] coord_rdata
 );
 
-  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int DEPTH = 12;
-  localparam int DEPTH_W = $clog2(DEPTH + 1);
+  localparam int WIDE = (LANES + 1) / 2;
+  localparam int LANE_W = (WIDE > 1) ? $clog2(WIDE) : 1;
+  localparam int WINDOWS = 3;
+  localparam int SLOTS = 3;
+  localparam int SLOT_W = 2;
+  localparam int HOMES = 16;
+  localparam int RECORDS = 16;
+  localparam int COORD_DEPTH = 4;
+  localparam int HELD = 6;
+  localparam int REQUESTS = 12;
+  localparam int HINTS = 8;
   localparam int LATENCY = 4;
 
-  typedef logic [LANES-1:0] mask_t;
+  typedef logic [WIDE-1:0] mask_t;
 
-  // group queue entry: a streamed point with its close lanes, or the end of a batch
-  typedef struct packed {
-    logic              slot;
-    logic              last;
-    logic [8:0]        hint;
-    logic [8:0]        index;
-    mask_t             close;
-    mask_t             member;
-  } group_t;
+  function automatic int width_of(input int engine);
+    return engine == 0 ? (LANES + 1) / 2 : LANES / 2;
+  endfunction
 
   logic [9:0]  point_total;
   logic [33:0] threshold;
   logic        running;
-
-  // lane slots, one batch in each
-  logic [1:0][LANES-1:0][23:0]        lane_key;
-  logic [1:0][LANES-1:0][8:0]         lane_index;
-  logic [1:0][LANES-1:0][POINT_W-1:0] lane_point;
-  logic [1:0][LANES-1:0][8:0]         lane_root;
-  logic [1:0]                         slot_busy;
-  logic [1:0]                         slot_loaded;
-  logic [1:0][9:0]                    slot_batch;
-  logic [1:0][9:0]                    slot_base;
-  logic [1:0][LANES-1:0]              slot_present;
-  logic [1:0]                         slot_release;
-
-  // loader
-  logic [9:0]  load_batch;
-  logic [9:0]  load_base;
-  logic        loading;
-  logic        load_slot;
-  mask_t       load_valid;
-  mask_t       key_requested;
-  mask_t       key_returned;
-  mask_t       coord_requested;
-  mask_t       coord_returned;
-  logic [1:0]  key_load_issue;
-  logic [1:0][LANE_W-1:0] key_load_lane;
-  logic [1:0]  key_load_back;
-  logic [1:0][LANE_W-1:0] key_load_back_lane;
-  logic [1:0]  coord_load_issue;
-  logic [1:0][LANE_W-1:0] coord_load_lane;
-  logic [1:0]  coord_load_back;
-  logic [1:0][LANE_W-1:0] coord_load_back_lane;
-  logic        load_start;
-  logic        load_finish;
-
-  // candidate, prepared candidate and the run being streamed
-  logic        c_valid;
-  logic        c_batch_end;
-  logic [23:0] c_key;
-  logic [8:0]  c_start;
-  logic [9:0]  c_end;
-  logic [9:0]  c_batch;
-  logic        c_slot;
-  logic        c_ready_slot;
-  logic        c_run_move;
-  logic        c_marker;
-  logic        c_consume;
-  logic        attach_p;
-  logic        attach_through;
-  logic        attach_s;
-  mask_t       c_forward;
-  mask_t       c_same;
-  logic [9:0]  c_from;
-
-  logic        p_valid;
-  logic        p_batch_end;
-  logic        p_slot;
-  logic [9:0]  p_base;
-  logic [9:0]  p_from;
-  logic [9:0]  p_to;
-  mask_t       p_forward;
-  mask_t       p_same;
-  logic        p_take;
-  logic        p_free;
-  logic        p_last;
-
-  logic        s_active;
-  logic        s_slot;
-  logic [9:0]  s_base;
-  logic [9:0]  s_position;
-  logic [9:0]  s_to;
-  mask_t       s_forward;
-  mask_t       s_same;
-  logic        s_last;
-  logic        s_last_point;
-  logic        credit;
-  logic        issue_point;
-  logic        issue_marker;
-  logic        issue_last;
-  mask_t       issue_enable;
-  logic        issue_own;
-  logic [9:0]  issue_offset;
-
-  // point pipeline
-  logic        i1_valid;
-  logic        i1_marker;
-  logic        i1_bank;
-  logic        i1_slot;
-  logic        i1_last;
-  logic        i1_own;
-  logic [LANE_W-1:0] i1_own_lane;
-  mask_t       i1_enable;
-  logic [8:0]  i1_index;
-  logic        i2_valid;
-  logic        i2_marker;
-  logic        i2_bank;
-  logic [8:0]  i2_index;
-  logic        i2_slot;
-  logic        i2_last;
-  logic        i2_own;
-  logic [LANE_W-1:0] i2_own_lane;
-  mask_t       i2_enable;
-  logic        i3_valid;
-  logic        i3_slot;
-  logic [LANES-1:0] i3_home_slot;
-  logic        i3_last;
-  logic        i3_own;
-  logic [LANE_W-1:0] i3_own_lane;
-  mask_t       i3_enable;
-  logic [8:0]  i3_hint;
-  logic [8:0]  i3_index;
-  logic [POINT_W-1:0] i3_point;
-  logic [LATENCY-1:0] t_valid;
-  logic [LATENCY-1:0] t_slot;
-  logic [LATENCY-1:0] t_last;
-  logic [LATENCY-1:0] t_own;
-  logic [LATENCY-1:0][LANE_W-1:0] t_own_lane;
-  logic [LATENCY-1:0][8:0] t_hint;
-  logic [LATENCY-1:0][8:0] t_index;
-  mask_t       close;
-  logic [DEPTH_W-1:0] inflight;
-
-  // group queue and grouping
-  group_t [DEPTH-1:0] group_queue;
-  logic [$clog2(DEPTH)-1:0] group_head;
-  logic [$clog2(DEPTH)-1:0] group_tail;
-  logic [DEPTH_W-1:0] group_count;
-  logic        group_push;
-  group_t      group_entry;
-  group_t      head;
-  logic [LANES-1:0][LANES-1:0] joined;
-  logic        pending_mode;
-  mask_t       pending;
-  mask_t       representative;
-  mask_t       request_set;
-  mask_t       request_first;
-  mask_t       merge;
-  logic        advance;
-  logic        group_pop;
-  logic        request_now;
-  logic [8:0]  request_root;
-  logic        request_send;
-  logic        head_sent;
-  logic        req_first;
-  logic [8:0]  req_index;
-  logic [9:0]  batches_grouped;
-  logic [9:0]  grouped_base;
-
-  // root hints written back after a batch
-  logic [1:0][LANES-1:0] hint_pending;
-  logic [1:0]  hint_issue;
-  logic [1:0]  hint_take;
-  logic [1:0]  hint_take_slot;
-  logic [1:0][LANE_W-1:0] hint_take_lane;
-  logic [1:0]  hint_staged;
-  logic [1:0][7:0]  hint_address;
-  logic [1:0][63:0] hint_word;
-
-  // hints of streamed points, read and rewritten with the root of their first request
-  localparam int FIX_DEPTH = 4;
-  logic [FIX_DEPTH-1:0][8:0] fix_index;
-  logic [FIX_DEPTH-1:0][8:0] fix_root;
-  logic [$clog2(FIX_DEPTH+1)-1:0] fix_count;
-  logic        fix_push;
-  logic [1:0]  fix_read;
-  logic [1:0]  fix_back;
-  logic [7:0]  fix_address;
-  logic [8:0]  fix_value;
-  logic [1:0]  hint_found;
-
-  logic [1:0]  stream_key_bank;
-  logic [1:0]  stream_coord_bank;
-  logic        done_sent;
-
-  function automatic logic [LANE_W-1:0] lowest(input mask_t bits);
-    for (int l = 0; l < LANES; l++) begin
-      if (bits[l]) begin
-        return LANE_W'(l);
-      end
-    end
-    return '0;
-  endfunction
-
-  function automatic logic [2:0][7:0] cell_axes(input logic [23:0] key);
-    logic [2:0][7:0] axis;
-    for (int b = 0; b < 8; b++) begin
-      for (int a = 0; a < 3; a++) begin
-        axis[a][b] = key[3*b+a];
-      end
-    end
-    return axis;
-  endfunction
-
-  // the cell of key x is one of the 13 forward neighbors of key h; x - 1 and
-  // x + 1 come precomputed, so that only equality compares depend on h
-  function automatic logic forward_of(input logic [2:0][7:0] x, input logic [2:0][7:0] below,
-                                      input logic [1:0][7:0] above, input logic [23:0] h);
-    logic [2:0][7:0] ch;
-    logic [2:0]      zero;
-    logic [2:0]      plus;
-    logic [1:0]      minus;
-    ch = cell_axes(h);
-    for (int a = 0; a < 3; a++) begin
-      zero[a] = ch[a] == x[a];
-      plus[a] = ch[a] == below[a];
-    end
-    minus[0] = ch[0] == above[0];
-    minus[1] = ch[1] == above[1];
-    return (zero[0] || plus[0] || minus[0]) && (zero[1] || plus[1] || minus[1])
-        && (plus[2] || (zero[2] && (plus[1] || (zero[1] && plus[0]))));
-  endfunction
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -291,664 +86,1072 @@ module pcc_pair_stream
     end
   end
 
-  assign key_b_we = '0;
-  assign key_b_wdata = '0;
-
-  // stream reads take their banks first
-  assign stream_key_bank[0] = issue_point && !s_position[0];
-  assign stream_key_bank[1] = issue_point && s_position[0];
-  assign stream_coord_bank[0] = i1_valid && !i1_marker && !i1_index[0];
-  assign stream_coord_bank[1] = i1_valid && !i1_marker && i1_index[0];
-
-  // loader: next batch into its slot once the batch two back has left it
-  assign load_slot = load_batch[0];
-  assign load_start = running && !loading && load_base < point_total && !slot_busy[load_slot];
-  assign load_finish = loading && (coord_returned & load_valid) == load_valid;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      mask_t wanted;
-      for (int l = 0; l < LANES; l++) begin
-        wanted[l] = load_valid[l] && !key_requested[l] && !hint_pending[load_slot][l] && (load_base[0] ^ l[0]) == b[0];
-      end
-      key_load_issue[b] = loading && wanted != '0 && !stream_key_bank[b];
-      key_load_lane[b] = lowest(wanted);
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      mask_t wanted;
-      for (int l = 0; l < LANES; l++) begin
-        wanted[l] = key_returned[l] && !coord_requested[l] && lane_index[load_slot][l][0] == b[0];
-      end
-      coord_load_issue[b] = loading && wanted != '0 && !stream_coord_bank[b] && !hint_issue[b];
-      coord_load_lane[b] = lowest(wanted);
-    end
-  end
+  // union reports, registered before they reach the roots held here
+  logic       snoop_wb;
+  logic [8:0] snoop_child;
+  logic [8:0] snoop_parent;
+  logic       snoop_result;
+  logic [8:0] snoop_a;
+  logic [8:0] snoop_b;
+  logic [8:0] snoop_root;
+  logic       snoop_take;
+  logic [8:0] snoop_lane;
+  logic [8:0] snoop_home;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loading <= 1'b0;
-      load_batch <= '0;
-      load_base <= '0;
-      key_load_back <= '0;
-      coord_load_back <= '0;
-    end else if (start) begin
-      loading <= 1'b0;
-      load_batch <= '0;
-      load_base <= '0;
-      key_load_back <= '0;
-      coord_load_back <= '0;
+    if (!rst_n || start) begin
+      snoop_wb <= 1'b0;
+      snoop_result <= 1'b0;
+      snoop_take <= 1'b0;
     end else begin
-      key_load_back <= key_load_issue;
-      coord_load_back <= coord_load_issue;
-      if (load_start) begin
-        loading <= 1'b1;
-      end else if (load_finish) begin
-        loading <= 1'b0;
-        load_batch <= load_batch + 10'd1;
-        load_base <= load_base + 10'(LANES);
+      snoop_wb <= wb_valid;
+      snoop_result <= result_valid;
+      snoop_take <= req_valid && req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snoop_child <= wb_child;
+    snoop_parent <= wb_parent;
+    snoop_a <= result_a;
+    snoop_b <= result_b;
+    snoop_root <= result_root;
+    snoop_lane <= req_b;
+    snoop_home <= req_a;
+  end
+
+  // a held root follows every report that names it
+  function automatic logic [8:0] snooped(input logic [8:0] node);
+    if (snoop_result && (node == snoop_a || node == snoop_b)) begin
+      return snoop_root;
+    end
+    if (snoop_wb && node == snoop_child) begin
+      return snoop_parent;
+    end
+    if (snoop_take && node == snoop_lane) begin
+      return snoop_home;
+    end
+    return node;
+  endfunction
+
+  // windows: SLOTS in each engine, WINDOWS of them loading or broadcasting
+  logic [1:0][SLOTS-1:0]             window_alloc;
+  logic [1:0][SLOTS-1:0]             window_closed;
+  logic [1:0][SLOTS-1:0]             window_started;
+  logic [1:0][SLOTS-1:0]             window_sent;
+  logic [1:0][SLOTS-1:0]             window_finished;
+  logic [1:0][SLOTS-1:0][9:0]        window_first;
+  logic [1:0][SLOTS-1:0][9:0]        window_last;
+  logic [1:0][SLOTS-1:0][3:0]        window_record;
+  logic [1:0][SLOTS-1:0][LANE_W:0]   window_count;
+  logic [1:0][SLOTS-1:0]             window_ready;
+  logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_present;
+  logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_loaded;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][POINT_W-1:0] lane_point;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_index;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_root;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_hint;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_low;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_high;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        window_ready[k][s] = window_alloc[k][s] && window_closed[k][s] && !window_started[k][s]
+                          && (lane_present[k][s] & ~lane_loaded[k][s]) == '0;
+      end
+    end
+  end
+
+  // home ring
+  logic [HOMES-1:0]              home_valid;
+  logic [HOMES-1:0][POINT_W-1:0] home_point;
+  logic [HOMES-1:0][8:0]         home_index;
+  logic [HOMES-1:0][8:0]         home_root;
+  logic [3:0]                    ring_head;
+  logic [3:0]                    ring_tail;
+  logic [4:0]                    homes_held;
+
+  // passes whose homes are in the ring
+  logic [RECORDS-1:0][4:0]       record_homes;
+  logic [RECORDS-1:0][2:0]       record_open;
+  logic [RECORDS-1:0]            record_complete;
+  logic [RECORDS-1:0][3:0]       record_delta;
+  logic [3:0]                    record_head;
+  logic [3:0]                    record_tail;
+  logic [4:0]                    record_count;
+  logic [3:0]                    record_current;
+  logic                          release_pass;
+
+  assign record_current = record_tail - 4'd1;
+  assign release_pass = record_count != 5'd0 && record_complete[record_head] && record_open[record_head] == 3'd0;
+
+  // loader: the list's current cell and pass
+  logic        cell_valid;
+  logic [9:0]  cell_position;
+  logic [9:0]  cell_stop;
+  logic [1:0]  cell_column;
+  logic        cell_own;
+  logic        cell_home;
+  logic [9:0]  pass_first;
+  logic [9:0]  pass_stop;
+  logic [9:0]  pass_split;
+  logic        pass_open;
+  logic        list_finished;
+
+  logic        current_open;
+  logic        current_engine;
+  logic [SLOT_W-1:0] current_slot;
+  logic [LANE_W:0]   current_count;
+
+  logic [1:0][SLOT_W-1:0] alloc_slot;
+  logic [1:0][SLOT_W-1:0] start_slot;
+  logic [1:0][2:0]        assigned;
+
+  logic [1:0]        load_issue;
+  logic [1:0][9:0]   load_position;
+  logic [1:0]        load_home;
+  logic [1:0]        load_engine;
+  logic [1:0][SLOT_W-1:0] load_slot;
+  logic [1:0][LANE_W-1:0] load_lane;
+  logic [1:0][9:0]   load_low;
+  logic [1:0][9:0]   load_high;
+  logic [1:0][3:0]   load_ring;
+  logic              open_window;
+  logic              open_engine;
+  logic              can_open;
+  logic              take_item;
+  logic              cell_exhausted;
+  logic [1:0]        home_count;
+
+  // key reads in flight and the coordinate queues
+  logic [1:0]        key_back;
+  logic [1:0]        key_back_bank;
+  logic [1:0]        key_back_home;
+  logic [1:0]        key_back_engine;
+  logic [1:0][SLOT_W-1:0] key_back_slot;
+  logic [1:0][LANE_W-1:0] key_back_lane;
+  logic [1:0][3:0]   key_back_ring;
+
+  typedef struct packed {
+    logic [8:0]        index;
+    logic              home;
+    logic              engine;
+    logic [SLOT_W-1:0] slot;
+    logic [LANE_W-1:0] lane;
+    logic [3:0]        ring;
+  } fetch_t;
+
+  fetch_t [1:0][COORD_DEPTH-1:0] fetch_queue;
+  logic [1:0][1:0]   fetch_head;
+  logic [1:0][1:0]   fetch_tail;
+  logic [1:0][2:0]   fetch_count;
+  logic [1:0]        fetch_pop;
+  logic [1:0][1:0]   fetch_push;
+  fetch_t [1:0]      fetch_entry;
+  logic [1:0]        fetch_back;
+  fetch_t [1:0]      fetch_back_entry;
+
+  // lane ranges of the entry at a position
+  function automatic logic [9:0] first_from(input logic [1:0] column, input logic [9:0] first, input logic [9:0] stop,
+                                            input logic [9:0] split);
+    if (column != 2'd3) begin
+      return first;
+    end
+    if (split >= stop) begin
+      return 10'd512;
+    end
+    return split > first ? split : first;
+  endfunction
+
+  function automatic logic [9:0] stop_at(input logic [1:0] column, input logic [9:0] stop, input logic [9:0] split);
+    if (column == 2'd1) begin
+      return split < stop ? split : stop;
+    end
+    return stop;
+  endfunction
+
+  always_comb begin
+    logic [1:0] room;
+    logic [2:0] occupied [2];
+    logic [2:0] coord_room;
+    logic       existing0;
+    logic       placed0;
+    logic       placed1;
+    logic [4:0] best;
+
+    // coordinate queue room, taking every key read in flight as bound for either bank
+    coord_room = 3'd2;
+    for (int b = 0; b < 2; b++) begin
+      occupied[b] = fetch_count[b] + 3'(key_back[0]) + 3'(key_back[1]) - 3'(fetch_count[b] != 3'd0);
+      if (occupied[b] >= 3'(COORD_DEPTH)) begin
+        coord_room = 3'd0;
+      end else if (occupied[b] == 3'(COORD_DEPTH - 1) && coord_room > 3'd1) begin
+        coord_room = 3'd1;
+      end
+    end
+
+    // the engine with fewer windows takes the next one, engine 0 on a tie
+    can_open = 1'b0;
+    open_engine = 1'b0;
+    best = 5'd31;
+    for (int k = 0; k < 2; k++) begin
+      if (width_of(k) > 0 && assigned[k] < 3'(WINDOWS) && !window_alloc[k][alloc_slot[k]] && 5'(assigned[k]) < best) begin
+        can_open = 1'b1;
+        open_engine = 1'(k);
+        best = 5'(assigned[k]);
+      end
+    end
+
+    room = '0;
+    if (current_open) begin
+      room = (LANE_W + 1)'(width_of(int'(current_engine))) - current_count > (LANE_W + 1)'(1) ? 2'd2
+           : (LANE_W + 1)'(width_of(int'(current_engine))) - current_count == (LANE_W + 1)'(1) ? 2'd1 : 2'd0;
+    end
+
+    for (int j = 0; j < 2; j++) begin
+      load_position[j] = cell_position + 10'(j);
+      load_home[j] = cell_home && load_position[j] >= pass_first && load_position[j] < pass_stop;
+      load_low[j] = first_from(cell_column, pass_first, pass_stop, pass_split);
+      if (cell_home) begin
+        load_high[j] = load_position[j] < pass_stop ? load_position[j] : pass_stop;
+      end else if (cell_own) begin
+        load_high[j] = stop_at(cell_column - 2'd1, pass_stop, pass_split);
+      end else begin
+        load_high[j] = stop_at(cell_column + 2'd1, pass_stop, pass_split);
+      end
+    end
+
+    // slot 0 fills the open window or opens one, slot 1 follows it
+    existing0 = room != 2'd0;
+    placed0 = existing0 || can_open;
+    open_window = 1'b0;
+    load_issue = '0;
+    load_engine = '0;
+    load_slot = '0;
+    load_lane = '0;
+    if (running && cell_valid && cell_position < cell_stop && coord_room != 3'd0 && placed0
+        && homes_held + 5'(load_home[0]) <= 5'(HOMES)) begin
+      load_issue[0] = 1'b1;
+      open_window = !existing0;
+      load_engine[0] = existing0 ? current_engine : open_engine;
+      load_slot[0] = existing0 ? current_slot : alloc_slot[open_engine];
+      load_lane[0] = existing0 ? LANE_W'(current_count) : '0;
+    end
+    placed1 = existing0 ? (room == 2'd2 || can_open) : width_of(int'(open_engine)) >= 2;
+    if (load_issue[0] && cell_position + 10'd1 < cell_stop && coord_room == 3'd2 && placed1
+        && homes_held + 5'(load_home[0]) + 5'(load_home[1]) <= 5'(HOMES)) begin
+      load_issue[1] = 1'b1;
+      if (existing0 && room == 2'd1) begin
+        open_window = 1'b1;
+        load_engine[1] = open_engine;
+        load_slot[1] = alloc_slot[open_engine];
+        load_lane[1] = '0;
+      end else begin
+        load_engine[1] = load_engine[0];
+        load_slot[1] = load_slot[0];
+        load_lane[1] = load_lane[0] + LANE_W'(1);
+      end
+    end
+
+    home_count = 2'(load_issue[0] && load_home[0]) + 2'(load_issue[1] && load_home[1]);
+    load_ring[0] = ring_tail;
+    load_ring[1] = ring_tail + 4'(load_issue[0] && load_home[0]);
+
+    cell_exhausted = !cell_valid || cell_position + 10'(load_issue[0]) + 10'(load_issue[1]) >= cell_stop;
+    take_item = running && list_valid && cell_exhausted && !list_finished
+             && (!list_pass || list_last || record_count < 5'(RECORDS) || release_pass);
+  end
+
+  assign list_ready = take_item;
+
+  // key reads: the two positions of a cycle lie in different banks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      key_ce[b] = 1'b0;
+      key_position[b] = '0;
+      for (int j = 0; j < 2; j++) begin
+        if (load_issue[j] && load_position[j][0] == b[0]) begin
+          key_ce[b] = 1'b1;
+          key_position[b] = load_position[j][8:0];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    key_load_back_lane <= key_load_lane;
-    coord_load_back_lane <= coord_load_lane;
-    if (load_start) begin
-      for (int l = 0; l < LANES; l++) begin
-        load_valid[l] <= load_base + 10'(l) < point_total;
+    if (!rst_n || start) begin
+      key_back <= '0;
+    end else begin
+      key_back <= load_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      key_back_bank[j] <= load_position[j][0];
+      key_back_home[j] <= load_home[j];
+      key_back_engine[j] <= load_engine[j];
+      key_back_slot[j] <= load_slot[j];
+      key_back_lane[j] <= load_lane[j];
+      key_back_ring[j] <= load_ring[j];
+    end
+  end
+
+  // the window being filled: slot 0 fills it or opens the next, slot 1 follows
+  logic              next_open;
+  logic              next_engine;
+  logic [SLOT_W-1:0] next_window;
+  logic [LANE_W:0]   next_count;
+  logic              close_current;
+  logic              close_next;
+
+  always_comb begin
+    next_open = current_open;
+    next_engine = current_engine;
+    next_window = current_slot;
+    next_count = current_count + (LANE_W + 1)'(load_issue[0]) + (LANE_W + 1)'(load_issue[1]);
+    close_current = 1'b0;
+    close_next = 1'b0;
+    if (open_window) begin
+      close_current = current_open;
+      next_open = 1'b1;
+      next_engine = open_engine;
+      next_window = alloc_slot[open_engine];
+      next_count = current_open ? (LANE_W + 1)'(1) : (LANE_W + 1)'(1) + (LANE_W + 1)'(load_issue[1]);
+    end
+    if (next_open && (next_count >= (LANE_W + 1)'(width_of(int'(next_engine))) || (take_item && list_pass))) begin
+      close_next = 1'b1;
+      next_open = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      cell_valid <= 1'b0;
+      list_finished <= 1'b0;
+      pass_open <= 1'b0;
+      current_open <= 1'b0;
+    end else begin
+      if (take_item) begin
+        cell_valid <= !list_pass;
+        if (list_pass) begin
+          pass_open <= !list_last;
+          list_finished <= list_last;
+        end
+      end else if (cell_exhausted) begin
+        cell_valid <= 1'b0;
       end
-      key_requested <= '0;
-      key_returned <= '0;
-      coord_requested <= '0;
-      coord_returned <= '0;
+      current_open <= next_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_engine <= next_engine;
+    current_slot <= next_window;
+    current_count <= next_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_item) begin
+      cell_position <= list_start;
+      cell_stop <= list_end;
+      cell_column <= list_column;
+      cell_own <= list_own;
+      cell_home <= list_home;
+      if (list_pass) begin
+        pass_first <= list_start;
+        pass_stop <= list_end;
+        pass_split <= list_split;
+      end
+    end else begin
+      cell_position <= cell_position + 10'(load_issue[0]) + 10'(load_issue[1]);
+    end
+  end
+
+  // window slots of each engine are taken and started in turn
+  logic [1:0]              engine_active;
+  logic [1:0][SLOT_W-1:0]  engine_slot;
+  logic [1:0][9:0]         engine_position;
+  logic [1:0][3:0]         engine_delta;
+  logic [1:0]              engine_start;
+  logic [1:0]              engine_skip;
+  logic [1:0]              broadcast;
+  logic [1:0]              broadcast_last;
+  logic [1:0][SLOT_W-1:0]  broadcast_slot;
+  logic [1:0][9:0]         broadcast_position;
+  logic [1:0][3:0]         broadcast_ring;
+  logic [1:0][3:0]         outstanding;
+
+  // commits and the hint pushes of finished windows
+  logic [1:0]              commit;
+  logic [1:0]              commit_last;
+  logic [1:0][SLOT_W-1:0]  commit_slot;
+  logic [1:0]              hint_window;
+  logic [1:0][SLOT_W-1:0]  hint_slot;
+  logic                    hint_engine;
+  logic                    hint_take;
+
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] value);
+    return value == SLOT_W'(SLOTS - 1) ? '0 : value + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      window_alloc <= '0;
+      window_closed <= '0;
+      window_started <= '0;
+      window_sent <= '0;
+      window_finished <= '0;
+      alloc_slot <= '0;
+      start_slot <= '0;
+      assigned <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        logic [2:0] count;
+        count = assigned[k];
+        if (open_window && open_engine == 1'(k)) begin
+          window_alloc[k][alloc_slot[k]] <= 1'b1;
+          window_closed[k][alloc_slot[k]] <= 1'b0;
+          window_started[k][alloc_slot[k]] <= 1'b0;
+          window_sent[k][alloc_slot[k]] <= 1'b0;
+          window_finished[k][alloc_slot[k]] <= 1'b0;
+          alloc_slot[k] <= next_slot(alloc_slot[k]);
+          count = count + 3'd1;
+        end
+        if (engine_start[k] || engine_skip[k]) begin
+          window_started[k][start_slot[k]] <= 1'b1;
+          start_slot[k] <= next_slot(start_slot[k]);
+        end
+        if (engine_skip[k]) begin
+          window_sent[k][start_slot[k]] <= 1'b1;
+          window_finished[k][start_slot[k]] <= 1'b1;
+          count = count - 3'd1;
+        end
+        if (broadcast[k] && broadcast_last[k]) begin
+          window_sent[k][broadcast_slot[k]] <= 1'b1;
+          count = count - 3'd1;
+        end
+        if (commit[k] && commit_last[k]) begin
+          window_finished[k][commit_slot[k]] <= 1'b1;
+        end
+        if (hint_take && hint_engine == 1'(k)) begin
+          window_alloc[k][hint_slot[k]] <= 1'b0;
+        end
+        assigned[k] <= count;
+      end
+
+      // a window closes when it is full or its pass ends
+      if (close_current) begin
+        window_closed[current_engine][current_slot] <= 1'b1;
+      end
+      if (close_next) begin
+        window_closed[next_engine][next_window] <= 1'b1;
+      end
+    end
+  end
+
+  // window ranges and lanes
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      if (load_issue[j]) begin
+        lane_low[load_engine[j]][load_slot[j]][load_lane[j]] <= load_low[j];
+        lane_high[load_engine[j]][load_slot[j]][load_lane[j]] <= load_high[j];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic [9:0] first;
+        logic [9:0] last;
+        logic       fresh;
+        fresh = open_window && open_engine == 1'(k) && alloc_slot[k] == SLOT_W'(s);
+        first = fresh ? 10'd1023 : window_first[k][s];
+        last = fresh ? 10'd0 : window_last[k][s];
+        for (int j = 0; j < 2; j++) begin
+          if (load_issue[j] && load_engine[j] == 1'(k) && load_slot[j] == SLOT_W'(s)) begin
+            if (load_low[j] < first) begin
+              first = load_low[j];
+            end
+            if (load_high[j] > last) begin
+              last = load_high[j];
+            end
+          end
+        end
+        window_first[k][s] <= first;
+        window_last[k][s] <= last;
+        if (fresh) begin
+          window_record[k][s] <= pass_open ? record_current : record_tail;
+        end
+      end
+    end
+  end
+
+  // lane contents; roots follow the union's reports and the commits
+  logic [1:0][8:0]         commit_root;
+  logic [1:0][WIDE-1:0]    commit_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      lane_present <= '0;
+      lane_loaded <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (open_window && open_engine == 1'(k)) begin
+          lane_present[k][alloc_slot[k]] <= '0;
+          lane_loaded[k][alloc_slot[k]] <= '0;
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (load_issue[j]) begin
+          lane_present[load_engine[j]][load_slot[j]][load_lane[j]] <= 1'b1;
+          lane_loaded[load_engine[j]][load_slot[j]][load_lane[j]] <= 1'b0;
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b]) begin
+          lane_loaded[fetch_back_entry[b].engine][fetch_back_entry[b].slot][fetch_back_entry[b].lane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int l = 0; l < WIDE; l++) begin
+          logic loaded;
+          loaded = 1'b0;
+          for (int b = 0; b < 2; b++) begin
+            if (fetch_back[b] && fetch_back_entry[b].engine == 1'(k) && fetch_back_entry[b].slot == SLOT_W'(s)
+                && fetch_back_entry[b].lane == LANE_W'(l)) begin
+              lane_point[k][s][l] <= coord_rdata[b][POINT_W-1:0];
+              lane_index[k][s][l] <= fetch_back_entry[b].index;
+              lane_root[k][s][l] <= coord_rdata[b][56:48];
+              lane_hint[k][s][l] <= coord_rdata[b][56:48];
+              loaded = 1'b1;
+            end
+          end
+          if (!loaded) begin
+            if (commit[k] && commit_slot[k] == SLOT_W'(s) && commit_take[k][l]) begin
+              lane_root[k][s][l] <= commit_root[k];
+            end else begin
+              lane_root[k][s][l] <= snooped(lane_root[k][s][l]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // home ring: written as a home's coordinates return, released a pass at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      home_valid <= '0;
+      ring_head <= '0;
+      ring_tail <= '0;
+      homes_held <= '0;
+    end else begin
+      if (release_pass) begin
+        for (int h = 0; h < HOMES; h++) begin
+          if (5'(4'(h) - ring_head) < record_homes[record_head]) begin
+            home_valid[h] <= 1'b0;
+          end
+        end
+        ring_head <= ring_head + record_homes[record_head][3:0];
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b] && fetch_back_entry[b].home) begin
+          home_valid[fetch_back_entry[b].ring] <= 1'b1;
+        end
+      end
+      ring_tail <= ring_tail + 4'(home_count);
+      homes_held <= homes_held + 5'(home_count) - (release_pass ? record_homes[record_head] : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOMES; h++) begin
+      logic loaded;
+      loaded = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b] && fetch_back_entry[b].home && fetch_back_entry[b].ring == 4'(h)) begin
+          home_point[h] <= coord_rdata[b][POINT_W-1:0];
+          home_index[h] <= fetch_back_entry[b].index;
+          home_root[h] <= coord_rdata[b][56:48];
+          loaded = 1'b1;
+        end
+      end
+      if (!loaded) begin
+        home_root[h] <= snooped(home_root[h]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      record_head <= '0;
+      record_tail <= '0;
+      record_count <= '0;
+    end else begin
+      logic opened;
+      opened = take_item && list_pass && !list_last;
+      record_tail <= record_tail + 4'(opened);
+      record_head <= record_head + 4'(release_pass);
+      record_count <= record_count + 5'(opened) - 5'(release_pass);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      logic [2:0] open;
+      open = record_open[r];
+      if (open_window && record_current == 4'(r) && pass_open) begin
+        open = open + 3'd1;
+      end
+      if (hint_take && window_record[hint_engine][hint_slot[hint_engine]] == 4'(r)) begin
+        open = open - 3'd1;
+      end
+      record_open[r] <= open;
+      if (home_count != 2'd0 && record_current == 4'(r) && pass_open) begin
+        if (record_homes[r] == 5'd0) begin
+          record_delta[r] <= (load_issue[0] && load_home[0]) ? ring_tail - load_position[0][3:0]
+                           : ring_tail - load_position[1][3:0];
+        end
+        record_homes[r] <= record_homes[r] + 5'(home_count);
+      end
+      if (take_item && list_pass && pass_open && record_current == 4'(r)) begin
+        record_complete[r] <= 1'b1;
+      end
+      if (take_item && list_pass && !list_last && record_tail == 4'(r)) begin
+        record_open[r] <= '0;
+        record_homes[r] <= '0;
+        record_complete[r] <= 1'b0;
+      end
+    end
+  end
+
+  // coordinate queues: key data names the bank, queued reads take it before hint writes
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      fetch_entry[j].index = key_rdata[key_back_bank[j]][8:0];
+      fetch_entry[j].home = key_back_home[j];
+      fetch_entry[j].engine = key_back_engine[j];
+      fetch_entry[j].slot = key_back_slot[j];
+      fetch_entry[j].lane = key_back_lane[j];
+      fetch_entry[j].ring = key_back_ring[j];
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int j = 0; j < 2; j++) begin
+        fetch_push[b][j] = key_back[j] && fetch_entry[j].index[0] == b[0];
+      end
+      fetch_pop[b] = fetch_count[b] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fetch_head <= '0;
+      fetch_tail <= '0;
+      fetch_count <= '0;
+      fetch_back <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (key_load_issue[b]) begin
-          key_requested[key_load_lane[b]] <= 1'b1;
-        end
-        if (key_load_back[b]) begin
-          key_returned[key_load_back_lane[b]] <= 1'b1;
-        end
-        if (coord_load_issue[b]) begin
-          coord_requested[coord_load_lane[b]] <= 1'b1;
-        end
-        if (coord_load_back[b]) begin
-          coord_returned[coord_load_back_lane[b]] <= 1'b1;
-        end
+        fetch_tail[b] <= fetch_tail[b] + 2'(fetch_push[b][0]) + 2'(fetch_push[b][1]);
+        fetch_head[b] <= fetch_head[b] + 2'(fetch_pop[b]);
+        fetch_count[b] <= fetch_count[b] + 3'(fetch_push[b][0]) + 3'(fetch_push[b][1]) - 3'(fetch_pop[b]);
       end
-    end
-  end
-
-  // slot contents; roots follow the union writeback
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int l = 0; l < LANES; l++) begin
-        logic loaded_root;
-        loaded_root = 1'b0;
-        for (int b = 0; b < 2; b++) begin
-          if (key_load_back[b] && load_slot == s[0] && key_load_back_lane[b] == LANE_W'(l)) begin
-            lane_key[s][l] <= key_b_rdata[b][32:9];
-            lane_index[s][l] <= key_b_rdata[b][8:0];
-          end
-          if (coord_load_back[b] && load_slot == s[0] && coord_load_back_lane[b] == LANE_W'(l)) begin
-            lane_point[s][l] <= coord_rdata[b][POINT_W-1:0];
-            lane_root[s][l] <= coord_rdata[b][56:48];
-            loaded_root = 1'b1;
-          end
-        end
-        if (!loaded_root && wb_valid && lane_root[s][l] == wb_child) begin
-          lane_root[s][l] <= wb_parent;
-        end
-      end
+      fetch_back <= fetch_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_busy <= '0;
-      slot_loaded <= '0;
-    end else if (start) begin
-      slot_busy <= '0;
-      slot_loaded <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (load_start && load_slot == s[0]) begin
-          slot_busy[s] <= 1'b1;
-          slot_loaded[s] <= 1'b0;
-        end else if (load_finish && load_slot == s[0]) begin
-          slot_loaded[s] <= 1'b1;
-        end else if (slot_release[s]) begin
-          slot_busy[s] <= 1'b0;
-          slot_loaded[s] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_start) begin
-      slot_batch[load_slot] <= load_batch;
-      slot_base[load_slot] <= load_base;
-      for (int l = 0; l < LANES; l++) begin
-        slot_present[load_slot][l] <= load_base + 10'(l) < point_total;
-      end
-    end
-  end
-
-  // candidates: hold one, prepare its lane masks against its batch
-  assign c_slot = c_batch[0];
-  assign c_ready_slot = slot_loaded[c_slot] && slot_batch[c_slot] == c_batch;
-
-  always_comb begin
-    logic [9:0]      first_lane;
-    logic [2:0][7:0] axes;
-    logic [2:0][7:0] below;
-    logic [1:0][7:0] above;
-    axes = cell_axes(c_key);
-    for (int a = 0; a < 3; a++) begin
-      below[a] = axes[a] - 8'd1;
-    end
-    above[0] = axes[0] + 8'd1;
-    above[1] = axes[1] + 8'd1;
-    for (int l = 0; l < LANES; l++) begin
-      c_forward[l] = slot_present[c_slot][l] && forward_of(axes, below, above, lane_key[c_slot][l]);
-      c_same[l] = slot_present[c_slot][l] && c_key == lane_key[c_slot][l];
-    end
-    first_lane = ({1'b0, c_start} > slot_base[c_slot]) ? {1'b0, c_start} : slot_base[c_slot];
-    c_from = (c_forward != '0) ? {1'b0, c_start} : first_lane + 10'd1;
-  end
-
-  // a batch end rides on the last run of its batch where it can, to avoid a gap
-  assign p_free = !p_valid || p_take;
-  assign c_run_move = c_valid && !c_batch_end && c_ready_slot && p_free;
-  assign attach_p = c_valid && c_batch_end && p_valid && !p_batch_end && !p_last && !p_take;
-  assign attach_through = c_valid && c_batch_end && p_valid && !p_batch_end && !p_last && p_take;
-  assign attach_s = c_valid && c_batch_end && !p_valid && s_active && !s_last && !(issue_point && s_last_point);
-  assign c_marker = c_valid && c_batch_end && !attach_p && !attach_through && !attach_s && p_free;
-  assign c_consume = c_run_move || attach_p || attach_through || attach_s || c_marker;
-  assign cand_ready = running && (!c_valid || c_consume);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_batch <= '0;
-    end else if (start) begin
-      c_valid <= 1'b0;
-      c_batch <= '0;
-    end else begin
-      if (cand_valid && cand_ready) begin
-        c_valid <= 1'b1;
-      end else if (c_consume) begin
-        c_valid <= 1'b0;
-      end
-      if (c_consume && c_batch_end) begin
-        c_batch <= c_batch + 10'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cand_valid && cand_ready) begin
-      c_batch_end <= cand_batch_end;
-      c_key <= cand_key;
-      c_start <= cand_start;
-      c_end <= cand_end;
-    end
-  end
-
-  // empty ranges are dropped here
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_last <= 1'b0;
-    end else if (start) begin
-      p_valid <= 1'b0;
-      p_last <= 1'b0;
-    end else if (c_run_move) begin
-      p_valid <= c_from < c_end;
-      p_last <= 1'b0;
-    end else if (c_marker) begin
-      p_valid <= 1'b1;
-      p_last <= 1'b0;
-    end else if (p_take) begin
-      p_valid <= 1'b0;
-    end else if (attach_p) begin
-      p_last <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c_run_move || c_marker) begin
-      p_batch_end <= c_marker;
-      p_slot <= c_slot;
-      p_base <= slot_base[c_slot];
-      p_forward <= c_marker ? '0 : c_forward;
-      p_same <= c_marker ? '0 : c_same;
-      p_from <= c_from;
-      p_to <= c_end;
-    end
-  end
-
-  // streaming, one point a cycle with no gap between runs
-  assign credit = {1'b0, inflight} + {1'b0, group_count} < (DEPTH_W + 1)'(DEPTH);
-  assign issue_point = s_active && credit;
-  assign s_last_point = s_position + 10'd1 >= s_to;
-  assign issue_marker = !s_active && credit && p_valid && p_batch_end;
-  assign issue_last = issue_point && s_last_point && (s_last || (p_valid && p_batch_end));
-  assign p_take = (p_valid && p_batch_end) ? (issue_marker || (issue_point && s_last_point && !s_last))
-                : (p_valid && (!s_active || issue_point && s_last_point));
-  assign issue_offset = s_position - s_base;
-  assign issue_own = issue_offset < 10'(LANES);
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      issue_enable[l] = s_forward[l] || (s_same[l] && 10'(l) < issue_offset);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s_active <= 1'b0;
-      s_last <= 1'b0;
-    end else if (start) begin
-      s_active <= 1'b0;
-      s_last <= 1'b0;
-    end else if (p_take && !p_batch_end) begin
-      s_active <= 1'b1;
-      s_last <= p_last || attach_through;
-    end else if (issue_point && s_last_point) begin
-      s_active <= 1'b0;
-      s_last <= 1'b0;
-    end else if (attach_s) begin
-      s_last <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (p_take && !p_batch_end) begin
-      s_slot <= p_slot;
-      s_base <= p_base;
-      s_position <= p_from;
-      s_to <= p_to;
-      s_forward <= p_forward;
-      s_same <= p_same;
-    end else if (issue_point) begin
-      s_position <= s_position + 10'd1;
-    end
-  end
-
-  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      key_b_ce[b] = stream_key_bank[b] || key_load_issue[b];
-      if (stream_key_bank[b]) begin
-        key_b_addr[b] = s_position[8:1];
-      end else if (key_load_issue[b]) begin
-        key_b_addr[b] = 8'((load_base + 10'(key_load_lane[b])) >> 1);
-      end else begin
-        key_b_addr[b] = '0;
+      if (fetch_push[b][0]) begin
+        fetch_queue[b][fetch_tail[b]] <= fetch_entry[0];
       end
+      if (fetch_push[b][1]) begin
+        fetch_queue[b][fetch_tail[b] + 2'(fetch_push[b][0])] <= fetch_entry[1];
+      end
+      fetch_back_entry[b] <= fetch_queue[b][fetch_head[b]];
     end
   end
 
-  // point pipeline: key buffer, coordinates, lanes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      i1_valid <= 1'b0;
-      i2_valid <= 1'b0;
-      i3_valid <= 1'b0;
-      t_valid <= '0;
-      inflight <= '0;
-    end else if (start) begin
-      i1_valid <= 1'b0;
-      i2_valid <= 1'b0;
-      i3_valid <= 1'b0;
-      t_valid <= '0;
-      inflight <= '0;
-    end else begin
-      i1_valid <= issue_point || issue_marker;
-      i2_valid <= i1_valid;
-      i3_valid <= i2_valid;
-      t_valid <= {t_valid[LATENCY-2:0], i3_valid};
-      inflight <= inflight + DEPTH_W'(issue_point || issue_marker) - DEPTH_W'(t_valid[LATENCY-1]);
-    end
-  end
+  // engines: one home a cycle from the window's first home to its last
+  logic [1:0]              stage_valid;
+  logic [1:0]              stage_last;
+  logic [1:0][SLOT_W-1:0]  stage_slot;
+  logic [1:0][3:0]         stage_ring;
+  logic [1:0][8:0]         stage_index;
+  logic [1:0][POINT_W-1:0] stage_home;
+  logic [1:0][WIDE-1:0]    stage_enable;
+  logic [1:0][WIDE-1:0][SLOT_W-1:0] stage_lane_slot;
 
-  always_ff @(posedge clk) begin
-    i1_marker <= issue_marker;
-    i1_bank <= s_position[0];
-    i1_slot <= issue_marker ? p_slot : s_slot;
-    i1_last <= issue_marker || issue_last;
-    i1_own <= issue_point && issue_own;
-    i1_own_lane <= LANE_W'(issue_offset);
-    i1_enable <= issue_point ? issue_enable : '0;
-
-    i2_marker <= i1_marker;
-    i2_bank <= i1_index[0];
-    i2_index <= i1_index;
-    i2_slot <= i1_slot;
-    i2_last <= i1_last;
-    i2_own <= i1_own;
-    i2_own_lane <= i1_own_lane;
-    i2_enable <= i1_enable;
-
-    i3_slot <= i2_slot;
-    // each lane gets its own copy of the slot select, which would otherwise drive every home bit
-    i3_home_slot <= {LANES{i2_slot}};
-    i3_last <= i2_last;
-    i3_own <= i2_own;
-    i3_own_lane <= i2_own_lane;
-    i3_enable <= i2_marker ? '0 : i2_enable;
-    i3_hint <= i2_marker ? '0 : coord_rdata[i2_bank][56:48];
-    i3_index <= i2_index;
-    i3_point <= i2_marker ? '0 : coord_rdata[i2_bank][POINT_W-1:0];
-
-    t_slot <= {t_slot[LATENCY-2:0], i3_slot};
-    t_last <= {t_last[LATENCY-2:0], i3_last};
-    t_own <= {t_own[LATENCY-2:0], i3_own};
-    t_own_lane <= {t_own_lane[LATENCY-2:0], i3_own_lane};
-    t_hint <= {t_hint[LATENCY-2:0], i3_hint};
-    t_index <= {t_index[LATENCY-2:0], i3_index};
-  end
-
-  assign i1_index = i1_marker ? '0 : key_b_rdata[i1_bank][8:0];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    pcc_lane u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (i3_valid && i3_enable[l]),
-      .home      (lane_point[i3_home_slot[l]][l]),
-      .point     (i3_point),
-      .threshold (threshold),
-      .close     (close[l])
-    );
-  end
-
-  // close lanes with what is known joined, into the group queue
   always_comb begin
-    group_entry.slot = t_slot[LATENCY-1];
-    group_entry.last = t_last[LATENCY-1];
-    group_entry.hint = t_hint[LATENCY-1];
-    group_entry.index = t_index[LATENCY-1];
-    group_entry.close = close;
-    for (int l = 0; l < LANES; l++) begin
-      group_entry.member[l] = (t_own[LATENCY-1] && t_own_lane[LATENCY-1] == LANE_W'(l))
-                           || (slot_present[t_slot[LATENCY-1]][l]
-                           && (lane_root[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]
-                           || lane_index[t_slot[LATENCY-1]][l] == t_hint[LATENCY-1]));
+    for (int k = 0; k < 2; k++) begin
+      logic [SLOT_W-1:0] s;
+      logic [9:0]        position;
+      logic [3:0]        delta;
+      logic              present;
+      engine_start[k] = 1'b0;
+      engine_skip[k] = 1'b0;
+      s = engine_active[k] ? engine_slot[k] : start_slot[k];
+      position = engine_active[k] ? engine_position[k] : window_first[k][s];
+      delta = engine_active[k] ? engine_delta[k] : record_delta[window_record[k][s]];
+      present = engine_active[k];
+      if (!engine_active[k] && window_ready[k][start_slot[k]]) begin
+        if (window_first[k][s] >= window_last[k][s]) begin
+          engine_skip[k] = 1'b1;
+        end else begin
+          present = 1'b1;
+        end
+      end
+      broadcast_slot[k] = s;
+      broadcast_position[k] = position;
+      broadcast_ring[k] = position[3:0] + delta;
+      broadcast[k] = running && present && home_valid[broadcast_ring[k]] && outstanding[k] < 4'(HELD);
+      broadcast_last[k] = position + 10'd1 >= window_last[k][s];
+      engine_start[k] = !engine_active[k] && present && broadcast[k];
     end
   end
 
-  assign group_push = t_valid[LATENCY-1] && (close != '0 || t_last[LATENCY-1]);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_head <= '0;
-      group_tail <= '0;
-      group_count <= '0;
-    end else if (start) begin
-      group_head <= '0;
-      group_tail <= '0;
-      group_count <= '0;
+    if (!rst_n || start) begin
+      engine_active <= '0;
+      stage_valid <= '0;
     end else begin
-      if (group_push) begin
-        group_tail <= (group_tail == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_tail + 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        if (broadcast[k]) begin
+          engine_active[k] <= !broadcast_last[k];
+        end
+        stage_valid[k] <= broadcast[k];
       end
-      if (group_pop) begin
-        group_head <= (group_head == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_head + 1'b1;
-      end
-      group_count <= group_count + DEPTH_W'(group_push) - DEPTH_W'(group_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_push) begin
-      group_queue[group_tail] <= group_entry;
+    for (int k = 0; k < 2; k++) begin
+      if (broadcast[k]) begin
+        engine_slot[k] <= broadcast_slot[k];
+        engine_position[k] <= broadcast_position[k] + 10'd1;
+        engine_delta[k] <= broadcast_ring[k] - broadcast_position[k][3:0];
+      end
+      stage_last[k] <= broadcast_last[k];
+      stage_slot[k] <= broadcast_slot[k];
+      stage_ring[k] <= broadcast_ring[k];
+      stage_index[k] <= home_index[broadcast_ring[k]];
+      stage_home[k] <= home_point[broadcast_ring[k]];
+      for (int l = 0; l < WIDE; l++) begin
+        stage_enable[k][l] <= broadcast[k] && lane_present[k][broadcast_slot[k]][l]
+                           && lane_low[k][broadcast_slot[k]][l] <= broadcast_position[k]
+                           && broadcast_position[k] < lane_high[k][broadcast_slot[k]][l];
+        stage_lane_slot[k][l] <= broadcast_slot[k];
+      end
     end
   end
 
-  // grouping: one request for each class of close lanes not yet joined
-  // the head entry is kept in its own register, off the queue's read mux
-  always_ff @(posedge clk) begin
-    group_t following;
-    group_t current;
-    following = (group_count == DEPTH_W'(1)) ? group_entry
-              : group_queue[(group_head == $clog2(DEPTH)'(DEPTH - 1)) ? '0 : group_head + 1'b1];
-    current = (group_count == '0) ? group_entry : head;
-    head <= group_pop ? following : current;
+  // lanes and the pipeline beside them
+  logic [1:0][WIDE-1:0]             close;
+  logic [1:0][LATENCY-1:0]          pipe_valid;
+  logic [1:0][LATENCY-1:0]          pipe_last;
+  logic [1:0][LATENCY-1:0][SLOT_W-1:0] pipe_slot;
+  logic [1:0][LATENCY-1:0][3:0]     pipe_ring;
+  logic [1:0][LATENCY-1:0][8:0]     pipe_index;
+
+  for (genvar k = 0; k < 2; k++) begin : g_engine
+    for (genvar l = 0; l < WIDE; l++) begin : g_lane
+      if (l < width_of(k)) begin : g_used
+        pcc_lane u_lane (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .in_valid  (stage_valid[k] && stage_enable[k][l]),
+          .home      (stage_home[k]),
+          .point     (lane_point[k][stage_lane_slot[k][l]][l]),
+          .threshold (threshold),
+          .close     (close[k][l])
+        );
+      end else begin : g_unused
+        assign close[k][l] = 1'b0;
+      end
+    end
   end
 
-  assign advance = !req_valid || req_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      pipe_valid <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        pipe_valid[k] <= {pipe_valid[k][LATENCY-2:0], stage_valid[k]};
+      end
+    end
+  end
 
-  // the lowest close lane of each class that no lane of it already joins
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      pipe_last[k] <= {pipe_last[k][LATENCY-2:0], stage_last[k]};
+      pipe_slot[k] <= {pipe_slot[k][LATENCY-2:0], stage_slot[k]};
+      pipe_ring[k] <= {pipe_ring[k][LATENCY-2:0], stage_ring[k]};
+      pipe_index[k] <= {pipe_index[k][LATENCY-2:0], stage_index[k]};
+    end
+  end
+
+  // held results: a broadcast whose requests do not fit waits here and changes no root
+  typedef struct packed {
+    logic              last;
+    logic [SLOT_W-1:0] slot;
+    logic [3:0]        ring;
+    logic [8:0]        index;
+    mask_t             close;
+  } held_t;
+
+  held_t [1:0][HELD-1:0] held;
+  logic [1:0][2:0]       held_count;
+  held_t [1:0]           arrive;
+  held_t [1:0]           source;
+  logic [1:0]            source_valid;
+  logic [1:0]            hold_push;
+
   always_comb begin
-    mask_t known;
-    mask_t alone;
-    for (int l = 0; l < LANES; l++) begin
-      mask_t lower;
-      lower = mask_t'((1 << l) - 1);
-      known[l] = (joined[l] & head.member) != '0;
-      alone[l] = (joined[l] & head.close & lower) == '0;
+    for (int k = 0; k < 2; k++) begin
+      arrive[k].last = pipe_last[k][LATENCY-1];
+      arrive[k].slot = pipe_slot[k][LATENCY-1];
+      arrive[k].ring = pipe_ring[k][LATENCY-1];
+      arrive[k].index = pipe_index[k][LATENCY-1];
+      arrive[k].close = close[k];
+      source_valid[k] = held_count[k] != 3'd0 || pipe_valid[k][LATENCY-1];
+      source[k] = held_count[k] != 3'd0 ? held[k][0] : arrive[k];
+      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_count[k] != 3'd0 || !commit[k]);
     end
-    representative = head.close & ~known & alone;
-    merge = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (head.close[l] || head.member[l]) begin
-        merge = merge | joined[l];
-      end
-    end
-    request_set = pending_mode ? pending : representative;
-    request_first = request_set & (~request_set + 1'b1);
-    request_root = lane_root[head.slot][lowest(request_set)];
   end
 
-  assign request_now = group_count != 0 && advance && request_set != '0;
-  assign request_send = request_now && request_root != head.hint;
-  assign group_pop = group_count != 0 && advance && (request_set & ~request_first) == '0;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_first <= 1'b0;
-      head_sent <= 1'b0;
-      pending_mode <= 1'b0;
-      batches_grouped <= '0;
-      grouped_base <= '0;
-    end else if (start) begin
-      req_valid <= 1'b0;
-      req_first <= 1'b0;
-      head_sent <= 1'b0;
-      pending_mode <= 1'b0;
-      batches_grouped <= '0;
-      grouped_base <= '0;
+    if (!rst_n || start) begin
+      held_count <= '0;
+      outstanding <= '0;
     end else begin
-      if (advance) begin
-        req_valid <= request_send;
-        req_first <= request_send && !head_sent;
-      end
-      if (group_pop) begin
-        head_sent <= 1'b0;
-      end else if (request_send) begin
-        head_sent <= 1'b1;
-      end
-      if (group_count != 0 && advance) begin
-        pending_mode <= !group_pop;
-      end
-      if (group_pop && head.last) begin
-        batches_grouped <= batches_grouped + 10'd1;
-        grouped_base <= grouped_base + 10'(LANES);
+      for (int k = 0; k < 2; k++) begin
+        held_count[k] <= held_count[k] + 3'(hold_push[k]) - 3'(commit[k] && held_count[k] != 3'd0);
+        outstanding[k] <= outstanding[k] + 4'(broadcast[k]) - 4'(commit[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_now) begin
-      req_a <= head.hint;
-      req_b <= request_root;
-      req_index <= head.index;
-    end
-    if (group_count != 0 && advance) begin
-      pending <= request_set & ~request_first;
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] place;
+      place = held_count[k];
+      if (commit[k] && held_count[k] != 3'd0) begin
+        for (int i = 0; i < HELD - 1; i++) begin
+          held[k][i] <= held[k][(i + 1) % HELD];
+        end
+        place = place - 3'd1;
+      end
+      if (hold_push[k]) begin
+        held[k][place] <= arrive[k];
+      end
     end
   end
 
-  // lanes joined within the batch, cleared as its last entry leaves
-  always_ff @(posedge clk) begin
-    if (!rst_n || start || (group_pop && head.last)) begin
-      for (int l = 0; l < LANES; l++) begin
-        joined[l] <= mask_t'(1 << l);
+  // grouping: one request for each lane root of the close lanes not yet joined to the home
+  logic [1:0][WIDE-1:0]      request_lane;
+  logic [1:0][3:0]           request_count;
+  logic [1:0][WIDE-1:0][8:0] old_root;
+  logic [1:0][8:0]           source_root;
+  logic [4:0]                queue_count;
+  logic                      queue_pop;
+  logic [4:0]                queue_free;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [8:0] root;
+      logic [8:0] point;
+      root = home_root[source[k].ring];
+      point = source[k].index;
+      source_root[k] = root;
+      commit_root[k] = snooped(root);
+      commit_slot[k] = source[k].slot;
+      commit_last[k] = source[k].last;
+      request_count[k] = '0;
+      for (int l = 0; l < WIDE; l++) begin
+        old_root[k][l] = lane_root[k][source[k].slot][l];
       end
-    end else if (group_count != 0 && advance && !pending_mode) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (merge[l]) begin
-          joined[l] <= merge;
+      for (int l = 0; l < WIDE; l++) begin
+        logic joined;
+        logic seen;
+        joined = old_root[k][l] == root || old_root[k][l] == point || lane_index[k][source[k].slot][l] == root;
+        seen = 1'b0;
+        for (int m = 0; m < l; m++) begin
+          seen = seen || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
+        end
+        request_lane[k][l] = source_valid[k] && source[k].close[l] && !joined && !seen;
+        request_count[k] = request_count[k] + 4'(request_lane[k][l]);
+        commit_take[k][l] = 1'b0;
+        for (int m = 0; m < WIDE; m++) begin
+          commit_take[k][l] = commit_take[k][l] || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
         end
       end
     end
+    queue_free = 5'(REQUESTS) - queue_count + 5'(queue_pop);
+    commit[0] = source_valid[0] && 5'(request_count[0]) <= queue_free;
+    commit[1] = source_valid[1] && 5'(request_count[1]) + (commit[0] ? 5'(request_count[0]) : 5'd0) <= queue_free;
   end
 
-  // hint writeback of a finished batch, each lane before it is reloaded
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      slot_release[s] = slot_busy[s] && slot_loaded[s] && batches_grouped > slot_batch[s];
+  // request queue, engine 0 first; the head goes to the union unit
+  logic [REQUESTS-1:0][8:0] queue_a;
+  logic [REQUESTS-1:0][8:0] queue_b;
+  logic                     queue_drop;
+
+  assign queue_drop = queue_count != 5'd0 && queue_a[0] == queue_b[0];
+  assign req_valid = queue_count != 5'd0 && queue_a[0] != queue_b[0];
+  assign req_a = queue_a[0];
+  assign req_b = queue_b[0];
+  assign queue_pop = queue_drop || (req_valid && req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count - 5'(queue_pop) + (commit[0] ? 5'(request_count[0]) : 5'd0)
+                   + (commit[1] ? 5'(request_count[1]) : 5'd0);
     end
   end
 
-  // a hint word is staged in a register for each bank and written in the next idle cycle
+  always_ff @(posedge clk) begin
+    logic [REQUESTS-1:0][8:0] next_a;
+    logic [REQUESTS-1:0][8:0] next_b;
+    logic [4:0] place;
+    for (int i = 0; i < REQUESTS; i++) begin
+      next_a[i] = queue_a[i];
+      next_b[i] = queue_b[i];
+      if (queue_pop && i < REQUESTS - 1) begin
+        next_a[i] = queue_a[(i + 1) % REQUESTS];
+        next_b[i] = queue_b[(i + 1) % REQUESTS];
+      end
+      next_a[i] = snooped(next_a[i]);
+      next_b[i] = snooped(next_b[i]);
+    end
+    place = queue_count - 5'(queue_pop);
+    for (int k = 0; k < 2; k++) begin
+      for (int l = 0; l < WIDE; l++) begin
+        if (commit[k] && request_lane[k][l]) begin
+          next_a[place[3:0]] = source_root[k];
+          next_b[place[3:0]] = old_root[k][l];
+          place = place + 5'd1;
+        end
+      end
+    end
+    queue_a <= next_a;
+    queue_b <= next_b;
+  end
+
+  // a finished window writes each changed lane root back as its point's hint
+  typedef struct packed {
+    logic [8:0]         index;
+    logic [8:0]         root;
+    logic [POINT_W-1:0] point;
+  } hint_t;
+
+  hint_t [HINTS-1:0] hint_queue;
+  logic [3:0]        hint_count;
+  logic [1:0]        hint_write;
+  logic [2:0]        hint_pick;
+  logic              hint_any;
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic found;
-      found = 1'b0;
-      hint_take_slot[b] = 1'b0;
-      hint_take_lane[b] = '0;
-      for (int s = 0; s < 2; s++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (!found && hint_pending[s][l] && lane_index[s][l][0] == b[0]) begin
-            found = 1'b1;
-            hint_take_slot[b] = s[0];
-            hint_take_lane[b] = LANE_W'(l);
+    for (int k = 0; k < 2; k++) begin
+      hint_window[k] = 1'b0;
+      hint_slot[k] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (window_alloc[k][s] && window_finished[k][s]) begin
+          hint_window[k] = 1'b1;
+          hint_slot[k] = SLOT_W'(s);
+        end
+      end
+    end
+    hint_take = hint_window[0] || hint_window[1];
+    hint_engine = !hint_window[0];
+
+    // one write a cycle, the oldest hint whose bank has no queued read
+    hint_any = 1'b0;
+    hint_pick = '0;
+    for (int i = HINTS - 1; i >= 0; i--) begin
+      if (4'(i) < hint_count && !fetch_pop[hint_queue[i].index[0]]) begin
+        hint_any = 1'b1;
+        hint_pick = 3'(i);
+      end
+    end
+    hint_write = '0;
+    if (hint_any) begin
+      hint_write[hint_queue[hint_pick].index[0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      hint_count <= '0;
+    end else begin
+      logic [3:0] count;
+      count = hint_count - 4'(hint_any);
+      if (hint_take) begin
+        for (int l = 0; l < WIDE; l++) begin
+          if (lane_present[hint_engine][hint_slot[hint_engine]][l]
+              && lane_root[hint_engine][hint_slot[hint_engine]][l] != lane_hint[hint_engine][hint_slot[hint_engine]][l]
+              && count < 4'(HINTS)) begin
+            count = count + 4'd1;
           end
         end
       end
-      hint_found[b] = found;
-      hint_issue[b] = hint_staged[b] && !stream_coord_bank[b];
-      hint_take[b] = found && !hint_staged[b] && !fix_back[b];
-    end
-  end
-
-  // A streamed point's hint goes into a short queue when its first request is
-  // taken, and is dropped when the queue is full. Any former root of the point's
-  // set is a valid hint, so a lost or late write costs only redundant requests.
-  assign fix_push = req_valid && req_ready && req_first;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      fix_read[b] = fix_count != 0 && fix_index[0][0] == b[0] && !stream_coord_bank[b] && !coord_load_issue[b]
-                    && !hint_staged[b] && !hint_found[b] && !fix_back[b];
+      hint_count <= count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fix_count <= '0;
-      fix_back <= '0;
-    end else if (start) begin
-      fix_count <= '0;
-      fix_back <= '0;
-    end else begin
-      fix_count <= fix_count - ($clog2(FIX_DEPTH+1))'(fix_read != '0)
-                 + ($clog2(FIX_DEPTH+1))'(fix_push && (fix_count != ($clog2(FIX_DEPTH+1))'(FIX_DEPTH) || fix_read != '0));
-      fix_back <= fix_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [$clog2(FIX_DEPTH+1)-1:0] place;
-    place = fix_count;
-    if (fix_read != '0) begin
-      for (int i = 0; i < FIX_DEPTH - 1; i++) begin
-        fix_index[i] <= fix_index[i+1];
-        fix_root[i] <= fix_root[i+1];
-      end
-      place = place - 1'b1;
-    end
-    if (fix_push && place != ($clog2(FIX_DEPTH+1))'(FIX_DEPTH)) begin
-      fix_index[place[$clog2(FIX_DEPTH)-1:0]] <= req_index;
-      fix_root[place[$clog2(FIX_DEPTH)-1:0]] <= req_b;
-    end
-    if (fix_read != '0) begin
-      fix_address <= fix_index[0][8:1];
-      fix_value <= fix_root[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hint_pending <= '0;
-      hint_staged <= '0;
-    end else if (start) begin
-      hint_pending <= '0;
-      hint_staged <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (hint_take[b]) begin
-          hint_pending[hint_take_slot[b]][hint_take_lane[b]] <= 1'b0;
+    logic [3:0] place;
+    place = hint_count;
+    if (hint_any) begin
+      for (int i = 0; i < HINTS - 1; i++) begin
+        if (3'(i) >= hint_pick) begin
+          hint_queue[i] <= hint_queue[(i + 1) % HINTS];
         end
-        hint_staged[b] <= hint_take[b] || fix_back[b] || (hint_staged[b] && !hint_issue[b]);
       end
-      if (group_pop && head.last) begin
-        hint_pending[head.slot] <= slot_present[head.slot];
-      end
+      place = place - 4'd1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (fix_back[b]) begin
-        hint_address[b] <= fix_address;
-        hint_word[b] <= {7'd0, fix_value, coord_rdata[b][POINT_W-1:0]};
-      end else if (hint_take[b]) begin
-        hint_address[b] <= lane_index[hint_take_slot[b]][hint_take_lane[b]][8:1];
-        hint_word[b] <= {7'd0, lane_root[hint_take_slot[b]][hint_take_lane[b]],
-                         lane_point[hint_take_slot[b]][hint_take_lane[b]]};
+    if (hint_take) begin
+      for (int l = 0; l < WIDE; l++) begin
+        if (lane_present[hint_engine][hint_slot[hint_engine]][l]
+            && lane_root[hint_engine][hint_slot[hint_engine]][l] != lane_hint[hint_engine][hint_slot[hint_engine]][l]
+            && place < 4'(HINTS)) begin
+          hint_queue[place[2:0]] <= '{index: lane_index[hint_engine][hint_slot[hint_engine]][l],
+                                      root: lane_root[hint_engine][hint_slot[hint_engine]][l],
+                                      point: lane_point[hint_engine][hint_slot[hint_engine]][l]};
+          place = place + 4'd1;
+        end
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      coord_ce[b] = stream_coord_bank[b] || coord_load_issue[b] || hint_issue[b] || fix_read[b];
-      coord_we[b] = hint_issue[b];
-      coord_wdata[b] = hint_issue[b] ? hint_word[b] : '0;
-      if (stream_coord_bank[b]) begin
-        coord_addr[b] = i1_index[8:1];
-      end else if (hint_issue[b]) begin
-        coord_addr[b] = hint_address[b];
-      end else if (coord_load_issue[b]) begin
-        coord_addr[b] = lane_index[load_slot][coord_load_lane[b]][8:1];
-      end else if (fix_read[b]) begin
-        coord_addr[b] = fix_index[0][8:1];
-      end else begin
-        coord_addr[b] = '0;
-      end
+      coord_ce[b] = fetch_pop[b] || hint_write[b];
+      coord_we[b] = !fetch_pop[b] && hint_write[b];
+      coord_addr[b] = fetch_pop[b] ? fetch_queue[b][fetch_head[b]].index[8:1]
+                    : hint_write[b] ? hint_queue[hint_pick].index[8:1] : '0;
+      coord_wdata[b] = coord_we[b] ? {7'd0, hint_queue[hint_pick].root, hint_queue[hint_pick].point} : '0;
     end
   end
 
-  // finish once every batch is grouped, every request taken and every hint written
+  // finish once the list is worked, every window free, every request taken and every hint written
+  logic done_sent;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_sent <= 1'b0;
-    end else if (start) begin
+    if (!rst_n || start) begin
       done_sent <= 1'b0;
     end else if (done) begin
       done_sent <= 1'b1;
     end
   end
 
-  assign done = running && !start && !done_sent && grouped_base >= point_total && !req_valid
-             && hint_pending == '0 && hint_staged == '0 && fix_count == '0 && fix_back == '0;
+  assign done = running && !start && !done_sent && list_finished && !cell_valid && window_alloc == '0
+             && record_count == 5'd0 && queue_count == 5'd0 && hint_count == 4'd0 && fetch_count == '0
+             && key_back == '0 && fetch_back == '0;
 
 endmodule

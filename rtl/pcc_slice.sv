@@ -575,12 +575,23 @@ module pcc_slice #(
   );
 
   // pair phase
-  logic        cand_valid;
-  logic        cand_ready;
-  logic        cand_batch_end;
-  logic [23:0] cand_key;
-  logic [8:0]  cand_start;
-  logic [9:0]  cand_end;
+  // The sorted keys stay in buffer B and the cells unmoved until the sort reports otherwise.
+  logic            keys_in_a;
+  logic [2:0][7:0] cell_move;
+
+  assign keys_in_a = 1'b0;
+  assign cell_move = '0;
+
+  logic        list_valid;
+  logic        list_ready;
+  logic        list_pass;
+  logic        list_last;
+  logic [9:0]  list_start;
+  logic [9:0]  list_end;
+  logic [9:0]  list_split;
+  logic [1:0]  list_column;
+  logic        list_own;
+  logic        list_home;
   logic        union_req_valid;
   logic        union_req_ready;
   logic [8:0]  union_req_a;
@@ -588,65 +599,92 @@ module pcc_slice #(
   logic        wb_valid;
   logic [8:0]  wb_child;
   logic [8:0]  wb_parent;
+  logic        result_valid;
+  logic [8:0]  result_a;
+  logic [8:0]  result_b;
+  logic [8:0]  result_root;
+  logic [1:0]       pair_key_ce;
+  logic [1:0][8:0]  pair_key_position;
+  logic [1:0][KEY_WORD_W-1:0] pair_key_rdata;
 
-  pcc_lookup #(
-    .LANES (LANES)
-  ) u_lookup (
-    .clk            (gclk),
-    .rst_n          (core_rst_n),
-    .start          (pair_start),
-    .point_count    (point_count),
-    .run_count      (run_count),
-    .spill          (scan_spill),
-    .cand_valid     (cand_valid),
-    .cand_ready     (cand_ready),
-    .cand_batch_end (cand_batch_end),
-    .cand_key       (cand_key),
-    .cand_start     (cand_start),
-    .cand_end       (cand_end),
-    .run_ce         (lookup_run_ce),
-    .run_we         (lookup_run_we),
-    .run_addr       (lookup_run_addr),
-    .run_wdata      (lookup_run_wdata),
-    .run_rdata      (run_rdata),
-    .hist_ren       (lookup_hist_ren),
-    .hist_raddr     (lookup_hist_raddr),
-    .hist_rdata     (hist_rdata)
+  pcc_lookup u_lookup (
+    .clk         (gclk),
+    .rst_n       (core_rst_n),
+    .start       (pair_start),
+    .point_count (point_count),
+    .run_count   (run_count),
+    .spill       (scan_spill),
+    .cell_move   (cell_move),
+    .list_valid  (list_valid),
+    .list_ready  (list_ready),
+    .list_pass   (list_pass),
+    .list_last   (list_last),
+    .list_start  (list_start),
+    .list_end    (list_end),
+    .list_split  (list_split),
+    .list_column (list_column),
+    .list_own    (list_own),
+    .list_home   (list_home),
+    .run_ce      (lookup_run_ce),
+    .run_we      (lookup_run_we),
+    .run_addr    (lookup_run_addr),
+    .run_wdata   (lookup_run_wdata),
+    .run_rdata   (run_rdata),
+    .hist_ren    (lookup_hist_ren),
+    .hist_raddr  (lookup_hist_raddr),
+    .hist_rdata  (hist_rdata)
   );
+
+  // key reads of the pair phase, position p in bank p[0]
+  assign stream_key_b_ce = keys_in_a ? 2'b00 : pair_key_ce;
+  assign stream_key_b_we = '0;
+  assign stream_key_b_wdata = '0;
+  assign pair_key_rdata = keys_in_a ? key_a_rdata : key_b_rdata;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      stream_key_b_addr[b] = stream_key_b_ce[b] ? pair_key_position[b][8:1] : 8'd0;
+    end
+  end
 
   pcc_pair_stream #(
     .LANES (LANES)
   ) u_pair_stream (
-    .clk            (gclk),
-    .rst_n          (core_rst_n),
-    .start          (pair_start),
-    .point_count    (point_count),
-    .run_count      (run_count),
-    .cfg_threshold  (cfg_threshold),
-    .done           (pair_done),
-    .cand_valid     (cand_valid),
-    .cand_ready     (cand_ready),
-    .cand_batch_end (cand_batch_end),
-    .cand_key       (cand_key),
-    .cand_start     (cand_start),
-    .cand_end       (cand_end),
-    .req_valid      (union_req_valid),
-    .req_ready      (union_req_ready),
-    .req_a          (union_req_a),
-    .req_b          (union_req_b),
-    .wb_valid       (wb_valid),
-    .wb_child       (wb_child),
-    .wb_parent      (wb_parent),
-    .key_b_ce       (stream_key_b_ce),
-    .key_b_we       (stream_key_b_we),
-    .key_b_addr     (stream_key_b_addr),
-    .key_b_wdata    (stream_key_b_wdata),
-    .key_b_rdata    (key_b_rdata),
-    .coord_ce       (stream_coord_ce),
-    .coord_we       (stream_coord_we),
-    .coord_addr     (stream_coord_addr),
-    .coord_wdata    (stream_coord_wdata),
-    .coord_rdata    (coord_rdata)
+    .clk           (gclk),
+    .rst_n         (core_rst_n),
+    .start         (pair_start),
+    .point_count   (point_count),
+    .cfg_threshold (cfg_threshold),
+    .done          (pair_done),
+    .list_valid    (list_valid),
+    .list_ready    (list_ready),
+    .list_pass     (list_pass),
+    .list_last     (list_last),
+    .list_start    (list_start),
+    .list_end      (list_end),
+    .list_split    (list_split),
+    .list_column   (list_column),
+    .list_own      (list_own),
+    .list_home     (list_home),
+    .req_valid     (union_req_valid),
+    .req_ready     (union_req_ready),
+    .req_a         (union_req_a),
+    .req_b         (union_req_b),
+    .wb_valid      (wb_valid),
+    .wb_child      (wb_child),
+    .wb_parent     (wb_parent),
+    .result_valid  (result_valid),
+    .result_a      (result_a),
+    .result_b      (result_b),
+    .result_root   (result_root),
+    .key_ce        (pair_key_ce),
+    .key_position  (pair_key_position),
+    .key_rdata     (pair_key_rdata),
+    .coord_ce      (stream_coord_ce),
+    .coord_we      (stream_coord_we),
+    .coord_addr    (stream_coord_addr),
+    .coord_wdata   (stream_coord_wdata),
+    .coord_rdata   (coord_rdata)
   );
 
   pcc_union u_union (
@@ -659,6 +697,10 @@ module pcc_slice #(
     .wb_valid     (wb_valid),
     .wb_child     (wb_child),
     .wb_parent    (wb_parent),
+    .result_valid (result_valid),
+    .result_a     (result_a),
+    .result_b     (result_b),
+    .result_root  (result_root),
     .idle         (union_idle),
     .parent_ce    (union_parent_ce),
     .parent_we    (union_parent_we),
