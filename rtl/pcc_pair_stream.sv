@@ -49,7 +49,7 @@ module pcc_pair_stream
   localparam int WIDE = (LANES + 1) / 2;
   localparam int LANE_W = (WIDE > 1) ? $clog2(WIDE) : 1;
   localparam int WINDOWS = 3;
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
   localparam int SLOT_W = 2;
   localparam int HOMES = 16;
   localparam int RECORDS = 16;
@@ -174,7 +174,7 @@ module pcc_pair_stream
 
   // passes whose homes are in the ring
   logic [RECORDS-1:0][4:0]       record_homes;
-  logic [RECORDS-1:0][2:0]       record_open;
+  logic [RECORDS-1:0][3:0]       record_open;
   logic [RECORDS-1:0]            record_complete;
   logic [RECORDS-1:0][3:0]       record_delta;
   logic [3:0]                    record_head;
@@ -184,7 +184,7 @@ module pcc_pair_stream
   logic                          release_pass;
 
   assign record_current = record_tail - 4'd1;
-  assign release_pass = record_count != 5'd0 && record_complete[record_head] && record_open[record_head] == 3'd0;
+  assign release_pass = record_count != 5'd0 && record_complete[record_head] && record_open[record_head] == 4'd0;
 
   // loader: the list's current cell and pass
   logic        cell_valid;
@@ -703,13 +703,13 @@ module pcc_pair_stream
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORDS; r++) begin
-      logic [2:0] open;
+      logic [3:0] open;
       open = record_open[r];
       if (open_window && record_current == 4'(r) && pass_open) begin
-        open = open + 3'd1;
+        open = open + 4'd1;
       end
       if (hint_take && window_record[hint_engine][hint_slot[hint_engine]] == 4'(r)) begin
-        open = open - 3'd1;
+        open = open - 4'd1;
       end
       record_open[r] <= open;
       if (home_count != 2'd0 && record_current == 4'(r) && pass_open) begin
