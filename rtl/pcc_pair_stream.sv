@@ -53,7 +53,7 @@ module pcc_pair_stream
   localparam int SLOT_W = 2;
   localparam int HOMES = 16;
   localparam int RECORDS = 16;
-  localparam int COORD_DEPTH = 4;
+  localparam int COORD_DEPTH = 6;
   localparam int HELD = 6;
   localparam int REQUESTS = 12;
   localparam int HINTS = 8;
@@ -143,7 +143,6 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0][9:0]        window_first;
   logic [1:0][SLOTS-1:0][9:0]        window_last;
   logic [1:0][SLOTS-1:0][3:0]        window_record;
-  logic [1:0][SLOTS-1:0][LANE_W:0]   window_count;
   logic [1:0][SLOTS-1:0]             window_ready;
   logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_present;
   logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_loaded;
@@ -154,11 +153,22 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_low;
   logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_high;
 
+  // The lanes take the candidate's coordinates a cycle after the broadcast, so a
+  // candidate whose coordinates return in this cycle counts as loaded.
+  logic [1:0][SLOTS-1:0][WIDE-1:0] lane_arriving;
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < SLOTS; s++) begin
+        for (int l = 0; l < WIDE; l++) begin
+          lane_arriving[k][s][l] = 1'b0;
+          for (int b = 0; b < 2; b++) begin
+            lane_arriving[k][s][l] = lane_arriving[k][s][l] || (fetch_back[b] && fetch_back_entry[b].engine == 1'(k)
+                                     && fetch_back_entry[b].slot == SLOT_W'(s) && fetch_back_entry[b].lane == LANE_W'(l));
+          end
+        end
         window_ready[k][s] = window_alloc[k][s] && window_closed[k][s] && !window_started[k][s]
-                          && (lane_present[k][s] & ~lane_loaded[k][s]) == '0;
+                          && (lane_present[k][s] & ~lane_loaded[k][s] & ~lane_arriving[k][s]) == '0;
       end
     end
   end
@@ -220,6 +230,7 @@ module pcc_pair_stream
   logic              open_window;
   logic              open_engine;
   logic              can_open;
+  logic [2:0]        coord_room;
   logic              take_item;
   logic              cell_exhausted;
   logic [1:0]        home_count;
@@ -242,10 +253,10 @@ module pcc_pair_stream
     logic [3:0]        ring;
   } fetch_t;
 
-  fetch_t [1:0][COORD_DEPTH-1:0] fetch_queue;
-  logic [1:0][1:0]   fetch_head;
-  logic [1:0][1:0]   fetch_tail;
-  logic [1:0][2:0]   fetch_count;
+  fetch_t [1:0][7:0] fetch_queue;
+  logic [1:0][2:0]   fetch_head;
+  logic [1:0][2:0]   fetch_tail;
+  logic [1:0][3:0]   fetch_count;
   logic [1:0]        fetch_pop;
   logic [1:0][1:0]   fetch_push;
   fetch_t [1:0]      fetch_entry;
@@ -273,8 +284,7 @@ module pcc_pair_stream
 
   always_comb begin
     logic [1:0] room;
-    logic [2:0] occupied [2];
-    logic [2:0] coord_room;
+    logic [3:0] occupied [2];
     logic       existing0;
     logic       placed0;
     logic       placed1;
@@ -283,10 +293,10 @@ module pcc_pair_stream
     // coordinate queue room, taking every key read in flight as bound for either bank
     coord_room = 3'd2;
     for (int b = 0; b < 2; b++) begin
-      occupied[b] = fetch_count[b] + 3'(key_back[0]) + 3'(key_back[1]) - 3'(fetch_count[b] != 3'd0);
-      if (occupied[b] >= 3'(COORD_DEPTH)) begin
+      occupied[b] = fetch_count[b] + 4'(key_back[0]) + 4'(key_back[1]) - 4'(fetch_count[b] != 4'd0);
+      if (occupied[b] >= 4'(COORD_DEPTH)) begin
         coord_room = 3'd0;
-      end else if (occupied[b] == 3'(COORD_DEPTH - 1) && coord_room > 3'd1) begin
+      end else if (occupied[b] == 4'(COORD_DEPTH - 1) && coord_room > 3'd1) begin
         coord_room = 3'd1;
       end
     end
@@ -744,7 +754,7 @@ module pcc_pair_stream
       for (int j = 0; j < 2; j++) begin
         fetch_push[b][j] = key_back[j] && fetch_entry[j].index[0] == b[0];
       end
-      fetch_pop[b] = fetch_count[b] != 3'd0;
+      fetch_pop[b] = fetch_count[b] != 4'd0;
     end
   end
 
@@ -756,9 +766,9 @@ module pcc_pair_stream
       fetch_back <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        fetch_tail[b] <= fetch_tail[b] + 2'(fetch_push[b][0]) + 2'(fetch_push[b][1]);
-        fetch_head[b] <= fetch_head[b] + 2'(fetch_pop[b]);
-        fetch_count[b] <= fetch_count[b] + 3'(fetch_push[b][0]) + 3'(fetch_push[b][1]) - 3'(fetch_pop[b]);
+        fetch_tail[b] <= fetch_tail[b] + 3'(fetch_push[b][0]) + 3'(fetch_push[b][1]);
+        fetch_head[b] <= fetch_head[b] + 3'(fetch_pop[b]);
+        fetch_count[b] <= fetch_count[b] + 4'(fetch_push[b][0]) + 4'(fetch_push[b][1]) - 4'(fetch_pop[b]);
       end
       fetch_back <= fetch_pop;
     end
@@ -770,7 +780,7 @@ module pcc_pair_stream
         fetch_queue[b][fetch_tail[b]] <= fetch_entry[0];
       end
       if (fetch_push[b][1]) begin
-        fetch_queue[b][fetch_tail[b] + 2'(fetch_push[b][0])] <= fetch_entry[1];
+        fetch_queue[b][fetch_tail[b] + 3'(fetch_push[b][0])] <= fetch_entry[1];
       end
       fetch_back_entry[b] <= fetch_queue[b][fetch_head[b]];
     end
