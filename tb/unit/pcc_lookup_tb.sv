@@ -2,7 +2,6 @@ module pcc_lookup_tb;
 
   import pcc_pkg::*;
 
-  parameter int LANES = 8;
   parameter int TILES = 60;
 
   logic clk = 1'b0;
@@ -16,12 +15,16 @@ module pcc_lookup_tb;
   logic       scan_done;
   logic [9:0] run_count;
   logic [1:0][6:0] spill;
-  logic       cand_valid;
-  logic       cand_ready = 1'b0;
-  logic       cand_batch_end;
-  logic [23:0] cand_key;
-  logic [8:0]  cand_start;
-  logic [9:0]  cand_end;
+  logic       list_valid;
+  logic       list_ready = 1'b0;
+  logic       list_pass;
+  logic       list_last;
+  logic [9:0] list_start;
+  logic [9:0] list_end;
+  logic [9:0] list_split;
+  logic [1:0] list_column;
+  logic       list_own;
+  logic       list_home;
 
   logic [1:0]       key_b_ce;
   logic [1:0]       key_b_we;
@@ -76,27 +79,32 @@ module pcc_lookup_tb;
     .hist_wmask  (hist_wmask)
   );
 
-  pcc_lookup #(.LANES(LANES)) u_lookup (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (lookup_start),
-    .point_count    (point_count),
-    .run_count      (run_count),
-    .spill          (spill),
-    .cand_valid     (cand_valid),
-    .cand_ready     (cand_ready),
-    .cand_batch_end (cand_batch_end),
-    .cand_key       (cand_key),
-    .cand_start     (cand_start),
-    .cand_end       (cand_end),
-    .run_ce         (lookup_run_ce),
-    .run_we         (lookup_run_we),
-    .run_addr       (lookup_run_addr),
-    .run_wdata      (lookup_run_wdata),
-    .run_rdata      (run_rdata),
-    .hist_ren       (lookup_hist_ren),
-    .hist_raddr     (lookup_hist_raddr),
-    .hist_rdata     (hist_rdata)
+  pcc_lookup u_lookup (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (lookup_start),
+    .point_count (point_count),
+    .run_count   (run_count),
+    .spill       (spill),
+    .cell_move   ('0),
+    .list_valid  (list_valid),
+    .list_ready  (list_ready),
+    .list_pass   (list_pass),
+    .list_last   (list_last),
+    .list_start  (list_start),
+    .list_end    (list_end),
+    .list_split  (list_split),
+    .list_column (list_column),
+    .list_own    (list_own),
+    .list_home   (list_home),
+    .run_ce      (lookup_run_ce),
+    .run_we      (lookup_run_we),
+    .run_addr    (lookup_run_addr),
+    .run_wdata   (lookup_run_wdata),
+    .run_rdata   (run_rdata),
+    .hist_ren    (lookup_hist_ren),
+    .hist_raddr  (lookup_hist_raddr),
+    .hist_rdata  (hist_rdata)
   );
 
   // memories shared the way the slice shares them
@@ -111,6 +119,18 @@ module pcc_lookup_tb;
   pcc_rf_128x64 u_hist1 (.clk(clk), .ren(scan_hist_ren[1] | lookup_hist_ren[1]), .raddr(scan_hist_raddr[1] | lookup_hist_raddr[1]),
                          .rdata(hist_rdata[1]), .wen(hist_wen[1]), .waddr(hist_waddr[1]), .wdata(hist_wdata[1]), .wmask(hist_wmask[1]));
 
+  // one item of the candidate list
+  typedef struct packed {
+    logic       pass;
+    logic       last;
+    logic [9:0] first;
+    logic [9:0] stop;
+    logic [9:0] split;
+    logic [1:0] column;
+    logic       own;
+    logic       home;
+  } list_item_t;
+
   // tile under test
   int          errors = 0;
   int          points;
@@ -120,22 +140,12 @@ module pcc_lookup_tb;
   int          run_stop [512];
   int          runs;
   int          run_of_key [int];
-  int          expected [$];
-  int          received [$];
-  int          batches_seen;
+  list_item_t  expected [$];
   int          scan_cycles;
   int          lookup_cycles;
   int          counting;
   int          run_reads;
   int          max_run_reads;
-
-  int forward [13][3] = '{
-    '{-1, -1, 1}, '{0, -1, 1}, '{1, -1, 1},
-    '{-1, 0, 1}, '{0, 0, 1}, '{1, 0, 1},
-    '{-1, 1, 1}, '{0, 1, 1}, '{1, 1, 1},
-    '{-1, 1, 0}, '{0, 1, 0}, '{1, 1, 0},
-    '{1, 0, 0}
-  };
 
   function automatic int cell_key(int x, int y, int z);
     return int'(morton(8'(x), 8'(y), 8'(z)));
@@ -149,26 +159,6 @@ module pcc_lookup_tb;
     return value;
   endfunction
 
-  // the cell of key x lies in the own or forward cells of key h
-  function automatic bit own_or_forward(int x, int h);
-    int d [3];
-    for (int a = 0; a < 3; a++) begin
-      d[a] = ((axis(x, a) - axis(h, a) + 1) & 255) - 1;
-      if (d[a] > 1) begin
-        return 1'b0;
-      end
-    end
-    if (d[0] == 0 && d[1] == 0 && d[2] == 0) begin
-      return 1'b1;
-    end
-    for (int o = 0; o < 13; o++) begin
-      if (d[0] == forward[o][0] && d[1] == forward[o][1] && d[2] == forward[o][2]) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // bucket and tag of a key, bit by bit from the hash masks
   function automatic int hash_of(int key);
     int value = 0;
@@ -178,37 +168,63 @@ module pcc_lookup_tb;
     return value;
   endfunction
 
-  function automatic int neighbor(int key, int o);
-    return cell_key((axis(key, 0) + forward[o][0]) & 255, (axis(key, 1) + forward[o][1]) & 255, (axis(key, 2) + forward[o][2]) & 255);
-  endfunction
-
   // candidates of one batch as {run, key} words, ascending
-  task automatic expect_batch(int base);
-    int homes [$];
-    int found [$];
+  // Segments are one run or two runs of one row at columns x and x + 1 that
+  // follow each other, and passes hold at most 16 homes. Each pass lists, for
+  // each column from the lowest home column less one, the own row's next cell
+  // where the column or the next one holds a home, then the rows (y - 1, z + 1),
+  // (y, z + 1), (y + 1, z + 1) and (y + 1, z); cells without a run are left out.
+  task automatic expect_list();
+    int r;
+    int dy [4] = '{-1, 0, 1, 1};
+    int dz [4] = '{1, 1, 1, 0};
     expected.delete();
-    for (int r = 0; r < runs; r++) begin
-      if (run_first[r] < base + LANES && run_stop[r] > base) begin
-        homes.push_back(r);
-      end
-    end
-    foreach (homes[i]) begin
-      int h = run_key[homes[i]];
-      for (int o = -1; o < 13; o++) begin
-        int x = (o < 0) ? h : neighbor(h, o);
-        bit dup = 1'b0;
-        for (int j = 0; j < i; j++) begin
-          dup |= own_or_forward(x, run_key[homes[j]]);
+    r = 0;
+    while (r < runs) begin
+      int  x;
+      int  y;
+      int  z;
+      bit  two;
+      int  split;
+      int  stop;
+      x = axis(run_key[r], 0);
+      y = axis(run_key[r], 1);
+      z = axis(run_key[r], 2);
+      two = r + 1 < runs && axis(run_key[r+1], 1) == y && axis(run_key[r+1], 2) == z && axis(run_key[r+1], 0) == x + 1;
+      split = run_stop[r];
+      stop = two ? run_stop[r+1] : run_stop[r];
+      for (int first = run_first[r]; first < stop; first += 16) begin
+        expected.push_back('{pass: 1'b1, last: 1'b0, first: 10'(first), stop: 10'(first + 16 < stop ? first + 16 : stop),
+                             split: 10'(split), default: '0});
+        for (int column = 0; column <= (two ? 3 : 2); column++) begin
+          int c;
+          c = x - 1 + column;
+          if (column <= (two ? 2 : 1)) begin
+            int key;
+            key = cell_key((c + 1) & 255, y, z);
+            if (run_of_key.exists(key)) begin
+              int other;
+              other = run_of_key[key];
+              expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[other]), stop: 10'(run_stop[other]),
+                                   split: 10'd0, column: 2'(column + 1), own: 1'b1,
+                                   home: other == r || (two && other == r + 1)});
+            end
+          end
+          for (int row = 0; row < 4; row++) begin
+            int key;
+            key = cell_key(c & 255, (y + dy[row]) & 255, (z + dz[row]) & 255);
+            if (run_of_key.exists(key)) begin
+              int other;
+              other = run_of_key[key];
+              expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[other]), stop: 10'(run_stop[other]),
+                                   split: 10'd0, column: 2'(column), own: 1'b0, home: 1'b0});
+            end
+          end
         end
-        if (!dup && run_of_key.exists(x)) begin
-          found.push_back(run_of_key[x]);
-        end
       end
+      r += two ? 2 : 1;
     end
-    found.sort();
-    foreach (found[i]) begin
-      expected.push_back(found[i]);
-    end
+    expected.push_back('{pass: 1'b1, last: 1'b1, default: '0});
   endtask
 
   task automatic make_tile(int kind);
@@ -388,7 +404,7 @@ module pcc_lookup_tb;
   end
 
   task automatic run_tile(int kind, bit stall);
-    int batches;
+    int items;
     int timeout;
     make_tile(kind);
     load_memories();
@@ -415,61 +431,54 @@ module pcc_lookup_tb;
     check_run_table();
     check_index();
 
-    batches = (points + LANES - 1) / LANES;
+    expect_list();
     lookup_start <= 1'b1;
     counting = 2;
     lookup_cycles = 0;
     @(posedge clk);
     lookup_start <= 1'b0;
-    for (int k = 0; k < batches; k++) begin
-      expect_batch(k * LANES);
-      received.delete();
-      timeout = 0;
-      // ready is driven and the transfer sampled at the falling edge
-      forever begin
-        @(negedge clk);
-        cand_ready = stall ? ($urandom_range(0, 3) != 0) : 1'b1;
-        timeout++;
-        if (timeout > 4000) begin
-          $error("batch %0d: no batch end", k);
+    items = 0;
+    timeout = 0;
+    // ready is driven and the transfer sampled at the falling edge
+    while (items < expected.size()) begin
+      @(negedge clk);
+      list_ready = stall ? ($urandom_range(0, 3) != 0) : 1'b1;
+      timeout++;
+      if (timeout > 40000) begin
+        $error("list stopped at item %0d of %0d", items, expected.size());
+        errors++;
+        return;
+      end
+      if (list_valid && list_ready) begin
+        list_item_t seen;
+        seen = '{pass: list_pass, last: list_last, first: list_start, stop: list_end,
+                 split: list_pass ? list_split : 10'd0, column: list_pass ? 2'd0 : list_column,
+                 own: !list_pass && list_own, home: !list_pass && list_home};
+        if (seen.last) begin
+          seen.first = '0;
+          seen.stop = '0;
+          seen.split = '0;
+        end
+        if (seen != expected[items]) begin
+          $error("item %0d: %p, expected %p", items, seen, expected[items]);
           errors++;
           return;
         end
-        if (cand_valid && cand_ready) begin
-          if (cand_batch_end) begin
-            break;
-          end
-          if (!run_of_key.exists(int'(cand_key))) begin
-            $error("batch %0d: candidate key %h is no run", k, cand_key);
-            errors++;
-          end else begin
-            int r = run_of_key[int'(cand_key)];
-            received.push_back(r);
-            if (int'(cand_start) != run_first[r] || int'(cand_end) != run_stop[r]) begin
-              $error("batch %0d: run %0d range %0d..%0d, expected %0d..%0d", k, r, cand_start, cand_end, run_first[r], run_stop[r]);
-              errors++;
-            end
-          end
-        end
-      end
-      received.sort();
-      if (received != expected) begin
-        $error("batch %0d at %0d: candidates %p, expected %p", k, k * LANES, received, expected);
-        errors++;
+        items++;
       end
     end
     @(negedge clk);
-    cand_ready = 1'b1;
+    list_ready = 1'b1;
     repeat (20) begin
       @(negedge clk);
-      if (cand_valid) begin
-        $error("candidate after the last batch");
+      if (list_valid) begin
+        $error("item after the end of the list");
         errors++;
         break;
       end
     end
     counting = 0;
-    $display("tile kind %0d: %0d points, %0d runs, run scan %0d cycles, lookup %0d cycles", kind, points, runs, scan_cycles, lookup_cycles);
+    $display("tile kind %0d: %0d points, %0d runs, run scan %0d cycles, lookup %0d cycles, %0d list items", kind, points, runs, scan_cycles, lookup_cycles, expected.size());
   endtask
 
   initial begin
