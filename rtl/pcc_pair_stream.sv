@@ -1084,7 +1084,7 @@ module pcc_pair_stream
     hint_any = 1'b0;
     hint_pick = '0;
     for (int i = HINTS - 1; i >= 0; i--) begin
-      if (4'(i) < hint_count && !fetch_pop[hint_queue[i].index[0]]) begin
+      if (4'(i) < hint_count && fetch_count[hint_queue[i].index[0]] == 4'd0) begin
         hint_any = 1'b1;
         hint_pick = 3'(i);
       end
