@@ -663,7 +663,9 @@ module pcc_pair_stream
     end else begin
       if (release_pass) begin
         for (int h = 0; h < HOMES; h++) begin
-          if (5'(4'(h) - ring_head) < record_homes[record_head]) begin
+          logic [3:0] behind;
+          behind = 4'(h) - ring_head;
+          if ({1'b0, behind} < record_homes[record_head]) begin
             home_valid[h] <= 1'b0;
           end
         end

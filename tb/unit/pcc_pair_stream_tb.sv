@@ -349,9 +349,9 @@ module pcc_pair_stream_tb;
                      u_pair.home_index[ring], u_pair.broadcast_position[k], sorted[u_pair.broadcast_position[k]]);
           end
         end
-        if (!u_pair.engine_active[k] && u_pair.window_ready[k][u_pair.start_slot[k]]
-            && !u_pair.home_valid[u_pair.broadcast_ring[k]] && u_pair.window_first[k][u_pair.start_slot[k]]
-            < u_pair.window_last[k][u_pair.start_slot[k]]) begin
+        if ((u_pair.engine_active[k] || (u_pair.window_ready[k][u_pair.start_slot[k]]
+             && u_pair.window_first[k][u_pair.start_slot[k]] < u_pair.window_last[k][u_pair.start_slot[k]]))
+            && !u_pair.home_valid[u_pair.broadcast_ring[k]]) begin
           home_waits++;
         end
 
@@ -751,7 +751,7 @@ module pcc_pair_stream_tb;
     home_waits = 0;
     force u_pair.fetch_pop[1] = u_pair.fetch_count[1] != 4'd0 && !holding;
     for (int t = 0; t < 24; t++) begin
-      hold_from = t < 4 ? -1 : 2 * t;
+      hold_from = t < 4 ? -1 : (16 / LANES + 1) * t;
       hold_cycles = 4 + t % 8;
       run_tile(6, 0);
     end
