@@ -7,7 +7,6 @@ module pcc_pair_stream
   input  logic             rst_n,
 
   input  logic             start,
-  input  logic [9:0]       point_count,
   input  logic [33:0]      cfg_threshold,
   output logic             done,
 
@@ -65,13 +64,11 @@ module pcc_pair_stream
     return engine == 0 ? (LANES + 1) / 2 : LANES / 2;
   endfunction
 
-  logic [9:0]  point_total;
   logic [33:0] threshold;
   logic        running;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      point_total <= point_count;
       threshold <= cfg_threshold;
     end
   end
@@ -138,7 +135,6 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0]             window_alloc;
   logic [1:0][SLOTS-1:0]             window_closed;
   logic [1:0][SLOTS-1:0]             window_started;
-  logic [1:0][SLOTS-1:0]             window_sent;
   logic [1:0][SLOTS-1:0]             window_finished;
   logic [1:0][SLOTS-1:0][9:0]        window_first;
   logic [1:0][SLOTS-1:0][9:0]        window_last;
@@ -152,26 +148,6 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_hint;
   logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_low;
   logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_high;
-
-  // The lanes take the candidate's coordinates a cycle after the broadcast, so a
-  // candidate whose coordinates return in this cycle counts as loaded.
-  logic [1:0][SLOTS-1:0][WIDE-1:0] lane_arriving;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int l = 0; l < WIDE; l++) begin
-          lane_arriving[k][s][l] = 1'b0;
-          for (int b = 0; b < 2; b++) begin
-            lane_arriving[k][s][l] = lane_arriving[k][s][l] || (fetch_back[b] && fetch_back_entry[b].engine == 1'(k)
-                                     && fetch_back_entry[b].slot == SLOT_W'(s) && fetch_back_entry[b].lane == LANE_W'(l));
-          end
-        end
-        window_ready[k][s] = window_alloc[k][s] && window_closed[k][s] && !window_started[k][s]
-                          && (lane_present[k][s] & ~lane_loaded[k][s] & ~lane_arriving[k][s]) == '0;
-      end
-    end
-  end
 
   // home ring
   logic [HOMES-1:0]              home_valid;
@@ -511,7 +487,6 @@ module pcc_pair_stream
       window_alloc <= '0;
       window_closed <= '0;
       window_started <= '0;
-      window_sent <= '0;
       window_finished <= '0;
       alloc_slot <= '0;
       start_slot <= '0;
@@ -524,7 +499,6 @@ module pcc_pair_stream
           window_alloc[k][alloc_slot[k]] <= 1'b1;
           window_closed[k][alloc_slot[k]] <= 1'b0;
           window_started[k][alloc_slot[k]] <= 1'b0;
-          window_sent[k][alloc_slot[k]] <= 1'b0;
           window_finished[k][alloc_slot[k]] <= 1'b0;
           alloc_slot[k] <= next_slot(alloc_slot[k]);
           count = count + 3'd1;
@@ -534,12 +508,10 @@ module pcc_pair_stream
           start_slot[k] <= next_slot(start_slot[k]);
         end
         if (engine_skip[k]) begin
-          window_sent[k][start_slot[k]] <= 1'b1;
           window_finished[k][start_slot[k]] <= 1'b1;
           count = count - 3'd1;
         end
         if (broadcast[k] && broadcast_last[k]) begin
-          window_sent[k][broadcast_slot[k]] <= 1'b1;
           count = count - 3'd1;
         end
         if (commit[k] && commit_last[k]) begin
@@ -738,6 +710,26 @@ module pcc_pair_stream
         record_open[r] <= '0;
         record_homes[r] <= '0;
         record_complete[r] <= 1'b0;
+      end
+    end
+  end
+
+  // The lanes take the candidate's coordinates a cycle after the broadcast, so a
+  // candidate whose coordinates return in this cycle counts as loaded.
+  logic [1:0][SLOTS-1:0][WIDE-1:0] lane_arriving;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int l = 0; l < WIDE; l++) begin
+          lane_arriving[k][s][l] = 1'b0;
+          for (int b = 0; b < 2; b++) begin
+            lane_arriving[k][s][l] = lane_arriving[k][s][l] || (fetch_back[b] && fetch_back_entry[b].engine == 1'(k)
+                                     && fetch_back_entry[b].slot == SLOT_W'(s) && fetch_back_entry[b].lane == LANE_W'(l));
+          end
+        end
+        window_ready[k][s] = window_alloc[k][s] && window_closed[k][s] && !window_started[k][s]
+                          && (lane_present[k][s] & ~lane_loaded[k][s] & ~lane_arriving[k][s]) == '0;
       end
     end
   end

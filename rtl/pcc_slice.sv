@@ -653,7 +653,6 @@ module pcc_slice #(
     .clk           (gclk),
     .rst_n         (core_rst_n),
     .start         (pair_start),
-    .point_count   (point_count),
     .cfg_threshold (cfg_threshold),
     .done          (pair_done),
     .list_valid    (list_valid),

@@ -144,7 +144,6 @@ module pcc_pair_stream_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (pair_start),
-    .point_count   (point_count),
     .cfg_threshold (threshold),
     .done          (pair_done),
     .list_valid    (list_valid),
