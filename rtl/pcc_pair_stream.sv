@@ -570,7 +570,7 @@ module pcc_pair_stream
 
   // lane contents; roots follow the union's reports and the commits
   logic [1:0][8:0]         commit_root;
-  logic [1:0][WIDE-1:0]    commit_take;
+  logic [1:0][WIDE-1:0]    group_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -614,7 +614,7 @@ module pcc_pair_stream
             end
           end
           if (!loaded) begin
-            if (commit[k] && commit_slot[k] == SLOT_W'(s) && commit_take[k][l]) begin
+            if (commit[k] && commit_slot[k] == SLOT_W'(s) && group_take[k][l]) begin
               lane_root[k][s][l] <= commit_root[k];
             end else begin
               lane_root[k][s][l] <= snooped(lane_root[k][s][l]);
@@ -812,7 +812,7 @@ module pcc_pair_stream
       broadcast_slot[k] = s;
       broadcast_position[k] = position;
       broadcast_ring[k] = position[3:0] + delta;
-      broadcast[k] = running && present && home_valid[broadcast_ring[k]] && outstanding[k] < 4'(HELD);
+      broadcast[k] = running && present && home_valid[broadcast_ring[k]] && outstanding[k] < 4'(HELD + 1);
       broadcast_last[k] = position + 10'd1 >= window_last[k][s];
       engine_start[k] = !engine_active[k] && present && broadcast[k];
     end
@@ -898,7 +898,7 @@ module pcc_pair_stream
     end
   end
 
-  // held results: a broadcast whose requests do not fit waits here and changes no root
+  // held results: broadcasts that wait for the group stage
   typedef struct packed {
     logic              last;
     logic [SLOT_W-1:0] slot;
@@ -912,7 +912,20 @@ module pcc_pair_stream
   held_t [1:0]           arrive;
   held_t [1:0]           source;
   logic [1:0]            source_valid;
+  logic [1:0]            source_take;
   logic [1:0]            hold_push;
+
+  // group stage: the requests of one broadcast wait here until they fit the queue
+  logic [1:0]                   group_valid;
+  logic [1:0]                   group_last;
+  logic [1:0][SLOT_W-1:0]       group_slot;
+  logic [1:0][8:0]              group_root;
+  logic [1:0][WIDE-1:0]         group_request;
+  logic [1:0][WIDE-1:0][8:0]    group_lane;
+  logic [1:0][WIDE-1:0][LANE_W:0] group_offset;
+  logic [1:0][LANE_W+1:0]       group_count;
+  logic [1:0][8:0]              group_root_now;
+  logic [1:0][WIDE-1:0][8:0]    group_lane_now;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -923,7 +936,8 @@ module pcc_pair_stream
       arrive[k].close = close[k];
       source_valid[k] = held_count[k] != 3'd0 || pipe_valid[k][LATENCY-1];
       source[k] = held_count[k] != 3'd0 ? held[k][0] : arrive[k];
-      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_count[k] != 3'd0 || !commit[k]);
+      source_take[k] = source_valid[k] && (!group_valid[k] || commit[k]);
+      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_count[k] != 3'd0 || !source_take[k]);
     end
   end
 
@@ -933,7 +947,7 @@ module pcc_pair_stream
       outstanding <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        held_count[k] <= held_count[k] + 3'(hold_push[k]) - 3'(commit[k] && held_count[k] != 3'd0);
+        held_count[k] <= held_count[k] + 3'(hold_push[k]) - 3'(source_take[k] && held_count[k] != 3'd0);
         outstanding[k] <= outstanding[k] + 4'(broadcast[k]) - 4'(commit[k]);
       end
     end
@@ -943,7 +957,7 @@ module pcc_pair_stream
     for (int k = 0; k < 2; k++) begin
       logic [2:0] place;
       place = held_count[k];
-      if (commit[k] && held_count[k] != 3'd0) begin
+      if (source_take[k] && held_count[k] != 3'd0) begin
         for (int i = 0; i < HELD - 1; i++) begin
           held[k][i] <= held[k][(i + 1) % HELD];
         end
@@ -957,13 +971,17 @@ module pcc_pair_stream
 
   // grouping: one request for each lane root of the close lanes not yet joined to the home
   logic [1:0][WIDE-1:0]      request_lane;
-  logic [1:0][3:0]           request_count;
+  logic [1:0][LANE_W+1:0]    request_count;
+  logic [1:0][WIDE-1:0][LANE_W:0] request_offset;
   logic [1:0][WIDE-1:0][8:0] old_root;
   logic [1:0][8:0]           source_root;
+  logic [1:0][WIDE-1:0]      take_lane;
   logic [4:0]                queue_count;
   logic                      queue_pop;
   logic [4:0]                queue_free;
 
+  // A lane that the group stage is about to take to the home's root is read as taken,
+  // since a source is grouped only in the cycle that the group stage commits.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [8:0] root;
@@ -971,12 +989,12 @@ module pcc_pair_stream
       root = home_root[source[k].ring];
       point = source[k].index;
       source_root[k] = root;
-      commit_root[k] = snooped(root);
-      commit_slot[k] = source[k].slot;
-      commit_last[k] = source[k].last;
       request_count[k] = '0;
       for (int l = 0; l < WIDE; l++) begin
         old_root[k][l] = lane_root[k][source[k].slot][l];
+        if (group_valid[k] && group_slot[k] == source[k].slot && group_take[k][l]) begin
+          old_root[k][l] = group_root[k];
+        end
       end
       for (int l = 0; l < WIDE; l++) begin
         logic joined;
@@ -986,43 +1004,94 @@ module pcc_pair_stream
         for (int m = 0; m < l; m++) begin
           seen = seen || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
         end
-        request_lane[k][l] = source_valid[k] && source[k].close[l] && !joined && !seen;
-        request_count[k] = request_count[k] + 4'(request_lane[k][l]);
-        commit_take[k][l] = 1'b0;
+        request_lane[k][l] = source[k].close[l] && !joined && !seen;
+        request_offset[k][l] = request_count[k][LANE_W:0];
+        request_count[k] = request_count[k] + (LANE_W + 2)'(request_lane[k][l]);
+        take_lane[k][l] = 1'b0;
         for (int m = 0; m < WIDE; m++) begin
-          commit_take[k][l] = commit_take[k][l] || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
+          take_lane[k][l] = take_lane[k][l] || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
         end
       end
     end
-    queue_free = 5'(REQUESTS) - queue_count + 5'(queue_pop);
-    commit[0] = source_valid[0] && 5'(request_count[0]) <= queue_free;
-    commit[1] = source_valid[1] && 5'(request_count[1]) + (commit[0] ? 5'(request_count[0]) : 5'd0) <= queue_free;
   end
 
-  // request queue, engine 0 first; the head goes to the union unit
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      group_valid <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (source_take[k]) begin
+          group_valid[k] <= 1'b1;
+        end else if (commit[k]) begin
+          group_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // group roots follow the union's reports while they wait
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      group_root_now[k] = snooped(group_root[k]);
+      for (int l = 0; l < WIDE; l++) begin
+        group_lane_now[k][l] = snooped(group_lane[k][l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (source_take[k]) begin
+        group_last[k] <= source[k].last;
+        group_slot[k] <= source[k].slot;
+        group_root[k] <= source_root[k];
+        group_request[k] <= request_lane[k];
+        group_take[k] <= take_lane[k];
+        group_lane[k] <= old_root[k];
+        group_offset[k] <= request_offset[k];
+        group_count[k] <= request_count[k];
+      end else begin
+        group_root[k] <= group_root_now[k];
+        group_lane[k] <= group_lane_now[k];
+      end
+    end
+  end
+
+  // commit: the group's requests enter the queue, engine 0 first
+  always_comb begin
+    queue_free = 5'(REQUESTS) - queue_count + 5'(queue_pop);
+    commit[0] = group_valid[0] && 5'(group_count[0]) <= queue_free;
+    commit[1] = group_valid[1] && 5'(group_count[1]) + (commit[0] ? 5'(group_count[0]) : 5'd0) <= queue_free;
+    for (int k = 0; k < 2; k++) begin
+      commit_root[k] = group_root_now[k];
+      commit_slot[k] = group_slot[k];
+      commit_last[k] = group_last[k];
+    end
+  end
+
+  // request queue; the head goes to the union unit from registers
   logic [REQUESTS-1:0][8:0] queue_a;
   logic [REQUESTS-1:0][8:0] queue_b;
   logic                     queue_drop;
+  logic                     head_valid;
+  logic                     head_same;
+  logic [REQUESTS-1:0][8:0] next_a;
+  logic [REQUESTS-1:0][8:0] next_b;
+  logic [4:0]               queue_next;
 
-  assign queue_drop = queue_count != 5'd0 && queue_a[0] == queue_b[0];
-  assign req_valid = queue_count != 5'd0 && queue_a[0] != queue_b[0];
+  assign queue_drop = head_valid && head_same;
+  assign req_valid = head_valid && !head_same;
   assign req_a = queue_a[0];
   assign req_b = queue_b[0];
   assign queue_pop = queue_drop || (req_valid && req_ready);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      queue_count <= '0;
-    end else begin
-      queue_count <= queue_count - 5'(queue_pop) + (commit[0] ? 5'(request_count[0]) : 5'd0)
-                   + (commit[1] ? 5'(request_count[1]) : 5'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [REQUESTS-1:0][8:0] next_a;
-    logic [REQUESTS-1:0][8:0] next_b;
-    logic [4:0] place;
+  always_comb begin
+    logic [4:0] base;
+    logic [4:0] second;
+    queue_next = queue_count - 5'(queue_pop) + (commit[0] ? 5'(group_count[0]) : 5'd0)
+               + (commit[1] ? 5'(group_count[1]) : 5'd0);
+    base = queue_count - 5'(queue_pop);
+    second = base + (commit[0] ? 5'(group_count[0]) : 5'd0);
     for (int i = 0; i < REQUESTS; i++) begin
       next_a[i] = queue_a[i];
       next_b[i] = queue_b[i];
@@ -1032,19 +1101,31 @@ module pcc_pair_stream
       end
       next_a[i] = snooped(next_a[i]);
       next_b[i] = snooped(next_b[i]);
-    end
-    place = queue_count - 5'(queue_pop);
-    for (int k = 0; k < 2; k++) begin
-      for (int l = 0; l < WIDE; l++) begin
-        if (commit[k] && request_lane[k][l]) begin
-          next_a[place[3:0]] = source_root[k];
-          next_b[place[3:0]] = old_root[k][l];
-          place = place + 5'd1;
+      for (int k = 0; k < 2; k++) begin
+        for (int l = 0; l < WIDE; l++) begin
+          if (commit[k] && group_request[k][l] && (k == 0 ? base : second) + 5'(group_offset[k][l]) == 5'(i)) begin
+            next_a[i] = group_root_now[k];
+            next_b[i] = group_lane_now[k][l];
+          end
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_next;
+      head_valid <= queue_next != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     queue_a <= next_a;
     queue_b <= next_b;
+    head_same <= next_a[0] == next_b[0];
   end
 
   // a finished window writes each changed lane root back as its point's hint
@@ -1155,7 +1236,7 @@ module pcc_pair_stream
   end
 
   assign done = running && !start && !done_sent && list_finished && !cell_valid && window_alloc == '0
-             && record_count == 5'd0 && queue_count == 5'd0 && hint_count == 4'd0 && fetch_count == '0
+             && record_count == 5'd0 && group_valid == '0 && queue_count == 5'd0 && hint_count == 4'd0 && fetch_count == '0
              && key_back == '0 && fetch_back == '0;
 
 endmodule
