@@ -638,14 +638,17 @@ module pcc_lookup
     end
   end
 
-  // hand-on: up to three resolved empty cells are passed over in a cycle
-  logic        out_valid;
-  slot_t       out_slot;
+  // hand-on: up to three resolved empty cells are passed over in a cycle, into an
+  // output buffer of two whose room is known from registers
+  slot_t [1:0] out_slot;
+  logic [1:0]  out_count;
   logic        out_free;
+  logic        out_pop;
   logic [3:0]  skip;
   logic [3:0]  show;
 
-  assign out_free = !out_valid || list_ready;
+  assign out_free = out_count != 2'd2;
+  assign out_pop = out_count != 2'd0 && list_ready;
 
   always_comb begin
     logic stop;
@@ -676,30 +679,33 @@ module pcc_lookup
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      out_valid <= 1'b0;
-    end else if (show != '0) begin
-      out_valid <= 1'b1;
-    end else if (list_ready) begin
-      out_valid <= 1'b0;
+      out_count <= '0;
+    end else begin
+      out_count <= out_count + 2'(show != '0) - 2'(out_pop);
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0] place;
+    place = out_count - 2'(out_pop);
+    if (out_pop) begin
+      out_slot[0] <= out_slot[1];
+    end
     for (int j = 0; j < 4; j++) begin
       if (show[j]) begin
-        out_slot <= slot[slot_head + 5'(j)];
+        out_slot[place[0]] <= slot[slot_head + 5'(j)];
       end
     end
   end
 
-  assign list_valid = out_valid;
-  assign list_pass = out_slot.header;
-  assign list_last = out_slot.last;
-  assign list_start = out_slot.first;
-  assign list_end = out_slot.stop;
-  assign list_split = out_slot.split;
-  assign list_column = out_slot.column;
-  assign list_own = out_slot.own;
-  assign list_home = out_slot.home;
+  assign list_valid = out_count != 2'd0;
+  assign list_pass = out_slot[0].header;
+  assign list_last = out_slot[0].last;
+  assign list_start = out_slot[0].first;
+  assign list_end = out_slot[0].stop;
+  assign list_split = out_slot[0].split;
+  assign list_column = out_slot[0].column;
+  assign list_own = out_slot[0].own;
+  assign list_home = out_slot[0].home;
 
 endmodule
