@@ -219,6 +219,8 @@ module pcc_pair_stream
   logic [1:0][SLOT_W-1:0] key_back_slot;
   logic [1:0][LANE_W-1:0] key_back_lane;
   logic [1:0][3:0]   key_back_ring;
+  logic [1:0][9:0]   key_back_low;
+  logic [1:0][9:0]   key_back_high;
 
   typedef struct packed {
     logic [8:0]        index;
@@ -381,6 +383,8 @@ module pcc_pair_stream
       key_back_slot[j] <= load_slot[j];
       key_back_lane[j] <= load_lane[j];
       key_back_ring[j] <= load_ring[j];
+      key_back_low[j] <= load_low[j];
+      key_back_high[j] <= load_high[j];
     end
   end
 
@@ -533,12 +537,12 @@ module pcc_pair_stream
     end
   end
 
-  // window ranges and lanes
+  // window ranges and lanes, written a cycle after the key read is issued
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      if (load_issue[j]) begin
-        lane_low[load_engine[j]][load_slot[j]][load_lane[j]] <= load_low[j];
-        lane_high[load_engine[j]][load_slot[j]][load_lane[j]] <= load_high[j];
+      if (key_back[j]) begin
+        lane_low[key_back_engine[j]][key_back_slot[j]][key_back_lane[j]] <= key_back_low[j];
+        lane_high[key_back_engine[j]][key_back_slot[j]][key_back_lane[j]] <= key_back_high[j];
       end
     end
     for (int k = 0; k < 2; k++) begin
@@ -550,12 +554,12 @@ module pcc_pair_stream
         first = fresh ? 10'd1023 : window_first[k][s];
         last = fresh ? 10'd0 : window_last[k][s];
         for (int j = 0; j < 2; j++) begin
-          if (load_issue[j] && load_engine[j] == 1'(k) && load_slot[j] == SLOT_W'(s)) begin
-            if (load_low[j] < first) begin
-              first = load_low[j];
+          if (key_back[j] && key_back_engine[j] == 1'(k) && key_back_slot[j] == SLOT_W'(s)) begin
+            if (key_back_low[j] < first) begin
+              first = key_back_low[j];
             end
-            if (load_high[j] > last) begin
-              last = load_high[j];
+            if (key_back_high[j] > last) begin
+              last = key_back_high[j];
             end
           end
         end
