@@ -32,7 +32,8 @@ module pcc_lookup
   input  logic [1:0][63:0] hist_rdata
 );
 
-  localparam int SLOTS = 32;
+  localparam int SLOTS = 16;
+  localparam int SLOT_W = $clog2(SLOTS);
   localparam int PROBE_DEPTH = 4;
   localparam int CONFIRM_DEPTH = 12;
   localparam int PASS_HOMES = 16;
@@ -61,20 +62,20 @@ module pcc_lookup
     logic [5:0]  tag;
     logic [3:0]  ignore;
     logic [6:0]  probes;
-    logic [4:0]  slot;
+    logic [SLOT_W-1:0] slot;
   } probe_t;
 
   typedef struct packed {
     logic [23:0] key;
     logic [6:0]  word;
     logic [5:0]  tag;
-    logic [4:0]  slot;
+    logic [SLOT_W-1:0] slot;
   } queued_t;
 
   typedef struct packed {
     logic [8:0]  run;
     logic [23:0] key;
-    logic [4:0]  slot;
+    logic [SLOT_W-1:0] slot;
   } confirm_t;
 
   logic [9:0]      point_total;
@@ -189,9 +190,9 @@ module pcc_lookup
 
   // slot ring
   slot_t [SLOTS-1:0] slot;
-  logic [4:0]  slot_head;
-  logic [4:0]  slot_tail;
-  logic [5:0]  slot_count;
+  logic [SLOT_W-1:0] slot_head;
+  logic [SLOT_W-1:0] slot_tail;
+  logic [SLOT_W:0]   slot_count;
   logic [1:0]  generate_count;
   logic [1:0]  generate_valid;
   slot_t [1:0] generate_slot;
@@ -201,7 +202,7 @@ module pcc_lookup
   logic [1:0]  generate_probe;
   logic        generate_step;
   logic        end_step;
-  logic [5:0]  consume_count;
+  logic [SLOT_W:0]   consume_count;
 
   assign pass_stop = (pass_first + 10'(PASS_HOMES) < segment_end) ? pass_first + 10'(PASS_HOMES) : segment_end;
   assign items = pair ? 5'd20 : 5'd15;
@@ -332,7 +333,7 @@ module pcc_lookup
   logic        k_single;
   logic        k_bank;
   logic [23:0] k_key;
-  logic [4:0]  k_slot;
+  logic [SLOT_W-1:0] k_slot;
   logic        k_found;
 
   // Every read may push one confirm two cycles later, so reads are issued only
@@ -341,10 +342,10 @@ module pcc_lookup
                   + 5'(r_probe[0].valid) + 5'(r_probe[1].valid);
   assign credit = inflight <= 5'(CONFIRM_DEPTH - 2);
 
-  assign generate_step = running && segment_valid && slot_count <= 6'(SLOTS - 2)
+  assign generate_step = running && segment_valid && slot_count <= (SLOT_W + 1)'(SLOTS - 2)
                       && probe_count[0] <= 3'(PROBE_DEPTH - 2) && probe_count[1] <= 3'(PROBE_DEPTH - 2);
   assign generate_count = generate_step ? 2'(generate_valid[0]) + 2'(generate_valid[1]) : 2'd0;
-  assign end_step = running && finished && !end_sent && slot_count < 6'(SLOTS);
+  assign end_step = running && finished && !end_sent && slot_count < (SLOT_W + 1)'(SLOTS);
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
@@ -421,7 +422,7 @@ module pcc_lookup
       end
       if (probe_push[f][1]) begin
         probe_queue[f][probe_tail[f] + {1'b0, probe_push[f][0]}] <= '{key: generate_key[1], word: generate_bucket[1][7:1],
-                                                                      tag: generate_tag[1], slot: slot_tail + 5'd1};
+                                                                      tag: generate_tag[1], slot: slot_tail + SLOT_W'(1)};
       end
     end
   end
@@ -598,9 +599,9 @@ module pcc_lookup
       slot_tail <= '0;
       slot_count <= '0;
     end else begin
-      slot_tail <= slot_tail + {3'd0, generate_count} + {4'd0, end_step};
-      slot_head <= slot_head + consume_count[4:0];
-      slot_count <= slot_count + {4'd0, generate_count} + {5'd0, end_step} - consume_count;
+      slot_tail <= slot_tail + SLOT_W'(generate_count) + SLOT_W'(end_step);
+      slot_head <= slot_head + consume_count[SLOT_W-1:0];
+      slot_count <= slot_count + (SLOT_W + 1)'(generate_count) + (SLOT_W + 1)'(end_step) - consume_count;
     end
   end
 
@@ -612,12 +613,12 @@ module pcc_lookup
       matched = 1'b0;
       ended = 1'b0;
       for (int f = 0; f < 2; f++) begin
-        if (r_probe[f].valid && r_probe[f].slot == 5'(s)) begin
+        if (r_probe[f].valid && r_probe[f].slot == SLOT_W'(s)) begin
           matched = matched | push_valid[f];
           ended = ended | !retry_set[f];
         end
       end
-      confirmed = k_valid && k_slot == 5'(s);
+      confirmed = k_valid && k_slot == SLOT_W'(s);
       slot[s].pending <= slot[s].pending + 3'(matched) - 3'(confirmed);
       if (ended) begin
         slot[s].done <= 1'b1;
@@ -630,7 +631,7 @@ module pcc_lookup
     end
     for (int g = 0; g < 2; g++) begin
       if (generate_step && generate_valid[g]) begin
-        slot[slot_tail + 5'(g)] <= generate_slot[g];
+        slot[slot_tail + SLOT_W'(g)] <= generate_slot[g];
       end
     end
     if (end_step) begin
@@ -660,8 +661,8 @@ module pcc_lookup
       slot_t s;
       logic  present;
       logic  resolved;
-      s = slot[slot_head + 5'(j)];
-      present = slot_count > 6'(j);
+      s = slot[slot_head + SLOT_W'(j)];
+      present = slot_count > (SLOT_W + 1)'(j);
       resolved = !s.probe || (s.done && s.pending == 3'd0);
       if (!stop && present && resolved && !s.header && !s.found) begin
         skip[j] = 1'b1;
@@ -672,7 +673,7 @@ module pcc_lookup
     end
     for (int j = 0; j < 4; j++) begin
       if (skip[j] || show[j]) begin
-        consume_count = 6'(j + 1);
+        consume_count = (SLOT_W + 1)'(j + 1);
       end
     end
   end
@@ -693,7 +694,7 @@ module pcc_lookup
     end
     for (int j = 0; j < 4; j++) begin
       if (show[j]) begin
-        out_slot[place[0]] <= slot[slot_head + 5'(j)];
+        out_slot[place[0]] <= slot[slot_head + SLOT_W'(j)];
       end
     end
   end
