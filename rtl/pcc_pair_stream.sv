@@ -231,7 +231,7 @@ module pcc_pair_stream
     logic [3:0]        ring;
   } fetch_t;
 
-  fetch_t [1:0][7:0] fetch_queue;
+  fetch_t [1:0][COORD_DEPTH-1:0] fetch_queue;
   logic [1:0][2:0]   fetch_head;
   logic [1:0][2:0]   fetch_tail;
   logic [1:0][3:0]   fetch_count;
@@ -271,7 +271,7 @@ module pcc_pair_stream
     // coordinate queue room, taking every key read in flight as bound for either bank
     coord_room = 3'd2;
     for (int b = 0; b < 2; b++) begin
-      occupied[b] = fetch_count[b] + 4'(key_back[0]) + 4'(key_back[1]) - 4'(fetch_count[b] != 4'd0);
+      occupied[b] = fetch_count[b] + 4'(key_back[0]) + 4'(key_back[1]) - 4'(fetch_pop[b]);
       if (occupied[b] >= 4'(COORD_DEPTH)) begin
         coord_room = 3'd0;
       end else if (occupied[b] == 4'(COORD_DEPTH - 1) && coord_room > 3'd1) begin
@@ -756,6 +756,12 @@ module pcc_pair_stream
     end
   end
 
+  function automatic logic [2:0] fetch_step(input logic [2:0] index, input logic [1:0] count);
+    logic [3:0] sum;
+    sum = {1'b0, index} + {2'd0, count};
+    return sum >= 4'(COORD_DEPTH) ? 3'(sum - 4'(COORD_DEPTH)) : sum[2:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       fetch_head <= '0;
@@ -764,8 +770,8 @@ module pcc_pair_stream
       fetch_back <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        fetch_tail[b] <= fetch_tail[b] + 3'(fetch_push[b][0]) + 3'(fetch_push[b][1]);
-        fetch_head[b] <= fetch_head[b] + 3'(fetch_pop[b]);
+        fetch_tail[b] <= fetch_step(fetch_tail[b], 2'(fetch_push[b][0]) + 2'(fetch_push[b][1]));
+        fetch_head[b] <= fetch_step(fetch_head[b], 2'(fetch_pop[b]));
         fetch_count[b] <= fetch_count[b] + 4'(fetch_push[b][0]) + 4'(fetch_push[b][1]) - 4'(fetch_pop[b]);
       end
       fetch_back <= fetch_pop;
@@ -778,7 +784,7 @@ module pcc_pair_stream
         fetch_queue[b][fetch_tail[b]] <= fetch_entry[0];
       end
       if (fetch_push[b][1]) begin
-        fetch_queue[b][fetch_tail[b] + 3'(fetch_push[b][0])] <= fetch_entry[1];
+        fetch_queue[b][fetch_step(fetch_tail[b], 2'(fetch_push[b][0]))] <= fetch_entry[1];
       end
       fetch_back_entry[b] <= fetch_queue[b][fetch_head[b]];
     end

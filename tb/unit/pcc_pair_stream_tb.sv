@@ -328,6 +328,10 @@ module pcc_pair_stream_tb;
           errors++;
           $display("ERROR %s: hint write changes the coordinates of point %0d", name, {coord_addr[b], b[0]});
         end
+        if (u_pair.fetch_count[b] > 6) begin
+          errors++;
+          $display("ERROR %s: %0d coordinate reads queued for bank %0d, more than the queue holds", name, u_pair.fetch_count[b], b);
+        end
         hint_writes += int'(coord_we[b]);
       end
       if ((scan_run_ce != 0 || scan_hist_ren != 0 || hist_wen != 0) && (lookup_run_ce != 0 || lookup_hist_ren != 0)) begin
