@@ -919,6 +919,7 @@ module pcc_pair_stream
 
   held_t [1:0][HELD-1:0] held;
   logic [1:0][2:0]       held_count;
+  logic [1:0]            held_any;
   held_t [1:0]           arrive;
   held_t [1:0]           source;
   logic [1:0]            source_valid;
@@ -944,20 +945,24 @@ module pcc_pair_stream
       arrive[k].ring = pipe_ring[k][LATENCY-1];
       arrive[k].index = pipe_index[k][LATENCY-1];
       arrive[k].close = close[k];
-      source_valid[k] = held_count[k] != 3'd0 || pipe_valid[k][LATENCY-1];
-      source[k] = held_count[k] != 3'd0 ? held[k][0] : arrive[k];
+      source_valid[k] = held_any[k] || pipe_valid[k][LATENCY-1];
+      source[k] = held_any[k] ? held[k][0] : arrive[k];
       source_take[k] = source_valid[k] && (!group_valid[k] || commit[k]);
-      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_count[k] != 3'd0 || !source_take[k]);
+      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_any[k] || !source_take[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       held_count <= '0;
+      held_any <= '0;
       outstanding <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        held_count[k] <= held_count[k] + 3'(hold_push[k]) - 3'(source_take[k] && held_count[k] != 3'd0);
+        logic [2:0] count;
+        count = held_count[k] + 3'(hold_push[k]) - 3'(source_take[k] && held_any[k]);
+        held_count[k] <= count;
+        held_any[k] <= count != 3'd0;
         outstanding[k] <= outstanding[k] + 4'(broadcast[k]) - 4'(commit[k]);
       end
     end
@@ -967,7 +972,7 @@ module pcc_pair_stream
     for (int k = 0; k < 2; k++) begin
       logic [2:0] place;
       place = held_count[k];
-      if (source_take[k] && held_count[k] != 3'd0) begin
+      if (source_take[k] && held_any[k]) begin
         for (int i = 0; i < HELD - 1; i++) begin
           held[k][i] <= held[k][(i + 1) % HELD];
         end
@@ -1088,6 +1093,7 @@ module pcc_pair_stream
   logic [REQUESTS-1:0][8:0] next_a;
   logic [REQUESTS-1:0][8:0] next_b;
   logic [4:0]               queue_next;
+  logic                     queue_same;
 
   assign queue_drop = head_valid && head_same;
   assign req_valid = head_valid && !head_same;
@@ -1102,6 +1108,17 @@ module pcc_pair_stream
                + (commit[1] ? 5'(group_count[1]) : 5'd0);
     base = queue_count - 5'(queue_pop);
     second = base + (commit[0] ? 5'(group_count[0]) : 5'd0);
+
+    // the head's compare is made on each input, ahead of the choice
+    queue_same = queue_pop ? snooped(queue_a[1]) == snooped(queue_b[1]) : snooped(queue_a[0]) == snooped(queue_b[0]);
+    for (int k = 0; k < 2; k++) begin
+      for (int l = 0; l < WIDE; l++) begin
+        if (commit[k] && group_request[k][l] && (k == 0 ? base : second) + 5'(group_offset[k][l]) == 5'd0) begin
+          queue_same = group_root_now[k] == group_lane_now[k][l];
+        end
+      end
+    end
+
     for (int i = 0; i < REQUESTS; i++) begin
       next_a[i] = queue_a[i];
       next_b[i] = queue_b[i];
@@ -1135,7 +1152,7 @@ module pcc_pair_stream
   always_ff @(posedge clk) begin
     queue_a <= next_a;
     queue_b <= next_b;
-    head_same <= next_a[0] == next_b[0];
+    head_same <= queue_same;
   end
 
   // a finished window writes each changed lane root back as its point's hint
