@@ -1088,15 +1088,15 @@ module pcc_pair_stream
   logic [REQUESTS-1:0][8:0] queue_a;
   logic [REQUESTS-1:0][8:0] queue_b;
   logic                     queue_drop;
-  logic                     head_valid;
-  logic                     head_same;
+  logic                     head_send;
+  logic                     head_drop;
   logic [REQUESTS-1:0][8:0] next_a;
   logic [REQUESTS-1:0][8:0] next_b;
   logic [4:0]               queue_next;
   logic                     queue_same;
 
-  assign queue_drop = head_valid && head_same;
-  assign req_valid = head_valid && !head_same;
+  assign queue_drop = head_drop;
+  assign req_valid = head_send;
   assign req_a = queue_a[0];
   assign req_b = queue_b[0];
   assign queue_pop = queue_drop || (req_valid && req_ready);
@@ -1142,17 +1142,18 @@ module pcc_pair_stream
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       queue_count <= '0;
-      head_valid <= 1'b0;
+      head_send <= 1'b0;
+      head_drop <= 1'b0;
     end else begin
       queue_count <= queue_next;
-      head_valid <= queue_next != 5'd0;
+      head_send <= queue_next != 5'd0 && !queue_same;
+      head_drop <= queue_next != 5'd0 && queue_same;
     end
   end
 
   always_ff @(posedge clk) begin
     queue_a <= next_a;
     queue_b <= next_b;
-    head_same <= queue_same;
   end
 
   // a finished window writes each changed lane root back as its point's hint
