@@ -1168,20 +1168,39 @@ module pcc_pair_stream
   logic [1:0]        hint_write;
   logic [2:0]        hint_pick;
   logic              hint_any;
+  logic [1:0]        hint_direct;
+  logic [WIDE-1:0][8:0] hint_root;
+  logic [WIDE-1:0]   hint_change;
 
+  // A window whose last group commits in this cycle is taken at once, with the
+  // roots that the commit writes, unless an older finished window of its engine waits.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       hint_window[k] = 1'b0;
       hint_slot[k] = '0;
+      hint_direct[k] = 1'b0;
       for (int s = SLOTS - 1; s >= 0; s--) begin
         if (window_alloc[k][s] && window_finished[k][s]) begin
           hint_window[k] = 1'b1;
           hint_slot[k] = SLOT_W'(s);
         end
       end
+      if (!hint_window[k] && commit[k] && commit_last[k]) begin
+        hint_window[k] = 1'b1;
+        hint_slot[k] = commit_slot[k];
+        hint_direct[k] = 1'b1;
+      end
     end
     hint_take = hint_window[0] || hint_window[1];
     hint_engine = !hint_window[0];
+    for (int l = 0; l < WIDE; l++) begin
+      hint_root[l] = lane_root[hint_engine][hint_slot[hint_engine]][l];
+      if (hint_direct[hint_engine] && group_take[hint_engine][l]) begin
+        hint_root[l] = commit_root[hint_engine];
+      end
+      hint_change[l] = lane_present[hint_engine][hint_slot[hint_engine]][l]
+                    && hint_root[l] != lane_hint[hint_engine][hint_slot[hint_engine]][l];
+    end
 
     // one write a cycle, the oldest hint whose bank has no queued read
     hint_any = 1'b0;
@@ -1206,9 +1225,7 @@ module pcc_pair_stream
       count = hint_count - 4'(hint_any);
       if (hint_take) begin
         for (int l = 0; l < WIDE; l++) begin
-          if (lane_present[hint_engine][hint_slot[hint_engine]][l]
-              && lane_root[hint_engine][hint_slot[hint_engine]][l] != lane_hint[hint_engine][hint_slot[hint_engine]][l]
-              && count < 4'(HINTS)) begin
+          if (hint_change[l] && count < 4'(HINTS)) begin
             count = count + 4'd1;
           end
         end
@@ -1230,11 +1247,9 @@ module pcc_pair_stream
     end
     if (hint_take) begin
       for (int l = 0; l < WIDE; l++) begin
-        if (lane_present[hint_engine][hint_slot[hint_engine]][l]
-            && lane_root[hint_engine][hint_slot[hint_engine]][l] != lane_hint[hint_engine][hint_slot[hint_engine]][l]
-            && place < 4'(HINTS)) begin
+        if (hint_change[l] && place < 4'(HINTS)) begin
           hint_queue[place[2:0]] <= '{index: lane_index[hint_engine][hint_slot[hint_engine]][l],
-                                      root: lane_root[hint_engine][hint_slot[hint_engine]][l],
+                                      root: hint_root[l],
                                       point: lane_point[hint_engine][hint_slot[hint_engine]][l]};
           place = place + 4'd1;
         end
