@@ -381,8 +381,8 @@ module pcc_pair_stream_tb;
   always @(negedge clk) begin
     #1;
     for (int k = 0; k < 2; k++) begin
-      held_before[k] = rst_n && u_pair.source_valid[k] && !u_pair.commit[k];
-      held_slot[k] = u_pair.source[k].slot;
+      held_before[k] = rst_n && u_pair.group_valid[k] && !u_pair.commit[k];
+      held_slot[k] = u_pair.group_slot[k];
       held_roots[k] = u_pair.lane_root[k];
       holds += int'(held_before[k]);
     end
