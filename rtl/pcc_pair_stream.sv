@@ -52,7 +52,7 @@ module pcc_pair_stream
   localparam int SLOT_W = 2;
   localparam int HOMES = 16;
   localparam int RECORDS = 16;
-  localparam int COORD_DEPTH = 6;
+  localparam int COORD_DEPTH = 4;
   localparam int HELD = 6;
   localparam int REQUESTS = 12;
   localparam int HINTS = 8;

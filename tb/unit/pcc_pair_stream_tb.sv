@@ -328,7 +328,7 @@ module pcc_pair_stream_tb;
           errors++;
           $display("ERROR %s: hint write changes the coordinates of point %0d", name, {coord_addr[b], b[0]});
         end
-        if (u_pair.fetch_count[b] > 6) begin
+        if (u_pair.fetch_count[b] > u_pair.COORD_DEPTH) begin
           errors++;
           $display("ERROR %s: %0d coordinate reads queued for bank %0d, more than the queue holds", name, u_pair.fetch_count[b], b);
         end
@@ -753,9 +753,9 @@ module pcc_pair_stream_tb;
     run_tile(4, 0);
     home_waits = 0;
     force u_pair.fetch_pop[1] = u_pair.fetch_count[1] != 4'd0 && !holding;
-    for (int t = 0; t < 24; t++) begin
+    for (int t = 0; t < 64; t++) begin
       hold_from = t < 4 ? -1 : (16 / LANES + 1) * t;
-      hold_cycles = 4 + t % 8;
+      hold_cycles = 8 + 8 * (t % 8);
       run_tile(6, 0);
     end
     hold_from = -1;
