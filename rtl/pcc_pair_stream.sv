@@ -937,6 +937,7 @@ module pcc_pair_stream
   logic [1:0][LANE_W+1:0]       group_count;
   logic [1:0][8:0]              group_root_now;
   logic [1:0][WIDE-1:0][8:0]    group_lane_now;
+  logic [1:0]                   group_first_same;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -1047,9 +1048,16 @@ module pcc_pair_stream
   // group roots follow the union's reports while they wait
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic earlier;
       group_root_now[k] = snooped(group_root[k]);
+      group_first_same[k] = 1'b0;
+      earlier = 1'b0;
       for (int l = 0; l < WIDE; l++) begin
         group_lane_now[k][l] = snooped(group_lane[k][l]);
+        if (group_request[k][l] && !earlier) begin
+          group_first_same[k] = group_root_now[k] == group_lane_now[k][l];
+        end
+        earlier = earlier || group_request[k][l];
       end
     end
   end
@@ -1111,12 +1119,10 @@ module pcc_pair_stream
 
     // the head's compare is made on each input, ahead of the choice
     queue_same = queue_pop ? snooped(queue_a[1]) == snooped(queue_b[1]) : snooped(queue_a[0]) == snooped(queue_b[0]);
-    for (int k = 0; k < 2; k++) begin
-      for (int l = 0; l < WIDE; l++) begin
-        if (commit[k] && group_request[k][l] && (k == 0 ? base : second) + 5'(group_offset[k][l]) == 5'd0) begin
-          queue_same = group_root_now[k] == group_lane_now[k][l];
-        end
-      end
+    if (base == 5'd0 && commit[0] && group_request[0] != '0) begin
+      queue_same = group_first_same[0];
+    end else if (base == 5'd0 && commit[1] && group_request[1] != '0) begin
+      queue_same = group_first_same[1];
     end
 
     for (int i = 0; i < REQUESTS; i++) begin
@@ -1174,6 +1180,7 @@ module pcc_pair_stream
 
   // A window whose last group commits in this cycle is taken at once, with the
   // roots that the commit writes, unless an older finished window of its engine waits.
+  // The window is chosen from registers, and the commit only enables the take.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       hint_window[k] = 1'b0;
@@ -1185,14 +1192,14 @@ module pcc_pair_stream
           hint_slot[k] = SLOT_W'(s);
         end
       end
-      if (!hint_window[k] && commit[k] && commit_last[k]) begin
+      if (!hint_window[k] && group_valid[k] && group_last[k]) begin
         hint_window[k] = 1'b1;
-        hint_slot[k] = commit_slot[k];
+        hint_slot[k] = group_slot[k];
         hint_direct[k] = 1'b1;
       end
     end
-    hint_take = hint_window[0] || hint_window[1];
     hint_engine = !hint_window[0];
+    hint_take = hint_window[hint_engine] && (!hint_direct[hint_engine] || commit[hint_engine]);
     for (int l = 0; l < WIDE; l++) begin
       hint_root[l] = lane_root[hint_engine][hint_slot[hint_engine]][l];
       if (hint_direct[hint_engine] && group_take[hint_engine][l]) begin
