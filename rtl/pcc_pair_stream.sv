@@ -987,8 +987,6 @@ module pcc_pair_stream
 
   // grouping: one request for each lane root of the close lanes not yet joined to the home
   logic [1:0][WIDE-1:0]      request_lane;
-  logic [1:0][LANE_W+1:0]    request_count;
-  logic [1:0][WIDE-1:0][LANE_W:0] request_offset;
   logic [1:0][WIDE-1:0][8:0] old_root;
   logic [1:0][8:0]           source_root;
   logic [1:0][WIDE-1:0]      take_lane;
@@ -1005,7 +1003,6 @@ module pcc_pair_stream
       root = home_root[source[k].ring];
       point = source[k].index;
       source_root[k] = root;
-      request_count[k] = '0;
       for (int l = 0; l < WIDE; l++) begin
         old_root[k][l] = lane_root[k][source[k].slot][l];
         if (group_valid[k] && group_slot[k] == source[k].slot && group_take[k][l]) begin
@@ -1021,8 +1018,6 @@ module pcc_pair_stream
           seen = seen || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
         end
         request_lane[k][l] = source[k].close[l] && !joined && !seen;
-        request_offset[k][l] = request_count[k][LANE_W:0];
-        request_count[k] = request_count[k] + (LANE_W + 2)'(request_lane[k][l]);
         take_lane[k][l] = 1'b0;
         for (int m = 0; m < WIDE; m++) begin
           take_lane[k][l] = take_lane[k][l] || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
@@ -1071,8 +1066,6 @@ module pcc_pair_stream
         group_request[k] <= request_lane[k];
         group_take[k] <= take_lane[k];
         group_lane[k] <= old_root[k];
-        group_offset[k] <= request_offset[k];
-        group_count[k] <= request_count[k];
       end else begin
         group_root[k] <= group_root_now[k];
         group_lane[k] <= group_lane_now[k];
@@ -1082,6 +1075,13 @@ module pcc_pair_stream
 
   // commit: the group's requests enter the queue, engine 0 first
   always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      group_count[k] = '0;
+      for (int l = 0; l < WIDE; l++) begin
+        group_offset[k][l] = group_count[k][LANE_W:0];
+        group_count[k] = group_count[k] + (LANE_W + 2)'(group_request[k][l]);
+      end
+    end
     queue_free = 5'(REQUESTS) - queue_count + 5'(queue_pop);
     commit[0] = group_valid[0] && 5'(group_count[0]) <= queue_free;
     commit[1] = group_valid[1] && 5'(group_count[1]) + (commit[0] ? 5'(group_count[0]) : 5'd0) <= queue_free;
@@ -1177,6 +1177,8 @@ module pcc_pair_stream
   logic [1:0]        hint_direct;
   logic [WIDE-1:0][8:0] hint_root;
   logic [WIDE-1:0]   hint_change;
+  logic [1:0][WIDE-1:0][8:0] engine_hint_root;
+  logic [1:0][WIDE-1:0]      engine_hint_change;
 
   // A window whose last group commits in this cycle is taken at once, with the
   // roots that the commit writes, unless an older finished window of its engine waits.
@@ -1200,14 +1202,19 @@ module pcc_pair_stream
     end
     hint_engine = !hint_window[0];
     hint_take = hint_window[hint_engine] && (!hint_direct[hint_engine] || commit[hint_engine]);
-    for (int l = 0; l < WIDE; l++) begin
-      hint_root[l] = lane_root[hint_engine][hint_slot[hint_engine]][l];
-      if (hint_direct[hint_engine] && group_take[hint_engine][l]) begin
-        hint_root[l] = commit_root[hint_engine];
+
+    // the changed roots of both engines' windows are found ahead of the choice
+    for (int k = 0; k < 2; k++) begin
+      for (int l = 0; l < WIDE; l++) begin
+        engine_hint_root[k][l] = lane_root[k][hint_slot[k]][l];
+        if (hint_direct[k] && group_take[k][l]) begin
+          engine_hint_root[k][l] = commit_root[k];
+        end
+        engine_hint_change[k][l] = lane_present[k][hint_slot[k]][l] && engine_hint_root[k][l] != lane_hint[k][hint_slot[k]][l];
       end
-      hint_change[l] = lane_present[hint_engine][hint_slot[hint_engine]][l]
-                    && hint_root[l] != lane_hint[hint_engine][hint_slot[hint_engine]][l];
     end
+    hint_root = engine_hint_root[hint_engine];
+    hint_change = engine_hint_change[hint_engine];
 
     // one write a cycle, the oldest hint whose bank has no queued read
     hint_any = 1'b0;
