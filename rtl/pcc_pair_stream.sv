@@ -136,8 +136,8 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0]             window_closed;
   logic [1:0][SLOTS-1:0]             window_started;
   logic [1:0][SLOTS-1:0]             window_finished;
-  logic [1:0][SLOTS-1:0][9:0]        window_first;
-  logic [1:0][SLOTS-1:0][9:0]        window_last;
+  logic [1:0][SLOTS-1:0][4:0]        window_first;
+  logic [1:0][SLOTS-1:0][4:0]        window_last;
   logic [1:0][SLOTS-1:0][3:0]        window_record;
   logic [1:0][SLOTS-1:0]             window_ready;
   logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_present;
@@ -146,8 +146,8 @@ module pcc_pair_stream
   logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_index;
   logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_root;
   logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_hint;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_low;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][9:0] lane_high;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][4:0] lane_low;
+  logic [1:0][SLOTS-1:0][WIDE-1:0][4:0] lane_high;
 
   // home ring
   logic [HOMES-1:0]              home_valid;
@@ -202,6 +202,8 @@ module pcc_pair_stream
   logic [1:0][LANE_W-1:0] load_lane;
   logic [1:0][9:0]   load_low;
   logic [1:0][9:0]   load_high;
+  logic [1:0][4:0]   load_from;
+  logic [1:0][4:0]   load_until;
   logic [1:0][3:0]   load_ring;
   logic              open_window;
   logic              open_engine;
@@ -219,8 +221,8 @@ module pcc_pair_stream
   logic [1:0][SLOT_W-1:0] key_back_slot;
   logic [1:0][LANE_W-1:0] key_back_lane;
   logic [1:0][3:0]   key_back_ring;
-  logic [1:0][9:0]   key_back_low;
-  logic [1:0][9:0]   key_back_high;
+  logic [1:0][4:0]   key_back_low;
+  logic [1:0][4:0]   key_back_high;
 
   typedef struct packed {
     logic [8:0]        index;
@@ -308,6 +310,10 @@ module pcc_pair_stream
       end else begin
         load_high[j] = stop_at(cell_column + 2'd1, pass_stop, pass_split);
       end
+
+      // home positions within the pass, 31 where no home is tested
+      load_from[j] = load_low[j] >= pass_stop ? 5'd31 : 5'(load_low[j] - pass_first);
+      load_until[j] = load_high[j] > pass_first ? 5'(load_high[j] - pass_first) : 5'd0;
     end
 
     // slot 0 fills the open window or opens one, slot 1 follows it
@@ -383,8 +389,8 @@ module pcc_pair_stream
       key_back_slot[j] <= load_slot[j];
       key_back_lane[j] <= load_lane[j];
       key_back_ring[j] <= load_ring[j];
-      key_back_low[j] <= load_low[j];
-      key_back_high[j] <= load_high[j];
+      key_back_low[j] <= load_from[j];
+      key_back_high[j] <= load_until[j];
     end
   end
 
@@ -462,14 +468,14 @@ module pcc_pair_stream
   // window slots of each engine are taken and started in turn
   logic [1:0]              engine_active;
   logic [1:0][SLOT_W-1:0]  engine_slot;
-  logic [1:0][9:0]         engine_position;
+  logic [1:0][4:0]         engine_position;
   logic [1:0][3:0]         engine_delta;
   logic [1:0]              engine_start;
   logic [1:0]              engine_skip;
   logic [1:0]              broadcast;
   logic [1:0]              broadcast_last;
   logic [1:0][SLOT_W-1:0]  broadcast_slot;
-  logic [1:0][9:0]         broadcast_position;
+  logic [1:0][4:0]         broadcast_position;
   logic [1:0][3:0]         broadcast_ring;
   logic [1:0][3:0]         outstanding;
 
@@ -547,12 +553,12 @@ module pcc_pair_stream
     end
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic [9:0] first;
-        logic [9:0] last;
+        logic [4:0] first;
+        logic [4:0] last;
         logic       fresh;
         fresh = open_window && open_engine == 1'(k) && alloc_slot[k] == SLOT_W'(s);
-        first = fresh ? 10'd1023 : window_first[k][s];
-        last = fresh ? 10'd0 : window_last[k][s];
+        first = fresh ? 5'd31 : window_first[k][s];
+        last = fresh ? 5'd0 : window_last[k][s];
         for (int j = 0; j < 2; j++) begin
           if (key_back[j] && key_back_engine[j] == 1'(k) && key_back_slot[j] == SLOT_W'(s)) begin
             if (key_back_low[j] < first) begin
@@ -702,8 +708,8 @@ module pcc_pair_stream
       record_open[r] <= open;
       if (home_count != 2'd0 && record_current == 4'(r) && pass_open) begin
         if (record_homes[r] == 5'd0) begin
-          record_delta[r] <= (load_issue[0] && load_home[0]) ? ring_tail - load_position[0][3:0]
-                           : ring_tail - load_position[1][3:0];
+          record_delta[r] <= (load_issue[0] && load_home[0]) ? ring_tail - load_position[0][3:0] + pass_first[3:0]
+                           : ring_tail - load_position[1][3:0] + pass_first[3:0];
         end
         record_homes[r] <= record_homes[r] + 5'(home_count);
       end
@@ -803,7 +809,7 @@ module pcc_pair_stream
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [SLOT_W-1:0] s;
-      logic [9:0]        position;
+      logic [4:0]        position;
       logic [3:0]        delta;
       logic              present;
       engine_start[k] = 1'b0;
@@ -823,7 +829,7 @@ module pcc_pair_stream
       broadcast_position[k] = position;
       broadcast_ring[k] = position[3:0] + delta;
       broadcast[k] = running && present && home_valid[broadcast_ring[k]] && outstanding[k] < 4'(HELD + 1);
-      broadcast_last[k] = position + 10'd1 >= window_last[k][s];
+      broadcast_last[k] = position + 5'd1 >= window_last[k][s];
       engine_start[k] = !engine_active[k] && present && broadcast[k];
     end
   end
@@ -846,7 +852,7 @@ module pcc_pair_stream
     for (int k = 0; k < 2; k++) begin
       if (broadcast[k]) begin
         engine_slot[k] <= broadcast_slot[k];
-        engine_position[k] <= broadcast_position[k] + 10'd1;
+        engine_position[k] <= broadcast_position[k] + 5'd1;
         engine_delta[k] <= broadcast_ring[k] - broadcast_position[k][3:0];
       end
       stage_last[k] <= broadcast_last[k];

@@ -294,6 +294,13 @@ module pcc_pair_stream_tb;
     end
   end
 
+  // the first position of each pass by its record, since the engines count homes within the pass
+  int pass_start [16];
+
+  function automatic int home_position(int k);
+    return pass_start[u_pair.window_record[k][u_pair.broadcast_slot[k]]] + int'(u_pair.broadcast_position[k]);
+  endfunction
+
   // bank and lane rules
   int holds;
   int home_waits;
@@ -346,10 +353,10 @@ module pcc_pair_stream_tb;
           if (!u_pair.home_valid[ring]) begin
             errors++;
             $display("ERROR %s: engine %0d broadcasts ring entry %0d, which is not valid", name, k, ring);
-          end else if (int'(u_pair.home_index[ring]) != sorted[u_pair.broadcast_position[k]]) begin
+          end else if (int'(u_pair.home_index[ring]) != sorted[home_position(k)]) begin
             errors++;
             $display("ERROR %s: engine %0d broadcasts point %0d for position %0d, which holds %0d", name, k,
-                     u_pair.home_index[ring], u_pair.broadcast_position[k], sorted[u_pair.broadcast_position[k]]);
+                     u_pair.home_index[ring], home_position(k), sorted[home_position(k)]);
           end
         end
         if ((u_pair.engine_active[k] || (u_pair.window_ready[k][u_pair.start_slot[k]]
@@ -788,6 +795,13 @@ module pcc_pair_stream_tb;
       $display("0 passed, 1 failed");
     end
     $finish;
+  end
+
+  // This process comes last, so that the random streams of the processes above stay as they were.
+  always @(posedge clk) begin
+    if (u_pair.take_item && u_pair.list_pass && !u_pair.list_last) begin
+      pass_start[u_pair.record_tail] = int'(u_pair.list_start);
+    end
   end
 
 endmodule
