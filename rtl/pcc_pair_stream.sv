@@ -1056,7 +1056,7 @@ module pcc_pair_stream
       for (int l = 0; l < WIDE; l++) begin
         group_lane_now[k][l] = snooped(group_lane[k][l]);
         if (group_request[k][l] && !earlier) begin
-          group_first_same[k] = group_root_now[k] == group_lane_now[k][l];
+          group_first_same[k] = group_root[k] == group_lane[k][l];
         end
         earlier = earlier || group_request[k][l];
       end
@@ -1123,7 +1123,9 @@ module pcc_pair_stream
     base = queue_count - 5'(queue_pop);
     second = base + (commit[0] ? 5'(group_count[0]) : 5'd0);
 
-    // the head's compare is made on each input, ahead of the choice
+    // The head's compare is made on each input, ahead of the choice. A group that
+    // enters an empty queue is compared before this cycle's reports, so a request
+    // whose nodes a report has just made equal can be sent, and the union unit drops it.
     queue_same = queue_pop ? snooped(queue_a[1]) == snooped(queue_b[1]) : snooped(queue_a[0]) == snooped(queue_b[0]);
     if (base == 5'd0 && commit[0] && group_request[0] != '0) begin
       queue_same = group_first_same[0];
