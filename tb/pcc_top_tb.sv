@@ -978,17 +978,21 @@ module pcc_top_tb;
   endfunction
 
   // tests
+  localparam int WORKLOAD_TILES = 4;
+
   task automatic test_workload();
     pcc_tile tiles[SLICES][$];
     longint interval;
     longint worst;
-    for (int t = 0; t < 2; t++) begin
+    string intervals;
+    string pairs;
+    for (int t = 0; t < WORKLOAD_TILES; t++) begin
       for (int s = 0; s < SLICES; s++) begin
         tiles[s].push_back(workload_tile($sformatf("workload_s%0d_t%0d", s, t), s, RESET_SHIFT, RESET_THRESHOLD));
       end
     end
     note(tiles[0][0].summary());
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < WORKLOAD_TILES; t++) begin
       for (int s = 0; s < SLICES; s++) begin
         send_tile(tiles[s][t]);
       end
@@ -999,18 +1003,27 @@ module pcc_top_tb;
       end
     end
     $display("FIGURE busy_start_ns %0d", longint'($realtime));
-    while (!(2 inside {tiles_done_by_sensor}) && !finished) begin
+    while (!(WORKLOAD_TILES inside {tiles_done_by_sensor}) && !finished) begin
       @(posedge clk);
     end
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     wait_drained();
+
+    // each tile after a slice's first, from the last label of the tile before
     worst = 0;
     for (int s = 0; s < SLICES; s++) begin
-      interval = tiles[s][1].done_cycle - tiles[s][0].done_cycle;
-      note($sformatf("slice %0d: second tile ended %0d cycles after the first (%0d candidate pairs)", s, interval, tiles[s][1].candidates));
-      if (interval > worst) begin
-        worst = interval;
+      intervals = "";
+      pairs = "";
+      for (int t = 1; t < WORKLOAD_TILES; t++) begin
+        interval = tiles[s][t].done_cycle - tiles[s][t - 1].done_cycle;
+        intervals = {intervals, $sformatf(" %0d", interval)};
+        pairs = {pairs, $sformatf(" %0d", tiles[s][t].candidates)};
+        if (interval > worst) begin
+          worst = interval;
+        end
       end
+      note($sformatf("slice %0d: tiles 1 to %0d ended%s cycles after the tile before (candidate pairs%s)", s, WORKLOAD_TILES - 1,
+                     intervals, pairs));
     end
     $display("FIGURE tile_cycles %0d", worst);
     // the interval's limit is a goal of the sign-off limits, judged from the figure
@@ -1022,7 +1035,7 @@ module pcc_top_tb;
     #2500;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     for (int s = 0; s < SLICES; s++) begin
-      expect_read(s, REG_TILES, 32'd2, 32'hFFFF_FFFF, $sformatf("TILES of slice %0d", s));
+      expect_read(s, REG_TILES, 32'(WORKLOAD_TILES), 32'hFFFF_FFFF, $sformatf("TILES of slice %0d", s));
     end
   endtask
 
