@@ -1,6 +1,6 @@
 --- a/model/pcc_perf_tiles.sv
 +++ b/model/pcc_perf_tiles.sv
-@@ -11,6 +11,7 @@
+@@ -46,6 +46,7 @@
    logic signed [15:0] tile_y [POINTS];
    logic signed [15:0] tile_z [POINTS];
    logic [15:0] expected [POINTS];
@@ -8,7 +8,7 @@
    int expected_pairs;
    int failures;
    int checks;
-@@ -172,6 +173,7 @@
+@@ -207,6 +208,7 @@
      for (int i = 0; i < count; i++) begin
        root[i] = i;
        members[i] = 0;
@@ -16,7 +16,7 @@
      end
      for (int i = 0; i < count; i++) begin
        for (int j = i + 1; j < count; j++) begin
-@@ -181,6 +183,7 @@
+@@ -216,6 +218,7 @@
            dy = longint'(tile_y[i]) - longint'(tile_y[j]);
            dz = longint'(tile_z[i]) - longint'(tile_z[j]);
            if (dx * dx + dy * dy + dz * dz <= threshold) begin
@@ -24,7 +24,7 @@
              a = i;
              while (root[a] != a) begin
                a = root[a];
-@@ -227,7 +230,11 @@
+@@ -262,7 +265,11 @@
      reference_labels();
      wrong = 0;
      for (int i = 0; i < count; i++) begin
@@ -60,7 +60,7 @@
              flight[free_entry].request = context_slot[s].request;
 --- a/model/pcc_union_ref.sv
 +++ b/model/pcc_union_ref.sv
-@@ -348,8 +348,8 @@
+@@ -362,8 +362,8 @@
            end
            fresh_root <= '{root[0], root[0]};
          end else begin
@@ -267,7 +267,7 @@
  
 --- a/tb/unit/pcc_union_tb.sv
 +++ b/tb/unit/pcc_union_tb.sv
-@@ -155,6 +155,34 @@
+@@ -182,6 +182,34 @@
      end
    end
  
@@ -302,7 +302,7 @@
    // plain union-find of the requests
    int plain [512];
  
-@@ -175,9 +203,9 @@
+@@ -202,9 +230,9 @@
      end
    endtask
  
@@ -314,7 +314,7 @@
    endfunction
  
    // every link joins two current roots by the rule, and writes the sum of their sizes
-@@ -321,17 +349,29 @@
+@@ -348,17 +376,29 @@
      end
    endtask
  
@@ -348,7 +348,7 @@
      end
    endtask
  
-@@ -446,6 +486,39 @@
+@@ -485,6 +525,39 @@
      end
    endtask
  
@@ -388,7 +388,7 @@
    task automatic latency(int a, int b, output int taken);
      int start;
      @(negedge clk);
-@@ -509,13 +582,14 @@
+@@ -548,13 +621,14 @@
        spaced('{1, 0}, '{2, 1}, '{gap});
        drain();
        check_forest($sformatf("M1 and M4 %0d", gap));
@@ -407,7 +407,7 @@
        for (int second = 0; second <= 10; second++) begin
          spaced('{0, 1, 0}, '{2, 3, 2}, '{gap, second});
          drain();
-@@ -543,9 +617,7 @@
+@@ -582,9 +656,7 @@
      timed('{2, 1, 0, 2}, '{3, 4, 2, 4}, '{0, 6, 7, 12});
      drain();
      check_forest("U4");
@@ -418,7 +418,7 @@
  
      // links on one root in successive cycles, each taking the result of the
      // one before, then again behind a writeback at every spacing
-@@ -574,8 +646,60 @@
+@@ -613,8 +685,60 @@
        timed('{2, 4, 3, 5}, '{3, 5, 4, 0}, '{0, 1, 2, 2 + gap}, 1'b0);
        drain();
        check_forest($sformatf("absorbed owner %0d", gap));
