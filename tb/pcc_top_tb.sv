@@ -1009,7 +1009,8 @@ module pcc_top_tb;
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     wait_drained();
 
-    // each tile after a slice's first, from the last label of the tile before
+    // The eight slices start their first tiles together from an idle top, so the interval
+    // from each slice's first tile to its second is printed but left out of the figure.
     worst = 0;
     for (int s = 0; s < SLICES; s++) begin
       intervals = "";
@@ -1018,7 +1019,7 @@ module pcc_top_tb;
         interval = tiles[s][t].done_cycle - tiles[s][t - 1].done_cycle;
         intervals = {intervals, $sformatf(" %0d", interval)};
         pairs = {pairs, $sformatf(" %0d", tiles[s][t].candidates)};
-        if (interval > worst) begin
+        if (t >= 2 && interval > worst) begin
           worst = interval;
         end
       end
