@@ -244,7 +244,7 @@
    function automatic pcc_tile split_tile(string name, int sensor);
      pcc_tile tile;
      tile = new_tile(name, sensor);
-@@ -1296,6 +1343,20 @@
+@@ -1297,6 +1344,20 @@
        fail($sformatf("base_crossing tile is not sixteen clusters of eight, one of 100 and one of 60: %s", tile.summary()));
      end
      send_tile(tile);
