@@ -20,11 +20,12 @@ export CORNER = WC
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The placed slice holds 15,370 um2 of cells, taps and macros, so 62% utilization
-# takes a core of 24,800 um2. The width gives each of the five macro channels 14 um
-# or more, and the height follows (538 rows of 0.27 um with the inset).
-export DIE_AREA = 0 0 173.34 145.26
-export CORE_AREA = 0.54 0.54 172.8 144.72
+# The placed slice holds about 18,710 um2 of cells, taps and macros, so 62% utilization
+# takes a core of 30,180 um2. The width is chosen so that the top comes to about 2:1
+# (slice width = height + 17 um with the top's channels and spine), and the height follows
+# in whole rows (596 rows of 0.27 um inside the inset).
+export DIE_AREA = 0 0 188.784 162.0
+export CORE_AREA = 0.54 0.54 188.244 161.46
 export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_slice/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
