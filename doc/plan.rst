@@ -19,11 +19,10 @@ Function and throughput
 The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
 with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
-parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, the
-slice takes 6,159 cycles in the slice testbench's workload run. The top's
-takes 6,660 with the ingress credits and took 7,017 under the release ingress
-contract. The cycle budget gives the measured phases and a planned change that
-the reference model puts at 4,553 cycles or less.
+parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
+takes 4,765 cycles in the slice testbench's workload run and 4,915 in the
+top's, where the front end follows the ingress credits. The cycle budget
+gives the derivation and the measured figures.
 
 The top's paths have ample margin at that rate:
 
@@ -76,23 +75,29 @@ rewritten the parent words, because the pair phase writes the parent banks.
      - Takes up to 2 points a cycle, quantizes each axis to an 8-bit cell
        (arithmetic shift, modulo 256), forms the 24-bit Morton key, writes
        the coordinate word and {key, index} to key buffer A, and counts digit
-       0 of even points in hist0 and of odd points in hist1.
+       0 of even points in hist0 and of odd points in hist1. Keeps the lowest
+       signed offset of each axis from the first point's cell and gives the
+       tile's move at the end (``cell_move``, that lowest cell rounded down
+       to a multiple of 8 in x and y and of 4 in z, so that digit 0 and its
+       counts stand).
    * - sort
      - 2
      - ``pcc_sort``, ``pcc_hist_rmw``
-     - Three LSD passes on 8-bit digits (A to B, B to A, A to B). Each pass is
-       a prefix sum of 64 words and a stable scatter of one key a cycle with a
+     - LSD passes on 8-bit digits (A to B, B to A, A to B). Each pass is a
+       prefix sum of 64 words and a stable scatter of one key a cycle with a
        read-modify-write of the bucket offset, while the other register file
        counts the next digit. The first prefix sum adds both files' counts.
-       When every key has the same third digit, the third pass copies A to B
-       two keys a cycle without a prefix sum.
+       The first scatter subtracts the move from every cell, so it writes and
+       counts moved keys. When every moved key has the same third digit, the
+       third pass is skipped, the keys stay in buffer A (``keys_in_a``) and
+       words 0 to 63 of the register files are cleared.
    * - run scan
      - 3
      - ``pcc_run_scan``
      - Waits while the run table still holds the previous tile's labels. Then
-       reads two sorted keys a cycle from key buffer B, writes one run-table
-       entry {key, start} for each distinct key and inserts the run into the
-       hash index.
+       reads two sorted keys a cycle from key buffer A or B, writes one
+       run-table entry {key, start} for each distinct key and inserts the run
+       into the hash index by its unmoved cell.
    * - wait
      - 4
      - ``pcc_seq``
@@ -101,8 +106,9 @@ rewritten the parent words, because the pair phase writes the parent banks.
    * - pairs
      - 5
      - ``pcc_lookup``, ``pcc_pair_stream``, ``pcc_lane``, ``pcc_union``
-     - Finds the forward neighbor runs of each batch, streams them past the
-       lanes and sends union requests.
+     - Lists the candidate cells of each segment of runs, broadcasts the
+       segment's home points against windows of candidates in the lanes, and
+       sends union requests.
    * - drain
      - 6
      - ``pcc_union``
@@ -152,7 +158,8 @@ The ring node and the wake control are described under clocks and gating.
 Cycle budget
 ~~~~~~~~~~~~
 
-At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs:
+At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs, with n
+points in the tile for the sort:
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +170,14 @@ At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs:
    * - ingest
      - 512 points at 2 a cycle
      - 256
-   * - prefix sums
-     - 3 passes x 256 buckets at 4 a word
-     - 192
-   * - scatters
-     - 3 passes x 512 keys at 1 a cycle
-     - 1,536
+   * - sort, third pass skipped
+     - 2 prefix sums of 64 words, 2 scatters of 512 keys at 1 a cycle, the
+       clear of 64 words and the pipeline between them (2n + 202)
+     - 1,226
+   * - sort, three passes
+     - 3 prefix sums, 3 scatters, the clear of 32 words and the pipeline
+       between them (3n + 236)
+     - 1,772
    * - run scan
      - 512 keys at 2 a cycle
      - 256
@@ -180,173 +189,76 @@ At ``LANES`` = 8 and a 512-point tile with 16,000 candidate pairs:
      - 30
    * - labels, read back and parent reinitialization
      - walks, then 128 cycles of read back beside 256 of reinitialization,
-       overlapped with the next tile's ingest and sort (1,984 cycles)
+       overlapped with the next tile's ingest and sort (1,482 cycles or more)
      - 0
    * - tile interval
-     -
-     - 4,937
+     - with the third pass skipped, or with three passes
+     - 4,435 or 4,981
 
-The margin is 63 cycles, so the pair phase must be bound by the lanes alone.
-The pipeline latency between phases, about 2 cycles each, is not in the budget
-and takes 16 of the 63.
+The margin is 565 cycles when the sort skips its third pass and 19 when it
+does not. The third digit of a moved key holds bits 6 and 7 of x and bits 5
+to 7 of y and z, and the move leaves the lowest cell at 0 to 7 in x and y and
+at 0 to 3 in z. The pass is therefore skipped for every tile that spans at
+most 57 cells in x, 25 in y and 29 in z. The pipeline latency between phases,
+about 2 cycles each, is not in the budget.
 
 Measured cycles
 """""""""""""""
 
-The phases of the ``workload`` runs of both testbenches were counted at commit
-15b07d8 (seed 1) by probes bound into ``pcc_seq`` and ``pcc_pair_stream``
-(``model/pcc_accounting.sv``, run by ``model/run_accounting.sh slice`` and
-``top``). The probes sit beside the unchanged benches, which stay port-only,
-and both runs still print the benches' figures and pass. The interval is taken
-between the last labels of two tiles, so it is the next tile's own phases plus
-the wait for its first beat, plus any lengthening of its label read back
-against the tile before. The slice column is the bench's second tile, which
-gives ``FIGURE tile_cycles`` 6,159. The top column is slice 2's second tile,
-which gives the top's 7,017.
+The sign-off bench check at commit 663f572 (seed 1) gives the intervals
+below. The slice testbench sends three tiles and takes the larger of their two
+intervals. The top testbench sends four tiles to every sensor and takes the
+largest interval from each slice's second tile on, so that the figure is taken
+in steady state. The sort figures come from the ingest and sort unit bench,
+which checks every tile against its formula, and the lookup figure from the
+lookup unit bench at commit 6d392c7.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase
+   * - figure
+     - measured
      - budget
-     - slice bench
-     - top bench, slice 2
-   * - wait for the next tile's first beat
-     - 0
-     - 0
-     - 503
-   * - ingest, with the cycle of the tile start
-     - 256
-     - 261
-     - 261
-   * - sort
-     - 1,728
-     - 1,422 (third digit of one value)
-     - 1,773 (several values)
-   * - run scan and hash inserts
-     - 256
-     - 263
-     - 263
-   * - wait for the label unit
-     - 0
-     - 1
-     - 1
-   * - lookup and pair tests
-     - 2,667
-     - 4,135
-     - 4,138
-   * - union drain and hand-off
-     - 30
-     - 5
-     - 5
-   * - labels later than the previous tile's
-     - 0
-     - 72 (518 against 446 cycles)
-     - 73 (553 against 480)
-   * - interval
-     - 4,937
-     - 6,159
-     - 7,017
-
-The other tiles give the same fixed phases (ingest 260, run scan 261 to 264,
-sort 1,422 or 1,773), and the pair phase takes 3,838 to 4,593 cycles over the
-sixteen tiles of the top run and 3,989 to 4,135 over the slice run's three.
-
-Every pair cycle has one cause, counted in the order of the table below. The
-lane limit is the lane tests over 8, and the structural loss is the streamed
-points less that limit (structural efficiency 0.529 and 0.541).
-
-.. list-table::
-   :header-rows: 1
-
-   * - pair phase cycles
-     - slice bench
-     - top bench, slice 2
-   * - lane limit (lane tests / 8)
-     - 1,993 (15,940 tests)
-     - 1,978 (15,828)
-   * - structural loss of the batch scheme
-     - 1,773
-     - 1,681
-   * - union back-pressure (stream out of credit while the union unit holds a
-       request)
-     - 173
-     - 235
-   * - further requests of one point (out of credit while requests flow)
-     - 88
-     - 127
-   * - lookup stalls (no candidate run)
-     - 12
-     - 12
-   * - lane slot not loaded (coordinate and key bank conflicts, hint writes)
-     - 42
-     - 59
-   * - restart after a stall, other
-     - 20
-     - 22
-   * - last point to done, start
-     - 34
-     - 24
-   * - pair phase
-     - 4,135
-     - 4,138
-
-The bank conflicts and hint writes cost little stream time. The lane slot
-loader lost a coordinate bank to a stream read in 713 cycles and to a hint
-write in 291, and a key bank to a stream read in 301, but the stream waited for
-an unloaded slot in only 42. The hint queue wrote 1,160 words and read 648, and
-dropped 149 hints. Against the budget, the structural loss of the batch scheme
-is the one large item (1,773 cycles), followed by the sort when the third digit
-has several values (1,773 against 1,422) and, at the top, the wait for the next
-tile.
-
-At the top, a slice whose tile ends before the slices ahead of it in the
-rotation waits until their tiles have been taken, because the distributor
-sends the beats in ``s_axis`` order and a beat for a busy slice holds every
-beat behind it once that slice's input FIFO is full. In the top run the waits
-before the second tiles were 0, 0, 36, 61, 400, 474, 503 and 680 cycles. The
-858 cycles between the two benches' figures are 503 cycles of this wait, 351
-cycles of the longer sort (slice 2's second tile has a third digit of several
-values, the slice bench's tiles do not), 3 cycles of pair phase and 1 of label
-timing. The wait is set by the ingress contract's fixed rotation together with
-the spread of the slices' own times (5,790 to 6,672 cycles for the first
-tiles), not by the FIFO depth, which could only remove it with a whole tile of
-128 beats for each slice, nor by the distributor, which sends a beat whenever
-its slice has a credit.
-
-Fixed phases as built
-"""""""""""""""""""""
-
-The unit testbenches of the ingest and sort and of the lookup measure the
-fixed phases of a 512-point tile as below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - phase
-     - derivation
-     - cycles
-   * - ingest
-     - 512 points at 2 a cycle, and the last beat
-     - 256 to 261
-   * - sort, third digit of several values
-     - 3 prefix sums of 64 words, 3 scatters of 512 keys, the clear of 32
-       words, and the pipeline between them
+   * - slice testbench, ``FIGURE tile_cycles``
+     - 4,765
+     - 5,000
+   * - top testbench, ``FIGURE tile_cycles``
+     - 4,915
+     - 5,000
+   * - sort of 512 points, third pass skipped
+     - 1,226
+     - 1,226
+   * - sort of 512 points, three passes
      - 1,772
-   * - sort, third digit of one value
-     - 2 prefix sums and scatters, then a copy of 256 words of both banks
-       while words 0 to 63 of the register files are cleared
-     - 1,421
-   * - run scan
-     - 512 keys at 2 a cycle, and the reads of the hash inserts
-     - 256 to 320
+     - 1,772
+   * - lookup of a 512-point tile of lone points
+     - 5,085 to 5,519
+     - not covered
 
-A third digit holds bits 5 to 7 of the cell coordinates, so it has one value
-whenever a tile lies within 32 cells in y and z and within 64 cells in x
-without crossing such a boundary. Two keys a cycle in every scatter would need
-four read-modify-writes a cycle in the first two passes (an offset and the next
-digit's count for each key), which the two register files cannot serve, so the
-scatters stay at one key a cycle.
+The RTL's pair phase was compared with the model's on the three tiles of the
+slice testbench's workload run at commit 09d1a3c, before the group stage and
+with coordinate queues of six. The changes that followed were measured by
+the interval alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload tile
+     - RTL pair phase
+     - model pair phase
+     - RTL above the model
+   * - first
+     - 2,876
+     - 2,811
+     - 2.3%
+   * - second
+     - 2,695
+     - 2,649
+     - 1.7%
+   * - third
+     - 2,784
+     - 2,633
+     - 5.7%
 
 The slice testbench's workload run measured the interval below, on the reset
 configuration with three tiles. Each row adds its change to the row above it.
@@ -365,137 +277,131 @@ configuration with three tiles. Each row adds its change to the row above it.
    * - labels kept in the run table until they leave, faster label walks
      - 7,922
    * - union unit with forwarding and three contexts, hints of streamed
-       points written at the request
+       points written at the request (release 1.0)
      - 6,159
+   * - broadcast pair phase, the sort's move and skipped third pass
+     - 4,765
 
-A tile whose points lie alone in their cells has 512 home runs, and the lookup
-spends 9 cycles on each with 7 probe slots, so such a tile takes about 6,400
-cycles of lookup. Its pair count is small, and the throughput target does not
-cover it.
+Release 1.0 (commit e81573c) streamed the candidate runs of each batch of
+eight sorted points past the lanes. Its pair phase took 4,135 cycles on the
+slice testbench's second workload tile, of which 1,773 were the structural
+loss of the batch scheme, as probes bound into ``pcc_seq`` and
+``pcc_pair_stream`` counted them at commit 15b07d8 (``model/pcc_accounting.sv``,
+``model/run_accounting.sh``). That loss was the one large item against the
+budget, and the change below replaces the batch scheme.
 
-Planned change
-""""""""""""""
+Fourth pair-phase change as built
+"""""""""""""""""""""""""""""""""
 
-The change below is planned and not built. It replaces the batch scheme of the
-pair stream, whose structural loss is the one large item of the measured table,
-with a broadcast of home points against windows of candidates, and it skips the
-sort's third pass where the third digit has one value. An earlier plan with two
-candidate streams on disjoint lanes was modelled and reviewed (design review,
-"Third review", case T1) and was not built, because with the moved run order,
-several seeds and the model's shortfall against the RTL it did not reach 5,000
-cycles.
+The pair phase broadcasts the home points of a segment against windows of
+candidates in two engines, and the sort moves the cells and skips its third
+pass where the third digit has one value. The units are described under
+"Hash index of runs", "Pair stream and lanes" and "Union unit and the issue
+loop". An earlier plan with two candidate streams on disjoint lanes was
+modelled and reviewed (design review, "Third review", case T1) and was not
+built.
 
-*Segments.* The pair phase works through the runs in sorted order, one segment
-at a time. A segment is a single home run, or two runs that follow each other
-in the sorted order and lie in one row at columns x and x + 1 (the Morton order
-places cells 2k and 2k + 1 of a row next to each other). A row is a line of
-cells with the same y and z, and a column is a cell's x. Columns are held as
-offsets from the segment's lowest home column less one, modulo 256, so that
-neighbors across the 8-bit wrap of the cells (columns 255 and 0) stay
-neighbors.
+.. list-table::
+   :header-rows: 1
 
-*Candidate list.* The segment's candidate list holds the points of every cell
-that its homes must be tested against. For each column c from the lowest home
-column less one to the highest home column plus one, the list takes first the
-own row's cell c + 1, when c or c + 1 is a home column, and then the cells
-(c, y - 1, z + 1), (c, y, z + 1), (c, y + 1, z + 1) and (c, y + 1, z). A cell
-that holds no run is left out. The twelve neighbor-row cells of columns h - 1
-to h + 1 and the own row's cell h + 1 are the thirteen forward neighbors of a
-home in column h, and the own row's cell h is the home's own run.
+   * - module
+     - change
+   * - ``pcc_ingest``
+     - the lowest signed offset of each axis from the first point's cell, and
+       the move at the end of ingest
+   * - ``pcc_sort``
+     - the first scatter writes and counts the moved keys, and a third digit
+       of one value skips the third pass (``keys_in_a``)
+   * - ``pcc_run_scan``
+     - reads the sorted keys from buffer A or B, and inserts each run by its
+       unmoved cell
+   * - ``pcc_lookup``
+     - column probes of each segment and pass, handed on in list order
+   * - ``pcc_pair_stream``
+     - loader, windows, two engines, home ring, group stage, request queue
+       with its snoops, and hint writes at the end of a window
+   * - ``pcc_union``
+     - result output for every request whose entry leaves the table
+   * - ``pcc_slice``
+     - read multiplexing of key buffers A and B for the run scan and the
+       pair stream
+   * - ``pcc_lane``, ``pcc_hist_rmw``, ``pcc_label``
+     - none
 
-*Enables.* A candidate in a neighbor row at column c is tested against every
-home in columns c - 1 to c + 1. A candidate of the own row at column c is tested
-against the homes of column c - 1, and against the homes of column c at a lower
-position. Every candidate pair is therefore tested exactly once: a pair of
-neighbor cells when the lower cell's segment is worked, and a pair in one cell
-by the home at the lower position.
+The reference model (``model/pcc_slice_ref.sv``, configuration
+``+broadcast`` of ``model/run_figures.sh``) steps the union unit's
+cycle-exact reference and the rest of the pair phase by the rules of the plan
+that preceded the RTL. The RTL differs from it as below. The intervals are
+those of the slice testbench's workload run as the commits give them. Those
+marked as the simulator's come from its own workload tiles, which differ from
+the tiles of the sign-off bench check.
 
-*Windows and engines.* The list is cut into windows of four candidates in list
-order. Two engines of four lanes work on the windows. Each engine holds three
-windows, one that it works on and two that load, and a window goes to the
-engine with more free windows when its first candidate is read. A window
-holds as many candidates as its engine has lanes. For its window,
-an engine broadcasts the segment's homes one a cycle to its four lanes, from the
-first home whose column is at least the window's lowest column less one to the
-last home that any candidate of the window is tested against. A home in that
-range for which no lane is enabled still takes its cycle. Both engines feed the
-lane pipeline of four stages as built, so that each lane compares its candidate
-with the broadcast home, and at ``LANES`` other than 8 the engines have
-``LANES`` / 2 lanes each, the first engine one more for an odd ``LANES``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
 
-*Home buffer and passes.* The segment's homes are held in a home buffer of 16
-points (coordinates, index, position, column offset and root) that both
-engines read each cycle. A segment of more than 16 points is worked in passes
-of at most 16 homes in position order, and each pass reads its candidate list
-again. An entry is written when the own row's point of the pass returns from
-the list, and a valid bit is set then. A window reaches only homes whose
-own-row cell comes earlier in the list, or homes of its own cell at a lower
-position, but the coordinate queues return points out of list order, so an
-engine holds its broadcast at a home whose entry is not yet valid. The buffer
-is a ring: an entry is freed when the last window that broadcasts it is
-finished, and the loader waits while the ring is full, so that passes and
-segments overlap. A pass never holds more homes than the ring, so the windows
-that free its entries need no later entry.
+   * - item
+     - model
+     - RTL
+     - reason and measured effect
+   * - window slots
+     - three windows for each engine, counting the one that broadcasts
+     - four slots for each engine, three of them loading or broadcasting, so
+       that a window whose last home is still in the lanes keeps its slot
+       without counting against the three
+     - the loader is no longer held up by windows in the lanes (5,167 to
+       5,026 cycles, commit e184743)
+   * - coordinate queues
+     - four reads for each bank, whose bank is known when the key is read
+     - four reads for each bank, and the room check counts both key reads in
+       flight against either bank, because the bank comes from the index in
+       the key word a cycle later
+     - 4,960 cycles against 4,991 with queues of six and 76 register bits
+       fewer (5,032 against 5,005 in the simulator), commit d34d881
+   * - lookup lead
+     - at most 24 probes ahead of the loader
+     - a slot ring of 16 list cells, handed on through an output buffer of
+       two whose room is known from registers
+     - the buffer keeps the loader's take off the ring's hand-on path, and
+       16 slots keep the interval of 32 (5,003 in the simulator, 5,035 with
+       8) with 672 register bits fewer, commits 4530fc2 and 38d6de1
+   * - group stage
+     - the last lane stage groups its close lanes and writes the request
+       queue in the same cycle, or holds its engine
+     - the grouping writes a group stage, whose requests enter the queue a
+       cycle later when they fit, and the lane results of up to six broadcasts
+       wait behind it
+     - the fit check and the queue write start from registers, at a cost of
+       35 cycles (5,034 against 4,999 in the simulator), commit 7112398
+   * - broadcasts in flight
+     - bounded by the held pipeline
+     - at most 7 for each engine between broadcast and commit, which the
+       group stage and its six held results always take
+     - 4,991 cycles, where 6 gave 5,120 and 8 gave 5,039, commit 8a60589
+   * - hint take
+     - in the cycle in which the window's last stage hands on its requests
+     - the same cycle, by a direct take from the group stage with the roots
+       that its commit writes, ahead of the windows already finished
+     - without it a finished window waits a cycle in its slot (4,991 cycles
+       against 5,027), commit 8a60589
+   * - home ring release
+     - each entry when the last window that broadcasts it is done
+     - every entry of a pass at once, when the list has moved past the pass
+       and each of its windows has handed on its hints
+     - the ring keeps one count of open windows for each of 16 passes
+       instead of one for each entry
+   * - requests on equal nodes
+     - leave the queue unsent once a result makes their nodes equal
+     - the head's drop flag is a register, and a group that enters an empty
+       queue is compared before the reports of that cycle, so such a request
+       can reach the union unit, which drops it
+     - the snoop is off the head flags' path, with the interval unchanged
+       (4,960 cycles), commit 519ae8b
 
-*Loader.* The loader reads the list in order with two key-buffer reads a cycle
-(position p in bank p[0]) and queues the coordinate read of each index in a
-queue of four for its coordinate bank (index i in bank i[0]). A queued read
-takes its bank before a hint write. A candidate enters its window with its
-coordinates and its hint, which becomes its lane root. The loader waits while
-the lookup has not found the next cell, while the coordinate queue is full, and
-while the next window has no engine.
-
-*Lookup.* For each column the lookup probes the four neighbor-row cells and,
-where it is not a run of the segment, the own row's cell c + 1, with the bucket
-reads and confirms of the hash index as built. The segment's own runs come from
-the run table. The lookup works at most 24 probes ahead of the loader.
-
-*Requests.* At the end of the lane pipeline the close lanes of a broadcast are
-grouped by lane root. A lane is already joined when its root equals the home's
-root, its root equals the home's index, or its index equals the home's root.
-One request {home index, home root, lane root} is formed for each group that is
-not joined. Every close lane, and every lane whose root equals a close lane's,
-then takes the home's root. The requests of both engines enter one queue of
-12, engine 0 first. An engine whose requests do not fit holds its last stage
-and its broadcast, and changes no root until its requests enter the queue.
-
-*Union results.* The union unit keeps its request, issue and replay rules. It
-reports each link that it writes back (the old root and its new parent) and,
-for each request that it links or finds redundant, the request's two nodes and
-the root that results. A lane root, a home root or a node of a queued request
-that equals a reported node takes the reported root, and a queued request whose
-two nodes become equal leaves the queue without being sent. When the union
-unit takes a request, every held root that equals the request's lane root
-takes its home root, since the two sets are joined from then on. With the
-union unit's reference and a queue of eight, the worst tile took 5,188 cycles
-without the replacement at the take.
-
-*Hints.* When an engine finishes a window, each candidate whose lane root
-differs from its hint writes the root as its new hint through the hint queue of
-eight, in idle cycles of its coordinate bank. The coordinate macro has no bit
-mask, so each entry holds the candidate's coordinates with its index and root
-and writes the whole word in one bank cycle. A hint that finds the queue full
-is dropped, which costs only a later redundant request. Homes write no hint.
-
-*Sort.* At the end of ingest the cells are moved down by the lowest offset of
-the tile from its first point, rounded down to a multiple of 8 in x and y and
-of 4 in z, which leaves digit 0 (x[2:0], y[2:0], z[1:0]) and the counts taken
-during ingest unchanged (design review, case T2). The key buffers and the run
-table hold the Morton keys of the moved cells, and the neighbor keys of the
-lookup are formed from them, since a move of every cell keeps the neighbors.
-The hash index takes the key of the unmoved cell (the moved cell plus the move)
-so that the index places each cell as before. When the third digit of the moved
-keys has one value, which holds for every tile within 33 cells in x and 25 in y
-and z, the third pass is skipped and the keys stay in buffer A. The run scan,
-the loader and the lookup then read buffer A. The sort takes 1,229 cycles
-instead of 1,421 (two passes and a clear of 64 words) or 1,772.
-
-The reference model (``model/run_figures.sh``, configuration ``broadcast``)
-gives the figures below over the tile seeds 1 to 8. It steps the union unit's
-cycle-exact reference, with the result output added, and the rest of the
-change as the rules above give it. All 355 label checks pass. Efficiency is the
-lane tests over 8 lanes and the pair phase's cycles, so it includes the union
-unit's back-pressure, the loader's waits and the start of each segment.
+The model's figures over the tile seeds 1 to 8 follow. All 355 label checks
+pass. Efficiency is the lane tests over 8 lanes and the pair phase's cycles,
+so it includes the union unit's back-pressure, the loader's waits and the
+start of each segment.
 
 .. list-table::
    :header-rows: 1
@@ -555,91 +461,12 @@ unit's back-pressure, the loader's waits and the start of each segment.
      - 634 to 722
      - 4,227 to 4,479
 
-Every tile comes to 4,553 cycles or less, 147 under the 4,700 set for the
-slice. The bench blocks run at 0.71 to 0.78 tests per lane per cycle with the
-union unit's back-pressure counted (600 to 1,000 cycles of it a tile), so the
-specification's 0.75 is not reached on every block, and the interval is met
-with the help of the sort's skipped pass. The choice of the parameters came
-from the same model, as the worst tile over the seeds: one engine of eight
-lanes gave 4,738 cycles and four engines of two lanes 4,535. The other
-parameters (a home buffer of 12 or 32 points, two windows for each engine, a
-request queue of 8, the row order inside blocks of 32 cells, and the runs
-without the union results or without the replacement at the take) were
-compared on the transaction model's union unit before it was replaced, where
-a home buffer of 12 points cost about 330 cycles, 32 points gained about 80,
-two windows cost about 100, and the row order gained nothing.
-
-The cost of the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - cost
-   * - memories
-     - none; the twelve macros and their words stay, and each bank keeps one
-       access a cycle
-   * - bank traffic
-     - 2,800 to 3,300 candidate reads a tile on the key and coordinate banks
-       of the bench blocks (each candidate is read once for each segment that
-       needs it), and 650 to 810 hint writes
-   * - registers
-     - about 4,400 added: the home buffer (16 x 85 bits), six windows of four
-       candidates (24 x 85 bits), the request queue (12 x 28 bits), the hint
-       queue (8 x 66 bits), the loader's queues and the lookup's column state;
-       about 1,450 removed with the two lane slots of eight lanes and the group
-       queue
-   * - cells
-     - about 6,000 to 9,000 more than the 60,275 of the slice, mostly the
-       registers above, two 16-way read ports of the home buffer and the
-       compares of the union results; the slice outline at 62% grows by
-       about 7% to 10%, beyond the release 1.0 outline
-   * - union unit
-     - rules unchanged; a result output (two nodes and a root) beside the
-       link writeback
-   * - histogram pipeline and hash index
-     - unchanged, with their cycle-exact reference; the digit counts are taken
-       as before, and the index hashes the unmoved cells
-   * - parent banks and label unit
-     - unchanged
-   * - top
-     - see "Ingress credits" below
-
-The RTL changes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - change
-   * - ``pcc_pair_stream``
-     - rewritten: segments and passes, the loader and its queues, the home
-       buffer, two engines with three windows each, enables, grouping, the
-       request queue and its snoop, hint writes at window end
-   * - ``pcc_lookup``
-     - column probes of a segment in list order instead of the thirteen
-       offsets of a batch
-   * - ``pcc_lane``
-     - none
-   * - ``pcc_union``
-     - result output for each linked or redundant request
-   * - ``pcc_sort``, ``pcc_ingest``
-     - the move at the end of ingest, the skipped third pass, the flag of the
-       buffer that holds the keys
-   * - ``pcc_run_scan``, ``pcc_slice``
-     - reads of buffer A after a skipped pass, the hash of unmoved cells,
-       memory ownership
-
-The risks are these. The margin of 147 cycles rests on a model of the planned
-pair stream, whose error against its RTL is not known until the RTL is built,
-although its union unit is the cycle-exact reference. The
-candidate reads rise from about 2,000 to about 3,300 a tile, and the engines
-then wait for their windows for 390 to 630 engine cycles a tile, so any further
-load on the coordinate banks comes off the margin. The home buffer's read port
-and the lane enables lie on the path into the lanes, and the snoop compares on
-the union's result path. A tile with a run of more than 16 points takes
-several passes and reads its candidates again, so such tiles (the wall, runs of
-12) run at about 0.78.
+The bench blocks run at 0.71 to 0.78 tests per lane per cycle in the model
+with the union unit's back-pressure counted, so the specification's 0.75 is
+not reached on every block, and the interval is met with the help of the
+sort's skipped pass. The parameters came from the same model, as the worst
+tile over the seeds. One engine of eight lanes gave 4,738 cycles and four
+engines of two lanes 4,535.
 
 Ingress credits
 """""""""""""""
@@ -673,11 +500,13 @@ buffer), and then its bit falls and the front end serves other sensors. The
 cost is 11 flops (the bits and the destination of the beat in the input
 stage's spare register), about 150 cells and one output.
 
-With the released slice, the top testbench's workload run gives 6,660 cycles
-against 7,017 under the release contract, on the same tiles. The slices'
+With the slice of release 1.0, the top testbench's workload run gives 6,660
+cycles against 7,017 under the release contract, on the same tiles. The slices'
 intervals between their two tiles fall from 5,961 to 7,017 cycles to 5,923 to
 6,660. The phases behind the remaining excess over the slice testbench's
-6,159 cycles were not counted.
+6,159 cycles were not counted. With the broadcast pair phase and four tiles
+for every sensor, the run gives 4,915 cycles against the slice testbench's
+4,765.
 
 The top model (``model/pcc_top_ref.sv``, run by ``model/run_top.sh``) follows
 the distributor, the bus, the credit return, the input FIFOs and each slice's
@@ -686,7 +515,7 @@ tile's phases after ingest from the slice model. The label walks take a fixed
 345 cycles, and the collector grants whole tiles in round robin at a beat every
 two cycles. Six tiles for each sensor are queued at the start, and each
 interval is taken between the last label beats of two tiles at ``m_axis``.
-With the slice of the planned change (``+broadcast``) the largest interval
+With the model's broadcast slice (``+broadcast``) the largest interval
 over the slices and the tiles after the first is:
 
 .. list-table::
@@ -756,11 +585,14 @@ Model calibration
 """""""""""""""""
 
 The model's configuration ``asbuilt`` (``+buffers=2 +requesthints +sortbuilt
-+pairsbuilt``) runs phases 5 and 6 cycle by cycle as they are built. The run
-scan's inserts fill the hash index in the order in which each register file
-takes them. The lookup issues its probes, retries and confirms as
-``pcc_lookup`` does, and the pair stream with its lane slots, lanes, group
-queue and hint writes follows ``pcc_pair_stream``. Union requests go to the
++pairsbuilt``) runs phases 5 and 6 cycle by cycle as release 1.0 built them,
+with the batch scheme of its pair stream. The calibration therefore measures
+release 1.0's RTL and testbenches (commit e81573c), which the script takes from
+the repository's history. The run scan's inserts fill the hash index in the
+order in which each register file takes them. The lookup issues its probes,
+retries and confirms as that release's ``pcc_lookup`` does, and the pair
+stream with its lane slots, lanes, group queue and hint writes follows that
+release's ``pcc_pair_stream``. Union requests go to the
 union unit's cycle-exact reference, whose parent banks the model holds. The
 tests and the causes of the pair cycles are counted as the probes count them.
 
@@ -1028,14 +860,14 @@ them with OR.
    * - key A
      - write
      - read, write
-     -
-     -
+     - read, after a skipped third pass
+     - read (loader), after a skipped third pass
      -
    * - key B
      -
      - write, read
-     - read
-     - read (stream, lane loads)
+     - read, after three passes
+     - read (loader), after three passes
      -
    * - run table
      -
@@ -1062,6 +894,15 @@ them with OR.
      - hash read (lookup)
      -
 
+Ingest writes the keys of the unmoved cells into key buffer A, and the first
+scatter writes the moved keys into buffer B, so every later pass, the run
+table and the sorted keys hold moved keys. The sort's ``keys_in_a`` names the
+buffer that holds the sorted keys, from the end of the sort until the next
+tile's ingest starts. The run scan and the pair stream read the sorted keys
+through one port for each bank, which ``pcc_slice`` routes to buffer A or B by
+that flag, and their reads never overlap. Buffer A is not written while it
+holds the sorted keys.
+
 The register file returns X for a read of the address written in the same
 cycle, so the histogram pipeline and the hash insert forward the word written
 in the previous cycle instead of reading it.
@@ -1070,15 +911,19 @@ Hash index of runs
 ------------------
 
 The run scan builds a hash index of the runs in both register files, which
-are free after the third scatter. A bucket is one 64-bit word of four fields
-{valid, run[8:0], tag[5:0]}.
+are free after the last scatter. A bucket is one 64-bit word of four fields
+{valid, run[8:0], tag[5:0]}. The index places each run by its unmoved cell, so
+that it holds the cells as they were before the sort's move.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - rule
-   * - hash of a cell key
+   * - key of the index
+     - the Morton key of the unmoved cell, each axis of the stored cell plus
+       the tile's move, modulo 256
+   * - hash of that key
      - 14 bits, bit i the parity of the key bits selected by mask i of
        ``RUN_HASH_MASK`` in ``rtl/pcc_pkg.sv``; each mask selects 10 of the
        24 key bits, and the 14 masks are linearly independent
@@ -1087,9 +932,10 @@ are free after the third scatter. A bucket is one 64-bit word of four fields
    * - tag
      - hash[13:8]
    * - insert
-     - in run order, into the first free field; a full word spills to the
-       next word of the same file, and the run scan keeps the longest spill
-       of each file (``spill``, in words)
+     - in run order, which is the order of the moved keys, into the first
+       free field of the bucket's word. A full word spills to the next word of
+       the same file, and the run scan keeps the longest spill of each file
+       (``spill``, in words).
    * - lookup
      - reads the bucket and compares the tags, and reads the next word only
        while the word is full and the probe has not yet passed the file's
@@ -1103,17 +949,20 @@ axis all fell into one file, and steps of 4 or 8 used a quarter or an eighth
 of its words. The slice bench's ingest tiles spilled up to 127 words with it,
 and one tile took about 210,000 cycles.
 
-The lookup works through the 13 forward neighbors of each home run in 7
-slots, two offsets a slot. The forward neighbors are the offsets with dz = +1,
-or dz = 0 and dy = +1, or dz = dy = 0 and dx = +1, so each unordered pair of
-cells is found once. Each neighbor key is formed and hashed in its slot and
-queued for the register file that its bucket names (4 entries for each file).
-Each file reads one word a cycle, and a probe that reads a word again or
-moves on to the next word goes ahead of the queue. Within a batch, a neighbor
-already covered by an earlier home run of the same batch is not probed again.
-The lookup works at most one batch ahead of the pair stream. Its queues hold
-12 confirms and 8 candidates, and a read is issued only while the confirm
-queue has room for every match in flight.
+The lookup (``pcc_lookup``) reads the run table one run a cycle in run order
+and forms the segments of the pair stream. For each pass of a segment it
+generates the list of "Pair stream and lanes", two list cells a cycle, and
+keeps them in a ring of 16 slots in list order. The cells of the segment's own
+runs take their ranges from the run table. Every other cell is a probe. Its
+neighbour key is formed from the stored (moved) key, hashed by its unmoved
+cell, and queued for the register file that its bucket names (4 probes for
+each file). Each file reads one word a cycle, and a probe that reads a word
+again or moves on to the next word goes ahead of the queue. Matches wait in a
+confirm queue of 12, and a read is issued only while that queue has room for
+every match in flight. Slots resolve out of order and are handed on in order. In each cycle the
+hand-on passes over up to four slots, drops the resolved cells without a run
+and moves at most one item into an output buffer of two, whose room is known
+from registers.
 
 Timing of the index
 ~~~~~~~~~~~~~~~~~~~
@@ -1124,69 +973,148 @@ each file reads one word a cycle. A tile of 512 lone points therefore takes
 290 to 320 cycles of run scan instead of 256, because the runs do not split
 evenly between the files.
 
-Each home run takes 9 lookup cycles (load, wait and 7 slots) while the files
-keep up. A probe of file f reads at most S_f + 1 words, where S_f is the
-file's longest spill, and reads a word once more for each further tag match in
-it. The worst case of a tile of R runs is therefore 13 R (S + 1) reads of one
-file, when every probe falls into the same file. With a hash that spreads the
-tile, S is small and the files share the reads.
+A pass of a single run generates 15 items (a header and 14 cells) and a pass
+of a pair segment 20, two a cycle, so the lookup spends 8 or 10 cycles on
+each pass while the probe queues and the slot ring keep up. A probe of file f
+reads at most S_f + 1 words, where S_f is the file's longest spill, and reads
+a word once more for each further tag match in it. With a hash that spreads
+the tile, S is small and the files share the reads.
 
 .. list-table::
    :header-rows: 1
 
    * - tiles
      - longest spill S
-     - lookup cycles for about 500 lone runs
+     - lookup cycles
    * - 972 generated tiles (lattices of steps 1 to 32 on each axis, boxes,
        diagonal walls, lines, pairs a power of two apart, the slice bench's
        ingest tiles)
      - at most 7 words, 2.2 on average
      -
-   * - unit bench, lattices of power-of-two steps and pairs a power of two
-       apart (490 to 512 runs)
+   * - lookup unit bench, 512-point tiles of lone points (commit 6d392c7,
+       with a slot ring of 32)
      -
-     - 5,557 to 6,960
+     - 5,085 to 5,519
 
-A tile of lone points thus finishes within about 6,400 to 7,000 lookup
-cycles, near the figure for lone points in the cycle budget. No fixed hash
-bounds S for every tile. A tile whose cells are chosen to share one bucket
-spills one word for every four runs (the unit bench does this with up to 61
-runs, which take about 430 cycles of run scan and 840 of lookup), and 512 such
-runs would read up to 128 words for each probe.
+The pair count of a tile of lone points is small, and the throughput target
+does not cover it. No fixed hash bounds S for every tile. A tile whose cells are chosen
+to share one bucket spills one word for every four runs (the unit bench does
+this with up to 61 runs), and 512 such runs would read up to 128 words for
+each probe.
 
 Pair stream and lanes
 ---------------------
 
-A batch is the next ``LANES`` positions of the sorted keys, across run
-boundaries. The pair stream loads their indices and coordinates into a lane
-slot while the previous batch streams. It then streams each candidate run of
-the batch once, one point a cycle. Lane l is enabled for a streamed point that
-lies in a forward neighbor cell of its own cell, or in its own run at a higher
-position. Every candidate pair is therefore tested exactly once.
+The pair phase works through the runs in sorted order, one segment at a time.
+A segment is a single home run, or two runs that follow each other in run
+order and lie in one row at columns x and x + 1 (the Morton order places cells
+2k and 2k + 1 of a row next to each other). A row is a line of cells with the
+same y and z, and a column is a cell's x. Columns are held as offsets from the
+segment's lowest home column less one, modulo 256, so that cells 255 and 0
+stay neighbours. A segment of more than 16 points is worked in passes of at
+most 16 homes in position order, and each pass reads its candidate list again.
+
+The candidate list of a pass holds the cells that its homes are tested
+against. For each column c from the lowest home column less one to the highest
+home column plus one, it takes first the own row's cell c + 1 where c or c + 1
+is a home column, then the cells (c, y - 1, z + 1), (c, y, z + 1),
+(c, y + 1, z + 1) and (c, y + 1, z). A cell that holds no run is left out.
+A candidate in a neighbour row at column c is tested against every home in
+columns c - 1 to c + 1. A candidate of the own row at column c is tested
+against the homes of column c - 1, and against the homes of column c at a
+lower position. Every candidate pair is therefore tested exactly once. The
+lookup (see "Hash index of runs") hands the list on as items: a pass header
+with the pass's first and last positions, each cell with its range of sorted
+positions, its column offset and its own-row and home flags, and an end item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - as built
+   * - engines
+     - two, with ``(LANES + 1) / 2`` and ``LANES / 2`` lanes
+   * - windows
+     - as many candidates as the engine has lanes, in list order, closed when
+       full or at the end of its pass
+   * - window slots
+     - four for each engine, of which three may be loading or broadcasting
+   * - home ring
+     - 16 entries of coordinates, index and root, each with a valid bit
+   * - passes in the ring
+     - at most 16, with a count of open windows each
+   * - coordinate queues
+     - four reads for each bank
+   * - lane pipeline
+     - four stages (``pcc_lane``)
+   * - held results
+     - six for each engine, behind one group stage
+   * - request queue
+     - 12 requests
+   * - hint queue
+     - 8 entries of index, root and coordinates
+
+*Loader.* The loader takes the list one item a cycle once the current cell's
+positions are read. It reads two sorted keys a cycle, positions p and p + 1 of
+the current cell, one from each bank (position p in bank p[0]), and a cycle
+later queues the coordinate read of each key's index for its bank (index i in
+bank i[0]). A queued read takes its bank before a hint write. The loader waits
+while the list has no item, while either coordinate queue could overflow,
+counting both key reads in flight against each bank, while the next window has
+no slot, and while the ring would hold more than 16 homes. A new pass also
+needs a free pass record. The engine with fewer windows loading or
+broadcasting takes the next window when its first candidate is read, engine 0
+on a tie. A candidate enters its lane with its coordinates, index and hint,
+and the hint becomes its lane root. A window is ready once every candidate's
+coordinates have returned, counting those that return in the same cycle,
+since the lanes take them a cycle after the broadcast.
+
+*Broadcast.* Each lane records the range of homes within the pass that its
+candidate is tested against, and the window covers the union of its lanes'
+ranges. A ready window's engine broadcasts the homes of that range from the
+ring one a cycle to its lanes, and each enabled lane compares its candidate
+with the home. A home in the range for which no lane is enabled still takes
+its cycle, and a window with an empty range is passed over. A ring entry is
+written and marked valid as the home's coordinates return. The coordinate
+queues return points out of list order, so an engine holds its broadcast at
+an entry that is not yet valid. An engine also holds while 7 of its
+broadcasts have not reached the request queue.
+
+*Grouping.* At the end of the lane pipeline the close lanes of a broadcast
+are grouped by lane root. A lane is already joined when its root equals the
+home's root or index, or its index equals the home's root. One request
+(home root, lane root) is formed for each group that is not joined. The group
+stage holds the requests of one broadcast until they fit the request queue,
+engine 0 first. In the cycle in which they enter it, every close lane, and
+every lane of the window whose root equals a close lane's, takes the home's
+root. A stage that waits changes no root, and the results of later broadcasts
+wait behind it.
+
+*Roots held in the pair stream.* The lane roots, the home roots, the group
+stage and the queued requests follow the union unit's reports, registered for
+one cycle. A node that equals either node of a result takes its root, a node
+that equals the child of a writeback takes its parent, and, when the union
+unit takes a request, a node that equals its lane root takes its home root,
+since the two sets are joined from then on. The head of the request queue is
+presented from registers. A head whose two nodes have become equal is dropped
+instead of sent, except that a group entering an empty queue is compared
+before the reports of that cycle, so such a request can still reach the union
+unit, which drops it.
+
+*Hints.* When a window's last group has entered the queue, each candidate
+whose lane root differs from the hint it was loaded with writes that root as
+its new hint through the hint queue. The coordinate macro has no bit mask, so
+an entry holds the candidate's coordinates and writes the whole word. The
+queue writes one entry a cycle, the oldest whose bank has no queued read. A
+hint that finds the queue full is dropped, which costs only a later redundant
+request. Homes write no hint. The window's slot is free once its hints are
+taken, and a pass's ring entries are freed together once the list has moved
+past the pass and every window of the pass has been freed.
 
 Each lane (``pcc_lane``) computes the squared distance of two 16-bit signed
-points (34 bits) in four stages and compares it with ``THRESHOLD``. For each
-streamed point the close lanes are grouped by a lane-by-lane joined matrix of
-the batch, and one union request is sent for each group not yet joined. The
-requests carry the streamed point's hint and the group's lane root. A group is
-known joined when a lane root or a lane index equals the streamed point's
-hint, because a former root stays in its set. A queue of 12 groups keeps
-extra requests from stalling the stream.
-
-Each lane holds its home point's root, loaded from the hint field and updated
-from the union writeback. After a batch, the pair stream writes each lane root
-back as the hint of its home point in idle cycles of the coordinate banks.
-
-Lane hints alone would leave most streamed points' hints at their own index,
-because most streamed points have not yet been lanes. The pair stream
-therefore also writes a streamed point's hint with the lane root of its first
-request, once that request is taken. The point's index and the root wait in a
-queue of four, and the coordinate word is read and written back with the new
-hint in idle cycles of its bank. A hint that finds the queue full is dropped.
-This is safe because the union unit never drops a request, so the lane root
-joins the point's set. In the reference model the requests on the wall fall
-from 1,406 to 586. In the slice bench's workload run 737 to 784 hints are
-queued for each tile and 137 to 161 of them dropped.
+points (34 bits) in four stages and compares it with ``THRESHOLD``. The pair
+phase ends once the list is worked, every window is free, and every request
+and hint has left its queue.
 
 Union unit and the issue loop
 -----------------------------
@@ -1209,9 +1137,17 @@ loop. An empty link (both roots in one set) points to its owner only while
 the owner is in the table. With the late change's link rule, the size compare
 takes the forwarded size sum.
 
+The unit reports every request whose entry leaves the in-flight table on its
+result output, in the cycle in which the entry retires, which is the cycle
+of the writeback bus unless the link is empty. The report carries the
+request's two nodes as they were taken and the parent of its link, which is
+the common root for an empty link. A request whose two nodes are equal when it
+reaches find_addr completes there without an entry and without a report. The
+pair stream uses the reports to keep its held roots in their sets.
+
 In the reference model the union back-pressure falls from 1,713 to 2,725
 cycles a tile with replay to 35 to 295 cycles with forwarding and the hints of
-the previous section, and the pair cycles come within 1% to 11% of an ideal
+release 1.0, and the pair cycles come within 1% to 11% of an ideal
 union unit's.
 
 Top
@@ -1286,6 +1222,11 @@ the eight slices, with the slice testbench's figure on the same design.
      - 7b8d86b
      - 6,660
      - not run
+   * - broadcast pair phase and the sort's skipped pass, four tiles for
+       every sensor, intervals from each slice's second tile on
+     - 663f572
+     - 4,915
+     - 4,765
 
 Clocks, resets, scan and gating
 -------------------------------
@@ -1636,13 +1577,13 @@ Verification
 ------------
 
 The reference model ``model/pcc_slice_ref.sv`` models one slice behaviorally
-with cycle counts: sort, run scan and hash index, lookup, batches, grouping and
-filtering, the union unit with its bank traffic, hints and labels. It checks
-its labels against a plain connected-components computation over all close
-candidate pairs, and its tests against the candidate pair count.
-``model/run_figures.sh`` runs it at 6, 8 and 10 lanes, for the first union unit
-and pair stream, for each change since, and with a third lane slot. The cycle-accurate references of the union unit and
-the histogram pipeline are ``model/pcc_union_ref.sv`` and
+with cycle counts: sort, run scan and hash index, lookup, pair phase, the union
+unit with its bank traffic, hints and labels. It checks its labels against a
+plain connected-components computation over all close candidate pairs, and
+its tests against the candidate pair count. ``model/run_figures.sh`` runs the
+batch scheme of release 1.0 and its earlier steps at 6, 8 and 10 lanes, and
+the broadcast scheme (``+broadcast``) at 8 lanes over the tile seeds 1 to 8.
+The cycle-accurate references of the union unit and the histogram pipeline are ``model/pcc_union_ref.sv`` and
 ``model/pcc_hist_rmw_ref.sv``. The top testbench reports ``FIGURE tile_cycles``
 on a sustained workload under the ingress contract, and the sign-off limits
 are in ``signoff/``.
@@ -1650,16 +1591,13 @@ are in ``signoff/``.
 Open items
 ----------
 
-- The tile interval: 6,159 cycles in the slice testbench and 6,660 in the
-  top's (7,017 under the release ingress contract) against 5,000. The
-  structural loss of the batch scheme is the largest item of the measured
-  budget. Under the release contract the top added the wait in the ingress
-  rotation (503 cycles for slice 2 in the top workload run), which the credits
-  remove. The planned
-  change of the cycle budget was not built, because its review found that it
-  misses 5,000 cycles once the model's shortfall and the moved run order are
-  counted (design review, "Third review").
-- The lookup time of tiles with mostly lone points (about 6,400 to 7,000
-  cycles), and the spill of tiles whose cells are chosen to share a bucket.
+- The unit benches of the pair stream and the lookup connect the run scan by
+  the ports that it had before the sort change, so they do not elaborate on
+  the merged RTL and have not been run on it.
+- The broadcast scheme at ``LANES`` other than 8 in the reference model and in
+  the slice testbench (design review, "Fourth review", case R5).
+- The lookup time of tiles of lone points (5,085 to 5,519 cycles in the lookup
+  unit bench), and the spill of tiles whose cells are chosen to share a
+  bucket.
 - The items that the sign-off runs of both revisions leave open, listed with
   their figures in ``tb/pending``.
