@@ -381,7 +381,7 @@ the tiles of the sign-off bench check.
    * - hint take
      - in the cycle in which the window's last stage hands on its requests
      - the same cycle, by a direct take from the group stage with the roots
-       that its commit writes, ahead of the windows already finished
+       that its commit writes, when no finished window of its engine waits
      - without it a finished window waits a cycle in its slot (4,991 cycles
        against 5,027), commit 8a60589
    * - home ring release
