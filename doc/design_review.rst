@@ -499,13 +499,12 @@ Fourth review
 The fourth change of the pair phase (a broadcast of home points against
 windows of candidates in two engines, a home buffer, column probes, a request
 queue that the union unit's results keep fresh, and the sort's skipped third
-pass) was read against the requirements, the plan's subsection "Planned
-change" and the interface specification, without the RTL, the model or the
+pass) was read against the requirements, the plan as it stood before the RTL
+and the interface specification, without the RTL, the model or the
 testbenches, and worked through case by case with scripts of the reviewer's
-own. Seven cases fail (R1 to R7). The plan was changed for each. The tests
-named in the last column do not exist yet, because the change has no RTL. They
-are the tests that the RTL must pass, and the reference model covers only what
-the column says of it.
+own. Seven cases fail (R1 to R7). The plan was changed for each before the RTL
+was written. The last column names the unit bench tests and the testbench runs
+that now cover each case, and what of it was not run.
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +526,11 @@ the column says of it.
        4).
      - serious
      - Columns are held as offsets from the segment's lowest home column
-       less one, modulo 256 (plan, "Planned change", segments).
-     - reference model: cells are formed modulo 256 and columns compared as
-       offsets, and the soak's wrap tiles pass; slice shapes and chains with
-       the two tiles of the case (planned)
+       less one, modulo 256 (plan, "Pair stream and lanes").
+     - ``pcc_pair_stream_tb``, the tile across the wrap (cells 253 to 2 on
+       every axis, with a pair segment at x = 0 and 1);
+       ``pcc_ingest_sort_tb``, tiles ``wrap`` and ``wrap wide``; slice
+       random (wrapping pairs); reference model (the soak's wrap tiles)
    * - R2
      - The coordinate queues return points out of list order, so a home can
        reach the buffer after a later window on the other engine is loaded.
@@ -542,8 +542,12 @@ the column says of it.
      - serious
      - Each home entry has a valid bit, set when its point returns, and an
        engine holds its broadcast at an entry that is not valid.
-     - reference model (engines wait for a home's return); pair stream unit
-       bench with the bank timing of the case forced (planned)
+     - ``pcc_pair_stream_tb``, the case's home of odd index behind a full
+       odd coordinate queue, over 64 tiles, 60 of them with the odd bank
+       held for 8 to 64 cycles; every broadcast is checked against a valid
+       entry and the point of its position, and the bench fails unless an
+       engine waits (1 wait at 8 lanes, 49 to 73 at 2, 3 and 10, commit
+       d34d881); reference model
    * - R3
      - The plan emptied the home buffer at the end of a pass. If the loader
        waits for the empty buffer, every pass drains both engines and the
@@ -554,9 +558,10 @@ the column says of it.
      - The buffer is a ring whose entries are freed by the last window that
        broadcasts them, the loader waits while the ring is full, and a pass
        never holds more homes than the ring.
-     - reference model (the same rule, all label checks pass); pair stream
-       unit bench with segments of 15, 16 and 17 points back to back
-       (planned)
+     - ``pcc_pair_stream_tb``, runs and pair segments of 15, 16 and 17
+       points back to back, and one cell of 512 points, with every broadcast
+       checked as for R2 (this found the release of a pass across the wrap of
+       the ring at ``LANES`` = 3, commit de233fc); reference model
    * - R4
      - An engine whose requests do not fit the queue holds its last stage,
        but if its close lanes have already taken the home's root, the stage
@@ -565,8 +570,10 @@ the column says of it.
      - minor
      - A held stage changes no root. Roots change only in the cycle in which
        its requests enter the queue.
-     - reference model (a held stage is grouped again from unchanged roots);
-       pair stream unit bench with the queue held full (planned)
+     - ``pcc_pair_stream_tb``, dense blocks and blobs with the union unit
+       held off for 10 to 120 cycles at a time, checking in every cycle that
+       a waiting group stage changes no root but by a union report, and
+       failing when no stage waited; reference model
    * - R5
      - Windows were fixed at four candidates while engines have ``LANES`` / 2
        lanes. At ``LANES`` = 10 the fifth lane of each engine is idle, a
@@ -574,8 +581,9 @@ the column says of it.
        window of four is not defined.
      - minor
      - A window holds as many candidates as its engine has lanes.
-     - reference model at ``LANES`` other than 8 (not run); slice bench at 2
-       and 10 lanes (planned)
+     - ``pcc_pair_stream_tb`` at ``LANES`` 2, 3, 8 and 10. Not run: the
+       reference model at ``LANES`` other than 8, and the slice testbench at
+       2 and 10 lanes
    * - R6
      - The coordinate macro has no bit mask, so a hint write needs the whole
        word. The register count left out the hint queue, and the model's
@@ -584,8 +592,9 @@ the column says of it.
      - Each hint queue entry holds the candidate's coordinates with its index
        and root (8 x 66 bits), and writes the word in one bank cycle. Added
        to the cost.
-     - reference model (one bank cycle a hint); pair stream unit bench
-       (coordinate words unchanged but for the hint, planned)
+     - ``pcc_pair_stream_tb``, every hint write checked to leave the
+       coordinates unchanged and never to take a bank with a queued read;
+       reference model (one bank cycle a hint)
    * - R7
      - The margin of 254 cycles came from the transaction model, which runs
        up to 8.5% short of the RTL on phases 5 and 6, so the worst tile could
@@ -598,8 +607,10 @@ the column says of it.
        ingress contracts (plan, "Ingress credits"). The pair stream's own
        stepping is a model of the plan, not of RTL, so its error against the
        RTL is not known until the RTL is built.
-     - reference model (``model/run_figures.sh``, ``model/run_top.sh``);
-       slice and top workload runs on the RTL (planned)
+     - slice workload (4,765 cycles) and top workload (4,915) in the sign-off
+       bench check at 663f572; RTL pair phases 1.7% to 5.7% above the model's
+       on the slice workload's tiles (commit 09d1a3c); reference model
+       (``model/run_figures.sh``, ``model/run_top.sh``)
 
 The following were worked through and hold. With columns counted as
 offsets, the list, enable and range rules test every candidate pair exactly
@@ -610,3 +621,15 @@ keeps digit 0, the ingest's counts and the neighbors, and the bound of 33 and
 the queue cannot make a label wrong, because every lane root, home root and
 hint stays a member of its point's set. No deadlock was found between the
 loader, the engines, the request queue and the union unit.
+
+The slice and top testbenches passed every run in the sign-off bench check at
+commit 663f572, on the merged RTL. The unit benches of the pair stream and
+the lookup were run on the pair phase before it was merged with the sort
+change, the first at ``LANES`` 2, 3, 8 and 10. Both still connect the run
+scan by its ports before that change, so they do not elaborate on the merged
+RTL and have not been run on it. The lookup unit bench compares each tile's
+list item by item with a list built from the runs, with and without a stalled
+reader. The ingest and sort unit bench checks the move, ``keys_in_a``, the
+sorted order, the run table, each run's place in the index by its unmoved cell
+and the sort cycles, and the union unit bench compares the result output with
+the reference in every cycle. Both elaborate on the merged RTL.
