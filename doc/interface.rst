@@ -583,8 +583,9 @@ The outcome where two requests meet on one resource is fixed as follows.
      - the second is replayed after the first has written back
    * - hash bucket
      - two runs with one bucket
-     - both are inserted, in the order in which the run scan reaches them; a
-       full bucket spills to the next word of the same register file
+     - both are inserted in run order, which follows the Morton keys of the
+       cells after the tile's move (plan, "Hash index of runs"), and a full
+       bucket spills to the next word of the same register file
    * - slice registers
      - a second request while one is open
      - the second ends in an error response

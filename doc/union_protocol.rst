@@ -14,9 +14,10 @@ Requests
 
 A request is a pair of point numbers on ``req_a`` and ``req_b``, taken in a
 cycle in which ``req_valid`` and ``req_ready`` are both high. Any point of a
-tree may stand for its tree. The pair stream sends the root hint of the
-streamed point and the root held by the lane, both of which are former roots
-of their points, because a former root stays in its set.
+tree may stand for its tree. The pair stream sends the root that it holds for
+a home point (``req_a``) and the root held by a lane (``req_b``), both of
+which are nodes of their points' sets, because a former root stays in its
+set.
 
 Requests may complete in any order. A later request can link before an
 earlier one whose two points share a bank, so the order of writebacks on the
@@ -121,27 +122,70 @@ data stay until the end of the cycle after that. A link stage that matched
 the slot in the cycle of its retirement therefore still finds its parent and
 sum. Issue replays only on a full table.
 
-Lane roots and hints
+Results
+-------
+
+The unit reports every request whose entry leaves the in-flight table, so
+that a client can keep the roots it holds in their sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - value
+   * - ``result_valid``
+     - high for one cycle as an entry retires, in the cycle of its parent word
+       write (or of its child word write when the parent word was taken
+       over), which is the cycle of the writeback bus; an empty link retires
+       with ``result_valid`` alone
+   * - ``result_a``, ``result_b``
+     - ``req_a`` and ``req_b`` of the request as it was taken
+   * - ``result_root``
+     - the parent of the entry's link, or the common root of an empty link
+
+Each request that issues is reported exactly once, in issue order. A request
+whose two nodes are equal when it enters find_addr completes there and is not
+reported. ``result_root`` is a node of the set that joins both nodes. It is
+that set's root at the report unless a later link in the table has taken over
+the parent word, in which case the later link's writeback follows.
+
+Held roots and hints
 --------------------
 
-Each lane holds a root of its home point. It is loaded from the hint field of
-the coordinate word and follows the writeback bus in every cycle except its
-load cycle: when the lane root equals ``wb_child`` it becomes ``wb_parent``.
-After a batch, each lane root is written back as the hint of its home point in
-idle cycles of the coordinate bank.
+The pair stream holds roots in four places: a root for each lane's
+candidate, loaded from the hint field of its coordinate word, a root for each
+home in the home ring, loaded the same way, the roots of the group stage, and
+both nodes of every queued request. Each follows the union unit's reports,
+registered for one cycle, in every cycle in which it is not loaded:
 
-The streamed point's hint is rewritten as well. When the first request of a
-streamed point is taken, the point's index and the lane root that the request
-names go into a queue of four. The pair stream reads the point's coordinate
-word in an idle cycle of its bank and writes it back with that root as the
-hint. A write that finds the queue full is dropped. The lane root joins the
-point's set once the request completes, and the union unit never drops a
-request, so the hint is again a node of the point's set.
+.. list-table::
+   :header-rows: 1
 
-A request is dropped when the lane root or the home point equals the streamed
-point's hint. Every lane root and hint lies in the set that the requests
-already sent give its point, so a missed update or an old hint only costs a
-redundant request and never drops a needed one.
+   * - report
+     - a held node that equals
+     - becomes
+   * - result
+     - ``result_a`` or ``result_b``
+     - ``result_root``
+   * - writeback
+     - ``wb_child``
+     - ``wb_parent``
+   * - request taken
+     - its ``req_b``
+     - its ``req_a``
+
+The last rule holds because the union unit completes every request it takes,
+so the two sets are joined from then on. A queued request whose two nodes have
+become equal is dropped at the head of the queue. A group that enters an empty
+queue is compared before the reports of its cycle, so such a request can
+still be sent, and the union unit completes it in find_addr.
+
+When a window of candidates is finished, each candidate whose lane root
+differs from the hint it was loaded with writes that root back as the hint of
+its point, in a cycle in which its coordinate bank has no queued read. A write
+that finds the hint queue full is dropped. Every held root and hint lies in
+the set that the requests already sent give its point, so a missed update or
+an old hint only costs a redundant request and never drops a needed one.
 
 Timing
 ------
@@ -366,8 +410,11 @@ Decisions
      - the side takes the parent and sum of the write; no read and no
        replay
    * - source of hints
-     - lane roots after a batch, and the lane root of a streamed point's first
-       request, both in idle coordinate cycles
+     - the lane roots of a finished window, written in cycles without a
+       queued read of their coordinate bank
+   * - what a retiring entry reports
+     - its request's two nodes and the parent of its link, empty links
+       included
    * - lane root in its load cycle
      - takes the loaded hint and misses that cycle's writeback
 
@@ -379,13 +426,18 @@ hints, and timing. It has one parent bank that serves one message at a time,
 and it links one entry at a time, so dropped parent words arise only in the
 pipeline model.
 
+Neither model has the result output or the pair stream's use of it. The union
+unit bench compares the result output with the reference in every cycle and
+checks that both nodes and the root of each result lie in one requested set.
+
 The pipeline model is scaled to 4 or 5 points, 2 in-flight entries instead
 of 6, and 3 or 4 requests. Deeper walks than four levels, more than two links
 in flight, and sequences longer than four requests are not explored. The
 lanes run has 2 lanes with fixed batches, at most two lane loads or lane hint
-writes and three requests. It writes a streamed point's hint when the request
-is sent, which is earlier than the RTL's read and write, and leaves out the
-joined-matrix grouping of lanes, the pair stream's own stalls, and the
+writes and three requests. It follows the batch scheme of release 1.0 and
+writes a streamed point's hint when the request is sent, which is earlier than
+that release's read and write, and leaves out the joined-matrix grouping of
+lanes, the pair stream's own stalls, and the
 coordinate bank traffic, which it reduces to a free choice in each cycle.
 Neither model covers reset, parent-bank initialization, the label unit's
 reads, or the retimed table compare of the RTL, which the union unit bench
