@@ -1024,7 +1024,8 @@ columns c - 1 to c + 1. A candidate of the own row at column c is tested
 against the homes of column c - 1, and against the homes of column c at a
 lower position. Every candidate pair is therefore tested exactly once. The
 lookup (see "Hash index of runs") hands the list on as items: a pass header
-with the pass's first and last positions, each cell with its range of sorted
+with the range of the pass's homes and the split between the segment's two
+runs, each cell with its range of sorted
 positions, its column offset and its own-row and home flags, and an end item.
 
 .. list-table::
