@@ -52,19 +52,22 @@ module pcc_lookup_tb;
   logic [1:0][63:0] hist_wdata;
   logic [1:0][63:0] hist_wmask;
 
+  // the run scan only reads the sorted keys
+  assign key_b_we = '0;
+  assign key_b_wdata = '0;
+
   pcc_run_scan u_scan (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (scan_start),
     .point_count (point_count),
+    .cell_move   ('0),
     .done        (scan_done),
     .run_count   (run_count),
     .spill       (spill),
-    .key_b_ce    (key_b_ce),
-    .key_b_we    (key_b_we),
-    .key_b_addr  (key_b_addr),
-    .key_b_wdata (key_b_wdata),
-    .key_b_rdata (key_b_rdata),
+    .key_ce      (key_b_ce),
+    .key_addr    (key_b_addr),
+    .key_rdata   (key_b_rdata),
     .run_ce      (scan_run_ce),
     .run_we      (scan_run_we),
     .run_addr    (scan_run_addr),

@@ -85,19 +85,22 @@ module pcc_pair_stream_tb;
   logic [1:0][31:0] parent_wdata;
   logic [1:0][31:0] parent_rdata;
 
+  // the run scan only reads the sorted keys
+  assign scan_key_b_we = '0;
+  assign scan_key_b_wdata = '0;
+
   pcc_run_scan u_scan (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (scan_start),
     .point_count (point_count),
+    .cell_move   ('0),
     .done        (scan_done),
     .run_count   (run_count),
     .spill       (spill),
-    .key_b_ce    (scan_key_b_ce),
-    .key_b_we    (scan_key_b_we),
-    .key_b_addr  (scan_key_b_addr),
-    .key_b_wdata (scan_key_b_wdata),
-    .key_b_rdata (key_b_rdata),
+    .key_ce      (scan_key_b_ce),
+    .key_addr    (scan_key_b_addr),
+    .key_rdata   (key_b_rdata),
     .run_ce      (scan_run_ce),
     .run_we      (scan_run_we),
     .run_addr    (scan_run_addr),
