@@ -1269,9 +1269,30 @@ it, and a ring request opens it too. The gate is open during reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 81e8fe3, the revision whose layouts and sign-off
-runs the run records give. After the freeze an RTL change needs a reason from
-a report, a review or a failing test, and the reason goes into its commit.
+Release 1.0 froze its RTL at commit 81e8fe3, the revision whose layouts and
+sign-off runs the run records give. The RTL of the fourth pair-phase change is
+frozen at commit daff8cc, where the sort, pair-phase and ingress parts were
+merged. After a freeze an RTL change needs a reason from a report, a review or
+a failing test, and the reason goes into its commit.
+
+.. list-table:: Synthesis of the frozen RTL
+   :header-rows: 1
+
+   * - slice
+     - release 1.0 (81e8fe3)
+     - fourth change (daff8cc)
+   * - cells
+     - 60,287
+     - 82,138
+   * - registers
+     - 13,407
+     - 17,107
+   * - cell area (um2)
+     - 13,933
+     - 17,238
+
+The statement of work estimates 36,000 cells for a slice at ``LANES`` = 8, and
+the slice is far above it in both revisions.
 
 Floorplan
 ---------
@@ -1279,14 +1300,14 @@ Floorplan
 The slice is hardened once and placed eight times. Slices route M1 to M6, the
 top routes signals on M1 to M7, and M8 and M9 carry the top's power grid.
 
-The slice outline follows from the 62% utilization. The placement of the
-frozen RTL holds 15,370 um2 of cells, taps and macros (of which 4,919 um2 are
-the twelve macros). The core therefore needs 15,370 / 0.62 = 24,800 um2. Its
-width was chosen so that every macro channel is at least 14 um wide and holds
-tapped rows, and the height follows, in whole rows. The first outline, 173.34 x
-130.95 um, was sized for 13,850 um2 before the throughput changes and placed
-the frozen RTL at 68.7%. The run record "Slice outline from 62% utilization"
-gives the channels.
+The slice outline follows from the 62% utilization. The placement of the RTL
+frozen at daff8cc holds 18,709 um2 of cells, taps and macros, so the core needs
+18,709 / 0.62 = 30,180 um2. Its width, 187.70 um inside the inset, is chosen so
+that the top comes to about 2:1 (a slice width of its height plus 17 um with
+the top's channels and spine), which also widens every macro channel, and the
+height follows in 596 rows. The release 1.0 outline, 173.34 x 145.26 um, held
+15,370 um2 at 61.9%. The new outlines exceed the release 1.0 outlines that the
+limits carry as goals, and the pending list gives both.
 
 .. list-table::
    :header-rows: 1
@@ -1295,13 +1316,13 @@ gives the channels.
      - slice
      - top
    * - die (um)
-     - 173.34 x 145.26
-     - 753.41 x 356.94
+     - 188.784 x 162.0
+     - 815.184 x 390.42
    * - die area (um2)
-     - 25,179
-     - 268,922
+     - 30,583
+     - 318,265
    * - derivation
-     - core 172.26 x 144.18 = 24,836 um2, 61.9% at placement
+     - core 187.70 x 160.92 = 30,205 um2, 62% at placement
      - width 4 slices and 5 channels of 12 um; height 2 slices, 2 channels
        and a 40 um spine, about 2.1 to 1
    * - contents
