@@ -295,7 +295,7 @@ proc source_port {net} {
       return ""
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {^INV} $master]} {
+    if {[regexp {^(INV|CKINVDC)} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {^(BUF|HB)} $master]} {
       return ""
