@@ -109,8 +109,23 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_REPO)/flow/c
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPO)/flow/common/clock_wires.tcl $(FLOW_REPO)/flow/common/macro_clocks.tcl $(FLOW_REPO)/flow/common/post_cts.tcl
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+# The routed database gets a timing ECO of its own before the final stage.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPO)/flow/common/timing_eco.tcl $(FLOW_REPO)/flow/common/eco_steps.tcl
 	$(ORFS) do-route
+	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk timing-eco LEVEL=$(LEVEL) FLOW_BUILD=$(FLOW_BUILD)
+
+# timing repair on the routed and filled database, written as 5_4_timing_eco and 5_route
+ECO_LAYERS := $(if $(filter pcc_top,$(LEVEL)),M2-M7,M2-M6)
+TIMING_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+.PHONY: timing-eco
+timing-eco:
+	ECO_START_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_RESULT_ODB=$(FLOW_RESULTS)/5_4_timing_eco.odb \
+	ECO_REPORTS=$(FLOW_REPORTS) ECO_THREADS=$(FLOW_THREADS) ECO_DONT_USE='$(PNR_DONT_USE)' \
+	ECO_FILL_CELLS='$(TIMING_FILL_CELLS)' ECO_SIGNAL_LAYERS=$(ECO_LAYERS) ECO_CLOCK_LAYERS=M4-$(lastword $(subst -, ,$(ECO_LAYERS))) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS='$(SLOW_CELL_LIBS) $(LEVEL_LIBS_slow)' FAST_LIBS='$(FAST_CELL_LIBS) $(LEVEL_LIBS_fast)' \
+	$(PNR_EXE) -exit $(FLOW_REPO)/flow/common/timing_eco.tcl > $(FLOW_LOGS)/5_4_timing_eco.log 2>&1 || (tail -30 $(FLOW_LOGS)/5_4_timing_eco.log; exit 1)
+	grep -E "^(routed|worst slack|timing eco|repair changed)" $(FLOW_LOGS)/5_4_timing_eco.log
+	cp $(FLOW_RESULTS)/5_4_timing_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
