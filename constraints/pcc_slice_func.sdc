@@ -31,21 +31,13 @@ source /opt/signoff/sdc.tcl
 # Every slice port is registered inside the slice. The top takes 55% of the period on
 # its side of each boundary path, so the slice keeps 45%.
 set core_budget [expr {0.55 * 833}]
-set core_inputs [get_ports {in_point[*] in_keep[*] in_last out_ready}]
+set core_inputs [get_ports {in_valid in_point[*] in_keep[*] in_last out_ready}]
 set core_outputs [get_ports {in_ready out_valid out_label[*] out_keep[*] out_last}]
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max $core_budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
-
-# in_valid also opens the root clock gate in the cycle of the beat. The gate's clock runs
-# ahead of the registers by the gated tree (about 260 ps at SS), so the slice keeps half
-# the period for this port. The top drives it straight from its ingress register, which
-# takes about 140 ps at SS.
-set gate_budget [expr {0.50 * 833}]
-set_input_delay {*}$core_clock -max $gate_budget [get_ports in_valid]
-set_input_delay {*}$core_clock -min 0 [get_ports in_valid]
 
 # ring_clk interface
 set ring_budget [expr {0.55 * 10000}]

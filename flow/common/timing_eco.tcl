@@ -39,7 +39,7 @@ proc memory_slack {memory clock_pins} {
   return $worst
 }
 
-set memory_buffer_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_buffer_sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 remove_fillers
 set start_cells [cell_state]
 set start_pins [net_pins]
@@ -52,7 +52,9 @@ foreach buffer [get_cells clkbuf_macro_*] {
   set best_size $start_size
   set best_slack [memory_slack $memory $clock_pins]
   set start_slack $best_slack
+  regsub {^BUFx[0-9]+f?} $start_size {} threshold
   foreach size $memory_buffer_sizes {
+    set size $size$threshold
     replace_cell $buffer $size
     set slack [memory_slack $memory $clock_pins]
     if {$slack > $best_slack} {

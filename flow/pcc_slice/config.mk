@@ -42,10 +42,13 @@ export PLACE_DENSITY = 0.68
 export DONT_BUFFER_PORTS = 0
 
 # clock tree
-# Large LVT buffers and a skew bound: the builder otherwise spends skew on timing.
+# Large SLVT buffers and a skew bound: the builder otherwise spends skew on timing.
+# in_valid reaches the root clock gate, which is clocked ahead of the registers by the
+# whole gated tree, so the tree's insertion delay comes off that port's budget. LVT
+# buffers gave about 260 ps there at SS and missed it.
 export PRE_CTS_TCL = $(FLOW_DIR)/pcc_slice/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
