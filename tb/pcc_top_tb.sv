@@ -36,6 +36,8 @@ module pcc_top_tb;
   logic         ring_out_valid;
   logic [45:0]  ring_out_frame;
   logic [42:0]  scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
 
   pcc_top dut (
     .clk(clk),
@@ -59,8 +61,8 @@ module pcc_top_tb;
     .ring_in_frame(ring_in_frame),
     .ring_out_valid(ring_out_valid),
     .ring_out_frame(ring_out_frame),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(43'b0),
     .scan_out(scan_out)
   );
@@ -160,6 +162,7 @@ module pcc_top_tb;
   longint     licensed_beats = 0;
   bit         ready_risen = 1'b0;
   longint     bits_rise_cycle = -1;
+  longint     ready_rise_delay = -1;
 
   // egress
   pcc_tile expect_by_sensor[SLICES][$];
@@ -365,6 +368,7 @@ module pcc_top_tb;
     if (checks_on && rst_n && !ready_risen && (s_axis_tready === 1'b1 || s_axis_dest_ready !== 8'd0)) begin
       ready_risen = 1'b1;
       bits_rise_cycle = cycle;
+      ready_rise_delay = core_release_cycles;
       if (s_axis_tready !== 1'b1 || s_axis_dest_ready !== 8'hFF) begin
         fail($sformatf("after a core reset s_axis_tready is %b and s_axis_dest_ready %b, expected both up together", s_axis_tready,
                        s_axis_dest_ready));
@@ -1353,6 +1357,8 @@ module pcc_top_tb;
 
     spill_then_full_file(2);
     small_tiles_behind_busy();
+    sort_after_move(0);
+    sort_after_move(5);
   endtask
 
   // cell coordinates of a Morton key
@@ -1422,6 +1428,53 @@ module pcc_top_tb;
       note($sformatf("%s: %0d runs, longest spill %0d words, %0d cycles from first beat to last label", tile.name,
                      tile.spill_of.size(), longest, tile.done_cycle - tile.first_beat_cycle));
     end
+  endtask
+
+  // The plan sorts a tile of n points in 2n + 202 cycles when its moved cells span at most
+  // 57, 25 and 29 cells on the axes, because the third pass is then skipped. The first point of
+  // this tile is its lowest in z and lies 16 cells above a multiple of 32, and other points lie
+  // below it in x and y, so the third digits agree only after the move. STATUS is polled through
+  // the sort, and a read sent later than that budget after the last beat must not see phase 2.
+  // The margin covers the ingest behind the last beat (22 cycles measured) and the phase changes.
+  localparam int SORT_MARGIN = 150;
+
+  task automatic sort_after_move(int sensor);
+    pcc_tile tile;
+    int size;
+    logic [31:0] value;
+    bit ok;
+    longint sent;
+    longint budget;
+    longint last_seen;
+    int reads;
+    wait_drained();
+    tile = new_tile($sformatf("moved_sort_s%0d", sensor), sensor);
+    size = tile.cell_size();
+    tile.add_point(pick(4, 19) * size, pick(4, 19) * size, 16 * size);
+    tile.add_box(MAX_POINTS - 1, 0, 0, 16 * size, 20 * size, 20 * size, 20 * size);
+    tile.find_clusters();
+    send_tile(tile);
+    budget = 2 * MAX_POINTS + 202 + SORT_MARGIN;
+    last_seen = -1;
+    reads = 0;
+    while (tile.done_cycle < 0 && !finished) begin
+      sent = cycle;
+      read_register(sensor, REG_STATUS, value, ok);
+      reads++;
+      if (ok && value[3:0] == 4'd2) begin
+        last_seen = sent - tile.last_beat_cycle;
+        if (tile.last_beat_cycle >= 0 && last_seen > budget) begin
+          fail($sformatf("%s: STATUS read sent %0d cycles after the last beat shows the sort, budget %0d", tile.name, last_seen,
+                         budget));
+        end
+      end
+    end
+    if (last_seen < 0) begin
+      fail($sformatf("%s: no STATUS read of %0d saw the sort", tile.name, reads));
+    end
+    note($sformatf("%s: last read in the sort sent %0d cycles after the last beat (budget %0d), %0d reads", tile.name, last_seen,
+                   budget, reads));
+    wait_drained();
   endtask
 
   task automatic test_registers();
@@ -1980,6 +2033,33 @@ module pcc_top_tb;
     expect_first_access(tile);
   endtask
 
+  // Test mode hands both raw resets to the logic of every level, so after a core reset the ready
+  // outputs rise two cycles sooner than in function mode, without the two synchronizer stages.
+  task automatic core_reset_in_test_mode();
+    pcc_tile tile;
+    longint function_delay;
+    wait_drained();
+    core_reset();
+    wait (ready_risen);
+    function_delay = ready_rise_delay;
+    test_mode = 1'b1;
+    core_reset();
+    wait (ready_risen);
+    note($sformatf("ready outputs rose %0d cycles after a core reset in function mode and %0d in test mode", function_delay,
+                   ready_rise_delay));
+    if (function_delay - ready_rise_delay != 2) begin
+      fail($sformatf("ready outputs rose %0d cycles after a core reset in test mode and %0d in function mode, expected two sooner",
+                     ready_rise_delay, function_delay));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      tile = random_tile($sformatf("test_mode_s%0d", s), s, pick(1, 60));
+      send_tile(tile);
+    end
+    wait_drained();
+    expect_read(2, REG_TILES, 32'd1, 32'hFFFF_FFFF, "TILES in test mode");
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_backpressure();
     pcc_tile tile;
     logic [31:0] value;
@@ -2188,6 +2268,7 @@ module pcc_top_tb;
       join
     end
     reset_slots = 1'b0;
+    core_reset_in_test_mode();
     tile = random_tile("resets_last", 3, 100);
     send_tile(tile);
     wait_drained();
