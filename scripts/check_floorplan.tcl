@@ -361,10 +361,10 @@ proc scan_loads {net} {
         lappend found [list slice $inst $slice_chain $inverted]
       } elseif {[regexp {^SDF} $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend nets [list [$output getNet] [expr {[regexp {^INV} $master] ? !$inverted : $inverted}]]
+          lappend nets [list [$output getNet] [expr {[regexp {^(INV|CKINVDC)} $master] ? !$inverted : $inverted}]]
         }
       }
     }
@@ -447,7 +447,7 @@ while {[llength $nets]} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]} {
       incr tree_buffers
       lappend nets [[$inst findITerm Y] getNet]
     }
