@@ -32,26 +32,38 @@ global_route -start_incremental
 
 # link select and root sizes
 source $::env(ECO_NETS)
-set select [$block findNet $link_select]
-set select_loads {}
-foreach iterm [$select getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend select_loads $iterm
+proc select_loads {names} {
+  set loads {}
+  foreach name $names {
+    set select [[ord::get_db_block] findNet $name]
+    if {$select eq "NULL"} {
+      error "select net $name is not in the database"
+    }
+    foreach iterm [$select getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
   }
+  return $loads
 }
-puts "link select $link_select drives [llength $select_loads] pins"
-set size_nets [concat $link_size_a $link_size_a_inverted $link_size_b $link_size_b_inverted]
-foreach name $size_nets {
+set select_loads [select_loads $link_select]
+set select_inverted_loads [select_loads $link_select_inverted]
+puts "link select $link_select drives [llength $select_loads] pins, inverted $link_select_inverted [llength $select_inverted_loads]"
+set size_nets {}
+foreach name [concat $link_size_a $link_size_a_inverted $link_size_b $link_size_b_inverted] {
+  if {$name eq "-"} continue
   if {[$block findNet $name] eq "NULL"} {
     error "size net $name is not in the database"
   }
+  lappend size_nets $name
 }
 
 # New cells start between the select's driver and the drivers of the sizes; the placer
 # then finds each a legal site nearby.
 set xs {}
 set ys {}
-foreach name [concat $link_select $size_nets] {
+foreach name [concat $link_select $link_select_inverted $size_nets] {
   set driver [[[$block findNet $name] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
   lappend xs $x
@@ -76,6 +88,26 @@ proc add_gate {master name pins} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# size bits that the netlist holds in one polarity only get an inverter
+proc polarity {true_list inverted_list side} {
+  set true_out {}
+  set inverted_out {}
+  foreach true $true_list inverted $inverted_list k [lsearch -all $true_list *] {
+    if {$true eq "-"} {
+      set true link_size_${side}_$k
+      add_gate INVx1_ASAP7_75t_R $true [dict create A $inverted Y $true]
+    } elseif {$inverted eq "-"} {
+      set inverted link_size_${side}_n_$k
+      add_gate INVx1_ASAP7_75t_R $inverted [dict create A $true Y $inverted]
+    }
+    lappend true_out $true
+    lappend inverted_out $inverted
+  }
+  return [list $true_out $inverted_out]
+}
+lassign [polarity $link_size_a $link_size_a_inverted a] link_size_a link_size_a_inverted
+lassign [polarity $link_size_b $link_size_b_inverted b] link_size_b link_size_b_inverted
 
 # bitwise less and equal
 # size a is root 0's size and size b is root 1's.
@@ -106,11 +138,25 @@ merge_inverted 9_2 1_0 9_0
 
 # The new select takes every load of the old one, and the old compare of the roots
 # decides only between equal sizes.
-set rule [add_gate AO21x1_ASAP7_75t_R link_child_is_a [dict create A1 link_equal_9_0 A2 $link_select B link_less_9_0 Y link_child_is_a]]
+if {[llength $link_select] > 0} {
+  set old_select [lindex $link_select 0]
+} else {
+  set old_select link_select_old
+  add_gate INVx1_ASAP7_75t_R $old_select [dict create A [lindex $link_select_inverted 0] Y $old_select]
+}
+set rule [add_gate AO21x1_ASAP7_75t_R link_child_is_a [dict create A1 link_equal_9_0 A2 $old_select B link_less_9_0 Y link_child_is_a]]
 set new_select [$block findNet link_child_is_a]
 foreach iterm $select_loads {
   $iterm disconnect
   $iterm connect $new_select
+}
+if {[llength $select_inverted_loads] > 0} {
+  add_gate INVx1_ASAP7_75t_R link_child_is_a_n [dict create A link_child_is_a Y link_child_is_a_n]
+  set new_select_inverted [$block findNet link_child_is_a_n]
+  foreach iterm $select_inverted_loads {
+    $iterm disconnect
+    $iterm connect $new_select_inverted
+  }
 }
 puts "link rule: [llength [$block getInsts]] instances after the new compare"
 
@@ -119,8 +165,8 @@ reroute [changed_nets $start_cells $start_pins]
 extracted_slack "routed with the new rule"
 
 # timing repair at both corners
-# Setup keeps 20 ps in hand against the final extraction, by threshold swaps alone: a
-# larger cell would push its neighbours aside, which the frozen placement forbids.
+# Setup keeps 20 ps in hand against the final extraction, first by threshold swaps, which
+# move nothing, then by sizing and buffering, whose cells alone are legalized.
 # Hold is repaired only where it fails. The base's margin of 10 ps, or even a margin of
 # 0, pads endpoints that the change never touched (over a thousand buffers at 10 ps).
 set repair_cells [cell_state]
@@ -128,6 +174,7 @@ set repair_pins [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -sequence vt_swap -verbose
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin -0.1 -verbose
 set repaired [changed_nets $repair_cells $repair_pins]
 puts "repair changed [llength $repaired] nets"

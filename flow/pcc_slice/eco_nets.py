@@ -206,7 +206,8 @@ def source_net(word, value, instances, drivers):
 
 
 def both_polarities(word, value, instances, drivers):
-    """The source net and the first net of the other polarity that its own fanout gives."""
+    """The source net and the first net of the other polarity that its own fanout gives.
+    A polarity that the netlist lacks is returned as None, and the ECO makes it."""
     sources = source_net(word, value, instances, drivers)
     if len(sources) != 1:
         return None, None
@@ -235,24 +236,30 @@ def main():
 
     lines = []
     failed = False
+    # repair may have copied the select's gate, so every copy's loads move to the new rule
     sources = source_net(select, value, instances, drivers)
-    if len(sources) != 1 or value[sources[0]] != select:
-        print(f"link select: expected one source net of the true polarity, found {sources}")
+    if not sources:
+        print("link select: no source net")
         failed = True
     else:
-        lines.append(f"set link_select {sources[0]}")
-        print(f"link select {sources[0]} ({instances[drivers[sources[0]][0]][0]})")
+        true_sources = [net for net in sources if value[net] == select]
+        inverted_sources = [net for net in sources if value[net] != select]
+        lines.append(f"set link_select {{{' '.join(true_sources)}}}")
+        lines.append(f"set link_select_inverted {{{' '.join(inverted_sources)}}}")
+        for net in sources:
+            polarity = "" if value[net] == select else ", inverted"
+            print(f"link select {net} ({instances[drivers[net][0]][0]}{polarity})")
     for s, side in enumerate(("a", "b")):
         true_nets = []
         inverted_nets = []
         for k in range(10):
             true, inverted = both_polarities(sizes[s][k], value, instances, drivers)
-            if not true or not inverted:
-                print(f"size[{s}][{k}]: no source net and inverse, found {matches(sizes[s][k], value, drivers)}")
+            if not true and not inverted:
+                print(f"size[{s}][{k}]: no source net, found {matches(sizes[s][k], value, drivers)}")
                 failed = True
                 continue
-            true_nets.append(true)
-            inverted_nets.append(inverted)
+            true_nets.append(true or "-")
+            inverted_nets.append(inverted or "-")
         lines.append(f"set link_size_{side} {{{' '.join(true_nets)}}}")
         lines.append(f"set link_size_{side}_inverted {{{' '.join(inverted_nets)}}}")
         print(f"size[{s}] {' '.join(true_nets)}")
