@@ -49,6 +49,62 @@ Repair had put clock-class inverters (``CKINVDCx16``, ``CKINVDCx20``) into the
 scan enable's tree of the larger slice, and the check followed only inverters
 named ``INV``. It now follows both kinds, and passes.
 
-Not run on this layout: an ECO for the root gate's enable, the whole sign-off
-runs of either level, IR drop, DRC, LVS, the report scripts, and the late-rule
-revision's ECO stage. No layout picture was taken of it.
+Closure of the slice
+--------------------
+
+The enable of the root clock gate is reached from ``in_valid`` in the cycle of
+the beat. The gate is clocked at the root of the gated tree, ahead of the
+registers by the tree's whole insertion delay, while the port's budget counts
+from the registers' mean arrival. With LVT clock buffers that difference was
+about 260 ps at SS:
+
+.. code-block:: text
+
+   314.2   clock network delay (propagated)      mean arrival, input delay reference
+   458.1   input external delay                  55% of the period
+   830.6   u_root_gate.u_icg/ENA                 arrival
+    55.0   clock network delay (propagated)      at u_root_gate.u_icg/CLK
+   827.0   data required time                    slack -3.6 ps
+
+A budget of 50% for this port alone was tried first. The top drives it
+straight from its ingress register in about 140 ps, but the sign-off limits
+hold every slice input to at least 0.4582 ns (55%), so the whole run failed
+its ``sdc`` check on ``in_valid``, and the change was withdrawn. The tree is
+now built of SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4``), which took the
+mean arrival to 273.1 ps, and the enable meets with +31.1 ps.
+
+The routed slice also missed setup by up to 12.1 ps on read paths of one
+parent memory. Its clock buffer, a ``BUFx4`` driving the memory's clock pin,
+clocked it 87 ps after the union registers that it reads into, while its
+write paths had 23.4 ps in hand. A scripted timing ECO on the routed and
+filled database (``flow/common/timing_eco.tcl``, stage ``5_4_timing_eco``) now
+sizes each memory's clock buffer for the best of its worst read, write and
+hold slack, then repairs what is left, legalizing only new and resized cells
+and rerouting only their nets.
+
+.. list-table:: Routed slice, flow extraction (ps, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - layout
+     - root gate enable
+     - setup
+     - hold
+   * - LVT tree, first routed layout
+     - -3.6
+     - -3.6
+     - +9.2
+   * - LVT tree, ``in_valid`` at 50% (withdrawn), before the ECO
+     - +24.4
+     - -12.1
+     - +9.8
+   * - same, after the ECO
+     - +24.4
+     - +7.0
+     - +9.7
+   * - SLVT tree, ``in_valid`` at 55%, after the ECO
+     - +31.1
+     - +15.9
+     - +8.9
+
+The top, rebuilt on the views of the last slice, has +53.3 ps of setup and
++9.7 ps of hold in the flow's extraction.
