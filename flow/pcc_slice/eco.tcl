@@ -158,7 +158,27 @@ if {[llength $select_inverted_loads] > 0} {
     $iterm connect $new_select_inverted
   }
 }
-puts "link rule: [llength [$block getInsts]] instances after the new compare"
+# link muxes on the new select
+# Each mux output keeps its net and polarity, and its old driver is left without a load.
+# Inputs of the other polarity than the output's make the mux an inverting one.
+if {[$block findNet link_child_is_a_n] eq "NULL"} {
+  add_gate INVx1_ASAP7_75t_R link_child_is_a_n [dict create A link_child_is_a Y link_child_is_a_n]
+}
+set mux_count 0
+foreach item $link_muxes {
+  lassign $item out out_polarity first first_polarity second second_polarity
+  if {$first_polarity ne $second_polarity} {
+    add_gate INVx1_ASAP7_75t_R link_mux_in_$mux_count [dict create A $second Y link_mux_in_$mux_count]
+    set second link_mux_in_$mux_count
+  }
+  set master [expr {$first_polarity eq $out_polarity ? "AO22x1_ASAP7_75t_R" : "AOI22x1_ASAP7_75t_R"}]
+  set out_net [$block findNet $out]
+  [$out_net getFirstOutput] disconnect
+  set mux [add_gate $master link_mux_$mux_count [dict create A1 link_child_is_a A2 $first B1 link_child_is_a_n B2 $second]]
+  [$mux findITerm Y] connect $out_net
+  incr mux_count
+}
+puts "link rule: [llength [$block getInsts]] instances after the new compare and $mux_count muxes"
 
 legalize $start_cells
 reroute [changed_nets $start_cells $start_pins]

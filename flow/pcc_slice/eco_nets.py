@@ -264,6 +264,31 @@ def main():
         lines.append(f"set link_size_{side}_inverted {{{' '.join(inverted_nets)}}}")
         print(f"size[{s}] {' '.join(true_nets)}")
         print(f"size[{s}] inverted {' '.join(inverted_nets)}")
+    # Synthesis folds the old compare into the link muxes (a root's top bits decide the
+    # select), so every mux output is driven anew from the new select.
+    def single_source(word, label):
+        found = source_net(word, value, instances, drivers)
+        if len(found) != 1:
+            print(f"{label}: expected one source net, found {found}")
+            return None
+        return f"{found[0]} {'true' if value[found[0]] == word else 'inverted'}"
+
+    def mux(first, second):
+        return [(select & x) | ((select ^ MASK) & y) for x, y in zip(first, second)]
+
+    muxes = []
+    for name, first, second in (("link_child", roots[0], roots[1]), ("link_parent", roots[1], roots[0]),
+                                ("link_child_size", sizes[0], sizes[1])):
+        for k, word in enumerate(mux(first, second)):
+            out = single_source(word, f"{name}[{k}]")
+            a = single_source(first[k], f"{name}[{k}] first input")
+            b = single_source(second[k], f"{name}[{k}] second input")
+            if not (out and a and b):
+                failed = True
+                continue
+            muxes.append(f"{{{out} {a} {b}}}")
+    lines.append(f"set link_muxes {{{' '.join(muxes)}}}")
+    print(f"link muxes: {len(muxes)}")
     if failed:
         return 1
     with open(args.tcl, "w") as tcl:
