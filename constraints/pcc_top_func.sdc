@@ -74,6 +74,10 @@ set_false_path -to [get_ports {scan_out[*]}]
 # rst_n and ring_rst_n are asynchronous. The top synchronizes them for its own logic
 # and hands them raw to every slice. The bound keeps their spread within one cycle.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Each slice bounds the raw reset inside it by the same cycle, so the top keeps 55% of it
+# up to the slice pins. The far slices are about 700 um from the port.
+set_max_delay 458 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+set_max_delay 458 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_slice*/ring_rst_n}]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {
   # no hold check on the raw resets, whose release the synchronizers take
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
