@@ -108,3 +108,84 @@ and rerouting only their nets.
 
 The top, rebuilt on the views of the last slice, has +53.3 ps of setup and
 +9.7 ps of hold in the flow's extraction.
+
+Closure of the top across the levels
+------------------------------------
+
+The report scripts' flat timing of the top with eight slices, read on the
+first whole runs' netlists and parasitics, missed in two places that neither
+level shows alone:
+
+- The raw reset ``rst_n`` reached the test-mode reset gates of the far slices
+  (3 and 7) 114 ps late against its bound of one cycle, because the top used
+  the whole cycle up to the slice pins and each slice the whole cycle inside.
+  The top now keeps 55% of it up to the slice pins (``set_max_delay 458``).
+- Hold from the input FIFOs into the slices' input registers missed by up to
+  12.6 ps at FF. The slices' trees had become SLVT while the top's register
+  taps stayed LVT, so the two trees scaled differently from SS to FF. The
+  top's tree is now SLVT too, and the top repairs hold to 20 ps, since flat
+  timing still read those paths about 8 ps worse than the top with the
+  slices' views.
+
+.. list-table:: Flat timing, func mode (ps)
+   :header-rows: 1
+
+   * - top layout
+     - setup at SS
+     - hold at FF
+     - top cells
+   * - LVT tree, hold margin 10, sign-off extraction
+     - -114.0
+     - -12.6
+     - 68,451
+   * - SLVT tree, hold margin 10, flow extraction
+     - +15.8
+     - -1.2
+     - 69,674
+   * - SLVT tree, hold margin 20, flow extraction
+     - +15.8
+     - +0.8
+     - 77,785
+   * - SLVT tree, hold margin 20, sign-off extraction
+     - +24.5
+     - -2.9
+     - 77,785
+
+A hold margin of 30 ps with the LVT tree added 17,000 buffers and was
+withdrawn. On the last top's whole run, flat timing still misses hold at FF
+by 2.9 ps (23.2 ps in all) from the FIFOs into slices 7, 3 and 6, and in
+shift mode the removal of the raw ring reset at the ring reset synchronizers
+of slices 2 and 6 by 5.2 ps. Both stay open. The clock from the ``clk`` port
+meets its targets there: 545.7 ps of insertion, 107.5 ps of skew over every
+register and slice pins within 5.3 ps at SS.
+
+Late-rule ECO on the new slice
+------------------------------
+
+The ECO stage (``flow/pcc_slice/eco.tcl``) finds the link stage's nets in the
+routed netlist by simulating it against the link signals that the union
+unit's RTL forms from the same registers (``flow/pcc_slice/eco_nets.py``). On
+the new slice three things differed from release 1.0:
+
+- Repair had copied the old link select, once in each polarity
+  (``_066090_`` and its inverse ``net10284``). Both copies' loads now move to
+  the new rule, the inverted ones through an inverter.
+- Six of the ten bits of each root's size exist in one polarity only. The
+  stage adds the inverse.
+- Synthesis had folded the old compare into the link muxes (link child,
+  parent and child size), using a root's top bits where the old select was
+  certain. Rewiring the select alone left 70 points unequal in the proof
+  (``fresh_root``, ``flight_root``). Each of the 28 mux outputs is now driven
+  by a new mux on the new select, and its old driver is left without a load.
+
+.. list-table:: Late-rule ECO on the routed slice
+   :header-rows: 1
+
+   * - item
+     - result
+   * - cells added, resized, moved
+     - 81, 73, 5 of 100,593 (0.08%, 0.07%, 0.005%)
+   * - routed slack (flow extraction)
+     - +17.49 ps setup at SS, +8.92 ps hold at FF
+   * - equivalence with the patched RTL
+     - equivalent (``make -f flow/flow.mk eco-equivalence LEVEL=pcc_slice``)
