@@ -35,26 +35,26 @@ pcc_slice_eco,setup_slack_ns,0.021914
 pcc_slice_eco,synth_cells,60343
 pcc_slice_eco,timed_endpoints,57884
 pcc_slice_eco,wire_length_um,434899
-pcc_top,bench_busy_end_ns,11034
-pcc_top,bench_busy_start_ns,1736
-pcc_top,bench_idle_end_ns,15905
-pcc_top,bench_idle_start_ns,13405
+pcc_top,bench_busy_end_ns,16233
+pcc_top,bench_busy_start_ns,975
+pcc_top,bench_idle_end_ns,20368
+pcc_top,bench_idle_start_ns,17868
 pcc_top,bench_one_cluster_emission_cycles,123
-pcc_top,bench_one_cluster_interval_cycles,5440
-pcc_top,bench_tile_cycles,7017
-pcc_top,cell_area_um2,13376.6
-pcc_top,core_area_um2,266528
-pcc_top,die_area_um2,268921
-pcc_top,excepted_endpoints,87
-pcc_top,exceptions,8
-pcc_top,hold_slack_ns,0.009079
-pcc_top,max_delays_ns,0.833
+pcc_top,bench_one_cluster_interval_cycles,4256
+pcc_top,bench_tile_cycles,4915
+pcc_top,cell_area_um2,13719.3
+pcc_top,core_area_um2,315665
+pcc_top,die_area_um2,318264
+pcc_top,excepted_endpoints,103
+pcc_top,exceptions,10
+pcc_top,hold_slack_ns,0.016284
+pcc_top,max_delays_ns,1.291
 pcc_top,period_ns,0.833
-pcc_top,power_mw,634.246
-pcc_top,setup_slack_ns,0.06519
-pcc_top,synth_cells,43140
-pcc_top,timed_endpoints,102940
-pcc_top,wire_length_um,695292
+pcc_top,power_mw,651.864
+pcc_top,setup_slack_ns,0.047193
+pcc_top,synth_cells,43063
+pcc_top,timed_endpoints,103000
+pcc_top,wire_length_um,713856
 pcc_top_eco,bench_busy_end_ns,10878
 pcc_top_eco,bench_busy_start_ns,1736
 pcc_top_eco,bench_idle_end_ns,15663
