@@ -159,6 +159,62 @@ of slices 2 and 6 by 5.2 ps. Both stay open. The clock from the ``clk`` port
 meets its targets there: 545.7 ps of insertion, 107.5 ps of skew over every
 register and slice pins within 5.3 ps at SS.
 
+The cause of both misses was found later in the slice's timing views. The
+view sessions extracted the routed slice but never passed the result to the
+timer, which takes extracted parasitics only with ``-for_timing``, so every
+view was written from unloaded wires. The slice's clock tree then read about
+45 ps early at FF and about 65 ps early at SS. The top balanced its registers to
+those early slice registers and repaired hold against them, while flat timing
+and the sign-off command see the wires. On the register ``in_beat_q[116]`` of
+slice 7 the clock arrives inside the slice after 124.6 ps without wires and
+after 171.4 ps with them, against 171.2 ps in the sign-off command's
+parasitics. The top read that path's hold with 42.9 ps to spare where flat
+timing found -2.9 ps.
+
+.. list-table:: Fast timing view of the slice before and after the fix, ps over the table's slews
+   :header-rows: 1
+
+   * - view arc
+     - without wires
+     - with wires
+   * - earliest clock tree path
+     - 101.8 to 143.0
+     - 140.8 to 186.2
+   * - hold on ``in_point[116]``
+     - 36.4 to 94.2
+     - 83.4 to 142.6
+
+The views are now written with ``-for_timing`` (``flow/common/write_views.tcl``).
+With them the top adds 3 delay buffers ahead of its register tap on ``clk``
+and 10 on ``ring_clk``, and the 20 ps hold margin is no longer needed. Two top
+layouts were built from the new views, and flat timing was read with both
+levels' parasitics extracted from the finished layouts
+(``make report-levels report-flat-timing report-clock-skew REPORT_FROM=levels``).
+
+.. list-table:: Flat timing and clock from the port with the new views (ps)
+   :header-rows: 1
+
+   * - top layout
+     - setup at SS
+     - hold at FF, func
+     - hold at FF, shift
+     - skew over every register
+     - top cells
+   * - hold margin 20
+     - +15.8
+     - +8.9
+     - +8.9
+     - 41.9
+     - 77,772
+   * - hold margin 10
+     - +15.8
+     - +7.7
+     - +6.9
+     - 41.3
+     - 68,804
+
+The top keeps the hold margin of 10 ps, as the slice does.
+
 Late-rule ECO on the new slice
 ------------------------------
 
@@ -189,3 +245,45 @@ the new slice three things differed from release 1.0:
      - +17.49 ps setup at SS, +8.92 ps hold at FF
    * - equivalence with the patched RTL
      - equivalent (``make -f flow/flow.mk eco-equivalence LEVEL=pcc_slice``)
+
+The patched RTL fails the slice bench's ``chains`` run at seed 1: 18 points
+of tiles ``stars1_1`` and ``stars1_3`` carry roots 118 and 336, neither of
+which has a close point with a higher number, so the size rule cannot make
+them roots by the interface specification's reading. A probe on the union
+unit's ports and link stage (seed 1, tile ``stars1_1``) shows how it happens.
+
+.. list-table:: Links on root 118, late-rule slice, chains run, seed 1
+   :header-rows: 1
+
+   * - time (ns)
+     - event
+   * - 112,826
+     - request (118, 114) accepted
+   * - 112,827
+     - request (119, 118) accepted
+   * - 112,831
+     - link of (119, 118) first: sizes 1 and 1, root 118 by the lower index
+   * - 112,831
+     - link of (118, 114): sizes 2 and 1, root 118
+
+The pair stream reads a lane whose root it has just asked to join the home's
+root as already joined: the request's take, the group stage's take and the
+commit all write the home's root into the held roots before the union unit
+has linked them. Point 114 is close to 119, so the next home sends (119, 118),
+with 118 standing for the set of 114 that it has not yet joined. The union
+unit finishes that request's finds first and links it ahead of the older one.
+The two links join sets that share no close pair at that moment, and the
+tie goes to 118. Under the base rule the order of links does not change the
+root, so the base revision is unaffected. Under the size rule the same
+mechanism can also let two smaller clusters, each close only to a larger
+one, join each other first and take the root from it.
+
+The fault lies in the pair stream's shortcut, not in the ECO, which proves
+equal to the patched RTL. Two fixes are possible, and neither is built. The
+union unit can hold a request back while an older one that names the same
+node is still finding, which changes its issue rule and needs the protocol
+model again. The pair stream can stop reading a requested lane as joined in
+the late-rule revision, which sends more requests to the union unit and is
+no longer an ECO of the size that the late change allows. The failing run
+stays in the late-rule bench and is listed as
+``pcc_slice_eco:bench:run/test=chains``.

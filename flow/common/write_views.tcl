@@ -10,8 +10,10 @@ if {$::env(VIEW_CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The extraction reaches the timer only with -for_timing. Without it the views were
+# written from unloaded wires, and a slice's clock tree read 45 ps early at the fast corner.
 if {$::env(VIEW_WIRES) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

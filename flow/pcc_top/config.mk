@@ -54,14 +54,12 @@ export PLACE_DENSITY = 0.60
 # slices' own insertion.
 export PRE_CTS_TCL = $(FLOW_DIR)/pcc_top/clock_trunk.tcl
 # The buffers are SLVT as in the slices, so that both trees keep their ratio across the
-# corners. With LVT here, flat timing at FF read hold into the slices 12.6 ps short.
+# corners.
 export CTS_ARGS = -max_skew 20 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/pcc_top/post_cts.tcl
-# Flat timing reads hold into the far slices about 8 ps worse than the top does with the
-# slices' views, so the top repairs hold to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # routing: signals on M1 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
