@@ -64,7 +64,7 @@ xcheck:
 scan-shift:
 	for level in $(LEVELS); do bash scripts/scan_shift.sh $$level || exit 1; done
 
-# equivalence of the top's mutants that no port can show, each on its own unit
+# the top's mutants that no port can show, each proved or refuted on its own unit
 mutant-proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/parent_address parent_address.sby
@@ -73,6 +73,12 @@ mutant-proofs:
 	mkdir -p build/formal/commit_take_src
 	perl -0pe 's/\n\s*\w+: assert property \([^;]*;//g' rtl/pcc_ring_node.sv > build/formal/commit_take_src/pcc_ring_node.sv
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/commit_take commit_take.sby
+# rules of the union unit and the request queue that two mutants break; each mutated copy must fail
+	python3 tb/formal/mutant_copies.py build/formal
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/union_idle union_idle.sby prove
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/union_idle_fail union_idle.sby mutant; test $$? -eq 2
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/queue_drop queue_drop.sby prove
+	cd tb/formal && sby -f -d $(CURDIR)/build/formal/queue_drop_fail queue_drop.sby mutant; test $$? -eq 2
 
 # the reference model's pair phase against the probes on both benches' workload runs, seeds 1 to 8
 model-calibration:
