@@ -82,7 +82,9 @@ module queue_drop (
     first <= 1'b0;
   end
 
-  // A head is sent or dropped in every cycle in which the queue holds one.
+  // A head is sent or dropped in every cycle in which the queue holds one. A group
+  // that enters an empty queue is compared ahead of that cycle's reports, so its
+  // first request may still be sent with equal nodes.
   logic head_present;
   logic head_leaves;
   logic entered_empty = 1'b1;
