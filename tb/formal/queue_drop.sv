@@ -36,9 +36,9 @@ module queue_drop (
   logic [1:0][7:0]  coord_addr;
   logic [1:0][63:0] coord_wdata;
 
-  // two lanes, the smallest accepted size; the lanes' results are left free
+  // the slice's eight lanes, whose results are left free
   pcc_pair_stream #(
-    .LANES (2)
+    .LANES (8)
   ) u_stream (
     .clk           (clk),
     .rst_n         (rst_n),
