@@ -287,3 +287,54 @@ the late-rule revision, which sends more requests to the union unit and is
 no longer an ECO of the size that the late change allows. The failing run
 stays in the late-rule bench and is listed as
 ``pcc_slice_eco:bench:run/test=chains``.
+
+The late-rule slice's whole run (a971909, ``--record``) ends SIGNOFF FAIL with
+24 checks passed. Its bench and gate-level simulations fail only the
+``chains`` run above, and coverage and mutants cannot start because of it.
+The ECO's own checks pass.
+
+.. list-table:: Whole run of the late-rule slice
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - 6 of 6: 81 cells added, 0 removed, 73 resized, 5 moved, 308 nets rerouted
+   * - equiv, slack
+     - equivalent; +26.3 ps setup at SS, +8.6 ps hold at FF
+   * - ir, power
+     - 0.416%; 79.2 mW
+   * - drc, lvs
+     - 3 of 3, 7 of 7
+   * - bench, gatesim
+     - ``chains`` fails at RTL, synthesis and layout; every other run passes
+   * - ``FIGURE tile_cycles``
+     - 4,661
+
+Top run with the new views
+--------------------------
+
+The first whole run of the top with the new views (70a85e2) read the slice's
+GDS after a rebuild of the slice's finishing stage had rewritten its stream
+dates, so that the levels check found no slice run for that file and the
+power and IR checks counted the slices without power (15.9 mW in all). The
+layout itself was unchanged (the slice's DEF is the same byte for byte). The
+GDS that the slice's whole run judged was put back, and the top's whole run
+was repeated. Flat timing and the clock from the port, read on the first
+run's netlists and parasitics, which the repeat does not change:
+
+.. list-table:: Report scripts on the top with the new views (ps)
+   :header-rows: 1
+
+   * - report
+     - func
+     - shift
+   * - setup at SS, flat
+     - +24.5
+     - +339.2
+   * - hold at FF, flat
+     - +7.6
+     - +7.6
+   * - clock from the port at SS
+     - insertion 549.0, skew over every register 44.0, slice pins within 4.8
+     -

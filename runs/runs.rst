@@ -342,8 +342,10 @@ Records without a row of their own: early_signoff (the early sign-off runs of bo
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the
 placed slice proved equal to the RTL), model_figures (the reference model's figures),
 slice_front_end (the hash index and the sort's third-pass copy), top_collector (the
-label table and the collector), reports (figures across the levels) and release (the
-whole runs of release 1.0).
+label table and the collector), reports (figures across the levels), release (the
+whole runs of release 1.0) and broadcast_layout (main's broadcast pair phase: the
+closure of both levels and across them, the slice's timing views, and the late-rule
+ECO on the new slice with its fault).
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
