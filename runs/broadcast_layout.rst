@@ -338,3 +338,10 @@ run's netlists and parasitics, which the repeat does not change:
    * - clock from the port at SS
      - insertion 549.0, skew over every register 44.0, slice pins within 4.8
      -
+
+The repeated run (70a85e2, ``--record``) ends SIGNOFF OPEN with 26 checks
+passed, and only mutants (24 of 30), levels and the outline goal open. Setup
+is +44.0 ps at SS and hold +7.6 ps at FF, power 651.2 mW with each slice at
+the 79.4 mW of its own run, and the static drop 0.98% on VDD and 1.04% on VSS
+(limit 1.4%). The idle power script reads 7.2% of busy at the top and 3.2%
+in the slice.

@@ -17,24 +17,24 @@ pcc_slice,setup_slack_ns,0.025028
 pcc_slice,synth_cells,82126
 pcc_slice,timed_endpoints,73813
 pcc_slice,wire_length_um,653211
-pcc_slice_eco,bench_busy_end_ns,15600
+pcc_slice_eco,bench_busy_end_ns,12172
 pcc_slice_eco,bench_busy_start_ns,428
-pcc_slice_eco,bench_idle_end_ns,18603
-pcc_slice_eco,bench_idle_start_ns,16100
-pcc_slice_eco,bench_tile_cycles,6028
-pcc_slice_eco,cell_area_um2,11015.6
-pcc_slice_eco,core_area_um2,24836.4
-pcc_slice_eco,die_area_um2,25179.4
-pcc_slice_eco,excepted_endpoints,454
+pcc_slice_eco,bench_idle_end_ns,15175
+pcc_slice_eco,bench_idle_start_ns,12672
+pcc_slice_eco,bench_tile_cycles,4661
+pcc_slice_eco,cell_area_um2,14926.6
+pcc_slice_eco,core_area_um2,30205.3
+pcc_slice_eco,die_area_um2,30583
+pcc_slice_eco,excepted_endpoints,452
 pcc_slice_eco,exceptions,16
-pcc_slice_eco,hold_slack_ns,0.009528
+pcc_slice_eco,hold_slack_ns,0.008638
 pcc_slice_eco,max_delays_ns,0.833
 pcc_slice_eco,period_ns,0.833
-pcc_slice_eco,power_mw,77.0979
-pcc_slice_eco,setup_slack_ns,0.021914
-pcc_slice_eco,synth_cells,60343
-pcc_slice_eco,timed_endpoints,57884
-pcc_slice_eco,wire_length_um,434899
+pcc_slice_eco,power_mw,79.2079
+pcc_slice_eco,setup_slack_ns,0.026258
+pcc_slice_eco,synth_cells,82891
+pcc_slice_eco,timed_endpoints,73813
+pcc_slice_eco,wire_length_um,654757
 pcc_top,bench_busy_end_ns,16233
 pcc_top,bench_busy_start_ns,975
 pcc_top,bench_idle_end_ns,20368
@@ -42,19 +42,19 @@ pcc_top,bench_idle_start_ns,17868
 pcc_top,bench_one_cluster_emission_cycles,123
 pcc_top,bench_one_cluster_interval_cycles,4256
 pcc_top,bench_tile_cycles,4915
-pcc_top,cell_area_um2,13719.3
+pcc_top,cell_area_um2,13024.6
 pcc_top,core_area_um2,315665
 pcc_top,die_area_um2,318264
 pcc_top,excepted_endpoints,103
 pcc_top,exceptions,10
-pcc_top,hold_slack_ns,0.016284
+pcc_top,hold_slack_ns,0.007594
 pcc_top,max_delays_ns,1.291
 pcc_top,period_ns,0.833
-pcc_top,power_mw,651.864
-pcc_top,setup_slack_ns,0.047193
-pcc_top,synth_cells,43063
+pcc_top,power_mw,651.248
+pcc_top,setup_slack_ns,0.043965
+pcc_top,synth_cells,43074
 pcc_top,timed_endpoints,103000
-pcc_top,wire_length_um,713856
+pcc_top,wire_length_um,712275
 pcc_top_eco,bench_busy_end_ns,10878
 pcc_top_eco,bench_busy_start_ns,1736
 pcc_top_eco,bench_idle_end_ns,15663
