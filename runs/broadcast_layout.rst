@@ -288,6 +288,47 @@ no longer an ECO of the size that the late change allows. The failing run
 stays in the late-rule bench and is listed as
 ``pcc_slice_eco:bench:run/test=chains``.
 
+Three changes to the pair stream were then tried on a copy of the late-rule
+RTL, each simulated on the slice bench (the simulator, ``chains`` at seeds 1
+to 12 and ``workload`` at seeds 1 to 8). Each makes every link join the sets
+of a close pair as they stand at that moment, and each passes every ``chains``
+seed. None is small enough for the ECO, and none keeps the interval.
+
+.. list-table:: Late-rule pair stream, fix attempts (RTL, not built)
+   :header-rows: 1
+
+   * - pair stream
+     - ``chains``, seeds 1 to 12
+     - ``FIGURE tile_cycles``, seeds 1 to 8
+     - registers added
+   * - as built
+     - fails at seeds 2, 6, 8, 10 and 12
+     - 4,559 to 4,866
+     - none
+   * - A: held roots follow only the union's reports, no take
+     - passes
+     - 8,141 to 8,576
+     - none
+   * - B: takes kept for skips and queue drops, requests carry the points'
+       own nodes, which follow the reports
+     - passes
+     - 5,469 to 5,905
+     - 306 (group and queue copies)
+   * - C: B, with a 16-entry table of accepted requests, so that a report
+       also moves the roots that stood in for its nodes
+     - passes
+     - 4,958 to 5,461
+     - about 920
+
+A loses the skips that the takes give, so twice as many requests reach the
+union unit. B keeps the skips, but the reports then name the points and no
+longer the held roots, so held roots go stale and requests rise again (1,292
+against 667 on the first workload tile at seed 1, and 2,168 cycles of union
+back-pressure against 565, from the accounting probes). C restores most of that. The late change allows about 100
+gates and 6 registers, and the ECO at most 726 added cells, so a correct late
+rule on this pair phase is an RTL revision with its own layout, not an ECO.
+The union-side fix named above was not tried.
+
 The late-rule slice's whole run (a971909, ``--record``) ends SIGNOFF FAIL with
 24 checks passed. Its bench and gate-level simulations fail only the
 ``chains`` run above, and coverage and mutants cannot start because of it.
