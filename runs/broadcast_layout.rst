@@ -288,16 +288,17 @@ no longer an ECO of the size that the late change allows. The failing run
 stays in the late-rule bench and is listed as
 ``pcc_slice_eco:bench:run/test=chains``.
 
-Three changes to the pair stream were then tried on a copy of the late-rule
-RTL, each simulated on the slice bench (the simulator, ``chains`` at seeds 1
-to 12 and ``workload`` at seeds 1 to 8). Each makes every link join the sets
-of a close pair as they stand at that moment, and each passes every ``chains``
-seed. None is small enough for the ECO, and none keeps the interval.
+Three changes to the pair stream and one to the union unit were then tried
+on a copy of the late-rule RTL, each simulated on the slice bench (the
+simulator, ``chains`` at seeds 1 to 12 and ``workload`` at seeds 1 to 8). Each
+makes every link join the sets of a close pair as they stand at that moment,
+and each passes every ``chains`` seed. None both fits the ECO and keeps the
+interval of 5,000 cycles.
 
-.. list-table:: Late-rule pair stream, fix attempts (RTL, not built)
+.. list-table:: Late-rule fix attempts (RTL, not built)
    :header-rows: 1
 
-   * - pair stream
+   * - change
      - ``chains``, seeds 1 to 12
      - ``FIGURE tile_cycles``, seeds 1 to 8
      - registers added
@@ -319,15 +320,22 @@ seed. None is small enough for the ECO, and none keeps the interval.
      - passes
      - 4,958 to 5,461
      - about 920
+   * - D: the union unit accepts no request that names a node of a request
+       still finding (pair stream as built)
+     - passes
+     - 5,877 to 6,255
+     - none (20 compares of 9 bits on the ready)
 
 A loses the skips that the takes give, so twice as many requests reach the
 union unit. B keeps the skips, but the reports then name the points and no
 longer the held roots, so held roots go stale and requests rise again (1,292
 against 667 on the first workload tile at seed 1, and 2,168 cycles of union
-back-pressure against 565, from the accounting probes). C restores most of that. The late change allows about 100
-gates and 6 registers, and the ECO at most 726 added cells, so a correct late
-rule on this pair phase is an RTL revision with its own layout, not an ECO.
-The union-side fix named above was not tried.
+back-pressure against 565, from the accounting probes). C restores most of
+that. The late change allows about 100 gates and 6 registers, and the ECO at
+most 726 added cells, so B and C are RTL revisions with a layout of their
+own, not ECOs. D holds back every request of a group behind the first, because all of them
+name the home's root, and the union unit cannot tell a root that stands in for
+a lane from one that is the home's own.
 
 The late-rule slice's whole run (a971909, ``--record``) ends SIGNOFF FAIL with
 24 checks passed. Its bench and gate-level simulations fail only the
