@@ -622,6 +622,18 @@ the queue cannot make a label wrong, because every lane root, home root and
 hint stays a member of its point's set. No deadlock was found between the
 loader, the engines, the request queue and the union unit.
 
+That last reading missed one case, which the late-rule slice's ``chains`` run
+found after layout. A take writes the home's root into a lane's root before
+the union unit has linked the two, so for a few cycles the lane's root is not
+yet a member of its point's set. The union unit may link a younger request
+first, and under the late rule two sets of one point each can then be joined
+that share no close pair, so that the tie makes a root which has no close
+point with a higher number (seed 1, roots 118 and 336). Under the base rule
+the root does not depend on the order of links, so only the late-rule
+revision is wrong. No fix fits the late change's ECO and keeps the interval
+(run record of the broadcast layout, late-rule section), and the failing run
+stays listed.
+
 The slice and top testbenches passed every run in the sign-off bench check at
 commit 663f572, on the merged RTL. The unit benches of the pair stream and
 the lookup were run on the pair phase before it was merged with the sort
