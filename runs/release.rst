@@ -1,5 +1,83 @@
-Release 1.0 runs
-================
+Release runs
+============
+
+Main from a fresh clone
+-----------------------
+
+A fresh clone of commit 8e6133f, with an empty build folder, ran::
+
+    make signoff SIGNOFF_FLAGS="--record -j 10"
+
+The make rebuilt both levels of both revisions from the RTL in 11 minutes: the
+slice, its views, the top, the late-rule RTL and benches, the slice's ECO
+stage and the late-rule top. The finished DEF of each of the four levels has
+the same checksum as the one that the earlier whole runs in the working build
+judged (slice at a4a31de, top at 70a85e2, late-rule slice at a971909). The
+sign-off runs then went one after the other at ten jobs, with nothing else on
+the machine but unit simulations and proofs on four cores.
+
+.. list-table:: Verdicts of the fresh clone's run (8e6133f)
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - open
+     - time
+   * - ``pcc_slice``
+     - OPEN
+     - 26
+     - mutants (21 of 30), goals (die area)
+     - 29 min
+   * - ``pcc_top``
+     - OPEN
+     - 26
+     - mutants (24 of 30), levels, goals (die area)
+     - 78 min
+   * - ``pcc_slice_eco``
+     - OPEN
+     - 24
+     - bench and gatesim (``chains``), coverage, mutants, goals (die area)
+     - 24 min
+   * - ``pcc_top_eco``
+     - OPEN
+     - 27
+     - mutants (24 of 30), levels, goals (die area)
+     - 72 min
+
+Every figure that ``--record`` wrote for the slice, the top and the late-rule
+slice equals the one already in ``runs/signoff.csv``, so the file did not
+change for them. The late-rule top had no run on main before, and its rows
+now come from this run: setup +44.0 ps at SS, hold +7.6 ps at FF, 649.5 mW,
+IR drop 1.04%, ``FIGURE tile_cycles`` 4,939, 99.6% of lines and 98.8% of
+branches covered, and DRC and LVS passed. Its bench passes every run, so the
+late-rule slice's ``chains`` fault shows only on the slice bench's tiles.
+
+.. code-block:: text
+
+    SIGNOFF OPEN pcc_slice (not signed off): 26 passed; open: mutants, goals
+    SIGNOFF OPEN pcc_top (not signed off): 26 passed; open: mutants, levels, goals
+    SIGNOFF OPEN pcc_slice_eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    SIGNOFF OPEN pcc_top_eco (not signed off): 27 passed; open: mutants, levels, goals
+
+The report scripts at the end of the make read the base runs and met every
+target: flat timing in func at +24.5 ps setup (SS) and +7.6 ps hold (FF), in
+shift at +339.2 and +7.6 ps; from the ``clk`` port an insertion of 549.0 ps, a
+spread of 44.0 ps over every register and 4.8 ps over the slice pins; slice
+utilization 66.0%; SLVT 13.6% of the slice's cells and 8.1% of the top's; idle
+standard-cell power 3.2% of busy at the slice and 7.2% at the top.
+
+``make handoff`` then ran in the same clone and wrote the GDS, LEF, netlist,
+Liberty and SPEF of each corner and the SDC of each mode for both levels of
+both revisions (13 files at the top, 12 at the slice) in 14 minutes. It writes
+the slice's timing views again, and the top's layout follows their dates, so
+the make rebuilt the top. A first attempt, given four threads, was stopped,
+because the judged layout was built at the flow's eight. The rebuilt top's
+finished DEF has the same checksum as the one signed off, so the hand-off
+views belong to the judged layouts.
+
+Release 1.0
+-----------
 
 Release 1.0 is built from commit e81573c. A fresh clone of that commit, with an empty
 build folder on a machine that had never built the design, ran::
@@ -15,7 +93,7 @@ The slice's GDS files have the same size and differ in 1,104 bytes, beginning wi
 date record of the library.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +147,7 @@ DRC and LVS. The figures of each run went to ``runs/signoff.csv``. Those of both
 slice runs equal the records already there.
 
 The base top
-------------
+~~~~~~~~~~~~
 
 The first top run was killed 432 seconds in, after its coverage check, while two
 gate-level idle power simulations of the top (about 5.5 GB each) and a mutant run
@@ -114,7 +192,7 @@ equal the runs of single checks on that layout (runs/top_signoff.rst).
 
 
 The late-rule top
------------------
+~~~~~~~~~~~~~~~~~
 
 The late-rule top failed only its goals check. Its tile-interval figure (6,711
 cycles, less than the base top's 7,017 because the larger-root rule shortens the
@@ -151,7 +229,7 @@ late-rule top's rows of ``runs/signoff.csv``. The rows of the run at e81573c wer
 not kept, because its record was overwritten in the clone before it was copied.
 
 Reports
--------
+~~~~~~~
 
 The report scripts ran on the same layouts from the working checkout, on netlists
 and parasitics that ``--only parasitics`` runs wrote, and their figures are in the
@@ -163,7 +241,7 @@ idle power of both levels are the same as those of the working checkout. The mak
 late-rule top's failed its goals.
 
 Not run
--------
+~~~~~~~
 
 ``signoff run --release`` was not run at any level, because every level has an open
 item. The drc check ran on the command's draw of 548 of the top's 2,736 windows and
