@@ -23,12 +23,12 @@ Levels
      - supply layers
      - contents
    * - ``pcc_slice``
-     - 173.34 x 145.26
+     - 188.784 x 162.0
      - M2 to M6
      - M1, M2 rails, M5 and M6 straps, pins on M6
      - 12 macros, one root clock gate, its own reset synchronizers
    * - ``pcc_top``
-     - 753.408 x 356.94
+     - 815.184 x 390.42
      - M2 to M7 (M7 over the slices)
      - M1, M2 rails and M5 straps in the spine, M8 and M9 straps over the
        die, pins on M9
@@ -94,9 +94,9 @@ synchronizers are bypassed and the raw resets act as timed inputs.
 
 Each reset must stay low for at least 80 ns with both clocks running. After
 ``rst_n`` rises, ``s_axis_tready`` and every bit of ``s_axis_dest_ready`` stay
-low until every slice has initialized its union memories, 256 cycles after its
-reset ends. The effect of each reset on traffic and on the ring is given in the
-interface specification.
+low while every slice initializes its union memories. The interface
+specification, Resets, gives the cycle in which they rise and the effect of
+each reset on traffic and on the ring.
 
 Front end
 ---------
@@ -129,15 +129,13 @@ Slice links
 -----------
 
 Every slice port is registered inside the slice, and the top registers it
-again on its side. The ready signals of the point and label links therefore
-reach the sender two cycles late. A sender raises valid only while its
-registered copy of ready is high, and a receiver takes every beat that arrives
-up to three cycles after it drops ready. The slice holds a four-beat skid
-buffer on its input and the top holds a four-beat buffer for each label link.
-The distributor uses the slices' ready only to hold ``s_axis_tready`` and
-``s_axis_dest_ready`` low after reset until every slice has raised it once. For flow control it keeps
-eight credits for the eight-beat input FIFO beside each slice, which covers the
-round trip to the far column.
+again on its side, so the ready signals of the point and label links reach the
+sender two cycles late. The transfer rule of these links and the buffers
+behind them are given in the interface specification, Slice ports. The
+distributor uses the slices' ready only to hold ``s_axis_tready`` and
+``s_axis_dest_ready`` low after reset until every slice has raised it once.
+For flow control it keeps eight credits for the eight-beat input FIFO beside
+each slice, which covers the round trip to the far column.
 
 Register ring
 -------------
@@ -221,24 +219,21 @@ supply shape within the M6 and M7 width limits.
 Static IR drop is limited to 2% per rail and shared between the levels,
 because their drops add: 0.6% inside a slice and 1.4% at the top. The figures
 below are the sign-off command's, with the supply fed over the M9 pins and
-each slice drawing the 77.3 mW of its own workload run. Each macro is counted
-at what its Liberty states, so both figures are estimates.
+each slice drawing the 79.4 mW of its own workload run. Each macro is counted
+at what its Liberty states, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - VDD
-     - VSS
+     - static drop
      - run
    * - ``pcc_slice``
-     - 0.33%
-     - 0.34%
-     - whole run of the slice, runs/slice_signoff.rst
+     - 0.42%
+     - whole sign-off run of the slice
    * - ``pcc_top``, slices loaded
-     - 1.07%
-     - 1.13%
-     - ``--only ir,power`` on the grid of this section, runs/top_signoff.rst
+     - 0.98% on VDD, 1.04% on VSS
+     - whole sign-off run of the top
 
 Timing budgets
 --------------
@@ -285,8 +280,8 @@ unit's link rule, so one replaces the other in the same place of the chip.
        so that labels stay stable for the tracker
      - ``build/flow/pcc_slice_eco``, ``build/flow/pcc_top_eco``
 
-The late rule is an ECO of the routed slice: 39 cells before the link select,
-no new flop, no moved cell and an unchanged clock tree. The top keeps its
+The late rule is an ECO of the routed slice. It adds 81 cells, resizes 73 and
+moves 5, adds no flop and leaves the clock tree unchanged. The top keeps its
 database and takes the ECO slice's views and GDS. The base revision is the
 one to integrate until the tracker's owner accepts the label change, and the
 interface specification gives the labels that each revision returns. The

@@ -65,7 +65,8 @@ Top ports
      - in
      - 32
      - ``clk``
-     - bit ``8i`` marks point ``i`` as present
+     - bit ``8i`` marks point ``i`` as present; a front end sets or clears
+       bits ``8i+7:8i`` together
    * - ``s_axis_tdest``
      - in
      - 3
@@ -238,9 +239,9 @@ A beat is transferred in every cycle in which ``in_valid`` (or ``out_valid``)
 is high. The sender may raise valid only in a cycle in which its registered
 copy of the receiver's ready is high, so a beat arrives at most two cycles
 after the receiver's ready was last high at its port, and the receiver must
-take every such beat. The slice holds a buffer
-of eight beats on its input and lowers ``in_ready`` while more than two are
-held. The top holds a buffer of four beats for each slice's label link.
+take every such beat. The slice holds a buffer of eight beats on its input and
+lowers ``in_ready`` while more than two are held. The top holds a buffer of
+four beats for each slice's label link.
 
 A slice that has no work closes its root clock gate. It keeps ``in_ready``
 high while it sleeps, because the link has no other way to announce a waiting
@@ -370,8 +371,10 @@ Labels leave in point order, eight to a beat, label ``j`` of beat ``k``
 belonging to point ``8k+j``. The last beat of a tile has ``m_axis_tlast`` set
 and keeps only the labels of points that exist. A tile with no points gives
 one beat with no label kept. ``m_axis_tdest`` gives the sensor. Beats of
-different tiles never interleave on the egress; the collector serves the
-slices round robin, a whole tile at a time.
+different tiles never interleave on the egress. The collector serves the
+slices round robin, a whole tile at a time, granting the first waiting slice
+in ascending order after the one that it served last (slice 0 first after a
+core reset).
 
 Register ring
 -------------
@@ -409,9 +412,14 @@ exactly one response or error response at ``ring_out``, with the request's
 ``node`` and ``addr``. A node that takes a request empties its slot. The
 response rides in the first empty slot that leaves the node after the access
 ends, which is the request's own slot when the access ends at once, as it does
-for a register of the ring domain. Between the top's entry and exit the ring
-addresses slices by position, so a request seen on the ring between two nodes
-may carry another ``node`` value than the host wrote; the exit restores it.
+for a register of the ring domain. A core-register access ends at most four
+``ring_clk`` cycles after its node takes the request.
+
+A slice takes a request whose ``node`` is 0, passes any other request on with
+``node`` less one, and passes responses unchanged. Its own responses carry
+``node`` 0. The top's entry writes the slice's place on the ring into ``node``
+(0 to 3 for slices 0 to 3, 4 to 7 for slices 7 to 4), and the exit restores
+the host's ``node``.
 
 A request ends in an error response when its node does not exist, when the
 address is not mapped, when it writes a read-only register, when the node
@@ -423,9 +431,9 @@ sent in at ``ring_in`` are dropped by the entry. An error response to a
 request refused because its node had another access open carries the node of
 the host's last request.
 
-A read of a core register within about four ``ring_clk`` cycles after
-``rst_n`` rises can end in an error response, because the ring side still
-sees the core in reset, and sets ``ERROR[0]``.
+A read of a core register while ``rst_n`` is low, or within about four
+``ring_clk`` cycles after it rises, ends in an error response and sets
+``ERROR[0]``.
 
 A slice that sleeps wakes for an access to a core-domain register, serves it,
 and may sleep again once it is idle. The sequencer phase in ``STATUS`` is 0
@@ -436,6 +444,8 @@ have left the slice shows phase 3.
 
 Slice registers
 ---------------
+
+Bits outside the fields read as 0, and writes ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +479,7 @@ Slice registers
      - ``COMMIT``
      - RW
      - ring
-     - write: request a commit; read: ``[0]`` commit pending
+     - write (any data): request a commit; read: ``[0]`` commit pending
    * - 0x05
      - ``ERROR``
      - RO
@@ -480,20 +490,20 @@ Slice registers
      - ``STATUS``
      - RO
      - core
-     - ``[3:0]`` sequencer phase, ``[4]`` a tile is held, ``[5]`` points
-       were dropped from a tile (sticky), ``[15:8]`` points dropped in the
-       last tile, saturated
+     - ``[3:0]`` sequencer phase, ``[4]`` a tile is held (phases 1 to 7),
+       ``[5]`` points were dropped from a tile (sticky), ``[15:8]`` points
+       dropped in the last tile, saturated
    * - 0x09
      - ``TILES``
      - RO
      - core
-     - ``[31:0]`` tiles whose labels have all left
+     - ``[31:0]`` tiles whose labels have all left, empty tiles included
    * - 0x0A
      - ``TILE_CYCLES``
      - RO
      - core
-     - ``[31:0]`` cycles from the first point of the last tile to its last
-       label beat
+     - ``[31:0]`` cycles from the start of the last tile (when the slice
+       takes its first beat) to its last label beat
    * - 0x0B
      - ``ACTIVE_SHIFT``
      - RO
@@ -532,12 +542,14 @@ Configuration writes go to a shadow set. A write to ``COMMIT`` copies the
 shadow set into the active set at the start of the next tile, that is when the
 slice takes the first beat of a tile, so every tile uses one consistent set.
 While a commit is pending, writes to the shadow registers end in an error
-response and change nothing. A commit applies at the first tile start that comes
-at least two core cycles after the request reaches the core. A pending commit
-survives a core reset and is applied at the first tile after it. A ring reset
-cancels a pending commit unless the core has already taken it. After a core reset the active set holds the reset
-values of the shadow registers. A ring reset returns the shadow set to its
-reset values and leaves the active set alone.
+response and change nothing. The request reaches the core within three
+``ring_clk`` cycles after its node answers the ``COMMIT`` write, and the commit
+applies at the first tile start that comes at least two core cycles after
+that. A pending commit survives a core reset and is applied at the first tile
+after it. A ring reset cancels a pending commit that no tile start has applied
+yet. After a core reset the active set holds the reset values of the shadow
+registers. A ring reset returns the shadow set to its reset values and leaves
+the active set alone.
 
 Resets
 ------
@@ -550,19 +562,22 @@ two-stage synchronizers in each domain, the synchronization of each reset into
 the other domain, and the clearing of every pipeline behind them.
 
 A core reset empties every tile, FIFO and label in flight at the top and in
-the slices, and leaves the ring's shadow registers alone. A ring reset clears
-the ring's frames in flight, the shadow registers and ``ERROR``, and leaves
-the core's work alone. Each reset returns its side of every crossing to idle,
-and an access that is open at either reset ends with an error response, if the
-ring side still holds it.
+the slices, clears ``STATUS[5]``, ``STATUS[15:8]``, ``TILES`` and
+``TILE_CYCLES``, and leaves the ring's shadow registers alone. A ring reset
+clears the ring's frames in flight, the shadow registers, ``ERROR`` and
+``SCRATCH``, and leaves the core's work alone. Each reset returns its side of
+every crossing to idle, and an access that is open at either reset ends with
+an error response, if the ring side still holds it.
 
 Ready outputs fall within two ``clk`` cycles of ``rst_n`` falling. While the
-core is in reset, and until each slice has initialized its union
-memories (256 cycles after the reset ends), ``s_axis_tready``, every bit of
-``s_axis_dest_ready`` and the slices' ``in_ready`` are low. Every bit of
-``s_axis_dest_ready`` then rises in the same cycle as ``s_axis_tready``. A
-ring reset leaves the bits alone. While the ring is in reset, ring nodes drive
-empty slots.
+core is in reset, and while each slice initializes its union memories,
+``s_axis_tready``, every bit of ``s_axis_dest_ready`` and the slices'
+``in_ready`` are low. ``s_axis_tready`` and every bit of
+``s_axis_dest_ready`` rise 265 ``clk`` cycles after ``rst_n`` rises, and a
+slice's ``in_ready`` 262 cycles after its ``rst_n`` rises. A ring reset leaves
+the bits alone. While the ring is in reset, ring nodes drive empty slots. At a
+slice's own ports the slots of the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises are dropped, which the top's entry delay covers.
 
 Requests that meet
 ------------------

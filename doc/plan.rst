@@ -1261,7 +1261,7 @@ Clocks, resets, scan and gating
 Each slice gates its own ``clk`` at its root. The wake control (``pcc_wake``)
 runs on the ungated clock. It closes the gate after three quiet cycles in a row
 in which the sequencer holds no tile, the union unit is idle, the label unit is
-done, the skid buffer and input register are empty and no ring access is
+done, the input buffer and input register are empty and no ring access is
 pending. ``in_ready`` stays high while the slice sleeps. A beat on ``in_valid``
 opens the gate in its own cycle, so the first register behind the gate takes
 it, and a ring request opens it too. The gate is open during reset.
@@ -1305,9 +1305,9 @@ frozen at daff8cc holds 18,709 um2 of cells, taps and macros, so the core needs
 18,709 / 0.62 = 30,180 um2. Its width, 187.70 um inside the inset, is chosen so
 that the top comes to about 2:1 (a slice width of its height plus 17 um with
 the top's channels and spine), which also widens every macro channel, and the
-height follows in 596 rows. The release 1.0 outline, 173.34 x 145.26 um, held
-15,370 um2 at 61.9%. The new outlines exceed the release 1.0 outlines that the
-limits carry as goals, and the pending list gives both.
+height follows in 596 rows. The outlines exceed those of release 1.0 (25,179
+um2 for the slice and 268,922 um2 for the top), which the limits carry as
+goals, and the pending list gives both.
 
 .. list-table::
    :header-rows: 1
@@ -1357,18 +1357,18 @@ The power grid and its share of the IR drop:
      - grid
      - static IR drop
    * - slice
-     - M1 and M2 rails at 0.54 um, M5 straps 0.12 um and M6 straps 0.288 um
-       at 5.4 um; supply pins are the M6 straps
+     - M1 and M2 rails at 0.54 um, M5 straps 0.12 um at 2.7 um and M6
+       straps 0.288 um at 5.4 um; supply pins are the M6 straps
      - 0.6% of the supply
    * - top
-     - M8 and M9 straps 1.6 um at 20 um over the die, down to the slices'
-       M6 pins through M7; M1 and M2 rails and M5 straps in the spine; bumps
-       on M9 at a pitch set by the IR analysis
+     - M8 straps 1.6 um at 20 um and M9 straps 0.8 um every 5 um over the
+       die, down to the slices' M6 pins through M7; M1 and M2 rails and M5
+       straps in the spine; bumps on M9 at a pitch set by the IR analysis
      - 1.4% of the supply
 
 The 2% limit for each rail is shared because the drops add. The top takes the
 larger share because its grid carries all eight slices' current across the
-753 um die, while a slice grid carries only its own current over 145 um. Each
+815 um die, while a slice grid carries only its own current over 162 um. Each
 macro is counted at 1.5 mW at full access, which is an estimate.
 
 Timing budgets
@@ -1479,18 +1479,22 @@ the routed slice database (``make -f flow/flow.mk eco LEVEL=pcc_slice``,
 ``flow/pcc_slice/eco.tcl``). No net of the routed netlist carries an RTL name
 in the link stage, so ``flow/pcc_slice/eco_nets.py`` finds the old select and
 both size words by matching random evaluations of the netlist against the
-RTL's signals. The stage adds 39 cells that compare the sizes and take the old
-select only on equal sizes, places them with every other cell locked, reroutes
-the changed nets, and repairs setup by threshold swaps alone, so that no cell
-moves. It adds no flop. The ECO netlist is proved equal to the synthesized
-patched RTL register by register, and that netlist equal to the patched RTL.
+RTL's signals. The stage adds 81 cells, resizes 73 and moves 5, and it adds no
+flop. The new cells compare the sizes, take the old select only on equal
+sizes, and drive the link multiplexers into which synthesis folded the old
+compare. Setup is repaired by threshold swaps first and then by sizing and
+buffering. New and resized cells are legalized with every other cell locked,
+which moves five resized cells by at most 0.5 um, and the changed nets are
+rerouted. The ECO netlist is proved equal to the synthesized patched RTL
+register by register, and that netlist equal to the patched RTL.
 The top's ECO revision is the base top's database with the ECO slice's views
 and GDS (``make -f flow/flow.mk eco LEVEL=pcc_top``). Both have their own
 sign-off configurations (``signoff/pcc_slice_eco.toml``,
 ``signoff/pcc_top_eco.toml``) with the same limits and a ``[frozen]`` table,
 the slice's with goals that bound the cells added, moved and removed to 1% of
 its 72,595 placed instances. The figures of the stage are in the run record
-"Slice ECO" (``runs/slice_eco.rst``).
+"Broadcast pair phase, first layout", section "Late-rule ECO on the new
+slice".
 
 ``make eco`` copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco/`` and
 applies ``eco/rtl.patch`` and ``eco/verification.patch`` to the copies. It
