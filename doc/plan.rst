@@ -1095,8 +1095,12 @@ wait behind it.
 stage and the queued requests follow the union unit's reports, registered for
 one cycle. A node that equals either node of a result takes its root, a node
 that equals the child of a writeback takes its parent, and, when the union
-unit takes a request, a node that equals its lane root takes its home root,
-since the two sets are joined from then on. The head of the request queue is
+unit takes a request, a node that equals its lane root takes its home root.
+Such a taken root, like the home's root that the grouping stage gives its close
+lanes, stands for a set that an earlier request is still to join. Every later
+request that names it is taken after that request, and the union unit links
+in the order of its requests, so each link joins two sets that a close pair
+joins. The late rule's root depends on that order. The head of the request queue is
 presented from registers. A head whose two nodes have become equal is dropped
 instead of sent, except that a group entering an empty queue is compared
 before the reports of that cycle, so such a request can still reach the union
@@ -1125,8 +1129,11 @@ banks, with path halving in its finds and the lower index as the root of a
 link. It accepts at most one request a cycle. Its stages are find (address and
 data), issue, link and writeback. The issue stage compares both roots of the
 request against both roots of every entry of a six-entry in-flight table and
-issues, replaying only when the table is full. A link of two roots in
-different banks writes back its last word 5 cycles after the request is taken.
+issues, replaying only when the table is full. Requests issue in the order in
+which they were taken, because a request of the pair stream may name a node
+that an earlier request is still to join to its set (see "Roots held in the
+pair stream"). A link of two roots in different banks writes back its last
+word 5 cycles after the request is taken.
 The union protocol document gives the pipeline, the write check, the bank
 schedule and the Murphi models of the scheme.
 

@@ -19,10 +19,11 @@ a home point (``req_a``) and the root held by a lane (``req_b``), both of
 which are nodes of their points' sets, because a former root stays in its
 set.
 
-Requests may complete in any order. A later request can link before an
-earlier one whose two points share a bank, so the order of writebacks on the
-writeback bus is free, and only the final forest is specified. A request whose
-two points turn out to be in one tree completes without a write.
+Requests issue, link and write back in the order in which they were taken.
+The pair stream may name a node that an earlier request is still to join to
+the set that the node stands for, so a later request must not link first. A
+request whose two points turn out to be in one tree completes without a
+write.
 
 Pipeline
 --------
@@ -57,10 +58,13 @@ and ``req_ready`` is high when fewer than three are in use in the next cycle.
        otherwise in the next cycle, unless a later link has taken over the
        parent word
 
-A context that still walks, or that is replayed, returns to find_addr. Contexts
-enter find_addr in this order: those held from the cycle before (oldest
-first), the one leaving find_data with a side unfinished, the replayed one,
-and last the new request. The others wait in two holding registers.
+A context that still walks, or that is replayed, returns to find_addr. So
+does a context whose two roots are found while an older request is still in
+the unit: each context carries its rank, the number of older contexts, and
+goes to issue only at rank 0. Contexts enter find_addr in this order: those
+held from the cycle before (oldest first), the one leaving find_data without
+issuing, the replayed one, and last the new request. The others wait in two
+holding registers.
 
 The bank schedule gives each bank to the writeback first, then to the find
 reads (side 0 before side 1), then to halving writes. A halving write that
@@ -385,7 +389,10 @@ Decisions
    * - how many requests are in find at once
      - three contexts, with two holding registers
    * - order into find_addr
-     - held, continuing walk, replay, new request
+     - held, continuing walk or waiting for an older request, replay, new
+       request
+   * - order of issue
+     - the order in which the requests were taken
    * - bank priority
      - writeback, find reads, halving writes; a halving write without a bank
        is dropped

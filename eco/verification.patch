@@ -388,7 +388,7 @@
    task automatic latency(int a, int b, output int taken);
      int start;
      @(negedge clk);
-@@ -548,13 +621,14 @@
+@@ -548,13 +621,13 @@
        spaced('{1, 0}, '{2, 1}, '{gap});
        drain();
        check_forest($sformatf("M1 and M4 %0d", gap));
@@ -401,9 +401,8 @@
        check_forest($sformatf("M3 %0d", gap));
 -      expect_root($sformatf("M3 %0d", gap), 1, 0, 3);
 -      expect_root($sformatf("M3 %0d", gap), 3, 0, 3);
-+      // at gap 0 the second request links first, because the first has both points in bank 1
-+      expect_root($sformatf("M3 %0d", gap), 0, gap == 0 ? 0 : 1, 3);
-+      expect_root($sformatf("M3 %0d", gap), 3, gap == 0 ? 0 : 1, 3);
++      expect_root($sformatf("M3 %0d", gap), 0, 1, 3);
++      expect_root($sformatf("M3 %0d", gap), 3, 1, 3);
        for (int second = 0; second <= 10; second++) begin
          spaced('{0, 1, 0}, '{2, 3, 2}, '{gap, second});
          drain();

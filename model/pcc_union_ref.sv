@@ -42,6 +42,7 @@ module pcc_union_ref (
 
   typedef struct {
     logic       valid;
+    int         age;
     logic [8:0] request [2];
     side_t      side [2];
   } context_t;
@@ -65,6 +66,7 @@ module pcc_union_ref (
   context_t find_data;
   context_t issue;
   context_t held [$];
+  int       taken;
   entry_t   flight [ENTRIES];
   int       head;
   int       tail;
@@ -202,14 +204,16 @@ module pcc_union_ref (
     logic     child_is_a;
     logic     busy;
     int       count;
+    logic     older;
 
-    idle_context = '{valid: 1'b0, request: '{default: '0}, side: '{default: '{default: '0}}};
+    idle_context = '{valid: 1'b0, age: 0, request: '{default: '0}, side: '{default: '{default: '0}}};
 
     if (!rst_n) begin
       find_addr <= idle_context;
       find_data <= idle_context;
       issue <= idle_context;
       held.delete();
+      taken <= 0;
       for (int i = 0; i < ENTRIES; i++) begin
         flight[i].valid <= 1'b0;
         flight[i].recent <= 1'b0;
@@ -274,7 +278,14 @@ module pcc_union_ref (
           end
         end
         data = checked(data, moved);
-        if (data.side[0].done && data.side[1].done && !moved) begin
+        // links issue in request order: no older request may remain in the unit
+        older = 1'b0;
+        foreach (held[i]) begin
+          older |= held[i].age < data.age;
+        end
+        older |= find_addr.valid && !drop && find_addr.age < data.age;
+        older |= issue.valid && (flight[tail].valid || flight[tail].recent) && issue.age < data.age;
+        if (data.side[0].done && data.side[1].done && !moved && !older) begin
           next_issue = data;
         end else begin
           candidates.push_back(data);
@@ -301,6 +312,8 @@ module pcc_union_ref (
       if (req_valid && req_ready) begin
         data = idle_context;
         data.valid = 1'b1;
+        data.age = taken;
+        taken <= taken + 1;
         data.request = '{req_a, req_b};
         data.side[0].node = req_a;
         data.side[1].node = req_b;

@@ -40,6 +40,7 @@ module pcc_union (
 
   typedef struct packed {
     logic            valid;
+    logic [1:0]      rank;
     logic [1:0][8:0] request;
     side_t [1:0]     side;
   } context_t;
@@ -204,6 +205,23 @@ module pcc_union (
     end
   end
 
+  // Links issue in the order the requests were taken: a request may name a node that
+  // an older one still in find has yet to join to the set it stands for. A context's
+  // rank counts the older contexts still in the unit.
+  logic issue_go;
+
+  function automatic context_t ranked(input context_t c);
+    context_t result;
+    result = c;
+    if (issue_go && issue.rank < c.rank) begin
+      result.rank = result.rank - 2'd1;
+    end
+    if (drop && find_addr.rank < c.rank) begin
+      result.rank = result.rank - 2'd1;
+    end
+    return result;
+  endfunction
+
   // step each side that was read
   context_t stepped;
   logic     stepped_moved;
@@ -234,8 +252,8 @@ module pcc_union (
       end
     end
     stepped_moved = moved(stepped);
-    stepped = checked(stepped);
-    both_done = stepped.side[0].done && stepped.side[1].done && !stepped_moved;
+    stepped = ranked(checked(stepped));
+    both_done = stepped.side[0].done && stepped.side[1].done && !stepped_moved && stepped.rank == 2'd0;
   end
 
   // The table was compared with these roots one cycle early, so the issue
@@ -244,7 +262,6 @@ module pcc_union (
   // the link it matches, one stage later.
   logic [ENTRIES-1:0] match [2];
   logic full;
-  logic issue_go;
   logic replay;
 
   always_comb begin
@@ -288,16 +305,20 @@ module pcc_union (
     accept = req_valid && req_ready;
     arrival = '0;
     arrival.valid = accept;
+    arrival.rank = 2'(find_addr.valid && !drop) + 2'(find_data.valid) + 2'(replay);
+    for (int h = 0; h < CONTEXTS - 1; h++) begin
+      arrival.rank += 2'(held[h].valid);
+    end
     arrival.request = {req_b, req_a};
     arrival.side[0].node = req_a;
     arrival.side[1].node = req_b;
 
     for (int h = 0; h < CONTEXTS - 1; h++) begin
-      candidate[h] = checked(held[h]);
+      candidate[h] = ranked(checked(held[h]));
     end
     candidate[CONTEXTS-1] = stepped;
     candidate[CONTEXTS-1].valid = find_data.valid && !both_done;
-    candidate[CONTEXTS] = checked(issue);
+    candidate[CONTEXTS] = ranked(checked(issue));
     candidate[CONTEXTS].valid = replay;
     candidate[CONTEXTS+1] = arrival;
 
@@ -320,7 +341,7 @@ module pcc_union (
       end
     end
 
-    next_find_data = checked(find_addr);
+    next_find_data = ranked(checked(find_addr));
     for (int s = 0; s < 2; s++) begin
       next_find_data.side[s].write = 1'b0;
     end
