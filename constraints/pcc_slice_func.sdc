@@ -74,6 +74,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # raw resets
 # rst_n and ring_rst_n are asynchronous and reach the reset synchronizers (and, in
-# test mode, the logic behind them). The bound keeps their spread within one cycle.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# test mode, the logic behind them). The top keeps 55% of one cycle from its port to
+# the slice pins, so the slice has the rest, and every synchronizer sees the edge
+# within one cycle of the others.
+set_max_delay [expr {0.45 * 833}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -74,8 +74,8 @@ set_false_path -to [get_ports {scan_out[*]}]
 # rst_n and ring_rst_n are asynchronous. The top synchronizes them for its own logic
 # and hands them raw to every slice. The bound keeps their spread within one cycle.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Each slice bounds the raw reset inside it by the same cycle, so the top keeps 55% of it
-# up to the slice pins. The far slices are about 700 um from the port.
+# The top keeps 55% of the cycle up to the slice pins, and each slice bounds the raw
+# resets inside it by the other 45%. The far slices are about 700 um from the port.
 set_max_delay 458 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 set_max_delay 458 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_slice*/ring_rst_n}]
 if {![info exists ::env(FLOW_TEST_PORTS_FREE)]} {

@@ -68,6 +68,7 @@ layout_track() {
 }
 
 step lock signoff lock
+step reset-budget tclsh scripts/reset_budget.tcl constraints/pcc_slice_func.sdc constraints/pcc_top_func.sdc
 function_track pcc_slice &
 function_track pcc_top &
 layout_track &
