@@ -336,6 +336,8 @@ module pcc_union_ref (
         for (int i = 0; i < ENTRIES; i++) begin
           if (flight[i].empty && flight[i].absorbed && flight[i].absorbed_by == head) begin
             next_flight[i].absorbed = 1'b0;
+            next_flight[i].root = '{flight[head].root[1], flight[head].root[1]};
+            next_flight[i].sum = flight[head].sum;
           end
         end
       end

@@ -426,6 +426,12 @@ module pcc_union (
   // waits for the issue decision.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
+      // An empty link that a later link took over ends with that link's result.
+      if (retire && flight_empty[i] && flight_absorbed[i] && flight_absorbed_by[i] == head) begin
+        flight_root[i][0] <= head_parent;
+        flight_root[i][1] <= head_parent;
+        flight_sum[i] <= head_sum;
+      end
       if (tail[i] && !flight_valid[i] && !flight_recent[i]) begin
         flight_root[i][0] <= issue.side[0].node;
         flight_root[i][1] <= issue.side[1].node;
