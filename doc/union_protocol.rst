@@ -58,13 +58,16 @@ and ``req_ready`` is high when fewer than three are in use in the next cycle.
        otherwise in the next cycle, unless a later link has taken over the
        parent word
 
-A context that still walks, or that is replayed, returns to find_addr. So
-does a context whose two roots are found while an older request is still in
-the unit: each context carries its rank, the number of older contexts, and
-goes to issue only at rank 0. Contexts enter find_addr in this order: those
-held from the cycle before (oldest first), the one leaving find_data without
-issuing, the replayed one, and last the new request. The others wait in two
-holding registers.
+A context that still walks, or that is replayed, returns to find_addr. Each
+context carries its rank, the number of older contexts in the unit, and goes
+to issue only at rank 0. A context whose two roots are found at a higher rank
+waits in a register of its own, outside the find loop, so that it takes no
+find_addr cycle from the contexts that still walk. It keeps following the
+writebacks there and goes to issue once it is the oldest. When that register
+is taken, such a context returns to find_addr. Contexts enter find_addr in
+this order: those held from the cycle before (oldest first), the one leaving
+find_data without issuing, the replayed one, and last the new request. The
+others wait in two holding registers.
 
 The bank schedule gives each bank to the writeback first, then to the find
 reads (side 0 before side 1), then to halving writes. A halving write that
@@ -389,8 +392,8 @@ Decisions
    * - how many requests are in find at once
      - three contexts, with two holding registers
    * - order into find_addr
-     - held, continuing walk or waiting for an older request, replay, new
-       request
+     - held, continuing walk (or waiting for an older request while the
+       waiting register is taken), replay, new request
    * - order of issue
      - the order in which the requests were taken
    * - bank priority

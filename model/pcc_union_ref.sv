@@ -66,6 +66,7 @@ module pcc_union_ref (
   context_t find_data;
   context_t issue;
   context_t held [$];
+  context_t waiting;
   int       taken;
   entry_t   flight [ENTRIES];
   int       head;
@@ -205,6 +206,10 @@ module pcc_union_ref (
     logic     busy;
     int       count;
     logic     older;
+    context_t next_waiting;
+    context_t waited;
+    logic     waited_moved;
+    logic     waiting_go;
 
     idle_context = '{valid: 1'b0, age: 0, request: '{default: '0}, side: '{default: '{default: '0}}};
 
@@ -213,6 +218,7 @@ module pcc_union_ref (
       find_data <= idle_context;
       issue <= idle_context;
       held.delete();
+      waiting <= idle_context;
       taken <= 0;
       for (int i = 0; i < ENTRIES; i++) begin
         flight[i].valid <= 1'b0;
@@ -244,16 +250,33 @@ module pcc_union_ref (
         end
       end
 
+      // a context with both roots waits outside the find loop for the older ones
+      next_waiting = idle_context;
+      waited = checked(waiting, waited_moved);
+      older = 1'b0;
+      foreach (held[i]) begin
+        older |= held[i].age < waiting.age;
+      end
+      older |= find_addr.valid && !drop && find_addr.age < waiting.age;
+      older |= issue.valid && (flight[tail].valid || flight[tail].recent) && issue.age < waiting.age;
+      older |= find_data.valid && find_data.age < waiting.age;
+      waiting_go = waiting.valid && !waited_moved && !older;
+
       // step each side that was read
       next_issue = idle_context;
       for (int s = 0; s < 2; s++) begin
         next_issue_match[s] = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-          if (flight[i].valid
-              && (flight[i].root[0] == find_data.side[s].node || flight[i].root[1] == find_data.side[s].node)) begin
+          if (flight[i].valid && (flight[i].root[0] == (waiting_go ? waiting : find_data).side[s].node
+                                  || flight[i].root[1] == (waiting_go ? waiting : find_data).side[s].node)) begin
             next_issue_match[s][i] = 1'b1;
           end
         end
+      end
+      if (waiting_go) begin
+        next_issue = waited;
+      end else if (waiting.valid) begin
+        next_waiting = waited;
       end
       if (find_data.valid) begin
         data = find_data;
@@ -285,8 +308,11 @@ module pcc_union_ref (
         end
         older |= find_addr.valid && !drop && find_addr.age < data.age;
         older |= issue.valid && (flight[tail].valid || flight[tail].recent) && issue.age < data.age;
+        older |= waiting.valid && waiting.age < data.age;
         if (data.side[0].done && data.side[1].done && !moved && !older) begin
           next_issue = data;
+        end else if (data.side[0].done && data.side[1].done && !moved && (!waiting.valid || waiting_go)) begin
+          next_waiting = data;
         end else begin
           candidates.push_back(data);
         end
@@ -329,6 +355,7 @@ module pcc_union_ref (
       end
       find_data <= next_find_data;
       issue <= next_issue;
+      waiting <= next_waiting;
       issue_match <= next_issue_match;
 
       // an empty link loses its pointer when its owner retires
@@ -428,7 +455,7 @@ module pcc_union_ref (
       flight <= next_flight;
 
       // ready and idle from the next state
-      count = candidates.size() + (next_find_data.valid ? 1 : 0) + (next_issue.valid ? 1 : 0);
+      count = candidates.size() + (next_find_data.valid ? 1 : 0) + (next_issue.valid ? 1 : 0) + (next_waiting.valid ? 1 : 0);
       busy = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         busy |= next_flight[i].valid;

@@ -49,6 +49,7 @@ module pcc_union (
   context_t find_data;
   context_t issue;
   context_t held [CONTEXTS-1];
+  context_t waiting;
   logic [1:0] data_read;
 
   // roots are the request's roots until the link, then child and parent
@@ -226,6 +227,7 @@ module pcc_union (
   context_t stepped;
   logic     stepped_moved;
   logic     both_done;
+  logic     found;
 
   always_comb begin
     // the word's upper bits are always zero
@@ -253,7 +255,21 @@ module pcc_union (
     end
     stepped_moved = moved(stepped);
     stepped = ranked(checked(stepped));
-    both_done = stepped.side[0].done && stepped.side[1].done && !stepped_moved && stepped.rank == 2'd0;
+    found = stepped.side[0].done && stepped.side[1].done && !stepped_moved;
+    both_done = found && stepped.rank == 2'd0;
+  end
+
+  // a context with both roots that waits for an older one leaves the find loop
+  context_t waiting_now;
+  logic     waiting_moved;
+  logic     waiting_go;
+  logic     park;
+
+  always_comb begin
+    waiting_moved = moved(waiting);
+    waiting_now = ranked(checked(waiting));
+    waiting_go = waiting.valid && !waiting_moved && waiting_now.rank == 2'd0;
+    park = find_data.valid && found && !both_done && (!waiting.valid || waiting_go);
   end
 
   // The table was compared with these roots one cycle early, so the issue
@@ -281,12 +297,19 @@ module pcc_union (
 
   // early compare of the roots on their way to issue
   logic [ENTRIES-1:0] next_issue_match [2];
+  logic [8:0]         issue_node [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      issue_node[s] = waiting_go ? waiting.side[s].node : find_data.side[s].node;
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         next_issue_match[s][i] = flight_valid[i]
-                                 && (flight_root[i][0] == find_data.side[s].node || flight_root[i][1] == find_data.side[s].node);
+                                 && (flight_root[i][0] == issue_node[s] || flight_root[i][1] == issue_node[s]);
       end
     end
   end
@@ -298,6 +321,7 @@ module pcc_union (
   context_t next_held [CONTEXTS-1];
   context_t next_find_data;
   context_t next_issue;
+  context_t next_waiting;
   logic     accept;
 
   always_comb begin
@@ -305,7 +329,7 @@ module pcc_union (
     accept = req_valid && req_ready;
     arrival = '0;
     arrival.valid = accept;
-    arrival.rank = 2'(find_addr.valid && !drop) + 2'(find_data.valid) + 2'(replay);
+    arrival.rank = 2'(find_addr.valid && !drop) + 2'(find_data.valid) + 2'(replay) + 2'(waiting.valid);
     for (int h = 0; h < CONTEXTS - 1; h++) begin
       arrival.rank += 2'(held[h].valid);
     end
@@ -317,7 +341,7 @@ module pcc_union (
       candidate[h] = ranked(checked(held[h]));
     end
     candidate[CONTEXTS-1] = stepped;
-    candidate[CONTEXTS-1].valid = find_data.valid && !both_done;
+    candidate[CONTEXTS-1].valid = find_data.valid && !both_done && !park;
     candidate[CONTEXTS] = ranked(checked(issue));
     candidate[CONTEXTS].valid = replay;
     candidate[CONTEXTS+1] = arrival;
@@ -347,8 +371,11 @@ module pcc_union (
     end
     next_find_data.valid = find_addr.valid && !drop;
 
-    next_issue = stepped;
-    next_issue.valid = find_data.valid && both_done;
+    next_issue = waiting_go ? waiting_now : stepped;
+    next_issue.valid = waiting_go || (find_data.valid && both_done);
+
+    next_waiting = park ? stepped : waiting_now;
+    next_waiting.valid = park || (waiting.valid && !waiting_go);
   end
 
   // stages
@@ -357,6 +384,7 @@ module pcc_union (
       find_addr.valid <= 1'b0;
       find_data.valid <= 1'b0;
       issue.valid <= 1'b0;
+      waiting.valid <= 1'b0;
       for (int h = 0; h < CONTEXTS - 1; h++) begin
         held[h].valid <= 1'b0;
       end
@@ -364,6 +392,7 @@ module pcc_union (
       find_addr <= next_find_addr;
       find_data <= next_find_data;
       issue <= next_issue;
+      waiting <= next_waiting;
       held <= next_held;
     end
   end
@@ -533,7 +562,7 @@ module pcc_union (
   logic [ENTRIES-1:0] next_flight_valid;
 
   always_comb begin
-    next_count = 3'(next_find_addr.valid) + 3'(next_find_data.valid) + 3'(next_issue.valid);
+    next_count = 3'(next_find_addr.valid) + 3'(next_find_data.valid) + 3'(next_issue.valid) + 3'(next_waiting.valid);
     for (int h = 0; h < CONTEXTS - 1; h++) begin
       next_count += 3'(next_held[h].valid);
     end
