@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants mutant-proofs place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
+.PHONY: test ci lock bench mutants mutant-proofs throughput place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -63,6 +63,18 @@ xcheck:
 
 scan-shift:
 	for level in $(LEVELS); do bash scripts/scan_shift.sh $$level || exit 1; done
+
+# the top bench's throughput tests, which the README lists as misses
+THROUGHPUT_TESTS ?= pair_rate three_pass eight_loaded
+THROUGHPUT_SEED ?= 1
+throughput:
+	mkdir -p build/throughput
+	python3 -c "import json; d = json.load(open('designs/pcc_top.json')); print('\\n'.join(d['files'] + d['bench']['files'] + ['tb/models/ICGx1_ASAP7_75t_R.sv']))" > build/throughput/top.f
+	status=0; for test in $(THROUGHPUT_TESTS); do \
+	  $(SIM_RUN) -f build/throughput/top.f --top pcc_top_tb +test=$$test +seed=$(THROUGHPUT_SEED) +period_ns=0.833 > build/throughput/$$test.log 2>&1; \
+	  tail -1 build/throughput/$$test.log | grep -q '^BENCH PASS' || status=1; \
+	  grep -E '^(ERROR|BENCH)|pair phase of|intervals' build/throughput/$$test.log | cut -c1-200; \
+	done; exit $$status
 
 # the top's mutants that no port can show, each proved or refuted on its own unit
 mutant-proofs:

@@ -1209,6 +1209,7 @@ module pcc_top_tb;
 
   task automatic test_chains();
     pcc_tile tile;
+    send_star_tiles();
     for (int s = 0; s < SLICES; s += 2) begin
       configure(s, 4'd4, 34'd121);
     end
@@ -2274,6 +2275,425 @@ module pcc_top_tb;
     wait_drained();
   endtask
 
+  // tiles of a fixed pair count
+  localparam int PAIRS_LOW = 16000;
+  localparam int PAIRS_HIGH = 16040;
+  localparam int BOX_APART = 60;
+  localparam int STEADY_LIMIT = 5000;
+
+  // candidate pairs of one point
+  function automatic int point_pairs(pcc_tile tile, int index);
+    int count;
+    int x;
+    int y;
+    int z;
+    count = 0;
+    x = cell_of(tile.points[index].x, tile.shift);
+    y = cell_of(tile.points[index].y, tile.shift);
+    z = cell_of(tile.points[index].z, tile.shift);
+    foreach (tile.points[j]) begin
+      if (j != index && cells_near(x, cell_of(tile.points[j].x, tile.shift)) && cells_near(y, cell_of(tile.points[j].y, tile.shift)) &&
+          cells_near(z, cell_of(tile.points[j].z, tile.shift))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int pairs_off(int pairs);
+    int centre;
+    centre = (PAIRS_LOW + PAIRS_HIGH) / 2;
+    return pairs > centre ? pairs - centre : centre - pairs;
+  endfunction
+
+  // 512 points uniform in one cube, or half in each of two cubes BOX_APART cells apart in x;
+  // single points are then redrawn in their cube while that brings the pairs nearer the window
+  function automatic pcc_tile pair_count_tile(string name, int sensor, int boxes);
+    pcc_tile tile;
+    int size;
+    int side;
+    int x0;
+    int y0;
+    int z0;
+    int box;
+    int index;
+    int total;
+    int changed;
+    int low_cell;
+    int high_cell;
+    point_t old;
+    tile = new_tile(name, sensor);
+    size = tile.cell_size();
+
+    // cube sides near 16,000 pairs
+    side = boxes == 1 ? 82 * size / 16 : 61 * size / 16;
+    x0 = pick(2, 120) * size + pick(size / 4, size - 1);
+    y0 = pick(-40, 40) * size + pick(0, size - 1);
+    z0 = pick(-20, 20) * size + pick(0, size - 1);
+    for (int i = 0; i < MAX_POINTS; i++) begin
+      box = i * boxes / MAX_POINTS;
+      tile.add_point(x0 + box * BOX_APART * size + pick(0, side - 1), y0 + pick(0, side - 1), z0 + pick(0, side - 1));
+    end
+    tile.find_clusters();
+    total = tile.candidates;
+    for (int step = 0; step < 20000 && (total < PAIRS_LOW || total > PAIRS_HIGH); step++) begin
+      index = pick(0, MAX_POINTS - 1);
+      box = index * boxes / MAX_POINTS;
+      old = tile.points[index];
+      changed = total - point_pairs(tile, index);
+      tile.points[index].x = 16'(x0 + box * BOX_APART * size + pick(0, side - 1));
+      tile.points[index].y = 16'(y0 + pick(0, side - 1));
+      tile.points[index].z = 16'(z0 + pick(0, side - 1));
+      changed += point_pairs(tile, index);
+      if (pairs_off(changed) < pairs_off(total)) begin
+        total = changed;
+      end else begin
+        tile.points[index] = old;
+      end
+    end
+    tile.shuffle_points();
+    tile.find_clusters();
+    if (tile.candidates < PAIRS_LOW || tile.candidates > PAIRS_HIGH) begin
+      fail($sformatf("%s drawn with %0d candidate pairs", tile.name, tile.candidates));
+    end
+
+    // two cubes span at least 65 cells in x, so the sort cannot skip its third pass
+    low_cell = x0 / size;
+    high_cell = low_cell;
+    foreach (tile.points[i]) begin
+      if (cell_of(tile.points[i].x, tile.shift) > high_cell) begin
+        high_cell = cell_of(tile.points[i].x, tile.shift);
+      end
+    end
+    if (boxes == 2 && high_cell - low_cell < 64) begin
+      fail($sformatf("%s spans cells %0d to %0d in x", tile.name, low_cell, high_cell));
+    end
+    return tile;
+  endfunction
+
+  // STATUS of slice 0 is polled over three tiles, and the pair phase of each lies between
+  // the last read before it and the first read after it
+  task automatic test_pair_rate();
+    pcc_tile tiles[$];
+    longint read_cycle[$];
+    int read_phase[$];
+    logic [31:0] value;
+    bit ok;
+    longint sent;
+    int start;
+    int first;
+    int windows;
+    longint bound;
+    longint least;
+    longint limit;
+    for (int t = 0; t < 3; t++) begin
+      tiles.push_back(pair_count_tile($sformatf("pair_rate_t%0d", t), 0, 1));
+      note(tiles[t].summary());
+    end
+    foreach (tiles[t]) begin
+      send_tile(tiles[t]);
+    end
+    while (tiles[$].done_cycle < 0 && !finished) begin
+      sent = cycle;
+      read_register(0, REG_STATUS, value, ok);
+      if (!ok) begin
+        fail("STATUS read of slice 0 got no normal response");
+      end else begin
+        read_cycle.push_back(sent);
+        read_phase.push_back(int'(value[3:0]));
+      end
+    end
+
+    // phases 1 to 4 come before the pairs, anything else after them
+    start = -1;
+    first = -1;
+    windows = 0;
+    foreach (read_phase[r]) begin
+      if (first < 0 && read_phase[r] inside {[1 : 4]}) begin
+        start = r;
+      end else if (first < 0 && read_phase[r] == 5 && start >= 0) begin
+        first = r;
+      end else if (first >= 0 && read_phase[r] != 5) begin
+        if (windows < tiles.size()) begin
+          bound = read_cycle[r] - read_cycle[start];
+          least = read_cycle[r - 1] - read_cycle[first];
+
+          // eight lanes at 0.75 pair tests a cycle
+          limit = (longint'(tiles[windows].candidates) + 5) / 6;
+          note($sformatf("%s: pair phase of %0d candidate pairs at least %0d and at most %0d cycles (limit %0d)", tiles[windows].name,
+                         tiles[windows].candidates, least, bound, limit));
+          note($sformatf("%s: bounded by %0d reads showing the pairs, %0d cycles a read", tiles[windows].name, r - first,
+                         (read_cycle[r] - read_cycle[start]) / (r - start)));
+          if (bound > limit) begin
+            fail($sformatf("%s: pair phase up to %0d cycles for %0d candidate pairs, limit %0d", tiles[windows].name, bound,
+                           tiles[windows].candidates, limit));
+          end
+        end
+        windows++;
+        first = -1;
+        start = read_phase[r] inside {[1 : 4]} ? r : -1;
+      end
+    end
+    note($sformatf("%0d STATUS reads, %0d pair phases seen", read_phase.size(), windows));
+    if (windows != tiles.size()) begin
+      fail($sformatf("%0d pair phases seen in STATUS for %0d tiles", windows, tiles.size()));
+    end
+  endtask
+
+  // intervals between the last labels of successive tiles, each held to the limit from the third tile on
+  function automatic longint steady_intervals(pcc_tile tiles[$], string what);
+    longint interval;
+    longint worst;
+    longint sum;
+    string intervals;
+    worst = 0;
+    sum = 0;
+    intervals = "";
+    for (int t = 1; t < tiles.size(); t++) begin
+      interval = tiles[t].done_cycle - tiles[t - 1].done_cycle;
+      intervals = {intervals, $sformatf(" %0d", interval)};
+      if (t >= 2) begin
+        sum += interval;
+        if (interval > worst) begin
+          worst = interval;
+        end
+        if (interval > STEADY_LIMIT) begin
+          fail($sformatf("%s: %s ended %0d cycles after the tile before, limit %0d", what, tiles[t].name, interval, STEADY_LIMIT));
+        end
+      end
+    end
+    note($sformatf("%s: intervals%s cycles, steady mean %0d, largest %0d (limit %0d)", what, intervals, sum / (tiles.size() - 2),
+                   worst, STEADY_LIMIT));
+    return worst;
+  endfunction
+
+  task automatic test_three_pass();
+    pcc_tile tiles[$];
+    for (int t = 0; t < 6; t++) begin
+      tiles.push_back(pair_count_tile($sformatf("three_pass_t%0d", t), 0, 2));
+      note(tiles[t].summary());
+      send_tile(tiles[t]);
+    end
+    wait_drained();
+    void'(steady_intervals(tiles, "slice 0"));
+  endtask
+
+  task automatic test_eight_loaded();
+    pcc_tile tiles[SLICES][$];
+    longint worst;
+    longint slowest;
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        tiles[s].push_back(pair_count_tile($sformatf("loaded_s%0d_t%0d", s, t), s, 1));
+      end
+    end
+    note(tiles[0][0].summary());
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send_tile(tiles[s][t]);
+      end
+    end
+    wait_drained();
+    slowest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      worst = steady_intervals(tiles[s], $sformatf("slice %0d", s));
+      if (worst > slowest) begin
+        slowest = worst;
+      end
+    end
+    note($sformatf("slowest slice: %0d cycles (limit %0d)", slowest, STEADY_LIMIT));
+  endtask
+
+  // Star and blob tiles come from a generator of their own, so that they are the same for
+  // every seed and in every simulator.
+  int unsigned star_state = 32'd1;
+
+  function automatic int star_pick(int low, int high);
+    star_state = star_state * 32'd1664525 + 32'd1013904223;
+    return low + int'((star_state >> 8) % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit star_clear(pcc_tile tile, int x, int y, int z);
+    point_t p;
+    p.x = 16'(x);
+    p.y = 16'(y);
+    p.z = 16'(z);
+    foreach (tile.points[i]) begin
+      if (distance_squared(tile.points[i], p) <= longint'(tile.threshold)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // stars of a centre and leaves, every leaf close to its centre alone, in a cube of span units;
+  // each star is numbered in a row, centre first, or all points are numbered at random with
+  // each centre taking the lowest number of its star
+  function automatic pcc_tile star_tile(string name, int sensor, int unsigned seed, int stars, int leaves, int span, bit shuffled);
+    pcc_tile placed;
+    pcc_tile tile;
+    longint limit;
+    longint length;
+    int reach;
+    int x0;
+    int y0;
+    int z0;
+    int cx;
+    int cy;
+    int cz;
+    int vx[8];
+    int vy[8];
+    int vz[8];
+    bit ok;
+    int number[$];
+    int other;
+    int swap;
+    int lowest;
+    star_state = seed;
+    placed = new_tile(name, sensor);
+    limit = longint'(placed.threshold);
+    reach = int'(isqrt(limit));
+    x0 = star_pick(-1000, 1000);
+    y0 = star_pick(-1000, 1000);
+    z0 = star_pick(-300, 300);
+    for (int s = 0; s < stars && placed.points.size() + leaves < MAX_POINTS; s++) begin
+      for (int tries = 0; tries < 200; tries++) begin
+        cx = x0 + star_pick(0, span - 1);
+        cy = y0 + star_pick(0, span - 1);
+        cz = z0 + star_pick(0, span - 1);
+        ok = star_clear(placed, cx, cy, cz);
+        for (int k = 0; k < leaves && ok; k++) begin
+
+          // a leaf within the threshold of its centre and beyond it from the other leaves
+          for (int draw = 0; draw < 100; draw++) begin
+            vx[k] = star_pick(-reach, reach);
+            vy[k] = star_pick(-reach, reach);
+            vz[k] = star_pick(-reach, reach);
+            length = longint'(vx[k]) * vx[k] + longint'(vy[k]) * vy[k] + longint'(vz[k]) * vz[k];
+            if (length <= limit && 4 * length > limit) begin
+              break;
+            end
+          end
+          ok = star_clear(placed, cx + vx[k], cy + vy[k], cz + vz[k]);
+          for (int j = 0; j < k && ok; j++) begin
+            length = longint'(vx[k] - vx[j]) * (vx[k] - vx[j]) + longint'(vy[k] - vy[j]) * (vy[k] - vy[j]) +
+                     longint'(vz[k] - vz[j]) * (vz[k] - vz[j]);
+            ok = length > limit;
+          end
+        end
+        if (ok) begin
+          placed.add_point(cx, cy, cz);
+          for (int k = 0; k < leaves; k++) begin
+            placed.add_point(cx + vx[k], cy + vy[k], cz + vz[k]);
+          end
+          break;
+        end
+      end
+    end
+
+    // numbering
+    foreach (placed.points[i]) begin
+      number.push_back(i);
+    end
+    if (shuffled) begin
+      for (int i = number.size() - 1; i > 0; i--) begin
+        other = star_pick(0, i);
+        swap = number[i];
+        number[i] = number[other];
+        number[other] = swap;
+      end
+      for (int s = 0; s < number.size(); s += leaves + 1) begin
+        lowest = s;
+        for (int k = 1; k <= leaves; k++) begin
+          if (number[s + k] < number[lowest]) begin
+            lowest = s + k;
+          end
+        end
+        swap = number[s];
+        number[s] = number[lowest];
+        number[lowest] = swap;
+      end
+    end
+    tile = new_tile(name, sensor);
+    tile.points = placed.points;
+    foreach (number[i]) begin
+      tile.points[number[i]] = placed.points[i];
+    end
+    tile.find_clusters();
+    return tile;
+  endfunction
+
+  // four blobs of triangular spread, as random_tile draws them
+  function automatic pcc_tile blob_tile(string name, int sensor, int unsigned seed, int points);
+    pcc_tile tile;
+    int size;
+    int radius;
+    int x;
+    int y;
+    int z;
+    int bx;
+    int by;
+    int dx;
+    int dy;
+    int dz;
+    star_state = seed;
+    tile = new_tile(name, sensor);
+    size = tile.cell_size();
+    radius = 2 * size;
+    x = star_pick(-2000, 2000);
+    y = star_pick(-2000, 2000);
+    z = star_pick(-500, 500);
+    for (int b = 0; b < 4; b++) begin
+      bx = x + star_pick(-8, 8) * size;
+      by = y + star_pick(-8, 8) * size;
+
+      // one draw a statement, because simulators order the calls within an expression differently
+      for (int i = 0; i < points / 4 + (b < points % 4 ? 1 : 0); i++) begin
+        dx = star_pick(-radius, radius);
+        dx += star_pick(-radius, radius) / 2;
+        dy = star_pick(-radius, radius);
+        dy += star_pick(-radius, radius) / 2;
+        dz = star_pick(-radius, radius) / 2;
+        tile.add_point(bx + dx, by + dy, z + dz);
+      end
+    end
+    tile.find_clusters();
+    return tile;
+  endfunction
+
+  // The seeds are fixed and each tile was picked for a late-rule fault. The star tiles and
+  // blobs_seed9 gave a leaf as root when a link overtook an older one in the union unit, and
+  // blobs_seed3041 gave a cluster of 95 points the size 98 once links kept their order.
+  // one star tile of each kind and the blob tile with a three-point cluster taken over
+  // twice in flight, on sensors that keep the reset configuration during the chains run
+  task automatic send_star_tiles();
+    pcc_tile tiles[$];
+    tiles.push_back(star_tile("stars3_seed53", 1, 53, 170, 2, 180, 1'b0));
+    tiles.push_back(star_tile("stars5_seed26", 3, 26, 102, 4, 270, 1'b1));
+    tiles.push_back(blob_tile("blobs_seed3041", 5, 3041, 390));
+    foreach (tiles[t]) begin
+      note(tiles[t].summary());
+      send_tile(tiles[t]);
+    end
+  endtask
+
+  task automatic test_stars();
+    pcc_tile tiles[$];
+    int three_point[SLICES] = '{53, 52, 47, 44, 27, 21, 20, 8};
+    int five_point[SLICES] = '{29, 26, 8, 64, 54, 52, 51, 44};
+    for (int s = 0; s < SLICES; s++) begin
+      tiles.push_back(star_tile($sformatf("stars3_seed%0d", three_point[s]), s, three_point[s], 170, 2, 180, 1'b0));
+      tiles.push_back(star_tile($sformatf("stars5_seed%0d", five_point[s]), s, five_point[s], 102, 4, 270, 1'b1));
+    end
+    tiles.push_back(blob_tile("blobs_seed9", 1, 9, 390));
+    tiles.push_back(blob_tile("blobs_seed3041", 2, 3041, 390));
+    foreach (tiles[t]) begin
+      note(tiles[t].summary());
+      send_tile(tiles[t]);
+    end
+    wait_drained();
+  endtask
+
   // run
   initial begin
     longint limit_ns;
@@ -2309,6 +2729,10 @@ module pcc_top_tb;
       "interleave": test_interleave();
       "random": test_random();
       "resets": test_resets();
+      "pair_rate": test_pair_rate();
+      "three_pass": test_three_pass();
+      "eight_loaded": test_eight_loaded();
+      "stars": test_stars();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
