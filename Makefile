@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants mutant-proofs throughput place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
+.PHONY: test ci lock bench mutants mutant-proofs throughput probes place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -75,6 +75,15 @@ throughput:
 	  tail -1 build/throughput/$$test.log | grep -q '^BENCH PASS' || status=1; \
 	  grep -E '^(ERROR|BENCH)|pair phase of|intervals' build/throughput/$$test.log | cut -c1-200; \
 	done; exit $$status
+
+# cycle accounts of the pair phase: the bench in the simulator with model/pcc_pair_probes.sv bound in
+PROBE_LEVEL ?= slice
+PROBE_ARGS ?= +test=workload +seed=1
+probes:
+	mkdir -p build/probes
+	python3 -c "import json; d = json.load(open('designs/pcc_$(PROBE_LEVEL).json')); print('\\n'.join(d['files'] + d['bench']['files'] + ['tb/models/ICGx1_ASAP7_75t_R.sv', 'model/pcc_pair_probes.sv']))" > build/probes/$(PROBE_LEVEL).f
+	$(SIM_RUN) -f build/probes/$(PROBE_LEVEL).f --top pcc_$(PROBE_LEVEL)_tb $(PROBE_ARGS) +period_ns=0.833 > build/probes/$(PROBE_LEVEL).log 2>&1
+	grep -E '^(ACCOUNT|FIGURE tile|ERROR|BENCH)|pair phase of|intervals' build/probes/$(PROBE_LEVEL).log
 
 # the top's mutants that no port can show, each proved or refuted on its own unit
 mutant-proofs:
