@@ -89,7 +89,9 @@ Resets
 synchronizes them for its own logic and passes them raw to every slice, which
 synchronizes them again. The raw reset nets are bounded to one ``clk`` period
 (833 ps) from the port with ``set_max_delay``, so that every synchronizer sees
-a reset edge within one cycle of the others. In ``test_mode`` the
+a reset edge within one cycle of the others. The top takes 458 ps of it up to
+the slice pins, and the slice's own SDC bounds the rest, 375 ps from its pins.
+A slice that is hardened again must keep that bound. In ``test_mode`` the
 synchronizers are bypassed and the raw resets act as timed inputs.
 
 Each reset must stay low for at least 80 ns with both clocks running. After

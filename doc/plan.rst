@@ -1252,7 +1252,8 @@ Clocks, resets, scan and gating
        reset, each path bounded to 833 ps
    * - resets
      - one synchronizer for each domain in each level; the top passes the raw
-       resets to the slices, bounded to 833 ps from the port; flops use the
+       resets to the slices, bounded to 833 ps from the port (458 ps to the
+       slice pins, 375 ps inside the slice); flops use the
        synchronized reset synchronously
    * - reset length
      - at least 80 ns with both clocks running (the interface specification
