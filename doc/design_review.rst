@@ -630,9 +630,11 @@ first, and under the late rule two sets of one point each can then be joined
 that share no close pair, so that the tie makes a root which has no close
 point with a higher number (seed 1, roots 118 and 336). Under the base rule
 the root does not depend on the order of links, so only the late-rule
-revision is wrong. No fix fits the late change's ECO and keeps the interval
-(run record of the broadcast layout, late-rule section), and the failing run
-stays listed.
+revision was wrong. The union unit now issues in the order of its requests,
+so every such root stands for its set by the time a link uses it. The star
+tiles of the top bench's ``chains`` run then showed a second late-rule fault,
+an empty link left with a superseded size sum, which is mended in the same
+unit (run record "Ordered links, reset budget and pair rate").
 
 The slice and top testbenches passed every run in the sign-off bench check at
 commit 663f572, on the merged RTL. The unit benches of the pair stream and

@@ -361,7 +361,9 @@ both labels show 127.
      - 7, label size 127
 
 The interface does not fix the order of the links within a tile, and in the
-late-rule revision the root depends on it. The root is then a point of the
+late-rule revision the root depends on it. Each link joins two sets that a
+close pair joins, and keeps the root of the larger set, or the lower-numbered
+root when both have the same size. The root is then a point of the
 cluster that has at least one close point with a higher number, so the root of
 a cluster of two points is its lower-numbered point. A label of this revision
 is correct when its size is that of the cluster, its root is such a point of
