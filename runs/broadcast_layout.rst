@@ -337,6 +337,11 @@ own, not ECOs. D holds back every request of a group behind the first, because a
 name the home's root, and the union unit cannot tell a root that stands in for
 a lane from one that is the home's own.
 
+A fifth change, in logic that both revisions share, was built later: the
+union unit issues in the order of its requests, with a register that keeps a
+found context out of the find loop while it waits (run record "Ordered links,
+reset budget and pair rate").
+
 The late-rule slice's whole run (a971909, ``--record``) ends SIGNOFF FAIL with
 24 checks passed. Its bench and gate-level simulations fail only the
 ``chains`` run above, and coverage and mutants cannot start because of it.
