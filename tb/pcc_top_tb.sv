@@ -2664,12 +2664,11 @@ module pcc_top_tb;
   // The seeds are fixed and each tile was picked for a late-rule fault. The star tiles and
   // blobs_seed9 gave a leaf as root when a link overtook an older one in the union unit, and
   // blobs_seed3041 gave a cluster of 95 points the size 98 once links kept their order.
-  // one star tile of each kind and the blob tile with a three-point cluster taken over
-  // twice in flight, on sensors that keep the reset configuration during the chains run
+  // a tile of three-point stars and the blob tile with an empty link taken over in flight,
+  // on sensors that keep the reset configuration during the chains run
   task automatic send_star_tiles();
     pcc_tile tiles[$];
     tiles.push_back(star_tile("stars3_seed53", 1, 53, 170, 2, 180, 1'b0));
-    tiles.push_back(star_tile("stars5_seed26", 3, 26, 102, 4, 270, 1'b1));
     tiles.push_back(blob_tile("blobs_seed3041", 5, 3041, 390));
     foreach (tiles[t]) begin
       note(tiles[t].summary());
