@@ -20,11 +20,14 @@ The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
 with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
-takes 4,765 cycles in the slice testbench's workload run and 4,915 in the
-top's, where the front end follows the ingress credits. The cycle budget
+takes 4,822 cycles in the slice testbench's workload run and 4,967 in the
+top's, where the front end follows the ingress credits. The pair phase runs
+at about 0.62 tests per lane per cycle on 16,000-pair tiles, so a tile whose
+sort needs its third pass takes about 5,500 to 5,800 cycles, and with all
+eight sensors loaded the slowest slice takes 5,100 to 5,400. The cycle budget
 gives the derivation and the measured figures.
 
-The top's paths have ample margin at that rate:
+The top's paths carry that rate on average:
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +46,13 @@ The top's paths have ample margin at that rate:
    * - input FIFO credits
      - round trip to the far column about 14 cycles
      - 8 beats a slice
+
+A slice holds only 14 beats of its next tile while it sorts and pairs, and
+the ingress feeds at most two slices at their ingest rate at once. Slices that
+finish together therefore wait for their next tiles' beats, and with every
+sensor loaded the idle time of a slice grows from about 430 to about 2,800
+cycles over four tiles. The slice's own interval leaves no margin for that
+wait.
 
 Full ingress throughput needs the ingress contract of the interface
 specification. The front end interleaves the tiles of different sensors and
@@ -205,8 +215,8 @@ about 2 cycles each, is not in the budget.
 Measured cycles
 """""""""""""""
 
-The sign-off bench check at commit 663f572 (seed 1) gives the intervals
-below. The slice testbench sends three tiles and takes the larger of their two
+The whole sign-off runs of the RTL of commit 17e52d9 (seed 1) give the
+intervals below. The slice testbench sends three tiles and takes the larger of their two
 intervals. The top testbench sends four tiles to every sensor and takes the
 largest interval from each slice's second tile on, so that the figure is taken
 in steady state. The sort figures come from the ingest and sort unit bench,
@@ -220,10 +230,10 @@ lookup unit bench at commit 6d392c7.
      - measured
      - budget
    * - slice testbench, ``FIGURE tile_cycles``
-     - 4,765
+     - 4,822
      - 5,000
    * - top testbench, ``FIGURE tile_cycles``
-     - 4,915
+     - 4,967
      - 5,000
    * - sort of 512 points, third pass skipped
      - 1,226
@@ -281,6 +291,8 @@ configuration with three tiles. Each row adds its change to the row above it.
      - 6,159
    * - broadcast pair phase, the sort's move and skipped third pass
      - 4,765
+   * - union unit issuing in the order of its requests
+     - 4,822
 
 Release 1.0 (commit e81573c) streamed the candidate runs of each batch of
 eight sorted points past the lanes. Its pair phase took 4,135 cycles on the
@@ -1235,6 +1247,10 @@ the eight slices, with the slice testbench's figure on the same design.
      - 663f572
      - 4,915
      - 4,765
+   * - union unit issuing in the order of its requests
+     - 17e52d9
+     - 4,967
+     - 4,822
 
 Clocks, resets, scan and gating
 -------------------------------
