@@ -22,10 +22,11 @@ which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
 takes 4,822 cycles in the slice testbench's workload run and 4,967 in the
 top's, where the front end follows the ingress credits. The pair phase runs
-at about 0.62 tests per lane per cycle on 16,000-pair tiles, so a tile whose
-sort needs its third pass takes about 5,500 to 5,800 cycles, and with all
-eight sensors loaded the slowest slice takes 5,100 to 5,400. The cycle budget
-gives the derivation and the measured figures.
+at 0.60 to 0.66 tests per lane per cycle on 16,000-pair tiles, so a tile whose
+sort needs its third pass takes 5,300 to 5,850 cycles, and with all eight
+sensors loaded the slowest slice takes up to 5,260 and 5,380 cycles on two
+seeds (top bench runs ``pair_rate``, ``three_pass`` and ``eight_loaded``).
+The cycle budget gives the derivation and the measured figures.
 
 The top's paths carry that rate on average:
 
@@ -49,10 +50,8 @@ The top's paths carry that rate on average:
 
 A slice holds only 14 beats of its next tile while it sorts and pairs, and
 the ingress feeds at most two slices at their ingest rate at once. Slices that
-finish together therefore wait for their next tiles' beats, and with every
-sensor loaded the idle time of a slice grows from about 430 to about 2,800
-cycles over four tiles. The slice's own interval leaves no margin for that
-wait.
+finish together therefore wait for their next tiles' beats, and the slice's
+own interval leaves no margin for that wait.
 
 Full ingress throughput needs the ingress contract of the interface
 specification. The front end interleaves the tiles of different sensors and
