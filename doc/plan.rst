@@ -22,7 +22,7 @@ which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
 takes 4,822 cycles in the slice testbench's workload run and 4,967 in the
 top's, where the front end follows the ingress credits. The pair phase runs
-at 0.60 to 0.66 tests per lane per cycle on 16,000-pair tiles, so a tile whose
+at 0.60 to 0.65 tests per lane per cycle on 16,000-pair tiles, so a tile whose
 sort needs its third pass takes 5,300 to 5,850 cycles, and with all eight
 sensors loaded the slowest slice takes up to 5,260 and 5,380 cycles on two
 seeds (top bench runs ``pair_rate``, ``three_pass`` and ``eight_loaded``).

@@ -1,22 +1,22 @@
 name,figure,value
-pcc_slice,bench_busy_end_ns,12323
+pcc_slice,bench_busy_end_ns,12436
 pcc_slice,bench_busy_start_ns,428
-pcc_slice,bench_idle_end_ns,15326
-pcc_slice,bench_idle_start_ns,12823
-pcc_slice,bench_tile_cycles,4765
-pcc_slice,cell_area_um2,14916.7
+pcc_slice,bench_idle_end_ns,15439
+pcc_slice,bench_idle_start_ns,12937
+pcc_slice,bench_tile_cycles,4822
+pcc_slice,cell_area_um2,15033.2
 pcc_slice,core_area_um2,30205.3
 pcc_slice,die_area_um2,30583
 pcc_slice,excepted_endpoints,452
 pcc_slice,exceptions,16
-pcc_slice,hold_slack_ns,0.008638
-pcc_slice,max_delays_ns,0.833
+pcc_slice,hold_slack_ns,0.009378
+pcc_slice,max_delays_ns,1.20785
 pcc_slice,period_ns,0.833
-pcc_slice,power_mw,79.4228
-pcc_slice,setup_slack_ns,0.025028
-pcc_slice,synth_cells,82126
-pcc_slice,timed_endpoints,73813
-pcc_slice,wire_length_um,653211
+pcc_slice,power_mw,79.4492
+pcc_slice,setup_slack_ns,0.018692
+pcc_slice,synth_cells,83493
+pcc_slice,timed_endpoints,74265
+pcc_slice,wire_length_um,654056
 pcc_slice_eco,bench_busy_end_ns,12172
 pcc_slice_eco,bench_busy_start_ns,428
 pcc_slice_eco,bench_idle_end_ns,15175
