@@ -35,26 +35,26 @@ pcc_slice_eco,setup_slack_ns,0.026258
 pcc_slice_eco,synth_cells,82891
 pcc_slice_eco,timed_endpoints,73813
 pcc_slice_eco,wire_length_um,654757
-pcc_top,bench_busy_end_ns,16233
+pcc_top,bench_busy_end_ns,16293
 pcc_top,bench_busy_start_ns,975
-pcc_top,bench_idle_end_ns,20368
-pcc_top,bench_idle_start_ns,17868
+pcc_top,bench_idle_end_ns,20518
+pcc_top,bench_idle_start_ns,18018
 pcc_top,bench_one_cluster_emission_cycles,123
-pcc_top,bench_one_cluster_interval_cycles,4256
-pcc_top,bench_tile_cycles,4915
-pcc_top,cell_area_um2,13024.6
+pcc_top,bench_one_cluster_interval_cycles,4133
+pcc_top,bench_tile_cycles,4967
+pcc_top,cell_area_um2,13124.9
 pcc_top,core_area_um2,315665
 pcc_top,die_area_um2,318264
 pcc_top,excepted_endpoints,103
 pcc_top,exceptions,10
-pcc_top,hold_slack_ns,0.007594
+pcc_top,hold_slack_ns,0.005272
 pcc_top,max_delays_ns,1.291
 pcc_top,period_ns,0.833
-pcc_top,power_mw,651.248
-pcc_top,setup_slack_ns,0.043965
-pcc_top,synth_cells,43074
+pcc_top,power_mw,652.427
+pcc_top,setup_slack_ns,0.02662
+pcc_top,synth_cells,43068
 pcc_top,timed_endpoints,103000
-pcc_top,wire_length_um,712275
+pcc_top,wire_length_um,715201
 pcc_top_eco,bench_busy_end_ns,15911
 pcc_top_eco,bench_busy_start_ns,975
 pcc_top_eco,bench_idle_end_ns,20230
