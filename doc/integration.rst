@@ -282,8 +282,8 @@ unit's link rule, so one replaces the other in the same place of the chip.
        so that labels stay stable for the tracker
      - ``build/flow/pcc_slice_eco``, ``build/flow/pcc_top_eco``
 
-The late rule is an ECO of the routed slice. It adds 81 cells, resizes 73 and
-moves 5, adds no flop and leaves the clock tree unchanged. The top keeps its
+The late rule is an ECO of the routed slice. It adds 90 cells, resizes 105 and
+moves 12, adds no flop and leaves the clock tree unchanged. The top keeps its
 database and takes the ECO slice's views and GDS. The base revision is the
 one to integrate until the tracker's owner accepts the label change, and the
 interface specification gives the labels that each revision returns. The

@@ -1502,13 +1502,13 @@ the routed slice database (``make -f flow/flow.mk eco LEVEL=pcc_slice``,
 ``flow/pcc_slice/eco.tcl``). No net of the routed netlist carries an RTL name
 in the link stage, so ``flow/pcc_slice/eco_nets.py`` finds the old select and
 both size words by matching random evaluations of the netlist against the
-RTL's signals. The stage adds 81 cells, resizes 73 and moves 5, and it adds no
-flop. The new cells compare the sizes, take the old select only on equal
+RTL's signals. The stage adds 90 cells, resizes 105 and moves 12, and it adds
+no flop. The new cells compare the sizes, take the old select only on equal
 sizes, and drive the link multiplexers into which synthesis folded the old
 compare. Setup is repaired by threshold swaps first and then by sizing and
 buffering. New and resized cells are legalized with every other cell locked,
-which moves five resized cells by at most 0.5 um, and the changed nets are
-rerouted. The ECO netlist is proved equal to the synthesized patched RTL
+which moves twelve cells, eleven of them resized, by at most 1.7 um, and the
+changed nets are rerouted. The ECO netlist is proved equal to the synthesized patched RTL
 register by register, and that netlist equal to the patched RTL.
 The top's ECO revision is the base top's database with the ECO slice's views
 and GDS (``make -f flow/flow.mk eco LEVEL=pcc_top``). Both have their own

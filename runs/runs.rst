@@ -337,6 +337,27 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 39 cells added to the base
      - slice_eco
+   * - pcc_slice
+     - union unit linking in request order, raw resets bounded by 375 ps,
+       extracted (sign-off)
+     - final
+     - 18.7
+     - 0
+     - 9.4
+     - n/a
+     - 0
+     - 83,493 synthesized cells, 66.4%
+     - ordered_links
+   * - pcc_top
+     - with that slice, extracted (sign-off)
+     - final
+     - 26.6
+     - 0
+     - 5.3
+     - n/a
+     - 0
+     - 43,068 synthesized cells of its own
+     - ordered_links
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the
@@ -345,7 +366,8 @@ slice_front_end (the hash index and the sort's third-pass copy), top_collector (
 label table and the collector), reports (figures across the levels), release (the
 whole runs of release 1.0) and broadcast_layout (main's broadcast pair phase: the
 closure of both levels and across them, the slice's timing views, and the late-rule
-ECO on the new slice with its fault).
+ECO on the new slice with its fault). ordered_links holds the late-rule fixes in
+the union unit, the slice's share of the raw-reset cycle and the pair-rate trials.
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):

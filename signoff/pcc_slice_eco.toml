@@ -66,10 +66,12 @@ reason = "scan chains are stitched in the layout; the RTL ties the scan outputs 
 [frozen]
 start = "build/flow/pcc_slice/results/6_final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-# Legalizing the new cells moved five neighbours by at most 0.5 um. The late change allows
-# moves of up to 1% of the slice's instances, which the goals below bound.
-except = ["_086748_", "_099094_", "rebuffer6496", "rebuffer8096", "rebuffer8318"]
-reason = "the late link rule adds a size compare in front of the link select and nothing else; macros, pins, outline and the clock tree stay as the base revision has them, and the five cells that legalization moved are within the 1% of moved cells that the late change allows"
+# Legalizing the new and resized cells moved twelve cells, eleven of them resized, by at
+# most 1.7 um. The late change allows moves of up to 1% of the slice's instances, which the
+# goals below bound.
+except = ["_092694_", "_092696_", "_108061_", "_108065_", "_108069_", "_108098_", "_145834_",
+          "rebuffer2531", "rebuffer3546", "rebuffer6427", "rebuffer8042", "remap16608"]
+reason = "the late link rule adds a size compare in front of the link select and nothing else; macros, pins, outline and the clock tree stay as the base revision has them, and the twelve cells that legalization moved are within the 1% of moved cells that the late change allows"
 
 [[goal]]
 figure = "cells_added"
