@@ -17,24 +17,24 @@ pcc_slice,setup_slack_ns,0.018692
 pcc_slice,synth_cells,83493
 pcc_slice,timed_endpoints,74265
 pcc_slice,wire_length_um,654056
-pcc_slice_eco,bench_busy_end_ns,12172
+pcc_slice_eco,bench_busy_end_ns,12280
 pcc_slice_eco,bench_busy_start_ns,428
-pcc_slice_eco,bench_idle_end_ns,15175
-pcc_slice_eco,bench_idle_start_ns,12672
-pcc_slice_eco,bench_tile_cycles,4661
-pcc_slice_eco,cell_area_um2,14926.6
+pcc_slice_eco,bench_idle_end_ns,15283
+pcc_slice_eco,bench_idle_start_ns,12781
+pcc_slice_eco,bench_tile_cycles,4722
+pcc_slice_eco,cell_area_um2,15043.6
 pcc_slice_eco,core_area_um2,30205.3
 pcc_slice_eco,die_area_um2,30583
 pcc_slice_eco,excepted_endpoints,452
 pcc_slice_eco,exceptions,16
-pcc_slice_eco,hold_slack_ns,0.008638
-pcc_slice_eco,max_delays_ns,0.833
+pcc_slice_eco,hold_slack_ns,0.009378
+pcc_slice_eco,max_delays_ns,1.20785
 pcc_slice_eco,period_ns,0.833
-pcc_slice_eco,power_mw,79.2079
-pcc_slice_eco,setup_slack_ns,0.026258
-pcc_slice_eco,synth_cells,82891
-pcc_slice_eco,timed_endpoints,73813
-pcc_slice_eco,wire_length_um,654757
+pcc_slice_eco,power_mw,79.2407
+pcc_slice_eco,setup_slack_ns,0.022023
+pcc_slice_eco,synth_cells,83506
+pcc_slice_eco,timed_endpoints,74265
+pcc_slice_eco,wire_length_um,655045
 pcc_top,bench_busy_end_ns,16293
 pcc_top,bench_busy_start_ns,975
 pcc_top,bench_idle_end_ns,20518
