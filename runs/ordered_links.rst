@@ -245,4 +245,59 @@ layouts gave +13.8 ps setup and +9.5 ps hold at the slice and +55.7 ps and
      - +26.6, +5.3
      - IR 1.04%, 652.4 mW, ``tile_cycles`` 4,967, coverage 99.6% and 98.9%
      - 82 min
-@@ECO_ROWS@@
+   * - ``pcc_slice_eco`` (-j 14)
+     - OPEN, 27 passed
+     - mutants (23 of 30), goals (die area)
+     - +22.0, +9.4
+     - frozen 6 of 6, IR 0.34%, 79.2 mW, ``tile_cycles`` 4,722, coverage
+       99.6% and 98.9%; ``chains`` passes at RTL, synthesis and layout
+     - 27 min
+   * - ``pcc_top_eco`` (-j 14)
+     - OPEN, 27 passed
+     - mutants (24 of 30), levels, goals (die area)
+     - +26.6, +5.3
+     - IR 1.04%, 650.7 mW, ``tile_cycles`` 4,912, coverage 99.6% and 98.9%
+     - 85 min
+
+A first run of the late-rule slice failed its frozen check, whose exceptions
+still named the five cells that the ECO stage had moved on main's layout, and
+was stopped. The table now names the twelve cells moved on the new base,
+eleven of them resized, by at most 1.7 um.
+
+The report scripts ran on the base runs' netlists and parasitics (``make
+reports REPORT_OUT=build/reports_ol``):
+
+.. list-table:: Report scripts on the layouts of 17e52d9
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - flat setup, functional mode
+     - +18.6 ps
+     - +214.3 ps
+   * - flat hold, functional mode
+     - +16.8 ps
+     - +8.7 ps
+   * - flat setup and hold, shift mode
+     - +323.9 ps, +16.8 ps
+     - +587.1 ps, +5.3 ps
+   * - slice clock pins
+     - 6.5 ps
+     - 4.7 ps
+   * - largest insertion from ``clk``
+     - 548.9 ps
+     - 361.8 ps
+   * - spread inside a slice, over every register
+     - 21.5 ps, 36.3 ps
+     - 20.8 ps, 36.5 ps
+
+Utilization of the finished slice is 66.4%, and the SLVT share is 14.0% of the
+slice's cells and 7.4% of the top's. The worst flat paths across a slice
+boundary in functional mode at the slow corner are the raw resets from
+``rst_n`` to the slices' synchronizers, the least with 236.9 ps of slack.
+
+Idle power, the standard cells' power in the idle window against the busy
+window of each level's workload run on the finished netlist, is 3.4% at the
+slice (0.974 against 28.649 mW) and 7.7% at the top (18.351 against 238.094
+mW), against 15%. Every pin took its activity from the dump.

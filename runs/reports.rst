@@ -5,6 +5,17 @@ These figures come from the report targets of ``scripts/reports.mk`` (described 
 ``scripts/README.rst``). The newest layouts come first, and the sections after them
 hold the figures of earlier layouts.
 
+Layouts of the RTL at 17e52d9
+-----------------------------
+
+The report scripts ran on the base runs of these layouts with ``make reports
+REPORT_OUT=build/reports_ol``: flat setup +18.6 ps and hold +16.8 ps at SS,
++214.3 ps and +8.7 ps at FF in functional mode, shift mode +323.9 ps setup
+and +5.3 ps hold at worst, slice clock pins within 6.5 ps, insertion 548.9 ps,
+spread 36.3 ps over every register, utilization 66.4%, SLVT shares of 14.0%
+and 7.4%, and idle power of 3.4% at the slice and 7.7% at the top. The run
+record "Ordered links, reset budget and pair rate" gives them in full.
+
 Release layouts of e81573c
 --------------------------
 

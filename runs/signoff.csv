@@ -55,23 +55,23 @@ pcc_top,setup_slack_ns,0.02662
 pcc_top,synth_cells,43068
 pcc_top,timed_endpoints,103000
 pcc_top,wire_length_um,715201
-pcc_top_eco,bench_busy_end_ns,15911
+pcc_top_eco,bench_busy_end_ns,16002
 pcc_top_eco,bench_busy_start_ns,975
-pcc_top_eco,bench_idle_end_ns,20230
-pcc_top_eco,bench_idle_start_ns,17730
+pcc_top_eco,bench_idle_end_ns,20389
+pcc_top_eco,bench_idle_start_ns,17889
 pcc_top_eco,bench_one_cluster_emission_cycles,123
-pcc_top_eco,bench_one_cluster_interval_cycles,3957
-pcc_top_eco,bench_tile_cycles,4939
-pcc_top_eco,cell_area_um2,13024.6
+pcc_top_eco,bench_one_cluster_interval_cycles,4060
+pcc_top_eco,bench_tile_cycles,4912
+pcc_top_eco,cell_area_um2,13124.9
 pcc_top_eco,core_area_um2,315665
 pcc_top_eco,die_area_um2,318264
 pcc_top_eco,excepted_endpoints,103
 pcc_top_eco,exceptions,10
-pcc_top_eco,hold_slack_ns,0.007594
+pcc_top_eco,hold_slack_ns,0.005272
 pcc_top_eco,max_delays_ns,1.291
 pcc_top_eco,period_ns,0.833
-pcc_top_eco,power_mw,649.502
-pcc_top_eco,setup_slack_ns,0.043965
-pcc_top_eco,synth_cells,43074
+pcc_top_eco,power_mw,650.733
+pcc_top_eco,setup_slack_ns,0.02662
+pcc_top_eco,synth_cells,43068
 pcc_top_eco,timed_endpoints,103000
-pcc_top_eco,wire_length_um,712275
+pcc_top_eco,wire_length_um,715201
