@@ -231,10 +231,10 @@ at what its Liberty states, so the figures are estimates.
      - static drop
      - run
    * - ``pcc_slice``
-     - 0.42%
+     - 0.34%
      - whole sign-off run of the slice
    * - ``pcc_top``, slices loaded
-     - 0.98% on VDD, 1.04% on VSS
+     - 1.04%
      - whole sign-off run of the top
 
 Timing budgets
