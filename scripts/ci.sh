@@ -80,4 +80,4 @@ if [ "$failed" -gt 0 ]; then
   echo "failed: $(grep -l "^FAIL" build/ci/*.status | xargs -n1 basename | sed 's/.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
