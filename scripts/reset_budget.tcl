@@ -26,7 +26,7 @@ proc set_max_delay {value args} {
 
 rename source tcl_source
 proc source {file} {
-  # the sign-off helpers only place clock arrivals
+  # the sign-off procs there only place clock arrivals
   if {[string match /opt/* $file]} { return }
   uplevel #0 [list tcl_source $file]
 }
