@@ -67,13 +67,16 @@ scan-shift:
 # the top bench's throughput tests, which the README lists as misses
 THROUGHPUT_TESTS ?= pair_rate three_pass eight_loaded
 THROUGHPUT_SEED ?= 1
+ONE_BOX_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 throughput:
 	mkdir -p build/throughput
 	python3 -c "import json; d = json.load(open('designs/pcc_top.json')); print('\\n'.join(d['files'] + d['bench']['files'] + ['tb/models/ICGx1_ASAP7_75t_R.sv']))" > build/throughput/top.f
-	status=0; for test in $(THROUGHPUT_TESTS); do \
-	  $(SIM_RUN) -f build/throughput/top.f --top pcc_top_tb +test=$$test +seed=$(THROUGHPUT_SEED) +period_ns=0.833 > build/throughput/$$test.log 2>&1; \
-	  tail -1 build/throughput/$$test.log | grep -q '^BENCH PASS' || status=1; \
-	  grep -E '^(ERROR|BENCH)|pair phase of|intervals' build/throughput/$$test.log | cut -c1-200; \
+	status=0; for run in $(addsuffix :$(THROUGHPUT_SEED),$(THROUGHPUT_TESTS)) $(addprefix one_box:,$(ONE_BOX_SEEDS)); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=build/throughput/$$test.$$seed.log; \
+	  $(SIM_RUN) -f build/throughput/top.f --top pcc_top_tb +test=$$test +seed=$$seed +period_ns=0.833 > $$log 2>&1; \
+	  tail -1 $$log | grep -q '^BENCH PASS' || status=1; \
+	  echo "$$test seed $$seed: $$(tail -1 $$log | cut -c1-40)"; \
+	  grep -E '^ERROR|pair phase of|intervals' $$log | cut -c1-200; \
 	done; exit $$status
 
 # cycle accounts of the pair phase: the bench in the simulator with model/pcc_pair_probes.sv bound in

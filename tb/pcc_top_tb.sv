@@ -2478,6 +2478,17 @@ module pcc_top_tb;
     void'(steady_intervals(tiles, "slice 0"));
   endtask
 
+  task automatic test_one_box();
+    pcc_tile tiles[$];
+    for (int t = 0; t < 6; t++) begin
+      tiles.push_back(pair_count_tile($sformatf("one_box_t%0d", t), 0, 1));
+      note(tiles[t].summary());
+      send_tile(tiles[t]);
+    end
+    wait_drained();
+    void'(steady_intervals(tiles, "slice 0"));
+  endtask
+
   task automatic test_eight_loaded();
     pcc_tile tiles[SLICES][$];
     longint worst;
@@ -2731,6 +2742,7 @@ module pcc_top_tb;
       "pair_rate": test_pair_rate();
       "three_pass": test_three_pass();
       "eight_loaded": test_eight_loaded();
+      "one_box": test_one_box();
       "stars": test_stars();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
