@@ -21,12 +21,17 @@ with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
 takes 4,822 cycles in the slice testbench's workload run and 4,967 in the
-top's, where the front end follows the ingress credits. The pair phase runs
-at 0.60 to 0.65 tests per lane per cycle on 16,000-pair tiles, so a tile whose
-sort needs its third pass takes 5,300 to 5,850 cycles, and with all eight
-sensors loaded the slowest slice takes up to 5,260 and 5,380 cycles on two
-seeds (top bench runs ``pair_rate``, ``three_pass`` and ``eight_loaded``).
-The cycle budget gives the derivation and the measured figures.
+top's, where the front end follows the ingress credits. The target is not
+met, though. The pair phase runs at 0.57 to 0.66 tests per lane per cycle on
+16,000-pair tiles in one cube (3,047 to 3,536 cycles against 2,667). Such
+tiles then leave a slice at steady intervals of up to 5,435 cycles, tiles
+whose sort needs its third pass up to 6,043, and with all eight sensors loaded
+the slowest slice takes up to 5,509 (top bench runs ``pair_rate``,
+``one_box``, ``three_pass`` and ``eight_loaded`` in the simulator, over 6 or
+16 seeds). A broadcast tests 3.6 of an engine's four lanes, and the union
+unit, which walks one find context a cycle at about two rounds a request,
+holds back the engines and the windows behind them. The cycle budget gives
+the derivation and the measured figures.
 
 The top's paths carry that rate on average:
 
@@ -220,7 +225,9 @@ intervals. The top testbench sends four tiles to every sensor and takes the
 largest interval from each slice's second tile on, so that the figure is taken
 in steady state. The sort figures come from the ingest and sort unit bench,
 which checks every tile against its formula, and the lookup figure from the
-lookup unit bench at commit 6d392c7.
+lookup unit bench at commit 6d392c7. The last four rows come from the top
+bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
+(``one_box`` at 1 to 16), with the pair phase counted by ``make probes``.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +250,18 @@ lookup unit bench at commit 6d392c7.
    * - lookup of a 512-point tile of lone points
      - 5,085 to 5,519
      - not covered
+   * - pair phase, 16,000 pairs in one cube
+     - 3,047 to 3,536
+     - 2,667
+   * - interval, one cube, third pass skipped
+     - up to 5,435
+     - 5,000
+   * - interval, two cubes, three passes
+     - up to 6,043
+     - 5,000
+   * - interval, slowest slice with all eight loaded
+     - up to 5,509
+     - 5,000
 
 The RTL's pair phase was compared with the model's on the three tiles of the
 slice testbench's workload run at commit 09d1a3c, before the group stage and

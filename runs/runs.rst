@@ -367,7 +367,9 @@ label table and the collector), reports (figures across the levels), release (th
 whole runs of release 1.0) and broadcast_layout (main's broadcast pair phase: the
 closure of both levels and across them, the slice's timing views, and the late-rule
 ECO on the new slice with its fault). ordered_links holds the late-rule fixes in
-the union unit, the slice's share of the raw-reset cycle and the pair-rate trials.
+the union unit, the slice's share of the raw-reset cycle and the pair-rate trials,
+and pair_phase_limits the throughput runs over more seeds and the deeper trials
+against the pair rate (no layout).
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
