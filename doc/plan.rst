@@ -28,10 +28,13 @@ tiles then leave a slice at steady intervals of up to 5,435 cycles, tiles
 whose sort needs its third pass up to 6,043, and with all eight sensors loaded
 the slowest slice takes up to 5,509 (top bench runs ``pair_rate``,
 ``one_box``, ``three_pass`` and ``eight_loaded`` in the simulator, over 6 or
-16 seeds). A broadcast tests 3.6 of an engine's four lanes, and the union
-unit, which walks one find context a cycle at about two rounds a request,
-holds back the engines and the windows behind them. The cycle budget gives
-the derivation and the measured figures.
+16 seeds). A window of four candidates costs the loader two cycles and is
+broadcast 4.4 to 5.0 times on average, 17 to 35% of the windows once or
+twice, so the loader cannot keep both engines busy through runs of
+single-cell segments. A
+broadcast tests 3.6 of an engine's four lanes, and the union unit, which
+walks one find context a cycle, refuses requests in bursts. The cycle budget
+gives the derivation and the measured figures.
 
 The top's paths carry that rate on average:
 

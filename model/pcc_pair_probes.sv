@@ -10,6 +10,9 @@ module pcc_pair_probe #(
   input logic                                  done,
   input logic [1:0]                            broadcast,
   input logic [1:0]                            engine_active,
+  input logic [1:0]                            engine_start,
+  input logic [1:0][SLOTS-1:0][4:0]            window_first,
+  input logic [1:0][SLOTS-1:0][4:0]            window_last,
   input logic [1:0][$clog2(SLOTS)-1:0]         start_slot,
   input logic [1:0][$clog2(SLOTS)-1:0]         broadcast_slot,
   input logic [1:0][4:0]                       broadcast_position,
@@ -46,6 +49,13 @@ module pcc_pair_probe #(
   int closed [2];
   int ring [2];
   int held [2];
+  int lanes_empty;
+  int load_pairs;
+  int single_end;
+  int single_room;
+  int lanes_outside;
+  int windows;
+  int short_windows;
 
   always @(posedge clk) begin
     if (start) begin
@@ -63,6 +73,13 @@ module pcc_pair_probe #(
       closed = '{0, 0};
       ring = '{0, 0};
       held = '{0, 0};
+      lanes_empty = 0;
+      load_pairs = 0;
+      single_end = 0;
+      single_room = 0;
+      lanes_outside = 0;
+      windows = 0;
+      short_windows = 0;
     end else if (running) begin
       cycles++;
       if (req_valid && !req_ready) begin
@@ -73,6 +90,13 @@ module pcc_pair_probe #(
       loads += int'(load_issue[0]) + int'(load_issue[1]);
       if (load_issue[0]) begin
         load_cycles++;
+        if (load_issue[1]) begin
+          load_pairs++;
+        end else if (cell_position + 10'd1 >= cell_stop) begin
+          single_end++;
+        end else if (coord_room != 3'd2) begin
+          single_room++;
+        end
       end else if (!(cell_valid && cell_position < cell_stop)) begin
         no_cell++;
       end else if (coord_room != 3'd0 && homes_held >= 5'd16) begin
@@ -83,12 +107,22 @@ module pcc_pair_probe #(
 
       // engines: a broadcast, or why there is none
       for (int k = 0; k < 2; k++) begin
+        if (engine_start[k]) begin
+          windows++;
+          if (window_last[k][broadcast_slot[k]] <= window_first[k][broadcast_slot[k]] + 5'd2) begin
+            short_windows++;
+          end
+        end
         if (broadcast[k]) begin
           broadcasts[k]++;
           for (int l = 0; l < WIDE; l++) begin
-            if (lane_present[k][broadcast_slot[k]][l] && lane_low[k][broadcast_slot[k]][l] <= broadcast_position[k]
-                && broadcast_position[k] < lane_high[k][broadcast_slot[k]][l]) begin
+            if (!lane_present[k][broadcast_slot[k]][l]) begin
+              lanes_empty++;
+            end else if (lane_low[k][broadcast_slot[k]][l] <= broadcast_position[k]
+                         && broadcast_position[k] < lane_high[k][broadcast_slot[k]][l]) begin
               tests[k]++;
+            end else begin
+              lanes_outside++;
             end
           end
         end else if (!engine_active[k] && !window_ready[k][start_slot[k]]) begin
@@ -113,6 +147,10 @@ module pcc_pair_probe #(
         $display("ACCOUNT %m tile %0d engine %0d broadcasts %0d tests %0d | no window: none %0d filling %0d closed %0d | home not read %0d, results held %0d",
                  tile, k, broadcasts[k], tests[k], unallocated[k], filling[k], closed[k], ring[k], held[k]);
       end
+      $display("ACCOUNT %m tile %0d loader cycles: two points %0d, one as the cell ends %0d, one for queue room %0d",
+               tile, load_pairs, single_end, single_room);
+      $display("ACCOUNT %m tile %0d lane slots: empty %0d, outside the lane's homes %0d | windows %0d, broadcast at most twice %0d",
+               tile, lanes_empty, lanes_outside, windows, short_windows);
       tile++;
     end
   end

@@ -61,10 +61,20 @@ ends, and 408 load one because the coordinate queues have room for one. The
 union unit takes 2.2 find rounds a request at one context a cycle, and
 refuses the queue head in 753 cycles of the tile.
 
-A probe on the engines' lanes counts the lane slots of the broadcasts. On the
-first tile, 16,034 of the 17,928 slots of 4,482 broadcasts test a pair, 499
+``make probes`` also counts the loader's cycles by the points they load, the
+lane slots of the broadcasts and the windows that are broadcast at most
+twice. On the first tile,
+16,034 of the 17,928 slots of 4,482 broadcasts test a pair, 499
 (2.8%) hold no candidate because the window ended with its pass, and 1,395
 (7.8%) hold a candidate that the broadcast home does not meet.
+
+The three tiles open 1,028, 901 and 939 windows, 4.4 to 5.0 broadcasts a
+window, and 363, 157 and 197 of them (17 to 35%) are broadcast once or twice.
+A window of four candidates costs the loader two cycles, so at 4.8
+broadcasts a window the two engines already need 1.7 of the loader's two
+points a cycle, homes aside. The windows of a single-cell segment, whose pass
+holds one cell's homes (2.4 on average in these tiles), cannot keep both
+engines busy, and buffers only carry the engines over short runs of them.
 
 Changes to the present pair phase
 ---------------------------------
@@ -132,11 +142,13 @@ and the union unit, mostly window slots (about 2,900), home entries (about
 
 In the deepest row the two engines still broadcast 2,288 and 2,187 times on
 tile 1, which alone is 84% of the limit, because a broadcast tests 3.6 of the
-four lanes. The rest is lost to the union unit, which refuses the queue head
-(150 and 264 engine cycles), and to windows whose coordinates are not back
-(196 and 176). The bench bounds the phase by ``STATUS`` reads about 203
-cycles apart, so ``pair_rate`` passes a tile only when its phase stays well
-below the limit.
+four lanes. The rest is lost to windows whose coordinates are not back (196
+and 176 engine cycles) and to the union unit, which refuses the queue head
+(150 and 264). A copy of the deepest row that pops every request the union
+unit refuses, whose labels are then wrong, took tile 0 in 2,789 cycles
+instead of 2,881, so the window supply is the larger loss. The bench bounds
+the phase by ``STATUS`` reads about 203 cycles apart, so ``pair_rate`` passes
+a tile only when its phase stays well below the limit.
 
 Findings
 --------
@@ -144,17 +156,21 @@ Findings
 - All the changes together recover 10 to 14% of the phase and leave it 1 to
   8% above the limit, at about 5,000 register bits. The larger home ring
   gives the most (4 to 7%).
-- The union unit's find stage, one context a cycle at about two rounds a
-  request, holds the engines back once the windows keep up. Read-free finds
-  of untouched nodes took its stalls from 753 to 502 cycles on main's tile 1
-  but moved the phase by 2%.
+- The loader's two points a cycle barely feed 4.4 to 5.0 broadcasts a
+  window, so the engines starve on runs of single-cell segments however deep
+  the buffers are. The union unit's find stage, one context a cycle at about
+  two rounds a request, costs less: read-free finds of untouched nodes took
+  its stalls from 753 to 502 cycles on main's tile 1 but moved the phase by
+  2%, and removing its refusals altogether saved 92 cycles on the deepest
+  row's first tile.
 - Broadcasts use 3.6 of four lanes. Grouping the candidate cells of pair
   segments by the homes they meet left the slots outside a lane's range at
   1,467 of 17,992 on the first tile, so most of that loss lies in the own
   cells, whose candidates meet only the homes below them.
-- The rate needs a pair phase that tests more than 3.6 pairs a broadcast and a
-  union unit that walks more than one context a cycle, as the run record of
-  the ordered links concluded. It is not designed or reviewed here.
+- The rate needs a pair phase that tests more pairs for each candidate it
+  loads, with more homes in a pass than one or two cells of a row hold, and
+  more pairs a broadcast than the own cells allow. It is not designed or
+  reviewed here.
 
 Not done
 --------
