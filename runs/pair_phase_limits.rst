@@ -63,10 +63,9 @@ refuses the queue head in 753 cycles of the tile.
 
 ``make probes`` also counts the loader's cycles by the points they load, the
 lane slots of the broadcasts and the windows that are broadcast at most
-twice. On the first tile,
-16,034 of the 17,928 slots of 4,482 broadcasts test a pair, 499
-(2.8%) hold no candidate because the window ended with its pass, and 1,395
-(7.8%) hold a candidate that the broadcast home does not meet.
+twice. On the first tile, 16,034 of the 17,928 slots of 4,482 broadcasts test
+a pair, 499 (2.8%) hold no candidate because the window ended with its pass,
+and 1,395 (7.8%) hold a candidate that the broadcast home does not meet.
 
 The three tiles open 1,028, 901 and 939 windows, 4.4 to 5.0 broadcasts a
 window, and 363, 157 and 197 of them (17 to 35%) are broadcast once or twice.
