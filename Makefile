@@ -3,7 +3,7 @@ LEVELS := pcc_slice pcc_top
 SIGNOFF ?= signoff
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: test ci lock bench mutants mutant-proofs throughput probes place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
+.PHONY: test ci lock bench mutants mutant-proofs throughput probes pair-model place route final handoff eco-layout early equivalence check-floorplan xcheck scan-shift model model-calibration signoff clean
 
 # the test command of the repository, as CI runs it
 test ci:
@@ -87,6 +87,16 @@ probes:
 	python3 -c "import json; d = json.load(open('designs/pcc_$(PROBE_LEVEL).json')); print('\\n'.join(d['files'] + d['bench']['files'] + ['tb/models/ICGx1_ASAP7_75t_R.sv', 'model/pcc_pair_probes.sv']))" > build/probes/$(PROBE_LEVEL).f
 	$(SIM_RUN) -f build/probes/$(PROBE_LEVEL).f --top pcc_$(PROBE_LEVEL)_tb $(PROBE_ARGS) +period_ns=0.833 > build/probes/$(PROBE_LEVEL).log 2>&1
 	grep -E '^(ACCOUNT|FIGURE tile|ERROR|BENCH)|pair phase of|intervals' build/probes/$(PROBE_LEVEL).log
+
+# the pair phase as built and with 2 x 2 cell blocks and eight lanes, from the pair_rate tiles
+PAIR_MODEL_SEEDS ?= 1 2 3 4 5 6
+pair-model:
+	mkdir -p build/pair_model
+	python3 -c "import json; d = json.load(open('designs/pcc_top.json')); print('\\n'.join(d['files'] + d['bench']['files'] + ['tb/models/ICGx1_ASAP7_75t_R.sv']))" > build/pair_model/top.f
+	for seed in $(PAIR_MODEL_SEEDS); do \
+	  $(SIM_RUN) -f build/pair_model/top.f --top pcc_top_tb +test=pair_rate +seed=$$seed +points +period_ns=0.833 > build/pair_model/seed$$seed.log 2>&1; \
+	done
+	python3 model/pair_phase_model.py $(foreach seed,$(PAIR_MODEL_SEEDS),build/pair_model/seed$(seed).log)
 
 # the top's mutants that no port can show, each proved or refuted on its own unit
 mutant-proofs:

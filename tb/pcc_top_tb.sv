@@ -2353,6 +2353,11 @@ module pcc_top_tb;
     end
     tile.shuffle_points();
     tile.find_clusters();
+    if ($test$plusargs("points")) begin
+      foreach (tile.points[i]) begin
+        $display("POINT %s %0d %0d %0d %0d", tile.name, i, $signed(tile.points[i].x), $signed(tile.points[i].y), $signed(tile.points[i].z));
+      end
+    end
     if (tile.candidates < PAIRS_LOW || tile.candidates > PAIRS_HIGH) begin
       fail($sformatf("%s drawn with %0d candidate pairs", tile.name, tile.candidates));
     end
