@@ -168,8 +168,54 @@ Findings
   cells, whose candidates meet only the homes below them.
 - The rate needs a pair phase that tests more pairs for each candidate it
   loads, with more homes in a pass than one or two cells of a row hold, and
-  more pairs a broadcast than the own cells allow. It is not designed or
-  reviewed here.
+  more pairs a lane slot than broadcasts over a window allow. The model below
+  puts one such design at 2,103 to 2,304 cycles, 14% or more below the
+  limit before the losses it leaves out. It is neither built nor reviewed.
+
+A pair phase modelled
+---------------------
+
+``make pair-model`` runs ``pair_rate`` at seeds 1 to 6 with ``+points``, so
+that the bench prints each tile's points, and ``model/pair_phase_model.py``
+rebuilds the pair phase of each tile from them. Its loads, windows,
+broadcasts, tests and short windows equal the probes' on every tile. Its
+cycles come from a loader of two points a cycle within one cell, windows in
+flight, engines of one broadcast a cycle and no union back-pressure, and they
+lie 8 to 14% below the probes' (2,744 to 3,137 against 3,047 to 3,536 over
+the 18 tiles).
+
+The model also builds a different pair phase. A segment is the occupied cells
+of a 2 x 2 block of cells in x and y at one z, which lie next to each other
+in run order, worked in passes of up to 32 homes. Its candidates are the
+block's own points, each against the homes below it, and the points of every
+cell that is a forward neighbor of one of its cells, each against the homes
+of those cells. Each of the eight lanes takes one candidate at a time and
+tests it against its own homes one a cycle, so no lane slot is idle for a
+home it does not meet. Every tile then has the same 16,000-odd tests, in 2,560
+to 2,892 loads instead of 3,470 to 3,970.
+
+.. list-table:: Modelled pair phase, ``pair_rate`` seeds 1 to 6 (18 tiles)
+   :header-rows: 1
+
+   * - design
+     - loads
+     - cycles
+   * - as built (two engines of four lanes, three windows each, home ring of
+       16)
+     - 3,470 to 3,970
+     - 2,744 to 3,137 (probes 3,047 to 3,536)
+   * - 2 x 2 blocks, eight lanes of four candidates in flight, home ring of 32
+     - 2,560 to 2,892
+     - 2,165 to 2,455
+   * - the same with a home ring of 48
+     - 2,560 to 2,892
+     - 2,103 to 2,304
+
+At the 8 to 14% by which the built pair phase exceeds the model, the blocks
+with a ring of 48 would take up to about 2,630 cycles against 2,667, so such
+a design must also remove the losses that the model leaves out: the lookup's
+gaps, the coordinate queues and the union unit's refusals. Eight lanes that
+each read their own home need eight read ports on the home ring.
 
 Not done
 --------
@@ -177,4 +223,6 @@ Not done
 The mend that the rate needs was not built, so no level was laid out or
 signed off with it, and the figures of the sign-off runs stay those of the
 RTL at 17e52d9. The trials ran on ``pair_rate`` at seed 1 alone, and none of
-them was run on the slice bench, the unit benches or the late rule.
+them was run on the slice bench, the unit benches or the late rule. The
+model takes no account of the lookup, the coordinate banks or the union unit,
+and checks the block scheme only by its count of tests, not pair by pair.
