@@ -26,6 +26,39 @@ def read_tiles(path):
     return {name: [p[1:] for p in sorted(points)] for name, points in tiles.items()}
 
 
+def sorted_points(points, shift):
+    cells = [tuple((c >> shift) & 255 for c in p) for p in points]
+    low = [min(c[a] for c in cells) for a in range(3)]
+    move = (low[0] & ~7, low[1] & ~7, low[2] & ~3)
+    moved = [tuple((c[a] - move[a]) & 255 for a in range(3)) for c in cells]
+    return [points[i] for i in sorted(range(len(points)), key=lambda i: (morton(*moved[i]), i))]
+
+
+def joined_share(passes, points, threshold):
+    """Share of the tests, home by home in each pass, whose two points an immediate union has already joined."""
+    parent = list(range(len(points)))
+
+    def find(a):
+        while parent[a] != a:
+            parent[a] = parent[parent[a]]
+            a = parent[a]
+        return a
+
+    tests = joined = 0
+    for first, stop, lanes in passes:
+        for h in range(first, stop):
+            for lane in lanes:
+                if h not in lane[1]:
+                    continue
+                tests += 1
+                c = lane[0]
+                if find(h) == find(c):
+                    joined += 1
+                elif sum((points[h][k] - points[c][k]) ** 2 for k in range(3)) <= threshold:
+                    parent[find(c)] = find(h)
+    return joined / tests
+
+
 def sorted_runs(points, shift):
     cells = [tuple((c >> shift) & 255 for c in p) for p in points]
     low = [min(c[a] for c in cells) for a in range(3)]
@@ -239,8 +272,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+")
     parser.add_argument("--shift", type=int, default=4)
+    parser.add_argument("--threshold", type=int, default=256)
     args = parser.parse_args()
-    print("tile, as built: loads windows broadcasts tests short cycles | 2x2 blocks of 32 homes, 8 lanes: loads cycles (ring 32, 48)")
+    print("tile, as built: loads windows broadcasts tests short cycles joined | 2x2 blocks of 32 homes, 8 lanes: loads cycles (ring 32, 48)")
     for path in args.logs:
         for name, points in read_tiles(path).items():
             runs, index = sorted_runs(points, args.shift)
@@ -253,7 +287,8 @@ def main():
                 sys.exit(f"{path} {name}: the blocks test {p['tests']} pairs, the built phase {c['tests']}")
             ring32 = cycles(proposed, runs, engines=8, width=1, windows=4, slots=6, ring=32)
             ring48 = cycles(proposed, runs, engines=8, width=1, windows=4, slots=6, ring=48)
-            print(f"{path}:{name}, {c['loads']} {c['windows']} {c['broadcasts']} {c['tests']} {c['short']} {built_cycles}"
+            joined = joined_share(built, sorted_points(points, args.shift), args.threshold)
+            print(f"{path}:{name}, {c['loads']} {c['windows']} {c['broadcasts']} {c['tests']} {c['short']} {built_cycles} {joined:.0%}"
                   f" | {p['loads']} {ring32} {ring48}")
 
 

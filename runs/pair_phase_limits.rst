@@ -217,9 +217,9 @@ a design must also remove the losses that the model leaves out: the lookup's
 gaps, the coordinate queues and the union unit's refusals. Eight lanes that
 each read their own home need eight read ports on the home ring.
 
-On these tiles 65 to 70% of the candidate pairs join points that are already
-in one set when their test comes, if the union were immediate (seeds 1 and 2,
-the model's order of tests). Skipping such tests would shorten the pair phase
+On these tiles 64 to 70% of the candidate pairs join points that are already
+in one set when their test comes, if the union were immediate (the model's
+last column as built, seeds 1 to 6, home by home in each pass). Skipping such tests would shorten the pair phase
 of one-cube tiles a great deal, but not that of a tile whose candidate pairs
 are not close, which still needs every test at 0.75 a lane and cycle, so it
 is no mend of the rate and was not pursued.
