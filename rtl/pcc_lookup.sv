@@ -16,10 +16,9 @@ module pcc_lookup
   output logic             list_last,
   output logic [9:0]       list_start,
   output logic [9:0]       list_end,
-  output logic [9:0]       list_split,
-  output logic [1:0]       list_column,
+  output logic [2:0]       list_cell,
+  output logic [7:0]       list_meets,
   output logic             list_own,
-  output logic             list_home,
 
   output logic [1:0]       run_ce,
   output logic [1:0]       run_we,
@@ -37,8 +36,12 @@ module pcc_lookup
   localparam int PROBE_DEPTH = 4;
   localparam int CONFIRM_DEPTH = 12;
   localparam int PASS_HOMES = 16;
+  localparam int RUN_DEPTH = 4;
+  localparam int RUN_W = $clog2(RUN_DEPTH);
+  localparam int NEIGHBOURS = 28;
+  localparam int ITEMS = 1 + 8 + NEIGHBOURS;
 
-  // list slot: a pass header, a cell of the list or the end of the list
+  // list slot: a pass header, an own run, a neighbour cell or the end of the list
   typedef struct packed {
     logic       header;
     logic       last;
@@ -48,10 +51,9 @@ module pcc_lookup
     logic       found;
     logic [9:0] first;
     logic [9:0] stop;
-    logic [9:0] split;
-    logic [1:0] column;
     logic       own;
-    logic       home;
+    logic [2:0] cell_number;
+    logic [7:0] meets;
   } slot_t;
 
   // one bucket probe; probes counts the words read past the home word
@@ -77,6 +79,49 @@ module pcc_lookup
     logic [23:0] key;
     logic [SLOT_W-1:0] slot;
   } confirm_t;
+
+  // neighbour cell of a block: offsets from the block origin plus one, and the block cells it meets
+  typedef struct packed {
+    logic [2:0][1:0] offset;
+    logic [7:0]      meets;
+  } neighbour_t;
+
+  // The 28 cells of the forward neighbour blocks that touch the block: the layer
+  // z = 2 by y and x, then the row y = 2 by z and x, then the column x = 2 by z and y.
+  function automatic neighbour_t [NEIGHBOURS-1:0] neighbour_table();
+    neighbour_t [NEIGHBOURS-1:0] table_out;
+    int k;
+    int d [3];
+    k = 0;
+    for (int outer = 0; outer < 7; outer++) begin
+      for (int inner = 0; inner < 4; inner++) begin
+        if (outer < 4) begin
+          d = '{inner - 1, outer - 1, 2};
+        end else if (outer < 6) begin
+          d = '{inner - 1, 2, outer - 4};
+        end else begin
+          d = '{2, inner % 2, inner / 2};
+        end
+        for (int a = 0; a < 3; a++) begin
+          table_out[k].offset[a] = 2'(d[a] + 1);
+        end
+        for (int c = 0; c < 8; c++) begin
+          int corner [3];
+          corner = '{c % 2, c / 2 % 2, c / 4};
+          table_out[k].meets[c] = 1'b1;
+          for (int a = 0; a < 3; a++) begin
+            if (d[a] - corner[a] > 1 || corner[a] - d[a] > 1) begin
+              table_out[k].meets[c] = 1'b0;
+            end
+          end
+        end
+        k++;
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam neighbour_t [NEIGHBOURS-1:0] NEIGHBOUR = neighbour_table();
 
   logic [9:0]      point_total;
   logic [9:0]      run_total;
@@ -107,22 +152,22 @@ module pcc_lookup
   endfunction
 
   // run reader, one entry a cycle in run order
-  logic [3:0][32:0] run_queue;
-  logic [1:0]       run_head;
-  logic [1:0]       run_tail;
-  logic [2:0]       run_held;
+  logic [RUN_DEPTH-1:0][32:0] run_queue;
+  logic [RUN_W-1:0] run_head;
+  logic [RUN_W-1:0] run_tail;
+  logic [RUN_W:0]   run_held;
   logic [9:0]       read_index;
   logic [1:0]       read_inflight;
   logic             read_issue;
   logic             read_return;
   logic             read_bank;
   logic             read_bank_q;
-  logic [9:0]       segment_run;
-  logic             segment_take;
-  logic             segment_pair;
+  logic [9:0]       taken_runs;
+  logic             gather_pop;
 
   assign read_bank = read_index[0];
-  assign read_issue = running && read_index < run_total && {1'b0, run_held} + {2'b0, read_inflight} < 4'd4;
+  assign read_issue = running && read_index < run_total
+                   && {1'b0, run_held} + (RUN_W + 2)'(read_inflight) < (RUN_W + 2)'(RUN_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -133,18 +178,18 @@ module pcc_lookup
       run_tail <= '0;
       run_held <= '0;
     end else begin
-      logic [2:0] taken;
-      taken = segment_take ? (segment_pair ? 3'd2 : 3'd1) : 3'd0;
       read_return <= read_issue;
       if (read_issue) begin
         read_index <= read_index + 10'd1;
       end
       read_inflight <= read_inflight + {1'b0, read_issue} - {1'b0, read_return};
       if (read_return) begin
-        run_tail <= run_tail + 2'd1;
+        run_tail <= run_tail + RUN_W'(1);
       end
-      run_head <= run_head + taken[1:0];
-      run_held <= run_held + {2'd0, read_return} - taken;
+      if (gather_pop) begin
+        run_head <= run_head + RUN_W'(1);
+      end
+      run_held <= run_held + (RUN_W + 1)'(read_return) - (RUN_W + 1)'(gather_pop);
     end
   end
 
@@ -155,38 +200,66 @@ module pcc_lookup
     end
   end
 
-  // segments: one run, or two runs of one row at columns x and x + 1 next to each other in run order
-  logic [2:0][7:0] head_axes;
-  logic [2:0][7:0] next_axes;
-  logic [9:0]      runs_left;
-  logic            segment_ready;
-  logic            has_next;
-  logic [9:0]      end_a;
-  logic [9:0]      end_b;
+  // block gather: runs whose keys agree above bit 2, one a cycle. The run behind
+  // the head gives the stop of the head run, and shows whether the block goes on.
+  logic [32:0]       head_run;
+  logic [20:0]       behind_block;
+  logic [8:0]        behind_start;
+  logic              head_final;
+  logic [9:0]        head_stop;
+  logic              head_closes;
+  logic [2:0]        gather_index;
+  logic              gather_done;
+  logic [3:0]        gather_count;
+  logic [20:0]       gather_key;
+  logic [7:0][2:0]   gather_cell;
+  logic [7:0][9:0]   gather_start;
+  logic [9:0]        gather_end;
+  logic [7:0]        gather_runs;
+  logic [7:0]        gather_occupied;
+  logic [20:0]       gather_after;
+  logic              gather_final;
+  logic              transfer;
 
-  assign runs_left = run_total - segment_run;
-  assign head_axes = cell_axes(run_queue[run_head][32:9]);
-  assign next_axes = cell_axes(run_queue[run_head + 2'd1][32:9]);
-  assign has_next = runs_left >= 10'd2;
-  assign segment_ready = run_held >= 3'd3 || (runs_left != 10'd0 && {7'd0, run_held} >= runs_left);
-  assign segment_pair = has_next && next_axes[1] == head_axes[1] && next_axes[2] == head_axes[2]
-                     && head_axes[0] != 8'd255 && next_axes[0] == head_axes[0] + 8'd1;
-  assign end_a = has_next ? {1'b0, run_queue[run_head + 2'd1][8:0]} : point_total;
-  assign end_b = !segment_pair ? end_a : runs_left >= 10'd3 ? {1'b0, run_queue[run_head + 2'd2][8:0]} : point_total;
+  assign head_run = run_queue[run_head];
+  assign behind_block = run_queue[run_head + RUN_W'(1)][32:12];
+  assign behind_start = run_queue[run_head + RUN_W'(1)][8:0];
+  assign head_final = taken_runs + 10'd1 == run_total;
+  assign head_stop = head_final ? point_total : {1'b0, behind_start};
+  assign head_closes = head_final || behind_block != head_run[32:12];
+  assign gather_pop = running && run_held != '0 && (run_held >= (RUN_W + 1)'(2) || head_final)
+                   && (!gather_done || transfer);
+  assign gather_index = gather_done ? 3'd0 : gather_count[2:0];
 
-  // segment and pass under generation
-  logic            segment_valid;
-  logic [2:0][7:0] segment_axes;
-  logic            pair;
-  logic [9:0]      start_a;
-  logic [9:0]      split;
-  logic [9:0]      segment_end;
-  logic [9:0]      pass_first;
-  logic [9:0]      pass_stop;
-  logic [4:0]      item;
-  logic [4:0]      items;
-  logic            finished;
-  logic            end_sent;
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      taken_runs <= '0;
+      gather_count <= '0;
+      gather_done <= 1'b0;
+    end else begin
+      if (gather_pop) begin
+        taken_runs <= taken_runs + 10'd1;
+        gather_count <= {1'b0, gather_index} + 4'd1;
+        gather_done <= head_closes;
+      end else if (transfer) begin
+        gather_count <= '0;
+        gather_done <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather_pop) begin
+      gather_key <= head_run[32:12];
+      gather_cell[gather_index] <= head_run[11:9];
+      gather_start[gather_index] <= {1'b0, head_run[8:0]};
+      gather_end <= head_stop;
+      gather_after <= behind_block;
+      gather_final <= head_final;
+      gather_runs <= (gather_index == 3'd0 ? 8'd0 : gather_runs) | (8'd1 << gather_index);
+      gather_occupied <= (gather_index == 3'd0 ? 8'd0 : gather_occupied) | (8'd1 << head_run[11:9]);
+    end
+  end
 
   // slot ring
   slot_t [SLOTS-1:0] slot;
@@ -197,6 +270,7 @@ module pcc_lookup
   logic [1:0]  generate_valid;
   slot_t [1:0] generate_slot;
   logic [1:0][23:0] generate_key;
+  logic [1:0][23:0] generate_unmoved;
   logic [1:0][7:0]  generate_bucket;
   logic [1:0][5:0]  generate_tag;
   logic [1:0]  generate_probe;
@@ -204,94 +278,184 @@ module pcc_lookup
   logic        end_step;
   logic [SLOT_W:0]   consume_count;
 
-  assign pass_stop = (pass_first + 10'(PASS_HOMES) < segment_end) ? pass_first + 10'(PASS_HOMES) : segment_end;
-  assign items = pair ? 5'd20 : 5'd15;
-  assign segment_take = running && (!segment_valid || (generate_step && item + {3'd0, generate_count} >= items
-                        && pass_stop >= segment_end)) && segment_ready && !finished;
+  // block under generation
+  logic              block_valid;
+  logic [20:0]       block_key;
+  logic [7:0][2:0]   block_cell;
+  logic [7:0][9:0]   block_start;
+  logic [7:0][9:0]   block_stop;
+  logic [9:0]        block_end;
+  logic [7:0]        block_runs;
+  logic [7:0]        block_occupied;
+  logic [9:0]        pass_first;
+  logic [9:0]        pass_stop;
+  logic              header_left;
+  logic [7:0]        own_left;
+  logic [NEIGHBOURS-1:0] neighbour_left;
+  logic [NEIGHBOURS-1:0] block_wanted;
+  logic [NEIGHBOURS-1:0] gather_wanted;
+  logic [7:1]        gather_empty;
+  logic [7:0]        own_clipped;
+  logic [7:0]        own_next;
+  logic [ITEMS-1:0]  item_left;
+  logic [1:0][ITEMS-1:0] pick;
+  logic              pass_end;
+  logic              block_end_step;
+  logic              finished;
+  logic              end_sent;
 
-  // cell k of a pass: column groups of the own row's next cell and four rows, x from x0 - 1
-  function automatic logic [4:0] cell_of(input logic [4:0] k, input logic two);
-    logic [1:0] group;
-    logic [1:0] row;
-    logic       own;
-    if (two && k >= 5'd15) begin
-      group = 2'd3;
-      row = 2'(k - 5'd15);
-      own = 1'b0;
-    end else if (!two && k >= 5'd10) begin
-      group = 2'd2;
-      row = 2'(k - 5'd10);
-      own = 1'b0;
-    end else begin
-      group = 2'(k / 5'd5);
-      own = k % 5'd5 == 5'd0;
-      row = own ? 2'd0 : 2'(k % 5'd5 - 5'd1);
+  function automatic logic [NEIGHBOURS-1:0] wanted_of(input logic [7:0] occupied);
+    logic [NEIGHBOURS-1:0] wanted;
+    for (int k = 0; k < NEIGHBOURS; k++) begin
+      wanted[k] = (NEIGHBOUR[k].meets & occupied) != 8'd0;
     end
-    // {own, column offset, row}
-    return {own, own ? group + 2'd1 : group, row};
+    return wanted;
   endfunction
 
-  // neighbor rows (y - 1, z + 1), (y, z + 1), (y + 1, z + 1), (y + 1, z)
+  function automatic logic [9:0] pass_limit(input logic [9:0] first, input logic [9:0] last);
+    return (first + 10'(PASS_HOMES) < last) ? first + 10'(PASS_HOMES) : last;
+  endfunction
+
+  // A neighbour block at offsets of 0 or +1 on each axis has a larger key than
+  // the block unless an axis wraps. Runs come in key order, so such a block is
+  // empty when its key lies below the next run's block, or when no run follows,
+  // and its cells are left out without a probe.
+  always_comb begin
+    logic [2:0][7:0] axes;
+    logic [2:0][7:0] ahead;
+    logic            wraps;
+    axes = cell_axes({gather_key, 3'b000});
+    for (int o = 1; o < 8; o++) begin
+      wraps = 1'b0;
+      for (int a = 0; a < 3; a++) begin
+        ahead[a] = axes[a] + {6'd0, o[a], 1'b0};
+        wraps = wraps | (o[a] && axes[a][7:1] == 7'd127);
+      end
+      gather_empty[o] = !wraps && (gather_final || morton(ahead[0], ahead[1], ahead[2]) >> 3 < 24'(gather_after));
+    end
+    gather_wanted = wanted_of(gather_occupied);
+    for (int k = 0; k < NEIGHBOURS; k++) begin
+      logic [2:0] forward;
+      logic       behind;
+      behind = 1'b0;
+      for (int a = 0; a < 3; a++) begin
+        forward[a] = NEIGHBOUR[k].offset[a] == 2'd3;
+        behind = behind | NEIGHBOUR[k].offset[a] == 2'd0;
+      end
+      if (!behind && gather_empty[forward]) begin
+        gather_wanted[k] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      block_stop[r] = (r < 7 && block_runs[(r + 1) % 8]) ? block_start[(r + 1) % 8] : block_end;
+      own_clipped[r] = block_start[r] < pass_first;
+      own_next[r] = block_runs[r] && block_stop[r] > pass_stop;
+    end
+  end
+
+  // list order within a pass: the header, the own runs, then the neighbour cells
+  assign item_left = {neighbour_left, own_left, header_left};
+
+  // The first two items left come from a prefix count that saturates at two,
+  // formed in log2(ITEMS) steps, so that no priority encoder follows another.
+  // The pass ends once at most two items are left.
+  always_comb begin
+    logic [ITEMS-1:0] one_up;
+    logic [ITEMS-1:0] two_up;
+    logic [ITEMS-1:0] one_below;
+    logic [ITEMS-1:0] two_below;
+    one_up = item_left;
+    two_up = '0;
+    for (int step = 1; step < ITEMS; step *= 2) begin
+      logic [ITEMS-1:0] one_prior;
+      logic [ITEMS-1:0] two_prior;
+      one_prior = one_up;
+      two_prior = two_up;
+      for (int i = step; i < ITEMS; i++) begin
+        one_up[i] = one_prior[i] | one_prior[i-step];
+        two_up[i] = two_prior[i] | two_prior[i-step] | (one_prior[i] & one_prior[i-step]);
+      end
+    end
+    one_below = {one_up[ITEMS-2:0], 1'b0};
+    two_below = {two_up[ITEMS-2:0], 1'b0};
+    pick[0] = item_left & ~one_below;
+    pick[1] = item_left & one_below & ~two_below;
+    pass_end = generate_step && (item_left & two_below) == '0;
+  end
+
+  assign block_end_step = pass_end && pass_stop == block_end;
+  assign transfer = running && gather_done && (!block_valid || block_end_step);
+
+  // neighbour axes around the block origin at offsets -1 to 2, as stored and unmoved
+  logic [2:0][7:0]      origin;
+  logic [2:0][3:0][7:0] near;
+  logic [2:0][3:0][7:0] near_unmoved;
+
+  assign origin = cell_axes({block_key, 3'b000});
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      for (int o = 0; o < 4; o++) begin
+        near[a][o] = origin[a] + 8'(o) - 8'd1;
+        near_unmoved[a][o] = near[a][o] + move[a];
+      end
+    end
+  end
+
+  // two list items a cycle
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      logic [4:0]  place;
-      logic [4:0]  k;
-      logic [7:0]  x;
-      logic [7:0]  y;
-      logic [7:0]  z;
-      logic [1:0]  column;
-      logic        own;
-      k = item + 5'(g) - 5'd1;
-      place = cell_of(k, pair);
-      own = place[4];
-      column = place[3:2];
-      x = segment_axes[0] - 8'd1 + {6'd0, column};
-      y = segment_axes[1];
-      z = segment_axes[2];
-      if (!own) begin
-        case (place[1:0])
-          2'd0: begin
-            y = y - 8'd1;
-            z = z + 8'd1;
-          end
-          2'd1: z = z + 8'd1;
-          2'd2: begin
-            y = y + 8'd1;
-            z = z + 8'd1;
-          end
-          default: y = y + 8'd1;
-        endcase
+      logic [7:0]            own_pick;
+      logic [NEIGHBOURS-1:0] neighbour_pick;
+      logic [2:0][1:0]       offset;
+      logic [7:0]            meets;
+      logic [2:0][7:0]       axes;
+      logic [2:0][7:0]       unmoved;
+      own_pick = pick[g][8:1];
+      neighbour_pick = pick[g][ITEMS-1:9];
+      offset = '0;
+      meets = '0;
+      for (int k = 0; k < NEIGHBOURS; k++) begin
+        if (neighbour_pick[k]) begin
+          offset = offset | NEIGHBOUR[k].offset;
+          meets = meets | NEIGHBOUR[k].meets;
+        end
       end
-      generate_valid[g] = segment_valid && item + 5'(g) < items;
-      generate_key[g] = morton(x, y, z);
+      for (int a = 0; a < 3; a++) begin
+        axes[a] = near[a][offset[a]];
+        unmoved[a] = near_unmoved[a][offset[a]];
+      end
+      generate_key[g] = morton(axes[0], axes[1], axes[2]);
+      generate_unmoved[g] = morton(unmoved[0], unmoved[1], unmoved[2]);
+      generate_valid[g] = block_valid && pick[g] != '0;
       generate_slot[g] = '0;
-      generate_slot[g].header = item + 5'(g) == 5'd0;
-      generate_slot[g].column = column;
-      generate_slot[g].own = own;
-      generate_slot[g].home = own && (column == 2'd1 || (pair && column == 2'd2));
-      generate_slot[g].probe = item + 5'(g) != 5'd0 && !generate_slot[g].home;
-      if (generate_slot[g].header) begin
+      generate_slot[g].header = pick[g][0];
+      generate_slot[g].probe = neighbour_pick != '0;
+      generate_slot[g].own = own_pick != '0;
+      generate_slot[g].found = own_pick != '0;
+      generate_slot[g].meets = meets & block_occupied;
+      if (pick[g][0]) begin
         generate_slot[g].first = pass_first;
         generate_slot[g].stop = pass_stop;
-        generate_slot[g].split = split;
-      end else if (column == 2'd1) begin
-        generate_slot[g].first = start_a;
-        generate_slot[g].stop = split;
-      end else begin
-        generate_slot[g].first = split;
-        generate_slot[g].stop = segment_end;
       end
-      generate_slot[g].found = generate_slot[g].home;
+      for (int r = 0; r < 8; r++) begin
+        if (own_pick[r]) begin
+          generate_slot[g].cell_number = generate_slot[g].cell_number | block_cell[r];
+          generate_slot[g].first = generate_slot[g].first | (own_clipped[r] ? pass_first : block_start[r]);
+          generate_slot[g].stop = generate_slot[g].stop | block_stop[r];
+        end
+      end
       generate_probe[g] = generate_valid[g] && generate_slot[g].probe;
     end
   end
 
   // the index holds the cells as they were before the move
   for (genvar g = 0; g < 2; g++) begin : g_hash
-    logic [2:0][7:0] axes;
-    assign axes = cell_axes(generate_key[g]);
     pcc_run_hash u_hash (
-      .key    (morton(axes[0] + move[0], axes[1] + move[1], axes[2] + move[2])),
+      .key    (generate_unmoved[g]),
       .bucket (generate_bucket[g]),
       .tag    (generate_tag[g])
     );
@@ -342,7 +506,7 @@ module pcc_lookup
                   + 5'(r_probe[0].valid) + 5'(r_probe[1].valid);
   assign credit = inflight <= 5'(CONFIRM_DEPTH - 2);
 
-  assign generate_step = running && segment_valid && slot_count <= (SLOT_W + 1)'(SLOTS - 2)
+  assign generate_step = running && block_valid && slot_count <= (SLOT_W + 1)'(SLOTS - 2)
                       && probe_count[0] <= 3'(PROBE_DEPTH - 2) && probe_count[1] <= 3'(PROBE_DEPTH - 2);
   assign generate_count = generate_step ? 2'(generate_valid[0]) + 2'(generate_valid[1]) : 2'd0;
   assign end_step = running && finished && !end_sent && slot_count < (SLOT_W + 1)'(SLOTS);
@@ -355,30 +519,33 @@ module pcc_lookup
     end
   end
 
+  // block and pass sequence
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       running <= start;
-      segment_valid <= 1'b0;
-      segment_run <= '0;
+      block_valid <= 1'b0;
+      header_left <= 1'b0;
+      own_left <= '0;
+      neighbour_left <= '0;
       finished <= 1'b0;
       end_sent <= 1'b0;
-      item <= '0;
     end else begin
-      if (segment_take) begin
-        segment_valid <= 1'b1;
-        segment_run <= segment_run + (segment_pair ? 10'd2 : 10'd1);
-        item <= '0;
-      end else if (generate_step) begin
-        if (item + {3'd0, generate_count} >= items) begin
-          item <= '0;
-          if (pass_stop >= segment_end) begin
-            segment_valid <= 1'b0;
-          end
-        end else begin
-          item <= item + {3'd0, generate_count};
-        end
+      if (generate_step) begin
+        {neighbour_left, own_left, header_left} <= item_left & ~pick[0] & ~pick[1];
       end
-      if (!segment_valid && !segment_take && segment_run == run_total && running) begin
+      if (transfer) begin
+        block_valid <= 1'b1;
+        header_left <= 1'b1;
+        own_left <= gather_runs;
+        neighbour_left <= gather_wanted;
+      end else if (block_end_step) begin
+        block_valid <= 1'b0;
+      end else if (pass_end) begin
+        header_left <= 1'b1;
+        own_left <= own_next;
+        neighbour_left <= block_wanted;
+      end
+      if (running && !block_valid && gather_count == '0 && taken_runs == run_total) begin
         finished <= 1'b1;
       end
       if (end_step) begin
@@ -388,15 +555,19 @@ module pcc_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (segment_take) begin
-      segment_axes <= head_axes;
-      pair <= segment_pair;
-      start_a <= {1'b0, run_queue[run_head][8:0]};
-      split <= end_a;
-      segment_end <= end_b;
-      pass_first <= {1'b0, run_queue[run_head][8:0]};
-    end else if (generate_step && item + {3'd0, generate_count} >= items) begin
+    if (transfer) begin
+      block_key <= gather_key;
+      block_cell <= gather_cell;
+      block_start <= gather_start;
+      block_end <= gather_end;
+      block_runs <= gather_runs;
+      block_occupied <= gather_occupied;
+      block_wanted <= gather_wanted;
+      pass_first <= gather_start[0];
+      pass_stop <= pass_limit(gather_start[0], gather_end);
+    end else if (pass_end) begin
       pass_first <= pass_stop;
+      pass_stop <= pass_limit(pass_stop, block_end);
     end
   end
 
@@ -704,9 +875,8 @@ module pcc_lookup
   assign list_last = out_slot[0].last;
   assign list_start = out_slot[0].first;
   assign list_end = out_slot[0].stop;
-  assign list_split = out_slot[0].split;
-  assign list_column = out_slot[0].column;
+  assign list_cell = out_slot[0].cell_number;
+  assign list_meets = out_slot[0].meets;
   assign list_own = out_slot[0].own;
-  assign list_home = out_slot[0].home;
 
 endmodule

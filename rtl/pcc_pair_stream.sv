@@ -16,10 +16,9 @@ module pcc_pair_stream
   input  logic             list_last,
   input  logic [9:0]       list_start,
   input  logic [9:0]       list_end,
-  input  logic [9:0]       list_split,
-  input  logic [1:0]       list_column,
   input  logic             list_own,
-  input  logic             list_home,
+  input  logic [2:0]       list_cell,
+  input  logic [7:0]       list_meets,
 
   output logic             req_valid,
   input  logic             req_ready,
@@ -45,24 +44,22 @@ module pcc_pair_stream
   input  logic [1:0][63:0] coord_rdata
 );
 
-  localparam int WIDE = (LANES + 1) / 2;
-  localparam int LANE_W = (WIDE > 1) ? $clog2(WIDE) : 1;
-  localparam int WINDOWS = 3;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SLOTS = 4;
   localparam int SLOT_W = 2;
-  localparam int HOMES = 16;
-  localparam int RECORDS = 16;
-  localparam int COORD_DEPTH = 4;
-  localparam int HELD = 6;
-  localparam int REQUESTS = 12;
+  localparam int HOMES = 32;
+  localparam int RING_W = 5;
+  localparam int PASS_HOMES = 16;
+  localparam int RECORDS = 8;
+  localparam int RECORD_W = 3;
+  localparam int COORD_DEPTH = 8;
+  localparam int FOUND = 8;
+  localparam int FOUND_W = 3;
+  localparam int REQUESTS = 63;
   localparam int HINTS = 8;
   localparam int LATENCY = 4;
 
-  typedef logic [WIDE-1:0] mask_t;
-
-  function automatic int width_of(input int engine);
-    return engine == 0 ? (LANES + 1) / 2 : LANES / 2;
-  endfunction
+  typedef logic [PASS_HOMES-1:0] homes_t;
 
   logic [33:0] threshold;
   logic        running;
@@ -80,6 +77,59 @@ module pcc_pair_stream
       running <= 1'b1;
     end else if (done) begin
       running <= 1'b0;
+    end
+  end
+
+  // the list's next two items, so that the lookup sees a ready signal from registers
+  typedef struct packed {
+    logic       pass;
+    logic       last;
+    logic [9:0] start;
+    logic [9:0] stop;
+    logic       own;
+    logic [2:0] block_cell;
+    logic [7:0] meets;
+  } item_t;
+
+  item_t [1:0] item;
+  logic [1:0]  item_count;
+  logic        item_take;
+  logic        item_valid;
+  logic        item_pass;
+  logic        item_last;
+  logic [9:0]  item_start;
+  logic [9:0]  item_end;
+  logic        item_own;
+  logic [2:0]  item_cell;
+  logic [7:0]  item_meets;
+
+  assign list_ready = item_count != 2'd2;
+  assign item_valid = item_count != 2'd0;
+  assign item_pass = item[0].pass;
+  assign item_last = item[0].last;
+  assign item_start = item[0].start;
+  assign item_end = item[0].stop;
+  assign item_own = item[0].own;
+  assign item_cell = item[0].block_cell;
+  assign item_meets = item[0].meets;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      item_count <= '0;
+    end else begin
+      item_count <= item_count + 2'(list_valid && list_ready) - 2'(item_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic place;
+    place = 1'(item_count - 2'(item_take));
+    if (item_take) begin
+      item[0] <= item[1];
+    end
+    if (list_valid && list_ready) begin
+      item[place] <= '{pass: list_pass, last: list_last, start: list_start, stop: list_end, own: list_own,
+                          block_cell: list_cell, meets: list_meets};
     end
   end
 
@@ -131,106 +181,176 @@ module pcc_pair_stream
     return node;
   endfunction
 
-  // windows: SLOTS in each engine, WINDOWS of them loading or broadcasting
-  logic [1:0][SLOTS-1:0]             window_alloc;
-  logic [1:0][SLOTS-1:0]             window_closed;
-  logic [1:0][SLOTS-1:0]             window_started;
-  logic [1:0][SLOTS-1:0]             window_finished;
-  logic [1:0][SLOTS-1:0][4:0]        window_first;
-  logic [1:0][SLOTS-1:0][4:0]        window_last;
-  logic [1:0][SLOTS-1:0][3:0]        window_record;
-  logic [1:0][SLOTS-1:0]             window_ready;
-  logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_present;
-  logic [1:0][SLOTS-1:0][WIDE-1:0]   lane_loaded;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][POINT_W-1:0] lane_point;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_index;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_root;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][8:0] lane_hint;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][4:0] lane_low;
-  logic [1:0][SLOTS-1:0][WIDE-1:0][4:0] lane_high;
+  // Queued requests and held roots follow the union unit's results only, which keeps
+  // them near their roots at a fraction of the compares of every report.
+  function automatic logic [8:0] reported(input logic [8:0] node);
+    if (snoop_result && (node == snoop_a || node == snoop_b)) begin
+      return snoop_root;
+    end
+    return node;
+  endfunction
+
+  // The request committed in this cycle names the lower of its two roots first, and
+  // every held root equal to the higher one takes the lower, which the base rule's link
+  // keeps. The union unit links in request order, so a later request that names the
+  // lower root is linked after this one.
+  logic       commit;
+  logic [8:0] commit_low;
+  logic [8:0] commit_high;
+
+  function automatic logic [8:0] followed(input logic [8:0] node);
+    logic [8:0] value;
+    value = reported(node);
+    if (commit && value == commit_high) begin
+      value = commit_low;
+    end
+    return value;
+  endfunction
+
+  // homes of the pass below a position, as a mask of the pass's homes
+  function automatic homes_t below(input logic [4:0] count);
+    homes_t mask;
+    for (int h = 0; h < PASS_HOMES; h++) begin
+      mask[h] = 5'(h) < count;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [4:0] first_home(input homes_t mask);
+    logic [4:0] found;
+    found = 5'd0;
+    for (int h = PASS_HOMES - 1; h >= 0; h--) begin
+      if (mask[h]) begin
+        found = 5'(h);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [4:0] home_count(input homes_t mask);
+    logic [4:0] count;
+    count = '0;
+    for (int h = 0; h < PASS_HOMES; h++) begin
+      count = count + 5'(mask[h]);
+    end
+    return count;
+  endfunction
+
+  // the loader's pass and the homes of each block cell within it
+  logic                  pass_open;
+  logic [9:0]            pass_first;
+  logic [9:0]            pass_stop;
+  logic [RING_W-1:0]     pass_base;
+  logic [RECORD_W-1:0]   pass_record;
+  logic [7:0][PASS_HOMES-1:0] cell_homes;
+  logic                  list_finished;
+
+  // passes whose homes are in the ring
+  logic [RECORDS-1:0][4:0] record_size;
+  logic [RECORDS-1:0][4:0] record_homes;
+  logic [RECORDS-1:0]      record_complete;
+  logic [RECORD_W-1:0]     record_head;
+  logic [RECORD_W-1:0]     record_tail;
+  logic [RECORD_W:0]       record_count;
+  logic                    release_pass;
+
+  logic                    head_busy;
+
+  assign release_pass = record_count != '0 && record_complete[record_head] && record_homes[record_head] == '0 && !head_busy;
 
   // home ring
   logic [HOMES-1:0]              home_valid;
   logic [HOMES-1:0][POINT_W-1:0] home_point;
   logic [HOMES-1:0][8:0]         home_index;
   logic [HOMES-1:0][8:0]         home_root;
-  logic [3:0]                    ring_head;
-  logic [3:0]                    ring_tail;
-  logic [4:0]                    homes_held;
+  logic [RING_W-1:0]             ring_head;
+  logic [RING_W-1:0]             ring_tail;
+  logic [RING_W:0]               ring_used;
 
-  // passes whose homes are in the ring
-  logic [RECORDS-1:0][4:0]       record_homes;
-  logic [RECORDS-1:0][3:0]       record_open;
-  logic [RECORDS-1:0]            record_complete;
-  logic [RECORDS-1:0][3:0]       record_delta;
-  logic [3:0]                    record_head;
-  logic [3:0]                    record_tail;
-  logic [4:0]                    record_count;
-  logic [3:0]                    record_current;
-  logic                          release_pass;
+  // lanes: each holds SLOTS candidates in order, walks the oldest through its homes,
+  // and frees a candidate once every result of it has been grouped
+  logic [LANES-1:0][SLOTS-1:0][POINT_W-1:0]  slot_point;
+  logic [LANES-1:0][SLOTS-1:0][8:0]          slot_index;
+  logic [LANES-1:0][SLOTS-1:0][8:0]          slot_root;
+  logic [LANES-1:0][SLOTS-1:0][8:0]          slot_hint;
+  logic [LANES-1:0][SLOTS-1:0][PASS_HOMES-1:0] slot_mask;
+  logic [LANES-1:0][SLOTS-1:0][RING_W-1:0]   slot_base;
+  logic [LANES-1:0][SLOTS-1:0][RECORD_W-1:0] slot_record;
+  logic [LANES-1:0][SLOTS-1:0]               slot_loaded;
+  logic [LANES-1:0][SLOTS-1:0]               slot_live;
 
-  assign record_current = record_tail - 4'd1;
-  assign release_pass = record_count != 5'd0 && record_complete[record_head] && record_open[record_head] == 4'd0;
+  // The home root of a candidate's last waiting close pair. That pair joins the
+  // candidate to the home's set, so a later close pair with a home of that set is dropped.
+  logic [LANES-1:0][SLOTS-1:0]               slot_queued;
+  logic [LANES-1:0][SLOTS-1:0][8:0]          slot_last;
+  logic [LANES-1:0][SLOT_W-1:0]              alloc_ptr;
+  logic [LANES-1:0][SLOT_W-1:0]              walk_ptr;
+  logic [LANES-1:0][SLOT_W-1:0]              free_ptr;
+  logic [LANES-1:0][2:0]                     alloc_count;
+  logic [LANES-1:0][2:0]                     walk_count;
+  logic [LANES-1:0][6:0]                     work;
 
-  // loader: the list's current cell and pass
+  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] value);
+    return value == SLOT_W'(SLOTS - 1) ? '0 : value + 1'b1;
+  endfunction
+
+  // loader: the list's current cell
   logic        cell_valid;
   logic [9:0]  cell_position;
   logic [9:0]  cell_stop;
-  logic [1:0]  cell_column;
   logic        cell_own;
-  logic        cell_home;
-  logic [9:0]  pass_first;
-  logic [9:0]  pass_stop;
-  logic [9:0]  pass_split;
-  logic        pass_open;
-  logic        list_finished;
+  homes_t      cell_mask;
 
-  logic        current_open;
-  logic        current_engine;
-  logic [SLOT_W-1:0] current_slot;
-  logic [LANE_W:0]   current_count;
+  logic        cur_points;
+  logic        cur_two;
+  logic        head_cell;
+  logic        head_skip;
+  homes_t      head_mask;
+  homes_t      head_own_homes;
 
-  logic [1:0][SLOT_W-1:0] alloc_slot;
-  logic [1:0][SLOT_W-1:0] start_slot;
-  logic [1:0][2:0]        assigned;
+  logic [1:0]        source_valid;
+  logic [1:0]        source_head;
+  logic [1:0][9:0]   source_position;
+  logic [1:0]        source_home;
+  logic [1:0]        source_candidate;
+  homes_t [1:0]      source_mask;
 
-  logic [1:0]        load_issue;
-  logic [1:0][9:0]   load_position;
-  logic [1:0]        load_home;
-  logic [1:0]        load_engine;
-  logic [1:0][SLOT_W-1:0] load_slot;
-  logic [1:0][LANE_W-1:0] load_lane;
-  logic [1:0][9:0]   load_low;
-  logic [1:0][9:0]   load_high;
-  logic [1:0][4:0]   load_from;
-  logic [1:0][4:0]   load_until;
-  logic [1:0][3:0]   load_ring;
-  logic              open_window;
-  logic              open_engine;
-  logic              can_open;
+  logic [LANES-1:0]  lane_eligible;
+  logic [LANES-1:0][LANE_W:0] lane_rank;
+  logic [LANE_W-1:0] lane_first;
+  logic [LANE_W-1:0] lane_second;
+  logic              have_first;
+  logic              have_second;
+
   logic [2:0]        coord_room;
-  logic              take_item;
-  logic              cell_exhausted;
-  logic [1:0]        home_count;
+  logic [1:0]        load_issue;
+  logic [1:0][LANE_W-1:0] load_lane;
+  logic [1:0][RING_W-1:0] load_ring;
+  logic              take_header;
+  logic              take_cell;
+  logic              take_skip;
+  logic [1:0]        head_loads;
+  logic [1:0]        cur_loads;
 
   // key reads in flight and the coordinate queues
   logic [1:0]        key_back;
   logic [1:0]        key_back_bank;
   logic [1:0]        key_back_home;
-  logic [1:0]        key_back_engine;
-  logic [1:0][SLOT_W-1:0] key_back_slot;
+  logic [1:0]        key_back_candidate;
+  logic [1:0][RING_W-1:0] key_back_ring;
   logic [1:0][LANE_W-1:0] key_back_lane;
-  logic [1:0][3:0]   key_back_ring;
-  logic [1:0][4:0]   key_back_low;
-  logic [1:0][4:0]   key_back_high;
+  logic [1:0][SLOT_W-1:0] key_back_slot;
+  homes_t [1:0]      key_back_mask;
+  logic [RECORD_W-1:0] key_back_record;
 
   typedef struct packed {
-    logic [8:0]        index;
-    logic              home;
-    logic              engine;
-    logic [SLOT_W-1:0] slot;
-    logic [LANE_W-1:0] lane;
-    logic [3:0]        ring;
+    logic [8:0]          index;
+    logic                home;
+    logic                candidate;
+    logic [RING_W-1:0]   ring;
+    logic [LANE_W-1:0]   lane;
+    logic [SLOT_W-1:0]   slot;
+    logic [RECORD_W-1:0] record;
   } fetch_t;
 
   fetch_t [1:0][COORD_DEPTH-1:0] fetch_queue;
@@ -243,32 +363,97 @@ module pcc_pair_stream
   logic [1:0]        fetch_back;
   fetch_t [1:0]      fetch_back_entry;
 
-  // lane ranges of the entry at a position
-  function automatic logic [9:0] first_from(input logic [1:0] column, input logic [9:0] first, input logic [9:0] stop,
-                                            input logic [9:0] split);
-    if (column != 2'd3) begin
-      return first;
+  // loads of the head item and of the current cell
+  always_comb begin
+    logic [4:0] low;
+    logic [4:0] high;
+    head_mask = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (item_meets[c]) begin
+        head_mask = head_mask | cell_homes[c];
+      end
     end
-    if (split >= stop) begin
-      return 10'd512;
-    end
-    return split > first ? split : first;
-  endfunction
 
-  function automatic logic [9:0] stop_at(input logic [1:0] column, input logic [9:0] stop, input logic [9:0] split);
-    if (column == 2'd1) begin
-      return split < stop ? split : stop;
+    // homes of an own cell within the pass
+    low = 5'(item_start - pass_first);
+    high = 5'((item_end < pass_stop ? item_end : pass_stop) - pass_first);
+    head_own_homes = (item_start >= pass_stop) ? '0 : below(high) & ~below(low);
+
+    cur_points = cell_valid && cell_position < cell_stop;
+    cur_two = cell_valid && cell_position + 10'd1 < cell_stop;
+    head_cell = item_valid && !item_pass;
+    head_skip = head_cell && !item_own && head_mask == '0;
+
+    source_valid = '0;
+    source_head = '0;
+    source_position = '0;
+    if (cur_points) begin
+      source_valid[0] = 1'b1;
+      source_position[0] = cell_position;
+      if (cur_two) begin
+        source_valid[1] = 1'b1;
+        source_position[1] = cell_position + 10'd1;
+      end else if (head_cell && !head_skip && item_start[0] != cell_position[0]) begin
+        source_valid[1] = 1'b1;
+        source_head[1] = 1'b1;
+        source_position[1] = item_start;
+      end
+    end else if (head_cell && !head_skip) begin
+      source_valid[0] = 1'b1;
+      source_head[0] = 1'b1;
+      source_position[0] = item_start;
+      if (item_end - item_start >= 10'd2) begin
+        source_valid[1] = 1'b1;
+        source_head[1] = 1'b1;
+        source_position[1] = item_start + 10'd1;
+      end
     end
-    return stop;
-  endfunction
+
+    for (int j = 0; j < 2; j++) begin
+      logic own;
+      logic [4:0] lower;
+      own = source_head[j] ? item_own : cell_own;
+      lower = 5'((source_position[j] < pass_stop ? source_position[j] : pass_stop) - pass_first);
+      source_home[j] = source_valid[j] && own && source_position[j] < pass_stop;
+      source_mask[j] = own ? below(lower) : source_head[j] ? head_mask : cell_mask;
+
+      // a candidate cell is taken only with homes in the pass, and an own point has homes below it but at the pass's first
+      source_candidate[j] = source_valid[j] && (!own || source_position[j] != pass_first);
+    end
+  end
+
+  // candidates go to the lanes with the fewest tests waiting, one a lane a cycle
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_eligible[l] = alloc_count[l] < 3'(SLOTS);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_rank[l] = '0;
+      for (int m = 0; m < LANES; m++) begin
+        if (m != l && lane_eligible[m] && (work[m] < work[l] || (work[m] == work[l] && m < l))) begin
+          lane_rank[l] = lane_rank[l] + 1'b1;
+        end
+      end
+    end
+    have_first = 1'b0;
+    have_second = 1'b0;
+    lane_first = '0;
+    lane_second = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_eligible[l] && lane_rank[l] == '0) begin
+        have_first = 1'b1;
+        lane_first = LANE_W'(l);
+      end
+      if (lane_eligible[l] && lane_rank[l] == (LANE_W + 1)'(1)) begin
+        have_second = 1'b1;
+        lane_second = LANE_W'(l);
+      end
+    end
+  end
 
   always_comb begin
-    logic [1:0] room;
     logic [3:0] occupied [2];
-    logic       existing0;
-    logic       placed0;
-    logic       placed1;
-    logic [4:0] best;
+    logic [5:0] size;
 
     // coordinate queue room, taking every key read in flight as bound for either bank
     coord_room = 3'd2;
@@ -281,83 +466,34 @@ module pcc_pair_stream
       end
     end
 
-    // the engine with fewer windows takes the next one, engine 0 on a tie
-    can_open = 1'b0;
-    open_engine = 1'b0;
-    best = 5'd31;
-    for (int k = 0; k < 2; k++) begin
-      if (width_of(k) > 0 && assigned[k] < 3'(WINDOWS) && !window_alloc[k][alloc_slot[k]] && 5'(assigned[k]) < best) begin
-        can_open = 1'b1;
-        open_engine = 1'(k);
-        best = 5'(assigned[k]);
-      end
-    end
-
-    room = '0;
-    if (current_open) begin
-      room = (LANE_W + 1)'(width_of(int'(current_engine))) - current_count > (LANE_W + 1)'(1) ? 2'd2
-           : (LANE_W + 1)'(width_of(int'(current_engine))) - current_count == (LANE_W + 1)'(1) ? 2'd1 : 2'd0;
-    end
-
-    for (int j = 0; j < 2; j++) begin
-      load_position[j] = cell_position + 10'(j);
-      load_home[j] = cell_home && load_position[j] >= pass_first && load_position[j] < pass_stop;
-      load_low[j] = first_from(cell_column, pass_first, pass_stop, pass_split);
-      if (cell_home) begin
-        load_high[j] = load_position[j] < pass_stop ? load_position[j] : pass_stop;
-      end else if (cell_own) begin
-        load_high[j] = stop_at(cell_column - 2'd1, pass_stop, pass_split);
-      end else begin
-        load_high[j] = stop_at(cell_column + 2'd1, pass_stop, pass_split);
-      end
-
-      // home positions within the pass, 31 where no home is tested
-      load_from[j] = load_low[j] >= pass_stop ? 5'd31 : 5'(load_low[j] - pass_first);
-      load_until[j] = load_high[j] > pass_first ? 5'(load_high[j] - pass_first) : 5'd0;
-    end
-
-    // slot 0 fills the open window or opens one, slot 1 follows it
-    existing0 = room != 2'd0;
-    placed0 = existing0 || can_open;
-    open_window = 1'b0;
     load_issue = '0;
-    load_engine = '0;
-    load_slot = '0;
     load_lane = '0;
-    if (running && cell_valid && cell_position < cell_stop && coord_room != 3'd0 && placed0
-        && homes_held + 5'(load_home[0]) <= 5'(HOMES)) begin
+    if (running && source_valid[0] && coord_room != 3'd0 && (!source_candidate[0] || have_first)) begin
       load_issue[0] = 1'b1;
-      open_window = !existing0;
-      load_engine[0] = existing0 ? current_engine : open_engine;
-      load_slot[0] = existing0 ? current_slot : alloc_slot[open_engine];
-      load_lane[0] = existing0 ? LANE_W'(current_count) : '0;
+      load_lane[0] = lane_first;
     end
-    placed1 = existing0 ? (room == 2'd2 || can_open) : width_of(int'(open_engine)) >= 2;
-    if (load_issue[0] && cell_position + 10'd1 < cell_stop && coord_room == 3'd2 && placed1
-        && homes_held + 5'(load_home[0]) + 5'(load_home[1]) <= 5'(HOMES)) begin
+    if (load_issue[0] && source_valid[1] && coord_room == 3'd2
+        && (!source_candidate[1] || (source_candidate[0] ? have_second : have_first))) begin
       load_issue[1] = 1'b1;
-      if (existing0 && room == 2'd1) begin
-        open_window = 1'b1;
-        load_engine[1] = open_engine;
-        load_slot[1] = alloc_slot[open_engine];
-        load_lane[1] = '0;
-      end else begin
-        load_engine[1] = load_engine[0];
-        load_slot[1] = load_slot[0];
-        load_lane[1] = load_lane[0] + LANE_W'(1);
-      end
+      load_lane[1] = source_candidate[0] ? lane_second : lane_first;
+    end
+    for (int j = 0; j < 2; j++) begin
+      load_ring[j] = pass_base + RING_W'(source_position[j] - pass_first);
     end
 
-    home_count = 2'(load_issue[0] && load_home[0]) + 2'(load_issue[1] && load_home[1]);
-    load_ring[0] = ring_tail;
-    load_ring[1] = ring_tail + 4'(load_issue[0] && load_home[0]);
+    head_loads = 2'(load_issue[0] && source_head[0]) + 2'(load_issue[1] && source_head[1]);
+    cur_loads = 2'(load_issue[0] && !source_head[0]) + 2'(load_issue[1] && !source_head[1]);
 
-    cell_exhausted = !cell_valid || cell_position + 10'(load_issue[0]) + 10'(load_issue[1]) >= cell_stop;
-    take_item = running && list_valid && cell_exhausted && !list_finished
-             && (!list_pass || list_last || record_count < 5'(RECORDS) || release_pass);
+    // a header starts the next pass once the loader has finished the last one
+    size = 6'(item_end - item_start);
+    take_header = running && item_valid && item_pass && 10'(cur_loads) == (cur_points ? cell_stop - cell_position : 10'd0)
+               && !list_finished
+               && (item_last || (record_count < (RECORD_W + 1)'(RECORDS) && 6'(ring_used) + size <= 6'(HOMES)));
+    take_cell = head_loads != 2'd0;
+    take_skip = running && head_skip;
   end
 
-  assign list_ready = take_item;
+  assign item_take = take_header || take_cell || take_skip;
 
   // key reads: the two positions of a cycle lie in different banks
   always_comb begin
@@ -365,9 +501,9 @@ module pcc_pair_stream
       key_ce[b] = 1'b0;
       key_position[b] = '0;
       for (int j = 0; j < 2; j++) begin
-        if (load_issue[j] && load_position[j][0] == b[0]) begin
+        if (load_issue[j] && source_position[j][0] == b[0]) begin
           key_ce[b] = 1'b1;
-          key_position[b] = load_position[j][8:0];
+          key_position[b] = source_position[j][8:0];
         end
       end
     end
@@ -383,363 +519,120 @@ module pcc_pair_stream
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      key_back_bank[j] <= load_position[j][0];
-      key_back_home[j] <= load_home[j];
-      key_back_engine[j] <= load_engine[j];
-      key_back_slot[j] <= load_slot[j];
-      key_back_lane[j] <= load_lane[j];
+      key_back_bank[j] <= source_position[j][0];
+      key_back_home[j] <= source_home[j];
+      key_back_candidate[j] <= source_candidate[j];
       key_back_ring[j] <= load_ring[j];
-      key_back_low[j] <= load_from[j];
-      key_back_high[j] <= load_until[j];
+      key_back_lane[j] <= load_lane[j];
+      key_back_slot[j] <= alloc_ptr[load_lane[j]];
+      key_back_mask[j] <= source_mask[j];
     end
+    key_back_record <= pass_record;
   end
 
-  // the window being filled: slot 0 fills it or opens the next, slot 1 follows
-  logic              next_open;
-  logic              next_engine;
-  logic [SLOT_W-1:0] next_window;
-  logic [LANE_W:0]   next_count;
-  logic              close_current;
-  logic              close_next;
-
-  always_comb begin
-    next_open = current_open;
-    next_engine = current_engine;
-    next_window = current_slot;
-    next_count = current_count + (LANE_W + 1)'(load_issue[0]) + (LANE_W + 1)'(load_issue[1]);
-    close_current = 1'b0;
-    close_next = 1'b0;
-    if (open_window) begin
-      close_current = current_open;
-      next_open = 1'b1;
-      next_engine = open_engine;
-      next_window = alloc_slot[open_engine];
-      next_count = current_open ? (LANE_W + 1)'(1) : (LANE_W + 1)'(1) + (LANE_W + 1)'(load_issue[1]);
-    end
-    if (next_open && (next_count >= (LANE_W + 1)'(width_of(int'(next_engine))) || (take_item && list_pass))) begin
-      close_next = 1'b1;
-      next_open = 1'b0;
-    end
-  end
-
+  // loader state
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       cell_valid <= 1'b0;
-      list_finished <= 1'b0;
       pass_open <= 1'b0;
-      current_open <= 1'b0;
+      list_finished <= 1'b0;
     end else begin
-      if (take_item) begin
-        cell_valid <= !list_pass;
-        if (list_pass) begin
-          pass_open <= !list_last;
-          list_finished <= list_last;
-        end
-      end else if (cell_exhausted) begin
+      if (take_header) begin
         cell_valid <= 1'b0;
+        pass_open <= !item_last;
+        list_finished <= item_last;
+      end else if (take_cell) begin
+        cell_valid <= 1'b1;
       end
-      current_open <= next_open;
     end
   end
 
   always_ff @(posedge clk) begin
-    current_engine <= next_engine;
-    current_slot <= next_window;
-    current_count <= next_count;
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_item) begin
-      cell_position <= list_start;
-      cell_stop <= list_end;
-      cell_column <= list_column;
-      cell_own <= list_own;
-      cell_home <= list_home;
-      if (list_pass) begin
-        pass_first <= list_start;
-        pass_stop <= list_end;
-        pass_split <= list_split;
-      end
+    if (take_cell) begin
+      cell_position <= item_start + 10'(head_loads);
+      cell_stop <= item_end;
+      cell_own <= item_own;
+      cell_mask <= head_mask;
     end else begin
-      cell_position <= cell_position + 10'(load_issue[0]) + 10'(load_issue[1]);
+      cell_position <= cell_position + 10'(cur_loads);
     end
-  end
-
-  // window slots of each engine are taken and started in turn
-  logic [1:0]              engine_active;
-  logic [1:0][SLOT_W-1:0]  engine_slot;
-  logic [1:0][4:0]         engine_position;
-  logic [1:0][3:0]         engine_delta;
-  logic [1:0]              engine_start;
-  logic [1:0]              engine_skip;
-  logic [1:0]              broadcast;
-  logic [1:0]              broadcast_last;
-  logic [1:0][SLOT_W-1:0]  broadcast_slot;
-  logic [1:0][4:0]         broadcast_position;
-  logic [1:0][3:0]         broadcast_ring;
-  logic [1:0][3:0]         outstanding;
-
-  // commits and the hint pushes of finished windows
-  logic [1:0]              commit;
-  logic [1:0]              commit_last;
-  logic [1:0][SLOT_W-1:0]  commit_slot;
-  logic [1:0]              hint_window;
-  logic [1:0][SLOT_W-1:0]  hint_slot;
-  logic                    hint_engine;
-  logic                    hint_take;
-
-  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] value);
-    return value == SLOT_W'(SLOTS - 1) ? '0 : value + 1'b1;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      window_alloc <= '0;
-      window_closed <= '0;
-      window_started <= '0;
-      window_finished <= '0;
-      alloc_slot <= '0;
-      start_slot <= '0;
-      assigned <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        logic [2:0] count;
-        count = assigned[k];
-        if (open_window && open_engine == 1'(k)) begin
-          window_alloc[k][alloc_slot[k]] <= 1'b1;
-          window_closed[k][alloc_slot[k]] <= 1'b0;
-          window_started[k][alloc_slot[k]] <= 1'b0;
-          window_finished[k][alloc_slot[k]] <= 1'b0;
-          alloc_slot[k] <= next_slot(alloc_slot[k]);
-          count = count + 3'd1;
-        end
-        if (engine_start[k] || engine_skip[k]) begin
-          window_started[k][start_slot[k]] <= 1'b1;
-          start_slot[k] <= next_slot(start_slot[k]);
-        end
-        if (engine_skip[k]) begin
-          window_finished[k][start_slot[k]] <= 1'b1;
-          count = count - 3'd1;
-        end
-        if (broadcast[k] && broadcast_last[k]) begin
-          count = count - 3'd1;
-        end
-        if (commit[k] && commit_last[k]) begin
-          window_finished[k][commit_slot[k]] <= 1'b1;
-        end
-        if (hint_take && hint_engine == 1'(k)) begin
-          window_alloc[k][hint_slot[k]] <= 1'b0;
-        end
-        assigned[k] <= count;
-      end
-
-      // a window closes when it is full or its pass ends
-      if (close_current) begin
-        window_closed[current_engine][current_slot] <= 1'b1;
-      end
-      if (close_next) begin
-        window_closed[next_engine][next_window] <= 1'b1;
+    if (take_header) begin
+      pass_first <= item_start;
+      pass_stop <= item_end;
+      pass_base <= ring_tail;
+      pass_record <= record_tail;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (take_header) begin
+        cell_homes[c] <= '0;
+      end else if (item_take && head_cell && item_own && item_cell == 3'(c)) begin
+        cell_homes[c] <= head_own_homes;
       end
     end
   end
 
-  // window ranges and lanes, written a cycle after the key read is issued
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (key_back[j]) begin
-        lane_low[key_back_engine[j]][key_back_slot[j]][key_back_lane[j]] <= key_back_low[j];
-        lane_high[key_back_engine[j]][key_back_slot[j]][key_back_lane[j]] <= key_back_high[j];
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        logic [4:0] first;
-        logic [4:0] last;
-        logic       fresh;
-        fresh = open_window && open_engine == 1'(k) && alloc_slot[k] == SLOT_W'(s);
-        first = fresh ? 5'd31 : window_first[k][s];
-        last = fresh ? 5'd0 : window_last[k][s];
-        for (int j = 0; j < 2; j++) begin
-          if (key_back[j] && key_back_engine[j] == 1'(k) && key_back_slot[j] == SLOT_W'(s)) begin
-            if (key_back_low[j] < first) begin
-              first = key_back_low[j];
-            end
-            if (key_back_high[j] > last) begin
-              last = key_back_high[j];
-            end
-          end
-        end
-        window_first[k][s] <= first;
-        window_last[k][s] <= last;
-        if (fresh) begin
-          window_record[k][s] <= pass_open ? record_current : record_tail;
-        end
-      end
-    end
-  end
-
-  // lane contents; roots follow the union's reports and the commits
-  logic [1:0][8:0]         commit_root;
-  logic [1:0][WIDE-1:0]    group_take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      lane_present <= '0;
-      lane_loaded <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (open_window && open_engine == 1'(k)) begin
-          lane_present[k][alloc_slot[k]] <= '0;
-          lane_loaded[k][alloc_slot[k]] <= '0;
-        end
-      end
-      for (int j = 0; j < 2; j++) begin
-        if (load_issue[j]) begin
-          lane_present[load_engine[j]][load_slot[j]][load_lane[j]] <= 1'b1;
-          lane_loaded[load_engine[j]][load_slot[j]][load_lane[j]] <= 1'b0;
-        end
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (fetch_back[b]) begin
-          lane_loaded[fetch_back_entry[b].engine][fetch_back_entry[b].slot][fetch_back_entry[b].lane] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int l = 0; l < WIDE; l++) begin
-          logic loaded;
-          loaded = 1'b0;
-          for (int b = 0; b < 2; b++) begin
-            if (fetch_back[b] && fetch_back_entry[b].engine == 1'(k) && fetch_back_entry[b].slot == SLOT_W'(s)
-                && fetch_back_entry[b].lane == LANE_W'(l)) begin
-              lane_point[k][s][l] <= coord_rdata[b][POINT_W-1:0];
-              lane_index[k][s][l] <= fetch_back_entry[b].index;
-              lane_root[k][s][l] <= coord_rdata[b][56:48];
-              lane_hint[k][s][l] <= coord_rdata[b][56:48];
-              loaded = 1'b1;
-            end
-          end
-          if (!loaded) begin
-            if (commit[k] && commit_slot[k] == SLOT_W'(s) && group_take[k][l]) begin
-              lane_root[k][s][l] <= commit_root[k];
-            end else begin
-              lane_root[k][s][l] <= snooped(lane_root[k][s][l]);
-            end
-          end
-        end
-      end
-    end
-  end
-
-  // home ring: written as a home's coordinates return, released a pass at a time
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      home_valid <= '0;
-      ring_head <= '0;
-      ring_tail <= '0;
-      homes_held <= '0;
-    end else begin
-      if (release_pass) begin
-        for (int h = 0; h < HOMES; h++) begin
-          logic [3:0] behind;
-          behind = 4'(h) - ring_head;
-          if ({1'b0, behind} < record_homes[record_head]) begin
-            home_valid[h] <= 1'b0;
-          end
-        end
-        ring_head <= ring_head + record_homes[record_head][3:0];
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (fetch_back[b] && fetch_back_entry[b].home) begin
-          home_valid[fetch_back_entry[b].ring] <= 1'b1;
-        end
-      end
-      ring_tail <= ring_tail + 4'(home_count);
-      homes_held <= homes_held + 5'(home_count) - (release_pass ? record_homes[record_head] : 5'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HOMES; h++) begin
-      logic loaded;
-      loaded = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        if (fetch_back[b] && fetch_back_entry[b].home && fetch_back_entry[b].ring == 4'(h)) begin
-          home_point[h] <= coord_rdata[b][POINT_W-1:0];
-          home_index[h] <= fetch_back_entry[b].index;
-          home_root[h] <= coord_rdata[b][56:48];
-          loaded = 1'b1;
-        end
-      end
-      if (!loaded) begin
-        home_root[h] <= snooped(home_root[h]);
-      end
-    end
-  end
-
+  // pass records and the ring
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       record_head <= '0;
       record_tail <= '0;
       record_count <= '0;
+      ring_head <= '0;
+      ring_tail <= '0;
+      ring_used <= '0;
     end else begin
       logic opened;
-      opened = take_item && list_pass && !list_last;
-      record_tail <= record_tail + 4'(opened);
-      record_head <= record_head + 4'(release_pass);
-      record_count <= record_count + 5'(opened) - 5'(release_pass);
+      logic [RING_W:0] used;
+      opened = take_header && !item_last;
+      record_tail <= record_tail + RECORD_W'(opened);
+      record_head <= record_head + RECORD_W'(release_pass);
+      record_count <= record_count + (RECORD_W + 1)'(opened) - (RECORD_W + 1)'(release_pass);
+      used = ring_used;
+      if (opened) begin
+        ring_tail <= ring_tail + RING_W'(item_end - item_start);
+        used = used + (RING_W + 1)'(item_end - item_start);
+      end
+      if (release_pass) begin
+        ring_head <= ring_head + RING_W'(record_size[record_head]);
+        used = used - (RING_W + 1)'(record_size[record_head]);
+      end
+      ring_used <= used;
+    end
+  end
+
+  logic [LANES-1:0] retire;
+
+  // a pass is freed once its homes are written and no slot holds one of its candidates
+  always_comb begin
+    head_busy = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        head_busy = head_busy || (slot_live[l][k] && slot_record[l][k] == record_head);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORDS; r++) begin
-      logic [3:0] open;
-      open = record_open[r];
-      if (open_window && record_current == 4'(r) && pass_open) begin
-        open = open + 4'd1;
-      end
-      if (hint_take && window_record[hint_engine][hint_slot[hint_engine]] == 4'(r)) begin
-        open = open - 4'd1;
-      end
-      record_open[r] <= open;
-      if (home_count != 2'd0 && record_current == 4'(r) && pass_open) begin
-        if (record_homes[r] == 5'd0) begin
-          record_delta[r] <= (load_issue[0] && load_home[0]) ? ring_tail - load_position[0][3:0] + pass_first[3:0]
-                           : ring_tail - load_position[1][3:0] + pass_first[3:0];
+      logic [4:0] homes;
+      homes = record_homes[r];
+      for (int j = 0; j < 2; j++) begin
+        if (key_back[j] && key_back_home[j] && key_back_record == RECORD_W'(r)) begin
+          homes = homes + 5'd1;
         end
-        record_homes[r] <= record_homes[r] + 5'(home_count);
       end
-      if (take_item && list_pass && pass_open && record_current == 4'(r)) begin
-        record_complete[r] <= 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b] && fetch_back_entry[b].home && fetch_back_entry[b].record == RECORD_W'(r)) begin
+          homes = homes - 5'd1;
+        end
       end
-      if (take_item && list_pass && !list_last && record_tail == 4'(r)) begin
-        record_open[r] <= '0;
+      record_homes[r] <= homes;
+      if (take_header && !item_last && record_tail == RECORD_W'(r)) begin
         record_homes[r] <= '0;
+        record_size[r] <= 5'(item_end - item_start);
         record_complete[r] <= 1'b0;
-      end
-    end
-  end
-
-  // The lanes take the candidate's coordinates a cycle after the broadcast, so a
-  // candidate whose coordinates return in this cycle counts as loaded.
-  logic [1:0][SLOTS-1:0][WIDE-1:0] lane_arriving;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int l = 0; l < WIDE; l++) begin
-          lane_arriving[k][s][l] = 1'b0;
-          for (int b = 0; b < 2; b++) begin
-            lane_arriving[k][s][l] = lane_arriving[k][s][l] || (fetch_back[b] && fetch_back_entry[b].engine == 1'(k)
-                                     && fetch_back_entry[b].slot == SLOT_W'(s) && fetch_back_entry[b].lane == LANE_W'(l));
-          end
-        end
-        window_ready[k][s] = window_alloc[k][s] && window_closed[k][s] && !window_started[k][s]
-                          && (lane_present[k][s] & ~lane_loaded[k][s] & ~lane_arriving[k][s]) == '0;
+      end else if (take_header && pass_open && pass_record == RECORD_W'(r)) begin
+        record_complete[r] <= 1'b1;
       end
     end
   end
@@ -749,10 +642,11 @@ module pcc_pair_stream
     for (int j = 0; j < 2; j++) begin
       fetch_entry[j].index = key_rdata[key_back_bank[j]][8:0];
       fetch_entry[j].home = key_back_home[j];
-      fetch_entry[j].engine = key_back_engine[j];
-      fetch_entry[j].slot = key_back_slot[j];
-      fetch_entry[j].lane = key_back_lane[j];
+      fetch_entry[j].candidate = key_back_candidate[j];
       fetch_entry[j].ring = key_back_ring[j];
+      fetch_entry[j].lane = key_back_lane[j];
+      fetch_entry[j].slot = key_back_slot[j];
+      fetch_entry[j].record = key_back_record;
     end
     for (int b = 0; b < 2; b++) begin
       for (int j = 0; j < 2; j++) begin
@@ -762,12 +656,6 @@ module pcc_pair_stream
     end
   end
 
-  function automatic logic [2:0] fetch_step(input logic [2:0] index, input logic [1:0] count);
-    logic [3:0] sum;
-    sum = {1'b0, index} + {2'd0, count};
-    return sum >= 4'(COORD_DEPTH) ? 3'(sum - 4'(COORD_DEPTH)) : sum[2:0];
-  endfunction
-
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       fetch_head <= '0;
@@ -776,8 +664,8 @@ module pcc_pair_stream
       fetch_back <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        fetch_tail[b] <= fetch_step(fetch_tail[b], 2'(fetch_push[b][0]) + 2'(fetch_push[b][1]));
-        fetch_head[b] <= fetch_step(fetch_head[b], 2'(fetch_pop[b]));
+        fetch_tail[b] <= fetch_tail[b] + 3'(fetch_push[b][0]) + 3'(fetch_push[b][1]);
+        fetch_head[b] <= fetch_head[b] + 3'(fetch_pop[b]);
         fetch_count[b] <= fetch_count[b] + 4'(fetch_push[b][0]) + 4'(fetch_push[b][1]) - 4'(fetch_pop[b]);
       end
       fetch_back <= fetch_pop;
@@ -790,347 +678,436 @@ module pcc_pair_stream
         fetch_queue[b][fetch_tail[b]] <= fetch_entry[0];
       end
       if (fetch_push[b][1]) begin
-        fetch_queue[b][fetch_step(fetch_tail[b], 2'(fetch_push[b][0]))] <= fetch_entry[1];
+        fetch_queue[b][fetch_tail[b] + 3'(fetch_push[b][0])] <= fetch_entry[1];
       end
       fetch_back_entry[b] <= fetch_queue[b][fetch_head[b]];
     end
   end
 
-  // engines: one home a cycle from the window's first home to its last
-  logic [1:0]              stage_valid;
-  logic [1:0]              stage_last;
-  logic [1:0][SLOT_W-1:0]  stage_slot;
-  logic [1:0][3:0]         stage_ring;
-  logic [1:0][8:0]         stage_index;
-  logic [1:0][POINT_W-1:0] stage_home;
-  logic [1:0][WIDE-1:0]    stage_enable;
-  logic [1:0][WIDE-1:0][SLOT_W-1:0] stage_lane_slot;
+  // ring entries are written as their coordinates return and freed a pass at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      home_valid <= '0;
+    end else begin
+      if (release_pass) begin
+        for (int h = 0; h < HOMES; h++) begin
+          logic [RING_W-1:0] behind;
+          behind = RING_W'(h) - ring_head;
+          if (5'(behind) < record_size[record_head]) begin
+            home_valid[h] <= 1'b0;
+          end
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b] && fetch_back_entry[b].home) begin
+          home_valid[fetch_back_entry[b].ring] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOMES; h++) begin
+      logic loaded;
+      loaded = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_back[b] && fetch_back_entry[b].home && fetch_back_entry[b].ring == RING_W'(h)) begin
+          home_point[h] <= coord_rdata[b][POINT_W-1:0];
+          home_index[h] <= fetch_back_entry[b].index;
+          home_root[h] <= coord_rdata[b][56:48];
+          loaded = 1'b1;
+        end
+      end
+      if (!loaded) begin
+        home_root[h] <= followed(home_root[h]);
+      end
+    end
+  end
+
+  // walk: the oldest unwalked candidate of each lane tests one home a cycle
+  logic [LANES-1:0]               walk_issue;
+  logic [LANES-1:0]               walk_last;
+  logic [LANES-1:0][4:0]          walk_home;
+  logic [LANES-1:0][RING_W-1:0]   walk_ring;
+  logic [LANES-1:0][3:0]          inflight;
+  logic [LANES-1:0][FOUND_W:0]    found_count;
+
+  logic [LANES-1:0]               stage_valid;
+  logic [LANES-1:0][RING_W-1:0]   stage_ring;
+  logic [LANES-1:0][SLOT_W-1:0]   stage_slot;
+  logic [LANES-1:0][LATENCY-1:0]  pipe_valid;
+  logic [LANES-1:0][LATENCY-1:0][RING_W-1:0] pipe_ring;
+  logic [LANES-1:0][LATENCY-1:0][SLOT_W-1:0] pipe_slot;
+  logic [LANES-1:0]               close;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [SLOT_W-1:0] s;
-      logic [4:0]        position;
-      logic [3:0]        delta;
-      logic              present;
-      engine_start[k] = 1'b0;
-      engine_skip[k] = 1'b0;
-      s = engine_active[k] ? engine_slot[k] : start_slot[k];
-      position = engine_active[k] ? engine_position[k] : window_first[k][s];
-      delta = engine_active[k] ? engine_delta[k] : record_delta[window_record[k][s]];
-      present = engine_active[k];
-      if (!engine_active[k] && window_ready[k][start_slot[k]]) begin
-        if (window_first[k][s] >= window_last[k][s]) begin
-          engine_skip[k] = 1'b1;
-        end else begin
-          present = 1'b1;
-        end
+    for (int l = 0; l < LANES; l++) begin
+      homes_t mask;
+      mask = slot_mask[l][walk_ptr[l]];
+      walk_home[l] = first_home(mask);
+      walk_ring[l] = slot_base[l][walk_ptr[l]] + RING_W'(walk_home[l]);
+      mask[walk_home[l][3:0]] = 1'b0;
+      walk_last[l] = mask == '0;
+      inflight[l] = 4'(stage_valid[l]);
+      for (int k = 0; k < LATENCY; k++) begin
+        inflight[l] = inflight[l] + 4'(pipe_valid[l][k]);
       end
-      broadcast_slot[k] = s;
-      broadcast_position[k] = position;
-      broadcast_ring[k] = position[3:0] + delta;
-      broadcast[k] = running && present && home_valid[broadcast_ring[k]] && outstanding[k] < 4'(HELD + 1);
-      broadcast_last[k] = position + 5'd1 >= window_last[k][s];
-      engine_start[k] = !engine_active[k] && present && broadcast[k];
+      walk_issue[l] = running && walk_count[l] != 3'd0 && slot_loaded[l][walk_ptr[l]] && home_valid[walk_ring[l]]
+                   && 5'(found_count[l]) + 5'(inflight[l]) < 5'(FOUND);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      engine_active <= '0;
       stage_valid <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (broadcast[k]) begin
-          engine_active[k] <= !broadcast_last[k];
-        end
-        stage_valid[k] <= broadcast[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (broadcast[k]) begin
-        engine_slot[k] <= broadcast_slot[k];
-        engine_position[k] <= broadcast_position[k] + 5'd1;
-        engine_delta[k] <= broadcast_ring[k] - broadcast_position[k][3:0];
-      end
-      stage_last[k] <= broadcast_last[k];
-      stage_slot[k] <= broadcast_slot[k];
-      stage_ring[k] <= broadcast_ring[k];
-      stage_index[k] <= home_index[broadcast_ring[k]];
-      stage_home[k] <= home_point[broadcast_ring[k]];
-      for (int l = 0; l < WIDE; l++) begin
-        stage_enable[k][l] <= broadcast[k] && lane_present[k][broadcast_slot[k]][l]
-                           && lane_low[k][broadcast_slot[k]][l] <= broadcast_position[k]
-                           && broadcast_position[k] < lane_high[k][broadcast_slot[k]][l];
-        stage_lane_slot[k][l] <= broadcast_slot[k];
-      end
-    end
-  end
-
-  // lanes and the pipeline beside them
-  logic [1:0][WIDE-1:0]             close;
-  logic [1:0][LATENCY-1:0]          pipe_valid;
-  logic [1:0][LATENCY-1:0]          pipe_last;
-  logic [1:0][LATENCY-1:0][SLOT_W-1:0] pipe_slot;
-  logic [1:0][LATENCY-1:0][3:0]     pipe_ring;
-  logic [1:0][LATENCY-1:0][8:0]     pipe_index;
-
-  for (genvar k = 0; k < 2; k++) begin : g_engine
-    for (genvar l = 0; l < WIDE; l++) begin : g_lane
-      if (l < width_of(k)) begin : g_used
-        pcc_lane u_lane (
-          .clk       (clk),
-          .rst_n     (rst_n),
-          .in_valid  (stage_valid[k] && stage_enable[k][l]),
-          .home      (stage_home[k]),
-          .point     (lane_point[k][stage_lane_slot[k][l]][l]),
-          .threshold (threshold),
-          .close     (close[k][l])
-        );
-      end else begin : g_unused
-        assign close[k][l] = 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
       pipe_valid <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        pipe_valid[k] <= {pipe_valid[k][LATENCY-2:0], stage_valid[k]};
+      stage_valid <= walk_issue;
+      for (int l = 0; l < LANES; l++) begin
+        pipe_valid[l] <= {pipe_valid[l][LATENCY-2:0], stage_valid[l]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      pipe_last[k] <= {pipe_last[k][LATENCY-2:0], stage_last[k]};
-      pipe_slot[k] <= {pipe_slot[k][LATENCY-2:0], stage_slot[k]};
-      pipe_ring[k] <= {pipe_ring[k][LATENCY-2:0], stage_ring[k]};
-      pipe_index[k] <= {pipe_index[k][LATENCY-2:0], stage_index[k]};
+    for (int l = 0; l < LANES; l++) begin
+      stage_ring[l] <= walk_ring[l];
+      stage_slot[l] <= walk_ptr[l];
+      pipe_ring[l] <= {pipe_ring[l][LATENCY-2:0], stage_ring[l]};
+      pipe_slot[l] <= {pipe_slot[l][LATENCY-2:0], stage_slot[l]};
     end
   end
 
-  // held results: broadcasts that wait for the group stage
-  typedef struct packed {
-    logic              last;
-    logic [SLOT_W-1:0] slot;
-    logic [3:0]        ring;
-    logic [8:0]        index;
-    mask_t             close;
-  } held_t;
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    pcc_lane u_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (stage_valid[l]),
+      .home      (home_point[stage_ring[l]]),
+      .point     (slot_point[l][stage_slot[l]]),
+      .threshold (threshold),
+      .close     (close[l])
+    );
+  end
 
-  held_t [1:0][HELD-1:0] held;
-  logic [1:0][2:0]       held_count;
-  logic [1:0]            held_any;
-  held_t [1:0]           arrive;
-  held_t [1:0]           source;
-  logic [1:0]            source_valid;
-  logic [1:0]            source_take;
-  logic [1:0]            hold_push;
-
-  // group stage: the requests of one broadcast wait here until they fit the queue
-  logic [1:0]                   group_valid;
-  logic [1:0]                   group_last;
-  logic [1:0][SLOT_W-1:0]       group_slot;
-  logic [1:0][8:0]              group_root;
-  logic [1:0][WIDE-1:0]         group_request;
-  logic [1:0][WIDE-1:0][8:0]    group_lane;
-  logic [1:0][WIDE-1:0][LANE_W:0] group_offset;
-  logic [1:0][LANE_W+1:0]       group_count;
-  logic [1:0][8:0]              group_root_now;
-  logic [1:0][WIDE-1:0][8:0]    group_lane_now;
-  logic [1:0]                   group_first_same;
+  // close pairs whose roots differ wait in a queue of each lane for the grouping stage
+  logic [LANES-1:0]                           found_push;
+  logic [LANES-1:0][8:0]                      found_home;
+  logic [LANES-1:0]                           found_pop;
+  logic [LANES-1:0][FOUND-1:0][SLOT_W-1:0]    found_slot;
+  logic [LANES-1:0][FOUND-1:0][RING_W-1:0]    found_ring;
+  logic [LANES-1:0][FOUND_W-1:0]              found_head;
+  logic [LANES-1:0][FOUND_W-1:0]              found_tail;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      arrive[k].last = pipe_last[k][LATENCY-1];
-      arrive[k].slot = pipe_slot[k][LATENCY-1];
-      arrive[k].ring = pipe_ring[k][LATENCY-1];
-      arrive[k].index = pipe_index[k][LATENCY-1];
-      arrive[k].close = close[k];
-      source_valid[k] = held_any[k] || pipe_valid[k][LATENCY-1];
-      source[k] = held_any[k] ? held[k][0] : arrive[k];
-      source_take[k] = source_valid[k] && (!group_valid[k] || commit[k]);
-      hold_push[k] = pipe_valid[k][LATENCY-1] && (held_any[k] || !source_take[k]);
+    for (int l = 0; l < LANES; l++) begin
+      logic [RING_W-1:0] ring;
+      logic [SLOT_W-1:0] s;
+      logic [8:0]        home;
+      logic [8:0]        lane;
+      ring = pipe_ring[l][LATENCY-1];
+      s = pipe_slot[l][LATENCY-1];
+      home = snooped(home_root[ring]);
+      lane = snooped(slot_root[l][s]);
+      found_push[l] = pipe_valid[l][LATENCY-1] && close[l]
+                   && lane != home
+                   && !(slot_queued[l][s] && snooped(slot_last[l][s]) == home);
+      found_home[l] = home;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      held_count <= '0;
-      held_any <= '0;
-      outstanding <= '0;
+      found_head <= '0;
+      found_tail <= '0;
+      found_count <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        logic [2:0] count;
-        count = held_count[k] + 3'(hold_push[k]) - 3'(source_take[k] && held_any[k]);
-        held_count[k] <= count;
-        held_any[k] <= count != 3'd0;
-        outstanding[k] <= outstanding[k] + 4'(broadcast[k]) - 4'(commit[k]);
+      for (int l = 0; l < LANES; l++) begin
+        found_tail[l] <= found_tail[l] + FOUND_W'(found_push[l]);
+        found_head[l] <= found_head[l] + FOUND_W'(found_pop[l]);
+        found_count[l] <= found_count[l] + (FOUND_W + 1)'(found_push[l]) - (FOUND_W + 1)'(found_pop[l]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      logic [2:0] place;
-      place = held_count[k];
-      if (source_take[k] && held_any[k]) begin
-        for (int i = 0; i < HELD - 1; i++) begin
-          held[k][i] <= held[k][(i + 1) % HELD];
-        end
-        place = place - 3'd1;
-      end
-      if (hold_push[k]) begin
-        held[k][place] <= arrive[k];
+    for (int l = 0; l < LANES; l++) begin
+      if (found_push[l]) begin
+        found_slot[l][found_tail[l]] <= pipe_slot[l][LATENCY-1];
+        found_ring[l][found_tail[l]] <= pipe_ring[l][LATENCY-1];
       end
     end
   end
 
-  // grouping: one request for each lane root of the close lanes not yet joined to the home
-  logic [1:0][WIDE-1:0]      request_lane;
-  logic [1:0][WIDE-1:0][8:0] old_root;
-  logic [1:0][8:0]           source_root;
-  logic [1:0][WIDE-1:0]      take_lane;
-  logic [4:0]                queue_count;
-  logic                      queue_pop;
-  logic [4:0]                queue_free;
+  // grouping: one close pair a cycle, taken from the lanes in turn, is read a cycle later
+  logic                 pick_any;
+  logic [LANE_W-1:0]    pick_lane;
+  logic [LANE_W-1:0]    pick_from;
+  logic                 read_valid;
+  logic [LANE_W-1:0]    read_lane;
+  logic [SLOT_W-1:0]    read_slot;
+  logic [RING_W-1:0]    read_ring;
+  logic                 read_move;
+  logic                 group_valid;
+  logic [LANE_W-1:0]    group_lane;
+  logic [SLOT_W-1:0]    group_slot;
+  logic [8:0]           group_home_root;
+  logic [8:0]           group_home_index;
+  logic [8:0]           group_lane_root;
+  logic [8:0]           group_lane_index;
+  logic                 group_free;
+  logic                 group_joined;
+  logic [8:0]           group_home_now;
+  logic [8:0]           group_lane_now;
+  logic [5:0]           queue_count;
+  logic                 queue_pop;
 
-  // A lane that the group stage is about to take to the home's root is read as taken,
-  // since a source is grouped only in the cycle that the group stage commits.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [8:0] root;
-      logic [8:0] point;
-      root = home_root[source[k].ring];
-      point = source[k].index;
-      source_root[k] = root;
-      for (int l = 0; l < WIDE; l++) begin
-        old_root[k][l] = lane_root[k][source[k].slot][l];
-        if (group_valid[k] && group_slot[k] == source[k].slot && group_take[k][l]) begin
-          old_root[k][l] = group_root[k];
-        end
+    // the first lane with a close pair waiting at or after pick_from, else the first of all
+    pick_any = 1'b0;
+    pick_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (found_count[l] != '0) begin
+        pick_any = 1'b1;
+        pick_lane = LANE_W'(l);
       end
-      for (int l = 0; l < WIDE; l++) begin
-        logic joined;
-        logic seen;
-        joined = old_root[k][l] == root || old_root[k][l] == point || lane_index[k][source[k].slot][l] == root;
-        seen = 1'b0;
-        for (int m = 0; m < l; m++) begin
-          seen = seen || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
-        end
-        request_lane[k][l] = source[k].close[l] && !joined && !seen;
-        take_lane[k][l] = 1'b0;
-        for (int m = 0; m < WIDE; m++) begin
-          take_lane[k][l] = take_lane[k][l] || (source[k].close[m] && old_root[k][m] == old_root[k][l]);
-        end
+    end
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (found_count[l] != '0 && LANE_W'(l) >= pick_from) begin
+        pick_lane = LANE_W'(l);
       end
+    end
+    group_home_now = snooped(group_home_root);
+    group_lane_now = snooped(group_lane_root);
+    group_joined = group_lane_now == group_home_now || group_lane_now == group_home_index
+                || group_lane_index == group_home_now;
+    commit = group_valid && !group_joined && (queue_count - 6'(queue_pop) < 6'(REQUESTS));
+    commit_low = group_home_now < group_lane_now ? group_home_now : group_lane_now;
+    commit_high = group_home_now < group_lane_now ? group_lane_now : group_home_now;
+    group_free = !group_valid || group_joined || commit;
+    read_move = read_valid && group_free;
+    for (int l = 0; l < LANES; l++) begin
+      found_pop[l] = pick_any && pick_lane == LANE_W'(l) && (!read_valid || read_move);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      group_valid <= '0;
+      read_valid <= 1'b0;
+      group_valid <= 1'b0;
+      pick_from <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (source_take[k]) begin
-          group_valid[k] <= 1'b1;
-        end else if (commit[k]) begin
-          group_valid[k] <= 1'b0;
-        end
+      if (found_pop != '0) begin
+        read_valid <= 1'b1;
+        pick_from <= (pick_lane == LANE_W'(LANES - 1)) ? '0 : pick_lane + 1'b1;
+      end else if (read_move) begin
+        read_valid <= 1'b0;
       end
-    end
-  end
-
-  // group roots follow the union's reports while they wait
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic earlier;
-      group_root_now[k] = snooped(group_root[k]);
-      group_first_same[k] = 1'b0;
-      earlier = 1'b0;
-      for (int l = 0; l < WIDE; l++) begin
-        group_lane_now[k][l] = snooped(group_lane[k][l]);
-        if (group_request[k][l] && !earlier) begin
-          group_first_same[k] = group_root[k] == group_lane[k][l];
-        end
-        earlier = earlier || group_request[k][l];
+      if (read_move) begin
+        group_valid <= 1'b1;
+      end else if (group_free) begin
+        group_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (source_take[k]) begin
-        group_last[k] <= source[k].last;
-        group_slot[k] <= source[k].slot;
-        group_root[k] <= source_root[k];
-        group_request[k] <= request_lane[k];
-        group_take[k] <= take_lane[k];
-        group_lane[k] <= old_root[k];
-      end else begin
-        group_root[k] <= group_root_now[k];
-        group_lane[k] <= group_lane_now[k];
-      end
+    if (found_pop != '0) begin
+      read_lane <= pick_lane;
+      read_slot <= found_slot[pick_lane][found_head[pick_lane]];
+      read_ring <= found_ring[pick_lane][found_head[pick_lane]];
+    end
+    if (read_move) begin
+      group_lane <= read_lane;
+      group_slot <= read_slot;
+      group_home_root <= followed(home_root[read_ring]);
+      group_home_index <= home_index[read_ring];
+      group_lane_root <= followed(slot_root[read_lane][read_slot]);
+      group_lane_index <= slot_index[read_lane][read_slot];
+    end else begin
+      group_home_root <= followed(group_home_root);
+      group_lane_root <= followed(group_lane_root);
     end
   end
 
-  // commit: the group's requests enter the queue, engine 0 first
+  // a hint queue entry for a freed candidate whose root has moved
+  logic [LANES-1:0] retire_ready;
+  logic [LANES-1:0] retire_hint;
+  logic [LANES-1:0] hint_want;
+  logic             hint_grant_any;
+  logic [LANE_W-1:0] hint_lane;
+  logic [LANE_W-1:0] hint_from;
+  logic [3:0]       hint_count;
+
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      group_count[k] = '0;
-      for (int l = 0; l < WIDE; l++) begin
-        group_offset[k][l] = group_count[k][LANE_W:0];
-        group_count[k] = group_count[k] + (LANE_W + 2)'(group_request[k][l]);
+    for (int l = 0; l < LANES; l++) begin
+      logic [SLOT_W-1:0] s;
+      logic              referenced;
+      s = free_ptr[l];
+      referenced = (stage_valid[l] && stage_slot[l] == s) || (read_valid && read_lane == LANE_W'(l) && read_slot == s)
+                || (group_valid && group_lane == LANE_W'(l) && group_slot == s);
+      for (int k = 0; k < LATENCY; k++) begin
+        referenced = referenced || (pipe_valid[l][k] && pipe_slot[l][k] == s);
+      end
+      for (int e = 0; e < FOUND; e++) begin
+        logic [FOUND_W-1:0] offset;
+        offset = FOUND_W'(e) - found_head[l];
+        referenced = referenced || ((FOUND_W + 1)'(offset) < found_count[l] && found_slot[l][e] == s);
+      end
+      retire_ready[l] = alloc_count[l] != walk_count[l] && !referenced;
+      retire_hint[l] = retire_ready[l] && slot_root[l][s] != slot_hint[l][s];
+    end
+    // the grant follows the lanes that wanted a hint write in the cycle before, in turn
+    hint_grant_any = 1'b0;
+    hint_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (hint_want[l]) begin
+        hint_grant_any = 1'b1;
+        hint_lane = LANE_W'(l);
       end
     end
-    queue_free = 5'(REQUESTS) - queue_count + 5'(queue_pop);
-    commit[0] = group_valid[0] && 5'(group_count[0]) <= queue_free;
-    commit[1] = group_valid[1] && 5'(group_count[1]) + (commit[0] ? 5'(group_count[0]) : 5'd0) <= queue_free;
-    for (int k = 0; k < 2; k++) begin
-      commit_root[k] = group_root_now[k];
-      commit_slot[k] = group_slot[k];
-      commit_last[k] = group_last[k];
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (hint_want[l] && LANE_W'(l) >= hint_from) begin
+        hint_lane = LANE_W'(l);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      retire[l] = retire_ready[l] && (!retire_hint[l] || hint_count == 4'(HINTS)
+                                      || (hint_grant_any && hint_lane == LANE_W'(l)));
+    end
+  end
+
+  // lane slots, pointers and waiting work
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      alloc_ptr <= '0;
+      walk_ptr <= '0;
+      free_ptr <= '0;
+      alloc_count <= '0;
+      walk_count <= '0;
+      work <= '0;
+      slot_loaded <= '0;
+      slot_live <= '0;
+      slot_queued <= '0;
+      hint_from <= '0;
+      hint_want <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [2:0] allocated;
+        logic [2:0] walking;
+        logic [6:0] waiting;
+        allocated = alloc_count[l];
+        walking = walk_count[l];
+        waiting = work[l];
+        for (int j = 0; j < 2; j++) begin
+          if (load_issue[j] && source_candidate[j] && load_lane[j] == LANE_W'(l)) begin
+            slot_loaded[l][alloc_ptr[l]] <= 1'b0;
+            slot_live[l][alloc_ptr[l]] <= 1'b1;
+            slot_queued[l][alloc_ptr[l]] <= 1'b0;
+            alloc_ptr[l] <= next_slot(alloc_ptr[l]);
+            allocated = allocated + 3'd1;
+            walking = walking + 3'd1;
+          end
+          if (key_back[j] && key_back_candidate[j] && key_back_lane[j] == LANE_W'(l)) begin
+            waiting = waiting + 7'(home_count(key_back_mask[j]));
+          end
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (fetch_back[b] && fetch_back_entry[b].candidate && fetch_back_entry[b].lane == LANE_W'(l)) begin
+            slot_loaded[l][fetch_back_entry[b].slot] <= 1'b1;
+          end
+        end
+        if (found_push[l]) begin
+          slot_queued[l][pipe_slot[l][LATENCY-1]] <= 1'b1;
+        end
+        if (walk_issue[l]) begin
+          waiting = waiting - 7'd1;
+          if (walk_last[l]) begin
+            walk_ptr[l] <= next_slot(walk_ptr[l]);
+            walking = walking - 3'd1;
+          end
+        end
+        if (retire[l]) begin
+          slot_live[l][free_ptr[l]] <= 1'b0;
+          free_ptr[l] <= next_slot(free_ptr[l]);
+          allocated = allocated - 3'd1;
+        end
+        alloc_count[l] <= allocated;
+        walk_count[l] <= walking;
+        work[l] <= waiting;
+      end
+      if (hint_grant_any) begin
+        hint_from <= (hint_lane == LANE_W'(LANES - 1)) ? '0 : hint_lane + 1'b1;
+      end
+      hint_want <= retire_hint & ~retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic loaded;
+        loaded = 1'b0;
+        // the pass is known when the slot is taken, and the mask a cycle later
+        for (int j = 0; j < 2; j++) begin
+          if (load_issue[j] && source_candidate[j] && load_lane[j] == LANE_W'(l) && alloc_ptr[l] == SLOT_W'(s)) begin
+            slot_base[l][s] <= pass_base;
+            slot_record[l][s] <= pass_record;
+          end
+          if (key_back[j] && key_back_candidate[j] && key_back_lane[j] == LANE_W'(l) && key_back_slot[j] == SLOT_W'(s)) begin
+            slot_mask[l][s] <= key_back_mask[j];
+          end
+        end
+        if (walk_issue[l] && walk_ptr[l] == SLOT_W'(s)) begin
+          slot_mask[l][s][walk_home[l][3:0]] <= 1'b0;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (fetch_back[b] && fetch_back_entry[b].candidate && fetch_back_entry[b].lane == LANE_W'(l)
+              && fetch_back_entry[b].slot == SLOT_W'(s)) begin
+            slot_point[l][s] <= coord_rdata[b][POINT_W-1:0];
+            slot_index[l][s] <= fetch_back_entry[b].index;
+            slot_root[l][s] <= coord_rdata[b][56:48];
+            slot_hint[l][s] <= coord_rdata[b][56:48];
+            loaded = 1'b1;
+          end
+        end
+        if (!loaded) begin
+          slot_root[l][s] <= followed(slot_root[l][s]);
+        end
+        if (found_push[l] && pipe_slot[l][LATENCY-1] == SLOT_W'(s)) begin
+          slot_last[l][s] <= found_home[l];
+        end else begin
+          slot_last[l][s] <= followed(slot_last[l][s]);
+        end
+      end
     end
   end
 
   // request queue; the head goes to the union unit from registers
   logic [REQUESTS-1:0][8:0] queue_a;
   logic [REQUESTS-1:0][8:0] queue_b;
-  logic                     queue_drop;
   logic                     head_send;
   logic                     head_drop;
   logic [REQUESTS-1:0][8:0] next_a;
   logic [REQUESTS-1:0][8:0] next_b;
-  logic [4:0]               queue_next;
+  logic [5:0]               queue_next;
   logic                     queue_same;
 
-  assign queue_drop = head_drop;
   assign req_valid = head_send;
   assign req_a = queue_a[0];
   assign req_b = queue_b[0];
-  assign queue_pop = queue_drop || (req_valid && req_ready);
+  assign queue_pop = head_drop || (req_valid && req_ready);
 
   always_comb begin
-    logic [4:0] base;
-    logic [4:0] second;
-    queue_next = queue_count - 5'(queue_pop) + (commit[0] ? 5'(group_count[0]) : 5'd0)
-               + (commit[1] ? 5'(group_count[1]) : 5'd0);
-    base = queue_count - 5'(queue_pop);
-    second = base + (commit[0] ? 5'(group_count[0]) : 5'd0);
+    logic [5:0] base;
+    base = queue_count - 6'(queue_pop);
+    queue_next = base + 6'(commit);
 
-    // The head's compare is made on each input, ahead of the choice. A group that
-    // enters an empty queue is compared before this cycle's reports, so a request
-    // whose nodes a report has just made equal can be sent, and the union unit drops it.
+    // A request that enters an empty queue differs in its nodes when it is committed,
+    // and a report in the next cycle that makes them equal leaves it to the union unit to drop.
     queue_same = queue_pop ? snooped(queue_a[1]) == snooped(queue_b[1]) : snooped(queue_a[0]) == snooped(queue_b[0]);
-    if (base == 5'd0 && commit[0] && group_request[0] != '0) begin
-      queue_same = group_first_same[0];
-    end else if (base == 5'd0 && commit[1] && group_request[1] != '0) begin
-      queue_same = group_first_same[1];
+    if (base == 6'd0) begin
+      queue_same = 1'b0;
     end
 
     for (int i = 0; i < REQUESTS; i++) begin
@@ -1140,15 +1117,11 @@ module pcc_pair_stream
         next_a[i] = queue_a[(i + 1) % REQUESTS];
         next_b[i] = queue_b[(i + 1) % REQUESTS];
       end
-      next_a[i] = snooped(next_a[i]);
-      next_b[i] = snooped(next_b[i]);
-      for (int k = 0; k < 2; k++) begin
-        for (int l = 0; l < WIDE; l++) begin
-          if (commit[k] && group_request[k][l] && (k == 0 ? base : second) + 5'(group_offset[k][l]) == 5'(i)) begin
-            next_a[i] = group_root_now[k];
-            next_b[i] = group_lane_now[k][l];
-          end
-        end
+      next_a[i] = reported(next_a[i]);
+      next_b[i] = reported(next_b[i]);
+      if (commit && base == 6'(i)) begin
+        next_a[i] = commit_low;
+        next_b[i] = commit_high;
       end
     end
   end
@@ -1160,8 +1133,8 @@ module pcc_pair_stream
       head_drop <= 1'b0;
     end else begin
       queue_count <= queue_next;
-      head_send <= queue_next != 5'd0 && !queue_same;
-      head_drop <= queue_next != 5'd0 && queue_same;
+      head_send <= queue_next != 6'd0 && !queue_same;
+      head_drop <= queue_next != 6'd0 && queue_same;
     end
   end
 
@@ -1170,7 +1143,7 @@ module pcc_pair_stream
     queue_b <= next_b;
   end
 
-  // a finished window writes each changed lane root back as its point's hint
+  // hints: a freed candidate writes its moved root back over its point's word
   typedef struct packed {
     logic [8:0]         index;
     logic [8:0]         root;
@@ -1178,53 +1151,30 @@ module pcc_pair_stream
   } hint_t;
 
   hint_t [HINTS-1:0] hint_queue;
-  logic [3:0]        hint_count;
   logic [1:0]        hint_write;
   logic [2:0]        hint_pick;
   logic              hint_any;
-  logic [1:0]        hint_direct;
-  logic [WIDE-1:0][8:0] hint_root;
-  logic [WIDE-1:0]   hint_change;
-  logic [1:0][WIDE-1:0][8:0] engine_hint_root;
-  logic [1:0][WIDE-1:0]      engine_hint_change;
+  logic              hint_push;
+  logic              hint_stage;
+  hint_t             hint_staged;
 
-  // A window whose last group commits in this cycle is taken at once, with the
-  // roots that the commit writes, unless an older finished window of its engine waits.
-  // The window is chosen from registers, and the commit only enables the take.
+  // a granted lane's hint is staged for a cycle before it joins the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      hint_stage <= 1'b0;
+    end else begin
+      hint_stage <= hint_grant_any && retire[hint_lane] && retire_hint[hint_lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hint_staged <= '{index: slot_index[hint_lane][free_ptr[hint_lane]], root: slot_root[hint_lane][free_ptr[hint_lane]],
+                     point: slot_point[hint_lane][free_ptr[hint_lane]]};
+  end
+
+  assign hint_push = hint_stage && hint_count < 4'(HINTS);
+
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      hint_window[k] = 1'b0;
-      hint_slot[k] = '0;
-      hint_direct[k] = 1'b0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (window_alloc[k][s] && window_finished[k][s]) begin
-          hint_window[k] = 1'b1;
-          hint_slot[k] = SLOT_W'(s);
-        end
-      end
-      if (!hint_window[k] && group_valid[k] && group_last[k]) begin
-        hint_window[k] = 1'b1;
-        hint_slot[k] = group_slot[k];
-        hint_direct[k] = 1'b1;
-      end
-    end
-    hint_engine = !hint_window[0];
-    hint_take = hint_window[hint_engine] && (!hint_direct[hint_engine] || commit[hint_engine]);
-
-    // the changed roots of both engines' windows are found ahead of the choice
-    for (int k = 0; k < 2; k++) begin
-      for (int l = 0; l < WIDE; l++) begin
-        engine_hint_root[k][l] = lane_root[k][hint_slot[k]][l];
-        if (hint_direct[k] && group_take[k][l]) begin
-          engine_hint_root[k][l] = commit_root[k];
-        end
-        engine_hint_change[k][l] = lane_present[k][hint_slot[k]][l] && engine_hint_root[k][l] != lane_hint[k][hint_slot[k]][l];
-      end
-    end
-    hint_root = engine_hint_root[hint_engine];
-    hint_change = engine_hint_change[hint_engine];
-
-    // one write a cycle, the oldest hint whose bank has no queued read
     hint_any = 1'b0;
     hint_pick = '0;
     for (int i = HINTS - 1; i >= 0; i--) begin
@@ -1243,16 +1193,7 @@ module pcc_pair_stream
     if (!rst_n || start) begin
       hint_count <= '0;
     end else begin
-      logic [3:0] count;
-      count = hint_count - 4'(hint_any);
-      if (hint_take) begin
-        for (int l = 0; l < WIDE; l++) begin
-          if (hint_change[l] && count < 4'(HINTS)) begin
-            count = count + 4'd1;
-          end
-        end
-      end
-      hint_count <= count;
+      hint_count <= hint_count - 4'(hint_any) + 4'(hint_push);
     end
   end
 
@@ -1267,15 +1208,8 @@ module pcc_pair_stream
       end
       place = place - 4'd1;
     end
-    if (hint_take) begin
-      for (int l = 0; l < WIDE; l++) begin
-        if (hint_change[l] && place < 4'(HINTS)) begin
-          hint_queue[place[2:0]] <= '{index: lane_index[hint_engine][hint_slot[hint_engine]][l],
-                                      root: hint_root[l],
-                                      point: lane_point[hint_engine][hint_slot[hint_engine]][l]};
-          place = place + 4'd1;
-        end
-      end
+    if (hint_push) begin
+      hint_queue[place[2:0]] <= hint_staged;
     end
   end
 
@@ -1289,7 +1223,7 @@ module pcc_pair_stream
     end
   end
 
-  // finish once the list is worked, every window free, every request taken and every hint written
+  // finish once the list is worked, every candidate freed, every request taken and every hint written
   logic done_sent;
 
   always_ff @(posedge clk) begin
@@ -1300,8 +1234,39 @@ module pcc_pair_stream
     end
   end
 
-  assign done = running && !start && !done_sent && list_finished && !cell_valid && window_alloc == '0
-             && record_count == 5'd0 && group_valid == '0 && queue_count == 5'd0 && hint_count == 4'd0 && fetch_count == '0
-             && key_back == '0 && fetch_back == '0;
+  assign done = running && !start && !done_sent && list_finished && !cur_points && record_count == '0
+             && alloc_count == '0 && found_count == '0 && !read_valid && !group_valid && queue_count == 6'd0
+             && hint_count == 4'd0 && !hint_stage && fetch_count == '0 && key_back == '0 && fetch_back == '0;
+
+
+  // checks wait for the first core reset, because the state before it is arbitrary
+  logic             checks_on = 1'b0;
+  logic [HOMES-1:0] fresh_entries;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < HOMES; h++) begin
+      logic [RING_W-1:0] ahead;
+      ahead = RING_W'(h) - ring_tail;
+      fresh_entries[h] = 6'(ahead) < 6'(item_end - item_start);
+    end
+  end
+
+  // usage rules
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(take_header && !item_last && (home_valid & fresh_entries) != '0))
+        else $error("%m: a new pass takes a ring entry that is still valid");
+      for (int l = 0; l < LANES; l++) begin
+        assert (!(found_push[l] && found_count[l] == (FOUND_W + 1)'(FOUND)))
+          else $error("%m: a close pair finds the queue of lane %0d full", l);
+      end
+    end
+  end
 
 endmodule

@@ -592,10 +592,9 @@ module pcc_slice #(
   logic        list_last;
   logic [9:0]  list_start;
   logic [9:0]  list_end;
-  logic [9:0]  list_split;
-  logic [1:0]  list_column;
   logic        list_own;
-  logic        list_home;
+  logic [2:0]  list_cell;
+  logic [7:0]  list_meets;
   logic        union_req_valid;
   logic        union_req_ready;
   logic [8:0]  union_req_a;
@@ -625,10 +624,9 @@ module pcc_slice #(
     .list_last   (list_last),
     .list_start  (list_start),
     .list_end    (list_end),
-    .list_split  (list_split),
-    .list_column (list_column),
     .list_own    (list_own),
-    .list_home   (list_home),
+    .list_cell   (list_cell),
+    .list_meets  (list_meets),
     .run_ce      (lookup_run_ce),
     .run_we      (lookup_run_we),
     .run_addr    (lookup_run_addr),
@@ -666,10 +664,9 @@ module pcc_slice #(
     .list_last     (list_last),
     .list_start    (list_start),
     .list_end      (list_end),
-    .list_split    (list_split),
-    .list_column   (list_column),
     .list_own      (list_own),
-    .list_home     (list_home),
+    .list_cell     (list_cell),
+    .list_meets    (list_meets),
     .req_valid     (union_req_valid),
     .req_ready     (union_req_ready),
     .req_a         (union_req_a),

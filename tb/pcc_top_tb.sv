@@ -2308,7 +2308,7 @@ module pcc_top_tb;
 
   // 512 points uniform in one cube, or half in each of two cubes BOX_APART cells apart in x;
   // single points are then redrawn in their cube while that brings the pairs nearer the window
-  function automatic pcc_tile pair_count_tile(string name, int sensor, int boxes);
+  function automatic pcc_tile draw_count_tile(string name, int sensor, int boxes);
     pcc_tile tile;
     int size;
     int side;
@@ -2319,8 +2319,6 @@ module pcc_top_tb;
     int index;
     int total;
     int changed;
-    int low_cell;
-    int high_cell;
     point_t old;
     tile = new_tile(name, sensor);
     size = tile.cell_size();
@@ -2353,6 +2351,32 @@ module pcc_top_tb;
     end
     tile.shuffle_points();
     tile.find_clusters();
+    return tile;
+  endfunction
+
+  // Two cubes must leave a moved x cell of 64 or more, so that the sort cannot skip its
+  // third pass. The move takes the lowest cell down to a multiple of 8, and a draw whose
+  // far cube falls short of that is drawn again.
+  function automatic pcc_tile pair_count_tile(string name, int sensor, int boxes);
+    pcc_tile tile;
+    int low_cell;
+    int high_cell;
+    for (int draw = 0; draw < 8; draw++) begin
+      tile = draw_count_tile(name, sensor, boxes);
+      low_cell = 255;
+      high_cell = 0;
+      foreach (tile.points[i]) begin
+        low_cell = cell_of(tile.points[i].x, tile.shift) < low_cell ? cell_of(tile.points[i].x, tile.shift) : low_cell;
+        high_cell = cell_of(tile.points[i].x, tile.shift) > high_cell ? cell_of(tile.points[i].x, tile.shift) : high_cell;
+      end
+      if (boxes == 1 || high_cell - (low_cell & ~7) >= 64) begin
+        break;
+      end
+      note($sformatf("%s drawn again: cells %0d to %0d in x leave the third digit of one value", tile.name, low_cell, high_cell));
+    end
+    if (boxes == 2 && high_cell - (low_cell & ~7) < 64) begin
+      fail($sformatf("%s spans cells %0d to %0d in x", tile.name, low_cell, high_cell));
+    end
     if ($test$plusargs("points")) begin
       foreach (tile.points[i]) begin
         $display("POINT %s %0d %0d %0d %0d", tile.name, i, $signed(tile.points[i].x), $signed(tile.points[i].y), $signed(tile.points[i].z));
@@ -2360,18 +2384,6 @@ module pcc_top_tb;
     end
     if (tile.candidates < PAIRS_LOW || tile.candidates > PAIRS_HIGH) begin
       fail($sformatf("%s drawn with %0d candidate pairs", tile.name, tile.candidates));
-    end
-
-    // two cubes span at least 65 cells in x, so the sort cannot skip its third pass
-    low_cell = x0 / size;
-    high_cell = low_cell;
-    foreach (tile.points[i]) begin
-      if (cell_of(tile.points[i].x, tile.shift) > high_cell) begin
-        high_cell = cell_of(tile.points[i].x, tile.shift);
-      end
-    end
-    if (boxes == 2 && high_cell - low_cell < 64) begin
-      fail($sformatf("%s spans cells %0d to %0d in x", tile.name, low_cell, high_cell));
     end
     return tile;
   endfunction

@@ -21,10 +21,9 @@ module pcc_lookup_tb;
   logic       list_last;
   logic [9:0] list_start;
   logic [9:0] list_end;
-  logic [9:0] list_split;
-  logic [1:0] list_column;
+  logic [2:0] list_cell;
+  logic [7:0] list_meets;
   logic       list_own;
-  logic       list_home;
 
   logic [1:0]       key_b_ce;
   logic [1:0]       key_b_we;
@@ -96,10 +95,9 @@ module pcc_lookup_tb;
     .list_last   (list_last),
     .list_start  (list_start),
     .list_end    (list_end),
-    .list_split  (list_split),
-    .list_column (list_column),
+    .list_cell   (list_cell),
+    .list_meets  (list_meets),
     .list_own    (list_own),
-    .list_home   (list_home),
     .run_ce      (lookup_run_ce),
     .run_we      (lookup_run_we),
     .run_addr    (lookup_run_addr),
@@ -128,10 +126,9 @@ module pcc_lookup_tb;
     logic       last;
     logic [9:0] first;
     logic [9:0] stop;
-    logic [9:0] split;
-    logic [1:0] column;
     logic       own;
-    logic       home;
+    logic [2:0] cell_number;
+    logic [7:0] meets;
   } list_item_t;
 
   // tile under test
@@ -144,6 +141,8 @@ module pcc_lookup_tb;
   int          runs;
   int          run_of_key [int];
   list_item_t  expected [$];
+  list_item_t  received [$];
+  int          candidate_pairs;
   int          scan_cycles;
   int          lookup_cycles;
   int          counting;
@@ -171,63 +170,143 @@ module pcc_lookup_tb;
     return value;
   endfunction
 
-  // candidates of one batch as {run, key} words, ascending
-  // Segments are one run or two runs of one row at columns x and x + 1 that
-  // follow each other, and passes hold at most 16 homes. Each pass lists, for
-  // each column from the lowest home column less one, the own row's next cell
-  // where the column or the next one holds a home, then the rows (y - 1, z + 1),
-  // (y, z + 1), (y + 1, z + 1) and (y + 1, z); cells without a run are left out.
+  // neighbour cells of a block, as offsets from its origin, and the block cells each one meets
+  int neighbour_offset [28][3];
+  int neighbour_meets [28];
+
+  task automatic make_neighbours();
+    int k = 0;
+    for (int dy = -1; dy <= 2; dy++) begin
+      for (int dx = -1; dx <= 2; dx++) begin
+        neighbour_offset[k++] = '{dx, dy, 2};
+      end
+    end
+    for (int dz = 0; dz <= 1; dz++) begin
+      for (int dx = -1; dx <= 2; dx++) begin
+        neighbour_offset[k++] = '{dx, 2, dz};
+      end
+    end
+    for (int dz = 0; dz <= 1; dz++) begin
+      for (int dy = 0; dy <= 1; dy++) begin
+        neighbour_offset[k++] = '{2, dy, dz};
+      end
+    end
+    for (k = 0; k < 28; k++) begin
+      neighbour_meets[k] = 0;
+      for (int c = 0; c < 8; c++) begin
+        int corner [3] = '{c & 1, (c >> 1) & 1, c >> 2};
+        bit near = 1'b1;
+        for (int a = 0; a < 3; a++) begin
+          near &= neighbour_offset[k][a] - corner[a] <= 1 && corner[a] - neighbour_offset[k][a] <= 1;
+        end
+        neighbour_meets[k] |= int'(near) << c;
+      end
+    end
+  endtask
+
+  // Blocks are the runs whose keys agree above bit 2, and passes hold at most
+  // 16 homes. Each pass lists its header, the block's runs that end past the
+  // pass's first home, and then the neighbour cells that hold a run and meet
+  // an occupied cell of the block.
   task automatic expect_list();
     int r;
-    int dy [4] = '{-1, 0, 1, 1};
-    int dz [4] = '{1, 1, 1, 0};
     expected.delete();
     r = 0;
     while (r < runs) begin
-      int  x;
-      int  y;
-      int  z;
-      bit  two;
-      int  split;
-      int  stop;
-      x = axis(run_key[r], 0);
-      y = axis(run_key[r], 1);
-      z = axis(run_key[r], 2);
-      two = r + 1 < runs && axis(run_key[r+1], 1) == y && axis(run_key[r+1], 2) == z && axis(run_key[r+1], 0) == x + 1;
-      split = run_stop[r];
-      stop = two ? run_stop[r+1] : run_stop[r];
-      for (int first = run_first[r]; first < stop; first += 16) begin
-        expected.push_back('{pass: 1'b1, last: 1'b0, first: 10'(first), stop: 10'(first + 16 < stop ? first + 16 : stop),
-                             split: 10'(split), default: '0});
-        for (int column = 0; column <= (two ? 3 : 2); column++) begin
-          int c;
-          c = x - 1 + column;
-          if (column <= (two ? 2 : 1)) begin
-            int key;
-            key = cell_key((c + 1) & 255, y, z);
-            if (run_of_key.exists(key)) begin
-              int other;
-              other = run_of_key[key];
-              expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[other]), stop: 10'(run_stop[other]),
-                                   split: 10'd0, column: 2'(column + 1), own: 1'b1,
-                                   home: other == r || (two && other == r + 1)});
-            end
+      int last;
+      int occupied;
+      int origin [3];
+      int block_end;
+      int stop;
+      last = r;
+      while (last + 1 < runs && run_key[last+1] >> 3 == run_key[r] >> 3) begin
+        last++;
+      end
+      occupied = 0;
+      for (int i = r; i <= last; i++) begin
+        occupied |= 1 << (run_key[i] & 7);
+      end
+      for (int a = 0; a < 3; a++) begin
+        origin[a] = axis(run_key[r], a) & ~1;
+      end
+      block_end = run_stop[last];
+      for (int first = run_first[r]; first < block_end; first = stop) begin
+        stop = first + 16 < block_end ? first + 16 : block_end;
+        expected.push_back('{pass: 1'b1, last: 1'b0, first: 10'(first), stop: 10'(stop), default: '0});
+        for (int i = r; i <= last; i++) begin
+          if (run_stop[i] > first) begin
+            expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[i] > first ? run_first[i] : first),
+                                 stop: 10'(run_stop[i]), own: 1'b1, cell_number: 3'(run_key[i] & 7), meets: 8'd0});
           end
-          for (int row = 0; row < 4; row++) begin
-            int key;
-            key = cell_key(c & 255, (y + dy[row]) & 255, (z + dz[row]) & 255);
-            if (run_of_key.exists(key)) begin
-              int other;
-              other = run_of_key[key];
-              expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[other]), stop: 10'(run_stop[other]),
-                                   split: 10'd0, column: 2'(column), own: 1'b0, home: 1'b0});
+        end
+        for (int k = 0; k < 28; k++) begin
+          int key;
+          key = cell_key((origin[0] + neighbour_offset[k][0]) & 255, (origin[1] + neighbour_offset[k][1]) & 255,
+                         (origin[2] + neighbour_offset[k][2]) & 255);
+          if ((neighbour_meets[k] & occupied) != 0 && run_of_key.exists(key)) begin
+            int other;
+            other = run_of_key[key];
+            expected.push_back('{pass: 1'b0, last: 1'b0, first: 10'(run_first[other]), stop: 10'(run_stop[other]),
+                                 own: 1'b0, cell_number: 3'd0, meets: 8'(neighbour_meets[k] & occupied)});
+          end
+        end
+      end
+      r = last + 1;
+    end
+    expected.push_back('{pass: 1'b1, last: 1'b1, default: '0});
+  endtask
+
+  // The list, expanded, must meet every pair of points in neighbouring cells
+  // exactly once and no other pair. An own point p meets the homes of its pass
+  // below p, and a neighbour cell's points meet the homes in the cells of meets.
+  task automatic check_pairs();
+    int met [];
+    int first = 0;
+    int stop = 0;
+    int wrong = 0;
+    met = new[points * points];
+    foreach (received[i]) begin
+      list_item_t item = received[i];
+      if (item.pass) begin
+        first = item.first;
+        stop = item.stop;
+      end else if (item.own) begin
+        for (int p = item.first; p < item.stop; p++) begin
+          for (int h = first; h < p && h < stop; h++) begin
+            met[h * points + p]++;
+          end
+        end
+      end else begin
+        for (int q = item.first; q < item.stop; q++) begin
+          for (int h = first; h < stop; h++) begin
+            if (item.meets[key_of[h] & 7]) begin
+              met[(h < q) ? h * points + q : q * points + h]++;
             end
           end
         end
       end
-      r += two ? 2 : 1;
     end
-    expected.push_back('{pass: 1'b1, last: 1'b1, default: '0});
+    candidate_pairs = 0;
+    for (int i = 0; i < points; i++) begin
+      for (int j = i + 1; j < points; j++) begin
+        bit near = 1'b1;
+        for (int a = 0; a < 3; a++) begin
+          int step = (axis(key_of[j], a) - axis(key_of[i], a)) & 255;
+          near &= step <= 1 || step == 255;
+        end
+        candidate_pairs += int'(near);
+        if (met[i * points + j] != int'(near)) begin
+          if (wrong < 4) begin
+            $error("points %0d and %0d met %0d times, %s", i, j, met[i * points + j], near ? "neighbours" : "not neighbours");
+          end
+          wrong++;
+        end
+      end
+    end
+    if (wrong != 0) begin
+      $error("%0d pairs met wrongly", wrong);
+      errors++;
+    end
   endtask
 
   task automatic make_tile(int kind);
@@ -388,6 +467,11 @@ module pcc_lookup_tb;
 
   int scan_seen;
 
+  // Stalls draw from a state of their own, so that the tiles of a seed do not
+  // depend on the timing of the lookup.
+  int seed = 1;
+  int stall_state;
+
   always @(posedge clk) begin
     if (scan_done) begin
       scan_seen = 1;
@@ -441,11 +525,12 @@ module pcc_lookup_tb;
     @(posedge clk);
     lookup_start <= 1'b0;
     items = 0;
+    received.delete();
     timeout = 0;
     // ready is driven and the transfer sampled at the falling edge
     while (items < expected.size()) begin
       @(negedge clk);
-      list_ready = stall ? ($urandom_range(0, 3) != 0) : 1'b1;
+      list_ready = stall ? (($random(stall_state) & 3) != 0) : 1'b1;
       timeout++;
       if (timeout > 40000) begin
         $error("list stopped at item %0d of %0d", items, expected.size());
@@ -455,18 +540,13 @@ module pcc_lookup_tb;
       if (list_valid && list_ready) begin
         list_item_t seen;
         seen = '{pass: list_pass, last: list_last, first: list_start, stop: list_end,
-                 split: list_pass ? list_split : 10'd0, column: list_pass ? 2'd0 : list_column,
-                 own: !list_pass && list_own, home: !list_pass && list_home};
-        if (seen.last) begin
-          seen.first = '0;
-          seen.stop = '0;
-          seen.split = '0;
-        end
+                 own: list_own, cell_number: list_cell, meets: list_meets};
         if (seen != expected[items]) begin
           $error("item %0d: %p, expected %p", items, seen, expected[items]);
           errors++;
           return;
         end
+        received.push_back(seen);
         items++;
       end
     end
@@ -481,10 +561,16 @@ module pcc_lookup_tb;
       end
     end
     counting = 0;
-    $display("tile kind %0d: %0d points, %0d runs, run scan %0d cycles, lookup %0d cycles, %0d list items", kind, points, runs, scan_cycles, lookup_cycles, expected.size());
+    check_pairs();
+    $display("tile kind %0d: %0d points, %0d runs, run scan %0d cycles, lookup %0d cycles, %0d list items, %0d candidate pairs",
+             kind, points, runs, scan_cycles, lookup_cycles, expected.size(), candidate_pairs);
   endtask
 
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    stall_state = seed;
+    make_neighbours();
     counting = 0;
     max_run_reads = 0;
     repeat (4) @(posedge clk);

@@ -25,10 +25,9 @@ module pcc_pair_stream_tb;
   logic       list_last;
   logic [9:0] list_start;
   logic [9:0] list_end;
-  logic [9:0] list_split;
-  logic [1:0] list_column;
   logic       list_own;
-  logic       list_home;
+  logic [2:0] list_cell;
+  logic [7:0] list_meets;
 
   logic       pair_req_valid;
   logic       pair_req_ready;
@@ -129,10 +128,9 @@ module pcc_pair_stream_tb;
     .list_last   (list_last),
     .list_start  (list_start),
     .list_end    (list_end),
-    .list_split  (list_split),
-    .list_column (list_column),
     .list_own    (list_own),
-    .list_home   (list_home),
+    .list_cell   (list_cell),
+    .list_meets  (list_meets),
     .run_ce      (lookup_run_ce),
     .run_we      (lookup_run_we),
     .run_addr    (lookup_run_addr),
@@ -155,10 +153,9 @@ module pcc_pair_stream_tb;
     .list_last     (list_last),
     .list_start    (list_start),
     .list_end      (list_end),
-    .list_split    (list_split),
-    .list_column   (list_column),
     .list_own      (list_own),
-    .list_home     (list_home),
+    .list_cell     (list_cell),
+    .list_meets    (list_meets),
     .req_valid     (pair_req_valid),
     .req_ready     (pair_req_ready),
     .req_a         (req_a),
@@ -272,45 +269,36 @@ module pcc_pair_stream_tb;
     return dx * dx + dy * dy + dz * dz;
   endfunction
 
-  // every candidate pair is tested once, each time a lane takes a broadcast home
+  // every candidate pair is tested once, each time a lane takes a home from the ring
   always @(posedge clk) begin
     if (rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        for (int l = 0; l < (LANES + 1) / 2; l++) begin
-          if (u_pair.stage_valid[k] && u_pair.stage_enable[k][l]) begin
-            int home;
-            int other;
-            home = int'(u_pair.stage_index[k]);
-            other = int'(u_pair.lane_index[k][u_pair.stage_lane_slot[k][l]][l]);
-            tests++;
-            if (home == other) begin
-              errors++;
-              $display("ERROR %s: point %0d tested against itself", name, home);
-            end else if (home < other) begin
-              tested[home][other]++;
-            end else begin
-              tested[other][home]++;
-            end
+      for (int l = 0; l < LANES; l++) begin
+        if (u_pair.stage_valid[l]) begin
+          int home;
+          int other;
+          home = int'(u_pair.home_index[u_pair.stage_ring[l]]);
+          other = int'(u_pair.slot_index[l][u_pair.stage_slot[l]]);
+          tests++;
+          if (home == other) begin
+            errors++;
+            $display("ERROR %s: point %0d tested against itself", name, home);
+          end else if (home < other) begin
+            tested[home][other]++;
+          end else begin
+            tested[other][home]++;
           end
         end
       end
     end
   end
 
-  // the first position of each pass by its record, since the engines count homes within the pass
-  int pass_start [16];
-
-  function automatic int home_position(int k);
-    return pass_start[u_pair.window_record[k][u_pair.broadcast_slot[k]]] + int'(u_pair.broadcast_position[k]);
-  endfunction
-
   // bank and lane rules
   int holds;
   int home_waits;
   int hint_writes;
-  logic [1:0] held_before;
-  logic [1:0][1:0] held_slot;
-  logic [1:0][3:0][(LANES + 1) / 2 - 1:0][8:0] held_roots;
+  logic       held_before;
+  logic [8:0] held_home;
+  logic [8:0] held_lane;
   logic       saw_result;
   logic [8:0] saw_a;
   logic [8:0] saw_b;
@@ -321,6 +309,11 @@ module pcc_pair_stream_tb;
   logic       saw_take;
   logic [8:0] saw_lane;
   logic [8:0] saw_home;
+
+  function automatic bit follows(logic [8:0] prior, logic [8:0] later);
+    return later == prior || (saw_result && (prior == saw_a || prior == saw_b) && later == saw_root)
+        || (saw_wb && prior == saw_child && later == saw_parent) || (saw_take && prior == saw_lane && later == saw_home);
+  endfunction
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -348,41 +341,30 @@ module pcc_pair_stream_tb;
         errors++;
         $display("ERROR %s: run scan and lookup both drive the shared memories", name);
       end
-      for (int k = 0; k < 2; k++) begin
-        // a home is broadcast only when its entry is valid, and it is the home of that position
-        if (u_pair.broadcast[k]) begin
-          int ring;
-          ring = int'(u_pair.broadcast_ring[k]);
-          if (!u_pair.home_valid[ring]) begin
-            errors++;
-            $display("ERROR %s: engine %0d broadcasts ring entry %0d, which is not valid", name, k, ring);
-          end else if (int'(u_pair.home_index[ring]) != sorted[home_position(k)]) begin
-            errors++;
-            $display("ERROR %s: engine %0d broadcasts point %0d for position %0d, which holds %0d", name, k,
-                     u_pair.home_index[ring], home_position(k), sorted[home_position(k)]);
-          end
+      for (int l = 0; l < LANES; l++) begin
+        // a lane tests a home only from a valid ring entry, with its candidate's coordinates loaded
+        if (u_pair.stage_valid[l] && !u_pair.home_valid[u_pair.stage_ring[l]]) begin
+          errors++;
+          $display("ERROR %s: lane %0d tests ring entry %0d, which is not valid", name, l, u_pair.stage_ring[l]);
         end
-        if ((u_pair.engine_active[k] || (u_pair.window_ready[k][u_pair.start_slot[k]]
-             && u_pair.window_first[k][u_pair.start_slot[k]] < u_pair.window_last[k][u_pair.start_slot[k]]))
-            && !u_pair.home_valid[u_pair.broadcast_ring[k]]) begin
+        if (u_pair.stage_valid[l] && !u_pair.slot_loaded[l][u_pair.stage_slot[l]]) begin
+          errors++;
+          $display("ERROR %s: lane %0d tests slot %0d before its coordinates return", name, l, u_pair.stage_slot[l]);
+        end
+        if (u_pair.walk_count[l] != 0 && u_pair.slot_loaded[l][u_pair.walk_ptr[l]] && !u_pair.home_valid[u_pair.walk_ring[l]]) begin
           home_waits++;
         end
-
-        // a held stage changes no root: each root of its window keeps its value or follows a union report
-        if (held_before[k]) begin
-          for (int l = 0; l < (LANES + 1) / 2; l++) begin
-            logic [8:0] prior;
-            logic [8:0] later;
-            prior = held_roots[k][held_slot[k]][l];
-            later = u_pair.lane_root[k][held_slot[k]][l];
-            if (later != prior && !(saw_result && (prior == saw_a || prior == saw_b) && later == saw_root)
-                && !(saw_wb && prior == saw_child && later == saw_parent)
-                && !(saw_take && prior == saw_lane && later == saw_home)) begin
-              errors++;
-              $display("ERROR %s: engine %0d lane %0d root %0d became %0d while its stage was held", name, k, l, prior, later);
-            end
-          end
+        if (u_pair.found_count[l] > u_pair.FOUND) begin
+          errors++;
+          $display("ERROR %s: lane %0d holds %0d close pairs, more than its queue", name, l, u_pair.found_count[l]);
         end
+      end
+
+      // a held group stage changes no root but by the union unit's reports
+      if (held_before && !(follows(held_home, u_pair.group_home_root) && follows(held_lane, u_pair.group_lane_root))) begin
+        errors++;
+        $display("ERROR %s: held roots %0d and %0d became %0d and %0d", name, held_home, held_lane, u_pair.group_home_root,
+                 u_pair.group_lane_root);
       end
     end
   end
@@ -390,12 +372,10 @@ module pcc_pair_stream_tb;
   // the state that the next falling edge checks: snoops of this cycle are applied at the rising edge
   always @(negedge clk) begin
     #1;
-    for (int k = 0; k < 2; k++) begin
-      held_before[k] = rst_n && u_pair.group_valid[k] && !u_pair.commit[k];
-      held_slot[k] = u_pair.group_slot[k];
-      held_roots[k] = u_pair.lane_root[k];
-      holds += int'(held_before[k]);
-    end
+    held_before = rst_n && u_pair.group_valid && !u_pair.group_free;
+    held_home = u_pair.group_home_root;
+    held_lane = u_pair.group_lane_root;
+    holds += int'(held_before);
     saw_result = u_pair.snoop_result;
     saw_a = u_pair.snoop_a;
     saw_b = u_pair.snoop_b;
@@ -556,7 +536,7 @@ module pcc_pair_stream_tb;
       end
       order.push_back(i);
     end
-    order.sort() with (int'(morton(8'(grid[item][0]), 8'(grid[item][1]), 8'(grid[item][2]))) * 1024 + item);
+    order.sort() with (longint'(morton(8'(grid[item][0]), 8'(grid[item][1]), 8'(grid[item][2]))) * 1024 + longint'(item));
     for (int w = 0; w < 256; w++) begin
       u_key_b0.u_macro.mem[w] = 'x;
       u_key_b1.u_macro.mem[w] = 'x;
@@ -688,6 +668,7 @@ module pcc_pair_stream_tb;
   // The odd coordinate bank is held from a given cycle of the pair phase, so that
   // the homes of that bank return after windows loaded from the even bank.
   int hold_from = -1;
+  int last_cycles = 0;
   int hold_cycles = 0;
   int pair_cycle = 0;
 
@@ -697,6 +678,8 @@ module pcc_pair_stream_tb;
     pair_cycle = pair_start ? 0 : pair_cycle + 1;
     holding = hold_from >= 0 && pair_cycle >= hold_from && pair_cycle < hold_from + hold_cycles;
   end
+
+  int phase_length;
 
   task automatic run_tile(int kind, int stalls);
     int timeout;
@@ -748,6 +731,7 @@ module pcc_pair_stream_tb;
     repeat (4) @(negedge clk);
     check_tile();
     $display("%s: pair phase %0d cycles", name, cycles);
+    last_cycles = cycles;
     tiles_run++;
   endtask
 
@@ -762,10 +746,16 @@ module pcc_pair_stream_tb;
     run_tile(3, 0);
     run_tile(4, 0);
     home_waits = 0;
+    phase_length = 0;
     force u_pair.fetch_pop[1] = u_pair.fetch_count[1] != 4'd0 && !holding;
     for (int t = 0; t < 64; t++) begin
-      hold_from = t < 4 ? -1 : (16 / LANES + 1) * t;
-      hold_cycles = 8 + 8 * (t % 8);
+      // starts spread evenly over the length of the unheld phase, holds of 16 to 72 cycles at
+      // eight lanes and longer at fewer, since a lane then reaches a pass's candidates later
+      if (t == 4) begin
+        phase_length = last_cycles;
+      end
+      hold_from = t < 4 ? -1 : (t - 4) * phase_length / 60;
+      hold_cycles = (16 + 8 * (t % 8)) * 8 / LANES;
       run_tile(6, 0);
     end
     hold_from = -1;
@@ -773,7 +763,7 @@ module pcc_pair_stream_tb;
     release u_pair.fetch_pop[1];
     if (home_waits == 0) begin
       errors++;
-      $display("ERROR: no engine waited for a home entry with the odd coordinate bank held");
+      $display("ERROR: no lane waited for a home entry with the odd coordinate bank held");
     end
     $display("FIGURE bank_timing_home_waits %0d", home_waits);
     run_tile(5, 0);
@@ -798,13 +788,6 @@ module pcc_pair_stream_tb;
       $display("0 passed, 1 failed");
     end
     $finish;
-  end
-
-  // This process comes last, so that the random streams of the processes above stay as they were.
-  always @(posedge clk) begin
-    if (u_pair.take_item && u_pair.list_pass && !u_pair.list_last) begin
-      pass_start[u_pair.record_tail] = int'(u_pair.list_start);
-    end
   end
 
 endmodule
