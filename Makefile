@@ -64,7 +64,7 @@ xcheck:
 scan-shift:
 	for level in $(LEVELS); do bash scripts/scan_shift.sh $$level || exit 1; done
 
-# the top bench's throughput tests, which the README lists as misses
+# the top bench's throughput tests, outside the sign-off list
 THROUGHPUT_TESTS ?= pair_rate three_pass eight_loaded
 THROUGHPUT_SEED ?= 1
 ONE_BOX_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
@@ -88,7 +88,7 @@ probes:
 	$(SIM_RUN) -f build/probes/$(PROBE_LEVEL).f --top pcc_$(PROBE_LEVEL)_tb $(PROBE_ARGS) +period_ns=0.833 > build/probes/$(PROBE_LEVEL).log 2>&1
 	grep -E '^(ACCOUNT|FIGURE tile|ERROR|BENCH)|pair phase of|intervals' build/probes/$(PROBE_LEVEL).log
 
-# the pair phase as built and with 2 x 2 cell blocks and eight lanes, from the pair_rate tiles
+# the broadcast pair phase that the block pair phase replaced, and 2 x 2 cell blocks, from the pair_rate tiles
 PAIR_MODEL_SEEDS ?= 1 2 3 4 5 6
 pair-model:
 	mkdir -p build/pair_model

@@ -647,3 +647,106 @@ reader. The ingest and sort unit bench checks the move, ``keys_in_a``, the
 sorted order, the run table, each run's place in the index by its unmoved cell
 and the sort cycles, and the union unit bench compares the result output with
 the reference in every cycle. Both elaborate on the merged RTL.
+
+Fifth review
+------------
+
+The block pair phase (2 x 2 x 2 blocks of cells, a lane of its own for each
+candidate walking the homes it meets, a home ring read by every lane, one
+group stage for all lanes) was read against the requirements, the plan's
+sections "Hash index of runs", "Pair stream and lanes" and "Union unit and the
+issue loop" and the interface specification, without the RTL or the
+testbenches, and worked through with a cycle model and enumeration scripts
+of the reviewer's own. Two cases fail (F1, F2), two are risks (F3, F4) and
+three are notes (F5 to F7). The plan was changed for F1, F2, F5 and F6 before
+the RTL was settled, and the interface specification for F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The group stage takes one close pair a cycle for all lanes. A test
+       walked in cycle t reaches the end of the pipeline at t + 4 and renames
+       at t + 7, so the same candidate's next three close pairs also wait for
+       the group stage. A wall of 8 x 7 cells gives 0.71 to 0.87 tests per
+       lane per cycle at 8 lanes (seeds 1 to 12) and 0.60 to 0.74 at 10, with
+       1,334 to 2,145 pairs queued for 553 to 605 requests.
+     - fault
+     - Each slot keeps the home root of its candidate's last waiting pair, and
+       a later close pair with that home root is dropped at the end of the
+       pipeline. Beyond the review, the request names the lower root first
+       and every held root equal to the higher root takes the lower, the
+       request queue holds 24 and each lane six candidates (run record "Block
+       pair phase").
+     - top ``pair_rate``, ``one_box``, ``three_pass`` and ``eight_loaded``
+       (``make throughput``, both revisions, seeds as in the plan's measured
+       cycles); ``make probes``. Not run at ``LANES`` = 10.
+   * - F2
+     - The section freed a pass's ring entries once its own candidates were
+       done, so a later pass could free first, and a new pass that takes the
+       entries after the last allocated one could then write over a live
+       pass's homes, which also leaves the later pass's candidates waiting
+       forever (3 to 4 of 60 dense model tiles hung).
+     - fault
+     - Passes are freed in pass order, the oldest first, so a new pass takes
+       only entries that no live pass holds. The pair stream checks at every
+       header that none of the new pass's entries is still valid.
+     - assertion in ``pcc_pair_stream`` in every simulation;
+       ``pcc_pair_stream_tb`` (tiles with the union unit held off for 10 to
+       120 cycles at a time, ``LANES`` 2, 3, 8 and 10). The directed sequence
+       of a held 16-home pass behind two 8-home passes is not written.
+   * - F3
+     - Coordinates are banked by the point index's lowest bit. A tile whose
+       even points lie in one half and odd points in the other sends each
+       dense region's reads to one bank (box of 5 x 5 x 5 cells: 0.72 to 0.82
+       in the review's model).
+     - risk
+     - None. The bank of a point is the interface between ingest, the pair
+       stream, the union unit and the label unit, and the testbenches draw
+       points in random order. Kept as an open item.
+     - not covered
+   * - F4
+     - The ring needs about 554 bits of 32:1 read selection and 2,144 flops,
+       about 8% of the frozen slice, and the outline was derived at 62% from
+       the frozen RTL.
+     - risk
+     - The slice was synthesized with the block pair phase and its outline
+       derived again (plan, "Floorplan").
+     - slice synthesis and placement
+   * - F5
+     - The ring's read ports were not stated in one place.
+     - note
+     - Stated in "Pair stream and lanes".
+     - none needed
+   * - F6
+     - "The lower block's passes" is wrong at the wrap (blocks 127 and 0 meet
+       in block 127's passes).
+     - note
+     - The plan names the block that has the other among its forward
+       neighbours.
+     - ``pcc_pair_stream_tb`` and ``pcc_lookup_tb`` tiles across the wrap
+   * - F7
+     - The interface specification said that a second link on one root is
+       replayed after the first writes back, where the union unit forwards
+       the first link's result and replays only with its table full.
+     - note
+     - The row of "Requests that meet" is brought into line.
+     - ``pcc_union_tb``
+
+The following were worked through and hold. The 28-entry table tests every
+candidate pair exactly once and no other pair on 303 random tiles, 40 tiles
+across the wrap of the cells, 180 single-block tiles with cells at pass edges
+and a tile of 512 points in one cell. Every held name stays a member of its
+point's set once the requests ahead of it are linked, so stale names only add
+redundant requests. In the review's model every link joined two sets with a
+close pair between them under both rules, with ``LANES`` from 2 to 10 and the
+union unit held off for up to 2,950 cycles, and the close-pair queues cannot
+overflow because a lane counts its tests in flight. A dense tile of 16,000
+pairs needs 2,260 to 3,126 key reads, 909 to 1,211 list items and 730 to 1,070
+run-table cycles, all inside 2,667 cycles.

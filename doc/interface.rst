@@ -597,7 +597,9 @@ The outcome where two requests meet on one resource is fixed as follows.
      - both count; the second reads the first's result by forwarding
    * - parent word
      - two links on one root
-     - the second is replayed after the first has written back
+     - the second takes the first's result (its parent and size sum) and
+       links in request order after it; a request is replayed only while the
+       union unit's table of links in flight is full
    * - hash bucket
      - two runs with one bucket
      - both are inserted in run order, which follows the Morton keys of the

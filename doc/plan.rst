@@ -19,21 +19,15 @@ Function and throughput
 The throughput target is set by the slice. At ``LANES`` = 8, a 512-point tile
 with 16,000 candidate pairs must leave a slice every 5,000 cycles (4.17 us),
 which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
-parameter of ``pcc_slice`` (default 8, accepted 2 to 10). As built, a tile
-takes 4,822 cycles in the slice testbench's workload run and 4,967 in the
-top's, where the front end follows the ingress credits. The target is not
-met, though. The pair phase runs at 0.57 to 0.66 tests per lane per cycle on
-16,000-pair tiles in one cube (3,047 to 3,536 cycles against 2,667). Such
-tiles then leave a slice at steady intervals of up to 5,435 cycles, tiles
-whose sort needs its third pass up to 6,043, and with all eight sensors loaded
-the slowest slice takes up to 5,509 (top bench runs ``pair_rate``,
-``one_box``, ``three_pass`` and ``eight_loaded`` in the simulator, over 6 or
-16 seeds). A window of four candidates costs the loader two cycles and is
-broadcast 4.4 to 5.0 times on average, 17 to 35% of the windows once or
-twice, so the loader cannot keep both engines busy through runs of
-single-cell segments. A
-broadcast tests 3.6 of an engine's four lanes, and the union unit, which
-walks one find context a cycle, refuses requests in bursts. The cycle budget
+parameter of ``pcc_slice`` (default 8, accepted 2 to 10). The pair phase works
+on blocks of 2 x 2 x 2 cells, and each lane walks a candidate of its own
+through the homes that the candidate meets (see "Pair stream and lanes"). On
+16,000-pair tiles in one cube it runs at 0.81 to 0.90 tests per lane per cycle
+(2,225 to 2,477 cycles against 2,667, both revisions). Such tiles leave a
+slice at steady intervals of up to 4,412 cycles, tiles whose sort needs its
+third pass up to 4,942, and with all eight sensors loaded the slowest slice
+takes up to 4,511 (top bench runs ``pair_rate``, ``one_box``, ``three_pass``
+and ``eight_loaded`` in the simulator, over 6 or 16 seeds). The cycle budget
 gives the derivation and the measured figures.
 
 The top's paths carry that rate on average:
@@ -58,8 +52,8 @@ The top's paths carry that rate on average:
 
 A slice holds only 14 beats of its next tile while it sorts and pairs, and
 the ingress feeds at most two slices at their ingest rate at once. Slices that
-finish together therefore wait for their next tiles' beats, and the slice's
-own interval leaves no margin for that wait.
+finish together therefore wait for their next tiles' beats, which the margin of
+the slice's own interval absorbs (``eight_loaded``).
 
 Full ingress throughput needs the ingress contract of the interface
 specification. The front end interleaves the tiles of different sensors and
@@ -123,9 +117,9 @@ rewritten the parent words, because the pair phase writes the parent banks.
    * - pairs
      - 5
      - ``pcc_lookup``, ``pcc_pair_stream``, ``pcc_lane``, ``pcc_union``
-     - Lists the candidate cells of each segment of runs, broadcasts the
-       segment's home points against windows of candidates in the lanes, and
-       sends union requests.
+     - Lists the own runs and the neighbouring cells of each block of runs,
+       walks each candidate through its homes in a lane of its own, and sends
+       union requests.
    * - drain
      - 6
      - ``pcc_union``
@@ -222,15 +216,15 @@ about 2 cycles each, is not in the budget.
 Measured cycles
 """""""""""""""
 
-The whole sign-off runs of the RTL of commit 17e52d9 (seed 1) give the
-intervals below. The slice testbench sends three tiles and takes the larger of their two
-intervals. The top testbench sends four tiles to every sensor and takes the
+The sign-off command's bench check of commit 148df58 (seed 1) gives the first
+two rows. The slice testbench sends three tiles and takes the larger of their
+two intervals. The top testbench sends four tiles to every sensor and takes the
 largest interval from each slice's second tile on, so that the figure is taken
 in steady state. The sort figures come from the ingest and sort unit bench,
-which checks every tile against its formula, and the lookup figure from the
-lookup unit bench at commit 6d392c7. The last four rows come from the top
+which checks every tile against its formula. The last rows come from the top
 bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
-(``one_box`` at 1 to 16), with the pair phase counted by ``make probes``.
+(``one_box`` at 1 to 16), for both revisions, with the pair phase counted by
+``make probes``.
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +233,10 @@ bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
      - measured
      - budget
    * - slice testbench, ``FIGURE tile_cycles``
-     - 4,822
+     - 4,040
      - 5,000
    * - top testbench, ``FIGURE tile_cycles``
-     - 4,967
+     - 4,107
      - 5,000
    * - sort of 512 points, third pass skipped
      - 1,226
@@ -250,46 +244,18 @@ bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
    * - sort of 512 points, three passes
      - 1,772
      - 1,772
-   * - lookup of a 512-point tile of lone points
-     - 5,085 to 5,519
-     - not covered
    * - pair phase, 16,000 pairs in one cube
-     - 3,047 to 3,536
+     - 2,225 to 2,464 (late rule 2,263 to 2,477)
      - 2,667
    * - interval, one cube, third pass skipped
-     - up to 5,435
+     - steady means 4,030 to 4,205, up to 4,412
      - 5,000
    * - interval, two cubes, three passes
-     - up to 6,043
+     - steady means 4,558 to 4,762, up to 4,942
      - 5,000
    * - interval, slowest slice with all eight loaded
-     - up to 5,509
+     - steady means up to 4,344, up to 4,511
      - 5,000
-
-The RTL's pair phase was compared with the model's on the three tiles of the
-slice testbench's workload run at commit 09d1a3c, before the group stage and
-with coordinate queues of six. The changes that followed were measured by
-the interval alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - workload tile
-     - RTL pair phase
-     - model pair phase
-     - RTL above the model
-   * - first
-     - 2,876
-     - 2,811
-     - 2.3%
-   * - second
-     - 2,695
-     - 2,649
-     - 1.7%
-   * - third
-     - 2,784
-     - 2,633
-     - 5.7%
 
 The slice testbench's workload run measured the interval below, on the reset
 configuration with three tiles. Each row adds its change to the row above it.
@@ -314,192 +280,77 @@ configuration with three tiles. Each row adds its change to the row above it.
      - 4,765
    * - union unit issuing in the order of its requests
      - 4,822
+   * - block pair phase
+     - 4,040
 
-Release 1.0 (commit e81573c) streamed the candidate runs of each batch of
-eight sorted points past the lanes. Its pair phase took 4,135 cycles on the
-slice testbench's second workload tile, of which 1,773 were the structural
-loss of the batch scheme, as probes bound into ``pcc_seq`` and
-``pcc_pair_stream`` counted them at commit 15b07d8 (``model/pcc_accounting.sv``,
-``model/run_accounting.sh``). That loss was the one large item against the
-budget, and the change below replaces the batch scheme.
+Block pair phase as built
+"""""""""""""""""""""""""
 
-Fourth pair-phase change as built
-"""""""""""""""""""""""""""""""""
-
-The pair phase broadcasts the home points of a segment against windows of
-candidates in two engines, and the sort moves the cells and skips its third
-pass where the third digit has one value. The units are described under
-"Hash index of runs", "Pair stream and lanes" and "Union unit and the issue
-loop". An earlier plan with two candidate streams on disjoint lanes was
-modelled and reviewed (design review, "Third review", case T1) and was not
-built.
+The pair phase works on blocks of 2 x 2 x 2 cells, and each lane walks a
+candidate of its own through the homes of its block cells, so that no lane
+slot is spent on a home that its candidate does not meet. The units are
+described under "Hash index of runs", "Pair stream and lanes" and "Union unit
+and the issue loop". It replaced a pair phase that broadcast the homes of one-
+and two-run segments against windows of four candidates in two engines, which
+took 3,047 to 3,536 cycles on the same tiles (run records "Pair phase against
+its rate" and "Block pair phase").
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - change
-   * - ``pcc_ingest``
-     - the lowest signed offset of each axis from the first point's cell, and
-       the move at the end of ingest
-   * - ``pcc_sort``
-     - the first scatter writes and counts the moved keys, and a third digit
-       of one value skips the third pass (``keys_in_a``)
-   * - ``pcc_run_scan``
-     - reads the sorted keys from buffer A or B, and inserts each run by its
-       unmoved cell
    * - ``pcc_lookup``
-     - column probes of each segment and pass, handed on in list order
+     - block gather beside the generation, list of own runs and the 28
+       neighbour cells with the block cells each meets, two items a cycle
+       from a prefix count, neighbour blocks known to be empty left out
    * - ``pcc_pair_stream``
-     - loader, windows, two engines, home ring, group stage, request queue
-       with its snoops, and hint writes at the end of a window
-   * - ``pcc_union``
-     - result output for every request whose entry leaves the table
+     - item buffer, loader across cells, lanes with four candidate slots each
+       and a walker each, home ring of 32 read by every lane, close-pair
+       queues with the last home root of each candidate, one group stage,
+       request queue of 63, hint stage
    * - ``pcc_slice``
-     - read multiplexing of key buffers A and B for the run scan and the
-       pair stream
-   * - ``pcc_lane``, ``pcc_hist_rmw``, ``pcc_label``
+     - list fields of the block list
+   * - ``pcc_lane``, ``pcc_union``, ``pcc_label``, the sort and the run scan
      - none
 
-The reference model (``model/pcc_slice_ref.sv``, configuration
-``+broadcast`` of ``model/run_figures.sh``) steps the union unit's
-cycle-exact reference and the rest of the pair phase by the rules of the plan
-that preceded the RTL. The RTL differs from it as below. The intervals are
-those of the slice testbench's workload run as the commits give them. Those
-marked as the simulator's come from its own workload tiles, which differ from
-the tiles of the sign-off bench check.
+The design review's fifth reading (F1 to F7) changed the plan before the RTL
+was settled. Building it changed the figures below, each on the top bench's
+``pair_rate`` tiles (seed 1, three tiles, pair phase from ``make probes``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 30 30
+   :widths: 30 40 30
 
    * - item
-     - model
-     - RTL
-     - reason and measured effect
-   * - window slots
-     - three windows for each engine, counting the one that broadcasts
-     - four slots for each engine, three of them loading or broadcasting, so
-       that a window whose last home is still in the lanes keeps its slot
-       without counting against the three
-     - the loader is no longer held up by windows in the lanes (5,167 to
-       5,026 cycles, commit e184743)
-   * - coordinate queues
-     - four reads for each bank, whose bank is known when the key is read
-     - four reads for each bank, and the room check counts both key reads in
-       flight against either bank, because the bank comes from the index in
-       the key word a cycle later
-     - 4,960 cycles against 4,991 with queues of six and 76 register bits
-       fewer (5,032 against 5,005 in the simulator), commit d34d881
-   * - lookup lead
-     - at most 24 probes ahead of the loader
-     - a slot ring of 16 list cells, handed on through an output buffer of
-       two whose room is known from registers
-     - the buffer keeps the loader's take off the ring's hand-on path, and
-       16 slots keep the interval of 32 (5,003 in the simulator, 5,035 with
-       8) with 672 register bits fewer, commits 4530fc2 and 38d6de1
-   * - group stage
-     - the last lane stage groups its close lanes and writes the request
-       queue in the same cycle, or holds its engine
-     - the grouping writes a group stage, whose requests enter the queue a
-       cycle later when they fit, and the lane results of up to six broadcasts
-       wait behind it
-     - the fit check and the queue write start from registers, at a cost of
-       35 cycles (5,034 against 4,999 in the simulator), commit 7112398
-   * - broadcasts in flight
-     - bounded by the held pipeline
-     - at most 7 for each engine between broadcast and commit, which the
-       group stage and its six held results always take
-     - 4,991 cycles, where 6 gave 5,120 and 8 gave 5,039, commit 8a60589
-   * - hint take
-     - in the cycle in which the window's last stage hands on its requests
-     - the same cycle, by a direct take from the group stage with the roots
-       that its commit writes, when no finished window of its engine waits
-     - without it a finished window waits a cycle in its slot (4,991 cycles
-       against 5,027), commit 8a60589
-   * - home ring release
-     - each entry when the last window that broadcasts it is done
-     - every entry of a pass at once, when the list has moved past the pass
-       and each of its windows has handed on its hints
-     - the ring keeps one count of open windows for each of 16 passes
-       instead of one for each entry
-   * - requests on equal nodes
-     - leave the queue unsent once a result makes their nodes equal
-     - the head's drop flag is a register, and a group that enters an empty
-       queue is compared before the reports of that cycle, so such a request
-       can reach the union unit, which drops it
-     - the snoop is off the head flags' path, with the interval unchanged
-       (4,960 cycles), commit 519ae8b
-
-The model's figures over the tile seeds 1 to 8 follow. All 355 label checks
-pass. Efficiency is the lane tests over 8 lanes and the pair phase's cycles,
-so it includes the union unit's back-pressure, the loader's waits and the
-start of each segment.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tile
-     - candidate pairs
-     - pair phase cycles
-     - efficiency
-     - requests
-     - interval
-   * - wall
-     - 15,232
-     - 2,399 to 2,432
-     - 0.783 to 0.794
-     - 522 to 536
-     - 4,164 to 4,197
-   * - cube 5 x 5 x 5
-     - 17,993
-     - 2,497 to 2,622
-     - 0.858 to 0.901
-     - 623 to 736
-     - 4,266 to 4,389
-   * - planar patches
-     - 13,722 to 14,927
-     - 2,620 to 2,724
-     - 0.642 to 0.685
-     - 578 to 615
-     - 4,388 to 4,491
-   * - runs of 4, 6, 8 and 12
-     - 16,000 to 16,164
-     - 2,218 to 2,644
-     - 0.764 to 0.906
-     - 524 to 670
-     - 3,983 to 4,401
-   * - bench block 9 x 4 x 4
-     - 15,288 to 16,561
-     - 2,594 to 2,696
-     - 0.724 to 0.773
-     - 620 to 739
-     - 4,359 to 4,465
-   * - bench block 6 x 6 x 4
-     - 15,766 to 17,221
-     - 2,558 to 2,781
-     - 0.715 to 0.774
-     - 631 to 737
-     - 4,328 to 4,553
-   * - bench block 12 x 4 x 3
-     - 14,458 to 15,509
-     - 2,445 to 2,634
-     - 0.712 to 0.754
-     - 646 to 708
-     - 4,217 to 4,400
-   * - bench block 6 x 5 x 5
-     - 15,294 to 16,644
-     - 2,458 to 2,712
-     - 0.750 to 0.778
-     - 634 to 722
-     - 4,227 to 4,479
-
-The bench blocks run at 0.71 to 0.78 tests per lane per cycle in the model
-with the union unit's back-pressure counted, so the specification's 0.75 is
-not reached on every block, and the interval is met with the help of the
-sort's skipped pass. The parameters came from the same model, as the worst
-tile over the seeds. One engine of eight lanes gave 4,738 cycles and four
-engines of two lanes 4,535.
+     - as built
+     - measured effect
+   * - drop by the last waiting pair's home root (review F1)
+     - each candidate slot keeps the home root of its last waiting close
+       pair, and a later close pair of that candidate whose home root equals
+       it is dropped at the end of the pipeline
+     - 2,499 to 2,584 cycles fell to 2,399 to 2,522, and the pairs that waited
+       for the group stage from about 1,500 to 950 a tile
+   * - requests name the lower root first
+     - the commit takes every held root equal to the higher root to the
+       lower, which the base rule's link keeps
+     - 2,361 to 2,489 fell to 2,278 to 2,428, with about 80 fewer requests a
+       tile
+   * - request queue of 63, following the union unit's results only
+     - the queue absorbs the union unit's slow start of a tile, when every
+       close pair is a request
+     - 3 to 4% against 24 entries; a backlog that follows no report was
+       slower (2,418 against 2,315 cycles on the second tile)
+   * - four candidate slots a lane, held roots following results only, no
+       index compare at the end of the pipeline
+     - chosen for area: six slots, full reports and the index compare took
+       the slice to 124,340 cells
+     - the slice synthesizes to 109,554 cells; the pair phase took 0.1 to
+       2.5% more cycles than with six slots and full reports (both with a
+       queue of 24)
+   * - a pass header taken in the cycle of the last reads of the pass before
+     - the loader does not stop for a cycle at each pass
+     - up to 1%
 
 Ingress credits
 """""""""""""""
@@ -983,19 +834,28 @@ of its words. The slice bench's ingest tiles spilled up to 127 words with it,
 and one tile took about 210,000 cycles.
 
 The lookup (``pcc_lookup``) reads the run table one run a cycle in run order
-and forms the segments of the pair stream. For each pass of a segment it
-generates the list of "Pair stream and lanes", two list cells a cycle, and
-keeps them in a ring of 16 slots in list order. The cells of the segment's own
-runs take their ranges from the run table. Every other cell is a probe. Its
-neighbour key is formed from the stored (moved) key, hashed by its unmoved
-cell, and queued for the register file that its bucket names (4 probes for
-each file). Each file reads one word a cycle, and a probe that reads a word
-again or moves on to the next word goes ahead of the queue. Matches wait in a
-confirm queue of 12, and a read is issued only while that queue has room for
-every match in flight. Slots resolve out of order and are handed on in order. In each cycle the
-hand-on passes over up to four slots, drops the resolved cells without a run
-and moves at most one item into an output buffer of two, whose room is known
-from registers.
+and gathers the runs of the next block into registers while the current block
+generates its list, so that one block follows the other without a gap. The
+run behind the block's last run gives that run's stop and shows that the
+block has ended. For each pass it generates the list of "Pair stream and
+lanes", two items a cycle, and keeps them in a ring of 16 slots in list order.
+The two items of a cycle are the first two still to come of a 37-bit vector
+(the header, the eight own runs and the 28 table entries), found from a prefix
+count rather than by two priority encoders one after the other. An own run
+that ends before the pass's first home and a table entry that meets no
+occupied cell of the block take no cycle. Runs come in key order, so a forward
+neighbour block at offsets of 0 or +1 on every axis that wraps on no axis holds
+no run when its key lies below the block of the run that follows, or when no
+run follows, and its cells are left out without a probe. Every other table
+entry is a probe. Its neighbour key is formed from the stored (moved) key,
+hashed by its unmoved cell, and queued for the register file that its bucket
+names (4 probes for each file). Each file reads one word a cycle, and a probe
+that reads a word again or moves on to the next word goes ahead of the queue.
+Matches wait in a confirm queue of 12, and a read is issued only while that
+queue has room for every match in flight. Slots resolve out of order and are
+handed on in order. In each cycle the hand-on passes over up to four slots,
+drops the resolved cells without a run and moves at most one item into an
+output buffer of two, whose room is known from registers.
 
 Timing of the index
 ~~~~~~~~~~~~~~~~~~~
@@ -1006,12 +866,13 @@ each file reads one word a cycle. A tile of 512 lone points therefore takes
 290 to 320 cycles of run scan instead of 256, because the runs do not split
 evenly between the files.
 
-A pass of a single run generates 15 items (a header and 14 cells) and a pass
-of a pair segment 20, two a cycle, so the lookup spends 8 or 10 cycles on
-each pass while the probe queues and the slot ring keep up. A probe of file f
-reads at most S_f + 1 words, where S_f is the file's longest spill, and reads
-a word once more for each further tag match in it. With a hash that spreads
-the tile, S is small and the files share the reads.
+A pass generates a header, its own runs and up to 28 neighbour cells, two a
+cycle, so a block with every cell occupied spends up to 19 cycles on a pass
+while the pair stream spends about 30 on its loads, and a lone point in the
+block's last cell needs 19 probes. A probe of file f reads at most S_f + 1
+words, where S_f is the file's longest spill, and reads a word once more for
+each further tag match in it. With a hash that spreads the tile, S is small
+and the files share the reads.
 
 .. list-table::
    :header-rows: 1
@@ -1024,10 +885,11 @@ the tile, S is small and the files share the reads.
        ingest tiles)
      - at most 7 words, 2.2 on average
      -
-   * - lookup unit bench, 512-point tiles of lone points (commit 6d392c7,
-       with a slot ring of 32)
+   * - lookup unit bench, tiles of lone points in random cells, seeds 1
+       to 30 (190 tiles)
      -
-     - 5,085 to 5,519
+     - 30% to 34% of the cycles of the lookup that listed one- and two-run
+       segments, on the same tiles
 
 The pair count of a tile of lone points is small, and the throughput target
 does not cover it. No fixed hash bounds S for every tile. A tile whose cells are chosen
@@ -1038,121 +900,172 @@ each probe.
 Pair stream and lanes
 ---------------------
 
-The pair phase works through the runs in sorted order, one segment at a time.
-A segment is a single home run, or two runs that follow each other in run
-order and lie in one row at columns x and x + 1 (the Morton order places cells
-2k and 2k + 1 of a row next to each other). A row is a line of cells with the
-same y and z, and a column is a cell's x. Columns are held as offsets from the
-segment's lowest home column less one, modulo 256, so that cells 255 and 0
-stay neighbours. A segment of more than 16 points is worked in passes of at
-most 16 homes in position order, and each pass reads its candidate list again.
+The pair phase works through the runs in sorted order, one block at a time. A
+block is the occupied cells of a 2 x 2 x 2 group of cells whose stored keys
+agree in bits 23 to 3, so its runs follow each other in run order. Within the
+block, cell c = x0 + 2 y0 + 4 z0 from the lowest bit of each axis, and every
+two cells of a block are neighbours. A block of more than 16 points is worked
+in passes of at most 16 homes in position order, and each pass reads its list
+again.
 
-The candidate list of a pass holds the cells that its homes are tested
-against. For each column c from the lowest home column less one to the highest
-home column plus one, it takes first the own row's cell c + 1 where c or c + 1
-is a home column, then the cells (c, y - 1, z + 1), (c, y, z + 1),
-(c, y + 1, z + 1) and (c, y + 1, z). A cell that holds no run is left out.
-A candidate in a neighbour row at column c is tested against every home in
-columns c - 1 to c + 1. A candidate of the own row at column c is tested
-against the homes of column c - 1, and against the homes of column c at a
-lower position. Every candidate pair is therefore tested exactly once. The
-lookup (see "Hash index of runs") hands the list on as items: a pass header
-with the range of the pass's homes and the split between the segment's two
-runs, each cell with its range of sorted
-positions, its column offset and its own-row and home flags, and an end item.
+Every candidate pair lies either inside one block or between a block and one
+of its 13 forward neighbour blocks, those at block offsets (dx, dy, dz) with
+dz = +1, or dz = 0 and dy = +1, or dz = 0, dy = 0 and dx = +1, taken modulo
+128 on each axis. The list of a pass therefore holds the block's own runs,
+whose points are tested against the homes below them, and the cells of the
+forward blocks that lie next to a cell of the block, whose points are tested
+against the homes of the block cells that they meet. There are 28 such cells,
+given below relative to the block's lowest cell (2 bx, 2 by, 2 bz), modulo 256
+on each axis. An entry meets block cell (cx, cy, cz) when every axis differs
+by at most one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - cells
+     - block cells met
+   * - 0 to 15
+     - dz = 2, dy from -1 to 2, dx from -1 to 2 (dx fastest)
+     - those with cz = 1 within one cell in x and y
+   * - 16 to 23
+     - dy = 2, dz = 0 and 1, dx from -1 to 2
+     - those with cy = 1 within one cell in x and z
+   * - 24 to 27
+     - dx = 2, dz = 0 and 1, dy = 0 and 1
+     - those with cx = 1 within one cell in y and z
+
+The lookup (see "Hash index of runs") hands the list on as items, one a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fields
+   * - pass header
+     - first and stop position of the pass's homes
+   * - own run, for each run of the block that ends after the pass's first
+       home
+     - the block cell, the first position (at least the pass's first) and the
+       stop
+   * - neighbour cell, for each table entry that meets an occupied block cell
+       and holds a run, in table order
+     - the run's first and stop position, and the occupied block cells that
+       the entry meets (8 bits)
+   * - end of the list
+     - none
+
+A pair inside a block is met once, by its later point as an own candidate in
+the pass that holds the earlier point as a home. A pair between two blocks is
+met once, in the passes of the block that has the other among its forward
+neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - as built
-   * - engines
-     - two, with ``(LANES + 1) / 2`` and ``LANES / 2`` lanes
-   * - windows
-     - as many candidates as the engine has lanes, in list order, closed when
-       full or at the end of its pass
-   * - window slots
-     - four for each engine, of which three may be loading or broadcasting
+   * - list items
+     - two held from the lookup, so that its ready comes from a register
+   * - lanes
+     - ``LANES``, each with its own pipeline (``pcc_lane``)
+   * - candidate slots
+     - four for each lane, in order: one walking, the others loaded ahead or
+       waiting for their results
    * - home ring
-     - 16 entries of coordinates, index and root, each with a valid bit
+     - 32 entries of coordinates, index and root, each with a valid bit
    * - passes in the ring
-     - at most 16, with a count of open windows each
+     - at most 8, freed in pass order
    * - coordinate queues
-     - four reads for each bank
-   * - lane pipeline
-     - four stages (``pcc_lane``)
-   * - held results
-     - six for each engine, behind one group stage
+     - eight reads for each bank
+   * - close pairs waiting
+     - eight for each lane
    * - request queue
-     - 12 requests
+     - 63 requests
    * - hint queue
-     - 8 entries of index, root and coordinates
+     - 8 entries of index, root and coordinates, behind a stage of one
 
-*Loader.* The loader takes the list one item a cycle once the current cell's
-positions are read. It reads two sorted keys a cycle, positions p and p + 1 of
-the current cell, one from each bank (position p in bank p[0]), and a cycle
-later queues the coordinate read of each key's index for its bank (index i in
-bank i[0]). A queued read takes its bank before a hint write. The loader waits
-while the list has no item, while either coordinate queue could overflow,
-counting both key reads in flight against each bank, while the next window has
-no slot, and while the ring would hold more than 16 homes. A new pass also
-needs a free pass record. The engine with fewer windows loading or
-broadcasting takes the next window when its first candidate is read, engine 0
-on a tie. A candidate enters its lane with its coordinates, index and hint,
-and the hint becomes its lane root. A window is ready once every candidate's
-coordinates have returned, counting those that return in the same cycle,
-since the lanes take them a cycle after the broadcast.
+*Loader.* The loader reads up to two sorted keys a cycle, one from each bank
+(position p in bank p[0]), from the current cell and the first item of the
+list, so that the last point of one cell and the first of the next go out
+together when their banks differ. A cycle later it queues the coordinate read
+of each key's index for its bank (index i in bank i[0]). A pass header is taken
+once every point of the previous pass is read, a pass record is free and the
+ring has room for the pass's homes after the last entry still held, and the
+pass's homes take the entries that follow. An own run's item sets the homes of
+its block cell within the pass as a 16-bit mask. A point of an own run at a
+position within the pass is a home, written to the ring entry of its position
+when its coordinates return, and it is also a candidate of the homes below it.
+A point of an own run beyond the pass is a candidate of every home of the pass.
+A point of a neighbour cell is a candidate of the homes of the block cells in
+its item's mask, and an item whose cells hold no home of the pass is passed
+over without a read. The loader waits while the coordinate queues could
+overflow, counting both key reads in flight against each bank, and while a
+candidate finds no lane with a free slot.
 
-*Broadcast.* Each lane records the range of homes within the pass that its
-candidate is tested against, and the window covers the union of its lanes'
-ranges. A ready window's engine broadcasts the homes of that range from the
-ring one a cycle to its lanes, and each enabled lane compares its candidate
-with the home. A home in the range for which no lane is enabled still takes
-its cycle, and a window with an empty range is passed over. A ring entry is
-written and marked valid as the home's coordinates return. The coordinate
-queues return points out of list order, so an engine holds its broadcast at
-an entry that is not yet valid. An engine also holds while 7 of its
-broadcasts have not reached the request queue.
+*Lanes.* A candidate goes to the lane with the fewest tests waiting among the
+lanes with a free slot, the lower lane on a tie, and the two candidates of a
+cycle go to different lanes. A slot holds the candidate's coordinates, index,
+root and hint, the 16-bit mask of its homes and the pass's first ring entry.
+Each lane walks its oldest candidate through the set bits of its mask, lowest
+first, one home a cycle, once the candidate's coordinates and that ring entry
+are valid, and moves to its next candidate in the cycle after the last home.
+The ring entry's coordinates and the candidate's enter the lane pipeline a
+cycle later, and the lane computes the squared distance in four stages and
+compares it with ``THRESHOLD``. A lane also waits while its waiting close
+pairs and its tests in flight could fill its queue of eight.
 
-*Grouping.* At the end of the lane pipeline the close lanes of a broadcast
-are grouped by lane root. A lane is already joined when its root equals the
-home's root or index, or its index equals the home's root. One request
-(home root, lane root) is formed for each group that is not joined. The group
-stage holds the requests of one broadcast until they fit the request queue,
-engine 0 first. In the cycle in which they enter it, every close lane, and
-every lane of the window whose root equals a close lane's, takes the home's
-root. A stage that waits changes no root, and the results of later broadcasts
-wait behind it.
+*Grouping.* At the end of the pipeline, a close pair whose candidate root
+equals the home's root is already joined and is dropped. So is a close pair
+whose home root equals the home root of its candidate's last waiting pair,
+because that pair joins the candidate to the home's set, or finds the two
+joined, before any later request. Any other close pair waits in its lane's
+queue as its slot and ring entry, and the slot keeps the pair's home root. One
+waiting pair a cycle is taken from the lanes in turn, read a cycle later into
+the group stage, and checked again with the roots as they are then. The pair
+is joined there when the candidate root equals the home's root or index, or
+the candidate index equals the home's root. A pair still not joined sends
+the request (lower root, higher root) when the request queue has room, and in
+that cycle every candidate root, ring root and kept home root equal to the
+higher root takes the lower. The base rule's link keeps the lower root, so
+the held roots are then the root of the joined set. The union unit links in
+the order of its requests, so every later request that names the lower root
+is linked after this one and joins two sets that a close pair joins. The
+requests already in the queue keep their nodes.
 
-*Roots held in the pair stream.* The lane roots, the home roots, the group
-stage and the queued requests follow the union unit's reports, registered for
-one cycle. A node that equals either node of a result takes its root, a node
-that equals the child of a writeback takes its parent, and, when the union
-unit takes a request, a node that equals its lane root takes its home root.
-Such a taken root, like the home's root that the grouping stage gives its close
-lanes, stands for a set that an earlier request is still to join. Every later
-request that names it is taken after that request, and the union unit links
-in the order of its requests, so each link joins two sets that a close pair
-joins. The late rule's root depends on that order. The head of the request queue is
-presented from registers. A head whose two nodes have become equal is dropped
-instead of sent, except that a group entering an empty queue is compared
-before the reports of that cycle, so such a request can still reach the union
-unit, which drops it.
+*Roots held in the pair stream.* The candidate roots, the ring roots, the kept
+home roots, the group stage and the queued requests follow the union unit's
+results, registered for one cycle: a node that equals either node of a result
+takes its root. The checks at the end of the pipeline, in the group stage and
+at the head of the request queue also read their roots through the cycle's
+other reports, where a node that equals the child of a writeback takes its
+parent and, when the union unit takes a request, a node that equals its
+higher root takes its lower root. The head of the request queue is presented
+from registers. A head whose two nodes have become equal is dropped instead of
+sent. A request that enters an empty queue is sent in the next cycle even where
+a report of that cycle makes its nodes equal, and the union unit drops it.
 
-*Hints.* When a window's last group has entered the queue, each candidate
-whose lane root differs from the hint it was loaded with writes that root as
-its new hint through the hint queue. The coordinate macro has no bit mask, so
-an entry holds the candidate's coordinates and writes the whole word. The
-queue writes one entry a cycle, the oldest whose bank has no queued read. A
-hint that finds the queue full is dropped, which costs only a later redundant
-request. Homes write no hint. The window's slot is free once its hints are
-taken, and a pass's ring entries are freed together once the list has moved
-past the pass and every window of the pass has been freed.
-
-Each lane (``pcc_lane``) computes the squared distance of two 16-bit signed
-points (34 bits) in four stages and compares it with ``THRESHOLD``. The pair
-phase ends once the list is worked, every window is free, and every request
+*Freeing.* A slot is freed once its walk is over and none of its tests is in
+the pipeline, in the lane's queue or in the group stage. A freed candidate
+whose root differs from the hint it was loaded with writes that root as its
+new hint. The grant goes to one lane a cycle in turn among the lanes that
+asked in the cycle before, and the entry is staged for a cycle before it joins
+the hint queue. The coordinate macro has no bit mask, so an entry holds the
+candidate's coordinates and writes the whole word. The queue writes one entry
+a cycle, the oldest whose bank has no queued read. A hint that finds the queue
+full is dropped, which costs only a later redundant request. The oldest pass's
+ring entries are freed together once the loader has moved past it, its homes
+are written and no slot holds one of its candidates. Passes are freed in order,
+so a new pass always takes entries that no live pass holds. The pair phase
+ends once the list is worked, every slot and pass is free, and every request
 and hint has left its queue.
+
+Each lane reads the ring for its test (48 bits of coordinates, and the valid
+bit of the entry it walks to) and again at the end of its pipeline (9 bits of
+root), and the group stage reads root and index once more, so the ring is held
+in registers with 17 read ports. With ``LANES`` = 8 the pair stream
+synthesizes by itself to about 78,000 cells and 11,000 registers, against
+52,000 and 7,600 for the broadcast pair phase before it.
 
 Union unit and the issue loop
 -----------------------------
@@ -1315,9 +1228,8 @@ RTL freeze
 ----------
 
 Release 1.0 froze its RTL at commit 81e8fe3, the revision whose layouts and
-sign-off runs the run records give. The RTL of the fourth pair-phase change is
-frozen at commit daff8cc, where the sort, pair-phase and ingress parts were
-merged. After a freeze an RTL change needs a reason from a report, a review or
+sign-off runs the run records give. The RTL of the block pair phase is frozen at
+commit 148df58. After a freeze an RTL change needs a reason from a report, a review or
 a failing test, and the reason goes into its commit.
 
 .. list-table:: Synthesis of the frozen RTL
@@ -1325,16 +1237,20 @@ a failing test, and the reason goes into its commit.
 
    * - slice
      - release 1.0 (81e8fe3)
-     - fourth change (daff8cc)
+     - broadcast pair phase (17e52d9)
+     - block pair phase (148df58)
    * - cells
      - 60,287
-     - 82,138
+     - 83,505
+     - 109,554
    * - registers
      - 13,407
-     - 17,107
+     - 17,220
+     - 20,906
    * - cell area (um2)
      - 13,933
-     - 17,238
+     - 17,427
+     - 21,271
 
 The statement of work estimates 36,000 cells for a slice at ``LANES`` = 8, and
 the slice is far above it in both revisions.
@@ -1345,12 +1261,13 @@ Floorplan
 The slice is hardened once and placed eight times. Slices route M1 to M6, the
 top routes signals on M1 to M7, and M8 and M9 carry the top's power grid.
 
-The slice outline follows from the 62% utilization. The placement of the RTL
-frozen at daff8cc holds 18,709 um2 of cells, taps and macros, so the core needs
-18,709 / 0.62 = 30,180 um2. Its width, 187.70 um inside the inset, is chosen so
+The slice outline follows from the 62% utilization. Synthesis of the RTL frozen
+at 148df58 gives 21,271 um2 of cells and macros, and the repair, ties and taps
+of placement add about 7.5% (as they did at 17e52d9), so the core needs about
+22,870 / 0.62 = 36,880 um2. Its width, 200.88 um inside the inset, is chosen so
 that the top comes to about 2:1 (a slice width of its height plus 17 um with
 the top's channels and spine), which also widens every macro channel, and the
-height follows in 596 rows. The outlines exceed those of release 1.0 (25,179
+height follows in 681 rows. The outlines exceed those of release 1.0 (25,179
 um2 for the slice and 268,922 um2 for the top), which the limits carry as
 goals, and the pending list gives both.
 
@@ -1361,13 +1278,13 @@ goals, and the pending list gives both.
      - slice
      - top
    * - die (um)
-     - 188.784 x 162.0
-     - 815.184 x 390.42
+     - 201.96 x 184.95
+     - 867.888 x 436.32
    * - die area (um2)
-     - 30,583
-     - 318,265
+     - 37,353
+     - 378,677
    * - derivation
-     - core 187.70 x 160.92 = 30,205 um2, 62% at placement
+     - core 200.88 x 183.87 = 36,936 um2, 62% at placement
      - width 4 slices and 5 channels of 12 um; height 2 slices, 2 channels
        and a 40 um spine, about 2.1 to 1
    * - contents
@@ -1413,7 +1330,7 @@ The power grid and its share of the IR drop:
 
 The 2% limit for each rail is shared because the drops add. The top takes the
 larger share because its grid carries all eight slices' current across the
-815 um die, while a slice grid carries only its own current over 162 um. Each
+868 um die, while a slice grid carries only its own current over 185 um. Each
 macro is counted at 1.5 mW at full access, which is an estimate.
 
 Timing budgets
@@ -1655,20 +1572,22 @@ its tests against the candidate pair count. ``model/run_figures.sh`` runs the
 batch scheme of release 1.0 and its earlier steps at 6, 8 and 10 lanes, and
 the broadcast scheme (``+broadcast``) at 8 lanes over the tile seeds 1 to 8.
 The cycle-accurate references of the union unit and the histogram pipeline are ``model/pcc_union_ref.sv`` and
-``model/pcc_hist_rmw_ref.sv``. The top testbench reports ``FIGURE tile_cycles``
+``model/pcc_hist_rmw_ref.sv``. The block pair phase is checked by the unit
+benches of the pair stream and the lookup (every candidate pair exactly once,
+labels against a flood fill), and its rate by the top bench's throughput runs. The top testbench reports ``FIGURE tile_cycles``
 on a sustained workload under the ingress contract, and the sign-off limits
 are in ``signoff/``.
 
 Open items
 ----------
 
-- The unit benches of the pair stream and the lookup connect the run scan by
-  the ports that it had before the sort change, so they do not elaborate on
-  the merged RTL and have not been run on it.
-- The broadcast scheme at ``LANES`` other than 8 in the reference model and in
-  the slice testbench (design review, "Fourth review", case R5).
-- The lookup time of tiles of lone points (5,085 to 5,519 cycles in the lookup
-  unit bench), and the spill of tiles whose cells are chosen to share a
-  bucket.
+- The rate at ``LANES`` other than 8 in the throughput runs; the pair stream
+  unit bench runs at 2, 3, 8 and 10 for function only (design review, "Fifth
+  review", F1).
+- The coordinate bank of a point follows its index's lowest bit, so a tile
+  whose even and odd points lie apart loses rate (design review, F3).
+- The reference model ``model/pcc_slice_ref.sv`` steps the broadcast pair
+  phase, not the block pair phase.
+- The spill of tiles whose cells are chosen to share a bucket.
 - The items that the sign-off runs of both revisions leave open, listed with
   their figures in ``tb/pending``.

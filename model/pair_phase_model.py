@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Loads, broadcasts and cycles of the pair phase for tiles printed by the top bench (+points)."""
+"""Loads, broadcasts and cycles of the broadcast pair phase (before the block pair phase) and of 2 x 2 cell blocks, for tiles printed by the top bench (+points)."""
 
 import argparse
 import collections
@@ -75,7 +75,7 @@ def sorted_runs(points, shift):
 
 
 def as_built(runs, index):
-    """Passes of the built pair phase, each lane as (position, homes, from, until) as the pair stream ranges it."""
+    """Passes of the broadcast pair phase, each lane as (position, homes, from, until) as its pair stream ranged it."""
     passes = []
     r = 0
     while r < len(runs):
@@ -274,7 +274,7 @@ def main():
     parser.add_argument("--shift", type=int, default=4)
     parser.add_argument("--threshold", type=int, default=256)
     args = parser.parse_args()
-    print("tile, as built: loads windows broadcasts tests short cycles joined | 2x2 blocks of 32 homes, 8 lanes: loads cycles (ring 32, 48)")
+    print("tile, broadcast pair phase: loads windows broadcasts tests short cycles joined | 2x2 blocks of 32 homes, 8 lanes: loads cycles (ring 32, 48)")
     for path in args.logs:
         for name, points in read_tiles(path).items():
             runs, index = sorted_runs(points, args.shift)

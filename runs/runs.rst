@@ -358,6 +358,26 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 0
      - 43,068 synthesized cells of its own
      - ordered_links
+   * - pcc_slice
+     - block pair phase, 201.96 x 184.95
+     - final
+     - 2.41
+     - 0
+     - 9.44
+     - 32 tracks
+     - 0
+     - 109,554 synthesized cells, 67.1%
+     - block_pair_phase
+   * - pcc_top
+     - with that slice, 867.888 x 436.32
+     - final
+     - 10.94
+     - 0
+     - 10.31
+     - 2 tracks
+     - 0
+     - 42,992 synthesized cells of its own, 23.8% of the free core
+     - block_pair_phase
 
 Records without a row of their own: early_signoff (the early sign-off runs of both
 levels), floorplan_check (the floorplan check on bad inputs), slice_equivalence (the
@@ -368,8 +388,9 @@ whole runs of release 1.0) and broadcast_layout (main's broadcast pair phase: th
 closure of both levels and across them, the slice's timing views, and the late-rule
 ECO on the new slice with its fault). ordered_links holds the late-rule fixes in
 the union unit, the slice's share of the raw-reset cycle and the pair-rate trials,
-and pair_phase_limits the throughput runs over more seeds and the deeper trials
-against the pair rate (no layout).
+pair_phase_limits the throughput runs over more seeds and the deeper trials
+against the pair rate (no layout), and block_pair_phase the block pair phase
+that meets the rate, its trials and the layouts of both levels.
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):

@@ -20,12 +20,13 @@ export CORNER = WC
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The placed slice holds about 18,710 um2 of cells, taps and macros, so 62% utilization
-# takes a core of 30,180 um2. The width is chosen so that the top comes to about 2:1
-# (slice width = height + 17 um with the top's channels and spine), and the height follows
-# in whole rows (596 rows of 0.27 um inside the inset).
-export DIE_AREA = 0 0 188.784 162.0
-export CORE_AREA = 0.54 0.54 188.244 161.46
+# Synthesis gives 21,270 um2 of cells and macros, and repair, ties and taps add about 7.5%
+# at placement, so 62% utilization takes a core of about 36,880 um2. The width is chosen so
+# that the top comes to about 2:1 (slice width = height + 17 um with the top's channels and
+# spine), in whole sites of 0.054 um, and the height follows in whole rows (681 rows of
+# 0.27 um inside the inset).
+export DIE_AREA = 0 0 201.96 184.95
+export CORE_AREA = 0.54 0.54 201.42 184.41
 export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pcc_slice/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0

@@ -23,11 +23,11 @@ export GDS_ALLOW_EMPTY = pcc_slice|fake.*
 
 # floorplan
 # Two rows of four slices with 12 um channels and a 40 um spine between the rows. The
-# outline follows from the slice's own, 4 x 188.784 + 5 x 12 by 2 x 162.0 + 40 + 2 x 12,
+# outline follows from the slice's own, 4 x 201.96 + 5 x 12 by 2 x 184.95 + 40 + 2 x 12,
 # with a core 1.08 um inside the die so that the rails stay off its edge. The width is
 # rounded up to 0.432 um (sites and M5 tracks) and the core height to whole rows.
-export DIE_AREA = 0 0 815.184 390.42
-export CORE_AREA = 1.08 1.08 814.104 389.34
+export DIE_AREA = 0 0 867.888 436.32
+export CORE_AREA = 1.08 1.08 866.808 435.24
 export SLICE_CHANNEL = 12
 export SPINE_HEIGHT = 40
 export FOOTPRINT_TCL = $(FLOW_DIR)/pcc_top/pins.tcl
