@@ -159,11 +159,14 @@ the parent word, in which case the later link's writeback follows.
 Held roots and hints
 --------------------
 
-The pair stream holds roots in four places: a root for each lane's
-candidate, loaded from the hint field of its coordinate word, a root for each
-home in the home ring, loaded the same way, the roots of the group stage, and
-both nodes of every queued request. Each follows the union unit's reports,
-registered for one cycle, in every cycle in which it is not loaded:
+The pair stream holds roots in five places: a root for each lane's candidate,
+loaded from the hint field of its coordinate word, a root for each home in the
+home ring, loaded the same way, the home root of each candidate's last waiting
+close pair, the roots of the group stage, and both nodes of every queued
+request. Each follows the union unit's results, registered for one cycle, in
+every cycle in which it is not loaded. The checks that read these roots (at
+the end of a lane's pipeline, in the group stage and at the head of the
+request queue) also apply the other two reports of the cycle:
 
 .. list-table::
    :header-rows: 1
@@ -182,15 +185,18 @@ registered for one cycle, in every cycle in which it is not loaded:
      - its ``req_a``
 
 The last rule holds because the union unit completes every request it takes,
-so the two sets are joined from then on. A queued request whose two nodes have
-become equal is dropped at the head of the queue. A group that enters an empty
-queue is compared before the reports of its cycle, so such a request can
-still be sent, and the union unit completes it in find_addr.
+so the two sets are joined from then on. A request names the lower of its two
+roots as ``req_a``, and when the group stage commits it, every held root (not
+the queued requests) equal to the higher root takes the lower. A queued
+request whose two nodes have become equal is dropped at the head of the queue.
+A request that enters an empty queue is sent in the next cycle even where a
+report of that cycle makes its nodes equal, and the union unit completes it in
+find_addr.
 
-When a window of candidates is finished, each candidate whose lane root
-differs from the hint it was loaded with writes that root back as the hint of
-its point, in a cycle in which its coordinate bank has no queued read. A write
-that finds the hint queue full is dropped. Every held root and hint lies in
+When a candidate's slot is freed, a candidate whose root differs from the hint
+it was loaded with writes that root back as the hint of its point, in a cycle
+in which its coordinate bank has no queued read. A write that finds the hint
+queue full is dropped. Every held root and hint lies in
 the set that the requests already sent give its point, so a missed update or
 an old hint only costs a redundant request and never drops a needed one.
 
@@ -420,8 +426,8 @@ Decisions
      - the side takes the parent and sum of the write; no read and no
        replay
    * - source of hints
-     - the lane roots of a finished window, written in cycles without a
-       queued read of their coordinate bank
+     - the roots of freed candidates, written in cycles without a queued read
+       of their coordinate bank
    * - what a retiring entry reports
      - its request's two nodes and the parent of its link, empty links
        included
