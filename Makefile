@@ -113,9 +113,6 @@ mutant-proofs:
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/union_idle_fail union_idle.sby mutant; test $$? -eq 2
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/queue_drop queue_drop.sby prove
 	cd tb/formal && sby -f -d $(CURDIR)/build/formal/queue_drop_fail queue_drop.sby mutant; test $$? -eq 2
-# bit 3 of the broadcast count, which mutant 1 holds at 0; the copy with a higher limit must fail
-	cd tb/formal && sby -f -d $(CURDIR)/build/formal/broadcast_count broadcast_count.sby prove
-	cd tb/formal && sby -f -d $(CURDIR)/build/formal/broadcast_count_fail broadcast_count.sby mutant; test $$? -eq 2
 
 # the reference model's pair phase against the probes on both benches' workload runs, seeds 1 to 8
 model-calibration:

@@ -55,7 +55,7 @@ module pcc_pair_stream
   localparam int COORD_DEPTH = 8;
   localparam int FOUND = 8;
   localparam int FOUND_W = 3;
-  localparam int REQUESTS = 63;
+  localparam int REQUESTS = 40;
   localparam int HINTS = 8;
   localparam int LATENCY = 4;
 

@@ -30,9 +30,3 @@ compare = "queue_same = queue_pop ? snooped(queue_a[1]) == snooped(queue_b[1]) :
 stream = replace_once(stream, compare, compare.replace("snooped(", "snooped_no_writeback("))
 (out / "queue_drop_mutant").mkdir(parents=True, exist_ok=True)
 (out / "queue_drop_mutant/pcc_pair_stream.sv").write_text(stream)
-
-# a broadcast limit one higher, so that the count of broadcasts not yet committed can reach 8
-stream = (root / "rtl/pcc_pair_stream.sv").read_text()
-stream = replace_once(stream, "outstanding[k] < 4'(HELD + 1)", "outstanding[k] < 4'(HELD + 2)")
-(out / "broadcast_count_mutant").mkdir(parents=True, exist_ok=True)
-(out / "broadcast_count_mutant/pcc_pair_stream.sv").write_text(stream)

@@ -8,10 +8,9 @@ module queue_drop (
   input logic             list_last,
   input logic [9:0]       list_start,
   input logic [9:0]       list_end,
-  input logic [9:0]       list_split,
-  input logic [1:0]       list_column,
   input logic             list_own,
-  input logic             list_home,
+  input logic [2:0]       list_cell,
+  input logic [7:0]       list_meets,
   input logic             req_ready,
   input logic             wb_valid,
   input logic [8:0]       wb_child,
@@ -51,10 +50,9 @@ module queue_drop (
     .list_last     (list_last),
     .list_start    (list_start),
     .list_end      (list_end),
-    .list_split    (list_split),
-    .list_column   (list_column),
     .list_own      (list_own),
-    .list_home     (list_home),
+    .list_cell     (list_cell),
+    .list_meets    (list_meets),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_a         (req_a),
@@ -82,21 +80,21 @@ module queue_drop (
     first <= 1'b0;
   end
 
-  // A head is sent or dropped in every cycle in which the queue holds one. A group
-  // that enters an empty queue is compared ahead of that cycle's reports, so its
-  // first request may still be sent with equal nodes.
+  // A head is sent or dropped in every cycle in which the queue holds one. A request
+  // that enters an empty queue is sent in the next cycle even where a report of that
+  // cycle makes its nodes equal.
   logic head_present;
   logic head_leaves;
   logic entered_empty = 1'b1;
 
-  assign head_present = u_stream.queue_count != 5'd0;
+  assign head_present = u_stream.queue_count != '0;
   assign head_leaves = head_present && (!req_valid || req_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       entered_empty <= 1'b1;
     end else begin
-      entered_empty <= !head_present || (u_stream.queue_count == 5'd1 && head_leaves);
+      entered_empty <= !head_present || (u_stream.queue_count == 6'd1 && head_leaves);
     end
   end
 
