@@ -22,11 +22,11 @@ which is 0.75 useful pair tests per lane per cycle. ``LANES`` is the sizing
 parameter of ``pcc_slice`` (default 8, accepted 2 to 10). The pair phase works
 on blocks of 2 x 2 x 2 cells, and each lane walks a candidate of its own
 through the homes that the candidate meets (see "Pair stream and lanes"). On
-16,000-pair tiles in one cube it runs at 0.81 to 0.90 tests per lane per cycle
-(2,225 to 2,477 cycles against 2,667, both revisions). Such tiles leave a
-slice at steady intervals of up to 4,412 cycles, tiles whose sort needs its
-third pass up to 4,942, and with all eight sensors loaded the slowest slice
-takes up to 4,511 (top bench runs ``pair_rate``, ``one_box``, ``three_pass``
+16,000-pair tiles in one cube it runs at 0.80 to 0.90 tests per lane per cycle
+(2,225 to 2,496 cycles against 2,667, both revisions). Such tiles leave a
+slice at steady intervals of up to 4,511 cycles, tiles whose sort needs its
+third pass up to 4,980, and with all eight sensors loaded the slowest slice
+takes up to 4,665 (top bench runs ``pair_rate``, ``one_box``, ``three_pass``
 and ``eight_loaded`` in the simulator, over 6 or 16 seeds). The cycle budget
 gives the derivation and the measured figures.
 
@@ -216,7 +216,7 @@ about 2 cycles each, is not in the budget.
 Measured cycles
 """""""""""""""
 
-The sign-off command's bench check of commit 148df58 (seed 1) gives the first
+The sign-off command's bench check of commit bccdaff (seed 1) gives the first
 two rows. The slice testbench sends three tiles and takes the larger of their
 two intervals. The top testbench sends four tiles to every sensor and takes the
 largest interval from each slice's second tile on, so that the figure is taken
@@ -236,7 +236,7 @@ bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
      - 4,040
      - 5,000
    * - top testbench, ``FIGURE tile_cycles``
-     - 4,107
+     - 4,128
      - 5,000
    * - sort of 512 points, third pass skipped
      - 1,226
@@ -245,16 +245,16 @@ bench's throughput runs on the same RTL in the simulator, at seeds 1 to 6
      - 1,772
      - 1,772
    * - pair phase, 16,000 pairs in one cube
-     - 2,225 to 2,464 (late rule 2,263 to 2,477)
+     - 2,225 to 2,466 (late rule 2,263 to 2,496)
      - 2,667
    * - interval, one cube, third pass skipped
-     - steady means 4,030 to 4,205, up to 4,412
+     - steady means 4,035 to 4,268, up to 4,511
      - 5,000
    * - interval, two cubes, three passes
-     - steady means 4,558 to 4,762, up to 4,942
+     - steady means 4,559 to 4,781, up to 4,980
      - 5,000
    * - interval, slowest slice with all eight loaded
-     - steady means up to 4,344, up to 4,511
+     - steady means up to 4,369, up to 4,665
      - 5,000
 
 The slice testbench's workload run measured the interval below, on the reset
@@ -308,7 +308,7 @@ its rate" and "Block pair phase").
      - item buffer, loader across cells, lanes with four candidate slots each
        and a walker each, home ring of 32 read by every lane, close-pair
        queues with the last home root of each candidate, one group stage,
-       request queue of 63, hint stage
+       request queue of 40, hint stage
    * - ``pcc_slice``
      - list fields of the block list
    * - ``pcc_lane``, ``pcc_union``, ``pcc_label``, the sort and the run scan
@@ -336,18 +336,20 @@ was settled. Building it changed the figures below, each on the top bench's
        lower, which the base rule's link keeps
      - 2,361 to 2,489 fell to 2,278 to 2,428, with about 80 fewer requests a
        tile
-   * - request queue of 63, following the union unit's results only
+   * - request queue of 40, following the union unit's results only
      - the queue absorbs the union unit's slow start of a tile, when every
        close pair is a request
-     - 3 to 4% against 24 entries; a backlog that follows no report was
-       slower (2,418 against 2,315 cycles on the second tile)
+     - 1 to 3% against 24 entries; 63 entries gave up to 4% more for 4,200
+       cells, which the slice's size limit does not leave, and a backlog
+       that follows no report was slower than a queue that does
    * - four candidate slots a lane, held roots following results only, no
        index compare at the end of the pipeline
      - chosen for area: six slots, full reports and the index compare took
        the slice to 124,340 cells
-     - the slice synthesizes to 109,554 cells; the pair phase took 0.1 to
-       2.5% more cycles than with six slots and full reports (both with a
-       queue of 24)
+     - the slice synthesizes to 107,490 cells with the queue of 40, inside
+       the size limit of 108,000; the pair phase took 0.1 to 2.5% more
+       cycles than with six slots and full reports (both with a queue of
+       24)
    * - a pass header taken in the cycle of the last reads of the pass before
      - the loader does not stop for a cycle at each pass
      - up to 1%
@@ -981,7 +983,7 @@ neighbours.
    * - close pairs waiting
      - eight for each lane
    * - request queue
-     - 63 requests
+     - 40 requests
    * - hint queue
      - 8 entries of index, root and coordinates, behind a stage of one
 
@@ -1229,7 +1231,7 @@ RTL freeze
 
 Release 1.0 froze its RTL at commit 81e8fe3, the revision whose layouts and
 sign-off runs the run records give. The RTL of the block pair phase is frozen at
-commit 148df58. After a freeze an RTL change needs a reason from a report, a review or
+commit bccdaff. After a freeze an RTL change needs a reason from a report, a review or
 a failing test, and the reason goes into its commit.
 
 .. list-table:: Synthesis of the frozen RTL
@@ -1238,19 +1240,19 @@ a failing test, and the reason goes into its commit.
    * - slice
      - release 1.0 (81e8fe3)
      - broadcast pair phase (17e52d9)
-     - block pair phase (148df58)
+     - block pair phase (bccdaff)
    * - cells
      - 60,287
      - 83,505
-     - 109,554
+     - 107,490
    * - registers
      - 13,407
      - 17,220
-     - 20,906
+     - 20,492
    * - cell area (um2)
      - 13,933
      - 17,427
-     - 21,271
+     - 20,865
 
 The statement of work estimates 36,000 cells for a slice at ``LANES`` = 8, and
 the slice is far above it in both revisions.
@@ -1261,10 +1263,12 @@ Floorplan
 The slice is hardened once and placed eight times. Slices route M1 to M6, the
 top routes signals on M1 to M7, and M8 and M9 carry the top's power grid.
 
-The slice outline follows from the 62% utilization. Synthesis of the RTL frozen
-at 148df58 gives 21,271 um2 of cells and macros, and the repair, ties and taps
-of placement add about 7.5% (as they did at 17e52d9), so the core needs about
-22,870 / 0.62 = 36,880 um2. Its width, 200.88 um inside the inset, is chosen so
+The slice outline follows from the 62% utilization. Synthesis of the RTL with a
+request queue of 63 gave 21,271 um2 of cells and macros, and the repair, ties
+and taps of placement add about 7.5% (as they did at 17e52d9), so the core was
+sized for about 22,870 / 0.62 = 36,880 um2. The RTL frozen at bccdaff
+synthesizes to 20,865 um2 and places at 63.1% of that core. Its width, 200.88
+um inside the inset, is chosen so
 that the top comes to about 2:1 (a slice width of its height plus 17 um with
 the top's channels and spine), which also widens every macro channel, and the
 height follows in 681 rows. The outlines exceed those of release 1.0 (25,179
@@ -1284,7 +1288,7 @@ goals, and the pending list gives both.
      - 37,353
      - 378,677
    * - derivation
-     - core 200.88 x 183.87 = 36,936 um2, 62% at placement
+     - core 200.88 x 183.87 = 36,936 um2, 63.1% at placement
      - width 4 slices and 5 channels of 12 um; height 2 slices, 2 channels
        and a 40 um spine, about 2.1 to 1
    * - contents

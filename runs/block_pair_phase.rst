@@ -46,9 +46,12 @@ the bound from the bench's ``STATUS`` reads, against limits of 2,671 to 2,673.
      - 2,650 (passes)
    * - four slots, held roots and queued requests following results only, no
        index compare at the end of the pipeline, header in the cycle of the
-       last reads, request queue of 63 (as built)
+       last reads, request queue of 63 (148df58)
      - 2,257, 2,315, 2,310
      - 2,446 (passes)
+   * - request queue of 40 (bccdaff, as built)
+     - 2,300, 2,417, 2,310
+     - 2,650 (passes)
 
 The bench's bound is the time between the last ``STATUS`` read before the phase
 and the first after it, so it moves in steps of one read (about 204 cycles)
@@ -56,7 +59,9 @@ and passes a tile reliably only below about 2,450 cycles.
 
 With six slots and a queue of 24 the slice synthesized to 124,340 cells, above
 what one level of the sign-off command fits on this machine. The changes of
-the last row took it to 109,554. Trials that were not kept: eight slots a lane
+the row after took it to 109,554, which the sign-off command's size check
+refused (109,210 cells without buffers and ties, against 108,000), so the
+queue came down to 40 (107,490 cells, 107,480 counted). Trials that were not kept: eight slots a lane
 (2,320, 2,393, 2,286 at a queue of 24, for about 1,800 more registers), and a
 backlog of 32 requests behind a queue of 12 that follows no report (2,286,
 2,418, 2,298, slower than a queue of 63 that follows results).
@@ -64,7 +69,7 @@ backlog of 32 requests behind a queue of 12 that follows no report (2,286,
 Figures of the RTL as built
 ---------------------------
 
-Commit 148df58, simulator, both revisions. Every run below passes.
+Commit bccdaff, simulator, both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -76,28 +81,28 @@ Commit 148df58, simulator, both revisions. Every run below passes.
      - limit
    * - ``pair_rate``, pair phase from the probes
      - 1 to 6
-     - 2,225 to 2,464 cycles (0.81 to 0.90 tests per lane per cycle)
-     - 2,263 to 2,477 (0.81 to 0.89)
+     - 2,225 to 2,466 cycles (0.81 to 0.90 tests per lane per cycle)
+     - 2,263 to 2,496 (0.80 to 0.89)
      - 2,667
    * - ``pair_rate``, bench bound
      - 1 to 6
-     - 2,446 to 2,650
-     - 2,446 to 2,650
+     - 2,446 to 2,650, every tile passes
+     - 2,446 to 2,650 but 2,854 on the second tile of seed 3, which fails
      - 2,667 to 2,673
    * - ``one_box``, steady intervals
      - 1 to 16
-     - means 4,030 to 4,189, up to 4,412
-     - means 4,057 to 4,205, up to 4,374
+     - means 4,035 to 4,243, up to 4,511
+     - means 4,068 to 4,268, up to 4,473
      - 5,000
    * - ``three_pass``, steady intervals
      - 1 to 6
-     - means 4,558 to 4,762, up to 4,942
-     - means 4,617 to 4,741, up to 4,866
+     - means 4,559 to 4,781, up to 4,980
+     - means 4,628 to 4,756, up to 4,918
      - 5,000
    * - ``eight_loaded``, slowest slice
      - 1 to 6
-     - means up to 4,285, up to 4,511
-     - means up to 4,344, up to 4,499
+     - means up to 4,363, up to 4,665
+     - means up to 4,369, up to 4,444
      - 5,000
    * - slice bench ``workload``, ``bench_tile_cycles``
      - 1
@@ -106,9 +111,17 @@ Commit 148df58, simulator, both revisions. Every run below passes.
      - 5,000
    * - top bench ``workload``, ``bench_tile_cycles``
      - 1
-     - 4,107
+     - 4,128
      - not read
      - 5,000
+
+The bound of the late rule's seed 3 is the one run that fails: the probes give
+2,496 cycles for that tile, but the phase spans one more ``STATUS`` read than
+on the other tiles. The intervals of ``three_pass`` at seed 6 come within 20
+cycles of the limit, because the sort's three passes and the run scan leave
+about 2,450 cycles of each interval to the pair phase.
+
+The figures below are those of 148df58 (request queue of 63).
 
 On the second ``pair_rate`` tile of seed 1 the eight lanes test in 16,022 of
 18,520 lane cycles. Of the other 2,498, 1,544 wait for a new candidate's
@@ -121,38 +134,56 @@ and takes 581 requests.
 Layout
 ------
 
-The slice's outline grows with its synthesized area (21,271 um2 of cells and
-macros against 17,427) to 201.96 x 184.95 um, and the top's to 867.888 x
-436.32 um (plan, "Floorplan"). The flow's own timing of the finished databases,
+The slice's outline grows with its synthesized area to 201.96 x 184.95 um, and
+the top's to 867.888 x 436.32 um (plan, "Floorplan"). The core was sized for
+the request queue of 63 (21,271 um2 of cells and macros); the queue of 40
+(20,865 um2) places at 63.1%. The flow's own timing of the finished databases,
 extracted, setup at SS and hold at FF:
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - RTL
      - setup
      - hold
      - global route overflow
      - router DRC
      - floorplan check
    * - ``pcc_slice``
+     - 148df58
      - +2.41 ps
      - +9.44 ps
      - 32 tracks on 32 edges
      - 0
      - pass, 67.1% utilization
    * - ``pcc_top``
+     - 148df58
      - +10.94 ps
      - +10.31 ps
      - 2 tracks on 2 edges
      - 0
      - pass, 23.8% of the free core
+   * - ``pcc_slice``
+     - bccdaff
+     - +8.80 ps
+     - +9.33 ps
+     - 40 tracks on 40 edges
+     - 0
+     - pass, 63.1% placed, 65.8% finished
+   * - ``pcc_top``
+     - bccdaff
+     - +57.24 ps
+     - +7.89 ps
+     - 3 tracks on 3 edges
+     - 0
+     - pass, 23.5% of the free core
 
 ::
 
-  pcc_slice 6_final worst setup slack 2.41, worst hold slack 9.44
-  PASS utilization: 67.1% of a 200.9 x 183.9 um core (target 62% +- 6)
-  pcc_top 6_final worst setup slack 10.94, worst hold slack 10.31
+  pcc_slice 6_final worst setup slack 8.80, worst hold slack 9.33
+  PASS utilization: 65.8% of a 200.9 x 183.9 um core (target 62% +- 6)
+  pcc_top 6_final worst setup slack 57.24, worst hold slack 7.89
 
 Faults found on the way
 -----------------------

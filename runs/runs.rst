@@ -359,7 +359,7 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 43,068 synthesized cells of its own
      - ordered_links
    * - pcc_slice
-     - block pair phase, 201.96 x 184.95
+     - block pair phase, 201.96 x 184.95, request queue of 63 (148df58)
      - final
      - 2.41
      - 0
@@ -377,6 +377,26 @@ Each row is one run of the layout flow at full size. Times are in ps at the slow
      - 2 tracks
      - 0
      - 42,992 synthesized cells of its own, 23.8% of the free core
+     - block_pair_phase
+   * - pcc_slice
+     - request queue of 40 (bccdaff)
+     - final
+     - 8.80
+     - 0
+     - 9.33
+     - 40 tracks
+     - 0
+     - 107,490 synthesized cells, 63.1% placed, 65.8%
+     - block_pair_phase
+   * - pcc_top
+     - with that slice
+     - final
+     - 57.24
+     - 0
+     - 7.89
+     - 3 tracks
+     - 0
+     - 43,080 synthesized cells of its own, 23.5% of the free core
      - block_pair_phase
 
 Records without a row of their own: early_signoff (the early sign-off runs of both

@@ -20,8 +20,9 @@ export CORNER = WC
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# Synthesis gives 21,270 um2 of cells and macros, and repair, ties and taps add about 7.5%
-# at placement, so 62% utilization takes a core of about 36,880 um2. The width is chosen so
+# Synthesis gave 21,270 um2 of cells and macros with a request queue of 63, and repair, ties
+# and taps add about 7.5% at placement, so 62% utilization takes a core of about 36,880 um2
+# (20,865 um2 with the queue of 40 place at 63.1%). The width is chosen so
 # that the top comes to about 2:1 (slice width = height + 17 um with the top's channels and
 # spine), in whole sites of 0.054 um, and the height follows in whole rows (681 rows of
 # 0.27 um inside the inset).
