@@ -61,17 +61,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
 
-# The ECO revision starts from the base revision's routed slice. Its limit of 1% of the
-# slice's instances counts the 72,595 placed instances of the base without fill, so 726.
+# The ECO revision starts from the base revision's routed slice. Its limit of 726 cells is 1%
+# of the 72,595 placed instances without fill of the base before the block pair phase, which
+# is stricter than 1% of the present base.
 [frozen]
 start = "build/flow/pcc_slice/results/6_final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-# Legalizing the new and resized cells moved twelve cells, eleven of them resized, by at
-# most 1.7 um. The late change allows moves of up to 1% of the slice's instances, which the
-# goals below bound.
-except = ["_092694_", "_092696_", "_108061_", "_108065_", "_108069_", "_108098_", "_145834_",
-          "rebuffer2531", "rebuffer3546", "rebuffer6427", "rebuffer8042", "remap16608"]
-reason = "the late link rule adds a size compare in front of the link select and nothing else; macros, pins, outline and the clock tree stay as the base revision has them, and the twelve cells that legalization moved are within the 1% of moved cells that the late change allows"
+# Legalizing the new and resized cells moved nineteen cells, seventeen of them resized, by
+# at most 1.2 um. The late change allows moves of up to 1% of the slice's instances, which
+# the goals below bound.
+except = ["_117548_", "_118847_", "_118857_", "_119224_", "_119357_", "_138393_", "_138397_", "_138629_",
+          "_157887_", "_159703_", "_169317_", "_171143_", "_176956_", "_193456_", "rebuffer10334",
+          "rebuffer10349", "rebuffer12147", "rebuffer5016", "remap18380"]
+reason = "the late link rule adds a size compare in front of the link select and nothing else; macros, pins, outline and the clock tree stay as the base revision has them, and the nineteen cells that legalization moved are within the 1% of moved cells that the late change allows"
 
 [[goal]]
 figure = "cells_added"
