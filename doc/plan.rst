@@ -1187,6 +1187,10 @@ the eight slices, with the slice testbench's figure on the same design.
      - 17e52d9
      - 4,967
      - 4,822
+   * - block pair phase, request queue of 40
+     - bccdaff
+     - 4,128
+     - 4,040
 
 Clocks, resets, scan and gating
 -------------------------------
