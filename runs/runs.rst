@@ -410,7 +410,8 @@ ECO on the new slice with its fault). ordered_links holds the late-rule fixes in
 the union unit, the slice's share of the raw-reset cycle and the pair-rate trials,
 pair_phase_limits the throughput runs over more seeds and the deeper trials
 against the pair rate (no layout), and block_pair_phase the block pair phase
-that meets the rate, its trials and the layouts of both levels.
+that meets the rate, its trials, the layouts of both levels and the whole
+sign-off runs of both levels and revisions.
 
 The slice's placed floorplan (pins at the top, the key and histogram columns at the
 sides, the run, coordinate and parent pairs along the south edge):
