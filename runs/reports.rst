@@ -5,6 +5,50 @@ These figures come from the report targets of ``scripts/reports.mk`` (described 
 ``scripts/README.rst``). The newest layouts come first, and the sections after them
 hold the figures of earlier layouts.
 
+Layouts of the RTL at bccdaff
+-----------------------------
+
+The report scripts ran on the base runs of the block pair phase's layouts
+(slice ``build/signoff/pcc_slice.run3``, top ``build/signoff/pcc_top``) with
+``make reports REPORT_OUT=build/reports_bcc SLICE_RUN=build/signoff/pcc_slice.run3``,
+target by target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - figure
+     - limit
+   * - flat timing, func
+     - setup +18.9 ps at SS, hold +7.2 ps at FF (+25.1 ps at SS)
+     - positive
+   * - flat timing, shift
+     - setup +207.0 ps at SS, hold +2.8 ps at FF
+     - positive
+   * - clock from the ``clk`` port, SS
+     - insertion 550.7 ps, spread over every register 44.8 ps, slice pins
+       within 4.9 ps, largest spread inside a slice 28.1 ps
+     - 650, 120, 20 and 40 ps
+   * - clock from the ``clk`` port, FF
+     - insertion 369.9 ps, spread 40.7 ps, slice pins within 4.3 ps, inside a
+       slice 33.7 ps
+     - as above
+   * - slice utilization
+     - 65.8% of the core
+     - 62% +/- 6
+   * - SLVT share of cells
+     - 20.9% (slice), 7.6% (top)
+     - 32%
+   * - idle power, standard cells
+     - 3.3% at the slice (1.151 against 34.477 mW), 6.8% at the top (19.572
+       against 286.340 mW)
+     - 15%
+
+The gate-level workload runs for idle power read tile intervals of 4,000
+cycles at the slice and 4,512 at the top, against 4,040 and 4,128 in the
+sign-off bench checks on the RTL (at 17e52d9 the top read 4,996 against
+4,967). Both stay within 5,000; the top's difference was not traced.
+
 Layouts of the RTL at 17e52d9
 -----------------------------
 
