@@ -28,7 +28,11 @@ slice at steady intervals of up to 4,511 cycles, tiles whose sort needs its
 third pass up to 4,980, and with all eight sensors loaded the slowest slice
 takes up to 4,665 (top bench runs ``pair_rate``, ``one_box``, ``three_pass``
 and ``eight_loaded`` in the simulator, over 6 or 16 seeds). The cycle budget
-gives the derivation and the measured figures.
+gives the derivation and the measured figures. One check still fails: the top
+bench bounds the phase by the ``STATUS`` reads around it, which adds up to a
+read of about 204 cycles at each end, and on the late rule's second
+``pair_rate`` tile at seed 3 that bound is 2,854 cycles against 2,671, though
+the phase itself takes 2,496.
 
 The top's paths carry that rate on average:
 
